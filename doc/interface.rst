@@ -1,0 +1,215 @@
+Arzamas-ESNO interface
+======================
+
+This is what you see at the ports of ``esno``: the signals, the words that
+cross them, and the outcome wherever two requests meet on one address or
+resource. The numbers below are the ones the testbench checks.
+
+Ports
+-----
+
+``LANES`` is 4 in this implementation.
+
+================ ============= ===== ========== ===============================================
+port             width         edge  clock      meaning
+================ ============= ===== ========== ===============================================
+``clk_smp``      1             N                sample clock, 150 MHz
+``rst_smp_n``    1             N     (async)    sample-domain reset, active low
+``chan_valid``   ``LANES``     N     clk_smp    lane ``k`` carries a word this cycle
+``chan_data``    ``32*LANES``  N     clk_smp    lane ``k`` at bits ``32k+31 .. 32k``
+``wb_in``        136           W     clk_smp    pass-through bus in
+``wb_out``       136           E     clk_smp    ``wb_in`` two cycles later
+``clk_hk``       1             S                housekeeping clock, 50 MHz
+``rst_hk_n``     1             S     (async)    housekeeping reset, active low
+``rpt_data``     64            S     clk_hk     report word
+``rpt_valid``    1             S     clk_hk     ``rpt_data`` holds a word
+``rpt_ready``    1             S     clk_hk     the receiver takes the word
+``scan_en``      1             S                scan shift enable
+``scan_mode``    1             S                test mode (bypasses reset synchronizers)
+``scan_in``      16            S                scan chain inputs
+``scan_out``     16            S                scan chain outputs
+================ ============= ===== ========== ===============================================
+
+The channelizer has no backpressure: a lane word is taken in every cycle in
+which its ``chan_valid`` bit is high. The report stream is a valid/ready
+interface: a word moves in each ``clk_hk`` cycle in which ``rpt_valid`` and
+``rpt_ready`` are both high, and ``rpt_data`` holds still while
+``rpt_valid`` is high and ``rpt_ready`` is low.
+
+``wb_out`` equals ``wb_in`` of two ``clk_smp`` cycles earlier. Both stages
+are cleared by ``rst_smp_n``.
+
+Scan chains 0 to 14 are on ``clk_smp`` and chain 15 on ``clk_hk``. In the
+RTL the scan outputs are tied low and the chains are inserted after
+synthesis. With ``scan_mode`` low the scan inputs are ignored.
+
+Lane words
+----------
+
+A lane word with bit 31 clear is a sample.
+
+====== ==============================================
+bits   field
+====== ==============================================
+31     0
+30     first sample of a block
+29:24  carrier of the lane, 0 to 63
+23:12  I, 12-bit two's complement
+11:0   Q, 12-bit two's complement
+====== ==============================================
+
+A lane word with bit 31 set is a configuration word. Bits 30:27 give its
+operation and bits 26:0 its payload. It takes the place of a sample and
+belongs to no block.
+
+==== =================== ===============================================================
+op   name                payload
+==== =================== ===============================================================
+0    carrier mode        26:21 carrier, 20 enable, 19:17 constellation, 16:12 ``log2`` of
+                         the integration length, 11:9 ``tkp``, 8:6 ``tki``, 5:3 ``ckp``,
+                         2:0 ``cki``
+1    carrier requirement 26:21 carrier, 15:0 required Es/No, signed Q7.8 dB
+2    constellation entry 26:24 constellation, 23:20 field, 15:0 value
+3    report request      none
+==== =================== ===============================================================
+
+Operations 4 to 15 are ignored.
+
+Carrier words (operations 0 and 1) address a carrier of the lane that
+carries them. The integration length is ``2**L`` symbols, with ``L``
+clamped to 4 .. 16: a word with ``L`` below 4 sets 4, and one above 16 sets
+16. The shift fields are 3 bits wide and give shifts of 0 to 7 for the
+proportional terms, while ``tki`` and ``cki`` are applied as ``tki + 4`` and
+``cki + 4`` in the loops.
+
+A carrier mode word applies to every block of that carrier whose first
+sample follows the word on the lane, and restarts the carrier's
+integration at that block. A carrier requirement word applies to every
+record emitted after a block whose first sample follows the word, and
+leaves the integration alone. A carrier that has had no requirement word
+since reset uses 0.
+
+Constellation entries (operation 2) are global: a word on any lane sets the
+entry for every lane and for the estimator. Fields:
+
+===== ================ ======================================================
+field name             meaning
+===== ================ ======================================================
+0     ``RINGS``        number of rings, 1 to 3 (bits 1:0)
+1-3   ``POINTS[r]``    points on ring ``r``, 1 to 31 (bits 4:0)
+4-6   ``OFFSET[r]``    phase of ring ``r``'s first point times its points, Q0.16
+7-8   ``RATIO0/1``     ring threshold over the level reference, unsigned Q2.14
+9     ``LOCK_LIMIT``   lock threshold of ``lock_metric``, unsigned
+10    ``A``            estimator weight of ``log2 c4``, signed Q2.14
+11    ``B``            estimator weight of ``log2 c6``, signed Q2.14
+12    ``C``            estimator offset, signed Q4.12
+===== ================ ======================================================
+
+Fields 13 to 15 are ignored. Every entry is 0 after a sample-domain reset.
+Change an entry only while no enabled carrier uses that constellation. A
+block in flight when its entry changes may use the old or the new value at
+each symbol, and the record that contains such symbols is not a valid
+estimate: send a carrier mode word after the change.
+
+When several lanes carry a constellation entry word in the same cycle, the
+words are applied in lane order, so the highest lane's value stays.
+
+Report requests
+---------------
+
+A report request (operation 3) from any lane asks for one report packet. A
+request travels to the report unit behind every result that was produced
+before it. A result whose record completed at least 128 lane cycles before
+the request word entered the lane is in the packet. For a result closer than
+that, the order is free: it is either in this packet or in the next.
+
+Requests merge while one is pending: any number of requests before a packet
+starts give one packet. A request that arrives while a packet is being sent
+gives exactly one more packet after it.
+
+Report packets
+--------------
+
+A packet is a header word and then ``32 * LANES`` report words, word 0
+first, with no gap that the block adds. It is never ended early.
+
+Header word:
+
+====== =========================================================
+bits   field
+====== =========================================================
+63:56  0xA5
+55:48  sequence number, from 0 after a housekeeping reset
+47:40  number of report words that follow (``32 * LANES``)
+39:24  results dropped in the sample domain, saturating
+23:8   configuration words dropped at a full queue, saturating
+7:0    malformed-sample count of all lanes, saturating at 255
+====== =========================================================
+
+The three counts are those of the sample domain when the request was
+taken, counted from the last sample-domain reset.
+
+Report word ``w`` holds global carriers ``2w`` (bits 31:0) and ``2w + 1``
+(bits 63:32), where the global carrier number is ``64 * lane + carrier``.
+Each half is Es/No (upper 16 bits) then margin (lower 16 bits), both signed
+Q7.8 dB. The code ``0x8000`` in both means "no estimate": the carrier has
+had no result since the last reset of either domain, or its last result had
+no valid estimate (see the specification's estimator).
+
+A result written while a packet is being sent appears in the packet if its
+word has not been read yet, and otherwise in the next packet.
+
+Resets
+------
+
+Both resets are asynchronous when asserted and synchronous to their own
+clock when released. Each is synchronized into the other domain too.
+
+A sample-domain reset alone clears the lanes, the carrier enables and
+configurations, the constellation tables, the estimator, the counts and the
+pass-through stages, and flushes the result FIFO. While it is asserted the
+lane inputs are ignored. The report unit finishes a packet in progress, and
+from the moment the reset reaches the housekeeping domain every carrier reads
+"no estimate" until it has a new result: words not yet read in the current
+packet read "no estimate". A request that was in the FIFO is lost.
+
+A housekeeping reset alone drops ``rpt_valid`` at once, clears the report
+unit, its flags and its sequence number, and flushes the result FIFO.
+Results produced while it is asserted are dropped and counted in the sample
+domain. The lanes keep running.
+
+The FIFO is held in reset while either domain is. The first cycle after a
+reset ends accepts a lane word (sample domain) or a report transfer
+(housekeeping domain) as usual.
+
+Malformed input
+---------------
+
+=============================================== ================================================
+case                                            outcome
+=============================================== ================================================
+block with fewer than 16 samples                processed as far as it goes, state saved
+block with more than 16 samples                 samples after the 16th dropped and counted
+carrier change inside a block                   the foreign samples dropped and counted
+first sample less than 16 cycles after the      that block dropped and counted, the open block
+last accepted block start                       closed
+valid gap inside a block                        no effect; the block waits for its samples
+sample of a disabled carrier                    dropped, not counted
+configuration word inside a block               applied in stream order; takes no sample slot
+=============================================== ================================================
+
+Meeting requests
+----------------
+
+=============================================== ================================================
+case                                            outcome
+=============================================== ================================================
+carrier word just before a block start          applies to that block
+carrier word just after a block start           applies from the carrier's next block
+configuration burst (any length)                every word applied in stream order, none lost
+                                                while the queue has room (depth 8)
+constellation entry on several lanes at once    applied in lane order, the highest lane's stays
+report requests on several lanes at once        one packet
+request during a packet                         exactly one more packet
+result write and packet read on one word        the write goes first; the read sees it
+=============================================== ================================================
