@@ -435,27 +435,38 @@ Banks and bypass
 ~~~~~~~~~~~~~~~~
 
 Each of the three stages (timing, carrier, moment) holds its part of the
-state in two banks. A block's first sample switches the stage to a bank
-when it reaches the stage, and every sample, interpolant and error carries
-its bank tag. The bank keeps its block's state until the stage's last
-correction has landed, then it is *drained* and its state goes to the save
-buffer. The switch takes, in this order of preference:
+state in two banks. The context control picks one bank tag for each block
+when the block's first sample reaches the block tracker, and the same tag
+serves all three stages. The tag travels with every sample, symbol and
+error, so a late correction lands in its own block's bank. A stage switches
+to the tagged bank when the block's first sample reaches it: at timing cycle
+0, carrier cycle 0 (timing cycle 8) and at the moment accumulator (timing
+cycle 24).
+
+A bank keeps its carrier's state after the block has passed, until a later
+block needs the bank for another carrier. Only then is the old state evicted
+to the save buffer and written to the SRAM. The tag and the bank's contents
+follow these rules, in order of preference:
 
 1. the live bank, if it holds the same carrier (a carrier that fills
    consecutive blocks keeps its bank);
-2. the other bank, if it holds the same carrier, drained or not;
-3. the save buffer entry of that carrier, if one waits to be written;
-4. the restore staging buffer, filled from the SRAM at the block start and
-   updated by any save write of that carrier that lands after its read;
-5. the reset state, for a carrier whose context is not valid.
+2. the other bank, if it holds the same carrier;
+3. the other bank, loaded from the save buffer entry of that carrier, if
+   one waits to be written;
+4. the other bank, loaded from the restore staging buffer, which is filled
+   from the SRAM at the block start and updated by any save write of that
+   carrier that lands after its read;
+5. the other bank, loaded with the reset state, for a carrier whose context
+   is not valid.
 
-The life of a bank, from its block's last sample to its drain, is the
-stage's loop latency: 12 cycles for timing and carrier, and the moment
-pipeline's 8 cycles for the moment bank. Accepted blocks start at least 16
-cycles apart. When a block starts, the bank of the block before it is live,
-and the bank before that one ended at least 16 cycles earlier, so it is
-drained: two banks suffice for any sequence of carriers (A B C, A B A, A A
-and short blocks alike), and no third bank is needed.
+A bank's state stops changing 12 cycles after its block's last sample (the
+loop latency of the timing and carrier stages; the moment accumulator has
+no feedback), and accepted blocks start at least 16 cycles apart. When a
+block takes the other bank, the block that last used it started at least
+16 cycles before the block in between, so its last correction has landed
+and the bank can be evicted in the switch cycle. Two banks therefore
+suffice for any sequence of carriers (A B C, A B A, A A and short blocks
+alike), and no third bank is needed.
 
 SRAM ports and queues
 ~~~~~~~~~~~~~~~~~~~~~

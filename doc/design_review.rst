@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan of Arzamas-ESNO was reviewed against the requirements before any
+design work. The review worked concrete cases through the plan step by step,
+recomputed its area, pin and timing budgets, and kept only faults that a
+failing case could show. Findings 1 to 12 come from that review. Findings 13
+to 16 come from a second reading of the plan after it was fixed. Every fix
+stands in the specification or the interface description, and the table
+names the test or run that covers it.
+
+A test name is a run of the top-level testbench (``+test=NAME``). Severity is
+*blocking* where the plan cannot work as written, *serious* where a reachable
+case gives wrong results or misses a target, and *minor* where the flow can
+absorb the fault at small cost.
+
+The status column reads *planned* until the named test or run has passed, and
+*passed* after that, with the run recorded in ``runs/``. A row whose test or
+run fails reads *open*. None of the tests, assertions or runs below has been
+run yet, so every row is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - Carriers A, B and C in back-to-back blocks at full rate. One bank per
+       lane stays busy for over 32 cycles, so the save of A meets the restore
+       of C, and the moment words have neither bank nor bypass.
+     - blocking
+     - State split by stage (timing, carrier, moment), two banks each. One
+       bank tag per block serves all three stages, and each stage switches
+       when the block's first sample reaches it. A bank settles 12 cycles
+       after its block's last sample and blocks start at least 16 cycles
+       apart, so two banks suffice. Bypass order and bank rules as in the
+       specification, section Banks and bypass.
+     - ``blocks`` (A B C, A B A, A A and short blocks at one sample per
+       cycle, bit-exact against the model), ``workload``
+     - planned
+   * - 2
+     - A configuration word for carrier B lands between the read of B's word
+       3 and its load. The block runs with the old value and its save writes
+       the old word back. A carrier that is always bypassed never reads it
+       again.
+     - serious
+     - Word 3 is written only by configuration and read at every block start,
+       bypassed blocks included. The restore merges every queued write of the
+       carrier by bit mask.
+     - ``config`` (words one cycle before and after a block start, a carrier
+       that fills consecutive blocks)
+     - planned
+   * - 3
+     - 64 carriers configured back to back at start-up take 128 or more
+       words. Fixed slots leave 8 writes in 16 cycles, and the input has no
+       backpressure.
+     - serious
+     - SRAM ports given by need: restore, then configuration queue, then
+       save. The queue depth of 8 is derived from the 7 writes that can wait.
+       A word that finds the queue full is dropped and counted in the packet
+       header.
+     - ``config`` (a full burst, then traffic, every word applied and the
+       drop count zero)
+     - planned
+   * - 4
+     - Report requests in adjacent cycles or on two lanes at once. A toggle
+       high for 6.7 ns is missed by ``clk_hk`` about two times in three or
+       seen twice, and a sample-domain reset flips it and starts an
+       unrequested packet.
+     - serious
+     - A request travels as a marker through the result FIFO behind earlier
+       results, and either reset flushes it. Requests merge while one is
+       pending, and a request during a packet gives exactly one more.
+     - ``requests`` (close, simultaneous, during a packet), ``rst_smp`` and
+       ``rst_hk`` (each reset after a request)
+     - planned
+   * - 5
+     - ``rst_hk_n`` alone with the result FIFO partly full. The read pointer
+       clears while the write pointer stays, so stale results are reported as
+       new, and the drop count, kept on ``clk_hk``, reads 0.
+     - serious
+     - Each reset is synchronized into the other domain, and the FIFO is held
+       in reset while either domain is. Drops are counted in the sample
+       domain and carried by the marker.
+     - ``rst_hk`` and ``rst_smp`` (each reset alone in mid-traffic with the
+       FIFO partly full, and an access in the first cycle after release)
+     - planned
+   * - 6
+     - After ``rst_hk_n``, a sweep of the report SRAM (128 writes) overflows
+       the FIFO or overwrites results written ahead of it.
+     - serious
+     - No sweep. A flag per carrier on ``clk_hk`` marks a result written
+       since reset, and a carrier without one reads "no estimate".
+     - ``rst_hk`` (every carrier's reported value)
+     - planned
+   * - 7
+     - Two 16APSK carriers 6 dB apart on one lane with one global ring
+       threshold. The outer ring of the weaker carrier falls below the
+       threshold and its loop does not lock.
+     - serious
+     - Thresholds stored as ratios (``RATIO0``, ``RATIO1``) and scaled by a
+       level reference per carrier, kept in the carrier state.
+     - ``levels`` (carriers at different levels, lock and results against
+       the model)
+     - planned
+   * - 8
+     - An integration length of 2 symbols on every carrier gives about one
+       record a cycle from four lanes, and one pending slot per lane loses
+       records at a block switch.
+     - serious
+     - Length ``2**L`` with ``L`` clamped to 4 .. 16 by the configuration
+       decoder. A two-entry record queue per lane, and the estimator takes one
+       record every 2 cycles, round robin.
+     - ``minlen`` (every carrier of every lane at 16 symbols, records
+       counted)
+     - planned
+   * - 9
+     - Three CORDIC iterations take about 6.3 ns at the slow corner, as the
+       kit has no full-adder cell, so a cycle holds two. The old loop table
+       then took 15 cycles against the limit of 14.
+     - serious
+     - Two iterations a cycle, 12 in all, with the ring decision taken from
+       the magnitude after iteration 8 in parallel. The carrier loop closes in
+       12 cycles (the specification, section Carrier loop budget).
+     - Placed timing at the slow corner, loop latency assertions in the
+       timing and carrier stages
+     - planned
+   * - 10
+     - Lane bands 560 um tall start at 75% density before scan and about 87%
+       after, against 52% in the shared band. The estimate of 20,000 cells a
+       lane leaves out most multipliers.
+     - serious
+     - Band heights in proportion to cell and SRAM area, scan flops included,
+       so every band starts near one density. 25,000 cells a lane until the
+       first synthesis, and the outline set from measured area at RTL freeze.
+     - First synthesis cell count (synthesis record in ``runs/``), placement
+       utilization per band from the floorplan check
+     - planned
+   * - 11
+     - A 0.5 ns SRAM clock lead leaves ``A_DIN`` hold at -0.28 ns (slow) and
+       -0.11 ns (fast), and the report SRAM has no lead.
+     - minor
+     - Every SRAM, the report SRAM included, is clocked about 1.0 ns ahead
+       of its flops at the slow corner (about 0.43 ns at the fast corner),
+       from higher in the clock tree.
+     - Sign-off hold at the slow and fast corners
+     - planned
+   * - 12
+     - The sizing rule can pick 3 or 5 lanes, which changes the SRAM count,
+       the carriers and the bands.
+     - serious
+     - None. The lane count is the sizing parameter, accepted from 2 to 5.
+       ``LANES`` stays a parameter of the RTL, the floorplan and the pin
+       scripts, and the first synthesis decides its value.
+     - First synthesis cell count at ``LANES`` = 4 (synthesis record in
+       ``runs/``)
+     - planned
+   * - 13
+     - A change of constellation or integration length in mid-integration
+       mixes old and new moments in one result. A shorter length can leave
+       the count past its new end.
+     - serious
+     - Every carrier mode word restarts the carrier's integration at the
+       first block whose first sample follows it. Moments, count and the
+       unlocked flag start from zero, whether the state comes from a bank or
+       from the SRAM.
+     - ``config``
+     - planned
+   * - 14
+     - The carrier loop reached no output. A dead derotator, detector or
+       loop could not be seen at the ports, and mutants there would survive.
+     - serious
+     - A lock state per carrier from the folded phase errors
+       (``lock_metric`` against the constellation's ``LOCK_LIMIT``), kept in
+       the carrier state. A record with a symbol taken unlocked reports "no
+       estimate".
+     - ``levels`` and ``compress`` (lock and "no estimate"), mutant runs
+     - planned
+   * - 15
+     - The carrier phase moved only when an error returned, so it stood still
+       for the first 12 cycles of every block. A carrier with a frequency
+       offset saw a sawtooth of phase error.
+     - serious
+     - The NCO advances by the integrator with every symbol, and a returning
+       error adds only its proportional term to the phase.
+     - ``levels`` (carriers with a frequency offset lock)
+     - planned
+   * - 16
+     - Results from before a sample-domain reset were still reported as
+       valid.
+     - serious
+     - The sample-domain reset, synchronized into the housekeeping domain,
+       clears every result flag. A packet in progress finishes, and its words
+       not yet read carry "no estimate".
+     - ``rst_smp``
+     - planned
+
+A later change to the architecture is reviewed in the same way, and its
+findings are added to this table.
