@@ -1,0 +1,872 @@
+# Bench case generator
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import esno_model as model
+
+
+# Constellation designs
+#
+# Ring radii follow DVB-S2 at code rate 3/4. ka and k6 are the normalized fourth
+# and sixth moments of the symbol magnitude. Amplitude compression is taken as a
+# third-order AM/AM curve r (1 - beta r**2) on the unit-power constellation, which
+# moves every ring's radius and so the ring ratios; kurtosis(beta) gives ka and k6
+# of the compressed constellation.
+#
+# The estimator's weights follow from log2 S = A log2 c4 + B log2 c6 + C with
+# c4 = (2 - ka) S**2 and c6 = q6 S**3, q6 = k6 - 9 ka + 12. A weight w between
+# the two estimates gives A = w / 2 and B = (1 - w) / 3. For PSK w = 1. For APSK
+# w makes d/dbeta [w log2(2 - ka) / 2 + (1 - w) log2(q6) / 3] vanish at the
+# compression the table is set for, so that the two estimates' first-order errors
+# cancel. C is then -(w log2(2 - ka) / 2 + (1 - w) log2(q6) / 3) at that point.
+#
+# Ring thresholds lie halfway between adjacent radii, over the mean magnitude
+# that the level reference follows. The carrier gains are the largest shifts
+# (7, 7) except for QPSK, which gives a proportional gain of POINTS / 128 per
+# symbol on the outer ring; with the 12-cycle loop latency (about six symbols)
+# that is a phase margin of some 20 degrees for 32APSK, so these shifts are the
+# safest the 3-bit fields allow. LOCK_LIMIT sits between the mean folded error
+# of a locked carrier near its lowest usable Es/No and the 16384 of an unlocked
+# one. For APSK it is lower, because the folded error also holds a false lock
+# at every twelfth of a turn with a mean near 10000.
+
+class Design:
+    def __init__(self, name, index, rings, set_beta=0.0, lock_limit=0, gains=(5, 5)):
+        self.name = name
+        self.index = index
+        self.rings = rings
+        self.set_beta = set_beta
+        self.lock_limit = lock_limit
+        self.ckp, self.cki = gains
+
+    def symbols(self, beta=0.0):
+        points = []
+        for radius, count, first in self.rings:
+            for k in range(count):
+                angle = 2 * math.pi * (first + k / count)
+                points.append((radius * math.cos(angle), radius * math.sin(angle)))
+        power = sum(i * i + q * q for i, q in points) / len(points)
+        scale = 1 / math.sqrt(power)
+        result = []
+        for i, q in points:
+            i, q = i * scale, q * scale
+            radius = math.hypot(i, q)
+            gain = 1 - beta * radius * radius
+            result.append((i * gain, q * gain))
+        return result
+
+    def kurtosis(self, beta=0.0):
+        points = self.symbols(beta)
+        powers = [i * i + q * q for i, q in points]
+        power = sum(powers) / len(powers)
+        ka = sum(p * p for p in powers) / len(powers) / power ** 2
+        k6 = sum(p ** 3 for p in powers) / len(powers) / power ** 3
+        return ka, k6
+
+    def weights(self):
+        def terms(beta):
+            ka, k6 = self.kurtosis(beta)
+            return math.log2(2 - ka) / 2, math.log2(k6 - 9 * ka + 12) / 3
+
+        if len(self.rings) == 1:
+            weight = 1.0
+        else:
+            delta = 1e-4
+            high = terms(self.set_beta + delta)
+            low = terms(self.set_beta - delta)
+            slope4 = (high[0] - low[0]) / (2 * delta)
+            slope6 = (high[1] - low[1]) / (2 * delta)
+            weight = slope6 / (slope6 - slope4)
+        term4, term6 = terms(self.set_beta)
+        offset = -(weight * term4 + (1 - weight) * term6)
+        return weight / 2, (1 - weight) / 3, offset
+
+    def entry(self):
+        weight_a, weight_b, offset_c = self.weights()
+        values = {"rings": len(self.rings), "lock_limit": self.lock_limit,
+                  "weight_a": round(weight_a * 16384), "weight_b": round(weight_b * 16384),
+                  "offset_c": round(offset_c * 4096)}
+        for r, (radius, count, first) in enumerate(self.rings):
+            values["points%d" % r] = count
+            values["offset%d" % r] = round(first * count * 65536) & 0xFFFF
+        radii = [radius for radius, _count, _first in self.rings]
+        counts = [count for _radius, count, _first in self.rings]
+        mean = sum(r * n for r, n in zip(radii, counts)) / sum(counts)
+        for r in range(len(radii) - 1):
+            values["ratio%d" % r] = round((radii[r] + radii[r + 1]) / 2 / mean * 16384)
+        return model.Entry(**values)
+
+
+TABLE = {
+    "qpsk": Design("qpsk", 0, [(1.0, 4, 1 / 8)], lock_limit=12000, gains=(6, 7)),
+    "8psk": Design("8psk", 1, [(1.0, 8, 0.0)], lock_limit=12000, gains=(7, 7)),
+    "16apsk": Design("16apsk", 2, [(1.0, 4, 1 / 8), (2.85, 12, 1 / 24)],
+                     lock_limit=9000, gains=(7, 7)),
+    "32apsk": Design("32apsk", 3, [(1.0, 4, 1 / 8), (2.84, 12, 1 / 24), (5.27, 16, 0.0)],
+                     lock_limit=9000, gains=(7, 7)),
+}
+
+
+# Carrier signals
+#
+# Symbols pass through a raised-cosine pulse (roll-off 0.25, truncated at six
+# symbols each side) and are sampled at sps samples per symbol. The noise is
+# added to the symbols before the pulse, so that it is Gaussian and white at the
+# symbol instants, with the symbols' own band limit in between, and Es/No is
+# exact there. The carrier offset is in turns per symbol.
+
+ROLLOFF = 0.25
+PULSE_SPAN = 6
+PULSE_PHASES = 512
+
+
+def _raised_cosine(t):
+    if abs(t) < 1e-12:
+        return 1.0
+    denominator = 1 - (2 * ROLLOFF * t) ** 2
+    if abs(denominator) < 1e-9:
+        return math.pi / 4 * math.sin(math.pi * t) / (math.pi * t)
+    return math.sin(math.pi * t) / (math.pi * t) * math.cos(math.pi * ROLLOFF * t) / denominator
+
+
+PULSE = [[_raised_cosine(phase / PULSE_PHASES + PULSE_SPAN - 1 - tap) for tap in range(2 * PULSE_SPAN)]
+         for phase in range(PULSE_PHASES + 1)]
+
+
+class CarrierSignal:
+    def __init__(self, design, seed, esno_db=20.0, amplitude=500.0, sps=2.05, offset=0.0,
+                 phase=0.0, beta=0.0, delay=0.0):
+        self.design = design
+        self.rng = random.Random(seed)
+        self.points = [complex(i, q) * amplitude for i, q in design.symbols(beta)]
+        self.signal_power = sum(abs(p) ** 2 for p in self.points) / len(self.points)
+        self.noise_sigma = math.sqrt(self.signal_power / 10 ** (esno_db / 10) / 2)
+        self.esno_db = esno_db
+        self.sps = sps
+        self.offset = offset
+        self.phase = phase
+        self.time = delay
+        self.symbols = []
+        self.first_symbol = -PULSE_SPAN
+        self.index = 0
+
+    def _symbol(self, k):
+        while k - self.first_symbol >= len(self.symbols):
+            point = self.rng.choice(self.points)
+            noise = complex(self.rng.gauss(0, self.noise_sigma), self.rng.gauss(0, self.noise_sigma))
+            self.symbols.append(point + noise)
+        return self.symbols[k - self.first_symbol]
+
+    def samples(self, count):
+        result = []
+        for _ in range(count):
+            t = self.index / self.sps + self.time
+            base = math.floor(t)
+            fraction = round((t - base) * PULSE_PHASES)
+            taps = PULSE[fraction]
+            value = 0j
+            first = base - PULSE_SPAN + 1
+            for tap in range(2 * PULSE_SPAN):
+                value += taps[tap] * self._symbol(first + tap)
+            angle = 2 * math.pi * (self.offset * t + self.phase)
+            value *= complex(math.cos(angle), math.sin(angle))
+            i = max(-2048, min(2047, round(value.real)))
+            q = max(-2048, min(2047, round(value.imag)))
+            result.append((i, q))
+            self.index += 1
+        if len(self.symbols) > 4 * PULSE_SPAN:
+            drop = len(self.symbols) - 4 * PULSE_SPAN
+            base = math.floor(self.index / self.sps + self.time) - PULSE_SPAN - 2
+            drop = min(drop, base - self.first_symbol)
+            if drop > 0:
+                del self.symbols[:drop]
+                self.first_symbol += drop
+        return result
+
+
+# Stimulus
+#
+# The Gardner error of a full-scale carrier moves eta by at most about 100 per
+# symbol, so the timing loop runs at its largest proportional gain (tkp 0) and
+# pulls in only a few tenths of a percent of rate error. Carriers therefore run
+# at 2.036 to 2.046 samples per symbol, around the 2.041 of the step's reset
+# value, and at 500 to 1100 LSB rms.
+
+TIMING_GAINS = (0, 2)
+SMP_RESET_CYCLES = 8
+HK_RESET_CYCLES = 4
+
+
+class Stimulus:
+    def __init__(self, name, seed, lanes=model.LANES):
+        self.name = name
+        self.lanes = lanes
+        self.rng = random.Random("%s:%d" % (name, seed))
+        self.seed = seed
+        self.words = {}
+        self.smp_reset = set()
+        self.hk_reset = set()
+        self.hk_stall = set()
+        self.signals = {}
+        self.length = 0
+        self.hk_length = 0
+        self.reset_smp(0, SMP_RESET_CYCLES)
+        self.reset_hk(0, HK_RESET_CYCLES)
+
+    def put(self, cycle, lane, word):
+        key = (cycle, lane)
+        if key in self.words:
+            raise ValueError("%s: lane %d slot %d used twice" % (self.name, lane, cycle))
+        self.words[key] = word
+        self.length = max(self.length, cycle + 1)
+
+    def free(self, cycle, lane):
+        return (cycle, lane) not in self.words
+
+    def reset_smp(self, start, count):
+        self.smp_reset.update(range(start, start + count))
+        self.length = max(self.length, start + count)
+
+    def reset_hk(self, start, count):
+        self.hk_reset.update(range(start, start + count))
+        self.hk_length = max(self.hk_length, start + count)
+
+    def stall_hk(self, start, count):
+        self.hk_stall.update(range(start, start + count))
+        self.hk_length = max(self.hk_length, start + count)
+
+    def words_at(self, cycle, lane, words):
+        for word in words:
+            self.put(cycle, lane, word)
+            cycle += 1
+        return cycle
+
+    def request(self, cycle, lane=0):
+        self.put(cycle, lane, model.request_word())
+
+    # Carriers
+
+    def carrier(self, lane, carrier, design, esno=20.0, amplitude=900.0, log2_len=10,
+                required=0, beta=0.0, sps=None, offset=None, enable=True, gains=None):
+        rng = self.rng
+        if sps is None:
+            sps = rng.uniform(2.036, 2.046)
+        if offset is None:
+            limit = 0.002 if len(design.rings) == 1 else 0.0003
+            offset = rng.uniform(-limit, limit)
+
+        # start APSK near a true lock point, because the folded error also holds a
+        # false lock at every twelfth of a turn, which the lock metric rejects
+        phase = rng.random()
+        if len(design.rings) > 1:
+            phase = rng.randrange(4) / 4 + rng.uniform(-0.02, 0.02)
+        # start near the timing loop's reset phase (first on-time strobe two samples back)
+        delay = (2.0 / sps + rng.uniform(-0.1, 0.1)) % 1.0
+        signal = CarrierSignal(design, rng.randrange(1 << 30), esno_db=esno, amplitude=amplitude,
+                               sps=sps, offset=offset, phase=phase, beta=beta, delay=delay)
+        self.signals[(lane, carrier)] = signal
+        tkp, tki = TIMING_GAINS
+        ckp, cki = gains or (design.ckp, design.cki)
+        return [model.mode_word(carrier, enable, design.index, log2_len, tkp, tki, ckp, cki),
+                model.requirement_word(carrier, required)]
+
+    def block(self, cycle, lane, carrier, samples=16, first=True, gaps=()):
+        signal = self.signals[(lane, carrier)]
+        for k, (i, q) in enumerate(signal.samples(samples)):
+            while cycle in gaps or not self.free(cycle, lane):
+                cycle += 1
+            self.put(cycle, lane, model.sample_word(first and k == 0, carrier, i, q))
+            cycle += 1
+        return cycle
+
+    def blocks(self, cycle, lane, carriers, spacing=16):
+        for carrier in carriers:
+            self.block(cycle, lane, carrier)
+            cycle += spacing
+        return cycle
+
+    def lines(self):
+        smp = []
+        for cycle in range(self.length):
+            valid = 0
+            data = []
+            for lane in range(self.lanes):
+                word = self.words.get((cycle, lane))
+                if word is not None:
+                    valid |= 1 << lane
+                data.append(word or 0)
+            smp.append((0 if cycle in self.smp_reset else 1, valid, data))
+        hk_length = max(self.hk_length, (self.length + 2) // 3)
+        hk = [(0 if j in self.hk_reset else 1, 0 if j in self.hk_stall else 1) for j in range(hk_length)]
+        return smp, hk
+
+
+def entry_words(designs):
+    words = []
+    for design in designs:
+        for field, value in design.entry().words():
+            words.append(model.entry_word(design.index, field, value))
+    return words
+
+
+def spread(stimulus, cycle, words, lanes=None):
+    """Place words on every lane in turn from cycle on, and return the next free cycle."""
+    lanes = list(range(stimulus.lanes)) if lanes is None else lanes
+    for k, word in enumerate(words):
+        stimulus.put(cycle + k // len(lanes), lanes[k % len(lanes)], word)
+    return cycle + (len(words) + len(lanes) - 1) // len(lanes)
+
+
+# Runs
+#
+# Each run returns its stimulus. Traffic pauses before every request, so that
+# every record completes at least REQUEST_GAP cycles before it, and resumes only
+# after the packet has been sent (PACKET_WAIT, at rpt_ready high).
+
+REQUEST_GAP = 160
+PACKET_WAIT = 700
+QPSK, PSK8, APSK16, APSK32 = TABLE["qpsk"], TABLE["8psk"], TABLE["16apsk"], TABLE["32apsk"]
+DESIGNS = [QPSK, PSK8, APSK16, APSK32]
+OPERATING_POINTS = {
+    "qpsk": ((10.0, 20.0), (900.0, 1100.0)),
+    "8psk": ((14.0, 22.0), (900.0, 1100.0)),
+    "16apsk": ((18.0, 26.0), (800.0, 1000.0)),
+    "32apsk": ((24.0, 30.0), (750.0, 900.0)),
+}
+
+
+def typical(stimulus, lane, carrier, design, **options):
+    esno_range, amplitude_range = OPERATING_POINTS[design.name]
+    options.setdefault("esno", round(stimulus.rng.uniform(*esno_range), 1))
+    options.setdefault("amplitude", stimulus.rng.uniform(*amplitude_range))
+    return stimulus.carrier(lane, carrier, design, **options)
+
+
+def start(stimulus, designs=DESIGNS):
+    """Load the constellation table from every lane, and return the next free cycle."""
+    return spread(stimulus, SMP_RESET_CYCLES, entry_words(designs))
+
+
+def quiet_request(stimulus, cycle, lane=0):
+    """Request a packet after a traffic pause that starts at cycle."""
+    stimulus.request(cycle + REQUEST_GAP, lane)
+    return cycle + REQUEST_GAP + PACKET_WAIT
+
+
+def run_workload(stimulus):
+    """Throughput and power activity: every lane at one sample per cycle, a carrier
+    switch every block, all 64 carriers of each lane enabled at the shortest
+    integration (log2 length 0 to 4, clamped to 4 as the interface's carrier
+    words require), and a report at the end."""
+    cycle = start(stimulus)
+    mix = [QPSK, QPSK, QPSK, QPSK, PSK8, PSK8, APSK16, APSK32]
+    traffic = cycle + 2 * model.CARRIERS_PER_LANE
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in range(model.CARRIERS_PER_LANE):
+            words += typical(stimulus, lane, carrier, mix[carrier % len(mix)],
+                             log2_len=carrier % 5, required=carrier * 64 - 1024)
+        stimulus.words_at(cycle, lane, words)
+    blocks = (24000 - traffic) // 16
+    for lane in range(stimulus.lanes):
+        order = [(lane * 16 + k) % model.CARRIERS_PER_LANE for k in range(blocks)]
+        end = stimulus.blocks(traffic, lane, order)
+    quiet_request(stimulus, end)
+
+
+def run_blocks(stimulus):
+    """Banks and bypass at full rate (design review, case 1): A B C on lane 0,
+    A B A on lane 1, A A on lane 2 and a random mix of the three on lane 3."""
+    cycle = start(stimulus)
+    patterns = {0: [1, 2, 3], 1: [4, 5], 2: [6], 3: [7, 8, 9]}
+    base = cycle
+    for lane, carriers in patterns.items():
+        words = []
+        for carrier in carriers:
+            words += typical(stimulus, lane, carrier, stimulus.rng.choice([QPSK, PSK8]),
+                             log2_len=6, required=100 * carrier)
+        cycle = max(cycle, stimulus.words_at(base, lane, words))
+    for phase in range(2):
+        end = cycle
+        for lane, carriers in patterns.items():
+            if lane == 3:
+                order = [stimulus.rng.choice(carriers) for _ in range(180)]
+            else:
+                order = [carriers[k % len(carriers)] for k in range(180)]
+            end = max(end, stimulus.blocks(cycle, lane, order))
+        cycle = quiet_request(stimulus, end, lane=phase)
+
+
+def run_config(stimulus):
+    """Configuration in stream order (design review, cases 2 and 3; interface,
+    meeting requests): a burst of 64 mode and 64 requirement words on every lane
+    right before traffic, requirement words one cycle before and one cycle after
+    block starts, a carrier that fills consecutive blocks, mode words one cycle
+    before and after a block start and in mid-integration, which restart the
+    integration at the next block, and a carrier disabled and enabled again."""
+    cycle = start(stimulus)
+
+    # burst on every lane, then traffic at once
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in range(model.CARRIERS_PER_LANE):
+            words += typical(stimulus, lane, carrier, [QPSK, PSK8][carrier % 2],
+                             log2_len=6, required=-carrier)
+        end = stimulus.words_at(cycle, lane, words)
+    cycle = end
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, [k % 4 for k in range(128)])
+    cycle = quiet_request(stimulus, end)
+
+    # lane 0: carrier 10 fills consecutive blocks, a new requirement before each block
+    stimulus.words_at(cycle, 0, typical(stimulus, 0, 10, QPSK, log2_len=5, esno=18.0))
+    # lane 1: requirement words one cycle before carrier 11's blocks and one cycle after carrier 12's
+    stimulus.words_at(cycle, 1, typical(stimulus, 1, 11, QPSK, log2_len=5, esno=18.0)
+                      + typical(stimulus, 1, 12, QPSK, log2_len=5, esno=18.0))
+    # lane 2: mode words one cycle before carrier 13's block and one cycle after carrier 14's
+    stimulus.words_at(cycle, 2, typical(stimulus, 2, 13, PSK8, log2_len=6, esno=20.0)
+                      + typical(stimulus, 2, 14, PSK8, log2_len=6, esno=20.0))
+    # lane 3: carrier 15 disabled just before its block, carrier 16 restarted in mid-integration
+    stimulus.words_at(cycle, 3, typical(stimulus, 3, 15, QPSK, log2_len=5, esno=16.0)
+                      + typical(stimulus, 3, 16, QPSK, log2_len=7, esno=16.0))
+    cycle += 8
+    tkp, tki = TIMING_GAINS
+    for k in range(96):
+        start_cycle = cycle + 18 * k
+        stimulus.put(start_cycle - 1, 0, model.requirement_word(10, 7 * k - 300))
+        stimulus.block(start_cycle, 0, 10)
+
+        carrier = 11 + k % 2
+        if carrier == 11:
+            stimulus.put(start_cycle - 1, 1, model.requirement_word(11, 5 * k))
+            stimulus.block(start_cycle, 1, 11)
+        else:
+            stimulus.block(start_cycle, 1, 12, gaps=(start_cycle + 1,))
+            stimulus.put(start_cycle + 1, 1, model.requirement_word(12, -5 * k))
+
+        carrier = 13 + k % 2
+        if k % 12 == 4:
+            log2_len = 5 + (k // 12) % 2
+            word = model.mode_word(carrier, True, PSK8.index, log2_len, tkp, tki, PSK8.ckp, PSK8.cki)
+            if carrier == 13:
+                stimulus.put(start_cycle - 1, 2, word)
+                stimulus.block(start_cycle, 2, 13)
+            else:
+                stimulus.block(start_cycle, 2, 14, gaps=(start_cycle + 1,))
+                stimulus.put(start_cycle + 1, 2, word)
+        else:
+            stimulus.block(start_cycle, 2, carrier)
+
+        carrier = 15 + k % 2
+        if carrier == 15 and k in (40, 42):
+            stimulus.put(start_cycle - 1, 3, model.mode_word(15, k == 42, QPSK.index, 5, tkp, tki,
+                                                             QPSK.ckp, QPSK.cki))
+        if carrier == 16 and k in (30, 70):
+            stimulus.put(start_cycle + 5, 3, model.mode_word(16, True, QPSK.index, 7, tkp, tki,
+                                                             QPSK.ckp, QPSK.cki))
+            stimulus.block(start_cycle, 3, 16, gaps=(start_cycle + 5,))
+        else:
+            stimulus.block(start_cycle, 3, carrier)
+        if k in (47, 95):
+            cycle = quiet_request(stimulus, start_cycle + 20, lane=k % 4) - 18 * (k + 1)
+
+
+def run_requests(stimulus):
+    """Report requests (design review, case 4; interface, report requests): two in
+    adjacent cycles on one lane (one packet), two 40 cycles apart on two lanes
+    (one or two packets), four lanes in one cycle (one packet), two requests
+    during a packet (exactly one more), and packets sent against a receiver that
+    stalls."""
+    cycle = start(stimulus)
+    base = cycle
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in range(4):
+            words += typical(stimulus, lane, carrier, QPSK, log2_len=5, required=lane * 256)
+        cycle = max(cycle, stimulus.words_at(base, lane, words))
+
+    def traffic(cycle, count=60):
+        end = cycle
+        for lane in range(stimulus.lanes):
+            end = max(end, stimulus.blocks(cycle, lane, [k % 4 for k in range(count)]))
+        return end
+
+    # adjacent cycles on one lane (one packet), then 40 cycles apart on two lanes
+    end = traffic(cycle)
+    stimulus.request(end + REQUEST_GAP, 0)
+    stimulus.request(end + REQUEST_GAP + 1, 0)
+    end = traffic(end + REQUEST_GAP + 2 * PACKET_WAIT)
+    stimulus.request(end + REQUEST_GAP, 1)
+    stimulus.request(end + REQUEST_GAP + 40, 2)
+
+    # all lanes in one cycle
+    end = traffic(end + REQUEST_GAP + 2 * PACKET_WAIT)
+    for lane in range(stimulus.lanes):
+        stimulus.request(end + REQUEST_GAP, lane)
+
+    # during a packet, twice, against a stalling receiver
+    end = traffic(end + REQUEST_GAP + PACKET_WAIT)
+    first = end + REQUEST_GAP
+    stimulus.request(first, 3)
+    stimulus.request(first + 250, 2)
+    stimulus.request(first + 280, 1)
+    for j in range(first // 3, first // 3 + 600, 5):
+        stimulus.stall_hk(j, 2)
+    traffic(first + 4 * PACKET_WAIT, count=20)
+
+
+def run_rst_smp(stimulus):
+    """Sample-domain reset alone in mid-traffic with results in flight (design
+    review, case 5; interface, resets). Words sent during the reset, a request
+    among them, are ignored, the first cycle after it carries a word on every
+    lane, the counts restart from zero, and every carrier reads "no estimate"
+    until it has a new result."""
+    cycle = start(stimulus)
+    base = cycle
+    carriers = {}
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in range(6):
+            design = [QPSK, PSK8][carrier % 2]
+            carriers[(lane, carrier)] = design
+            words += typical(stimulus, lane, carrier, design, log2_len=4, required=carrier * 10)
+        cycle = max(cycle, stimulus.words_at(base, lane, words))
+
+    # traffic, a malformed sample, a packet
+    end = cycle
+    for lane in range(stimulus.lanes):
+        end = max(end, stimulus.blocks(cycle, lane, [k % 6 for k in range(120)]))
+    stimulus.put(end + 2, 1, model.sample_word(False, 0, 5, 5))
+    cycle = quiet_request(stimulus, end + 2)
+
+    # traffic cut by the reset, with words sent while it is asserted
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, [k % 6 for k in range(30)])
+    reset_at = end - 9
+    stimulus.reset_smp(reset_at, 12)
+    stimulus.put(reset_at + 10, 0, model.request_word())
+    stimulus.put(reset_at + 11, 2, model.mode_word(40, True, QPSK.index, 4, 0, 2, 6, 7))
+
+    # the first cycle after the reset carries a word on every lane
+    cycle = spread(stimulus, reset_at + 12, entry_words(DESIGNS))
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in range(3):
+            words += typical(stimulus, lane, carrier, carriers[(lane, carrier)], log2_len=4,
+                             required=-carrier * 10)
+        end = stimulus.words_at(cycle, lane, words)
+    cycle = end
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, [k % 3 for k in range(90)])
+    quiet_request(stimulus, end)
+
+
+def result_cycles(stimulus):
+    smp, _hk = stimulus.lines()
+    return sorted(result.cycle for result in model.Esno(stimulus.lanes).run(smp).results)
+
+
+def clear_edge(cycles, earliest, gap):
+    """Find the first smp cycle from earliest on that no result completes within gap before."""
+    edge = earliest
+    while any(edge - gap <= c <= edge + 8 for c in cycles):
+        edge += 3
+    return edge
+
+
+def run_rst_hk(stimulus):
+    """Housekeeping reset alone in mid-traffic (design review, cases 5 and 6;
+    interface, resets). The lanes keep running, results produced during the reset
+    are dropped and counted, the receiver is ready in the first cycle after it,
+    and every carrier reads "no estimate" until it has a new result. The edges
+    are placed as close to result completions as the report model's latency range
+    allows, so that the FIFO has been written before the reset."""
+    cycle = start(stimulus)
+    base = cycle
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in range(4):
+            words += typical(stimulus, lane, carrier, [QPSK, PSK8][carrier % 2],
+                             log2_len=4 if lane < 2 else 6, required=carrier * 32)
+        cycle = max(cycle, stimulus.words_at(base, lane, words))
+
+    # traffic, a packet
+    end = cycle
+    for lane in range(stimulus.lanes):
+        end = max(end, stimulus.blocks(cycle, lane, [k % 4 for k in range(100)]))
+    cycle = quiet_request(stimulus, end)
+
+    # long traffic with the reset inside it, at longer integrations
+    for lane in range(stimulus.lanes):
+        tkp, tki = TIMING_GAINS
+        for carrier in range(4):
+            design = [QPSK, PSK8][carrier % 2]
+            stimulus.put(cycle + carrier, lane, model.mode_word(carrier, True, design.index, 7 + lane % 2,
+                                                                tkp, tki, design.ckp, design.cki))
+    cycle += 8
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, [k % 4 for k in range(400)])
+    cycles = result_cycles(stimulus)
+    low, high = model.RESULT_LATENCY
+    gap = high + 2 * model.HK_EDGE
+    assert_at = clear_edge(cycles, cycle + 1600, gap)
+    release_at = clear_edge(cycles, assert_at + 900, gap)
+    if release_at > end - 1000:
+        raise ValueError("rst_hk: no room for the reset in the traffic")
+    start_hk = (assert_at + 2) // 3
+    stimulus.reset_hk(start_hk, (release_at + 2) // 3 - start_hk)
+    quiet_request(stimulus, end)
+
+
+def run_levels(stimulus):
+    """Carriers at different levels on one lane (design review, case 7): two 16APSK
+    carriers 6 dB apart on lanes 0 and 1, both of lane 0 locking, and two QPSK
+    carriers 6 dB apart on lanes 2 and 3."""
+    cycle = start(stimulus)
+    plan = {0: (APSK16, 24.0, 1000.0), 1: (APSK16, 22.0, 900.0),
+            2: (QPSK, 16.0, 1100.0), 3: (QPSK, 14.0, 1000.0)}
+    for lane, (design, esno, amplitude) in plan.items():
+        words = []
+        for carrier, level in ((0, amplitude), (1, amplitude / 2)):
+            words += typical(stimulus, lane, carrier, design, esno=esno, amplitude=level, log2_len=10,
+                             sps=stimulus.rng.uniform(2.039, 2.043),
+                             offset=stimulus.rng.uniform(-0.0003, 0.0003))
+        stimulus.words_at(cycle, lane, words)
+    cycle += 8
+    for phase in range(2):
+        for lane in range(stimulus.lanes):
+            end = stimulus.blocks(cycle, lane, [k % 2 for k in range(560)])
+        cycle = quiet_request(stimulus, end, lane=phase)
+
+
+def run_minlen(stimulus):
+    """Record queue and estimator rate (design review, case 8): every carrier of
+    every lane at the shortest integration, so that every lane completes a record
+    in nearly every block and all four lanes together. The entry used takes every
+    symbol after the first correction as locked, so that the second record of
+    every carrier gives a result and a lost record shows as "no estimate"."""
+    cycle = start(stimulus)
+    counting = Design("count", 4, QPSK.rings, lock_limit=0xFFFF, gains=(QPSK.ckp, QPSK.cki))
+    cycle = spread(stimulus, cycle, entry_words([counting]))
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in range(model.CARRIERS_PER_LANE):
+            words += typical(stimulus, lane, carrier, QPSK, log2_len=carrier % 5)
+            words[-2] = (words[-2] & ~(7 << 17)) | (counting.index << 17)
+        end = stimulus.words_at(cycle, lane, words)
+    cycle = end
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, [k % model.CARRIERS_PER_LANE for k in range(5 * 64)])
+    quiet_request(stimulus, end)
+
+
+def run_malformed(stimulus):
+    """Block acceptance rules 1 to 4 and the interface's malformed input table:
+    short and long blocks, a carrier change inside a block, first samples too
+    early, valid gaps, stray samples, samples of a disabled carrier and a
+    configuration word inside a block, with the counts read back below and at
+    saturation."""
+    cycle = start(stimulus)
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in range(4):
+            words += typical(stimulus, lane, carrier, QPSK, log2_len=5)
+        words += typical(stimulus, lane, 9, QPSK, log2_len=5, enable=False)
+        end = stimulus.words_at(cycle, lane, words)
+    cycle = end
+
+    def sample(cycle, lane, carrier, first=False):
+        i, q = stimulus.signals[(lane, carrier)].samples(1)[0]
+        stimulus.put(cycle, lane, model.sample_word(first, carrier, i, q))
+
+    for repeat in range(2):
+        # lane 0: short blocks, then a long block
+        at = cycle
+        for k in range(12):
+            stimulus.block(at, 0, k % 4, samples=5 + k % 7)
+            at += 16
+        at = stimulus.block(at, 0, 1, samples=20)
+        stimulus.block(at, 0, 2)
+
+        # lane 1: a foreign carrier inside a block, stray samples, a disabled carrier
+        at = cycle
+        for k in range(10):
+            stimulus.block(at, 1, k % 4)
+            at += 16
+            sample(at, 1, (k + 1) % 4)
+            at += 1
+        for k in range(6):
+            sample(at + k, 1, 9, first=(k == 0))
+        at += 16
+        stimulus.block(at, 1, 9)
+
+        # lane 2: first samples too early, each closing the open block
+        at = cycle
+        for k in range(8):
+            stimulus.block(at, 2, 0, samples=10)
+            at = stimulus.block(at + 10, 2, 1 + k % 3, samples=4) + 16
+
+        # lane 3: valid gaps and a configuration word inside a block
+        at = cycle
+        for k in range(10):
+            gaps = tuple(at + g for g in range(3, 40, 7))
+            at = stimulus.block(at, 3, k % 4, gaps=gaps)
+            stimulus.put(at, 3, model.requirement_word(k % 4, 17 * k))
+            at += 1 + 16
+        end = max(c for c, _lane in stimulus.words) + 1
+        cycle = quiet_request(stimulus, end, lane=repeat)
+
+        # enough stray samples to saturate the counts
+        if repeat == 0:
+            for k in range(300):
+                sample(cycle + k, 0, 1)
+                if k < 20:
+                    sample(cycle + k, 2, 2)
+            cycle += 400
+
+
+def run_compress(stimulus):
+    """Estimator under amplitude compression (specification, estimator): 16APSK and
+    32APSK, each at two compressions, one carrier per lane filling consecutive
+    blocks."""
+    cycle = start(stimulus)
+    plan = {0: (APSK16, 22.0, 0.05), 1: (APSK16, 22.0, 0.10), 2: (APSK32, 26.0, 0.05),
+            3: (APSK32, 26.0, 0.10)}
+    for lane, (design, esno, beta) in plan.items():
+        stimulus.words_at(cycle, lane, typical(stimulus, lane, 0, design, esno=esno, beta=beta,
+                                               log2_len=12, required=int(esno * 256)))
+    cycle += 4
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, [0] * 1480)
+    quiet_request(stimulus, end)
+
+
+RUNS = {
+    "workload": run_workload,
+    "blocks": run_blocks,
+    "config": run_config,
+    "requests": run_requests,
+    "rst_smp": run_rst_smp,
+    "rst_hk": run_rst_hk,
+    "levels": run_levels,
+    "minlen": run_minlen,
+    "malformed": run_malformed,
+    "compress": run_compress,
+}
+
+
+# Coverage checks
+
+def valid_carriers(packet):
+    carriers = set()
+    for w, word in enumerate(packet[3]):
+        for half, carrier in ((word & 0xFFFFFFFF, 2 * w), (word >> 32, 2 * w + 1)):
+            if half != (model.NO_ESTIMATE << 16) | model.NO_ESTIMATE:
+                carriers.add((carrier // model.CARRIERS_PER_LANE, carrier % model.CARRIERS_PER_LANE))
+    return carriers
+
+
+def check(name, top, expected):
+    """Raise when a run no longer covers what it was written for."""
+    headers = [packet[2] for packet in expected]
+    last = valid_carriers(expected[-1]) if expected else set()
+    malformed = sum(lane.malformed for lane in top.lanes)
+    failures = []
+    if name == "workload":
+        if any(lane.accepted < 23000 or lane.malformed for lane in top.lanes):
+            failures.append("a lane dropped samples or ran below one sample per cycle")
+        if len({result.carrier for result in top.results}) != model.CARRIERS_PER_LANE * top.lane_count:
+            failures.append("a carrier gave no result")
+    elif name in ("blocks", "config", "levels"):
+        if malformed:
+            failures.append("malformed samples")
+        locked = {result.carrier for result in top.results if result.esno != model.NO_ESTIMATE}
+        if name == "levels" and not {0, 1} <= locked:
+            failures.append("the two 16APSK carriers of lane 0 did not both lock")
+        if name == "blocks" and {lane for lane, _carrier in last} != set(range(top.lane_count)):
+            failures.append("a lane has no valid result")
+    elif name == "requests":
+        if [(p[0], p[1]) for p in expected] != [(1, 1), (1, 2), (1, 1), (1, 1), (1, 1)]:
+            failures.append("packet pattern changed")
+    elif name == "rst_smp":
+        before = valid_carriers(expected[0])
+        if not any(carrier >= 3 for _lane, carrier in before) or any(carrier >= 3 for _lane, carrier in last):
+            failures.append("no carrier lost its result to the reset")
+        if [header & 0xFF for header in headers] != [1, 0]:
+            failures.append("malformed count not cleared by the reset")
+    elif name == "rst_hk":
+        if not (headers[-1] >> 24) & 0xFFFF:
+            failures.append("no result dropped during the reset")
+    elif name == "minlen":
+        if len(last) != model.CARRIERS_PER_LANE * top.lane_count:
+            failures.append("a carrier has no result")
+    elif name == "malformed":
+        if [header & 0xFF for header in headers] != [46, 255]:
+            failures.append("malformed counts changed")
+    elif name == "compress":
+        if not {0, 1} & {lane for lane, _c in last} or not {2, 3} & {lane for lane, _c in last}:
+            failures.append("no 16APSK or no 32APSK estimate")
+    if failures:
+        raise AssertionError("%s: %s" % (name, ", ".join(failures)))
+
+
+# Case files
+
+def build(name, seed):
+    stimulus = Stimulus(name, seed)
+    RUNS[name](stimulus)
+    smp, hk = stimulus.lines()
+    top, expected = model.simulate(smp, hk, stimulus.lanes)
+    return stimulus, smp, hk, top, expected
+
+
+def summary(name, smp, top, expected):
+    records = sum(len(lane.records) for lane in top.lanes)
+    results = len(top.results)
+    valid = sum(1 for result in top.results if result.esno != model.NO_ESTIMATE)
+    packets = "+".join("%d" % minimum if minimum == maximum else "%d..%d" % (minimum, maximum)
+                       for minimum, maximum, _header, _words, _packet in expected)
+    return ("%-10s %6d cycles, %5d results (%5d valid), packets %s"
+            % (name, len(smp), results, valid, packets or "none"))
+
+
+def write_case(directory, name, smp, hk, expected):
+    with open(os.path.join(directory, name + ".smp"), "w") as handle:
+        handle.write(model.format_smp(smp))
+    with open(os.path.join(directory, name + ".hk"), "w") as handle:
+        handle.write(model.format_hk(hk))
+    with open(os.path.join(directory, name + ".exp"), "w") as handle:
+        handle.write(model.format_expected(expected))
+
+
+def main(argv=None):
+    import argparse
+    parser = argparse.ArgumentParser(prog="gen_cases.py")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("runs", nargs="*", choices=[[]] + sorted(RUNS), default=[])
+    args = parser.parse_args(argv)
+
+    names = args.runs or list(RUNS)
+    os.makedirs(args.out, exist_ok=True)
+    total = 0
+    for name in names:
+        _stimulus, smp, hk, top, expected = build(name, args.seed)
+        check(name, top, expected)
+        write_case(args.out, name, smp, hk, expected)
+        total += len(smp)
+        print(summary(name, smp, top, expected), flush=True)
+    print("%d smp cycles in %d runs" % (total, len(names)))
+    with open(os.path.join(args.out, "GENERATED"), "w") as handle:
+        handle.write("The .smp, .hk and .exp files here are generated by\n"
+                     "    python3 model/gen_cases.py --seed %d\n"
+                     "from the repository root. Do not edit them by hand.\n" % args.seed)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

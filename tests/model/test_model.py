@@ -1,0 +1,230 @@
+# Reference model self-tests
+import filecmp
+import hashlib
+import math
+import os
+import sys
+import tempfile
+import unittest
+from unittest import mock
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import esno_model as model  # noqa: E402
+import gen_cases  # noqa: E402
+
+# Digests of `esno_model.py vectors STAGE --count 300 --seed 1`. A change here
+# changes the arithmetic that the RTL is checked against.
+VECTOR_DIGESTS = {
+    "carrier_loop": "d9ce6d9f35b35931",
+    "cordic": "c3c46ff276fa779a",
+    "derotator": "7af97c9b8b5f0ebe",
+    "estimator": "c8acbe78f06fb3d2",
+    "farrow": "ca3f32bc5f4bc376",
+    "gardner": "623d3b92e4e3f559",
+    "moments": "6981500fd23ca56e",
+    "nco": "764ebc65f08b4cad",
+}
+
+
+def vector_mismatches():
+    mismatches = []
+    for stage, digest in VECTOR_DIGESTS.items():
+        text = "\n".join(model.vectors(stage, 300, 1))
+        if hashlib.sha256(text.encode()).hexdigest()[:16] != digest:
+            mismatches.append(stage)
+    return mismatches
+
+
+def truncate(v, k):
+    return v >> k
+
+
+def lane_stream(words_by_cycle, length=None):
+    length = length or max(words_by_cycle) + 1
+    lines = []
+    for cycle in range(length):
+        word = words_by_cycle.get(cycle)
+        lines.append((1, 1 if word is not None else 0, [word or 0, 0, 0, 0]))
+    return lines
+
+
+class Arithmetic(unittest.TestCase):
+    def test_rhu_rounds_half_up(self):
+        cases = [(5, 1, 3), (-5, 1, -2), (-3, 1, -1), (6, 2, 2), (-6, 2, -1), (-7, 2, -2), (7, 0, 7)]
+        for v, k, expected in cases:
+            self.assertEqual(model.rhu(v, k), expected, (v, k))
+        for v in range(-300, 300):
+            for k in range(1, 6):
+                self.assertEqual(model.rhu(v, k), math.floor(v / 2 ** k + 0.5))
+
+    def test_ranges(self):
+        self.assertEqual(model.sat(9000, 14), 8191)
+        self.assertEqual(model.sat(-9000, 14), -8192)
+        self.assertEqual(model.usat(-1, 12), 0)
+        self.assertEqual(model.usat(4096, 12), 4095)
+        self.assertEqual(model.swrap(0x8000, 16), -32768)
+        self.assertEqual(model.wrap(-1, 16), 0xFFFF)
+
+    def test_tables(self):
+        for k in range(1024):
+            self.assertEqual(model.COS[k], round(8191 * math.cos(2 * math.pi * k / 1024)))
+            self.assertEqual(model.SIN[k], round(8191 * math.sin(2 * math.pi * k / 1024)))
+        self.assertEqual(model.ATAN[:4], [8192, 4836, 2555, 1297])
+        self.assertEqual((model.LOG[0], model.LOG[255], model.EXP[0], model.EXP[255]),
+                         (0, 4084, 32768, 65359))
+
+    def test_farrow_on_a_ramp(self):
+        for mu in range(0, 4096, 97):
+            for slope in (-700, -3, 1, 250, 682):
+                a, b, c, d = (slope * k for k in (-1, 0, 1, 2))
+                self.assertLessEqual(abs(model.farrow(a, b, c, d, mu) - slope * mu / 4096), 1.0)
+        self.assertEqual(model.farrow(-2048, 2047, -2048, 2047, 0), 2047)
+
+    def test_cordic_against_float(self):
+        for k in range(360):
+            angle = 2 * math.pi * k / 360
+            z_i, z_q = round(9000 * math.cos(angle)), round(9000 * math.sin(angle))
+            _mag8, mag, theta = model.cordic(z_i, z_q)
+            expected = 4 * 9000 * math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(12))
+            self.assertLess(abs(mag - expected), 8)
+            error = (theta - angle / (2 * math.pi) * 65536 + 32768) % 65536 - 32768
+            self.assertLess(abs(error), 12)
+
+    def test_moment_terms(self):
+        self.assertEqual(model.moment_terms(0), (0, 0, 0, 0))
+        u, s2, s4, s6 = model.moment_terms((1 << 18) - 1)
+        self.assertEqual((u, s2), (4095, 4095 * 4095))
+        self.assertLess(s4, 1 << 32)
+        self.assertLess(s6, 1 << 32)
+
+    def test_estimator_on_exact_moments(self):
+        for design in gen_cases.TABLE.values():
+            entry = design.entry()
+            ka, k6 = design.kurtosis()
+            for esno_db in (4.0, 8.0, 11.0):
+                signal = 2000.0 ** 2
+                noise = signal / 10 ** (esno_db / 10)
+                count = 1 << 16
+                m2 = round(count * (signal + noise))
+                m4 = round(count * (ka * signal ** 2 + 4 * signal * noise + 2 * noise ** 2) / 2 ** 16)
+                m6 = round(count * (k6 * signal ** 3 + 9 * ka * signal ** 2 * noise
+                                    + 18 * signal * noise ** 2 + 6 * noise ** 3) / 2 ** 40)
+                esno, margin = model.estimate(m2, m4, m6, 16, False, 256, entry.weight_a,
+                                              entry.weight_b, entry.offset_c)
+                self.assertLess(abs(model.swrap(esno, 16) / 256 - esno_db), 0.1, (design.name, esno_db))
+                self.assertEqual(model.swrap(margin, 16), model.swrap(esno, 16) - 256)
+
+    def test_no_estimate(self):
+        no = (model.NO_ESTIMATE, model.NO_ESTIMATE)
+        self.assertEqual(model.estimate(0, 5, 5, 4, False, 0, 8192, 0, 0), no)
+        self.assertEqual(model.estimate(1 << 30, 1 << 30, 1 << 30, 10, True, 0, 8192, 0, 0), no)
+        self.assertEqual(model.estimate(1 << 20, (1 << 48) - 1, 0, 4, False, 0, 8192, 0, 0), no)
+
+
+class Vectors(unittest.TestCase):
+    def test_digests(self):
+        self.assertEqual(vector_mismatches(), [])
+
+    def test_truncation_is_caught(self):
+        with mock.patch.object(model, "rhu", truncate):
+            mismatches = vector_mismatches()
+        self.assertIn("farrow", mismatches)
+        self.assertIn("estimator", mismatches)
+
+    def test_line_format(self):
+        for stage, (inputs, outputs) in model.STAGES.items():
+            line = model.vectors(stage, 1, 7)[0].split()
+            self.assertEqual([len(f) for f in line], [(w + 3) // 4 for _n, w, _s in inputs + outputs])
+
+
+class Lane(unittest.TestCase):
+    def configured(self, extra):
+        words = {0: model.mode_word(3, True, 0, 4, 0, 2, 6, 7),
+                 1: model.mode_word(4, True, 0, 4, 0, 2, 6, 7)}
+        words.update(extra)
+        return model.Esno().run(lane_stream(words, max(words) + 40)).lanes[0]
+
+    def block(self, start, carrier, count=16):
+        return {start + k: model.sample_word(k == 0, carrier, 100, -100) for k in range(count)}
+
+    def test_long_block_and_foreign_samples(self):
+        words = self.block(10, 3, 18)
+        words[30] = model.sample_word(False, 4, 1, 1)
+        words[31] = model.sample_word(False, 9, 1, 1)
+        lane = self.configured(words)
+        self.assertEqual((lane.accepted, lane.malformed), (16, 3))
+
+    def test_early_first_sample_closes_the_block(self):
+        words = self.block(10, 3, 8)
+        words.update(self.block(20, 4, 6))
+        words[26] = model.sample_word(False, 3, 1, 1)
+        words.update(self.block(36, 4))
+        lane = self.configured(words)
+        self.assertEqual(lane.blocks, 2)
+        self.assertEqual(lane.malformed, 7)
+
+    def test_gaps_and_disabled_carriers(self):
+        words = {10 + 2 * k: model.sample_word(k == 0, 3, 5, 5) for k in range(16)}
+        words.update(self.block(60, 9))
+        lane = self.configured(words)
+        self.assertEqual((lane.accepted, lane.malformed), (16, 0))
+
+    def test_loop_latency(self):
+        state = model.CarrierState()
+        block = model.Block(0, 0, model.CarrierConfig(), model.Entry())
+        lane = model.Esno().lanes[0]
+        state.timing_pending.append((20, 1000, 0))
+        lane.process(20, state, block, 0, 0)
+        self.assertEqual(state.timing_pending[0], (20, 1000, 0))
+        eta = state.eta
+        lane.process(21, state, block, 0, 0)
+        self.assertEqual(state.eta, model.wrap(model.usat(eta + 1000, 16) - state.step, 16))
+
+
+class Reports(unittest.TestCase):
+    def run_requests(self, request_cycles, results=()):
+        top = model.Esno()
+        top.run([(0, 0, [0] * 4)] * 4 + [(1, 0, [0] * 4)] * 3000)
+        top.requests = [(cycle, lane, 1, 0) for cycle, lane in request_cycles]
+        for cycle, carrier in results:
+            top.results.append(model.Result(cycle, carrier, 0x0100, 0x0100, None))
+        return model.expected_packets(top, [(1, 1)] * 1200)
+
+    def test_merging(self):
+        self.assertEqual([(p[0], p[1]) for p in self.run_requests([(100, 0), (100, 3)])], [(1, 1)])
+        self.assertEqual([(p[0], p[1]) for p in self.run_requests([(100, 0), (116, 0)])], [(1, 1)])
+        self.assertEqual([(p[0], p[1]) for p in self.run_requests([(100, 0), (140, 0)])], [(1, 2)])
+        packets = self.run_requests([(100, 0), (350, 1), (380, 2)])
+        self.assertEqual([(p[0], p[1]) for p in packets], [(1, 1), (1, 1)])
+
+    def test_request_margin(self):
+        packets = self.run_requests([(400, 0)], results=[(200, 5)])
+        self.assertEqual(packets[0][3][2] & 0xFFFFFFFF00000000, 0x0100010000000000)
+        with self.assertRaises(model.ModelError):
+            self.run_requests([(400, 0)], results=[(300, 5)])
+
+
+class Cases(unittest.TestCase):
+    def test_coverage_check_fails_on_another_run(self):
+        _stimulus, _smp, _hk, top, expected = gen_cases.build("malformed", 1)
+        gen_cases.check("malformed", top, expected)
+        with self.assertRaises(AssertionError):
+            gen_cases.check("minlen", top, expected)
+
+    def test_cases_are_current(self):
+        directory = os.path.join(ROOT, "tests", "cases")
+        names = sorted(gen_cases.RUNS)
+        with tempfile.TemporaryDirectory() as scratch:
+            gen_cases.main(["--out", scratch])
+            for name in names:
+                for suffix in (".smp", ".hk", ".exp"):
+                    path = os.path.join(directory, name + suffix)
+                    self.assertTrue(os.path.exists(path), path)
+                    self.assertTrue(filecmp.cmp(path, os.path.join(scratch, name + suffix), shallow=False),
+                                    "%s is not what the generator writes" % path)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
