@@ -1,0 +1,270 @@
+// Carrier recovery stage
+module carrier_stage
+  import esno_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 blk_start,
+  input  logic                 blk_tag,
+  input  logic                 load,
+  input  carrier_state_t       load_state,
+  input  logic [2:0]           load_ckp,
+  input  logic [2:0]           load_cki,
+  input  constellation_t       load_table,
+  input  logic                 sym_valid,
+  input  logic                 sym_tag,
+  input  logic [13:0]          sym_i,
+  input  logic [13:0]          sym_q,
+  output carrier_state_t       bank0_state,
+  output carrier_state_t       bank1_state,
+  output logic                 mag_valid,
+  output logic                 mag_tag,
+  output logic                 mag_locked,
+  output logic [17:0]          mag,
+  output logic                 mom_start,
+  output logic                 mom_tag
+);
+
+  localparam int MAG_DELAY = 10;
+  localparam int ERROR_DELAY = 11;
+
+  // Constellation fields that the carrier loop reads
+  typedef struct packed {
+    logic [1:0]  rings;
+    logic [4:0]  points0;
+    logic [4:0]  points1;
+    logic [4:0]  points2;
+    logic [15:0] offset0;
+    logic [15:0] offset1;
+    logic [15:0] offset2;
+    logic [15:0] ratio0;
+    logic [15:0] ratio1;
+    logic [15:0] lock_limit;
+  } ring_table_t;
+
+  carrier_state_t bank_state [0:1];
+  logic [2:0]     bank_ckp   [0:1];
+  logic [2:0]     bank_cki   [0:1];
+  ring_table_t    bank_table [0:1];
+  ring_table_t    load_rings;
+
+  logic           symbol_opens;
+  carrier_state_t symbol_state;
+  logic [15:0]    symbol_limit;
+  logic           symbol_locked;
+
+  logic                derotated_valid;
+  logic                derotated_tag;
+  logic signed [14:0]  derotated_i;
+  logic signed [14:0]  derotated_q;
+
+  logic signed [18:0]  mag8;
+  logic                cordic_valid;
+  logic                cordic_tag;
+  logic                detect_valid;
+  logic                detect_tag;
+  ring_table_t         detect_table;
+  ring_table_t         fold_table;
+  logic [15:0]         theta;
+
+  logic                level_write;
+  logic                level_tag;
+  logic [15:0]         level_next;
+  logic                error_valid;
+  logic                error_tag;
+  logic signed [15:0]  error;
+  logic [15:0]         phase_correction;
+  logic                phase_round;
+  logic [15:0]         freq_correction;
+  logic                freq_round;
+  logic                error_sign;
+  logic [5:0]          error_low_bias;
+  logic [15:0]         error_high;
+
+  logic [MAG_DELAY-1:0] locked_delay;
+  logic [MAG_DELAY-1:0] start_delay;
+  logic [MAG_DELAY-1:0] start_tag_delay;
+
+  assign load_rings = '{
+    rings:      load_table.rings,
+    points0:    load_table.points0,
+    points1:    load_table.points1,
+    points2:    load_table.points2,
+    offset0:    load_table.offset0,
+    offset1:    load_table.offset1,
+    offset2:    load_table.offset2,
+    ratio0:     load_table.ratio0,
+    ratio1:     load_table.ratio1,
+    lock_limit: load_table.lock_limit
+  };
+
+  // Read the symbol's bank, bypassing a load in the switch cycle
+  assign symbol_opens = blk_start && blk_tag == sym_tag;
+  assign symbol_state = (symbol_opens && load) ? load_state : bank_state[sym_tag];
+  assign symbol_limit = symbol_opens ? load_rings.lock_limit : bank_table[sym_tag].lock_limit;
+  assign symbol_locked = symbol_state.lock_metric < symbol_limit;
+
+  derotator derotate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (sym_valid),
+    .in_tag    (sym_tag),
+    .in_i      (sym_i),
+    .in_q      (sym_q),
+    .phase     (symbol_state.phase),
+    .out_valid (derotated_valid),
+    .out_tag   (derotated_tag),
+    .out_i     (derotated_i),
+    .out_q     (derotated_q)
+  );
+
+  cordic_vectoring vector (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (derotated_valid),
+    .in_tag     (derotated_tag),
+    .in_i       (derotated_i),
+    .in_q       (derotated_q),
+    .mag8_valid (detect_valid),
+    .mag8_tag   (detect_tag),
+    .mag8       (mag8),
+    .out_valid  (cordic_valid),
+    .out_tag    (cordic_tag),
+    .mag        (mag),
+    .theta      (theta)
+  );
+
+  assign detect_table = bank_table[detect_tag];
+  assign fold_table = bank_table[cordic_tag];
+
+  ring_detector detect (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .in_valid         (detect_valid),
+    .in_tag           (detect_tag),
+    .mag8             (mag8),
+    .level            (bank_state[detect_tag].level),
+    .rings            (detect_table.rings),
+    .ratio0           (detect_table.ratio0),
+    .ratio1           (detect_table.ratio1),
+    .level_write      (level_write),
+    .level_tag        (level_tag),
+    .level_next       (level_next),
+    .theta            (theta),
+    .points0          (fold_table.points0),
+    .points1          (fold_table.points1),
+    .points2          (fold_table.points2),
+    .offset0          (fold_table.offset0),
+    .offset1          (fold_table.offset1),
+    .offset2          (fold_table.offset2),
+    .ckp              (bank_ckp[cordic_tag]),
+    .cki              (bank_cki[cordic_tag]),
+    .error_valid      (error_valid),
+    .error_tag        (error_tag),
+    .error            (error),
+    .phase_correction (phase_correction),
+    .phase_round      (phase_round),
+    .freq_correction  (freq_correction),
+    .freq_round       (freq_round)
+  );
+
+  // Split |e_c| + 16 at bit 5 for the lock metric. |e_c| is the inverted error
+  // plus its sign, so only the low five bits need an adder ahead of the update.
+  assign error_sign = error[15];
+  assign error_low_bias = 6'(error[4:0] ^ {5{error_sign}}) + 6'd16 + 6'(error_sign);
+  assign error_high = 16'(error[15:5] ^ {11{error_sign}});
+
+  // Update each bank
+  for (genvar bank = 0; bank < 2; bank++) begin : banks
+    logic           switching;
+    logic           loading;
+    logic           advancing;
+    logic           correcting;
+    carrier_state_t base;
+    logic [15:0]    phase_step;
+    logic [15:0]    phase_adjust;
+    logic           phase_adjust_round;
+    logic           lock_borrow;
+    logic [15:0]    lock_next;
+    carrier_state_t next;
+
+    assign switching = blk_start && blk_tag == bank;
+    assign loading = switching && load;
+    assign advancing = sym_valid && sym_tag == bank;
+    assign correcting = error_valid && error_tag == bank;
+    assign base = loading ? load_state : bank_state[bank];
+
+    assign phase_step = advancing ? base.freq : 16'd0;
+    assign phase_adjust = correcting ? phase_correction : 16'd0;
+    assign phase_adjust_round = correcting && phase_round;
+
+    // Take lock_metric + rhu(|e_c| - lock_metric, 5) apart like the level. A
+    // correction never lands in a bank that is loading, so the bank feeds it
+    // directly and the load select stays off this path.
+    assign lock_borrow = error_low_bias[4:0] < bank_state[bank].lock_metric[4:0];
+    assign lock_next = bank_state[bank].lock_metric - 16'(bank_state[bank].lock_metric[15:5])
+                     + error_high + 16'(error_low_bias[5]) - 16'(lock_borrow);
+
+    always_comb begin
+      next = base;
+      next.phase = base.phase + phase_step + phase_adjust + 16'(phase_adjust_round);
+      if (correcting) begin
+        next.freq = bank_state[bank].freq + freq_correction + 16'(freq_round);
+        next.lock_metric = lock_next;
+      end
+      if (level_write && level_tag == bank) begin
+        next.level = level_next;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_state[bank] <= '{phase: 16'd0, freq: 16'd0, level: 16'd0, lock_metric: LOCK_METRIC_RESET};
+        bank_ckp[bank] <= 3'd0;
+        bank_cki[bank] <= 3'd0;
+        bank_table[bank] <= '0;
+      end else begin
+        bank_state[bank] <= next;
+        if (switching) begin
+          bank_ckp[bank] <= load_ckp;
+          bank_cki[bank] <= load_cki;
+          bank_table[bank] <= load_rings;
+        end
+      end
+    end
+  end
+
+  assign bank0_state = bank_state[0];
+  assign bank1_state = bank_state[1];
+
+  // Delay the lock flag and the block start to cycle 10
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_delay <= '0;
+      start_delay <= '0;
+      start_tag_delay <= '0;
+    end else begin
+      locked_delay <= {locked_delay[MAG_DELAY-2:0], symbol_locked};
+      start_delay <= {start_delay[MAG_DELAY-2:0], blk_start};
+      start_tag_delay <= {start_tag_delay[MAG_DELAY-2:0], blk_tag};
+    end
+  end
+
+  assign mag_valid = cordic_valid;
+  assign mag_tag = cordic_tag;
+  assign mag_locked = locked_delay[MAG_DELAY-1];
+  assign mom_start = start_delay[MAG_DELAY-1];
+  assign mom_tag = start_tag_delay[MAG_DELAY-1];
+
+  // Check that every error lands exactly 11 cycles after its symbol
+  loop_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    error_valid == ($past(sym_valid, ERROR_DELAY) === 1'b1));
+
+  loop_latency_tag: assert property (@(posedge clk) disable iff (!rst_n)
+    error_valid |-> error_tag == $past(sym_tag, ERROR_DELAY));
+
+  // Check that a loaded bank has settled
+  settled_load: assert property (@(posedge clk) disable iff (!rst_n)
+    !(blk_start && load && ((error_valid && error_tag == blk_tag) || (level_write && level_tag == blk_tag))));
+
+endmodule

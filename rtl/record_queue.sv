@@ -1,0 +1,48 @@
+// Two-entry record queue
+module record_queue (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                in_valid,
+  input  esno_pkg::record_t   in_record,
+  output logic                out_valid,
+  output esno_pkg::record_t   out_record,
+  input  logic                out_ready
+);
+
+  esno_pkg::record_t entry [2];
+  logic [1:0]        valid;
+  logic              read_slot;
+  logic              write_slot;
+  logic              take;
+  logic              put;
+
+  assign take = out_ready & valid[read_slot];
+  assign put  = in_valid & ~valid[write_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid      <= '0;
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+      entry[0]   <= '0;
+      entry[1]   <= '0;
+    end else begin
+      if (take) begin
+        valid[read_slot] <= 1'b0;
+        read_slot        <= ~read_slot;
+      end
+      if (put) begin
+        valid[write_slot] <= 1'b1;
+        entry[write_slot] <= in_record;
+        write_slot        <= ~write_slot;
+      end
+    end
+  end
+
+  assign out_valid  = valid[read_slot];
+  assign out_record = entry[read_slot];
+
+  // Two entries cover the worst record rate of a lane
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !valid[write_slot]);
+
+endmodule

@@ -1,0 +1,152 @@
+// Result FIFO from clk_smp to clk_hk
+module result_fifo (
+  input  logic              write_clk,
+  input  logic              write_rst_n,
+  input  logic              count_rst_n,
+  input  logic              scan_en,
+  input  logic              result_valid,
+  input  esno_pkg::result_t result,
+  input  logic              marker_valid,
+  input  esno_pkg::result_t marker,
+  output logic              marker_ready,
+  output logic [15:0]       dropped_results,
+  input  logic              read_clk,
+  input  logic              read_rst_n,
+  output logic              read_valid,
+  output esno_pkg::result_t read_entry,
+  input  logic              read_pop
+);
+
+  import esno_pkg::*;
+
+  localparam int DEPTH = 16;
+
+  // An entry holds a result (carrier, Es/No, margin) or a marker (three counts)
+  typedef struct packed {
+    logic        marker;
+    logic [40:0] payload;
+  } entry_t;
+
+  // Write results at once and markers when there is room
+  logic [4:0] write_binary;
+  logic [4:0] write_gray;
+  logic [4:0] read_gray_synced;
+  logic       write_open;
+  logic       full;
+  logic       write_result;
+  logic       write_marker;
+  logic       write;
+  entry_t     write_entry;
+
+  assign full = (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
+  assign write_result = result_valid && write_open && !full;
+  assign write_marker = !result_valid && marker_valid && write_open && !full;
+  assign write = write_result || write_marker;
+  assign marker_ready = write_marker;
+
+  always_comb begin
+    write_entry.marker = !result_valid;
+    if (result_valid) begin
+      write_entry.payload = {result.carrier, result.esno, result.margin};
+    end else begin
+      write_entry.payload = {1'b0, marker.dropped_results, marker.dropped_config, marker.malformed};
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_open <= 1'b0;
+      write_binary <= '0;
+      write_gray <= '0;
+    end else begin
+      write_open <= 1'b1;
+      if (write) begin
+        write_binary <= write_binary + 1'b1;
+        write_gray <= (write_binary + 1'b1) ^ ((write_binary + 1'b1) >> 1);
+      end
+    end
+  end
+
+  // Count results lost at a full or resetting FIFO; only the sample-domain reset clears it
+  always_ff @(posedge write_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      dropped_results <= '0;
+    end else if (result_valid && !write_result && dropped_results != 16'hFFFF) begin
+      dropped_results <= dropped_results + 1'b1;
+    end
+  end
+
+  // Store each entry behind its own clock gate
+  entry_t storage [DEPTH];
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk       (write_clk),
+      .enable    (write && write_binary[3:0] == 4'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    entry_t held;
+
+    always_ff @(posedge entry_clk) begin
+      held <= write_entry;
+    end
+
+    assign storage[index] = held;
+  end
+
+  // Pointer crossings
+  logic [4:0] read_binary;
+  logic [4:0] read_gray;
+  logic [4:0] write_gray_synced;
+
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_sync
+    sync_2ff u_read_to_write (
+      .clk   (write_clk),
+      .rst_n (write_rst_n),
+      .d     (read_gray[bit_index]),
+      .q     (read_gray_synced[bit_index])
+    );
+
+    sync_2ff u_write_to_read (
+      .clk   (read_clk),
+      .rst_n (read_rst_n),
+      .d     (write_gray[bit_index]),
+      .q     (write_gray_synced[bit_index])
+    );
+  end
+
+  // Read side
+  entry_t head;
+
+  assign read_valid = (read_gray != write_gray_synced);
+  assign head = storage[read_binary[3:0]];
+
+  always_comb begin
+    read_entry = '0;
+    read_entry.marker = head.marker;
+    if (head.marker) begin
+      read_entry.dropped_results = head.payload[39:24];
+      read_entry.dropped_config = head.payload[23:8];
+      read_entry.malformed = head.payload[7:0];
+    end else begin
+      read_entry.carrier = head.payload[40:32];
+      read_entry.esno = head.payload[31:16];
+      read_entry.margin = head.payload[15:0];
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (read_pop && read_valid) begin
+      read_binary <= read_binary + 1'b1;
+      read_gray <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
+    end
+  end
+
+endmodule

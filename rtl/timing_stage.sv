@@ -1,0 +1,280 @@
+// Timing recovery stage
+module timing_stage
+  import esno_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          in_valid,
+  input  logic          in_first,
+  input  logic          in_tag,
+  input  logic [11:0]   in_i,
+  input  logic [11:0]   in_q,
+  input  logic          load,
+  input  timing_state_t load_state,
+  input  logic [2:0]    load_tkp,
+  input  logic [2:0]    load_tki,
+  output timing_state_t bank0_state,
+  output timing_state_t bank1_state,
+  output logic          sym_valid,
+  output logic          sym_tag,
+  output logic [13:0]   sym_i,
+  output logic [13:0]   sym_q,
+  output logic          blk_start,
+  output logic          blk_tag
+);
+
+  localparam logic signed [18:0] STEP_LOWEST = 19'sh0E000;
+  localparam logic signed [18:0] STEP_HIGHEST = 19'sh10000;
+
+  typedef struct packed {
+    logic [2:0] tkp;
+    logic [2:0] tki;
+  } gains_t;
+
+  localparam timing_state_t BANK_RESET = '{
+    hist0: '0,
+    hist1: '0,
+    hist2: '0,
+    eta: '0,
+    step: STEP_RESET,
+    half: 1'b0,
+    prev_on_i: '0,
+    prev_on_q: '0,
+    prev_mid_i: '0,
+    prev_mid_q: '0
+  };
+
+  timing_state_t      bank [2];
+  timing_state_t      bank_next [2];
+  gains_t             bank_gains [2];
+  logic [1:0]         sample_in_bank;
+  logic [1:0]         load_in_bank;
+  logic [1:0]         correct_in_bank;
+  logic [1:0]         write_on_in_bank;
+  logic [1:0]         write_mid_in_bank;
+
+  logic               switch_0;
+  logic               load_0;
+  timing_state_t      tagged_0;
+  timing_state_t      current_0;
+  gains_t             gains_0;
+  logic               strobe_0;
+  logic               on_time_0;
+  logic               mid_0;
+  logic [16:0]        eta_rounded_0;
+  logic [11:0]        mu_0;
+  logic [23:0]        sample_0;
+
+  logic               on_time_delay [1:8];
+  logic               mid_delay [1:8];
+  logic               first_delay [1:8];
+  logic               tag_delay [1:8];
+  gains_t             gains_delay [1:11];
+
+  logic signed [13:0] y_i;
+  logic signed [13:0] y_q;
+  logic [13:0]        prev_on_i_8;
+  logic [13:0]        prev_on_q_8;
+  logic [13:0]        prev_mid_i_8;
+  logic [13:0]        prev_mid_q_8;
+
+  logic               error_valid;
+  logic               error_tag;
+  logic signed [15:0] error;
+  gains_t             gains_11;
+  logic signed [16:0] error_doubled;
+  logic signed [16:0] eta_shifted;
+  logic signed [16:0] step_shifted;
+  logic signed [15:0] eta_delta;
+  logic               eta_carry;
+  logic signed [15:0] step_delta;
+  logic               step_carry;
+
+  // select the bank state for this sample
+  assign switch_0 = in_valid & in_first;
+  assign load_0 = switch_0 & load;
+  assign tagged_0 = in_tag ? bank[1] : bank[0];
+  assign current_0 = load_0 ? load_state : tagged_0;
+  assign gains_0 = switch_0 ? gains_t'({load_tkp, load_tki}) : bank_gains[in_tag];
+  assign sample_0 = {in_i, in_q};
+
+  // form strobe and mu from the NCO phase
+  assign strobe_0 = in_valid & ({1'b0, current_0.eta} < current_0.step);
+  assign on_time_0 = strobe_0 & ~current_0.half;
+  assign mid_0 = strobe_0 & current_0.half;
+  assign eta_rounded_0 = {1'b0, current_0.eta} + 17'd8;
+  assign mu_0 = eta_rounded_0[16] ? 12'hFFF : eta_rounded_0[15:4];
+
+  // interpolate over the window (hist2, hist1, hist0, sample)
+  farrow_interpolator interpolator (
+    .clk  (clk),
+    .a_i  (current_0.hist2[23:12]),
+    .a_q  (current_0.hist2[11:0]),
+    .b_i  (current_0.hist1[23:12]),
+    .b_q  (current_0.hist1[11:0]),
+    .c_i  (current_0.hist0[23:12]),
+    .c_q  (current_0.hist0[11:0]),
+    .d_i  (in_i),
+    .d_q  (in_q),
+    .mu   (mu_0),
+    .y_i  (y_i),
+    .y_q  (y_q)
+  );
+
+  // carry strobe, tag and gains along the pipeline
+  // Carry the gains with each sample, so that an error is scaled by its own block's gains after a switch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= 8; stage++) begin
+        on_time_delay[stage] <= 1'b0;
+        mid_delay[stage] <= 1'b0;
+        first_delay[stage] <= 1'b0;
+        tag_delay[stage] <= 1'b0;
+      end
+      for (int stage = 1; stage <= 11; stage++) begin
+        gains_delay[stage] <= '0;
+      end
+    end else begin
+      on_time_delay[1] <= on_time_0;
+      mid_delay[1] <= mid_0;
+      first_delay[1] <= switch_0;
+      tag_delay[1] <= in_tag;
+      gains_delay[1] <= gains_0;
+      for (int stage = 2; stage <= 8; stage++) begin
+        on_time_delay[stage] <= on_time_delay[stage-1];
+        mid_delay[stage] <= mid_delay[stage-1];
+        first_delay[stage] <= first_delay[stage-1];
+        tag_delay[stage] <= tag_delay[stage-1];
+      end
+      for (int stage = 2; stage <= 11; stage++) begin
+        gains_delay[stage] <= gains_delay[stage-1];
+      end
+    end
+  end
+
+  // send symbols and block starts at cycle 8
+  assign sym_valid = on_time_delay[8];
+  assign sym_tag = tag_delay[8];
+  assign sym_i = y_i;
+  assign sym_q = y_q;
+  assign blk_start = first_delay[8];
+  assign blk_tag = tag_delay[8];
+
+  // form the Gardner error with the history of the interpolant's bank
+  assign prev_on_i_8 = tag_delay[8] ? bank[1].prev_on_i : bank[0].prev_on_i;
+  assign prev_on_q_8 = tag_delay[8] ? bank[1].prev_on_q : bank[0].prev_on_q;
+  assign prev_mid_i_8 = tag_delay[8] ? bank[1].prev_mid_i : bank[0].prev_mid_i;
+  assign prev_mid_q_8 = tag_delay[8] ? bank[1].prev_mid_q : bank[0].prev_mid_q;
+
+  gardner_detector detector (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .on_time     (on_time_delay[8]),
+    .tag         (tag_delay[8]),
+    .y_i         (y_i),
+    .y_q         (y_q),
+    .prev_on_i   (prev_on_i_8),
+    .prev_on_q   (prev_on_q_8),
+    .prev_mid_i  (prev_mid_i_8),
+    .prev_mid_q  (prev_mid_q_8),
+    .error_valid (error_valid),
+    .error_tag   (error_tag),
+    .error       (error)
+  );
+
+  // shift the error by the gains, rounding through the carry-in of the bank adders
+  assign gains_11 = gains_delay[11];
+  assign error_doubled = {error, 1'b0};
+  assign eta_shifted = error_doubled >>> gains_11.tkp;
+  assign step_shifted = error_doubled >>> (gains_11.tki + 4'd4);
+  assign eta_delta = eta_shifted[16:1];
+  assign eta_carry = eta_shifted[0];
+  assign step_delta = step_shifted[16:1];
+  assign step_carry = step_shifted[0];
+
+  // update both banks
+  for (genvar index = 0; index < 2; index++) begin : banks
+    timing_state_t      base;
+    logic [15:0]        eta_sampled;
+    logic signed [17:0] eta_sum;
+    logic signed [18:0] step_sum;
+
+    assign sample_in_bank[index] = in_valid & (in_tag == index[0]);
+    assign load_in_bank[index] = load_0 & (in_tag == index[0]);
+    assign correct_in_bank[index] = error_valid & (error_tag == index[0]);
+    assign write_on_in_bank[index] = on_time_delay[8] & (tag_delay[8] == index[0]);
+    assign write_mid_in_bank[index] = mid_delay[8] & (tag_delay[8] == index[0]);
+
+    assign base = load_in_bank[index] ? load_state : bank[index];
+
+    // advance the phase for the sample, then add the correction
+    // Saturate instead of wrapping, because a wrap would add or drop a strobe and swap the halves.
+    assign eta_sampled = sample_in_bank[index] ? base.eta - base.step[15:0] : base.eta;
+    assign eta_sum = 18'(eta_sampled) + 18'(eta_delta) + 18'(eta_carry);
+
+    // correct and clamp the step
+    // Subtract the error, because a late strobe gives a negative error and needs a larger step.
+    assign step_sum = 19'(base.step) - 19'(step_delta) - 19'(step_carry);
+
+    always_comb begin
+      bank_next[index] = base;
+      bank_next[index].eta = eta_sampled;
+      if (correct_in_bank[index]) begin
+        if (eta_sum < 18'sd0) begin
+          bank_next[index].eta = 16'h0000;
+        end else if (eta_sum > 18'sd65535) begin
+          bank_next[index].eta = 16'hFFFF;
+        end else begin
+          bank_next[index].eta = eta_sum[15:0];
+        end
+        if (step_sum < STEP_LOWEST) begin
+          bank_next[index].step = STEP_LOWEST[16:0];
+        end else if (step_sum > STEP_HIGHEST) begin
+          bank_next[index].step = STEP_HIGHEST[16:0];
+        end else begin
+          bank_next[index].step = step_sum[16:0];
+        end
+      end
+      if (sample_in_bank[index]) begin
+        bank_next[index].half = base.half ^ strobe_0;
+        bank_next[index].hist2 = base.hist1;
+        bank_next[index].hist1 = base.hist0;
+        bank_next[index].hist0 = sample_0;
+      end
+      if (write_on_in_bank[index]) begin
+        bank_next[index].prev_on_i = y_i;
+        bank_next[index].prev_on_q = y_q;
+      end
+      if (write_mid_in_bank[index]) begin
+        bank_next[index].prev_mid_i = y_i;
+        bank_next[index].prev_mid_q = y_q;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank[index] <= BANK_RESET;
+        bank_gains[index] <= '0;
+      end else begin
+        bank[index] <= bank_next[index];
+        if (switch_0 && in_tag == index[0]) begin
+          bank_gains[index] <= gains_t'({load_tkp, load_tki});
+        end
+      end
+    end
+  end
+
+  assign bank0_state = bank[0];
+  assign bank1_state = bank[1];
+
+  // check the loop and symbol latencies
+  // Check from the result back to its sample, so that samples flushed by a reset need no exception.
+  for (genvar index = 0; index < 2; index++) begin : latency_checks
+    assert property (@(posedge clk) disable iff (!rst_n)
+      correct_in_bank[index] |-> $past(on_time_delay[1] && tag_delay[1] == index[0], 10));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    sym_valid |-> $past(on_time_0, 8) && sym_tag == $past(in_tag, 8));
+
+endmodule

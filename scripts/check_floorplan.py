@@ -1,0 +1,306 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SIDES = [
+    (r"clk_smp|rst_smp_n|chan_valid\[\d+\]|chan_data\[\d+\]", "north"),
+    (r"wb_in\[\d+\]", "west"),
+    (r"wb_out\[\d+\]", "east"),
+    (r"clk_hk|rst_hk_n|rpt_\w+(\[\d+\])?|scan_\w+(\[\d+\])?", "south"),
+]
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'}  {text}", flush=True)
+        if not ok:
+            self.failures += 1
+
+
+def read_settings(config):
+    settings = {}
+    for line in config.read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        macro = None
+        for line in Path(lef).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"]:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": []}
+    section = None
+    statement = []
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                design["dbu"] = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
+                design["die"] = numbers
+            elif words[0] == "ROW":
+                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                design["rows"].append((x, y, x + count * step))
+            elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                section = None
+            elif section:
+                statement += words
+                if words[-1] == ";":
+                    store(design, section, statement)
+                    statement = []
+    return design
+
+
+def store(design, section, words):
+    name = words[1].replace("\\", "")
+    if section == "COMPONENTS":
+        place = None
+        halo = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED"):
+                place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+            elif word == "HALO":
+                halo = [int(w) for w in words[index + 1:index + 5]]
+        design["components"][name] = {"master": words[2], "place": place, "halo": halo}
+    elif section == "PINS":
+        layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED"):
+                place = (int(words[index + 2]), int(words[index + 3]))
+        design["pins"][name] = {"layer": layer, "place": place, "net": words[words.index("NET") + 1].replace("\\", "")}
+    elif section == "NETS":
+        connections = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", " ".join(words))
+        design["nets"][name] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
+    parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--lef", action="append", required=True, help="LEF files with the cell sizes")
+    args = parser.parse_args()
+    check = Check()
+
+    print(f"Reading {args.config}", flush=True)
+    settings = read_settings(Path(args.config))
+    lanes = int(settings.get("LANES", "0"))
+    halo = float(settings.get("MACRO_PLACE_HALO", "0").split()[0])
+    utilization = float(settings.get("CORE_UTILIZATION_TARGET", "0"))
+
+    # Flow settings
+    check.result(settings.get("MAX_ROUTING_LAYER") == "Metal5",
+                 f"signals route up to Metal5 (MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')})")
+    check.result(settings.get("DIE_ASPECT_RATIO") == "2", f"die aspect ratio 2 (setting {settings.get('DIE_ASPECT_RATIO')})")
+    check.result(abs(utilization - 62) < 0.5, f"starting utilization target 62% (setting {utilization:g}%)")
+    check.result(abs(halo - 40) < 0.5, f"SRAM halo 40 um (setting {halo:g} um)")
+    check.result(settings.get("SCAN_CHAINS") == "16", f"16 scan chains (setting {settings.get('SCAN_CHAINS')})")
+    check.result(2 <= lanes <= 5, f"LANES {lanes} within 2 to 5")
+
+    sizes = read_sizes(args.lef)
+    for label, path in (("floorplan", args.floorplan), ("placed", args.placed)):
+        print(f"Reading {path}", flush=True)
+        design = read_def(path)
+        dbu = design["dbu"]
+        die = [value / dbu for value in design["die"]]
+        width, height = die[2] - die[0], die[3] - die[1]
+        core = [min(r[0] for r in design["rows"]) / dbu, min(r[1] for r in design["rows"]) / dbu,
+                max(r[2] for r in design["rows"]) / dbu, max(r[1] for r in design["rows"]) / dbu + 3.78]
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        area = 0.0
+        for component in design["components"].values():
+            if component["master"] not in sizes:
+                check.result(False, f"{label}: no LEF size for {component['master']}")
+                return 1
+            cell_width, cell_height = sizes[component["master"]]
+            if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+                continue
+            area += cell_width * cell_height
+        share = 100.0 * area / core_area
+        if label == "floorplan":
+            check.result(abs(height / width - 2.0) < 0.01, f"outline {width:.1f} x {height:.1f} um is 2:1 within 1%")
+            check.result(abs(share - utilization) < 2.0, f"starting utilization {share:.1f}% within 2 points of {utilization:g}%")
+            continue
+        print(f"INFO  placed utilization {share:.1f}% of a {core_area / 1e6:.2f} mm2 core", flush=True)
+    check_macros(check, design, sizes, core, lanes, halo)
+    check_pins(check, design, width, height)
+    check_chains(check, design, settings)
+    print(f"{check.failures} failed", flush=True)
+    return 1 if check.failures else 0
+
+
+def check_macros(check, design, sizes, core, lanes, halo):
+    dbu = design["dbu"]
+    macros = {name: c for name, c in design["components"].items() if c["master"].startswith("RM_IHPSG13")}
+    check.result(len(macros) == 2 * lanes + 1, f"{len(macros)} SRAMs for {lanes} lanes")
+    boxes = []
+    for name, macro in macros.items():
+        width, height = sizes[macro["master"]]
+        x, y, orientation = macro["place"][0] / dbu, macro["place"][1] / dbu, macro["place"][2]
+        boxes.append((x - halo, y - halo, x + width + halo, y + height + halo))
+        check.result(macro["halo"] == [round(halo * dbu)] * 4, f"{name} has a {halo:g} um halo")
+        check.result(abs(x - core[0]) < 0.01, f"{name} stands at the west core edge (x {x:.2f})")
+        lane = re.search(r"lane\D*(\d+)", name.split("/")[0])
+        if lane is None:
+            check.result(orientation == "N" and y < core[1] + 4 * halo,
+                         f"{name} faces down (R0) near the south edge ({orientation}, y {y:.1f})")
+            continue
+        lane = int(lane.group(1))
+        partner = [n for n in macros if n != name and re.search(rf"lane\D*{lane}\D", n.split("/")[0] + "/")]
+        partner_y = macros[partner[0]]["place"][1] / dbu if partner else None
+        if re.search("context", name):
+            check.result(orientation == "N" and partner_y is not None and y > partner_y,
+                         f"{name} is lane {lane}'s top SRAM, R0 ({orientation})")
+        else:
+            check.result(orientation == "FS" and partner_y is not None and y < partner_y,
+                         f"{name} is lane {lane}'s bottom SRAM, MX ({orientation})")
+        if lane > 0:
+            above = [n for n in macros if re.search(rf"lane\D*{lane - 1}\D", n.split("/")[0] + "/")]
+            check.result(all(macros[n]["place"][1] > macro["place"][1] for n in above),
+                         f"{name} lies south of lane {lane - 1}")
+
+    # Keep-outs
+    intruders = 0
+    for name, component in design["components"].items():
+        if component["master"].startswith("RM_IHPSG13") or component["place"] is None:
+            continue
+        width, height = sizes[component["master"]]
+        x, y = component["place"][0] / dbu, component["place"][1] / dbu
+        for box in boxes:
+            if x < box[2] - 0.001 and x + width > box[0] + 0.001 and y < box[3] - 0.001 and y + height > box[1] + 0.001:
+                intruders += 1
+                break
+    check.result(intruders == 0, f"no cell within an SRAM's halo ({intruders} found)")
+
+
+def check_pins(check, design, width, height):
+    dbu = design["dbu"]
+    misplaced = []
+    for name, pin in design["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        side = next((s for pattern, s in SIDES if re.fullmatch(pattern, name)), None)
+        if pin["place"] is None or side is None:
+            misplaced.append(name)
+            continue
+        x, y = pin["place"][0] / dbu, pin["place"][1] / dbu
+        actual = {"north": abs(y - height) < 1, "south": abs(y) < 1, "west": abs(x) < 1, "east": abs(x - width) < 1}
+        if not actual[side]:
+            misplaced.append(name)
+    check.result(not misplaced, f"every pin on its edge ({len(misplaced)} misplaced: {' '.join(misplaced[:5])})")
+    for clock, y_edge in (("clk_smp", height), ("clk_hk", 0.0)):
+        x = design["pins"][clock]["place"][0] / dbu
+        check.result(abs(x - width / 2) < 0.05 * width, f"{clock} at the middle of its edge (x {x:.1f} of {width:.1f})")
+    unaligned = [bit for bit in range(136)
+                 if design["pins"][f"wb_in[{bit}]"]["place"][1] != design["pins"][f"wb_out[{bit}]"]["place"][1]
+                 or design["pins"][f"wb_in[{bit}]"]["layer"] != design["pins"][f"wb_out[{bit}]"]["layer"]]
+    check.result(not unaligned, f"wb_in and wb_out bits share y and layer ({len(unaligned)} differ)")
+    layers = {design["pins"][f"wb_in[{bit}]"]["layer"] for bit in range(136)}
+    check.result(layers <= {"Metal3", "Metal5"}, f"pass-through pins on Metal3 and Metal5 ({' '.join(sorted(layers))})")
+
+
+def check_chains(check, design, settings):
+    first_stage = re.compile(settings.get("SYNC_FIRST_STAGE", "").replace("$$", "$"))
+    components = design["components"]
+    pins_of = {}
+    loads = {}
+    driver = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            pins_of.setdefault(inst, {})[pin] = net
+            if pin in ("Q", "X", "Y", "GCLK", "L_LO", "L_HI"):
+                driver[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    port_net = {name: pin["net"] for name, pin in design["pins"].items()}
+    port_of_net = {pin["net"]: name for name, pin in design["pins"].items()}
+
+    def passes(inst, pin):
+        return pin == "A" and components[inst]["master"].startswith("sg13g2_buf")
+
+    def clock_of(inst):
+        net = pins_of[inst].get("CLK")
+        for _ in range(64):
+            if net in port_of_net:
+                return port_of_net[net]
+            source = driver.get(net)
+            if source is None:
+                return net
+            cell, pin = source
+            inputs = {"X": "A", "GCLK": "CLK"}
+            if pin not in inputs or inputs[pin] not in pins_of[cell]:
+                return net
+            net = pins_of[cell][inputs[pin]]
+        return net
+
+    def next_stops(net):
+        stops = []
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            if current in port_of_net and port_of_net[current].startswith("scan_out"):
+                stops.append(("PIN", port_of_net[current]))
+            for inst, pin in loads.get(current, []):
+                if pin == "SCD":
+                    stops.append((inst, pin))
+                elif passes(inst, pin):
+                    queue.append(pins_of[inst]["X"])
+        return stops
+
+    chains = int(settings.get("SCAN_CHAINS", "16"))
+    stitched = set()
+    for chain in range(chains):
+        net = port_net.get(f"scan_in[{chain}]")
+        flops = []
+        ends_at_port = False
+        while net is not None and len(flops) <= len(pins_of):
+            stops = next_stops(net)
+            if len(stops) != 1:
+                break
+            inst, pin = stops[0]
+            if inst == "PIN":
+                ends_at_port = pin == f"scan_out[{chain}]"
+                break
+            flops.append(inst)
+            net = pins_of[inst].get("Q")
+        clocks = {clock_of(flop) for flop in flops}
+        expected = "clk_hk" if chain == chains - 1 else "clk_smp"
+        check.result(ends_at_port and clocks == {expected},
+                     f"chain {chain}: {len(flops)} flops from scan_in to scan_out on {' '.join(sorted(clocks)) or 'no clock'}")
+        if flops:
+            check.result(not first_stage.search(flops[-1]), f"chain {chain} ends on {flops[-1]}, no synchronizer first stage")
+        stitched.update(flops)
+    scan_flops = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdfrbpq")]
+    plain_flops = [n for n, c in components.items() if re.match(r"sg13g2_(dfrbp|dfrbpq)_", c["master"])]
+    check.result(len(stitched) == len(scan_flops) and not plain_flops,
+                 f"{len(stitched)} of {len(scan_flops)} scan flops stitched, {len(plain_flops)} plain flops left")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,59 @@
+#!/bin/sh
+# Estimator unit test
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD:-$root/build/unit/estimator}
+seed=${SEED:-1}
+count=${COUNT:-20000}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$build"
+
+# Write the file list
+cat > "$build/files.f" <<LIST
+$root/rtl/esno_pkg.sv
+$root/rtl/clock_gate.sv
+$root/rtl/log2_table.sv
+$root/rtl/exp2_table.sv
+$root/rtl/log2_unit.sv
+$root/rtl/normalizer.sv
+$root/rtl/estimator.sv
+$root/tests/unit/estimator_tb.sv
+$cells/sg13g2_udp.v
+-v $cells/sg13g2_stdcell.v
+LIST
+
+# Check the vector format that the bench reads
+echo "estimator_run: checking the model's field order"
+fields=$(python3 "$root/model/esno_model.py" --describe estimator | awk '!/^#/ {printf "%s ", $2}')
+if [ "$fields" != "m2 m4 m6 log2_len unlocked required weight_a weight_b offset_c esno margin " ]; then
+  echo "estimator_run: unexpected fields: $fields"
+  exit 1
+fi
+
+# Generate the vectors, and a copy with one expected value wrong
+echo "estimator_run: $count vectors, seed $seed"
+python3 "$root/model/esno_model.py" vectors estimator --count "$count" --seed "$seed" > "$build/vectors.txt"
+awk 'NR == 100 { $10 = ($10 == "0000") ? "0001" : "0000" } { print }' "$build/vectors.txt" > "$build/wrong.txt"
+
+# Build and run in Verilator
+echo "estimator_run: building with Verilator"
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module estimator_tb -Mdir "$build/verilator" -f "$build/files.f" > "$build/verilator.log" 2>&1 \
+  || { tail -n 20 "$build/verilator.log"; exit 1; }
+"$build/verilator/Vestimator_tb" +vectors="$build/vectors.txt"
+
+# The bench must reject a wrong expected value
+echo "estimator_run: running with one wrong expected value"
+if "$build/verilator/Vestimator_tb" +vectors="$build/wrong.txt" > "$build/wrong.log" 2>&1; then
+  echo "estimator_run: the bench passed a wrong value"
+  exit 1
+fi
+grep "failed" "$build/wrong.log"
+
+# Run in the project simulator when the tools set it up
+if [ -n "${SIMULATOR_COMMAND:-}" ]; then
+  echo "estimator_run: running in $SIMULATOR_COMMAND"
+  $SIMULATOR_COMMAND -f "$build/files.f" --top estimator_tb +vectors="$build/vectors.txt"
+fi
+echo "estimator_run: PASS"

@@ -1,0 +1,621 @@
+// Lane context control testbench
+module lane_context_tb;
+  import esno_pkg::*;
+
+  localparam int LANE = 1;
+
+  typedef struct {
+    int            carrier;
+    carrier_mode_t mode;
+    logic [15:0]   required;
+    bit            restart;
+  } block_t;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        chan_valid = 1'b0;
+  logic [31:0] chan_data = '0;
+  logic        tab_we = 1'b0;
+  logic [2:0]  tab_index = '0;
+  logic [3:0]  tab_field = '0;
+  logic [15:0] tab_value = '0;
+  logic        rec_ready;
+  logic        glob_valid;
+  logic [30:0] glob_word;
+  logic        rec_valid;
+  record_t     rec;
+  logic [7:0]  malformed_count;
+  logic [15:0] dropped_config_count;
+
+  lane #(.LANE(LANE)) dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (1'b0),
+    .chan_valid          (chan_valid),
+    .chan_data           (chan_data),
+    .glob_valid          (glob_valid),
+    .glob_word           (glob_word),
+    .tab_we              (tab_we),
+    .tab_index           (tab_index),
+    .tab_field           (tab_field),
+    .tab_value           (tab_value),
+    .rec_valid           (rec_valid),
+    .rec                 (rec),
+    .rec_ready           (rec_ready),
+    .malformed_count     (malformed_count),
+    .dropped_config_count(dropped_config_count)
+  );
+
+  always #3.333 clk = ~clk;
+
+  int passed;
+  int failed;
+  int cycle;
+
+  // Count a check
+  function automatic void check(bit ok, string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 20) begin
+        $display("FAIL cycle %0d: %s", cycle, what);
+      end
+    end
+  endfunction
+
+  // Stream model of the block tracker
+  bit            enabled        [64];
+  bit            context_seen   [64];
+  bit            restart_pending[64];
+  carrier_mode_t mode_of        [64];
+  logic [15:0]   required_of    [64];
+  int            stream_cycle;
+  int            last_start = -1000;
+  bit            open_block;
+  int            open_carrier;
+  int            open_count;
+  int            malformed_expected;
+  int            accepted_config;
+  block_t        timing_blocks [$];
+  block_t        carrier_blocks[$];
+  block_t        moment_blocks [$];
+  logic [30:0]   glob_expected [$];
+  constellation_t table_model [8];
+
+  function automatic void model_word(logic [31:0] word);
+    int carrier;
+    logic [4:0] length;
+    block_t block;
+    carrier = int'(word[29:24]);
+    if (word[31]) begin
+      case (word[30:27])
+        4'd0: begin
+          carrier                   = int'(word[26:21]);
+          length                    = word[16:12] < 4 ? 5'd4 : word[16:12] > 16 ? 5'd16 : word[16:12];
+          enabled[carrier]          = word[20];
+          restart_pending[carrier]  = 1'b1;
+          mode_of[carrier]          = {word[19:17], length, word[11:0]};
+          accepted_config++;
+        end
+        4'd1: begin
+          carrier              = int'(word[26:21]);
+          required_of[carrier] = word[15:0];
+          accepted_config++;
+        end
+        4'd2, 4'd3: glob_expected.push_back(word[30:0]);
+        default: ;
+      endcase
+    end else if (word[30]) begin
+      open_block = 1'b0;
+      if (enabled[carrier] && stream_cycle - last_start >= 16) begin
+        block.carrier   = carrier;
+        block.mode      = mode_of[carrier];
+        block.required  = required_of[carrier];
+        block.restart   = restart_pending[carrier];
+        restart_pending[carrier] = 1'b0;
+        context_seen[carrier]    = 1'b1;
+        timing_blocks.push_back(block);
+        carrier_blocks.push_back(block);
+        moment_blocks.push_back(block);
+        last_start   = stream_cycle;
+        open_block   = 1'b1;
+        open_carrier = carrier;
+        open_count   = 1;
+      end else if (enabled[carrier]) begin
+        malformed_expected++;
+      end
+    end else begin
+      if (open_block && carrier == open_carrier && open_count < 16) begin
+        open_count++;
+      end else if (enabled[carrier]) begin
+        malformed_expected++;
+      end
+    end
+  endfunction
+
+  // Drive one word or an idle cycle, away from the clock edge
+  task automatic send(logic [31:0] word);
+    chan_valid <= 1'b1;
+    chan_data  <= word;
+    model_word(word);
+    stream_cycle++;
+    @(negedge clk);
+    chan_valid <= 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) begin
+      stream_cycle++;
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic logic [31:0] sample_word(int carrier, bit first);
+    logic [11:0] i;
+    logic [11:0] q;
+    i = 12'($urandom_range(0, 1023)) - 12'd512;
+    q = 12'($urandom_range(0, 1023)) - 12'd512;
+    return {1'b0, first, 6'(carrier), i, q};
+  endfunction
+
+  function automatic logic [31:0] mode_word(int carrier, bit enable, int constellation, int length,
+                                            int tkp, int tki, int ckp, int cki);
+    return {1'b1, 4'd0, 6'(carrier), enable, 3'(constellation), 5'(length),
+            3'(tkp), 3'(tki), 3'(ckp), 3'(cki)};
+  endfunction
+
+  function automatic logic [31:0] required_word(int carrier, logic [15:0] value);
+    return {1'b1, 4'd1, 6'(carrier), 5'd0, value};
+  endfunction
+
+  task automatic send_block(int carrier, int length);
+    for (int k = 0; k < length; k++) begin
+      send(sample_word(carrier, k == 0));
+    end
+  endtask
+
+  // Send a block and pad it to the minimum spacing
+  task automatic block_at_spacing(int carrier, int length);
+    send_block(carrier, length);
+    idle(16 - length);
+  endtask
+
+  task automatic write_table(int index, int field, int value);
+    tab_we    <= 1'b1;
+    tab_index <= 3'(index);
+    tab_field <= 4'(field);
+    tab_value <= 16'(value);
+    stream_cycle++;
+    @(negedge clk);
+    tab_we    <= 1'b0;
+    case (field)
+      0: table_model[index].rings      = 2'(value);
+      1: table_model[index].points0    = 5'(value);
+      2: table_model[index].points1    = 5'(value);
+      3: table_model[index].points2    = 5'(value);
+      4: table_model[index].offset0    = 16'(value);
+      5: table_model[index].offset1    = 16'(value);
+      6: table_model[index].offset2    = 16'(value);
+      7: table_model[index].ratio0     = 16'(value);
+      8: table_model[index].ratio1     = 16'(value);
+      9: table_model[index].lock_limit = 16'(value);
+      default: ;
+    endcase
+  endtask
+
+  // Bank model of each stage: owner and the state each evicted carrier left
+  int             timing_owner [2] = '{-1, -1};
+  int             carrier_owner[2] = '{-1, -1};
+  int             moment_owner [2] = '{-1, -1};
+  int             timing_live  = -1;
+  int             carrier_live = -1;
+  int             moment_live  = -1;
+  timing_state_t  timing_saved [int];
+  carrier_state_t carrier_saved[int];
+  moment_state_t  moment_saved [int];
+  int             evictions;
+  int             loads_from_save;
+  int             keeps;
+  int             restarts;
+
+  function automatic timing_state_t timing_reset();
+    timing_state_t state;
+    state      = '0;
+    state.step = STEP_RESET;
+    return state;
+  endfunction
+
+  function automatic carrier_state_t carrier_reset();
+    carrier_state_t state;
+    state             = '0;
+    state.lock_metric = LOCK_METRIC_RESET;
+    return state;
+  endfunction
+
+  // Timing switch
+  always @(posedge clk) begin
+    block_t block;
+    int     tag;
+    if (rst_n && dut.smp_valid && dut.smp_first) begin
+      check(timing_blocks.size() > 0, "timing switch without a block");
+      if (timing_blocks.size() > 0) begin
+        block = timing_blocks.pop_front();
+        tag   = int'(dut.timing_tag);
+        check(dut.timing_tkp == block.mode.tkp && dut.timing_tki == block.mode.tki,
+              $sformatf("timing gains of carrier %0d: %0d %0d, expected %0d %0d", block.carrier,
+                        dut.timing_tkp, dut.timing_tki, block.mode.tkp, block.mode.tki));
+        if (timing_owner[0] == block.carrier || timing_owner[1] == block.carrier) begin
+          check(timing_owner[tag] == block.carrier && !dut.timing_load,
+                $sformatf("timing bank kept for carrier %0d", block.carrier));
+          keeps++;
+        end else begin
+          check(tag != timing_live && dut.timing_load,
+                $sformatf("timing bank loaded for carrier %0d", block.carrier));
+          if (timing_saved.exists(block.carrier)) begin
+            check(dut.timing_load_state == timing_saved[block.carrier],
+                  $sformatf("timing state restored for carrier %0d", block.carrier));
+            loads_from_save++;
+          end else begin
+            check(dut.timing_load_state == timing_reset(),
+                  $sformatf("timing reset state for carrier %0d", block.carrier));
+          end
+          if (timing_owner[tag] >= 0) begin
+            timing_saved[timing_owner[tag]] = tag ? dut.timing_bank1 : dut.timing_bank0;
+            evictions++;
+          end
+          timing_owner[tag] = block.carrier;
+        end
+        timing_live = tag;
+      end
+    end
+  end
+
+  // Carrier switch
+  always @(posedge clk) begin
+    block_t block;
+    int     tag;
+    if (rst_n && dut.carrier_start) begin
+      check(carrier_blocks.size() > 0, "carrier switch without a block");
+      if (carrier_blocks.size() > 0) begin
+        block = carrier_blocks.pop_front();
+        tag   = int'(dut.carrier_start_tag);
+        check(dut.carrier_ckp == block.mode.ckp && dut.carrier_cki == block.mode.cki,
+              $sformatf("carrier gains of carrier %0d", block.carrier));
+        check(dut.carrier_table == table_model[block.mode.constellation],
+              $sformatf("constellation entry of carrier %0d", block.carrier));
+        if (carrier_owner[0] == block.carrier || carrier_owner[1] == block.carrier) begin
+          check(carrier_owner[tag] == block.carrier && !dut.carrier_load,
+                $sformatf("carrier bank kept for carrier %0d", block.carrier));
+        end else begin
+          check(tag != carrier_live && dut.carrier_load,
+                $sformatf("carrier bank loaded for carrier %0d", block.carrier));
+          if (carrier_saved.exists(block.carrier)) begin
+            check(dut.carrier_load_state == carrier_saved[block.carrier],
+                  $sformatf("carrier state restored for carrier %0d", block.carrier));
+          end else begin
+            check(dut.carrier_load_state == carrier_reset(),
+                  $sformatf("carrier reset state for carrier %0d", block.carrier));
+          end
+          if (carrier_owner[tag] >= 0) begin
+            carrier_saved[carrier_owner[tag]] = tag ? dut.carrier_bank1 : dut.carrier_bank0;
+          end
+          carrier_owner[tag] = block.carrier;
+        end
+        carrier_live = tag;
+      end
+    end
+  end
+
+  // Moment switch, six cycles after the carrier stage's moment start
+  logic [5:0] moment_delay;
+  logic [5:0] moment_tag_delay;
+
+  always @(posedge clk) begin
+    moment_delay     <= {moment_delay[4:0], rst_n & dut.mom_start};
+    moment_tag_delay <= {moment_tag_delay[4:0], dut.mom_tag};
+  end
+
+  always @(posedge clk) begin
+    block_t block;
+    int     tag;
+    if (rst_n && moment_delay[5]) begin
+      check(moment_blocks.size() > 0, "moment switch without a block");
+      if (moment_blocks.size() > 0) begin
+        block = moment_blocks.pop_front();
+        tag   = int'(moment_tag_delay[5]);
+        check(int'(dut.moment_carrier) == block.carrier
+              && dut.moment_log2_len == block.mode.log2_len
+              && dut.moment_constellation == block.mode.constellation
+              && dut.moment_required == block.required,
+              $sformatf("moment configuration of carrier %0d", block.carrier));
+        if (moment_owner[0] == block.carrier || moment_owner[1] == block.carrier) begin
+          check(moment_owner[tag] == block.carrier, $sformatf("moment bank kept for carrier %0d", block.carrier));
+          if (block.restart) begin
+            check(dut.moment_load && dut.moment_load_state == '0,
+                  $sformatf("moment restart in the kept bank of carrier %0d", block.carrier));
+            restarts++;
+          end else begin
+            check(!dut.moment_load, $sformatf("moment bank not loaded for carrier %0d", block.carrier));
+          end
+        end else begin
+          check(tag != moment_live && dut.moment_load,
+                $sformatf("moment bank loaded for carrier %0d", block.carrier));
+          if (block.restart) begin
+            check(dut.moment_load_state == '0, $sformatf("moment restart of carrier %0d", block.carrier));
+            restarts++;
+          end else if (moment_saved.exists(block.carrier)) begin
+            check(dut.moment_load_state == moment_saved[block.carrier],
+                  $sformatf("moment state restored for carrier %0d", block.carrier));
+          end else begin
+            check(dut.moment_load_state == '0, $sformatf("moment reset state for carrier %0d", block.carrier));
+          end
+          if (moment_owner[tag] >= 0) begin
+            moment_saved[moment_owner[tag]] = tag ? dut.moment_bank1 : dut.moment_bank0;
+          end
+          moment_owner[tag] = block.carrier;
+        end
+        moment_live = tag;
+      end
+    end
+  end
+
+  // SRAM traffic: four restore reads at offsets 1 to 4 of every block
+  logic [4:0] start_delay;
+  int         context_saves;
+  int         moment_saves;
+  int         config_writes;
+  int         blocks_started;
+
+  always @(posedge clk) begin
+    start_delay <= {start_delay[3:0], rst_n & dut.blk_start};
+    if (rst_n && dut.blk_start) begin
+      blocks_started++;
+    end
+    if (rst_n) begin
+      for (int k = 1; k <= 4; k++) begin
+        if (start_delay[k-1]) begin
+          check(dut.context_enable && !dut.context_write && dut.context_address[1:0] == 2'(k - 1),
+                $sformatf("context restore read %0d", k - 1));
+          check(dut.moment_enable && !dut.moment_write && dut.moment_address[1:0] == 2'((k + 2) % 4),
+                $sformatf("moment restore read %0d", (k + 2) % 4));
+        end
+      end
+      if (dut.context_enable && dut.context_write) begin
+        context_saves++;
+      end
+      if (dut.moment_enable && dut.moment_write) begin
+        if (dut.moment_address[1:0] == 2'd3) begin
+          config_writes++;
+        end else begin
+          moment_saves++;
+        end
+      end
+    end
+  end
+
+  // Global words leave in stream order, records carry the lane
+  always @(posedge clk) begin
+    if (rst_n && glob_valid) begin
+      check(glob_expected.size() > 0 && glob_word == glob_expected[0], "global word order");
+      if (glob_expected.size() > 0) begin
+        void'(glob_expected.pop_front());
+      end
+    end
+    if (rst_n && rec_valid) begin
+      check(rec.lane == 3'(LANE), "record lane number");
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    rec_ready <= 1'($urandom_range(0, 1));
+  end
+
+  // Configure a set of carriers
+  task automatic configure(int first, int count);
+    for (int c = first; c < first + count; c++) begin
+      send(mode_word(c, 1'b1, c % 8, 4 + c % 3, c % 8, (c + 1) % 8, (c + 2) % 8, (c + 3) % 8));
+      send(required_word(c, 16'(c * 300 - 1000)));
+    end
+  endtask
+
+  // Scenarios
+  task automatic run_sequence(string name, int carriers[$], int length);
+    $display("lane_context: %s", name);
+    foreach (carriers[k]) begin
+      block_at_spacing(carriers[k], length);
+    end
+  endtask
+
+  task automatic run_config_near_starts();
+    $display("lane_context: configuration words next to block starts");
+    block_at_spacing(2, 16);
+    send(mode_word(2, 1'b1, 5, 9, 1, 2, 3, 4));
+    send_block(2, 14);
+    send(mode_word(2, 1'b1, 6, 10, 7, 6, 5, 4));
+    send_block(2, 13);
+    send(required_word(2, 16'h1234));
+    send(required_word(3, 16'h4321));
+    send_block(3, 12);
+    idle(4);
+    send_block(2, 16);
+    send(mode_word(3, 1'b1, 2, 20, 3, 3, 3, 3));
+    block_at_spacing(3, 16);
+    block_at_spacing(2, 16);
+  endtask
+
+  task automatic run_config_burst();
+    $display("lane_context: configuration burst around blocks");
+    for (int k = 0; k < 24; k++) begin
+      send(mode_word(k % 12, 1'b1, k % 8, 4 + k % 5, k % 8, k % 7, k % 6, k % 5));
+    end
+    for (int r = 0; r < 6; r++) begin
+      send_block(r % 4, 8);
+      for (int k = 0; k < 8; k++) begin
+        send(required_word((k + r) % 12, 16'(k * 77 + r)));
+      end
+    end
+    idle(20);
+  endtask
+
+  // Single-sample blocks leave 15 slots for carrier words, so the queue
+  // still holds words when the next block reads word 3. Every other window
+  // stays quiet, so that the queue drains.
+  task automatic run_config_backlog();
+    $display("lane_context: configuration backlog at block starts");
+    for (int r = 0; r < 12; r++) begin
+      send_block(r % 3, 1);
+      for (int k = 0; k < 15; k++) begin
+        if (r % 2 == 1) begin
+          idle(1);
+        end else if (k % 2 == 0) begin
+          send(mode_word((r + k) % 3, 1'b1, $urandom_range(0, 7), $urandom_range(4, 16),
+                         $urandom_range(0, 7), $urandom_range(0, 7), $urandom_range(0, 7), $urandom_range(0, 7)));
+        end else begin
+          send(required_word((r + k) % 3, 16'($urandom)));
+        end
+      end
+    end
+    idle(20);
+  endtask
+
+  // More carrier words than the moment SRAM can take: some are dropped.
+  // They address carriers without blocks, so only the counts are checked.
+  task automatic run_config_overflow();
+    $display("lane_context: configuration overflow");
+    for (int r = 0; r < 8; r++) begin
+      send_block(r % 4, 1);
+      for (int k = 0; k < 15; k++) begin
+        send(required_word(40 + k, 16'($urandom)));
+      end
+    end
+    idle(40);
+  endtask
+
+  task automatic run_malformed();
+    $display("lane_context: malformed input");
+    // First sample too early closes the open block
+    send_block(4, 6);
+    send_block(5, 4);
+    idle(6);
+    // Stray samples, a carrier change and an overlong block
+    send(sample_word(6, 1'b0));
+    send_block(6, 5);
+    send(sample_word(7, 1'b0));
+    send(sample_word(6, 1'b0));
+    idle(6);
+    send_block(7, 20);
+    // Disabled carrier
+    send(mode_word(9, 1'b0, 0, 4, 0, 0, 0, 0));
+    idle(16);
+    send_block(9, 16);
+    send(mode_word(9, 1'b1, 1, 5, 1, 1, 1, 1));
+    idle(16);
+    block_at_spacing(9, 16);
+    // Valid gap inside a block
+    send_block(8, 5);
+    idle(3);
+    for (int k = 0; k < 11; k++) begin
+      send(sample_word(8, 1'b0));
+    end
+    idle(16);
+  endtask
+
+  task automatic run_random(int blocks);
+    int carrier;
+    int length;
+    $display("lane_context: %0d random blocks", blocks);
+    for (int b = 0; b < blocks; b++) begin
+      carrier = $urandom_range(0, 6);
+      length  = $urandom_range(1, 16);
+      send_block(carrier, length);
+      for (int k = length; k < 16; k++) begin
+        case ($urandom_range(0, 29))
+          0: send(mode_word($urandom_range(0, 6), 1'b1, $urandom_range(0, 7), $urandom_range(0, 31),
+                            $urandom_range(0, 7), $urandom_range(0, 7), $urandom_range(0, 7), $urandom_range(0, 7)));
+          1, 2: send(required_word($urandom_range(0, 6), 16'($urandom)));
+          3: send({1'b1, 4'd3, 27'($urandom)});
+          default: idle(1);
+        endcase
+      end
+      if ($urandom_range(0, 3) == 0) begin
+        idle($urandom_range(0, 40));
+      end
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    #3000000;
+    $display("FAIL watchdog");
+    $fatal(1);
+  end
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("lane_context: reset, seed %0d", seed);
+    @(negedge clk);
+    idle(4);
+    rst_n <= 1'b1;
+    idle(2);
+
+    $display("lane_context: constellation table and carrier setup");
+    foreach (table_model[e]) begin
+      table_model[e] = '0;
+    end
+    for (int e = 0; e < 8; e++) begin
+      for (int f = 0; f < 10; f++) begin
+        write_table(e, f, e * 1000 + f * 17 + 3);
+      end
+    end
+    configure(0, 10);
+    idle(20);
+
+    run_sequence("A B C at full rate", '{0, 1, 2, 0, 1, 2, 3, 4, 5}, 16);
+    run_sequence("A B A", '{0, 1, 0, 1, 0, 2, 0}, 16);
+    run_sequence("A A", '{3, 3, 3, 3}, 16);
+    run_sequence("restore from a bypassed save (C E D F C)", '{0, 1, 2, 3, 0, 1, 4, 5, 0}, 16);
+    run_sequence("short blocks", '{1, 2, 3, 1, 2, 3}, 3);
+    run_sequence("single samples", '{4, 5, 6, 4, 4, 5}, 1);
+    run_config_near_starts();
+    send(mode_word(3, 1'b1, 3, 4, 2, 2, 2, 2));
+    run_sequence("restart in a kept bank", '{3, 3}, 16);
+    run_config_burst();
+    run_config_backlog();
+    run_malformed();
+    run_random(400);
+    idle(100);
+    check(dropped_config_count == 0, "no configuration word dropped within the queue's rate");
+    run_config_overflow();
+
+    $display("lane_context: draining");
+    idle(200);
+    check(timing_blocks.size() == 0 && carrier_blocks.size() == 0 && moment_blocks.size() == 0,
+          "every accepted block reached all three stages");
+    check(int'(malformed_count) == (malformed_expected > 255 ? 255 : malformed_expected),
+          $sformatf("malformed count %0d, expected %0d", malformed_count, malformed_expected));
+    check(dropped_config_count > 0, "configuration words dropped at a full queue");
+    check(config_writes + int'(dropped_config_count) == accepted_config,
+          $sformatf("configuration writes %0d and drops %0d, expected %0d in all",
+                    config_writes, dropped_config_count, accepted_config));
+    check(context_saves == 4 * evictions,
+          $sformatf("context save writes %0d for %0d evictions", context_saves, evictions));
+    check(moment_saves == 3 * evictions,
+          $sformatf("moment save writes %0d for %0d evictions", moment_saves, evictions));
+    $display("lane_context: %0d blocks, %0d evictions, %0d loads from saved state, %0d kept, %0d restarts",
+             blocks_started, evictions, loads_from_save, keeps, restarts);
+    $display("lane_context: %0d passed, %0d failed", passed, failed);
+    if (failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
