@@ -1,0 +1,19 @@
+# Tool commands
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+THREADS ?= 8
+
+# Layout tool of the flow
+export OPENROAD_EXE = $(LAYPNR)
+
+# Synthesis, from the project's root
+SYNTH_COMMAND = $(GATESYN) tools/synth.tcl
+
+# A layout session that reads a saved database and writes its DEF
+DEF_WRITER = tools/write_def.tcl
+DEF_COMMAND = $(LAYPNR) -exit -no_init $(DEF_WRITER)
+
+# Timing of a saved database
+TIMING_COMMAND = $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl

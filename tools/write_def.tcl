@@ -1,0 +1,3 @@
+# Saved database to DEF
+read_db $::env(LAYOUT_DB)
+write_def $::env(LAYOUT_DEF)
