@@ -1,0 +1,64 @@
+# Arzamas-ESNO layout settings
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+# Design
+export DESIGN_NAME = esno
+export DESIGN_NICKNAME = esno
+export PLATFORM = ihp-sg13g2
+export LANES ?= 4
+export NUM_CORES = $(THREADS)
+export SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Synthesis
+BUILD_DIR ?= $(PROJECT_ROOT)/build/esno
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/esno_func.sdc
+
+# Leave scan_en and scan_mode free in the functional constraints, so that repair also sees the
+# shift paths between scan flops. Sign-off holds them per mode.
+export SCAN_CONTROLS_FREE = 1
+
+# Libraries and corners
+export CORNERS = slow fast
+# The SRAM views are the build's copies with a readable output load limit.
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(BUILD_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(BUILD_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(BUILD_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# Floorplan
+# The outline follows the synthesized area (flow/outline.tcl), so no CORE_UTILIZATION is set.
+export CORE_UTILIZATION_TARGET = 62
+export DIE_ASPECT_RATIO = 2
+export CORE_MARGIN = 10
+export CORRIDOR_HEIGHT = 120
+export MACRO_PLACE_HALO = 40 40
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+
+# First stage of every two-flop synchronizer, which no chain may end on
+export SYNC_FIRST_STAGE = [.]meta\$$
+export SKIP_REPORT_METRICS = 1
+
+# Repair margins
+# Keep 0.1 ns of hold margin, because hold into the SRAMs' data and mask pins is tight at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
