@@ -8,7 +8,8 @@ resource. The numbers below are the ones the testbench checks.
 Ports
 -----
 
-``LANES`` is 4 in this implementation.
+``LANES`` is 2 in this implementation (see the specification's
+"Size and lane count").
 
 ================ ============= ===== ========== ===============================================
 port             width         edge  clock      meaning
@@ -123,15 +124,20 @@ before it. A result whose record completed at least 128 lane cycles before
 the request word entered the lane is in the packet. For a result closer than
 that, the order is free: it is either in this packet or in the next.
 
-Requests merge while one is pending: any number of requests before a packet
-starts give one packet. A request that arrives while a packet is being sent
-gives exactly one more packet after it.
+Requests merge while one is pending: requests within 16 lane cycles of the
+first give one packet, and so do requests that reach the report unit before
+its packet starts. A request that arrives while a packet is being sent gives
+exactly one more packet after it. A request that falls between these cases
+(after the first request's marker has left the sample domain but before its
+packet starts) gives one packet or two.
 
 Report packets
 --------------
 
 A packet is a header word and then ``32 * LANES`` report words, word 0
-first, with no gap that the block adds. It is never ended early.
+first. It is never ended early. Result writes take the report SRAM ahead of
+packet reads, so ``rpt_valid`` can drop for a cycle inside a packet while a
+result is written.
 
 Header word:
 

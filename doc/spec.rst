@@ -7,7 +7,7 @@ synchronizes every carrier of a transponder blindly, measures the second,
 fourth and sixth moments of each carrier's symbol magnitudes, and reports
 Es/No and link margin for every carrier in report packets.
 
-The block has ``LANES`` sync lanes (4 in this implementation, accepted from 2
+The block has ``LANES`` sync lanes (2 in this implementation, accepted from 2
 to 5). Each lane takes one complex sample per cycle of ``clk_smp`` (150 MHz)
 and owns 64 carriers. A shared estimator turns each completed integration
 into Es/No and margin, and a report unit on ``clk_hk`` (50 MHz) keeps the
@@ -176,10 +176,17 @@ For each on-time interpolant ``y`` the detector forms, with ``prev_on`` and
                 + prev_mid.Q * (prev_on.Q - y.Q), 10), 16)
 
 Then ``prev_on = y``. A mid-point interpolant only sets ``prev_mid``. The
-loop uses the carrier's two timing shifts ``tkp`` and ``tki`` (0 to 15)::
+loop uses the carrier's two timing shifts ``tkp`` and ``tki`` (0 to 7)::
 
-    step = clamp(step + rhu(e_t, tki + 4), 0x0E000, 0x10000)
-    eta  = wrap(eta + rhu(e_t, tkp), 16)
+    step = clamp(step - rhu(e_t, tki + 4), 0x0E000, 0x10000)
+    eta  = usat(eta + rhu(e_t, tkp), 16)
+
+A late strobe gives a positive ``e_t``, so the integrator lowers ``step``.
+The correction saturates ``eta`` instead of wrapping it, because a wrap would
+add or drop a strobe. When a correction lands in the cycle of a sample of the
+same carrier, the sample's own update (``wrap(eta - step, 16)``) is applied
+first and the saturating correction after it. Each correction is scaled by
+the shifts of the block whose sample produced it.
 
 The error of a sample at lane cycle ``t`` is added in the cycle of lane
 cycle ``t + 11`` and is first used by a sample at lane cycle ``t + 12``. A
@@ -320,7 +327,7 @@ Moments
 
 Every on-time symbol adds to its carrier's moments::
 
-    u  = usat(rhu(mag, 6), 12)
+    u  = usat(rhu(mag, 3), 12)
     s2 = u * u                              # 24 bits
     s4 = rhu(s2 * s2, 16)                   # 32 bits
     s6 = rhu(s4 * s2, 24)                   # 32 bits
@@ -481,13 +488,16 @@ cycle, to the first of:
 3. save writes, in the order the banks drained.
 
 A block needs 4 reads and 4 writes on the context SRAM and 4 reads and 3
-writes on the moment SRAM. With blocks at least 16 cycles apart, 8 of 16
-slots remain for the configuration queue on the moment SRAM in the worst
-case, while a configuration word uses an input slot that a sample would
-otherwise take. The queue fills only during the 4 cycles of a restore and
-while save writes wait behind it, which is 7 writes at most, so a depth of
-8 never overflows at any input the channelizer can send. A word that finds
-the queue full is still dropped and counted.
+writes on the moment SRAM. A whole block of 16 samples with ``c``
+configuration words among them spans at least ``16 + c`` cycles and needs
+``7 + c`` slots of the moment SRAM, so the port keeps up with any stream of
+whole blocks. The queue fills only during the 4 restore reads and while
+save writes wait, which is 7 cycles at most in each block, because a moment
+save that has waited 4 cycles goes ahead of the queue. A depth of 8
+therefore never overflows on whole blocks. Short blocks are malformed
+input: a stream of one-sample blocks with 15 configuration words in every
+16 cycles asks for 22 slots in 16 cycles, and there the queue overflows and
+the dropped words are counted.
 
 The restore of word 3 merges, by bit mask, every queued configuration
 write of the same carrier, so that a configuration word applies exactly to
@@ -503,6 +513,21 @@ two-entry queue, which covers two records in adjacent cycles at a block
 switch while the estimator serves the other lanes. The estimator takes one
 record every 2 cycles, round robin over the lanes, so a lane is served
 within ``2 * LANES = 8`` cycles, well inside the 16 cycles of a block.
+
+Size and lane count
+-------------------
+
+The lane count is the block's sizing parameter. It was set from the first
+synthesis of the whole RTL at the planned four lanes, which gave 248,029
+cells: about 56,000 in each lane and 22,000 in the shared units. A lane is
+more than twice the planned 25,000 cells, mostly because of its register
+files (two banks in each of three stages, the restore and save buffers, the
+lane's copy of the constellation table) and the wide moment products. Two
+lanes give about 134,000 cells, three about 190,000, so two lanes come
+nearest the planned 105,000 and stay within what one sign-off level takes at
+this node. The block therefore carries 128 carriers at 300 Msps, with five
+SRAMs. Every script takes ``LANES`` as a parameter, so the floorplan, SRAM
+count and ports follow it. ``runs/synthesis.rst`` records both counts.
 
 Clocking
 --------
