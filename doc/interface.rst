@@ -113,7 +113,9 @@ each symbol, and the record that contains such symbols is not a valid
 estimate: send a carrier mode word after the change.
 
 When several lanes carry a constellation entry word in the same cycle, the
-words are applied in lane order, so the highest lane's value stays.
+words are applied in lane order, so the highest lane's value stays. Every
+lane's table and the estimator take all entries of a cycle together, so no
+entry word is lost at any rate.
 
 Report requests
 ---------------
@@ -148,7 +150,7 @@ bits   field
 55:48  sequence number, from 0 after a housekeeping reset
 47:40  number of report words that follow (``32 * LANES``)
 39:24  results dropped in the sample domain, saturating
-23:8   configuration words dropped at a full queue, saturating
+23:8   carrier words dropped at a full queue, saturating
 7:0    malformed-sample count of all lanes, saturating at 255
 ====== =========================================================
 
@@ -173,8 +175,8 @@ clock when released. Each is synchronized into the other domain too.
 
 A sample-domain reset alone clears the lanes, the carrier enables and
 configurations, the constellation tables, the estimator, the counts and the
-pass-through stages, and flushes the result FIFO. While it is asserted the
-lane inputs are ignored. The report unit finishes a packet in progress, and
+pass-through stages, and flushes the result FIFO. While it is asserted, and
+for four cycles after it, the lane inputs are ignored. The report unit finishes a packet in progress, and
 from the moment the reset reaches the housekeeping domain every carrier reads
 "no estimate" until it has a new result: words not yet read in the current
 packet read "no estimate". A request that was in the FIFO is lost.
@@ -184,9 +186,28 @@ unit, its flags and its sequence number, and flushes the result FIFO.
 Results produced while it is asserted are dropped and counted in the sample
 domain. The lanes keep running.
 
-The FIFO is held in reset while either domain is. The first cycle after a
-reset ends accepts a lane word (sample domain) or a report transfer
-(housekeeping domain) as usual.
+The FIFO is held in reset while either domain is.
+
+The logic behind each port leaves reset a fixed number of cycles after its
+reset input rises, and the port takes no transfer before that. Count the
+rising edges of the port's clock from the first one at which its reset input
+is high:
+
+======================== ========== ==========================================
+port                     clock      first edge that takes a transfer
+======================== ========== ==========================================
+``chan_valid``           clk_smp    the fifth; words at the first four are
+                                    ignored
+``rpt_valid``            clk_hk     the fourth at the earliest;
+                                    ``rpt_valid`` is low at the first three
+======================== ========== ==========================================
+
+The lanes leave reset through the sample-domain synchronizer and then a
+synchronizer of their own, which gives the four ignored cycles. The report
+unit leaves reset through one synchronizer and then registers ``rpt_valid``.
+After a housekeeping reset no packet is pending, so the first word comes
+later still, and the receiver may hold ``rpt_ready`` high from the first
+edge.
 
 Malformed input
 ---------------

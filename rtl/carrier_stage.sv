@@ -256,9 +256,24 @@ module carrier_stage
   assign mom_start = start_delay[MAG_DELAY-1];
   assign mom_tag = start_tag_delay[MAG_DELAY-1];
 
+`ifndef SYNTHESIS
+  // Keep the symbol history for the latency check in flops that the reset
+  // clears. The gated clock stops during a reset, so $past would still hold
+  // the symbols that the reset dropped.
+  logic [ERROR_DELAY-1:0] symbol_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_history <= '0;
+    end else begin
+      symbol_history <= {symbol_history[ERROR_DELAY-2:0], sym_valid};
+    end
+  end
+
   // Check that every error lands exactly 11 cycles after its symbol
   loop_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    error_valid == ($past(sym_valid, ERROR_DELAY) === 1'b1));
+    error_valid == symbol_history[ERROR_DELAY-1]);
+`endif
 
   loop_latency_tag: assert property (@(posedge clk) disable iff (!rst_n)
     error_valid |-> error_tag == $past(sym_tag, ERROR_DELAY));

@@ -9,10 +9,10 @@ module cfg_decode #(
   input  logic [LANES-1:0][7:0]      malformed_count,
   input  logic [LANES-1:0][15:0]     dropped_config_count,
   input  logic [15:0]                dropped_results,
-  output logic                       tab_we,
-  output logic [2:0]                 tab_index,
-  output logic [3:0]                 tab_field,
-  output logic [15:0]                tab_value,
+  output logic [LANES-1:0]           tab_we,
+  output logic [LANES-1:0][2:0]      tab_index,
+  output logic [LANES-1:0][3:0]      tab_field,
+  output logic [LANES-1:0][15:0]     tab_value,
   output logic [7:0][15:0]           weight_a,
   output logic [7:0][15:0]           weight_b,
   output logic [7:0][15:0]           offset_c,
@@ -25,8 +25,6 @@ module cfg_decode #(
 
   localparam logic [3:0] OP_ENTRY = 4'd2;
   localparam logic [3:0] OP_REPORT = 4'd3;
-  localparam int QUEUE_DEPTH = 2 * LANES;
-  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
   typedef struct packed {
     logic [2:0]  index;
@@ -65,52 +63,11 @@ module cfg_decode #(
     end
   end
 
-  // Queue the entries of one cycle in lane order, so the highest lane is applied last
-  entry_t [QUEUE_DEPTH-1:0] queue;
-  logic [QUEUE_BITS-1:0]    queue_count;
-  logic                     queue_pop;
-  entry_t [QUEUE_DEPTH-1:0] queue_next;
-  logic [QUEUE_BITS-1:0]    count_next;
-  logic [2:0]               overflow;
-
-  assign queue_pop = (queue_count != '0);
-
-  always_comb begin
-    queue_next = queue;
-    count_next = queue_count;
-    if (queue_pop) begin
-      for (int position = 0; position < QUEUE_DEPTH - 1; position++) begin
-        queue_next[position] = queue[position + 1];
-      end
-      count_next = queue_count - 1'b1;
-    end
-    overflow = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (entry_valid[lane]) begin
-        if (count_next < QUEUE_BITS'(QUEUE_DEPTH)) begin
-          queue_next[count_next] = entry[lane];
-          count_next = count_next + 1'b1;
-        end else begin
-          overflow = overflow + 1'b1;
-        end
-      end
-    end
-  end
-
+  // Broadcast the entries of one cycle together. They apply in lane order,
+  // so the highest lane's value stays, here and in every lane's table.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '0;
-      queue_count <= '0;
-    end else begin
-      queue <= queue_next;
-      queue_count <= count_next;
-    end
-  end
-
-  // Broadcast the head to the lanes and keep the estimator's weights
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tab_we <= 1'b0;
+      tab_we <= '0;
       tab_index <= '0;
       tab_field <= '0;
       tab_value <= '0;
@@ -118,30 +75,20 @@ module cfg_decode #(
       weight_b <= '0;
       offset_c <= '0;
     end else begin
-      tab_we <= queue_pop;
-      tab_index <= queue[0].index;
-      tab_field <= queue[0].field;
-      tab_value <= queue[0].value;
-      if (queue_pop) begin
-        case (queue[0].field)
-          4'd10: weight_a[queue[0].index] <= queue[0].value;
-          4'd11: weight_b[queue[0].index] <= queue[0].value;
-          4'd12: offset_c[queue[0].index] <= queue[0].value;
-          default: ;
-        endcase
+      for (int lane = 0; lane < LANES; lane++) begin
+        tab_we[lane] <= entry_valid[lane];
+        tab_index[lane] <= entry[lane].index;
+        tab_field[lane] <= entry[lane].field;
+        tab_value[lane] <= entry[lane].value;
+        if (entry_valid[lane]) begin
+          case (entry[lane].field)
+            4'd10: weight_a[entry[lane].index] <= entry[lane].value;
+            4'd11: weight_b[entry[lane].index] <= entry[lane].value;
+            4'd12: offset_c[entry[lane].index] <= entry[lane].value;
+            default: ;
+          endcase
+        end
       end
-    end
-  end
-
-  // Count entries lost at a full queue
-  logic [15:0] table_dropped;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_dropped <= '0;
-    end else if (overflow != '0) begin
-      table_dropped <= (17'(table_dropped) + 17'(overflow) > 17'hFFFF) ? 16'hFFFF
-                                                                       : table_dropped + 16'(overflow);
     end
   end
 
@@ -152,7 +99,7 @@ module cfg_decode #(
   logic [7:0]  malformed_total;
 
   always_comb begin
-    dropped_sum = 19'(table_dropped);
+    dropped_sum = '0;
     malformed_sum = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       dropped_sum = dropped_sum + 19'(dropped_lane[lane]);

@@ -1,12 +1,14 @@
 // Lane copy of the constellation table
-module constellation_table (
+module constellation_table #(
+  parameter int PORTS = 2
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
-  input  logic                     write,
-  input  logic [2:0]               write_index,
-  input  logic [3:0]               write_field,
-  input  logic [15:0]              write_value,
+  input  logic [PORTS-1:0]         write,
+  input  logic [PORTS-1:0][2:0]    write_index,
+  input  logic [PORTS-1:0][3:0]    write_field,
+  input  logic [PORTS-1:0][15:0]   write_value,
   input  logic [2:0]               read_index,
   output esno_pkg::constellation_t read_entry
 );
@@ -25,12 +27,12 @@ module constellation_table (
 
   clock_gate u_table_gate (
     .clk      (clk),
-    .enable   (write),
+    .enable   (|write),
     .scan_en  (scan_en),
     .gated_clk(table_clk)
   );
 
-  // Store the fields that the carrier loop uses
+  // Store the fields that the carrier loop uses, the highest port last
   always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
@@ -46,19 +48,23 @@ module constellation_table (
         lock_limit[k] <= '0;
       end
     end else begin
-      case (write_field)
-        4'd0: rings[write_index]      <= write_value[1:0];
-        4'd1: points0[write_index]    <= write_value[4:0];
-        4'd2: points1[write_index]    <= write_value[4:0];
-        4'd3: points2[write_index]    <= write_value[4:0];
-        4'd4: offset0[write_index]    <= write_value;
-        4'd5: offset1[write_index]    <= write_value;
-        4'd6: offset2[write_index]    <= write_value;
-        4'd7: ratio0[write_index]     <= write_value;
-        4'd8: ratio1[write_index]     <= write_value;
-        4'd9: lock_limit[write_index] <= write_value;
-        default: ;
-      endcase
+      for (int port = 0; port < PORTS; port++) begin
+        if (write[port]) begin
+          case (write_field[port])
+            4'd0: rings[write_index[port]]      <= write_value[port][1:0];
+            4'd1: points0[write_index[port]]    <= write_value[port][4:0];
+            4'd2: points1[write_index[port]]    <= write_value[port][4:0];
+            4'd3: points2[write_index[port]]    <= write_value[port][4:0];
+            4'd4: offset0[write_index[port]]    <= write_value[port];
+            4'd5: offset1[write_index[port]]    <= write_value[port];
+            4'd6: offset2[write_index[port]]    <= write_value[port];
+            4'd7: ratio0[write_index[port]]     <= write_value[port];
+            4'd8: ratio1[write_index[port]]     <= write_value[port];
+            4'd9: lock_limit[write_index[port]] <= write_value[port];
+            default: ;
+          endcase
+        end
+      end
     end
   end
 

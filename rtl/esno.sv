@@ -83,10 +83,10 @@ module esno #(
   // Sync lanes
   logic [LANES-1:0]           glob_valid;
   logic [LANES-1:0][30:0]     glob_word;
-  logic                       tab_we;
-  logic [2:0]                 tab_index;
-  logic [3:0]                 tab_field;
-  logic [15:0]                tab_value;
+  logic [LANES-1:0]           tab_we;
+  logic [LANES-1:0][2:0]      tab_index;
+  logic [LANES-1:0][3:0]      tab_field;
+  logic [LANES-1:0][15:0]     tab_value;
   logic [LANES-1:0]           rec_valid;
   record_t [LANES-1:0]        rec;
   logic [LANES-1:0]           rec_ready;
@@ -105,7 +105,7 @@ module esno #(
       .rst_n_out (lane_rst_n)
     );
 
-    lane #(.LANE(index)) u_lane (
+    lane #(.LANE(index), .LANES(LANES)) u_lane (
       .clk                  (clk_smp),
       .rst_n                (lane_rst_n),
       .scan_en              (scan_en),

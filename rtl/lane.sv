@@ -2,7 +2,8 @@
 module lane
   import esno_pkg::*;
 #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,10 +12,10 @@ module lane
   input  logic [31:0] chan_data,
   output logic        glob_valid,
   output logic [30:0] glob_word,
-  input  logic        tab_we,
-  input  logic [2:0]  tab_index,
-  input  logic [3:0]  tab_field,
-  input  logic [15:0] tab_value,
+  input  logic [LANES-1:0]       tab_we,
+  input  logic [LANES-1:0][2:0]  tab_index,
+  input  logic [LANES-1:0][3:0]  tab_field,
+  input  logic [LANES-1:0][15:0] tab_value,
   output logic        rec_valid,
   output record_t     rec,
   input  logic        rec_ready,
@@ -203,7 +204,7 @@ module lane
     .read_data (moment_read_data)
   );
 
-  constellation_table u_table (
+  constellation_table #(.PORTS(LANES)) u_table (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),

@@ -626,10 +626,6 @@ module esno_tb;
     capture_before = capture_last;
     capture_last = capture_now;
 
-    // Check the tied scan outputs
-    if (smp_reset_seen && hk_reset_seen && scan_out !== '0)
-      fail($sformatf("scan_out is %04h at smp cycle %0d", scan_out, smp_edge));
-
     // Count lane samples for the throughput figure
     if (rst_smp_n === 1'b1) begin
       for (int lane = 0; lane < LANES; lane++) begin

@@ -27,7 +27,7 @@ module lane_context_tb;
   logic [7:0]  malformed_count;
   logic [15:0] dropped_config_count;
 
-  lane #(.LANE(LANE)) dut (
+  lane #(.LANE(LANE), .LANES(1)) dut (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (1'b0),
