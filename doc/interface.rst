@@ -79,9 +79,21 @@ Operations 4 to 15 are ignored.
 Carrier words (operations 0 and 1) address a carrier of the lane that
 carries them. The integration length is ``2**L`` symbols, with ``L``
 clamped to 4 .. 16: a word with ``L`` below 4 sets 4, and one above 16 sets
-16. The shift fields are 3 bits wide and give shifts of 0 to 7 for the
-proportional terms, while ``tki`` and ``cki`` are applied as ``tki + 4`` and
-``cki + 4`` in the loops.
+16. The shift fields are 3 bits wide (0 to 7), and the loops apply them
+with these offsets:
+
+======= ================================================ ===============
+field   applied as                                       range
+======= ================================================ ===============
+``tkp`` ``e_t`` times ``2**(4 - tkp)``, rounded for      ``x16`` to
+        ``tkp`` above 4                                  ``/8``
+``tki`` shift right by ``tki + 4``                       4 to 11
+``ckp`` shift right by ``ckp + 2``                       2 to 9
+``cki`` shift right by ``cki + 8``                       8 to 15
+======= ================================================ ===============
+
+The specification (Timing recovery, Carrier recovery) gives the loop gains
+that follow and the settings for each level and constellation.
 
 A carrier mode word applies to every block of that carrier whose first
 sample follows the word on the lane, and restarts the carrier's
@@ -97,13 +109,14 @@ entry for every lane and for the estimator. Fields:
 field name             meaning
 ===== ================ ======================================================
 0     ``RINGS``        number of rings, 1 to 3 (bits 1:0)
-1-3   ``POINTS[r]``    points on ring ``r``, 1 to 31 (bits 4:0)
+1-3   ``POINTS[r]``    points on ring ``r``, 0 to 31 (bits 4:0). 0 leaves the
+                       ring out of the phase error
 4-6   ``OFFSET[r]``    phase of ring ``r``'s first point times its points, Q0.16
 7-8   ``RATIO0/1``     ring threshold over the level reference, unsigned Q2.14
 9     ``LOCK_LIMIT``   lock threshold of ``lock_metric``, unsigned
 10    ``A``            estimator weight of ``log2 c4``, signed Q2.14
 11    ``B``            estimator weight of ``log2 c6``, signed Q2.14
-12    ``C``            estimator offset, signed Q4.12
+12    ``C``            estimator offset, signed Q2.14
 ===== ================ ======================================================
 
 Fields 13 to 15 are ignored. Every entry is 0 after a sample-domain reset.

@@ -32,6 +32,9 @@ arithmetic shift with bit ``k-1`` as the carry-in of the following adder.
 ``rhu(v, 0)`` is ``v``. Every place where the datapath drops fraction bits
 uses ``rhu``. Nothing truncates.
 
+``shift(v, k)`` is ``v * 2**k`` for ``k >= 0`` and ``rhu(v, -k)``
+otherwise.
+
 ``sat(v, n)`` clamps ``v`` to the signed range of ``n`` bits, and
 ``usat(v, n)`` to ``0 .. 2**n - 1``. ``wrap(v, n)`` keeps the low ``n`` bits
 (unsigned) and ``swrap(v, n)`` reads them as a signed number.
@@ -173,13 +176,13 @@ For each on-time interpolant ``y`` the detector forms, with ``prev_on`` and
 ``prev_mid`` as they stand::
 
     e_t = sat(rhu(prev_mid.I * (prev_on.I - y.I)
-                + prev_mid.Q * (prev_on.Q - y.Q), 10), 16)
+                + prev_mid.Q * (prev_on.Q - y.Q), 8), 16)
 
 Then ``prev_on = y``. A mid-point interpolant only sets ``prev_mid``. The
 loop uses the carrier's two timing shifts ``tkp`` and ``tki`` (0 to 7)::
 
     step = clamp(step - rhu(e_t, tki + 4), 0x0E000, 0x10000)
-    eta  = usat(eta + rhu(e_t, tkp), 16)
+    eta  = usat(eta + shift(e_t, 4 - tkp), 16)
 
 A late strobe gives a positive ``e_t``, so the integrator lowers ``step``.
 The correction saturates ``eta`` instead of wrapping it, because a wrap would
@@ -195,6 +198,39 @@ carrier at cycles up to ``t - 12`` and none later. The NCO update of the
 sample itself (``eta - step``) uses the ``step`` that includes those
 corrections, and a correction that lands in the same cycle as a sample's NCO
 update adds to the result.
+
+Timing loop gains
+~~~~~~~~~~~~~~~~~
+
+The detector's gain grows with the carrier's power. Near lock the mean of
+``e_t`` is about ``2560 (A / 1000)**2`` per symbol of timing error for a
+carrier of ``A`` LSB rms at the input, for every constellation here at
+roll-off 0.25. One LSB of ``eta`` moves the strobe by 7.6e-6 of a symbol, and
+one LSB of ``step`` changes the timing by 1.6e-5 of a symbol per symbol. Set
+both shifts from the carrier's level::
+
+    tkp = tki = round(2 log2(A / 200)), clamped to 0 .. 7
+
+This holds the loop at one operating point from 200 to 1,600 LSB rms.
+
+=========================== =================================================
+property                    value
+=========================== =================================================
+proportional gain           0.0125 of the timing error per symbol
+integral gain               1.0e-4 per symbol
+damping                     0.62
+phase margin                56 degrees, with the correction 5 symbols late
+pull-in                     2.02 to 2.08 samples per symbol (-1 % to +1.9 %
+                            from the 2.041 of the reset ``step``) within
+                            12,000 symbols, 1 % within 6,000
+=========================== =================================================
+
+One step less on both shifts doubles both gains and cuts the pull-in time
+to about a quarter, but the detector's self-noise then moves the strobe
+more. The moments see that timing jitter as noise, so a QPSK carrier without
+noise reads about 30.6 dB at the gains above, 28.8 dB at twice the gains and
+24 dB at four times. At 1,500 LSB rms ``e_t`` saturates only on rare symbols during
+acquisition.
 
 Carrier recovery
 ----------------
@@ -259,13 +295,14 @@ Folded phase error and carrier loop
 
     e_c = swrap(theta * POINTS[ring] - OFFSET[ring], 16)
     lock_metric = lock_metric + rhu(abs(e_c) - lock_metric, 5)
-    freq  = wrap(freq + rhu(e_c, cki + 4), 16)
-    phase = wrap(phase + rhu(e_c, ckp), 16)
+    freq  = wrap(freq + rhu(e_c, cki + 8), 16)
+    phase = wrap(phase + rhu(e_c, ckp + 2), 16)
 
 ``e_c`` is the phase error times the ring's point count, in turns. The
 constellation gives ``POINTS`` and ``OFFSET`` for each ring, and the carrier
-gives the shifts ``ckp`` and ``cki``. The loop's gain therefore scales with
-the ring's point count, and the shifts are chosen for the outer ring.
+gives the shifts ``ckp`` and ``cki``. The proportional gain per symbol is
+``POINTS / 2**(ckp + 2)`` and the integral gain ``POINTS / 2**(cki + 8)``,
+so the loop sees the mean point count over its symbols.
 
 The error of a symbol at lane cycle ``t`` reaches the state in the cycle of
 lane cycle ``t + 11`` and is first seen by the derotator at ``t + 12``: a
@@ -273,11 +310,48 @@ symbol at cycle ``t`` is derotated with the phase that includes every
 correction of its carrier from symbols at cycles up to ``t - 12``, and the
 per-symbol advance of every earlier symbol. When a correction and a symbol's
 advance meet in one cycle, both are added (``phase + freq + rhu(e_c,
-ckp)``, with ``freq`` before the correction). ``lock_metric`` follows the
+ckp + 2)``, with ``freq`` before the correction). ``lock_metric`` follows the
 same rule.
 
 A carrier is *locked* while ``lock_metric < LOCK_LIMIT`` of its
 constellation. Each symbol takes the lock state as seen by its derotation.
+
+Carrier loop gains and false locks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correction reaches the derotator 5 symbols after its symbol, so the
+proportional gain is kept near 1/16 or lower. The entries under
+"Constellation entries" below give these loops.
+
+============= ============ ====== ======== ============ ======== ======= ============
+constellation rings folded mean   ckp, cki proportional integral damping phase margin
+                           POINTS          gain         gain             (degrees)
+============= ============ ====== ======== ============ ======== ======= ============
+QPSK          the one ring 4      4, 4     1/16         9.8e-4   1.0     56
+8PSK          the one ring 8      5, 5     1/16         9.8e-4   1.0     56
+16APSK        outer (12)   9      6, 6     0.035        5.5e-4   0.75    55
+32APSK        outer (16)   8      6, 6     0.031        4.9e-4   0.71    54
+============= ============ ====== ======== ============ ======== ======= ============
+
+If every ring is folded by its own point count, rings of different symmetry
+hold the loop at other phases too. 16APSK then settles about a twelfth of a
+turn from a true point, where the inner ring's error stays near a third of a
+turn, and 32APSK has several such points. The block does nothing to leave
+them. The entries below avoid them instead: they give the inner rings
+``POINTS`` 0 and ``OFFSET`` 0, so that those symbols add no error and the
+detector has the outer ring's symmetry alone. The loop then settles at one
+of the outer ring's 12 or 16 phases from any start, and because the moments
+use the magnitude only, it does not matter which. The zeros also lower
+``lock_metric`` of an unlocked carrier from 16,384 to 12,288 (16APSK) and
+8,192 (32APSK), and ``LOCK_LIMIT`` is set below those. An entry that folds
+every ring holds ``lock_metric`` near 10,000 in a false lock, above these
+limits.
+
+An unlocked carrier reads locked for a whole integration of 64 symbols or
+more practically never with these limits, and 32APSK for one of 16 symbols
+in under 1 % of records. A record is valid only if every symbol was locked,
+so an integration of 16,384 symbols is valid from about 10 dB (QPSK),
+16 dB (8PSK), 20 dB (16APSK) and 22 dB (32APSK).
 
 Carrier loop budget
 ~~~~~~~~~~~~~~~~~~~
@@ -367,55 +441,89 @@ The estimator takes the weighted mean of the two in the log domain::
 The constellation gives ``A``, ``B`` and ``C``. For a PSK constellation
 ``A = 1/2``, ``B = 0`` and ``C = -log2(2 - ka) / 2``. For APSK the weight
 is chosen so that the first-order change of the two estimates with the ring
-ratio cancels, which keeps the estimate unbiased under the compression that
-the constellation's table was set for. The accuracy table below gives the
-result.
+ratio cancels at the compression that the entry is set for. ``B`` is
+rounded to an even number of LSBs and ``A`` set to ``(1 - 3 B) / 2``, so
+that ``2 A + 3 B`` is exactly 1 and the estimate does not depend on the
+carrier's level. ``C`` is then ``-(A log2(2 - ka) + B log2(k6 - 9 ka + 12))``
+with the rounded weights.
+
+Set an entry for the carrier's compression. A 16APSK entry set for no
+compression reads 0.4 dB high at 20 dB on a carrier with beta 0.10, where
+beta is the AM/AM curve ``r (1 - beta r**2)`` on the unit-power
+constellation. 32APSK is more sensitive, and its entry reads about 0.6 dB
+high at 20 dB on a carrier 0.025 in beta from the compression it was set
+for.
 
 Fixed-point steps
 ~~~~~~~~~~~~~~~~~
 
-Values written ``Qn`` below carry 15 fraction bits. ``msb(v)`` is the index
-of the highest set bit.
+The moments are normalized to block floating point with 20 fraction bits
+(Q.20), and the logarithms carry 18 (Q6.18, 24 bits, signed). ``msb(v)`` is
+the index of the highest set bit.
 
 1. If ``m2 == 0`` the result is "no estimate". ``b = msb(m2)``.
-2. Normalize to block floating point, so that ``m2n`` lies in ``[1, 2)``::
+2. Normalize, so that ``m2n`` lies in ``[1, 2]``::
 
-       m2n = shift(m2, 15 - b)                         # 16 bits
-       m4n = usat(shift(m4, 31 + L - 2b), 21)          # Q6.15
-       m6n = usat(shift(m6, 55 + 2L - 3b), 24)         # Q9.15
+       m2n = shift(m2, 20 - b)                         # 22 bits
+       m4n = usat(shift(m4, 36 + L - 2b), 26)          # Q6.20
+       m6n = usat(shift(m6, 60 + 2L - 3b), 29)         # Q9.20
 
-   ``shift(v, k)`` is ``v * 2**k`` for ``k >= 0`` and ``rhu(v, -k)``
-   otherwise.
 3. Products::
 
-       p2  = rhu(m2n * m2n, 15)
-       p3  = rhu(p2 * m2n, 15)
-       r42 = rhu(m4n * m2n, 15)
+       p2  = rhu(m2n * m2n, 20)
+       p3  = rhu(p2 * m2n, 20)
+       r42 = rhu(m4n * m2n, 20)
        c4  = 2 * p2 - m4n
        c6  = m6n - 9 * r42 + 12 * p3
 
    If ``c4 <= 0`` the result is "no estimate". If ``c6 <= 0``, ``c6`` is
    taken as 1.
-4. ``lg(v)`` for ``v > 0`` gives ``log2(v / 2**15)`` in Q6.12 (19 bits,
-   signed)::
+4. ``lg(v)`` for ``v > 0`` gives ``log2(v / 2**20)`` in Q6.18, interpolated
+   linearly between the 257 entries of ``LOG``::
 
-       e = msb(v);  f = rhu(v * 2**8, e) - 256    # 0 .. 256
-       if f == 256: e, f = e + 1, 0
-       lg(v) = (e - 15) * 4096 + LOG[f]
-       LOG[f] = round(4096 * log2(1 + f / 256))
+       e = msb(v);  f = rhu(v * 2**20, e) - 2**20      # 0 .. 2**20
+       if f == 2**20: e, f = e + 1, 0
+       j = f >> 12;  t = f & 0xFFF
+       lg(v) = (e - 20) * 2**18 + LOG[j] + rhu((LOG[j+1] - LOG[j]) * t, 12)
+       LOG[j] = round(2**18 * log2(1 + j / 256)),  j = 0 .. 256
 
-5. ``lgS = rhu(A * lg(c4), 14) + rhu(B * lg(c6), 14) + C``, with ``A`` and
-   ``B`` signed Q2.14 and ``C`` signed Q4.12 (16 bits each).
-6. ``S`` from ``lgS``::
+5. ``lgS = rhu(A * lg(c4), 14) + rhu(B * lg(c6), 14) + 16 * C``, with ``A``,
+   ``B`` and ``C`` signed Q2.14 (16 bits each).
+6. ``S`` from ``lgS``, interpolated the same way between the 257 entries of
+   ``EXP``::
 
-       k = lgS >> 12  (floor);  g = rhu(lgS & 0xFFF, 4)
-       if g == 256: k, g = k + 1, 0
-       S = shift(EXP[g], k);   EXP[g] = round(2**15 * 2**(g / 256))
+       k = lgS >> 18  (floor);  j = (lgS >> 10) & 0xFF;  t = lgS & 0x3FF
+       S = shift(EXP[j] + rhu((EXP[j+1] - EXP[j]) * t, 10), k)
+       EXP[j] = round(2**20 * 2**(j / 256)),  j = 0 .. 256
 
 7. ``N = m2n - S``. If ``N <= 0``, ``N`` is taken as 1.
-8. ``esno = clamp(rhu((lgS - lg(N)) * 12330, 16), -32767, 32767)``. The
+8. ``esno = clamp(rhu((lgS - lg(N)) * 12330, 22), -32767, 32767)``. The
    constant 12330 is ``10 log10(2)`` in Q.12, built by shift and add.
 9. ``margin = clamp(esno - required, -32767, 32767)``.
+
+The word lengths follow from the noise term. ``N = m2n - S`` is small at
+high Es/No, so an error of ``d`` (in log2) in ``lgS`` moves the result by
+``3.01 (1 + Es/No) d`` dB, 3,000 times ``d`` at 30 dB. The aim is an
+arithmetic error within about 0.02 dB up to 30 dB.
+
+============================== ============================ ==================
+source                         largest error                effect at 30 dB
+============================== ============================ ==================
+``m2n``, ``S``, ``N`` at Q.20  2**-21 of ``m2n``            0.002 dB
+``lgS`` at Q6.18               2**-19 in log2               0.006 dB
+``lgS`` at Q6.16 instead       2**-17 in log2               0.023 dB
+``LOG``, interpolated          2.8e-6 in log2, before the   0.004 dB (PSK)
+                               weights
+``EXP``, interpolated          0.9e-6 of ``S``              0.004 dB
+plain 256-entry tables         0.0028 in log2 (``LOG``),    several dB
+                               0.0014 of ``S`` (``EXP``)
+============================== ============================ ==================
+
+The APSK weights multiply the errors of ``lg(c4)`` and ``lg(c6)`` by
+``|A| + |B|``, about 2.5, and ``c6`` is a small difference of larger
+terms. On moments without sampling noise the result stays within 0.012 dB
+of the same formula in floating point up to 25 dB, and within 0.017 dB
+(PSK) and 0.032 dB (APSK) at 30 dB.
 
 "No estimate" is the code ``0x8000`` in both fields. It is also reported
 for a record with ``unlocked`` set, because a carrier that was not locked
@@ -424,9 +532,33 @@ for the whole integration has no valid estimate.
 Accuracy
 ~~~~~~~~
 
-The table is made by ``model/accuracy.py``, which draws each case through
-the whole model (interpolator, loops and estimator), and is generated into
-``doc/accuracy.rst``.
+The accuracy table is made by ``model/accuracy.py``, which draws each case
+through the whole model (interpolator, loops and estimator), and is kept as
+the page "Estimator accuracy". At high Es/No the interpolator sets the
+floor, not the arithmetic. The cubic interpolator at about 2.04 samples per
+symbol leaves an error near -31 dB of the signal for PSK, which the
+estimator reads as noise, so QPSK at 22 dB reads about 0.5 dB low. APSK
+weighs that error more, and over a finite integration its symbol mix moves
+the fourth and sixth moments, which the estimator also reads as noise.
+
+Constellation entries
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and the accuracy table use these entries, set for no
+compression, and add entries set for the compression of their compressed
+carriers. Fields not listed are 0.
+
+========== ===== ========== ================ ============== ========== ====== ====== ======
+entry      RINGS POINTS     OFFSET           RATIO0, RATIO1 LOCK_LIMIT A      B      C
+========== ===== ========== ================ ============== ========== ====== ====== ======
+0 QPSK     1     4          0x8000           -              13000      8192   0      0
+1 8PSK     1     8          0                -              13000      8192   0      0
+2 16APSK   2     0, 12      0, 0x8000        13210          8500       27578  -12924 27430
+3 32APSK   3     0, 0, 16   0, 0, 0          8224, 17369    6000       23078  -9924  23428
+========== ===== ========== ================ ============== ========== ====== ====== ======
+
+The ring thresholds lie halfway between adjacent radii over the mean
+magnitude (radius ratios 2.85 for 16APSK, 2.84 and 5.27 for 32APSK).
 
 Lane pipeline
 -------------

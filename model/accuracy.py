@@ -3,40 +3,87 @@ import argparse
 import math
 import multiprocessing
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import esno_model as model
 import gen_cases
 
-LOG2_LEN = 12
-WARMUP_RECORDS = 2
+LOG2_LEN = 14
+WARMUP_RECORDS = 1
 RECORDS = 8
+SPS_RANGE = (2.02, 2.08)
 POINTS = {
-    "qpsk": (6.0, 8.0, 10.0, 14.0, 18.0),
-    "8psk": (12.0, 14.0, 16.0, 18.0, 22.0),
-    "16apsk": (18.0, 20.0, 22.0, 24.0),
-    "32apsk": (22.0, 24.0, 26.0, 28.0),
+    "qpsk": (4.0, 6.0, 8.0, 10.0, 14.0, 18.0, 22.0, 26.0),
+    "8psk": (10.0, 12.0, 14.0, 16.0, 18.0, 22.0, 26.0),
+    "16apsk": (18.0, 20.0, 22.0, 24.0, 26.0, 28.0),
+    "32apsk": (20.0, 22.0, 24.0, 26.0, 28.0, 30.0),
 }
-COMPRESSIONS = (0.0, 0.05, 0.10)
+COMPRESSIONS = {"16apsk": (0.05, 0.10), "32apsk": (0.025, 0.05)}
+COMPRESSED_POINTS = {"16apsk": (20.0, 22.0, 24.0), "32apsk": (22.0, 24.0, 26.0)}
 AMPLITUDES = {"qpsk": 1000.0, "8psk": 1000.0, "16apsk": 900.0, "32apsk": 800.0}
+EXACT_POINTS = (10.0, 20.0, 25.0, 30.0)
+EXACT_CASES = 400
+
+
+def design_for(name, beta):
+    design = gen_cases.TABLE[name]
+    if beta == 0:
+        return design
+    return gen_cases.Design(name, design.index, design.rings, set_beta=beta, lock_limit=design.lock_limit,
+                            gains=(design.ckp, design.cki))
 
 
 def measure(case):
     name, beta, esno_db, seed = case
-    design = gen_cases.TABLE[name]
-    stimulus = gen_cases.Stimulus("accuracy-%s-%g-%g" % (name, beta, esno_db), seed)
+    design = design_for(name, beta)
+    label = "accuracy-%s-%g-%g" % (name, beta, esno_db)
+    stimulus = gen_cases.Stimulus(label, seed)
+    rng = random.Random(label)
     cycle = gen_cases.start(stimulus, [design])
+    sps = rng.uniform(*SPS_RANGE)
     stimulus.words_at(cycle, 0, stimulus.carrier(0, 1, design, esno=esno_db, amplitude=AMPLITUDES[name],
-                                                 log2_len=LOG2_LEN, beta=beta))
+                                                 log2_len=LOG2_LEN, beta=beta, sps=sps, delay=rng.random()))
     symbols = (WARMUP_RECORDS + RECORDS) << LOG2_LEN
-    blocks = int(symbols * 2.05 / 16) + 8
+    blocks = int(symbols * SPS_RANGE[1] / 16) + 8
     stimulus.blocks(cycle + 4, 0, [1] * blocks)
     smp, _hk = stimulus.lines()
     top = model.Esno(stimulus.lanes).run(smp)
     results = top.results[WARMUP_RECORDS:WARMUP_RECORDS + RECORDS]
     values = [model.swrap(result.esno, 16) / 256 for result in results if result.esno != model.NO_ESTIMATE]
-    return case, values, len(results)
+    return case, sps, values, len(results)
+
+
+def exact_errors(name, esno_db, rng):
+    """Estimator error on moments without sampling noise, against the same formula in floating point."""
+    design = gen_cases.TABLE[name]
+    entry = design.entry()
+    ka, k6 = design.kurtosis()
+    errors = []
+    for _ in range(EXACT_CASES):
+        level = math.exp(rng.uniform(math.log(150), math.log(1300)))
+        log2_len = rng.randint(8, 16)
+        signal = level ** 2
+        noise = signal / 10 ** ((esno_db + rng.uniform(-0.5, 0.5)) / 10)
+        count = 1 << log2_len
+        m2 = round(count * (signal + noise))
+        m4 = round(count * (ka * signal ** 2 + 4 * signal * noise + 2 * noise ** 2) / 2 ** 16)
+        m6 = round(count * (k6 * signal ** 3 + 9 * ka * signal ** 2 * noise + 18 * signal * noise ** 2
+                            + 6 * noise ** 3) / 2 ** 40)
+        moment2 = m2 / count
+        moment4 = m4 * 2 ** 16 / count
+        moment6 = m6 * 2 ** 40 / count
+        c4 = 2 * moment2 ** 2 - moment4
+        c6 = moment6 - 9 * moment4 * moment2 + 12 * moment2 ** 3
+        lg_s = entry.weight_a * math.log2(c4) / 16384 + entry.offset_c / 16384
+        if entry.weight_b:
+            lg_s += entry.weight_b * math.log2(c6) / 16384
+        reference = 10 * math.log10(2 ** lg_s / (moment2 - 2 ** lg_s))
+        esno, _margin = model.estimate(m2, m4, m6, log2_len, False, 0, entry.weight_a, entry.weight_b,
+                                       entry.offset_c)
+        errors.append(model.swrap(esno, 16) / 256 - reference)
+    return errors
 
 
 def ratios(design, beta):
@@ -45,8 +92,7 @@ def ratios(design, beta):
     return ", ".join("%.2f" % (radius / radii[0]) for radius in radii[1:])
 
 
-def table(rows):
-    header = ("constellation", "ring ratios", "true Es/No (dB)", "mean (dB)", "deviation (dB)", "valid")
+def table(header, rows):
     cells = [header] + rows
     widths = [max(len(row[k]) for row in cells) for k in range(len(header))]
     rule = " ".join("=" * width for width in widths)
@@ -57,9 +103,9 @@ def table(rows):
     return "\n".join(lines)
 
 
-def document(measurements):
+def document(measurements, exact):
     rows = []
-    for (name, beta, esno_db, _seed), values, count in measurements:
+    for (name, beta, esno_db, _seed), sps, values, count in measurements:
         design = gen_cases.TABLE[name]
         if values:
             mean = sum(values) / len(values)
@@ -67,48 +113,87 @@ def document(measurements):
             numbers = ("%.2f" % mean, "%.2f" % deviation)
         else:
             numbers = ("no lock", "")
-        label = name.upper() if beta == 0 else "%s, beta %.2f" % (name.upper(), beta)
-        rows.append((label, ratios(design, beta) or "-", "%.1f" % esno_db) + numbers
+        label = name.upper() if beta == 0 else "%s, beta %.3f" % (name.upper(), beta)
+        rows.append((label, ratios(design, beta) or "-", "%.3f" % sps, "%.1f" % esno_db) + numbers
                     + ("%d of %d" % (len(values), count),))
-    text = """.. Generated by model/accuracy.py. Do not edit.
+    accuracy = table(("constellation", "ring ratios", "samples/symbol", "true Es/No (dB)", "mean (dB)",
+                      "deviation (dB)", "valid"), rows)
+    exact_rows = []
+    for (name, esno_db), errors in exact:
+        mean = sum(errors) / len(errors)
+        rms = math.sqrt(sum(e * e for e in errors) / len(errors))
+        exact_rows.append((name.upper(), "%.0f" % esno_db, "%+.3f" % mean if round(mean, 3) else "0.000", "%.3f" % rms,
+                           "%.3f" % max(abs(e) for e in errors)))
+    arithmetic = table(("constellation", "Es/No (dB)", "mean (dB)", "rms (dB)", "largest (dB)"), exact_rows)
+    return TEXT % {"length": "{:,}".format(1 << LOG2_LEN), "records": RECORDS,
+                   "low": SPS_RANGE[0], "high": SPS_RANGE[1], "cases": EXACT_CASES,
+                   "table": accuracy, "arithmetic": arithmetic}
+
+
+TEXT = """.. Generated by model/accuracy.py. Do not edit.
 
 Estimator accuracy
 ==================
 
 Each row is one carrier drawn through the whole reference model: the
-raised-cosine signal at 2.036 to 2.046 samples per symbol with a carrier
-offset, the timing and carrier loops from their reset state, the moments and
-the estimator with the constellation table of the case generator. The carrier
-fills consecutive blocks of one lane. After %(warmup)d integrations of %(length)d
-symbols for acquisition, %(records)d further integrations are estimated, and the
-mean and standard deviation of the valid ones are given. "Valid" counts the
-integrations that were locked throughout and gave an estimate.
+raised-cosine signal at a rate between %(low).2f and %(high).2f samples per symbol
+(listed), with a carrier offset and a random start phase and timing, the
+timing and carrier loops from their reset state, the moments and the
+estimator with the constellation table of the case generator. The carrier
+fills consecutive blocks of one lane, and its timing shifts follow its level.
+The first integration of %(length)s symbols is left for acquisition, the next
+%(records)d are estimated, and the mean and standard deviation of the valid ones
+are given. "Valid" counts the integrations that were locked throughout and
+gave an estimate.
 
 Compression is the AM/AM curve r (1 - beta r**2) applied to the unit-power
-constellation, which reduces the ring ratios listed. The tables were set for
-no compression. PSK constellations have one ring, so compression only scales
-them and is not listed.
+constellation, which reduces the ring ratios listed. The rows with
+compression use a table entry set for that compression. PSK constellations
+have one ring, so compression only scales them and is not listed.
 
 You can regenerate this page with ``python3 model/accuracy.py``. It takes a few
 minutes.
 
 %(table)s
 
-The arithmetic of the estimator sets a floor that rises with Es/No, because
-``S`` is taken from an exponent table with 256 steps per octave and the noise
-is the small difference ``M2 - S``. On exact moments the error stays within
-0.1 dB up to 11 dB, reaches about 0.3 dB at 17 dB and 0.6 dB at 20 dB, and
-exceeds 1 dB above 24 dB. Compression adds a bias of the same kind, because
-only its first-order effect on ``S`` cancels.
+Arithmetic
+----------
 
-The carrier loop sets the low end. Where the folded phase error of the outer
-ring approaches half a turn, its mean no longer separates a locked carrier from
-an unlocked one, and the rows show "no lock". APSK also loses lock at some
-points above that, because the proportional gain of the outer ring cannot be
-set below ``POINTS / 128`` per symbol, which leaves little phase margin at the
-loop latency.
-""" % {"warmup": WARMUP_RECORDS, "length": 1 << LOG2_LEN, "records": RECORDS, "table": table(rows)}
-    return text
+The table below gives the error of the fixed-point estimator alone, on
+moments without sampling noise at random levels (150 to 1,300 LSB of ``u``)
+and integration lengths (256 to 65,536 symbols), against the same formula in
+floating point with the same table constants. Each row takes %(cases)d cases
+within 0.5 dB of the Es/No given.
+
+%(arithmetic)s
+
+Limits
+------
+
+At high Es/No the interpolator, not the arithmetic, sets the floor. The
+cubic interpolator at about 2.04 samples per symbol and roll-off 0.25 leaves
+an error of about -31.5 dB of the signal power for PSK. The estimator cannot
+tell it from noise, so a QPSK carrier at 18 dB reads about 0.2 dB low, at
+22 dB about 0.5 dB and at 26 dB about 1.2 dB. The timing loop adds little at
+the gains that the case generator uses.
+
+For APSK the same error weighs more, and limits 16APSK to about 30 dB and
+32APSK to about 27.5 dB. The symbol mix of a finite integration also moves
+the fourth and sixth moments of the data, which the estimator reads as
+noise too. The spread of APSK estimates therefore grows quickly above about
+22 dB, and falls with longer integrations.
+
+The carrier loop sets the low end. A record is valid only if ``lock_metric``
+stayed below ``LOCK_LIMIT`` for every symbol, and near the lowest usable
+Es/No the mean folded error comes too close to the limit for that. Rows
+below that point show "no lock".
+
+A table entry cancels the first-order effect of compression at the
+compression it was set for. A 16APSK entry set for no compression reads
+0.4 dB high at 20 dB on a carrier with beta 0.10, and a 32APSK entry reads
+about 0.6 dB high at 20 dB on a carrier 0.025 in beta from its own setting,
+so 32APSK needs an entry close to the carrier's compression.
+"""
 
 
 def main(argv=None):
@@ -118,22 +203,34 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args(argv)
 
+    # Arithmetic on exact moments
+    rng = random.Random(1)
+    exact = []
+    for name in POINTS:
+        for esno_db in EXACT_POINTS:
+            errors = exact_errors(name, esno_db, rng)
+            exact.append(((name, esno_db), errors))
+            print("%-7s %4.1f dB exact moments: largest error %.3f dB" % (name, esno_db,
+                                                                          max(abs(e) for e in errors)),
+                  flush=True)
+
+    # Whole-model cases
     cases = []
     for name, points in POINTS.items():
-        compressions = COMPRESSIONS if len(gen_cases.TABLE[name].rings) > 1 else (0.0,)
-        for beta in compressions:
-            for k, esno_db in enumerate(points):
-                cases.append((name, beta, esno_db, 100 + k))
+        for k, esno_db in enumerate(points):
+            cases.append((name, 0.0, esno_db, 100 + k))
+        for beta in COMPRESSIONS.get(name, ()):
+            for k, esno_db in enumerate(COMPRESSED_POINTS[name]):
+                cases.append((name, beta, esno_db, 200 + k))
     measurements = []
     with multiprocessing.Pool(args.jobs) as pool:
-        for case, values, count in pool.imap(measure, cases):
-            measurements.append((case, values, count))
+        for case, sps, values, count in pool.imap(measure, cases):
+            measurements.append((case, sps, values, count))
             mean = sum(values) / len(values) if values else float("nan")
-            print("%-7s beta %.2f  %5.1f dB: %d of %d valid, mean %.2f dB" % (case[0], case[1], case[2],
-                                                                             len(values), count, mean),
-                  flush=True)
+            print("%-7s beta %.3f %5.1f dB at %.3f samples/symbol: %d of %d valid, mean %.2f dB"
+                  % (case[0], case[1], case[2], sps, len(values), count, mean), flush=True)
     with open(args.out, "w") as handle:
-        handle.write(document(measurements))
+        handle.write(document(measurements, exact))
     print("wrote %s" % os.path.relpath(args.out))
     return 0
 

@@ -13,9 +13,12 @@ LOOP_LATENCY = 12
 MIN_BLOCK_SPACING = 16
 BLOCK_SAMPLES = 16
 CARRIERS_PER_LANE = 64
-LANES = 4
-REPORT_WORDS = 32 * LANES
+LANES = 2
 REQUEST_MARGIN = 128
+
+# The lanes leave reset through the sample-domain synchronizer and then their
+# own, so the words of the first four cycles with rst_smp_n high are ignored.
+LANE_RELEASE_CYCLES = 4
 
 
 # Rounding and ranges
@@ -83,8 +86,8 @@ QUARTER_SINE = _quarter_sine()
 SIN = _sine_table(QUARTER_SINE)
 COS = [SIN[(k + 256) & 1023] for k in range(1024)]
 ATAN = [round(2 ** 16 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(12)]
-LOG = [round(4096 * math.log2(1 + f / 256)) for f in range(256)]
-EXP = [round(2 ** 15 * 2 ** (g / 256)) for g in range(256)]
+LOG = [round(2 ** 18 * math.log2(1 + j / 256)) for j in range(257)]
+EXP = [round(2 ** 20 * 2 ** (j / 256)) for j in range(257)]
 
 K3 = 5461
 K6 = 2731
@@ -110,13 +113,18 @@ def farrow(a, b, c, d, mu):
 
 def gardner(prev_on_i, prev_on_q, prev_mid_i, prev_mid_q, y_i, y_q):
     product = prev_mid_i * (prev_on_i - y_i) + prev_mid_q * (prev_on_q - y_q)
-    return sat(rhu(product, 10), 16)
+    return sat(rhu(product, 8), 16)
+
+
+def timing_correction(e_t, tkp, tki):
+    return shift(e_t, 4 - tkp), rhu(e_t, tki + 4)
 
 
 # The correction saturates eta, because a wrap would add or drop a strobe and
 # swap the on-time and mid-point interpolants.
 def timing_update(eta, step, e_t, tkp, tki):
-    return usat(eta + rhu(e_t, tkp), 16), clamp(step - rhu(e_t, tki + 4), STEP_MIN, STEP_MAX)
+    eta_delta, step_delta = timing_correction(e_t, tkp, tki)
+    return usat(eta + eta_delta, 16), clamp(step - step_delta, STEP_MIN, STEP_MAX)
 
 
 # Carrier stage
@@ -164,7 +172,7 @@ def lock_update(lock_metric, e_c):
 
 
 def carrier_correction(e_c, ckp, cki):
-    return rhu(e_c, ckp), rhu(e_c, cki + 4)
+    return rhu(e_c, ckp + 2), rhu(e_c, cki + 8)
 
 
 # Moments
@@ -184,24 +192,31 @@ def moment_terms(mag):
 
 def lg(v):
     e = msb(v)
-    f = rhu(v << 8, e) - 256
-    if f == 256:
+    f = rhu(v << 20, e) - (1 << 20)
+    if f == 1 << 20:
         e, f = e + 1, 0
-    return (e - 15) * 4096 + LOG[f]
+    j, t = f >> 12, f & 0xFFF
+    return (e - 20) * (1 << 18) + LOG[j] + rhu((LOG[j + 1] - LOG[j]) * t, 12)
+
+
+def power(lg_s):
+    k = lg_s >> 18
+    j, t = (lg_s >> 10) & 0xFF, lg_s & 0x3FF
+    return shift(EXP[j] + rhu((EXP[j + 1] - EXP[j]) * t, 10), k)
 
 
 def estimate(m2, m4, m6, log2_len, unlocked, required, weight_a, weight_b, offset_c):
-    # m2n can round up to 65536 and is kept at 17 bits
+    # m2n can round up to 2**21 and is kept at 22 bits
     if unlocked or m2 == 0:
         return NO_ESTIMATE, NO_ESTIMATE
     b = msb(m2)
-    m2n = shift(m2, 15 - b)
-    m4n = usat(shift(m4, 31 + log2_len - 2 * b), 21)
-    m6n = usat(shift(m6, 55 + 2 * log2_len - 3 * b), 24)
+    m2n = shift(m2, 20 - b)
+    m4n = usat(shift(m4, 36 + log2_len - 2 * b), 26)
+    m6n = usat(shift(m6, 60 + 2 * log2_len - 3 * b), 29)
 
-    p2 = rhu(m2n * m2n, 15)
-    p3 = rhu(p2 * m2n, 15)
-    r42 = rhu(m4n * m2n, 15)
+    p2 = rhu(m2n * m2n, 20)
+    p3 = rhu(p2 * m2n, 20)
+    r42 = rhu(m4n * m2n, 20)
     c4 = 2 * p2 - m4n
     c6 = m6n - 9 * r42 + 12 * p3
     if c4 <= 0:
@@ -209,17 +224,12 @@ def estimate(m2, m4, m6, log2_len, unlocked, required, weight_a, weight_b, offse
     if c6 <= 0:
         c6 = 1
 
-    lg_s = rhu(weight_a * lg(c4), 14) + rhu(weight_b * lg(c6), 14) + offset_c
-    k = lg_s >> 12
-    g = rhu(lg_s & 0xFFF, 4)
-    if g == 256:
-        k, g = k + 1, 0
-    signal = shift(EXP[g], k)
-    noise = m2n - signal
+    lg_s = rhu(weight_a * lg(c4), 14) + rhu(weight_b * lg(c6), 14) + 16 * offset_c
+    noise = m2n - power(lg_s)
     if noise <= 0:
         noise = 1
 
-    esno = clamp(rhu((lg_s - lg(noise)) * 12330, 16), -32767, 32767)
+    esno = clamp(rhu((lg_s - lg(noise)) * 12330, 22), -32767, 32767)
     margin = clamp(esno - required, -32767, 32767)
     return wrap(esno, 16), wrap(margin, 16)
 
@@ -524,7 +534,7 @@ class Lane:
         state.half = 1
         e_t = gardner(state.on_i, state.on_q, state.mid_i, state.mid_q, y_i, y_q)
         state.on_i, state.on_q = y_i, y_q
-        pending.append((t + LOOP_LATENCY - 1, rhu(e_t, block.tkp), rhu(e_t, block.tki + 4)))
+        pending.append((t + LOOP_LATENCY - 1,) + timing_correction(e_t, block.tkp, block.tki))
         self.symbol(t, state, block, y_i, y_q)
 
     def symbol(self, t, state, block, y_i, y_q):
@@ -544,7 +554,7 @@ class Lane:
         mag8, mag, theta = cordic(z_i, z_q)
         ring, state.level = ring_decision(mag8, state.level, entry.rings, entry.ratio0, entry.ratio1)
         e_c = folded_error(theta, entry.points(ring), entry.offset(ring))
-        pending.append((t + LOOP_LATENCY - 1, rhu(e_c, block.ckp), rhu(e_c, block.cki + 4), e_c))
+        pending.append((t + LOOP_LATENCY - 1,) + carrier_correction(e_c, block.ckp, block.cki) + (e_c,))
 
         # moments
         _u, s2, s4, s6 = moment_terms(mag)
@@ -634,6 +644,7 @@ class Esno:
     def run(self, smp_lines):
         in_reset = False
         reset_start = 0
+        first_accepted = 0
         lanes = self.lanes
         for cycle, (reset_n, valid, data) in enumerate(smp_lines):
             self.cycle = cycle
@@ -648,7 +659,8 @@ class Esno:
             if in_reset:
                 self.smp_resets.append((reset_start, cycle))
                 in_reset = False
-            if valid:
+                first_accepted = cycle + LANE_RELEASE_CYCLES
+            if valid and cycle >= first_accepted:
                 for k in range(self.lane_count):
                     if (valid >> k) & 1:
                         lanes[k].word(cycle, data[k])
@@ -685,7 +697,7 @@ def hk_resets(hk_lines):
     return intervals
 
 
-def packet_end(hk_lines, start, transfers=REPORT_WORDS + 1):
+def packet_end(hk_lines, start, transfers):
     j = (start + 2) // 3
     while transfers:
         if j >= len(hk_lines) or hk_lines[j][1]:
@@ -695,6 +707,7 @@ def packet_end(hk_lines, start, transfers=REPORT_WORDS + 1):
 
 
 def expected_packets(top, hk_lines):
+    report_words = 32 * top.lane_count
     resets = hk_resets(hk_lines)
     smp_resets = top.smp_resets
     low_latency, high_latency = RESULT_LATENCY
@@ -754,7 +767,7 @@ def expected_packets(top, hk_lines):
                 raise ModelError("request at %d: too many close requests" % cycle)
             last.requests.append(request)
             last.maximum = 2
-            last.end_high = packet_end(hk_lines, last.end_high) + PACKET_GUARD
+            last.end_high = packet_end(hk_lines, last.end_high, report_words + 1) + PACKET_GUARD
             continue
         if last is not None and cycle <= last.end_high:
             if last.maximum == 2:
@@ -762,8 +775,8 @@ def expected_packets(top, hk_lines):
             packet = Packet(request, max(cycle, last.end_low), max(cycle, last.end_high) + PACKET_START[1])
         else:
             packet = Packet(request, cycle + PACKET_START[0], cycle + PACKET_START[1])
-        packet.end_low = packet_end(hk_lines, packet.start_low)
-        packet.end_high = packet_end(hk_lines, packet.start_high) + PACKET_GUARD
+        packet.end_low = packet_end(hk_lines, packet.start_low, report_words + 1)
+        packet.end_high = packet_end(hk_lines, packet.start_high, report_words + 1) + PACKET_GUARD
         packets.append(packet)
 
     # packet contents
@@ -796,9 +809,9 @@ def expected_packets(top, hk_lines):
             if settled is None or (settled.esno, settled.margin) != (result.esno, result.margin):
                 raise ModelError("packet of the request at %d: the result of carrier %d completed "
                                  "at %d may or may not be in it" % (last_request, carrier, result.cycle))
-        header = (0xA5 << 56) | (REPORT_WORDS << 40) | (dropped_count << 24) | malformed
+        header = (0xA5 << 56) | (report_words << 40) | (dropped_count << 24) | malformed
         words = []
-        for w in range(REPORT_WORDS):
+        for w in range(report_words):
             halves = []
             for carrier in (2 * w, 2 * w + 1):
                 result = certain.get(carrier)

@@ -21,17 +21,23 @@ import esno_model as model
 # the two estimates gives A = w / 2 and B = (1 - w) / 3. For PSK w = 1. For APSK
 # w makes d/dbeta [w log2(2 - ka) / 2 + (1 - w) log2(q6) / 3] vanish at the
 # compression the table is set for, so that the two estimates' first-order errors
-# cancel. C is then -(w log2(2 - ka) / 2 + (1 - w) log2(q6) / 3) at that point.
+# cancel. B is rounded to an even count of LSBs and A taken as (1 - 3 B) / 2, so
+# that 2 A + 3 B is exactly 1 and the estimate does not move with the level. C is
+# then -(A log2(2 - ka) + B log2(q6)) with the rounded A and B.
 #
 # Ring thresholds lie halfway between adjacent radii, over the mean magnitude
-# that the level reference follows. The carrier gains are the largest shifts
-# (7, 7) except for QPSK, which gives a proportional gain of POINTS / 128 per
-# symbol on the outer ring; with the 12-cycle loop latency (about six symbols)
-# that is a phase margin of some 20 degrees for 32APSK, so these shifts are the
-# safest the 3-bit fields allow. LOCK_LIMIT sits between the mean folded error
-# of a locked carrier near its lowest usable Es/No and the 16384 of an unlocked
-# one. For APSK it is lower, because the folded error also holds a false lock
-# at every twelfth of a turn with a mean near 10000.
+# that the level reference follows. Only the outer ring drives the carrier loop:
+# the inner rings get POINTS 0 and OFFSET 0, so their folded error is 0. With
+# every ring folded by its own count, 16APSK also settles about a twelfth of a
+# turn from a true point, where the inner ring holds a third of a turn of error.
+# The outer ring alone has no such point, and the magnitudes do not depend on
+# which of its phases the loop takes. The gains put the mean proportional gain
+# (POINTS times the share of outer-ring symbols, over 2**(ckp + 2)) near 1/16 for
+# PSK and 1/32 for APSK, with the integral shift chosen for a damping of 0.7 to 1.
+# LOCK_LIMIT lies below the mean folded error of an unlocked carrier (16384 for
+# PSK, 12288 for 16APSK and 8192 for 32APSK, whose inner rings add zeros), far
+# enough that an unlocked carrier stays unlocked for any 64 symbols, and above
+# the mean folded error of a locked carrier near its lowest usable Es/No.
 
 class Design:
     def __init__(self, name, index, rings, set_beta=0.0, lock_limit=0, gains=(5, 5)):
@@ -84,16 +90,33 @@ class Design:
         offset = -(weight * term4 + (1 - weight) * term6)
         return weight / 2, (1 - weight) / 3, offset
 
+    def constants(self):
+        _weight_a, weight_b, _offset_c = self.weights()
+        ka, k6 = self.kurtosis(self.set_beta)
+        b = 2 * round(weight_b * 8192)
+        a = (16384 - 3 * b) // 2
+        c = -(a * math.log2(2 - ka) + b * math.log2(k6 - 9 * ka + 12)) if b else 0.0
+        return a, b, round(c)
+
     def entry(self):
-        weight_a, weight_b, offset_c = self.weights()
+        weight_a, weight_b, offset_c = self.constants()
         values = {"rings": len(self.rings), "lock_limit": self.lock_limit,
-                  "weight_a": round(weight_a * 16384), "weight_b": round(weight_b * 16384),
-                  "offset_c": round(offset_c * 4096)}
+                  "weight_a": weight_a, "weight_b": weight_b, "offset_c": offset_c}
+        outer = len(self.rings) - 1
         for r, (radius, count, first) in enumerate(self.rings):
-            values["points%d" % r] = count
-            values["offset%d" % r] = round(first * count * 65536) & 0xFFFF
-        radii = [radius for radius, _count, _first in self.rings]
-        counts = [count for _radius, count, _first in self.rings]
+            if r == outer:
+                values["points%d" % r] = count
+                values["offset%d" % r] = round(first * count * 65536) & 0xFFFF
+
+        # place the thresholds halfway between the compressed radii
+        points = self.symbols(self.set_beta)
+        radii = []
+        counts = []
+        first_point = 0
+        for _radius, count, _first in self.rings:
+            radii.append(math.hypot(*points[first_point]))
+            counts.append(count)
+            first_point += count
         mean = sum(r * n for r, n in zip(radii, counts)) / sum(counts)
         for r in range(len(radii) - 1):
             values["ratio%d" % r] = round((radii[r] + radii[r + 1]) / 2 / mean * 16384)
@@ -101,12 +124,12 @@ class Design:
 
 
 TABLE = {
-    "qpsk": Design("qpsk", 0, [(1.0, 4, 1 / 8)], lock_limit=12000, gains=(6, 7)),
-    "8psk": Design("8psk", 1, [(1.0, 8, 0.0)], lock_limit=12000, gains=(7, 7)),
+    "qpsk": Design("qpsk", 0, [(1.0, 4, 1 / 8)], lock_limit=13000, gains=(4, 4)),
+    "8psk": Design("8psk", 1, [(1.0, 8, 0.0)], lock_limit=13000, gains=(5, 5)),
     "16apsk": Design("16apsk", 2, [(1.0, 4, 1 / 8), (2.85, 12, 1 / 24)],
-                     lock_limit=9000, gains=(7, 7)),
+                     lock_limit=8500, gains=(6, 6)),
     "32apsk": Design("32apsk", 3, [(1.0, 4, 1 / 8), (2.84, 12, 1 / 24), (5.27, 16, 0.0)],
-                     lock_limit=9000, gains=(7, 7)),
+                     lock_limit=6000, gains=(6, 6)),
 }
 
 
@@ -145,6 +168,7 @@ class CarrierSignal:
         self.signal_power = sum(abs(p) ** 2 for p in self.points) / len(self.points)
         self.noise_sigma = math.sqrt(self.signal_power / 10 ** (esno_db / 10) / 2)
         self.esno_db = esno_db
+        self.amplitude = amplitude
         self.sps = sps
         self.offset = offset
         self.phase = phase
@@ -189,13 +213,19 @@ class CarrierSignal:
 
 # Stimulus
 #
-# The Gardner error of a full-scale carrier moves eta by at most about 100 per
-# symbol, so the timing loop runs at its largest proportional gain (tkp 0) and
-# pulls in only a few tenths of a percent of rate error. Carriers therefore run
-# at 2.036 to 2.046 samples per symbol, around the 2.041 of the step's reset
-# value, and at 500 to 1100 LSB rms.
+# The timing loop's gains scale with the carrier's power, so each carrier's
+# shifts follow its level, tkp = tki = round(2 log2(amplitude / 200)). That keeps
+# the proportional gain near 0.0125 and the integral gain near 1e-4 per symbol at
+# any level, which pulls in 2 % of rate error in about 12,000 symbols. Most bench
+# carriers get only a few hundred symbols, so they run at 2.036 to 2.046 samples
+# per symbol, around the 2.041 of the step's reset value, and start near the
+# timing loop's reset phase.
 
-TIMING_GAINS = (0, 2)
+def timing_gains(amplitude):
+    shift = min(max(round(2 * math.log2(amplitude / 200)), 0), 7)
+    return shift, shift
+
+
 SMP_RESET_CYCLES = 8
 HK_RESET_CYCLES = 4
 
@@ -250,7 +280,7 @@ class Stimulus:
     # Carriers
 
     def carrier(self, lane, carrier, design, esno=20.0, amplitude=900.0, log2_len=10,
-                required=0, beta=0.0, sps=None, offset=None, enable=True, gains=None):
+                required=0, beta=0.0, sps=None, offset=None, delay=None, enable=True, gains=None):
         rng = self.rng
         if sps is None:
             sps = rng.uniform(2.036, 2.046)
@@ -258,17 +288,14 @@ class Stimulus:
             limit = 0.002 if len(design.rings) == 1 else 0.0003
             offset = rng.uniform(-limit, limit)
 
-        # start APSK near a true lock point, because the folded error also holds a
-        # false lock at every twelfth of a turn, which the lock metric rejects
         phase = rng.random()
-        if len(design.rings) > 1:
-            phase = rng.randrange(4) / 4 + rng.uniform(-0.02, 0.02)
         # start near the timing loop's reset phase (first on-time strobe two samples back)
-        delay = (2.0 / sps + rng.uniform(-0.1, 0.1)) % 1.0
+        if delay is None:
+            delay = (2.0 / sps + rng.uniform(-0.1, 0.1)) % 1.0
         signal = CarrierSignal(design, rng.randrange(1 << 30), esno_db=esno, amplitude=amplitude,
                                sps=sps, offset=offset, phase=phase, beta=beta, delay=delay)
         self.signals[(lane, carrier)] = signal
-        tkp, tki = TIMING_GAINS
+        tkp, tki = timing_gains(amplitude)
         ckp, cki = gains or (design.ckp, design.cki)
         return [model.mode_word(carrier, enable, design.index, log2_len, tkp, tki, ckp, cki),
                 model.requirement_word(carrier, required)]
@@ -332,9 +359,9 @@ QPSK, PSK8, APSK16, APSK32 = TABLE["qpsk"], TABLE["8psk"], TABLE["16apsk"], TABL
 DESIGNS = [QPSK, PSK8, APSK16, APSK32]
 OPERATING_POINTS = {
     "qpsk": ((10.0, 20.0), (900.0, 1100.0)),
-    "8psk": ((14.0, 22.0), (900.0, 1100.0)),
-    "16apsk": ((18.0, 26.0), (800.0, 1000.0)),
-    "32apsk": ((24.0, 30.0), (750.0, 900.0)),
+    "8psk": ((16.0, 22.0), (900.0, 1100.0)),
+    "16apsk": ((21.0, 26.0), (800.0, 1000.0)),
+    "32apsk": ((23.0, 28.0), (750.0, 900.0)),
 }
 
 
@@ -345,9 +372,15 @@ def typical(stimulus, lane, carrier, design, **options):
     return stimulus.carrier(lane, carrier, design, **options)
 
 
+def mode_again(stimulus, lane, carrier, design, log2_len, enable=True):
+    """Return a carrier mode word for a carrier that already has its signal."""
+    tkp, tki = timing_gains(stimulus.signals[(lane, carrier)].amplitude)
+    return model.mode_word(carrier, enable, design.index, log2_len, tkp, tki, design.ckp, design.cki)
+
+
 def start(stimulus, designs=DESIGNS):
     """Load the constellation table from every lane, and return the next free cycle."""
-    return spread(stimulus, SMP_RESET_CYCLES, entry_words(designs))
+    return spread(stimulus, SMP_RESET_CYCLES + model.LANE_RELEASE_CYCLES, entry_words(designs))
 
 
 def quiet_request(stimulus, cycle, lane=0):
@@ -378,21 +411,22 @@ def run_workload(stimulus):
 
 
 def run_blocks(stimulus):
-    """Banks and bypass at full rate (design review, case 1): A B C on lane 0,
-    A B A on lane 1, A A on lane 2 and a random mix of the three on lane 3."""
+    """Banks and bypass at full rate (design review, case 1): A B C on lane 0 and
+    A B A on lane 1, then A A on lane 0 and a random mix of three carriers on
+    lane 1."""
     cycle = start(stimulus)
-    patterns = {0: [1, 2, 3], 1: [4, 5], 2: [6], 3: [7, 8, 9]}
+    phases = [{0: [1, 2, 3], 1: [4, 5]}, {0: [6], 1: [7, 8, 9]}]
     base = cycle
-    for lane, carriers in patterns.items():
+    for lane in range(stimulus.lanes):
         words = []
-        for carrier in carriers:
+        for carrier in phases[0][lane] + phases[1][lane]:
             words += typical(stimulus, lane, carrier, stimulus.rng.choice([QPSK, PSK8]),
                              log2_len=6, required=100 * carrier)
         cycle = max(cycle, stimulus.words_at(base, lane, words))
-    for phase in range(2):
+    for phase, patterns in enumerate(phases):
         end = cycle
         for lane, carriers in patterns.items():
-            if lane == 3:
+            if len(carriers) == 3 and phase == 1:
                 order = [stimulus.rng.choice(carriers) for _ in range(180)]
             else:
                 order = [carriers[k % len(carriers)] for k in range(180)]
@@ -421,63 +455,62 @@ def run_config(stimulus):
         end = stimulus.blocks(cycle, lane, [k % 4 for k in range(128)])
     cycle = quiet_request(stimulus, end)
 
-    # lane 0: carrier 10 fills consecutive blocks, a new requirement before each block
-    stimulus.words_at(cycle, 0, typical(stimulus, 0, 10, QPSK, log2_len=5, esno=18.0))
-    # lane 1: requirement words one cycle before carrier 11's blocks and one cycle after carrier 12's
+    # lane 0: carrier 10 fills consecutive blocks, a new requirement before each block,
+    # then mode words one cycle before carrier 13's block and one cycle after carrier 14's
+    stimulus.words_at(cycle, 0, typical(stimulus, 0, 10, QPSK, log2_len=5, esno=18.0)
+                      + typical(stimulus, 0, 13, PSK8, log2_len=6, esno=20.0)
+                      + typical(stimulus, 0, 14, PSK8, log2_len=6, esno=20.0))
+    # lane 1: requirement words one cycle before carrier 11's blocks and one cycle after
+    # carrier 12's, then carrier 15 disabled just before its block and carrier 16
+    # restarted in mid-integration
     stimulus.words_at(cycle, 1, typical(stimulus, 1, 11, QPSK, log2_len=5, esno=18.0)
-                      + typical(stimulus, 1, 12, QPSK, log2_len=5, esno=18.0))
-    # lane 2: mode words one cycle before carrier 13's block and one cycle after carrier 14's
-    stimulus.words_at(cycle, 2, typical(stimulus, 2, 13, PSK8, log2_len=6, esno=20.0)
-                      + typical(stimulus, 2, 14, PSK8, log2_len=6, esno=20.0))
-    # lane 3: carrier 15 disabled just before its block, carrier 16 restarted in mid-integration
-    stimulus.words_at(cycle, 3, typical(stimulus, 3, 15, QPSK, log2_len=5, esno=16.0)
-                      + typical(stimulus, 3, 16, QPSK, log2_len=7, esno=16.0))
-    cycle += 8
-    tkp, tki = TIMING_GAINS
-    for k in range(96):
-        start_cycle = cycle + 18 * k
-        stimulus.put(start_cycle - 1, 0, model.requirement_word(10, 7 * k - 300))
-        stimulus.block(start_cycle, 0, 10)
+                      + typical(stimulus, 1, 12, QPSK, log2_len=5, esno=18.0)
+                      + typical(stimulus, 1, 15, QPSK, log2_len=5, esno=16.0)
+                      + typical(stimulus, 1, 16, QPSK, log2_len=7, esno=16.0))
+    cycle += 16
+    for n in range(192):
+        start_cycle = cycle + 18 * n
+        k = n % 96
+        if n < 96:
+            stimulus.put(start_cycle - 1, 0, model.requirement_word(10, 7 * k - 300))
+            stimulus.block(start_cycle, 0, 10)
 
-        carrier = 11 + k % 2
-        if carrier == 11:
-            stimulus.put(start_cycle - 1, 1, model.requirement_word(11, 5 * k))
-            stimulus.block(start_cycle, 1, 11)
-        else:
-            stimulus.block(start_cycle, 1, 12, gaps=(start_cycle + 1,))
-            stimulus.put(start_cycle + 1, 1, model.requirement_word(12, -5 * k))
-
-        carrier = 13 + k % 2
-        if k % 12 == 4:
-            log2_len = 5 + (k // 12) % 2
-            word = model.mode_word(carrier, True, PSK8.index, log2_len, tkp, tki, PSK8.ckp, PSK8.cki)
-            if carrier == 13:
-                stimulus.put(start_cycle - 1, 2, word)
-                stimulus.block(start_cycle, 2, 13)
+            carrier = 11 + k % 2
+            if carrier == 11:
+                stimulus.put(start_cycle - 1, 1, model.requirement_word(11, 5 * k))
+                stimulus.block(start_cycle, 1, 11)
             else:
-                stimulus.block(start_cycle, 2, 14, gaps=(start_cycle + 1,))
-                stimulus.put(start_cycle + 1, 2, word)
+                stimulus.block(start_cycle, 1, 12, gaps=(start_cycle + 1,))
+                stimulus.put(start_cycle + 1, 1, model.requirement_word(12, -5 * k))
         else:
-            stimulus.block(start_cycle, 2, carrier)
+            carrier = 13 + k % 2
+            if k % 12 == 4:
+                word = mode_again(stimulus, 0, carrier, PSK8, 5 + (k // 12) % 2)
+                if carrier == 13:
+                    stimulus.put(start_cycle - 1, 0, word)
+                    stimulus.block(start_cycle, 0, 13)
+                else:
+                    stimulus.block(start_cycle, 0, 14, gaps=(start_cycle + 1,))
+                    stimulus.put(start_cycle + 1, 0, word)
+            else:
+                stimulus.block(start_cycle, 0, carrier)
 
-        carrier = 15 + k % 2
-        if carrier == 15 and k in (40, 42):
-            stimulus.put(start_cycle - 1, 3, model.mode_word(15, k == 42, QPSK.index, 5, tkp, tki,
-                                                             QPSK.ckp, QPSK.cki))
-        if carrier == 16 and k in (30, 70):
-            stimulus.put(start_cycle + 5, 3, model.mode_word(16, True, QPSK.index, 7, tkp, tki,
-                                                             QPSK.ckp, QPSK.cki))
-            stimulus.block(start_cycle, 3, 16, gaps=(start_cycle + 5,))
-        else:
-            stimulus.block(start_cycle, 3, carrier)
-        if k in (47, 95):
-            cycle = quiet_request(stimulus, start_cycle + 20, lane=k % 4) - 18 * (k + 1)
+            carrier = 15 + k % 2
+            if carrier == 15 and k in (40, 42):
+                stimulus.put(start_cycle - 1, 1, mode_again(stimulus, 1, 15, QPSK, 5, enable=(k == 42)))
+            if carrier == 16 and k in (31, 71):
+                stimulus.put(start_cycle + 5, 1, mode_again(stimulus, 1, 16, QPSK, 7))
+                stimulus.block(start_cycle, 1, 16, gaps=(start_cycle + 5,))
+            else:
+                stimulus.block(start_cycle, 1, carrier)
+        if n in (95, 191):
+            cycle = quiet_request(stimulus, start_cycle + 20, lane=n // 96) - 18 * (n + 1)
 
 
 def run_requests(stimulus):
     """Report requests (design review, case 4; interface, report requests): two in
     adjacent cycles on one lane (one packet), two 40 cycles apart on two lanes
-    (one or two packets), four lanes in one cycle (one packet), two requests
+    (one or two packets), every lane in one cycle (one packet), two requests
     during a packet (exactly one more), and packets sent against a receiver that
     stalls."""
     cycle = start(stimulus)
@@ -500,7 +533,7 @@ def run_requests(stimulus):
     stimulus.request(end + REQUEST_GAP + 1, 0)
     end = traffic(end + REQUEST_GAP + 2 * PACKET_WAIT)
     stimulus.request(end + REQUEST_GAP, 1)
-    stimulus.request(end + REQUEST_GAP + 40, 2)
+    stimulus.request(end + REQUEST_GAP + 40, 0)
 
     # all lanes in one cycle
     end = traffic(end + REQUEST_GAP + 2 * PACKET_WAIT)
@@ -510,8 +543,8 @@ def run_requests(stimulus):
     # during a packet, twice, against a stalling receiver
     end = traffic(end + REQUEST_GAP + PACKET_WAIT)
     first = end + REQUEST_GAP
-    stimulus.request(first, 3)
-    stimulus.request(first + 250, 2)
+    stimulus.request(first, 1)
+    stimulus.request(first + 250, 0)
     stimulus.request(first + 280, 1)
     for j in range(first // 3, first // 3 + 600, 5):
         stimulus.stall_hk(j, 2)
@@ -520,9 +553,9 @@ def run_requests(stimulus):
 
 def run_rst_smp(stimulus):
     """Sample-domain reset alone in mid-traffic with results in flight (design
-    review, case 5; interface, resets). Words sent during the reset, a request
-    among them, are ignored, the first cycle after it carries a word on every
-    lane, the counts restart from zero, and every carrier reads "no estimate"
+    review, case 5; interface, resets). Words sent during the reset and its
+    release, requests among them, are ignored, the first cycle that the lanes
+    accept after it carries a word on every lane, the counts restart from zero, and every carrier reads "no estimate"
     until it has a new result."""
     cycle = start(stimulus)
     base = cycle
@@ -548,10 +581,11 @@ def run_rst_smp(stimulus):
     reset_at = end - 9
     stimulus.reset_smp(reset_at, 12)
     stimulus.put(reset_at + 10, 0, model.request_word())
-    stimulus.put(reset_at + 11, 2, model.mode_word(40, True, QPSK.index, 4, 0, 2, 6, 7))
+    stimulus.put(reset_at + 11, 1, model.mode_word(40, True, QPSK.index, 4, 4, 4, QPSK.ckp, QPSK.cki))
+    stimulus.put(reset_at + 11 + model.LANE_RELEASE_CYCLES, 1, model.request_word())
 
-    # the first cycle after the reset carries a word on every lane
-    cycle = spread(stimulus, reset_at + 12, entry_words(DESIGNS))
+    # the first cycle that the lanes accept after the reset carries a word on every lane
+    cycle = spread(stimulus, reset_at + 12 + model.LANE_RELEASE_CYCLES, entry_words(DESIGNS))
     for lane in range(stimulus.lanes):
         words = []
         for carrier in range(3):
@@ -590,7 +624,7 @@ def run_rst_hk(stimulus):
         words = []
         for carrier in range(4):
             words += typical(stimulus, lane, carrier, [QPSK, PSK8][carrier % 2],
-                             log2_len=4 if lane < 2 else 6, required=carrier * 32)
+                             log2_len=4 if lane == 0 else 6, required=carrier * 32)
         cycle = max(cycle, stimulus.words_at(base, lane, words))
 
     # traffic, a packet
@@ -601,11 +635,9 @@ def run_rst_hk(stimulus):
 
     # long traffic with the reset inside it, at longer integrations
     for lane in range(stimulus.lanes):
-        tkp, tki = TIMING_GAINS
         for carrier in range(4):
             design = [QPSK, PSK8][carrier % 2]
-            stimulus.put(cycle + carrier, lane, model.mode_word(carrier, True, design.index, 7 + lane % 2,
-                                                                tkp, tki, design.ckp, design.cki))
+            stimulus.put(cycle + carrier, lane, mode_again(stimulus, lane, carrier, design, 7 + lane % 2))
     cycle += 8
     for lane in range(stimulus.lanes):
         end = stimulus.blocks(cycle, lane, [k % 4 for k in range(400)])
@@ -622,12 +654,11 @@ def run_rst_hk(stimulus):
 
 
 def run_levels(stimulus):
-    """Carriers at different levels on one lane (design review, case 7): two 16APSK
-    carriers 6 dB apart on lanes 0 and 1, both of lane 0 locking, and two QPSK
-    carriers 6 dB apart on lanes 2 and 3."""
+    """Carriers at different levels on one lane (design review, case 7): two
+    16APSK carriers 6 dB apart on lane 0 and two 32APSK carriers 6 dB apart on
+    lane 1, each with its own timing shifts, all four locking."""
     cycle = start(stimulus)
-    plan = {0: (APSK16, 24.0, 1000.0), 1: (APSK16, 22.0, 900.0),
-            2: (QPSK, 16.0, 1100.0), 3: (QPSK, 14.0, 1000.0)}
+    plan = {0: (APSK16, 24.0, 1000.0), 1: (APSK32, 26.0, 800.0)}
     for lane, (design, esno, amplitude) in plan.items():
         words = []
         for carrier, level in ((0, amplitude), (1, amplitude / 2)):
@@ -645,7 +676,7 @@ def run_levels(stimulus):
 def run_minlen(stimulus):
     """Record queue and estimator rate (design review, case 8): every carrier of
     every lane at the shortest integration, so that every lane completes a record
-    in nearly every block and all four lanes together. The entry used takes every
+    in nearly every block and all lanes together. The entry used takes every
     symbol after the first correction as locked, so that the second record of
     every carrier gives a result and a lost record shows as "no estimate"."""
     cycle = start(stimulus)
@@ -689,7 +720,12 @@ def run_malformed(stimulus):
             stimulus.block(at, 0, k % 4, samples=5 + k % 7)
             at += 16
         at = stimulus.block(at, 0, 1, samples=20)
-        stimulus.block(at, 0, 2)
+        at = stimulus.block(at, 0, 2) + 16
+
+        # lane 0: first samples too early, each closing the open block
+        for k in range(8):
+            stimulus.block(at, 0, 0, samples=10)
+            at = stimulus.block(at + 10, 0, 1 + k % 3, samples=4) + 16
 
         # lane 1: a foreign carrier inside a block, stray samples, a disabled carrier
         at = cycle
@@ -701,20 +737,13 @@ def run_malformed(stimulus):
         for k in range(6):
             sample(at + k, 1, 9, first=(k == 0))
         at += 16
-        stimulus.block(at, 1, 9)
+        at = stimulus.block(at, 1, 9) + 16
 
-        # lane 2: first samples too early, each closing the open block
-        at = cycle
-        for k in range(8):
-            stimulus.block(at, 2, 0, samples=10)
-            at = stimulus.block(at + 10, 2, 1 + k % 3, samples=4) + 16
-
-        # lane 3: valid gaps and a configuration word inside a block
-        at = cycle
+        # lane 1: valid gaps and a configuration word inside a block
         for k in range(10):
             gaps = tuple(at + g for g in range(3, 40, 7))
-            at = stimulus.block(at, 3, k % 4, gaps=gaps)
-            stimulus.put(at, 3, model.requirement_word(k % 4, 17 * k))
+            at = stimulus.block(at, 1, k % 4, gaps=gaps)
+            stimulus.put(at, 1, model.requirement_word(k % 4, 17 * k))
             at += 1 + 16
         end = max(c for c, _lane in stimulus.words) + 1
         cycle = quiet_request(stimulus, end, lane=repeat)
@@ -724,23 +753,34 @@ def run_malformed(stimulus):
             for k in range(300):
                 sample(cycle + k, 0, 1)
                 if k < 20:
-                    sample(cycle + k, 2, 2)
+                    sample(cycle + k, 1, 2)
             cycle += 400
 
 
 def run_compress(stimulus):
-    """Estimator under amplitude compression (specification, estimator): 16APSK and
-    32APSK, each at two compressions, one carrier per lane filling consecutive
-    blocks."""
-    cycle = start(stimulus)
-    plan = {0: (APSK16, 22.0, 0.05), 1: (APSK16, 22.0, 0.10), 2: (APSK32, 26.0, 0.05),
-            3: (APSK32, 26.0, 0.10)}
-    for lane, (design, esno, beta) in plan.items():
-        stimulus.words_at(cycle, lane, typical(stimulus, lane, 0, design, esno=esno, beta=beta,
-                                               log2_len=12, required=int(esno * 256)))
+    """Estimator under amplitude compression (specification, estimator): two
+    16APSK carriers on lane 0 and two 32APSK carriers on lane 1, one of each
+    with a table entry set for its compression in entries 5 to 7, filling
+    every other block."""
+    compressed = [Design("16apsk-0.05", 5, APSK16.rings, set_beta=0.05, lock_limit=APSK16.lock_limit,
+                         gains=(APSK16.ckp, APSK16.cki)),
+                  Design("32apsk-0.025", 6, APSK32.rings, set_beta=0.025, lock_limit=APSK32.lock_limit,
+                         gains=(APSK32.ckp, APSK32.cki)),
+                  Design("32apsk-0.05", 7, APSK32.rings, set_beta=0.05, lock_limit=APSK32.lock_limit,
+                         gains=(APSK32.ckp, APSK32.cki))]
+    cycle = start(stimulus, DESIGNS + compressed)
+    plan = {0: [(APSK16, 22.0, 0.10), (compressed[0], 22.0, 0.05)],
+            1: [(compressed[1], 24.0, 0.025), (compressed[2], 24.0, 0.05)]}
+    for lane, carriers in plan.items():
+        words = []
+        for carrier, (design, esno, beta) in enumerate(carriers):
+            words += stimulus.carrier(lane, carrier, design, esno=esno, beta=beta, log2_len=11,
+                                      amplitude=stimulus.rng.uniform(750.0, 900.0),
+                                      required=int(esno * 256))
+        stimulus.words_at(cycle, lane, words)
     cycle += 4
     for lane in range(stimulus.lanes):
-        end = stimulus.blocks(cycle, lane, [0] * 1480)
+        end = stimulus.blocks(cycle, lane, [k % 2 for k in range(1480)])
     quiet_request(stimulus, end)
 
 
@@ -784,8 +824,8 @@ def check(name, top, expected):
         if malformed:
             failures.append("malformed samples")
         locked = {result.carrier for result in top.results if result.esno != model.NO_ESTIMATE}
-        if name == "levels" and not {0, 1} <= locked:
-            failures.append("the two 16APSK carriers of lane 0 did not both lock")
+        if name == "levels" and not {0, 1, 64, 65} <= locked:
+            failures.append("an APSK carrier did not lock")
         if name == "blocks" and {lane for lane, _carrier in last} != set(range(top.lane_count)):
             failures.append("a lane has no valid result")
     elif name == "requests":
@@ -807,7 +847,7 @@ def check(name, top, expected):
         if [header & 0xFF for header in headers] != [46, 255]:
             failures.append("malformed counts changed")
     elif name == "compress":
-        if not {0, 1} & {lane for lane, _c in last} or not {2, 3} & {lane for lane, _c in last}:
+        if {lane for lane, _c in last} != {0, 1}:
             failures.append("no 16APSK or no 32APSK estimate")
     if failures:
         raise AssertionError("%s: %s" % (name, ", ".join(failures)))
@@ -815,8 +855,8 @@ def check(name, top, expected):
 
 # Case files
 
-def build(name, seed):
-    stimulus = Stimulus(name, seed)
+def build(name, seed, lanes=model.LANES):
+    stimulus = Stimulus(name, seed, lanes)
     RUNS[name](stimulus)
     smp, hk = stimulus.lines()
     top, expected = model.simulate(smp, hk, stimulus.lanes)
@@ -846,6 +886,7 @@ def main(argv=None):
     import argparse
     parser = argparse.ArgumentParser(prog="gen_cases.py")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, default=model.LANES)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("runs", nargs="*", choices=[[]] + sorted(RUNS), default=[])
@@ -855,7 +896,7 @@ def main(argv=None):
     os.makedirs(args.out, exist_ok=True)
     total = 0
     for name in names:
-        _stimulus, smp, hk, top, expected = build(name, args.seed)
+        _stimulus, smp, hk, top, expected = build(name, args.seed, args.lanes)
         check(name, top, expected)
         write_case(args.out, name, smp, hk, expected)
         total += len(smp)
@@ -863,8 +904,8 @@ def main(argv=None):
     print("%d smp cycles in %d runs" % (total, len(names)))
     with open(os.path.join(args.out, "GENERATED"), "w") as handle:
         handle.write("The .smp, .hk and .exp files here are generated by\n"
-                     "    python3 model/gen_cases.py --seed %d\n"
-                     "from the repository root. Do not edit them by hand.\n" % args.seed)
+                     "    python3 model/gen_cases.py --seed %d --lanes %d\n"
+                     "from the repository root. Do not edit them by hand.\n" % (args.seed, args.lanes))
     return 0
 
 

@@ -17,7 +17,7 @@ module estimator #(
 
   import esno_pkg::*;
 
-  localparam int DEPTH = 24;
+  localparam int DEPTH = 28;
   localparam int SLOTS = DEPTH / 2;
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int SLOT_BITS = $clog2(SLOTS);
@@ -109,9 +109,9 @@ module estimator #(
 
   // Normalize to block floating point
   logic        m2_zero_s4;
-  logic [16:0] m2n_s4;
-  logic [20:0] m4n_s4;
-  logic [23:0] m6n_s4;
+  logic [21:0] m2n_s4;
+  logic [25:0] m4n_s4;
+  logic [28:0] m6n_s4;
 
   normalizer u_normalizer (
     .clk      (datapath_clk),
@@ -175,86 +175,92 @@ module estimator #(
   end
 
   // Carry the constellation, the no-estimate flag and m2n down the pipeline
-  logic [2:0]  constellation [1:13];
+  logic [2:0]  constellation [1:15];
   logic [DEPTH-1:1] no_estimate;
-  logic [16:0] m2n_pipe [5:17];
+  logic [21:0] m2n_pipe [5:19];
   logic        c4_bad_s8;
 
   always_ff @(posedge datapath_clk) begin
     constellation[1] <= selected.constellation;
-    for (int stage = 2; stage <= 13; stage++) begin
+    for (int stage = 2; stage <= 15; stage++) begin
       constellation[stage] <= constellation[stage-1];
     end
     no_estimate <= {no_estimate[DEPTH-2:1], selected.unlocked};
     no_estimate[5] <= no_estimate[4] || m2_zero_s4;
     no_estimate[9] <= no_estimate[8] || c4_bad_s8;
     m2n_pipe[5] <= m2n_s4;
-    for (int stage = 6; stage <= 17; stage++) begin
+    for (int stage = 6; stage <= 19; stage++) begin
       m2n_pipe[stage] <= m2n_pipe[stage-1];
     end
   end
 
   // Form p2 and r42 over two cycles, split on m2n
-  logic [25:0] p2_low_s5;
-  logic [24:0] p2_high_s5;
-  logic [29:0] r42_low_s5;
-  logic [28:0] r42_high_s5;
-  logic [20:0] m4n_s5;
-  logic [23:0] m6n_s5;
+  logic [29:0] p2_low_s5;
+  logic [29:0] p2_middle_s5;
+  logic [27:0] p2_high_s5;
+  logic [33:0] r42_low_s5;
+  logic [33:0] r42_middle_s5;
+  logic [31:0] r42_high_s5;
+  logic [25:0] m4n_s5;
+  logic [28:0] m6n_s5;
 
   always_ff @(posedge datapath_clk) begin
-    p2_low_s5 <= m2n_s4 * m2n_s4[8:0];
-    p2_high_s5 <= m2n_s4 * m2n_s4[16:9];
-    r42_low_s5 <= m4n_s4 * m2n_s4[8:0];
-    r42_high_s5 <= m4n_s4 * m2n_s4[16:9];
+    p2_low_s5 <= m2n_s4 * m2n_s4[7:0];
+    p2_middle_s5 <= m2n_s4 * m2n_s4[15:8];
+    p2_high_s5 <= m2n_s4 * m2n_s4[21:16];
+    r42_low_s5 <= m4n_s4 * m2n_s4[7:0];
+    r42_middle_s5 <= m4n_s4 * m2n_s4[15:8];
+    r42_high_s5 <= m4n_s4 * m2n_s4[21:16];
     m4n_s5 <= m4n_s4;
     m6n_s5 <= m6n_s4;
   end
 
-  logic [33:0] p2_sum;
-  logic [38:0] r42_sum;
+  logic [44:0] p2_sum;
+  logic [47:0] r42_sum;
 
-  assign p2_sum = 34'(p2_low_s5) + {p2_high_s5, 9'd0} + 34'(1 << 14);
-  assign r42_sum = 39'(r42_low_s5) + {r42_high_s5, 9'd0} + 39'(1 << 14);
+  assign p2_sum = 45'(p2_low_s5) + {p2_middle_s5, 8'd0} + {p2_high_s5, 16'd0} + 45'(1 << 19);
+  assign r42_sum = 48'(r42_low_s5) + {r42_middle_s5, 8'd0} + {r42_high_s5, 16'd0} + 48'(1 << 19);
 
-  logic [17:0] p2_s6;
-  logic [22:0] r42_s6;
-  logic [20:0] m4n_s6;
-  logic [23:0] m6n_s6;
+  logic [22:0] p2_s6;
+  logic [26:0] r42_s6;
+  logic [25:0] m4n_s6;
+  logic [28:0] m6n_s6;
 
   always_ff @(posedge datapath_clk) begin
-    p2_s6 <= p2_sum[32:15];
-    r42_s6 <= r42_sum[37:15];
+    p2_s6 <= p2_sum[42:20];
+    r42_s6 <= r42_sum[46:20];
     m4n_s6 <= m4n_s5;
     m6n_s6 <= m6n_s5;
   end
 
   // Form p3 and c4
-  logic [26:0] p3_low_s7;
-  logic [25:0] p3_high_s7;
-  logic signed [22:0] c4_s7;
-  logic [22:0] r42_s7;
-  logic [23:0] m6n_s7;
+  logic [30:0] p3_low_s7;
+  logic [30:0] p3_middle_s7;
+  logic [28:0] p3_high_s7;
+  logic signed [26:0] c4_s7;
+  logic [26:0] r42_s7;
+  logic [28:0] m6n_s7;
 
   always_ff @(posedge datapath_clk) begin
-    p3_low_s7 <= p2_s6 * m2n_pipe[6][8:0];
-    p3_high_s7 <= p2_s6 * m2n_pipe[6][16:9];
-    c4_s7 <= signed'({4'd0, p2_s6, 1'b0}) - signed'({2'd0, m4n_s6});
+    p3_low_s7 <= p2_s6 * m2n_pipe[6][7:0];
+    p3_middle_s7 <= p2_s6 * m2n_pipe[6][15:8];
+    p3_high_s7 <= p2_s6 * m2n_pipe[6][21:16];
+    c4_s7 <= signed'({3'd0, p2_s6, 1'b0}) - signed'({1'b0, m4n_s6});
     r42_s7 <= r42_s6;
     m6n_s7 <= m6n_s6;
   end
 
-  logic [35:0] p3_sum;
+  logic [45:0] p3_sum;
 
-  assign p3_sum = 36'(p3_low_s7) + {p3_high_s7, 9'd0} + 36'(1 << 14);
+  assign p3_sum = 46'(p3_low_s7) + {p3_middle_s7, 8'd0} + {p3_high_s7, 16'd0} + 46'(1 << 19);
 
-  logic [18:0] p3_s8;
-  logic signed [22:0] c4_s8;
-  logic [22:0] r42_s8;
-  logic [23:0] m6n_s8;
+  logic [23:0] p3_s8;
+  logic signed [26:0] c4_s8;
+  logic [26:0] r42_s8;
+  logic [28:0] m6n_s8;
 
   always_ff @(posedge datapath_clk) begin
-    p3_s8 <= p3_sum[33:15];
+    p3_s8 <= p3_sum[43:20];
     c4_s8 <= c4_s7;
     r42_s8 <= r42_s7;
     m6n_s8 <= m6n_s7;
@@ -263,24 +269,24 @@ module estimator #(
   assign c4_bad_s8 = (c4_s8 <= 0);
 
   // Form c6, at least 1
-  logic signed [26:0] c6;
-  logic [24:0]        c6_s9;
+  logic signed [31:0] c6;
+  logic [30:0]        c6_s9;
 
-  assign c6 = signed'({3'd0, m6n_s8}) - signed'({1'b0, r42_s8, 3'd0}) - signed'({4'd0, r42_s8})
+  assign c6 = signed'({3'd0, m6n_s8}) - signed'({2'd0, r42_s8, 3'd0}) - signed'({5'd0, r42_s8})
             + signed'({5'd0, p3_s8, 3'd0}) + signed'({6'd0, p3_s8, 2'd0});
 
   always_ff @(posedge datapath_clk) begin
-    c6_s9 <= (c6 <= 0) ? 25'd1 : c6[24:0];
+    c6_s9 <= (c6 <= 0) ? 31'd1 : c6[30:0];
   end
 
   // Share one log unit between c4 and c6, one cycle apart. Records enter at
   // least two cycles apart, so the two operands never meet.
-  logic [24:0]        log_operand;
-  logic signed [18:0] log_result;
+  logic [30:0]        log_operand;
+  logic signed [23:0] log_result;
 
-  assign log_operand = valid[9] ? c6_s9 : 25'(unsigned'(c4_s8[18:0]));
+  assign log_operand = valid[9] ? c6_s9 : 31'(unsigned'(c4_s8[23:0]));
 
-  log2_unit #(.WIDTH(25)) u_log_moments (
+  log2_unit #(.WIDTH(31)) u_log_moments (
     .clk    (datapath_clk),
     .value  (log_operand),
     .result (log_result)
@@ -288,160 +294,171 @@ module estimator #(
 
   // Share one multiplier between A lg(c4) and B lg(c6) the same way
   logic signed [15:0] weight;
-  logic signed [25:0] weighted_low;
-  logic signed [24:0] weighted_high;
-  logic signed [34:0] weighted_sum;
-  logic signed [20:0] weighted;
+  logic signed [24:0] weighted_low;
+  logic signed [24:0] weighted_middle;
+  logic signed [23:0] weighted_high;
+  logic signed [39:0] weighted_sum;
+  logic signed [25:0] weighted;
 
-  assign weight = valid[11] ? signed'(weight_b[constellation[11]])
-                            : signed'(weight_a[constellation[10]]);
+  assign weight = valid[13] ? signed'(weight_b[constellation[13]])
+                            : signed'(weight_a[constellation[12]]);
 
   always_ff @(posedge datapath_clk) begin
-    weighted_low <= weight * signed'({1'b0, log_result[9:0]});
-    weighted_high <= weight * signed'(log_result[18:10]);
+    weighted_low <= weight * signed'({1'b0, log_result[7:0]});
+    weighted_middle <= weight * signed'({1'b0, log_result[15:8]});
+    weighted_high <= weight * signed'(log_result[23:16]);
   end
 
-  assign weighted_sum = 35'(weighted_low) + 35'(signed'({weighted_high, 10'd0})) + 35'sd8192;
-  assign weighted = weighted_sum[34:14];
+  assign weighted_sum = 40'(weighted_low) + 40'(signed'({weighted_middle, 8'd0}))
+                      + 40'(signed'({weighted_high, 16'd0})) + 40'sd8192;
+  assign weighted = weighted_sum[39:14];
 
-  logic signed [20:0] term_a_s12;
-  logic signed [20:0] term_a_s13;
-  logic signed [20:0] term_b_s13;
+  logic signed [25:0] term_a_s14;
+  logic signed [25:0] term_a_s15;
+  logic signed [25:0] term_b_s15;
 
   always_ff @(posedge datapath_clk) begin
-    term_a_s12 <= weighted;
-    term_a_s13 <= term_a_s12;
-    term_b_s13 <= weighted;
+    term_a_s14 <= weighted;
+    term_a_s15 <= term_a_s14;
+    term_b_s15 <= weighted;
   end
 
-  // Sum the weighted logs and C
-  logic signed [21:0] lgs_pipe [14:20];
+  // Sum the weighted logs and C, which is Q2.14 against the Q6.18 logs
+  logic signed [26:0] lgs_pipe [16:24];
 
   always_ff @(posedge datapath_clk) begin
-    lgs_pipe[14] <= 22'(term_a_s13) + 22'(term_b_s13) + 22'(signed'(offset_c[constellation[13]]));
-    for (int stage = 15; stage <= 20; stage++) begin
+    lgs_pipe[16] <= 27'(term_a_s15) + 27'(term_b_s15) + 27'(signed'({offset_c[constellation[15]], 4'd0}));
+    for (int stage = 17; stage <= 24; stage++) begin
       lgs_pipe[stage] <= lgs_pipe[stage-1];
     end
   end
 
-  // Split lgS and look up EXP
-  logic signed [9:0] power_s15;
-  logic [8:0]        fraction_s15;
-  logic signed [9:0] power;
-  logic [14:0]       exp_low;
-  logic [15:0]       exp_s16;
-  logic              signal_large_s16;
-  logic [4:0]        right_s16;
-
-  always_ff @(posedge datapath_clk) begin
-    power_s15 <= lgs_pipe[14][21:12];
-    fraction_s15 <= {1'b0, lgs_pipe[14][11:4]} + 9'(lgs_pipe[14][3]);
-  end
+  // Split lgS and look up EXP at its top eight fraction bits
+  logic [19:0]       exp_base;
+  logic [12:0]       exp_slope;
+  logic signed [8:0] power_s17;
+  logic [19:0]       exp_base_s17;
+  logic [12:0]       exp_slope_s17;
+  logic [9:0]        exp_fraction_s17;
 
   exp2_table u_exp_table (
-    .index (fraction_s15[7:0]),
-    .value (exp_low)
+    .index (lgs_pipe[16][17:10]),
+    .value (exp_base),
+    .slope (exp_slope)
   );
 
-  assign power = power_s15 + signed'({9'd0, fraction_s15[8]});
-
-  // S = EXP shifted by the power. S reaches m2n for any power above 0, and
-  // every shift right of 17 or more gives 0.
   always_ff @(posedge datapath_clk) begin
-    exp_s16 <= {1'b1, exp_low};
-    signal_large_s16 <= (power > 0);
-    right_s16 <= (power < -10'sd17) ? 5'd17 : 5'(unsigned'(-power));
+    power_s17 <= lgs_pipe[16][26:18];
+    exp_base_s17 <= exp_base;
+    exp_slope_s17 <= exp_slope;
+    exp_fraction_s17 <= lgs_pipe[16][9:0];
   end
 
-  // Shift EXP into S
-  logic [16:0] scaled;
-  logic        signal_large_s17;
-  logic [15:0] signal_s17;
-  logic        signal_round_s17;
-
-  assign scaled = {exp_s16, 1'b0} >> right_s16;
+  // Interpolate between the entries. S reaches m2n for any power above 0,
+  // and every shift right of 23 or more gives 0.
+  logic [22:0] exp_step_s18;
+  logic [19:0] exp_base_s18;
+  logic        signal_large_s18;
+  logic [4:0]  right_s18;
 
   always_ff @(posedge datapath_clk) begin
-    signal_large_s17 <= signal_large_s16;
-    signal_s17 <= scaled[16:1];
-    signal_round_s17 <= scaled[0];
+    exp_step_s18 <= exp_slope_s17 * exp_fraction_s17;
+    exp_base_s18 <= exp_base_s17;
+    signal_large_s18 <= (power_s17 > 0);
+    right_s18 <= (power_s17 < -9'sd23) ? 5'd23 : 5'(unsigned'(-power_s17));
+  end
+
+  // Add the rounded step to EXP and shift it into S
+  logic [21:0] exp_value;
+  logic [22:0] scaled;
+  logic        signal_large_s19;
+  logic [21:0] signal_s19;
+  logic        signal_round_s19;
+
+  assign exp_value = {2'b01, exp_base_s18} + 22'(exp_step_s18[22:10]) + 22'(exp_step_s18[9]);
+  assign scaled = {exp_value, 1'b0} >> right_s18;
+
+  always_ff @(posedge datapath_clk) begin
+    signal_large_s19 <= signal_large_s18;
+    signal_s19 <= scaled[22:1];
+    signal_round_s19 <= scaled[0];
   end
 
   // Form N = m2n - S, at least 1. The round bit of S enters as the carry of
   // the subtraction, so that S needs no adder of its own.
-  logic signed [17:0] noise;
-  logic [16:0]        noise_s18;
+  logic signed [22:0] noise;
+  logic [21:0]        noise_s20;
 
-  assign noise = signed'({1'b0, m2n_pipe[17]}) + signed'({2'b11, ~signal_s17}) + 18'(!signal_round_s17);
+  assign noise = signed'({1'b0, m2n_pipe[19]}) + signed'({1'b1, ~signal_s19}) + 23'(!signal_round_s19);
 
   always_ff @(posedge datapath_clk) begin
-    noise_s18 <= (signal_large_s17 || noise <= 0) ? 17'd1 : noise[16:0];
+    noise_s20 <= (signal_large_s19 || noise <= 0) ? 22'd1 : noise[21:0];
   end
 
   // Take lg(N)
-  logic signed [18:0] lgn_s20;
+  logic signed [23:0] lgn_s24;
 
-  log2_unit #(.WIDTH(17)) u_log_noise (
+  log2_unit #(.WIDTH(22)) u_log_noise (
     .clk    (datapath_clk),
-    .value  (noise_s18),
-    .result (lgn_s20)
+    .value  (noise_s20),
+    .result (lgn_s24)
   );
 
   // Scale to dB by shift and add (12330 = 2^13 + 2^12 + 2^5 + 2^3 + 2^1)
-  logic signed [21:0] difference_s21;
-  logic signed [37:0] scaled_db;
-  logic signed [21:0] esno_raw_s22;
-  logic signed [15:0] esno_s23;
+  logic signed [27:0] difference_s25;
+  logic signed [41:0] scaled_db;
+  logic signed [19:0] esno_raw_s26;
+  logic signed [15:0] esno_s27;
   logic signed [16:0] margin;
 
   always_ff @(posedge datapath_clk) begin
-    difference_s21 <= lgs_pipe[20] - 22'(lgn_s20);
+    difference_s25 <= 28'(lgs_pipe[24]) - 28'(lgn_s24);
   end
 
-  assign scaled_db = (38'(difference_s21) <<< 13) + (38'(difference_s21) <<< 12)
-                   + (38'(difference_s21) <<< 5) + (38'(difference_s21) <<< 3)
-                   + (38'(difference_s21) <<< 1) + 38'sd32768;
+  assign scaled_db = (42'(difference_s25) <<< 13) + (42'(difference_s25) <<< 12)
+                   + (42'(difference_s25) <<< 5) + (42'(difference_s25) <<< 3)
+                   + (42'(difference_s25) <<< 1) + 42'sd2097152;
 
   always_ff @(posedge datapath_clk) begin
-    esno_raw_s22 <= scaled_db[37:16];
-    if (esno_raw_s22 > 22'sd32767) begin
-      esno_s23 <= 16'sd32767;
-    end else if (esno_raw_s22 < -22'sd32767) begin
-      esno_s23 <= -16'sd32767;
+    esno_raw_s26 <= scaled_db[41:22];
+    if (esno_raw_s26 > 20'sd32767) begin
+      esno_s27 <= 16'sd32767;
+    end else if (esno_raw_s26 < -20'sd32767) begin
+      esno_s27 <= -16'sd32767;
     end else begin
-      esno_s23 <= esno_raw_s22[15:0];
+      esno_s27 <= esno_raw_s26[15:0];
     end
   end
 
   // Form the margin and the result
-  assign margin = 17'(esno_s23) - 17'(signed'(parked.required));
+  assign margin = 17'(esno_s27) - 17'(signed'(parked.required));
 
-  logic [8:0]  carrier_s24;
-  logic [15:0] esno_s24;
-  logic [15:0] margin_s24;
+  logic [8:0]  carrier_s28;
+  logic [15:0] esno_s28;
+  logic [15:0] margin_s28;
 
   always_ff @(posedge datapath_clk) begin
-    carrier_s24 <= parked.carrier;
+    carrier_s28 <= parked.carrier;
     if (no_estimate[DEPTH-1]) begin
-      esno_s24 <= NO_ESTIMATE;
-      margin_s24 <= NO_ESTIMATE;
+      esno_s28 <= NO_ESTIMATE;
+      margin_s28 <= NO_ESTIMATE;
     end else begin
-      esno_s24 <= esno_s23;
+      esno_s28 <= esno_s27;
       if (margin > 17'sd32767) begin
-        margin_s24 <= 16'h7FFF;
+        margin_s28 <= 16'h7FFF;
       end else if (margin < -17'sd32767) begin
-        margin_s24 <= 16'h8001;
+        margin_s28 <= 16'h8001;
       end else begin
-        margin_s24 <= margin[15:0];
+        margin_s28 <= margin[15:0];
       end
     end
   end
 
   always_comb begin
     result = '0;
-    result.carrier = carrier_s24;
-    result.esno = esno_s24;
-    result.margin = margin_s24;
+    result.carrier = carrier_s28;
+    result.esno = esno_s28;
+    result.margin = margin_s28;
   end
 
   assign result_valid = valid[DEPTH];

@@ -32,7 +32,7 @@ module gardner_detector (
   logic signed [20:0] product_i_low;
   logic signed [20:0] product_q_low;
   logic signed [29:0] sum;
-  logic signed [19:0] rounded;
+  logic signed [21:0] rounded;
   logic signed [15:0] limited;
 
   // delay valid and tag
@@ -75,15 +75,15 @@ module gardner_detector (
     product_q_low <= mid_q * difference_q_low;
   end
 
-  // add, round at bit 10 and saturate in cycle 10
+  // add, round at bit 8 and saturate in cycle 10
   assign sum = (30'(product_i_high) <<< 7) + 30'(product_i_low) + (30'(product_q_high) <<< 7) + 30'(product_q_low)
-             + 30'sd512;
-  assign rounded = sum[29:10];
+             + 30'sd128;
+  assign rounded = sum[29:8];
 
   always_comb begin
-    if (rounded > 20'sd32767) begin
+    if (rounded > 22'sd32767) begin
       limited = 16'sh7FFF;
-    end else if (rounded < -20'sd32768) begin
+    end else if (rounded < -22'sd32768) begin
       limited = 16'sh8000;
     end else begin
       limited = rounded[15:0];

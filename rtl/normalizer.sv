@@ -6,9 +6,9 @@ module normalizer (
   input  logic [47:0] m6,
   input  logic [4:0]  log2_len,
   output logic        m2_zero,
-  output logic [16:0] m2n,
-  output logic [20:0] m4n,
-  output logic [23:0] m6n
+  output logic [21:0] m2n,
+  output logic [25:0] m4n,
+  output logic [28:0] m6n
 );
 
   // Count the leading zeros of m2
@@ -28,7 +28,7 @@ module normalizer (
 
   assign zero = (m2 == 40'd0);
 
-  // Turn the shifts of m4 (L - 47 + 2 leading) and m6 (2L - 62 + 3 leading)
+  // Turn the shifts of m4 (L - 42 + 2 leading) and m6 (2L - 57 + 3 leading)
   // into right shifts of the operand padded by the output width
   assign distance4 = 9'sd68 - signed'({4'd0, log2_len}) - signed'({2'd0, leading, 1'b0});
   assign distance6 = 9'sd86 - signed'({3'd0, log2_len, 1'b0}) - signed'({2'd0, leading, 1'b0}) - signed'({3'd0, leading});
@@ -45,7 +45,7 @@ module normalizer (
     leading_s2 <= leading;
     zero_s2 <= zero;
     distance4_s2 <= (distance4 < 0) ? 7'd0 : distance4[6:0];
-    distance6_s2 <= (distance6 < 0) ? 7'd0 : (distance6 > 9'sd73) ? 7'd73 : distance6[6:0];
+    distance6_s2 <= (distance6 < 0) ? 7'd0 : (distance6 > 9'sd78) ? 7'd78 : distance6[6:0];
     m2_s2 <= m2;
     m4_s2 <= m4;
     m6_s2 <= m6;
@@ -53,44 +53,44 @@ module normalizer (
 
   // Shift, keeping the round bit
   logic [39:0] aligned2;
-  logic [69:0] shifted4;
-  logic [72:0] shifted6;
+  logic [74:0] shifted4;
+  logic [77:0] shifted6;
 
   assign aligned2 = m2_s2 << leading_s2;
-  assign shifted4 = {m4_s2, 22'd0} >> distance4_s2;
-  assign shifted6 = {m6_s2, 25'd0} >> distance6_s2;
+  assign shifted4 = {m4_s2, 27'd0} >> distance4_s2;
+  assign shifted6 = {m6_s2, 30'd0} >> distance6_s2;
 
   // Register the overflow bits as six partial ORs to keep the OR tree short
   logic        zero_s3;
-  logic [16:0] top2_s3;
-  logic [21:0] top4_s3;
+  logic [21:0] top2_s3;
+  logic [26:0] top4_s3;
   logic [5:0]  over4_s3;
-  logic [24:0] top6_s3;
+  logic [29:0] top6_s3;
   logic [5:0]  over6_s3;
 
   always_ff @(posedge clk) begin
     zero_s3 <= zero_s2;
-    top2_s3 <= aligned2[39:23];
-    top4_s3 <= shifted4[21:0];
-    top6_s3 <= shifted6[24:0];
+    top2_s3 <= aligned2[39:18];
+    top4_s3 <= shifted4[26:0];
+    top6_s3 <= shifted6[29:0];
     for (int group = 0; group < 6; group++) begin
-      over4_s3[group] <= |shifted4[22 + 8 * group +: 8];
-      over6_s3[group] <= |shifted6[25 + 8 * group +: 8];
+      over4_s3[group] <= |shifted4[27 + 8 * group +: 8];
+      over6_s3[group] <= |shifted6[30 + 8 * group +: 8];
     end
   end
 
   // Round half up and saturate
-  logic [21:0] rounded4;
-  logic [24:0] rounded6;
+  logic [26:0] rounded4;
+  logic [29:0] rounded6;
 
-  assign rounded4 = {1'b0, top4_s3[21:1]} + 22'(top4_s3[0]);
-  assign rounded6 = {1'b0, top6_s3[24:1]} + 25'(top6_s3[0]);
+  assign rounded4 = {1'b0, top4_s3[26:1]} + 27'(top4_s3[0]);
+  assign rounded6 = {1'b0, top6_s3[29:1]} + 30'(top6_s3[0]);
 
   always_ff @(posedge clk) begin
     m2_zero <= zero_s3;
-    m2n <= {1'b0, top2_s3[16:1]} + 17'(top2_s3[0]);
-    m4n <= (|over4_s3 || rounded4[21]) ? '1 : rounded4[20:0];
-    m6n <= (|over6_s3 || rounded6[24]) ? '1 : rounded6[23:0];
+    m2n <= {1'b0, top2_s3[21:1]} + 22'(top2_s3[0]);
+    m4n <= (|over4_s3 || rounded4[26]) ? '1 : rounded4[25:0];
+    m6n <= (|over6_s3 || rounded6[29]) ? '1 : rounded6[28:0];
   end
 
 endmodule

@@ -58,6 +58,7 @@ module ring_detector (
   logic [15:0] folded1;
   logic [15:0] folded2;
   logic signed [15:0] folded;
+  logic [3:0]  phase_shift;
   logic [3:0]  freq_shift;
 
   // Round the early magnitude, m = rhu(mag8, 2), and m + 32 for the level
@@ -131,8 +132,9 @@ module ring_detector (
     end
   end
 
-  // Apply the gain shifts, rhu(e_c, ckp) and rhu(e_c, cki + 4)
-  assign freq_shift = 4'(cki) + 4'd4;
+  // Apply the gain shifts, rhu(e_c, ckp + 2) and rhu(e_c, cki + 8)
+  assign phase_shift = 4'(ckp) + 4'd2;
+  assign freq_shift = 4'(cki) + 4'd8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,8 +147,8 @@ module ring_detector (
   always_ff @(posedge clk) begin
     error_tag <= decide_tag;
     error <= folded;
-    phase_correction <= 16'(folded >>> ckp);
-    phase_round <= (ckp != 3'd0) && folded[4'(ckp) - 4'd1];
+    phase_correction <= 16'(folded >>> phase_shift);
+    phase_round <= folded[phase_shift - 4'd1];
     freq_correction <= 16'(folded >>> freq_shift);
     freq_round <= folded[freq_shift - 4'd1];
   end

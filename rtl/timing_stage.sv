@@ -82,10 +82,11 @@ module timing_stage
   logic               error_tag;
   logic signed [15:0] error;
   gains_t             gains_11;
+  logic signed [20:0] error_scaled;
+  logic signed [20:0] eta_shifted;
   logic signed [16:0] error_doubled;
-  logic signed [16:0] eta_shifted;
   logic signed [16:0] step_shifted;
-  logic signed [15:0] eta_delta;
+  logic signed [19:0] eta_delta;
   logic               eta_carry;
   logic signed [15:0] step_delta;
   logic               step_carry;
@@ -183,11 +184,13 @@ module timing_stage
   );
 
   // shift the error by the gains, rounding through the carry-in of the bank adders
+  // The phase takes the error times 2**(4 - tkp), so tkp below 4 is a left shift without rounding.
   assign gains_11 = gains_delay[11];
+  assign error_scaled = {error, 5'd0};
   assign error_doubled = {error, 1'b0};
-  assign eta_shifted = error_doubled >>> gains_11.tkp;
+  assign eta_shifted = error_scaled >>> gains_11.tkp;
   assign step_shifted = error_doubled >>> (gains_11.tki + 4'd4);
-  assign eta_delta = eta_shifted[16:1];
+  assign eta_delta = eta_shifted[20:1];
   assign eta_carry = eta_shifted[0];
   assign step_delta = step_shifted[16:1];
   assign step_carry = step_shifted[0];
@@ -196,7 +199,7 @@ module timing_stage
   for (genvar index = 0; index < 2; index++) begin : banks
     timing_state_t      base;
     logic [15:0]        eta_sampled;
-    logic signed [17:0] eta_sum;
+    logic signed [21:0] eta_sum;
     logic signed [18:0] step_sum;
 
     assign sample_in_bank[index] = in_valid & (in_tag == index[0]);
@@ -210,7 +213,7 @@ module timing_stage
     // advance the phase for the sample, then add the correction
     // Saturate instead of wrapping, because a wrap would add or drop a strobe and swap the halves.
     assign eta_sampled = sample_in_bank[index] ? base.eta - base.step[15:0] : base.eta;
-    assign eta_sum = 18'(eta_sampled) + 18'(eta_delta) + 18'(eta_carry);
+    assign eta_sum = 22'(eta_sampled) + 22'(eta_delta) + 22'(eta_carry);
 
     // correct and clamp the step
     // Subtract the error, because a late strobe gives a negative error and needs a larger step.
@@ -220,9 +223,9 @@ module timing_stage
       bank_next[index] = base;
       bank_next[index].eta = eta_sampled;
       if (correct_in_bank[index]) begin
-        if (eta_sum < 18'sd0) begin
+        if (eta_sum < 22'sd0) begin
           bank_next[index].eta = 16'h0000;
-        end else if (eta_sum > 18'sd65535) begin
+        end else if (eta_sum > 22'sd65535) begin
           bank_next[index].eta = 16'hFFFF;
         end else begin
           bank_next[index].eta = eta_sum[15:0];

@@ -17,12 +17,12 @@ import gen_cases  # noqa: E402
 # Digests of `esno_model.py vectors STAGE --count 300 --seed 1`. A change here
 # changes the arithmetic that the RTL is checked against.
 VECTOR_DIGESTS = {
-    "carrier_loop": "d9ce6d9f35b35931",
+    "carrier_loop": "db1c97d7ff93f127",
     "cordic": "c3c46ff276fa779a",
     "derotator": "7af97c9b8b5f0ebe",
-    "estimator": "c8acbe78f06fb3d2",
+    "estimator": "699443a412f0bc02",
     "farrow": "ca3f32bc5f4bc376",
-    "gardner": "623d3b92e4e3f559",
+    "gardner": "fdfe12f46b1cf06e",
     "moments": "6981500fd23ca56e",
     "nco": "764ebc65f08b4cad",
 }
@@ -72,8 +72,8 @@ class Arithmetic(unittest.TestCase):
             self.assertEqual(model.COS[k], round(8191 * math.cos(2 * math.pi * k / 1024)))
             self.assertEqual(model.SIN[k], round(8191 * math.sin(2 * math.pi * k / 1024)))
         self.assertEqual(model.ATAN[:4], [8192, 4836, 2555, 1297])
-        self.assertEqual((model.LOG[0], model.LOG[255], model.EXP[0], model.EXP[255]),
-                         (0, 4084, 32768, 65359))
+        self.assertEqual((model.LOG[0], model.LOG[255], model.LOG[256]), (0, 261405, 1 << 18))
+        self.assertEqual((model.EXP[0], model.EXP[255], model.EXP[256]), (1 << 20, 2091481, 1 << 21))
 
     def test_farrow_on_a_ramp(self):
         for mu in range(0, 4096, 97):
@@ -196,7 +196,7 @@ class Reports(unittest.TestCase):
         self.assertEqual([(p[0], p[1]) for p in self.run_requests([(100, 0), (100, 3)])], [(1, 1)])
         self.assertEqual([(p[0], p[1]) for p in self.run_requests([(100, 0), (116, 0)])], [(1, 1)])
         self.assertEqual([(p[0], p[1]) for p in self.run_requests([(100, 0), (140, 0)])], [(1, 2)])
-        packets = self.run_requests([(100, 0), (350, 1), (380, 2)])
+        packets = self.run_requests([(100, 0), (260, 1), (290, 0)])
         self.assertEqual([(p[0], p[1]) for p in packets], [(1, 1), (1, 1)])
 
     def test_request_margin(self):

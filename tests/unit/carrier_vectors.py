@@ -159,7 +159,7 @@ class CarrierStage:
                 table = banks[sym_tag].table
                 error = swrap(theta * table.points(ring) - table.offset(ring), 16)
                 bank = banks[sym_tag]
-                corrections = (rhu(error, bank.ckp), rhu(error, bank.cki + 4))
+                corrections = (rhu(error, bank.ckp + 2), rhu(error, bank.cki + 8))
                 self.schedule(t + CORRECTION_CYCLE - FOLD_CYCLE, ("correct", sym_tag, error, corrections))
             elif event[0] == "correct":
                 _, sym_tag, error, (phase_delta, freq_delta) = event

@@ -113,9 +113,10 @@ class TimingReference:
         if now in self.corrections:
             bank, e_t, (tkp, tki) = self.corrections.pop(now)
             eta, step = model.timing_update(following[bank]["eta"], base[bank]["step"], e_t, tkp, tki)
-            if eta != following[bank]["eta"] + model.rhu(e_t, tkp):
+            eta_delta, step_delta = model.timing_correction(e_t, tkp, tki)
+            if eta != following[bank]["eta"] + eta_delta:
                 self.events["phase saturations"] += 1
-            if step != base[bank]["step"] - model.rhu(e_t, tki + 4):
+            if step != base[bank]["step"] - step_delta:
                 self.events["step clamps"] += 1
             following[bank]["eta"] = eta
             following[bank]["step"] = step
