@@ -1,4 +1,5 @@
 # Bench case generator
+import copy
 import math
 import os
 import random
@@ -23,7 +24,9 @@ import esno_model as model
 # compression the table is set for, so that the two estimates' first-order errors
 # cancel. B is rounded to an even count of LSBs and A taken as (1 - 3 B) / 2, so
 # that 2 A + 3 B is exactly 1 and the estimate does not move with the level. C is
-# then -(A log2(2 - ka) + B log2(q6)) with the rounded A and B.
+# then -(A log2(2 - ka) + B log2(q6)) with the rounded A and B. An entry may also
+# be given a fixed weight. A PSK entry with w = 1/2 blends the two estimates, and
+# because q6 = 4 for PSK its C is negative.
 #
 # Ring thresholds lie halfway between adjacent radii, over the mean magnitude
 # that the level reference follows. Only the outer ring drives the carrier loop:
@@ -40,13 +43,20 @@ import esno_model as model
 # the mean folded error of a locked carrier near its lowest usable Es/No.
 
 class Design:
-    def __init__(self, name, index, rings, set_beta=0.0, lock_limit=0, gains=(5, 5)):
+    def __init__(self, name, index, rings, set_beta=0.0, lock_limit=0, gains=(5, 5), weight=None):
         self.name = name
         self.index = index
         self.rings = rings
         self.set_beta = set_beta
         self.lock_limit = lock_limit
         self.ckp, self.cki = gains
+        self.weight = weight
+
+    def renumbered(self, index):
+        """Return the same design at another table index."""
+        design = copy.copy(self)
+        design.index = index
+        return design
 
     def symbols(self, beta=0.0):
         points = []
@@ -77,7 +87,9 @@ class Design:
             ka, k6 = self.kurtosis(beta)
             return math.log2(2 - ka) / 2, math.log2(k6 - 9 * ka + 12) / 3
 
-        if len(self.rings) == 1:
+        if self.weight is not None:
+            weight = self.weight
+        elif len(self.rings) == 1:
             weight = 1.0
         else:
             delta = 1e-4
@@ -413,7 +425,10 @@ def run_workload(stimulus):
 def run_blocks(stimulus):
     """Banks and bypass at full rate (design review, case 1): A B C on lane 0 and
     A B A on lane 1, then A A on lane 0 and a random mix of three carriers on
-    lane 1."""
+    lane 1. Last, six carriers on each lane take the two banks in turn at the
+    shortest integration, against an entry whose lock limit lies inside the
+    range of their lock metric, so that the validity of each record follows
+    the lock metric that its bank carries."""
     cycle = start(stimulus)
     phases = [{0: [1, 2, 3], 1: [4, 5]}, {0: [6], 1: [7, 8, 9]}]
     base = cycle
@@ -433,6 +448,31 @@ def run_blocks(stimulus):
             end = max(end, stimulus.blocks(cycle, lane, order))
         cycle = quiet_request(stimulus, end, lane=phase)
 
+    # both lanes: 32 QPSK carriers against a lock limit near their lock metric
+    # A locked QPSK carrier at 15 dB holds its lock metric near 4,900 with
+    # excursions past 6,000, so about a third of its 16-symbol records are valid.
+    tight = Design("qpsk-tight", 4, QPSK.rings, lock_limit=6000, gains=(QPSK.ckp, QPSK.cki))
+    cycle = spread(stimulus, cycle, entry_words([tight]))
+    carriers = list(range(20, 52))
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in carriers:
+            words += stimulus.carrier(lane, carrier, tight, esno=15.0, log2_len=4,
+                                      amplitude=stimulus.rng.uniform(900.0, 1100.0),
+                                      required=-50 * carrier)
+        end = stimulus.words_at(cycle, lane, words)
+    cycle = end
+
+    # let every loop lock, then report after every second record of each carrier
+    order = [carriers[k % len(carriers)] for k in range(512)]
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, order)
+    cycle = end
+    for part in range(4):
+        for lane in range(stimulus.lanes):
+            end = stimulus.blocks(cycle, lane, order[:128])
+        cycle = quiet_request(stimulus, end, lane=part % stimulus.lanes)
+
 
 def run_config(stimulus):
     """Configuration in stream order (design review, cases 2 and 3; interface,
@@ -440,7 +480,14 @@ def run_config(stimulus):
     right before traffic, requirement words one cycle before and one cycle after
     block starts, a carrier that fills consecutive blocks, mode words one cycle
     before and after a block start and in mid-integration, which restart the
-    integration at the next block, and a carrier disabled and enabled again."""
+    integration at the next block, and a carrier disabled and enabled again.
+    Then, on both lanes, carrier words crowd the samples of back-to-back blocks
+    (specification, SRAM ports and queues): runs of words right after a first
+    sample, while the restore reads and save writes hold the moment SRAM, and
+    right before the next first sample, so that several words wait in the
+    queue at once and a block start finds its own carrier's words there. Each
+    crowded group follows five blocks without a gap, so that the first idle
+    input slot falls inside a block."""
     cycle = start(stimulus)
 
     # burst on every lane, then traffic at once
@@ -505,6 +552,51 @@ def run_config(stimulus):
                 stimulus.block(start_cycle, 1, carrier)
         if n in (95, 191):
             cycle = quiet_request(stimulus, start_cycle + 20, lane=n // 96) - 18 * (n + 1)
+    cycle += 18 * 192
+
+    # both lanes: six carriers at the shortest integration for the crowded blocks
+    rng = stimulus.rng
+    crowd = list(range(20, 26))
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in crowd:
+            words += typical(stimulus, lane, carrier, [QPSK, PSK8][carrier % 2], log2_len=4,
+                             required=rng.randrange(-2048, 2048))
+        end = stimulus.words_at(cycle, lane, words)
+    cycle = end
+
+    def crowd_word(lane, carriers):
+        carrier = rng.choice(carriers)
+        if rng.random() < 0.25:
+            return mode_again(stimulus, lane, carrier, [QPSK, PSK8][carrier % 2], rng.choice((4, 5)))
+        return model.requirement_word(carrier, rng.randrange(-2048, 2048))
+
+    for part in range(3):
+        end = cycle
+        for lane in range(stimulus.lanes):
+            order = [rng.choice(crowd) for _ in range(97)]
+            at = cycle
+            for n in range(96):
+                carrier, following = order[n], order[n + 1]
+                if n % 8 < 5:
+                    at = stimulus.block(at, lane, carrier)
+                    continue
+                targets = [carrier, following, rng.choice(crowd)]
+                early = [crowd_word(lane, targets) for _ in range(rng.randrange(2, 8))]
+                late = [crowd_word(lane, targets) for _ in range(rng.randrange(0, 4))]
+
+                # disable a carrier that is not due and enable it again in the same block
+                if n % 16 == 7:
+                    idle = rng.choice([c for c in crowd if c not in (carrier, following)])
+                    design = [QPSK, PSK8][idle % 2]
+                    early.append(mode_again(stimulus, lane, idle, design, 4, enable=False))
+                    late.append(mode_again(stimulus, lane, idle, design, 4))
+
+                stimulus.words_at(at + 1, lane, early)
+                at = stimulus.block(at, lane, carrier)
+                at = stimulus.words_at(at, lane, late)
+            end = max(end, at)
+        cycle = quiet_request(stimulus, end, lane=part % stimulus.lanes)
 
 
 def run_requests(stimulus):
@@ -656,9 +748,11 @@ def run_rst_hk(stimulus):
 def run_levels(stimulus):
     """Carriers at different levels on one lane (design review, case 7): two
     16APSK carriers 6 dB apart on lane 0 and two 32APSK carriers 6 dB apart on
-    lane 1, each with its own timing shifts, all four locking."""
-    cycle = start(stimulus)
-    plan = {0: (APSK16, 24.0, 1000.0), 1: (APSK32, 26.0, 800.0)}
+    lane 1, each with its own timing shifts, all four locking. The two APSK
+    entries trade table indices here."""
+    apsk16, apsk32 = APSK16.renumbered(APSK32.index), APSK32.renumbered(APSK16.index)
+    cycle = start(stimulus, [QPSK, PSK8, apsk16, apsk32])
+    plan = {0: (apsk16, 24.0, 1000.0), 1: (apsk32, 26.0, 800.0)}
     for lane, (design, esno, amplitude) in plan.items():
         words = []
         for carrier, level in ((0, amplitude), (1, amplitude / 2)):
@@ -678,10 +772,11 @@ def run_minlen(stimulus):
     every lane at the shortest integration, so that every lane completes a record
     in nearly every block and all lanes together. The entry used takes every
     symbol after the first correction as locked, so that the second record of
-    every carrier gives a result and a lost record shows as "no estimate"."""
-    cycle = start(stimulus)
-    counting = Design("count", 4, QPSK.rings, lock_limit=0xFFFF, gains=(QPSK.ckp, QPSK.cki))
-    cycle = spread(stimulus, cycle, entry_words([counting]))
+    every carrier gives a result and a lost record shows as "no estimate". It
+    sits at index 1 and blends the fourth- and sixth-moment estimates, which
+    gives it a negative C."""
+    counting = Design("count", 1, QPSK.rings, lock_limit=0xFFFF, gains=(QPSK.ckp, QPSK.cki), weight=0.5)
+    cycle = start(stimulus, [QPSK, counting, APSK16, APSK32])
     for lane in range(stimulus.lanes):
         words = []
         for carrier in range(model.CARRIERS_PER_LANE):
@@ -828,6 +923,14 @@ def check(name, top, expected):
             failures.append("an APSK carrier did not lock")
         if name == "blocks" and {lane for lane, _carrier in last} != set(range(top.lane_count)):
             failures.append("a lane has no valid result")
+        if name == "config" and {lane for lane, carrier in last if carrier >= 20} != set(range(top.lane_count)):
+            failures.append("no crowded carrier has a valid result")
+        if name == "blocks":
+            for lane in range(top.lane_count):
+                tight = [result.esno != model.NO_ESTIMATE for result in top.results
+                         if result.record.constellation == 4 and result.record.lane == lane]
+                if not any(tight) or all(tight):
+                    failures.append("the lock limit does not split the records of lane %d" % lane)
     elif name == "requests":
         if [(p[0], p[1]) for p in expected] != [(1, 1), (1, 2), (1, 1), (1, 1), (1, 1)]:
             failures.append("packet pattern changed")
@@ -843,6 +946,8 @@ def check(name, top, expected):
     elif name == "minlen":
         if len(last) != model.CARRIERS_PER_LANE * top.lane_count:
             failures.append("a carrier has no result")
+        if top.entries[1].offset_c >= 0:
+            failures.append("entry 1 has no negative C")
     elif name == "malformed":
         if [header & 0xFF for header in headers] != [46, 255]:
             failures.append("malformed counts changed")
