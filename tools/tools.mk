@@ -17,3 +17,9 @@ DEF_COMMAND = $(LAYPNR) -exit -no_init $(DEF_WRITER)
 
 # Timing of a saved database
 TIMING_COMMAND = $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl
+
+# Timing model and abstract of one corner
+VIEW_COMMAND = $(LAYPNR) -exit -no_init -threads $(THREADS) flow/views.tcl
+
+# Check of a routed database
+ROUTE_CHECK_COMMAND = $(LAYPNR) -exit -no_init -threads $(THREADS) flow/check_route.tcl
