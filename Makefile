@@ -12,8 +12,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL_FILES ?= rtl/esno_pkg.sv $(filter-out rtl/esno_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/esno_func.sdc
+SHIFT_SDC := constraints/esno_shift.sdc
 SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
-LANES ?= 4
+LANES ?= 2
 export LANES
 
 # Layout flow
@@ -26,7 +27,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/outline.tcl flow/
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place timing gate early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route gds final views timing gate early signoff check-floorplan check-route ci clean FORCE
 all: place
 
 # SRAM views for the flow
@@ -88,12 +89,95 @@ $(BUILD_DIR)/placed.odb: $(STAMPS)/place.hash
 	rm -f $(RESULTS)/[3-6]_*
 	cp $(BUILD_DIR)/floorplan.odb $(RESULTS)/2_floorplan.odb
 	$(ORFS) -o $(RESULTS)/2_floorplan.odb -o $(RESULTS)/2_floorplan.sdc place
+	cp $(RESULTS)/3_place.sdc $(BUILD_DIR)/placed.sdc
 	cp $(RESULTS)/3_place.odb $@
 
 $(BUILD_DIR)/placed.def: $(BUILD_DIR)/placed.odb
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(DEF_COMMAND) > $(BUILD_DIR)/placed_def.log 2>&1
 
 place: $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed_timing.rpt
+
+# Clock tree, SRAM clock taps and repair
+CTS_INPUTS := flow/config.mk flow/cts_prepare.tcl flow/cts.tcl $(FUNC_SDC)
+
+$(STAMPS)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
+	$(call stamp,$(BUILD_DIR)/placed.odb $(CTS_INPUTS),$(THREADS))
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.hash
+	rm -f $(RESULTS)/[4-6]_*
+	cp $(BUILD_DIR)/placed.odb $(RESULTS)/3_place.odb
+	cp $(BUILD_DIR)/placed.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) -o $(RESULTS)/3_place.odb -o $(RESULTS)/3_place.sdc cts
+	cp $(RESULTS)/4_cts.sdc $(BUILD_DIR)/cts.sdc
+	cp $(RESULTS)/4_cts.odb $@
+
+cts: $(BUILD_DIR)/cts.odb
+
+# Global and detailed routing with antenna repair and fill cells
+ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/global_route_post.tcl
+
+$(STAMPS)/route.hash: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/cts.odb $(ROUTE_INPUTS),$(THREADS))
+
+$(BUILD_DIR)/routed.odb: $(STAMPS)/route.hash
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(BUILD_DIR)/cts.odb $(RESULTS)/4_cts.odb
+	cp $(BUILD_DIR)/cts.sdc $(RESULTS)/4_cts.sdc
+	$(ORFS) -o $(RESULTS)/4_cts.odb -o $(RESULTS)/4_cts.sdc route
+	cp $(RESULTS)/5_route.sdc $(BUILD_DIR)/routed.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+route: $(BUILD_DIR)/routed.odb
+
+# Final report, DEF and GDS with the SRAM layouts merged
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/routed.odb
+	rm -f $(RESULTS)/6_*
+	cp $(BUILD_DIR)/routed.odb $(RESULTS)/5_route.odb
+	cp $(BUILD_DIR)/routed.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) -o $(RESULTS)/5_route.odb -o $(RESULTS)/5_route.sdc finish
+	for kind in odb def v spef; do cp $(RESULTS)/6_final.$$kind $(BUILD_DIR)/final.$$kind; done
+	cp $(RESULTS)/6_final.gds $@
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.gds
+
+gds final: $(BUILD_DIR)/final.gds
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, so that no other corner's
+# clock-to-output leaks into it.
+VIEWS := $(BUILD_DIR)/views
+CELL_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_slow := $(word 1,$(SRAM_LIBS))
+SRAM_LIB_fast := $(word 2,$(SRAM_LIBS))
+
+$(VIEWS)/esno_%.lib: $(BUILD_DIR)/final.gds flow/views.tcl
+	mkdir -p $(VIEWS)
+	CELL_LIB=$(CELL_LIB_$*) SRAM_LIB=$(SRAM_LIB_$*) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) \
+		LAYOUT_DB=$(BUILD_DIR)/final.odb LAYOUT_SPEF=$(BUILD_DIR)/final.spef \
+		$(VIEW_COMMAND) > $(VIEWS)/esno_$*.log 2>&1 || { tail -20 $(VIEWS)/esno_$*.log; exit 1; }
+
+$(VIEWS)/esno.lef: $(VIEWS)/esno_slow.lib
+
+$(VIEWS)/esno.v $(VIEWS)/esno.spef: $(VIEWS)/esno.%: $(BUILD_DIR)/final.%
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEWS)/esno.lef $(VIEWS)/esno_slow.lib $(VIEWS)/esno_fast.lib $(VIEWS)/esno.v $(VIEWS)/esno.spef \
+	$(VIEWS)/esno_func.sdc $(VIEWS)/esno_shift.sdc
+
+# Routed design against the CI rules
+# Constraints of every mode, endpoints, SRAMs, supplies, wiring, router markers and slack, with
+# negative slack allowed only where signoff/pending lists it.
+check-route: $(BUILD_DIR)/routed.odb flow/check_route.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_SLOW_LIB=$(word 1,$(SRAM_LIBS)) SRAM_FAST_LIB=$(word 2,$(SRAM_LIBS)) \
+		LAYOUT_DB=$< MODE_SDCS="$(FUNC_SDC) $(SHIFT_SDC)" ROUTE_DRC_REPORT=$(ORFS_WORK)/reports/ihp-sg13g2/esno/base/5_route_drc.rpt \
+		ROUTE_SPEF=$(BUILD_DIR)/routed.spef PENDING=signoff/pending DESIGN_NAME=esno \
+		$(ROUTE_CHECK_COMMAND) 2>&1 | tee $(BUILD_DIR)/check_route.log
 
 # Placed timing at the slow corner
 $(BUILD_DIR)/placed_timing.rpt: $(BUILD_DIR)/placed.odb $(FUNC_SDC) flow/report_timing.tcl
@@ -113,6 +197,10 @@ gate:
 early: $(BUILD_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/esno-early
 
+# Whole sign-off from the files that signoff/esno.toml names
+signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def \
@@ -120,7 +208,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
-CI_STEPS := gate place early check-floorplan
+CI_STEPS := gate place early check-floorplan route check-route $(if $(wildcard tools/eqcheck.mk),eqcheck)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -133,3 +221,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Equivalence, scan shift and four-state checks
+# They come last, because their rules name the build folders and files set above.
+-include tools/eqcheck.mk tools/sim_checks.mk

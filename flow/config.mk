@@ -6,7 +6,7 @@ include $(PROJECT_ROOT)/tools/tools.mk
 export DESIGN_NAME = esno
 export DESIGN_NICKNAME = esno
 export PLATFORM = ihp-sg13g2
-export LANES ?= 4
+export LANES ?= 2
 export NUM_CORES = $(THREADS)
 export SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
@@ -43,6 +43,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 
 # Placement
@@ -57,8 +58,28 @@ export SKIP_REPORT_METRICS = 1
 
 # Repair margins
 # Keep 0.1 ns of hold margin, because hold into the SRAMs' data and mask pins is tight at the fast corner.
+# Slew is repaired 15% inside its limits, because the SRAM data pins allow only 0.595 ns at the slow
+# corner and extracted wires come out slower than the estimates.
 export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+
+# Clock tree
+# The cells' fanout limit of 8 binds the tree too. The SRAM clock pins leave the tree before it is
+# built and are hung back SRAM_CLOCK_LEAD ns (slow corner) ahead of the registers' mean arrival.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEAD = 1.0
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/esno_func.sdc
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells break the Metal1 spacing rule M1.b next to some cells, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -44,6 +44,31 @@ unless the lane's logic shrinks first. The lane is dominated by AND-OR gates
 register-file reads (banks, tables, staging buffers) more than at the
 multipliers.
 
-The floorplan and placement runs in ``runs/placement.rst`` use this netlist
-at four lanes, because the scripts follow ``LANES`` and the die from the
-measured area. Nothing here is signed off.
+Two lanes
+---------
+
+``LANES`` is now 2, the RTL's default, and the same command gives the count
+below. The floorplan, SRAM count (five) and ports follow it.
+
+================ ======== ============= ===============================
+unit             cells    area (um2)    note
+================ ======== ============= ===============================
+lane 0           56,361   1,027,084     2 SRAMs
+lane 1           56,594   1,029,018     2 SRAMs
+estimator        13,938   211,266
+cfg_decode       2,419    43,371
+result_fifo      1,681    45,211
+report           2,084    133,772       1 SRAM
+wb_pipe          272      13,325
+top level        79       1,277         reset synchronizers
+total            133,428  2,504,324
+================ ======== ============= ===============================
+
+Of these, 19,768 are flops. Synthesis estimates that ``clk_smp`` is met with
+0.11 ns to spare after keeping 0.25 ns for the scan swap. The lanes are as
+large as at four lanes, and the shared units shrink a little because
+``cfg_decode`` and the estimator serve two lanes. The count stays within what
+one sign-off level takes at this node.
+
+The layout runs are recorded in ``runs/placement.rst``,
+``runs/clock_tree.rst`` and ``runs/routing.rst``. Nothing here is signed off.

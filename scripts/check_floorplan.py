@@ -144,6 +144,8 @@ def main():
         if label == "floorplan":
             check.result(abs(height / width - 2.0) < 0.01, f"outline {width:.1f} x {height:.1f} um is 2:1 within 1%")
             check.result(abs(share - utilization) < 2.0, f"starting utilization {share:.1f}% within 2 points of {utilization:g}%")
+            corridor = float(settings.get("CORRIDOR_HEIGHT", "0"))
+            check_bands(check, design, sizes, core, lanes, halo, corridor, share)
             continue
         print(f"INFO  placed utilization {share:.1f}% of a {core_area / 1e6:.2f} mm2 core", flush=True)
     check_macros(check, design, sizes, core, lanes, halo)
@@ -151,6 +153,63 @@ def main():
     check_chains(check, design, settings)
     print(f"{check.failures} failed", flush=True)
     return 1 if check.failures else 0
+
+
+def band_of(name):
+    top = name.split("/")[0]
+    lane = re.search(r"lane\D*(\d+)", top)
+    if lane:
+        return int(lane.group(1))
+    return "corridor" if "wb_pipe" in top else "shared"
+
+
+def check_bands(check, design, sizes, core, lanes, halo, corridor, core_share):
+    dbu = design["dbu"]
+    stacks = {}
+    for name, component in design["components"].items():
+        band = band_of(name)
+        if component["master"].startswith("RM_IHPSG13") and isinstance(band, int):
+            height = sizes[component["master"]][1]
+            y = component["place"][1] / dbu
+            low, high = stacks.get(band, (1e9, -1e9))
+            stacks[band] = (min(low, y), max(high, y + height))
+    if sorted(stacks) != list(range(lanes)):
+        check.result(False, f"SRAMs found for lanes {sorted(stacks)} of {lanes}")
+        return
+
+    # Bound the bands by their SRAM stacks
+    # Lane 0 reaches the core's top, lane 1 ends at the corridor and lane 2 starts below it. Two lane
+    # bands that meet share the channel between their SRAMs.
+    top = {}
+    bottom = {}
+    for lane in range(lanes):
+        low, high = stacks[lane]
+        if lane == 0:
+            top[lane] = core[3]
+        elif lane == 2:
+            top[lane] = high
+        else:
+            top[lane] = (high + stacks[lane - 1][0]) / 2
+        if lane == 1 or lane == lanes - 1:
+            bottom[lane] = low
+        else:
+            bottom[lane] = (low + stacks[lane + 1][1]) / 2
+    corridor_bottom = bottom[1] - corridor
+    shared_top = bottom[lanes - 1] if lanes > 2 else corridor_bottom
+    top["shared"], bottom["shared"] = shared_top, core[1]
+
+    area = {band: 0.0 for band in top}
+    for name, component in design["components"].items():
+        band = band_of(name)
+        if band in area and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            cell_width, cell_height = sizes[component["master"]]
+            area[band] += cell_width * cell_height
+    width = core[2] - core[0]
+    for band in sorted(top, key=lambda b: -top[b]):
+        share = 100.0 * area[band] / (width * (top[band] - bottom[band]))
+        check.result(share < core_share + 3.0,
+                     f"band {band} (y {bottom[band]:.0f} to {top[band]:.0f}) starts at {share:.1f}%, "
+                     f"within 3 points above the core's {core_share:.1f}%")
 
 
 def check_macros(check, design, sizes, core, lanes, halo):

@@ -16,7 +16,7 @@ fail() {
   exit 1
 }
 
-# Pick the design: a netlist when one is named, else the RTL with the package first
+# Pick the design: a netlist when one is named, else the RTL files given or found, package first
 if [ -n "${NETLIST:-}" ]; then
   [ -s "$NETLIST" ] || fail "$NETLIST is missing or empty"
   design=("$NETLIST")
@@ -24,6 +24,12 @@ if [ -n "${NETLIST:-}" ]; then
   width=$(sed -nE 's/^ *input +\[([0-9]+):0\] +chan_valid *;.*/\1/p;T;q' "$NETLIST")
   [ -n "$width" ] || fail "$NETLIST declares no chan_valid bus"
   [ $((width + 1)) -eq "$lanes" ] || fail "$NETLIST has $((width + 1)) lanes, not LANES=$lanes"
+elif [ -n "${RTL_FILES:-}" ]; then
+  design=()
+  for file in $RTL_FILES; do
+    design+=("$root/$file")
+  done
+  name=rtl
 else
   design=("$root/rtl/esno_pkg.sv")
   for file in $(ls "$root"/rtl/*.sv | sort); do
