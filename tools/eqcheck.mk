@@ -48,17 +48,14 @@ $(EQ_DIR)/in/ref.v: $(BUILD_DIR)/synth.v $(RTL_FILES)
 # Each port becomes a wire of the same name, so that the last flop of each chain keeps its readers.
 define remove_scan_out
 	mkdir -p $(dir $(2))
-	perl -0777 -pe 's{^(module esno\b[^;]*?)\bscan_out\s*,\s*}{$$1}m; s{^(module esno\b[^;]*?),\s*scan_out\s*\)}{$$1)}m; \
-		s{^\s*output\s*\[15:0\]\s*scan_out\s*;}{  wire [15:0] scan_out;}m' $(1) > $(2).tmp
-	grep -q '^  wire \[15:0\] scan_out;' $(2).tmp || { echo "Equivalence: no scan_out port found in $(1)"; exit 1; }
-	! grep -qE '^\s*output.*\bscan_out\b' $(2).tmp || { echo "Equivalence: scan_out is still a port in $(2)"; exit 1; }
+	python3 scripts/drop_port.py --top esno --port scan_out $(1) $(2).tmp
 	mv $(2).tmp $(2)
 endef
 
-$(EQ_DIR)/in/synth.v: $(BUILD_DIR)/synth.v
+$(EQ_DIR)/in/synth.v: $(BUILD_DIR)/synth.v scripts/drop_port.py
 	$(call remove_scan_out,$<,$@)
 
-$(EQ_DIR)/in/layout.v: $(LAST_NETLIST)
+$(EQ_DIR)/in/layout.v: $(LAST_NETLIST) scripts/drop_port.py
 	$(call remove_scan_out,$<,$@)
 
 # Job files from the template

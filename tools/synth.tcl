@@ -25,7 +25,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy {lane estimator cfg_decode result_fifo report wb_pipe}
 
 # Read the design
-read_rtl -top esno -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+read_rtl -arrays bits -top esno -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # Aim short of the clocks by the scan flops' extra setup
