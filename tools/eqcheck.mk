@@ -36,10 +36,10 @@ $(EQ_DIR)/in/stages/hints.lec: $(BUILD_DIR)/synth.v tools/eqcheck_stages.tcl
 	test -s $@
 
 # Reference of the RTL without the scan outputs, which the RTL ties low
-$(EQ_DIR)/in/ref.v: $(BUILD_DIR)/synth.v $(RTL_FILES)
+$(EQ_DIR)/in/ref.v: $(BUILD_DIR)/synth.v $(RTL_FILES) tools/eqcheck.mk
 	mkdir -p $(EQ_DIR)/in
 	@echo "Equivalence: reference of the RTL at LANES=$(LANES)"
-	$(GATESYN) ref --top esno -G LANES=$(LANES) --lib $(EQ_CELL_LIB) --lib $(EQ_SRAM_LIB) --remove-port scan_out \
+	$(GATESYN) ref --top esno --names slang -G LANES=$(LANES) --lib $(EQ_CELL_LIB) --lib $(EQ_SRAM_LIB) --remove-port scan_out \
 		--findings $(EQ_DIR)/ref_findings.txt -o $@.tmp $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	mv $@.tmp.boxes $@.boxes
 	mv $@.tmp $@
