@@ -27,7 +27,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/outline.tcl flow/
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place cts route gds final views timing gate early signoff check-floorplan check-route ci clean FORCE
+.PHONY: all synth floorplan place cts route gds final views timing gate early signoff feed-points check-floorplan check-route ci clean FORCE
 all: place
 
 # SRAM views for the flow
@@ -192,14 +192,20 @@ SIGNOFF_CONFIG := signoff/esno.toml
 SIGNOFF_OUT := $(abspath build/signoff)
 
 gate:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/esno-gate
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/esno-gate
 
 early: $(BUILD_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/esno-early
 
 # Whole sign-off from the files that signoff/esno.toml names
+# The feed points of the IR-drop run must be those of the DEF, and the project's own checks run too.
+feed-points: $(BUILD_DIR)/final.def scripts/feed_points.py
+	python3 scripts/feed_points.py --def $< --config $(SIGNOFF_CONFIG) --check
+
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno
+	$(MAKE) --no-print-directory feed-points
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory check-route eqcheck scan-check xcheck
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
@@ -208,7 +214,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
-CI_STEPS := gate place early check-floorplan route check-route $(if $(wildcard tools/eqcheck.mk),eqcheck)
+CI_STEPS := gate place early check-floorplan route check-route feed-points eqcheck scan-check xcheck
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -224,4 +230,11 @@ clean:
 
 # Equivalence, scan shift and four-state checks
 # They come last, because their rules name the build folders and files set above.
--include tools/eqcheck.mk tools/sim_checks.mk
+include tools/eqcheck.mk tools/sim_checks.mk
+
+# Layout picture for the README, from the final DEF
+doc/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_RESOLUTION=4 \
+		openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
+
+picture: doc/layout.png
