@@ -21,5 +21,8 @@ TIMING_COMMAND = $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing
 # Timing model and abstract of one corner
 VIEW_COMMAND = $(LAYPNR) -exit -no_init -threads $(THREADS) flow/views.tcl
 
+# Constraints of one mode written back against the final layout
+SDC_WRITE_COMMAND = $(LAYPNR) -exit -no_init flow/write_sdc.tcl
+
 # Check of a routed database
 ROUTE_CHECK_COMMAND = $(LAYPNR) -exit -no_init -threads $(THREADS) flow/check_route.tcl
