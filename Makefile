@@ -163,9 +163,12 @@ $(VIEWS)/esno.v $(VIEWS)/esno.spef: $(VIEWS)/esno.%: $(BUILD_DIR)/final.%
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
+$(VIEWS)/%.sdc: constraints/%.sdc $(BUILD_DIR)/final.gds flow/write_sdc.tcl
 	mkdir -p $(VIEWS)
-	cp $< $@
+	CELL_LIB=$(CELL_LIB_slow) SRAM_LIB=$(SRAM_LIB_slow) LAYOUT_DB=$(BUILD_DIR)/final.odb MODE_SDC=$< VIEW_SDC=$@.tmp \
+		$(SDC_WRITE_COMMAND) > $(VIEWS)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
+	! grep -n "sdc.tcl\|at_mean_arrival" $@.tmp
+	mv $@.tmp $@
 
 views: $(VIEWS)/esno.lef $(VIEWS)/esno_slow.lib $(VIEWS)/esno_fast.lib $(VIEWS)/esno.v $(VIEWS)/esno.spef \
 	$(VIEWS)/esno_func.sdc $(VIEWS)/esno_shift.sdc

@@ -75,8 +75,7 @@ detailed_placement
 # Hang each SRAM clock pin on the tree
 # The tap is the ungated net within reach whose arrival, plus a buffer and the wire to the SRAM, comes
 # closest to the lead ahead of the registers' mean. A tap that comes late costs hold buffers at the SRAM
-# pins while one that comes early only moves setup margin from the SRAM's inputs to its read path, so a
-# late guess counts three times. A first guess of the wire is corrected by the arrival that the SRAM pin
+# pins, and delay cells can only make a tap later (below), so a late guess counts ten times. A first guess of the wire is corrected by the arrival that the SRAM pin
 # then shows, and the closest of three tries is kept.
 set reach 1000.0
 dict for {sram port} $::sram_clock_nets {
@@ -118,7 +117,7 @@ dict for {sram port} $::sram_clock_nets {
         foreach candidate $candidates {
             lassign $candidate net arrival distance
             set guess [expr {$arrival + 0.1 + 0.0004 * $distance + $correction}]
-            set cost [expr {$guess > $target ? 3.0 * ($guess - $target) : $target - $guess}]
+            set cost [expr {$guess > $target ? 10.0 * ($guess - $target) : $target - $guess}]
             if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $guess] }
         }
         lassign $best cost net guess
@@ -139,8 +138,66 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Pad an early SRAM clock
+# Tree levels lie 0.3 to 0.5 ns apart, so the best tap can still leave an SRAM well over the lead
+# ahead. Delay cells go between the tap and the SRAM's clock buffer, the largest that does not pass
+# the target by more than 0.05 ns each time, until the pin is within 0.1 ns of it.
+set pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+proc pad_sram_clock {sram port target pad_cells} {
+    set block [ord::get_db_block]
+    set buffer_pin [[[[$block findInst $sram] findITerm A_CLK] getNet] getITerms]
+    set buffer ""
+    foreach iterm $buffer_pin {
+        if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getName] }
+    }
+    set count 0
+    set arrival [clock_arrival [get_pins $sram/A_CLK] $port]
+    while {$arrival < $target - 0.1 && $count < 12} {
+        set name "${buffer}_pad_$count"
+        insert_buffer -load_pins [get_pins $buffer/A] -buffer_cell [lindex $pad_cells 0] -buffer_name $name \
+            -net_name "${name}_net"
+        # The new cell drives the clock buffer's input; the tool may have added a number to its name.
+        foreach iterm [[[[$block findInst $buffer] findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set name [[$iterm getInst] getName] }
+        }
+        foreach cell $pad_cells {
+            if {$cell ne [lindex $pad_cells 0]} { replace_cell [get_cells $name] $cell }
+            detailed_placement
+            estimate_parasitics -placement
+            set next [clock_arrival [get_pins $sram/A_CLK] $port]
+            if {$next <= $target + 0.05} { break }
+        }
+        puts [format "SRAM clock: %s padded with %s, arrival %.3f ns for %.3f ns" $sram $cell $next $target]
+        set arrival $next
+        incr count
+        if {$next > $target + 0.05} { break }
+    }
+}
+dict for {sram port} $::sram_clock_nets {
+    pad_sram_clock $sram $port [expr {[dict get $mean_arrival $port] - $sram_lead}] $pad_cells
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_timing_helper
+
+# Pad again where repair moved the registers' mean arrival, and repair what that changes
+set padded 0
+dict for {sram port} $::sram_clock_nets {
+    set target [expr {[mean_clock_arrival $port slow] - $sram_lead}]
+    if {[clock_arrival [get_pins $sram/A_CLK] $port] < $target - 0.1} {
+        pad_sram_clock $sram $port $target $pad_cells
+        set padded 1
+    }
+}
+if {$padded} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing_helper
+}
 
 # Keep a buffer at every port
 # Repair takes out port buffers that it finds idle, and a switching port must meet a buffer, not logic.
