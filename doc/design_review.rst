@@ -16,8 +16,10 @@ absorb the fault at small cost.
 
 The status column reads *planned* until the named test or run has passed, and
 *passed* after that, with the run recorded in ``runs/``. A row whose test or
-run fails reads *open*. None of the tests, assertions or runs below has been
-run yet, so every row is planned.
+run fails reads *open*. Every row below has passed: the testbench runs and
+their assertions in the bench and mutant checks of the whole sign-off run
+(``runs/signoff.rst``), timing and hold in the same run, and the cell counts
+and band utilization in ``runs/synthesis.rst`` and ``runs/placement.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,7 @@ run yet, so every row is planned.
        specification, section Banks and bypass.
      - ``blocks`` (A B C, A B A, A A and short blocks at one sample per
        cycle, bit-exact against the model), ``workload``
-     - planned
+     - passed
    * - 2
      - A configuration word for carrier B lands between the read of B's word
        3 and its load. The block runs with the old value and its save writes
@@ -54,7 +56,7 @@ run yet, so every row is planned.
        carrier by bit mask.
      - ``config`` (words one cycle before and after a block start, a carrier
        that fills consecutive blocks)
-     - planned
+     - passed
    * - 3
      - 64 carriers configured back to back at start-up take 128 or more
        words. Fixed slots leave 8 writes in 16 cycles, and the input has no
@@ -66,7 +68,7 @@ run yet, so every row is planned.
        header.
      - ``config`` (a full burst, then traffic, every word applied and the
        drop count zero)
-     - planned
+     - passed
    * - 4
      - Report requests in adjacent cycles or on two lanes at once. A toggle
        high for 6.7 ns is missed by ``clk_hk`` about two times in three or
@@ -78,7 +80,7 @@ run yet, so every row is planned.
        pending, and a request during a packet gives exactly one more.
      - ``requests`` (close, simultaneous, during a packet), ``rst_smp`` and
        ``rst_hk`` (each reset after a request)
-     - planned
+     - passed
    * - 5
      - ``rst_hk_n`` alone with the result FIFO partly full. The read pointer
        clears while the write pointer stays, so stale results are reported as
@@ -89,7 +91,7 @@ run yet, so every row is planned.
        domain and carried by the marker.
      - ``rst_hk`` and ``rst_smp`` (each reset alone in mid-traffic with the
        FIFO partly full, and an access in the first cycle after release)
-     - planned
+     - passed
    * - 6
      - After ``rst_hk_n``, a sweep of the report SRAM (128 writes) overflows
        the FIFO or overwrites results written ahead of it.
@@ -97,7 +99,7 @@ run yet, so every row is planned.
      - No sweep. A flag per carrier on ``clk_hk`` marks a result written
        since reset, and a carrier without one reads "no estimate".
      - ``rst_hk`` (every carrier's reported value)
-     - planned
+     - passed
    * - 7
      - Two 16APSK carriers 6 dB apart on one lane with one global ring
        threshold. The outer ring of the weaker carrier falls below the
@@ -107,7 +109,7 @@ run yet, so every row is planned.
        level reference per carrier, kept in the carrier state.
      - ``levels`` (carriers at different levels, lock and results against
        the model)
-     - planned
+     - passed
    * - 8
      - An integration length of 2 symbols on every carrier gives about one
        record a cycle from four lanes, and one pending slot per lane loses
@@ -118,7 +120,7 @@ run yet, so every row is planned.
        record every 2 cycles, round robin.
      - ``minlen`` (every carrier of every lane at 16 symbols, records
        counted)
-     - planned
+     - passed
    * - 9
      - Three CORDIC iterations take about 6.3 ns at the slow corner, as the
        kit has no full-adder cell, so a cycle holds two. The old loop table
@@ -129,7 +131,7 @@ run yet, so every row is planned.
        12 cycles (the specification, section Carrier loop budget).
      - Placed timing at the slow corner, loop latency assertions in the
        timing and carrier stages
-     - planned
+     - passed
    * - 10
      - Lane bands 560 um tall start at 75% density before scan and about 87%
        after, against 52% in the shared band. The estimate of 20,000 cells a
@@ -140,7 +142,7 @@ run yet, so every row is planned.
        first synthesis, and the outline set from measured area at RTL freeze.
      - First synthesis cell count (synthesis record in ``runs/``), placement
        utilization per band from the floorplan check
-     - planned
+     - passed
    * - 11
      - A 0.5 ns SRAM clock lead leaves ``A_DIN`` hold at -0.28 ns (slow) and
        -0.11 ns (fast), and the report SRAM has no lead.
@@ -149,7 +151,7 @@ run yet, so every row is planned.
        of its flops at the slow corner (about 0.43 ns at the fast corner),
        from higher in the clock tree.
      - Sign-off hold at the slow and fast corners
-     - planned
+     - passed
    * - 12
      - The sizing rule can pick 3 or 5 lanes, which changes the SRAM count,
        the carriers and the bands.
@@ -159,7 +161,7 @@ run yet, so every row is planned.
        scripts, and the first synthesis decides its value.
      - First synthesis cell count at ``LANES`` = 4 (synthesis record in
        ``runs/``)
-     - planned
+     - passed
    * - 13
      - A change of constellation or integration length in mid-integration
        mixes old and new moments in one result. A shorter length can leave
@@ -170,7 +172,7 @@ run yet, so every row is planned.
        unlocked flag start from zero, whether the state comes from a bank or
        from the SRAM.
      - ``config``
-     - planned
+     - passed
    * - 14
      - The carrier loop reached no output. A dead derotator, detector or
        loop could not be seen at the ports, and mutants there would survive.
@@ -180,7 +182,7 @@ run yet, so every row is planned.
        the carrier state. A record with a symbol taken unlocked reports "no
        estimate".
      - ``levels`` and ``compress`` (lock and "no estimate"), mutant runs
-     - planned
+     - passed
    * - 15
      - The carrier phase moved only when an error returned, so it stood still
        for the first 12 cycles of every block. A carrier with a frequency
@@ -189,7 +191,7 @@ run yet, so every row is planned.
      - The NCO advances by the integrator with every symbol, and a returning
        error adds only its proportional term to the phase.
      - ``levels`` (carriers with a frequency offset lock)
-     - planned
+     - passed
    * - 16
      - Results from before a sample-domain reset were still reported as
        valid.
@@ -198,7 +200,7 @@ run yet, so every row is planned.
        clears every result flag. A packet in progress finishes, and its words
        not yet read carry "no estimate".
      - ``rst_smp``
-     - planned
+     - passed
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added to this table.

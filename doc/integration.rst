@@ -6,41 +6,49 @@ instance of it between the channelizer to the north, the ADC interface to the
 west, the spectrum analyzer to the east and the housekeeping logic to the
 south. It runs on two asynchronous clocks, ``clk_smp`` at 150 MHz and
 ``clk_hk`` at 50 MHz, and holds ``2 * LANES + 1`` RM_IHPSG13_1P_256x64_c2_bm_bist
-SRAMs (nine at ``LANES`` = 4). The behaviour at the ports is given in the
+SRAMs, five at the built size of two lanes. The behaviour at the ports is given in the
 interface description, and the algorithm, floorplan and clocking in the
 specification.
 
 Views
 -----
 
-The block is handed over as the views below. They are planned to be built
-from a clean checkout by ``make views``, which runs the flow through routing
-and then writes every view. That target and the flow behind it do not exist
-yet, so every view is planned.
+The block is handed over as the views below. ``make views`` builds them
+from a clean checkout in ``build/esno/views/``: it runs the flow through
+routing and the GDS, then writes each Liberty model in a session of its own
+corner, so that no corner's delays leak into the other's.
 
-============== ========================================================= =======
-view           contents                                                  status
-============== ========================================================= =======
-GDS            the routed block, SRAM and cell layouts merged            planned
-LEF            outline, pins, supply straps and routing obstructions     planned
-netlist        Verilog of the routed block, scan chains included         planned
-constraints    one SDC per mode (``func``, ``shift``)                    planned
-Liberty        the block's timing model at the slow corner (1.08 V,      planned
-               125 C) and the fast corner (1.32 V, -40 C)
-SPEF           parasitics of the routed block                            planned
-============== ========================================================= =======
+============== ================ ==========================================
+view           file             contents
+============== ================ ==========================================
+GDS            ``final.gds``    the routed block, SRAM and cell layouts
+                                merged (in ``build/esno/``)
+LEF            ``esno.lef``     outline, pins, supply straps and routing
+                                obstructions
+netlist        ``esno.v``       Verilog of the routed block, scan chains
+                                included
+constraints    ``esno_func.sdc``, one SDC per mode, written back against the
+               ``esno_shift.sdc`` final layout
+Liberty        ``esno_slow.lib``, the block's timing model at the slow corner
+               ``esno_fast.lib`` (1.08 V, 125 C) and the fast corner (1.32 V,
+                                -40 C)
+SPEF           ``esno.spef``    parasitics of the routed block
+============== ================ ==========================================
 
-The Liberty models will be written from the routed block with its extracted
-parasitics. Use them for the chip-level paths to and from the block, and the
-netlist with SPEF where you time the chip flat.
+The Liberty models are written from the routed block with its extracted
+parasitics and without the board's driving cell, which would otherwise be
+counted into every arc. Use them for the chip-level paths to and from the
+block, and the netlist with SPEF where you time the chip flat. The port
+budgets in the SDC count from the registers' mean clock arrival, which the
+hand-off copy states as a reference pin on one register of that arrival.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle twice as tall as it is wide. The plan gives a core
-of about 1,490 um by 2,970 um, and the final size is fixed at RTL freeze from
-the measured cell area, so take it from the LEF. TopMetal2 over the block is
-free for your use.
+The outline is a rectangle twice as tall as it is wide, 1,549.28 um by
+3,096.92 um, with the core 10 um inside each edge. It was sized at RTL freeze
+from the measured cell area with scan flops, at 62% starting utilization.
+TopMetal2 over the block is free for your use.
 
 ===== ================================================ ==========================
 edge  pins                                             notes
@@ -54,8 +62,8 @@ south ``rpt_data``, ``rpt_valid``, ``rpt_ready``,      ``clk_hk`` at the middle
       ``scan_mode``, ``scan_in``, ``scan_out``
 ===== ================================================ ==========================
 
-The corridor is a band without macros between the lane 1 and lane 2 bands,
-where the pass-through bus crosses the block. Bit ``i`` of ``wb_out`` sits at
+The corridor is a band without macros between the lane 1 band and the
+shared band, where the pass-through bus crosses the block. Bit ``i`` of ``wb_out`` sits at
 the same height as bit ``i`` of ``wb_in``, so the bus keeps its bit order and
 height from one edge to the other. Pin positions and layers are in the LEF.
 
@@ -124,9 +132,8 @@ synchronizers, so both reset pins then reach the flops directly and must be
 held inactive during shift. Shift runs at 25 MHz on both clocks.
 
 The chains are inserted after synthesis. The RTL ties ``scan_out`` low, so use
-the netlist for any chip-level scan simulation. The chain lengths are known
-once the chains are stitched after global placement and will be recorded in
-``runs/`` with that run. The SRAM BIST pins are tied inactive inside the
+the netlist for any chip-level scan simulation. Chains 0 to 14 hold 1,330 or
+1,331 flops each and chain 15 holds 586, 20,546 in all. The SRAM BIST pins are tied inactive inside the
 block, so the SRAMs cannot be tested through their BIST from the chip.
 
 Power
@@ -142,9 +149,11 @@ The static IR-drop limit inside the block is 3% per rail. That limit is the
 block's share only. The drop in your grid up to the TopMetal1 straps adds to
 it, so the chip level must hold its own drop within its own share. The block's
 analysis places its feed points where your TopMetal2 straps are assumed to
-cross its TopMetal1 straps. The pitch used is given in ``runs/`` with the
-IR-drop run. If your straps are spaced wider than that, the block's drop must
-be analyzed again at your pitch.
+cross its TopMetal1 straps: east to west, one strap of each net every
+302.4 um (``VDD`` at 75.6 um above the die's lower edge and every 302.4 um
+from there, ``VSS`` 151.2 um above each ``VDD`` strap). If your straps are
+spaced wider than that, the block's drop must be analyzed again at your
+pitch.
 
 Sign-off status
 ---------------

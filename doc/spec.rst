@@ -659,7 +659,9 @@ lanes give about 134,000 cells, three about 190,000, so two lanes come
 nearest the planned 105,000 and stay within what one sign-off level takes at
 this node. The block therefore carries 128 carriers at 300 Msps, with five
 SRAMs. Every script takes ``LANES`` as a parameter, so the floorplan, SRAM
-count and ports follow it. ``runs/synthesis.rst`` records both counts.
+count and ports follow it. At RTL freeze, with the estimator's interpolated
+logarithm and exponent and the lock state added, the two-lane block counts
+141,785 cells. ``runs/synthesis.rst`` records the counts.
 
 Clocking
 --------
@@ -673,8 +675,9 @@ SRAM read data arrives 5.29 ns after the SRAM clock at the slow corner, so
 every read data bit lands in a flop at the macro edge with no logic before
 it, and every SRAM input comes straight from a flop. The SRAM clock pins are
 tapped higher in the tree, about 1.0 ns ahead of the flops at the slow
-corner, which gives the hold time that their data and mask pins need
-without delay cells.
+corner, which gives the hold time that their data and mask pins need. Where
+the nearest tap is too early, delay cells between the tap and the SRAM's
+clock buffer make up the difference.
 
 Floorplan
 ---------
@@ -696,4 +699,5 @@ Metal1 rails follow the rows. Vertical TopMetal1 straps carry VDD and VSS and
 are the block's supply pins. Horizontal Metal5 straps join them and cross
 each SRAM's Metal4 supply pins. Signals use Metal1 to Metal5. The static drop
 limit of 3% per rail is checked with feed points where the chip's TopMetal2
-straps cross the block's TopMetal1 straps.
+straps cross the block's TopMetal1 straps, assumed to run east to west with
+one strap of each net every 302.4 um.

@@ -4,58 +4,71 @@ Clock tree and SRAM clock lead
 The tree is built over the registers alone. ``flow/cts_prepare.tcl`` takes
 the five SRAM clock pins off their clock nets, the tree builder runs with
 clusters of 8 (the cells' fanout limit), and ``flow/cts.tcl`` then reads the
-constraints again against the built tree, hangs each SRAM clock pin higher in
-the tree through a buffer of its own, puts a buffer back on every bare port,
-and repairs setup and hold at the slow and fast corners::
+constraints again against the built tree, hangs each SRAM clock pin on the
+tree through a buffer of its own, pads an early pin with delay cells, puts a
+buffer back on every bare port, and repairs setup and hold at the slow and
+fast corners::
 
     make cts
+
+Figures below are from the build of commit ``29abc7c`` (``THREADS`` = 8),
+the layout of the last whole sign-off run.
 
 Tree
 ----
 
-=================== =============== ========= ================ ==============
-clock               latency, slow   skew      slew at a flop   sinks
-=================== =============== ========= ================ ==============
-``clk_smp``         1.90 to 2.01 ns 115 ps    83 ps            20,000 flops
-``clk_hk``          0.85 to 0.87 ns 23 ps     56 ps            586 flops
-=================== =============== ========= ================ ==============
+=================== =================== ========= ================ ============
+clock               latency, slow       skew      slew at a flop   sinks
+=================== =================== ========= ================ ============
+``clk_smp``         1.78 to 1.88 ns     94 ps     100 ps           19,960 flops
+``clk_hk``          0.81 to 0.85 ns     37 ps     88 ps            586 flops
+=================== =================== ========= ================ ============
 
 The ``clk_hk`` tree is shorter than the lead that its SRAM needs, because
 even a tap at the port arrives about 0.24 ns after it. One
 ``sg13g2_dlygate4sd3_1`` is put at the root of the register tree, which moves
-the register mean to about 1.8 ns. This costs no path, because the report
+the register mean to about 1.7 ns. This costs no path, because the report
 stream's budgets count from the mean arrival and the crossings ignore clock
 latency.
+
+The sign-off run reads a port-register skew of 51 ps on ``clk_smp`` and
+21 ps on ``clk_hk`` at the slow corner, and a largest clock slew of 61 ps at
+the typical corner.
 
 SRAM clock lead
 ---------------
 
 Each SRAM clock pin is driven by an ``sg13g2_buf_4`` beside the SRAM, fed
-from an ungated tree net with fewer than 8 loads within 1,000 um. The tap is
-chosen for the arrival closest to 1.0 ns ahead of the register mean, a late
-tap counting three times against an early one, and the arrival that the pin
-then shows corrects the next pick (three tries at most).
+from an ungated tree net with fewer than 8 loads within 1,000 um. The tap
+chosen is the one whose arrival, plus the buffer and the wire, comes closest
+to 1.0 ns ahead of the register mean, with a late tap counting ten times
+against an early one. Delay cells (``sg13g2_dlygate4sd3_1``,
+``sg13g2_dlygate4sd1_1`` or ``sg13g2_buf_1``, the largest that does not
+overshoot) then go between the tap and the buffer until the pin is within
+0.1 ns of its target. After repair the pins are padded again where repair
+moved the register mean.
 
-=============================== =========== ========= =====================
-SRAM                            A_CLK, slow lead      tap
-=============================== =========== ========= =====================
-lane 0 context                  0.45 ns     1.63 ns   upper tree level
-lane 0 moment                   0.72 ns     1.37 ns
-lane 1 context                  0.96 ns     1.13 ns
-lane 1 moment                   0.99 ns     1.10 ns
-report                          0.24 ns     1.62 ns   ``clk_hk`` port
-=============================== =========== ========= =====================
+=============================== ============ ========= ===========================
+SRAM                            A_CLK, slow  lead      padding
+=============================== ============ ========= ===========================
+lane 0 context                  0.905 ns     1.036 ns  one dlygate4sd1, one buf_1
+lane 0 moment                   0.917 ns     1.024 ns  one dlygate4sd1, one buf_1
+lane 1 context                  0.908 ns     1.034 ns  none
+lane 1 moment                   1.095 ns     0.846 ns  none
+report                          0.637 ns     1.096 ns  two dlygate4sd1
+=============================== ============ ========= ===========================
 
-The lane 0 context SRAM sits next to the north edge, where the tree offers
-only its upper, early levels or its late leaves within reach, so its lead
-came out at 1.63 ns. A lead above 1.0 ns moves margin from the SRAM's input
-setup (about 4 ns) to its read path and costs no hold buffer.
+Before the padding the leads were 1.32, 1.32, 1.03, 0.85 and 1.50 ns,
+because tree levels lie 0.3 to 0.5 ns apart and the tap could only pick a
+level. The lane 1 moment SRAM still comes out 0.15 ns short of the lead:
+every ungated net within reach that arrives early enough drives 8 loads
+already, and the nearest free net arrives late. Its data and mask pins
+meet hold with the repair's margin, and its read path gains the difference.
 
-In the first try the tap could be the SRAM's own buffered net, which closed a
-loop, and an unbounded reach picked the ``clk_smp`` port net 2.4 mm away for
-lane 1's moment SRAM. The script now excludes its own nets and prefers taps
-within reach. In the second try only one tap lay within 500 um of the lane 0
-context SRAM, which left a lead of 0.23 ns. The reach is now 1,000 um.
+In the first tries the tap could be the SRAM's own buffered net, which
+closed a loop, and an unbounded reach picked the ``clk_smp`` port net
+2.4 mm away for lane 1's moment SRAM. The script excludes its own nets and
+prefers taps within reach.
 
 Repair
 ------
@@ -63,19 +76,20 @@ Repair
 ======================================= ============ ============ ==========
 step                                    setup, slow  hold         buffers
 ======================================= ============ ============ ==========
-after the tree, before repair           misses on a  -0.64 ns     
-                                        few paths    (ideal)
-after repair (placement parasitics)     +0.55 ns     +0.10 ns     372 hold
-after global-route repair               +0.39 ns     +0.10 ns     35 hold
-routed, extracted (route check)         +0.41 ns     +0.05 ns
+after the tree, before repair           met          256 endpoints
+                                                     short
+after repair (placement parasitics)     met          met with     252 hold
+                                                     0.1 ns margin
+after global-route repair               met          met          52 hold
+routed, extracted (route check)         +0.349 ns    +0.070 ns
 ======================================= ============ ============ ==========
 
 Hold repair works to a margin of 0.1 ns at both corners. The routed figures
-come from ``make check-route`` with the flow's extraction rules. Sign-off's
-own reading is in ``runs/signoff.rst``.
+come from ``make check-route`` with the flow's extraction rules. The
+sign-off's own reading is in ``runs/signoff.rst``.
 
-The first routed sign-off reading found five scan ports with no buffer
+An earlier routed sign-off reading found five scan ports with no buffer
 between port and logic (``scan_in[4]``, ``scan_out[6]`` to ``scan_out[9]``),
-because repair had taken their buffers out as idle. ``flow/cts.tcl`` now gives
+because repair had taken their buffers out as idle. ``flow/cts.tcl`` gives
 every bare port a buffer after repair and keeps every port buffer with
 ``set_dont_touch``.

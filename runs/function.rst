@@ -39,7 +39,8 @@ figure      ``bench_lane_msps`` = 150.02 (the slowest lane, workload run)
 Coverage
 --------
 
-PASS: 98.5% of lines and 98.2% of branches. What is not reached is
+PASS: 98.5% of lines and 98.2% of branches at first, 98.6% and 98.2% in
+the whole sign-off run on commit ``29abc7c``. What is not reached is
 saturation of values that legal inputs keep in range (Farrow and Gardner
 saturations, the estimator's output clamps, the timing step clamp), the
 counters' saturation at their top values, the scan-mode side of the reset
@@ -63,7 +64,10 @@ gate's activity count, first taken for a power-only change, is now caught:
 with the condition inverted the count runs out in gapless traffic and the
 first idle slot stops the clock for one cycle while samples are in flight.
 
-The survivors, with the reason read from the RTL:
+The same five mutants survived in the whole sign-off runs on ``b24d00f`` and
+``29abc7c`` (28 of 30 and 17 of 20 killed). None of them has a test that
+kills it yet, so each stays listed. The survivors, with the reason read from
+the RTL:
 
 =========================================== ====================================================
 survivor                                    reason

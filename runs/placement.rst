@@ -40,6 +40,28 @@ The few setup misses are ``clk_smp`` paths that the clock tree and its repair
 close (``runs/clock_tree.rst``). Hold into the SRAMs fails with ideal clocks,
 as expected before the SRAM clock lead exists.
 
+At RTL freeze
+-------------
+
+The netlist of 141,785 cells (``runs/synthesis.rst``) was placed on the
+outline that its area gives, 1,549.3 um by 3,096.9 um. Figures from the
+build of commit ``29abc7c``:
+
+============================== =========================================
+figure                         value
+============================== =========================================
+starting utilization           61.7% (flops counted as scan flops)
+lane 0, lane 1, shared band    63.8%, 63.8%, 63.7% at the start
+placed utilization             63.6% of a 4.70 mm2 core
+scan                           20,546 flops in 16 chains (15 of 1,330 or
+                               1,331 on ``clk_smp``, 586 on ``clk_hk``)
+setup, ideal clocks            +0.273 ns worst (no negative slack)
+hold, ideal clocks             -0.642 ns, into the SRAM data and mask
+                               pins before the SRAM clock lead exists
+============================== =========================================
+
+The floorplan and scan check passes every item.
+
 Four lanes, first run
 ---------------------
 

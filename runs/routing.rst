@@ -18,21 +18,24 @@ marker, and slack on extracted wires is not negative unless
 Results
 -------
 
+Figures from the build of commit ``29abc7c`` (``THREADS`` = 8), the layout of
+the last whole sign-off run.
+
 ============================== =========================================
 figure                         value
 ============================== =========================================
-global route wire              9.4 m, no edge short of tracks
-edges over adjusted capacity   20 gcell edges by 20 tracks, all with free
-                               tracks, in the 10 um margin west of the
-                               report SRAM
-antenna diodes                 78 after global route, 3 more after
+global route wire              10.0 m; 29% of the tracks used, no edge
+                               short of tracks
+edges over adjusted capacity   35 gcell edges by 38 tracks after the last
+                               repair, all with free tracks
+antenna diodes                 100 after global route, 32 more in
                                detailed route
-router violations              0
-setup / hold, extracted        +0.117 ns / +0.080 ns (route check)
-cell area with SRAMs           3.06 mm2, 65% of the core with fill left
-                               out
-runtime                        43 s clock tree, 15 s global route, 20 s
-                               detailed route, under 4 minutes from
+router violations              971 after the first pass, 0 after the
+                               eighth
+detailed route wire            7.28 m, 1.21 million vias
+setup / hold, extracted        +0.349 ns / +0.070 ns (route check)
+runtime                        39 s clock tree, 10 s global route, 11 s
+                               detailed route, about 2.5 minutes from
                                synthesis to GDS on 8 threads
 ============================== =========================================
 
@@ -53,7 +56,17 @@ SRAM clock buffers that ``flow/cts.tcl`` creates had no supply connection.
 The script now runs ``global_connect`` after placing them, and the check
 passes. This was also the check's own failing case.
 
-The first sign-off reading of the routed block found five scan ports with no
+The first whole sign-off run on this flow found four input pins in the
+report unit at 1.023 ns of slew at the slow corner, against the 1.0 ns
+limit. All four hang on one net, driven by a ``sg13g2_buf_2`` that timing
+repair had added at global route, 370 um from its loads. The flow repairs
+slew before timing at that stage, so nothing checked the new buffer.
+``flow/global_route_post.tcl`` repairs slew, capacitance and fanout once
+more after timing repair (92 cells resized, 101 buffers added), legalizes
+the new cells and routes the changed nets again, and the sign-off then
+finds no pin over its limit.
+
+An earlier sign-off reading of the routed block found five scan ports with no
 buffer before their logic and one report SRAM data pin 1% over its slew limit
 (0.602 ns against 0.595 ns). Every bare port now gets a buffer after the
 clock tree repair, and slew and capacitance are repaired with 15% and 10% of
@@ -66,4 +79,4 @@ Not checked here
 ----------------
 
 The router's own DRC and antenna checks are clean. The kit's DRC and LVS,
-IR drop and power run only in the whole sign-off (``runs/signoff.rst``).
+IR drop and power run in the whole sign-off (``runs/signoff.rst``).

@@ -70,5 +70,40 @@ large as at four lanes, and the shared units shrink a little because
 ``cfg_decode`` and the estimator serve two lanes. The count stays within what
 one sign-off level takes at this node.
 
+At RTL freeze
+-------------
+
+The estimator's interpolated logarithm and exponent and the lock state of
+each carrier (specification, sections "Estimator" and "Lock state") added
+about 8,000 cells. Synthesis now also names the bits of unpacked arrays by
+flat index, as the sign-off's RTL reader does, so that its register
+comparison pairs every bank and table register. The count below is the
+netlist that the whole sign-off run of ``runs/signoff.rst`` was made on.
+
+================ ======== ============= ===============================
+unit             cells    area (um2)    note
+================ ======== ============= ===============================
+lane 0           56,451   1,030,113     2 SRAMs
+lane 1           56,931   1,033,650     2 SRAMs
+estimator        22,141   320,452
+cfg_decode       2,135    41,936
+result_fifo      1,674    45,224
+report           2,074    133,600       1 SRAM
+wb_pipe          272      13,325
+top level        107      1,486         reset synchronizers
+total            141,785  2,619,786
+================ ======== ============= ===============================
+
+The sign-off's size check counts 132,654 logic cells (buffers and ties
+aside) and 20,546 registers. With every flop counted as its scan twin, the
+cells take 2.45 mm2 and the five SRAMs 0.47 mm2. At 62% starting
+utilization and a 2:1 outline this gives a core of 1,529.28 um by
+3,076.92 um and a die of 1,549.28 um by 3,096.92 um, which
+``flow/outline.tcl`` computes from the netlist at every floorplan run. After
+the tree, repair and antenna diodes the placed cells take 2.58 mm2 beside
+the SRAMs' 0.47 mm2, 64.8% of the core. The count is 35% over the
+specification's estimate of about 105,000 cells at the smallest lane count
+in range, which the closing README records.
+
 The layout runs are recorded in ``runs/placement.rst``,
-``runs/clock_tree.rst`` and ``runs/routing.rst``. Nothing here is signed off.
+``runs/clock_tree.rst`` and ``runs/routing.rst``.

@@ -1,0 +1,141 @@
+Whole sign-off runs
+===================
+
+The sign-off command was run on the routed block in full, both modes at the
+slow, typical and fast corners, with::
+
+    make signoff SIGNOFF_ARGS=--record
+
+which checks the IR-drop feed points against the DEF, runs ``signoff run
+signoff/esno.toml``, and then the project's route, equivalence, scan shift
+and four-state checks. A whole run takes about 30 minutes on 8 cores.
+
+The block is one level with no hardened partition, so flat timing across a
+hierarchy does not apply. The sign-off's ``levels`` check reports it as not
+applicable for the same reason.
+
+First run (run 6)
+-----------------
+
+The first whole run failed on four checks::
+
+    FAIL  crossings    1 of 2 items passed
+          fail unlisted/func: 19192 crossings with no [[crossing]] entry
+    FAIL  electrical   17 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 4 pins over; worst u_report/_2647_/A1 1.023 ns (at most 1)
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 1272 of 19278 registers' next states differ from the RTL
+    ERROR record       runs/signoff.csv has no row for esno
+
+Every other check passed, DRC and LVS included, with setup +0.049 ns and hold
++0.044 ns.
+
+* ``crossings``: the configuration named no crossing. The four entries
+  now in ``signoff/esno.toml`` state the result FIFO's Gray pointers as
+  synchronizers, its entries as qualified by them, and both resets.
+* ``electrical``: one net of the report unit, driven by a buffer that
+  timing repair had added 370 um from its loads at global route
+  (``runs/routing.rst``). Slew, capacitance and fanout are now repaired
+  again after timing repair.
+* ``rtl``: the registers differed by name only. Synthesis named the bits of
+  unpacked arrays by element (``bank_table[1][77]``) where the sign-off's
+  RTL reader counts over the whole array (``bank_table[205]``), so 1,316
+  RTL registers found no partner and the registers that they feed could not
+  be compared. eqcheck had proved the same netlist equal to the RTL.
+  Synthesis now names array bits the same way.
+* ``record``: no recorded figures yet; the later runs are recorded.
+
+======================== =============== ===============
+figure                   run 6           run 9
+======================== =============== ===============
+setup slack, slow        +0.049 ns       +0.341 ns
+hold slack, fast         +0.044 ns       +0.060 ns
+worst slew, slow         1.023 ns        under 1.0 ns
+registers paired         18,006 of       all but 1,724
+                         19,278          compare points
+                                         proved, those
+                                         by random runs
+power on the workload    182.8 mW        180.0 mW
+======================== =============== ===============
+
+Second run (run 9)
+------------------
+
+After the fixes, a run of ``rtl``, ``crossings``, ``electrical`` and
+``slack`` alone passed (run 7), and the whole run on commit ``b24d00f``
+ended ``SIGNOFF PASS esno: 29 passed``. The ``rtl`` check notes that 1,724
+of 63,249 compare points, all in the carrier stage's bank state, rest on
+20,000 random cycles instead of a proof.
+
+Last run (run 11)
+-----------------
+
+The whole run on commit ``29abc7c``, with the SRAM clocks padded to the
+lead (``runs/clock_tree.rst``), was recorded into ``runs/signoff.csv``. It
+ended::
+
+    PASS  lock         2 of 2 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    SIGNOFF PASS esno: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+(16 more checks passed and are left out of the excerpt.)
+
+================================= ==================== ====================
+figure                            run 9 (``b24d00f``)  run 11 (``29abc7c``)
+================================= ==================== ====================
+setup slack, ``func``, slow       +0.341 ns            +0.308 ns
+hold slack, ``func``, slow        +0.223 ns            +0.210 ns
+hold slack, fast                  +0.060 ns            +0.050 ns
+setup slack, ``shift``, slow      +25.6 ns             +25.6 ns
+port-register skew, slow          51 ps                62 ps
+clock slew, worst                 61 ps                61 ps
+power on the workload             180.0 mW             179.7 mW
+static IR drop, VDD / VSS         0.20% / 0.13%        0.20% / 0.13%
+wire, vias                        7.28 m, 1.21 M       7.28 m, 1.22 M
+placed cells                      158,438              158,112
+router violations, DRC, LVS       0, clean, clean      0, clean, clean
+================================= ==================== ====================
+
+The worst setup path now runs inside lane 0's moment stage
+(``u_moment.sixth_s4`` to ``sixth_low``), and the worst hold path at the fast
+corner is the pass-through input ``wb_in[127]`` into its first flop, whose
+minimum input delay is 0 from the mean clock arrival. The padding moved the
+SRAM clock leads from 0.85 to 1.50 ns to 0.85 to 1.10 ns and cost 0.03 ns of
+setup slack. The power figure splits into 27.9 mW of clock network,
+96.1 mW sequential, 39.6 mW combinational and 16.1 mW in the SRAMs over a
+174.6 us workload at one sample per cycle on both lanes. The feed points lie
+where TopMetal2 straps, one of each net every 302.4 um, are assumed to cross
+the block's TopMetal1 straps.
+
+After the sign-off command, ``make signoff`` ran the route check (setup
++0.349 ns, hold +0.070 ns on the flow's extraction), both equivalence proofs,
+the scan shift and the four-state run; all passed
+(``runs/project_checks.rst``).
+
+Not checked
+-----------
+
+* The kit's extra DRC rules were not run (``decks.extra_rules = false``).
+  They run on one core and take over an hour on a die of this size. The
+  density rules were not checked either, and the SRAMs are black boxes to
+  DRC and LVS.
+* The crossings check judges structure only. Gray coding and the stability
+  of the FIFO entries rest on the bench.
+* Power comes from a simulation without cell delays, so glitch power is
+  left out.
+* The SRAMs' antenna values come from their LEF. The stricter antenna deck
+  that counts a driver only through its lowest metal was not run.
