@@ -9,8 +9,8 @@ build=${BUILD:-$root/build/esno/scan}
 lanes=${LANES:-2}
 seed=${SEED:-1}
 simulator=${SIMULATOR_COMMAND:?set SIMULATOR_COMMAND to the gate-level simulator}
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 chains=16
 mkdir -p "$build"
 

@@ -7,8 +7,8 @@ build=${BUILD:-$root/build/esno/xcheck}
 lanes=${LANES:-2}
 seed=${SEED:-1}
 simulator=${SIMULATOR_COMMAND:?set SIMULATOR_COMMAND to the four-state simulator}
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 fail() {
