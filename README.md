@@ -101,8 +101,9 @@ detailed routing and the GDS, the route check (constraints of both modes,
 unconstrained endpoints, macros, supplies, unrouted nets, router markers,
 negative slack that `signoff/pending` does not list), the feed-point check,
 the equivalence proofs of the synthesized and routed netlists, the scan
-shift through all 16 chains and the four-state reset run. It takes about
-40 minutes on 8 cores and ends with a line `N passed, N failed`.
+shift through all 16 chains and the four-state reset run. From a clean
+checkout it took 12.5 minutes on 8 cores (commit `0fa691a`) and ends with a
+line `N passed, N failed`.
 
 Other targets:
 
