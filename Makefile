@@ -217,7 +217,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
-CI_STEPS := gate place early check-floorplan route check-route feed-points eqcheck scan-check xcheck
+CI_STEPS := gate place early check-floorplan route check-route feed-points eqcheck scan-check xcheck views
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -70,8 +70,8 @@ unless a row names another.
 * Not run: the kit's extra DRC rules and its density rules, the stricter
   antenna deck, glitch power, and a formal check of the FIFO's Gray
   sequence ([runs/signoff.rst](runs/signoff.rst)).
-* `make views` writes the hand-off views, but CI does not build or check
-  them.
+* The hand-off views are built in CI, but only checked for being written;
+  no chip-level run has read them.
 
 ## RTL freeze
 
@@ -101,7 +101,8 @@ detailed routing and the GDS, the route check (constraints of both modes,
 unconstrained endpoints, macros, supplies, unrouted nets, router markers,
 negative slack that `signoff/pending` does not list), the feed-point check,
 the equivalence proofs of the synthesized and routed netlists, the scan
-shift through all 16 chains and the four-state reset run. From a clean
+shift through all 16 chains, the four-state reset run and the hand-off
+views. From a clean
 checkout it took 12.5 minutes on 8 cores (commit `0fa691a`) and ends with a
 line `N passed, N failed`.
 
