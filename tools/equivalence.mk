@@ -19,8 +19,8 @@ EQ_SRAM_LIB := $(shell realpath -m $(word 1,$(SRAM_LIBS)))
 EQ_SYNTH_BUDGET ?= 240
 EQ_LAYOUT_BUDGET ?= 540
 
-.PHONY: eqcheck eqcheck-synth eqcheck-layout
-eqcheck: eqcheck-synth eqcheck-layout
+.PHONY: equivalence equivalence-synth equivalence-layout
+equivalence: equivalence-synth equivalence-layout
 
 # Synthesize again with the stages that guide the search
 # The run must give the flow's netlist exactly, or the stages would describe another netlist.
@@ -36,7 +36,7 @@ $(EQ_DIR)/in/stages/hints.lec: $(BUILD_DIR)/synth.v tools/eqcheck_stages.tcl
 	test -s $@
 
 # Reference of the RTL without the scan outputs, which the RTL ties low
-$(EQ_DIR)/in/ref.v: $(BUILD_DIR)/synth.v $(RTL_FILES) tools/eqcheck.mk
+$(EQ_DIR)/in/ref.v: $(BUILD_DIR)/synth.v $(RTL_FILES) tools/equivalence.mk
 	mkdir -p $(EQ_DIR)/in
 	@echo "Equivalence: reference of the RTL at LANES=$(LANES)"
 	$(GATESYN) ref --top esno --names slang -G LANES=$(LANES) --lib $(EQ_CELL_LIB) --lib $(EQ_SRAM_LIB) --remove-port scan_out \
@@ -68,7 +68,7 @@ $(EQ_DIR)/synth.yaml $(EQ_DIR)/layout.yaml: $(EQ_DIR)/%.yaml: tools/eqcheck_job.
 
 # Prove each netlist; only exit 0 passes
 # Any other status, an answer the budget cut short included, fails the target.
-eqcheck-synth eqcheck-layout: eqcheck-%: $(EQ_DIR)/%.yaml $(EQ_DIR)/in/%.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/stages/hints.lec
+equivalence-synth equivalence-layout: equivalence-%: $(EQ_DIR)/%.yaml $(EQ_DIR)/in/%.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/stages/hints.lec
 	@echo "Equivalence: proving the $* netlist against the RTL"
 	@cd $(EQ_DIR) && start=$$SECONDS && status=0 && { $(EQCHECK) --config $*.yaml > $*.out 2>&1 || status=$$?; } && \
 		grep -h 'Verdict:' $*.out || tail -20 $*.out; \
