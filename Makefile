@@ -27,7 +27,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/outline.tcl flow/
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place cts route gds final views timing gate early signoff feed-points check-floorplan check-route ci clean FORCE
+.PHONY: all synth floorplan place cts route gds final views timing gate unit early signoff feed-points check-floorplan check-route ci clean FORCE
 all: place
 
 # SRAM views for the flow
@@ -208,7 +208,16 @@ feed-points: $(BUILD_DIR)/final.def scripts/feed_points.py
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory feed-points
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check-route eqcheck scan-check xcheck
+	$(MAKE) --no-print-directory check-route equivalence scan-check xcheck
+
+# Unit testbenches of the stages, the queues, the estimator and the report unit
+UNIT_TESTS := carrier config_queue estimator lane_context moment report timing
+
+unit:
+	@for test in $(UNIT_TESTS); do \
+		echo "Unit test $$test"; \
+		sh tests/unit/$${test}_run.sh || { echo "Unit test $$test failed"; exit 1; }; \
+	done
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
@@ -217,7 +226,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
-CI_STEPS := gate place early check-floorplan route check-route feed-points eqcheck scan-check xcheck views
+CI_STEPS := gate unit place early check-floorplan route check-route feed-points equivalence scan-check xcheck views
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -233,7 +242,7 @@ clean:
 
 # Equivalence, scan shift and four-state checks
 # They come last, because their rules name the build folders and files set above.
-include tools/eqcheck.mk tools/sim_checks.mk
+include tools/equivalence.mk tools/sim_checks.mk
 
 # Layout picture for the README, from the final DEF
 doc/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl

@@ -65,9 +65,8 @@ with the condition inverted the count runs out in gapless traffic and the
 first idle slot stops the clock for one cycle while samples are in flight.
 
 The same five mutants survived in the whole sign-off runs on ``b24d00f`` and
-``29abc7c`` (28 of 30 and 17 of 20 killed). None of them has a test that
-kills it yet, so each stays listed. The survivors, with the reason read from
-the RTL:
+``29abc7c`` (28 of 30 and 17 of 20 killed). The survivors, with the reason
+read from the RTL:
 
 =========================================== ====================================================
 survivor                                    reason
@@ -84,3 +83,30 @@ bit 0
 stuck at 1 (lane 0)                         save buffer in idle slots, and the SRAM copy then
                                             still equals the newest saved state
 =========================================== ====================================================
+
+Tests for the survivors
+-----------------------
+
+The top-level testbench cannot reach the two queue mutants, because whole
+blocks never queue more than 6 words and the reference model refuses any
+stream that could overflow the queue. ``tests/unit/config_queue_tb.sv``
+drives the queue alone against a reference queue, in phases that keep it
+full with a pop and a push in the same cycle (about 16,000 such cycles and
+2,200 pushes onto 7 queued words per seed). With each mutant applied to a
+copy of the queue (``MUTANT=ready`` and ``MUTANT=free6``), the test fails
+within the first 300 cycles: the mutant refuses a word while the head
+leaves, or writes slot 6 over a queued word.
+
+The ``carrier_pending`` mutant is killed by the lane context unit test
+(``tests/unit/lane_context_run.sh``), where the assertion that a save entry
+is written out before the next eviction fires at 130 us. The top-level
+bench, as the sign-off's mutant check runs it, does not stop on that
+assertion, so the mutant survives there.
+
+The two arithmetic mutants change a bit below the rounding point of a sum
+to which no later addend contributes at that bit, so no input can change an
+output through them; no test can kill them.
+
+``make unit`` runs every unit testbench, and CI runs it. The three killing
+runs were made on commit ``ae29ee9`` with the mutation applied to a copy of
+the RTL, the ``carrier_pending`` one in a scratch copy of the repository.

@@ -10,7 +10,7 @@ the checks that ``make signoff`` ran after the whole sign-off run on commit
 Equivalence
 -----------
 
-``make eqcheck`` proves the synthesized netlist and the last layout netlist
+``make equivalence`` proves the synthesized netlist and the last layout netlist
 of the CI flow (the routed database, written back as Verilog) equal to the
 RTL at ``LANES = 2``, with ``scan_en`` held at 0 and the scan outputs taken
 off both sides. Only exit status 0 with the verdict ``EQUIVALENT`` passes; a

@@ -41,7 +41,8 @@ Every other check passed, DRC and LVS included, with setup +0.049 ns and hold
   unpacked arrays by element (``bank_table[1][77]``) where the sign-off's
   RTL reader counts over the whole array (``bank_table[205]``), so 1,316
   RTL registers found no partner and the registers that they feed could not
-  be compared. eqcheck had proved the same netlist equal to the RTL.
+  be compared. The project's equivalence check had proved the same netlist
+  equal to the RTL.
   Synthesis now names array bits the same way.
 * ``record``: no recorded figures yet; the later runs are recorded.
 

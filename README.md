@@ -46,7 +46,7 @@ unless a row names another.
 | DRC and LVS | clean, no waiver | clean (kit's extra rules not run) | sign-off, run 11 |
 | electrical | slew, capacitance, fanout 8 | no pin over | sign-off, run 11 |
 | full scan | every flop on a chain, 16 chains | 20,546 flops, 16 chains, none mixing clocks | scan shift check, run 11 |
-| equivalence | final netlist equal to the RTL | synthesized and routed netlists proved | eqcheck, run 11 |
+| equivalence | final netlist equal to the RTL | synthesized and routed netlists proved | equivalence check, run 11 |
 | size | about 105,000 cells, nine SRAMs at 4 lanes | 141,785 cells, five SRAMs at 2 lanes | synthesis, run 11 |
 | power | reported on the workload | 179.7 mW | sign-off `power`, run 11 |
 | coverage | 90% of lines and branches | 98.6% lines, 98.2% branches | sign-off, run 11 |
@@ -59,11 +59,11 @@ unless a row names another.
   alone hold 56,000 cells each. The locked limits state `cells = 210000`,
   which misstates that estimate; `signoff/pending` keeps it as the
   project's own row `lock-cells`.
-* Five mutants survive ([runs/function.rst](runs/function.rst)): two
-  arithmetic bits below the rounded bits, two configuration-queue mutants
-  that act only with 7 or 8 queued words, which the reference model cannot
-  yet predict (it refuses streams that could overflow the queue), and one
-  `carrier_pending` mutant. None has a test that kills it yet.
+* Five mutants survive the sign-off's mutant check
+  ([runs/function.rst](runs/function.rst)). The two configuration-queue
+  mutants are killed by the queue's unit test and the `carrier_pending`
+  mutant by the lane context unit test's assertion, which the top-level
+  bench cannot show, and the two arithmetic mutants change no output.
 * The lane 1 moment SRAM is clocked 0.85 ns ahead of its registers, against
   the 1.0 ns of the plan, because no free tree net within reach arrives
   early enough ([runs/clock_tree.rst](runs/clock_tree.rst)).
@@ -95,16 +95,14 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs, and counts, every step even after one fails: the sign-off
 command's function checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the flow at full size through placement, the early sign-off
-checks on the placed DEF, the floorplan and scan check, the flow through
-detailed routing and the GDS, the route check (constraints of both modes,
-unconstrained endpoints, macros, supplies, unrouted nets, router markers,
-negative slack that `signoff/pending` does not list), the feed-point check,
-the equivalence proofs of the synthesized and routed netlists, the scan
-shift through all 16 chains, the four-state reset run and the hand-off
-views. From a clean
-checkout it took 12.5 minutes on 8 cores (commit `0fa691a`) and ends with a
-line `N passed, N failed`.
+`mutants`), the unit testbenches, the flow at full size through placement,
+the early sign-off checks on the placed DEF, the floorplan and scan check,
+the flow through detailed routing and the GDS, the route check (constraints
+of both modes, unconstrained endpoints, macros, supplies, unrouted nets,
+router markers, negative slack that `signoff/pending` does not list), the
+feed-point check, the equivalence proofs of the synthesized and routed
+netlists, the scan shift through all 16 chains, the four-state reset run and
+the hand-off views. It ends with a line `N passed, N failed`. CI_TIME
 
 Other targets:
 
@@ -113,7 +111,8 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage; each stage reruns only when the content of its inputs changes |
 | `make signoff` | the whole sign-off run on the routed block, then the project's own checks (about 35 minutes) |
 | `make views` | the hand-off views: LEF, Liberty at the slow and fast corners, netlist, SPEF and one SDC per mode |
-| `make eqcheck`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
+| `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
+| `make unit` | the unit testbenches of the stages, the queues, the estimator and the report unit |
 | `make timing`, `check-floorplan`, `check-route` | placed timing, the floorplan and scan check, the route check |
 | `make picture` | `doc/layout.png` from the final DEF |
 
