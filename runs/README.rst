@@ -31,5 +31,9 @@ run  commit    what                                    result                   
 9    b24d00f   whole sign-off                          SIGNOFF PASS                  ``signoff.rst``
 10   29abc7c   SRAM clock padding, route check         leads 0.85 to 1.10 ns; setup  ``clock_tree.rst``
                                                        +0.349, hold +0.070 ns
-11   29abc7c   whole sign-off, recorded                see ``signoff.rst``           ``signoff.rst``
+11   29abc7c   whole sign-off, recorded                SIGNOFF PASS, 29 checks;      ``signoff.rst``
+                                                       setup +0.308, hold +0.050 ns
+12   ae29ee9   unit tests against the five mutant      three killed, two shown to    ``function.rst``
+               survivors, on mutated copies            change no output
+13   7168b01   ``make ci`` from a clean checkout       12 steps passed, 16 minutes   this table
 ==== ========= ======================================= ============================= ===========================
