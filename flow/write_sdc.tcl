@@ -1,7 +1,7 @@
 # Constraints of one mode for the hand-off
 # The project's SDC finds its reference pins for the port budgets on the built clock tree, through the
-# sign-off's helper. The hand-off copy is written after reading it against the final layout, so it
-# names those pins and needs no helper.
+# sign-off's SDC procedures. The hand-off copy is written after reading it against the final layout, so
+# it names those pins and needs none of those procedures.
 read_liberty $::env(CELL_LIB)
 read_liberty $::env(SRAM_LIB)
 read_db $::env(LAYOUT_DB)
