@@ -23,7 +23,7 @@ RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/esno/base
 ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD_DIR) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/outline.tcl flow/scan_swap.tcl \
+FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl flow/scan_swap.tcl \
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
 

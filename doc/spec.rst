@@ -682,9 +682,15 @@ clock buffer make up the difference.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, twice as tall as wide, at 62% starting
-utilization. The floorplan scripts derive it from the synthesized cell area
-with scan flops and the SRAM area. The bands from north to south are lane 0,
+The outline was fixed at RTL freeze and is given to the floorplan as
+settings: a die of 1,549.28 um by 3,096.92 um with the core 10 um inside it
+on every side. It was derived from the frozen netlist as a 2:1 rectangle,
+twice as tall as wide, at 62% starting utilization. The cells took 2.45 mm2
+with every flop counted as its scan twin and the five SRAMs 0.47 mm2, which
+needs a core of 4.71 mm2. A core width ``w`` with a height of ``2 w + 20``
+um, snapped to whole sites (0.48 um) and rows (3.78 um), gives a core of
+1,529.28 um by 3,076.92 um. The floorplan reports the starting utilization of
+each netlist against this core. The bands from north to south are lane 0,
 lane 1, the corridor, lane 2 to lane ``LANES-1`` and the shared band, with
 heights in proportion to their cell and SRAM area. In each lane band both
 SRAMs sit at the west edge (context SRAM on top, R0, and moment SRAM below,

@@ -31,14 +31,14 @@ export ADDITIONAL_LIBS = $(BUILD_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 # Floorplan
-# The outline follows the synthesized area (flow/outline.tcl), so no CORE_UTILIZATION is set.
-export CORE_UTILIZATION_TARGET = 62
-export DIE_ASPECT_RATIO = 2
-export CORE_MARGIN = 10
+# The outline was fixed at RTL freeze: a 2:1 die sized for 62% starting utilization of the frozen
+# netlist, with the core 10 um inside it on every side (specification, section "Floorplan").
+export DIE_AREA = 0 0 1549.28 3096.92
+export CORE_AREA = 10 10 1539.28 3086.92
 export CORRIDOR_HEIGHT = 120
 export MACRO_PLACE_HALO = 40 40
 export REMOVE_ABC_BUFFERS = 1
-export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/utilization.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl

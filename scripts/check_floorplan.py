@@ -5,6 +5,9 @@ import re
 import sys
 from pathlib import Path
 
+# Die fixed at RTL freeze, in um
+OUTLINE = (1549.28, 3096.92)
+
 SIDES = [
     (r"clk_smp|rst_smp_n|chan_valid\[\d+\]|chan_data\[\d+\]", "north"),
     (r"wb_in\[\d+\]", "west"),
@@ -110,13 +113,13 @@ def main():
     settings = read_settings(Path(args.config))
     lanes = int(settings.get("LANES", "0"))
     halo = float(settings.get("MACRO_PLACE_HALO", "0").split()[0])
-    utilization = float(settings.get("CORE_UTILIZATION_TARGET", "0"))
+    die_setting = [float(value) for value in settings.get("DIE_AREA", "").split()]
 
     # Flow settings
     check.result(settings.get("MAX_ROUTING_LAYER") == "Metal5",
                  f"signals route up to Metal5 (MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')})")
-    check.result(settings.get("DIE_ASPECT_RATIO") == "2", f"die aspect ratio 2 (setting {settings.get('DIE_ASPECT_RATIO')})")
-    check.result(abs(utilization - 62) < 0.5, f"starting utilization target 62% (setting {utilization:g}%)")
+    check.result(die_setting == [0.0, 0.0, OUTLINE[0], OUTLINE[1]],
+                 f"DIE_AREA is the outline fixed at RTL freeze (setting {settings.get('DIE_AREA')})")
     check.result(abs(halo - 40) < 0.5, f"SRAM halo 40 um (setting {halo:g} um)")
     check.result(settings.get("SCAN_CHAINS") == "16", f"16 scan chains (setting {settings.get('SCAN_CHAINS')})")
     check.result(2 <= lanes <= 5, f"LANES {lanes} within 2 to 5")
@@ -143,7 +146,9 @@ def main():
         share = 100.0 * area / core_area
         if label == "floorplan":
             check.result(abs(height / width - 2.0) < 0.01, f"outline {width:.1f} x {height:.1f} um is 2:1 within 1%")
-            check.result(abs(share - utilization) < 2.0, f"starting utilization {share:.1f}% within 2 points of {utilization:g}%")
+            check.result(abs(width - OUTLINE[0]) < 0.01 and abs(height - OUTLINE[1]) < 0.01,
+                         f"die {width:.2f} x {height:.2f} um is the fixed outline")
+            check.result(abs(share - 62.0) < 2.0, f"starting utilization {share:.1f}% within 2 points of 62%")
             corridor = float(settings.get("CORRIDOR_HEIGHT", "0"))
             check_bands(check, design, sizes, core, lanes, halo, corridor, share)
             continue

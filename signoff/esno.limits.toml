@@ -65,3 +65,9 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_lane_msps"
 min = 150.0
+
+# Outline fixed at RTL freeze: a 2:1 rectangle at 62% starting utilization of the frozen
+# netlist's cells (flops counted as scan flops) and SRAMs, 1,549.28 um by 3,096.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 4800000
