@@ -81,7 +81,8 @@
       "+test=levels",
       "+test=minlen",
       "+test=malformed",
-      "+test=compress"
+      "+test=compress",
+      "+test=lock"
     ]
   },
   "spec": "doc/spec.rst",

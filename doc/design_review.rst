@@ -5,7 +5,13 @@ The plan of Arzamas-ESNO was reviewed against the requirements before any
 design work. The review worked concrete cases through the plan step by step,
 recomputed its area, pin and timing budgets, and kept only faults that a
 failing case could show. Findings 1 to 12 come from that review. Findings 13
-to 16 come from a second reading of the plan after it was fixed. Every fix
+to 16 come from a second reading of the plan after it was fixed, and
+findings 17 to 22 from the review of the lock rule that replaced the
+32-symbol average (specification, section "Lock state"). That review worked
+low Es/No, false locks, configuration changes in mid-record, each reset
+alone, short integrations and the metric's arithmetic through the changed
+sections with its own numbers. Finding 23 came up when the testbench runs
+were generated again for the new rule. Every fix
 stands in the specification or the interface description, and the table
 names the test or run that covers it.
 
@@ -200,6 +206,82 @@ and band utilization in ``runs/synthesis.rst`` and ``runs/placement.rst``.
        clears every result flag. A packet in progress finishes, and its words
        not yet read carry "no estimate".
      - ``rst_smp``
+     - passed
+
+   * - 17
+     - A mode word that keeps the constellation (the same word again, or a
+       new integration length) returned a locked QPSK carrier at 4 dB to
+       16,384, and it took 700 to 840 symbols to lock again. Repeated every
+       1,500 symbols, or once a record at ``L`` up to 10, it blanked every
+       record.
+     - serious
+     - Only a mode word that changes the constellation or enables a
+       disabled carrier starts the lock again. Every mode word still
+       restarts the integration.
+     - ``lock`` (the same word and a length change keep a locked carrier's
+       records valid; a constellation change and a disable and enable start
+       the lock again)
+     - passed
+   * - 18
+     - A stopped loop on a carrier with a small offset (under about
+       0.0005 turn per symbol for QPSK) read locked for long stretches,
+       against the aim that a dead loop reads unlocked.
+     - serious
+     - No rule on the folded error can see this, because the error then
+       drifts too slowly. The limit is stated: a stopped loop reads
+       unlocked above about 0.002 / ``POINTS`` turn per symbol. The
+       estimates of such records stay right, since the moments use the
+       magnitude only.
+     - specification, "Lock state"; ``lock`` (a carrier 0.02 turn per symbol
+       off never reads locked)
+     - passed
+   * - 19
+     - "No estimate for any integration length" failed after a loss of
+       lock: a QPSK carrier locked at 20 dB that jumps far off reads
+       unlocked only about 2,000 symbols later, and short records in that
+       time stay valid.
+     - minor
+     - The delay is stated (up to about 2,500 folded symbols, 5,000
+       symbols for 32APSK).
+     - specification, "Lock state"
+     - passed
+   * - 20
+     - A carrier configured with another constellation's entry can read
+       locked and give a wrong estimate (16APSK at 20 dB under the QPSK
+       entry reads about 8 dB).
+     - minor
+     - Stated as a limit of the lock state, which does not check the entry.
+     - specification, "Lock state"
+     - passed
+   * - 21
+     - The gains text said the loops come from the entries, whose table has
+       no ``ckp`` or ``cki``, and fields not listed are 0, which would give an
+       unstable loop.
+     - minor
+     - The text says that the shifts come with the carrier mode word and
+       lists the values for operation.
+     - specification, "Carrier loop gains"; ``levels`` and the accuracy
+       table lock every constellation
+     - passed
+   * - 22
+     - ``abs(-32768)`` must be 32,768. With a 16-bit magnitude and ``theta``
+       stuck at 0 on QPSK, the metric would fall and read locked.
+     - minor
+     - The magnitude is 17 bits wide (0 to 32,768), stated in the
+       specification.
+     - the model's carrier-loop vectors, 5% of which fold to ``e_c`` =
+       -32768, against the unit reference; the carrier stage's 17-bit
+       magnitude was read, not simulated at that value
+     - passed in the model, RTL read only
+   * - 23
+     - With one lock average of about 1,000 symbols, carriers in short runs
+       and short integrations took hundreds of symbols to lock, so most
+       records of the top-level runs read "no estimate" and hid the
+       estimator's results.
+     - minor
+     - The length of the average is a field of the constellation entry
+       (``LOCK_SHIFT``, shift 5 to 10), with a limit for each kind of entry.
+     - every top-level run but ``lock`` uses ``LOCK_SHIFT`` 0; ``lock`` uses 5
      - passed
 
 A later change to the architecture is reviewed in the same way, and its

@@ -117,13 +117,18 @@ field name             meaning
 10    ``A``            estimator weight of ``log2 c4``, signed Q2.14
 11    ``B``            estimator weight of ``log2 c6``, signed Q2.14
 12    ``C``            estimator offset, signed Q2.14
+13    ``LOCK_SHIFT``   length of the lock average, 0 to 5 (bits 2:0): the
+                       metric follows ``abs(e_c)`` with a shift of
+                       ``5 + LOCK_SHIFT``. 6 and 7 act as 5
 ===== ================ ======================================================
 
-Fields 13 to 15 are ignored. Every entry is 0 after a sample-domain reset.
+Fields 14 and 15 are ignored. Every entry is 0 after a sample-domain reset.
 Change an entry only while no enabled carrier uses that constellation. A
 block in flight when its entry changes may use the old or the new value at
 each symbol, and the record that contains such symbols is not a valid
-estimate: send a carrier mode word after the change.
+estimate: send a carrier mode word after the change. A mode word that
+changes a carrier's constellation, or enables a disabled carrier, also starts
+its lock state again (specification, section "Lock state").
 
 When several lanes carry a constellation entry word in the same cycle, the
 words are applied in lane order, so the highest lane's value stays. Every

@@ -100,7 +100,7 @@ name            bits   meaning                                         start
 ``phase``       16     carrier NCO phase, Q0.16                        0
 ``freq``        16     carrier NCO increment per symbol, signed Q0.16  0
 ``level``       16     level reference, unsigned                       0
-``lock_metric`` 16     mean folded error magnitude, unsigned           0xFFFF
+``lock_metric`` 16     mean folded error magnitude, unsigned           0x4000
 ``m2``          40     sum of ``s2``                                   0
 ``m4``          48     sum of ``s4``                                   0
 ``m6``          48     sum of ``s6``                                   0
@@ -294,7 +294,8 @@ Folded phase error and carrier loop
 ::
 
     e_c = swrap(theta * POINTS[ring] - OFFSET[ring], 16)
-    lock_metric = lock_metric + rhu(abs(e_c) - lock_metric, 5)
+    if POINTS[ring] != 0:
+        lock_metric = lock_metric + rhu(abs(e_c) - lock_metric, 5 + LOCK_SHIFT)
     freq  = wrap(freq + rhu(e_c, cki + 8), 16)
     phase = wrap(phase + rhu(e_c, ckp + 2), 16)
 
@@ -316,21 +317,24 @@ same rule.
 A carrier is *locked* while ``lock_metric < LOCK_LIMIT`` of its
 constellation. Each symbol takes the lock state as seen by its derotation.
 
-Carrier loop gains and false locks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Carrier loop gains
+~~~~~~~~~~~~~~~~~~
 
-The correction reaches the derotator 5 symbols after its symbol, so the
-proportional gain is kept near 1/16 or lower. The entries under
-"Constellation entries" below give these loops.
+The correction reaches the derotator 5 symbols after its symbol. The shifts
+``ckp`` and ``cki`` come with each carrier's mode word (interface
+description, "Carrier words"). For operation near the lowest usable Es/No
+they take the values below, which give loops narrower than a gain of 1/16,
+because the folded error of such a carrier is mostly noise. The accuracy
+table uses them.
 
 ============= ============ ====== ======== ============ ======== ======= ============
 constellation rings folded mean   ckp, cki proportional integral damping phase margin
                            POINTS          gain         gain             (degrees)
 ============= ============ ====== ======== ============ ======== ======= ============
-QPSK          the one ring 4      4, 4     1/16         9.8e-4   1.0     56
-8PSK          the one ring 8      5, 5     1/16         9.8e-4   1.0     56
-16APSK        outer (12)   9      6, 6     0.035        5.5e-4   0.75    55
-32APSK        outer (16)   8      6, 6     0.031        4.9e-4   0.71    54
+QPSK          the one ring 4      5, 6     1/32         2.4e-4   1.0     66
+8PSK          the one ring 8      6, 7     1/32         2.4e-4   1.0     66
+16APSK        outer (12)   9      7, 7     0.018        2.7e-4   0.53    48
+32APSK        outer (16)   8      6, 6     0.031        4.9e-4   0.71    55
 ============= ============ ====== ======== ============ ======== ======= ============
 
 If every ring is folded by its own point count, rings of different symmetry
@@ -341,17 +345,81 @@ them. The entries below avoid them instead: they give the inner rings
 ``POINTS`` 0 and ``OFFSET`` 0, so that those symbols add no error and the
 detector has the outer ring's symmetry alone. The loop then settles at one
 of the outer ring's 12 or 16 phases from any start, and because the moments
-use the magnitude only, it does not matter which. The zeros also lower
-``lock_metric`` of an unlocked carrier from 16,384 to 12,288 (16APSK) and
-8,192 (32APSK), and ``LOCK_LIMIT`` is set below those. An entry that folds
-every ring holds ``lock_metric`` near 10,000 in a false lock, above these
-limits.
+use the magnitude only, it does not matter which.
 
-An unlocked carrier reads locked for a whole integration of 64 symbols or
-more practically never with these limits, and 32APSK for one of 16 symbols
-in under 1 % of records. A record is valid only if every symbol was locked,
-so an integration of 16,384 symbols is valid from about 10 dB (QPSK),
-16 dB (8PSK), 20 dB (16APSK) and 22 dB (32APSK).
+Lock state
+~~~~~~~~~~
+
+``lock_metric`` is the running mean of ``abs(e_c)`` (0 to 32,768) over the
+carrier's symbols of folded rings, with a shift of ``5 + LOCK_SHIFT`` from
+its constellation entry: about the last 32 symbols at ``LOCK_SHIFT`` 0 and
+1,000 at 5. Symbols of a ring with ``POINTS`` 0 leave it unchanged, so the
+metric of an unlocked carrier, whose folded error is uniform, is 16,384 for
+every constellation and every ring decision. A locked carrier's metric falls
+with its Es/No, to about 14,000 at the lowest points below and 2,500 for
+QPSK at 20 dB. The metric starts at 16,384 after reset and when a carrier's
+lock starts again (below).
+
+Two kinds of entry are in use:
+
+=================== ========== ========== =========================================
+use                 LOCK_SHIFT LOCK_LIMIT behaviour
+=================== ========== ========== =========================================
+operation           5          15000      lock from the lowest points below;
+                                          about 110 symbols to lock at 20 dB and
+                                          1,500 near the lowest point
+fast acquisition    0          12000      lock from about 10 dB (QPSK) in a few
+                                          tens of symbols; most testbench runs
+=================== ========== ========== =========================================
+
+With ``LOCK_SHIFT`` 5 the metric of an unlocked carrier has a standard
+deviation of about 210, and in the model unlocked carriers (0.02 turn per
+symbol of carrier offset, far beyond the pull-in range) never took it below
+15,546 over 100,000 symbols, from QPSK at 1 dB to 32APSK at 30 dB. With
+``LOCK_SHIFT`` 0 the deviation is about 1,190, and 12,000 lies 3.7 of them
+below 16,384. A record is valid only if every one of its symbols was
+locked. With the operation entries and the gains above, a record of 16,384
+symbols is valid from about 4 dB (QPSK), 11 dB (8PSK), 14 dB (16APSK) and
+16 dB (32APSK). "Estimator accuracy" gives the model's figures. The two
+records above these points that read "no estimate" there (8PSK at 12 dB,
+32APSK with compression 0.05 at 22 dB) would have been about 3 dB and 7 dB
+low, after the timing loop had slipped, so the lock state kept wrong
+estimates out.
+
+Below these points the loops themselves no longer hold, and no lock rule on
+the folded error can tell them from an unlocked carrier. For QPSK at 2 dB
+the model's metric stays near 15,850, although a carrier tracked with no
+phase error at all would give 14,850; for 8PSK at 5 dB even that ideal
+figure is 16,100, within two standard deviations of an unlocked carrier. The
+estimates themselves do not need the loop, since the moments use the
+magnitude only: from QPSK at 0 dB and 8PSK at 5 dB, the mean of records of
+16,384 symbols estimated as if locked is within 0.2 dB of the true Es/No
+("Estimator accuracy", last column), but those records read "no estimate".
+
+The lock state has these limits:
+
+* It follows the loss of a carrier with a delay. A QPSK carrier locked at
+  20 dB that jumps far beyond the pull-in range reads unlocked after about
+  2,000 symbols of folded rings at ``LOCK_SHIFT`` 5 (up to 2,500, and for
+  32APSK, half of whose symbols are folded, about 5,000 symbols). Records
+  that end within that time are still valid.
+* A loop that has stopped, with its phase no longer corrected, reads
+  unlocked only if the carrier's offset exceeds about 0.002 / ``POINTS``
+  turn per symbol. At smaller offsets the folded error drifts slowly and
+  stays below the limit for long stretches. The estimates of such records
+  are still right, because the moments use the magnitude only.
+* It does not check the entry against the carrier. A carrier of one
+  constellation configured as another can read locked and give a wrong
+  estimate (a 16APSK carrier at 20 dB under the QPSK entry reads about
+  8 dB).
+
+A carrier's lock starts again at the first block whose first sample follows
+a carrier mode word that changes its constellation or enables it from
+disabled. Other mode words (a new integration length or new gains, or the
+same word again) restart the integration but keep the lock state, so the
+next record of a locked carrier is valid. Because each symbol of a record
+must be locked, the first record after the lock starts again reports "no
+estimate".
 
 Carrier loop budget
 ~~~~~~~~~~~~~~~~~~~
@@ -416,7 +484,11 @@ the next symbol starts a new integration. ``L`` is 4 to 16. A carrier mode
 word (which sets constellation, length and enable) restarts the carrier's
 integration at the first block whose first sample follows it: that block
 starts from zero moments, count and ``unlocked``, whether its state comes
-from the SRAM or from a bank.
+from the SRAM or from a bank. Where the word also starts the lock again
+("Lock state"), the block starts from ``lock_metric`` 16,384. The metric is
+set in the carrier stage's switch cycle, and a correction that lands in the
+same cycle does not update it, while later corrections from the carrier's
+previous block do.
 
 Estimator
 ---------
@@ -544,18 +616,20 @@ the fourth and sixth moments, which the estimator also reads as noise.
 Constellation entries
 ~~~~~~~~~~~~~~~~~~~~~
 
-The testbench and the accuracy table use these entries, set for no
-compression, and add entries set for the compression of their compressed
-carriers. Fields not listed are 0.
+The accuracy table uses these entries, set for no compression, and adds
+entries set for the compression of its compressed carriers. They carry
+``LOCK_SHIFT`` 5 and ``LOCK_LIMIT`` 15000. Most testbench runs use the
+same entries with ``LOCK_SHIFT`` 0 and ``LOCK_LIMIT`` 12000 (fast
+acquisition, "Lock state"). Fields not listed are 0.
 
-========== ===== ========== ================ ============== ========== ====== ====== ======
-entry      RINGS POINTS     OFFSET           RATIO0, RATIO1 LOCK_LIMIT A      B      C
-========== ===== ========== ================ ============== ========== ====== ====== ======
-0 QPSK     1     4          0x8000           -              13000      8192   0      0
-1 8PSK     1     8          0                -              13000      8192   0      0
-2 16APSK   2     0, 12      0, 0x8000        13210          8500       27578  -12924 27430
-3 32APSK   3     0, 0, 16   0, 0, 0          8224, 17369    6000       23078  -9924  23428
-========== ===== ========== ================ ============== ========== ====== ====== ======
+========== ===== ========== ================ ============== ====== ====== ======
+entry      RINGS POINTS     OFFSET           RATIO0, RATIO1 A      B      C
+========== ===== ========== ================ ============== ====== ====== ======
+0 QPSK     1     4          0x8000           -              8192   0      0
+1 8PSK     1     8          0                -              8192   0      0
+2 16APSK   2     0, 12      0, 0x8000        13210          27578  -12924 27430
+3 32APSK   3     0, 0, 16   0, 0, 0          8224, 17369    23078  -9924  23428
+========== ===== ========== ================ ============== ====== ====== ======
 
 The ring thresholds lie halfway between adjacent radii over the mean
 magnitude (radius ratios 2.85 for 16APSK, 2.84 and 5.27 for 32APSK).

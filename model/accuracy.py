@@ -15,13 +15,17 @@ WARMUP_RECORDS = 1
 RECORDS = 8
 SPS_RANGE = (2.02, 2.08)
 POINTS = {
-    "qpsk": (4.0, 6.0, 8.0, 10.0, 14.0, 18.0, 22.0, 26.0),
-    "8psk": (10.0, 12.0, 14.0, 16.0, 18.0, 22.0, 26.0),
-    "16apsk": (18.0, 20.0, 22.0, 24.0, 26.0, 28.0),
-    "32apsk": (20.0, 22.0, 24.0, 26.0, 28.0, 30.0),
+    "qpsk": (0.0, 2.0, 3.0, 4.0, 6.0, 8.0, 10.0, 14.0, 18.0, 20.0, 22.0, 26.0),
+    "8psk": (5.0, 7.0, 9.0, 10.0, 11.0, 12.0, 14.0, 16.0, 18.0, 20.0, 22.0, 26.0),
+    "16apsk": (9.0, 11.0, 12.0, 13.0, 14.0, 16.0, 18.0, 20.0, 22.0, 24.0, 26.0, 28.0),
+    "32apsk": (12.0, 14.0, 15.0, 16.0, 18.0, 20.0, 22.0, 24.0, 26.0, 28.0, 30.0),
 }
 COMPRESSIONS = {"16apsk": (0.05, 0.10), "32apsk": (0.025, 0.05)}
-COMPRESSED_POINTS = {"16apsk": (20.0, 22.0, 24.0), "32apsk": (22.0, 24.0, 26.0)}
+COMPRESSED_POINTS = {"16apsk": (9.0, 12.0, 13.0, 14.0, 16.0, 18.0, 20.0, 22.0, 24.0),
+                     "32apsk": (12.0, 15.0, 16.0, 18.0, 20.0, 22.0, 24.0, 26.0)}
+UNLOCKED_OFFSET = 0.02
+UNLOCKED_POINTS = {"qpsk": (4.0, 20.0), "8psk": (11.0, 20.0), "16apsk": (14.0, 20.0), "32apsk": (16.0, 20.0)}
+# rms of signal and noise together, as an AGC ahead of the block holds it
 AMPLITUDES = {"qpsk": 1000.0, "8psk": 1000.0, "16apsk": 900.0, "32apsk": 800.0}
 EXACT_POINTS = (10.0, 20.0, 25.0, 30.0)
 EXACT_CASES = 400
@@ -32,19 +36,23 @@ def design_for(name, beta):
     if beta == 0:
         return design
     return gen_cases.Design(name, design.index, design.rings, set_beta=beta, lock_limit=design.lock_limit,
-                            gains=(design.ckp, design.cki))
+                            lock_shift=design.lock_shift, gains=(design.ckp, design.cki))
 
 
 def measure(case):
-    name, beta, esno_db, seed = case
+    name, beta, esno_db, seed, offset = case
     design = design_for(name, beta)
     label = "accuracy-%s-%g-%g" % (name, beta, esno_db)
+    if offset is not None:
+        label += "-offset"
     stimulus = gen_cases.Stimulus(label, seed)
     rng = random.Random(label)
     cycle = gen_cases.start(stimulus, [design])
     sps = rng.uniform(*SPS_RANGE)
-    stimulus.words_at(cycle, 0, stimulus.carrier(0, 1, design, esno=esno_db, amplitude=AMPLITUDES[name],
-                                                 log2_len=LOG2_LEN, beta=beta, sps=sps, delay=rng.random()))
+    amplitude = AMPLITUDES[name] / math.sqrt(1 + 10 ** (-esno_db / 10))
+    stimulus.words_at(cycle, 0, stimulus.carrier(0, 1, design, esno=esno_db, amplitude=amplitude,
+                                                 log2_len=LOG2_LEN, beta=beta, sps=sps, delay=rng.random(),
+                                                 offset=offset))
     symbols = (WARMUP_RECORDS + RECORDS) << LOG2_LEN
     blocks = int(symbols * SPS_RANGE[1] / 16) + 8
     stimulus.blocks(cycle + 4, 0, [1] * blocks)
@@ -52,7 +60,17 @@ def measure(case):
     top = model.Esno(stimulus.lanes).run(smp)
     results = top.results[WARMUP_RECORDS:WARMUP_RECORDS + RECORDS]
     values = [model.swrap(result.esno, 16) / 256 for result in results if result.esno != model.NO_ESTIMATE]
-    return case, sps, values, len(results)
+
+    # Estimate the same records as if every symbol had been locked
+    entry = design.entry()
+    records = top.lanes[0].records[WARMUP_RECORDS:WARMUP_RECORDS + RECORDS]
+    unlocked = []
+    for record in records:
+        esno, _margin = model.estimate(record.m2, record.m4, record.m6, record.log2_len, False, 0,
+                                       entry.weight_a, entry.weight_b, entry.offset_c)
+        if esno != model.NO_ESTIMATE:
+            unlocked.append(model.swrap(esno, 16) / 256)
+    return case, sps, values, len(results), unlocked
 
 
 def exact_errors(name, esno_db, rng):
@@ -105,19 +123,24 @@ def table(header, rows):
 
 def document(measurements, exact):
     rows = []
-    for (name, beta, esno_db, _seed), sps, values, count in measurements:
+    unlocked_rows = []
+    for (name, beta, esno_db, _seed, offset), sps, values, count, all_values in measurements:
         design = gen_cases.TABLE[name]
         if values:
             mean = sum(values) / len(values)
             deviation = math.sqrt(sum((v - mean) ** 2 for v in values) / len(values))
             numbers = ("%.2f" % mean, "%.2f" % deviation)
         else:
-            numbers = ("no lock", "")
+            numbers = ("no estimate", "")
+        ignored = "%.2f" % (sum(all_values) / len(all_values)) if all_values else "-"
         label = name.upper() if beta == 0 else "%s, beta %.3f" % (name.upper(), beta)
-        rows.append((label, ratios(design, beta) or "-", "%.3f" % sps, "%.1f" % esno_db) + numbers
-                    + ("%d of %d" % (len(values), count),))
-    accuracy = table(("constellation", "ring ratios", "samples/symbol", "true Es/No (dB)", "mean (dB)",
-                      "deviation (dB)", "valid"), rows)
+        row = (label, ratios(design, beta) or "-", "%.3f" % sps, "%.1f" % esno_db) + numbers \
+            + ("%d of %d" % (len(values), count), ignored)
+        (rows if offset is None else unlocked_rows).append(row)
+    header = ("constellation", "ring ratios", "samples/symbol", "true Es/No (dB)", "mean (dB)",
+              "deviation (dB)", "valid", "lock ignored (dB)")
+    accuracy = table(header, rows)
+    unlocked = table(header, unlocked_rows)
     exact_rows = []
     for (name, esno_db), errors in exact:
         mean = sum(errors) / len(errors)
@@ -127,7 +150,8 @@ def document(measurements, exact):
     arithmetic = table(("constellation", "Es/No (dB)", "mean (dB)", "rms (dB)", "largest (dB)"), exact_rows)
     return TEXT % {"length": "{:,}".format(1 << LOG2_LEN), "records": RECORDS,
                    "low": SPS_RANGE[0], "high": SPS_RANGE[1], "cases": EXACT_CASES,
-                   "table": accuracy, "arithmetic": arithmetic}
+                   "table": accuracy, "unlocked": unlocked, "offset": UNLOCKED_OFFSET,
+                   "arithmetic": arithmetic}
 
 
 TEXT = """.. Generated by model/accuracy.py. Do not edit.
@@ -139,12 +163,16 @@ Each row is one carrier drawn through the whole reference model: the
 raised-cosine signal at a rate between %(low).2f and %(high).2f samples per symbol
 (listed), with a carrier offset and a random start phase and timing, the
 timing and carrier loops from their reset state, the moments and the
-estimator with the constellation table of the case generator. The carrier
-fills consecutive blocks of one lane, and its timing shifts follow its level.
-The first integration of %(length)s symbols is left for acquisition, the next
-%(records)d are estimated, and the mean and standard deviation of the valid ones
-are given. "Valid" counts the integrations that were locked throughout and
-gave an estimate.
+estimator with the constellation table of the case generator. Signal and
+noise together have a fixed level at the input (1,000 LSB rms for PSK, 900
+for 16APSK and 800 for 32APSK), as an AGC ahead of the block would hold them.
+The carrier fills consecutive blocks of one lane, and its timing shifts
+follow its signal level. The first integration of %(length)s symbols is left
+for acquisition, the next %(records)d are estimated, and the mean and standard
+deviation of the valid ones are given. "Valid" counts the integrations that
+were locked throughout and gave an estimate. The last column gives the mean
+of the same %(records)d records estimated as if they had been locked, which
+shows what the moments give where the carrier loop does not hold.
 
 Compression is the AM/AM curve r (1 - beta r**2) applied to the unit-power
 constellation, which reduces the ring ratios listed. The rows with
@@ -155,6 +183,15 @@ You can regenerate this page with ``python3 model/accuracy.py``. It takes a few
 minutes.
 
 %(table)s
+
+Unlocked carriers
+-----------------
+
+These carriers are offset by %(offset)g turn per symbol, far beyond the pull-in
+range of the carrier loop, so that it never locks. Every record must read
+"no estimate".
+
+%(unlocked)s
 
 Arithmetic
 ----------
@@ -170,6 +207,13 @@ within 0.5 dB of the Es/No given.
 Limits
 ------
 
+The carrier loop sets the low end. A record is valid only if ``lock_metric``
+stayed below ``LOCK_LIMIT`` for every symbol. Below the lowest valid row of
+each constellation the loop no longer holds the carrier's phase, and its
+folded error cannot be told from that of an unlocked carrier, so the
+records read "no estimate" although their moments still give the Es/No
+(last column).
+
 At high Es/No the interpolator, not the arithmetic, sets the floor. The
 cubic interpolator at about 2.04 samples per symbol and roll-off 0.25 leaves
 an error of about -31.5 dB of the signal power for PSK. The estimator cannot
@@ -182,11 +226,6 @@ For APSK the same error weighs more, and limits 16APSK to about 30 dB and
 the fourth and sixth moments of the data, which the estimator reads as
 noise too. The spread of APSK estimates therefore grows quickly above about
 22 dB, and falls with longer integrations.
-
-The carrier loop sets the low end. A record is valid only if ``lock_metric``
-stayed below ``LOCK_LIMIT`` for every symbol, and near the lowest usable
-Es/No the mean folded error comes too close to the limit for that. Rows
-below that point show "no lock".
 
 A table entry cancels the first-order effect of compression at the
 compression it was set for. A 16APSK entry set for no compression reads
@@ -218,14 +257,17 @@ def main(argv=None):
     cases = []
     for name, points in POINTS.items():
         for k, esno_db in enumerate(points):
-            cases.append((name, 0.0, esno_db, 100 + k))
+            cases.append((name, 0.0, esno_db, 100 + k, None))
         for beta in COMPRESSIONS.get(name, ()):
             for k, esno_db in enumerate(COMPRESSED_POINTS[name]):
-                cases.append((name, beta, esno_db, 200 + k))
+                cases.append((name, beta, esno_db, 200 + k, None))
+    for name, points in UNLOCKED_POINTS.items():
+        for k, esno_db in enumerate(points):
+            cases.append((name, 0.0, esno_db, 300 + k, UNLOCKED_OFFSET))
     measurements = []
     with multiprocessing.Pool(args.jobs) as pool:
-        for case, sps, values, count in pool.imap(measure, cases):
-            measurements.append((case, sps, values, count))
+        for case, sps, values, count, all_values in pool.imap(measure, cases):
+            measurements.append((case, sps, values, count, all_values))
             mean = sum(values) / len(values) if values else float("nan")
             print("%-7s beta %.3f %5.1f dB at %.3f samples/symbol: %d of %d valid, mean %.2f dB"
                   % (case[0], case[1], case[2], sps, len(values), count, mean), flush=True)

@@ -8,7 +8,7 @@ NO_ESTIMATE = 0x8000
 STEP_RESET = 0x0FAE1
 STEP_MIN = 0x0E000
 STEP_MAX = 0x10000
-LOCK_METRIC_RESET = 0xFFFF
+LOCK_METRIC_RESET = 0x4000
 LOOP_LATENCY = 12
 MIN_BLOCK_SPACING = 16
 BLOCK_SAMPLES = 16
@@ -167,8 +167,12 @@ def folded_error(theta, points, offset):
     return swrap(theta * points - offset, 16)
 
 
-def lock_update(lock_metric, e_c):
-    return lock_metric + rhu(abs(e_c) - lock_metric, 5)
+def lock_shift(field):
+    return 5 + min(field, 5)
+
+
+def lock_update(lock_metric, e_c, field):
+    return lock_metric + rhu(abs(e_c) - lock_metric, lock_shift(field))
 
 
 def carrier_correction(e_c, ckp, cki):
@@ -237,7 +241,7 @@ def estimate(m2, m4, m6, log2_len, unlocked, required, weight_a, weight_b, offse
 # Constellation entries
 
 ENTRY_FIELDS = ("rings", "points0", "points1", "points2", "offset0", "offset1", "offset2",
-                "ratio0", "ratio1", "lock_limit", "weight_a", "weight_b", "offset_c")
+                "ratio0", "ratio1", "lock_limit", "weight_a", "weight_b", "offset_c", "lock_shift")
 SIGNED_FIELDS = ("weight_a", "weight_b", "offset_c")
 
 
@@ -271,11 +275,13 @@ class Entry:
             self.weight_b = swrap(value, 16)
         elif field == 12:
             self.offset_c = swrap(value, 16)
+        elif field == 13:
+            self.lock_shift = value & 7
 
     def words(self):
         values = [self.rings, self.points0, self.points1, self.points2,
                   self.offset0, self.offset1, self.offset2, self.ratio0, self.ratio1,
-                  self.lock_limit, self.weight_a, self.weight_b, self.offset_c]
+                  self.lock_limit, self.weight_a, self.weight_b, self.offset_c, self.lock_shift]
         return [(field, wrap(value, 16)) for field, value in enumerate(values)]
 
     def points(self, ring):
@@ -336,7 +342,7 @@ class Result:
 
 class CarrierConfig:
     __slots__ = ("enabled", "constellation", "log2_len", "tkp", "tki", "ckp", "cki",
-                 "required", "restart")
+                 "required", "restart", "relock")
 
     def __init__(self):
         self.enabled = False
@@ -345,6 +351,7 @@ class CarrierConfig:
         self.tkp = self.tki = self.ckp = self.cki = 0
         self.required = 0
         self.restart = False
+        self.relock = False
 
 
 class CarrierState:
@@ -420,8 +427,12 @@ class Lane:
             self.queued += 1
         if op == 0:
             config = self.configs[(data >> 21) & 63]
-            config.enabled = bool((data >> 20) & 1)
-            config.constellation = (data >> 17) & 7
+            enabled = bool((data >> 20) & 1)
+            constellation = (data >> 17) & 7
+            if constellation != config.constellation or (enabled and not config.enabled):
+                config.relock = True
+            config.enabled = enabled
+            config.constellation = constellation
             config.log2_len = clamp((data >> 12) & 31, 4, 16)
             config.tkp = (data >> 9) & 7
             config.tki = (data >> 6) & 7
@@ -489,10 +500,26 @@ class Lane:
             state.count = 0
             state.unlocked = False
             config.restart = False
+        if config.relock:
+            self.restart_lock(state, cycle, previous.entry.lock_shift if previous else 0)
+            config.relock = False
         state.block = block
         self.open_block = block
         self.last_start = cycle
         self.blocks += 1
+
+    @staticmethod
+    def restart_lock(state, cycle, field):
+        # Corrections that land before the switch cycle count, one in it does not
+        pending = state.carrier_pending
+        while pending and pending[0][0] < cycle:
+            _land, phase_delta, freq_delta, e_c = pending.pop(0)
+            state.phase = (state.phase + phase_delta) & 0xFFFF
+            state.freq = (state.freq + freq_delta) & 0xFFFF
+            if e_c is not None:
+                state.lock_metric = lock_update(state.lock_metric, e_c, field)
+        state.lock_metric = LOCK_METRIC_RESET
+        state.carrier_pending = [entry if entry[0] != cycle else entry[:3] + (None,) for entry in pending]
 
     # Sample path
 
@@ -544,7 +571,8 @@ class Lane:
             _land, phase_delta, freq_delta, e_c = pending.pop(0)
             state.phase = (state.phase + phase_delta) & 0xFFFF
             state.freq = (state.freq + freq_delta) & 0xFFFF
-            state.lock_metric += rhu(abs(e_c) - state.lock_metric, 5)
+            if e_c is not None:
+                state.lock_metric = lock_update(state.lock_metric, e_c, block.entry.lock_shift)
         entry = block.entry
         locked = state.lock_metric < entry.lock_limit
 
@@ -553,8 +581,10 @@ class Lane:
         state.phase = (state.phase + state.freq) & 0xFFFF
         mag8, mag, theta = cordic(z_i, z_q)
         ring, state.level = ring_decision(mag8, state.level, entry.rings, entry.ratio0, entry.ratio1)
-        e_c = folded_error(theta, entry.points(ring), entry.offset(ring))
-        pending.append((t + LOOP_LATENCY - 1,) + carrier_correction(e_c, block.ckp, block.cki) + (e_c,))
+        points = entry.points(ring)
+        e_c = folded_error(theta, points, entry.offset(ring))
+        pending.append((t + LOOP_LATENCY - 1,) + carrier_correction(e_c, block.ckp, block.cki)
+                       + (e_c if points else None,))
 
         # moments
         _u, s2, s4, s6 = moment_terms(mag)
@@ -888,7 +918,8 @@ STAGES = {
          ("ckp", 3, False), ("cki", 3, False), ("rings", 2, False),
          ("points0", 5, False), ("points1", 5, False), ("points2", 5, False),
          ("offset0", 16, False), ("offset1", 16, False), ("offset2", 16, False),
-         ("ratio0", 16, False), ("ratio1", 16, False), ("lock_limit", 16, False)],
+         ("ratio0", 16, False), ("ratio1", 16, False), ("lock_limit", 16, False),
+         ("lock_shift", 3, False)],
         [("locked", 1, False), ("ring", 2, False), ("level_next", 16, False),
          ("e_c", 16, True), ("lock_metric_next", 16, False), ("phase_next", 16, False),
          ("freq_next", 16, False)]),
@@ -996,8 +1027,8 @@ def _carrier_loop_case(rng):
         "ckp": rng.randrange(8),
         "cki": rng.randrange(8),
         "rings": rng.randrange(4),
-        "points0": rng.choice((1, 4, 8, 12, 31, rng.randrange(32))),
-        "points1": rng.choice((12, 16, rng.randrange(32))),
+        "points0": rng.choice((0, 1, 4, 8, 12, 31, rng.randrange(32))),
+        "points1": rng.choice((0, 12, 16, rng.randrange(32))),
         "points2": rng.choice((16, rng.randrange(32))),
         "offset0": _edge_unsigned(rng, 16),
         "offset1": _edge_unsigned(rng, 16),
@@ -1005,6 +1036,7 @@ def _carrier_loop_case(rng):
         "ratio0": rng.randint(0x4000, 0xC000) if rng.random() < 0.8 else _edge_unsigned(rng, 16),
         "ratio1": rng.randint(0x8000, 0xFFFF) if rng.random() < 0.8 else _edge_unsigned(rng, 16),
         "lock_limit": _edge_unsigned(rng, 16),
+        "lock_shift": rng.randrange(8),
     }
     values["mag8"] = clamp(round(values["level"] * 4 * rng.uniform(0.2, 3.0)), 0, (1 << 18) - 1)
     if rng.random() < 0.1:
@@ -1012,14 +1044,20 @@ def _carrier_loop_case(rng):
     entry = Entry(**{name: values[name] for name in ENTRY_FIELDS if name in values})
     ring, level_next = ring_decision(values["mag8"], values["level"], entry.rings,
                                      entry.ratio0, entry.ratio1)
-    e_c = folded_error(values["theta"], entry.points(ring), entry.offset(ring))
+    if rng.random() < 0.05:
+        # fold the decided ring's error to -32768, whose magnitude needs 17 bits
+        values["offset%d" % ring] = (values["theta"] * entry.points(ring) - 0x8000) & 0xFFFF
+        entry = Entry(**{name: values[name] for name in ENTRY_FIELDS if name in values})
+    points = entry.points(ring)
+    e_c = folded_error(values["theta"], points, entry.offset(ring))
     phase_delta, freq_delta = carrier_correction(e_c, values["ckp"], values["cki"])
     values.update({
         "locked": int(values["lock_metric"] < values["lock_limit"]),
         "ring": ring,
         "level_next": level_next,
         "e_c": e_c,
-        "lock_metric_next": lock_update(values["lock_metric"], e_c),
+        "lock_metric_next": (lock_update(values["lock_metric"], e_c, values["lock_shift"]) if points
+                             else values["lock_metric"]),
         "phase_next": wrap(values["phase"] + phase_delta, 16),
         "freq_next": wrap(values["freq"] + freq_delta, 16),
     })

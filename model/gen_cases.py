@@ -35,20 +35,21 @@ import esno_model as model
 # turn from a true point, where the inner ring holds a third of a turn of error.
 # The outer ring alone has no such point, and the magnitudes do not depend on
 # which of its phases the loop takes. The gains put the mean proportional gain
-# (POINTS times the share of outer-ring symbols, over 2**(ckp + 2)) near 1/16 for
-# PSK and 1/32 for APSK, with the integral shift chosen for a damping of 0.7 to 1.
-# LOCK_LIMIT lies below the mean folded error of an unlocked carrier (16384 for
-# PSK, 12288 for 16APSK and 8192 for 32APSK, whose inner rings add zeros), far
-# enough that an unlocked carrier stays unlocked for any 64 symbols, and above
-# the mean folded error of a locked carrier near its lowest usable Es/No.
+# (POINTS times the share of outer-ring symbols, over 2**(ckp + 2)) near 1/32 for
+# PSK and 32APSK and 1/57 for 16APSK, narrow enough to hold the loops near the
+# lowest usable Es/No. LOCK_LIMIT lies below the lock metric of an unlocked
+# carrier (16384, since symbols of unfolded rings leave the metric alone) and
+# above that of a locked carrier at the lowest points of the accuracy table.
 
 class Design:
-    def __init__(self, name, index, rings, set_beta=0.0, lock_limit=0, gains=(5, 5), weight=None):
+    def __init__(self, name, index, rings, set_beta=0.0, lock_limit=0, gains=(5, 5), weight=None,
+                 lock_shift=0):
         self.name = name
         self.index = index
         self.rings = rings
         self.set_beta = set_beta
         self.lock_limit = lock_limit
+        self.lock_shift = lock_shift
         self.ckp, self.cki = gains
         self.weight = weight
 
@@ -112,7 +113,7 @@ class Design:
 
     def entry(self):
         weight_a, weight_b, offset_c = self.constants()
-        values = {"rings": len(self.rings), "lock_limit": self.lock_limit,
+        values = {"rings": len(self.rings), "lock_limit": self.lock_limit, "lock_shift": self.lock_shift,
                   "weight_a": weight_a, "weight_b": weight_b, "offset_c": offset_c}
         outer = len(self.rings) - 1
         for r, (radius, count, first) in enumerate(self.rings):
@@ -135,13 +136,28 @@ class Design:
         return model.Entry(**values)
 
 
+RINGS = {
+    "qpsk": [(1.0, 4, 1 / 8)],
+    "8psk": [(1.0, 8, 0.0)],
+    "16apsk": [(1.0, 4, 1 / 8), (2.85, 12, 1 / 24)],
+    "32apsk": [(1.0, 4, 1 / 8), (2.84, 12, 1 / 24), (5.27, 16, 0.0)],
+}
+
+# Entries for operation: the long lock average and narrow loops
 TABLE = {
-    "qpsk": Design("qpsk", 0, [(1.0, 4, 1 / 8)], lock_limit=13000, gains=(4, 4)),
-    "8psk": Design("8psk", 1, [(1.0, 8, 0.0)], lock_limit=13000, gains=(5, 5)),
-    "16apsk": Design("16apsk", 2, [(1.0, 4, 1 / 8), (2.85, 12, 1 / 24)],
-                     lock_limit=8500, gains=(6, 6)),
-    "32apsk": Design("32apsk", 3, [(1.0, 4, 1 / 8), (2.84, 12, 1 / 24), (5.27, 16, 0.0)],
-                     lock_limit=6000, gains=(6, 6)),
+    "qpsk": Design("qpsk", 0, RINGS["qpsk"], lock_limit=15000, lock_shift=5, gains=(5, 6)),
+    "8psk": Design("8psk", 1, RINGS["8psk"], lock_limit=15000, lock_shift=5, gains=(6, 7)),
+    "16apsk": Design("16apsk", 2, RINGS["16apsk"], lock_limit=15000, lock_shift=5, gains=(7, 7)),
+    "32apsk": Design("32apsk", 3, RINGS["32apsk"], lock_limit=15000, lock_shift=5, gains=(6, 6)),
+}
+
+# Entries for fast acquisition at high Es/No, which most testbench runs use: a lock
+# average of 32 symbols, whose noise needs the lower limit, and wider loops
+FAST = {
+    "qpsk": Design("qpsk", 0, RINGS["qpsk"], lock_limit=12000, gains=(4, 4)),
+    "8psk": Design("8psk", 1, RINGS["8psk"], lock_limit=12000, gains=(5, 5)),
+    "16apsk": Design("16apsk", 2, RINGS["16apsk"], lock_limit=12000, gains=(6, 6)),
+    "32apsk": Design("32apsk", 3, RINGS["32apsk"], lock_limit=12000, gains=(6, 6)),
 }
 
 
@@ -367,7 +383,7 @@ def spread(stimulus, cycle, words, lanes=None):
 
 REQUEST_GAP = 160
 PACKET_WAIT = 700
-QPSK, PSK8, APSK16, APSK32 = TABLE["qpsk"], TABLE["8psk"], TABLE["16apsk"], TABLE["32apsk"]
+QPSK, PSK8, APSK16, APSK32 = FAST["qpsk"], FAST["8psk"], FAST["16apsk"], FAST["32apsk"]
 DESIGNS = [QPSK, PSK8, APSK16, APSK32]
 OPERATING_POINTS = {
     "qpsk": ((10.0, 20.0), (900.0, 1100.0)),
@@ -425,10 +441,10 @@ def run_workload(stimulus):
 def run_blocks(stimulus):
     """Banks and bypass at full rate (design review, case 1): A B C on lane 0 and
     A B A on lane 1, then A A on lane 0 and a random mix of three carriers on
-    lane 1. Last, six carriers on each lane take the two banks in turn at the
-    shortest integration, against an entry whose lock limit lies inside the
-    range of their lock metric, so that the validity of each record follows
-    the lock metric that its bank carries."""
+    lane 1. Last, 32 carriers on each lane take the two banks in turn at the
+    shortest integration, every other one against an entry whose lock limit
+    lies inside the range of their lock metric, so that the validity of each
+    record follows the lock metric and the limit that its bank carries."""
     cycle = start(stimulus)
     phases = [{0: [1, 2, 3], 1: [4, 5]}, {0: [6], 1: [7, 8, 9]}]
     base = cycle
@@ -448,16 +464,18 @@ def run_blocks(stimulus):
             end = max(end, stimulus.blocks(cycle, lane, order))
         cycle = quiet_request(stimulus, end, lane=phase)
 
-    # both lanes: 32 QPSK carriers against a lock limit near their lock metric
-    # A locked QPSK carrier at 15 dB holds its lock metric near 4,900 with
-    # excursions past 6,000, so about a third of its 16-symbol records are valid.
+    # both lanes: 32 QPSK carriers, every other one against a lock limit near
+    # their lock metric. A locked QPSK carrier at 15 dB holds its lock metric
+    # near 4,900 with excursions past 6,000, so about a third of its 16-symbol
+    # records are valid. The carriers alternate banks, so each bank holds one
+    # limit and a symbol judged by the other bank's limit shows.
     tight = Design("qpsk-tight", 4, QPSK.rings, lock_limit=6000, gains=(QPSK.ckp, QPSK.cki))
     cycle = spread(stimulus, cycle, entry_words([tight]))
     carriers = list(range(20, 52))
     for lane in range(stimulus.lanes):
         words = []
         for carrier in carriers:
-            words += stimulus.carrier(lane, carrier, tight, esno=15.0, log2_len=4,
+            words += stimulus.carrier(lane, carrier, tight if carrier % 2 == 0 else QPSK, esno=15.0, log2_len=4,
                                       amplitude=stimulus.rng.uniform(900.0, 1100.0),
                                       required=-50 * carrier)
         end = stimulus.words_at(cycle, lane, words)
@@ -767,6 +785,45 @@ def run_levels(stimulus):
         cycle = quiet_request(stimulus, end, lane=phase)
 
 
+def run_lock(stimulus):
+    """Lock state with the long average (lock-rule review): a QPSK carrier at 5 dB
+    and a 16APSK carrier at 16 dB that lock after acquisition, an 8PSK carrier far
+    beyond the pull-in range that never reads locked, an identical mode word and
+    a length change that keep a locked carrier's lock, and a constellation change
+    and a disable and enable that start it again."""
+    slow = [TABLE[name].renumbered(4 + k) for k, name in enumerate(("qpsk", "8psk", "16apsk", "32apsk"))]
+    cycle = start(stimulus, DESIGNS + slow)
+    plan = {0: [(0, slow[0], 5.0, 8, 0.0003), (1, slow[0], 20.0, 6, None), (2, slow[1], 20.0, 6, 0.02)],
+            1: [(0, slow[2], 16.0, 8, 0.0002), (1, slow[3], 20.0, 6, 0.0001), (2, slow[0], 20.0, 6, None)]}
+    for lane, carriers in plan.items():
+        words = []
+        for carrier, design, esno, log2_len, offset in carriers:
+            amplitude = 1000.0 / math.sqrt(1 + 10 ** (-esno / 10))
+            words += stimulus.carrier(lane, carrier, design, esno=esno, amplitude=amplitude,
+                                      log2_len=log2_len, offset=offset, required=carrier * 100)
+        end = stimulus.words_at(cycle, lane, words)
+    cycle = end + 8
+    order = [k % 3 for k in range(660)]
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, order)
+    cycle = quiet_request(stimulus, end)
+
+    # mode words to carriers that hold their lock
+    stimulus.mode_change = cycle
+    stimulus.words_at(cycle, 0, [mode_again(stimulus, 0, 1, slow[0], 6)])
+    stimulus.words_at(cycle, 1, [mode_again(stimulus, 1, 1, APSK32, 6), mode_again(stimulus, 1, 2, slow[0], 6, False)])
+    cycle += 8
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, [k % 2 for k in range(120)])
+    cycle = end
+    stimulus.words_at(cycle, 0, [mode_again(stimulus, 0, 1, slow[0], 7)])
+    stimulus.words_at(cycle, 1, [mode_again(stimulus, 1, 2, slow[0], 6)])
+    cycle += 8
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, order[:240])
+    quiet_request(stimulus, end, lane=1)
+
+
 def run_minlen(stimulus):
     """Record queue and estimator rate (design review, case 8): every carrier of
     every lane at the shortest integration, so that every lane completes a record
@@ -890,6 +947,7 @@ RUNS = {
     "minlen": run_minlen,
     "malformed": run_malformed,
     "compress": run_compress,
+    "lock": run_lock,
 }
 
 
@@ -904,7 +962,7 @@ def valid_carriers(packet):
     return carriers
 
 
-def check(name, top, expected):
+def check(name, top, expected, stimulus):
     """Raise when a run no longer covers what it was written for."""
     headers = [packet[2] for packet in expected]
     last = valid_carriers(expected[-1]) if expected else set()
@@ -951,6 +1009,23 @@ def check(name, top, expected):
     elif name == "malformed":
         if [header & 0xFF for header in headers] != [46, 255]:
             failures.append("malformed counts changed")
+    elif name == "lock":
+        def validity(lane, carrier, after=0):
+            return [result.esno != model.NO_ESTIMATE for result in top.results
+                    if result.record.lane == lane and result.record.carrier == carrier and result.cycle > after]
+        low = validity(0, 0)
+        if not low or low[0] or not low[-1]:
+            failures.append("the QPSK carrier at 5 dB did not lock after acquisition")
+        if not validity(1, 0) or not validity(1, 0)[-1]:
+            failures.append("the 16APSK carrier at 16 dB did not lock")
+        if any(validity(0, 2)):
+            failures.append("the carrier beyond the pull-in range read locked")
+        kept = validity(0, 1, stimulus.mode_change)
+        if not kept or not all(kept[:3]):
+            failures.append("a mode word without a constellation change lost the lock")
+        changed = validity(1, 1, stimulus.mode_change)
+        if not changed or changed[0] or not changed[-1]:
+            failures.append("the constellation change did not start the lock again")
     elif name == "compress":
         if {lane for lane, _c in last} != {0, 1}:
             failures.append("no 16APSK or no 32APSK estimate")
@@ -1001,8 +1076,8 @@ def main(argv=None):
     os.makedirs(args.out, exist_ok=True)
     total = 0
     for name in names:
-        _stimulus, smp, hk, top, expected = build(name, args.seed, args.lanes)
-        check(name, top, expected)
+        stimulus, smp, hk, top, expected = build(name, args.seed, args.lanes)
+        check(name, top, expected, stimulus)
         write_case(args.out, name, smp, hk, expected)
         total += len(smp)
         print(summary(name, smp, top, expected), flush=True)

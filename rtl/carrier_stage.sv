@@ -7,6 +7,7 @@ module carrier_stage
   input  logic                 blk_start,
   input  logic                 blk_tag,
   input  logic                 load,
+  input  logic                 load_relock,
   input  carrier_state_t       load_state,
   input  logic [2:0]           load_ckp,
   input  logic [2:0]           load_cki,
@@ -40,6 +41,7 @@ module carrier_stage
     logic [15:0] ratio0;
     logic [15:0] ratio1;
     logic [15:0] lock_limit;
+    logic [2:0]  lock_shift;
   } ring_table_t;
 
   carrier_state_t bank_state [0:1];
@@ -51,6 +53,7 @@ module carrier_stage
   logic           symbol_opens;
   carrier_state_t symbol_state;
   logic [15:0]    symbol_limit;
+  logic [15:0]    symbol_metric;
   logic           symbol_locked;
 
   logic                derotated_valid;
@@ -73,13 +76,13 @@ module carrier_stage
   logic                error_valid;
   logic                error_tag;
   logic signed [15:0]  error;
+  logic                error_counts;
   logic [15:0]         phase_correction;
   logic                phase_round;
   logic [15:0]         freq_correction;
   logic                freq_round;
   logic                error_sign;
-  logic [5:0]          error_low_bias;
-  logic [15:0]         error_high;
+  logic [16:0]         error_magnitude;
 
   logic [MAG_DELAY-1:0] locked_delay;
   logic [MAG_DELAY-1:0] start_delay;
@@ -95,14 +98,16 @@ module carrier_stage
     offset2:    load_table.offset2,
     ratio0:     load_table.ratio0,
     ratio1:     load_table.ratio1,
-    lock_limit: load_table.lock_limit
+    lock_limit: load_table.lock_limit,
+    lock_shift: load_table.lock_shift
   };
 
-  // Read the symbol's bank, bypassing a load in the switch cycle
+  // Read the symbol's bank, bypassing a load or a relock in the switch cycle
   assign symbol_opens = blk_start && blk_tag == sym_tag;
   assign symbol_state = (symbol_opens && load) ? load_state : bank_state[sym_tag];
   assign symbol_limit = symbol_opens ? load_rings.lock_limit : bank_table[sym_tag].lock_limit;
-  assign symbol_locked = symbol_state.lock_metric < symbol_limit;
+  assign symbol_metric = (symbol_opens && load_relock) ? LOCK_METRIC_RESET : symbol_state.lock_metric;
+  assign symbol_locked = symbol_metric < symbol_limit;
 
   derotator derotate (
     .clk       (clk),
@@ -162,22 +167,29 @@ module carrier_stage
     .error_valid      (error_valid),
     .error_tag        (error_tag),
     .error            (error),
+    .error_counts     (error_counts),
     .phase_correction (phase_correction),
     .phase_round      (phase_round),
     .freq_correction  (freq_correction),
     .freq_round       (freq_round)
   );
 
-  // Split |e_c| + 16 at bit 5 for the lock metric. |e_c| is the inverted error
-  // plus its sign, so only the low five bits need an adder ahead of the update.
+  // Take |e_c|, which is 32768 for e_c = -32768
   assign error_sign = error[15];
-  assign error_low_bias = 6'(error[4:0] ^ {5{error_sign}}) + 6'd16 + 6'(error_sign);
-  assign error_high = 16'(error[15:5] ^ {11{error_sign}});
+  assign error_magnitude = 17'(error ^ {16{error_sign}}) + 17'(error_sign);
 
   // Update each bank
   for (genvar bank = 0; bank < 2; bank++) begin : banks
     logic           switching;
     logic           loading;
+    logic           relocking;
+    logic [3:0]     lock_shift;
+    logic [16:0]    error_biased;
+    logic [15:0]    error_high;
+    logic [9:0]     error_low;
+    logic [15:0]    metric_high;
+    logic [9:0]     metric_low;
+    logic [9:0]     low_mask;
     logic           advancing;
     logic           correcting;
     carrier_state_t base;
@@ -190,6 +202,7 @@ module carrier_stage
 
     assign switching = blk_start && blk_tag == bank;
     assign loading = switching && load;
+    assign relocking = switching && load_relock;
     assign advancing = sym_valid && sym_tag == bank;
     assign correcting = error_valid && error_tag == bank;
     assign base = loading ? load_state : bank_state[bank];
@@ -198,18 +211,29 @@ module carrier_stage
     assign phase_adjust = correcting ? phase_correction : 16'd0;
     assign phase_adjust_round = correcting && phase_round;
 
-    // Take lock_metric + rhu(|e_c| - lock_metric, 5) apart like the level. A
-    // correction never lands in a bank that is loading, so the bank feeds it
-    // directly and the load select stays off this path.
-    assign lock_borrow = error_low_bias[4:0] < bank_state[bank].lock_metric[4:0];
-    assign lock_next = bank_state[bank].lock_metric - 16'(bank_state[bank].lock_metric[15:5])
-                     + error_high + 16'(error_low_bias[5]) - 16'(lock_borrow);
+    // Take lock_metric + rhu(|e_c| - lock_metric, shift) apart like the level,
+    // with the shift of the bank's entry (5 to 10). A correction never lands in
+    // a bank that is loading, so the bank feeds it directly and the load select
+    // stays off this path.
+    assign lock_shift = 4'd5 + ((bank_table[bank].lock_shift > 3'd5) ? 4'd5 : 4'(bank_table[bank].lock_shift));
+    assign error_biased = error_magnitude + (17'd1 << (lock_shift - 4'd1));
+    assign low_mask = 10'((11'd1 << lock_shift) - 11'd1);
+    assign error_high = 16'(error_biased >> lock_shift);
+    assign error_low = error_biased[9:0] & low_mask;
+    assign metric_high = bank_state[bank].lock_metric >> lock_shift;
+    assign metric_low = bank_state[bank].lock_metric[9:0] & low_mask;
+    assign lock_borrow = error_low < metric_low;
+    assign lock_next = bank_state[bank].lock_metric - metric_high + error_high - 16'(lock_borrow);
 
     always_comb begin
       next = base;
       next.phase = base.phase + phase_step + phase_adjust + 16'(phase_adjust_round);
       if (correcting) begin
         next.freq = bank_state[bank].freq + freq_correction + 16'(freq_round);
+      end
+      if (relocking) begin
+        next.lock_metric = LOCK_METRIC_RESET;
+      end else if (correcting && error_counts) begin
         next.lock_metric = lock_next;
       end
       if (level_write && level_tag == bank) begin

@@ -50,7 +50,7 @@ module cfg_decode #(
       request <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         entry_valid[lane] <= glob_valid[lane] && glob_word[lane][30:27] == OP_ENTRY
-                             && glob_word[lane][23:20] <= 4'd12;
+                             && glob_word[lane][23:20] <= 4'd13;
         entry[lane].index <= glob_word[lane][26:24];
         entry[lane].field <= glob_word[lane][23:20];
         entry[lane].value <= glob_word[lane][15:0];

@@ -23,6 +23,7 @@ module constellation_table #(
   logic [15:0] ratio0     [8];
   logic [15:0] ratio1     [8];
   logic [15:0] lock_limit [8];
+  logic [2:0]  lock_shift [8];
   logic        table_clk;
 
   clock_gate u_table_gate (
@@ -46,6 +47,7 @@ module constellation_table #(
         ratio0[k]     <= '0;
         ratio1[k]     <= '0;
         lock_limit[k] <= '0;
+        lock_shift[k] <= '0;
       end
     end else begin
       for (int port = 0; port < PORTS; port++) begin
@@ -61,6 +63,7 @@ module constellation_table #(
             4'd7: ratio0[write_index[port]]     <= write_value[port];
             4'd8: ratio1[write_index[port]]     <= write_value[port];
             4'd9: lock_limit[write_index[port]] <= write_value[port];
+            4'd13: lock_shift[write_index[port]] <= write_value[port][2:0];
             default: ;
           endcase
         end
@@ -81,6 +84,7 @@ module constellation_table #(
     read_entry.ratio0     = ratio0[read_index];
     read_entry.ratio1     = ratio1[read_index];
     read_entry.lock_limit = lock_limit[read_index];
+    read_entry.lock_shift = lock_shift[read_index];
   end
 
 endmodule

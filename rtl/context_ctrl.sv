@@ -11,6 +11,7 @@ module context_ctrl
   input  logic                  blk_context_valid,
   input  logic                  blk_required_valid,
   input  logic                  blk_restart,
+  input  logic                  blk_relock,
 
   input  logic                  cfg_push,
   input  logic [5:0]            cfg_carrier,
@@ -29,6 +30,7 @@ module context_ctrl
   input  logic                  carrier_switch,
   input  logic                  carrier_switch_tag,
   output logic                  carrier_load,
+  output logic                  carrier_relock,
   output carrier_state_t        carrier_load_state,
   output logic [2:0]            carrier_ckp,
   output logic [2:0]            carrier_cki,
@@ -109,6 +111,7 @@ module context_ctrl
   logic                   slot_context_valid  [2];
   logic                   slot_required_valid [2];
   logic                   slot_restart        [2];
+  logic                   slot_relock         [2];
   logic                   slot_mode_hit       [2];
   logic [19:0]            slot_mode_value     [2];
   logic                   slot_required_hit   [2];
@@ -277,6 +280,7 @@ module context_ctrl
         slot_context_valid[s]  <= 1'b0;
         slot_required_valid[s] <= 1'b0;
         slot_restart[s]        <= 1'b0;
+        slot_relock[s]         <= 1'b0;
         slot_mode_hit[s]       <= 1'b0;
         slot_mode_value[s]     <= '0;
         slot_required_hit[s]   <= 1'b0;
@@ -297,6 +301,7 @@ module context_ctrl
         slot_context_valid[new_slot]  <= blk_context_valid;
         slot_required_valid[new_slot] <= blk_required_valid;
         slot_restart[new_slot]        <= blk_restart;
+        slot_relock[new_slot]         <= blk_relock;
         slot_mode_hit[new_slot]       <= queue_mode_hit;
         slot_mode_value[new_slot]     <= queue_mode_value;
         slot_required_hit[new_slot]   <= queue_required_hit;
@@ -373,6 +378,7 @@ module context_ctrl
       timing_evict         <= 1'b0;
       timing_evicted       <= '0;
       carrier_load         <= 1'b0;
+      carrier_relock       <= 1'b0;
       carrier_load_state   <= '0;
       carrier_ckp          <= '0;
       carrier_cki          <= '0;
@@ -407,6 +413,7 @@ module context_ctrl
         end
 
         carrier_load         <= ~slot_keep[restore_slot];
+        carrier_relock       <= slot_relock[restore_slot];
         carrier_ckp          <= slot_mode[restore_slot].ckp;
         carrier_cki          <= slot_mode[restore_slot].cki;
         carrier_table        <= table_entry;

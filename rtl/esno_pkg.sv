@@ -58,6 +58,7 @@ package esno_pkg;
     logic [15:0] ratio0;
     logic [15:0] ratio1;
     logic [15:0] lock_limit;
+    logic [2:0]  lock_shift;
     logic [15:0] weight_a;
     logic [15:0] weight_b;
     logic [15:0] offset_c;
@@ -89,6 +90,6 @@ package esno_pkg;
 
   localparam logic [15:0] NO_ESTIMATE = 16'h8000;
   localparam logic [16:0] STEP_RESET = 17'h0FAE1;
-  localparam logic [15:0] LOCK_METRIC_RESET = 16'hFFFF;
+  localparam logic [15:0] LOCK_METRIC_RESET = 16'h4000;
 
 endpackage

@@ -31,6 +31,7 @@ module lane
   logic           blk_context_valid;
   logic           blk_required_valid;
   logic           blk_restart;
+  logic           blk_relock;
   logic           cfg_push;
   logic [5:0]     cfg_carrier;
   logic           cfg_mode;
@@ -60,6 +61,7 @@ module lane
   logic           carrier_start_tag;
 
   logic           carrier_load;
+  logic           carrier_relock;
   carrier_state_t carrier_load_state;
   logic [2:0]     carrier_ckp;
   logic [2:0]     carrier_cki;
@@ -112,6 +114,7 @@ module lane
     .blk_context_valid   (blk_context_valid),
     .blk_required_valid  (blk_required_valid),
     .blk_restart         (blk_restart),
+    .blk_relock          (blk_relock),
     .cfg_push            (cfg_push),
     .cfg_carrier         (cfg_carrier),
     .cfg_mode            (cfg_mode),
@@ -137,6 +140,7 @@ module lane
     .blk_context_valid   (blk_context_valid),
     .blk_required_valid  (blk_required_valid),
     .blk_restart         (blk_restart),
+    .blk_relock          (blk_relock),
     .cfg_push            (cfg_push),
     .cfg_carrier         (cfg_carrier),
     .cfg_mode            (cfg_mode),
@@ -152,6 +156,7 @@ module lane
     .carrier_switch      (carrier_start),
     .carrier_switch_tag  (carrier_start_tag),
     .carrier_load        (carrier_load),
+    .carrier_relock      (carrier_relock),
     .carrier_load_state  (carrier_load_state),
     .carrier_ckp         (carrier_ckp),
     .carrier_cki         (carrier_cki),
@@ -265,6 +270,7 @@ module lane
     .blk_start  (carrier_start),
     .blk_tag    (carrier_start_tag),
     .load       (carrier_load),
+    .load_relock(carrier_relock),
     .load_state (carrier_load_state),
     .load_ckp   (carrier_ckp),
     .load_cki   (carrier_cki),

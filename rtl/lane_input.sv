@@ -10,6 +10,7 @@ module lane_input (
   output logic        blk_context_valid,
   output logic        blk_required_valid,
   output logic        blk_restart,
+  output logic        blk_relock,
   output logic        cfg_push,
   output logic [5:0]  cfg_carrier,
   output logic        cfg_mode,
@@ -43,6 +44,10 @@ module lane_input (
   logic [63:0]          context_valid;
   logic [63:0]          required_valid;
   logic [63:0]          restart;
+  logic [63:0]          relock;
+  logic [2:0]           constellation [64];
+  logic                 flags_clk;
+  logic                 flags_update;
 
   logic                 block_open;
   logic [5:0]           open_carrier;
@@ -223,14 +228,25 @@ module lane_input (
       context_valid  <= '0;
       required_valid <= '0;
       restart        <= '0;
+      relock         <= '0;
+      for (int k = 0; k < 64; k++) begin
+        constellation[k] <= '0;
+      end
     end else begin
       if (accept_first) begin
         context_valid[carrier] <= 1'b1;
         restart[carrier]       <= 1'b0;
+        relock[carrier]        <= 1'b0;
       end
+
+      // Start the lock again on a new constellation or on enable
       if (carrier_word && cfg_ready && cfg_mode) begin
-        enabled[cfg_carrier] <= word[20];
-        restart[cfg_carrier] <= 1'b1;
+        enabled[cfg_carrier]       <= word[20];
+        restart[cfg_carrier]       <= 1'b1;
+        constellation[cfg_carrier] <= word[19:17];
+        if (word[19:17] != constellation[cfg_carrier] || (word[20] && !enabled[cfg_carrier])) begin
+          relock[cfg_carrier] <= 1'b1;
+        end
       end
       if (carrier_word && cfg_ready && !cfg_mode) begin
         required_valid[cfg_carrier] <= 1'b1;
@@ -260,6 +276,7 @@ module lane_input (
       blk_context_valid  <= 1'b0;
       blk_required_valid <= 1'b0;
       blk_restart        <= 1'b0;
+      blk_relock         <= 1'b0;
     end else begin
       track_valid <= accept;
       track_first <= accept_first;
@@ -268,6 +285,7 @@ module lane_input (
         blk_context_valid  <= context_valid[carrier];
         blk_required_valid <= required_valid[carrier];
         blk_restart        <= restart[carrier];
+        blk_relock         <= relock[carrier];
       end
     end
   end

@@ -24,6 +24,7 @@ module ring_detector (
   output logic               error_valid,
   output logic               error_tag,
   output logic signed [15:0] error,
+  output logic               error_counts,
   output logic        [15:0] phase_correction,
   output logic               phase_round,
   output logic        [15:0] freq_correction,
@@ -58,6 +59,7 @@ module ring_detector (
   logic [15:0] folded1;
   logic [15:0] folded2;
   logic signed [15:0] folded;
+  logic        folded_counts;
   logic [3:0]  phase_shift;
   logic [3:0]  freq_shift;
 
@@ -125,10 +127,13 @@ module ring_detector (
   always_comb begin
     if (ring2) begin
       folded = folded2;
+      folded_counts = points2 != 5'd0;
     end else if (ring1) begin
       folded = folded1;
+      folded_counts = points1 != 5'd0;
     end else begin
       folded = folded0;
+      folded_counts = points0 != 5'd0;
     end
   end
 
@@ -147,6 +152,7 @@ module ring_detector (
   always_ff @(posedge clk) begin
     error_tag <= decide_tag;
     error <= folded;
+    error_counts <= folded_counts;
     phase_correction <= 16'(folded >>> phase_shift);
     phase_round <= folded[phase_shift - 4'd1];
     freq_correction <= 16'(folded >>> freq_shift);

@@ -17,7 +17,7 @@ import gen_cases  # noqa: E402
 # Digests of `esno_model.py vectors STAGE --count 300 --seed 1`. A change here
 # changes the arithmetic that the RTL is checked against.
 VECTOR_DIGESTS = {
-    "carrier_loop": "db1c97d7ff93f127",
+    "carrier_loop": "03b7d319ceac9ba3",
     "cordic": "c3c46ff276fa779a",
     "derotator": "7af97c9b8b5f0ebe",
     "estimator": "699443a412f0bc02",
@@ -208,10 +208,10 @@ class Reports(unittest.TestCase):
 
 class Cases(unittest.TestCase):
     def test_coverage_check_fails_on_another_run(self):
-        _stimulus, _smp, _hk, top, expected = gen_cases.build("malformed", 1)
-        gen_cases.check("malformed", top, expected)
+        stimulus, _smp, _hk, top, expected = gen_cases.build("malformed", 1)
+        gen_cases.check("malformed", top, expected, stimulus)
         with self.assertRaises(AssertionError):
-            gen_cases.check("minlen", top, expected)
+            gen_cases.check("minlen", top, expected, stimulus)
 
     def test_cases_are_current(self):
         directory = os.path.join(ROOT, "tests", "cases")

@@ -83,6 +83,7 @@ module carrier_datapath_tb;
   logic               error_valid;
   logic               error_tag;
   logic signed [15:0] error;
+  logic               error_counts;
   logic        [15:0] phase_correction;
   logic               phase_round;
   logic        [15:0] freq_correction;
@@ -113,6 +114,7 @@ module carrier_datapath_tb;
     .error_valid      (error_valid),
     .error_tag        (error_tag),
     .error            (error),
+    .error_counts     (error_counts),
     .phase_correction (phase_correction),
     .phase_round      (phase_round),
     .freq_correction  (freq_correction),
@@ -124,6 +126,7 @@ module carrier_datapath_tb;
     logic [63:0] first;
     logic [63:0] second;
     logic [63:0] third;
+    logic        flag;
   } expectation_t;
 
   typedef struct {
@@ -206,6 +209,7 @@ module carrier_datapath_tb;
       entry = error_expected.pop_front();
       expect_latency("error", entry.cycle, ERROR_LATENCY);
       if (64'(error) !== entry.first) mismatch("e_c", 64'(error), entry.first);
+      if (error_counts !== entry.flag) mismatch("error_counts", 64'(error_counts), 64'(entry.flag));
       if (entry.second[31:16] + phase_correction + 16'(phase_round) !== entry.second[15:0]) begin
         mismatch("phase correction", 64'(phase_correction), entry.second);
       end
@@ -233,7 +237,7 @@ module carrier_datapath_tb;
     rotate_i = y_i;
     rotate_q = y_q;
     rotate_phase = phase;
-    rotate_expected.push_back('{cycle, 64'($signed(z_i)), 64'($signed(z_q)), 64'd0});
+    rotate_expected.push_back('{cycle, 64'($signed(z_i)), 64'($signed(z_q)), 64'd0, 1'b0});
   endtask
 
   // Drive the next CORDIC case
@@ -252,8 +256,8 @@ module carrier_datapath_tb;
     vector_valid = 1'b1;
     vector_i = z_i;
     vector_q = z_q;
-    early_expected.push_back('{cycle, 64'(mag8), 64'd0, 64'd0});
-    vector_expected.push_back('{cycle, 64'(mag), 64'(theta), 64'd0});
+    early_expected.push_back('{cycle, 64'(mag8), 64'd0, 64'd0, 1'b0});
+    vector_expected.push_back('{cycle, 64'(mag), 64'(theta), 64'd0, 1'b0});
   endtask
 
   // Drive the next carrier loop case, its fold inputs two cycles later
@@ -272,6 +276,7 @@ module carrier_datapath_tb;
     logic [15:0] ratio0;
     logic [15:0] ratio1;
     logic [15:0] lock_limit;
+    logic [2:0]  lock_shift;
     logic        locked;
     logic [1:0]  ring;
     logic [15:0] want_level;
@@ -283,12 +288,12 @@ module carrier_datapath_tb;
     int          fields;
     detect_valid = 1'b0;
     if (loop_done) return;
-    fields = $fscanf(loop_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+    fields = $fscanf(loop_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
                      mag8, theta, level, lock_metric, phase, freq, ckp, cki, rings,
                      points[0], points[1], points[2], offset[0], offset[1], offset[2],
-                     ratio0, ratio1, lock_limit, locked, ring, want_level, want_error,
+                     ratio0, ratio1, lock_limit, lock_shift, locked, ring, want_level, want_error,
                      lock_metric_next, phase_next, freq_next);
-    if (fields != 25) begin
+    if (fields != 26) begin
       loop_done = 1'b1;
       return;
     end
@@ -307,7 +312,8 @@ module carrier_datapath_tb;
     fold.ckp = ckp;
     fold.cki = cki;
     fold_pending.push_back(fold);
-    error_expected.push_back('{cycle, 64'($signed(want_error)), 64'({phase, phase_next}), 64'({freq, freq_next})});
+    error_expected.push_back('{cycle, 64'($signed(want_error)), 64'({phase, phase_next}), 64'({freq, freq_next}),
+                               points[ring] != 5'd0});
   endtask
 
   // Present the fold inputs of the case two cycles back

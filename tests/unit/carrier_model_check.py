@@ -57,14 +57,14 @@ def check_carrier_loop(case):
     bank = stage.banks[0]
     table = carrier.Table(**{name: case[name] for name in (
         "rings", "points0", "points1", "points2", "offset0", "offset1", "offset2",
-        "ratio0", "ratio1", "lock_limit")})
+        "ratio0", "ratio1", "lock_limit", "lock_shift")})
     bank.table = table
     bank.ckp = case["ckp"]
     bank.cki = case["cki"]
     bank.state = {"phase": case["phase"], "freq": case["freq"], "level": case["level"],
                   "lock_metric": case["lock_metric"]}
     locked = int(case["lock_metric"] < table.lock_limit)
-    stage.schedule(0, ("level", 0, case["mag8"], case["theta"]))
+    stage.schedule(0, ("level", 0, case["mag8"], case["theta"], 0))
     level_next = None
     error = None
     for _ in range(carrier.CORRECTION_CYCLE - carrier.LEVEL_CYCLE + 1):

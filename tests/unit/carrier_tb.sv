@@ -7,6 +7,7 @@ module carrier_tb;
   logic           blk_start;
   logic           blk_tag;
   logic           load;
+  logic           load_relock;
   carrier_state_t load_state;
   logic [2:0]     load_ckp;
   logic [2:0]     load_cki;
@@ -41,6 +42,7 @@ module carrier_tb;
   logic           want_start;
   logic           want_start_tag;
   logic           want_load;
+  logic           want_relock;
   carrier_state_t want_load_state;
   logic [2:0]     want_ckp;
   logic [2:0]     want_cki;
@@ -63,6 +65,7 @@ module carrier_tb;
     blk_start = 1'b0;
     blk_tag = 1'b0;
     load = 1'b0;
+    load_relock = 1'b0;
     load_state = '0;
     load_ckp = 3'd0;
     load_cki = 3'd0;
@@ -105,10 +108,10 @@ module carrier_tb;
     cycle = 0;
     forever begin
       @(negedge clk);
-      fields = $fscanf(stimulus_file, "%h %h %h %h %h %h %h %h %h %h %h\n",
-                       want_start, want_start_tag, want_load, want_load_state, want_ckp, want_cki,
-                       want_table, want_sym_valid, want_sym_tag, want_sym_i, want_sym_q);
-      if (fields != 11) begin
+      fields = $fscanf(stimulus_file, "%h %h %h %h %h %h %h %h %h %h %h %h\n",
+                       want_start, want_start_tag, want_load, want_relock, want_load_state, want_ckp,
+                       want_cki, want_table, want_sym_valid, want_sym_tag, want_sym_i, want_sym_q);
+      if (fields != 12) begin
         break;
       end
       fields = $fscanf(expected_file, "%h %h %h %h %h %h %h %h\n",
@@ -137,6 +140,7 @@ module carrier_tb;
       blk_start = want_start;
       blk_tag = want_start_tag;
       load = want_load;
+      load_relock = want_relock;
       load_state = want_load_state;
       load_ckp = want_ckp;
       load_cki = want_cki;

@@ -9,7 +9,7 @@ ATAN = [round(2**16 * math.atan(2**-i) / (2 * math.pi)) for i in range(12)]
 SIN = [round(8191 * math.sin(2 * math.pi * k / 1024)) for k in range(1024)]
 COS = [round(8191 * math.cos(2 * math.pi * k / 1024)) for k in range(1024)]
 
-LOCK_METRIC_RESET = 0xFFFF
+LOCK_METRIC_RESET = 0x4000
 MAG_CYCLE = 10
 LEVEL_CYCLE = 8
 FOLD_CYCLE = 10
@@ -20,6 +20,10 @@ def rhu(value, shift):
     if shift == 0:
         return value
     return (value >> shift) + ((value >> (shift - 1)) & 1)
+
+
+def lock_shift(field):
+    return 5 + min(field, 5)
 
 
 def wrap(value, bits):
@@ -60,7 +64,7 @@ class Table:
     FIELDS = [("rings", 2), ("points0", 5), ("points1", 5), ("points2", 5),
               ("offset0", 16), ("offset1", 16), ("offset2", 16),
               ("ratio0", 16), ("ratio1", 16), ("lock_limit", 16),
-              ("weight_a", 16), ("weight_b", 16), ("offset_c", 16)]
+              ("lock_shift", 3), ("weight_a", 16), ("weight_b", 16), ("offset_c", 16)]
 
     def __init__(self, **values):
         for name, _ in self.FIELDS:
@@ -98,6 +102,12 @@ class CarrierStage:
         self.banks = [Bank(), Bank()]
         self.events = {}
         self.cycle = 0
+        self.epochs = [0, 0]
+        self.relocked = [-1, -1]
+        self.last_symbol = [None, None]
+        self.coverage = {"uncounted": 0, "relock_meet": 0, "after_relock": 0,
+                         "relock_opening": 0, "lock_flip": 0, "shift_5": 0, "shift_10": 0,
+                         "shift_clamped": 0}
 
     def schedule(self, cycle, event):
         self.events.setdefault(cycle, []).append(event)
@@ -124,6 +134,7 @@ class CarrierStage:
         next_states = [dict(bank.state) for bank in banks]
         start = inputs["blk_start"]
         tag = inputs["blk_tag"]
+        relock = start and inputs["load_relock"]
         if start and inputs["load"]:
             next_states[tag] = dict(inputs["load_state"])
 
@@ -132,16 +143,20 @@ class CarrierStage:
             opens = start and tag == sym_tag
             state = inputs["load_state"] if (opens and inputs["load"]) else banks[sym_tag].state
             limit = inputs["load_table"].lock_limit if opens else banks[sym_tag].table.lock_limit
-            locked = int(state["lock_metric"] < limit)
+            metric = LOCK_METRIC_RESET if (opens and relock) else state["lock_metric"]
+            locked = int(metric < limit)
+            self.count_flip(sym_tag, opens and (inputs["load"] or relock), limit, locked)
+            if opens and relock and locked != int(state["lock_metric"] < limit):
+                self.coverage["relock_opening"] += 1
             z_i, z_q = derotate(inputs["sym_i"], inputs["sym_q"], state["phase"])
             mag8, mag, theta = cordic(z_i, z_q)
             next_states[sym_tag]["phase"] = wrap(next_states[sym_tag]["phase"] + state["freq"], 16)
             self.schedule(t + MAG_CYCLE, ("mag", sym_tag, locked, mag))
-            self.schedule(t + LEVEL_CYCLE, ("level", sym_tag, mag8, theta))
+            self.schedule(t + LEVEL_CYCLE, ("level", sym_tag, mag8, theta, t))
 
         for event in pending:
             if event[0] == "level":
-                _, sym_tag, mag8, theta = event
+                _, sym_tag, mag8, theta, born = event
                 bank = banks[sym_tag]
                 level = bank.state["level"]
                 m = rhu(mag8, 2)
@@ -153,22 +168,43 @@ class CarrierStage:
                 if bank.table.rings >= 3 and m >= thr1:
                     ring = 2
                 next_states[sym_tag]["level"] = level + rhu(m - level, 6)
-                self.schedule(t + FOLD_CYCLE - LEVEL_CYCLE, ("fold", sym_tag, ring, theta))
+                self.schedule(t + FOLD_CYCLE - LEVEL_CYCLE, ("fold", sym_tag, ring, theta, born))
             elif event[0] == "fold":
-                _, sym_tag, ring, theta = event
+                _, sym_tag, ring, theta, born = event
                 table = banks[sym_tag].table
-                error = swrap(theta * table.points(ring) - table.offset(ring), 16)
+                points = table.points(ring)
+                error = swrap(theta * points - table.offset(ring), 16)
                 bank = banks[sym_tag]
                 corrections = (rhu(error, bank.ckp + 2), rhu(error, bank.cki + 8))
-                self.schedule(t + CORRECTION_CYCLE - FOLD_CYCLE, ("correct", sym_tag, error, corrections))
+                self.schedule(t + CORRECTION_CYCLE - FOLD_CYCLE,
+                              ("correct", sym_tag, error, points != 0, corrections, born))
             elif event[0] == "correct":
-                _, sym_tag, error, (phase_delta, freq_delta) = event
+                _, sym_tag, error, counts, (phase_delta, freq_delta), born = event
                 bank = banks[sym_tag]
                 state = next_states[sym_tag]
                 state["phase"] = wrap(state["phase"] + phase_delta, 16)
                 state["freq"] = wrap(state["freq"] + freq_delta, 16)
                 metric = state["lock_metric"]
-                state["lock_metric"] = metric + rhu(abs(error) - metric, 5)
+                moved = metric + rhu(abs(error) - metric, lock_shift(bank.table.lock_shift))
+
+                # Leave the metric to the relock when both meet in the switch cycle
+                if relock and tag == sym_tag:
+                    if counts and moved != metric:
+                        self.coverage["relock_meet"] += 1
+                elif counts:
+                    state["lock_metric"] = moved
+                    if moved != metric:
+                        self.count_shift(bank.table.lock_shift)
+                        if born < self.relocked[sym_tag]:
+                            self.coverage["after_relock"] += 1
+                elif moved != metric:
+                    self.coverage["uncounted"] += 1
+
+        if relock:
+            next_states[tag]["lock_metric"] = LOCK_METRIC_RESET
+            self.relocked[tag] = t
+        if start and (inputs["load"] or relock):
+            self.epochs[tag] += 1
 
         if start:
             banks[tag].ckp = inputs["load_ckp"]
@@ -181,32 +217,57 @@ class CarrierStage:
         self.cycle += 1
         return outputs
 
+    def count_shift(self, field):
+        if field == 0:
+            self.coverage["shift_5"] += 1
+        elif field == 5:
+            self.coverage["shift_10"] += 1
+        elif field > 5:
+            self.coverage["shift_clamped"] += 1
 
-def random_table(rng):
+    def count_flip(self, tag, fresh, limit, locked):
+        """Count a lock flag that differs from the bank's last symbol under the same limit."""
+        epoch = self.epochs[tag] + (1 if fresh else 0)
+        last = self.last_symbol[tag]
+        if last is not None and last == (epoch, limit, 1 - locked):
+            self.coverage["lock_flip"] += 1
+        self.last_symbol[tag] = (epoch, limit, locked)
+
+
+def random_table(rng, near_limit=False):
     rings = rng.choice([1, 2, 3, 3, 0])
+    if near_limit:
+        lock_limit = LOCK_METRIC_RESET + rng.choice([0, 1, rng.randrange(-40, 41)])
+    else:
+        lock_limit = rng.choice([rng.randrange(1 << 16), 0, 0xFFFF, 3000, LOCK_METRIC_RESET])
     return Table(
         rings=rings,
-        points0=rng.choice([4, 8, 12, 1, rng.randrange(32)]),
-        points1=rng.choice([12, 16, rng.randrange(32)]),
-        points2=rng.choice([16, 20, rng.randrange(32)]),
+        points0=rng.choice([4, 8, 12, 1, 0, 0, rng.randrange(32)]),
+        points1=rng.choice([12, 16, 0, rng.randrange(32)]),
+        points2=rng.choice([16, 20, 0, rng.randrange(32)]),
         offset0=rng.randrange(1 << 16),
         offset1=rng.randrange(1 << 16),
         offset2=rng.randrange(1 << 16),
         ratio0=rng.choice([rng.randrange(14000, 30000), rng.randrange(1 << 16)]),
         ratio1=rng.choice([rng.randrange(30000, 50000), rng.randrange(1 << 16)]),
-        lock_limit=rng.choice([rng.randrange(1 << 16), 0, 0xFFFF, 3000]),
+        lock_limit=lock_limit,
+        lock_shift=rng.choice([0, 0, 5, rng.randrange(8)]),
         weight_a=rng.randrange(1 << 16),
         weight_b=rng.randrange(1 << 16),
         offset_c=rng.randrange(1 << 16),
     )
 
 
-def random_state(rng):
+def random_state(rng, limit=None):
+    if limit is None or rng.random() < 0.3:
+        metric = rng.randrange(1 << 16)
+    else:
+        metric = wrap(limit + rng.randrange(-40, 41), 16)
     return {
         "phase": rng.randrange(1 << 16),
         "freq": rng.choice([rng.randrange(1 << 16), rng.randrange(-300, 300) & 0xFFFF]),
         "level": rng.choice([rng.randrange(1 << 16), rng.randrange(2000, 12000)]),
-        "lock_metric": rng.randrange(1 << 16),
+        "lock_metric": metric,
     }
 
 
@@ -227,7 +288,7 @@ def random_symbol(rng, carrier):
 
 def blank_inputs():
     return {
-        "blk_start": 0, "blk_tag": 0, "load": 0,
+        "blk_start": 0, "blk_tag": 0, "load": 0, "load_relock": 0,
         "load_state": {"phase": 0, "freq": 0, "level": 0, "lock_metric": 0},
         "load_ckp": 0, "load_cki": 0, "load_table": Table(),
         "sym_valid": 0, "sym_tag": 0, "sym_i": 0, "sym_q": 0,
@@ -238,12 +299,15 @@ def build(blocks, seed):
     """Run the context control of two banks over a random block sequence."""
     rng = random.Random(seed)
     carriers = {}
+    # Odd carriers keep their lock limit near its reset value, so that the flag flips
     for name in range(5):
+        near_limit = name % 2 == 1
         carriers[name] = {
             "amplitude": rng.choice([300, 700, 1500]),
             "rotation": rng.random(),
             "drift": rng.uniform(-0.002, 0.002),
-            "table": random_table(rng),
+            "near_limit": near_limit,
+            "table": random_table(rng, near_limit),
             "ckp": rng.randrange(8),
             "cki": rng.randrange(8),
             "saved": None,
@@ -253,7 +317,7 @@ def build(blocks, seed):
     live = 0
     cycles = []
     coverage = {"load": 0, "keep": 0, "keep_other": 0, "empty": 0, "opening_symbol": 0,
-                "symbols": 0, "meet": 0}
+                "symbols": 0, "meet": 0, "relock_keep": 0, "relock_load": 0}
     correction_cycles = set()
     previous = None
 
@@ -279,9 +343,15 @@ def build(blocks, seed):
             coverage["load"] += 1
         config = carriers[carrier]
         if rng.random() < 0.1:
-            config["table"] = random_table(rng)
+            config["table"] = random_table(rng, config["near_limit"])
             config["ckp"] = rng.randrange(8)
             config["cki"] = rng.randrange(8)
+
+        # Relock now and then, and often where a correction lands in the switch cycle
+        landing = (len(cycles), tag) in correction_cycles
+        relock = int(rng.random() < (0.6 if landing and not load else 0.12))
+        if relock:
+            coverage["relock_load" if load else "relock_keep"] += 1
 
         spacing = rng.choice([16, 16, 16, 17, 20, 30])
         symbol_slots = set()
@@ -303,12 +373,13 @@ def build(blocks, seed):
                 saved = config["saved"]
                 if load:
                     if saved is None:
-                        saved = random_state(rng) if rng.random() < 0.7 else \
+                        limit = config["table"].lock_limit if config["near_limit"] else None
+                        saved = random_state(rng, limit) if rng.random() < 0.7 else \
                             {"phase": 0, "freq": 0, "level": 0, "lock_metric": LOCK_METRIC_RESET}
                     inputs["load_state"] = dict(saved)
                 else:
                     inputs["load_state"] = random_state(rng)
-                inputs.update(blk_start=1, blk_tag=tag, load=load,
+                inputs.update(blk_start=1, blk_tag=tag, load=load, load_relock=relock,
                               load_ckp=config["ckp"], load_cki=config["cki"],
                               load_table=config["table"])
                 resident[tag] = carrier
@@ -330,12 +401,14 @@ def build(blocks, seed):
     for _ in range(16):
         inputs = blank_inputs()
         cycles.append((inputs, stage.step(inputs)))
+    coverage.update(stage.coverage)
     return cycles, coverage
 
 
 def stimulus_line(inputs):
     return " ".join([
         f"{inputs['blk_start']:x}", f"{inputs['blk_tag']:x}", f"{inputs['load']:x}",
+        f"{inputs['load_relock']:x}",
         f"{packed_state(inputs['load_state']):016x}",
         f"{inputs['load_ckp']:x}", f"{inputs['load_cki']:x}",
         f"{inputs['load_table'].packed():041x}",
@@ -368,7 +441,9 @@ def main():
     print(f"carrier vectors: {len(cycles)} cycles, seed {args.seed}")
     for name, count in coverage.items():
         print(f"  {name:16s} {count}")
-    for name in ("load", "keep", "keep_other", "empty", "opening_symbol", "meet"):
+    for name in ("load", "keep", "keep_other", "empty", "opening_symbol", "meet", "relock_keep",
+                 "relock_load", "relock_meet", "after_relock", "relock_opening", "uncounted",
+                 "lock_flip", "shift_5", "shift_10", "shift_clamped"):
         if coverage[name] == 0:
             raise SystemExit(f"carrier vectors: no case of {name}, pick another seed")
 

@@ -9,6 +9,7 @@ module lane_context_tb;
     carrier_mode_t mode;
     logic [15:0]   required;
     bit            restart;
+    bit            relock;
   } block_t;
 
   logic        clk = 1'b0;
@@ -68,6 +69,8 @@ module lane_context_tb;
   bit            enabled        [64];
   bit            context_seen   [64];
   bit            restart_pending[64];
+  bit            relock_pending [64];
+  int            relocks_on_enable;
   carrier_mode_t mode_of        [64];
   logic [15:0]   required_of    [64];
   int            stream_cycle;
@@ -93,6 +96,12 @@ module lane_context_tb;
         4'd0: begin
           carrier                   = int'(word[26:21]);
           length                    = word[16:12] < 4 ? 5'd4 : word[16:12] > 16 ? 5'd16 : word[16:12];
+          if (word[19:17] != mode_of[carrier].constellation) begin
+            relock_pending[carrier] = 1'b1;
+          end else if (word[20] && !enabled[carrier]) begin
+            relock_pending[carrier] = 1'b1;
+            relocks_on_enable++;
+          end
           enabled[carrier]          = word[20];
           restart_pending[carrier]  = 1'b1;
           mode_of[carrier]          = {word[19:17], length, word[11:0]};
@@ -113,7 +122,9 @@ module lane_context_tb;
         block.mode      = mode_of[carrier];
         block.required  = required_of[carrier];
         block.restart   = restart_pending[carrier];
+        block.relock    = relock_pending[carrier];
         restart_pending[carrier] = 1'b0;
+        relock_pending[carrier]  = 1'b0;
         context_seen[carrier]    = 1'b1;
         timing_blocks.push_back(block);
         carrier_blocks.push_back(block);
@@ -200,6 +211,7 @@ module lane_context_tb;
       7: table_model[index].ratio0     = 16'(value);
       8: table_model[index].ratio1     = 16'(value);
       9: table_model[index].lock_limit = 16'(value);
+      13: table_model[index].lock_shift = 3'(value);
       default: ;
     endcase
   endtask
@@ -218,6 +230,10 @@ module lane_context_tb;
   int             loads_from_save;
   int             keeps;
   int             restarts;
+  int             relocks_kept;
+  int             relocks_loaded;
+  int             relock_meets;
+  int             relock_bank = -1;
 
   function automatic timing_state_t timing_reset();
     timing_state_t state;
@@ -271,10 +287,18 @@ module lane_context_tb;
     end
   end
 
-  // Carrier switch
+  // Carrier switch. A relock leaves lock_metric at its reset value after
+  // the switch cycle, even where a correction lands in that cycle.
   always @(posedge clk) begin
-    block_t block;
-    int     tag;
+    block_t         block;
+    int             tag;
+    carrier_state_t relocked;
+    if (rst_n && relock_bank >= 0) begin
+      relocked = relock_bank ? dut.carrier_bank1 : dut.carrier_bank0;
+      check(relocked.lock_metric == LOCK_METRIC_RESET,
+            $sformatf("lock metric %h after the relock, expected %h", relocked.lock_metric, LOCK_METRIC_RESET));
+    end
+    relock_bank = -1;
     if (rst_n && dut.carrier_start) begin
       check(carrier_blocks.size() > 0, "carrier switch without a block");
       if (carrier_blocks.size() > 0) begin
@@ -284,10 +308,25 @@ module lane_context_tb;
               $sformatf("carrier gains of carrier %0d", block.carrier));
         check(dut.carrier_table == table_model[block.mode.constellation],
               $sformatf("constellation entry of carrier %0d", block.carrier));
+        check(dut.carrier_relock == block.relock,
+              $sformatf("carrier relock %0d of carrier %0d, expected %0d", dut.carrier_relock,
+                        block.carrier, block.relock));
+        if (block.relock) begin
+          relock_bank = tag;
+        end
         if (carrier_owner[0] == block.carrier || carrier_owner[1] == block.carrier) begin
           check(carrier_owner[tag] == block.carrier && !dut.carrier_load,
                 $sformatf("carrier bank kept for carrier %0d", block.carrier));
+          if (block.relock) begin
+            relocks_kept++;
+            if (dut.u_carrier.error_valid && int'(dut.u_carrier.error_tag) == tag && dut.u_carrier.error_counts) begin
+              relock_meets++;
+            end
+          end
         end else begin
+          if (block.relock) begin
+            relocks_loaded++;
+          end
           check(tag != carrier_live && dut.carrier_load,
                 $sformatf("carrier bank loaded for carrier %0d", block.carrier));
           if (carrier_saved.exists(block.carrier)) begin
@@ -445,6 +484,34 @@ module lane_context_tb;
     block_at_spacing(2, 16);
   endtask
 
+  // Back-to-back blocks of one carrier with a new constellation between them,
+  // so that the last corrections of a block land around the next switch cycle
+  task automatic run_relock_behind_corrections();
+    $display("lane_context: relock in a kept bank behind the last block's corrections");
+    for (int gap = 0; gap < 6; gap++) begin
+      send_block(3, 16);
+      send(mode_word(3, 1'b1, 3 + gap % 2, 4, 2, 2, 2, 2));
+      idle(gap);
+    end
+    block_at_spacing(3, 16);
+  endtask
+
+  // Mode words that keep the constellation restart the integration only,
+  // and enabling a disabled carrier starts its lock again
+  task automatic run_relock_rules();
+    $display("lane_context: relock on a new constellation or on enable only");
+    send(mode_word(5, 1'b1, 5, 6, 1, 2, 3, 4));
+    block_at_spacing(5, 16);
+    send(mode_word(5, 1'b1, 5, 7, 4, 3, 2, 1));
+    block_at_spacing(5, 16);
+    send(mode_word(5, 1'b0, 5, 7, 4, 3, 2, 1));
+    idle(16);
+    send_block(5, 16);
+    send(mode_word(5, 1'b1, 5, 7, 4, 3, 2, 1));
+    block_at_spacing(5, 16);
+    block_at_spacing(5, 16);
+  endtask
+
   task automatic run_config_burst();
     $display("lane_context: configuration burst around blocks");
     for (int k = 0; k < 24; k++) begin
@@ -572,6 +639,7 @@ module lane_context_tb;
       for (int f = 0; f < 10; f++) begin
         write_table(e, f, e * 1000 + f * 17 + 3);
       end
+      write_table(e, 13, e);
     end
     configure(0, 10);
     idle(20);
@@ -585,6 +653,8 @@ module lane_context_tb;
     run_config_near_starts();
     send(mode_word(3, 1'b1, 3, 4, 2, 2, 2, 2));
     run_sequence("restart in a kept bank", '{3, 3}, 16);
+    run_relock_behind_corrections();
+    run_relock_rules();
     run_config_burst();
     run_config_backlog();
     run_malformed();
@@ -607,8 +677,12 @@ module lane_context_tb;
           $sformatf("context save writes %0d for %0d evictions", context_saves, evictions));
     check(moment_saves == 3 * evictions,
           $sformatf("moment save writes %0d for %0d evictions", moment_saves, evictions));
+    check(relocks_kept > 0 && relocks_loaded > 0 && relocks_on_enable > 0, "relocks in kept and loaded banks and on enable");
+    check(relock_meets > 0, "a correction in the switch cycle of a relocking kept bank");
     $display("lane_context: %0d blocks, %0d evictions, %0d loads from saved state, %0d kept, %0d restarts",
              blocks_started, evictions, loads_from_save, keeps, restarts);
+    $display("lane_context: %0d relocks in a kept bank, %0d of them with a correction, %0d in a loaded bank, %0d on enable",
+             relocks_kept, relock_meets, relocks_loaded, relocks_on_enable);
     $display("lane_context: %0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("BENCH PASS");
