@@ -753,6 +753,56 @@ corner, which gives the hold time that their data and mask pins need. Where
 the nearest tap is too early, delay cells between the tap and the SRAM's
 clock buffer make up the difference.
 
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are instances of ``clock_gate``, which wraps the kit's
+``sg13g2_slgcp_1``. A gate's enable is a signal that the logic already has.
+Most gates hold registers that load only while that enable is high, so the
+gate does not change what they hold. The lane input, lane datapath and
+estimator datapath gates stop whole pipelines, and stay open until the last
+valid sample or record has left them. The SRAM wrapper clocks its read data
+flops only in the cycle after an access, because the macro output changes
+only after an enabled edge. ``scan_en`` opens every gate, so that the flops
+behind them shift in scan mode.
+
+The register groups below, of more than 32 flops each, stay on the
+free-running clock. Synchronizers and smaller control registers are not
+gated either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - reason
+   * - pass-through stages (``west``, ``wb_out``)
+     - 272
+     - It loads every cycle and has no valid.
+   * - lane input port (``port_valid``, ``port_data``, ``repeat_valid``)
+     - 35 a lane
+     - Its only enable would be ``chan_valid``, straight from the port and
+       high in nearly every cycle under load. ``port_valid`` also opens the
+       lane's input gate.
+   * - decoder input (``entry_valid``, ``entry``, ``request``,
+       ``malformed_lane``, ``dropped_lane``)
+     - ``48 * LANES + 1``
+     - It loads every cycle. The lane counts are copied every cycle, and no
+       enable exists.
+   * - decoder table broadcast (``tab_we``, ``tab_index``, ``tab_field``,
+       ``tab_value``)
+     - ``24 * LANES``
+     - It loads every cycle. A lane's table takes the value only with
+       ``tab_we``.
+   * - estimator issue control (``waiting``, ``last_lane``,
+       ``granted_last``, ``valid``)
+     - 32 at two lanes, 35 at four
+     - ``valid`` shifts every cycle and is the enable of the estimator's
+       datapath gate.
+
+``runs/clock_gating.rst`` gives the share of flops behind a gate in each
+unit.
+
 Floorplan
 ---------
 

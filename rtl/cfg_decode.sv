@@ -4,6 +4,7 @@ module cfg_decode #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic [LANES-1:0]           glob_valid,
   input  logic [LANES-1:0][30:0]     glob_word,
   input  logic [LANES-1:0][7:0]      malformed_count,
@@ -71,15 +72,33 @@ module cfg_decode #(
       tab_index <= '0;
       tab_field <= '0;
       tab_value <= '0;
-      weight_a <= '0;
-      weight_b <= '0;
-      offset_c <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         tab_we[lane] <= entry_valid[lane];
         tab_index[lane] <= entry[lane].index;
         tab_field[lane] <= entry[lane].field;
         tab_value[lane] <= entry[lane].value;
+      end
+    end
+  end
+
+  // Estimator constants, clocked only in a cycle with an entry
+  logic constants_clk;
+
+  clock_gate u_constants_gate (
+    .clk      (clk),
+    .enable   (|entry_valid),
+    .scan_en  (scan_en),
+    .gated_clk(constants_clk)
+  );
+
+  always_ff @(posedge constants_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_a <= '0;
+      weight_b <= '0;
+      offset_c <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
         if (entry_valid[lane]) begin
           case (entry[lane].field)
             4'd10: weight_a[entry[lane].index] <= entry[lane].value;

@@ -137,6 +137,7 @@ module esno #(
   cfg_decode #(.LANES(LANES)) u_cfg_decode (
     .clk                  (clk_smp),
     .rst_n                (smp_rst_n),
+    .scan_en              (scan_en),
     .glob_valid           (glob_valid),
     .glob_word            (glob_word),
     .malformed_count      (malformed_count),

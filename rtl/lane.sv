@@ -191,6 +191,7 @@ module lane
 
   sram_256x64 u_context_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (context_enable),
     .write     (context_write),
     .address   (context_address),
@@ -201,6 +202,7 @@ module lane
 
   sram_256x64 u_moment_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (moment_enable),
     .write     (moment_write),
     .address   (moment_address),
@@ -319,6 +321,7 @@ module lane
   record_queue u_records (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (stage_rec_valid),
     .in_record (lane_rec),
     .out_valid (rec_valid),

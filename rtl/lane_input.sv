@@ -222,7 +222,16 @@ module lane_input (
   end
 
   // Per-carrier flags, in stream order with the blocks
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign flags_update = accept_first | (carrier_word & cfg_ready);
+
+  clock_gate u_flags_gate (
+    .clk      (clk),
+    .enable   (flags_update),
+    .scan_en  (scan_en),
+    .gated_clk(flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled        <= '0;
       context_valid  <= '0;

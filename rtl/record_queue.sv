@@ -2,6 +2,7 @@
 module record_queue (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                in_valid,
   input  esno_pkg::record_t   in_record,
   output logic                out_valid,
@@ -24,8 +25,6 @@ module record_queue (
       valid      <= '0;
       read_slot  <= 1'b0;
       write_slot <= 1'b0;
-      entry[0]   <= '0;
-      entry[1]   <= '0;
     end else begin
       if (take) begin
         valid[read_slot] <= 1'b0;
@@ -33,10 +32,32 @@ module record_queue (
       end
       if (put) begin
         valid[write_slot] <= 1'b1;
-        entry[write_slot] <= in_record;
         write_slot        <= ~write_slot;
       end
     end
+  end
+
+  // Store each entry behind its own clock gate
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    logic              entry_clk;
+    esno_pkg::record_t held;
+
+    clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (put && write_slot == 1'(slot)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= in_record;
+      end
+    end
+
+    assign entry[slot] = held;
   end
 
   assign out_valid  = valid[read_slot];

@@ -67,18 +67,33 @@ module report #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
+    end else begin
+      if (take_marker) begin
+        pending <= 1'b1;
+      end else if (start_packet) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (take_marker),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_dropped_results <= '0;
       header_dropped_config <= '0;
       header_malformed <= '0;
     end else begin
-      if (take_marker) begin
-        pending <= 1'b1;
-        header_dropped_results <= fifo_entry.dropped_results;
-        header_dropped_config <= fifo_entry.dropped_config;
-        header_malformed <= fifo_entry.malformed;
-      end else if (start_packet) begin
-        pending <= 1'b0;
-      end
+      header_dropped_results <= fifo_entry.dropped_results;
+      header_dropped_config <= fifo_entry.dropped_config;
+      header_malformed <= fifo_entry.malformed;
     end
   end
 
@@ -134,8 +149,6 @@ module report #(
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
       sram_address <= '0;
-      sram_half <= '0;
-      sram_upper <= 1'b0;
       read_pipe <= '0;
       read_flags[0] <= '0;
       read_flags[1] <= '0;
@@ -145,8 +158,6 @@ module report #(
       sram_write <= write_result;
       if (write_result) begin
         sram_address <= fifo_entry.carrier[8:1];
-        sram_half <= {fifo_entry.esno, fifo_entry.margin};
-        sram_upper <= fifo_entry.carrier[0];
       end else if (issue_read) begin
         sram_address <= 8'(word_address);
       end
@@ -157,8 +168,28 @@ module report #(
     end
   end
 
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (write_result),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_half <= '0;
+      sram_upper <= 1'b0;
+    end else begin
+      sram_half <= {fifo_entry.esno, fifo_entry.margin};
+      sram_upper <= fifo_entry.carrier[0];
+    end
+  end
+
   sram_256x64 u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),

@@ -1,6 +1,7 @@
 // Single-port SRAM, 256 words of 64 bits
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -33,8 +34,24 @@ module sram_256x64 (
     .A_BIST_BM  (64'd0)
   );
 
-  // Capture flop at the macro edge, no logic before it
+  // Capture flop at the macro edge, no logic before it. The macro output
+  // changes only after an enabled edge, so the capture is clocked in the
+  // cycle after each access alone.
+  logic accessed;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    accessed <= enable;
+  end
+
+  clock_gate u_capture_gate (
+    .clk      (clk),
+    .enable   (accessed),
+    .scan_en  (scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_data;
   end
 
