@@ -68,17 +68,19 @@ set_output_delay {*}$housekeeping_clock -max 2.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$housekeeping_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
-# Both resets assert at once and are released through synchronizers. Bound each to one sample
-# period and drop hold, because the port has no clock.
+# Both resets assert at once and are released through the five synchronizers that the ports drive.
+# Bound each port to one sample period at those synchronizers' reset pins and drop hold, because
+# the port has no clock. The release from each synchronizer onwards is timed as recovery and removal.
 set reset_ports [get_ports {rst_smp_n rst_hk_n}]
-set_max_delay 6.666 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set reset_synchronizers [get_pins {u_*reset*.u_sync.*/RESET_B}]
+set_max_delay 6.666 -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
+set_false_path -hold -from $reset_ports -to $reset_synchronizers
 
 # Clock domain crossings
-# The first stage of every two-flop synchronizer samples a Gray pointer bit of the other clock. Bound
-# each such path to one sample period, which keeps the skew between pointer bits under one cycle of
-# either clock, and drop hold.
-set synchronizer_inputs [get_pins -hierarchical {*.meta*/D}]
+# The first stage of each of the result FIFO's pointer synchronizers samples a Gray pointer bit of
+# the other clock. Bound each such path to one sample period, which keeps the skew between
+# pointer bits under one cycle of either clock, and drop hold.
+set synchronizer_inputs [get_pins -hierarchical {*g_sync*.meta*/D}]
 set_max_delay 6.666 -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 

@@ -66,16 +66,14 @@ set_output_delay {*}$housekeeping_clock -max 2.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$housekeeping_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
-# Both resets assert at once and are released through synchronizers. Bound each to one shift
-# period and drop hold, because the port has no clock.
-set reset_ports [get_ports {rst_smp_n rst_hk_n}]
-set_max_delay 40.0 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# Hold both resets released. Scan mode bypasses the reset synchronizers, so each reset port reaches
+# the flops that it resets directly and would clear the chains during shift.
+set_case_analysis 1 [get_ports {rst_smp_n rst_hk_n}]
 
 # Clock domain crossings
-# The first stage of every two-flop synchronizer samples a Gray pointer bit of the other clock. Bound
-# each such path to one shift period and drop hold.
-set synchronizer_inputs [get_pins -hierarchical {*.meta*/D}]
+# The first stage of each of the result FIFO's pointer synchronizers samples a Gray pointer bit of
+# the other clock. Bound each such path to one shift period and drop hold.
+set synchronizer_inputs [get_pins -hierarchical {*g_sync*.meta*/D}]
 set_max_delay 40.0 -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 

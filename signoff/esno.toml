@@ -131,7 +131,7 @@ reason = "the scan flops are swapped in and stitched after the floorplan, so the
 
 # Clock domain crossings
 # clk_smp and clk_hk are asynchronous. Results cross in the result FIFO (specification, section
-# "Result FIFO"); each reset is asserted at once and released through a two-flop synchronizer in
+# "Clocking"); each reset is asserted at once and released through a two-flop synchronizer in
 # every domain that it resets.
 [[crossing]]
 scheme = "synchroniser"
