@@ -27,7 +27,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl f
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place cts route gds final views timing gate unit early signoff feed-points check-floorplan check-route ci clean FORCE
+.PHONY: all synth floorplan place cts route gds final views views-commit view-timing timing gate unit early signoff feed-points check-floorplan check-route ci clean FORCE
 all: place
 
 # SRAM views for the flow
@@ -144,17 +144,20 @@ gds final: $(BUILD_DIR)/final.gds
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own, so that no other corner's
-# clock-to-output leaks into it.
+# clock-to-output leaks into it. Each reads the routed layout's parasitics with the wire capacitance
+# of its corner, 12% above nominal at slow and 12% below at fast, as the sign-off's corners take it.
 VIEWS := $(BUILD_DIR)/views
 CELL_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_LIB_slow := $(word 1,$(SRAM_LIBS))
 SRAM_LIB_fast := $(word 2,$(SRAM_LIBS))
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
 
-$(VIEWS)/esno_%.lib: $(BUILD_DIR)/final.gds flow/views.tcl
+$(VIEWS)/esno_%.lib $(VIEWS)/esno_%_clocks.tcl: $(BUILD_DIR)/final.gds $(SRAM_LIBS) $(FUNC_SDC) flow/views.tcl
 	mkdir -p $(VIEWS)
 	CELL_LIB=$(CELL_LIB_$*) SRAM_LIB=$(SRAM_LIB_$*) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) \
-		LAYOUT_DB=$(BUILD_DIR)/final.odb LAYOUT_SPEF=$(BUILD_DIR)/final.spef \
+		LAYOUT_DB=$(BUILD_DIR)/final.odb LAYOUT_SPEF=$(BUILD_DIR)/final.spef VIEW_CAP_SCALE=$(CAP_SCALE_$*) \
 		$(VIEW_COMMAND) > $(VIEWS)/esno_$*.log 2>&1 || { tail -20 $(VIEWS)/esno_$*.log; exit 1; }
 
 $(VIEWS)/esno.lef: $(VIEWS)/esno_slow.lib
@@ -170,8 +173,52 @@ $(VIEWS)/%.sdc: constraints/%.sdc $(BUILD_DIR)/final.gds flow/write_sdc.tcl
 	! grep -n "sdc.tcl\|at_mean_arrival" $@.tmp
 	mv $@.tmp $@
 
-views: $(VIEWS)/esno.lef $(VIEWS)/esno_slow.lib $(VIEWS)/esno_fast.lib $(VIEWS)/esno.v $(VIEWS)/esno.spef \
-	$(VIEWS)/esno_func.sdc $(VIEWS)/esno_shift.sdc
+VIEW_FILES := $(VIEWS)/esno.lef $(VIEWS)/esno_slow.lib $(VIEWS)/esno_fast.lib $(VIEWS)/esno_slow_clocks.tcl \
+	$(VIEWS)/esno_fast_clocks.tcl $(VIEWS)/esno.v $(VIEWS)/esno.spef $(VIEWS)/esno_func.sdc $(VIEWS)/esno_shift.sdc
+BLOCKED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+# Check that the abstract blocks Metal1 to TopMetal1 and leaves TopMetal2 to the chip
+views: $(VIEW_FILES)
+	test "$$(awk '/^  OBS/ { blocked = 1 } blocked && $$1 == "LAYER" { print $$2 }' $(VIEWS)/esno.lef | xargs)" = "$(BLOCKED_LAYERS)"
+	! grep -n "TopMetal2" $(VIEWS)/esno.lef
+
+# Copy the LEF and Liberty views into views/ for a commit
+# The sign-off compares the committed copies with the ones that make views builds.
+COMMITTED_VIEWS ?= views
+
+views-commit: views
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS)/esno.lef $(VIEWS)/esno_slow.lib $(VIEWS)/esno_fast.lib $(COMMITTED_VIEWS)/
+
+# Port timing of the committed Liberty views against the flat sign-off
+# Every mode is timed at both corners. A port fails where the view misses its budget, or where the view's
+# slack is more than VIEW_TOLERANCE_NS better than the flat run's. The tolerance covers the difference
+# between the two extractions, which reached 0.07 ns on the channelizer inputs at the slow corner.
+VIEW_TOLERANCE_NS := 0.1
+VIEW_TIMING_COMMAND ?= sta -no_splash -exit scripts/view_timing.tcl
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+VIEW_TIMING := $(BUILD_DIR)/view_timing
+
+view-timing: $(VIEWS)/esno_slow_clocks.tcl $(VIEWS)/esno_fast_clocks.tcl scripts/view_timing.tcl
+	rm -rf $(VIEW_TIMING)
+	mkdir -p $(VIEW_TIMING)
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			if [ $$corner = slow ]; then cell_lib=$(CELL_LIB_slow); flat_corner=$(FLAT_CORNER_slow); \
+			else cell_lib=$(CELL_LIB_fast); flat_corner=$(FLAT_CORNER_fast); fi; \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner FLAT_CORNER=$$flat_corner VIEW_LIB=$(COMMITTED_VIEWS)/esno_$$corner.lib \
+				CELL_LIB=$$cell_lib CLOCK_ARRIVAL=$(VIEWS)/esno_$${corner}_clocks.tcl MODE_SDC=constraints/esno_$$mode.sdc \
+				SIGNOFF_TIMING=$(SIGNOFF_OUT)/esno/timing VIEW_TOLERANCE_NS=$(VIEW_TOLERANCE_NS) \
+				VIEW_WORK=$(VIEW_TIMING)/$${mode}_$$corner \
+				$(VIEW_TIMING_COMMAND) > $(VIEW_TIMING)/$${mode}_$$corner.log 2>&1 || failed=1; \
+			grep -E "^View timing|^FAIL|^Error" $(VIEW_TIMING)/$${mode}_$$corner.log | head -20 || true; \
+		done; \
+	done; \
+	cat $(VIEW_TIMING)/*_*/ports.txt 2>/dev/null | awk 'NR == 1 || $$1 != "mode"' > $(VIEW_TIMING)/ports.txt; \
+	cat $(VIEW_TIMING)/ports.txt; \
+	test $$failed -eq 0
 
 # Routed design against the CI rules
 # Constraints of every mode, endpoints, SRAMs, supplies, wiring, router markers and slack, with
@@ -206,9 +253,9 @@ feed-points: $(BUILD_DIR)/final.def scripts/feed_points.py
 	python3 scripts/feed_points.py --def $< --config $(SIGNOFF_CONFIG) --check
 
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
-	$(MAKE) --no-print-directory feed-points
+	$(MAKE) --no-print-directory feed-points views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check-route equivalence scan-check xcheck
+	$(MAKE) --no-print-directory check-route equivalence scan-check xcheck view-timing
 
 # Unit testbenches of the stages, the queues, the estimator and the report unit
 UNIT_TESTS := carrier config_queue estimator lane_context moment report timing

@@ -6,91 +6,127 @@ instance of it between the channelizer to the north, the ADC interface to the
 west, the spectrum analyzer to the east and the housekeeping logic to the
 south. It runs on two asynchronous clocks, ``clk_smp`` at 150 MHz and
 ``clk_hk`` at 50 MHz, and holds ``2 * LANES + 1`` RM_IHPSG13_1P_256x64_c2_bm_bist
-SRAMs, five at the built size of two lanes. The behaviour at the ports is given in the
-interface description, and the algorithm, floorplan and clocking in the
-specification.
+SRAMs, five at the built size of two lanes. The behaviour at the ports is
+given in the interface description, and the algorithm, floorplan and clocking
+in the specification.
 
 Views
 -----
 
-The block is handed over as the views below. ``make views`` builds them
-from a clean checkout in ``build/esno/views/``: it runs the flow through
-routing and the GDS, then writes each Liberty model in a session of its own
-corner, so that no corner's delays leak into the other's.
+``make views`` builds every view from a clean checkout into
+``build/esno/views/``, running the flow through routing and the GDS first.
+The LEF and the two Liberty models are also committed in ``views/``:
+``make views-commit`` copies them there after a layout that changes them, and
+the sign-off fails when the committed copies differ from the ones just built.
+The GDS, the netlist and the SPEF are built and never committed.
 
-============== ================ ==========================================
-view           file             contents
-============== ================ ==========================================
-GDS            ``final.gds``    the routed block, SRAM and cell layouts
-                                merged (in ``build/esno/``)
-LEF            ``esno.lef``     outline, pins, supply straps and routing
-                                obstructions
-netlist        ``esno.v``       Verilog of the routed block, scan chains
-                                included
-constraints    ``esno_func.sdc``, one SDC per mode, written back against the
-               ``esno_shift.sdc`` final layout
-Liberty        ``esno_slow.lib``, the block's timing model at the slow corner
-               ``esno_fast.lib`` (1.08 V, 125 C) and the fast corner (1.32 V,
-                                -40 C)
-SPEF           ``esno.spef``    parasitics of the routed block
-============== ================ ==========================================
+=========== =============================== ========= ====================================
+view        file                            committed contents
+=========== =============================== ========= ====================================
+GDS         ``build/esno/final.gds``        no        routed block with the SRAM and cell
+                                                      layouts merged
+LEF         ``esno.lef``                    yes       outline, pins, supply straps, routing
+                                                      obstructions
+Liberty     ``esno_slow.lib``,              yes       timing model at the slow corner
+            ``esno_fast.lib``                         (1.08 V, 125 C) and the fast corner
+                                                      (1.32 V, -40 C)
+clocks      ``esno_slow_clocks.tcl``,       no        mean register clock arrival of each
+            ``esno_fast_clocks.tcl``                  clock at that corner
+netlist     ``esno.v``                      no        Verilog of the routed block, scan
+                                                      chains included
+SPEF        ``esno.spef``                   no        nominal parasitics of the routed block
+constraints ``esno_func.sdc``,              no        one SDC per mode, written back
+            ``esno_shift.sdc``                        against the final layout
+=========== =============================== ========= ====================================
 
-The Liberty models are written from the routed block with its extracted
-parasitics and without the board's driving cell, which would otherwise be
-counted into every arc. Use them for the chip-level paths to and from the
-block, and the netlist with SPEF where you time the chip flat. The port
-budgets in the SDC count from the registers' mean clock arrival, which the
-hand-off copy states as a reference pin on one register of that arrival.
+Each Liberty model is written in a session of its own corner, so that no
+other corner's clock-to-output leaks into it. It is written in functional mode
+from the routed layout's extracted parasitics, with the wire capacitance
+raised by 12% for the slow corner and lowered by 12% for the fast corner, and
+without the board's driving cell, which would otherwise be counted into every
+arc. Its checks and arcs include the block's own clock tree. Time it with
+propagated clocks. With ideal clocks the timer moves every check by the
+model's clock tree arcs a second time.
+
+Use the netlist with the SPEF and the mode's SDC where you time the chip flat.
+The hand-off SDC names the reference register of each port budget (see
+`Port budgets`_) as a pin, so it needs none of the sign-off's SDC procedures.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle twice as tall as it is wide, 1,549.28 um by
 3,096.92 um, with the core 10 um inside each edge. It was sized at RTL freeze
-from the measured cell area with scan flops, at 62% starting utilization.
-TopMetal2 over the block is free for your use.
+for 62% starting utilization. The LEF blocks Metal1 to Metal5 and TopMetal1
+over the whole outline and leaves TopMetal2 free for your routing and power.
+Every signal pin is a 0.20 um by 0.72 um shape at the edge. The coordinates
+below are pin centres from the lower left corner of the die, read from the
+LEF, which matches the final DEF pin for pin.
 
-===== ================================================ ==========================
-edge  pins                                             notes
-===== ================================================ ==========================
-north ``chan_valid``, ``chan_data``, ``clk_smp``,      ``clk_smp`` at the middle
-      ``rst_smp_n``
-west  ``wb_in``                                        in the corridor
-east  ``wb_out``                                       same heights as ``wb_in``
-south ``rpt_data``, ``rpt_valid``, ``rpt_ready``,      ``clk_hk`` at the middle
-      ``clk_hk``, ``rst_hk_n``, ``scan_en``,
-      ``scan_mode``, ``scan_in``, ``scan_out``
-===== ================================================ ==========================
+===== ======== ========================= ==========================================
+edge  layer    pins                      position along the edge
+===== ======== ========================= ==========================================
+north Metal4   ``rst_smp_n``             x = 764.64 um
+north Metal4   ``clk_smp``               x = 774.72 um
+north Metal4   ``chan_valid[1:0]``       x = 834.72 um and 1,181.76 um
+north Metal4   ``chan_data[63:0]``       x = 845.28 to 1,518.24 um
+west  Metal3,  ``wb_in[135:0]``          y = 649.74 to 763.14 um, 0.84 um apart,
+      Metal5                             even bits on Metal3, odd bits on Metal5
+east  Metal3,  ``wb_out[135:0]``         same heights and layers as ``wb_in``
+      Metal5
+south Metal4   ``rpt_ready``,            x = 270.24 um, 274.56 um
+               ``rpt_valid``
+south Metal4   ``rpt_data[63:0]``        x = 278.40 to 530.40 um
+south Metal4   ``clk_hk``                x = 774.72 um
+south Metal4   ``rst_hk_n``,             x = 784.80, 794.88, 804.48 um
+               ``scan_en``,
+               ``scan_mode``
+south Metal4   ``scan_in[15:0]``,        x = 59.04 to 1,489.92 um, spread along
+               ``scan_out[15:0]``        the edge in pairs
+===== ======== ========================= ==========================================
 
-The corridor is a band without macros between the lane 1 band and the
-shared band, where the pass-through bus crosses the block. Bit ``i`` of ``wb_out`` sits at
-the same height as bit ``i`` of ``wb_in``, so the bus keeps its bit order and
-height from one edge to the other. Pin positions and layers are in the LEF.
+The pass-through bus crosses the block in a band without macros between the
+lane 1 band and the shared band. Bit ``i`` of ``wb_out`` sits at exactly the
+height and on the layer of bit ``i`` of ``wb_in``, so you can route the bus
+straight through the block's edges. ``wb_out`` equals ``wb_in`` of exactly two
+``clk_smp`` cycles earlier. Both pipeline stages are cleared by ``rst_smp_n``.
 
-Port budgets
-------------
+Power
+-----
 
-The block is designed to the budgets below, taken from the specification's
-targets. The input and output delays are the chip's share of each path,
-measured from the clock edge at the block's clock pin, and the chip-level
-paths must fit them. Every input is assumed to be driven by an
-``sg13g2_buf_4`` and every output to see a load of 10 fF, and the SDC states
-both.
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, which are also its
+supply pins. They run north to south, 2.2 um wide, one strap of each net every
+75.6 um. The block routes its signals on Metal2 to Metal5 and uses Metal1,
+Metal5 and TopMetal1 for its grid. The SRAM array supply (``VDDARRAY``) is tied to ``VDD``
+inside the block.
 
-============================= ======= ================ ================
-ports                         clock   delay outside    left inside
-============================= ======= ================ ================
-``chan_valid``, ``chan_data`` clk_smp 2.7 ns input     3.77 ns
-``wb_in``                     clk_smp 3.3 ns input     3.17 ns
-``wb_out``                    clk_smp 3.0 ns output    3.47 ns
-``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output    11.4 ns
-``rpt_ready``                 clk_hk  8.0 ns input     11.4 ns
-============================= ======= ================ ================
+============= ========================== ===================================
+net           TopMetal1 straps at        your TopMetal2 straps must cross at
+============= ========================== ===================================
+``VDD``       x = 61.48 + 75.6 k um,     y = 75.6 + 302.4 k um,
+              k = 0 to 19                k = 0 to 9
+``VSS``       x = 23.68 + 75.6 k um,     y = 226.8 + 302.4 k um,
+              k = 0 to 20                k = 0 to 9
+============= ========================== ===================================
 
-The figures inside the block are the clock period less the outside delay and
-the setup uncertainty. ``wb_out`` equals ``wb_in`` of exactly two ``clk_smp``
-cycles earlier. The channelizer lanes have no backpressure, so a lane word is
-taken in every cycle in which its ``chan_valid`` bit is high.
+Run your TopMetal2 straps east to west over the block, each net every
+302.4 um or closer, and join every TopMetal1 strap of the same net where they
+cross. The block's IR-drop analysis feeds it at exactly those crossings, so its
+figure holds only for that pitch or a finer one. At a wider pitch the block's
+drop must be analyzed again.
+
+====== ========== ========== ========================== =====================
+rail   limit      block drop left to the chip's grid    run
+====== ========== ========== ========================== =====================
+VDD    3%         0.20%      2.80%                      whole sign-off run 11
+                                                        on commit ``29abc7c``
+VSS    3%         0.13%      2.87%                      whole sign-off run 11
+                                                        on commit ``29abc7c``
+====== ========== ========== ========================== =====================
+
+The drops of the block and of your grid add. The 3% per rail covers both, so
+your grid down to the block's TopMetal1 straps may drop at most what the
+table leaves.
 
 Clocks and modes
 ----------------
@@ -103,8 +139,8 @@ clk_hk  50 MHz    south, middle  0.6 ns            50 ps  25 MHz
 ======= ========= ============== ================= ====== ==========
 
 The two clocks are asynchronous to each other. Inside the block they meet only
-in the result FIFO (Gray pointers) and the reset synchronizers, and the SDC
-declares them asynchronous. There are no generated clocks. The block is timed
+in the result FIFO (Gray pointers) and the reset synchronizers, which the SDC
+bounds with maximum delays. There are no generated clocks. The block is timed
 in two modes, ``func`` and ``shift``, with one SDC each. Setup is checked at
 the slow corner and hold at the slow and fast corners.
 
@@ -114,51 +150,135 @@ Resets
 ``rst_smp_n`` and ``rst_hk_n`` are active low. Assertion is asynchronous, and
 release is synchronized to each reset's own clock inside the block, so you can
 drive them from any source. Each reset is also synchronized into the other
-domain. A reset of one domain alone is allowed while the other domain runs,
-and its outcome is given in the interface description, section Resets. The
-pass-through stages are cleared by ``rst_smp_n``.
+domain. A reset of one domain is allowed while the other domain runs. Its
+outcome at the ports is summarized below and given fully in the interface
+description, section "Resets".
 
-Note that a housekeeping reset drops ``rpt_valid`` at once, in the middle of a
-packet if one is being sent, so the receiver can see a partial packet.
+=============== ============================================================
+reset alone     seen at the ports
+=============== ============================================================
+``rst_smp_n``   ``chan_valid`` words are ignored while it is asserted and at
+                the first four ``clk_smp`` edges after its release. ``wb_out``
+                reads the cleared pipeline stages until new words pass. The
+                report unit finishes a packet in progress, and carriers then
+                read "no estimate" until they have new results.
+``rst_hk_n``    ``rpt_valid`` drops at once, in the middle of a packet if one
+                is being sent, so the receiver can see a partial packet.
+                ``rpt_valid`` stays low at the first three ``clk_hk`` edges
+                after the release. The lanes keep running, and results made
+                while it is asserted are dropped.
+=============== ============================================================
 
 Scan
 ----
 
-The block has full scan with 16 chains (``scan_in[15:0]``,
-``scan_out[15:0]``). Chains 0 to 14 are on ``clk_smp`` and chain 15 is on
-``clk_hk``, and no chain mixes clocks. ``scan_en`` selects shift, and the
-clock gates are held open while it is high. ``scan_mode`` bypasses the reset
-synchronizers, so both reset pins then reach the flops directly and must be
-held inactive during shift. Shift runs at 25 MHz on both clocks.
+The block has full scan with 16 chains, stitched by location after the first
+global placement. Every chain starts and ends near the south edge.
 
-The chains are inserted after synthesis. The RTL ties ``scan_out`` low, so use
-the netlist for any chip-level scan simulation. Chains 0 to 14 hold 1,330 or
-1,331 flops each and chain 15 holds 586, 20,546 in all. The SRAM BIST pins are tied inactive inside the
-block, so the SRAMs cannot be tested through their BIST from the chip.
+====== ============== ========= ===============================
+chains flops each     clock     ports
+====== ============== ========= ===============================
+0-14   1,330 or 1,331 clk_smp   ``scan_in[14:0]``, ``scan_out[14:0]``
+15     586            clk_hk    ``scan_in[15]``, ``scan_out[15]``
+====== ============== ========= ===============================
 
-Power
+The chains hold 20,546 flops in all, and no chain mixes clocks. ``scan_en``
+selects shift and holds every clock gate open. ``scan_mode`` is the test
+mode, and it bypasses the reset synchronizers, so both reset pins then reach
+the flops directly. Hold ``rst_smp_n`` and ``rst_hk_n`` high during shift,
+because a reset pulse would clear the chains. The shift-mode SDC holds them
+there by case analysis. Shift runs at 25 MHz on both clocks, and the tester's
+budget is 2 ns in and out on every scan port.
+
+The RTL ties ``scan_out`` low and gets its chains only in the layout, so use
+the netlist for any chip-level scan simulation.
+
+Port budgets
+------------
+
+The budgets below are the chip's share of each path. They count from the
+mean clock arrival at the block's registers, not from the edge at its clock
+pin. Every input is assumed to be driven by an ``sg13g2_buf_4`` and every
+output to see 10 fF, and the SDC states both. When you time the Liberty view,
+add the mean arrival of ``esno_CORNER_clocks.tcl`` to each input delay and
+subtract it from each output delay.
+
+======= ======== ======== ==============================
+clock   slow     fast     source
+======= ======== ======== ==============================
+clk_smp 1.734 ns 0.729 ns views of the run 11 layout
+clk_hk  1.854 ns 0.739 ns views of the run 11 layout
+clk_smp 1.835 ns 0.840 ns whole sign-off run 11 (flat)
+clk_hk  1.884 ns 0.779 ns whole sign-off run 11 (flat)
+======= ======== ======== ==============================
+
+The views take the flow's extraction scaled to each corner, while the
+sign-off extracts with its own rules, so the two arrivals differ by up to
+0.1 ns. Each is consistent with its own timing.
+
+``make view-timing`` times the committed Liberty views in a parent that
+holds only the block, with each mode's budgets, and compares every port with
+the flat sign-off. It fails where the view misses a budget, where a port has a
+path in the flat run and none in the view, or where the view's slack is more
+than 0.1 ns better than the flat run's. The figures below are the worst slack
+of each group in functional mode, from ``make view-timing`` on views built
+from the run 11 layout (commit ``29abc7c``), against that run's sign-off
+reports. Shift mode gives the same hold slack and 33.3 ns (``clk_smp``) or
+20 ns (``clk_hk``) more setup slack.
+
+============================= ======= ============== ========== ========= =========
+ports                         clock   budget         setup,     hold,     hold,
+                                                     slow       slow      fast
+============================= ======= ============== ========== ========= =========
+``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   2.075 ns   0.264 ns  0.066 ns
+``wb_in``                     clk_smp 3.3 ns input   1.954 ns   0.284 ns  0.087 ns
+``wb_out``                    clk_smp 3.0 ns output  2.094 ns   0.338 ns  0.088 ns
+``rpt_ready``                 clk_hk  8.0 ns input   5.604 ns   1.021 ns  0.359 ns
+``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  9.804 ns   0.255 ns  0.078 ns
+``scan_in``                   both    2.0 ns input   2.788 ns   0.302 ns  0.082 ns
+``scan_out``                  both    2.0 ns output  2.317 ns   0.245 ns  0.079 ns
+``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    4.022 ns   none      none
+                                      synchronizers
+============================= ======= ============== ========== ========= =========
+
+All minimum delays are 0 ns. The reset ports have no hold budget. Their bound
+is a maximum delay to the reset synchronizers that ignores clock latency.
+Against the flat run the view is at most 0.07 ns better at any port and up to
+0.40 ns worse, because the flat run credits the clock path that a register
+shares with the reference register, which the view cannot.
+
+SRAMs
 -----
 
-``VDD`` and ``VSS`` are vertical TopMetal1 straps, and these straps are the
-block's supply pins. You join them from your TopMetal2 straps. The block uses
-Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid.
-TopMetal2 belongs to the chip. The SRAM array supply (``VDDARRAY``) is tied to
-``VDD`` inside the block.
+Every SRAM is wrapped in ``sram_256x64``, which ties the macro's pins that
+the design does not use.
 
-The static IR-drop limit inside the block is 3% per rail. That limit is the
-block's share only. The drop in your grid up to the TopMetal1 straps adds to
-it, so the chip level must hold its own drop within its own share. The block's
-analysis places its feed points where your TopMetal2 straps are assumed to
-cross its TopMetal1 straps: east to west, one strap of each net every
-302.4 um (``VDD`` at 75.6 um above the die's lower edge and every 302.4 um
-from there, ``VSS`` 151.2 um above each ``VDD`` strap). If your straps are
-spaced wider than that, the block's drop must be analyzed again at your
-pitch.
+================================ ========================================
+macro pin                        tied to
+================================ ========================================
+``A_DLY``                        1, as the SRAM's datasheet asks
+``A_REN``                        ``A_MEN``, so a write also updates the
+                                 macro output
+``A_BIST_EN``, ``A_BIST_CLK``,   0
+``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``
+``A_BIST_ADDR``, ``A_BIST_DIN``, 0
+``A_BIST_BM``
+================================ ========================================
 
-Sign-off status
----------------
+The BIST port is therefore inactive, and the SRAMs cannot be tested through it
+from the chip.
 
-The block is not signed off. The table of targets against measured results in
-the README is the reference for what has been measured and what is still
-open, and ``signoff/pending`` lists each open miss with its figure. Take the
-views as final only when that table shows the block signed off.
+What was not run
+----------------
+
+* The kit's extra DRC rules (``decks.extra_rules = false``) and its density
+  rules. The SRAMs are black boxes to DRC and LVS.
+* The stricter antenna deck, which counts a driver only through its lowest
+  metal. The SRAMs' antenna values come from their LEF.
+* Glitch power. Power comes from a simulation without cell delays.
+* A chip-level flow on the LEF. The abstract was compared with the final DEF
+  pin by pin and its obstructions were checked, but no parent was placed or
+  routed with it.
+* A shift-mode Liberty view. The views are written in functional mode, and
+  shift mode is timed against them only at the ports.

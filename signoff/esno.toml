@@ -12,6 +12,20 @@ synth = "build/esno/synth.v"
 def = "build/esno/final.def"
 gds = "build/esno/final.gds"
 
+# Hand-off views
+# make views-commit copies them into views/ from the views that make views builds.
+[[rebuilt]]
+committed = "views/esno.lef"
+built = "build/esno/views/esno.lef"
+
+[[rebuilt]]
+committed = "views/esno_slow.lib"
+built = "build/esno/views/esno_slow.lib"
+
+[[rebuilt]]
+committed = "views/esno_fast.lib"
+built = "build/esno/views/esno_fast.lib"
+
 # Modes
 [[mode]]
 name = "func"
