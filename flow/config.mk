@@ -58,10 +58,11 @@ export SKIP_REPORT_METRICS = 1
 
 # Repair margins
 # Keep 0.1 ns of hold margin, because hold into the SRAMs' data and mask pins is tight at the fast corner.
-# Slew is repaired 15% inside its limits, because the SRAM data pins allow only 0.595 ns at the slow
-# corner and extracted wires come out slower than the estimates.
+# Slew is repaired 35% inside its limits: the SRAM data pins allow only 0.595 ns at the slow corner,
+# and on the long scan nets the extracted slews came out up to 37% above the estimates that the
+# repair saw (1.161 ns against the 1.0 ns limit with a 15% margin, sign-off run 15).
 export HOLD_SLACK_MARGIN = 0.1
-export SLEW_MARGIN = 15
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 10
 
 # Clock tree
