@@ -293,7 +293,7 @@ include tools/equivalence.mk tools/sim_checks.mk
 
 # Layout picture for the README, from the final DEF
 doc/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_RESOLUTION=4 \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_RESOLUTION=2.5 \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 
 picture: doc/layout.png
