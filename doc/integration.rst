@@ -118,10 +118,10 @@ drop must be analyzed again.
 ====== ========== ========== ========================== =====================
 rail   limit      block drop left to the chip's grid    run
 ====== ========== ========== ========================== =====================
-VDD    3%         0.20%      2.80%                      whole sign-off run 11
-                                                        on commit ``29abc7c``
-VSS    3%         0.13%      2.87%                      whole sign-off run 11
-                                                        on commit ``29abc7c``
+VDD    3%         0.20%      2.80%                      whole sign-off run 17
+                                                        on commit ``0c22f93``
+VSS    3%         0.14%      2.86%                      whole sign-off run 17
+                                                        on commit ``0c22f93``
 ====== ========== ========== ========================== =====================
 
 The drops of the block and of your grid add. The 3% per rail covers both, so
@@ -178,11 +178,11 @@ global placement. Every chain starts and ends near the south edge.
 ====== ============== ========= ===============================
 chains flops each     clock     ports
 ====== ============== ========= ===============================
-0-14   1,330 or 1,331 clk_smp   ``scan_in[14:0]``, ``scan_out[14:0]``
-15     586            clk_hk    ``scan_in[15]``, ``scan_out[15]``
+0-14   1,370 or 1,371 clk_smp   ``scan_in[14:0]``, ``scan_out[14:0]``
+15     587            clk_hk    ``scan_in[15]``, ``scan_out[15]``
 ====== ============== ========= ===============================
 
-The chains hold 20,546 flops in all, and no chain mixes clocks. ``scan_en``
+The chains hold 21,139 flops in all (scan check of the run 16 layout), and no chain mixes clocks. ``scan_en``
 selects shift and holds every clock gate open. ``scan_mode`` is the test
 mode, and it bypasses the reset synchronizers, so both reset pins then reach
 the flops directly. Hold ``rst_smp_n`` and ``rst_hk_n`` high during shift,
@@ -203,18 +203,19 @@ output to see 10 fF, and the SDC states both. When you time the Liberty view,
 add the mean arrival of ``esno_CORNER_clocks.tcl`` to each input delay and
 subtract it from each output delay.
 
-======= ======== ======== ==============================
+======= ======== ======== ==================================================
 clock   slow     fast     source
-======= ======== ======== ==============================
-clk_smp 1.734 ns 0.729 ns views of the run 11 layout
-clk_hk  1.854 ns 0.739 ns views of the run 11 layout
-clk_smp 1.835 ns 0.840 ns whole sign-off run 11 (flat)
-clk_hk  1.884 ns 0.779 ns whole sign-off run 11 (flat)
-======= ======== ======== ==============================
+======= ======== ======== ==================================================
+clk_smp 2.168 ns 0.893 ns views of the run 16 layout, all registers
+clk_hk  1.806 ns 0.733 ns views of the run 16 layout, all registers
+clk_smp 2.276 ns 1.015 ns whole sign-off run 17 (flat), 368 port registers
+clk_hk  1.823 ns 0.763 ns whole sign-off run 17 (flat), 286 port registers
+======= ======== ======== ==================================================
 
 The views take the flow's extraction scaled to each corner, while the
 sign-off extracts with its own rules, so the two arrivals differ by up to
-0.1 ns. Each is consistent with its own timing.
+0.1 ns, and the sign-off's figure is the mean over the registers that the
+ports reach only. Each is consistent with its own timing.
 
 ``make view-timing`` times the committed Liberty views in a parent that
 holds only the block, with each mode's budgets, and compares every port with
@@ -222,29 +223,29 @@ the flat sign-off. It fails where the view misses a budget, where a port has a
 path in the flat run and none in the view, or where the view's slack is more
 than 0.1 ns better than the flat run's. The figures below are the worst slack
 of each group in functional mode, from ``make view-timing`` on views built
-from the run 11 layout (commit ``29abc7c``), against that run's sign-off
-reports. Shift mode gives the same hold slack and 33.3 ns (``clk_smp``) or
-20 ns (``clk_hk``) more setup slack.
+from the run 16 layout (commit ``a0881ce``), against the reports of whole
+sign-off run 17. Shift mode gives the same hold slack and 33.3 ns
+(``clk_smp``) or 20 ns (``clk_hk``) more setup slack.
 
 ============================= ======= ============== ========== ========= =========
 ports                         clock   budget         setup,     hold,     hold,
                                                      slow       slow      fast
 ============================= ======= ============== ========== ========= =========
-``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   2.075 ns   0.264 ns  0.066 ns
-``wb_in``                     clk_smp 3.3 ns input   1.954 ns   0.284 ns  0.087 ns
-``wb_out``                    clk_smp 3.0 ns output  2.094 ns   0.338 ns  0.088 ns
-``rpt_ready``                 clk_hk  8.0 ns input   5.604 ns   1.021 ns  0.359 ns
-``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  9.804 ns   0.255 ns  0.078 ns
-``scan_in``                   both    2.0 ns input   2.788 ns   0.302 ns  0.082 ns
-``scan_out``                  both    2.0 ns output  2.317 ns   0.245 ns  0.079 ns
-``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    4.022 ns   none      none
+``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   1.532 ns   0.272 ns  0.068 ns
+``wb_in``                     clk_smp 3.3 ns input   1.152 ns   0.255 ns  0.066 ns
+``wb_out``                    clk_smp 3.0 ns output  1.913 ns   0.357 ns  0.108 ns
+``rpt_ready``                 clk_hk  8.0 ns input   4.071 ns   0.885 ns  0.306 ns
+``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  10.046 ns  0.295 ns  0.082 ns
+``scan_in``                   both    2.0 ns input   2.889 ns   0.376 ns  0.100 ns
+``scan_out``                  both    2.0 ns output  3.059 ns   0.348 ns  0.100 ns
+``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    3.664 ns   none      none
                                       synchronizers
 ============================= ======= ============== ========== ========= =========
 
 All minimum delays are 0 ns. The reset ports have no hold budget. Their bound
 is a maximum delay to the reset synchronizers that ignores clock latency.
-Against the flat run the view is at most 0.07 ns better at any port and up to
-0.40 ns worse, because the flat run credits the clock path that a register
+Against the flat run the view is at most 0.081 ns better at any port
+(``chan_data`` setup, slow) and up to 0.222 ns worse, because the flat run credits the clock path that a register
 shares with the reference register, which the view cannot.
 
 SRAMs
