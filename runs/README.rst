@@ -10,30 +10,219 @@ slew repair after global routing (``flow/global_route_post.tcl``), and a
 plus one made with the crossing entries that ``b24d00f`` added to the
 sign-off configuration.
 
-==== ========= ======================================= ============================= ===========================
-run  commit    what                                    result                        record
-==== ========= ======================================= ============================= ===========================
-1    0943447   first synthesis, ``LANES`` = 4          248,029 cells; lane count     ``synthesis.rst``
-                                                       set to 2
-2    9bd0b2c   placement at four lanes, three tries    -0.979, -0.608, -0.279 ns     ``placement.rst``
-3    818b5a6   placement at two lanes                  -0.053 ns, ideal clocks       ``placement.rst``
-4    8f85e05   bench, coverage, mutants                bench 14 of 14, coverage      ``function.rst``
-                                                       98.5%, mutants 28 of 30 and
-                                                       17 of 20
-5    21ae0a3*  flow to GDS, route check                setup +0.117, hold +0.080 ns  ``routing.rst``
-6    21ae0a3*  whole sign-off                          FAIL: rtl, crossings,         ``signoff.rst``
-                                                       electrical, record
-7    d6ca50e+  sign-off of rtl, crossings,             PASS; setup +0.341 ns         ``signoff.rst``
-               electrical and slack after the fixes
-8    c0ce574   equivalence, synthesized and routed     both EQUIVALENT after a       ``project_checks.rst``
-                                                       failing run with the
-                                                       reference's old names
-9    b24d00f   whole sign-off                          SIGNOFF PASS                  ``signoff.rst``
-10   29abc7c   SRAM clock padding, route check         leads 0.85 to 1.10 ns; setup  ``clock_tree.rst``
-                                                       +0.349, hold +0.070 ns
-11   29abc7c   whole sign-off, recorded                SIGNOFF PASS, 29 checks;      ``signoff.rst``
-                                                       setup +0.308, hold +0.050 ns
-12   ae29ee9   unit tests against the five mutant      three killed, two shown to    ``function.rst``
-               survivors, on mutated copies            change no output
-13   7168b01   ``make ci`` from a clean checkout       12 steps passed, 16 minutes   this table
-==== ========= ======================================= ============================= ===========================
+WNS and TNS are the setup slack of the functional mode at the slow corner,
+and TNS is 0 wherever WNS is positive. Hold is the worst hold slack that the
+run read, at the fast corner for the sign-off runs. Overflow counts the
+global-route edges over their adjusted capacity and the tracks by which they
+are over. The DRC count gives the detailed router's violations at its end
+and the kit's DRC where the run included it. Area is given as the record
+states it. A figure that a run did not reach, or that its record does not
+give, reads "not measured".
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC count
+     - area
+     - record
+   * - 1
+     - ``0943447``
+     - first synthesis, ``LANES`` = 4: 248,029 cells, lane count set to 2
+     - synthesis
+     - +0.19 (estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 4.59 mm2 with SRAMs
+     - ``synthesis.rst``
+   * - 2
+     - ``9bd0b2c``
+     - placement at four lanes, three tries
+     - placement
+     - -0.979, -0.608, -0.279
+     - -186.2, -121.6, -7.5
+     - not measured
+     - not measured
+     - not measured
+     - 2046 x 4091 um die
+     - ``placement.rst``
+   * - 3
+     - ``818b5a6``
+     - placement at two lanes
+     - placement
+     - -0.053 (ideal clocks)
+     - -0.74
+     - -0.64 (ideal clocks)
+     - not measured
+     - not measured
+     - 1515.7 x 3032.7 um die, 63.7% placed
+     - ``placement.rst``
+   * - 4
+     - ``8f85e05``
+     - bench, coverage, mutants: bench 14 of 14, coverage 98.5%, mutants 28
+       of 30 and 17 of 20
+     - RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``function.rst``
+   * - 5
+     - ``21ae0a3*``
+     - flow to GDS, route check
+     - GDS
+     - +0.117
+     - 0
+     - +0.080
+     - 20 edges by 20 tracks
+     - 0 (router)
+     - 3.06 mm2 with SRAMs, 65% of the core
+     - ``routing.rst`` as of ``21ae0a3``
+   * - 6
+     - ``21ae0a3*``
+     - whole sign-off: FAIL on rtl, crossings, electrical, record
+     - sign-off
+     - +0.049
+     - 0
+     - +0.044
+     - not measured
+     - 0 (kit)
+     - not measured
+     - ``signoff.rst``
+   * - 7
+     - ``d6ca50e+``
+     - sign-off of rtl, crossings, electrical and slack after the fixes:
+       PASS
+     - sign-off, four checks
+     - +0.341
+     - 0
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``signoff.rst``
+   * - 8
+     - ``c0ce574``
+     - equivalence, synthesized and routed: both EQUIVALENT after a failing
+       run with the reference's old names
+     - equivalence
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``project_checks.rst``
+   * - 9
+     - ``b24d00f``
+     - whole sign-off: SIGNOFF PASS
+     - sign-off
+     - +0.341
+     - 0
+     - +0.060
+     - not measured
+     - 0 (router), 0 (kit)
+     - not measured (158,438 placed cells)
+     - ``signoff.rst``
+   * - 10
+     - ``29abc7c``
+     - SRAM clock padding, route check: leads 0.85 to 1.10 ns
+     - GDS
+     - +0.349
+     - 0
+     - +0.070
+     - 35 edges by 38 tracks
+     - 0 (router)
+     - 1549.3 x 3096.9 um die, cells 2.58 mm2 and SRAMs 0.47 mm2, 64.8%
+       of the core
+     - ``clock_tree.rst``, ``routing.rst``, ``placement.rst``,
+       ``synthesis.rst``
+   * - 11
+     - ``29abc7c``
+     - whole sign-off, recorded: SIGNOFF PASS, 29 checks
+     - sign-off
+     - +0.308
+     - 0
+     - +0.050
+     - 35 edges by 38 tracks (layout of run 10)
+     - 0 (router), 0 (kit)
+     - die 4.80 mm2, core 4.70 mm2, cells 2.57 mm2
+     - ``signoff.rst``, ``signoff.csv``
+   * - 12
+     - ``ae29ee9``
+     - unit tests against the five mutant survivors, on mutated copies:
+       three killed, two shown to change no output
+     - RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``function.rst``
+   * - 13
+     - ``7168b01``
+     - ``make ci`` from a clean checkout: 12 steps passed, 16 minutes
+     - GDS and route check
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - this table
+   * - 14
+     - ``f5e3497``
+     - flow of the RTL with the long-average lock rule and the clock gates, fixed outline, narrowed exceptions; route check
+     - GDS and route check
+     - +0.611 (flow's extraction)
+     - 0
+     - +0.008 (flow's extraction)
+     - not measured
+     - 0 (router)
+     - 1549.3 x 3096.9 um die, 63.1% at the start
+     - ``lock_rule.rst``, ``clock_gating.rst``, ``exceptions.rst``
+   * - 15
+     - ``9290b24``
+     - whole sign-off of run 14's layout, recorded: FAIL on electrical alone (10 pins over the 1.0 ns slew limit, worst 1.161 ns)
+     - sign-off
+     - +0.475
+     - 0
+     - +0.049
+     - not measured
+     - 0 (router), 0 (kit)
+     - die 4.80 mm2, cells 2.645 mm2
+     - ``signoff.rst``
+   * - 16
+     - ``a0881ce``
+     - flow again from placement with the slew repair margin at 35%; electrical alone: PASS, worst slew 0.989 ns
+     - GDS, sign-off ``electrical``
+     - +0.315 (route check, flow's extraction)
+     - 0
+     - +0.037 (route check, flow's extraction)
+     - 189 tracks on 103 edges
+     - 0 (router)
+     - cells 3.14 mm2 with SRAMs, 67% of the core
+     - ``signoff.rst``
+   * - 17
+     - ``0c22f93``
+     - whole sign-off of run 16's layout, recorded: SIGNOFF PASS, 30 checks; route check, equivalence, scan shift, four-state run and view timing pass
+     - sign-off
+     - +0.190
+     - 0
+     - +0.046
+     - 189 tracks on 103 edges (layout of run 16)
+     - 0 (router), 0 (kit)
+     - die 4.80 mm2, core 4.70 mm2, cells 2.673 mm2
+     - ``signoff.rst``, ``signoff.csv``

@@ -68,8 +68,8 @@ ended ``SIGNOFF PASS esno: 29 passed``. The ``rtl`` check notes that 1,724
 of 63,249 compare points, all in the carrier stage's bank state, rest on
 20,000 random cycles instead of a proof.
 
-Last run (run 11)
------------------
+Run 11
+------
 
 The whole run on commit ``29abc7c``, with the SRAM clocks padded to the
 lead (``runs/clock_tree.rst``), was recorded into ``runs/signoff.csv``. It
@@ -126,6 +126,79 @@ After the sign-off command, ``make signoff`` ran the route check (setup
 +0.349 ns, hold +0.070 ns on the flow's extraction), both equivalence proofs,
 the scan shift and the four-state run; all passed
 (``runs/project_checks.rst``).
+
+Runs 15 and 17: the lock rule, clock gating and narrowed exceptions
+--------------------------------------------------------------------
+
+Run 15 took the RTL with the new lock rule and the clock gates
+(``7e423fd``), the narrowed exceptions and the fixed outline through the
+whole sign-off. It ended ``SIGNOFF FAIL`` with 29 checks passed and only
+``electrical`` failing: at the slow corner 10 pins were over the 1.0 ns slew
+limit, the worst ``g_lane[0].u_lane/u_moment_sram.read_data[0]$_DFF_P_/SCD``
+at 1.161 ns. It sat on a scan net about 1,000 um long, driven by a
+``buf_4`` that the flow's slew repair had placed for a 0.85 ns target (a
+15% margin): the extracted slew came out 37% above the global-route
+estimate that the repair saw. The other nine pins were on the same kind of
+long net in lane 0 (up to 1.050 ns).
+
+Fix: the repair margin ``SLEW_MARGIN`` went from 15 to 35%
+(``flow/config.mk``, commit ``a0881ce``), so the repair aims at 0.65 ns.
+Run 16 took the flow again from placement. ``signoff run --only
+electrical`` then passed 19 of 19 items; the worst slew slack at the slow
+corner was +0.011 ns (``u_report/_2171_/A1``, 0.989 ns). Whole run 17 on
+commit ``0c22f93`` ended::
+
+    SIGNOFF PASS esno: 30 passed; not applicable: frozen, levels, faults, record
+
+and wrote ``runs/signoff.csv``. ``make signoff`` then ran the route check
+(setup +0.315 ns, hold +0.037 ns on the flow's extraction), both
+equivalence proofs (EQUIVALENT), the scan shift through 16 chains of
+21,139 flops (PASS), the four-state run and the port timing of the Liberty
+views at both corners and in both modes; all passed.
+
+================================= ==================== ====================
+figure                            run 15 (failing)     run 17
+================================= ==================== ====================
+electrical, pins over slew limit  10 (worst 1.161 ns)  0 (worst 0.989 ns)
+setup slack, ``func``, slow       +0.475 ns            +0.190 ns
+hold slack, fast                  +0.049 ns            +0.046 ns
+synthesized cells                 144,170              144,173
+cell area                         2.645 mm2            2.673 mm2
+power on the workload             170.2 mW             171.9 mW
+timed / excepted endpoints        98,819 / 952         98,819 / 952
+static IR drop, VDD / VSS         not measured         0.20% / 0.14%
+wire                              not measured         7.62 m
+================================= ==================== ====================
+
+The tighter slew target added buffers on the long nets and cost 0.29 ns of
+setup slack at the slow corner; the slack that is left is positive on every
+mode and corner.
+
+Worst paths of run 17
+~~~~~~~~~~~~~~~~~~~~~
+
+Setup, ``func``, slow corner (+0.190 ns): from
+``u_estimator/u_normalizer.m4n[9]$_DFF_P_`` to
+``u_estimator/r42_middle_s5[29]$_DFF_P_``. The launch clock arrives at
+2.33 ns through the estimator's clock gate. The register's output drives a
+repair chain (``rebuffer13411``, a ``buf_2`` with 205 fF and 0.66 ns of
+slew, then ``rebuffer13413``) that takes 1.07 ns before the product logic
+starts; 24 logic levels of AND-OR and XOR cells follow. Arrival 8.228 ns
+against a required time of 8.419 ns (200 ps uncertainty, 0.341 ns library
+setup).
+
+Hold, ``func``, fast corner (+0.046 ns): from the input port
+``chan_data[52]`` to ``g_lane[1].u_lane/u_input.port_data[20]$_DFF_PN0_``.
+The minimum input delay is 0 from the mean clock arrival, so the margin is
+the port's wire and buffer delay against the register's hold time and the
+50 ps uncertainty. The next worst are ``chan_data[58]`` and
+``chan_data[62]`` (+0.050 ns).
+
+Shift mode: the worst setup path is ``rpt_ready`` into
+``u_report/buffer[201]$_DFFE_PN0P_`` at the slow corner (+24.121 ns of the
+40 ns shift period), and the worst hold path is the same ``chan_data[52]``
+path as in functional mode (+0.046 ns at the fast corner), since shift mode
+keeps the port budgets.
 
 Not checked
 -----------

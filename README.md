@@ -15,74 +15,130 @@ four lanes gave 248,029 cells, so the block is built with two lanes
 (128 carriers at 300 Msps, five 256x64 SRAMs), the smallest count in range.
 The specification's section "Size and lane count" gives the reasons.
 
+## Release 1.0
+
+**Release 1.0 is commit `c5de7b7`.** It holds the RTL, the constraints, the
+flow, the hand-off views (`views/`) and the sign-off record of whole
+sign-off run 17. The later commits add documents and run records only.
+
+The whole sign-off run 17 (`signoff run signoff/esno.toml`, on the tree of
+commit `0c22f93`, which differs from `c5de7b7` only in `runs/signoff.csv`)
+ended `SIGNOFF PASS esno: 30 passed`, with `signoff/pending` empty, and
+`make signoff`'s own checks (route check, equivalence, scan shift,
+four-state run, view timing) passed after it. The release run from a clean
+checkout with the release bars (`--release`) is recorded in
+[runs/signoff.rst](runs/signoff.rst) and the run table
+([runs/README.rst](runs/README.rst)). The figures below come from run 17
+unless a row names another run; the release run compares its figures with
+run 17's record and passes only within 2% of them.
+
+Signed off: function (bench, coverage, mutants, gate-level simulation),
+timing at three corners in both modes, electrical rules, clocks, crossings,
+equivalence, placement, routing, power grid and static IR drop, antennas,
+DRC of the kit's standard deck and LVS. Open: see "Open items".
+
 ![layout](doc/layout.png)
 
 The picture shows the routed block (1,549 um by 3,097 um) without its
-signal wiring: the five SRAMs on the west edge, lane 0 at the top, lane 1
-below it, the pass-through corridor and the shared band at the bottom, with
-the Metal5 and TopMetal1 supply straps over them. `make picture` draws it
-from the final DEF.
-
-**Status: signed off.** The whole sign-off run (`signoff run signoff/esno.toml`) on commit `29abc7c`
-ended `SIGNOFF PASS esno: 29 passed`, with no row of `signoff/pending` used;
-the figures below come from that run (run 11 of [runs/README.rst](runs/README.rst))
-unless a row names another.
+signal wiring, drawn by `make picture` from the final DEF of run 16. Each
+standard cell is a filled box coloured by the unit it belongs to: lane 0
+(green), lane 1 (yellow), the estimator (cyan), the report unit (magenta),
+the result FIFO (red), the configuration decoder (purple) and the
+pass-through flops (blue); dark green cells are the clock tree, the
+repair and port buffers, the antenna diodes and the top-level reset and
+glue. The five outlined rectangles with their instance names are the SRAMs,
+on the west edge; the grey lines are the Metal5 and TopMetal1 supply straps,
+and the arrows mark the edges of the main ports. Fill cells are not drawn,
+and no other marker is shown. The data flow reads from north to south:
+samples enter at `chan_data` at the top, pass through lane 0 and lane 1 with
+their context and moment SRAMs, reach the estimator and the result FIFO,
+and leave as report packets through the report unit and its SRAM at
+`rpt_data` at the bottom; the pass-through bus crosses from `wb_in` to
+`wb_out` between them. The placer interleaves the lanes where they meet:
+part of lane 0's logic sits beside lane 1's context SRAM.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| sample clock `clk_smp`, setup at slow, 1.08 V, 125 C | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.308 ns worst slack | sign-off, run 11 |
-| housekeeping clock `clk_hk` | 20 ns, 0.6 ns uncertainty | met (worst setup path is on `clk_smp`) | sign-off, run 11 |
-| hold at slow and fast corners | 50 ps uncertainty | +0.210 ns slow, +0.050 ns fast | sign-off, run 11 |
-| scan shift mode | 25 MHz on both clocks | +25.6 ns setup, +0.050 ns hold | sign-off, run 11 |
-| channelizer input delay | 2.7 ns | met | sign-off, run 11 |
-| pass-through bus | 3.3 ns in, 3.0 ns out, exactly two flop stages | met, +2.25 ns at `wb_out` (slow); two stages in the bench | sign-off, run 11 |
-| report stream | 8 ns in and out | met | sign-off, run 11 |
-| throughput | one sample per cycle per lane through carrier switches | 150.02 Msps on the slowest lane | bench `workload`, run 11 |
-| outline | 2:1 at 62% starting utilization | 1,549.28 x 3,096.92 um, 61.7% at the start, 64.7% placed | floorplan check, sign-off, run 11 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | sign-off `routing`, `grid`, run 11 |
-| static IR drop | 3% per rail | 0.20% VDD, 0.13% VSS, TopMetal2 feeds every 302.4 um per net | sign-off `ir`, run 11 |
-| DRC and LVS | clean, no waiver | clean (kit's extra rules not run) | sign-off, run 11 |
-| electrical | slew, capacitance, fanout 8 | no pin over | sign-off, run 11 |
-| full scan | every flop on a chain, 16 chains | 20,546 flops, 16 chains, none mixing clocks | scan shift check, run 11 |
-| equivalence | final netlist equal to the RTL | synthesized and routed netlists proved | equivalence check, run 11 |
-| size | about 105,000 cells, nine SRAMs at 4 lanes | 141,785 cells, five SRAMs at 2 lanes | synthesis, run 11 |
-| power | reported on the workload | 179.7 mW | sign-off `power`, run 11 |
-| coverage | 90% of lines and branches | 98.6% lines, 98.2% branches | sign-off, run 11 |
-| mutants | as the sign-off bars | 28 of 30 and 17 of 20 killed, pass | sign-off, run 11 |
+| sample clock `clk_smp`, setup at slow, 1.08 V, 125 C | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.190 ns worst slack | sign-off, run 17 |
+| housekeeping clock `clk_hk` | 20 ns, 0.6 ns uncertainty | met (worst setup path is on `clk_smp`) | sign-off, run 17 |
+| hold at slow and fast corners | 50 ps uncertainty | +0.242 ns slow, +0.046 ns fast | sign-off, run 17 |
+| scan shift mode | 25 MHz on both clocks | +24.1 ns setup, +0.046 ns hold | sign-off, run 17 |
+| channelizer input delay | 2.7 ns | met | sign-off, run 17 |
+| pass-through bus | 3.3 ns in, 3.0 ns out, exactly two flop stages | met, +2.13 ns at `wb_out` (slow); two stages in the bench | sign-off, run 17 |
+| report stream | 8 ns in and out | met | sign-off, run 17 |
+| throughput | one sample per cycle per lane through carrier switches | 150.02 Msps on the slowest lane | bench `workload`, run 17 |
+| outline | 2:1 at 62% starting utilization, die area at most 4,800,000 um2 | 1,549.28 x 3,096.92 um (4,798,000 um2), 63.1% at the start | floorplan report, sign-off `goals`, run 16/17 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | sign-off `routing`, `grid`, run 17 |
+| static IR drop | 3% per rail | 0.20% VDD, 0.14% VSS, TopMetal2 feeds every 302.4 um per net | sign-off `ir`, run 17 |
+| DRC and LVS | clean, no waiver | clean (kit's extra rules and density not run) | sign-off, run 17 |
+| electrical | slew, capacitance, fanout 8 | no pin over; worst slew 0.989 ns against 1.0 ns | sign-off, run 17 |
+| clocks | skew, slew | port-register skew 0.105 ns, clock slew 63 ps | sign-off `clocks`, run 17 |
+| clock gating | throughout | 95.0% of flops behind a gate | [runs/clock_gating.rst](runs/clock_gating.rst) |
+| full scan | every flop on a chain, 16 chains | 21,139 flops, 16 chains, none mixing clocks | scan shift check, run 17 |
+| equivalence | final netlist equal to the RTL | synthesized and routed netlists proved | equivalence check, run 17 |
+| size | about 105,000 cells, nine SRAMs at 4 lanes | 144,173 cells, five SRAMs at 2 lanes; see "Size" | synthesis, run 17 |
+| power | reported on the workload | 171.9 mW at the typical corner | sign-off `power`, run 17 |
+| coverage | 90% of lines and branches | 98.6% lines, 98.1% branches | sign-off, run 17 |
+| mutants | as the sign-off bars | 27 of 30 and 17 of 20 killed, pass | sign-off, run 17 |
+| Es/No valid at operating points | 8 of 8 records from QPSK 0 dB, 8PSK 5, 16APSK 9, 32APSK 12 dB | from QPSK 4 dB, 8PSK 11, 16APSK 14 (13 at beta 0.05), 32APSK 16 (15 at beta 0.025) | [doc/accuracy.rst](doc/accuracy.rst), model |
+
+## Size
+
+The specification estimates about 105,000 cells. Synthesis gives 144,173
+at two lanes, the smallest lane count in range; each lane takes about
+57,600 cells (57,558 and 58,080) against the plan's 25,000. The synthesis
+report ([runs/synthesis.rst](runs/synthesis.rst)) gives the cause: about
+8,000 flops a lane (0.39 mm2) for the per-carrier context and the pipeline,
+and about 16,000 AND-OR cells (`a22oi`, `o21ai`) a lane that read the
+register arrays. The sign-off's size check passes against its ceiling of
+twice the estimate. Area recovery in the lane is later work.
 
 ## Open items
 
-* The block is 35% over the specification's estimate of about 105,000
-  cells (141,785 at two lanes, the smallest lane count in range); the lanes
-  alone hold 56,000 cells each. The locked limits state `cells = 210000`,
-  which misstates that estimate; `signoff/pending` keeps it as the
-  project's own row `lock-cells`.
-* Five mutants survive the sign-off's mutant check
-  ([runs/function.rst](runs/function.rst)). The two configuration-queue
-  mutants are killed by the queue's unit test and the `carrier_pending`
-  mutant by the lane context unit test's assertion, which the top-level
-  bench cannot show, and the two arithmetic mutants change no output.
-* The lane 1 moment SRAM is clocked 0.85 ns ahead of its registers, against
-  the 1.0 ns of the plan, because no free tree net within reach arrives
-  early enough ([runs/clock_tree.rst](runs/clock_tree.rst)).
+* Es/No at the carriers' operating points: the lock rule now averages the
+  folded error of the outer-ring symbols over a long window, and valid
+  estimates start at QPSK 4 dB, 8PSK 11 dB, 16APSK 14 dB (13 dB at
+  beta 0.05) and 32APSK 16 dB (15 dB at beta 0.025), against targets of 0,
+  5, 9 and 12 dB. Below those points the blind carrier loops do not hold, so
+  no rule on the folded error can tell lock from noise in one record; the
+  specification's section "Lock state" and
+  [runs/lock_rule.rst](runs/lock_rule.rst) give the model runs. The
+  moments alone would read right down to QPSK 0 dB ("lock ignored" column
+  of the accuracy page).
+* Six mutants survive the sign-off's mutant check in run 17 (three of 30
+  in the whole draw, three of 20 in the control draw, both above their
+  bars; [runs/function.rst](runs/function.rst)). The three control ones
+  (the configuration queue's `pop` and `first_free`, `carrier_pending`) are
+  killed by unit tests (`make unit`) that the top-level bench cannot
+  reproduce. Two of the others hold a low-order bit of a sum (bit 2 of the
+  estimator's weighted sum, bit 0 of a Farrow Horner step); the third holds
+  bit 105 of the decoder's `weight_a` value and has not been analysed. The
+  carrier stage's 17-bit error magnitude is read only through the lock
+  metric, and no bench case steps a carrier's frequency in mid-record.
+* A reset of the housekeeping domain alone clears the FIFO's write-side
+  view that `clk_smp` logic reads (`cfg_decode` marker handshake, dropped
+  results count) asynchronously; the bench's reset runs pass, but no formal
+  check covers that path.
 * Not run: the kit's extra DRC rules and its density rules, the stricter
   antenna deck, glitch power, and a formal check of the FIFO's Gray
   sequence ([runs/signoff.rst](runs/signoff.rst)).
-* The hand-off views are built in CI, but only checked for being written;
-  no chip-level run has read them.
+* No chip-level run has read the hand-off views; they are timed only at the
+  block's ports (`make view-timing`, [doc/integration.rst](doc/integration.rst)).
 
 ## RTL freeze
 
-The RTL is frozen at commit `03a9c94`, the last commit that changes `rtl/`.
-The whole sign-off runs after it called for no RTL change: their misses lay
-in the synthesis names, the flow and the sign-off configuration
-(`runs/signoff.rst`). A later RTL change needs a reason from a report, a
-review or a failing test. At freeze the cells take 2.45 mm2 with every flop
-counted as its scan twin, and the five SRAMs 0.47 mm2; at 62% starting
-utilization in a 2:1 rectangle that gives the die of 1,549.28 um by
-3,096.92 um that the floorplan scripts use (`runs/synthesis.rst`).
+The RTL is frozen at commit `7e423fd`, the last commit that changes `rtl/`.
+Two changes came after the first freeze at `03a9c94`, each with its reason:
+the lock rule (commit `a00ac53`), because the accuracy page gave no estimate
+at the carriers' usual operating points; it went through the plan review
+first (findings 17 to 23 of [doc/design_review.rst](doc/design_review.rst));
+and the clock gates on the large ungated register groups (commit `7e423fd`),
+because the gating report showed 85.5% of flops gated against the
+requirement of gating throughout. The outline was fixed at the first freeze
+and is given to the floorplan as settings; the final netlist starts at
+63.1% utilization in it (specification, section "Floorplan").
 
 The block is one level with no hardened partition, so flat timing across a
 hierarchy does not apply.
@@ -110,7 +166,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage; each stage reruns only when the content of its inputs changes |
-| `make signoff` | the whole sign-off run on the routed block, then the project's own checks (about 35 minutes) |
+| `make signoff` | the whole sign-off run on the routed block, then the project's own checks (about 55 minutes on 8 cores, run 17) |
 | `make views` | the hand-off views: LEF, Liberty at the slow and fast corners, netlist, SPEF and one SDC per mode |
 | `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
 | `make unit` | the unit testbenches of the stages, the queues, the estimator and the report unit |
