@@ -263,8 +263,36 @@ The changed RTL passed, on its own, in a tree without other changes:
   ``tests/unit/lane_context_run.sh`` (seeds 1 to 3);
 * ``tests/xcheck/run.sh`` on the RTL: ``XCHECK PASS``.
 
-Not run
--------
+On the routed layout
+--------------------
+
+The gated RTL then went through the flow and the whole sign-off (runs 16
+and 17 of ``runs/README.rst``), which covers the layout, sign-off power and
+timing, gate-level simulation, the equivalence proofs, the scan shift,
+coverage and mutants that the section above did not run. The report on the
+final netlist of run 16 with run 17's power table and activity:
+
+=========================== ==================== =====================
+figure                      run 11 (before)      run 17 (after)
+=========================== ==================== =====================
+flops behind a gate         17,557 of 20,546     20,112 of 21,139
+share                       85.5%                95.1%
+clock gates in use          54                   68
+sequential power            not measured         86.0 mW
+clock cells                 27.9 mW              28.1 mW
+total on the workload       179.7 mW             171.9 mW
+=========================== ==================== =====================
+
+The ungated groups of more than 32 flops left are the two pass-through
+stages (136 flops each, 3.06 mW together) and the configuration decoder's
+input register (46 flops, 0.30 mW), both listed with their reasons in the
+specification's section "Clock gating". The flop counts differ between the
+runs because the lock rule added registers. The total fell by 7.8 mW
+although the block grew; the clock cells' share stayed flat because the
+tree now also reaches the new gates.
+
+Not run on the RTL alone
+------------------------
 
 No layout, sign-off power or timing, gate-level simulation, equivalence
 proof, scan shift, coverage or mutant run was made on the changed RTL. The
