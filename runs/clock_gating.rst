@@ -278,7 +278,7 @@ figure                      run 11 (before)      run 17 (after)
 flops behind a gate         17,557 of 20,546     20,112 of 21,139
 share                       85.5%                95.1%
 clock gates in use          54                   68
-sequential power            not measured         86.0 mW
+sequential power            not measured here    86.0 mW
 clock cells                 27.9 mW              28.1 mW
 total on the workload       179.7 mW             171.9 mW
 =========================== ==================== =====================
@@ -288,8 +288,8 @@ stages (136 flops each, 3.06 mW together) and the configuration decoder's
 input register (46 flops, 0.30 mW), both listed with their reasons in the
 specification's section "Clock gating". The flop counts differ between the
 runs because the lock rule added registers. The total fell by 7.8 mW
-although the block grew; the clock cells' share stayed flat because the
-tree now also reaches the new gates.
+although the block grew; the split of that change by unit was not
+analysed.
 
 Not run on the RTL alone
 ------------------------
