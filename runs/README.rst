@@ -226,3 +226,15 @@ give, reads "not measured".
      - 0 (router), 0 (kit)
      - die 4.80 mm2, core 4.70 mm2, cells 2.673 mm2
      - ``signoff.rst``, ``signoff.csv``
+
+   * - 18
+     - ``c5de7b7``
+     - release run from a clean checkout, ``--release``: SIGNOFF PASS, 30 checks, figures within 2% of run 17's record; project checks pass; 61 minutes
+     - sign-off
+     - as run 17
+     - 0
+     - as run 17
+     - not measured
+     - 0 (router), 0 (kit)
+     - as run 17
+     - ``signoff.rst``

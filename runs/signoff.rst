@@ -200,6 +200,25 @@ Shift mode: the worst setup path is ``rpt_ready`` into
 path as in functional mode (+0.046 ns at the fast corner), since shift mode
 keeps the port budgets.
 
+Release run (run 18)
+--------------------
+
+From a clean clone of commit ``c5de7b7`` with an empty build folder,
+``make signoff SIGNOFF_ARGS=--release`` (THREADS = 8) built synthesis, the
+flow to GDS and the views, ran the sign-off at the release bars, which
+compares its figures with ``runs/signoff.csv`` of run 17, and then the
+project's checks. It took 3,669 s (61 minutes) and exited 0. Its last
+lines::
+
+    SIGNOFF PASS esno: 30 passed; not applicable: lock, frozen, levels, faults
+    ...
+    scan_check: PASS, 16 chains, 21139 flops
+    XCHECK PASS
+    View timing passed: mode shift, corner fast
+
+Both equivalence proofs read EQUIVALENT and the route check ended
+``0 failed``.
+
 Not checked
 -----------
 

@@ -25,8 +25,10 @@ The whole sign-off run 17 (`signoff run signoff/esno.toml`, on the tree of
 commit `0c22f93`, which differs from `c5de7b7` only in `runs/signoff.csv`)
 ended `SIGNOFF PASS esno: 30 passed`, with `signoff/pending` empty, and
 `make signoff`'s own checks (route check, equivalence, scan shift,
-four-state run, view timing) passed after it. The release run from a clean
-checkout with the release bars (`--release`) is recorded in
+four-state run, view timing) passed after it. The release run (run 18) from a clean
+checkout of `c5de7b7` with the release bars (`--release`) ended
+`SIGNOFF PASS esno: 30 passed` with the project's checks passing, in
+61 minutes; it is recorded in
 [runs/signoff.rst](runs/signoff.rst) and the run table
 ([runs/README.rst](runs/README.rst)). The figures below come from run 17
 unless a row names another run; the release run compares its figures with
