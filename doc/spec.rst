@@ -333,8 +333,8 @@ constellation rings folded mean   ckp, cki proportional integral damping phase m
 ============= ============ ====== ======== ============ ======== ======= ============
 QPSK          the one ring 4      5, 6     1/32         2.4e-4   1.0     66
 8PSK          the one ring 8      6, 7     1/32         2.4e-4   1.0     66
-16APSK        outer (12)   9      7, 7     0.018        2.7e-4   0.53    48
-32APSK        outer (16)   8      6, 6     0.031        4.9e-4   0.71    55
+16APSK        outer (12)   9      6, 7     0.035        2.7e-4   1.06    66
+32APSK        outer (16)   8      6, 7     1/32         2.4e-4   1.0     66
 ============= ============ ====== ======== ============ ======== ======= ============
 
 If every ring is folded by its own point count, rings of different symmetry
@@ -375,22 +375,36 @@ fast acquisition    0          12000      lock from about 10 dB (QPSK) in a few
 With ``LOCK_SHIFT`` 5 the metric of an unlocked carrier has a standard
 deviation of about 210, and in the model unlocked carriers (0.02 turn per
 symbol of carrier offset, far beyond the pull-in range) never took it below
-15,546 over 100,000 symbols, from QPSK at 1 dB to 32APSK at 30 dB. With
+15,546 over 100,000 symbols, from QPSK at 1 dB to 32APSK at 30 dB. At
+0.03 turn per symbol the loop follows such a carrier in part, and the
+metric of 8PSK at 30 dB dipped to 14,963, below the limit, for a few
+symbols. Such a carrier still reads "no estimate", because a record is
+valid only if the metric stays below the limit throughout. With
 ``LOCK_SHIFT`` 0 the deviation is about 1,190, and 12,000 lies 3.7 of them
 below 16,384. A record is valid only if every one of its symbols was
 locked. With the operation entries and the gains above, a record of 16,384
-symbols is valid from about 4 dB (QPSK), 11 dB (8PSK), 14 dB (16APSK) and
-16 dB (32APSK). "Estimator accuracy" gives the model's figures. The two
-records above these points that read "no estimate" there (8PSK at 12 dB,
-32APSK with compression 0.05 at 22 dB) would have been about 3 dB and 7 dB
-low, after the timing loop had slipped, so the lock state kept wrong
-estimates out.
+symbols is valid from about 4 dB (QPSK), 11 dB (8PSK), 13 dB (16APSK) and
+15 dB (32APSK). "Estimator accuracy" gives the model's figures. Of the
+three records above these points that read "no estimate" there, two (8PSK
+at 12 dB, 32APSK with compression 0.05 at 22 dB) would have been about
+3 dB and 7 dB low, after the timing loop had slipped, so the lock state
+kept wrong estimates out. The third (32APSK with compression 0.05 at 18 dB)
+was lost to a short rise of the metric and would have been right. Each row
+of that page is one carrier, so a point near these limits can lose a record
+on another draw: over 12 carriers each, 16APSK at 13 dB gave 90 of 96 valid
+records and 32APSK at 15 dB 92 of 96.
 
-Below these points the loops themselves no longer hold, and no lock rule on
-the folded error can tell them from an unlocked carrier. For QPSK at 2 dB
-the model's metric stays near 15,850, although a carrier tracked with no
-phase error at all would give 14,850; for 8PSK at 5 dB even that ideal
-figure is 16,100, within two standard deviations of an unlocked carrier. The
+Below these points the loops no longer hold with gains that the mode word
+can give, and no lock rule on the folded error can tell them from an
+unlocked carrier. Narrower loops need an integral shift beyond 15 and
+fractional bits in the frequency word, and even then, in the model, QPSK
+held from about 2 dB, 8PSK from 9 dB, 16APSK from 12 dB and 32APSK from
+14 dB, where the mean folded error of a whole record only just parts from
+that of an unlocked carrier. At 8PSK 5 dB and 16APSK 9 dB the hard-decision
+detector no longer holds the phase even with no carrier offset. For QPSK at
+2 dB a carrier tracked with no phase error at all would give a metric of
+14,850; for 8PSK at 5 dB even that ideal figure is 16,100, within two
+standard deviations of an unlocked carrier. The
 estimates themselves do not need the loop, since the moments use the
 magnitude only: from QPSK at 0 dB and 8PSK at 5 dB, the mean of records of
 16,384 symbols estimated as if locked is within 0.2 dB of the true Es/No

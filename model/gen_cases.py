@@ -35,9 +35,10 @@ import esno_model as model
 # turn from a true point, where the inner ring holds a third of a turn of error.
 # The outer ring alone has no such point, and the magnitudes do not depend on
 # which of its phases the loop takes. The gains put the mean proportional gain
-# (POINTS times the share of outer-ring symbols, over 2**(ckp + 2)) near 1/32 for
-# PSK and 32APSK and 1/57 for 16APSK, narrow enough to hold the loops near the
-# lowest usable Es/No. LOCK_LIMIT lies below the lock metric of an unlocked
+# (POINTS times the share of outer-ring symbols, over 2**(ckp + 2)) near 1/32 and
+# the integral gain near 2.5e-4 for every constellation, a damping of about 1.
+# Narrower loops held worse in the lock study, because the integral shift ends
+# at 15. LOCK_LIMIT lies below the lock metric of an unlocked
 # carrier (16384, since symbols of unfolded rings leave the metric alone) and
 # above that of a locked carrier at the lowest points of the accuracy table.
 
@@ -147,8 +148,8 @@ RINGS = {
 TABLE = {
     "qpsk": Design("qpsk", 0, RINGS["qpsk"], lock_limit=15000, lock_shift=5, gains=(5, 6)),
     "8psk": Design("8psk", 1, RINGS["8psk"], lock_limit=15000, lock_shift=5, gains=(6, 7)),
-    "16apsk": Design("16apsk", 2, RINGS["16apsk"], lock_limit=15000, lock_shift=5, gains=(7, 7)),
-    "32apsk": Design("32apsk", 3, RINGS["32apsk"], lock_limit=15000, lock_shift=5, gains=(6, 6)),
+    "16apsk": Design("16apsk", 2, RINGS["16apsk"], lock_limit=15000, lock_shift=5, gains=(6, 7)),
+    "32apsk": Design("32apsk", 3, RINGS["32apsk"], lock_limit=15000, lock_shift=5, gains=(6, 7)),
 }
 
 # Entries for fast acquisition at high Es/No, which most testbench runs use: a lock

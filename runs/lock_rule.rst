@@ -70,3 +70,90 @@ Not done: a carrier frequency step in the top-level bench (the delay of the
 unlock is stated from the model only), and a model sweep of stopped loops
 at small offsets (the limit in the specification comes from the review's
 own sketch).
+
+Three attempts at the operating points
+--------------------------------------
+
+The rule above is the first attempt. Two more followed, both judged on the
+reference model, because the first left every target point unmet. The
+figures come from ``model/lock_study.py``, which runs the accuracy page's
+carriers (same seeds 100 to 102, offsets up to 0.002 turn per symbol for
+PSK and 0.0003 for APSK, one record of acquisition and 8 measured) through
+the model and logs the folded error of every symbol. It can widen the
+frequency word by fractional bits (``--frac``) and lengthen the integral
+shift beyond ``cki + 8`` (``--extra-shift``), which the RTL cannot.
+
+Attempt 2: gains within the mode word
+  The proportional and integral shifts were varied within their 3-bit
+  fields, the integral shift ending at 15. Narrowing the proportional path
+  alone lowered the damping (0.35 at 7, 7 for QPSK), and those loops held
+  worse, not better. Records valid of 24 (three carriers):
+
+  ============== ====== ====== ====== ======
+  point          5, 6   5, 7   6, 7   7, 7
+  ============== ====== ====== ====== ======
+  QPSK 2 dB      0      0      0      0
+  QPSK 3 dB      4      4      4      0
+  8PSK 10 dB     14     \-     16     2
+  16APSK 13 dB   \-     \-     22     17
+  32APSK 15 dB   \-     \-     24     18
+  ============== ====== ====== ====== ======
+
+  32APSK at 6, 6 gave 17. The APSK entries now use 6, 7, which sets the
+  damping of every entry near 1 and moved the page's lowest valid rows from
+  14 to 13 dB (16APSK) and from 16 to 15 dB (32APSK). Over 12 carriers
+  each (seeds 500 to 511), 32APSK at 15 dB went from 83 to 92 valid records
+  of 96, 16APSK at 13 dB from 61 to 90, and 32APSK with compression 0.05 at
+  18 dB from 83 to 94. The PSK points did not move.
+
+Attempt 3: a narrower loop and a record-wide metric (model only)
+  Eight fractional bits in the frequency word and an integral shift of up
+  to 18 let the loop be narrowed at a damping near 1, and the lock judged
+  once a record, by the mean folded error or by the mean cosine of the
+  folded phase. The cosine suits a coherent test, since it averages to 0
+  for a carrier that the loop does not hold. With one more integral shift
+  (``--frac 8 --extra-shift 1``), 24 records each:
+
+  ============== ============ ===================== ==================
+  point          gains        lowest record cosine  highest record mean
+  ============== ============ ===================== ==================
+  QPSK 0 dB      5, 7         -0.012                16,544
+  QPSK 2 dB      5, 7         0.046                 15,780
+  8PSK 5 dB      6, 7         -0.020                16,640
+  8PSK 9 dB      6, 7         0.093                 15,138
+  16APSK 9 dB    7, 7         -0.009                16,500
+  16APSK 12 dB   7, 7         -0.013                16,544
+  32APSK 12 dB   6, 7         0.003                 16,361
+  32APSK 14 dB   6, 7         0.140                 14,538
+  ============== ============ ===================== ==================
+
+  Unlocked carriers (0.02 and 0.03 turn per symbol, 5 to 30 dB, same loop)
+  reached a record cosine of 0.038 and a record mean as low as 15,365
+  (16APSK), so the record mean separates nothing below the page's present
+  points, and the cosine would gain about 2 dB: QPSK from 2 dB, 8PSK from
+  9 dB, 16APSK from 12 dB (22 of 24 records) and 32APSK from 14 dB, with
+  margins of 0.01 or less at QPSK. With no carrier offset at all and the
+  integral shift at 18, 8PSK at 5 dB and 16APSK at 9 dB still gave record
+  cosines of -0.02 to 0.02: the hard-decision folded-error detector does
+  not hold the phase there, whatever the lock rule and pull-in. QPSK at
+  0 dB and 32APSK at 12 dB held only in part (0.03 to 0.07).
+
+None of the three reaches the targets. Attempt 3 would need a new
+frequency word, a per-record accumulator in the lane context and a new
+entry field, and would still miss every target by 2 to 4 dB, so it was not
+taken into the RTL. What limits the points is the detector: a loop that
+holds 8PSK at 5 dB needs soft or magnitude-weighted phase detection, or
+known symbols, which is a new carrier stage. The miss stays in the pending
+list under ``accuracy``, which ``make accuracy`` checks: it regenerates the
+accuracy page, compares it with the committed one, and fails on a row of the
+operating range that misses unless that row is listed.
+
+Unlocked carriers at other offsets
+  At 0.03 to 0.045 turn per symbol, 8PSK at 30 dB took the 1,024-symbol
+  metric down to 14,796 for a few symbols, below the limit of 15,000, and
+  16APSK at 30 dB to 15,121. Of the 160 carriers run 0.015 to 0.07 turn
+  per symbol off (5 to 30 dB), only one read valid records, because the
+  rule wants every symbol locked: a 32APSK carrier 0.06 turn per symbol
+  off, which lies 0.0025 turn from 0.0625, the offset that the outer ring's
+  sixteen points cannot tell from none. The loop locked there, and its
+  estimates were right (19.7 and 19.2 dB at 20 dB).

@@ -1,0 +1,139 @@
+# Carrier loop and lock metric study
+import argparse
+import json
+import math
+import multiprocessing
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import accuracy
+import esno_model as model
+import gen_cases
+
+RECORD = 1 << accuracy.LOG2_LEN
+
+
+class Loop:
+    """Carrier loop settings that the study varies beyond the mode word."""
+    frac = 0
+    extra_shift = 0
+    errors = []
+    extended = {}
+
+
+def symbol(self, t, state, block, y_i, y_q):
+    # Same as the model's symbol step, with fractional frequency bits and a longer integral shift
+    pending = state.carrier_pending
+    key = id(state)
+    if key not in Loop.extended or Loop.extended[key] >> Loop.frac != state.freq:
+        Loop.extended[key] = state.freq << Loop.frac
+    while pending and pending[0][0] < t:
+        _land, phase_delta, freq_delta, e_c = pending.pop(0)
+        state.phase = (state.phase + phase_delta) & 0xFFFF
+        Loop.extended[key] = (Loop.extended[key] + freq_delta) % (1 << (16 + Loop.frac))
+        state.freq = Loop.extended[key] >> Loop.frac
+        if e_c is not None:
+            state.lock_metric = model.lock_update(state.lock_metric, e_c, block.entry.lock_shift)
+    entry = block.entry
+    locked = state.lock_metric < entry.lock_limit
+
+    z_i, z_q = model.derotate(y_i, y_q, state.phase)
+    state.phase = (state.phase + state.freq) & 0xFFFF
+    mag8, mag, theta = model.cordic(z_i, z_q)
+    ring, state.level = model.ring_decision(mag8, state.level, entry.rings, entry.ratio0, entry.ratio1)
+    points = entry.points(ring)
+    e_c = model.folded_error(theta, points, entry.offset(ring))
+    phase_delta = model.rhu(e_c, block.ckp + 2)
+    freq_delta = model.rhu(e_c, block.cki + 8 - Loop.frac + Loop.extra_shift)
+    pending.append((t + model.LOOP_LATENCY - 1, phase_delta, freq_delta, e_c if points else None))
+    Loop.errors.append(abs(e_c) if points else -1)
+
+    _u, s2, s4, s6 = model.moment_terms(mag)
+    state.m2 += s2
+    state.m4 += s4
+    state.m6 += s6
+    state.count += 1
+    if not locked:
+        state.unlocked = True
+    block.symbols += 1
+    self.symbols += 1
+    if state.count == 1 << block.log2_len:
+        record = model.Record(cycle=t, lane=self.index, carrier=block.carrier,
+                              constellation=block.constellation, log2_len=block.log2_len,
+                              unlocked=state.unlocked, required=block.required,
+                              m2=state.m2, m4=state.m4, m6=state.m6)
+        state.m2 = state.m4 = state.m6 = 0
+        state.count = 0
+        state.unlocked = False
+        self.records.append(record)
+        self.top.record(record)
+
+
+def running_extremes(errors, shift):
+    """Highest and lowest lock metric of each measured record, averaged with the given shift."""
+    metric = model.LOCK_METRIC_RESET
+    extremes = []
+    for k in range(accuracy.WARMUP_RECORDS + accuracy.RECORDS):
+        high, low = 0, 1 << 20
+        for error in errors[k * RECORD:(k + 1) * RECORD]:
+            if error >= 0:
+                metric += model.rhu(error - metric, shift)
+            high, low = max(high, metric), min(low, metric)
+        extremes.append((high, low))
+    return extremes[accuracy.WARMUP_RECORDS:]
+
+
+def study(case):
+    name, esno_db, gains, frac, extra_shift, offset, seed = case
+    Loop.frac, Loop.extra_shift = frac, extra_shift
+    Loop.errors = []
+    Loop.extended = {}
+    model.Lane.symbol = symbol
+    table = gen_cases.TABLE[name]
+    design = gen_cases.Design(name, table.index, table.rings, lock_limit=table.lock_limit,
+                              lock_shift=table.lock_shift, gains=tuple(gains))
+    accuracy.design_for = lambda _name, _beta: design
+    _case, _sps, values, _count, ignored = accuracy.measure((name, 0.0, esno_db, seed, offset))
+
+    means, cosines = [], []
+    for k in range(accuracy.WARMUP_RECORDS, accuracy.WARMUP_RECORDS + accuracy.RECORDS):
+        folded = [e for e in Loop.errors[k * RECORD:(k + 1) * RECORD] if e >= 0]
+        means.append(round(sum(folded) / len(folded)))
+        cosines.append(round(sum(math.cos(2 * math.pi * e / 65536) for e in folded) / len(folded), 4))
+    extremes = running_extremes(Loop.errors, 10)
+    return {"constellation": name, "esno": esno_db, "gains": list(gains), "frac": frac,
+            "extra_shift": extra_shift, "offset": offset, "seed": seed, "valid": len(values),
+            "lock_ignored_db": round(sum(ignored) / len(ignored), 2),
+            "record_mean": means, "record_cosine": cosines,
+            "metric_high": [h for h, _l in extremes], "metric_low": [l for _h, l in extremes]}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="lock_study.py")
+    parser.add_argument("--constellation", nargs="+", default=["qpsk"])
+    parser.add_argument("--esno", type=float, nargs="+", default=[2.0])
+    parser.add_argument("--gains", nargs="+", default=None, help="ckp,cki pairs; default: the operation entry's")
+    parser.add_argument("--frac", type=int, default=0, help="fractional bits of the frequency word")
+    parser.add_argument("--extra-shift", type=int, default=0, help="added to the integral shift cki + 8")
+    parser.add_argument("--offset", type=float, default=None, help="carrier offset in turns per symbol")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[100])
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args(argv)
+
+    cases = []
+    for name in args.constellation:
+        table = gen_cases.TABLE[name]
+        pairs = [tuple(int(v) for v in g.split(",")) for g in args.gains] if args.gains else [(table.ckp, table.cki)]
+        for esno_db in args.esno:
+            for gains in pairs:
+                for seed in args.seeds:
+                    cases.append((name, esno_db, gains, args.frac, args.extra_shift, args.offset, seed))
+    with multiprocessing.Pool(args.jobs) as pool:
+        for result in pool.imap(study, cases):
+            print(json.dumps(result), flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
