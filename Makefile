@@ -27,7 +27,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl f
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place cts route gds final views views-commit view-timing timing gate unit early signoff feed-points check-floorplan check-route ci clean FORCE
+.PHONY: all synth floorplan place cts route gds final views views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean FORCE
 all: place
 
 # SRAM views for the flow
@@ -255,7 +255,7 @@ feed-points: $(BUILD_DIR)/final.def scripts/feed_points.py
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory feed-points views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check-route equivalence scan-check xcheck view-timing
+	$(MAKE) --no-print-directory check-route equivalence scan-check xcheck view-timing accuracy
 
 # Unit testbenches of the stages, the queues, the estimator and the report unit
 UNIT_TESTS := carrier config_queue estimator lane_context moment report timing
@@ -266,6 +266,11 @@ unit:
 		sh tests/unit/$${test}_run.sh || { echo "Unit test $$test failed"; exit 1; }; \
 	done
 
+# Estimator accuracy against the operating range, from the reference model
+# The committed page must equal the model's, and a miss passes only where signoff/pending lists it.
+accuracy:
+	python3 model/accuracy.py --check --jobs $(THREADS)
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def \
@@ -273,7 +278,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
-CI_STEPS := gate unit place early check-floorplan route check-route feed-points equivalence scan-check xcheck views
+CI_STEPS := gate unit accuracy place early check-floorplan route check-route feed-points equivalence scan-check xcheck views
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -30,6 +30,12 @@ AMPLITUDES = {"qpsk": 1000.0, "8psk": 1000.0, "16apsk": 900.0, "32apsk": 800.0}
 EXACT_POINTS = (10.0, 20.0, 25.0, 30.0)
 EXACT_CASES = 400
 
+# Operating range of each constellation, every record valid and the mean within 0.5 dB
+TARGET_LOW = {"qpsk": 0.0, "8psk": 5.0, "16apsk": 9.0, "32apsk": 12.0}
+TARGET_HIGH = 20.0
+TARGET_ERROR = 0.5
+PENDING_KEY = "accuracy"
+
 
 def design_for(name, beta):
     design = gen_cases.TABLE[name]
@@ -235,11 +241,78 @@ so 32APSK needs an entry close to the carrier's compression.
 """
 
 
+def target_misses(measurements):
+    """Rows of the operating range that miss the target, and unlocked rows that give an estimate."""
+    misses = []
+    faults = []
+    for (name, beta, esno_db, _seed, offset), _sps, values, count, _all in measurements:
+        label = "%s beta %.3f at %.1f dB" % (name, beta, esno_db)
+        if offset is not None:
+            if values:
+                faults.append("%s, %g turn per symbol off: %d records read locked" % (label, offset, len(values)))
+            continue
+        if not TARGET_LOW[name] <= esno_db <= TARGET_HIGH:
+            continue
+        mean = sum(values) / len(values) if values else None
+        if len(values) < count:
+            misses.append("%s: %d of %d records valid" % (label, len(values), count))
+        elif abs(mean - esno_db) > TARGET_ERROR:
+            misses.append("%s: mean %.3f dB" % (label, mean))
+    return misses, faults
+
+
+def pending_row(path):
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0] == PENDING_KEY:
+                return line.strip()
+    return None
+
+
+def check(measurements, page, committed, pending):
+    """Hold the committed page to the model and the rows to the operating range."""
+    failed = 0
+    with open(committed) as handle:
+        if handle.read() != page:
+            print("FAIL  %s differs from the page that the model gives; regenerate it" % committed)
+            failed += 1
+        else:
+            print("PASS  %s equals the page that the model gives" % committed)
+    misses, faults = target_misses(measurements)
+    for fault in faults:
+        print("FAIL  unlocked carrier %s" % fault)
+    if not faults:
+        print("PASS  every unlocked carrier reads no estimate")
+    failed += len(faults)
+    for miss in misses:
+        print("MISS  %s" % miss)
+    if misses:
+        row = pending_row(pending)
+        if row:
+            print("OPEN  %d rows miss the operating range; listed in %s: %s" % (len(misses), pending, row))
+        else:
+            print("FAIL  %d rows miss the operating range and %s lists no '%s' row" % (len(misses), pending,
+                                                                                   PENDING_KEY))
+            failed += 1
+    else:
+        print("PASS  every row of the operating range is valid and within %.1f dB" % TARGET_ERROR)
+        if pending_row(pending):
+            print("FAIL  %s still lists '%s', under which nothing fails" % (pending, PENDING_KEY))
+            failed += 1
+    print("%d failed" % failed)
+    return 1 if failed else 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="accuracy.py")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "doc", "accuracy.rst"))
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--check", action="store_true",
+                        help="compare the page with --out instead of writing it, and check the operating range")
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                          "..", "signoff", "pending"))
     args = parser.parse_args(argv)
 
     # Arithmetic on exact moments
@@ -271,8 +344,11 @@ def main(argv=None):
             mean = sum(values) / len(values) if values else float("nan")
             print("%-7s beta %.3f %5.1f dB at %.3f samples/symbol: %d of %d valid, mean %.2f dB"
                   % (case[0], case[1], case[2], sps, len(values), count, mean), flush=True)
+    page = document(measurements, exact)
+    if args.check:
+        return check(measurements, page, args.out, args.pending)
     with open(args.out, "w") as handle:
-        handle.write(document(measurements, exact))
+        handle.write(page)
     print("wrote %s" % os.path.relpath(args.out))
     return 0
 

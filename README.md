@@ -84,7 +84,7 @@ part of lane 0's logic sits beside lane 1's context SRAM.
 | power | reported on the workload | 171.9 mW at the typical corner | sign-off `power`, run 17 |
 | coverage | 90% of lines and branches | 98.6% lines, 98.1% branches | sign-off, run 17 |
 | mutants | as the sign-off bars | 27 of 30 and 17 of 20 killed, pass | sign-off, run 17 |
-| Es/No valid at operating points | 8 of 8 records from QPSK 0 dB, 8PSK 5, 16APSK 9, 32APSK 12 dB | from QPSK 4 dB, 8PSK 11, 16APSK 14 (13 at beta 0.05), 32APSK 16 (15 at beta 0.025) | [doc/accuracy.rst](doc/accuracy.rst), model |
+| Es/No valid at operating points | 8 of 8 records from QPSK 0 dB, 8PSK 5, 16APSK 9, 32APSK 12 dB | from QPSK 4 dB, 8PSK 11 (7 of 8 at 12), 16APSK 13, 32APSK 15; open, listed as `accuracy` | [doc/accuracy.rst](doc/accuracy.rst), `make accuracy` |
 
 ## Size
 
@@ -99,16 +99,19 @@ twice the estimate. Area recovery in the lane is later work.
 
 ## Open items
 
-* Es/No at the carriers' operating points: the lock rule now averages the
-  folded error of the outer-ring symbols over a long window, and valid
-  estimates start at QPSK 4 dB, 8PSK 11 dB, 16APSK 14 dB (13 dB at
-  beta 0.05) and 32APSK 16 dB (15 dB at beta 0.025), against targets of 0,
-  5, 9 and 12 dB. Below those points the blind carrier loops do not hold, so
-  no rule on the folded error can tell lock from noise in one record; the
-  specification's section "Lock state" and
-  [runs/lock_rule.rst](runs/lock_rule.rst) give the model runs. The
-  moments alone would read right down to QPSK 0 dB ("lock ignored" column
-  of the accuracy page).
+* Es/No at the carriers' operating points (pending row `accuracy`, checked
+  by `make accuracy`): valid estimates start at QPSK 4 dB, 8PSK 11 dB
+  (one record of 8 lost at 12 dB), 16APSK 13 dB and 32APSK 15 dB, against
+  targets of 0, 5, 9 and 12 dB, and 21 rows of the accuracy page miss.
+  Three attempts are recorded in [runs/lock_rule.rst](runs/lock_rule.rst):
+  the long lock average in the RTL, loop gains within the mode word (which
+  moved the APSK entries to 6, 7 and gained 1 dB there), and a model of a
+  narrower loop with a record-wide lock metric, which would gain about
+  2 dB more and still miss every target. What limits the points is the
+  hard-decision carrier loop, which does not hold 8PSK at 5 dB or 16APSK
+  at 9 dB even with no carrier offset; reaching them needs a new carrier
+  stage. The moments alone read right down to QPSK 0 dB ("lock ignored"
+  column of the accuracy page).
 * Six mutants survive the sign-off's mutant check in run 17 (three of 30
   in the whole draw, three of 20 in the control draw, both above their
   bars; [runs/function.rst](runs/function.rst)). The three control ones
@@ -172,6 +175,7 @@ Other targets:
 | `make views` | the hand-off views: LEF, Liberty at the slow and fast corners, netlist, SPEF and one SDC per mode |
 | `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
 | `make unit` | the unit testbenches of the stages, the queues, the estimator and the report unit |
+| `make accuracy` | regenerates the accuracy page from the model, compares it with `doc/accuracy.rst`, and checks the operating range against `signoff/pending` (about a minute on 8 cores) |
 | `make timing`, `check-floorplan`, `check-route` | placed timing, the floorplan and scan check, the route check |
 | `make picture` | `doc/layout.png` from the final DEF |
 
