@@ -1,5 +1,5 @@
-Project checks: equivalence, scan shift, four-state reset, feed points
-======================================================================
+Project checks: equivalence, scan shift, four-state reset, feed points, accuracy
+================================================================================
 
 These are the project's own checks, beside the sign-off command. Each runs
 in CI (``make ci``) and after a whole sign-off run (``make signoff``). Each
@@ -83,6 +83,22 @@ configuration from the TopMetal1 straps in the final DEF, and ``make
 feed-points`` fails when the configuration's list differs. On its first run
 the configuration held an empty list between the markers and the check
 failed; the written list has 410 points (205 per net).
+
+Estimator accuracy
+------------------
+
+``make accuracy`` regenerates the accuracy page from the reference model
+(``model/accuracy.py --check``), fails if ``doc/accuracy.rst`` differs from
+it or if an unlocked carrier gives an estimate, and judges every row from
+the constellation's lowest target point up to 20 dB (8 of 8 records valid,
+mean within 0.5 dB). A row that misses passes only while
+``signoff/pending`` lists ``accuracy``. On commit ``17d4bc5`` with
+``THREADS = 12`` it took 50 s and reported 21 rows missing, listed.
+
+Failing runs: before the pending row existed the check reported 24 rows
+missing and failed ("lists no 'accuracy' row"). With one row of a copy of
+the page changed from 8 of 8 to 7 of 8 (``--out`` on the copy) it failed
+with "differs from the page that the model gives".
 
 Not covered
 -----------
