@@ -113,5 +113,36 @@ foreach {side kind} {-max setup -min hold} {
         [expr {$slack < 0 && $listed ? ", listed as pending" : ""}]]
 }
 
+# SRAM clock lead and pin margins
+# Report only: the lead is a target of the tree, and the margins are judged by the slack above.
+proc path_slack {args} {
+    with_output_to_variable text { report_checks {*}$args -format end -group_path_count 1 -digits 3 }
+    if {[regexp {(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $text -> slack]} { return $slack }
+    return "none"
+}
+foreach clock {clk_smp clk_hk} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set mean($clock) [expr {$total / $count}]
+    puts [format "SRAM pins: %s register mean arrival %.3f ns over %d clock pins (slow corner)" $clock $mean($clock) $count]
+}
+puts "SRAM pins: arrival at A_CLK and lead on the register mean (slow); worst slack into the pins (setup, hold) and from"
+puts "SRAM pins: the read data (setup) at the slow corner, then into the pins at the fast corner (setup, hold), in ns"
+foreach inst $macros {
+    set name [$inst getName]
+    set clock [expr {[string match "u_report/*" $name] ? "clk_hk" : "clk_smp"}]
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set inputs [get_pins $name/A_* -filter "direction==input"]
+    set outputs [get_pins $name/A_DOUT*]
+    puts [format "SRAM pins: %-40s %-7s %6.3f %6.3f %7s %6s %7s %7s %6s" $name $clock $arrival [expr {$mean($clock) - $arrival}] \
+        [path_slack -to $inputs -path_delay max -corner slow] [path_slack -to $inputs -path_delay min -corner slow] \
+        [path_slack -through $outputs -path_delay max -corner slow] \
+        [path_slack -to $inputs -path_delay max -corner fast] [path_slack -to $inputs -path_delay min -corner fast]]
+}
+
 puts "$failures failed"
 if {$failures} { exit 1 }

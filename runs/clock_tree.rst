@@ -65,6 +65,33 @@ every ungated net within reach that arrives early enough drives 8 loads
 already, and the nearest free net arrives late. Its data and mask pins
 meet hold with the repair's margin, and its read path gains the difference.
 
+On the final layout
+~~~~~~~~~~~~~~~~~~~
+
+``make check-route`` reports each SRAM's clock lead and the margins at its
+pins on the routed layout with the flow's extraction. On the layout of the
+sign-off run 17, rebuilt at commit ``17d4bc5`` (its route check reads the
+same slack, +0.315 and +0.037 ns), the leads are within 0.08 ns of
+1.0 ns for every lane SRAM. The lane 1 moment SRAM, 0.15 ns short on the
+layout above, now leads by 0.979 ns, because repair moved the register mean
+and its tap was padded again. Slacks in ns, worst over the SRAM's pins:
+
+=============== ======= ======== ============ =========== ============ ============ ===========
+SRAM            A_CLK,  lead     setup into   hold into   read data    setup into   hold into
+                slow                          (slow)      setup (slow) (fast)       (fast)
+=============== ======= ======== ============ =========== ============ ============ ===========
+lane 0 context  1.269   0.928    4.149        0.149       1.472        5.430        0.104
+lane 0 moment   1.153   1.043    3.482        0.366       1.650        5.145        0.158
+lane 1 context  1.274   0.922    3.883        0.247       1.475        5.356        0.105
+lane 1 moment   1.217   0.979    3.717        0.257       1.526        5.303        0.108
+report          0.689   1.161    14.682       0.572       13.560       17.357       0.255
+=============== ======= ======== ============ =========== ============ ============ ===========
+
+The lead counts from the mean register arrival of the SRAM's own clock
+(2.197 ns for ``clk_smp``, 1.850 ns for ``clk_hk``). The lowest margin is the
+hold at the data pins at the fast corner, 0.104 ns, above the repair's
+0.1 ns target.
+
 In the first tries the tap could be the SRAM's own buffered net, which
 closed a loop, and an unbounded reach picked the ``clk_smp`` port net
 2.4 mm away for lane 1's moment SRAM. The script excludes its own nets and
