@@ -913,10 +913,12 @@ def run_compress(stimulus):
     """Estimator under amplitude compression (specification, estimator): two
     16APSK carriers on lane 0 and two 32APSK carriers on lane 1, one of each
     with a table entry set for its compression in entries 5 to 7, filling
-    every other block."""
-    compressed = [Design("16apsk-0.05", 5, APSK16.rings, set_beta=0.05, lock_limit=APSK16.lock_limit,
+    every other block. The 16APSK entry sits at index 6, whose A has bit 9
+    clear, because every other run that uses index 6 loads an A with that
+    bit set."""
+    compressed = [Design("16apsk-0.05", 6, APSK16.rings, set_beta=0.05, lock_limit=APSK16.lock_limit,
                          gains=(APSK16.ckp, APSK16.cki)),
-                  Design("32apsk-0.025", 6, APSK32.rings, set_beta=0.025, lock_limit=APSK32.lock_limit,
+                  Design("32apsk-0.025", 5, APSK32.rings, set_beta=0.025, lock_limit=APSK32.lock_limit,
                          gains=(APSK32.ckp, APSK32.cki)),
                   Design("32apsk-0.05", 7, APSK32.rings, set_beta=0.05, lock_limit=APSK32.lock_limit,
                          gains=(APSK32.ckp, APSK32.cki))]
@@ -1029,6 +1031,8 @@ def check(name, top, expected, stimulus):
     elif name == "compress":
         if {lane for lane, _c in last} != {0, 1}:
             failures.append("no 16APSK or no 32APSK estimate")
+        if top.entries[6].weight_a & (1 << 9):
+            failures.append("entry 6 has an A with bit 9 set")
     if failures:
         raise AssertionError("%s: %s" % (name, ", ".join(failures)))
 
