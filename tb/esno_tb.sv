@@ -102,11 +102,14 @@ module esno_tb;
       report_throughput();
     $display("[%0.1f ns] %s: %0d packets received, %0d errors", $realtime, test_name,
              packets_received, errors);
-    if (errors == 0)
+    // End a failed run with $fatal, so that the exit status also reports it
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+      $finish;
+    end else begin
       $display("BENCH FAIL");
-    $finish;
+      $fatal(1, "%s: %0d errors", test_name, errors);
+    end
   endtask
 
   // Hold the caller until the simulator stops, so that the verdict stays the last line
