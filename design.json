@@ -82,7 +82,8 @@
       "+test=minlen",
       "+test=malformed",
       "+test=compress",
-      "+test=lock"
+      "+test=lock",
+      "+test=step"
     ]
   },
   "spec": "doc/spec.rst",

@@ -204,6 +204,11 @@ class CarrierSignal:
         self.symbols = []
         self.first_symbol = -PULSE_SPAN
         self.index = 0
+        self.step = None
+
+    def step_offset(self, sample, offset):
+        """Change the carrier offset at a later sample, keeping the phase continuous."""
+        self.step = (sample, offset)
 
     def _symbol(self, k):
         while k - self.first_symbol >= len(self.symbols):
@@ -216,6 +221,9 @@ class CarrierSignal:
         result = []
         for _ in range(count):
             t = self.index / self.sps + self.time
+            if self.step is not None and self.index == self.step[0]:
+                self.phase += (self.offset - self.step[1]) * t
+                self.offset = self.step[1]
             base = math.floor(t)
             fraction = round((t - base) * PULSE_PHASES)
             taps = PULSE[fraction]
@@ -938,6 +946,38 @@ def run_compress(stimulus):
     quiet_request(stimulus, end)
 
 
+def run_step(stimulus):
+    """Loss of lock on a frequency step: on each lane two carriers lock and fill
+    alternate blocks, and one of them steps its carrier offset in the middle of
+    a block inside a record, far beyond the pull-in range (0.04 turns per
+    symbol for QPSK on lane 0, -0.03 for 8PSK on lane 1). The packet before the
+    step shows all four estimates, and in the packet after it the stepped
+    carriers read "no estimate" while the others keep theirs."""
+    cycle = start(stimulus)
+    plan = {0: (QPSK, 18.0, 0.04), 1: (PSK8, 20.0, -0.03)}
+    for lane, (design, esno, _offset) in plan.items():
+        words = []
+        for carrier in (0, 1):
+            words += stimulus.carrier(lane, carrier, design, esno=esno, log2_len=4, amplitude=1000.0,
+                                      required=200 * carrier - 100)
+        stimulus.words_at(cycle, lane, words)
+    cycle += 8
+    order = [k % 2 for k in range(120)]
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, order)
+    cycle = quiet_request(stimulus, end)
+
+    # step carrier 0 at the ninth sample of its third block from here
+    stimulus.step_cycles = {}
+    for lane, (_design, _esno, offset) in plan.items():
+        signal = stimulus.signals[(lane, 0)]
+        signal.step_offset(signal.index + 2 * 16 + 8, offset)
+        stimulus.step_cycles[lane] = cycle + 4 * 16 + 8
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, order)
+    quiet_request(stimulus, end, lane=1)
+
+
 RUNS = {
     "workload": run_workload,
     "blocks": run_blocks,
@@ -950,6 +990,7 @@ RUNS = {
     "malformed": run_malformed,
     "compress": run_compress,
     "lock": run_lock,
+    "step": run_step,
 }
 
 
@@ -1028,6 +1069,24 @@ def check(name, top, expected, stimulus):
         changed = validity(1, 1, stimulus.mode_change)
         if not changed or changed[0] or not changed[-1]:
             failures.append("the constellation change did not start the lock again")
+    elif name == "step":
+        # The lock metric averages about 32 symbols, so it takes up to three
+        # records of 16 symbols (192 cycles here) to rise past the limit.
+        for lane, step in stimulus.step_cycles.items():
+            records = [(result.record.cycle, result.esno != model.NO_ESTIMATE) for result in top.results
+                       if result.record.lane == lane and result.record.carrier == 0]
+            before = [valid for cycle, valid in records if cycle < step]
+            after = [valid for cycle, valid in records if cycle > step + 192]
+            if not before or not all(before[-3:]):
+                failures.append("lane %d: the carrier was not locked before its step" % lane)
+            if len(after) < 10 or any(after):
+                failures.append("lane %d: a record after the step is valid" % lane)
+            inside = [cycle for cycle, _valid in records if cycle < step]
+            if not inside or step - inside[-1] < 16:
+                failures.append("lane %d: the step is not inside a record" % lane)
+        first = valid_carriers(expected[0]) if expected else set()
+        if first != {(0, 0), (0, 1), (1, 0), (1, 1)} or last != {(0, 1), (1, 1)}:
+            failures.append("packet estimates changed")
     elif name == "compress":
         if {lane for lane, _c in last} != {0, 1}:
             failures.append("no 16APSK or no 32APSK estimate")
