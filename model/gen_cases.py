@@ -513,7 +513,8 @@ def run_config(stimulus):
     right before the next first sample, so that several words wait in the
     queue at once and a block start finds its own carrier's words there. Each
     crowded group follows five blocks without a gap, so that the first idle
-    input slot falls inside a block."""
+    input slot falls inside a block. Last, a short part holds 7 words in the
+    queue, the most that whole blocks can."""
     cycle = start(stimulus)
 
     # burst on every lane, then traffic at once
@@ -623,6 +624,26 @@ def run_config(stimulus):
                 at = stimulus.words_at(at, lane, late)
             end = max(end, at)
         cycle = quiet_request(stimulus, end, lane=part % stimulus.lanes)
+
+    # both lanes: the deepest queue that whole blocks reach. Three carriers take
+    # turns, so that every block evicts, with 3 words before each first sample,
+    # 9 after it and 3 idle cycles, so that 7 words wait while the restore reads
+    # and then the urgent save writes hold the moment SRAM. Requirement words
+    # alone leave the integrations running, so that the margins show the words.
+    def requirement(carriers):
+        return model.requirement_word(rng.choice(carriers), rng.randrange(-2048, 2048))
+
+    end = cycle
+    for lane in range(stimulus.lanes):
+        at = cycle
+        for n in range(24):
+            carrier = crowd[n % 3]
+            targets = [carrier, crowd[(n + 1) % 3]]
+            at = stimulus.words_at(at, lane, [requirement(targets) for _ in range(3)])
+            stimulus.words_at(at + 1, lane, [requirement(targets) for _ in range(9)])
+            at = stimulus.block(at, lane, carrier) + 3
+        end = max(end, at)
+    quiet_request(stimulus, end, lane=1)
 
 
 def run_requests(stimulus):
