@@ -187,7 +187,8 @@ and band utilization in ``runs/synthesis.rst`` and ``runs/placement.rst``.
        (``lock_metric`` against the constellation's ``LOCK_LIMIT``), kept in
        the carrier state. A record with a symbol taken unlocked reports "no
        estimate".
-     - ``levels`` and ``compress`` (lock and "no estimate"), mutant runs
+     - ``levels``, ``compress`` and ``step`` (lock and "no estimate"),
+       mutant runs
      - passed
    * - 15
      - The carrier phase moved only when an error returned, so it stood still

@@ -238,3 +238,25 @@ give, reads "not measured".
      - 0 (router), 0 (kit)
      - as run 17
      - ``signoff.rst``
+   * - 19
+     - ``03f5e9d``
+     - bench and mutants only: mutants 27 of 30 and 17 of 20 caught, six survivors
+     - RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``function.rst``
+   * - 20
+     - ``779dab0``
+     - bench and mutants only, with the ``step`` run and the deeper ``config`` and ``compress`` runs: bench 16 of 16, mutants 28 of 30 and 17 of 20 caught
+     - RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``function.rst``

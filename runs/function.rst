@@ -84,29 +84,154 @@ stuck at 1 (lane 0)                         save buffer in idle slots, and the S
                                             still equals the newest saved state
 =========================================== ====================================================
 
+The queue depths in this table were measured on the runs of that time. The
+last section corrects them: whole blocks reach 7 words, and both queue
+mutants need an eighth.
+
 Tests for the survivors
 -----------------------
 
-The top-level testbench cannot reach the two queue mutants, because whole
-blocks never queue more than 6 words and the reference model refuses any
-stream that could overflow the queue. ``tests/unit/config_queue_tb.sv``
-drives the queue alone against a reference queue, in phases that keep it
-full with a pop and a push in the same cycle (about 16,000 such cycles and
-2,200 pushes onto 7 queued words per seed). With each mutant applied to a
-copy of the queue (``MUTANT=ready`` and ``MUTANT=free6``), the test fails
-within the first 300 cycles: the mutant refuses a word while the head
-leaves, or writes slot 6 over a queued word.
-
-The ``carrier_pending`` mutant is killed by the lane context unit test
+The top-level testbench cannot reach the two queue mutants.
+``tests/unit/config_queue_tb.sv`` drives the queue alone against a
+reference queue, in phases that keep it full with a pop and a push in the
+same cycle (about 16,000 such cycles and 2,200 pushes onto 7 queued words
+per seed). With each mutant applied to a copy of the queue (``MUTANT=ready``
+and ``MUTANT=free6``), the test fails within the first 300 cycles: the
+mutant refuses a word while the head leaves, or writes slot 6 over a queued
+word. The ``carrier_pending`` mutant is killed by the lane context unit test
 (``tests/unit/lane_context_run.sh``), where the assertion that a save entry
-is written out before the next eviction fires at 130 us. The top-level
-bench, as the sign-off's mutant check runs it, does not stop on that
-assertion, so the mutant survives there.
+is written out before the next eviction fires at 130 us. ``make unit`` runs
+every unit testbench, and CI runs it. These killing runs were made on
+commit ``ae29ee9`` with the mutation applied to a copy of the RTL.
 
-The two arithmetic mutants change a bit below the rounding point of a sum
-to which no later addend contributes at that bit, so no input can change an
-output through them; no test can kill them.
+Survivors after the step and deep-queue runs
+--------------------------------------------
 
-``make unit`` runs every unit testbench, and CI runs it. The three killing
-runs were made on commit ``ae29ee9`` with the mutation applied to a copy of
-the RTL, the ``carrier_pending`` one in a scratch copy of the repository.
+The draw was run again with only the testbench and the mutant check, which
+read the RTL and the bench alone (about 7.5 minutes at ``-j 4``)::
+
+    signoff run signoff/esno.toml --only bench,mutants -j 4 --out <scratch>/so-mut
+
+Before is commit ``03f5e9d``, after is ``779dab0``. The draw is the same
+mutant for mutant in both runs.
+
+=================== ============================ ============================
+draw                before (``03f5e9d``)         after (``779dab0``)
+=================== ============================ ============================
+all modules         27 of 30 caught, 1           28 of 30 caught, 1
+                    equivalent (PASS, bar 85%)   equivalent (PASS, bar 85%)
+control logic       17 of 20 caught, 1           17 of 20 caught, 1
+                    equivalent (PASS, bar 70%)   equivalent (PASS, bar 70%)
+bench               15 of 15 items, 11 runs,     16 of 16 items, 12 runs,
+                    12 s                         10 s
+=================== ============================ ============================
+
+The changes behind the after column:
+
+- ``compress`` now loads the 16APSK entry set for compression 0.05 at
+  index 6 and the 32APSK entry for 0.025 at index 5. Mutant 11 holds bit
+  105 of the decoder's next ``weight_a`` value at 1, which is bit 9 of
+  ``A`` at index 6. Every run loaded an ``A`` with that bit already set at
+  index 6 (``0x62A2`` in ``compress``, ``0x6BBA`` in ``lock``). The 16APSK
+  entry's ``A`` is ``0x707C``, so the mutant adds 512 LSB (0.031) to the
+  weight of ``log2 c4``, and ``compress`` now fails at report word 1
+  (expected ``147afe7a18650265``, got ``3d7c277c18650265``). The generator
+  checks that entry 6 of this run keeps bit 9 of ``A`` clear, and that check
+  was seen to fail with the two indices swapped back.
+- ``step`` is a new run (4,909 cycles). On each lane two carriers at 16
+  symbols a record fill alternate blocks and lock. One of them then steps
+  its carrier offset in the ninth sample of a block, inside a record, far
+  beyond the pull-in range (0.04 turns per symbol for QPSK on lane 0, -0.03
+  for 8PSK on lane 1), with the phase kept continuous. In the model the
+  stepped carriers' records read "no estimate" from the third record after
+  the step on (the lock metric averages about 32 symbols), and the first
+  packet holds all four estimates while the second holds only the two
+  carriers that did not step. The generator checks this pattern, and the
+  check failed with the lane 0 step taken out. The RTL matches the model bit
+  for bit.
+- ``config`` gains a last part in which three carriers take turns in whole
+  blocks, with 3 carrier words before each first sample, 9 after it and 3
+  idle cycles. A queue monitor in a scratch copy of the testbench read 7
+  words queued on both lanes (6 before).
+- A failed run of the testbench now ends with ``$fatal`` after its
+  ``BENCH FAIL`` line, so that its exit status is 1. Before, a run that
+  printed ``BENCH FAIL`` exited with 0, which the sign-off reads correctly
+  from the text but a script that looks at the exit status does not.
+
+Five survivors remain:
+
+=========================================== ====================================================
+survivor                                    reason
+=========================================== ====================================================
+10, ``estimator.sv`` weighted sum, bit 2    equivalent. The sum is ``weighted_low`` plus
+stuck at 0                                  ``weighted_middle`` shifted by 8, then plus
+                                            ``weighted_high`` shifted by 16 and 8,192 (bit
+                                            13). Bit 2 of the first sum is bit 2 of
+                                            ``weighted_low``, and no later addend has a one
+                                            below bit 13, so changing bit 2 makes no carry
+                                            and changes bit 2 of ``weighted_sum`` alone.
+                                            Only bits 39 to 14 are used.
+13, ``farrow_horner_step.sv`` product sum,  equivalent, by the same argument: bit 0 of
+bit 0 stuck at 1 (``v3_step_q``, lane 1)    ``product_high`` shifted by 6 plus ``product_low``
+                                            meets only addends with zeros below bit 11
+                                            (``addend`` shifted by 12, and 2,048), and
+                                            ``rounded`` keeps bits 12 and up.
+91, ``config_queue.sv`` ``ready`` without   needs 8 words queued with a push and a pop in one
+``pop`` (lane 1)                            cycle. Whole blocks queue at most 7 (below).
+105, ``config_queue.sv`` ``first_free``,    needs a push without a pop while 7 words are
+slot 6 (lane 0)                             queued, which would make 8. Killed by the queue
+                                            unit test.
+108, ``context_ctrl.sv``                    no effect at the ports (below). Killed by the
+``carrier_pending`` stuck at 1 (lane 0)     assertion in the lane context unit test.
+=========================================== ====================================================
+
+The sign-off's equivalence proof did not settle 10 and 13 within its time,
+so they stay on the list although no input can change an output through
+them.
+
+**Queue depth.** The configuration queue pops in every cycle in which it
+holds a word, except the four restore-read cycles of a block start and the
+three save writes of an evicted moment state that has waited four cycles.
+These seven cycles can follow one another, and the lane word in the cycle
+before the restore reads is the block's first sample, so no word enters
+then. Whole blocks therefore leave at most 7 words queued, never 8. The
+figure was measured on the RTL: the top-level testbench with a queue
+monitor, in a scratch copy, ran 570 streams of whole blocks (every count of
+0 to 7 words before each first sample, 0 to 9 after it and 0 to 3 idle
+cycles, repeated over 12 blocks of three carriers, and 250 random mixes of
+up to 11 words before, 13 after and 5 idle cycles over two to four
+carriers). The most was 7 in every lane. With the two queue mutants applied
+to a scratch copy of the RTL, the new ``config`` part still passes, as the
+count says it must. Short blocks can fill the queue (specification, section
+"SRAM ports and queues"), but the reference model cannot predict the words
+that are then dropped, so no top-level case has them. The unit test keeps
+both mutants covered.
+
+**carrier_pending.** Held at 1, the flag makes the context SRAM port write
+word 3 of the last evicted carrier from the save buffer in every cycle that
+no read and no timing save takes. The data is that carrier's newest saved
+state, which the SRAM already holds or is about to hold, so every read that
+a stage uses returns the same data. Before the first eviction after a reset
+it writes zeros to carrier 0's word 3, which no block reads before carrier
+0 has been evicted and saved. The assertion ``carrier_capture |->
+!carrier_pending`` does fire at the top level: with the mutation in a
+scratch copy of the RTL, built as the sign-off builds the bench, 9 of the 11
+runs stopped at the first eviction (670 ns to 1.47 us) with ``%Error:
+context_ctrl.sv:670: Assertion failed`` and exit status 1, and no ``BENCH
+PASS`` line. ``levels`` and ``compress`` passed, because two carriers a
+lane keep a bank each and are never evicted. The simulator that the sign-off uses stops at the first
+failed assertion, so the testbench needs no change for that. The mutant
+survives the sign-off's mutant check because that check simulates the
+design as synthesis reads it, without its assertions, so the assertion is
+not there to fire, and the testbench cannot reach inside the design.
+
+The project's own simulator behaves differently: with the same mutation it
+prints each failed assertion as an error and goes on, and exits with 1 at
+the end. The testbench cannot count those errors itself, so only the exit
+status reports them there.
+
+Not run: the whole sign-off, coverage and gate-level simulation with these
+changes. ``make unit`` was not run again, because nothing that it uses
+changed. The model's own tests (``tests/model/test_model.py``, 19 tests,
+including the check that the case files are what the generator writes)
+passed.

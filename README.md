@@ -109,16 +109,17 @@ twice the estimate. Area recovery in the lane is later work.
   [runs/lock_rule.rst](runs/lock_rule.rst) give the model runs. The
   moments alone would read right down to QPSK 0 dB ("lock ignored" column
   of the accuracy page).
-* Six mutants survive the sign-off's mutant check in run 17 (three of 30
+* Five mutants survive the sign-off's mutant check in run 20 (two of 30
   in the whole draw, three of 20 in the control draw, both above their
-  bars; [runs/function.rst](runs/function.rst)). The three control ones
-  (the configuration queue's `pop` and `first_free`, `carrier_pending`) are
-  killed by unit tests (`make unit`) that the top-level bench cannot
-  reproduce. Two of the others hold a low-order bit of a sum (bit 2 of the
-  estimator's weighted sum, bit 0 of a Farrow Horner step); the third holds
-  bit 105 of the decoder's `weight_a` value and has not been analysed. The
-  carrier stage's 17-bit error magnitude is read only through the lock
-  metric, and no bench case steps a carrier's frequency in mid-record.
+  bars; [runs/function.rst](runs/function.rst)). Two hold a low-order bit
+  of a sum (bit 2 of the estimator's weighted sum, bit 0 of a Farrow Horner
+  step) from which no carry reaches a kept bit, so they change no output.
+  The configuration queue's `pop` and `first_free` mutants need 8 words
+  queued, and whole blocks queue at most 7. The `carrier_pending` mutant
+  changes no port, and the assertion that catches it is not part of the
+  design that the mutant check simulates. These three are killed by unit
+  tests (`make unit`). The carrier stage's 17-bit error magnitude is read
+  only through the lock metric.
 * A reset of the housekeeping domain alone clears the FIFO's write-side
   view that `clk_smp` logic reads (`cfg_decode` marker handshake, dropped
   results count) asynchronously; the bench's reset runs pass, but no formal
