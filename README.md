@@ -19,7 +19,9 @@ The specification's section "Size and lane count" gives the reasons.
 
 **Release 1.0 is commit `c5de7b7`.** It holds the RTL, the constraints, the
 flow, the hand-off views (`views/`) and the sign-off record of whole
-sign-off run 17. The later commits add documents and run records only.
+sign-off run 17. The later commits add documents, run records and
+testbench runs (the `step` run and deeper `config` and `compress` runs,
+run 20), and change no RTL.
 
 The whole sign-off run 17 (`signoff run signoff/esno.toml`, on the tree of
 commit `0c22f93`, which differs from `c5de7b7` only in `runs/signoff.csv`)
