@@ -205,6 +205,11 @@ class CarrierSignal:
         self.symbols = []
         self.first_symbol = -PULSE_SPAN
         self.index = 0
+        self.step = None
+
+    def step_offset(self, sample, offset):
+        """Change the carrier offset at a later sample, keeping the phase continuous."""
+        self.step = (sample, offset)
 
     def _symbol(self, k):
         while k - self.first_symbol >= len(self.symbols):
@@ -217,6 +222,9 @@ class CarrierSignal:
         result = []
         for _ in range(count):
             t = self.index / self.sps + self.time
+            if self.step is not None and self.index == self.step[0]:
+                self.phase += (self.offset - self.step[1]) * t
+                self.offset = self.step[1]
             base = math.floor(t)
             fraction = round((t - base) * PULSE_PHASES)
             taps = PULSE[fraction]
@@ -506,7 +514,8 @@ def run_config(stimulus):
     right before the next first sample, so that several words wait in the
     queue at once and a block start finds its own carrier's words there. Each
     crowded group follows five blocks without a gap, so that the first idle
-    input slot falls inside a block."""
+    input slot falls inside a block. Last, a short part holds 7 words in the
+    queue, the most that whole blocks can."""
     cycle = start(stimulus)
 
     # burst on every lane, then traffic at once
@@ -616,6 +625,26 @@ def run_config(stimulus):
                 at = stimulus.words_at(at, lane, late)
             end = max(end, at)
         cycle = quiet_request(stimulus, end, lane=part % stimulus.lanes)
+
+    # both lanes: the deepest queue that whole blocks reach. Three carriers take
+    # turns, so that every block evicts, with 3 words before each first sample,
+    # 9 after it and 3 idle cycles, so that 7 words wait while the restore reads
+    # and then the urgent save writes hold the moment SRAM. Requirement words
+    # alone leave the integrations running, so that the margins show the words.
+    def requirement(carriers):
+        return model.requirement_word(rng.choice(carriers), rng.randrange(-2048, 2048))
+
+    end = cycle
+    for lane in range(stimulus.lanes):
+        at = cycle
+        for n in range(24):
+            carrier = crowd[n % 3]
+            targets = [carrier, crowd[(n + 1) % 3]]
+            at = stimulus.words_at(at, lane, [requirement(targets) for _ in range(3)])
+            stimulus.words_at(at + 1, lane, [requirement(targets) for _ in range(9)])
+            at = stimulus.block(at, lane, carrier) + 3
+        end = max(end, at)
+    quiet_request(stimulus, end, lane=1)
 
 
 def run_requests(stimulus):
@@ -914,10 +943,12 @@ def run_compress(stimulus):
     """Estimator under amplitude compression (specification, estimator): two
     16APSK carriers on lane 0 and two 32APSK carriers on lane 1, one of each
     with a table entry set for its compression in entries 5 to 7, filling
-    every other block."""
-    compressed = [Design("16apsk-0.05", 5, APSK16.rings, set_beta=0.05, lock_limit=APSK16.lock_limit,
+    every other block. The 16APSK entry sits at index 6, whose A has bit 9
+    clear, because every other run that uses index 6 loads an A with that
+    bit set."""
+    compressed = [Design("16apsk-0.05", 6, APSK16.rings, set_beta=0.05, lock_limit=APSK16.lock_limit,
                          gains=(APSK16.ckp, APSK16.cki)),
-                  Design("32apsk-0.025", 6, APSK32.rings, set_beta=0.025, lock_limit=APSK32.lock_limit,
+                  Design("32apsk-0.025", 5, APSK32.rings, set_beta=0.025, lock_limit=APSK32.lock_limit,
                          gains=(APSK32.ckp, APSK32.cki)),
                   Design("32apsk-0.05", 7, APSK32.rings, set_beta=0.05, lock_limit=APSK32.lock_limit,
                          gains=(APSK32.ckp, APSK32.cki))]
@@ -937,6 +968,38 @@ def run_compress(stimulus):
     quiet_request(stimulus, end)
 
 
+def run_step(stimulus):
+    """Loss of lock on a frequency step: on each lane two carriers lock and fill
+    alternate blocks, and one of them steps its carrier offset in the middle of
+    a block inside a record, far beyond the pull-in range (0.04 turns per
+    symbol for QPSK on lane 0, -0.03 for 8PSK on lane 1). The packet before the
+    step shows all four estimates, and in the packet after it the stepped
+    carriers read "no estimate" while the others keep theirs."""
+    cycle = start(stimulus)
+    plan = {0: (QPSK, 18.0, 0.04), 1: (PSK8, 20.0, -0.03)}
+    for lane, (design, esno, _offset) in plan.items():
+        words = []
+        for carrier in (0, 1):
+            words += stimulus.carrier(lane, carrier, design, esno=esno, log2_len=4, amplitude=1000.0,
+                                      required=200 * carrier - 100)
+        stimulus.words_at(cycle, lane, words)
+    cycle += 8
+    order = [k % 2 for k in range(120)]
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, order)
+    cycle = quiet_request(stimulus, end)
+
+    # step carrier 0 at the ninth sample of its third block from here
+    stimulus.step_cycles = {}
+    for lane, (_design, _esno, offset) in plan.items():
+        signal = stimulus.signals[(lane, 0)]
+        signal.step_offset(signal.index + 2 * 16 + 8, offset)
+        stimulus.step_cycles[lane] = cycle + 4 * 16 + 8
+    for lane in range(stimulus.lanes):
+        end = stimulus.blocks(cycle, lane, order)
+    quiet_request(stimulus, end, lane=1)
+
+
 RUNS = {
     "workload": run_workload,
     "blocks": run_blocks,
@@ -949,6 +1012,7 @@ RUNS = {
     "malformed": run_malformed,
     "compress": run_compress,
     "lock": run_lock,
+    "step": run_step,
 }
 
 
@@ -1027,9 +1091,29 @@ def check(name, top, expected, stimulus):
         changed = validity(1, 1, stimulus.mode_change)
         if not changed or changed[0] or not changed[-1]:
             failures.append("the constellation change did not start the lock again")
+    elif name == "step":
+        # The lock metric averages about 32 symbols, so it takes up to three
+        # records of 16 symbols (192 cycles here) to rise past the limit.
+        for lane, step in stimulus.step_cycles.items():
+            records = [(result.record.cycle, result.esno != model.NO_ESTIMATE) for result in top.results
+                       if result.record.lane == lane and result.record.carrier == 0]
+            before = [valid for cycle, valid in records if cycle < step]
+            after = [valid for cycle, valid in records if cycle > step + 192]
+            if not before or not all(before[-3:]):
+                failures.append("lane %d: the carrier was not locked before its step" % lane)
+            if len(after) < 10 or any(after):
+                failures.append("lane %d: a record after the step is valid" % lane)
+            inside = [cycle for cycle, _valid in records if cycle < step]
+            if not inside or step - inside[-1] < 16:
+                failures.append("lane %d: the step is not inside a record" % lane)
+        first = valid_carriers(expected[0]) if expected else set()
+        if first != {(0, 0), (0, 1), (1, 0), (1, 1)} or last != {(0, 1), (1, 1)}:
+            failures.append("packet estimates changed")
     elif name == "compress":
         if {lane for lane, _c in last} != {0, 1}:
             failures.append("no 16APSK or no 32APSK estimate")
+        if top.entries[6].weight_a & (1 << 9):
+            failures.append("entry 6 has an A with bit 9 set")
     if failures:
         raise AssertionError("%s: %s" % (name, ", ".join(failures)))
 
