@@ -291,6 +291,9 @@ clean:
 # They come last, because their rules name the build folders and files set above.
 include tools/equivalence.mk tools/sim_checks.mk
 
+# Formal check of the result FIFO pointers
+include tests/formal/formal.mk
+
 # Layout picture for the README, from the final DEF
 doc/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< PICTURE=$(abspath $@) PICTURE_RESOLUTION=2.5 \

@@ -1,0 +1,104 @@
+// Result FIFO formal harness
+module result_fifo_formal (
+  input logic              write_clk,
+  input logic              read_clk,
+  input logic              either_rst_n,
+  input logic              result_valid,
+  input esno_pkg::result_t result,
+  input logic              marker_valid,
+  input esno_pkg::result_t marker,
+  input logic              read_pop
+);
+
+  // Reset both sides at once and release each on its own clock, as the top does
+  logic write_rst_n;
+  logic read_rst_n;
+
+  reset_sync u_write_reset (
+    .clk       (write_clk),
+    .rst_n_in  (either_rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (write_rst_n)
+  );
+
+  reset_sync u_read_reset (
+    .clk       (read_clk),
+    .rst_n_in  (either_rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (read_rst_n)
+  );
+
+  logic              marker_ready;
+  logic [15:0]       dropped_results;
+  logic              read_valid;
+  esno_pkg::result_t read_entry;
+
+  result_fifo u_result_fifo (
+    .write_clk       (write_clk),
+    .write_rst_n     (write_rst_n),
+    .count_rst_n     (write_rst_n),
+    .scan_en         (1'b0),
+    .result_valid    (result_valid),
+    .result          (result),
+    .marker_valid    (marker_valid),
+    .marker          (marker),
+    .marker_ready    (marker_ready),
+    .dropped_results (dropped_results),
+    .read_clk        (read_clk),
+    .read_rst_n      (read_rst_n),
+    .read_valid      (read_valid),
+    .read_entry      (read_entry),
+    .read_pop        (read_pop)
+  );
+
+  // Start in reset until both clocks have ticked
+  logic write_started = 1'b0;
+  logic read_started = 1'b0;
+
+  always_ff @(posedge write_clk) begin
+    write_started <= 1'b1;
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!write_started || !read_started) begin
+      assume (!either_rst_n);
+    end
+  end
+
+  // Check that the resets release in order and leave the other side at its start
+  always_comb begin
+    write_release_in_order: assert (!u_write_reset.u_sync.q || u_write_reset.u_sync.meta);
+    read_release_in_order: assert (!u_read_reset.u_sync.q || u_read_reset.u_sync.meta);
+    reader_idle_in_write_reset: assert (write_rst_n || (u_result_fifo.read_binary == '0 && u_result_fifo.write_gray_synced == '0
+                                                          && u_result_fifo.u_properties.write_gray_first == '0));
+    writer_sees_start_in_read_reset: assert (read_rst_n || (u_result_fifo.read_gray_synced == '0
+                                                           && u_result_fifo.u_properties.read_gray_first == '0));
+  end
+
+  // Reach a full FIFO, a wrap of the read pointer and a reset after traffic
+  logic wrapped = 1'b0;
+  logic written = 1'b0;
+
+  always_ff @(posedge read_clk) begin
+    if (u_result_fifo.read_binary == 5'd31 && read_pop && read_valid) begin
+      wrapped <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (u_result_fifo.write) begin
+      written <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    full_reached: cover (u_result_fifo.full && read_rst_n);
+    wrap_reached: cover (wrapped);
+    reset_after_traffic: cover (!either_rst_n && written && write_started && read_started);
+  end
+
+endmodule

@@ -1,0 +1,108 @@
+// Result FIFO pointer properties
+module result_fifo_properties (
+  input logic       write_clk,
+  input logic       write_rst_n,
+  input logic [4:0] write_binary,
+  input logic [4:0] write_gray,
+  input logic [4:0] read_gray_synced,
+  input logic       write,
+  input logic       read_clk,
+  input logic       read_rst_n,
+  input logic [4:0] read_binary,
+  input logic [4:0] read_gray,
+  input logic [4:0] write_gray_synced,
+  input logic [4:0] read_gray_first,
+  input logic [4:0] write_gray_first
+);
+
+  function automatic logic [4:0] to_gray(input logic [4:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [4:0] to_binary(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int index = 3; index >= 0; index--) begin
+      binary[index] = binary[index + 1] ^ gray[index];
+    end
+    return binary;
+  endfunction
+
+  // Keep each pointer as it was before the last edge of its own clock
+  logic [4:0] write_binary_before;
+  logic [4:0] write_gray_before;
+  logic [4:0] read_binary_before;
+  logic [4:0] read_gray_before;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary_before <= '0;
+      write_gray_before <= '0;
+    end else begin
+      write_binary_before <= write_binary;
+      write_gray_before <= write_gray;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary_before <= '0;
+      read_gray_before <= '0;
+    end else begin
+      read_binary_before <= read_binary;
+      read_gray_before <= read_gray;
+    end
+  end
+
+  // Distances around the 32-entry pointer space
+  logic [4:0] stored;
+  logic [4:0] writer_view_of_reader;
+  logic [4:0] written_ahead_of_writer_view;
+  logic [4:0] reader_view_of_writer;
+
+  assign stored = write_binary - read_binary;
+  assign writer_view_of_reader = read_binary - to_binary(read_gray_synced);
+  assign written_ahead_of_writer_view = write_binary - to_binary(read_gray_synced);
+  assign reader_view_of_writer = to_binary(write_gray_synced) - read_binary;
+
+  // Distances of the first synchronizer stages
+  logic [4:0] writer_first_of_reader;
+  logic [4:0] reader_first_of_writer;
+
+  assign writer_first_of_reader = read_binary - to_binary(read_gray_first);
+  assign reader_first_of_writer = to_binary(write_gray_first) - read_binary;
+
+  always_comb begin
+    // Check that each pointer is the Gray code of its count
+    write_is_gray: assert (write_gray == to_gray(write_binary));
+    read_is_gray: assert (read_gray == to_gray(read_binary));
+
+    // Check that each count steps by one at most per edge of its clock
+    write_steps_by_one: assert (write_binary == write_binary_before || write_binary == write_binary_before + 5'd1);
+    read_steps_by_one: assert (read_binary == read_binary_before || read_binary == read_binary_before + 5'd1);
+
+    // Check that each Gray pointer changes one bit at most per edge of its clock
+    write_gray_one_bit: assert ($countones(write_gray ^ write_gray_before) <= 1);
+    read_gray_one_bit: assert ($countones(read_gray ^ read_gray_before) <= 1);
+
+    // Check that the reader never passes the writer and the writer never laps the reader
+    reader_behind_writer: assert (stored <= 5'd16);
+
+    // Check that each side sees the other's pointer late, never early
+    writer_view_late: assert (writer_view_of_reader <= written_ahead_of_writer_view && written_ahead_of_writer_view <= 5'd16);
+    reader_view_late: assert (reader_view_of_writer <= reader_first_of_writer && reader_first_of_writer <= stored);
+    writer_first_late: assert (writer_first_of_reader <= writer_view_of_reader);
+
+    // Check that a write never lands on an entry that the reader has not popped
+    write_to_free_entry: assert (!write || stored < 5'd16);
+  end
+
+endmodule
+
+bind result_fifo result_fifo_properties u_properties (
+  .read_gray_first  ({g_sync[4].u_read_to_write.meta, g_sync[3].u_read_to_write.meta, g_sync[2].u_read_to_write.meta,
+                      g_sync[1].u_read_to_write.meta, g_sync[0].u_read_to_write.meta}),
+  .write_gray_first ({g_sync[4].u_write_to_read.meta, g_sync[3].u_write_to_read.meta, g_sync[2].u_write_to_read.meta,
+                      g_sync[1].u_write_to_read.meta, g_sync[0].u_write_to_read.meta}),
+  .*
+);
