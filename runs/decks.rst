@@ -1,0 +1,162 @@
+Further checks: FIFO pointer proof, extra and density rules, strict antennas
+===========================================================================
+
+Whole sign-off run 17 passed with the kit's standard DRC deck and the
+sign-off's antenna check only, and with the result FIFO's Gray coding left
+to the bench. This record covers the checks that were left out. Every
+layout figure below comes from the GDS of the build at commit ``03f5e9d``,
+which is the layout of run 17 in every figure. The layout runs each used one
+core.
+
+Result FIFO pointers
+--------------------
+
+The crossing entries of the sign-off configuration rest on the result FIFO
+keeping Gray pointers and reading an entry only after the write pointer that
+covers it has passed the reader's synchronizer. ``make formal`` proves this
+with SymbiYosys (k-induction, Yices) on the RTL of ``result_fifo`` in a
+harness that resets both sides at once and releases each on its own clock,
+as the top does. Both clocks are free inputs, so every ratio and phase of the
+two clocks is covered. The properties are bound into the module from
+``tests/formal/``, and the RTL is not changed.
+
+=========================== ================================================
+property                    statement
+=========================== ================================================
+``write_is_gray``,          each Gray pointer equals the Gray code of its
+``read_is_gray``            binary count
+``write_steps_by_one``,     each count steps by one at most per edge of its
+``read_steps_by_one``       own clock
+``write_gray_one_bit``,     each Gray pointer changes in one bit at most per
+``read_gray_one_bit``       edge of its own clock
+``reader_behind_writer``    the reader never passes the writer, and the writer
+                            is never more than 16 entries ahead
+``writer_view_late``,       both synchronizer stages on each side hold a
+``writer_first_late``,      pointer that lies between the other side's
+``reader_view_late``        pointer and this side's own, so each side sees the
+                            other late, never early
+``write_to_free_entry``     a write never lands on an entry that the reader
+                            has not popped
+=========================== ================================================
+
+Four more assertions in the harness hold the reset synchronizers in order and
+keep each side at its start while the other is still in reset; k-induction
+needs them. Three cover points show that the proof is not vacuous.
+
+========================== ======================================= =========
+task                       result                                  time
+========================== ======================================= =========
+``prove``, depth 40        successful proof by k-induction         6 s
+``cover``, depth 100       full FIFO at step 39, read pointer      4 s
+                           wrap at step 76, reset after traffic
+                           at step 9
+========================== ======================================= =========
+
+The target fails when a tool is missing, when ``read_slang`` is not built
+into Yosys, or when a task ends in anything but PASS (an undecided proof, a
+time-out after 600 s, a counterexample).
+
+Failing runs, on scratch copies of the repository with one RTL line changed:
+
+* The write pointer was loaded with the binary count instead of its Gray
+  code. ``write_is_gray`` and ``write_gray_one_bit`` failed at step 11, and
+  the target failed.
+* The full test compared only the top pointer bit inverted (``~read_gray_synced[4]``)
+  instead of the top two. ``write_to_free_entry`` failed at step 39, where the
+  writer overwrote an unread entry, and the target failed. At an earlier
+  depth of 20 the same change gave an undecided proof (UNKNOWN), which also
+  failed the target.
+
+The proof does not model metastability: every synchronizer flop samples its
+input exactly. The one-bit change that it proves is what makes a late or
+early sample safe, since either value is a pointer that the other side has
+held. The clock gates of the entries are black boxes, so the proof covers the
+entries through their pointers only and not their data. It does not cover
+the write-side outputs that sample-clock logic reads while the housekeeping
+reset alone is asserted (README, "Open items").
+
+Density rules
+-------------
+
+The density rules are part of the sign-off's ``drc`` check, switched on by
+``density = true`` under ``[decks]``. They were run on a copy of the
+configuration that differs from ``signoff/esno.toml`` only in that key,
+outside the repository, with::
+
+    signoff run signoff/esno.toml --only drc -j 1 --out OUT
+
+The check took 2,943 s (49 minutes) on one core, of which the density deck
+took 858 s. It failed with 92 markers in 12 rules, all of them density
+rules; the standard rules of the same run found nothing. Its lines:
+
+.. code-block:: text
+
+    FAIL  drc          3 of 15 items passed, 2943 s
+          fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+          fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+          fail rule/M2Fil.h: 21 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage
+               ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+          ...
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+========== =========== ============== ========================================
+layer      density     rule           result
+========== =========== ============== ========================================
+Activ      34.74%      35% to 55%     AFil.g fails
+GatPoly    19.50%      15% min        pass
+Metal1     29.92%      35% to 60%     M1.j fails, every 800 um window passes
+Metal2     11.42%      35% to 60%     M2.j fails, all 21 windows under 25%
+Metal3     15.48%      35% to 60%     M3.j fails, all 21 windows under 25%
+Metal4     11.91%      35% to 60%     M4.j fails, all 21 windows under 25%
+Metal5     11.26%      35% to 60%     M5.j fails, all 21 windows under 25%
+TopMetal1  5.78%       25% to 70%     TM1.c fails
+TopMetal2  0%          25% to 70%     TM2.c fails
+========== =========== ============== ========================================
+
+The block carries no metal or Activ fill, so every routing layer lies far
+under its minimum. Closing these rules inside the block needs a fill step on
+Activ, Metal1 to Metal5 and TopMetal1 after routing, and a new GDS, DRC and
+LVS run. TopMetal2 belongs to the chip, so ``TM2.c`` can only be met by the
+chip's own wiring and fill. The configuration keeps ``density`` off.
+
+Stricter antenna deck
+---------------------
+
+The sign-off's antenna check applies the technology LEF's rules, and the
+kit's antenna deck counts a protection diode on a net even where only a
+higher metal joins it to the gate. A stricter copy of the kit's deck, made
+by the edit that ``signoff help closing`` gives (section ihp-sg13g2), counts
+a diode only through the metal that has been built up to each layer, and
+drops the separate limit for gates with a diode. It was run outside the
+repository on the final GDS with the top cell ``esno``::
+
+    klayout -b -r strict.drc -rd input=final.gds -rd topcell=esno \
+        -rd report=antenna.lyrdb -rd threads=1
+
+It took 29 minutes (6.6 GB) and found no marker in any rule (``Ant.a`` to
+``Ant.i``). A second run of the same deck with a ratio count added took
+33 minutes and gives the margin. The ratio is the cumulative metal area from
+Metal1 to TopMetal2 over the gate area, against the limit of 200; each row
+counts gate shapes.
+
+========================== ===========
+cumulative metal ratio     gate shapes
+========================== ===========
+200 or more                0
+180 or more                89
+150 or more                285
+100 or more                1,062
+40 or more                 6,347
+========================== ===========
+
+The highest ratio is 199.3, at the input of ``load_slew40257``
+(``sg13g2_buf_1``, net ``net38611``, at x = 10.6 um, y = 1,726 um). The
+next are 199.2 in ``g_lane[1].u_lane/u_context_sram.read_data[61]`` and
+198.3 in ``g_lane[1].u_lane/u_context.moment_write_data[6]``. The router's
+antenna repair works to the same limit of 200, which explains the cluster
+just below it. No cumulative via ratio reached 2, against the limit of 20.
+
+Not run
+-------
+
+* The SRAMs stay black boxes to DRC and LVS.
