@@ -255,7 +255,7 @@ feed-points: $(BUILD_DIR)/final.def scripts/feed_points.py
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory feed-points views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check-route equivalence scan-check xcheck view-timing accuracy
+	$(MAKE) --no-print-directory check-route equivalence scan-check xcheck view-timing accuracy formal
 
 # Unit testbenches of the stages, the queues, the estimator and the report unit
 UNIT_TESTS := carrier config_queue estimator lane_context moment report timing
@@ -278,7 +278,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
-CI_STEPS := gate unit accuracy place early check-floorplan route check-route feed-points equivalence scan-check xcheck views
+CI_STEPS := gate unit accuracy formal place early check-floorplan route check-route feed-points equivalence scan-check xcheck views
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
