@@ -1,6 +1,12 @@
 // Arzamas-ESNO top-level testbench
 module esno_tb;
 
+  // Fix the time precision here, because the half period of clk_smp (3.333 ns)
+  // would otherwise be rounded to whatever precision the compile order or the
+  // simulator's default gives this module.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int LANES = 2;
   localparam int REPORT_WORDS = 32 * LANES;
   localparam int PACKET_WORDS = 1 + REPORT_WORDS;
@@ -20,6 +26,10 @@ module esno_tb;
   // packet is in, and fails after the longer bound while one is missing.
   localparam real QUIET_NS = 12000.0;
   localparam real WATCHDOG_NS = 40000.0;
+
+  // The expected packets assume the stated clock ratio, so a clk_smp period
+  // more than one precision step off the setting stops the run.
+  localparam real PERIOD_TOLERANCE_NS = 0.001;
 
   // Capture classes of one clk_smp edge in the pass-through stages
   localparam int CLEARED = 0;
@@ -190,6 +200,26 @@ module esno_tb;
     forever begin
       #(smp_period_ns / 2.0);
       clk_smp = ~clk_smp;
+    end
+  end
+
+  // Check the first clk_smp period against the setting
+  real smp_first_rise_ns = -1.0;
+  bit  smp_period_checked = 0;
+
+  always @(posedge clk_smp) begin : smp_period_check
+    real measured_ns;
+    if (!smp_period_checked) begin
+      if (smp_first_rise_ns < 0.0) begin
+        smp_first_rise_ns = $realtime;
+      end else begin
+        measured_ns = $realtime - smp_first_rise_ns;
+        smp_period_checked = 1;
+        if (measured_ns > smp_period_ns + PERIOD_TOLERANCE_NS
+            || measured_ns < smp_period_ns - PERIOD_TOLERANCE_NS)
+          fatal($sformatf("clk_smp period is %0.4f ns, not the %0.4f ns set, so the time precision is too coarse",
+                          measured_ns, smp_period_ns));
+      end
     end
   end
 
