@@ -260,3 +260,14 @@ give, reads "not measured".
      - not measured
      - not measured
      - ``function.rst``
+   * - 21
+     - ``305dadc``
+     - bench only, testbench with its own time precision and a clock period check: bench 16 of 16 in the sign-off, 12 of 12 runs in the project's simulator (``requests`` failed there before)
+     - RTL
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``function.rst``

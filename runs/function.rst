@@ -235,3 +235,69 @@ changes. ``make unit`` was not run again, because nothing that it uses
 changed. The model's own tests (``tests/model/test_model.py``, 19 tests,
 including the check that the case files are what the generator writes)
 passed.
+
+Clock period of the testbench
+-----------------------------
+
+The ``requests`` run passed in the sign-off's bench check but failed in the
+project's own simulator with ``ERROR packet 6 at hk cycle 2563 is beyond the
+expected packets``, while the other eleven runs passed there. The testbench
+set no time unit of its own, so its delays took the precision in force where
+it was read. The sign-off compiles it at 1 ps, and ``clk_smp`` runs at
+6.666 ns. The project's simulator, with the testbench read first, gave it a
+precision of 1 ns, which rounds the 3.333 ns half period to 3 ns: ``clk_smp``
+ran at 6.000 ns (166.7 MHz) against the 20 ns ``clk_hk``. Read after the
+kit's cell models, the testbench took their 10 ps and ran at 6.660 ns, and
+then every run passed.
+
+The expected packets assume the stated clock ratio. In ``requests`` the
+receiver stalls from ``clk_hk`` cycle 2676 on (two cycles in five), and the
+request at lane cycle 8028 is meant to fall at that point, so that its packet
+is still being sent when the requests at 8278 and 8308 arrive and they merge
+into one more packet. At 6.000 ns the same lane cycles fall about 270
+``clk_hk`` cycles earlier, before the stalls:
+
+============================= ==================== ====================
+report unit, ``clk_hk`` cycle ``clk_smp`` 6.666 ns ``clk_smp`` 6.000 ns
+============================= ==================== ====================
+marker of the request at 8028 2686                 2418
+packet 4 starts               2687                 2419
+last read of packet 4         2791                 2483
+marker of the request at 8278 2769 (in packet 4)   2493 (after it)
+marker of the request at 8308 2779 (in packet 4)   2502 (in packet 5)
+next packets                  5 at 2795            5 at 2494, 6 at 2562
+============================= ==================== ====================
+
+At 6.000 ns packet 4 went out unstalled and ended before the request at 8278
+reached the report unit, so that request started packet 5 and the request
+at 8308, arriving during packet 5, gave packet 6. This is what the
+interface's section "Report requests" asks for, so the RTL is right and the
+run's clocks were wrong.
+
+The testbench now declares its time unit (1 ns) and precision (1 ps), and
+stops a run whose first ``clk_smp`` period is more than 1 ps off
+``+period_ns``. With the testbench compiled at 1 ns and at 10 ps precision,
+this check stopped the run at the second edge (``ERROR clk_smp period is
+6.0000 ns, not the 6.6660 ns set, so the time precision is too coarse``, and
+6.6600 ns at 10 ps). ``make bench-sim`` runs every run of the testbench in
+the project's simulator. After the change:
+
+========================================= ============================================
+run                                       result
+========================================= ============================================
+``make bench-sim``, old testbench         ``requests`` FAIL (packet 6 beyond the
+                                          expected packets), 11 runs PASS
+``make bench-sim``                        12 of 12 runs PASS
+sign-off bench check (``--only bench``)   PASS, 16 of 16 items
+``requests``, both simulators             the report ports (``rst_hk_n``,
+                                          ``rpt_ready``, ``rpt_valid``, ``rpt_data``)
+                                          equal at all 4,316 ``clk_hk`` edges
+========================================= ============================================
+
+The runs after the change were made on commit ``305dadc``, the sign-off's
+with ``signoff run signoff/esno.toml --only bench -j 4``. The port comparison
+used a probe bound into scratch builds of the testbench in both simulators.
+The case files did not change, and the generator still writes the
+``requests`` files byte for byte. Not checked: the model's outcome for clock
+ratios other than the stated one, so the runs are exact only at the stated
+periods.
