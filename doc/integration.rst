@@ -270,13 +270,25 @@ macro pin                        tied to
 The BIST port is therefore inactive, and the SRAMs cannot be tested through it
 from the chip.
 
+Fill and density
+----------------
+
+The block carries no fill. Its layers lie under the kit's density minimums
+on the sign-off layout: Activ 34.7% (35% minimum), Metal1 29.9%, Metal2 to
+Metal5 11% to 15% (35%, and 25% in every 800 um window), TopMetal1 5.8%
+(25%). You must fill inside the outline at chip level, on Activ, GatPoly
+and Metal1 to TopMetal1, in the GDS after the merge, because the LEF
+blocks every one of those layers over the whole outline and a fill step
+that reads the LEF would leave the block empty. The chip's TopMetal2 straps
+and fill close TopMetal2. The stricter antenna deck passes on the block
+alone (highest ratio 199.3 against 200).
+
 What was not run
 ----------------
 
-* The kit's extra DRC rules (``decks.extra_rules = false``) and its density
-  rules. The SRAMs are black boxes to DRC and LVS.
-* The stricter antenna deck, which counts a driver only through its lowest
-  metal. The SRAMs' antenna values come from their LEF.
+* The kit's extra DRC rules in the sign-off (``decks.extra_rules = false``).
+  They were run once apart on the same layout; "Further checks" in the run
+  records gives the result. The SRAMs are black boxes to DRC and LVS.
 * Glitch power. Power comes from a simulation without cell delays.
 * A chip-level flow on the LEF. The abstract was compared with the final DEF
   pin by pin and its obstructions were checked, but no parent was placed or

@@ -19,9 +19,14 @@ The specification's section "Size and lane count" gives the reasons.
 
 **Release 1.0 is commit `c5de7b7`.** It holds the RTL, the constraints, the
 flow, the hand-off views (`views/`) and the sign-off record of whole
-sign-off run 17. The later commits add documents, run records and
-testbench runs (the `step` run and deeper `config` and `compress` runs,
-run 20), and change no RTL.
+sign-off run 17. The later commits change no RTL, constraint or layout
+script. They add testbench runs (the `step` run and deeper `config` and
+`compress` runs, run 20), new carrier loop gains for the APSK operation
+entries (a configuration value of the mode word, 6, 7 in place of 7, 7
+and 6, 6; [runs/lock_rule.rst](runs/lock_rule.rst)), the project checks
+`make accuracy` and `make formal` (the result FIFO's pointers), the SRAM
+clock lead report of the route check, and records of the extra DRC,
+density and strict antenna runs ([runs/decks.rst](runs/decks.rst)).
 
 The whole sign-off run 17 (`signoff run signoff/esno.toml`, on the tree of
 commit `0c22f93`, which differs from `c5de7b7` only in `runs/signoff.csv`)
