@@ -1,5 +1,5 @@
 Further checks: FIFO pointer proof, extra and density rules, strict antennas
-===========================================================================
+============================================================================
 
 Whole sign-off run 17 passed with the kit's standard DRC deck and the
 sign-off's antenna check only, and with the result FIFO's Gray coding left
@@ -7,6 +7,18 @@ to the bench. This record covers the checks that were left out. Every
 layout figure below comes from the GDS of the build at commit ``03f5e9d``,
 which is the layout of run 17 in every figure. The layout runs each used one
 core.
+
+======================== ==================================== ========== ============================
+check                    command                              time       result
+======================== ==================================== ========== ============================
+FIFO pointers            ``make formal``                      10 s       proved, 3 of 3 covers
+extra rules              ``signoff run ... --only drc``,      2 h 46 min pass, 862 rules, no marker
+                         ``extra_rules = true``
+density rules            ``signoff run ... --only drc``,      49 min     fail, 92 markers in 12 rules
+                         ``density = true``
+stricter antenna deck    ``klayout -b -r strict.drc``         29 min     no marker, highest ratio
+                                                                         199.3 of 200
+======================== ==================================== ========== ============================
 
 Result FIFO pointers
 --------------------
@@ -118,6 +130,40 @@ under its minimum. Closing these rules inside the block needs a fill step on
 Activ, Metal1 to Metal5 and TopMetal1 after routing, and a new GDS, DRC and
 LVS run. TopMetal2 belongs to the chip, so ``TM2.c`` can only be met by the
 chip's own wiring and fill. The configuration keeps ``density`` off.
+
+Extra rules
+-----------
+
+The kit's extra rules (its maximal deck) run inside the sign-off's ``drc``
+check when ``extra_rules = true`` under ``[decks]``. They were run on a copy
+of the configuration that differs from ``signoff/esno.toml`` only in that
+key, outside the repository, with the same command as the density run. The
+maximal deck runs flat on one thread, and the standard deck follows it.
+
+The maximal deck found no error in any of its rules:
+
+.. code-block:: text
+
+    Rule LBE.f: 0 error(s)
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 7723.15 seconds
+
+The whole ``drc`` check then passed. It ran 862 rules, against 590 for
+the standard and density decks, and took 9,954 s (2 hours 46 minutes) on one
+core, with a peak of 15.6 GB:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 9954 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Turning the extra rules on in ``signoff/esno.toml`` would add the maximal
+deck's 2 hours 9 minutes on one thread to every whole run, so a whole run
+would take at least that long, against 61 minutes for the release run on
+8 cores. How far the other checks overlap the deck with more cores was not
+measured. A run with ``--release`` leaves the extra rules out for a block of
+over 10,000 cells in any case. The configuration keeps ``extra_rules`` off.
 
 Stricter antenna deck
 ---------------------
