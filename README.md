@@ -74,7 +74,7 @@ part of lane 0's logic sits beside lane 1's context SRAM.
 | outline | 2:1 at 62% starting utilization, die area at most 4,800,000 um2 | 1,549.28 x 3,096.92 um (4,798,000 um2), 63.1% at the start | floorplan report, sign-off `goals`, run 16/17 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | sign-off `routing`, `grid`, run 17 |
 | static IR drop | 3% per rail | 0.20% VDD, 0.14% VSS, TopMetal2 feeds every 302.4 um per net | sign-off `ir`, run 17 |
-| DRC and LVS | clean, no waiver | clean (kit's extra rules and density not run) | sign-off, run 17 |
+| DRC and LVS | clean, no waiver | clean; the kit's extra rules also clean, its density rules fail without fill ([runs/decks.rst](runs/decks.rst)) | sign-off, run 17; extra and density on the same layout |
 | electrical | slew, capacitance, fanout 8 | no pin over; worst slew 0.989 ns against 1.0 ns | sign-off, run 17 |
 | clocks | skew, slew | port-register skew 0.105 ns, clock slew 63 ps | sign-off `clocks`, run 17 |
 | clock gating | throughout | 95.0% of flops behind a gate | [runs/clock_gating.rst](runs/clock_gating.rst) |
@@ -123,9 +123,13 @@ twice the estimate. Area recovery in the lane is later work.
   view that `clk_smp` logic reads (`cfg_decode` marker handshake, dropped
   results count) asynchronously; the bench's reset runs pass, but no formal
   check covers that path.
-* Not run: the kit's extra DRC rules and its density rules, the stricter
-  antenna deck, glitch power, and a formal check of the FIFO's Gray
-  sequence ([runs/signoff.rst](runs/signoff.rst)).
+* The block carries no fill, so the kit's density rules fail (92 markers
+  in 12 rules, Metal2 to Metal5 at 11% to 15% against 35%). The kit's extra
+  rules, the stricter antenna deck and a formal proof of the result FIFO's
+  Gray pointers (`make formal`) passed on the run 17 layout and RTL, but
+  none of them is part of the sign-off configuration or CI
+  ([runs/decks.rst](runs/decks.rst)).
+* Not run: glitch power ([runs/signoff.rst](runs/signoff.rst)).
 * No chip-level run has read the hand-off views; they are timed only at the
   block's ports (`make view-timing`, [doc/integration.rst](doc/integration.rst)).
 
@@ -172,6 +176,7 @@ Other targets:
 | `make views` | the hand-off views: LEF, Liberty at the slow and fast corners, netlist, SPEF and one SDC per mode |
 | `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
 | `make unit` | the unit testbenches of the stages, the queues, the estimator and the report unit |
+| `make formal` | the formal proof of the result FIFO's pointers |
 | `make timing`, `check-floorplan`, `check-route` | placed timing, the floorplan and scan check, the route check |
 | `make picture` | `doc/layout.png` from the final DEF |
 
@@ -189,7 +194,7 @@ and equivalence tools listed with their versions in
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, the case generator and the accuracy table |
-| `tests/` | case files, unit testbenches and the project's own checks |
+| `tests/` | case files, unit testbenches, the formal proof and the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the flow's settings and the floorplan, power grid, scan, clock, repair and view hooks |
 | `scripts/` | the floorplan check, the feed-point writer and the netlist copier for equivalence |
