@@ -271,3 +271,25 @@ give, reads "not measured".
      - not measured
      - not measured
      - ``function.rst``
+   * - 22
+     - ``53bf52d``
+     - whole sign-off of run 16's layout rebuilt, recorded, with the accuracy check, the FIFO proof and the new bench runs: SIGNOFF PASS, 30 checks, mutants 28 of 30 and 17 of 20; project checks pass; 32 minutes
+     - sign-off
+     - +0.190
+     - 0
+     - +0.046
+     - not measured
+     - 0 (router), 0 (kit)
+     - as run 17
+     - ``signoff.rst``
+   * - 23
+     - ``a976a89``
+     - as run 22, with the testbench's own time precision: SIGNOFF PASS, 30 checks; project checks pass
+     - sign-off
+     - +0.190
+     - 0
+     - +0.046
+     - not measured
+     - 0 (router), 0 (kit)
+     - as run 17
+     - ``signoff.rst``

@@ -219,16 +219,39 @@ lines::
 Both equivalence proofs read EQUIVALENT and the route check ended
 ``0 failed``.
 
+Runs 22 and 23 after the release
+--------------------------------
+
+Two whole runs of ``make signoff SIGNOFF_ARGS=--record`` (THREADS = 8) took
+the layout of run 16, rebuilt from the committed files, through the sign-off
+again after the bench and the project checks had grown. Run 22 was on commit
+``53bf52d``, run 23 on ``a976a89``, whose testbench also declares its own time
+precision. Both ended::
+
+    SIGNOFF PASS esno: 30 passed; not applicable: frozen, levels, faults, record
+
+and every project check after them passed, ``make accuracy`` with its 21
+listed misses (pending row ``accuracy``) and ``make formal`` with its proof.
+The sign-off does not count the project's own pending row. The 14 recorded
+figures equal those of run 17 digit for digit, so ``runs/signoff.csv`` is
+unchanged. The bench check now holds 16 items (12 runs), and the mutant
+check caught 28 of 30 and 17 of 20; its survivors are those of
+``function.rst``. Runs 22 and 23 took 32 and 35 minutes with the layout
+already built; the release run, which built everything from an empty
+folder, took 61.
+
 Not checked
 -----------
 
-* The kit's extra DRC rules were not run (``decks.extra_rules = false``).
-  They run on one core and take over an hour on a die of this size. The
-  density rules were not checked either, and the SRAMs are black boxes to
-  DRC and LVS.
-* The crossings check judges structure only. Gray coding and the stability
-  of the FIFO entries rest on the bench.
+* The kit's extra DRC rules are not part of the whole run
+  (``decks.extra_rules = false``); they run on one core and take over two
+  hours on a die of this size. They were run apart, and so were the density
+  rules, which the block breaks for want of fill (``decks.rst``). The SRAMs
+  are black boxes to DRC and LVS.
+* The crossings check judges structure only. ``make formal`` proves the
+  FIFO's Gray pointers; the stability of the FIFO entries' data rests on the
+  bench.
 * Power comes from a simulation without cell delays, so glitch power is
   left out.
 * The SRAMs' antenna values come from their LEF. The stricter antenna deck
-  that counts a driver only through its lowest metal was not run.
+  found no marker on the block (``decks.rst``).

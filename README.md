@@ -39,7 +39,10 @@ checkout of `c5de7b7` with the release bars (`--release`) ended
 [runs/signoff.rst](runs/signoff.rst) and the run table
 ([runs/README.rst](runs/README.rst)). The figures below come from run 17
 unless a row names another run; the release run compares its figures with
-run 17's record and passes only within 2% of them.
+run 17's record and passes only within 2% of them. Whole runs 22 and 23 on
+the later commits `53bf52d` and `a976a89` (`make signoff
+SIGNOFF_ARGS=--record`) again ended `SIGNOFF PASS esno: 30 passed` with
+every project check passing, and wrote the same 14 figures as run 17.
 
 Signed off: function (bench, coverage, mutants, gate-level simulation),
 timing at three corners in both modes, electrical rules, clocks, crossings,
@@ -81,7 +84,7 @@ part of lane 0's logic sits beside lane 1's context SRAM.
 | outline | 2:1 at 62% starting utilization, die area at most 4,800,000 um2 | 1,549.28 x 3,096.92 um (4,798,000 um2), 63.1% at the start | floorplan report, sign-off `goals`, run 16/17 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | sign-off `routing`, `grid`, run 17 |
 | static IR drop | 3% per rail | 0.20% VDD, 0.14% VSS, TopMetal2 feeds every 302.4 um per net | sign-off `ir`, run 17 |
-| DRC and LVS | clean, no waiver | clean (kit's extra rules and density not run) | sign-off, run 17 |
+| DRC and LVS | clean, no waiver | clean; the kit's extra rules also clean, its density rules fail without fill ([runs/decks.rst](runs/decks.rst)) | sign-off, run 17; extra and density rules run apart on the same layout |
 | electrical | slew, capacitance, fanout 8 | no pin over; worst slew 0.989 ns against 1.0 ns | sign-off, run 17 |
 | clocks | skew, slew | port-register skew 0.105 ns, clock slew 63 ps | sign-off `clocks`, run 17 |
 | clock gating | throughout | 95.0% of flops behind a gate | [runs/clock_gating.rst](runs/clock_gating.rst) |
@@ -90,7 +93,7 @@ part of lane 0's logic sits beside lane 1's context SRAM.
 | size | about 105,000 cells, nine SRAMs at 4 lanes | 144,173 cells, five SRAMs at 2 lanes; see "Size" | synthesis, run 17 |
 | power | reported on the workload | 171.9 mW at the typical corner | sign-off `power`, run 17 |
 | coverage | 90% of lines and branches | 98.6% lines, 98.1% branches | sign-off, run 17 |
-| mutants | as the sign-off bars | 27 of 30 and 17 of 20 killed, pass | sign-off, run 17 |
+| mutants | as the sign-off bars | 28 of 30 and 17 of 20 killed, pass | sign-off, runs 22 and 23 (27 of 30 in run 17) |
 | Es/No valid at operating points | 8 of 8 records from QPSK 0 dB, 8PSK 5, 16APSK 9, 32APSK 12 dB | from QPSK 4 dB, 8PSK 11 (7 of 8 at 12), 16APSK 13, 32APSK 15; open, listed as `accuracy` | [doc/accuracy.rst](doc/accuracy.rst), `make accuracy` |
 
 ## Size
@@ -119,7 +122,7 @@ twice the estimate. Area recovery in the lane is later work.
   at 9 dB even with no carrier offset; reaching them needs a new carrier
   stage. The moments alone read right down to QPSK 0 dB ("lock ignored"
   column of the accuracy page).
-* Five mutants survive the sign-off's mutant check in run 20 (two of 30
+* Five mutants survive the sign-off's mutant check in runs 20, 22 and 23 (two of 30
   in the whole draw, three of 20 in the control draw, both above their
   bars; [runs/function.rst](runs/function.rst)). Two hold a low-order bit
   of a sum (bit 2 of the estimator's weighted sum, bit 0 of a Farrow Horner
@@ -133,10 +136,18 @@ twice the estimate. Area recovery in the lane is later work.
 * A reset of the housekeeping domain alone clears the FIFO's write-side
   view that `clk_smp` logic reads (`cfg_decode` marker handshake, dropped
   results count) asynchronously; the bench's reset runs pass, but no formal
-  check covers that path.
-* Not run: the kit's extra DRC rules and its density rules, the stricter
-  antenna deck, glitch power, and a formal check of the FIFO's Gray
-  sequence ([runs/signoff.rst](runs/signoff.rst)).
+  check covers that path (the FIFO proof of `make formal` covers the
+  pointers under both resets together).
+* The block carries no fill. On its own it breaks 12 of the kit's density
+  rules (92 markers; Metal2 to Metal5 at 11% to 15% against 35%), which the
+  sign-off leaves off as it does for a plain block. The chip must fill
+  inside the outline ([doc/integration.rst](doc/integration.rst), "Fill and
+  density"; [runs/decks.rst](runs/decks.rst)).
+* Not run: glitch power, and the kit's extra DRC rules inside the whole
+  sign-off (they take 2 h 46 min on one core). Run apart on the same
+  layout, the extra rules found no marker in 862 rules, and the stricter
+  antenna deck none either, with the highest ratio at 199.3 against 200
+  and 89 gates above 180 ([runs/decks.rst](runs/decks.rst)).
 * No chip-level run has read the hand-off views; they are timed only at the
   block's ports (`make view-timing`, [doc/integration.rst](doc/integration.rst)).
 
@@ -164,7 +175,8 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs, and counts, every step even after one fails: the sign-off
 command's function checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the unit testbenches, the flow at full size through placement,
+`mutants`), the unit testbenches, the accuracy check, the proof of the result FIFO's
+pointers, the flow at full size through placement,
 the early sign-off checks on the placed DEF, the floorplan and scan check,
 the flow through detailed routing and the GDS, the route check (constraints
 of both modes, unconstrained endpoints, macros, supplies, unrouted nets,
@@ -179,9 +191,10 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage; each stage reruns only when the content of its inputs changes |
-| `make signoff` | the whole sign-off run on the routed block, then the project's own checks (about 55 minutes on 8 cores, run 17) |
+| `make signoff` | the whole sign-off run on the routed block, then the project's own checks (32 minutes on 8 cores with the layout built, run 22; 61 minutes from an empty build folder, run 18) |
 | `make views` | the hand-off views: LEF, Liberty at the slow and fast corners, netlist, SPEF and one SDC per mode |
 | `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
+| `make formal` | the proof of the result FIFO's Gray pointers ([runs/decks.rst](runs/decks.rst)) |
 | `make unit` | the unit testbenches of the stages, the queues, the estimator and the report unit |
 | `make accuracy` | regenerates the accuracy page from the model, compares it with `doc/accuracy.rst`, and checks the operating range against `signoff/pending` (about a minute on 8 cores) |
 | `make timing`, `check-floorplan`, `check-route` | placed timing, the floorplan and scan check, the route check |
