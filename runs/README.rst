@@ -283,7 +283,7 @@ give, reads "not measured".
      - as run 17
      - ``signoff.rst``
    * - 23
-     - ``a976a89``
+     - ``7e223fa``
      - as run 22, with the testbench's own time precision: SIGNOFF PASS, 30 checks; project checks pass
      - sign-off
      - +0.190

@@ -225,7 +225,7 @@ Runs 22 and 23 after the release
 Two whole runs of ``make signoff SIGNOFF_ARGS=--record`` (THREADS = 8) took
 the layout of run 16, rebuilt from the committed files, through the sign-off
 again after the bench and the project checks had grown. Run 22 was on commit
-``53bf52d``, run 23 on ``a976a89``, whose testbench also declares its own time
+``53bf52d``, run 23 on ``7e223fa``, whose testbench also declares its own time
 precision. Both ended::
 
     SIGNOFF PASS esno: 30 passed; not applicable: frozen, levels, faults, record

@@ -40,7 +40,7 @@ checkout of `c5de7b7` with the release bars (`--release`) ended
 ([runs/README.rst](runs/README.rst)). The figures below come from run 17
 unless a row names another run; the release run compares its figures with
 run 17's record and passes only within 2% of them. Whole runs 22 and 23 on
-the later commits `53bf52d` and `a976a89` (`make signoff
+the later commits `53bf52d` and `7e223fa` (`make signoff
 SIGNOFF_ARGS=--record`) again ended `SIGNOFF PASS esno: 30 passed` with
 every project check passing, and wrote the same 14 figures as run 17.
 
