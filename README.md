@@ -42,7 +42,10 @@ unless a row names another run; the release run compares its figures with
 run 17's record and passes only within 2% of them. Whole runs 22 and 23 on
 the later commits `53bf52d` and `7e223fa` (`make signoff
 SIGNOFF_ARGS=--record`) again ended `SIGNOFF PASS esno: 30 passed` with
-every project check passing, and wrote the same 14 figures as run 17.
+every project check passing, and wrote the same 14 figures as run 17. Their
+pending list holds only the project's own row `accuracy`, which the
+sign-off does not judge and `make accuracy` does: the Es/No target at the
+carriers' operating points is not met (see "Open items").
 
 Signed off: function (bench, coverage, mutants, gate-level simulation),
 timing at three corners in both modes, electrical rules, clocks, crossings,
