@@ -4,6 +4,7 @@ import json
 import math
 import multiprocessing
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -12,6 +13,11 @@ import esno_model as model
 import gen_cases
 
 RECORD = 1 << accuracy.LOG2_LEN
+
+# A record-wide coherence test at one false lock and one missed lock in a hundred records needs
+# a coherent energy of about 14 times the noise's (threshold 2.15, missed-lock margin 2.33 sigma)
+DETECTABLE = 14.0
+MAX_POWER = 4
 
 
 class Loop:
@@ -70,6 +76,53 @@ def symbol(self, t, state, block, y_i, y_q):
         self.top.record(record)
 
 
+def coherence_bound(case):
+    """Symbols that a blind coherence test needs at one point, with the carrier phase held exactly."""
+    name, esno_db, samples, seed = case
+    generator = random.Random(seed)
+    points = [complex(i, q) for i, q in gen_cases.TABLE[name].symbols()]
+    radii = sorted(set(round(abs(p), 9) for p in points))
+    counts = [sum(1 for p in points if round(abs(p), 9) == r) for r in radii]
+    phases = [next(math.atan2(p.imag, p.real) for p in points if round(abs(p), 9) == r) for r in radii]
+    middles = [(radii[k] + radii[k + 1]) / 2 for k in range(len(radii) - 1)]
+    deviation = math.sqrt(10 ** (-esno_db / 10) / 2)
+
+    # Sum each ring's statistic |z|^k exp(j m (angle - ring phase)) for every power k up to MAX_POWER
+    sums = [[[0.0, 0.0, 0.0] for _k in range(MAX_POWER + 1)] for _r in radii]
+    members = [0] * len(radii)
+    for _n in range(samples):
+        z = points[generator.randrange(len(points))] + complex(generator.gauss(0, deviation),
+                                                               generator.gauss(0, deviation))
+        magnitude = abs(z)
+        ring = sum(1 for m in middles if magnitude >= m)
+        angle = counts[ring] * (math.atan2(z.imag, z.real) - phases[ring])
+        members[ring] += 1
+        weight = 1.0
+        for k in range(MAX_POWER + 1):
+            entry = sums[ring][k]
+            entry[0] += weight * math.cos(angle)
+            entry[1] += weight * math.sin(angle)
+            entry[2] += weight * weight
+            weight *= magnitude
+
+    # Keep each ring's best power and add the rings' shares
+    coherence = 0.0
+    rings = []
+    for ring, count in enumerate(counts):
+        best = (0.0, 0)
+        if members[ring]:
+            for k, (c, s, w) in enumerate(sums[ring]):
+                # Take out the noise's own share of the squared sum, so that the estimate is unbiased
+                mean_square = (c * c + s * s - w) / (members[ring] * (members[ring] - 1))
+                best = max(best, (mean_square * members[ring] / w, k))
+        share = members[ring] / samples
+        coherence += share * best[0]
+        rings.append({"points": count, "share": round(share, 3), "power": best[1], "coherence": best[0]})
+    return {"constellation": name, "esno": esno_db, "coherence": coherence,
+            "record_snr": RECORD * coherence, "symbols_needed": math.ceil(DETECTABLE / coherence) if coherence > 0 else None,
+            "rings": rings}
+
+
 def running_extremes(errors, shift):
     """Highest and lowest lock metric of each measured record, averaged with the given shift."""
     metric = model.LOCK_METRIC_RESET
@@ -119,7 +172,17 @@ def main(argv=None):
     parser.add_argument("--offset", type=float, default=None, help="carrier offset in turns per symbol")
     parser.add_argument("--seeds", type=int, nargs="+", default=[100])
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--bound", type=int, default=0, metavar="SAMPLES",
+                        help="instead of the loop, the blind coherence bound from this many symbols a point")
     args = parser.parse_args(argv)
+
+    if args.bound:
+        cases = [(name, esno_db, args.bound, seed) for name in args.constellation
+                 for esno_db in args.esno for seed in args.seeds]
+        with multiprocessing.Pool(args.jobs) as pool:
+            for result in pool.imap(coherence_bound, cases):
+                print(json.dumps(result), flush=True)
+        return 0
 
     cases = []
     for name in args.constellation:
