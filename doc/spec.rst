@@ -410,6 +410,31 @@ magnitude only: from QPSK at 0 dB and 8PSK at 5 dB, the mean of records of
 16,384 symbols estimated as if locked is within 0.2 dB of the true Es/No
 ("Estimator accuracy", last column), but those records read "no estimate".
 
+Every blind lock test is limited by the coherence that the symbols keep
+once the carrier phase is held exactly. The best statistic of this kind,
+``abs(z)**k * exp(j*M*(theta - phi))`` on each ring with the ring decided
+by magnitude, has a coherence per symbol of 6.0e-3 for QPSK at 0 dB, 5.3e-4
+for 8PSK at 5 dB, 2.3e-3 for 16APSK at 9 dB and 4.2e-3 for 32APSK at
+12 dB. A test over one record that passes one unlocked record in a hundred
+and misses one locked record in a hundred needs about 14 divided by that
+coherence in symbols, which gives the following figures.
+
+============= ======== ================== ============= ==================
+constellation target   symbols needed     lowest valid  symbols needed
+============= ======== ================== ============= ==================
+QPSK          0 dB     2,352              4 dB          239
+8PSK          5 dB     26,381             11 dB         171
+16APSK        9 dB     5,985              13 dB         209
+32APSK        12 dB    3,343              15 dB         295
+============= ======== ================== ============= ==================
+
+At 8PSK 5 dB no blind test can judge lock within a record of 16,384
+symbols. The other three targets lie within the bound, but need a detector
+that weighs each symbol by its magnitude and a coherence test over the
+whole record, which is a new carrier stage. The figures come from
+``model/lock_study.py --bound 1000000 --seeds 7`` (one million symbols a
+point).
+
 The lock state has these limits:
 
 * It follows the loss of a carrier with a delay. A QPSK carrier locked at
