@@ -293,3 +293,14 @@ give, reads "not measured".
      - 0 (router), 0 (kit)
      - as run 17
      - ``signoff.rst``
+   * - 24
+     - ``e701baf``
+     - release run from a clean checkout, ``--release``, on every change since ``c5de7b7``: SIGNOFF PASS, 30 checks, figures equal to run 17's record; project checks pass, accuracy with its listed misses; 37 minutes with the flow
+     - sign-off
+     - +0.190
+     - 0
+     - +0.046
+     - not measured
+     - 0 (router), 0 (kit)
+     - as run 17
+     - ``signoff.rst``

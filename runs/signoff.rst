@@ -240,6 +240,41 @@ check caught 28 of 30 and 17 of 20; its survivors are those of
 already built; the release run, which built everything from an empty
 folder, took 61.
 
+Release run 24 on the later commits
+-----------------------------------
+
+From a clean clone of commit ``e701baf`` with an empty build folder, the
+release bars were run again on the tree that holds every change since
+``c5de7b7``. The first call, ``make signoff SIGNOFF_ARGS="--release
+--record"``, built synthesis, the flow to GDS and the views in 2 min 55 s
+and then stopped at the sign-off's first line, because a release compares
+its figures with the record and does not write one::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff SIGNOFF_ARGS=--release`` (THREADS = 8) then ran the sign-off
+and the project's checks on that build in 2,031 s (34 minutes) and exited 0.
+Its last lines::
+
+    figures: bench_lane_msps=150.02 synth_cells=1.4417e+05 ... setup_slack_ns=0.19049 hold_slack_ns=0.046492 ...
+    SIGNOFF PASS esno: 30 passed; not applicable: lock, frozen, levels, faults
+    ...
+    PASS  worst setup slack 0.315 ns
+    PASS  worst hold slack 0.037 ns
+    ...
+    View timing passed: mode shift, corner fast
+    ...
+    OPEN  21 rows miss the operating range; listed in .../signoff/pending: accuracy ...
+    ...
+    Formal: PASS
+
+Both equivalence proofs read EQUIVALENT, the scan shift passed on 16 chains
+of 21,139 flops, and both four-state runs passed. ``lock`` reads not
+applicable in a clone outside the project's folder, as in run 18. The
+``record`` check held all 16 figures of ``runs/signoff.csv`` (run 17). The
+accuracy check passed with the 21 misses of its pending row, which the
+sign-off does not judge.
+
 Not checked
 -----------
 
