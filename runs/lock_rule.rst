@@ -157,3 +157,161 @@ Unlocked carriers at other offsets
   off, which lies 0.0025 turn from 0.0625, the offset that the outer ring's
   sixteen points cannot tell from none. The loop locked there, and its
   estimates were right (19.7 and 19.2 dB at 20 dB).
+
+Attempt 4: a soft detector and a record-wide coherence test (model only)
+-------------------------------------------------------------------------
+
+The bound of ``lock_study.py --bound`` showed that a blind test over a whole
+record could see a held carrier phase at QPSK 0 dB, 16APSK 9 dB and 32APSK
+12 dB, but not at 8PSK 5 dB (26,381 symbols needed, more than a record).
+Attempt 4 therefore changed the detector, the gains and the lock rule
+together, in the model only. The figures come from commit ``cbaa930``.
+
+The soft detector weights the sine of the folded angle by the symbol's
+magnitude::
+
+    w   = min(|z| / (level * RADIUS[ring]), 4) ** k      # Q2.10
+    e   = w * 65536 / (2 pi) * sin(2 pi e_c / 65536)
+
+``e_c`` is the present folded error, so ``e`` equals it for small errors at
+the ring's nominal magnitude, and the loop gains keep their meaning. The
+sine and cosine come from the derotator's 1,024-entry table, addressed by
+the top 10 bits of ``e_c``, and ``|z|`` is the CORDIC magnitude. ``RADIUS``
+is the ring's radius over the mean magnitude (Q2.14, a new constant for
+each folded ring), and ``level`` is the reference that the ring decision
+tracks. Dividing by the level keeps the loop gain independent of the signal
+level. Because the level moves by at most 1/64 a symbol, its reciprocal can
+be formed once a block. Inner APSK rings stay unfolded, as in the present
+entries. Every run below used ``k`` 2. On tuning seeds 500 to 502 it gave
+the most valid records for QPSK and 16APSK at every gain tried, and for
+32APSK it was within a few records of ``k`` 1.
+
+A record is valid when its coherence exceeds a threshold ``T``::
+
+    C = sum(w cos),  S = sum(w sin),  W = sum(w**2)     # folded symbols of the record
+    valid  if  C**2 + S**2 > T * W
+
+For a folded phase that is uniform, as for a carrier that the loop does not
+hold, ``(C**2 + S**2) / W`` is exponential with mean 1, so it exceeds ``T``
+in a fraction ``exp(-T)`` of the records. ``T`` is 4.6 (1%) for every
+constellation. The lock metric is not used.
+
+Loop gains
+  The detector's slope falls steeply with Es/No (0.12 of its noiseless value
+  for QPSK at 0 dB, 0.029 for 8PSK at 5 dB), and the damping of the loop
+  falls with its square root. The present gains, with a damping of 1 at high
+  Es/No, give 0.17 to 0.35 at the target points, where they held at most
+  15 of 24 records on the tuning seeds. The gains below set the damping near
+  1 at each target point instead, with 8 fractional bits in the frequency
+  word. They were chosen on the tuning seeds, and ``--slope`` gives the
+  figures.
+
+  ============= ======== ============== ============== ==================
+  constellation ckp, cki integral shift detector slope damping at target
+  ============= ======== ============== ============== ==================
+  QPSK          4, 7     15             0.124          1.0
+  8PSK          6, 7     20             0.029          0.96
+  16APSK        6, 7     19             0.047          0.89
+  32APSK        5, 7     16             0.092          0.85
+  ============= ======== ============== ============== ==================
+
+Commands (for 8PSK, 16APSK and 32APSK, the gains and ``--extra-shift`` 5,
+4 and 1 from the table)::
+
+    python3 model/lock_study.py --detector soft --power 2 --test coherence --threshold 4.6 \
+        --frac 8 --gains 4,7 --extra-shift 0 --constellation qpsk --esno 0 2 --seeds 100 101 102
+    ... --esno 5 20 30 --offset 0.02          # and --offset 0.03
+    ... --esno 20 --open-loop                 # and with --offset 0
+    python3 model/lock_study.py --slope 200000 --power 2 --seeds 7 \
+        --gains 4,7 --extra-shift 0 --constellation qpsk --esno 0 2
+
+Results
+  Three carriers each (seeds 100 to 102, the accuracy page's carrier
+  offsets, one record of acquisition and 8 measured), 24 records per row.
+  The error is the mean of the valid records' estimates less the true Es/No.
+
+  ============== ===== ========== ================ ==========================
+  point          valid mean error lowest statistic present page
+  ============== ===== ========== ================ ==========================
+  QPSK 0 dB      24    +0.19 dB   35.7             valid from 4 dB
+  QPSK 2 dB      24    +0.07 dB   216
+  8PSK 5 dB      0     \-         0.1              valid from 11 dB
+  8PSK 7 dB      1     -0.02 dB   0.0
+  8PSK 9 dB      17    -0.04 dB   0.0
+  16APSK 9 dB    8     -0.11 dB   0.1              valid from 13 dB
+  16APSK 11 dB   24    -0.08 dB   111
+  32APSK 12 dB   23    -0.15 dB   0.6              valid from 15 dB
+  32APSK 14 dB   24    -0.22 dB   219
+  ============== ===== ========== ================ ==========================
+
+  Carriers 0.02 and 0.03 turn per symbol off, same gains (valid records of
+  24 and the highest statistic):
+
+  ============= ======== =========== =========== ===========
+  constellation offset   5 dB        20 dB       30 dB
+  ============= ======== =========== =========== ===========
+  QPSK          0.02     0, 4.5      24, 33.0    24, 37.1
+  QPSK          0.03     1, 4.8      24, 25.1    24, 26.6
+  8PSK          0.02     0, 3.0      1, 5.9      2, 5.1
+  8PSK          0.03     0, 4.2      0, 3.0      0, 3.2
+  16APSK        0.02     0, 4.5      0, 2.9      1, 5.5
+  16APSK        0.03     1, 4.9      1, 6.8      0, 3.0
+  32APSK        0.02     1, 4.7      1, 9.1      1, 6.8
+  32APSK        0.03     0, 3.1      0, 4.3      0, 4.4
+  ============= ======== =========== =========== ===========
+
+  With both loop gains at zero (``--open-loop``, which the mode word cannot
+  give) at 20 dB, no record of the page's carriers was valid except those of
+  the 32APSK carrier of seed 101 (8 of 8, highest 16.6). Its offset of
+  0.00002 turn per symbol turns the outer ring only 5 times in a record, and
+  its estimates were right (0.40 dB low, as on the page). With no carrier
+  offset at all, every record of the stopped loop was valid, with lowest
+  statistics of 3,281 (32APSK) to 14,693 (QPSK).
+
+  Two runs separated the detector from the acquisition. With no carrier
+  offset (``--offset 0``), the same loops held 8PSK at 7 and 9 dB (24 of
+  24 each, lowest 41.2), 16APSK at 9 dB (23 of 24) and 32APSK at 12 dB (24
+  of 24), and 8PSK at 5 dB in 9 of 24. The hard detector at the same gains
+  and with the same test gave 11 of 24 at QPSK 0 dB, 3 at 16APSK 9 dB, 24
+  at 16APSK 11 dB (lowest 66) and 6 at 32APSK 12 dB.
+
+What reached its target and what did not
+  QPSK at 0 dB met its target: 24 of 24 records valid, mean 0.19 dB high.
+  The same entry fails the other half of the accuracy page, because QPSK
+  carriers 0.02 and 0.03 turn per symbol off read valid at 20 and 30 dB in
+  every record. Their estimates are right, but the loop follows such a
+  carrier in part, its folded phase dwells near the lock point between
+  slips. For a first-order loop the record statistic then grows as
+  ``N (K / 2 delta)**2`` (proportional gain ``K``, folded offset ``delta``
+  in radians per symbol), not with the Rayleigh law that ``T`` assumes. A
+  narrower QPSK loop (5, 7 with integral shift 17) lowered the highest of these statistics to 16.6, still above
+  ``T``, and left only 11 of 24 records valid at 0 dB, because it did not
+  pull in. No single ``T`` separates the two at QPSK, so the QPSK target is
+  not met with the unlocked check in place.
+
+  8PSK at 5 dB is not reached, as the bound predicted: the detector's
+  slope there is 0.029 and even a carrier with no offset held in only 9 of
+  24 records. 16APSK at 9 dB and 32APSK at 12 dB are not reached either,
+  although the loops hold there with no carrier offset. The narrow loops
+  that hold at these points pull in too slowly: the 16APSK carriers
+  0.00029 turn per symbol off gave no valid record, while the one 0.00003
+  off gave 8, and the 32APSK miss is the first measured record of the
+  carrier 0.00016 off. 8PSK at 9 dB lost 7 records the same way. For the
+  other constellations the unlocked carriers read valid in 9 of 432
+  records (2.1%, against the 1% that ``T`` was set for), with statistics of
+  up to 9.1, from the same partial following.
+
+  Over the present page the soft detector gains 1 to 2 dB where it holds
+  and pulls in: 16APSK from 11 dB and 32APSK from 14 dB (24 of 24 each),
+  and 8PSK at 9 dB in part. Reaching the targets would need faster
+  acquisition than a loop that is narrow enough to hold (a wide loop for
+  the acquisition record, or a frequency estimate), and a lock test that a
+  partly following loop cannot pass. Neither was tried.
+
+Not run
+  The compressed carriers of the page, other seeds at the final gains,
+  ``k`` 0 and 1 at the final gains (they were tried on seeds 500 to 502 at
+  the earlier gains only), and any RTL estimate. The soft error adds a
+  table read and two multiplications to the carrier loop, whose 14-cycle
+  bound has 2 cycles to spare, and a record would need three more
+  accumulators in the moment SRAM. Neither was checked.
