@@ -275,19 +275,30 @@ Results
   and with the same test gave 11 of 24 at QPSK 0 dB, 3 at 16APSK 9 dB, 24
   at 16APSK 11 dB (lowest 66) and 6 at 32APSK 12 dB.
 
+  At the same gains, ``k`` 0 and 1 gave fewer valid records than ``k`` 2 at
+  QPSK 0 dB (14 of 24 each) and 8PSK 9 dB (12 and 13), about the same at
+  16APSK (6 and 8 at 9 dB, 24 at 11 dB), and 24 of 24 at 32APSK 12 dB
+  (lowest 5.8 and 5.3). Over 12 more 32APSK carriers at 12 dB (seeds 500
+  to 511), ``k`` 0, 1 and 2 gave 88, 91 and 94 valid records of 96. The
+  ``k`` 2 misses were both first measured records, while ``k`` 0 and 1 also
+  lost records within held runs, so their 24 of 24 above was a favourable
+  draw. Unlocked carriers at 20 dB gave the same picture at every ``k``:
+  QPSK 24 of 24 at both offsets, the other constellations 0 to 4 of 24.
+
 What reached its target and what did not
   QPSK at 0 dB met its target: 24 of 24 records valid, mean 0.19 dB high.
   The same entry fails the other half of the accuracy page, because QPSK
   carriers 0.02 and 0.03 turn per symbol off read valid at 20 and 30 dB in
   every record. Their estimates are right, but the loop follows such a
-  carrier in part, its folded phase dwells near the lock point between
+  carrier in part, and its folded phase dwells near the lock point between
   slips. For a first-order loop the record statistic then grows as
   ``N (K / 2 delta)**2`` (proportional gain ``K``, folded offset ``delta``
   in radians per symbol), not with the Rayleigh law that ``T`` assumes. A
-  narrower QPSK loop (5, 7 with integral shift 17) lowered the highest of these statistics to 16.6, still above
-  ``T``, and left only 11 of 24 records valid at 0 dB, because it did not
-  pull in. No single ``T`` separates the two at QPSK, so the QPSK target is
-  not met with the unlocked check in place.
+  narrower QPSK loop (5, 7 with integral shift 17) lowered the highest of
+  these statistics to 16.6, still above ``T``, and left only 11 of 24
+  records valid at 0 dB, because it did not pull in. No single ``T``
+  separates the two at QPSK, so the QPSK target is not met with the
+  unlocked check in place.
 
   8PSK at 5 dB is not reached, as the bound predicted: the detector's
   slope there is 0.029 and even a carrier with no offset held in only 9 of
@@ -295,11 +306,12 @@ What reached its target and what did not
   although the loops hold there with no carrier offset. The narrow loops
   that hold at these points pull in too slowly: the 16APSK carriers
   0.00029 turn per symbol off gave no valid record, while the one 0.00003
-  off gave 8, and the 32APSK miss is the first measured record of the
-  carrier 0.00016 off. 8PSK at 9 dB lost 7 records the same way. For the
-  other constellations the unlocked carriers read valid in 9 of 432
-  records (2.1%, against the 1% that ``T`` was set for), with statistics of
-  up to 9.1, from the same partial following.
+  off gave 8. The 32APSK misses (1 of 24 here, 2 of 96 on seeds 500 to
+  511) are first measured records of carriers still pulling in, and 8PSK
+  at 9 dB lost 7 records the same way. For the other constellations the
+  unlocked carriers read valid in 9 of 432 records (2.1%, against the 1%
+  that ``T`` was set for), with statistics of up to 9.1, from the same
+  partial following.
 
   Over the present page the soft detector gains 1 to 2 dB where it holds
   and pulls in: 16APSK from 11 dB and 32APSK from 14 dB (24 of 24 each),
@@ -309,9 +321,9 @@ What reached its target and what did not
   partly following loop cannot pass. Neither was tried.
 
 Not run
-  The compressed carriers of the page, other seeds at the final gains,
-  ``k`` 0 and 1 at the final gains (they were tried on seeds 500 to 502 at
-  the earlier gains only), and any RTL estimate. The soft error adds a
+  The compressed carriers of the page, other seeds at the final gains
+  except for 32APSK at 12 dB, ``k`` 0 and 1 on unlocked carriers at 5 and
+  30 dB and on the stopped loop, and any RTL estimate. The soft error adds a
   table read and two multiplications to the carrier loop, whose 14-cycle
   bound has 2 cycles to spare, and a record would need three more
   accumulators in the moment SRAM. Neither was checked.
