@@ -435,6 +435,16 @@ whole record, which is a new carrier stage. The figures come from
 ``model/lock_study.py --bound 1000000 --seeds 7`` (one million symbols a
 point).
 
+Such a carrier stage was tried in the model. With the sine of the folded
+error weighted by the squared magnitude, gains set for a damping near 1 at
+each target point and a coherence test over the record, QPSK read valid at
+0 dB in every record, but QPSK carriers 0.02 and 0.03 turn per symbol off
+then read valid too, because a loop wide enough to pull in follows them in
+part. 16APSK became valid from 11 dB and 32APSK from 14 dB, and 8PSK at
+5 dB, 16APSK at 9 dB and 32APSK at 12 dB were still missed, since a loop
+narrow enough to hold there does not pull in within the acquisition record.
+Reaching them needs a separate frequency acquisition as well.
+
 The lock state has these limits:
 
 * It follows the loss of a carrier with a delay. A QPSK carrier locked at

@@ -116,15 +116,19 @@ twice the estimate. Area recovery in the lane is later work.
   by `make accuracy`): valid estimates start at QPSK 4 dB, 8PSK 11 dB
   (one record of 8 lost at 12 dB), 16APSK 13 dB and 32APSK 15 dB, against
   targets of 0, 5, 9 and 12 dB, and 21 rows of the accuracy page miss.
-  Three attempts are recorded in [runs/lock_rule.rst](runs/lock_rule.rst):
+  Four attempts are recorded in [runs/lock_rule.rst](runs/lock_rule.rst):
   the long lock average in the RTL, loop gains within the mode word (which
-  moved the APSK entries to 6, 7 and gained 1 dB there), and a model of a
-  narrower loop with a record-wide lock metric, which would gain about
-  2 dB more and still miss every target. What limits the points is the
-  hard-decision carrier loop, which does not hold 8PSK at 5 dB or 16APSK
-  at 9 dB even with no carrier offset; reaching them needs a new carrier
-  stage. The moments alone read right down to QPSK 0 dB ("lock ignored"
-  column of the accuracy page).
+  moved the APSK entries to 6, 7 and gained 1 dB there), a model of a
+  narrower loop with a record-wide lock metric (about 2 dB more, every
+  target still missed), and a model of a soft, magnitude-weighted detector
+  with a record-wide coherence test. The last reached QPSK at 0 dB, but
+  unlocked QPSK carriers then read valid too, and it missed the other three
+  targets because a loop narrow enough to hold there does not pull in
+  within a record. A blind lock test at 8PSK 5 dB needs 26,381 symbols,
+  more than a record holds, even with the carrier phase held exactly
+  (specification, section "Lock state"). Reaching the other targets needs
+  a new carrier stage with its own frequency acquisition. The moments alone
+  read right down to QPSK 0 dB ("lock ignored" column of the accuracy page).
 * Five mutants survive the sign-off's mutant check in runs 20, 22 and 23 (two of 30
   in the whole draw, three of 20 in the control draw, both above their
   bars; [runs/function.rst](runs/function.rst)). Two hold a low-order bit
