@@ -304,3 +304,14 @@ give, reads "not measured".
      - 0 (router), 0 (kit)
      - as run 17
      - ``signoff.rst``
+   * - 25
+     - ``d1be3ba``
+     - release run of release 1.0 from a clean checkout, ``--release``: SIGNOFF PASS, 30 checks, figures equal to run 17's record; project checks pass, accuracy with its listed misses; 35 minutes with the flow
+     - sign-off
+     - +0.190
+     - 0
+     - +0.046
+     - not measured
+     - 0 (router), 0 (kit)
+     - as run 17
+     - ``signoff.rst``

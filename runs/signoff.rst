@@ -275,6 +275,31 @@ applicable in a clone outside the project's folder, as in run 18. The
 accuracy check passed with the 21 misses of its pending row, which the
 sign-off does not judge.
 
+Release run 25
+--------------
+
+Run 25 is the release run of release 1.0. From a clean clone of commit
+``d1be3ba``, which adds the records of the fourth attempt at the Es/No
+operating points and the blind lock bound to the tree of run 24, ``make
+signoff SIGNOFF_ARGS=--release`` (THREADS = 8) built synthesis, the flow to
+GDS and the views from an empty build folder, ran the sign-off at the
+release bars and then the project's checks. It took 2,127 s (35 minutes) and
+exited 0. Its last lines were those of run 24::
+
+    SIGNOFF PASS esno: 30 passed; not applicable: lock, frozen, levels, faults
+    ...
+    scan_check: PASS, 16 chains, 21139 flops
+    XCHECK PASS
+    View timing passed: mode shift, corner fast
+    ...
+    OPEN  21 rows miss the operating range; listed in .../signoff/pending: accuracy ...
+    ...
+    Formal: PASS
+
+The figures line equals that of run 24, both equivalence proofs read
+EQUIVALENT, and the route check ended ``0 failed`` with setup +0.315 ns and
+hold +0.037 ns at the router's own reading.
+
 Not checked
 -----------
 

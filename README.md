@@ -17,35 +17,34 @@ The specification's section "Size and lane count" gives the reasons.
 
 ## Release 1.0
 
-**Release 1.0 is commit `c5de7b7`.** It holds the RTL, the constraints, the
-flow, the hand-off views (`views/`) and the sign-off record of whole
-sign-off run 17. The later commits change no RTL, constraint or layout
-script. They add testbench runs (the `step` run and deeper `config` and
-`compress` runs, run 20), new carrier loop gains for the APSK operation
-entries (a configuration value of the mode word, 6, 7 in place of 7, 7
-and 6, 6; [runs/lock_rule.rst](runs/lock_rule.rst)), the project checks
-`make accuracy` and `make formal` (the result FIFO's pointers), the SRAM
-clock lead report of the route check, and records of the extra DRC,
-density and strict antenna runs ([runs/decks.rst](runs/decks.rst)).
+**Release 1.0 is commit `d1be3ba`.** It holds the RTL, the constraints, the
+flow, the hand-off views (`views/`), the sign-off configuration with its
+pending list, and the records of every run below. The release was first cut
+at `c5de7b7` (release run 18); `d1be3ba` adds no change to the RTL, the
+constraints or the layout scripts, but carries the APSK operation entries'
+carrier loop gains (a configuration value of the mode word, 6, 7 in place of
+7, 7 and 6, 6), the testbench runs `step`, `config` and `compress` in their
+deeper form, the project checks `make accuracy` and `make formal`, the SRAM
+clock lead report of the route check, and the records of the extra DRC,
+density and strict antenna runs ([runs/decks.rst](runs/decks.rst)) and of
+the four attempts at the Es/No operating points
+([runs/lock_rule.rst](runs/lock_rule.rst)).
 
-The whole sign-off run 17 (`signoff run signoff/esno.toml`, on the tree of
-commit `0c22f93`, which differs from `c5de7b7` only in `runs/signoff.csv`)
-ended `SIGNOFF PASS esno: 30 passed`, with `signoff/pending` empty, and
-`make signoff`'s own checks (route check, equivalence, scan shift,
-four-state run, view timing) passed after it. The release run (run 18) from a clean
-checkout of `c5de7b7` with the release bars (`--release`) ended
-`SIGNOFF PASS esno: 30 passed` with the project's checks passing, in
-61 minutes; it is recorded in
-[runs/signoff.rst](runs/signoff.rst) and the run table
-([runs/README.rst](runs/README.rst)). The figures below come from run 17
-unless a row names another run; the release run compares its figures with
-run 17's record and passes only within 2% of them. Whole runs 22 and 23 on
-the later commits `53bf52d` and `7e223fa` (`make signoff
-SIGNOFF_ARGS=--record`) again ended `SIGNOFF PASS esno: 30 passed` with
-every project check passing, and wrote the same 14 figures as run 17. Their
-pending list holds only the project's own row `accuracy`, which the
-sign-off does not judge and `make accuracy` does: the Es/No target at the
-carriers' operating points is not met (see "Open items").
+The release run (run 25) built everything from an empty build folder in a
+clean clone of `d1be3ba` with `make signoff SIGNOFF_ARGS=--release`
+(THREADS = 8) and took 35 minutes. It ended
+`SIGNOFF PASS esno: 30 passed` at the release bars, which hold its figures
+to the record of whole run 17 (`runs/signoff.csv`, within 2%; all 16 items
+passed), and every project check after it passed: route check, both
+equivalence proofs, scan shift, four-state runs, view timing, the accuracy
+check with its listed misses, and the FIFO proof. Its figures equal run 17's
+at the precision that the sign-off prints, since the layout rebuilds exactly. The figures below come
+from run 17 unless a row names another run; runs 18, 22, 23, 24 and 25
+reproduced them ([runs/signoff.rst](runs/signoff.rst)). The pending list
+holds only the project's own row `accuracy`, which the sign-off does not
+judge and `make accuracy` does: the Es/No target at the carriers' operating
+points is not met (see "Open items"), so the release is signed off by the
+sign-off command with that target open.
 
 Signed off: function (bench, coverage, mutants, gate-level simulation),
 timing at three corners in both modes, electrical rules, clocks, crossings,
@@ -199,7 +198,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage; each stage reruns only when the content of its inputs changes |
-| `make signoff` | the whole sign-off run on the routed block, then the project's own checks (32 minutes on 8 cores with the layout built, run 22; 61 minutes from an empty build folder, run 18) |
+| `make signoff` | the whole sign-off run on the routed block, then the project's own checks (34 minutes on 8 cores with the layout built, run 24; 35 minutes from an empty build folder, run 25) |
 | `make views` | the hand-off views: LEF, Liberty at the slow and fast corners, netlist, SPEF and one SDC per mode |
 | `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
 | `make formal` | the proof of the result FIFO's Gray pointers ([runs/decks.rst](runs/decks.rst)) |
