@@ -1,7 +1,7 @@
-# Formal check of the result FIFO pointers
+# Formal check of the result FIFO pointers and resets
 
 FORMAL := $(BUILD_DIR)/formal
-FORMAL_TASKS := prove cover
+FORMAL_RUNS := result_fifo:prove result_fifo:cover result_fifo_resets:prove result_fifo_resets:cover
 FORMAL_TOOLS := sby yosys yosys-smtbmc yices-smt2
 
 .PHONY: formal
@@ -13,13 +13,15 @@ formal:
 	done
 	@yosys -q -p "help read_slang" > /dev/null 2>&1 || { echo "Formal: yosys has no read_slang"; exit 1; }
 	@mkdir -p $(FORMAL)
-	@for task in $(FORMAL_TASKS); do \
-		echo "Formal: result FIFO, task $$task"; \
+	@for run in $(FORMAL_RUNS); do \
+		config=$${run%%:*}; \
+		task=$${run##*:}; \
+		echo "Formal: $$config, task $$task"; \
 		status=0; \
-		sby -f -d $(FORMAL)/$$task tests/formal/result_fifo.sby $$task > $(FORMAL)/$$task.log 2>&1 || status=$$?; \
-		grep -E "summary: +(reached|unreached|failed|successful|engine)|  (reached|failed)|DONE" $(FORMAL)/$$task.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
-		if [ $$status -ne 0 ] || ! grep -q "^PASS" $(FORMAL)/$$task/status 2>/dev/null; then \
-			echo "Formal: task $$task did not pass (exit $$status), see $(FORMAL)/$$task.log"; exit 1; \
+		sby -f -d $(FORMAL)/$$config-$$task tests/formal/$$config.sby $$task > $(FORMAL)/$$config-$$task.log 2>&1 || status=$$?; \
+		grep -E "summary: +(Elapsed clock|reached|unreached|failed|successful|engine)|  (reached|failed)|DONE" $(FORMAL)/$$config-$$task.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+		if [ $$status -ne 0 ] || ! grep -q "^PASS" $(FORMAL)/$$config-$$task/status 2>/dev/null; then \
+			echo "Formal: $$config task $$task did not pass (exit $$status), see $(FORMAL)/$$config-$$task.log"; exit 1; \
 		fi; \
 	done
 	@echo "Formal: PASS"
