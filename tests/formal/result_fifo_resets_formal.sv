@@ -131,15 +131,24 @@ module result_fifo_resets_formal (
     return (count == 16'hFFFF) ? count : count + 16'd1;
   endfunction
 
+  logic        offered;
+  logic        offered_written;
   logic        offered_in_write_reset;
+  logic        offered_while_open;
   logic [15:0] dropped_before;
 
   always_ff @(posedge write_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
+      offered <= 1'b0;
+      offered_written <= 1'b0;
       offered_in_write_reset <= 1'b0;
+      offered_while_open <= 1'b0;
       dropped_before <= '0;
     end else begin
+      offered <= result_valid;
+      offered_written <= result_valid && u_result_fifo.write;
       offered_in_write_reset <= result_valid && !write_rst_n;
+      offered_while_open <= result_valid && write_rst_n && !u_result_fifo.full;
       dropped_before <= dropped_results;
     end
   end
@@ -148,15 +157,19 @@ module result_fifo_resets_formal (
   always_comb begin
     no_write_in_write_reset: assert (write_rst_n || !u_result_fifo.write);
     marker_ready_low_in_write_reset: assert (write_rst_n || !marker_ready);
+    result_written_or_counted: assert (!smp_rst_n || !offered || (offered_written ? dropped_results == dropped_before
+                                                                                   : dropped_results == counted(dropped_before)));
     dropped_counted_in_write_reset: assert (!smp_rst_n || !offered_in_write_reset || dropped_results == counted(dropped_before));
     dropped_kept_without_sample_reset: assert (!smp_rst_n || dropped_results == dropped_before
                                                || dropped_results == counted(dropped_before));
     dropped_cleared_in_sample_reset: assert (smp_rst_n || dropped_results == '0);
   end
 
-  // Count the assertions of each reset and note them at each flush
-  logic [1:0] sample_resets = '0;
-  logic [1:0] housekeeping_resets = '0;
+  // Count the assertions of each reset and note them at each flush. The
+  // counts start one ahead of their notes because both resets are asserted
+  // from the first step, which is no falling edge.
+  logic [1:0] sample_resets = 2'd1;
+  logic [1:0] housekeeping_resets = 2'd1;
   logic [1:0] sample_resets_at_flush = '0;
   logic [1:0] housekeeping_resets_at_flush = '0;
   logic       flushed_entries = 1'b0;
@@ -196,6 +209,9 @@ module result_fifo_resets_formal (
     counted_in_housekeeping_reset: cover (rst_smp_n && !rst_hk_n && housekeeping_in_flush && !sample_in_flush
                                           && dropped_results != dropped_before);
     entry_read_after_housekeeping_reset: cover (read_after_housekeeping_flush);
+    written_before_reader_leaves_reset: cover (either_rst_n && !read_rst_n && u_result_fifo.write_binary != '0);
+    counted_after_write_reset_release: cover (rst_hk_n && housekeeping_in_flush && !sample_in_flush && offered_while_open
+                                              && dropped_results != dropped_before);
   end
 
 endmodule
