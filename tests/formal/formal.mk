@@ -19,7 +19,8 @@ formal:
 		echo "Formal: $$config, task $$task"; \
 		status=0; \
 		sby -f -d $(FORMAL)/$$config-$$task tests/formal/$$config.sby $$task > $(FORMAL)/$$config-$$task.log 2>&1 || status=$$?; \
-		grep -E "summary: +(Elapsed clock|reached|unreached|failed|successful|engine)|  (reached|failed)|DONE" $(FORMAL)/$$config-$$task.log | sed 's/^SBY [0-9:]* \[[^]]*\] //'; \
+		grep -E "summary: +(Elapsed clock|unreached|failed|successful|engine)|Reached cover statement|DONE" $(FORMAL)/$$config-$$task.log \
+			| sed -E 's/^SBY [0-9:]* \[[^]]*\] //; s/^engine_0: ## +[0-9:]+ +//'; \
 		if [ $$status -ne 0 ] || ! grep -q "^PASS" $(FORMAL)/$$config-$$task/status 2>/dev/null; then \
 			echo "Formal: $$config task $$task did not pass (exit $$status), see $(FORMAL)/$$config-$$task.log"; exit 1; \
 		fi; \
