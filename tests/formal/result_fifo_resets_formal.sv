@@ -193,6 +193,25 @@ module result_fifo_resets_formal (
   assign sample_in_flush = sample_resets != sample_resets_at_flush;
   assign housekeeping_in_flush = housekeeping_resets != housekeeping_resets_at_flush;
 
+  // Count write-clock edges since both resets are high
+  logic [2:0] edges_since_release;
+
+  always_ff @(posedge write_clk or negedge either_rst_n) begin
+    if (!either_rst_n) begin
+      edges_since_release <= '0;
+    end else if (edges_since_release != 3'd7) begin
+      edges_since_release <= edges_since_release + 3'd1;
+    end
+  end
+
+  // Check that the fourth edge after release is the first that can write
+  always_comb begin
+    write_side_opens_in_order: assert ((edges_since_release >= 3'd1 || !u_write_reset.u_sync.meta)
+                                       && (edges_since_release >= 3'd2 || !write_rst_n)
+                                       && (edges_since_release >= 3'd3 || !u_result_fifo.write_open));
+    no_write_before_fourth_edge: assert (edges_since_release >= 3'd3 || !u_result_fifo.write);
+  end
+
   // Reach each reset alone over a non-empty FIFO, and a read after the housekeeping reset
   logic read_after_housekeeping_flush = 1'b0;
 
@@ -209,6 +228,8 @@ module result_fifo_resets_formal (
     counted_in_housekeeping_reset: cover (rst_smp_n && !rst_hk_n && housekeeping_in_flush && !sample_in_flush
                                           && dropped_results != dropped_before);
     entry_read_after_housekeeping_reset: cover (read_after_housekeeping_flush);
+    written_at_fourth_edge: cover (edges_since_release == 3'd3 && result_valid && u_result_fifo.write && housekeeping_in_flush
+                                   && !sample_in_flush);
     written_before_reader_leaves_reset: cover (either_rst_n && !read_rst_n && u_result_fifo.write_binary != '0);
     counted_after_write_reset_release: cover (rst_hk_n && housekeeping_in_flush && !sample_in_flush && offered_while_open
                                               && dropped_results != dropped_before);
