@@ -1,5 +1,5 @@
-Further checks: FIFO pointer proof, extra and density rules, strict antennas
-============================================================================
+Further checks: FIFO pointer and reset proofs, extra and density rules, strict antennas
+=======================================================================================
 
 Whole sign-off run 17 passed with the kit's standard DRC deck and the
 sign-off's antenna check only, and with the result FIFO's Gray coding left
@@ -12,6 +12,7 @@ core.
 check                    command                              time       result
 ======================== ==================================== ========== ============================
 FIFO pointers            ``make formal``                      10 s       proved, 3 of 3 covers
+FIFO resets              ``make formal``                      16 s       proved, 7 of 7 covers
 extra rules              ``signoff run ... --only drc``,      2 h 46 min pass, 862 rules, no marker
                          ``extra_rules = true``
 density rules            ``signoff run ... --only drc``,      49 min     fail, 92 markers in 12 rules
@@ -83,9 +84,179 @@ The proof does not model metastability: every synchronizer flop samples its
 input exactly. The one-bit change that it proves is what makes a late or
 early sample safe, since either value is a pointer that the other side has
 held. The clock gates of the entries are black boxes, so the proof covers the
-entries through their pointers only and not their data. It does not cover
-the write-side outputs that sample-clock logic reads while the housekeeping
-reset alone is asserted (README, "Open items").
+entries through their pointers only and not their data. Each reset alone,
+the entries' data and the write-side outputs that sample-clock logic reads
+are covered by the reset proof below.
+
+Result FIFO resets
+------------------
+
+At the top, both sides of the FIFO are reset from ``either_rst_n``, the AND
+of ``rst_smp_n`` and ``rst_hk_n``, through one synchronizer on each clock,
+while ``dropped_results`` is cleared by the synchronized sample-domain reset
+(``smp_rst_n``) alone. A second harness (``result_fifo_resets_formal`` in
+``tests/formal/``, run from ``result_fifo_resets.sby``) wires the FIFO in the
+same way from two reset inputs. Each reset can be asserted and released at
+any step, both clocks are free, and both resets are asserted at the first
+step. The pointer properties of the section above are bound into the FIFO
+unchanged, so they are proved here under either reset alone as well. The
+harness copies the top's reset wiring, so a change to that wiring in
+``esno.sv`` must be made in the harness too.
+
+The harness counts flushes in a 2-bit epoch that steps at every falling edge
+of ``either_rst_n``. Every result and marker offered to the FIFO is assumed
+to carry the current epoch in bits 1:0 of its margin or malformed-sample
+count, which are bits 1:0 of the entry. The entries are clocked through a
+latch model of the kit's clock gate (``clock_gate_model.sv``), which the
+formal front end turns into an enabled flop, so this proof follows the data
+of every entry. The write side is in reset while ``write_rst_n`` is low, from
+the assertion of either reset until the second ``clk_smp`` edge after both
+are high.
+
+===================================== ============================================
+property                              statement
+===================================== ============================================
+``stored_entry_current``              every entry between the read and the write
+                                      pointer carries the current epoch (one
+                                      assertion for each of the 16 entries)
+``read_entry_current``                an entry that the reader presents
+                                      (``read_valid`` high) carries the current
+                                      epoch, so an entry read after a flush was
+                                      written after it
+``reader_quiet_in_read_reset``        ``read_valid`` is low while the read side is
+                                      in reset
+``no_write_in_write_reset``           no entry is written while the write side is
+                                      in reset
+``no_write_before_fourth_edge``       no entry is written before the fourth
+                                      ``clk_smp`` edge at which both resets are
+                                      high
+``marker_ready_low_in_write_reset``   ``marker_ready`` is low while the write side
+                                      is in reset
+``result_written_or_counted``         at every ``clk_smp`` edge outside the
+                                      sample-domain reset, an offered result is
+                                      either written or counted in
+                                      ``dropped_results``, never both
+``dropped_counted_in_write_reset``    a result offered while the write side is in
+                                      reset steps ``dropped_results`` by one,
+                                      saturating at 0xFFFF
+``dropped_kept_without_sample_reset`` outside the sample-domain reset,
+                                      ``dropped_results`` holds or steps by one,
+                                      so a housekeeping reset alone never clears
+                                      it
+``dropped_cleared_in_sample_reset``   ``dropped_results`` is 0 while ``smp_rst_n``
+                                      is low
+===================================== ============================================
+
+Six more assertions hold the three reset synchronizers and the opening of
+the write side in order, and keep each side at its start while the other is
+in reset, as in the pointer harness. K-induction needs them.
+
+======================================= ==========================================
+cover point                             reached
+======================================= ==========================================
+``counted_in_housekeeping_reset``       step 7, a result counted while
+                                        ``rst_hk_n`` alone is low
+``counted_after_write_reset_release``   step 8, a result dropped and counted at
+                                        the third ``clk_smp`` edge after
+                                        ``rst_hk_n`` rises
+``written_at_fourth_edge``              step 8, a result written at the fourth
+                                        edge after a housekeeping reset alone
+``written_before_reader_leaves_reset``  step 9, an entry written while the read
+                                        side is still in reset
+``housekeeping_reset_alone_flushes``    step 10, ``rst_hk_n`` alone asserted over
+                                        a FIFO that held an entry
+``sample_reset_alone_flushes``          step 10, ``rst_smp_n`` alone asserted over
+                                        a FIFO that held an entry
+``entry_read_after_housekeeping_reset`` step 23, an entry popped after a
+                                        housekeeping reset alone that flushed a
+                                        non-empty FIFO
+======================================= ==========================================
+
+========================== ======================================= =========
+task                       result                                  time
+========================== ======================================= =========
+``prove``, depth 40        successful proof by k-induction         14 s
+``cover``, depth 100       7 of 7 cover points reached             2 s
+========================== ======================================= =========
+
+These figures come from ``make formal`` on commit ``431e8ed``. The four
+tasks of the target took 32 s together.
+
+The proof agrees with the interface description (section "Resets")
+wherever it reaches. A housekeeping reset alone flushes the FIFO, results
+offered meanwhile are dropped and counted, and only the sample-domain reset
+clears the count. The description does not say what happens just after the
+release. Results offered at the first three ``clk_smp`` edges after
+``rst_hk_n`` rises are also dropped and counted, because the write side
+leaves reset through two synchronizer flops and ``write_open`` takes one
+more edge. The fourth edge is the first that can write. The write side can
+also take entries before the read side has left reset, and those entries
+are kept and read later.
+
+Failing runs were made on scratch copies of the repository with one line of
+the RTL or of the harness changed, and each made ``make formal`` fail. The
+harness changes reset the count from ``write_rst_n`` (so that it follows
+either reset), and reset the FIFO's write side from ``smp_rst_n`` or its read
+side from a synchronizer of ``rst_smp_n``, which holds that side out of the
+housekeeping flush. The second column gives the assertions of the first
+counterexample. Each copy was run again with the engine's ``--keep-going``
+option on the reset proof, and the third column lists further assertions
+that failed there within depth 40, with their first step. Where the pointer
+proof failed first, the target stopped before the reset proof ran.
+
+======================================= ==================================== =====================================
+change                                  first failure                        also failing (keep-going)
+======================================= ==================================== =====================================
+``marker_ready`` ignores ``write_open`` ``marker_ready_low_in_write_reset``
+                                        at step 0
+``write_open`` reset to 1               ``write_side_opens_in_order``,       ``marker_ready_low_in_write_reset``
+                                        ``no_write_in_write_reset``,         at step 0,
+                                        ``no_write_before_fourth_edge`` at   ``dropped_counted_in_write_reset`` at
+                                        step 0                               step 7
+``write_result`` from ``write_rst_n``   ``no_write_before_fourth_edge`` at
+                                        step 5
+count only while ``write_open``         ``dropped_counted_in_write_reset``,
+                                        ``result_written_or_counted`` at
+                                        step 7
+count every offered result              ``result_written_or_counted`` at
+                                        step 9
+count reset value 1                     ``dropped_cleared_in_sample_reset``
+                                        at step 0
+harness: count reset ``write_rst_n``    ``dropped_counted_in_write_reset``,  ``dropped_kept_without_sample_reset``
+                                        ``result_written_or_counted`` at     at step 9
+                                        step 7
+harness: write reset ``smp_rst_n``      ``no_write_in_write_reset`` and two  ``stored_entry_current`` at step 9,
+                                        more at step 7                       ``read_entry_current`` and
+                                                                             ``writer_view_late`` at step 17
+harness: read reset from ``rst_smp_n``  ``reader_view_late``,                ``read_entry_current`` at step 12,
+                                        ``reader_idle_in_write_reset`` at    ``stored_entry_current`` at step 14
+                                        step 10
+head entry at ``read_binary + 1``       ``read_entry_current`` at step 12
+read Gray pointer reset to 1            pointer proof: ``read_is_gray`` at   ``reader_quiet_in_read_reset``,
+                                        step 0                               ``read_entry_current`` at step 0
+synchronizer ``q`` reset to 1           pointer proof: five pointer          ``count_release_in_order`` and 20
+                                        properties at step 0                 more at step 0
+one cover point made unreachable        cover task FAIL, one unreached
+======================================= ==================================== =====================================
+
+One change gave no counterexample. With the read side's copy of the write
+pointer reset by ``write_rst_n`` instead of ``read_rst_n``, the base case
+held for 40 steps and the induction failed at
+``reader_quiet_in_read_reset``, so the proof ended UNKNOWN and the target
+failed. Both resets come from ``either_rst_n``, and the read side leaves
+reset before a new write pointer can reach its synchronizer, so this change
+is probably equivalent. It is not counted as a failing run.
+
+The reset proof does not model metastability either. Every synchronizer
+flop samples its input exactly, a reset is asserted on both sides in the
+same step, and each synchronizer releases exactly at a clock edge. Not
+covered: ``scan_mode`` and ``scan_en`` are held at 0, and only bits 1:0 of
+each entry are checked, so the other data bits rest on the bench. An entry
+that is a multiple of four flushes old would carry the current epoch, but
+every change above failed within one flush. The other side of the marker
+handshake (that ``cfg_decode`` keeps a request until ``marker_ready``) and
+the report unit that reads the FIFO are outside the harness. No liveness is
+proved, such as that every entry written is read.
 
 Density rules
 -------------
