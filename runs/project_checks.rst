@@ -1,5 +1,5 @@
-Project checks: equivalence, scan shift, four-state reset, feed points, accuracy
-================================================================================
+Project checks: equivalence, scan shift, four-state reset, feed points, accuracy, formal
+========================================================================================
 
 These are the project's own checks, beside the sign-off command. Each runs
 in CI (``make ci``) and after a whole sign-off run (``make signoff``). Each
@@ -100,10 +100,46 @@ missing and failed ("lists no 'accuracy' row"). With one row of a copy of
 the page changed from 8 of 8 to 7 of 8 (``--out`` on the copy) it failed
 with "differs from the page that the model gives".
 
+Result FIFO proofs
+------------------
+
+``make formal`` runs four tasks of the formal tools on the RTL of the result
+FIFO and fails unless each ends in PASS. The pointer proof resets both sides
+at once. The reset proof wires the FIFO as the top does, from ``rst_smp_n``
+and ``rst_hk_n`` each free to assert and release, and proves the pointer
+properties under either reset alone, that no entry read after a flush was
+written before it, that results offered while the write side is in reset
+are dropped and counted, that only the sample-domain reset clears
+``dropped_results``, and that ``marker_ready`` is low while the write side
+is in reset. The properties and cover points are listed in "Further
+checks", sections "Result FIFO pointers" and "Result FIFO resets". On commit
+``431e8ed`` the target took 32 s:
+
+==================== ============================================ ======
+task                 result                                       time
+==================== ============================================ ======
+pointers, ``prove``  successful proof by k-induction, depth 40    9 s
+pointers, ``cover``  3 of 3 cover points reached                  5 s
+resets, ``prove``    successful proof by k-induction, depth 40    14 s
+resets, ``cover``    7 of 7 cover points reached                  2 s
+==================== ============================================ ======
+
+Failing runs: 13 changes of one RTL or harness line, on scratch copies,
+each made the target fail. For example, with ``count_rst_n`` taken from
+the write side's reset, so that the count follows either reset,
+``dropped_counted_in_write_reset`` and ``result_written_or_counted`` failed
+at step 7 and ``dropped_kept_without_sample_reset`` at step 9. With the
+write side held out of the housekeeping flush, ``no_write_in_write_reset``
+failed at step 7 and ``read_entry_current`` at step 17. A cover point made
+unreachable failed the cover task.
+
 Not covered
 -----------
 
-The crossings check of the sign-off judges the structure only. Gray coding
-of the FIFO pointers and the stability of the FIFO words rest on the
-result FIFO's RTL and the ``rst_hk``, ``rst_smp`` and ``requests`` bench
-runs; no formal check of the Gray sequence is run.
+The crossings check of the sign-off judges the structure only. The Gray
+coding of the FIFO pointers and each reset alone are proved by ``make
+formal``, without metastability, with scan held off and with only two bits
+of each entry checked. The stability of the other bits of the FIFO words
+rests on the ``rst_hk``, ``rst_smp`` and ``requests`` bench runs. The
+proof's harness copies the top's reset wiring instead of reading it from
+the top.
