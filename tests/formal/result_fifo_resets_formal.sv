@@ -126,11 +126,12 @@ module result_fifo_resets_formal (
     read_entry_current: assert (!read_valid || read_epoch == epoch);
   end
 
-  // Keep the count as it was before the last write-clock edge
+  // Step a count by one, saturating
   function automatic logic [15:0] counted(input logic [15:0] count);
     return (count == 16'hFFFF) ? count : count + 16'd1;
   endfunction
 
+  // Keep the offer and the count as they were before the last write-clock edge
   logic        offered;
   logic        offered_written;
   logic        offered_in_write_reset;
@@ -167,7 +168,9 @@ module result_fifo_resets_formal (
 
   // Count the assertions of each reset and note them at each flush. The
   // counts start one ahead of their notes because both resets are asserted
-  // from the first step, which is no falling edge.
+  // from the first step, which is no falling edge. A flop on a reset edge
+  // samples its input one step before the edge, so flushed_entries holds the
+  // pointers from before the flush cleared them.
   logic [1:0] sample_resets = 2'd1;
   logic [1:0] housekeeping_resets = 2'd1;
   logic [1:0] sample_resets_at_flush = '0;
