@@ -166,7 +166,8 @@ reset alone     seen at the ports
                 is being sent, so the receiver can see a partial packet.
                 ``rpt_valid`` stays low at the first three ``clk_hk`` edges
                 after the release. The lanes keep running, and results made
-                while it is asserted are dropped.
+                while it is asserted, or at the first three ``clk_smp``
+                edges after its release, are dropped and counted.
 =============== ============================================================
 
 Scan

@@ -201,8 +201,11 @@ packet read "no estimate". A request that was in the FIFO is lost.
 
 A housekeeping reset alone drops ``rpt_valid`` at once, clears the report
 unit, its flags and its sequence number, and flushes the result FIFO.
-Results produced while it is asserted are dropped and counted in the sample
-domain. The lanes keep running.
+Results produced while it is asserted, and at the first three ``clk_smp``
+edges after ``rst_hk_n`` rises, are dropped and counted in the sample
+domain, because the FIFO's write side leaves reset through its own
+synchronizer. The fourth edge is the first that can write a result. The
+lanes keep running.
 
 The FIFO is held in reset while either domain is.
 

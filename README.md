@@ -46,6 +46,12 @@ judge and `make accuracy` does: the Es/No target at the carriers' operating
 points is not met (see "Open items"), so the release is signed off by the
 sign-off command with that target open.
 
+The commits after `d1be3ba` change no RTL, constraint or layout script. They
+add the proof of the result FIFO under each reset alone to `make formal`,
+state in the interface description that results offered in the first three
+`clk_smp` cycles after a housekeeping reset are dropped too, and update the
+records.
+
 Signed off: function (bench, coverage, mutants, gate-level simulation),
 timing at three corners in both modes, electrical rules, clocks, crossings,
 equivalence, placement, routing, power grid and static IR drop, antennas,
@@ -139,11 +145,16 @@ twice the estimate. Area recovery in the lane is later work.
   design that the mutant check simulates. These three are killed by unit
   tests (`make unit`). The carrier stage's 17-bit error magnitude is read
   only through the lock metric.
-* A reset of the housekeeping domain alone clears the FIFO's write-side
-  view that `clk_smp` logic reads (`cfg_decode` marker handshake, dropped
-  results count) asynchronously; the bench's reset runs pass, but no formal
-  check covers that path (the FIFO proof of `make formal` covers the
-  pointers under both resets together).
+* A reset of the housekeeping domain alone clears the FIFO's write side,
+  which `clk_smp` logic reads (`cfg_decode` marker handshake, dropped
+  results count), asynchronously to `clk_smp`. `make formal` proves the
+  result FIFO under each reset alone, wired as the top wires it: no entry
+  from before a flush is read after it, results offered while the write
+  side is in reset are dropped and counted, only the sample-domain reset
+  clears the count, and `marker_ready` is low in reset
+  ([runs/decks.rst](runs/decks.rst), "Result FIFO resets"). The proof
+  does not model metastability, follows two bits of each entry, and leaves
+  out `cfg_decode`'s side of the marker handshake.
 * The block carries no fill. On its own it breaks 12 of the kit's density
   rules (92 markers; Metal2 to Metal5 at 11% to 15% against 35%), which the
   sign-off leaves off as it does for a plain block. The chip must fill
@@ -201,7 +212,7 @@ Other targets:
 | `make signoff` | the whole sign-off run on the routed block, then the project's own checks (34 minutes on 8 cores with the layout built, run 24; 35 minutes from an empty build folder, run 25) |
 | `make views` | the hand-off views: LEF, Liberty at the slow and fast corners, netlist, SPEF and one SDC per mode |
 | `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
-| `make formal` | the proof of the result FIFO's Gray pointers ([runs/decks.rst](runs/decks.rst)) |
+| `make formal` | the proofs of the result FIFO's Gray pointers and of each reset alone ([runs/decks.rst](runs/decks.rst)) |
 | `make unit` | the unit testbenches of the stages, the queues, the estimator and the report unit |
 | `make accuracy` | regenerates the accuracy page from the model, compares it with `doc/accuracy.rst`, and checks the operating range against `signoff/pending` (about a minute on 8 cores) |
 | `make timing`, `check-floorplan`, `check-route` | placed timing, the floorplan and scan check, the route check |
