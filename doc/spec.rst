@@ -802,6 +802,24 @@ corner, which gives the hold time that their data and mask pins need. Where
 the nearest tap is too early, delay cells between the tap and the SRAM's
 clock buffer make up the difference.
 
+On the final layout the route check (``make check-route``, release run 25)
+reads these leads and the SRAM pins' margins:
+
+======================= ======= ========= ========== ========== ==========
+SRAM                    lead    read data pins setup pins hold  pins hold
+                        (slow)  (slow)    (slow)     (slow)     (fast)
+======================= ======= ========= ========== ========== ==========
+lane 0 context          0.928   1.472     4.149      0.149      0.104
+lane 0 moment           1.043   1.650     3.482      0.366      0.158
+lane 1 context          0.922   1.475     3.883      0.247      0.105
+lane 1 moment           0.979   1.526     3.717      0.257      0.108
+report (``clk_hk``)     1.161   13.560    14.682     0.572      0.255
+======================= ======= ========= ========== ========== ==========
+
+All figures are in ns. The lead is taken on the mean clock arrival of the
+registers, and the margins are the worst slacks into the SRAM's pins and
+from its read data.
+
 Clock gating
 ~~~~~~~~~~~~
 
