@@ -309,8 +309,10 @@ Not checked
   rules, which the block breaks for want of fill (``decks.rst``). The SRAMs
   are black boxes to DRC and LVS.
 * The crossings check judges structure only. ``make formal`` proves the
-  FIFO's Gray pointers; the stability of the FIFO entries' data rests on the
-  bench.
+  FIFO's Gray pointers, and under each reset alone that no entry from before
+  a flush is read after it. Neither proof models metastability, so the
+  stability of an entry's data while it is read rests on the pointer
+  ordering and the bench.
 * Power comes from a simulation without cell delays, so glitch power is
   left out.
 * The SRAMs' antenna values come from their LEF. The stricter antenna deck
