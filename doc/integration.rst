@@ -220,7 +220,8 @@ ports reach only. Each is consistent with its own timing.
 
 ``make view-timing`` times the committed Liberty views in a parent that
 holds only the block, with each mode's budgets, and compares every port with
-the flat sign-off. It fails where the view misses a budget, where a port has a
+the flat sign-off. It reads the flat timing reports of a whole sign-off run
+in ``build/signoff/esno``, so run ``make signoff`` first. It fails where the view misses a budget, where a port has a
 path in the flat run and none in the view, or where the view's slack is more
 than 0.1 ns better than the flat run's. The figures below are the worst slack
 of each group in functional mode, from ``make view-timing`` on views built

@@ -98,12 +98,13 @@ The sign-off's size check counts 132,654 logic cells (buffers and ties
 aside) and 20,546 registers. With every flop counted as its scan twin, the
 cells take 2.45 mm2 and the five SRAMs 0.47 mm2. At 62% starting
 utilization and a 2:1 outline this gives a core of 1,529.28 um by
-3,076.92 um and a die of 1,549.28 um by 3,096.92 um, which
-``flow/outline.tcl`` computes from the netlist at every floorplan run. After
+3,076.92 um and a die of 1,549.28 um by 3,096.92 um. The floorplan then
+computed it from each netlist, and it has since been fixed as settings in
+``flow/config.mk``. After
 the tree, repair and antenna diodes the placed cells take 2.58 mm2 beside
 the SRAMs' 0.47 mm2, 64.8% of the core. The count is 35% over the
 specification's estimate of about 105,000 cells at the smallest lane count
-in range, which the closing README records.
+in range, which the README records.
 
 The layout runs are recorded in ``runs/placement.rst``,
 ``runs/clock_tree.rst`` and ``runs/routing.rst``.

@@ -223,9 +223,11 @@ the default `THREADS` = 8.
 
 You need the installed `signoff` command (version 1.6d), which is the
 project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform,
-OpenROAD for the picture, Python 3, and the synthesis, layout, simulation
-and equivalence tools listed with their versions in
-[tools/README.rst](tools/README.rst).
+OpenROAD for the picture, OpenSTA for `make view-timing`, SymbiYosys with
+Yosys (with its slang front end) and Yices for `make formal`, Python 3, and
+the synthesis, layout, simulation and equivalence tools listed with their
+versions in [tools/README.rst](tools/README.rst). The sign-off configuration
+reads `build/esno`, so keep the default `BUILD` for `make signoff`.
 
 | folder | contents |
 |---|---|
