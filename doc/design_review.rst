@@ -24,8 +24,9 @@ The status column reads *planned* until the named test or run has passed, and
 *passed* after that, with the run recorded in ``runs/``. A row whose test or
 run fails reads *open*. Every row below has passed: the testbench runs and
 their assertions in the bench and mutant checks of the whole sign-off run
-(``runs/signoff.rst``), timing and hold in the same run, and the cell counts
-and band utilization in ``runs/synthesis.rst`` and ``runs/placement.rst``.
+(run record "Whole sign-off runs"), timing and hold in the same run, and the cell counts
+and band utilization in the run records "First synthesis at full size" and
+"Placement at two lanes".
 
 .. list-table::
    :header-rows: 1

@@ -259,7 +259,8 @@ the design does not use.
 ================================ ========================================
 macro pin                        tied to
 ================================ ========================================
-``A_DLY``                        1, as the SRAM's datasheet asks
+``A_DLY``                        1, as the kit's datasheet of the SRAM
+                                 recommends in its pin table
 ``A_REN``                        ``A_MEN``, so a write also updates the
                                  macro output
 ``A_BIST_EN``, ``A_BIST_CLK``,   0
@@ -289,8 +290,8 @@ What was not run
 ----------------
 
 * The kit's extra DRC rules in the sign-off (``decks.extra_rules = false``).
-  They were run once apart on the same layout; "Further checks" in the run
-  records gives the result. The SRAMs are black boxes to DRC and LVS.
+  They were run once apart on the same layout, and the run record "Further
+  checks" gives the result. The SRAMs are black boxes to DRC and LVS.
 * Glitch power. Power comes from a simulation without cell delays.
 * A chip-level flow on the LEF. The abstract was compared with the final DEF
   pin by pin and its obstructions were checked, but no parent was placed or

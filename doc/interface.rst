@@ -92,8 +92,8 @@ field   applied as                                       range
 ``cki`` shift right by ``cki + 8``                       8 to 15
 ======= ================================================ ===============
 
-The specification (Timing recovery, Carrier recovery) gives the loop gains
-that follow and the settings for each level and constellation.
+The specification, sections "Timing recovery" and "Carrier recovery", gives
+the loop gains that follow and the settings for each level and constellation.
 
 A carrier mode word applies to every block of that carrier whose first
 sample follows the word on the lane, and restarts the carrier's
@@ -155,7 +155,7 @@ Report packets
 --------------
 
 A packet is a header word and then ``32 * LANES`` report words, word 0
-first. It is never ended early. Result writes take the report SRAM ahead of
+first. Only a housekeeping reset ends a packet early. Result writes take the report SRAM ahead of
 packet reads, so ``rpt_valid`` can drop for a cycle inside a packet while a
 result is written.
 
@@ -180,7 +180,7 @@ Report word ``w`` holds global carriers ``2w`` (bits 31:0) and ``2w + 1``
 Each half is Es/No (upper 16 bits) then margin (lower 16 bits), both signed
 Q7.8 dB. The code ``0x8000`` in both means "no estimate": the carrier has
 had no result since the last reset of either domain, or its last result had
-no valid estimate (see the specification's estimator).
+no valid estimate (specification, section "Estimator").
 
 A result written while a packet is being sent appears in the packet if its
 word has not been read yet, and otherwise in the next packet.

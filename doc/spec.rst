@@ -322,7 +322,7 @@ Carrier loop gains
 
 The correction reaches the derotator 5 symbols after its symbol. The shifts
 ``ckp`` and ``cki`` come with each carrier's mode word (interface
-description, "Carrier words"). For operation near the lowest usable Es/No
+description, section "Lane words", carrier words). For operation near the lowest usable Es/No
 they take the values below, which give loops narrower than a gain of 1/16,
 because the folded error of such a carrier is mostly noise. The accuracy
 table uses them.
@@ -782,9 +782,11 @@ lanes give about 134,000 cells, three about 190,000, so two lanes come
 nearest the planned 105,000 and stay within what one sign-off level takes at
 this node. The block therefore carries 128 carriers at 300 Msps, with five
 SRAMs. Every script takes ``LANES`` as a parameter, so the floorplan, SRAM
-count and ports follow it. At RTL freeze, with the estimator's interpolated
-logarithm and exponent and the lock state added, the two-lane block counts
-141,785 cells. ``runs/synthesis.rst`` records the counts.
+count and ports follow it. At the first RTL freeze, with the estimator's
+interpolated logarithm and exponent and the lock state added, the two-lane
+block counted 141,785 cells, and the final RTL, with its added clock gates,
+gives 144,173. The run record "First synthesis at full size" gives the
+counts by unit.
 
 Clocking
 --------
@@ -867,7 +869,7 @@ gated either.
      - ``valid`` shifts every cycle and is the enable of the estimator's
        datapath gate.
 
-``runs/clock_gating.rst`` gives the share of flops behind a gate in each
+The run record "Clock gating share and the added gates" gives the share of flops behind a gate in each
 unit.
 
 Floorplan

@@ -100,20 +100,20 @@ prefers taps within reach.
 Repair
 ------
 
-======================================= ============ ============ ==========
-step                                    setup, slow  hold         buffers
-======================================= ============ ============ ==========
+======================================= ============ ================ ==========
+step                                    setup, slow  hold             buffers
+======================================= ============ ================ ==========
 after the tree, before repair           met          256 endpoints
                                                      short
-after repair (placement parasitics)     met          met with     252 hold
-                                                     0.1 ns margin
-after global-route repair               met          met          52 hold
+after repair (placement parasitics)     met          met with 0.1 ns  252 hold
+                                                     margin
+after global-route repair               met          met              52 hold
 routed, extracted (route check)         +0.349 ns    +0.070 ns
-======================================= ============ ============ ==========
+======================================= ============ ================ ==========
 
 Hold repair works to a margin of 0.1 ns at both corners. The routed figures
 come from ``make check-route`` with the flow's extraction rules. The
-sign-off's own reading is in ``runs/signoff.rst``.
+sign-off's own reading is in "Whole sign-off runs".
 
 An earlier routed sign-off reading found five scan ports with no buffer
 between port and logic (``scan_in[4]``, ``scan_out[6]`` to ``scan_out[9]``),

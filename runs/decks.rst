@@ -185,8 +185,8 @@ tasks of the target took 32 s together.
 The proof agrees with the interface description (section "Resets")
 wherever it reaches. A housekeeping reset alone flushes the FIFO, results
 offered meanwhile are dropped and counted, and only the sample-domain reset
-clears the count. The description does not say what happens just after the
-release. Results offered at the first three ``clk_smp`` edges after
+clears the count. The description, section "Resets", also states what
+happens just after the release. Results offered at the first three ``clk_smp`` edges after
 ``rst_hk_n`` rises are also dropped and counted, because the write side
 leaves reset through two synchronizer flops and ``write_open`` takes one
 more edge. The fourth edge is the first that can write. The write side can

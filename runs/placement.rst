@@ -1,7 +1,7 @@
 Placement at two lanes
 ======================
 
-The two-lane netlist of ``runs/synthesis.rst`` (133,428 cells) was taken
+The two-lane netlist of "First synthesis at full size" (133,428 cells) was taken
 through the floorplan, the scan swap, the power grid, global placement, scan
 stitching, repair and detailed placement::
 
@@ -37,13 +37,13 @@ utilization included. With the corridor height misstated as 300 um in a copy
 of the settings, the check failed on the shared band (98.0%), as it should.
 
 The few setup misses are ``clk_smp`` paths that the clock tree and its repair
-close (``runs/clock_tree.rst``). Hold into the SRAMs fails with ideal clocks,
+close ("Clock tree and SRAM clock lead"). Hold into the SRAMs fails with ideal clocks,
 as expected before the SRAM clock lead exists.
 
 At RTL freeze
 -------------
 
-The netlist of 141,785 cells (``runs/synthesis.rst``) was placed on the
+The netlist of 141,785 cells ("First synthesis at full size") was placed on the
 outline that its area gives, 1,549.3 um by 3,096.9 um. Figures from the
 build of commit ``29abc7c``:
 

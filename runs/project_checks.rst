@@ -88,7 +88,7 @@ Estimator accuracy
 ------------------
 
 ``make accuracy`` regenerates the accuracy page from the reference model
-(``model/accuracy.py --check``), fails if ``doc/accuracy.rst`` differs from
+(``model/accuracy.py --check``), fails if the page "Estimator accuracy" (``doc/accuracy.rst``) differs from
 it or if an unlocked carrier gives an estimate, and judges every row from
 the constellation's lowest target point up to 20 dB (8 of 8 records valid,
 mean within 0.5 dB). A row that misses passes only while

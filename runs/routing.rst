@@ -79,4 +79,4 @@ Not checked here
 ----------------
 
 The router's own DRC and antenna checks are clean. The kit's DRC and LVS,
-IR drop and power run in the whole sign-off (``runs/signoff.rst``).
+IR drop and power run in the whole sign-off ("Whole sign-off runs").

@@ -35,7 +35,7 @@ Every other check passed, DRC and LVS included, with setup +0.049 ns and hold
   synchronizers, its entries as qualified by them, and both resets.
 * ``electrical``: one net of the report unit, driven by a buffer that
   timing repair had added 370 um from its loads at global route
-  (``runs/routing.rst``). Slew, capacitance and fanout are now repaired
+  ("Routing and GDS"). Slew, capacitance and fanout are now repaired
   again after timing repair.
 * ``rtl``: the registers differed by name only. Synthesis named the bits of
   unpacked arrays by element (``bank_table[1][77]``) where the sign-off's
@@ -72,7 +72,7 @@ Run 11
 ------
 
 The whole run on commit ``29abc7c``, with the SRAM clocks padded to the
-lead (``runs/clock_tree.rst``), was recorded into ``runs/signoff.csv``. It
+lead ("Clock tree and SRAM clock lead"), was recorded into ``runs/signoff.csv``. It
 ended::
 
     PASS  lock         2 of 2 items passed
@@ -125,7 +125,7 @@ the block's TopMetal1 straps.
 After the sign-off command, ``make signoff`` ran the route check (setup
 +0.349 ns, hold +0.070 ns on the flow's extraction), both equivalence proofs,
 the scan shift and the four-state run; all passed
-(``runs/project_checks.rst``).
+("Project checks").
 
 Runs 15 and 17: the lock rule, clock gating and narrowed exceptions
 --------------------------------------------------------------------
@@ -271,7 +271,7 @@ Its last lines::
 Both equivalence proofs read EQUIVALENT, the scan shift passed on 16 chains
 of 21,139 flops, and both four-state runs passed. ``lock`` reads not
 applicable in a clone outside the project's folder, as in run 18. The
-``record`` check held all 16 figures of ``runs/signoff.csv`` (run 17). The
+``record`` check held all 14 figures of ``runs/signoff.csv`` (run 17) in its 16 items. The
 accuracy check passed with the 21 misses of its pending row, which the
 sign-off does not judge.
 
@@ -298,7 +298,19 @@ exited 0. Its last lines were those of run 24::
 
 The figures line equals that of run 24, both equivalence proofs read
 EQUIVALENT, and the route check ended ``0 failed`` with setup +0.315 ns and
-hold +0.037 ns at the router's own reading.
+hold +0.037 ns at the router's own reading. Items of the run's report that
+the README gives:
+
+.. code-block:: text
+
+    hold/func/slow_1p08V_125C           0.2419 ns, wb_in[104] to u_wb_pipe/west[104]
+    output_setup/func/slow_1p08V_125C   2.126 ns, u_wb_pipe/wb_out[96] to wb_out[96]
+    port_skew/func/slow_1p08V_125C/clk_smp  0.10505 ns (at most 0.5)
+    slew/func/typ_1p20V_25C             63.223 ps (at most 150)
+    lines                               98.618 % (at least 90)
+    branches                            98.103 % (at least 90)
+    all                                 93.333 % (at least 85), 28 of 30 caught
+    control                             85 % (at least 70), 17 of 20 caught
 
 Not checked
 -----------

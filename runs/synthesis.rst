@@ -78,7 +78,7 @@ each carrier (specification, sections "Estimator" and "Lock state") added
 about 8,000 cells. Synthesis now also names the bits of unpacked arrays by
 flat index, as the sign-off's RTL reader does, so that its register
 comparison pairs every bank and table register. The count below is the
-netlist that the whole sign-off run of ``runs/signoff.rst`` was made on.
+netlist that the first whole sign-off runs ("Whole sign-off runs") were made on.
 
 ================ ======== ============= ===============================
 unit             cells    area (um2)    note
@@ -106,5 +106,28 @@ the SRAMs' 0.47 mm2, 64.8% of the core. The count is 35% over the
 specification's estimate of about 105,000 cells at the smallest lane count
 in range, which the README records.
 
-The layout runs are recorded in ``runs/placement.rst``,
-``runs/clock_tree.rst`` and ``runs/routing.rst``.
+Final RTL
+---------
+
+The clock gates added on the large ungated register groups (commit
+``7e423fd``, run record "Clock gating share and the added gates") brought
+the count to the figures below, which every later build gives, run 25's
+included (``build/esno/synth_cells.txt``). The sign-off's size check counts
+144,173 cells, the five SRAMs aside.
+
+================ ======== =============
+unit             cells    area (um2)
+================ ======== =============
+lane 0           57,558   1,049,410
+lane 1           58,080   1,053,178
+estimator        22,502   322,822
+cfg_decode       2,108    41,811
+result_fifo      1,669    45,142
+report           1,878    132,149
+wb_pipe          272      13,325
+top level        111      1,510
+total            144,178  2,659,347
+================ ======== =============
+
+The layout runs are recorded in "Placement at two lanes", "Clock tree and
+SRAM clock lead" and "Routing and GDS".

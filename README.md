@@ -18,39 +18,41 @@ The specification's section "Size and lane count" gives the reasons.
 ## Release 1.0
 
 **Release 1.0 is commit `d1be3ba`.** It holds the RTL, the constraints, the
-flow, the hand-off views (`views/`), the sign-off configuration with its
-pending list, and the records of every run below. The release was first cut
-at `c5de7b7` (release run 18); `d1be3ba` adds no change to the RTL, the
-constraints or the layout scripts, but carries the APSK operation entries'
-carrier loop gains (a configuration value of the mode word, 6, 7 in place of
-7, 7 and 6, 6), the testbench runs `step`, `config` and `compress` in their
-deeper form, the project checks `make accuracy` and `make formal`, the SRAM
-clock lead report of the route check, and the records of the extra DRC,
-density and strict antenna runs ([runs/decks.rst](runs/decks.rst)) and of
-the four attempts at the Es/No operating points
-([runs/lock_rule.rst](runs/lock_rule.rst)).
+flow, the LEF and Liberty views (`views/`, `make views` builds the rest),
+the sign-off configuration with its pending list, and the records of every
+run below. The release was first cut at `c5de7b7` (release run 18).
+`d1be3ba` changes no RTL, constraint or layout script. It adds the carrier
+loop gains 6, 7 of the APSK operation entries (a value of the mode word),
+the deeper `step`, `config` and `compress` testbench runs, `make accuracy`
+and `make formal`, the SRAM clock lead report of the route check, and the
+records of the extra DRC, density and strict antenna runs
+([runs/decks.rst](runs/decks.rst)) and of the four attempts at the Es/No
+operating points ([runs/lock_rule.rst](runs/lock_rule.rst)).
 
 The release run (run 25) built everything from an empty build folder in a
 clean clone of `d1be3ba` with `make signoff SIGNOFF_ARGS=--release`
 (THREADS = 8) and took 35 minutes. It ended
-`SIGNOFF PASS esno: 30 passed` at the release bars, which hold its figures
-to the record of whole run 17 (`runs/signoff.csv`, within 2%; all 16 items
-passed), and every project check after it passed: route check, both
-equivalence proofs, scan shift, four-state runs, view timing, the accuracy
-check with its listed misses, and the FIFO proof. Its figures equal run 17's
-at the precision that the sign-off prints, since the layout rebuilds exactly. The figures below come
-from run 17 unless a row names another run; runs 18, 22, 23, 24 and 25
-reproduced them ([runs/signoff.rst](runs/signoff.rst)). The pending list
-holds only the project's own row `accuracy`, which the sign-off does not
-judge and `make accuracy` does: the Es/No target at the carriers' operating
-points is not met (see "Open items"), so the release is signed off by the
-sign-off command with that target open.
+`SIGNOFF PASS esno: 30 passed` at the release bars, which hold its 14
+figures to the record of whole run 17 (`runs/signoff.csv`, within 2%).
+Every project check after it passed: the route check, both equivalence
+proofs, the scan shift, the four-state runs, view timing, the accuracy check
+with its listed misses, and the FIFO proofs. Its figures equal run 17's at
+the precision that the sign-off prints, because the layout rebuilds
+exactly. The figures below come from run 17 unless a row names another run.
+Runs 18, 22, 23, 24 and 25 reproduced them
+([runs/signoff.rst](runs/signoff.rst)).
+
+**The block is not signed off against the Es/No target at the carriers'
+operating points.** That target is the project's own pending row
+`accuracy`, which `make accuracy` judges and the sign-off command does not
+(see "Open items"). Every other target passes in the sign-off command and
+the project's checks.
 
 The commits after `d1be3ba` change no RTL, constraint or layout script. They
 add the proof of the result FIFO under each reset alone to `make formal`,
 state in the interface description that results offered in the first three
-`clk_smp` cycles after a housekeeping reset are dropped too, and update the
-records.
+`clk_smp` cycles after a housekeeping reset are dropped too, and correct
+the records.
 
 Signed off: function (bench, coverage, mutants, gate-level simulation),
 timing at three corners in both modes, electrical rules, clocks, crossings,
@@ -83,10 +85,10 @@ part of lane 0's logic sits beside lane 1's context SRAM.
 |---|---|---|---|
 | sample clock `clk_smp`, setup at slow, 1.08 V, 125 C | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.190 ns worst slack | sign-off, run 17 |
 | housekeeping clock `clk_hk` | 20 ns, 0.6 ns uncertainty | met (worst setup path is on `clk_smp`) | sign-off, run 17 |
-| hold at slow and fast corners | 50 ps uncertainty | +0.242 ns slow, +0.046 ns fast | sign-off, run 17 |
+| hold at slow and fast corners | 50 ps uncertainty | +0.242 ns slow, +0.046 ns fast | sign-off, runs 17 and 25 |
 | scan shift mode | 25 MHz on both clocks | +24.1 ns setup, +0.046 ns hold | sign-off, run 17 |
 | channelizer input delay | 2.7 ns | met | sign-off, run 17 |
-| pass-through bus | 3.3 ns in, 3.0 ns out, exactly two flop stages | met, +2.13 ns at `wb_out` (slow); two stages in the bench | sign-off, run 17 |
+| pass-through bus | 3.3 ns in, 3.0 ns out, exactly two flop stages | met, +2.13 ns at `wb_out` (slow); two stages in the bench | sign-off, run 25 |
 | report stream | 8 ns in and out | met | sign-off, run 17 |
 | throughput | one sample per cycle per lane through carrier switches | 150.02 Msps on the slowest lane | bench `workload`, run 17 |
 | outline | 2:1 at 62% starting utilization, die area at most 4,800,000 um2 | 1,549.28 x 3,096.92 um (4,798,000 um2), 63.1% at the start | floorplan report, sign-off `goals`, run 16/17 |
@@ -94,21 +96,21 @@ part of lane 0's logic sits beside lane 1's context SRAM.
 | static IR drop | 3% per rail | 0.20% VDD, 0.14% VSS, TopMetal2 feeds every 302.4 um per net | sign-off `ir`, run 17 |
 | DRC and LVS | clean, no waiver | clean; the kit's extra rules also clean, its density rules fail without fill ([runs/decks.rst](runs/decks.rst)) | sign-off, run 17; extra and density rules run apart on the same layout |
 | electrical | slew, capacitance, fanout 8 | no pin over; worst slew 0.989 ns against 1.0 ns | sign-off, run 17 |
-| clocks | skew, slew | port-register skew 0.105 ns, clock slew 63 ps | sign-off `clocks`, run 17 |
+| clocks | skew, slew | port-register skew 0.105 ns, clock slew 63 ps | sign-off `clocks`, run 25 |
 | clock gating | throughout | 95.0% of flops behind a gate | [runs/clock_gating.rst](runs/clock_gating.rst) |
 | full scan | every flop on a chain, 16 chains | 21,139 flops, 16 chains, none mixing clocks | scan shift check, run 17 |
 | equivalence | final netlist equal to the RTL | synthesized and routed netlists proved | equivalence check, run 17 |
 | size | about 105,000 cells, nine SRAMs at 4 lanes | 144,173 cells, five SRAMs at 2 lanes; see "Size" | synthesis, run 17 |
 | power | reported on the workload | 171.9 mW at the typical corner | sign-off `power`, run 17 |
-| coverage | 90% of lines and branches | 98.6% lines, 98.1% branches | sign-off, run 17 |
-| mutants | as the sign-off bars | 28 of 30 and 17 of 20 killed, pass | sign-off, runs 22 and 23 (27 of 30 in run 17) |
+| coverage | 90% of lines and branches | 98.6% lines, 98.1% branches | sign-off, run 25 |
+| mutants | as the sign-off bars | 28 of 30 and 17 of 20 killed, pass | sign-off, runs 22 to 25 |
 | Es/No valid at operating points | 8 of 8 records from QPSK 0 dB, 8PSK 5, 16APSK 9, 32APSK 12 dB | from QPSK 4 dB, 8PSK 11 (7 of 8 at 12), 16APSK 13, 32APSK 15; open, listed as `accuracy` | [doc/accuracy.rst](doc/accuracy.rst), `make accuracy` |
 
 ## Size
 
 The specification estimates about 105,000 cells. Synthesis gives 144,173
 at two lanes, the smallest lane count in range; each lane takes about
-57,600 cells (57,558 and 58,080) against the plan's 25,000. The synthesis
+57,800 cells (57,558 and 58,080) against the plan's 25,000. The synthesis
 report ([runs/synthesis.rst](runs/synthesis.rst)) gives the cause: about
 8,000 flops a lane (0.39 mm2) for the per-carrier context and the pipeline,
 and about 16,000 AND-OR cells (`a22oi`, `o21ai`) a lane that read the
