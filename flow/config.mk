@@ -31,8 +31,7 @@ export ADDITIONAL_LIBS = $(BUILD_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 # Floorplan
-# The outline was fixed at RTL freeze: a 2:1 die sized for 62% starting utilization of the frozen
-# netlist, with the core 10 um inside it on every side (specification, section "Floorplan").
+# Outline fixed at RTL freeze, a 2:1 die at 62% starting utilization with a 10 um core margin
 export DIE_AREA = 0 0 1549.28 3096.92
 export CORE_AREA = 10 10 1539.28 3086.92
 export CORRIDOR_HEIGHT = 120

@@ -610,11 +610,10 @@ class Lane:
 
 # Block top
 
-# The specification leaves the latency from a record's last sample to its result
-# entering the result FIFO, and from a request word to its packet's first word, to
-# the implementation. The report model keeps every outcome exact for any latency
-# in these ranges (clk_smp cycles) and reports a stimulus whose outcome would
-# depend on it.
+# The latency from a record's last sample to its result entering the result FIFO,
+# and from a request word to its packet's first word, is left to the implementation.
+# The report model keeps every outcome exact for any latency in these ranges
+# (clk_smp cycles) and reports a stimulus whose outcome would depend on it.
 RESULT_LATENCY = (8, 100)
 PACKET_START = (0, 150)
 MERGE_WINDOW = 16

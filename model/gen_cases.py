@@ -508,9 +508,9 @@ def run_config(stimulus):
     block starts, a carrier that fills consecutive blocks, mode words one cycle
     before and after a block start and in mid-integration, which restart the
     integration at the next block, and a carrier disabled and enabled again.
-    Then, on both lanes, carrier words crowd the samples of back-to-back blocks
-    (specification, SRAM ports and queues): runs of words right after a first
-    sample, while the restore reads and save writes hold the moment SRAM, and
+    Then, on both lanes, carrier words crowd the samples of back-to-back blocks:
+    runs of words right after a first sample, while the restore reads and save
+    writes hold the moment SRAM, and
     right before the next first sample, so that several words wait in the
     queue at once and a block start finds its own carrier's words there. Each
     crowded group follows five blocks without a gap, so that the first idle
@@ -940,7 +940,7 @@ def run_malformed(stimulus):
 
 
 def run_compress(stimulus):
-    """Estimator under amplitude compression (specification, estimator): two
+    """Estimator under amplitude compression: two
     16APSK carriers on lane 0 and two 32APSK carriers on lane 1, one of each
     with a table entry set for its compression in entries 5 to 7, filling
     every other block. The 16APSK entry sits at index 6, whose A has bit 9

@@ -144,9 +144,8 @@ stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan, so the RTL ties the scan outputs low"
 
 # Clock domain crossings
-# clk_smp and clk_hk are asynchronous. Results cross in the result FIFO (specification, section
-# "Clocking"); each reset is asserted at once and released through a two-flop synchronizer in
-# every domain that it resets.
+# clk_smp and clk_hk are asynchronous. Results cross in the result FIFO, and each reset is
+# asserted at once and released through a two-flop synchronizer in every domain that it resets.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_result_fifo.read_gray", "u_result_fifo.write_gray"]

@@ -96,7 +96,7 @@ class Bank:
 
 
 class CarrierStage:
-    """Cycle model of the carrier stage, written from the specification."""
+    """Cycle model of the carrier stage."""
 
     def __init__(self):
         self.banks = [Bank(), Bank()]

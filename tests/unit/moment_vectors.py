@@ -52,7 +52,7 @@ def packed_record(record):
 
 
 class MomentStage:
-    """Cycle model of the moment stage, written from the specification."""
+    """Cycle model of the moment stage."""
 
     def __init__(self):
         self.banks = [empty_state(), empty_state()]
