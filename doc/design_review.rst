@@ -22,11 +22,12 @@ absorb the fault at small cost.
 
 The status column reads *planned* until the named test or run has passed, and
 *passed* after that, with the run recorded in ``runs/``. A row whose test or
-run fails reads *open*. Every row below has passed: the testbench runs and
+run fails reads *open*. Every row but 22 has passed: the testbench runs and
 their assertions in the bench and mutant checks of the whole sign-off run
 (run record "Whole sign-off runs"), timing and hold in the same run, and the cell counts
 and band utilization in the run records "First synthesis at full size" and
-"Placement at two lanes".
+"Placement at two lanes". Row 22 is checked in the model and read in the
+RTL.
 
 .. list-table::
    :header-rows: 1

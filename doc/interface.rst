@@ -1,15 +1,16 @@
 Arzamas-ESNO interface
 ======================
 
-This is what you see at the ports of ``esno``: the signals, the words that
-cross them, and the outcome wherever two requests meet on one address or
-resource. The numbers below are the ones the testbench checks.
+``esno`` takes one word per lane in each ``clk_smp`` cycle on its north
+ports and sends report packets on a valid/ready stream on ``clk_hk``. Where
+two requests meet on one address or resource, the outcome is given below,
+and the testbench checks every number in this description.
 
 Ports
 -----
 
-``LANES`` is 2 in this implementation (see the specification's
-"Size and lane count").
+``LANES`` is 2 in this implementation (specification, section "Size and
+lane count").
 
 ================ ============= ===== ========== ===============================================
 port             width         edge  clock      meaning

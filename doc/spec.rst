@@ -15,9 +15,7 @@ results in a report SRAM and sends them as packets. A 136-bit wideband bus
 passes through the block from west to east with exactly two flop stages.
 
 The ports, word formats and the behaviour seen at the ports are given in
-the interface description. This document gives the algorithm, its exact
-arithmetic, the pipeline and its latencies, the memories, the clocking and
-the floorplan. The reference model (``model/esno_model.py``) implements the
+the interface description. The reference model (``model/esno_model.py``) implements the
 arithmetic and the latency rules of this document, and the testbench checks
 the RTL against it bit for bit.
 
@@ -767,7 +765,8 @@ lane at most one record per block. A record leaves the lane through a
 two-entry queue, which covers two records in adjacent cycles at a block
 switch while the estimator serves the other lanes. The estimator takes one
 record every 2 cycles, round robin over the lanes, so a lane is served
-within ``2 * LANES = 8`` cycles, well inside the 16 cycles of a block.
+within ``2 * LANES`` cycles (4 at two lanes, 10 at five), well inside the
+16 cycles of a block.
 
 Size and lane count
 -------------------

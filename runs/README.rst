@@ -315,3 +315,14 @@ give, reads "not measured".
      - 0 (router), 0 (kit)
      - as run 17
      - ``signoff.rst``
+   * - 26
+     - ``95c2a54``
+     - ``make ci`` from a clean checkout as CI runs it (``.ci/run``, empty ``HOME``): 14 steps passed, 0 failed, 17 minutes
+     - GDS, route check
+     - +0.315 (route check)
+     - 0
+     - +0.037 (route check)
+     - not measured
+     - 0 (router)
+     - as run 17
+     - this table

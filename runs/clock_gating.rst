@@ -267,7 +267,7 @@ On the routed layout
 --------------------
 
 The gated RTL then went through the flow and the whole sign-off (runs 16
-and 17 of ``runs/README.rst``), which covers the layout, sign-off power and
+and 17 of the run table, "Runs"), which covers the layout, sign-off power and
 timing, gate-level simulation, the equivalence proofs, the scan shift,
 coverage and mutants that the section above did not run. The report on the
 final netlist of run 16 with run 17's power table and activity:

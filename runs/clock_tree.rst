@@ -12,7 +12,7 @@ fast corners::
     make cts
 
 Figures below are from the build of commit ``29abc7c`` (``THREADS`` = 8),
-the layout of the last whole sign-off run.
+the layout of sign-off runs 10 and 11.
 
 Tree
 ----
@@ -31,9 +31,10 @@ the register mean to about 1.7 ns. This costs no path, because the report
 stream's budgets count from the mean arrival and the crossings ignore clock
 latency.
 
-The sign-off run reads a port-register skew of 51 ps on ``clk_smp`` and
-21 ps on ``clk_hk`` at the slow corner, and a largest clock slew of 61 ps at
-the typical corner.
+Sign-off run 11 reads a port-register skew of 62 ps on ``clk_smp`` at the
+slow corner and a largest clock slew of 61 ps at the typical corner. Run 9,
+on the layout of ``b24d00f``, read 51 ps on ``clk_smp`` and 21 ps on
+``clk_hk``.
 
 SRAM clock lead
 ---------------

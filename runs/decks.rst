@@ -11,7 +11,7 @@ core.
 ======================== ==================================== ========== ============================
 check                    command                              time       result
 ======================== ==================================== ========== ============================
-FIFO pointers            ``make formal``                      10 s       proved, 3 of 3 covers
+FIFO pointers            ``make formal``                      14 s       proved, 3 of 3 covers
 FIFO resets              ``make formal``                      16 s       proved, 7 of 7 covers
 extra rules              ``signoff run ... --only drc``,      2 h 46 min pass, 862 rules, no marker
                          ``extra_rules = true``
@@ -59,8 +59,8 @@ needs them. Three cover points show that the proof is not vacuous.
 ========================== ======================================= =========
 task                       result                                  time
 ========================== ======================================= =========
-``prove``, depth 40        successful proof by k-induction         6 s
-``cover``, depth 100       full FIFO at step 39, read pointer      4 s
+``prove``, depth 40        successful proof by k-induction         9 s
+``cover``, depth 100       full FIFO at step 39, read pointer      5 s
                            wrap at step 76, reset after traffic
                            at step 9
 ========================== ======================================= =========
@@ -331,7 +331,7 @@ core, with a peak of 15.6 GB:
 
 Turning the extra rules on in ``signoff/esno.toml`` would add the maximal
 deck's 2 hours 9 minutes on one thread to every whole run, so a whole run
-would take at least that long, against 61 minutes for the release run on
+would take at least that long, against 35 minutes for release run 25 on
 8 cores. How far the other checks overlap the deck with more cores was not
 measured. A run with ``--release`` leaves the extra rules out for a block of
 over 10,000 cells in any case. The configuration keeps ``extra_rules`` off.

@@ -4,12 +4,12 @@ Timing exceptions
 The block's two clocks meet only in the result FIFO and in the reset
 synchronizers, so every timing exception bounds a crossing or an
 asynchronous reset input. Each mode SDC holds its own exceptions, with the
-written reason right above them. This record gives, for each exception, the
-endpoints that it covers and the argument that makes it true, and what was
-narrowed after the last whole sign-off run.
+written reason right above them. Each exception below is given with the
+endpoints that it covers and the argument that makes it true. Some were
+narrowed after sign-off run 11.
 
-Figures come from the routed netlist of commit ``630973e``, the database of
-the last whole sign-off run, with the flow's SPEF at the slow corner. They
+Figures come from the routed netlist of commit ``630973e``, which holds the
+layout of sign-off run 11, with the flow's SPEF at the slow corner. They
 were counted by ``scripts/exception_report.tcl``::
 
     CELL_LIB=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

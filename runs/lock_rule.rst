@@ -64,15 +64,16 @@ The points that the change asked for (QPSK 0 dB, 8PSK 5 dB, 16APSK 9 dB,
 and the specification (section "Lock state") gives the limits. Carriers
 0.02 turn per symbol off read "no estimate" in all 8 records at every
 constellation. The top-level run ``lock`` and the unit benches cover the
-new rule; the plan review's findings are 17 to 23 of the design review.
+new rule. The plan review's findings are 17 to 22 of the design review, and
+finding 23 came from the regenerated testbench runs.
 
 Not done: a carrier frequency step in the top-level bench (the delay of the
 unlock is stated from the model only), and a model sweep of stopped loops
 at small offsets (the limit in the specification comes from the review's
 own sketch).
 
-Three attempts at the operating points
---------------------------------------
+Further attempts at the operating points
+----------------------------------------
 
 The rule above is the first attempt. Two more followed, both judged on the
 reference model, because the first left every target point unmet. The

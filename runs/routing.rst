@@ -19,7 +19,7 @@ Results
 -------
 
 Figures from the build of commit ``29abc7c`` (``THREADS`` = 8), the layout of
-the last whole sign-off run.
+sign-off runs 10 and 11.
 
 ============================== =========================================
 figure                         value

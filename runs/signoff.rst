@@ -93,7 +93,7 @@ ended::
     N/A   levels       no macro is a hardened block with a gds and no netlist
     SIGNOFF PASS esno: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-(16 more checks passed and are left out of the excerpt.)
+(14 more checks passed and are left out of the excerpt.)
 
 ================================= ==================== ====================
 figure                            run 9 (``b24d00f``)  run 11 (``29abc7c``)
@@ -311,6 +311,18 @@ the README gives:
     branches                            98.103 % (at least 90)
     all                                 93.333 % (at least 85), 28 of 30 caught
     control                             85 % (at least 70), 17 of 20 caught
+
+The route check's SRAM lines (arrival and lead at the slow corner, then the
+worst slacks into the pins and from the read data, in ns), which the
+specification's section "Clocking" gives as a table:
+
+.. code-block:: text
+
+    SRAM pins: g_lane\[0\].u_lane/u_context_sram.u_macro clk_smp  1.269  0.928   4.149  0.149   1.472   5.430  0.104
+    SRAM pins: g_lane\[0\].u_lane/u_moment_sram.u_macro clk_smp  1.153  1.043   3.482  0.366   1.650   5.145  0.158
+    SRAM pins: g_lane\[1\].u_lane/u_context_sram.u_macro clk_smp  1.274  0.922   3.883  0.247   1.475   5.356  0.105
+    SRAM pins: g_lane\[1\].u_lane/u_moment_sram.u_macro clk_smp  1.217  0.979   3.717  0.257   1.526   5.303  0.108
+    SRAM pins: u_report/u_sram.u_macro                  clk_hk   0.689  1.161  14.682  0.572  13.560  17.357  0.255
 
 Not checked
 -----------

@@ -97,7 +97,7 @@ part of lane 0's logic sits beside lane 1's context SRAM.
 | DRC and LVS | clean, no waiver | clean; the kit's extra rules also clean, its density rules fail without fill ([runs/decks.rst](runs/decks.rst)) | sign-off, run 17; extra and density rules run apart on the same layout |
 | electrical | slew, capacitance, fanout 8 | no pin over; worst slew 0.989 ns against 1.0 ns | sign-off, run 17 |
 | clocks | skew, slew | port-register skew 0.105 ns, clock slew 63 ps | sign-off `clocks`, run 25 |
-| clock gating | throughout | 95.0% of flops behind a gate | [runs/clock_gating.rst](runs/clock_gating.rst) |
+| clock gating | throughout | 95.1% of flops behind a gate (20,112 of 21,139) | run 16 netlist, [runs/clock_gating.rst](runs/clock_gating.rst) |
 | full scan | every flop on a chain, 16 chains | 21,139 flops, 16 chains, none mixing clocks | scan shift check, run 17 |
 | equivalence | final netlist equal to the RTL | synthesized and routed netlists proved | equivalence check, run 17 |
 | size | about 105,000 cells, nine SRAMs at 4 lanes | 144,173 cells, five SRAMs at 2 lanes; see "Size" | synthesis, run 17 |
@@ -158,7 +158,7 @@ twice the estimate. Area recovery in the lane is later work.
   does not model metastability, follows two bits of each entry, and leaves
   out `cfg_decode`'s side of the marker handshake.
 * The block carries no fill. On its own it breaks 12 of the kit's density
-  rules (92 markers; Metal2 to Metal5 at 11% to 15% against 35%), which the
+  rules (92 markers, with Metal2 to Metal5 at 11% to 15% against 35%), which the
   sign-off leaves off as it does for a plain block. The chip must fill
   inside the outline ([doc/integration.rst](doc/integration.rst), "Fill and
   density"; [runs/decks.rst](runs/decks.rst)).
@@ -173,15 +173,16 @@ twice the estimate. Area recovery in the lane is later work.
 ## RTL freeze
 
 The RTL is frozen at commit `7e423fd`, the last commit that changes `rtl/`.
-Two changes came after the first freeze at `03a9c94`, each with its reason:
-the lock rule (commit `a00ac53`), because the accuracy page gave no estimate
-at the carriers' usual operating points; it went through the plan review
-first (findings 17 to 23 of [doc/design_review.rst](doc/design_review.rst));
-and the clock gates on the large ungated register groups (commit `7e423fd`),
-because the gating report showed 85.5% of flops gated against the
-requirement of gating throughout. The outline was fixed at the first freeze
-and is given to the floorplan as settings; the final netlist starts at
-63.1% utilization in it (specification, section "Floorplan").
+Two changes followed the first freeze at `03a9c94`. The lock rule (commit
+`a00ac53`) came because the accuracy page gave no estimate at the carriers'
+usual operating points, and it went through the plan review first (findings
+17 to 22 of [doc/design_review.rst](doc/design_review.rst), and 23 from the
+regenerated testbench runs). The clock gates on the large ungated register
+groups (commit `7e423fd`) came because the gating report showed only 85.5%
+of flops gated against the requirement of gating throughout. The outline
+was fixed at the first freeze and is given to the floorplan as settings.
+The final netlist starts at 63.1% utilization in it (specification, section
+"Floorplan").
 
 The block is one level with no hardened partition, so flat timing across a
 hierarchy does not apply.
@@ -194,8 +195,9 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs, and counts, every step even after one fails: the sign-off
 command's function checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the unit testbenches, the accuracy check, the proof of the result FIFO's
-pointers, the flow at full size through placement,
+`mutants`), the unit testbenches, the accuracy check, the result FIFO
+proofs (pointers, and each reset alone), the flow at full size through
+placement,
 the early sign-off checks on the placed DEF, the floorplan and scan check,
 the flow through detailed routing and the GDS, the route check (constraints
 of both modes, unconstrained endpoints, macros, supplies, unrouted nets,
