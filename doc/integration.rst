@@ -29,12 +29,17 @@ LEF         ``esno.lef``                    yes       outline, pins, supply stra
                                                       obstructions
 Liberty     ``esno_slow.lib``,              yes       timing model at the slow corner
             ``esno_fast.lib``                         (1.08 V, 125 C) and the fast corner
-                                                      (1.32 V, -40 C)
+                                                      (1.32 V, -40 C, with the SRAM's
+                                                      fast model at -55 C, the only
+                                                      one that the kit gives)
 clocks      ``esno_slow_clocks.tcl``,       no        mean register clock arrival of each
             ``esno_fast_clocks.tcl``                  clock at that corner
 netlist     ``esno.v``                      no        Verilog of the routed block, scan
                                                       chains included
-SPEF        ``esno.spef``                   no        nominal parasitics of the routed block
+SPEF        ``esno.spef``                   no        nominal parasitics of the routed block;
+                                                      scale its capacitance by 1.12 (slow)
+                                                      and 0.88 (fast) for flat chip
+                                                      timing, as the Liberty views do
 constraints ``esno_func.sdc``,              no        one SDC per mode, written back
             ``esno_shift.sdc``                        against the final layout
 =========== =============================== ========= ====================================
@@ -128,6 +133,11 @@ The drops of the block and of your grid add. The 3% per rail covers both, so
 your grid down to the block's TopMetal1 straps may drop at most what the
 table leaves.
 
+The supply is 1.2 V nominal, 1.08 V at the slow corner and 1.32 V at the
+fast one. On the testbench's workload the block draws 171.9 mW at the
+typical corner (sign-off power, run 17), about 143 mA from ``VDD``. Power
+at the slow and fast corners was not computed.
+
 Clocks and modes
 ----------------
 
@@ -192,7 +202,8 @@ there by case analysis. Shift runs at 25 MHz on both clocks, and the tester's
 budget is 2 ns in and out on every scan port.
 
 The RTL ties ``scan_out`` low and gets its chains only in the layout, so use
-the netlist for any chip-level scan simulation.
+the netlist for any chip-level scan simulation. In functional mode, tie or
+drive ``scan_en`` and ``scan_mode`` low.
 
 Port budgets
 ------------
@@ -286,6 +297,15 @@ that reads the LEF would leave the block empty. The chip's TopMetal2 straps
 and fill close TopMetal2. The stricter antenna deck passes on the block
 alone (highest ratio 199.3 against 200).
 
+Estimates
+---------
+
+With records of 16,384 symbols, Es/No estimates are valid from QPSK at
+4 dB, 8PSK at 11 dB, 16APSK at 13 dB and 32APSK at 15 dB. Below these
+points the records of a carrier read "no estimate". The requirement of valid
+estimates from 0, 5, 9 and 12 dB is not met (page "Estimator accuracy", and
+specification, section "Lock state").
+
 What was not run
 ----------------
 
@@ -298,3 +318,12 @@ What was not run
   routed with it.
 * A shift-mode Liberty view. The views are written in functional mode, and
   shift mode is timed against them only at the ports.
+* ATPG. No test patterns or fault coverage figure exist, only the scan shift
+  simulation through every chain.
+* A gate-level simulation with delays. Every simulation of the netlists is
+  zero-delay.
+* Metastability. The proofs of the result FIFO sample every synchronizer
+  exactly.
+* A minimum pulse width on ``rst_smp_n`` and ``rst_hk_n``.
+* The stricter antenna deck is not part of the repository. Its one run on
+  the layout of run 17 is in the run record "Further checks".
