@@ -239,7 +239,7 @@ reads `build/esno`, so keep the default `BUILD` for `make signoff`.
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, the case generator and the accuracy table |
 | `tests/` | case files, unit testbenches and the project's own checks |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`); they source the sign-off command's SDC procedures, so use the written-back SDC of `make views` outside this project |
 | `flow/` | the flow's settings and the floorplan, power grid, scan, clock, repair and view hooks |
 | `scripts/` | the floorplan check, the feed-point writer and the netlist copier for equivalence |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
