@@ -48,11 +48,13 @@ operating points.** That target is the project's own pending row
 (see "Open items"). Every other target passes in the sign-off command and
 the project's checks.
 
-The commits after `d1be3ba` change no RTL, constraint or layout script. They
-add the proof of the result FIFO under each reset alone to `make formal`,
-state in the interface description that results offered in the first three
-`clk_smp` cycles after a housekeeping reset are dropped too, and correct
-the records.
+The commits after `d1be3ba` change no RTL, constraint or layout setting,
+only comments in the flow settings and the sign-off configuration. They add
+the proof of the result FIFO under each reset alone to `make formal`, state
+in the interface description that results offered in the first three
+`clk_smp` cycles after a housekeeping reset are dropped too, complete the
+integration notes (supply, SPEF scaling for flat timing, the Es/No range,
+what was not run), and correct the records.
 
 Signed off: function (bench, coverage, mutants, gate-level simulation),
 timing at three corners in both modes, electrical rules, clocks, crossings,
