@@ -326,3 +326,14 @@ give, reads "not measured".
      - 0 (router)
      - as run 17
      - this table
+   * - 27
+     - ``ef5a773``
+     - ``make ci`` as run 26, after the read-through's corrections: 14 steps passed, 0 failed, 16 minutes
+     - GDS, route check
+     - +0.315 (route check)
+     - 0
+     - +0.037 (route check)
+     - not measured
+     - 0 (router)
+     - as run 17
+     - this table

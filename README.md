@@ -207,8 +207,8 @@ router markers, negative slack that `signoff/pending` does not list), the
 feed-point check, the equivalence proofs of the synthesized and routed
 netlists, the scan shift through all 16 chains, the four-state reset run and
 the hand-off views. It ends with a line `N passed, N failed`. From a clean checkout of commit
-`95c2a54`, run as CI runs it (`.ci/run`, empty `HOME`), it took 17 minutes
-on 8 cores and ended `14 passed, 0 failed`.
+`ef5a773`, run as CI runs it (`.ci/run`, empty `HOME`), it took 16 minutes
+on 8 cores and ended `14 passed, 0 failed` (run 27).
 
 Other targets:
 
