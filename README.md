@@ -138,7 +138,7 @@ twice the estimate. Area recovery in the lane is later work.
   (specification, section "Lock state"). Reaching the other targets needs
   a new carrier stage with its own frequency acquisition. The moments alone
   read right down to QPSK 0 dB ("lock ignored" column of the accuracy page).
-* Five mutants survive the sign-off's mutant check in runs 20, 22 and 23 (two of 30
+* Five mutants survive the sign-off's mutant check in runs 20 and 22 to 25 (two of 30
   in the whole draw, three of 20 in the control draw, both above their
   bars; [runs/function.rst](runs/function.rst)). Two hold a low-order bit
   of a sum (bit 2 of the estimator's weighted sum, bit 0 of a Farrow Horner
@@ -163,9 +163,10 @@ twice the estimate. Area recovery in the lane is later work.
   rules (92 markers, with Metal2 to Metal5 at 11% to 15% against 35%), which the
   sign-off leaves off as it does for a plain block. The chip must fill
   inside the outline ([doc/integration.rst](doc/integration.rst), "Fill and
-  density"; [runs/decks.rst](runs/decks.rst)).
-* Not run: glitch power, and the kit's extra DRC rules inside the whole
-  sign-off (they take 2 h 46 min on one core). Run apart on the same
+  density", and [runs/decks.rst](runs/decks.rst)).
+* Not run: glitch power, ATPG, a gate-level simulation with delays, a
+  check of the reset pins' minimum pulse width, and the kit's extra DRC
+  rules inside the whole sign-off (they take 2 h 46 min on one core). Run apart on the same
   layout, the extra rules found no marker in 862 rules, and the stricter
   antenna deck none either, with the highest ratio at 199.3 against 200
   and 89 gates above 180 ([runs/decks.rst](runs/decks.rst)).
