@@ -1,0 +1,79 @@
+--- a/rtl/estimator.sv
++++ b/rtl/estimator.sv
+@@ -22,7 +22,9 @@
+   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+   localparam int SLOT_BITS = $clog2(SLOTS);
+ 
++  // The lock state is the top bit, so that the other bits keep their places.
+   typedef struct packed {
++    logic        unlocked;
+     logic [8:0]  carrier;
+     logic [15:0] required;
+   } side_t;
+@@ -125,7 +127,7 @@
+     .m6n      (m6n_s4)
+   );
+ 
+-  // Park carrier and requirement until the record leaves. At most one
++  // Park carrier, lock state and requirement until the record leaves. At most one
+   // record enters every other cycle, so DEPTH / 2 slots cover the pipeline.
+   logic [SLOT_BITS-1:0] write_slot;
+   logic [SLOT_BITS-1:0] read_slot;
+@@ -158,6 +160,7 @@
+     );
+ 
+     always_ff @(posedge slot_clk) begin
++      held.unlocked <= selected.unlocked;
+       held.carrier <= {selected.lane, selected.carrier};
+       held.required <= selected.required;
+     end
+@@ -174,9 +177,10 @@
+     end
+   end
+ 
+-  // Carry the constellation, the no-estimate flag and m2n down the pipeline
++  // Carry the constellation, the no-estimate flag and m2n down the pipeline.
++  // The lock state does not decide validity: the flag starts with an empty m2.
+   logic [2:0]  constellation [1:15];
+-  logic [DEPTH-1:1] no_estimate;
++  logic [DEPTH-1:5] no_estimate;
+   logic [21:0] m2n_pipe [5:19];
+   logic        c4_bad_s8;
+ 
+@@ -185,8 +189,7 @@
+     for (int stage = 2; stage <= 15; stage++) begin
+       constellation[stage] <= constellation[stage-1];
+     end
+-    no_estimate <= {no_estimate[DEPTH-2:1], selected.unlocked};
+-    no_estimate[5] <= no_estimate[4] || m2_zero_s4;
++    no_estimate <= {no_estimate[DEPTH-2:5], m2_zero_s4};
+     no_estimate[9] <= no_estimate[8] || c4_bad_s8;
+     m2n_pipe[5] <= m2n_s4;
+     for (int stage = 6; stage <= 19; stage++) begin
+@@ -430,7 +433,9 @@
+     end
+   end
+ 
+-  // Form the margin and the result
++  // Form the margin and the result. Bit 0 of a valid margin is the lock state
++  // of the record (1: every symbol locked), and the margin saturates at
++  // -32766, so that no valid margin reads as 0x8000.
+   assign margin = 17'(esno_s27) - 17'(signed'(parked.required));
+ 
+   logic [8:0]  carrier_s28;
+@@ -445,11 +450,11 @@
+     end else begin
+       esno_s28 <= esno_s27;
+       if (margin > 17'sd32767) begin
+-        margin_s28 <= 16'h7FFF;
+-      end else if (margin < -17'sd32767) begin
+-        margin_s28 <= 16'h8001;
++        margin_s28 <= {15'h3FFF, !parked.unlocked};
++      end else if (margin < -17'sd32766) begin
++        margin_s28 <= {15'h4001, !parked.unlocked};
+       end else begin
+-        margin_s28 <= margin[15:0];
++        margin_s28 <= {margin[15:1], !parked.unlocked};
+       end
+     end
+   end
