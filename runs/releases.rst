@@ -1,0 +1,61 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``d1be3ba``. It holds the RTL, the constraints, the
+flow, the LEF and Liberty views (``views/``), the sign-off configuration
+``signoff/esno.toml`` with its pending list, and the records of every run up
+to it. The release was first cut at ``c5de7b7`` (release run 18).
+``d1be3ba`` changes no RTL, constraint or layout script against that cut. It
+adds the carrier loop gains 6, 7 of the APSK operation entries (a value of
+the mode word), the deeper ``step``, ``config`` and ``compress`` testbench
+runs, ``make accuracy`` and ``make formal``, the SRAM clock lead report of
+the route check, and the records of the extra DRC, density and strict
+antenna runs ("Further checks") and of the four attempts at the Es/No
+operating points ("Lock rule at low Es/No").
+
+The release run (run 25) built everything from an empty build folder in a
+clean clone of ``d1be3ba`` with ``make signoff SIGNOFF_ARGS=--release``
+(``THREADS`` = 8) and took 35 minutes. It ended ``SIGNOFF PASS esno: 30
+passed`` at the release bars, which hold its 14 figures to the record of
+whole run 17 (``signoff.csv``, within 2%). Every project check after it
+passed: the route check, both equivalence proofs, the scan shift, the
+four-state runs, view timing, the accuracy check with its listed misses, and
+the FIFO proofs. Its figures equal run 17's at the precision that the
+sign-off prints, because the layout rebuilds exactly. Runs 18, 22, 23, 24
+and 25 reproduced them ("Whole sign-off runs").
+
+Release 1.0 is not signed off against the Es/No target at the carriers'
+operating points. That target is the project's own pending row
+``accuracy``, which ``make accuracy`` judges against the page "Estimator
+accuracy" and the sign-off command does not. Valid estimates start at QPSK
+4 dB, 8PSK 11 dB (one record of 8 lost at 12 dB), 16APSK 13 dB and 32APSK
+15 dB, against targets of 0, 5, 9 and 12 dB, and 21 rows of the page miss.
+The four attempts at the lock rule are recorded in "Lock rule at low
+Es/No". The row stays in ``signoff/pending`` against release 1.0, whose
+sources are kept so that ``make`` rebuilds its database exactly.
+
+The commits between ``d1be3ba`` and the start of release 1.1 change no RTL,
+constraint or layout setting, only comments in the flow settings and the
+sign-off configuration. They add the proof of the result FIFO under each
+reset alone to ``make formal``, state in the interface description that
+results offered in the first three ``clk_smp`` cycles after a housekeeping
+reset are dropped too, complete the integration notes, and correct the
+records.
+
+RTL freeze of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.0 is frozen at commit ``7e423fd``, the last commit that
+changes ``rtl/``. Two changes followed the first freeze at ``03a9c94``. The
+lock rule (commit ``a00ac53``) came because the accuracy page gave no
+estimate at the carriers' usual operating points, and it went through the
+plan review first (findings 17 to 22 of the design review, and 23 from the
+regenerated testbench runs). The clock gates on the large ungated register
+groups (commit ``7e423fd``) came because the gating report showed only 85.5%
+of flops gated against the requirement of gating throughout. The outline was
+fixed at the first freeze and is given to the floorplan as settings. The
+final netlist starts at 63.1% utilization in it (specification, section
+"Floorplan").
