@@ -50,30 +50,39 @@
      no_estimate[9] <= no_estimate[8] || c4_bad_s8;
      m2n_pipe[5] <= m2n_s4;
      for (int stage = 6; stage <= 19; stage++) begin
-@@ -430,7 +433,9 @@
+@@ -430,8 +433,16 @@
      end
    end
  
 -  // Form the margin and the result
-+  // Form the margin and the result. Bit 0 of a valid margin is the lock state
-+  // of the record (1: every symbol locked), and the margin saturates at
-+  // -32766, so that no valid margin reads as 0x8000.
++  // Form the margin and the result. A valid margin holds the margin rounded
++  // half-up to 1/128 dB in bits 15:1 and the record's lock state in bit 0
++  // (1: every symbol locked). It saturates at 0x8002 and 0x7FFE before the
++  // lock bit goes in, so that no valid margin reads as 0x8000.
++  logic signed [17:0] margin_up;
++  logic signed [16:0] margin_half;
++
    assign margin = 17'(esno_s27) - 17'(signed'(parked.required));
++  assign margin_up = 18'(margin) + 18'sd1;
++  assign margin_half = margin_up[17:1];
  
    logic [8:0]  carrier_s28;
-@@ -445,11 +450,11 @@
+   logic [15:0] esno_s28;
+@@ -444,12 +455,12 @@
+       margin_s28 <= NO_ESTIMATE;
      end else begin
        esno_s28 <= esno_s27;
-       if (margin > 17'sd32767) begin
+-      if (margin > 17'sd32767) begin
 -        margin_s28 <= 16'h7FFF;
 -      end else if (margin < -17'sd32767) begin
 -        margin_s28 <= 16'h8001;
++      if (margin_half > 17'sd16383) begin
 +        margin_s28 <= {15'h3FFF, !parked.unlocked};
-+      end else if (margin < -17'sd32766) begin
++      end else if (margin_half < -17'sd16383) begin
 +        margin_s28 <= {15'h4001, !parked.unlocked};
        end else begin
 -        margin_s28 <= margin[15:0];
-+        margin_s28 <= {margin[15:1], !parked.unlocked};
++        margin_s28 <= {margin_half[14:0], !parked.unlocked};
        end
      end
    end
