@@ -287,5 +287,144 @@ RTL.
      - every top-level run but ``lock`` uses ``LOCK_SHIFT`` 0; ``lock`` uses 5
      - passed
 
+Findings 24 to 32 come from the review of release 1.1, in which every
+record with usable moments gives its estimate and bit 0 of the margin
+carries the record's lock state (specification, section "Estimator";
+interface description, section "Report packets"). The review had the
+requirements and the changed sections only, and worked low Es/No, an
+unlocked carrier, false locks, configuration changes in mid-record, each
+reset alone, a packet read while a result is written, the saturation codes
+and the margin's rounding through them with a floating-point model of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 24
+     - A host written for release 1.0 raises its alarm on "no estimate".
+       A carrier that loses lock at 14 dB now reads about 14 dB with bit 0
+       of the margin clear, and that host reads it as healthy. The packet
+       does not say which release wrote it.
+     - serious
+     - None in the hardware. The packet, the header and the ports stay as
+       in release 1.0 by intent, and a setting that restored the 1.0 rule
+       would leave the operating-point targets to the host. The interface
+       description and the integration notes state the new meaning of bit
+       0 and that host software must test it.
+     - interface description, "Report packets"; integration notes; the bench
+       case of a carrier that cannot lock (bit 0 clear in every record)
+     - planned
+   * - 25
+     - A record that spans an enable, a constellation change or a
+       sample-domain reset would now be reported, with moments from before
+       the event (a QPSK record of 10,000 symbols at 15 dB and 6,384 at
+       3 dB reads 5.5 dB).
+     - serious
+     - None needed. Each enable and each constellation change already
+       restarts the carrier's integration at the first block that it
+       applies to, and a sample-domain reset clears the enables (finding
+       13). An entry may change only while no enabled
+       carrier uses it, and a mode word must follow the change, as in
+       release 1.0 (interface description, section "Lane words"). A level
+       step inside a record reads as in release 1.0 for a locked carrier.
+     - ``config`` (enable and constellation change in mid-record, first
+       record bit-exact against the model), ``rst_smp``
+     - planned
+   * - 26
+     - A carrier under another constellation's entry now reads a wrong
+       Es/No with bit 0 clear where release 1.0 read "no estimate" (16APSK
+       at 15 dB under the QPSK entry reads about 7 dB). With QPSK under the
+       16APSK entry the noise term is negative, and the plan did not say
+       what that reads.
+     - serious
+     - Stated as a limit: an estimate is right only under the carrier's
+       own entry. The specification gives the model's figures for each
+       wrong entry and states that a noise term at or below zero is held
+       at one LSB, so that such a record reads a high Es/No.
+     - model run "Model runs for the release 1.1 review"; estimator unit
+       test
+     - planned
+   * - 27
+     - The plan put no bound on the frequency offset of an unlocked
+       carrier whose estimate must hold. A carrier far off its channel's
+       centre loses energy in the channelizer's filter, which lies ahead of
+       the block, and reads low.
+     - serious
+     - The specification states that an unlocked carrier's estimate holds
+       for a carrier centred in its channel, up to the offsets of the
+       accuracy page (0.02 turn per symbol), and that the channel filter's
+       loss is the channelizer's.
+     - the accuracy page of release 1.1, unlocked rows
+     - planned
+   * - 28
+     - An enabled carrier with noise only gives a positive ``c4`` in about
+       half its records and reads a plausible Es/No (up to about 0 dB at
+       1,024 symbols), where release 1.0 read "no estimate".
+     - serious
+     - None in the hardware: a floor would take a new configuration field.
+       Such records read bit 0 clear. The specification gives the spread
+       of noise-only records from a model run, so that the host can set a
+       floor of its own for records with bit 0 clear.
+     - model run "Model runs for the release 1.1 review"
+     - planned
+   * - 29
+     - The target for unlocked carriers, read for each record, is missed at
+       32APSK 12 dB, where one record of 16,384 symbols spreads by about
+       0.36 dB.
+     - serious
+     - The target is stated as for the operating range: the mean of 8
+       records within 0.5 dB, and bit 0 clear in every record. The page
+       gives each row's records.
+     - the accuracy page of release 1.1
+     - planned
+   * - 30
+     - Dropping margin bit 0 truncates, where every truncation point of the
+       design rounds half-up.
+     - minor
+     - Bits 15:1 take the margin rounded half-up, ``(margin + 1) >> 1``,
+       saturated at -16,383 and 16,383 in 1/128 dB before bit 0 goes in.
+       A valid margin then reads within 1/128 dB of the true one and never
+       ``0x8000``.
+     - estimator unit test and every top-level run, bit-exact against the
+       model
+     - planned
+   * - 31
+     - The 14 new flops of the parked slots must be scan flops on a chain
+       of a routed, fully scanned database.
+     - minor
+     - Each new flop is a scan flop, placed beside its slot's flops, on
+       their clock gate and in their scan chain, and the chain lengths are
+       updated.
+     - scan shift through every chain of the ECO netlist; sign-off of the
+       ECO design
+     - planned
+   * - 32
+     - The plan said that bit 0 shows a dead loop. A stopped loop on a
+       carrier with no frequency offset keeps a small folded error and
+       reads locked.
+     - minor
+     - Bit 0 is described as what it is: the lock metric stayed below
+       ``LOCK_LIMIT`` for every symbol of the record. The limit for a
+       stopped loop stands in the specification (finding 18).
+     - specification, "Lock state"
+     - planned
+
+Twelve further cases showed no fault in that review: the four operating
+points (``c4`` positive in every record), the saturation codes, the sign of
+the margin, "no estimate" with bit 0, a packet read while a result is
+written, a housekeeping reset alone, a carrier with no record yet, the first
+record after the lock restarts, a loop that follows an unlocked carrier in
+part, a change of requirement or of integration length in mid-record, and
+the slot count at four and five lanes. The review did not work the
+estimator's fixed-point steps, the timing loop at the lowest points, the
+report SRAM's clock crossing or the ECO's timing.
+
 A later change to the architecture is reviewed in the same way, and its
-findings are added to this table.
+findings are added to this document.

@@ -178,10 +178,36 @@ taken, counted from the last sample-domain reset.
 
 Report word ``w`` holds global carriers ``2w`` (bits 31:0) and ``2w + 1``
 (bits 63:32), where the global carrier number is ``64 * lane + carrier``.
-Each half is Es/No (upper 16 bits) then margin (lower 16 bits), both signed
-Q7.8 dB. The code ``0x8000`` in both means "no estimate": the carrier has
-had no result since the last reset of either domain, or its last result had
-no valid estimate (specification, section "Estimator").
+Each half holds the carrier's last result:
+
+====== ========= ==========================================================
+bits   field     meaning
+====== ========= ==========================================================
+31:16  Es/No     signed Q7.8 dB, -32,767 to 32,767
+15:1   margin    Es/No minus the carrier's requirement in 1/128 dB, signed,
+                 rounded half-up, -16,383 to 16,383
+0      lock      1 if every symbol of the record was taken locked
+====== ========= ==========================================================
+
+Read the margin as a signed Q7.8 value with bit 0 cleared. It lies within
+1/128 dB of the true margin. The code ``0x8000`` in both fields means "no
+estimate": the carrier has had no result since the last reset of either
+domain, or its last record had no usable moments (``m2`` zero, or ``c4``
+zero or negative; specification, section "Estimator"). A valid Es/No or
+margin never reads ``0x8000``, and the lock bit of "no estimate" reads 0.
+
+The lock bit tells whether the carrier's lock metric stayed below
+``LOCK_LIMIT`` for every symbol of the record (specification, section
+"Lock state"). The estimate does not depend on it, because the moments use
+the symbol magnitudes only, but it is right only under the carrier's own
+constellation entry. A record with the lock bit clear comes from a carrier
+below its lock threshold, one whose loop does not follow it, one under a
+wrong entry, or a channel without a carrier. Host software must test the
+lock bit to raise a loss-of-lock alarm.
+
+Release 1.0 gave "no estimate" for every record with a symbol taken
+unlocked, and its margin used all 16 bits (saturating at ``0x8001`` and
+``0x7FFF``). The packet, the header and the ports are otherwise the same.
 
 A result written while a packet is being sent appears in the packet if its
 word has not been read yet, and otherwise in the next packet.

@@ -376,21 +376,22 @@ symbol of carrier offset, far beyond the pull-in range) never took it below
 15,546 over 100,000 symbols, from QPSK at 1 dB to 32APSK at 30 dB. At
 0.03 turn per symbol the loop follows such a carrier in part, and the
 metric of 8PSK at 30 dB dipped to 14,963, below the limit, for a few
-symbols. Such a carrier still reads "no estimate", because a record is
-valid only if the metric stays below the limit throughout. With
+symbols. Such a carrier still reads unlocked, because a record reads
+locked only if the metric stays below the limit throughout. With
 ``LOCK_SHIFT`` 0 the deviation is about 1,190, and 12,000 lies 3.7 of them
-below 16,384. A record is valid only if every one of its symbols was
-locked. With the operation entries and the gains above, a record of 16,384
-symbols is valid from about 4 dB (QPSK), 11 dB (8PSK), 13 dB (16APSK) and
-15 dB (32APSK). "Estimator accuracy" gives the model's figures. Of the
-three records above these points that read "no estimate" there, two (8PSK
-at 12 dB, 32APSK with compression 0.05 at 22 dB) would have been about
-3 dB and 7 dB low, after the timing loop had slipped, so the lock state
-kept wrong estimates out. The third (32APSK with compression 0.05 at 18 dB)
-was lost to a short rise of the metric and would have been right. Each row
-of that page is one carrier, so a point near these limits can lose a record
-on another draw: over 12 carriers each, 16APSK at 13 dB gave 90 of 96 valid
-records and 32APSK at 15 dB 92 of 96.
+below 16,384. A record reads locked (bit 0 of its margin set) only if every
+one of its symbols was locked. With the operation entries and the gains
+above, a record of 16,384 symbols reads locked from about 4 dB (QPSK),
+11 dB (8PSK), 13 dB (16APSK) and 15 dB (32APSK). The page "Estimator
+accuracy" of release 1.0 gives the model's figures. Of the three records
+above these points that read unlocked there, two (8PSK at 12 dB, 32APSK with
+compression 0.05 at 22 dB) are about 3 dB and 7 dB low, after the timing
+loop had slipped. Such a record reads bit 0 clear, so the host can leave it
+out. The third (32APSK with compression 0.05 at 18 dB) lost its lock for a
+short rise of the metric and is right. Each row of that page is one carrier,
+so a point near these limits can lose a record on another draw: over 12
+carriers each, 16APSK at 13 dB gave 90 of 96 locked records and 32APSK at
+15 dB 92 of 96.
 
 Below these points the loops no longer hold with gains that the mode word
 can give, and no lock rule on the folded error can tell them from an
@@ -405,8 +406,8 @@ detector no longer holds the phase even with no carrier offset. For QPSK at
 standard deviations of an unlocked carrier. The
 estimates themselves do not need the loop, since the moments use the
 magnitude only: from QPSK at 0 dB and 8PSK at 5 dB, the mean of records of
-16,384 symbols estimated as if locked is within 0.2 dB of the true Es/No
-("Estimator accuracy", last column), but those records read "no estimate".
+16,384 symbols is within 0.2 dB of the true Es/No. Release 1.0 reported
+those records as "no estimate". Release 1.1 reports them with bit 0 clear.
 
 Every blind lock test is limited by the coherence that the symbols keep
 once the carrier phase is held exactly. The best statistic of this kind,
@@ -418,7 +419,7 @@ and misses one locked record in a hundred needs about 14 divided by that
 coherence in symbols, which gives the following figures.
 
 ============= ======== ================== ============= ==================
-constellation target   symbols needed     lowest valid  symbols needed
+constellation target   symbols needed     lowest locked symbols needed
 ============= ======== ================== ============= ==================
 QPSK          0 dB     2,352              4 dB          239
 8PSK          5 dB     26,381             11 dB         171
@@ -435,13 +436,18 @@ point).
 
 Such a carrier stage was tried in the model. With the sine of the folded
 error weighted by the squared magnitude, gains set for a damping near 1 at
-each target point and a coherence test over the record, QPSK read valid at
+each target point and a coherence test over the record, QPSK read locked at
 0 dB in every record, but QPSK carriers 0.02 and 0.03 turn per symbol off
-then read valid too, because a loop wide enough to pull in follows them in
-part. 16APSK became valid from 11 dB and 32APSK from 14 dB, and 8PSK at
+then read locked too, because a loop wide enough to pull in follows them in
+part. 16APSK read locked from 11 dB and 32APSK from 14 dB, and 8PSK at
 5 dB, 16APSK at 9 dB and 32APSK at 12 dB were still missed, since a loop
 narrow enough to hold there does not pull in within the acquisition record.
 Reaching them needs a separate frequency acquisition as well.
+
+The four attempts above aimed at a lock test that would let a record be
+valid at the targets. Release 1.1 leaves the lock rule as it is and takes
+the lock state out of the estimate's validity instead, so the targets are
+met by the moments alone and the lock state is reported beside them.
 
 The lock state has these limits:
 
@@ -449,10 +455,11 @@ The lock state has these limits:
   20 dB that jumps far beyond the pull-in range reads unlocked after about
   2,000 symbols of folded rings at ``LOCK_SHIFT`` 5 (up to 2,500, and for
   32APSK, half of whose symbols are folded, about 5,000 symbols). Records
-  that end within that time are still valid.
-* A loop that has stopped, with its phase no longer corrected, reads
-  unlocked only if the carrier's offset exceeds about 0.002 / ``POINTS``
-  turn per symbol. At smaller offsets the folded error drifts slowly and
+  that end within that time still read locked.
+* The lock bit reports a small folded error, not a working loop. A loop
+  that has stopped, with its phase no longer corrected, reads unlocked
+  only if the carrier's offset exceeds about 0.002 / ``POINTS`` turn per
+  symbol. At smaller offsets the folded error drifts slowly and
   stays below the limit for long stretches. The estimates of such records
   are still right, because the moments use the magnitude only.
 * It does not check the entry against the carrier. A carrier of one
@@ -464,9 +471,9 @@ A carrier's lock starts again at the first block whose first sample follows
 a carrier mode word that changes its constellation or enables it from
 disabled. Other mode words (a new integration length or new gains, or the
 same word again) restart the integration but keep the lock state, so the
-next record of a locked carrier is valid. Because each symbol of a record
-must be locked, the first record after the lock starts again reports "no
-estimate".
+next record of a locked carrier reads locked. Because each symbol of a
+record must be locked, the first record after the lock starts again reads
+bit 0 clear.
 
 Carrier loop budget
 ~~~~~~~~~~~~~~~~~~~
@@ -618,7 +625,10 @@ the index of the highest set bit.
 7. ``N = m2n - S``. If ``N <= 0``, ``N`` is taken as 1.
 8. ``esno = clamp(rhu((lgS - lg(N)) * 12330, 22), -32767, 32767)``. The
    constant 12330 is ``10 log10(2)`` in Q.12, built by shift and add.
-9. ``margin = clamp(esno - required, -32767, 32767)``.
+9. ``half = clamp((esno - required + 1) >> 1, -16383, 16383)``, the margin
+   rounded half-up to 1/128 dB, and ``margin = 2 * half + lock``, where
+   ``lock`` is 1 if ``unlocked`` is clear. Release 1.0 took ``margin =
+   clamp(esno - required, -32767, 32767)``.
 
 The word lengths follow from the noise term. ``N = m2n - S`` is small at
 high Es/No, so an error of ``d`` (in log2) in ``lgS`` moves the result by
@@ -644,9 +654,19 @@ terms. On moments without sampling noise the result stays within 0.012 dB
 of the same formula in floating point up to 25 dB, and within 0.017 dB
 (PSK) and 0.032 dB (APSK) at 30 dB.
 
-"No estimate" is the code ``0x8000`` in both fields. It is also reported
-for a record with ``unlocked`` set, because a carrier that was not locked
-for the whole integration has no valid estimate.
+"No estimate" is the code ``0x8000`` in both fields. The lock state does
+not decide it: a record with ``unlocked`` set gives its estimate with bit 0
+of the margin clear, because the moments use the symbol magnitudes only and
+do not need the carrier phase. Release 1.0 reported "no estimate" for such a
+record.
+
+Two cases give an estimate that looks valid and is not. Under another
+constellation's entry the weights and ``C`` do not fit the carrier, and
+where the noise term comes out at or below zero it is held at one LSB, so
+the record reads a high Es/No. An enabled carrier with noise only gives a
+positive ``c4`` in part of its records, which then read a low Es/No. Both
+read bit 0 clear. The run record "Model runs for the release 1.1 review"
+gives the model's figures for both.
 
 Accuracy
 ~~~~~~~~
