@@ -27,7 +27,7 @@
        held.carrier <= {selected.lane, selected.carrier};
        held.required <= selected.required;
      end
-@@ -174,9 +177,10 @@
+@@ -174,20 +177,23 @@
      end
    end
  
@@ -39,8 +39,11 @@
 +  logic [DEPTH-1:5] no_estimate;
    logic [21:0] m2n_pipe [5:19];
    logic        c4_bad_s8;
++  logic        signal_large_s19;
++  logic signed [22:0] noise;
  
-@@ -185,8 +189,7 @@
+   always_ff @(posedge datapath_clk) begin
+     constellation[1] <= selected.constellation;
      for (int stage = 2; stage <= 15; stage++) begin
        constellation[stage] <= constellation[stage-1];
      end
@@ -48,9 +51,30 @@
 -    no_estimate[5] <= no_estimate[4] || m2_zero_s4;
 +    no_estimate <= {no_estimate[DEPTH-2:5], m2_zero_s4};
      no_estimate[9] <= no_estimate[8] || c4_bad_s8;
++    no_estimate[20] <= no_estimate[19] || signal_large_s19 || noise <= 0;
      m2n_pipe[5] <= m2n_s4;
      for (int stage = 6; stage <= 19; stage++) begin
-@@ -430,8 +433,16 @@
+       m2n_pipe[stage] <= m2n_pipe[stage-1];
+@@ -371,7 +377,6 @@
+   // Add the rounded step to EXP and shift it into S
+   logic [21:0] exp_value;
+   logic [22:0] scaled;
+-  logic        signal_large_s19;
+   logic [21:0] signal_s19;
+   logic        signal_round_s19;
+ 
+@@ -385,8 +390,8 @@
+   end
+ 
+   // Form N = m2n - S, at least 1. The round bit of S enters as the carry of
+-  // the subtraction, so that S needs no adder of its own.
+-  logic signed [22:0] noise;
++  // the subtraction, so that S needs no adder of its own. A record whose N
++  // comes out at or below zero gives no estimate.
+   logic [21:0]        noise_s20;
+ 
+   assign noise = signed'({1'b0, m2n_pipe[19]}) + signed'({1'b1, ~signal_s19}) + 23'(!signal_round_s19);
+@@ -430,8 +435,16 @@
      end
    end
  
@@ -68,7 +92,7 @@
  
    logic [8:0]  carrier_s28;
    logic [15:0] esno_s28;
-@@ -444,12 +455,12 @@
+@@ -444,12 +457,12 @@
        margin_s28 <= NO_ESTIMATE;
      end else begin
        esno_s28 <= esno_s27;
