@@ -145,7 +145,12 @@ def entry_rows(results):
                 if entry_name == carrier_name:
                     own = mean
                     continue
-                reads = ", ".join("%.1f" % value for value in sorted(held)) or "-"
+                if not held:
+                    reads = "-"
+                elif round(min(held), 1) == round(max(held), 1):
+                    reads = "%.1f" % min(held)
+                else:
+                    reads = "%.1f to %.1f" % (min(held), max(held))
                 rows.append([carrier_name.upper(), "%g" % esno_db, None, entry_name.upper(), mean,
                              str(none), str(len(held)), reads])
             for row in rows[-3:]:
