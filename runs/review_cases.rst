@@ -104,6 +104,16 @@ gives "no estimate", and a PSK carrier under an APSK entry holds N in every
 record from 10 dB (32APSK entry) or 15 dB (16APSK entry) and reads about 61
 dB, while an APSK carrier under a PSK entry reads 2 to 10 dB low.
 
+Release 1.1 therefore treats a noise term at or below zero as a domain
+error of the estimator, as it treats ``c4 <= 0``: such a record gives "no
+estimate". The figures above then read as follows for release 1.1. The
+records counted under N <= 0 give "no estimate", and the others read as
+before. A noise-only carrier under an APSK entry reads at most 17.6 dB
+(16APSK) and 29.3 dB (32APSK) at 1,024 symbols, and 3.5 dB and 6.1 dB at
+16,384 symbols, always with the lock bit clear. A PSK carrier under an APSK
+entry gives "no estimate" where it read 61 dB. The rule follows from these
+columns and was not simulated apart.
+
 Checks
 ------
 
