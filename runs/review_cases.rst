@@ -110,7 +110,8 @@ estimate". The figures above then read as follows for release 1.1. The
 records counted under N <= 0 give "no estimate", and the others read as
 before. A noise-only carrier under an APSK entry reads at most 17.6 dB
 (16APSK) and 29.3 dB (32APSK) at 1,024 symbols, and 3.5 dB and 6.1 dB at
-16,384 symbols, always with the lock bit clear. A PSK carrier under an APSK
+16,384 symbols. Its folded error is uniform, so its lock bit should read
+clear, but these runs did not look at the lock state. A PSK carrier under an APSK
 entry gives "no estimate" where it read 61 dB. The rule follows from these
 columns and was not simulated apart.
 
