@@ -344,10 +344,11 @@ own.
        16APSK entry the noise term is negative, and the plan did not say
        what that reads.
      - serious
-     - Stated as a limit: an estimate is right only under the carrier's
-       own entry. The specification gives the model's figures for each
-       wrong entry and states that a noise term at or below zero is held
-       at one LSB, so that such a record reads a high Es/No.
+     - A noise term at or below zero is a domain error of the estimator
+       and gives "no estimate", like ``c4 <= 0`` (in the model a PSK
+       carrier under an APSK entry read 61 dB there). Otherwise stated as a
+       limit: an estimate is right only under the carrier's own entry, and
+       the specification gives the model's figures for each wrong entry.
      - model run "Model runs for the release 1.1 review"; estimator unit
        test
      - planned
@@ -368,10 +369,13 @@ own.
        half its records and reads a plausible Es/No (up to about 0 dB at
        1,024 symbols), where release 1.0 read "no estimate".
      - serious
-     - None in the hardware: a floor would take a new configuration field.
-       Such records read bit 0 clear. The specification gives the spread
-       of noise-only records from a model run, so that the host can set a
-       floor of its own for records with bit 0 clear.
+     - The rule of finding 26 turns most of these records into "no
+       estimate" under the APSK entries, where the model read up to
+       108 dB. No floor in the hardware, because it would take a new
+       configuration field. The specification gives the spread of the
+       remaining noise-only records (at most 29 dB at 1,024 symbols under
+       the 32APSK entry), so that the host can set a floor of its own for
+       records with bit 0 clear.
      - model run "Model runs for the release 1.1 review"
      - planned
    * - 29

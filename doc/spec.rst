@@ -622,7 +622,8 @@ the index of the highest set bit.
        S = shift(EXP[j] + rhu((EXP[j+1] - EXP[j]) * t, 10), k)
        EXP[j] = round(2**20 * 2**(j / 256)),  j = 0 .. 256
 
-7. ``N = m2n - S``. If ``N <= 0``, ``N`` is taken as 1.
+7. ``N = m2n - S``. If ``N <= 0`` the result is "no estimate". Release 1.0
+   took ``N`` as 1 there.
 8. ``esno = clamp(rhu((lgS - lg(N)) * 12330, 22), -32767, 32767)``. The
    constant 12330 is ``10 log10(2)`` in Q.12, built by shift and add.
 9. ``half = clamp((esno - required + 1) >> 1, -16383, 16383)``, the margin
@@ -661,12 +662,15 @@ do not need the carrier phase. Release 1.0 reported "no estimate" for such a
 record.
 
 Two cases give an estimate that looks valid and is not. Under another
-constellation's entry the weights and ``C`` do not fit the carrier, and
-where the noise term comes out at or below zero it is held at one LSB, so
-the record reads a high Es/No. An enabled carrier with noise only gives a
-positive ``c4`` in part of its records, which then read a low Es/No. Both
-read bit 0 clear. The run record "Model runs for the release 1.1 review"
-gives the model's figures for both.
+constellation's entry the weights and ``C`` do not fit the carrier: an APSK
+carrier under a PSK entry reads 2 to 10 dB low, and a PSK carrier under an
+APSK entry reads up to 5 dB high or, where its noise term comes out at or
+below zero, "no estimate". An enabled carrier with noise only gives an
+estimate in part of its records, at most -1.2 dB under a PSK entry and up
+to 29 dB under an APSK entry at 1,024 symbols (6 dB at 16,384). Such
+records come from carriers that do not lock, so read the lock bit with
+them. The run record "Model runs for the release 1.1 review" gives the
+model's figures.
 
 Accuracy
 ~~~~~~~~
