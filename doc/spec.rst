@@ -664,7 +664,7 @@ record.
 Two cases give an estimate that looks valid and is not. Under another
 constellation's entry the weights and ``C`` do not fit the carrier: an APSK
 carrier under a PSK entry reads 2 to 10 dB low, and a PSK carrier under an
-APSK entry reads up to 5 dB high or, where its noise term comes out at or
+APSK entry reads up to 5.5 dB high or, where its noise term comes out at or
 below zero, "no estimate". An enabled carrier with noise only gives an
 estimate in part of its records, at most -1.2 dB under a PSK entry and up
 to 29 dB under an APSK entry at 1,024 symbols (6 dB at 16,384). Such
