@@ -1,0 +1,88 @@
+# ECO netlist session, equivalence, scan shift and four-state checks
+# Included by eco/netlist.mk, after the ECO's folders and files are set.
+
+# Layout session that applies the edit file to the routed database and writes the netlist
+ECO_NETLIST_COMMAND = $(LAYPNR) -exit -no_init flow/eco_netlist.tcl
+
+# Work folder of the ECO's proofs
+# The paths are resolved, because eqcheck refuses a path through a symbolic link and build/ is one.
+ECO_EQ_DIR := $(shell realpath -m $(ECO_BUILD_DIR))/eqcheck
+ECO_EQ_NETLIST ?= $(ECO_BUILD_DIR)/edited.v
+ECO_EQ_SYNTH_BUDGET ?= 240
+ECO_EQ_LAYOUT_BUDGET ?= 540
+
+.PHONY: eco-equivalence eco-equivalence-synth eco-equivalence-rtl eco-equivalence-resynth
+
+# Synthesize the patched copy again with the stages that guide the search
+$(ECO_EQ_DIR)/in/stages/hints.lec: $(ECO_BUILD_DIR)/synth.v tools/eqcheck_stages.tcl
+	rm -rf $(ECO_EQ_DIR)/in/stages $(ECO_EQ_DIR)/stages_synth.v
+	mkdir -p $(ECO_EQ_DIR)/in
+	@echo "ECO equivalence: synthesis again with stages"
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LIB=$(word 1,$(SRAM_LIBS)) THREADS=$(THREADS) RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(FUNC_SDC) \
+		SYNTH_NETLIST=$(ECO_EQ_DIR)/stages_synth.v SYNTH_STAGES=$(ECO_EQ_DIR)/in/stages \
+		$(GATESYN) tools/eqcheck_stages.tcl > $(ECO_EQ_DIR)/stages_synth.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/stages_synth.log; exit 1; }
+	cmp -s $(ECO_EQ_DIR)/stages_synth.v $(ECO_BUILD_DIR)/synth.v \
+		|| { echo "ECO equivalence: synthesis with stages gave another netlist than $(ECO_BUILD_DIR)/synth.v"; exit 1; }
+	test -s $@
+
+# Reference of the patched RTL without the scan outputs
+$(ECO_EQ_DIR)/in/ref.v: $(ECO_BUILD_DIR)/synth.v tools/eco_netlist.mk
+	mkdir -p $(ECO_EQ_DIR)/in
+	@echo "ECO equivalence: reference of the patched RTL at LANES=$(LANES)"
+	$(GATESYN) ref --top esno --names slang -G LANES=$(LANES) --lib $(EQ_CELL_LIB) --lib $(EQ_SRAM_LIB) --remove-port scan_out \
+		--findings $(ECO_EQ_DIR)/ref_findings.txt -o $@.tmp $(ECO_RTL_FILES) > $(ECO_EQ_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(ECO_EQ_DIR)/ref.log; exit 1; }
+	mv $@.tmp.boxes $@.boxes
+	mv $@.tmp $@
+
+# Copies without the scan outputs
+$(ECO_EQ_DIR)/in/synth.v: $(ECO_BUILD_DIR)/synth.v scripts/drop_port.py
+	$(call remove_scan_out,$<,$@)
+
+$(ECO_EQ_DIR)/in/edited.v: $(ECO_EQ_NETLIST) scripts/drop_port.py FORCE
+	$(call remove_scan_out,$<,$@.new)
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Job files
+# rtl: the resynthesized netlist against the patched RTL, guided by the stages.
+# edited: the edited netlist against the patched RTL, guided by the same stages.
+# resynth: the edited netlist against the resynthesized netlist.
+define eco_job
+	mkdir -p $(ECO_EQ_DIR)
+	sed -e '2s#in/ref\.v#in/$(2).v#' -e 's#in/@NAME@.v#in/$(3).v#' -e 's#@NAME@#$(1)#g' -e 's#@CELL_LIB@#$(EQ_CELL_LIB)#' \
+		-e 's#@SRAM_LIB@#$(EQ_SRAM_LIB)#' -e 's#@THREADS@#$(THREADS)#' -e 's#@BUDGET@#$(4)#' $(if $(5),,-e '/^hints:/d') \
+		tools/eqcheck_job.yaml > $@.tmp
+	! grep -n '@[A-Z_]*@' $@.tmp
+	grep -q "in/$(2).v" $@.tmp
+	grep -q "in/$(3).v" $@.tmp
+	mv $@.tmp $@
+endef
+
+$(ECO_EQ_DIR)/synth.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
+	$(call eco_job,synth,ref,synth,$(ECO_EQ_SYNTH_BUDGET),hints)
+
+$(ECO_EQ_DIR)/edited.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
+	$(call eco_job,edited,ref,edited,$(ECO_EQ_LAYOUT_BUDGET),hints)
+
+$(ECO_EQ_DIR)/resynth.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
+	$(call eco_job,resynth,synth,edited,$(ECO_EQ_LAYOUT_BUDGET),)
+
+# Prove; only exit 0 with the verdict EQUIVALENT passes
+define eco_prove
+	@echo "ECO equivalence: proving $(2)"
+	@cd $(ECO_EQ_DIR) && start=$$SECONDS && status=0 && { $(EQCHECK) --config $(1).yaml > $(1).out 2>&1 || status=$$?; } && \
+		grep -h 'Verdict:' $(1).out || tail -20 $(1).out; \
+		echo "ECO equivalence of $(2): exit $$status after $$((SECONDS - start)) s"; \
+		test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' $(1).out
+endef
+
+eco-equivalence-synth: $(ECO_EQ_DIR)/synth.yaml $(ECO_EQ_DIR)/in/synth.v $(ECO_EQ_DIR)/in/ref.v $(ECO_EQ_DIR)/in/stages/hints.lec
+	$(call eco_prove,synth,the resynthesized netlist against the patched RTL)
+
+eco-equivalence-rtl: $(ECO_EQ_DIR)/edited.yaml $(ECO_EQ_DIR)/in/edited.v $(ECO_EQ_DIR)/in/ref.v $(ECO_EQ_DIR)/in/stages/hints.lec
+	$(call eco_prove,edited,$(ECO_EQ_NETLIST) against the patched RTL)
+
+eco-equivalence-resynth: $(ECO_EQ_DIR)/resynth.yaml $(ECO_EQ_DIR)/in/edited.v $(ECO_EQ_DIR)/in/synth.v $(ECO_EQ_DIR)/in/ref.v
+	$(call eco_prove,resynth,$(ECO_EQ_NETLIST) against the resynthesized netlist)
+
+eco-equivalence: eco-equivalence-rtl eco-equivalence-resynth
