@@ -1,5 +1,6 @@
 # ECO netlist session, equivalence, scan shift and four-state checks
-# Included by eco/netlist.mk, after the ECO's folders and files are set.
+# Included by eco/netlist.mk, after the ECO's folders and files are set. Every check reads
+# ECO_CHECK_NETLIST, the edited netlist by default; give it the layout's final netlist to check that.
 
 # Layout session that applies the edit file to the routed database and writes the netlist
 ECO_NETLIST_COMMAND = $(LAYPNR) -exit -no_init flow/eco_netlist.tcl
@@ -7,7 +8,7 @@ ECO_NETLIST_COMMAND = $(LAYPNR) -exit -no_init flow/eco_netlist.tcl
 # Work folder of the ECO's proofs
 # The paths are resolved, because eqcheck refuses a path through a symbolic link and build/ is one.
 ECO_EQ_DIR := $(shell realpath -m $(ECO_BUILD_DIR))/eqcheck
-ECO_EQ_NETLIST ?= $(ECO_BUILD_DIR)/edited.v
+ECO_CHECK_NETLIST ?= $(ECO_BUILD_DIR)/edited.v
 ECO_EQ_SYNTH_BUDGET ?= 240
 ECO_EQ_LAYOUT_BUDGET ?= 540
 
@@ -39,18 +40,20 @@ $(ECO_EQ_DIR)/in/ref.v: $(ECO_BUILD_DIR)/synth.v tools/eco_netlist.mk
 $(ECO_EQ_DIR)/in/synth.v: $(ECO_BUILD_DIR)/synth.v scripts/drop_port.py
 	$(call remove_scan_out,$<,$@)
 
-$(ECO_EQ_DIR)/in/edited.v: $(ECO_EQ_NETLIST) scripts/drop_port.py FORCE
+$(ECO_EQ_DIR)/in/edited.v: $(ECO_CHECK_NETLIST) scripts/drop_port.py FORCE
 	$(call remove_scan_out,$<,$@.new)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Job files
 # rtl: the resynthesized netlist against the patched RTL, guided by the stages.
 # edited: the edited netlist against the patched RTL, guided by the same stages.
-# resynth: the edited netlist against the resynthesized netlist.
+# resynth: the edited netlist against the resynthesized netlist, register by register, because the
+# edit keeps every register name of the resynthesized netlist.
 define eco_job
 	mkdir -p $(ECO_EQ_DIR)
 	sed -e '2s#in/ref\.v#in/$(2).v#' -e 's#in/@NAME@.v#in/$(3).v#' -e 's#@NAME@#$(1)#g' -e 's#@CELL_LIB@#$(EQ_CELL_LIB)#' \
-		-e 's#@SRAM_LIB@#$(EQ_SRAM_LIB)#' -e 's#@THREADS@#$(THREADS)#' -e 's#@BUDGET@#$(4)#' $(if $(5),,-e '/^hints:/d') \
+		-e 's#@SRAM_LIB@#$(EQ_SRAM_LIB)#' -e 's#@THREADS@#$(THREADS)#' -e 's#@BUDGET@#$(4)#' \
+		$(if $(5),,-e '/^hints:/d' -e 's/^mode: replace$$/mode: strict\nregisters: paired/') \
 		tools/eqcheck_job.yaml > $@.tmp
 	! grep -n '@[A-Z_]*@' $@.tmp
 	grep -q "in/$(2).v" $@.tmp
@@ -80,9 +83,28 @@ eco-equivalence-synth: $(ECO_EQ_DIR)/synth.yaml $(ECO_EQ_DIR)/in/synth.v $(ECO_E
 	$(call eco_prove,synth,the resynthesized netlist against the patched RTL)
 
 eco-equivalence-rtl: $(ECO_EQ_DIR)/edited.yaml $(ECO_EQ_DIR)/in/edited.v $(ECO_EQ_DIR)/in/ref.v $(ECO_EQ_DIR)/in/stages/hints.lec
-	$(call eco_prove,edited,$(ECO_EQ_NETLIST) against the patched RTL)
+	$(call eco_prove,edited,$(ECO_CHECK_NETLIST) against the patched RTL)
 
 eco-equivalence-resynth: $(ECO_EQ_DIR)/resynth.yaml $(ECO_EQ_DIR)/in/edited.v $(ECO_EQ_DIR)/in/synth.v $(ECO_EQ_DIR)/in/ref.v
-	$(call eco_prove,resynth,$(ECO_EQ_NETLIST) against the resynthesized netlist)
+	$(call eco_prove,resynth,$(ECO_CHECK_NETLIST) against the resynthesized netlist)
 
 eco-equivalence: eco-equivalence-rtl eco-equivalence-resynth
+
+# Scan shift through every chain of the ECO netlist
+# The chain lengths are those of release 1.0's stitching with the edit's changes, as the edit
+# session reports them.
+.PHONY: eco-scan-check eco-xcheck
+
+eco-scan-check: $(ECO_CHECK_NETLIST) $(ECO_BUILD_DIR)/scan_chains.log
+	NETLIST=$(ECO_CHECK_NETLIST) STITCH_LOG=$(ECO_BUILD_DIR)/scan_chains.log BUILD=$(ECO_BUILD_DIR)/scan LANES=$(LANES) \
+		SIMULATOR_COMMAND="$(GATE_SIMULATOR)" tests/scan/run.sh
+
+# Run the patched RTL and the resynthesized netlist from unknown state through both resets
+# As in release 1.0, the netlist is the one before scan stitching. On a stitched netlist the scan outputs
+# follow the last flop of each chain, which no reset sets, and read unknown in functional mode.
+ECO_XCHECK_NETLIST ?= $(ECO_BUILD_DIR)/synth.v
+
+eco-xcheck: $(ECO_XCHECK_NETLIST) $(ECO_SRC)/.applied
+	RTL_FILES="$(patsubst $(ROOT)/%,%,$(ECO_RTL_FILES))" BUILD=$(ECO_BUILD_DIR)/xcheck LANES=$(LANES) \
+		SIMULATOR_COMMAND="$(RTL_SIMULATOR)" tests/xcheck/run.sh
+	NETLIST=$(ECO_XCHECK_NETLIST) BUILD=$(ECO_BUILD_DIR)/xcheck LANES=$(LANES) SIMULATOR_COMMAND="$(GATE_SIMULATOR)" tests/xcheck/run.sh
