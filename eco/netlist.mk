@@ -34,11 +34,18 @@ $(ECO_BUILD_DIR)/edits.tcl: $(ECO_BUILD_DIR)/synth.v $(BUILD_DIR)/final.v eco/re
 
 # Edited netlist of the routed database
 # The session's scan chain report gives the chain lengths after the edit, in the stitching log's form.
+# Each length must be release 1.0's stitched length plus the flops that the edit added to that chain
+# or took from it.
 $(ECO_BUILD_DIR)/edited.v: $(BUILD_DIR)/final.odb $(ECO_BUILD_DIR)/edits.tcl flow/eco_edit.tcl flow/eco_netlist.tcl
 	LAYOUT_DB=$(BUILD_DIR)/final.odb ECO_EDITS=$(ECO_BUILD_DIR)/edits.tcl ECO_NETLIST=$@.tmp \
 		$(ECO_NETLIST_COMMAND) > $(ECO_BUILD_DIR)/edited.log 2>&1 || { tail -20 $(ECO_BUILD_DIR)/edited.log; exit 1; }
 	grep -E '^ECO edit' $(ECO_BUILD_DIR)/edited.log
 	grep -E '^Scan chain +[0-9]+: +[0-9]+ flops' $(ECO_BUILD_DIR)/edited.log > $(ECO_BUILD_DIR)/scan_chains.log
+	grep -E '^Scan chain +[0-9]+: +[0-9]+ flops' $(STITCH_LOG) | tail -n 16 | cat - $(ECO_BUILD_DIR)/scan_chains.log \
+		| awk '{ chain = $$3 + 0; change = ($$NF ~ /^\([+-][0-9]+\)$$/) ? substr($$NF, 2) + 0 : 0 } \
+			NR <= 16 { before[chain] = $$4; next } \
+			{ seen++; if (before[chain] + change != $$4) { print "ECO scan chain " chain ": " $$4 " flops, release 1.0 stitched " before[chain] " and the edit changed " change; bad = 1 } } \
+			END { if (seen != 16 || bad) exit 1 }'
 	mv $@.tmp $@
 
 .PHONY: eco-edits eco-netlist
