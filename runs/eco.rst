@@ -60,4 +60,5 @@ reset.
 Failing run: an edit file with the D connections of ``margin_s28[0]`` and
 ``margin_s28[1]`` exchanged gave a netlist that the paired proof against the
 resynthesized netlist rejected (not equivalent, exit 1, in 4 s), naming both
-flops' data as the points that differ.
+flops' data as the points that differ. The proof against the patched RTL
+rejected it too (not equivalent, exit 1, in 180 s).
