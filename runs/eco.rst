@@ -43,10 +43,15 @@ selection matches the structure of the database's, so the cone is copied
 whole. A match by function, proved for each candidate net, would keep
 release 1.0's selection and subtraction and was not tried.
 
+The checks below ran on commit ``dc13195`` with ``THREADS = 4``
+(``make eco-equivalence``, ``eco-scan-check`` and ``eco-xcheck``). The proof
+of the resynthesized netlist alone against the patched RTL
+(``make eco-equivalence-synth``) was not run.
+
 ========================================================= ============== ========
 check on the edited netlist (``build/eco/edited.v``)      result         time
 ========================================================= ============== ========
-equivalence with the patched RTL (registers free)         equivalent     296 s
+equivalence with the patched RTL (registers free)         equivalent     304 s
 equivalence with the resynthesized netlist (paired)       equivalent     4 s
 scan shift through all 16 chains, 21,149 flops            pass           3 s
 ========================================================= ============== ========
