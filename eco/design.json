@@ -83,7 +83,9 @@
       "+test=malformed",
       "+test=compress",
       "+test=lock",
-      "+test=step"
+      "+test=step",
+      "+test=low_esno",
+      "+test=unlocked"
     ]
   },
   "spec": "doc/spec.rst",
