@@ -29,3 +29,5 @@ $(ECO_SRC)/.applied: $(ECO_BUILD_DIR)/stamps/src.hash
 	touch $@
 
 eco-src: $(ECO_SRC)/.applied
+
+include eco/function.mk

@@ -1,0 +1,34 @@
+# Release 1.1 function: test cases, unit tests, accuracy and the testbench on the patched copy
+
+.PHONY: eco-cases eco-unit eco-accuracy eco-bench-sim eco-gate
+
+# Regenerate the copy's test cases from the patched model
+ECO_CASES_STAMP := $(ECO_BUILD_DIR)/stamps/cases
+
+$(ECO_CASES_STAMP): $(ECO_SRC)/.applied
+	cd $(ECO_SRC) && python3 model/gen_cases.py --out tests/cases
+	touch $@
+
+eco-cases: $(ECO_CASES_STAMP)
+
+# Unit tests that the patches change, run in the copy
+eco-unit: $(ECO_CASES_STAMP)
+	cd $(ECO_SRC) && BUILD=$(ECO_BUILD_DIR)/unit/estimator sh tests/unit/estimator_run.sh
+	cd $(ECO_SRC) && python3 -m unittest tests/model/test_model.py
+
+# Accuracy page of release 1.1 against the patched model
+# Every row must meet its target. No pending row applies.
+eco-accuracy: $(ECO_SRC)/.applied
+	python3 $(ECO_SRC)/model/accuracy.py --check --jobs $(THREADS) --out doc/accuracy-1.1.rst
+
+accuracy: eco-accuracy
+
+# Testbench, coverage and mutants of the patched copy in the sign-off command
+eco-gate: $(ECO_CASES_STAMP)
+	signoff run signoff/esno_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out $(SIGNOFF_OUT)/esno_eco-gate
+
+# Every testbench run of eco/design.json on the copy's RTL in the simulator
+eco-bench-sim: $(ECO_CASES_STAMP)
+
+include tools/eco_bench.mk
