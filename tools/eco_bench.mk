@@ -3,7 +3,7 @@
 .PHONY: eco-bench-sim
 
 # Run every testbench run of eco/design.json on the patched copy's RTL
-# The runs start in the copy, where the bench finds the regenerated tests/cases.
+# The bench reads the regenerated cases of the copy, as CASES_DIR names them.
 ECO_BENCH_SIM_DIR = $(ECO_BUILD_DIR)/bench-sim
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(e.split()) for e in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
@@ -19,8 +19,8 @@ eco-bench-sim:
 	for entry in $(ECO_BENCH_RUNS); do \
 		run=$${entry//+/}; run=$${run//=/-}; log=$(ECO_BENCH_SIM_DIR)/$${run//,/_}.log; \
 		echo "eco-bench-sim: $${entry//,/ }"; \
-		if (cd $(ECO_SRC) && $(RTL_SIMULATOR) -DFUNCTIONAL -f $(ECO_BENCH_SIM_DIR)/bench.f --top esno_tb --seed 1 \
-			--threads $(THREADS) $${entry//,/ } +period_ns=$(ECO_BENCH_PERIOD_NS)) > $$log 2>&1 \
+		if $(RTL_SIMULATOR) -DFUNCTIONAL -DCASES_DIR='"$(ECO_SRC)/tests/cases"' -f $(ECO_BENCH_SIM_DIR)/bench.f \
+			--top esno_tb --seed 1 --threads $(THREADS) $${entry//,/ } +period_ns=$(ECO_BENCH_PERIOD_NS) > $$log 2>&1 \
 			&& [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 			grep -h "packets received, " $$log | tail -n 1; \
 		else \
