@@ -40,7 +40,7 @@
  
  
  def result_cycles(stimulus):
-@@ -813,6 +827,9 @@ def run_levels(stimulus):
+@@ -813,14 +827,20 @@ def run_levels(stimulus):
          for lane in range(stimulus.lanes):
              end = stimulus.blocks(cycle, lane, [k % 2 for k in range(560)])
          cycle = quiet_request(stimulus, end, lane=phase)
@@ -50,20 +50,56 @@
  
  
  def run_lock(stimulus):
-@@ -852,6 +869,12 @@ def run_lock(stimulus):
+     """Lock state with the long average (lock-rule review): a QPSK carrier at 5 dB
+     and a 16APSK carrier at 16 dB that lock after acquisition, an 8PSK carrier far
+-    beyond the pull-in range that never reads locked, an identical mode word and
+-    a length change that keep a locked carrier's lock, and a constellation change
+-    and a disable and enable that start it again."""
++    beyond the pull-in range that reads its estimate with the lock bit clear in
++    every record, an identical mode word and a length change that keep a locked
++    carrier's lock, and a constellation change and a disable and enable that
++    start it again. A QPSK carrier at 2 dB on lane 0 and one at 0 dB on lane 1,
++    far below the lock threshold, read an estimate in every record whatever
++    their lock state."""
+     slow = [TABLE[name].renumbered(4 + k) for k, name in enumerate(("qpsk", "8psk", "16apsk", "32apsk"))]
+     cycle = start(stimulus, DESIGNS + slow)
+     plan = {0: [(0, slow[0], 5.0, 8, 0.0003), (1, slow[0], 20.0, 6, None), (2, slow[1], 20.0, 6, 0.02)],
+@@ -832,8 +852,14 @@ def run_lock(stimulus):
+             words += stimulus.carrier(lane, carrier, design, esno=esno, amplitude=amplitude,
+                                       log2_len=log2_len, offset=offset, required=carrier * 100)
+         end = stimulus.words_at(cycle, lane, words)
+-    cycle = end + 8
+-    order = [k % 3 for k in range(660)]
++
++    # carriers below the lock threshold, drawn after the others so that theirs stay as they were
++    for lane, esno in ((0, 2.0), (1, 0.0)):
++        amplitude = 1000.0 / math.sqrt(1 + 10 ** (-esno / 10))
++        stimulus.words_at(end, lane, stimulus.carrier(lane, 3, slow[0], esno=esno, amplitude=amplitude,
++                                                      log2_len=8, required=300))
++    cycle = end + 10
++    order = [k % 4 for k in range(880)]
      for lane in range(stimulus.lanes):
-         end = stimulus.blocks(cycle, lane, order[:240])
+         end = stimulus.blocks(cycle, lane, order)
+     cycle = quiet_request(stimulus, end)
+@@ -850,8 +876,16 @@ def run_lock(stimulus):
+     stimulus.words_at(cycle, 1, [mode_again(stimulus, 1, 2, slow[0], 6)])
+     cycle += 8
+     for lane in range(stimulus.lanes):
+-        end = stimulus.blocks(cycle, lane, order[:240])
++        end = stimulus.blocks(cycle, lane, order[:320])
      quiet_request(stimulus, end, lane=1)
 +    stimulus.expect(0, 0, 0, "locked")
 +    stimulus.expect(0, 1, 0, "locked")
 +    for packet in (0, 1):
 +        stimulus.expect(packet, 0, 2, "unlocked")
++        stimulus.expect(packet, 0, 3, "estimate")
++        stimulus.expect(packet, 1, 3, "estimate")
 +    stimulus.expect(1, 0, 1, "locked")
 +    stimulus.expect(1, 1, 1, "locked")
  
  
  def run_minlen(stimulus):
-@@ -998,6 +1021,57 @@ def run_step(stimulus):
+@@ -998,6 +1032,11 @@ def run_step(stimulus):
      for lane in range(stimulus.lanes):
          end = stimulus.blocks(cycle, lane, order)
      quiet_request(stimulus, end, lane=1)
@@ -72,65 +108,10 @@
 +        stimulus.expect(0, lane, 1, "locked")
 +        stimulus.expect(1, lane, 0, "unlocked")
 +        stimulus.expect(1, lane, 1, "locked")
-+
-+
-+def run_low_esno(stimulus):
-+    """Estimates below the lock threshold: a QPSK carrier at 2 dB on lane 0 and
-+    one at 0 dB on lane 1, both with the operation entry, read an estimate in
-+    every record whatever their lock state, beside a QPSK carrier at 20 dB on
-+    each lane whose estimates read locked."""
-+    slow = TABLE["qpsk"].renumbered(4)
-+    cycle = start(stimulus, DESIGNS + [slow])
-+    plan = {0: [(0, slow, 2.0, 10), (1, QPSK, 20.0, 8)], 1: [(0, slow, 0.0, 10), (1, QPSK, 20.0, 8)]}
-+    for lane, carriers in plan.items():
-+        words = []
-+        for carrier, design, esno, log2_len in carriers:
-+            amplitude = 1000.0 / math.sqrt(1 + 10 ** (-esno / 10))
-+            words += stimulus.carrier(lane, carrier, design, esno=esno, amplitude=amplitude, log2_len=log2_len,
-+                                      required=int(esno * 256) - 100)
-+        end = stimulus.words_at(cycle, lane, words)
-+    cycle = end + 8
-+    for lane in range(stimulus.lanes):
-+        end = stimulus.blocks(cycle, lane, [k % 2 for k in range(800)])
-+    quiet_request(stimulus, end)
-+    for lane in range(stimulus.lanes):
-+        stimulus.expect(0, lane, 0, "estimate")
-+        stimulus.expect(0, lane, 1, "locked")
-+
-+
-+def run_unlocked(stimulus):
-+    """A carrier whose loop cannot lock: on each lane one carrier is offset far
-+    beyond the pull-in range (QPSK at 0.02 turn per symbol on lane 0, 8PSK at
-+    -0.03 on lane 1) and reads its estimate with the lock bit clear in every
-+    record, beside a carrier of the same constellation that locks."""
-+    cycle = start(stimulus)
-+    plan = {0: (QPSK, 0.02), 1: (PSK8, -0.03)}
-+    for lane, (design, offset) in plan.items():
-+        words = []
-+        for carrier, carrier_offset in ((0, offset), (1, None)):
-+            words += stimulus.carrier(lane, carrier, design, esno=20.0, amplitude=1000.0, log2_len=6,
-+                                      offset=carrier_offset, required=1000 - 200 * carrier)
-+        stimulus.words_at(cycle, lane, words)
-+    cycle += 8
-+    for lane in range(stimulus.lanes):
-+        end = stimulus.blocks(cycle, lane, [k % 2 for k in range(400)])
-+    quiet_request(stimulus, end)
-+    for lane in range(stimulus.lanes):
-+        stimulus.expect(0, lane, 0, "unlocked")
-+        stimulus.expect(0, lane, 1, "locked")
  
  
  RUNS = {
-@@ -1013,6 +1087,8 @@ RUNS = {
-     "compress": run_compress,
-     "lock": run_lock,
-     "step": run_step,
-+    "low_esno": run_low_esno,
-+    "unlocked": run_unlocked,
- }
- 
- 
-@@ -1030,13 +1106,34 @@ def valid_carriers(packet, locked=False):
+@@ -1030,13 +1069,34 @@ def valid_carriers(packet, locked=False):
      return carriers
  
  
@@ -166,23 +147,20 @@
      if name == "workload":
          if any(lane.accepted < 23000 or lane.malformed for lane in top.lanes):
              failures.append("a lane dropped samples or ran below one sample per cycle")
-@@ -1118,6 +1215,15 @@ def check(name, top, expected, stimulus):
-             failures.append("no locked 16APSK or 32APSK estimate")
-         if top.entries[6].weight_a & (1 << 9):
-             failures.append("entry 6 has an A with bit 9 set")
-+    elif name in ("low_esno", "unlocked"):
-+        for carrier in (0, model.CARRIERS_PER_LANE):
+@@ -1089,6 +1149,12 @@ def check(name, top, expected, stimulus):
+             failures.append("the 16APSK carrier at 16 dB did not lock")
+         if any(validity(0, 2)):
+             failures.append("the carrier beyond the pull-in range read locked")
++        for carrier in (2, 3, model.CARRIERS_PER_LANE + 3):
 +            records = [result for result in top.results if result.carrier == carrier]
 +            if len(records) < 3 or any(result.esno == model.NO_ESTIMATE for result in records):
 +                failures.append("carrier %d has a record without an estimate" % carrier)
-+            if name == "low_esno" and all(model.locked(result.margin) for result in records):
-+                failures.append("carrier %d reads locked in every record" % carrier)
-+            if name == "unlocked" and any(model.locked(result.margin) for result in records):
-+                failures.append("carrier %d reads locked" % carrier)
-     if failures:
-         raise AssertionError("%s: %s" % (name, ", ".join(failures)))
- 
-@@ -1143,13 +1249,16 @@ def summary(name, smp, top, expected):
++            if carrier != 2 and all(model.locked(result.margin) for result in records):
++                failures.append("carrier %d below the lock threshold reads locked in every record" % carrier)
+         kept = validity(0, 1, stimulus.mode_change)
+         if not kept or not all(kept[:3]):
+             failures.append("a mode word without a constellation change lost the lock")
+@@ -1143,13 +1209,16 @@ def summary(name, smp, top, expected):
              % (name, len(smp), results, valid, locked, packets or "none"))
  
  
@@ -200,7 +178,7 @@
  
  
  def main(argv=None):
-@@ -1168,12 +1277,12 @@ def main(argv=None):
+@@ -1168,12 +1237,12 @@ def main(argv=None):
      for name in names:
          stimulus, smp, hk, top, expected = build(name, args.seed, args.lanes)
          check(name, top, expected, stimulus)
@@ -217,7 +195,19 @@
      return 0
 --- a/tb/esno_tb.sv
 +++ b/tb/esno_tb.sv
-@@ -92,6 +92,20 @@ module esno_tb;
+@@ -1,6 +1,11 @@
+ // Arzamas-ESNO top-level testbench
+ module esno_tb;
+ 
++  // Folder of the case files, from where the simulator starts
++`ifndef CASES_DIR
++`define CASES_DIR "tests/cases"
++`endif
++
+   // Fix the time precision here, because the half period of clk_smp (3.333 ns)
+   // would otherwise be rounded to whatever precision the compile order or the
+   // simulator's default gives this module.
+@@ -92,6 +97,20 @@ module esno_tb;
    bit [MAX_REPEAT:0] next_state[];
    bit                candidate[];
  
@@ -238,7 +228,7 @@
    // Report stream monitor
    longint      hk_edge = 0;
    bit          hk_reset_seen = 0;
-@@ -110,6 +124,11 @@ module esno_tb;
+@@ -110,6 +129,11 @@ module esno_tb;
      finishing = 1;
      if (errors == 0 && test_name == "workload")
        report_throughput();
@@ -250,7 +240,43 @@
      $display("[%0.1f ns] %s: %0d packets received, %0d errors", $realtime, test_name,
               packets_received, errors);
      // End a failed run with $fatal, so that the exit status also reports it
-@@ -439,6 +458,80 @@ module esno_tb;
+@@ -305,9 +329,9 @@ module esno_tb;
+   initial begin : smp_driver
+     bit got_line;
+     wait (settings_ready);
+-    smp_file = $fopen({"tests/cases/", test_name, ".smp"}, "r");
++    smp_file = $fopen({`CASES_DIR, "/", test_name, ".smp"}, "r");
+     if (smp_file == 0)
+-      fatal($sformatf("cannot open tests/cases/%s.smp", test_name));
++      fatal($sformatf("cannot open %s/%s.smp", `CASES_DIR, test_name));
+     read_smp_line(got_line);
+     if (!got_line)
+       fatal($sformatf("%s.smp holds no line", test_name));
+@@ -359,9 +383,9 @@ module esno_tb;
+   initial begin : hk_driver
+     bit got_line;
+     wait (settings_ready);
+-    hk_file = $fopen({"tests/cases/", test_name, ".hk"}, "r");
++    hk_file = $fopen({`CASES_DIR, "/", test_name, ".hk"}, "r");
+     if (hk_file == 0)
+-      fatal($sformatf("cannot open tests/cases/%s.hk", test_name));
++      fatal($sformatf("cannot open %s/%s.hk", `CASES_DIR, test_name));
+     apply_hk_line(got_line);
+     if (!got_line)
+       fatal($sformatf("%s.hk holds no line", test_name));
+@@ -392,9 +416,9 @@ module esno_tb;
+     int max_queue[$];
+     logic [63:0] word_queue[$];
+     wait (settings_ready);
+-    file = $fopen({"tests/cases/", test_name, ".exp"}, "r");
++    file = $fopen({`CASES_DIR, "/", test_name, ".exp"}, "r");
+     if (file == 0)
+-      fatal($sformatf("cannot open tests/cases/%s.exp", test_name));
++      fatal($sformatf("cannot open %s/%s.exp", `CASES_DIR, test_name));
+     forever begin
+       code = $fscanf(file, " %s", token);
+       if (code != 1)
+@@ -439,6 +463,80 @@ module esno_tb;
      expected_ready = 1;
    end
  
@@ -262,9 +288,9 @@
 +    string kind;
 +    string line;
 +    wait (settings_ready);
-+    file = $fopen({"tests/cases/", test_name, ".state"}, "r");
++    file = $fopen({`CASES_DIR, "/", test_name, ".state"}, "r");
 +    if (file == 0)
-+      fatal($sformatf("cannot open tests/cases/%s.state", test_name));
++      fatal($sformatf("cannot open %s/%s.state", `CASES_DIR, test_name));
 +    while ($fgets(line, file) != 0) begin
 +      if (line.len() == 0 || line[0] == "#" || line[0] == "\n")
 +        continue;
@@ -331,7 +357,7 @@
    // Entry g has had at least its minimum count
    function automatic bit entry_complete(input int g);
      for (int c = group_min[g]; c <= group_max[g]; c++)
-@@ -554,6 +647,7 @@ module esno_tb;
+@@ -554,6 +652,7 @@ module esno_tb;
                        expected_word[primary * PACKET_WORDS + word_index], word));
        return;
      end
@@ -339,7 +365,7 @@
      word_index++;
      if (word_index == PACKET_WORDS) begin
        int matched;
-@@ -565,6 +659,7 @@ module esno_tb;
+@@ -565,6 +664,7 @@ module esno_tb;
        end
        $display("[%0.1f ns] packet %0d received, sequence %0d, equals entry %0d of %s.exp",
                 $realtime, packets_received, sequence_number, matched, test_name);
@@ -347,7 +373,7 @@
        packets_received++;
        sequence_number++;
        in_packet = 0;
-@@ -701,7 +796,7 @@ module esno_tb;
+@@ -701,7 +801,7 @@ module esno_tb;
    initial begin : run_control
      real files_done_ns;
      real idle_ns;

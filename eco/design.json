@@ -67,6 +67,9 @@
       "build/eco/src/tb/esno_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "CASES_DIR": "\"build/eco/src/tests/cases\""
+    },
     "data": [
       "build/eco/src/tests/cases"
     ],
@@ -83,9 +86,7 @@
       "+test=malformed",
       "+test=compress",
       "+test=lock",
-      "+test=step",
-      "+test=low_esno",
-      "+test=unlocked"
+      "+test=step"
     ]
   },
   "spec": "doc/spec.rst",
