@@ -40,7 +40,7 @@
  
  
  def result_cycles(stimulus):
-@@ -813,14 +827,20 @@ def run_levels(stimulus):
+@@ -813,14 +827,21 @@ def run_levels(stimulus):
          for lane in range(stimulus.lanes):
              end = stimulus.blocks(cycle, lane, [k % 2 for k in range(560)])
          cycle = quiet_request(stimulus, end, lane=phase)
@@ -60,33 +60,39 @@
 +    carrier's lock, and a constellation change and a disable and enable that
 +    start it again. A QPSK carrier at 2 dB on lane 0 and one at 0 dB on lane 1,
 +    far below the lock threshold, read an estimate in every record whatever
-+    their lock state."""
++    their lock state, and a silent carrier on lane 1 (every sample zero, so m2
++    is zero) reads "no estimate" although its records complete."""
      slow = [TABLE[name].renumbered(4 + k) for k, name in enumerate(("qpsk", "8psk", "16apsk", "32apsk"))]
      cycle = start(stimulus, DESIGNS + slow)
      plan = {0: [(0, slow[0], 5.0, 8, 0.0003), (1, slow[0], 20.0, 6, None), (2, slow[1], 20.0, 6, 0.02)],
-@@ -832,8 +852,14 @@ def run_lock(stimulus):
+@@ -832,10 +853,18 @@ def run_lock(stimulus):
              words += stimulus.carrier(lane, carrier, design, esno=esno, amplitude=amplitude,
                                        log2_len=log2_len, offset=offset, required=carrier * 100)
          end = stimulus.words_at(cycle, lane, words)
 -    cycle = end + 8
 -    order = [k % 3 for k in range(660)]
 +
-+    # carriers below the lock threshold, drawn after the others so that theirs stay as they were
++    # carriers below the lock threshold and a silent one (its samples round to zero), drawn after the
++    # others so that theirs stay as they were
 +    for lane, esno in ((0, 2.0), (1, 0.0)):
 +        amplitude = 1000.0 / math.sqrt(1 + 10 ** (-esno / 10))
 +        stimulus.words_at(end, lane, stimulus.carrier(lane, 3, slow[0], esno=esno, amplitude=amplitude,
 +                                                      log2_len=8, required=300))
-+    cycle = end + 10
-+    order = [k % 4 for k in range(880)]
++    stimulus.words_at(end + 2, 1, stimulus.carrier(1, 4, slow[0], amplitude=0.1, log2_len=6, required=400))
++    cycle = end + 12
++    orders = {0: [k % 4 for k in range(880)], 1: [k % 5 for k in range(1100)]}
      for lane in range(stimulus.lanes):
-         end = stimulus.blocks(cycle, lane, order)
+-        end = stimulus.blocks(cycle, lane, order)
++        end = stimulus.blocks(cycle, lane, orders[lane])
      cycle = quiet_request(stimulus, end)
-@@ -850,8 +876,16 @@ def run_lock(stimulus):
+ 
+     # mode words to carriers that hold their lock
+@@ -850,8 +879,17 @@ def run_lock(stimulus):
      stimulus.words_at(cycle, 1, [mode_again(stimulus, 1, 2, slow[0], 6)])
      cycle += 8
      for lane in range(stimulus.lanes):
 -        end = stimulus.blocks(cycle, lane, order[:240])
-+        end = stimulus.blocks(cycle, lane, order[:320])
++        end = stimulus.blocks(cycle, lane, orders[lane][:80 * len(set(orders[lane]))])
      quiet_request(stimulus, end, lane=1)
 +    stimulus.expect(0, 0, 0, "locked")
 +    stimulus.expect(0, 1, 0, "locked")
@@ -94,12 +100,13 @@
 +        stimulus.expect(packet, 0, 2, "unlocked")
 +        stimulus.expect(packet, 0, 3, "estimate")
 +        stimulus.expect(packet, 1, 3, "estimate")
++        stimulus.expect(packet, 1, 4, "none")
 +    stimulus.expect(1, 0, 1, "locked")
 +    stimulus.expect(1, 1, 1, "locked")
  
  
  def run_minlen(stimulus):
-@@ -998,6 +1032,11 @@ def run_step(stimulus):
+@@ -998,6 +1036,11 @@ def run_step(stimulus):
      for lane in range(stimulus.lanes):
          end = stimulus.blocks(cycle, lane, order)
      quiet_request(stimulus, end, lane=1)
@@ -111,7 +118,7 @@
  
  
  RUNS = {
-@@ -1030,13 +1069,34 @@ def valid_carriers(packet, locked=False):
+@@ -1030,13 +1073,34 @@ def valid_carriers(packet, locked=False):
      return carriers
  
  
@@ -147,7 +154,7 @@
      if name == "workload":
          if any(lane.accepted < 23000 or lane.malformed for lane in top.lanes):
              failures.append("a lane dropped samples or ran below one sample per cycle")
-@@ -1089,6 +1149,12 @@ def check(name, top, expected, stimulus):
+@@ -1089,6 +1153,15 @@ def check(name, top, expected, stimulus):
              failures.append("the 16APSK carrier at 16 dB did not lock")
          if any(validity(0, 2)):
              failures.append("the carrier beyond the pull-in range read locked")
@@ -157,10 +164,13 @@
 +                failures.append("carrier %d has a record without an estimate" % carrier)
 +            if carrier != 2 and all(model.locked(result.margin) for result in records):
 +                failures.append("carrier %d below the lock threshold reads locked in every record" % carrier)
++        silent = [result for result in top.results if result.carrier == model.CARRIERS_PER_LANE + 4]
++        if len(silent) < 3 or any(result.esno != model.NO_ESTIMATE for result in silent):
++            failures.append("the silent carrier has no record or one with an estimate")
          kept = validity(0, 1, stimulus.mode_change)
          if not kept or not all(kept[:3]):
              failures.append("a mode word without a constellation change lost the lock")
-@@ -1143,13 +1209,16 @@ def summary(name, smp, top, expected):
+@@ -1143,13 +1216,16 @@ def summary(name, smp, top, expected):
              % (name, len(smp), results, valid, locked, packets or "none"))
  
  
@@ -178,7 +188,7 @@
  
  
  def main(argv=None):
-@@ -1168,12 +1237,12 @@ def main(argv=None):
+@@ -1168,12 +1244,12 @@ def main(argv=None):
      for name in names:
          stimulus, smp, hk, top, expected = build(name, args.seed, args.lanes)
          check(name, top, expected, stimulus)
