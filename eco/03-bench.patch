@@ -4,7 +4,7 @@
  SMP_RESET_CYCLES = 8
  HK_RESET_CYCLES = 4
  
-+# Report half states that a run states for the bench, apart from the model's words
++# Report states that a run asks the bench to see, apart from the model's words
 +STATES = ("none", "estimate", "locked", "unlocked")
 +
  
