@@ -67,6 +67,9 @@
       "build/eco/src/tb/esno_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "CASES_DIR": "\"build/eco/src/tests/cases\""
+    },
     "data": [
       "build/eco/src/tests/cases"
     ],

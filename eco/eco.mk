@@ -30,5 +30,6 @@ $(ECO_SRC)/.applied: $(ECO_BUILD_DIR)/stamps/src.hash
 
 eco-src: $(ECO_SRC)/.applied
 
-# Netlist and layout sides
+# Function, netlist and layout sides
+include eco/function.mk
 include eco/netlist.mk
