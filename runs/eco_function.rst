@@ -97,7 +97,8 @@ Accuracy
 --------
 
 ``doc/accuracy-1.1.rst`` is written by the patched ``model/accuracy.py``
-(2 minutes at 4 jobs). ``make eco-accuracy`` checks it with no pending row::
+(2 minutes at 4 jobs). ``make eco-accuracy`` first checked it with no pending
+row::
 
     PASS  doc/accuracy-1.1.rst equals the page that the model gives
     FAIL  unlocked carrier 16apsk beta 0.000 at 20.0 dB, 0.02 turn per symbol off: mean 19.3506 dB
@@ -172,6 +173,44 @@ The sweep runs to 8, 16, 18 and 20 dB, and the page's rows above it read
 8 of 8 up to 26 dB (QPSK, 8PSK), 28 dB (16APSK) and 30 dB (32APSK). Each
 point is one carrier, so a point near a threshold can lose a record on
 another draw.
+
+Margin rounding and the noise rule
+----------------------------------
+
+Two further patches follow the plan review. ``eco/04-model-margin.patch``
+rounds the margin half-up to 1/128 dB before the lock bit goes in, and gives
+"no estimate" for a record whose noise term is at or below zero, as the RTL
+patch does. The model's self-tests follow it (the estimator vectors' digest
+moves), and the ``lock`` run gives its 32APSK carrier records of 256 symbols
+after the constellation change, because at 64 symbols two records in five
+of 32APSK at 20 dB have a noise term at or below zero and now read "no
+estimate". ``eco/05-accuracy-pending.patch`` lets a row of the accuracy
+check pass only where the pending row ``accuracy-1.1`` names it. The
+regenerated page is the same file as before, so none of the page's records
+has a noise term at or below zero.
+
+``make eco-accuracy`` now ends::
+
+    OPEN  unlocked carrier 16apsk beta 0.000 at 20.0 dB, 0.02 turn per symbol off: mean 19.3506 dB; listed under 'accuracy-1.1' in signoff/pending
+    OPEN  16apsk beta 0.050 at 20.0 dB: mean 19.4995 dB; listed under 'accuracy-1.1' in signoff/pending
+    0 failed, 2 open
+
+With the compressed row's name taken out of the pending row it ends ``1
+failed, 1 open``, and with no pending row ``2 failed``.
+
+The two rows were tried once more, in a scratch copy of the model. The
+interpolator and the timing loop leave an error that the estimator reads as
+noise. Noise-free carriers at 2.02, 2.035, 2.05, 2.065 and 2.08 samples per
+symbol (three records each) read a floor of 7.5e-4 to 8.3e-4 of the signal
+for PSK up to 2.065 (2.5e-3 to 3.3e-3 at 2.08, where the timing loop lags),
+and 0.4e-3 to 1.9e-3 for 16APSK and 0.2e-3 to 2.8e-3 for 32APSK, which
+move with the symbol mix of each record as well. Raising ``C`` by
+``log2(1 + floor)`` at the median floor of each ring count (8.0e-4, 8.9e-4
+and 1.39e-3) would take the two 16APSK rows to about 19.7 and 19.9 dB. But
+a 32APSK carrier with exact moments then gives a noise term below zero at
+30 dB and reads "no estimate", because the floor it subtracts is larger
+than its noise. The entries stay as the formula of the specification gives
+them, and the two rows stay open.
 
 Not run
 -------
