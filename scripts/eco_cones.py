@@ -5,10 +5,12 @@ Traces the fan-in cone of every changed or new register in the resynthesized net
 combinational cells to registers, macros, top-level ports and constants, and writes the Tcl edit file
 that flow/eco_edit.tcl applies to the routed database of the previous release. Gate and net names
 differ between the two syntheses, and register names do not. Where a net of the cone computes the same
-function of the same registers as a net of the database, by structure, the database's net is taken
-and the cone stops there.
+function of the same registers as a net of the database, the database's net is taken and the cone
+stops there. Random simulation of both netlists proposes these matches, and the equivalence proofs of
+the edited netlist decide them.
 """
 import argparse
+import hashlib
 import re
 import sys
 from collections import defaultdict
@@ -33,7 +35,9 @@ class Library:
         self.functions = defaultdict(dict)
         self.sequential = set()
         self.bus_width = defaultdict(dict)
+        self.clock_pins = defaultdict(set)
         self.tables = {}
+        self.evaluators = {}
 
     def read_lef(self, path):
         macro = pin = None
@@ -70,6 +74,8 @@ class Library:
                 continue
             if re.match(r"(ff|latch|statetable)\s*\(", stripped) or "clock_gating_integrated_cell" in stripped:
                 self.sequential.add(cell)
+            if pin and re.match(r"clock\s*:\s*true\b", stripped):
+                self.clock_pins[cell].add(pin)
             match = re.match(r'function\s*:\s*"([^"]*)"', stripped)
             if match and pin:
                 self.functions[cell][pin] = match.group(1)
@@ -116,6 +122,21 @@ class Library:
         expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"variables['{m.group(1)}']", expression)
         value = eval(expression, {"variables": variables}) & ((1 << rows) - 1)
         return inputs, value
+
+    def evaluator(self, cell, output):
+        """Bitwise function of one output over integers that hold a vector each, with its input pins."""
+        key = (cell, output)
+        if key not in self.evaluators:
+            expression = self.functions[cell].get(output)
+            if cell in self.sequential or expression is None:
+                fail(f"{cell}.{output} has no combinational function")
+            inputs = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+            if set(inputs) - set(self.inputs(cell)):
+                fail(f"the function of {cell}.{output} names a pin that is no input")
+            body = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+            function = eval(f"lambda mask, {', '.join(inputs)}: ({body}) & mask") if inputs else None
+            self.evaluators[key] = (inputs, function)
+        return self.evaluators[key]
 
     def is_buffer(self, cell):
         inputs, value = self.truth_table(cell)
@@ -427,6 +448,30 @@ def expand(expression, module):
     return bits
 
 
+def leaf_key(netlist, net):
+    """What a net is if a trace stops at it: a port, constant, register or macro output, or None."""
+    if net in netlist.port_of:
+        return ("port", netlist.port_of[net])
+    if net in netlist.constants:
+        return ("constant", netlist.constants[net])
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return ("undriven", netlist.net_names[net])
+    name, pin = driver
+    cell = netlist.instances[name][0]
+    library = netlist.library
+    if cell in library.sequential or library.is_macro(cell):
+        return ("register", name, pin)
+    value = library.constant(cell)
+    if value is not None:
+        return ("constant", value)
+    return None
+
+
+def register_name(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+
 # Structural signatures
 
 class Signatures:
@@ -444,23 +489,7 @@ class Signatures:
         return self.numbers.setdefault(key, len(self.numbers))
 
     def key_of_leaf(self, net):
-        netlist = self.netlist
-        if net in netlist.port_of:
-            return ("port", netlist.port_of[net])
-        if net in netlist.constants:
-            return ("constant", netlist.constants[net])
-        driver = netlist.driver.get(net)
-        if driver is None:
-            return ("undriven", netlist.net_names[net])
-        name, pin = driver
-        cell = netlist.instances[name][0]
-        library = netlist.library
-        if cell in library.sequential or library.is_macro(cell):
-            return ("register", name, pin)
-        value = library.constant(cell)
-        if value is not None:
-            return ("constant", value)
-        return None
+        return leaf_key(self.netlist, net)
 
     def of(self, start):
         stack = [start]
@@ -501,6 +530,153 @@ class Signatures:
         return self.of_net[start]
 
 
+# Simulation signatures
+
+class Stimulus:
+    """Random vectors of the leaves, one bit a vector, the same for both netlists.
+
+    The bits of one register word or port share a value class in each vector. Half the vectors take
+    random bits and the rest one of eight corner values (0, 1, -1, -2 and the largest and smallest
+    signed values and their neighbours), because random words almost never meet the boundary at
+    which a comparison or saturation of the old and the new design part.
+    """
+
+    def __init__(self, width, seed, leaves):
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.seed = seed
+        self.words = {}
+        self.classes = {}
+        for key in leaves:
+            stem, index = self.word(key)
+            self.words[stem] = max(self.words.get(stem, 0), index + 1)
+
+    def random(self, text):
+        digest = hashlib.shake_256(f"{self.seed} {text}".encode()).digest(self.width // 8)
+        return int.from_bytes(digest, "little")
+
+    @staticmethod
+    def word(key):
+        if key[0] == "port":
+            text = f"port {key[1]}"
+        elif key[2] in ("Q", "Q_N"):
+            text = f"register {key[1]}"
+        else:
+            text = f"register {key[1]} {key[2]}"
+        match = re.match(r"(.*)\[(\d+)\]$", text)
+        return (match.group(1), int(match.group(2))) if match else (text, 0)
+
+    def value_classes(self, stem):
+        """Vectors in which the word takes random bits, and for each corner value its vectors."""
+        if stem not in self.classes:
+            selectors = [self.random(f"class {stem} {bit}") for bit in range(4)]
+            corners = []
+            for corner in range(8):
+                vectors = selectors[3]
+                for bit in range(3):
+                    vectors &= selectors[bit] if corner >> bit & 1 else ~selectors[bit]
+                corners.append(vectors & self.mask)
+            self.classes[stem] = (~selectors[3] & self.mask, corners)
+        return self.classes[stem]
+
+    def leaf_value(self, key):
+        if key[0] == "constant":
+            return self.mask if key[1] else 0
+        if key[0] == "register":
+            key = ("register", register_name(key[1]), key[2])
+            if key[2] == "Q_N":
+                return ~self.leaf_value(key[:2] + ("Q",)) & self.mask
+        stem, index = self.word(key)
+        size = self.words.get(stem, index + 1)
+        top = 1 << (size - 1)
+        corners = [0, 1, -1, -2, top - 1, top - 2, top, top + 1]
+        random_vectors, corner_vectors = self.value_classes(stem)
+        value = self.random(f"bit {stem} {index}") & random_vectors
+        for corner, vectors in zip(corners, corner_vectors):
+            if corner >> index & 1:
+                value |= vectors
+        return value
+
+
+class Simulation:
+    """Values of the nets of one netlist over the vectors of a stimulus."""
+
+    def __init__(self, netlist, stimulus, tag):
+        self.netlist = netlist
+        self.stimulus = stimulus
+        self.tag = tag
+        self.mask = stimulus.mask
+        self.values = {}
+
+    def leaf_value(self, key):
+        if key[0] in ("constant", "port", "register"):
+            return self.stimulus.leaf_value(key)
+        return self.stimulus.random(f"{self.tag} {key}")
+
+    def of(self, start):
+        netlist = self.netlist
+        library = netlist.library
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in self.values:
+                stack.pop()
+                continue
+            leaf = leaf_key(netlist, net)
+            if leaf is not None:
+                self.values[net] = self.leaf_value(leaf)
+                stack.pop()
+                continue
+            name, output = netlist.driver[net]
+            cell, pins = netlist.instances[name]
+            inputs, function = library.evaluator(cell, output)
+            for pin in inputs:
+                if pin not in pins:
+                    fail(f"input {pin} of {name} is unconnected")
+            missing = [pins[pin] for pin in inputs if pins[pin] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            self.values[net] = function(self.mask, *(self.values[pins[pin]] for pin in inputs))
+        return self.values[start]
+
+
+def combinational_fanout(netlist, starts):
+    """Nets that the start nets reach through combinational cells, the start nets included."""
+    library = netlist.library
+    seen = set(starts)
+    queue = sorted(seen)
+    while queue:
+        net = queue.pop()
+        for name, _ in netlist.loads.get(net, ()):
+            cell, pins = netlist.instances[name]
+            if cell in library.sequential or library.is_macro(cell):
+                continue
+            for output in library.outputs(cell):
+                driven = pins.get(output)
+                if driven is not None and driven not in seen:
+                    seen.add(driven)
+                    queue.append(driven)
+    return seen
+
+
+def combinational_fanin(netlist, starts):
+    """Nets that reach the start nets through combinational cells, the start nets included."""
+    seen = set(starts)
+    queue = sorted(seen)
+    while queue:
+        net = queue.pop()
+        if leaf_key(netlist, net) is not None:
+            continue
+        cell, pins = netlist.instances[netlist.driver[net][0]]
+        for pin in netlist.library.inputs(cell):
+            if pins.get(pin) is not None and pins[pin] not in seen:
+                seen.add(pins[pin])
+                queue.append(pins[pin])
+    return seen
+
+
 # Edit file
 
 def tcl_word(text):
@@ -515,8 +691,13 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--top", default="esno")
-    parser.add_argument("--no-reuse", action="store_true", help="trace every cone to registers, ports and constants")
+    parser.add_argument("--match", choices=("function", "structure", "none"), default="function",
+                        help="take nets of the database that compute the same function by simulation, "
+                             "by structure alone, or none")
+    parser.add_argument("--vectors", type=int, default=4096, help="random vectors of the simulation")
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--matches", help="list of the matched nets, written beside the edit file")
     args = parser.parse_args()
 
     library = Library()
@@ -556,7 +737,7 @@ def main():
     def by_name(netlist):
         found = {}
         for name in netlist.registers():
-            found.setdefault(re.sub(r"\$_[A-Z0-9_]+_$", "", name), name)
+            found.setdefault(register_name(name), name)
         return found
 
     eco_registers, base_registers = by_name(eco), by_name(base)
@@ -574,29 +755,163 @@ def main():
     if problems:
         fail("the register list disagrees with the netlists:\n  " + "\n  ".join(problems))
 
+    new_names = {eco_registers[name] for name in new}
+    base_names = set(base.instances)
+    targets = [(eco_registers[register], "changed") for register in listed["changed"]]
+    targets += [(eco_registers[register], "new") for register in new]
+    roots = []
+    for name, kind in targets:
+        cell, pins = eco.instances[name]
+        if "D" not in pins:
+            fail(f"register {name} has no D pin")
+        roots.append(pins["D"])
+
+    def base_reference(net):
+        if net in base.port_of:
+            return ("port", base.port_of[net])
+        return ("pin",) + base.driver[net]
+
     # Number the database's nets by structure
-    base_signatures = Signatures(base, symmetric)
     eco_signatures = Signatures(eco, symmetric)
-    eco_signatures.numbers = base_signatures.numbers
-    eco_signatures.inverse = base_signatures.inverse
     reusable = {}
-    if not args.no_reuse:
+    if args.match == "structure":
+        base_signatures = Signatures(base, symmetric)
+        eco_signatures.numbers = base_signatures.numbers
+        eco_signatures.inverse = base_signatures.inverse
         for net, (name, pin) in base.driver.items():
             cell = base.instances[name][0]
             if library.is_buffer(cell) or library.constant(cell) is not None:
                 continue
-            reusable.setdefault(base_signatures.of(net), (name, pin))
+            reusable.setdefault(base_signatures.of(net), base_reference(net))
         for bit, (net, direction) in base.ports.items():
             if direction == "input":
-                reusable.setdefault(base_signatures.of(net), ("port", bit))
+                reusable.setdefault(base_signatures.of(net), base_reference(net))
         progress(f"{len(reusable)} nets of the database numbered by structure")
 
+    # Simulate both netlists from the leaves of the cones
+    # Leaves are matched by register, macro and port name. A signature that is constant over every
+    # vector is never matched, because it cannot tell a rarely active net from a tie.
+    if args.vectors <= 0 or args.vectors % 8:
+        fail("--vectors must be a positive multiple of 8")
+    leaves = set()
+    for netlist in (eco, base):
+        for net in list(netlist.driver) + list(netlist.port_of):
+            key = leaf_key(netlist, net)
+            if key is not None and key[0] in ("register", "port"):
+                leaves.add(key if key[0] == "port" else ("register", register_name(key[1]), key[2]))
+    stimulus = Stimulus(args.vectors, args.seed, sorted(leaves))
+    eco_simulation = Simulation(eco, stimulus, "resynthesized")
+    base_simulation = Simulation(base, stimulus, "database")
+    mask = stimulus.mask
+    table = {}
+    if args.match == "function":
+
+        def normal_key(netlist, net):
+            key = leaf_key(netlist, net)
+            if key is None or key[0] not in ("register", "port"):
+                return None
+            return key if key[0] == "port" else ("register", register_name(key[1]), key[2])
+
+        cone = combinational_fanin(eco, roots)
+        cone_leaves = {normal_key(eco, net) for net in cone} - {None}
+        base_leaves = {net for net in list(base.driver) + list(base.port_of) if normal_key(base, net) in cone_leaves}
+        fanout = combinational_fanout(base, base_leaves)
+
+        # Keep clock and scan enable trees and the fan-out of removed registers out of the matches
+        # A removed register's fan-out would be left undriven, and a load on a clock or scan enable tree
+        # would change its balance.
+        tree_pins = []
+        for name, (cell, pins) in base.instances.items():
+            for pin in library.clock_pins[cell] | ({"SCE"} if cell in library.sequential else set()):
+                if pins.get(pin) is not None:
+                    tree_pins.append(pins[pin])
+        excluded = combinational_fanin(base, tree_pins)
+        removed_outputs = [net for net, (name, _) in base.driver.items()
+                           if register_name(name) in removed]
+        excluded |= combinational_fanout(base, removed_outputs)
+
+        candidates = {}
+        for net in fanout:
+            if net in excluded or net in base.constants:
+                continue
+            value = base_simulation.of(net)
+            if value in (0, mask):
+                continue
+            driver = base.driver.get(net)
+            repeater = driver is not None and library.is_buffer(base.instances[driver[0]][0])
+            preference = (repeater, base.net_names[net])
+            if value not in candidates or preference < candidates[value][0]:
+                candidates[value] = (preference, net)
+        table = {value: base_reference(net) for value, (_, net) in candidates.items()}
+        progress(f"{len(cone_leaves)} leaves of the cones, {len(fanout)} nets of the database in their fan-out, "
+                 f"{len(excluded & fanout)} of them on clock, scan enable or removed registers' trees, "
+                 f"{len(table)} signatures over {args.vectors} vectors")
+
+    def is_leaf(net):
+        return leaf_key(eco, net) is not None
+
+    def through_buffers(net):
+        while not is_leaf(net):
+            cell, pins = eco.instances[eco.driver[net][0]]
+            if not library.is_buffer(cell):
+                break
+            net = pins[library.inputs(cell)[0]]
+        return net
+
+    def match_of(net):
+        """Reference to a net of the database with the same function, or None."""
+        if args.match == "structure":
+            return reusable.get(eco_signatures.of(net))
+        if args.match == "function":
+            value = eco_simulation.of(net)
+            if value not in (0, mask):
+                return table.get(value)
+        return None
+
+    def complement_of(net):
+        if args.match != "function":
+            return None
+        value = eco_simulation.of(net)
+        return table.get(~value & mask) if value not in (0, mask) else None
+
+    def copied(cuts, matching=True):
+        """Nets that the edit builds anew, in order from the registers, and its cell count."""
+        order, seen, inverters = [], set(), set()
+        stack = list(reversed(roots))
+        while stack:
+            net = through_buffers(stack.pop())
+            if net in seen:
+                continue
+            seen.add(net)
+            if is_leaf(net) or matching and match_of(net) is not None:
+                continue
+            if net in cuts:
+                inverters.add(complement_of(net))
+                continue
+            order.append(net)
+            cell, pins = eco.instances[eco.driver[net][0]]
+            stack.extend(pins[pin] for pin in reversed(library.inputs(cell)) if pin in pins)
+        return order, len(order) + len(inverters)
+
+    # Cut the cone at a complement through an inverter where that builds fewer cells
+    cuts = set()
+    plain_cost = copied(cuts, matching=False)[1]
+    order, cost = copied(cuts)
+    current = set(order)
+    for net in order:
+        if net not in current or complement_of(net) is None:
+            continue
+        trial_order, trial_cost = copied(cuts | {net})
+        if trial_cost < cost:
+            cuts.add(net)
+            current, cost = set(trial_order), trial_cost
+
     # Trace the cones
-    new_names = {eco_registers[name] for name in new}
-    base_names = set(base.instances)
     cells = []
     nets = {}
     references = {}
+    inverters = {}
+    matched = {}
     counter = [0]
 
     def hierarchy(name):
@@ -606,8 +921,9 @@ def main():
         """Tcl reference to the net of the database or of the edit that carries this net's value."""
         if net in references:
             return references[net]
-        leaf = eco_signatures.key_of_leaf(net)
+        leaf = leaf_key(eco, net)
         driver = eco.driver.get(net)
+        found = None if leaf is not None else match_of(net)
         if leaf is not None and leaf[0] == "constant":
             result = ("tie", str(leaf[1]))
         elif leaf is not None and leaf[0] == "register" and driver[0] in new_names:
@@ -623,22 +939,31 @@ def main():
         elif library.is_buffer(eco.instances[driver[0]][0]):
             cell, pins = eco.instances[driver[0]]
             result = reference(pins[library.inputs(cell)[0]], user)
-        else:
-            found = reusable.get(eco_signatures.of(net)) if not args.no_reuse else None
-            if found is not None and found[0] == "port":
-                result = ("port", found[1])
-            elif found is not None:
-                result = ("pin", found[0], found[1])
-            else:
-                name, pin = driver
-                cell, pins = eco.instances[name]
+        elif found is not None:
+            result = found
+            matched[net] = found
+        elif net in cuts:
+            source = complement_of(net)
+            matched[net] = ("not",) + source
+            if source not in inverters:
                 counter[0] += 1
-                instance = f"{hierarchy(name)}eco_cell{counter[0]}"
-                net_name = f"{hierarchy(name)}eco_net{counter[0]}"
-                result = ("new", net_name)
-                references[net] = result
-                connections = [(input_pin, reference(pins[input_pin], user)) for input_pin in library.inputs(cell)]
-                cells.append((instance, cell, connections, (pin, result)))
+                instance = f"{hierarchy(driver[0])}eco_cell{counter[0]}"
+                inverters[source] = ("new", f"{hierarchy(driver[0])}eco_net{counter[0]}")
+                cells.append((instance, "sg13g2_inv_1", [("A", source)], ("Y", inverters[source])))
+            result = inverters[source]
+        else:
+            name, pin = driver
+            cell, pins = eco.instances[name]
+            for input_pin in library.inputs(cell):
+                if input_pin not in pins:
+                    fail(f"input {input_pin} of {name} is unconnected")
+            counter[0] += 1
+            instance = f"{hierarchy(name)}eco_cell{counter[0]}"
+            net_name = f"{hierarchy(name)}eco_net{counter[0]}"
+            result = ("new", net_name)
+            references[net] = result
+            connections = [(input_pin, reference(pins[input_pin], user)) for input_pin in library.inputs(cell)]
+            cells.append((instance, cell, connections, (pin, result)))
         references[net] = result
         return result
 
@@ -673,14 +998,7 @@ def main():
         q = ("new", nets.setdefault(pins["Q"], f"{hierarchy(name)}eco_q{len(nets)}"))
         references[pins["Q"]] = q
         flops.append((name, cell, neighbour(register), q))
-    targets = [(eco_registers[register], "changed") for register in listed["changed"]]
-    targets += [(eco_registers[register], "new") for register in new]
-    drives = []
-    for name, kind in targets:
-        cell, pins = eco.instances[name]
-        if "D" not in pins:
-            fail(f"register {name} has no D pin")
-        drives.append((name, reference(pins["D"], name)))
+    drives = [(name, reference(root, name)) for (name, _), root in zip(targets, roots)]
 
     # Write the edit file
     def word(result):
@@ -721,6 +1039,17 @@ def main():
              f"{len(listed['changed'])} changed registers ({reused} D pins on nets of the database)")
     for cell in sorted(by_master):
         progress(f"  {by_master[cell]:4d} {cell}")
+    if len(cells) != cost:
+        fail(f"the trace built {len(cells)} cells against {cost} planned")
+    if args.matches:
+        with open(args.matches, "w") as report:
+            for net in sorted(matched, key=lambda net: eco.net_names[net]):
+                ones = bin(eco_simulation.of(net)).count("1") if args.match == "function" else ""
+                report.write(f"{eco.net_names[net]} {' '.join(matched[net])} {ones}\n")
+    complements = sum(1 for found in matched.values() if found[0] == "not")
+    progress(f"matching by {args.match}: {len(matched) - complements} nets of the cones taken from the database, "
+             f"{complements} more through {len(inverters)} inverters, {len(cells)} cone cells against {plain_cost} "
+             f"without matching, {plain_cost - len(cells)} saved")
     progress(f"wrote {args.output}")
 
 
