@@ -26,9 +26,17 @@ eco-synth: $(ECO_BUILD_DIR)/synth.v
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-$(ECO_BUILD_DIR)/edits.tcl: $(ECO_BUILD_DIR)/synth.v $(BUILD_DIR)/final.v eco/registers.txt scripts/eco_cones.py
+# A cone net is matched against the database by its function over random vectors (function), by its
+# structure alone (structure) or not at all (none). The matches are listed in matches.txt.
+ECO_MATCH ?= function
+
+$(ECO_BUILD_DIR)/stamps/edits.hash: $(ECO_BUILD_DIR)/synth.v FORCE
+	$(call stamp,eco/registers.txt scripts/eco_cones.py,--match $(ECO_MATCH))
+
+$(ECO_BUILD_DIR)/edits.tcl: $(ECO_BUILD_DIR)/synth.v $(BUILD_DIR)/final.v $(ECO_BUILD_DIR)/stamps/edits.hash
 	python3 scripts/eco_cones.py --eco-netlist $(ECO_BUILD_DIR)/synth.v --base-netlist $(BUILD_DIR)/final.v \
-		--registers eco/registers.txt $(addprefix --lef ,$(ECO_LEFS)) --liberty $(ECO_LIBERTY) --output $@.tmp \
+		--registers eco/registers.txt $(addprefix --lef ,$(ECO_LEFS)) --liberty $(ECO_LIBERTY) \
+		--match $(ECO_MATCH) --matches $(ECO_BUILD_DIR)/matches.txt --output $@.tmp \
 		| tee $(ECO_BUILD_DIR)/edits.log
 	mv $@.tmp $@
 
