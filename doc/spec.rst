@@ -447,7 +447,25 @@ Reaching them needs a separate frequency acquisition as well.
 The four attempts above aimed at a lock test that would let a record be
 valid at the targets. Release 1.1 leaves the lock rule as it is and takes
 the lock state out of the estimate's validity instead, so the targets are
-met by the moments alone and the lock state is reported beside them.
+met by the moments alone and the lock state is reported beside them. With
+the operation entries, the lock bit reads set in 8 of 8 records of 16,384
+symbols from these points:
+
+============= =============== =========================================
+constellation lock bit set in below that point
+              8 of 8 from
+============= =============== =========================================
+QPSK          4.0 dB          7 of 8 at 3.5 dB, 1 of 8 at 3.0 dB
+8PSK          10.5 dB         6 of 8 at 10.0 dB; 7 of 8 again at 11.5
+                              and 12.0 dB, 8 of 8 from 12.5 dB
+16APSK        13.0 dB         1 of 8 at 12.5 dB
+32APSK        15.0 dB         7 of 8 at 14.5 dB
+============= =============== =========================================
+
+The figures come from ``model/accuracy.py --lock-sweep`` of release 1.1
+(one carrier every 0.5 dB, run record "Release 1.1 function"). Each point
+is one carrier, so a point near a threshold can lose a record on another
+draw.
 
 The lock state has these limits:
 
