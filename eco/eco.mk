@@ -29,3 +29,6 @@ $(ECO_SRC)/.applied: $(ECO_BUILD_DIR)/stamps/src.hash
 	touch $@
 
 eco-src: $(ECO_SRC)/.applied
+
+# Layout of the ECO
+include eco/layout.mk

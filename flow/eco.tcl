@@ -1,0 +1,199 @@
+# Release 1.1 layout ECO
+set platform $::env(PLATFORM_DIR)
+set started [clock seconds]
+proc step {text} {
+    puts [format "ECO %4d s: %s" [expr {[clock seconds] - $::started}] $text]
+}
+
+# Read both corners and the routed release 1.0 layout
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(SRAM_SLOW_LIB)
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $::env(SRAM_FAST_LIB)
+read_db $::env(START_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source $::env(FASTROUTE_TCL)
+step "read [llength [$block getInsts]] instances from [file tail $::env(START_DB)]"
+
+# Take out the fill cells
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# Apply the netlist edits inside an incremental routing session
+global_route -start_incremental
+source $::env(ECO_EDIT_SCRIPT)
+source $::env(ECO_EDITS)
+set new_insts {}
+foreach name $::eco_new_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "new instance $name is not in the design" }
+    lappend new_insts $inst
+}
+set new_names [dict create]
+foreach inst $new_insts { dict set new_names [$inst getName] 1 }
+step "edits applied: [llength $new_insts] cells to place, [llength $::eco_touched_nets] nets touched"
+
+# Place each new cell at the centre of the pins it connects
+# A cell whose neighbours are all new waits for them, so chains of new cells grow from placed cells.
+proc pin_centre {inst placed} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        foreach other [$net getITerms] {
+            set owner [$other getInst]
+            if {$owner eq $inst || ![dict exists $placed [$owner getName]]} { continue }
+            set box [$owner getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && [$inst isPlaced]} { dict set placed [$inst getName] 1 }
+}
+set waiting $new_insts
+while {[llength $waiting]} {
+    set still {}
+    foreach inst $waiting {
+        set centre [pin_centre $inst $placed]
+        if {$centre eq {}} { lappend still $inst; continue }
+        set master [$inst getMaster]
+        $inst setLocation [expr {round([lindex $centre 0] - [$master getWidth] / 2.0)}] \
+            [expr {round([lindex $centre 1] - [$master getHeight] / 2.0)}]
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
+    }
+    if {[llength $still] == [llength $waiting]} {
+        error "[llength $still] new cells connect to no placed cell: [lmap inst $still {$inst getName}]"
+    }
+    set waiting $still
+}
+
+# Legalize the new cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set moved 0
+foreach inst $locked {
+    if {[$inst getPlacementStatus] ne "PLACED"} { incr moved }
+}
+foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    puts [format "ECO placed %-60s %-20s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+step "new cells legalized, [llength $locked] cells held in place"
+
+# Drop the wires of every net whose pins changed
+set rerouted [dict create]
+foreach name $::eco_touched_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set rerouted $name $net }
+}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set rerouted [$net getName] $net }
+    }
+}
+set destroyed 0
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+global_route -end_incremental
+step "global routing updated, [dict size $rerouted] nets to reroute ($destroyed wires removed)"
+
+# Route the changed nets
+set route_args [list -output_drc $::env(ROUTE_DRC_REPORT) -verbose 1]
+detailed_route {*}$route_args
+step "detailed routing done"
+
+# Repair antennas on the rerouted nets with a margin
+# The gates of a rerouted net are kept ANTENNA_MARGIN percent under the ratio limit, because the
+# strict deck read release 1.0 at 199.3 of 200, and new wires should add nothing near the limit.
+# Every other net is held by dont_touch meanwhile, so that the margin does not reach wires that the
+# ECO left alone.
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]] || [$net isDoNotTouch]} { continue }
+    $net setDoNotTouch 1
+    lappend held $net
+}
+set diode $::env(DIODE_CELL)
+set diodes [repair_antennas $diode -ratio_margin $::env(ANTENNA_MARGIN) -spare_given]
+foreach net $held { $net setDoNotTouch 0 }
+step "antenna repair on [dict size $rerouted] nets with a $::env(ANTENNA_MARGIN)% margin added [llength $diodes] diodes"
+
+# Route again over the repairs
+detailed_route {*}$route_args
+step "detailed routing after the antenna repair done"
+set antenna_faults [check_antennas -report_file $::env(ECO_REPORTS)/antennas.log]
+step "check_antennas: $antenna_faults violations"
+
+# Fill the rows and join every supply pin
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+step "fill cells placed"
+
+# Report timing at both corners on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_REPORTS)/eco.spef
+read_spef $::env(ECO_REPORTS)/eco.spef
+proc path_slack {args} {
+    with_output_to_variable text { report_checks {*}$args -format end -group_path_count 1 -digits 3 }
+    set worst "none"
+    foreach {match slack state} [regexp -all -inline {(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $text] {
+        if {$worst eq "none" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set new_pins {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            lappend new_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+foreach corner {slow fast} {
+    puts [format "ECO timing %s: setup %s hold %s, through new cells setup %s hold %s" $corner \
+        [path_slack -corner $corner -path_delay max] [path_slack -corner $corner -path_delay min] \
+        [path_slack -corner $corner -path_delay max -through $new_pins] \
+        [path_slack -corner $corner -path_delay min -through $new_pins]]
+}
+report_checks -path_delay max -through $new_pins -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -through $new_pins -fields {slew cap fanout} -digits 3
+
+# Write the layout for the final stage
+write_db $::env(ECO_DB)
+write_sdc -no_timestamp $::env(ECO_SDC)
+step "wrote [file tail $::env(ECO_DB)]: [llength $new_insts] cells placed, [dict size $rerouted] nets rerouted"
