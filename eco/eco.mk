@@ -30,5 +30,6 @@ $(ECO_SRC)/.applied: $(ECO_BUILD_DIR)/stamps/src.hash
 
 eco-src: $(ECO_SRC)/.applied
 
-# Layout of the ECO
+# Netlist and layout sides
+include eco/netlist.mk
 include eco/layout.mk
