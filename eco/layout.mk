@@ -15,16 +15,25 @@ ECO_REPORTS := $(ECO_ORFS_WORK)/reports/ihp-sg13g2/esno/$(ECO_VARIANT)
 ECO_ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) BUILD_DIR=$(BUILD_DIR) FLOW_VARIANT=$(ECO_VARIANT)
 
-# Antenna margin of the rerouted nets, in percent of the ratio limit
+# Repair margins
+# Slew, load and hold margins are the flow's. The new logic keeps 0.4 ns of setup slack on placement
+# estimates, because the first ECO run read a new path 0.22 ns worse at sign-off than on the session's
+# own extraction. The rerouted nets keep their antenna ratios 20% under the limit.
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+ECO_REPAIR_MARGINS := SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN) \
+	HOLD_SLACK_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) ECO_SETUP_MARGIN=0.4
 ECO_ANTENNA_MARGIN := 20
-ECO_LAYOUT_INPUTS := flow/eco.tcl flow/fastroute.tcl $(FUNC_SDC) eco/layout.mk tools/eco_layout.mk
+
+# Fanout limit of the functional constraints, which binds tie cells and clock leaves too
+ECO_MAX_FANOUT := $(shell sed -n 's/^set_max_fanout \([0-9]*\) .*/\1/p' $(FUNC_SDC))
+ECO_LAYOUT_INPUTS := flow/eco.tcl flow/config.mk flow/fastroute.tcl $(FUNC_SDC) eco/layout.mk tools/eco_layout.mk
 
 .PHONY: eco-layout eco-gds eco-views eco-views-commit eco-check-route eco-feed-points
 
 # ECO session
 $(ECO_STAMPS)/layout.hash: $(ECO_START_DB) $(ECO_EDITS) $(ECO_EDIT_SCRIPT) $(SRAM_LIBS) FORCE
 	@mkdir -p $(ECO_STAMPS)
-	$(call stamp,$(ECO_START_DB) $(ECO_EDITS) $(ECO_EDIT_SCRIPT) $(ECO_LAYOUT_INPUTS) $(SRAM_LIBS),$(THREADS) $(ECO_ANTENNA_MARGIN))
+	$(call stamp,$(ECO_START_DB) $(ECO_EDITS) $(ECO_EDIT_SCRIPT) $(ECO_LAYOUT_INPUTS) $(SRAM_LIBS),$(THREADS) $(ECO_REPAIR_MARGINS) $(ECO_ANTENNA_MARGIN))
 
 $(ECO_BUILD_DIR)/routed.odb: $(ECO_STAMPS)/layout.hash
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
@@ -34,7 +43,7 @@ $(ECO_BUILD_DIR)/routed.odb: $(ECO_STAMPS)/layout.hash
 		FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		ECO_EDIT_SCRIPT=$(ECO_EDIT_SCRIPT) ECO_EDITS=$(ECO_EDITS) \
 		ROUTE_DRC_REPORT=$(ECO_REPORTS)/5_route_drc.rpt ECO_REPORTS=$(ECO_REPORTS) \
-		DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
+		$(ECO_REPAIR_MARGINS) MAX_FANOUT=$(ECO_MAX_FANOUT) DIODE_CELL=sg13g2_antennanp ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
 		FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 		ECO_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 		$(ECO_LAYOUT_COMMAND) > $(ECO_BUILD_DIR)/eco_layout.log 2>&1 || { tail -30 $(ECO_BUILD_DIR)/eco_layout.log; exit 1; }

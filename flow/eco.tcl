@@ -89,7 +89,7 @@ while {[llength $waiting]} {
     set waiting $still
 }
 
-# Legalize the new cells with every other cell locked
+# Lock every other cell
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} { continue }
@@ -97,17 +97,140 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-set moved 0
-foreach inst $locked {
-    if {[$inst getPlacementStatus] ne "PLACED"} { incr moved }
+step "new cells legalized, [llength $locked] cells locked"
+
+# Move new loads off full tie and clock leaf nets
+# The cells' fanout limit binds tie cells and clock leaves too. A new register that its edit hung on
+# a full leaf moves to the nearest leaf with room under the same clock gate, and the new loads of a
+# full tie net get a tie cell of their own beside them.
+set max_fanout $::env(MAX_FANOUT)
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
 }
+proc signal_iterm {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm is${direction}Signal]} { return $iterm }
+    }
+    return NULL
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+set leaves_moved 0
+foreach inst $new_insts {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [input_count [$clock getNet]] <= $max_fanout} { continue }
+    set leaf [driver_of [$clock getNet]]
+    set trunk [[signal_iterm $leaf Input] getNet]
+    set best NULL
+    foreach iterm [$trunk getITerms] {
+        set sibling [$iterm getInst]
+        if {![$iterm isInputSignal] || $sibling eq $leaf} { continue }
+        set output [signal_iterm $sibling Output]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [input_count [$output getNet]] >= $max_fanout} { continue }
+        if {$best eq "NULL" || [distance $sibling $inst] < [distance [driver_of $best] $inst]} { set best [$output getNet] }
+    }
+    if {$best eq "NULL"} { error "no clock leaf with room beside [[$clock getNet] getName] for [$inst getName]" }
+    lappend ::eco_touched_nets [[$clock getNet] getName]
+    $clock disconnect
+    $clock connect $best
+    incr leaves_moved
+}
+set ties_added 0
+foreach name [lsort -unique $::eco_touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [input_count $net] <= $max_fanout} { continue }
+    set tie [driver_of $net]
+    if {$tie eq "NULL" || ![string match sg13g2_tie* [[$tie getMaster] getName]]} { continue }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[dict exists $new_names [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    if {![llength $loads]} { continue }
+    set copy [odb::dbInst_create $block [$tie getMaster] "[$tie getName]_eco"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_eco"]
+    foreach iterm [$tie getITerms] {
+        set supply [$iterm getNet]
+        if {$supply ne "NULL" && [$iterm getSigType] in {POWER GROUND}} { [$copy findITerm [[$iterm getMTerm] getName]] connect $supply }
+        if {[$iterm isOutputSignal]} { [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net }
+    }
+    set x 0
+    set y 0
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $copy_net
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $copy setPlacementStatus PLACED
+    lappend new_insts $copy
+    dict set new_names [$copy getName] 1
+    incr ties_added
+}
+step "$leaves_moved new registers moved to clock leaves with room, $ties_added tie cells added"
+
+# Repair slew, load, fanout, setup and hold of the new logic alone
+# The edit copies the cones as synthesis wrote them, unbuffered and at their first sizes. Every
+# instance and net that the edit left alone is held by dont_touch, so that the repair can only size
+# the new cells and buffer the nets that they drive or read. The setup margin covers the difference
+# between these placement estimates and the sign-off's extraction.
+set touched [dict create]
+foreach name $::eco_touched_nets { dict set touched $name 1 }
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set touched [$net getName] 1 }
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || [$inst isDoNotTouch]} { continue }
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isDoNotTouch]} { continue }
+    $net setDoNotTouch 1
+    lappend held $net
+}
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_placing_again
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_placing_again
+foreach object $held { $object setDoNotTouch 0 }
+
+# Collect the new cells again
+# The repair adds buffers and may take out new cells, so every cell that release 1.0 lacks counts.
+set new_insts {}
+set new_names [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend new_insts $inst
+        dict set new_names [$inst getName] 1
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst $new_insts {
     lassign [$inst getLocation] x y
     puts [format "ECO placed %-60s %-20s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-step "new cells legalized, [llength $locked] cells held in place"
+step "new logic repaired and legalized, [llength $new_insts] new cells"
 
 # Drop the wires of every net whose pins changed
 set rerouted [dict create]
