@@ -26,6 +26,42 @@ built = "build/eco/views/esno_slow.lib"
 committed = "views/1.1/esno_fast.lib"
 built = "build/eco/views/esno_fast.lib"
 
+# Frozen design
+# The ECO starts from release 1.0's routed layout, and only its new cells may be placed.
+[frozen]
+start = "build/esno/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 adds the lock bit to each parked slot, drops the early no-estimate stages and sweeps the gates that only they read"
+except = [
+    # New lock bit of each parked slot, clocked beside held[24] of the same slot
+    "u_estimator.g_slot[0].held[25]$_DFF_P_",
+    "u_estimator.g_slot[1].held[25]$_DFF_P_",
+    "u_estimator.g_slot[2].held[25]$_DFF_P_",
+    "u_estimator.g_slot[3].held[25]$_DFF_P_",
+    "u_estimator.g_slot[4].held[25]$_DFF_P_",
+    "u_estimator.g_slot[5].held[25]$_DFF_P_",
+    "u_estimator.g_slot[6].held[25]$_DFF_P_",
+    "u_estimator.g_slot[7].held[25]$_DFF_P_",
+    "u_estimator.g_slot[8].held[25]$_DFF_P_",
+    "u_estimator.g_slot[9].held[25]$_DFF_P_",
+    "u_estimator.g_slot[10].held[25]$_DFF_P_",
+    "u_estimator.g_slot[11].held[25]$_DFF_P_",
+    "u_estimator.g_slot[12].held[25]$_DFF_P_",
+    "u_estimator.g_slot[13].held[25]$_DFF_P_",
+    # No-estimate stages 1 to 4, which the patch removes
+    "u_estimator.no_estimate[1]$_DFF_P_",
+    "u_estimator.no_estimate[2]$_DFF_P_",
+    "u_estimator.no_estimate[3]$_DFF_P_",
+    "u_estimator.no_estimate[4]$_DFF_P_",
+    # Gates left driving nothing once those stages and the old margin cone are gone
+    "u_estimator._22605_",
+    "u_estimator._31357_",
+    "u_estimator._31358_",
+    "u_estimator._36433_",
+    "u_estimator._36438_",
+    "u_estimator._36452_",
+]
+
 # Modes
 [[mode]]
 name = "func"
