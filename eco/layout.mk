@@ -28,7 +28,7 @@ ECO_ANTENNA_MARGIN := 20
 ECO_MAX_FANOUT := $(shell sed -n 's/^set_max_fanout \([0-9]*\) .*/\1/p' $(FUNC_SDC))
 ECO_LAYOUT_INPUTS := flow/eco.tcl flow/config.mk flow/fastroute.tcl $(FUNC_SDC) eco/layout.mk tools/eco_layout.mk
 
-.PHONY: eco-layout eco-gds eco-views eco-views-commit eco-check-route eco-feed-points
+.PHONY: eco-layout eco-gds eco-views eco-views-commit eco-check-route eco-feed-points eco-frozen eco-frozen-check
 
 # ECO session
 $(ECO_STAMPS)/layout.hash: $(ECO_START_DB) $(ECO_EDITS) $(ECO_EDIT_SCRIPT) $(SRAM_LIBS) FORCE
@@ -49,6 +49,7 @@ $(ECO_BUILD_DIR)/routed.odb: $(ECO_STAMPS)/layout.hash
 		$(ECO_LAYOUT_COMMAND) > $(ECO_BUILD_DIR)/eco_layout.log 2>&1 || { tail -30 $(ECO_BUILD_DIR)/eco_layout.log; exit 1; }
 	@grep -E "^ECO [ 0-9]+ s:|^ECO timing" $(ECO_BUILD_DIR)/eco_layout.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_BUILD_DIR)/routed.sdc
+	for list in cells_added cells_removed nets_rerouted; do cp $(ECO_REPORTS)/$$list.txt $(ECO_BUILD_DIR)/$$list.txt; done
 	cp $(ECO_RESULTS)/6_1_fill.odb $@
 
 eco-layout: $(ECO_BUILD_DIR)/routed.odb
@@ -117,3 +118,13 @@ eco-check-route: $(ECO_BUILD_DIR)/routed.odb flow/check_route.tcl
 # The ECO changes no strap, so the list must equal release 1.0's.
 eco-feed-points: $(ECO_BUILD_DIR)/final.def scripts/feed_points.py
 	python3 scripts/feed_points.py --def $< --config signoff/esno_eco.toml --check
+
+# Exceptions of the frozen check from the cells that the session added and removed
+ECO_FROZEN_ARGS = --added $(ECO_BUILD_DIR)/cells_added.txt --removed $(ECO_BUILD_DIR)/cells_removed.txt \
+	--registers eco/registers.txt --config signoff/esno_eco.toml
+
+eco-frozen: $(ECO_BUILD_DIR)/routed.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --write
+
+eco-frozen-check: $(ECO_BUILD_DIR)/routed.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --check

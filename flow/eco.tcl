@@ -24,7 +24,7 @@ step "read [llength [$block getInsts]] instances from [file tail $::env(START_DB
 # Take out the fill cells
 remove_fillers
 set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
 # Apply the netlist edits inside an incremental routing session
 global_route -start_incremental
@@ -315,6 +315,26 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -through $new_pins -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -through $new_pins -fields {slew cap fanout} -digits 3
+
+# List the cells added and removed and the nets rerouted
+set added [open $::env(ECO_REPORTS)/cells_added.txt w]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_insts] {
+    puts $added "[$inst getName] [[$inst getMaster] getName]"
+}
+close $added
+set removed [open $::env(ECO_REPORTS)/cells_removed.txt w]
+set removed_count 0
+foreach name [lsort [dict keys $before]] {
+    if {[$block findInst $name] eq "NULL"} {
+        puts $removed "$name [dict get $before $name]"
+        incr removed_count
+    }
+}
+close $removed
+set nets [open $::env(ECO_REPORTS)/nets_rerouted.txt w]
+puts $nets [join [lsort [dict keys $rerouted]] \n]
+close $nets
+step "[llength $new_insts] cells added, $removed_count removed, [dict size $rerouted] nets rerouted"
 
 # Write the layout for the final stage
 write_db $::env(ECO_DB)
