@@ -337,3 +337,14 @@ give, reads "not measured".
      - 0 (router)
      - as run 17
      - this table
+   * - 28
+     - ``05738a2``
+     - release 1.1 ECO on release 1.0's routed database: ``make eco-gds`` and the layout groups of ``signoff/esno_eco.toml`` with ``--only``
+     - GDS
+     - +0.183 (sign-off)
+     - 0
+     - +0.047 (sign-off, fast)
+     - not measured
+     - 0 (router), kit deck clean
+     - 2.680 mm2 of cells
+     - ``eco.rst``

@@ -67,3 +67,234 @@ Failing run: an edit file with the D connections of ``margin_s28[0]`` and
 resynthesized netlist rejected (not equivalent, exit 1, in 4 s), naming both
 flops' data as the points that differ. The proof against the patched RTL
 rejected it too (not equivalent, exit 1, in 180 s).
+
+Layout
+------
+
+The layout of release 1.1 is made by one session on release 1.0's final
+database (``flow/eco.tcl``, run by ``make eco-layout``). It reads both
+corners' libraries, the database and the functional constraints, takes out
+the fill cells and opens an incremental global route. The edit procedures and
+the edit file then change the netlist. Each new cell is placed at the centre
+of the cells and ports it connects, and ``detailed_placement`` legalizes the
+new cells with every other cell locked. The new logic is then repaired on
+placement estimates, with every cell and net that the edit left alone held by
+``dont_touch``: ``repair_design`` with the flow's slew and load margins, and
+``repair_timing`` for setup (0.4 ns margin) and hold (the flow's 0.1 ns).
+The session destroys the wires of every net whose pins changed, closes the
+incremental global route, routes in detail, repairs antennas on the
+rerouted nets alone with a 20% margin under the ratio limit, routes again,
+fills the rows and writes ``6_1_fill.odb``. The flow's final stage, under a
+variant of its own in ``build/eco/orfs``, writes the DEF, netlist, SPEF and
+GDS as it does for release 1.0 (``make eco-gds``). The session lists the
+cells added and removed and the nets rerouted, and ``make eco-frozen``
+writes the frozen check's exceptions from those lists.
+
+The figures below come from commit ``05738a2`` (``make eco-gds
+THREADS=4``), with the release 1.0 layout built by ``make gds THREADS=4``,
+whose database equals the one built at 8 threads. The sign-off figures come
+from ``signoff run signoff/esno_eco.toml --only GROUPS -j 4`` on that
+layout, with release 1.0's from the record of whole run 17.
+
+================================== ============================ ============================
+figure                             release 1.0                  release 1.1 ECO
+================================== ============================ ============================
+setup slack, slow corner           +0.190 ns                    +0.183 ns
+hold slack, fast corner            +0.046 ns                    +0.047 ns
+placed cells, fill aside           163,331                      163,984
+cell area                          2,672,780 um2                2,680,212 um2
+wire length                        7,621,130 um                 7,681,609 um
+router DRC markers                 0                            0
+kit DRC deck (sign-off ``drc``)    clean                        clean
+LVS (sign-off ``lvs``)             clean                        clean
+strict antenna deck, highest ratio 199.3                        199.3 (the same gate)
+strict deck, gates at 180 or more  89                           89 (the same gates)
+static IR drop VDD, VSS            0.20%, 0.14%                 not measured
+================================== ============================ ============================
+
+The patch's edit adds 471 cells and removes 302, and the repair of the new
+logic brings the count of added cells to 955: 449 cells of cones that
+``repair_timing`` built anew, 267 cells of the edit that it kept, 223
+repeaters (142 buffers and 81 inverters, 183 of them from setup repair),
+14 scan flops and 2 tie cells. The 302 removed cells are the four ``no_estimate`` registers and
+298 gates that the edit swept. No cell of release 1.0 moved or changed
+size (frozen figures ``cells_moved`` and ``cells_resized`` are 0). The
+session rerouted 1,394 nets: 955 new nets and 439 of release 1.0 whose
+pins changed. The detailed router also moved wires of 131 other nets to
+make way, 8 of them clock nets, and the frozen check reports 1,824 nets
+rerouted. The sign-off found no fault on any of them, and the timing above
+includes them.
+
+Sign-off checks
+---------------
+
+Each group ran alone with ``--only`` on the layout above.
+
+=================================================================== ====== ========
+checks                                                              result time
+=================================================================== ====== ========
+``slack``, ``electrical``                                           pass   6.4 min
+``frozen``, ``placement``, ``routing``, ``antenna``, ``grid``       pass   10.7 min
+``drc``, ``lvs``                                                    pass   24.9 min
+``rebuilt``                                                         pass   1 s
+``power``, ``ir``                                                   error  5.6 min
+=================================================================== ====== ========
+
+The frozen check keeps ports, pins, pin order, outline, placement and the
+clock tree of ``build/esno/final.def``. Its exceptions are the 14 added
+registers, the 4 removed ones and the 298 swept gates, each with its reason
+from ``eco/registers.txt`` or its cell, and the check reports none of them
+as unused. ``make eco-frozen-check`` fails when the configuration's list
+differs from the session's: with one removed cell dropped from the
+session's list it ended ``the frozen exceptions ... differ from the ECO
+session's 315 cells`` (exit 1), and with a register missing from the
+register list ``... is not listed as removed in the register list``.
+
+The final netlist ``build/eco/final.v`` is proved equal to the patched RTL
+(278 s) and to the resynthesized netlist, register by register (5 s), by
+``make eco-equivalence ECO_CHECK_NETLIST=build/eco/final.v THREADS=4``.
+
+Antennas
+--------
+
+The kit's antenna deck with the stricter diode rule of ``signoff help
+closing`` (section ihp-sg13g2), as release 1.0 ran it (run record "Further
+checks: FIFO pointer and reset proofs, extra and density rules, strict
+antennas", section "Stricter antenna deck"), ran on ``build/eco/final.gds``
+in KLayout on one thread (32 minutes, 6.6 GB). A loop added after its
+cumulative steps writes every gate whose cumulative metal ratio is 40 or
+more to the report with its ratio, and the gates are compared by their
+shapes. The same deck on release 1.0's GDS gave the recorded figures
+exactly (199.3, and 89 gates at 180 or more, 285 at 150, 1,062 at 100 and
+6,347 at 40).
+
+The deck found no marker in any rule. Its highest ratio is still 199.3,
+at the input of release 1.0's ``load_slew40257``, and the 89 gates at 180
+or more are release 1.0's, each with its ratio unchanged. Of the gates
+whose ratio the ECO changed or that it added, 90 are at 40 or more and
+none is at 150 or more. The highest is 127.0 at input A of
+``u_estimator/_23487_`` (137.1 before), then 124.7 at the new
+``u_estimator/eco_cell354`` and 100.8 at ``no_estimate[20]``.
+
+========================== =========== ===========
+cumulative metal ratio     release 1.0 release 1.1
+========================== =========== ===========
+200 or more                0           0
+180 or more                89          89
+150 or more                285         285
+100 or more                1,062       1,064
+40 or more                 6,347       6,405
+========================== =========== ===========
+
+Run times
+---------
+
+On 4 threads:
+
+==================================================== =========
+step                                                 time
+==================================================== =========
+release 1.0 to GDS (``make gds``)                    3.5 min
+patched copy, resynthesis and edit file              28 s
+ECO session (``make eco-layout``)                    26 s
+final stage and GDS (``make eco-gds``)               25 s
+hand-off views (``make eco-views``)                  22 s
+route check (``make eco-check-route``)               15 s
+proofs of ``final.v`` (``make eco-equivalence``)     5.0 min
+strict antenna deck, one thread                      32 min
+==================================================== =========
+
+CI
+--
+
+The ECO's steps through routing and its proof took 7.2 minutes on 4
+threads from an empty ECO folder of their own (``ECO_BUILD``), with
+release 1.0's GDS in place and a sign-off run and a KLayout deck running
+beside them. Added to the 16 minutes of today's CI, that gives about
+23 minutes, within the 30 that CI aims at. The proof's reference and staged
+resynthesis are part of the last step.
+
+=============================================================== ====== =====
+target                                                          result time
+=============================================================== ====== =====
+``eco-src``                                                     pass   1 s
+``eco-synth``                                                   pass   23 s
+``eco-edits``                                                   pass   17 s
+``eco-layout``                                                  pass   49 s
+``eco-check-route``                                             pass   26 s
+``eco-gds``                                                     pass   29 s
+``eco-equivalence ECO_CHECK_NETLIST=build/eco/final.v``         pass   286 s
+=============================================================== ====== =====
+
+``make eco-frozen-check`` and ``make eco-feed-points`` take a few seconds
+each, and ``make eco-scan-check ECO_CHECK_NETLIST=build/eco/final.v``
+4 s (16 chains, 21,149 flops, pass).
+
+What failed on the way
+----------------------
+
+The session was first written against a stand-in edit of three cells (one
+flop beside ``g_slot[0].held[24]`` and two buffers). Antenna repair with a
+10% margin over the whole design then bridged 39 nets of release 1.0 that
+were within 10% of the limit, though only 7 nets had been rerouted
+(``GRT-0012 Found 39 antenna violations``). The repair now holds every
+other net by ``dont_touch``, and added one diode on the stand-in.
+
+The first run of the real edit (the patch before the rounded margin,
+390 cells added) placed and routed the copied cones as synthesis wrote
+them. The sign-off failed on setup and electrical rules::
+
+    fail setup/func/slow_1p08V_125C: -0.069974 ns (at least 0), u_estimator/read_slot[0]$_DFFE_PN0P_/Q to u_estimator/margin_s28[1]$_DFF_P_/D
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst u_estimator/eco_cell372/A 2.128 ns (at most 1)
+    fail fanout/func/slow_1p08V_125C: 7 pins over; worst u_estimator/eco_cell372/Y 14 (at most 8), u_estimator/read_slot[1]$_DFFE_PN0P_/Q 12 (at most 8)
+
+The session's own extraction had read that path at +0.146 ns, 0.22 ns
+better than the sign-off, which sets the 0.4 ns setup margin of the
+repair. With the repair of the new logic, setup passed at +0.157 ns, and
+three clock leaves failed the fanout limit::
+
+    fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_leaf_1_u_estimator__00002_/X 9 (at most 8), clkbuf_leaf_1_u_estimator__00004_/X 9 (at most 8)
+
+The edit hangs each new flop on the leaf net of ``held[24]`` of its slot,
+and three of those leaves already drove 8 flops. Their three reset ties
+were full too, and the repair had put a buffer behind one of them. The
+session now moves such a flop to the nearest leaf with room under the same
+clock gate, and gives the new loads of a full tie net a tie cell of their
+own. The groups above then passed (setup +0.160 ns, hold +0.047 ns).
+
+The patch then changed on main (margin rounded half-up, no estimate for a
+noise term at or below zero): 18 changed registers instead of 3, 471 cells
+added by the edit and 302 removed. The new cones started 1.7 ns short of
+the setup margin on placement estimates, and the repair rebuilt 339 of
+their cones, which is why it adds nearly as many cells as the edit. The
+frozen check then needed 316 exceptions, which ``scripts/eco_frozen.py``
+now writes from the session's lists instead of a hand-kept list.
+
+The sign-off's ``power`` and ``ir`` checks run the testbench's workload on
+the final netlist. With the copy's test cases of release 1.0 they stop at
+the lock bit of the first report word, which release 1.1 sets::
+
+    error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: [161310.0 ns] ERROR packet 0 (entry 0 of workload.exp) mismatch at hk cycle 8066, word 1: expected 07100ad00ed312d3, got 07100ad10ed312d3
+
+With the cases that the bench patch of the ECO regenerates from the
+patched model, merged for this run only, the lock bit agrees and the margin
+does not, because that model still gives the margin of the patch before the
+rounding (``expected 07100ad10ed312d3, got 07100ad10ed312d5``). The final
+netlist is proved equal to the current RTL patch, so power and static IR
+drop of release 1.1 wait for model and bench patches that follow it.
+
+Not run or open
+---------------
+
+* ``power`` and ``ir`` (above): no power or IR-drop figure for release
+  1.1.
+* The whole sign-off of ``signoff/esno_eco.toml`` was not run, nor its
+  function, logic and timing checks other than ``frozen``, ``slack`` and
+  ``electrical``.
+* The detailed router moved wires of 131 nets that the session did not
+  reroute. The frozen check holds no wires, and the sign-off found no fault
+  on them.
+* The views of release 1.1 carry the first line of release 1.0's view
+  script, which names ``make views``. ``make view-timing`` was not run on
+  them.
+* The extra DRC rules and the density rules were not run on the ECO's GDS.
