@@ -55,283 +55,14 @@ except = [
     "u_estimator.no_estimate[3]$_DFF_P_",  # the lock state no longer enters the no-estimate pipeline
     "u_estimator.no_estimate[4]$_DFF_P_",  # the lock state no longer enters the no-estimate pipeline
     # Gates of release 1.0 left driving nothing once the old logic was replaced, swept by the edit
-    "g_lane[1].u_lane._050193_",  # sg13g2_a22oi_1
-    "g_lane[1].u_lane._050194_",  # sg13g2_inv_1
     "u_estimator._22605_",  # sg13g2_or2_1
-    "u_estimator._26587_",  # sg13g2_inv_1
-    "u_estimator._26590_",  # sg13g2_inv_2
-    "u_estimator._26602_",  # sg13g2_nor2b_1
-    "u_estimator._26624_",  # sg13g2_a22oi_1
-    "u_estimator._26625_",  # sg13g2_a221oi_1
-    "u_estimator._26630_",  # sg13g2_inv_1
-    "u_estimator._29264_",  # sg13g2_inv_1
-    "u_estimator._29268_",  # sg13g2_inv_1
-    "u_estimator._29316_",  # sg13g2_inv_1
-    "u_estimator._29317_",  # sg13g2_inv_1
-    "u_estimator._29328_",  # sg13g2_inv_1
-    "u_estimator._29329_",  # sg13g2_inv_1
-    "u_estimator._29332_",  # sg13g2_inv_1
-    "u_estimator._29351_",  # sg13g2_a22oi_1
-    "u_estimator._29352_",  # sg13g2_a22oi_1
-    "u_estimator._29354_",  # sg13g2_a22oi_1
-    "u_estimator._29355_",  # sg13g2_a22oi_1
-    "u_estimator._29356_",  # sg13g2_a22oi_1
-    "u_estimator._29357_",  # sg13g2_a22oi_1
-    "u_estimator._29358_",  # sg13g2_a22oi_1
-    "u_estimator._29359_",  # sg13g2_a22oi_1
-    "u_estimator._29360_",  # sg13g2_a22oi_1
-    "u_estimator._29361_",  # sg13g2_a22oi_1
-    "u_estimator._29362_",  # sg13g2_nand2_1
-    "u_estimator._29363_",  # sg13g2_a22oi_1
-    "u_estimator._29364_",  # sg13g2_nor2b_1
-    "u_estimator._29375_",  # sg13g2_a22oi_1
-    "u_estimator._29376_",  # sg13g2_a22oi_1
-    "u_estimator._29377_",  # sg13g2_a22oi_1
-    "u_estimator._29378_",  # sg13g2_and2_1
-    "u_estimator._29379_",  # sg13g2_a221oi_1
-    "u_estimator._29380_",  # sg13g2_a221oi_1
-    "u_estimator._29382_",  # sg13g2_a22oi_1
-    "u_estimator._29383_",  # sg13g2_a22oi_1
-    "u_estimator._29384_",  # sg13g2_a22oi_1
-    "u_estimator._29385_",  # sg13g2_a22oi_1
-    "u_estimator._29386_",  # sg13g2_a22oi_1
-    "u_estimator._29388_",  # sg13g2_a22oi_1
-    "u_estimator._29389_",  # sg13g2_a22oi_1
-    "u_estimator._29390_",  # sg13g2_a22oi_1
-    "u_estimator._29391_",  # sg13g2_a22oi_1
-    "u_estimator._29392_",  # sg13g2_and2_1
-    "u_estimator._29393_",  # sg13g2_a221oi_1
-    "u_estimator._29394_",  # sg13g2_a22oi_1
-    "u_estimator._29395_",  # sg13g2_a22oi_1
-    "u_estimator._29396_",  # sg13g2_a22oi_1
-    "u_estimator._29397_",  # sg13g2_a22oi_1
-    "u_estimator._29398_",  # sg13g2_a22oi_1
-    "u_estimator._29399_",  # sg13g2_a22oi_1
-    "u_estimator._29400_",  # sg13g2_a22oi_1
-    "u_estimator._29416_",  # sg13g2_a22oi_1
-    "u_estimator._29417_",  # sg13g2_a22oi_1
-    "u_estimator._29418_",  # sg13g2_a22oi_1
-    "u_estimator._29419_",  # sg13g2_a22oi_1
-    "u_estimator._29420_",  # sg13g2_a22oi_1
-    "u_estimator._29421_",  # sg13g2_a22oi_1
-    "u_estimator._31357_",  # sg13g2_a22oi_1
-    "u_estimator._31358_",  # sg13g2_inv_1
-    "u_estimator._32202_",  # sg13g2_nand2_1
-    "u_estimator._32203_",  # sg13g2_a22oi_1
-    "u_estimator._32204_",  # sg13g2_a22oi_1
-    "u_estimator._32205_",  # sg13g2_inv_1
-    "u_estimator._32206_",  # sg13g2_a221oi_1
-    "u_estimator._32207_",  # sg13g2_nor2b_1
-    "u_estimator._32208_",  # sg13g2_a221oi_1
-    "u_estimator._32209_",  # sg13g2_nand3_1
-    "u_estimator._32210_",  # sg13g2_a22oi_1
-    "u_estimator._32211_",  # sg13g2_a22oi_1
-    "u_estimator._32212_",  # sg13g2_nand2_1
-    "u_estimator._32213_",  # sg13g2_nand4_1
-    "u_estimator._32214_",  # sg13g2_a22oi_1
-    "u_estimator._32215_",  # sg13g2_nand2_1
-    "u_estimator._32216_",  # sg13g2_or2_2
-    "u_estimator._32217_",  # sg13g2_xor2_1
-    "u_estimator._32218_",  # sg13g2_and2_1
-    "u_estimator._32221_",  # sg13g2_and2_1
-    "u_estimator._32222_",  # sg13g2_nand2_1
-    "u_estimator._32223_",  # sg13g2_nand2_1
-    "u_estimator._32226_",  # sg13g2_and2_1
-    "u_estimator._32228_",  # sg13g2_nand2_1
-    "u_estimator._32229_",  # sg13g2_and2_1
-    "u_estimator._32230_",  # sg13g2_nand2_1
-    "u_estimator._32231_",  # sg13g2_a22oi_1
-    "u_estimator._32251_",  # sg13g2_nand2_1
-    "u_estimator._32252_",  # sg13g2_a22oi_1
-    "u_estimator._32253_",  # sg13g2_a22oi_1
-    "u_estimator._32254_",  # sg13g2_a22oi_1
-    "u_estimator._32255_",  # sg13g2_inv_1
-    "u_estimator._32256_",  # sg13g2_a22oi_1
-    "u_estimator._32257_",  # sg13g2_nand2_1
-    "u_estimator._32258_",  # sg13g2_nand2_1
-    "u_estimator._32259_",  # sg13g2_a22oi_1
-    "u_estimator._32260_",  # sg13g2_nand2_1
-    "u_estimator._32261_",  # sg13g2_nand2_1
-    "u_estimator._32262_",  # sg13g2_a22oi_1
-    "u_estimator._32264_",  # sg13g2_a22oi_1
-    "u_estimator._32265_",  # sg13g2_inv_1
-    "u_estimator._32266_",  # sg13g2_a22oi_1
-    "u_estimator._32267_",  # sg13g2_a22oi_1
-    "u_estimator._32268_",  # sg13g2_a22oi_1
-    "u_estimator._32269_",  # sg13g2_a22oi_1
-    "u_estimator._32270_",  # sg13g2_a22oi_1
-    "u_estimator._32271_",  # sg13g2_a22oi_1
-    "u_estimator._32272_",  # sg13g2_a22oi_1
-    "u_estimator._32273_",  # sg13g2_a22oi_1
-    "u_estimator._32274_",  # sg13g2_inv_1
-    "u_estimator._32275_",  # sg13g2_a221oi_1
-    "u_estimator._32276_",  # sg13g2_a221oi_1
-    "u_estimator._32277_",  # sg13g2_a22oi_1
-    "u_estimator._32278_",  # sg13g2_a22oi_1
-    "u_estimator._32279_",  # sg13g2_a22oi_1
-    "u_estimator._32280_",  # sg13g2_nand2_1
-    "u_estimator._32281_",  # sg13g2_nand4_1
-    "u_estimator._32282_",  # sg13g2_nand4_1
-    "u_estimator._32283_",  # sg13g2_a22oi_1
-    "u_estimator._32284_",  # sg13g2_a22oi_1
-    "u_estimator._32285_",  # sg13g2_nand2_1
-    "u_estimator._32286_",  # sg13g2_nand4_1
-    "u_estimator._32287_",  # sg13g2_nand4_1
-    "u_estimator._32288_",  # sg13g2_nor2_2
-    "u_estimator._32289_",  # sg13g2_a22oi_1
-    "u_estimator._32290_",  # sg13g2_inv_1
-    "u_estimator._32291_",  # sg13g2_a221oi_1
-    "u_estimator._32292_",  # sg13g2_a22oi_1
-    "u_estimator._32293_",  # sg13g2_a22oi_1
-    "u_estimator._32294_",  # sg13g2_nand2_1
-    "u_estimator._32295_",  # sg13g2_nand4_1
-    "u_estimator._32296_",  # sg13g2_nand4_1
-    "u_estimator._32297_",  # sg13g2_a22oi_1
-    "u_estimator._32298_",  # sg13g2_a22oi_1
-    "u_estimator._32299_",  # sg13g2_a22oi_1
-    "u_estimator._32300_",  # sg13g2_nand4_1
-    "u_estimator._32301_",  # sg13g2_nand4_1
-    "u_estimator._32302_",  # sg13g2_nor2_2
-    "u_estimator._32303_",  # sg13g2_a22oi_1
-    "u_estimator._32304_",  # sg13g2_nand4_1
-    "u_estimator._32305_",  # sg13g2_a22oi_1
-    "u_estimator._32306_",  # sg13g2_a22oi_1
-    "u_estimator._32307_",  # sg13g2_nand4_1
-    "u_estimator._32308_",  # sg13g2_nand4_1
-    "u_estimator._32309_",  # sg13g2_nor2_2
-    "u_estimator._32310_",  # sg13g2_a22oi_1
-    "u_estimator._32311_",  # sg13g2_a22oi_1
-    "u_estimator._32312_",  # sg13g2_a22oi_1
-    "u_estimator._32313_",  # sg13g2_nand2_1
-    "u_estimator._32314_",  # sg13g2_nand4_1
-    "u_estimator._32315_",  # sg13g2_a22oi_1
-    "u_estimator._32316_",  # sg13g2_inv_1
-    "u_estimator._32317_",  # sg13g2_a22oi_1
-    "u_estimator._32377_",  # sg13g2_a221oi_1
-    "u_estimator._32378_",  # sg13g2_nor2b_1
-    "u_estimator._32379_",  # sg13g2_a221oi_1
-    "u_estimator._32380_",  # sg13g2_a221oi_1
-    "u_estimator._32381_",  # sg13g2_a221oi_1
-    "u_estimator._32382_",  # sg13g2_nand4_1
-    "u_estimator._32383_",  # sg13g2_a22oi_1
-    "u_estimator._32384_",  # sg13g2_a22oi_1
-    "u_estimator._32385_",  # sg13g2_nand2_1
-    "u_estimator._32386_",  # sg13g2_a22oi_1
-    "u_estimator._32388_",  # sg13g2_nand4_1
-    "u_estimator._32389_",  # sg13g2_nor2_1
-    "u_estimator._32390_",  # sg13g2_nand4_1
-    "u_estimator._32391_",  # sg13g2_nor2_1
-    "u_estimator._32392_",  # sg13g2_a221oi_1
-    "u_estimator._32393_",  # sg13g2_a221oi_1
-    "u_estimator._32394_",  # sg13g2_a221oi_1
-    "u_estimator._32395_",  # sg13g2_nand4_1
-    "u_estimator._32396_",  # sg13g2_nand3_1
-    "u_estimator._32397_",  # sg13g2_nor2_1
-    "u_estimator._32398_",  # sg13g2_nand4_1
-    "u_estimator._32399_",  # sg13g2_or2_1
-    "u_estimator._32400_",  # sg13g2_nand4_1
-    "u_estimator._32401_",  # sg13g2_nand4_1
-    "u_estimator._32402_",  # sg13g2_nand4_1
-    "u_estimator._32403_",  # sg13g2_nor2_2
-    "u_estimator._32404_",  # sg13g2_and2_1
-    "u_estimator._32405_",  # sg13g2_nor2_2
-    "u_estimator._32406_",  # sg13g2_nand3_1
-    "u_estimator._32407_",  # sg13g2_nand4_1
-    "u_estimator._32408_",  # sg13g2_inv_1
-    "u_estimator._32409_",  # sg13g2_nand4_1
-    "u_estimator._32412_",  # sg13g2_nand2b_2
-    "u_estimator._32413_",  # sg13g2_xor2_1
-    "u_estimator._32414_",  # sg13g2_a21oi_2
-    "u_estimator._32415_",  # sg13g2_xnor2_1
-    "u_estimator._32416_",  # sg13g2_nor2_2
-    "u_estimator._32417_",  # sg13g2_nand2_1
-    "u_estimator._32418_",  # sg13g2_xor2_1
-    "u_estimator._32419_",  # sg13g2_nand2_1
-    "u_estimator._32420_",  # sg13g2_o21ai_1
-    "u_estimator._32421_",  # sg13g2_xor2_1
-    "u_estimator._32422_",  # sg13g2_nor2b_1
-    "u_estimator._32423_",  # sg13g2_xor2_1
-    "u_estimator._32424_",  # sg13g2_nand2_1
-    "u_estimator._32425_",  # sg13g2_nand2_1
-    "u_estimator._32426_",  # sg13g2_xor2_1
-    "u_estimator._32427_",  # sg13g2_nor2_2
-    "u_estimator._32428_",  # sg13g2_nand2_2
-    "u_estimator._32429_",  # sg13g2_o21ai_1
-    "u_estimator._32430_",  # sg13g2_o21ai_1
-    "u_estimator._32431_",  # sg13g2_xnor2_1
-    "u_estimator._32432_",  # sg13g2_nor2b_1
-    "u_estimator._32433_",  # sg13g2_a21o_1
-    "u_estimator._32434_",  # sg13g2_xnor2_1
-    "u_estimator._32435_",  # sg13g2_nand2_2
-    "u_estimator._32436_",  # sg13g2_a22oi_1
-    "u_estimator._32437_",  # sg13g2_nand2_1
-    "u_estimator._32438_",  # sg13g2_and2_1
-    "u_estimator._32439_",  # sg13g2_nand2_1
-    "u_estimator._32440_",  # sg13g2_o21ai_1
-    "u_estimator._32441_",  # sg13g2_o21ai_1
-    "u_estimator._32442_",  # sg13g2_o21ai_1
-    "u_estimator._32443_",  # sg13g2_xnor2_1
-    "u_estimator._32444_",  # sg13g2_xnor2_1
-    "u_estimator._32445_",  # sg13g2_nand4_1
-    "u_estimator._32446_",  # sg13g2_nand2_1
-    "u_estimator._32447_",  # sg13g2_nand2_1
-    "u_estimator._32448_",  # sg13g2_nor2_1
-    "u_estimator._32449_",  # sg13g2_a21oi_1
-    "u_estimator._32450_",  # sg13g2_xnor2_1
-    "u_estimator._32451_",  # sg13g2_a21oi_1
-    "u_estimator._32452_",  # sg13g2_xor2_1
-    "u_estimator._32453_",  # sg13g2_nand2b_1
-    "u_estimator._34918_",  # sg13g2_nand4_1
-    "u_estimator._34919_",  # sg13g2_and2_1
-    "u_estimator._34920_",  # sg13g2_nand4_1
-    "u_estimator._34921_",  # sg13g2_o21ai_1
-    "u_estimator._34922_",  # sg13g2_nor2b_1
-    "u_estimator._34923_",  # sg13g2_xnor2_1
-    "u_estimator._34924_",  # sg13g2_and2_1
-    "u_estimator._34925_",  # sg13g2_nor2b_2
-    "u_estimator._34926_",  # sg13g2_o21ai_1
-    "u_estimator._34949_",  # sg13g2_xor2_1
-    "u_estimator._34955_",  # sg13g2_nor2_1
-    "u_estimator._34995_",  # sg13g2_nor2b_2
-    "u_estimator._35060_",  # sg13g2_a21oi_2
-    "u_estimator._35061_",  # sg13g2_a21o_2
-    "u_estimator._35062_",  # sg13g2_a21o_2
-    "u_estimator._35063_",  # sg13g2_a22oi_1
-    "u_estimator._35064_",  # sg13g2_nand2_2
-    "u_estimator._35065_",  # sg13g2_a22oi_1
-    "u_estimator._35066_",  # sg13g2_xnor2_1
-    "u_estimator._35067_",  # sg13g2_xnor2_1
-    "u_estimator._35068_",  # sg13g2_nand4_1
-    "u_estimator._35069_",  # sg13g2_nor3_2
-    "u_estimator._35070_",  # sg13g2_a21oi_1
-    "u_estimator._35071_",  # sg13g2_xor2_1
-    "u_estimator._35072_",  # sg13g2_xnor2_1
-    "u_estimator._35073_",  # sg13g2_a22oi_1
-    "u_estimator._35074_",  # sg13g2_xnor2_1
-    "u_estimator._35075_",  # sg13g2_xnor2_1
-    "u_estimator._35076_",  # sg13g2_and4_1
-    "u_estimator._36419_",  # sg13g2_nor2_2
-    "u_estimator._36420_",  # sg13g2_o21ai_1
-    "u_estimator._36421_",  # sg13g2_nand2_1
-    "u_estimator._36422_",  # sg13g2_nand2_2
-    "u_estimator._36423_",  # sg13g2_xnor2_1
-    "u_estimator._36424_",  # sg13g2_o21ai_1
-    "u_estimator._36425_",  # sg13g2_xor2_1
-    "u_estimator._36426_",  # sg13g2_nand4_1
-    "u_estimator._36427_",  # sg13g2_a22oi_1
-    "u_estimator._36428_",  # sg13g2_nand2_1
-    "u_estimator._36429_",  # sg13g2_nand2_1
-    "u_estimator._36430_",  # sg13g2_o21ai_1
     "u_estimator._36431_",  # sg13g2_nor2_1
     "u_estimator._36432_",  # sg13g2_nand2_1
     "u_estimator._36433_",  # sg13g2_nor2_1
     "u_estimator._36434_",  # sg13g2_and2_1
     "u_estimator._36435_",  # sg13g2_inv_8
     "u_estimator._36436_",  # sg13g2_inv_8
-    "u_estimator._36437_",  # sg13g2_nand2b_2
     "u_estimator._36438_",  # sg13g2_a21oi_1
-    "u_estimator._36439_",  # sg13g2_and2_2
-    "u_estimator._36440_",  # sg13g2_inv_4
     "u_estimator._36441_",  # sg13g2_inv_4
     "u_estimator._36442_",  # sg13g2_a21oi_1
     "u_estimator._36443_",  # sg13g2_a21oi_1
@@ -347,12 +78,6 @@ except = [
     "u_estimator._36453_",  # sg13g2_o21ai_1
     "u_estimator._36454_",  # sg13g2_o21ai_1
     "u_estimator._36455_",  # sg13g2_o21ai_1
-    "u_estimator.rebuffer14235",  # sg13g2_inv_1
-    "u_estimator.rebuffer14236",  # sg13g2_inv_1
-    "u_estimator.rebuffer18139",  # sg13g2_inv_1
-    "u_estimator.rebuffer18337",  # sg13g2_buf_1
-    "u_estimator.rebuffer18341",  # sg13g2_buf_1
-    "u_estimator.rebuffer33015",  # sg13g2_inv_1
 ]
 # End of the frozen exceptions
 
