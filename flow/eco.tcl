@@ -36,6 +36,16 @@ foreach name $::eco_new_insts {
     if {$inst eq "NULL"} { error "new instance $name is not in the design" }
     lappend new_insts $inst
 }
+
+# Escape the brackets in new cell names
+# Release 1.0's names keep the escaped brackets of the netlist that the database was read from. The
+# SPEF writer escapes every bracket, so a name without them is not found when the parasitics are read back.
+foreach inst $new_insts {
+    set name [$inst getName]
+    if {[string first "\\" $name] < 0 && [string first "\[" $name] >= 0} {
+        $inst rename [string map {"[" "\\[" "]" "\\]"} $name]
+    }
+}
 set new_names [dict create]
 foreach inst $new_insts { dict set new_names [$inst getName] 1 }
 step "edits applied: [llength $new_insts] cells to place, [llength $::eco_touched_nets] nets touched"
