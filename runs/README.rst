@@ -338,13 +338,13 @@ give, reads "not measured".
      - as run 17
      - this table
    * - 28
-     - ``05738a2``
+     - ``532a62b``
      - release 1.1 ECO on release 1.0's routed database: ``make eco-gds`` and the layout groups of ``signoff/esno_eco.toml`` with ``--only``
      - GDS
-     - +0.183 (sign-off)
+     - +0.185 (sign-off)
      - 0
      - +0.047 (sign-off, fast)
      - not measured
      - 0 (router), kit deck clean
-     - 2.680 mm2 of cells
+     - 2.676 mm2 of cells
      - ``eco.rst``

@@ -117,53 +117,56 @@ corners' libraries, the database and the functional constraints, takes out
 the fill cells and opens an incremental global route. The edit procedures and
 the edit file then change the netlist. Each new cell is placed at the centre
 of the cells and ports it connects, and ``detailed_placement`` legalizes the
-new cells with every other cell locked. The new logic is then repaired on
-placement estimates, with every cell and net that the edit left alone held by
-``dont_touch``: ``repair_design`` with the flow's slew and load margins, and
-``repair_timing`` for setup (0.4 ns margin) and hold (the flow's 0.1 ns).
-The session destroys the wires of every net whose pins changed, closes the
-incremental global route, routes in detail, repairs antennas on the
-rerouted nets alone with a 20% margin under the ratio limit, routes again,
-fills the rows and writes ``6_1_fill.odb``. The flow's final stage, under a
-variant of its own in ``build/eco/orfs``, writes the DEF, netlist, SPEF and
-GDS as it does for release 1.0 (``make eco-gds``). The session lists the
-cells added and removed and the nets rerouted, and ``make eco-frozen``
-writes the frozen check's exceptions from those lists.
+new cells with every other cell locked. A new register that the edit hangs on
+a clock leaf with 8 loads already moves to the nearest leaf with room under
+the same clock gate, and new loads of a full tie net get a tie cell of their
+own. The new logic is then repaired on placement estimates, with every cell
+and net that the edit left alone held by ``dont_touch``: ``repair_design``
+with the flow's slew and load margins, and ``repair_timing`` for setup
+(0.4 ns margin) and hold (the flow's 0.1 ns). The session destroys the wires
+of every net whose pins changed, closes the incremental global route, routes
+in detail, repairs antennas on the rerouted nets alone with a 20% margin
+under the ratio limit, routes again, fills the rows and writes
+``6_1_fill.odb``. The flow's final stage, under a variant of its own in
+``build/eco/orfs``, writes the DEF, netlist, SPEF and GDS as it does for
+release 1.0 (``make eco-gds``). The session lists the cells added and
+removed and the nets rerouted, and ``make eco-frozen`` writes the frozen
+check's exceptions from those lists.
 
-The figures below come from commit ``05738a2`` (``make eco-gds
+The figures below come from commit ``532a62b`` (``make eco-gds
 THREADS=4``), with the release 1.0 layout built by ``make gds THREADS=4``,
 whose database equals the one built at 8 threads. The sign-off figures come
 from ``signoff run signoff/esno_eco.toml --only GROUPS -j 4`` on that
-layout, with release 1.0's from the record of whole run 17.
+layout, and release 1.0's from the record of whole run 17.
 
 ================================== ============================ ============================
 figure                             release 1.0                  release 1.1 ECO
 ================================== ============================ ============================
-setup slack, slow corner           +0.190 ns                    +0.183 ns
+setup slack, slow corner           +0.190 ns                    +0.185 ns
 hold slack, fast corner            +0.046 ns                    +0.047 ns
-placed cells, fill aside           163,331                      163,984
-cell area                          2,672,780 um2                2,680,212 um2
-wire length                        7,621,130 um                 7,681,609 um
+placed cells, fill aside           163,331                      163,631
+cell area                          2,672,780 um2                2,676,304 um2
+wire length                        7,621,130 um                 7,646,550 um
 router DRC markers                 0                            0
 kit DRC deck (sign-off ``drc``)    clean                        clean
 LVS (sign-off ``lvs``)             clean                        clean
 strict antenna deck, highest ratio 199.3                        199.3 (the same gate)
 strict deck, gates at 180 or more  89                           89 (the same gates)
-static IR drop VDD, VSS            0.20%, 0.14%                 not measured
+static IR drop VDD, VSS            0.20%, 0.14%                 0.20%, 0.14%
+power, typical corner              171.9 mW                     172.0 mW
 ================================== ============================ ============================
 
-The patch's edit adds 471 cells and removes 302, and the repair of the new
-logic brings the count of added cells to 955: 449 cells of cones that
-``repair_timing`` built anew, 267 cells of the edit that it kept, 223
-repeaters (142 buffers and 81 inverters, 183 of them from setup repair),
-14 scan flops and 2 tie cells. The 302 removed cells are the four ``no_estimate`` registers and
-298 gates that the edit swept. No cell of release 1.0 moved or changed
-size (frozen figures ``cells_moved`` and ``cells_resized`` are 0). The
-session rerouted 1,394 nets: 955 new nets and 439 of release 1.0 whose
-pins changed. The detailed router also moved wires of 131 other nets to
-make way, 8 of them clock nets, and the frozen check reports 1,824 nets
-rerouted. The sign-off found no fault on any of them, and the timing above
-includes them.
+The edit adds 175 cells and removes 27. The repair of the new logic brings
+the count of added cells to 327: 120 cells of the edit that it kept, 116
+cells of cones that ``repair_timing`` built anew, 74 repeaters (54 buffers
+and 20 inverters, 45 of them from setup repair), 14 scan flops and 3 tie
+cells. The 27 removed cells are the four ``no_estimate`` registers and 23
+gates that the edit swept. No cell of release 1.0 moved or changed size
+(frozen figures ``cells_moved`` and ``cells_resized`` are 0). The session
+rerouted 498 nets, the 327 new nets and 169 of release 1.0 whose pins
+changed. The detailed router also moved wires of 55 other nets to make way,
+3 of them clock nets, and the frozen check reports 578 nets rerouted. The
+sign-off found no fault on any of them, and the timing above includes them.
 
 Sign-off checks
 ---------------
@@ -173,26 +176,31 @@ Each group ran alone with ``--only`` on the layout above.
 =================================================================== ====== ========
 checks                                                              result time
 =================================================================== ====== ========
-``slack``, ``electrical``                                           pass   6.4 min
-``frozen``, ``placement``, ``routing``, ``antenna``, ``grid``       pass   10.7 min
-``drc``, ``lvs``                                                    pass   24.9 min
+``slack``, ``electrical``, ``clocks``, ``parasitics``               pass   10.8 min
+``frozen``, ``placement``, ``routing``, ``antenna``, ``grid``       pass   11.0 min
+``drc``, ``lvs``                                                    pass   25.0 min
 ``rebuilt``                                                         pass   1 s
-``power``, ``ir``                                                   error  5.6 min
+``power``, ``ir``                                                   pass   14.5 min
 =================================================================== ====== ========
 
 The frozen check keeps ports, pins, pin order, outline, placement and the
-clock tree of ``build/esno/final.def``. Its exceptions are the 14 added
-registers, the 4 removed ones and the 298 swept gates, each with its reason
-from ``eco/registers.txt`` or its cell, and the check reports none of them
-as unused. ``make eco-frozen-check`` fails when the configuration's list
-differs from the session's: with one removed cell dropped from the
-session's list it ended ``the frozen exceptions ... differ from the ECO
-session's 315 cells`` (exit 1), and with a register missing from the
-register list ``... is not listed as removed in the register list``.
+clock tree of ``build/esno/final.def``. Its 41 exceptions are the 14 added
+registers, the 4 removed ones and the 23 swept gates, each with its reason
+from ``eco/registers.txt`` or its cell, and the check finds none of them
+unused. ``make eco-frozen-check`` fails when the configuration's list
+differs from the session's. With one removed cell dropped from the
+session's list of the patch before functional matching it ended ``the
+frozen exceptions ... differ from the ECO session's 315 cells`` (exit 1),
+and with a register missing from the register list ``... is not listed as
+removed in the register list`` (exit 1).
 
 The final netlist ``build/eco/final.v`` is proved equal to the patched RTL
-(278 s) and to the resynthesized netlist, register by register (5 s), by
-``make eco-equivalence ECO_CHECK_NETLIST=build/eco/final.v THREADS=4``.
+(334 s) and to the resynthesized netlist, register by register (4 s), by
+``make eco-equivalence ECO_CHECK_NETLIST=build/eco/final.v THREADS=4``, and
+``make eco-scan-check`` with the same netlist shifts through all 16 chains
+(21,149 flops, pass). The route check (``make eco-check-route``) and the
+feed points (``make eco-feed-points``, 410 points, the straps of release
+1.0) pass.
 
 Antennas
 --------
@@ -200,21 +208,21 @@ Antennas
 The kit's antenna deck with the stricter diode rule of ``signoff help
 closing`` (section ihp-sg13g2), as release 1.0 ran it (run record "Further
 checks: FIFO pointer and reset proofs, extra and density rules, strict
-antennas", section "Stricter antenna deck"), ran on ``build/eco/final.gds``
-in KLayout on one thread (32 minutes, 6.6 GB). A loop added after its
-cumulative steps writes every gate whose cumulative metal ratio is 40 or
-more to the report with its ratio, and the gates are compared by their
-shapes. The same deck on release 1.0's GDS gave the recorded figures
+antennas", section "Stricter antenna deck"), ran on
+``build/eco/final.gds`` in KLayout on one thread (33 minutes, 6.6 GB). A loop added
+after its cumulative steps writes every gate whose cumulative metal ratio
+is 40 or more to the report with its ratio, and the gates are compared by
+their shapes. The same deck on release 1.0's GDS gave the recorded figures
 exactly (199.3, and 89 gates at 180 or more, 285 at 150, 1,062 at 100 and
 6,347 at 40).
 
 The deck found no marker in any rule. Its highest ratio is still 199.3,
 at the input of release 1.0's ``load_slew40257``, and the 89 gates at 180
 or more are release 1.0's, each with its ratio unchanged. Of the gates
-whose ratio the ECO changed or that it added, 90 are at 40 or more and
-none is at 150 or more. The highest is 127.0 at input A of
-``u_estimator/_23487_`` (137.1 before), then 124.7 at the new
-``u_estimator/eco_cell354`` and 100.8 at ``no_estimate[20]``.
+whose ratio the ECO changed or that it added, 58 are at 40 or more and none
+is at 150 or more. The highest is 141.5 at the new ``remap41025``
+(``sg13g2_or2_2``), then 105.3 at ``no_estimate[20]`` and 102.8 at the new
+``u_estimator/eco_cell108``.
 
 ========================== =========== ===========
 cumulative metal ratio     release 1.0 release 1.1
@@ -222,8 +230,8 @@ cumulative metal ratio     release 1.0 release 1.1
 200 or more                0           0
 180 or more                89          89
 150 or more                285         285
-100 or more                1,062       1,064
-40 or more                 6,347       6,405
+100 or more                1,062       1,066
+40 or more                 6,347       6,379
 ========================== =========== ===========
 
 Run times
@@ -235,40 +243,40 @@ On 4 threads:
 step                                                 time
 ==================================================== =========
 release 1.0 to GDS (``make gds``)                    3.5 min
-patched copy, resynthesis and edit file              28 s
-ECO session (``make eco-layout``)                    26 s
-final stage and GDS (``make eco-gds``)               25 s
+patched copy, resynthesis and edit file              26 s
+ECO session (``make eco-layout``)                    28 s
+final stage and GDS (``make eco-gds``)               24 s
 hand-off views (``make eco-views``)                  22 s
 route check (``make eco-check-route``)               15 s
-proofs of ``final.v`` (``make eco-equivalence``)     5.0 min
-strict antenna deck, one thread                      32 min
+proofs of ``final.v`` (``make eco-equivalence``)     5.6 min
+strict antenna deck, one thread                      33 min
 ==================================================== =========
 
 CI
 --
 
-The ECO's steps through routing and its proof took 7.2 minutes on 4
+The ECO's steps through routing and its proof took 6.5 minutes on 4
 threads from an empty ECO folder of their own (``ECO_BUILD``), with
-release 1.0's GDS in place and a sign-off run and a KLayout deck running
+release 1.0's GDS in place and sign-off runs and a KLayout deck running
 beside them. Added to the 16 minutes of today's CI, that gives about
-23 minutes, within the 30 that CI aims at. The proof's reference and staged
-resynthesis are part of the last step.
+23 minutes, within the 30 that CI aims at. The proof's reference and
+staged resynthesis are part of its step.
 
 =============================================================== ====== =====
 target                                                          result time
 =============================================================== ====== =====
-``eco-src``                                                     pass   1 s
-``eco-synth``                                                   pass   23 s
-``eco-edits``                                                   pass   17 s
-``eco-layout``                                                  pass   49 s
-``eco-check-route``                                             pass   26 s
-``eco-gds``                                                     pass   29 s
-``eco-equivalence ECO_CHECK_NETLIST=build/eco/final.v``         pass   286 s
+``eco-src``                                                     pass   0 s
+``eco-synth``                                                   pass   10 s
+``eco-edits``                                                   pass   16 s
+``eco-layout``                                                  pass   28 s
+``eco-check-route``                                             pass   15 s
+``eco-gds``                                                     pass   24 s
+``eco-equivalence ECO_CHECK_NETLIST=build/eco/final.v``         pass   296 s
 =============================================================== ====== =====
 
 ``make eco-frozen-check`` and ``make eco-feed-points`` take a few seconds
 each, and ``make eco-scan-check ECO_CHECK_NETLIST=build/eco/final.v``
-4 s (16 chains, 21,149 flops, pass).
+4 s.
 
 What failed on the way
 ----------------------
@@ -280,9 +288,9 @@ were within 10% of the limit, though only 7 nets had been rerouted
 (``GRT-0012 Found 39 antenna violations``). The repair now holds every
 other net by ``dont_touch``, and added one diode on the stand-in.
 
-The first run of the real edit (the patch before the rounded margin,
-390 cells added) placed and routed the copied cones as synthesis wrote
-them. The sign-off failed on setup and electrical rules::
+The first run of the real edit (the first patch, 390 cells added) placed
+and routed the copied cones as synthesis wrote them. The sign-off failed on
+setup and electrical rules::
 
     fail setup/func/slow_1p08V_125C: -0.069974 ns (at least 0), u_estimator/read_slot[0]$_DFFE_PN0P_/Q to u_estimator/margin_s28[1]$_DFF_P_/D
     fail slew/func/slow_1p08V_125C: 9 pins over; worst u_estimator/eco_cell372/A 2.128 ns (at most 1)
@@ -300,41 +308,53 @@ and three of those leaves already drove 8 flops. Their three reset ties
 were full too, and the repair had put a buffer behind one of them. The
 session now moves such a flop to the nearest leaf with room under the same
 clock gate, and gives the new loads of a full tie net a tie cell of their
-own. The groups above then passed (setup +0.160 ns, hold +0.047 ns).
+own.
 
-The patch then changed on main (margin rounded half-up, no estimate for a
-noise term at or below zero): 18 changed registers instead of 3, 471 cells
-added by the edit and 302 removed. The new cones started 1.7 ns short of
-the setup margin on placement estimates, and the repair rebuilt 339 of
-their cones, which is why it adds nearly as many cells as the edit. The
-frozen check then needed 316 exceptions, which ``scripts/eco_frozen.py``
-now writes from the session's lists instead of a hand-kept list.
+The patch then changed twice (the margin rounded half-up, and no estimate
+for a noise term at or below zero), with 18 changed registers instead of 3.
+Copied by structure, its edit added 471 cells and removed 302, and the new
+cones started 1.7 ns short of the setup margin on placement estimates. The
+repair rebuilt 339 of their cones and brought the added cells to 955. That
+layout passed ``slack`` (+0.183 ns), ``electrical``, ``frozen`` with 316
+exceptions, ``placement``, ``routing``, ``antenna``, ``grid``, ``drc`` and
+``lvs``, and kept the strict deck's figures of release 1.0 (highest ratio
+199.3, 89 gates at 180 or more, none of them changed). The edit by
+functional matching then replaced it, with the figures above. The frozen
+exceptions, which a hand-kept list could no longer follow, are now written
+by ``scripts/eco_frozen.py``.
 
 The sign-off's ``power`` and ``ir`` checks run the testbench's workload on
-the final netlist. With the copy's test cases of release 1.0 they stop at
-the lock bit of the first report word, which release 1.1 sets::
+the final netlist. With release 1.0's test cases in the copy they stopped
+at the lock bit of the first report word, which release 1.1 sets::
 
     error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: [161310.0 ns] ERROR packet 0 (entry 0 of workload.exp) mismatch at hk cycle 8066, word 1: expected 07100ad00ed312d3, got 07100ad10ed312d3
 
-With the cases that the bench patch of the ECO regenerates from the
-patched model, merged for this run only, the lock bit agrees and the margin
-does not, because that model still gives the margin of the patch before the
-rounding (``expected 07100ad10ed312d3, got 07100ad10ed312d5``). The final
-netlist is proved equal to the current RTL patch, so power and static IR
-drop of release 1.1 wait for model and bench patches that follow it.
+With the cases regenerated by ``make eco-cases`` the workload passed, and
+the checks then found no parasitics for the 14 new registers::
+
+    error run: the parasitics do not fit the layout (instance u_estimator/g_slot\[11\].held\[25\]$_DFF_P_:CLK not found)
+
+The edit names them with bare brackets, and the names of release 1.0 carry
+escaped ones, which the SPEF writer gives every name. The session now
+escapes the brackets of new cell names. The layout is the same apart from
+those 14 names, so the ``drc`` and ``lvs`` results and the antenna deck
+above, which ran before that change, stand for it.
 
 Not run or open
 ---------------
 
-* ``power`` and ``ir`` (above): no power or IR-drop figure for release
-  1.1.
+* The power and IR-drop figures need the copy's test cases of release 1.1
+  (``make eco-cases``) before the sign-off runs, since the workload runs
+  from them.
 * The whole sign-off of ``signoff/esno_eco.toml`` was not run, nor its
-  function, logic and timing checks other than ``frozen``, ``slack`` and
-  ``electrical``.
-* The detailed router moved wires of 131 nets that the session did not
+  function and logic checks other than ``frozen``, nor the timing checks
+  ``corners``, ``sdc``, ``constrained`` and ``exceptions``.
+* The detailed router moved wires of 55 nets that the session did not
   reroute. The frozen check holds no wires, and the sign-off found no fault
   on them.
 * The views of release 1.1 carry the first line of release 1.0's view
   script, which names ``make views``. ``make view-timing`` was not run on
   them.
 * The extra DRC rules and the density rules were not run on the ECO's GDS.
+* CI does not run the ECO's steps yet. ``CI_STEPS`` belongs to release
+  1.0's make rules.
