@@ -33,3 +33,4 @@ eco-src: $(ECO_SRC)/.applied
 # Function, netlist and layout sides
 include eco/function.mk
 include eco/netlist.mk
+include eco/layout.mk

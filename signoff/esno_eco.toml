@@ -26,6 +26,61 @@ built = "build/eco/views/esno_slow.lib"
 committed = "views/1.1/esno_fast.lib"
 built = "build/eco/views/esno_fast.lib"
 
+# Frozen design
+# The ECO starts from release 1.0's routed layout, and only its new cells may be placed.
+[frozen]
+start = "build/esno/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 adds the lock bit to each parked slot, removes the first four no-estimate stages and replaces the margin and no-estimate logic, whose old gates the edit sweeps"
+# Frozen exceptions written by scripts/eco_frozen.py; do not edit by hand
+except = [
+    # Registers that the patch adds
+    "u_estimator.g_slot[0].held[25]$_DFF_P_",  # lock state parked with the carrier and requirement in slot 0
+    "u_estimator.g_slot[10].held[25]$_DFF_P_",  # lock state parked in slot 10
+    "u_estimator.g_slot[11].held[25]$_DFF_P_",  # lock state parked in slot 11
+    "u_estimator.g_slot[12].held[25]$_DFF_P_",  # lock state parked in slot 12
+    "u_estimator.g_slot[13].held[25]$_DFF_P_",  # lock state parked in slot 13
+    "u_estimator.g_slot[1].held[25]$_DFF_P_",  # lock state parked in slot 1
+    "u_estimator.g_slot[2].held[25]$_DFF_P_",  # lock state parked in slot 2
+    "u_estimator.g_slot[3].held[25]$_DFF_P_",  # lock state parked in slot 3
+    "u_estimator.g_slot[4].held[25]$_DFF_P_",  # lock state parked in slot 4
+    "u_estimator.g_slot[5].held[25]$_DFF_P_",  # lock state parked in slot 5
+    "u_estimator.g_slot[6].held[25]$_DFF_P_",  # lock state parked in slot 6
+    "u_estimator.g_slot[7].held[25]$_DFF_P_",  # lock state parked in slot 7
+    "u_estimator.g_slot[8].held[25]$_DFF_P_",  # lock state parked in slot 8
+    "u_estimator.g_slot[9].held[25]$_DFF_P_",  # lock state parked in slot 9
+    # Registers that the patch removes
+    "u_estimator.no_estimate[1]$_DFF_P_",  # the lock state no longer enters the no-estimate pipeline
+    "u_estimator.no_estimate[2]$_DFF_P_",  # the lock state no longer enters the no-estimate pipeline
+    "u_estimator.no_estimate[3]$_DFF_P_",  # the lock state no longer enters the no-estimate pipeline
+    "u_estimator.no_estimate[4]$_DFF_P_",  # the lock state no longer enters the no-estimate pipeline
+    # Gates of release 1.0 left driving nothing once the old logic was replaced, swept by the edit
+    "u_estimator._22605_",  # sg13g2_or2_1
+    "u_estimator._36431_",  # sg13g2_nor2_1
+    "u_estimator._36432_",  # sg13g2_nand2_1
+    "u_estimator._36433_",  # sg13g2_nor2_1
+    "u_estimator._36434_",  # sg13g2_and2_1
+    "u_estimator._36435_",  # sg13g2_inv_8
+    "u_estimator._36436_",  # sg13g2_inv_8
+    "u_estimator._36438_",  # sg13g2_a21oi_1
+    "u_estimator._36441_",  # sg13g2_inv_4
+    "u_estimator._36442_",  # sg13g2_a21oi_1
+    "u_estimator._36443_",  # sg13g2_a21oi_1
+    "u_estimator._36444_",  # sg13g2_a21oi_1
+    "u_estimator._36445_",  # sg13g2_a21oi_1
+    "u_estimator._36446_",  # sg13g2_o21ai_1
+    "u_estimator._36447_",  # sg13g2_o21ai_1
+    "u_estimator._36448_",  # sg13g2_o21ai_1
+    "u_estimator._36449_",  # sg13g2_o21ai_1
+    "u_estimator._36450_",  # sg13g2_o21ai_1
+    "u_estimator._36451_",  # sg13g2_a21oi_1
+    "u_estimator._36452_",  # sg13g2_o21ai_1
+    "u_estimator._36453_",  # sg13g2_o21ai_1
+    "u_estimator._36454_",  # sg13g2_o21ai_1
+    "u_estimator._36455_",  # sg13g2_o21ai_1
+]
+# End of the frozen exceptions
+
 # Modes
 [[mode]]
 name = "func"
