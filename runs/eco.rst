@@ -337,8 +337,8 @@ the checks then found no parasitics for the 14 new registers::
 The edit names them with bare brackets, and the names of release 1.0 carry
 escaped ones, which the SPEF writer gives every name. The session now
 escapes the brackets of new cell names. The layout is the same apart from
-those 14 names, so the ``drc`` and ``lvs`` results and the antenna deck
-above, which ran before that change, stand for it.
+those 14 names. ``drc`` and ``lvs`` ran again on it and passed, and the
+antenna deck above, which ran before that change, stands for it.
 
 Not run or open
 ---------------
