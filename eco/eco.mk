@@ -34,3 +34,57 @@ eco-src: $(ECO_SRC)/.applied
 include eco/function.mk
 include eco/netlist.mk
 include eco/layout.mk
+
+# Chain lengths after the edit, which the edit session reports
+$(ECO_BUILD_DIR)/scan_chains.log: $(ECO_BUILD_DIR)/edited.v
+
+# Port timing of the committed 1.1 views against the ECO's flat sign-off
+# The loop is release 1.0's view-timing with the ECO's views, committed copies and sign-off folder.
+ECO_VIEW_TIMING := $(ECO_BUILD_DIR)/view_timing
+
+.PHONY: eco-view-timing eco-signoff eco-ci-gate eco-equivalence-final eco-scan-check-final
+
+eco-view-timing: $(ECO_VIEWS)/esno_slow_clocks.tcl $(ECO_VIEWS)/esno_fast_clocks.tcl scripts/view_timing.tcl
+	rm -rf $(ECO_VIEW_TIMING)
+	mkdir -p $(ECO_VIEW_TIMING)
+	@failed=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			if [ $$corner = slow ]; then cell_lib=$(CELL_LIB_slow); flat_corner=$(FLAT_CORNER_slow); \
+			else cell_lib=$(CELL_LIB_fast); flat_corner=$(FLAT_CORNER_fast); fi; \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner FLAT_CORNER=$$flat_corner VIEW_LIB=$(ECO_COMMITTED_VIEWS)/esno_$$corner.lib \
+				CELL_LIB=$$cell_lib CLOCK_ARRIVAL=$(ECO_VIEWS)/esno_$${corner}_clocks.tcl MODE_SDC=constraints/esno_$$mode.sdc \
+				SIGNOFF_TIMING=$(SIGNOFF_OUT)/esno_eco/timing VIEW_TOLERANCE_NS=$(VIEW_TOLERANCE_NS) \
+				VIEW_WORK=$(ECO_VIEW_TIMING)/$${mode}_$$corner \
+				$(VIEW_TIMING_COMMAND) > $(ECO_VIEW_TIMING)/$${mode}_$$corner.log 2>&1 || failed=1; \
+			grep -E "^View timing|^FAIL|^Error" $(ECO_VIEW_TIMING)/$${mode}_$$corner.log | head -20 || true; \
+		done; \
+	done; \
+	cat $(ECO_VIEW_TIMING)/*_*/ports.txt 2>/dev/null | awk 'NR == 1 || $$1 != "mode"' > $(ECO_VIEW_TIMING)/ports.txt; \
+	cat $(ECO_VIEW_TIMING)/ports.txt; \
+	test $$failed -eq 0
+
+# Whole sign-off of release 1.1, then its own checks
+# The bench, power and IR checks read the copy's regenerated cases.
+ECO_SIGNOFF_CONFIG := signoff/esno_eco.toml
+
+eco-signoff: $(ECO_CASES_STAMP) $(ECO_BUILD_DIR)/synth.v $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.gds
+	$(MAKE) --no-print-directory eco-feed-points eco-views eco-frozen-check
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno_eco $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-check-route eco-equivalence-final eco-scan-check-final eco-xcheck \
+		eco-view-timing eco-unit eco-accuracy
+
+# Proofs and scan shift of the ECO's final netlist
+eco-equivalence-final: $(ECO_BUILD_DIR)/final.v
+	$(MAKE) --no-print-directory eco-equivalence ECO_CHECK_NETLIST=$(ECO_BUILD_DIR)/final.v
+
+eco-scan-check-final: $(ECO_BUILD_DIR)/final.v $(ECO_BUILD_DIR)/scan_chains.log
+	$(MAKE) --no-print-directory eco-scan-check ECO_CHECK_NETLIST=$(ECO_BUILD_DIR)/final.v
+
+# Function checks of the patched copy for CI
+eco-ci-gate: $(ECO_CASES_STAMP)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/esno_eco-ci
+
+# Steps that CI adds for release 1.1, after release 1.0's layout
+ECO_CI_STEPS := eco-ci-gate eco-unit eco-gds eco-check-route eco-frozen-check eco-equivalence-final \
+	eco-scan-check-final eco-views
