@@ -10,10 +10,21 @@ SRAMs, five at the built size of two lanes. The behaviour at the ports is
 given in the interface description, and the algorithm, floorplan and clocking
 in the specification.
 
+Release 1.1 is the block to integrate. It is release 1.0 with a functional
+ECO: every record with usable moments gives its estimate, and bit 0 of the
+margin carries the record's lock state (interface description, section
+"Report packets"). Host software written for release 1.0 must test that bit
+to raise a loss-of-lock alarm, because an unlocked carrier no longer reads
+"no estimate". Its outline, pins, supply straps and LEF are those of release
+1.0, and its timing models differ only by the new logic in the estimator.
+
 Views
 -----
 
-``make views`` builds every view from a clean checkout into
+``make eco-views`` builds the views of release 1.1 into ``build/eco/views/``,
+and ``views/1.1/`` holds its committed LEF and Liberty models. The rest of
+this section describes release 1.0's views, which release 1.1's follow file
+for file. ``make views`` builds every view from a clean checkout into
 ``build/esno/views/``, running the flow through routing and the GDS first.
 The LEF and the two Liberty models are also committed in ``views/``:
 ``make views-commit`` copies them there after a layout that changes them, and
@@ -193,7 +204,10 @@ chains flops each     clock     ports
 15     587            clk_hk    ``scan_in[15]``, ``scan_out[15]``
 ====== ============== ========= ===============================
 
-The chains hold 21,139 flops in all (scan check of the run 16 layout), and no chain mixes clocks. ``scan_en``
+The chains hold 21,139 flops in all (scan check of the run 16 layout), and no chain mixes clocks.
+In release 1.1 chain 5 holds 1,384 flops, because the ECO put its 14 new
+flops there, and chains 2 and 3 hold 3 and 1 fewer, because it removed four,
+so the chains hold 21,149 flops (scan check of the ECO's final netlist). ``scan_en``
 selects shift and holds every clock gate open. ``scan_mode`` is the test
 mode, and it bypasses the reset synchronizers, so both reset pins then reach
 the flops directly. Hold ``rst_smp_n`` and ``rst_hk_n`` high during shift,
@@ -327,3 +341,6 @@ What was not run
 * A minimum pulse width on ``rst_smp_n`` and ``rst_hk_n``.
 * The stricter antenna deck is not part of the repository. Its one run on
   the layout of run 17 is in the run record "Further checks".
+* On release 1.1's layout, the kit's extra and density rules. The stricter
+  antenna deck ran once on its GDS and found release 1.0's figures (run
+  record "Release 1.1 ECO").

@@ -88,3 +88,9 @@ eco-ci-gate: $(ECO_CASES_STAMP)
 # Steps that CI adds for release 1.1, after release 1.0's layout
 ECO_CI_STEPS := eco-ci-gate eco-unit eco-gds eco-check-route eco-frozen-check eco-equivalence-final \
 	eco-scan-check-final eco-views
+
+# Layout picture of release 1.1 for the README, from the ECO's final DEF
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< PICTURE=$(abspath doc/layout.png) PICTURE_RESOLUTION=2.5 \
+		openroad -exit -no_init flow/picture.tcl > $(ECO_BUILD_DIR)/picture.log 2>&1 || { tail -20 $(ECO_BUILD_DIR)/picture.log; exit 1; }

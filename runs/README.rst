@@ -348,3 +348,14 @@ give, reads "not measured".
      - 0 (router), kit deck clean
      - 2.676 mm2 of cells
      - ``eco.rst``
+   * - 29
+     - ``2a4e5d1``
+     - whole sign-off of release 1.1 with ``--record`` (``make eco-signoff SIGNOFF_ARGS=--record``, ``THREADS`` = 8): ``SIGNOFF PASS esno_eco: 31 passed``, its figures written to ``signoff.csv``; the route check, the proofs and scan shift of the final netlist, the four-state runs, view timing of ``views/1.1``, the unit tests and the accuracy check with its two listed rows passed after it; 44 minutes
+     - GDS, whole sign-off
+     - +0.185 (sign-off)
+     - 0
+     - +0.047 (sign-off, fast)
+     - not measured
+     - 0 (router), kit deck clean
+     - 2.676 mm2 of cells
+     - ``eco.rst``
