@@ -320,7 +320,7 @@ own.
        0 and that host software must test it.
      - interface description, "Report packets"; integration notes; the bench
        case of a carrier that cannot lock (bit 0 clear in every record)
-     - planned
+     - passed
    * - 25
      - A record that spans an enable, a constellation change or a
        sample-domain reset would now be reported, with moments from before
@@ -336,7 +336,7 @@ own.
        step inside a record reads as in release 1.0 for a locked carrier.
      - ``config`` (enable and constellation change in mid-record, first
        record bit-exact against the model), ``rst_smp``
-     - planned
+     - passed
    * - 26
      - A carrier under another constellation's entry now reads a wrong
        Es/No with bit 0 clear where release 1.0 read "no estimate" (16APSK
@@ -351,7 +351,7 @@ own.
        the specification gives the model's figures for each wrong entry.
      - model run "Model runs for the release 1.1 review"; estimator unit
        test
-     - planned
+     - passed
    * - 27
      - The plan put no bound on the frequency offset of an unlocked
        carrier whose estimate must hold. A carrier far off its channel's
@@ -363,7 +363,7 @@ own.
        accuracy page (0.02 turn per symbol), and that the channel filter's
        loss is the channelizer's.
      - the accuracy page of release 1.1, unlocked rows
-     - planned
+     - open
    * - 28
      - An enabled carrier with noise only gives a positive ``c4`` in about
        half its records and reads a plausible Es/No (up to about 0 dB at
@@ -377,7 +377,7 @@ own.
        the 32APSK entry), so that the host can set a floor of its own for
        records with bit 0 clear.
      - model run "Model runs for the release 1.1 review"
-     - planned
+     - passed
    * - 29
      - The target for unlocked carriers, read for each record, is missed at
        32APSK 12 dB, where one record of 16,384 symbols spreads by about
@@ -387,7 +387,7 @@ own.
        records within 0.5 dB, and bit 0 clear in every record. The page
        gives each row's records.
      - the accuracy page of release 1.1
-     - planned
+     - open
    * - 30
      - Dropping margin bit 0 truncates, where every truncation point of the
        design rounds half-up.
@@ -398,7 +398,7 @@ own.
        ``0x8000``.
      - estimator unit test and every top-level run, bit-exact against the
        model
-     - planned
+     - passed
    * - 31
      - The 14 new flops of the parked slots must be scan flops on a chain
        of a routed, fully scanned database.
@@ -408,7 +408,7 @@ own.
        updated.
      - scan shift through every chain of the ECO netlist; sign-off of the
        ECO design
-     - planned
+     - passed
    * - 32
      - The plan said that bit 0 shows a dead loop. A stopped loop on a
        carrier with no frequency offset keeps a small folded error and
@@ -418,7 +418,7 @@ own.
        ``LOCK_LIMIT`` for every symbol of the record. The limit for a
        stopped loop stands in the specification (finding 18).
      - specification, "Lock state"
-     - planned
+     - passed
 
 Twelve further cases showed no fault in that review: the four operating
 points (``c4`` positive in every record), the saturation codes, the sign of
@@ -429,6 +429,13 @@ part, a change of requirement or of integration length in mid-record, and
 the slot count at four and five lanes. The review did not work the
 estimator's fixed-point steps, the timing loop at the lowest points, the
 report SRAM's clock crossing or the ECO's timing.
+
+Rows 24 to 32 read *passed* after the whole sign-off of release 1.1 (run 29:
+its bench runs, mutants and scan), the model runs of the run record "Model
+runs for the release 1.1 review" and the estimator unit test. Rows 27 and 29
+read *open*, because one unlocked row and one compressed row of the accuracy
+page at 16APSK 20 dB miss by the interpolator's error, not by the offset or
+the lock state (pending row ``accuracy-1.1``).
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added to this document.

@@ -1,6 +1,37 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0.
+Release 1.0 reported "no estimate" for every record in which the carrier
+lock test failed on a symbol, so its records at the carriers' operating
+points gave nothing although their moments were right. Release 1.1 takes
+the lock state out of the estimate's validity and reports it as bit 0 of the
+margin, which is rounded half-up to 1/128 dB. A noise term at or below zero
+now gives "no estimate" too, as a domain error of the estimator. The plan
+change went through its own review first (findings 24 to 32 of the design
+review), and the rounding and the noise rule came from it.
+
+The change is the patches in ``eco/``: the estimator RTL, the model, the
+testbench's stated report states and cases, and the accuracy check. ``make``
+applies them to a copy under ``build/eco/src`` and leaves release 1.0's
+sources as they are. The ECO stage resynthesizes the copy, traces the cones
+of the 18 changed and 14 new registers back to registers and ports, reuses
+every net of release 1.0 whose function a cone needs (matched by simulation,
+decided by the proofs), sweeps the dead gates, puts the new flops on their
+neighbours' clock gate leaves and scan chains, places only the new cells,
+repairs only the new logic, reroutes only the touched nets with an antenna
+margin of 20%, fills and writes the GDS ("Release 1.1 ECO"). The patch adds
+175 cells and removes 27 (327 added after repair), and the sign-off's frozen
+check finds no moved or resized cell of release 1.0.
+
+Whole run 29 recorded release 1.1's figures with ``--record`` and ended
+``SIGNOFF PASS esno_eco: 31 passed``. Its project checks passed after it,
+with the accuracy check's two rows at 16APSK 20 dB listed under the pending
+row ``accuracy-1.1`` ("Release 1.1 function").
+
 Release 1.0
 -----------
 
