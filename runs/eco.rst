@@ -343,18 +343,16 @@ antenna deck above, which ran before that change, stands for it.
 Not run or open
 ---------------
 
-* The power and IR-drop figures need the copy's test cases of release 1.1
-  (``make eco-cases``) before the sign-off runs, since the workload runs
-  from them.
-* The whole sign-off of ``signoff/esno_eco.toml`` was not run, nor its
-  function and logic checks other than ``frozen``, nor the timing checks
-  ``corners``, ``sdc``, ``constrained`` and ``exceptions``.
+* The whole sign-off of ``signoff/esno_eco.toml`` ran later as run 29 and
+  passed (31 checks), with the route check, the proofs and the scan shift
+  of the final netlist, the four-state runs and view timing of
+  ``views/1.1`` after it. Before it the groups ran alone as above.
+* The power and IR-drop checks need the copy's test cases of release 1.1
+  (``make eco-cases``), since the workload runs from them. ``make
+  eco-signoff`` makes them first.
 * The detailed router moved wires of 55 nets that the session did not
   reroute. The frozen check holds no wires, and the sign-off found no fault
   on them.
 * The views of release 1.1 carry the first line of release 1.0's view
-  script, which names ``make views``. ``make view-timing`` was not run on
-  them.
+  script, which names ``make views``.
 * The extra DRC rules and the density rules were not run on the ECO's GDS.
-* CI does not run the ECO's steps yet. ``CI_STEPS`` belongs to release
-  1.0's make rules.
