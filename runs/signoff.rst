@@ -324,6 +324,47 @@ specification's section "Clocking" gives as a table:
     SRAM pins: g_lane\[1\].u_lane/u_moment_sram.u_macro clk_smp  1.217  0.979   3.717  0.257   1.526   5.303  0.108
     SRAM pins: u_report/u_sram.u_macro                  clk_hk   0.689  1.161  14.682  0.572  13.560  17.357  0.255
 
+Release 1.1 (run 29)
+--------------------
+
+``signoff/esno_eco.toml`` holds the ECO layout to the same locked limits and
+to the routed database of release 1.0 by its ``[frozen]`` table. Run 29 was
+``make eco-signoff SIGNOFF_ARGS=--record`` on ``2a4e5d1`` (``THREADS`` = 8,
+44 minutes with its project checks) and wrote the ECO's figures to
+``signoff.csv`` under ``esno_eco``. Lines of its report:
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed, 626 s
+            note: placement: frozen.except allows 27 changes
+            note: clock_tree: frozen.except allows 18 changes
+    PASS  equiv        6 of 6 items passed, 422 s
+    PASS  rtl          7 of 7 items passed, 1369 s
+    PASS  gatesim      24 of 24 items passed, 1397 s
+    setup/func/slow_1p08V_125C  0.18514 ns, u_estimator/u_normalizer.m4n[9]$_DFF_P_/Q to u_estimator/r42_middle_s5[29]$_DFF_P_/D
+    hold/func/fast_1p32V_m40C   0.046647 ns, chan_data[52] to g_lane[1].u_lane/u_input.port_data[20]$_DFF_PN0_/D
+    slew/func/typ_1p20V_25C     77.44 ps (at most 150), u_estimator/g_slot[5].held[25]$_DFF_P_/CLK
+    drop/VDD                    0.20067 % (at most 3)
+    total                       172 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    SIGNOFF PASS esno_eco: 31 passed; not applicable: levels, faults, record
+
+========================= ================ ================
+figure                    release 1.0      release 1.1
+                          (run 17)         (run 29)
+========================= ================ ================
+setup slack, slow         +0.190 ns        +0.185 ns
+hold slack, fast          +0.046 ns        +0.047 ns
+synthesized cells         144,173          144,528
+wire length               7,621,130 um     7,646,550 um
+power, typical            171.9 mW         172.0 mW
+IR drop VDD               0.20%            0.20%
+timed endpoints           98,819           98,859
+========================= ================ ================
+
+The worst setup path is release 1.0's own and lies outside the patch. The
+new registers' clock pins have the slowest clock slew of the block, 77 ps
+against the 150 ps limit, because the ECO hung them on existing leaves.
+
 Not checked
 -----------
 
