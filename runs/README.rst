@@ -359,3 +359,25 @@ give, reads "not measured".
      - 0 (router), kit deck clean
      - 2.676 mm2 of cells
      - ``eco.rst``
+   * - 30
+     - ``4077481``
+     - release run of release 1.1 and release 1.0: ``make signoff SIGNOFF_ARGS=--release`` (``THREADS`` = 8) from an empty build folder in a clean clone, 79 minutes: ``SIGNOFF PASS esno: 30 passed`` and ``SIGNOFF PASS esno_eco: 31 passed``, each against its record, and every project check of both releases passed after them (accuracy with its listed rows)
+     - GDS, whole sign-off of both releases
+     - +0.185 (sign-off, release 1.1)
+     - 0
+     - +0.047 (sign-off, fast, release 1.1)
+     - not measured
+     - 0 (router), kit deck clean
+     - 2.676 mm2 of cells (release 1.1)
+     - ``releases.rst``
+   * - 31
+     - ``4077481``
+     - ``make ci`` from a clean checkout as CI runs it (``.ci/run``, empty ``HOME``), with ``THREADS`` = 6 beside run 30: 22 steps passed, 0 failed, 26 minutes, the ECO's eight steps included
+     - GDS of both releases, route checks
+     - not measured
+     - 0
+     - not measured
+     - not measured
+     - 0 (router)
+     - not measured
+     - ``releases.rst``

@@ -32,6 +32,19 @@ Whole run 29 recorded release 1.1's figures with ``--record`` and ended
 with the accuracy check's two rows at 16APSK 20 dB listed under the pending
 row ``accuracy-1.1`` ("Release 1.1 function").
 
+Release 1.1 is commit ``4077481``. Its release run (run 30) built both
+releases from an empty build folder in a clean clone with ``make signoff
+SIGNOFF_ARGS=--release`` (``THREADS`` = 8) and took 79 minutes. It ended
+``SIGNOFF PASS esno: 30 passed`` and ``SIGNOFF PASS esno_eco: 31 passed`` at
+the release bars, each against its record, and every project check of both
+releases passed after them: the route checks, the proofs of both final
+netlists, the scan shift through 21,139 and 21,149 flops, the four-state
+runs, view timing of both sets of views, the unit tests, both accuracy
+checks with their listed rows, and the FIFO proofs. ``make ci`` from a clean
+checkout of the same commit (run 31) passed its 22 steps in 26 minutes.
+Release 1.1 is not signed off against the two rows of its accuracy page
+that ``accuracy-1.1`` lists.
+
 Release 1.0
 -----------
 
