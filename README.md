@@ -16,7 +16,7 @@ and lane count").
 ![layout](doc/layout.png)
 
 The picture shows the routed block of release 1.1 (1,549 um by 3,097 um)
-without its signal wiring, drawn by `make picture` from the final DEF.
+without its signal wiring, drawn by `make eco-picture` from its final DEF.
 Standard cells are coloured by unit: lane 0 (green), lane 1 (yellow), the
 estimator (cyan), the report unit (magenta), the result FIFO (red), the
 configuration decoder (purple) and the pass-through flops (blue). Dark green
@@ -35,7 +35,7 @@ run.
 
 | target | required | measured (release 1.1) | run |
 |---|---|---|---|
-| Es/No at the operating points | 8 of 8 records of 16,384 symbols valid, mean within 0.5 dB, from QPSK 0 dB, 8PSK 5, 16APSK 9 (each compression), 32APSK 12 up to 20 dB; unlocked carriers within 0.5 dB with the lock bit clear | every low end met: QPSK 0 dB reads 0.20, 8PSK 5 dB 4.96, 16APSK 9 dB 8.94 to 8.98, 32APSK 12 dB 11.83 to 11.94, each 8 of 8 with the lock bit clear; two rows at 16APSK 20 dB miss (19.50 with compression 0.05, 19.35 unlocked); open, listed as `accuracy-1.1` | [doc/accuracy-1.1.rst](doc/accuracy-1.1.rst), `make accuracy`, run 29 |
+| Es/No at the operating points | 8 of 8 records of 16,384 symbols valid, mean within 0.5 dB, from QPSK 0 dB, 8PSK 5, 16APSK 9 (each compression), 32APSK 12 up to 20 dB; unlocked carriers within 0.5 dB with the lock bit clear | every low end met: QPSK 0 dB reads 0.20, 8PSK 5 dB 4.96, 16APSK 9 dB 8.94 to 8.98, 32APSK 12 dB 11.83 to 11.94, each 8 of 8 with the lock bit clear; two rows at 16APSK 20 dB miss (19.4995 dB with compression 0.05, 19.35 dB unlocked); open, listed as `accuracy-1.1` | [doc/accuracy-1.1.rst](doc/accuracy-1.1.rst), `make accuracy`, run 29 |
 | lock state at the port | lock bit set in every record where the carrier loop holds | set in 8 of 8 records from QPSK 4, 8PSK 10.5, 16APSK 13, 32APSK 15 dB; clear in every record of the unlocked carriers | lock bit sweep ([runs/eco_function.rst](runs/eco_function.rst)), bench run `lock` |
 | sample clock `clk_smp`, setup at slow, 1.08 V, 125 C | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.185 ns worst slack | sign-off |
 | housekeeping clock `clk_hk` | 20 ns, 0.6 ns uncertainty | met (worst setup path is on `clk_smp`) | sign-off |
@@ -157,7 +157,7 @@ minutes and ended `22 passed, 0 failed` (run 31).
 | `make formal` | the proofs of the result FIFO's Gray pointers and of each reset alone |
 | `make unit`, `eco-unit` | the unit testbenches |
 | `make accuracy` | regenerates both accuracy pages from the models and checks them against the operating range and `signoff/pending` |
-| `make picture` | `doc/layout.png` from the final DEF of release 1.1 |
+| `make eco-picture` | `doc/layout.png` from the final DEF of release 1.1 (`make picture` draws release 1.0) |
 
 `build/` holds every result and is made on first use. Runs repeat exactly at
 the default `THREADS` = 8. The sign-off configurations read `build/esno` and
@@ -166,8 +166,8 @@ the default `THREADS` = 8. The sign-off configurations read `build/esno` and
 You need the installed `signoff` command (version 1.6d), which is the
 project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform,
 OpenROAD for the picture, OpenSTA for view timing, SymbiYosys with Yosys
-(with its slang front end) and Yices for `make formal`, KLayout for the
-picture's deck runs, Python 3, GNU patch, and the synthesis, layout,
+(with its slang front end) and Yices for `make formal`, Python 3, GNU
+patch, and the synthesis, layout,
 simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst).
 
