@@ -247,7 +247,7 @@ gate:
 early: $(BUILD_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/esno-early
 
-# Whole sign-off from the files that signoff/esno.toml names, then that of release 1.1
+# Whole sign-off from the files that signoff/esno.toml names
 # The feed points of the IR-drop run must be those of the DEF, and the project's own checks run too.
 feed-points: $(BUILD_DIR)/final.def scripts/feed_points.py
 	python3 scripts/feed_points.py --def $< --config $(SIGNOFF_CONFIG) --check
@@ -256,7 +256,6 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory feed-points views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-route equivalence scan-check xcheck view-timing accuracy formal
-	$(MAKE) --no-print-directory eco-signoff
 
 # Unit testbenches of the stages, the queues, the estimator and the report unit
 UNIT_TESTS := carrier config_queue estimator lane_context moment report timing
@@ -279,8 +278,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
-CI_STEPS = gate unit accuracy formal place early check-floorplan route check-route feed-points equivalence scan-check xcheck views \
-	$(ECO_CI_STEPS)
+CI_STEPS = gate unit accuracy formal place early check-floorplan route check-route feed-points equivalence scan-check xcheck views
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -307,6 +305,3 @@ doc/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
 		openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 
 picture: doc/layout.png
-
-# Release 1.1, the functional ECO on release 1.0
-include eco/eco.mk

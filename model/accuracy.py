@@ -36,6 +36,10 @@ TARGET_HIGH = 20.0
 TARGET_ERROR = 0.5
 PENDING_KEY = "accuracy"
 
+# Lock bit sweep, 0.5 dB apart, from the low end of the operating range
+SWEEP_STEP = 0.5
+SWEEP_HIGH = {"qpsk": 8.0, "8psk": 16.0, "16apsk": 18.0, "32apsk": 20.0}
+
 
 def design_for(name, beta):
     design = gen_cases.TABLE[name]
@@ -66,17 +70,8 @@ def measure(case):
     top = model.Esno(stimulus.lanes).run(smp)
     results = top.results[WARMUP_RECORDS:WARMUP_RECORDS + RECORDS]
     values = [model.swrap(result.esno, 16) / 256 for result in results if result.esno != model.NO_ESTIMATE]
-
-    # Estimate the same records as if every symbol had been locked
-    entry = design.entry()
-    records = top.lanes[0].records[WARMUP_RECORDS:WARMUP_RECORDS + RECORDS]
-    unlocked = []
-    for record in records:
-        esno, _margin = model.estimate(record.m2, record.m4, record.m6, record.log2_len, False, 0,
-                                       entry.weight_a, entry.weight_b, entry.offset_c)
-        if esno != model.NO_ESTIMATE:
-            unlocked.append(model.swrap(esno, 16) / 256)
-    return case, sps, values, len(results), unlocked
+    locked = sum(1 for result in results if model.locked(result.margin))
+    return case, sps, values, len(results), locked
 
 
 def exact_errors(name, esno_db, rng):
@@ -130,7 +125,7 @@ def table(header, rows):
 def document(measurements, exact):
     rows = []
     unlocked_rows = []
-    for (name, beta, esno_db, _seed, offset), sps, values, count, all_values in measurements:
+    for (name, beta, esno_db, _seed, offset), sps, values, count, locked in measurements:
         design = gen_cases.TABLE[name]
         if values:
             mean = sum(values) / len(values)
@@ -138,13 +133,12 @@ def document(measurements, exact):
             numbers = ("%.2f" % mean, "%.2f" % deviation)
         else:
             numbers = ("no estimate", "")
-        ignored = "%.2f" % (sum(all_values) / len(all_values)) if all_values else "-"
         label = name.upper() if beta == 0 else "%s, beta %.3f" % (name.upper(), beta)
         row = (label, ratios(design, beta) or "-", "%.3f" % sps, "%.1f" % esno_db) + numbers \
-            + ("%d of %d" % (len(values), count), ignored)
+            + ("%d of %d" % (len(values), count), "%d of %d" % (locked, count))
         (rows if offset is None else unlocked_rows).append(row)
     header = ("constellation", "ring ratios", "samples/symbol", "true Es/No (dB)", "mean (dB)",
-              "deviation (dB)", "valid", "lock ignored (dB)")
+              "deviation (dB)", "valid", "lock bit set")
     accuracy = table(header, rows)
     unlocked = table(header, unlocked_rows)
     exact_rows = []
@@ -176,17 +170,17 @@ The carrier fills consecutive blocks of one lane, and its timing shifts
 follow its signal level. The first integration of %(length)s symbols is left
 for acquisition, the next %(records)d are estimated, and the mean and standard
 deviation of the valid ones are given. "Valid" counts the integrations that
-were locked throughout and gave an estimate. The last column gives the mean
-of the same %(records)d records estimated as if they had been locked, which
-shows what the moments give where the carrier loop does not hold.
+gave an estimate, whatever their lock state. "Lock bit set" counts those
+whose margin has bit 0 set, because every symbol of the integration was
+taken locked.
 
 Compression is the AM/AM curve r (1 - beta r**2) applied to the unit-power
 constellation, which reduces the ring ratios listed. The rows with
 compression use a table entry set for that compression. PSK constellations
 have one ring, so compression only scales them and is not listed.
 
-You can regenerate this page with ``python3 model/accuracy.py``. It takes a few
-minutes.
+You can regenerate this page with ``python3 model/accuracy.py``. It takes
+a few minutes.
 
 %(table)s
 
@@ -194,8 +188,8 @@ Unlocked carriers
 -----------------
 
 These carriers are offset by %(offset)g turn per symbol, far beyond the pull-in
-range of the carrier loop, so that it never locks. Every record must read
-"no estimate".
+range of the carrier loop, so that it never locks. Every record must read its
+estimate with the lock bit clear.
 
 %(unlocked)s
 
@@ -213,12 +207,19 @@ within 0.5 dB of the Es/No given.
 Limits
 ------
 
-The carrier loop sets the low end. A record is valid only if ``lock_metric``
-stayed below ``LOCK_LIMIT`` for every symbol. Below the lowest valid row of
-each constellation the loop no longer holds the carrier's phase, and its
-folded error cannot be told from that of an unlocked carrier, so the
-records read "no estimate" although their moments still give the Es/No
-(last column).
+The moments use the symbol magnitudes only, so the estimate does not depend
+on the carrier loop, and it stays close to the true Es/No where the loop
+does not hold. The carrier loop sets only the lock bit, which reads set only
+if ``lock_metric`` stayed below ``LOCK_LIMIT`` for every symbol of the
+record. Below the lowest row with the bit set in every record the loop no
+longer holds the carrier's phase, and its folded error cannot be told from
+that of an unlocked carrier.
+
+The timing loop does matter. A record taken while it is still pulling in a
+rate far from its reset value reads low, because the timing error adds
+intersymbol interference that the estimator counts as noise. The 8PSK row at
+12 dB (2.078 samples per symbol) holds one such record, which is also the
+record with its lock bit clear.
 
 At high Es/No the interpolator, not the arithmetic, sets the floor. The
 cubic interpolator at about 2.04 samples per symbol and roll-off 0.25 leaves
@@ -242,37 +243,45 @@ so 32APSK needs an entry close to the carrier's compression.
 
 
 def target_misses(measurements):
-    """Rows of the operating range that miss the target, and unlocked rows that give an estimate."""
+    """Rows of the operating range that miss the target, and unlocked rows that miss theirs."""
     misses = []
     faults = []
-    for (name, beta, esno_db, _seed, offset), _sps, values, count, _all in measurements:
+    for (name, beta, esno_db, _seed, offset), _sps, values, count, locked in measurements:
         label = "%s beta %.3f at %.1f dB" % (name, beta, esno_db)
+        mean = sum(values) / len(values) if values else None
         if offset is not None:
-            if values:
-                faults.append("%s, %g turn per symbol off: %d records read locked" % (label, offset, len(values)))
+            label += ", %g turn per symbol off" % offset
+            if len(values) < count:
+                faults.append("%s: %d of %d records valid" % (label, len(values), count))
+            elif abs(mean - esno_db) > TARGET_ERROR:
+                faults.append("%s: mean %.4f dB" % (label, mean))
+            if locked:
+                faults.append("%s: %d records read locked" % (label, locked))
             continue
         if not TARGET_LOW[name] <= esno_db <= TARGET_HIGH:
             continue
-        mean = sum(values) / len(values) if values else None
         if len(values) < count:
             misses.append("%s: %d of %d records valid" % (label, len(values), count))
         elif abs(mean - esno_db) > TARGET_ERROR:
-            misses.append("%s: mean %.3f dB" % (label, mean))
+            misses.append("%s: mean %.4f dB" % (label, mean))
     return misses, faults
 
 
-def pending_row(path):
+def pending_reason(path):
+    """Return the reason of the pending row of the accuracy target, or None."""
     with open(path) as handle:
         for line in handle:
             fields = line.split(None, 1)
             if fields and fields[0] == PENDING_KEY:
-                return line.strip()
+                return fields[1] if len(fields) > 1 else ""
     return None
 
 
 def check(measurements, page, committed, pending):
-    """Hold the committed page to the model and the rows to the operating range."""
+    """Hold the committed page to the model, and every row to its target. A miss passes only where the
+    pending row names its row."""
     failed = 0
+    reason = pending_reason(pending)
     with open(committed) as handle:
         if handle.read() != page:
             print("FAIL  %s differs from the page that the model gives; regenerate it" % committed)
@@ -280,28 +289,58 @@ def check(measurements, page, committed, pending):
         else:
             print("PASS  %s equals the page that the model gives" % committed)
     misses, faults = target_misses(measurements)
-    for fault in faults:
-        print("FAIL  unlocked carrier %s" % fault)
-    if not faults:
-        print("PASS  every unlocked carrier reads no estimate")
-    failed += len(faults)
-    for miss in misses:
-        print("MISS  %s" % miss)
-    if misses:
-        row = pending_row(pending)
-        if row:
-            print("OPEN  %d rows miss the operating range; listed in %s: %s" % (len(misses), pending, row))
+    listed = 0
+    for text in ["unlocked carrier %s" % fault for fault in faults] + list(misses):
+        row = text.split(":")[0]
+        if reason is not None and row in reason:
+            print("OPEN  %s; listed under '%s' in %s" % (text, PENDING_KEY, pending))
+            listed += 1
         else:
-            print("FAIL  %d rows miss the operating range and %s lists no '%s' row" % (len(misses), pending,
-                                                                                   PENDING_KEY))
+            print("FAIL  %s" % text)
             failed += 1
-    else:
+    if not faults:
+        print("PASS  every unlocked carrier reads its estimate within %.1f dB with the lock bit clear" % TARGET_ERROR)
+    if not misses:
         print("PASS  every row of the operating range is valid and within %.1f dB" % TARGET_ERROR)
-        if pending_row(pending):
-            print("FAIL  %s still lists '%s', under which nothing fails" % (pending, PENDING_KEY))
-            failed += 1
-    print("%d failed" % failed)
+    if reason is not None and not listed:
+        print("FAIL  %s still lists '%s', under which nothing fails" % (pending, PENDING_KEY))
+        failed += 1
+    print("%d failed, %d open" % (failed, listed))
     return 1 if failed else 0
+
+
+def sweep_cases():
+    """Points of the lock bit sweep. A point that is also a row of the page takes that row's seed."""
+    cases = []
+    for name, high in SWEEP_HIGH.items():
+        steps = int(round((high - TARGET_LOW[name]) / SWEEP_STEP))
+        for k in range(steps + 1):
+            esno_db = TARGET_LOW[name] + k * SWEEP_STEP
+            if esno_db in POINTS[name]:
+                seed = 100 + POINTS[name].index(esno_db)
+            else:
+                seed = 400 + k
+            cases.append((name, 0.0, esno_db, seed, None))
+    return cases
+
+
+def sweep_report(measurements):
+    """Give the lowest point with the lock bit set in every record, and the point from which all are."""
+    lines = []
+    for name in SWEEP_HIGH:
+        points = [(case[2], locked, count) for case, _sps, _values, count, locked in measurements
+                  if case[0] == name]
+        every = [esno_db for esno_db, locked, count in points if locked == count]
+        held = None
+        for esno_db, locked, count in reversed(points):
+            if locked < count:
+                break
+            held = esno_db
+        lowest = "%.1f dB" % every[0] if every else "none"
+        steady = "%.1f dB" % held if held is not None else "none"
+        lines.append("%-7s lowest %s, every point from %s up to %.1f dB" % (name, lowest, steady,
+                                                                          SWEEP_HIGH[name]))
+    return lines
 
 
 def main(argv=None):
@@ -313,7 +352,22 @@ def main(argv=None):
                         help="compare the page with --out instead of writing it, and check the operating range")
     parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                           "..", "signoff", "pending"))
+    parser.add_argument("--lock-sweep", action="store_true",
+                        help="give the lowest Es/No with the lock bit set in every record, and write no page")
     args = parser.parse_args(argv)
+
+    # Lock bit sweep
+    if args.lock_sweep:
+        measurements = []
+        with multiprocessing.Pool(args.jobs) as pool:
+            for case, sps, values, count, locked in pool.imap(measure, sweep_cases()):
+                measurements.append((case, sps, values, count, locked))
+                print("%-7s %5.1f dB: lock bit set in %d of %d records, %d valid" % (case[0], case[2], locked,
+                                                                                   count, len(values)),
+                      flush=True)
+        for line in sweep_report(measurements):
+            print(line)
+        return 0
 
     # Arithmetic on exact moments
     rng = random.Random(1)
@@ -339,11 +393,11 @@ def main(argv=None):
             cases.append((name, 0.0, esno_db, 300 + k, UNLOCKED_OFFSET))
     measurements = []
     with multiprocessing.Pool(args.jobs) as pool:
-        for case, sps, values, count, all_values in pool.imap(measure, cases):
-            measurements.append((case, sps, values, count, all_values))
+        for case, sps, values, count, locked in pool.imap(measure, cases):
+            measurements.append((case, sps, values, count, locked))
             mean = sum(values) / len(values) if values else float("nan")
-            print("%-7s beta %.3f %5.1f dB at %.3f samples/symbol: %d of %d valid, mean %.2f dB"
-                  % (case[0], case[1], case[2], sps, len(values), count, mean), flush=True)
+            print("%-7s beta %.3f %5.1f dB at %.3f samples/symbol: %d of %d valid, mean %.2f dB, lock bit set in %d"
+                  % (case[0], case[1], case[2], sps, len(values), count, mean, locked), flush=True)
     page = document(measurements, exact)
     if args.check:
         return check(measurements, page, args.out, args.pending)

@@ -211,7 +211,7 @@ def power(lg_s):
 
 def estimate(m2, m4, m6, log2_len, unlocked, required, weight_a, weight_b, offset_c):
     # m2n can round up to 2**21 and is kept at 22 bits
-    if unlocked or m2 == 0:
+    if m2 == 0:
         return NO_ESTIMATE, NO_ESTIMATE
     b = msb(m2)
     m2n = shift(m2, 20 - b)
@@ -231,11 +231,17 @@ def estimate(m2, m4, m6, log2_len, unlocked, required, weight_a, weight_b, offse
     lg_s = rhu(weight_a * lg(c4), 14) + rhu(weight_b * lg(c6), 14) + 16 * offset_c
     noise = m2n - power(lg_s)
     if noise <= 0:
-        noise = 1
+        return NO_ESTIMATE, NO_ESTIMATE
 
+    # Bits 15:1 of the margin hold it rounded half-up to 1/128 dB and bit 0
+    # the lock state, so that no valid margin reads 0x8000.
     esno = clamp(rhu((lg_s - lg(noise)) * 12330, 22), -32767, 32767)
-    margin = clamp(esno - required, -32767, 32767)
-    return wrap(esno, 16), wrap(margin, 16)
+    half = clamp((esno - required + 1) >> 1, -16383, 16383)
+    return wrap(esno, 16), wrap(2 * half + int(not unlocked), 16)
+
+
+def locked(margin):
+    return margin != NO_ESTIMATE and bool(margin & 1)
 
 
 # Constellation entries

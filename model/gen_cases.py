@@ -266,6 +266,9 @@ def timing_gains(amplitude):
 SMP_RESET_CYCLES = 8
 HK_RESET_CYCLES = 4
 
+# Report states that a run asks the bench to see, apart from the model's words
+STATES = ("none", "estimate", "locked", "unlocked")
+
 
 class Stimulus:
     def __init__(self, name, seed, lanes=model.LANES):
@@ -278,10 +281,17 @@ class Stimulus:
         self.hk_reset = set()
         self.hk_stall = set()
         self.signals = {}
+        self.states = []
         self.length = 0
         self.hk_length = 0
         self.reset_smp(0, SMP_RESET_CYCLES)
         self.reset_hk(0, HK_RESET_CYCLES)
+
+    def expect(self, packet, lane, carrier, state):
+        """State that the bench checks in a report half: none, estimate, locked or unlocked."""
+        if state not in STATES:
+            raise ValueError("%s: unknown state %s" % (self.name, state))
+        self.states.append((packet, model.CARRIERS_PER_LANE * lane + carrier, state))
 
     def put(self, cycle, lane, word):
         key = (cycle, lane)
@@ -736,6 +746,10 @@ def run_rst_smp(stimulus):
     for lane in range(stimulus.lanes):
         end = stimulus.blocks(cycle, lane, [k % 3 for k in range(90)])
     quiet_request(stimulus, end)
+    for lane in range(stimulus.lanes):
+        for carrier in range(3, 6):
+            stimulus.expect(0, lane, carrier, "estimate")
+            stimulus.expect(1, lane, carrier, "none")
 
 
 def result_cycles(stimulus):
@@ -813,14 +827,21 @@ def run_levels(stimulus):
         for lane in range(stimulus.lanes):
             end = stimulus.blocks(cycle, lane, [k % 2 for k in range(560)])
         cycle = quiet_request(stimulus, end, lane=phase)
+    for lane in range(stimulus.lanes):
+        for carrier in (0, 1):
+            stimulus.expect(1, lane, carrier, "locked")
 
 
 def run_lock(stimulus):
     """Lock state with the long average (lock-rule review): a QPSK carrier at 5 dB
     and a 16APSK carrier at 16 dB that lock after acquisition, an 8PSK carrier far
-    beyond the pull-in range that never reads locked, an identical mode word and
-    a length change that keep a locked carrier's lock, and a constellation change
-    and a disable and enable that start it again."""
+    beyond the pull-in range that reads its estimate with the lock bit clear in
+    every record, an identical mode word and a length change that keep a locked
+    carrier's lock, and a constellation change and a disable and enable that
+    start it again. A QPSK carrier at 2 dB on lane 0 and one at 0 dB on lane 1,
+    far below the lock threshold, read an estimate in every record whatever
+    their lock state, and a silent carrier on lane 1 (every sample zero, so m2
+    is zero) reads "no estimate" although its records complete."""
     slow = [TABLE[name].renumbered(4 + k) for k, name in enumerate(("qpsk", "8psk", "16apsk", "32apsk"))]
     cycle = start(stimulus, DESIGNS + slow)
     plan = {0: [(0, slow[0], 5.0, 8, 0.0003), (1, slow[0], 20.0, 6, None), (2, slow[1], 20.0, 6, 0.02)],
@@ -832,16 +853,24 @@ def run_lock(stimulus):
             words += stimulus.carrier(lane, carrier, design, esno=esno, amplitude=amplitude,
                                       log2_len=log2_len, offset=offset, required=carrier * 100)
         end = stimulus.words_at(cycle, lane, words)
-    cycle = end + 8
-    order = [k % 3 for k in range(660)]
+
+    # carriers below the lock threshold and a silent one (its samples round to zero), drawn after the
+    # others so that theirs stay as they were
+    for lane, esno in ((0, 2.0), (1, 0.0)):
+        amplitude = 1000.0 / math.sqrt(1 + 10 ** (-esno / 10))
+        stimulus.words_at(end, lane, stimulus.carrier(lane, 3, slow[0], esno=esno, amplitude=amplitude,
+                                                      log2_len=8, required=300))
+    stimulus.words_at(end + 2, 1, stimulus.carrier(1, 4, slow[0], amplitude=0.1, log2_len=6, required=400))
+    cycle = end + 12
+    orders = {0: [k % 4 for k in range(880)], 1: [k % 5 for k in range(1100)]}
     for lane in range(stimulus.lanes):
-        end = stimulus.blocks(cycle, lane, order)
+        end = stimulus.blocks(cycle, lane, orders[lane])
     cycle = quiet_request(stimulus, end)
 
     # mode words to carriers that hold their lock
     stimulus.mode_change = cycle
     stimulus.words_at(cycle, 0, [mode_again(stimulus, 0, 1, slow[0], 6)])
-    stimulus.words_at(cycle, 1, [mode_again(stimulus, 1, 1, APSK32, 6), mode_again(stimulus, 1, 2, slow[0], 6, False)])
+    stimulus.words_at(cycle, 1, [mode_again(stimulus, 1, 1, APSK32, 8), mode_again(stimulus, 1, 2, slow[0], 6, False)])
     cycle += 8
     for lane in range(stimulus.lanes):
         end = stimulus.blocks(cycle, lane, [k % 2 for k in range(120)])
@@ -850,8 +879,17 @@ def run_lock(stimulus):
     stimulus.words_at(cycle, 1, [mode_again(stimulus, 1, 2, slow[0], 6)])
     cycle += 8
     for lane in range(stimulus.lanes):
-        end = stimulus.blocks(cycle, lane, order[:240])
+        end = stimulus.blocks(cycle, lane, orders[lane][:80 * len(set(orders[lane]))])
     quiet_request(stimulus, end, lane=1)
+    stimulus.expect(0, 0, 0, "locked")
+    stimulus.expect(0, 1, 0, "locked")
+    for packet in (0, 1):
+        stimulus.expect(packet, 0, 2, "unlocked")
+        stimulus.expect(packet, 0, 3, "estimate")
+        stimulus.expect(packet, 1, 3, "estimate")
+        stimulus.expect(packet, 1, 4, "none")
+    stimulus.expect(1, 0, 1, "locked")
+    stimulus.expect(1, 1, 1, "locked")
 
 
 def run_minlen(stimulus):
@@ -998,6 +1036,11 @@ def run_step(stimulus):
     for lane in range(stimulus.lanes):
         end = stimulus.blocks(cycle, lane, order)
     quiet_request(stimulus, end, lane=1)
+    for lane in range(stimulus.lanes):
+        stimulus.expect(0, lane, 0, "locked")
+        stimulus.expect(0, lane, 1, "locked")
+        stimulus.expect(1, lane, 0, "unlocked")
+        stimulus.expect(1, lane, 1, "locked")
 
 
 RUNS = {
@@ -1018,21 +1061,46 @@ RUNS = {
 
 # Coverage checks
 
-def valid_carriers(packet):
+def valid_carriers(packet, locked=False):
     carriers = set()
     for w, word in enumerate(packet[3]):
         for half, carrier in ((word & 0xFFFFFFFF, 2 * w), (word >> 32, 2 * w + 1)):
-            if half != (model.NO_ESTIMATE << 16) | model.NO_ESTIMATE:
-                carriers.add((carrier // model.CARRIERS_PER_LANE, carrier % model.CARRIERS_PER_LANE))
+            if half == (model.NO_ESTIMATE << 16) | model.NO_ESTIMATE:
+                continue
+            if locked and not model.locked(half & 0xFFFF):
+                continue
+            carriers.add((carrier // model.CARRIERS_PER_LANE, carrier % model.CARRIERS_PER_LANE))
     return carriers
+
+
+def half_state(packet, carrier):
+    word = packet[3][carrier // 2]
+    half = (word >> 32) if carrier % 2 else word & 0xFFFFFFFF
+    if half == (model.NO_ESTIMATE << 16) | model.NO_ESTIMATE:
+        return "none"
+    return "locked" if model.locked(half & 0xFFFF) else "unlocked"
+
+
+def state_failures(expected, states):
+    """Hold the states that a run states to the model's packets."""
+    failures = []
+    for packet, carrier, state in states:
+        if packet >= len(expected) or any(entry[:2] != (1, 1) for entry in expected[:packet + 1]):
+            failures.append("packet %d is not the only one of its entry" % packet)
+            continue
+        found = half_state(expected[packet], carrier)
+        if found != state and not (state == "estimate" and found != "none"):
+            failures.append("packet %d carrier %d reads %s, not %s" % (packet, carrier, found, state))
+    return failures
 
 
 def check(name, top, expected, stimulus):
     """Raise when a run no longer covers what it was written for."""
     headers = [packet[2] for packet in expected]
     last = valid_carriers(expected[-1]) if expected else set()
+    last_locked = valid_carriers(expected[-1], locked=True) if expected else set()
     malformed = sum(lane.malformed for lane in top.lanes)
-    failures = []
+    failures = state_failures(expected, stimulus.states)
     if name == "workload":
         if any(lane.accepted < 23000 or lane.malformed for lane in top.lanes):
             failures.append("a lane dropped samples or ran below one sample per cycle")
@@ -1041,16 +1109,16 @@ def check(name, top, expected, stimulus):
     elif name in ("blocks", "config", "levels"):
         if malformed:
             failures.append("malformed samples")
-        locked = {result.carrier for result in top.results if result.esno != model.NO_ESTIMATE}
+        locked = {result.carrier for result in top.results if model.locked(result.margin)}
         if name == "levels" and not {0, 1, 64, 65} <= locked:
             failures.append("an APSK carrier did not lock")
-        if name == "blocks" and {lane for lane, _carrier in last} != set(range(top.lane_count)):
-            failures.append("a lane has no valid result")
-        if name == "config" and {lane for lane, carrier in last if carrier >= 20} != set(range(top.lane_count)):
-            failures.append("no crowded carrier has a valid result")
+        if name == "blocks" and {lane for lane, _carrier in last_locked} != set(range(top.lane_count)):
+            failures.append("a lane has no locked result")
+        if name == "config" and {lane for lane, carrier in last_locked if carrier >= 20} != set(range(top.lane_count)):
+            failures.append("no crowded carrier has a locked result")
         if name == "blocks":
             for lane in range(top.lane_count):
-                tight = [result.esno != model.NO_ESTIMATE for result in top.results
+                tight = [model.locked(result.margin) for result in top.results
                          if result.record.constellation == 4 and result.record.lane == lane]
                 if not any(tight) or all(tight):
                     failures.append("the lock limit does not split the records of lane %d" % lane)
@@ -1076,7 +1144,7 @@ def check(name, top, expected, stimulus):
             failures.append("malformed counts changed")
     elif name == "lock":
         def validity(lane, carrier, after=0):
-            return [result.esno != model.NO_ESTIMATE for result in top.results
+            return [model.locked(result.margin) for result in top.results
                     if result.record.lane == lane and result.record.carrier == carrier and result.cycle > after]
         low = validity(0, 0)
         if not low or low[0] or not low[-1]:
@@ -1085,6 +1153,15 @@ def check(name, top, expected, stimulus):
             failures.append("the 16APSK carrier at 16 dB did not lock")
         if any(validity(0, 2)):
             failures.append("the carrier beyond the pull-in range read locked")
+        for carrier in (2, 3, model.CARRIERS_PER_LANE + 3):
+            records = [result for result in top.results if result.carrier == carrier]
+            if len(records) < 3 or any(result.esno == model.NO_ESTIMATE for result in records):
+                failures.append("carrier %d has a record without an estimate" % carrier)
+            if carrier != 2 and all(model.locked(result.margin) for result in records):
+                failures.append("carrier %d below the lock threshold reads locked in every record" % carrier)
+        silent = [result for result in top.results if result.carrier == model.CARRIERS_PER_LANE + 4]
+        if len(silent) < 3 or any(result.esno != model.NO_ESTIMATE for result in silent):
+            failures.append("the silent carrier has no record or one with an estimate")
         kept = validity(0, 1, stimulus.mode_change)
         if not kept or not all(kept[:3]):
             failures.append("a mode word without a constellation change lost the lock")
@@ -1095,23 +1172,23 @@ def check(name, top, expected, stimulus):
         # The lock metric averages about 32 symbols, so it takes up to three
         # records of 16 symbols (192 cycles here) to rise past the limit.
         for lane, step in stimulus.step_cycles.items():
-            records = [(result.record.cycle, result.esno != model.NO_ESTIMATE) for result in top.results
+            records = [(result.record.cycle, model.locked(result.margin)) for result in top.results
                        if result.record.lane == lane and result.record.carrier == 0]
             before = [valid for cycle, valid in records if cycle < step]
             after = [valid for cycle, valid in records if cycle > step + 192]
             if not before or not all(before[-3:]):
                 failures.append("lane %d: the carrier was not locked before its step" % lane)
             if len(after) < 10 or any(after):
-                failures.append("lane %d: a record after the step is valid" % lane)
+                failures.append("lane %d: a record after the step reads locked" % lane)
             inside = [cycle for cycle, _valid in records if cycle < step]
             if not inside or step - inside[-1] < 16:
                 failures.append("lane %d: the step is not inside a record" % lane)
-        first = valid_carriers(expected[0]) if expected else set()
-        if first != {(0, 0), (0, 1), (1, 0), (1, 1)} or last != {(0, 1), (1, 1)}:
-            failures.append("packet estimates changed")
+        first = valid_carriers(expected[0], locked=True) if expected else set()
+        if first != {(0, 0), (0, 1), (1, 0), (1, 1)} or last != first or last_locked != {(0, 1), (1, 1)}:
+            failures.append("packet estimates or lock states changed")
     elif name == "compress":
-        if {lane for lane, _c in last} != {0, 1}:
-            failures.append("no 16APSK or no 32APSK estimate")
+        if {lane for lane, _c in last_locked} != {0, 1}:
+            failures.append("no locked 16APSK or 32APSK estimate")
         if top.entries[6].weight_a & (1 << 9):
             failures.append("entry 6 has an A with bit 9 set")
     if failures:
@@ -1132,19 +1209,23 @@ def summary(name, smp, top, expected):
     records = sum(len(lane.records) for lane in top.lanes)
     results = len(top.results)
     valid = sum(1 for result in top.results if result.esno != model.NO_ESTIMATE)
+    locked = sum(1 for result in top.results if model.locked(result.margin))
     packets = "+".join("%d" % minimum if minimum == maximum else "%d..%d" % (minimum, maximum)
                        for minimum, maximum, _header, _words, _packet in expected)
-    return ("%-10s %6d cycles, %5d results (%5d valid), packets %s"
-            % (name, len(smp), results, valid, packets or "none"))
+    return ("%-10s %6d cycles, %5d results (%5d valid, %5d locked), packets %s"
+            % (name, len(smp), results, valid, locked, packets or "none"))
 
 
-def write_case(directory, name, smp, hk, expected):
+def write_case(directory, name, smp, hk, expected, states):
     with open(os.path.join(directory, name + ".smp"), "w") as handle:
         handle.write(model.format_smp(smp))
     with open(os.path.join(directory, name + ".hk"), "w") as handle:
         handle.write(model.format_hk(hk))
     with open(os.path.join(directory, name + ".exp"), "w") as handle:
         handle.write(model.format_expected(expected))
+    with open(os.path.join(directory, name + ".state"), "w") as handle:
+        handle.write("# packet carrier state\n")
+        handle.write("".join("%d %d %s\n" % entry for entry in states))
 
 
 def main(argv=None):
@@ -1163,12 +1244,12 @@ def main(argv=None):
     for name in names:
         stimulus, smp, hk, top, expected = build(name, args.seed, args.lanes)
         check(name, top, expected, stimulus)
-        write_case(args.out, name, smp, hk, expected)
+        write_case(args.out, name, smp, hk, expected, stimulus.states)
         total += len(smp)
         print(summary(name, smp, top, expected), flush=True)
     print("%d smp cycles in %d runs" % (total, len(names)))
     with open(os.path.join(args.out, "GENERATED"), "w") as handle:
-        handle.write("The .smp, .hk and .exp files here are generated by\n"
+        handle.write("The .smp, .hk, .exp and .state files here are generated by\n"
                      "    python3 model/gen_cases.py --seed %d --lanes %d\n"
                      "from the repository root. Do not edit them by hand.\n" % (args.seed, args.lanes))
     return 0

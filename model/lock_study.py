@@ -261,7 +261,7 @@ def study(case):
                               lock_shift=table.lock_shift, gains=tuple(gains))
     Loop.radius = ring_radii(design)
     accuracy.design_for = lambda _name, _beta: design
-    _case, _sps, values, _count, ignored = accuracy.measure((name, 0.0, esno_db, seed, offset))
+    _case, _sps, values, _count, locked = accuracy.measure((name, 0.0, esno_db, seed, offset))
     statistics = Loop.statistics[accuracy.WARMUP_RECORDS:accuracy.WARMUP_RECORDS + accuracy.RECORDS]
 
     means, cosines = [], []
@@ -273,10 +273,10 @@ def study(case):
     return {"constellation": name, "esno": esno_db, "gains": list(gains), "frac": frac,
             "extra_shift": extra_shift, "offset": offset, "seed": seed, "detector": Loop.detector,
             "power": Loop.power, "test": Loop.test, "threshold": Loop.threshold, "open_loop": Loop.open_loop,
-            "valid": len(values), "estimates": values, "record_estimate": ignored,
+            "valid": locked, "record_estimate": values,
             "record_statistic": [round(s, 2) for s, _sums in statistics],
             "record_sums": [sums for _s, sums in statistics],
-            "lock_ignored_db": round(sum(ignored) / len(ignored), 2),
+            "lock_ignored_db": round(sum(values) / len(values), 2),
             "record_mean": means, "record_cosine": cosines,
             "metric_high": [h for h, _l in extremes], "metric_low": [l for _h, l in extremes]}
 

@@ -1,6 +1,11 @@
 // Arzamas-ESNO top-level testbench
 module esno_tb;
 
+  // Folder of the case files, from where the simulator starts
+`ifndef CASES_DIR
+`define CASES_DIR "tests/cases"
+`endif
+
   // Fix the time precision here, because the half period of clk_smp (3.333 ns)
   // would otherwise be rounded to whatever precision the compile order or the
   // simulator's default gives this module.
@@ -92,6 +97,20 @@ module esno_tb;
   bit [MAX_REPEAT:0] next_state[];
   bit                candidate[];
 
+  // Report half states stated by the run, apart from the model's words:
+  // packet number, carrier and one of the states below
+  localparam int STATE_NONE = 0;
+  localparam int STATE_ESTIMATE = 1;
+  localparam int STATE_LOCKED = 2;
+  localparam int STATE_UNLOCKED = 3;
+
+  int          state_packet[$];
+  int          state_carrier[$];
+  int          state_kind[$];
+  int          states_checked = 0;
+  bit          states_ready = 0;
+  logic [63:0] packet_word [PACKET_WORDS];
+
   // Report stream monitor
   longint      hk_edge = 0;
   bit          hk_reset_seen = 0;
@@ -110,6 +129,11 @@ module esno_tb;
     finishing = 1;
     if (errors == 0 && test_name == "workload")
       report_throughput();
+    if (errors == 0 && states_checked != state_packet.size()) begin
+      errors++;
+      $display("[%0.1f ns] ERROR %0d of %0d stated report states were checked", $realtime, states_checked,
+               state_packet.size());
+    end
     $display("[%0.1f ns] %s: %0d packets received, %0d errors", $realtime, test_name,
              packets_received, errors);
     // End a failed run with $fatal, so that the exit status also reports it
@@ -305,9 +329,9 @@ module esno_tb;
   initial begin : smp_driver
     bit got_line;
     wait (settings_ready);
-    smp_file = $fopen({"tests/cases/", test_name, ".smp"}, "r");
+    smp_file = $fopen({`CASES_DIR, "/", test_name, ".smp"}, "r");
     if (smp_file == 0)
-      fatal($sformatf("cannot open tests/cases/%s.smp", test_name));
+      fatal($sformatf("cannot open %s/%s.smp", `CASES_DIR, test_name));
     read_smp_line(got_line);
     if (!got_line)
       fatal($sformatf("%s.smp holds no line", test_name));
@@ -359,9 +383,9 @@ module esno_tb;
   initial begin : hk_driver
     bit got_line;
     wait (settings_ready);
-    hk_file = $fopen({"tests/cases/", test_name, ".hk"}, "r");
+    hk_file = $fopen({`CASES_DIR, "/", test_name, ".hk"}, "r");
     if (hk_file == 0)
-      fatal($sformatf("cannot open tests/cases/%s.hk", test_name));
+      fatal($sformatf("cannot open %s/%s.hk", `CASES_DIR, test_name));
     apply_hk_line(got_line);
     if (!got_line)
       fatal($sformatf("%s.hk holds no line", test_name));
@@ -392,9 +416,9 @@ module esno_tb;
     int max_queue[$];
     logic [63:0] word_queue[$];
     wait (settings_ready);
-    file = $fopen({"tests/cases/", test_name, ".exp"}, "r");
+    file = $fopen({`CASES_DIR, "/", test_name, ".exp"}, "r");
     if (file == 0)
-      fatal($sformatf("cannot open tests/cases/%s.exp", test_name));
+      fatal($sformatf("cannot open %s/%s.exp", `CASES_DIR, test_name));
     forever begin
       code = $fscanf(file, " %s", token);
       if (code != 1)
@@ -438,6 +462,80 @@ module esno_tb;
     $display("[%0.1f ns] %s.exp holds %0d packet entries", $realtime, test_name, group_count);
     expected_ready = 1;
   end
+
+  // Read the stated report states
+  initial begin : read_states
+    int    file;
+    int    packet;
+    int    carrier;
+    string kind;
+    string line;
+    wait (settings_ready);
+    file = $fopen({`CASES_DIR, "/", test_name, ".state"}, "r");
+    if (file == 0)
+      fatal($sformatf("cannot open %s/%s.state", `CASES_DIR, test_name));
+    while ($fgets(line, file) != 0) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n")
+        continue;
+      if ($sscanf(line, "%d %d %s", packet, carrier, kind) != 3 || packet < 0 || carrier < 0
+          || carrier >= 2 * REPORT_WORDS)
+        fatal($sformatf("%s.state: bad line %s", test_name, line));
+      state_packet.push_back(packet);
+      state_carrier.push_back(carrier);
+      case (kind)
+        "none": state_kind.push_back(STATE_NONE);
+        "estimate": state_kind.push_back(STATE_ESTIMATE);
+        "locked": state_kind.push_back(STATE_LOCKED);
+        "unlocked": state_kind.push_back(STATE_UNLOCKED);
+        default: fatal($sformatf("%s.state: unknown state %s", test_name, kind));
+      endcase
+    end
+    $fclose(file);
+    $display("[%0.1f ns] %s.state holds %0d report states", $realtime, test_name, state_packet.size());
+    states_ready = 1;
+  end
+
+  // Check the stated report states of one packet. Bit 0 of a valid margin is
+  // the lock state, and "no estimate" reads 0x8000 in both fields.
+  task automatic check_states(input int packet);
+    int checked;
+    checked = 0;
+    for (int k = 0; k < state_packet.size(); k++) begin
+      logic [31:0] half;
+      logic [15:0] esno;
+      logic [15:0] margin;
+      bit          present;
+      bit          right;
+      if (state_packet[k] != packet)
+        continue;
+      half = packet_word[1 + state_carrier[k] / 2][32 * (state_carrier[k] % 2) +: 32];
+      esno = half[31:16];
+      margin = half[15:0];
+      present = (esno !== 16'h8000) && (margin !== 16'h8000);
+      case (state_kind[k])
+        STATE_NONE: right = (esno === 16'h8000) && (margin === 16'h8000);
+        STATE_ESTIMATE: right = present;
+        STATE_LOCKED: right = present && margin[0] === 1'b1;
+        default: right = present && margin[0] === 1'b0;
+      endcase
+      if (!right)
+        fail($sformatf("packet %0d carrier %0d: esno %04h margin %04h is not %s", packet, state_carrier[k],
+                       esno, margin, state_name(state_kind[k])));
+      states_checked++;
+      checked++;
+    end
+    if (checked > 0)
+      $display("[%0.1f ns] packet %0d: %0d report states checked", $realtime, packet, checked);
+  endtask
+
+  function automatic string state_name(input int kind);
+    case (kind)
+      STATE_NONE: return "no estimate";
+      STATE_ESTIMATE: return "an estimate";
+      STATE_LOCKED: return "an estimate with the lock bit set";
+      default: return "an estimate with the lock bit clear";
+    endcase
+  endfunction
 
   // Entry g has had at least its minimum count
   function automatic bit entry_complete(input int g);
@@ -554,6 +652,7 @@ module esno_tb;
                       expected_word[primary * PACKET_WORDS + word_index], word));
       return;
     end
+    packet_word[word_index] = word;
     word_index++;
     if (word_index == PACKET_WORDS) begin
       int matched;
@@ -565,6 +664,7 @@ module esno_tb;
       end
       $display("[%0.1f ns] packet %0d received, sequence %0d, equals entry %0d of %s.exp",
                $realtime, packets_received, sequence_number, matched, test_name);
+      check_states(packets_received);
       packets_received++;
       sequence_number++;
       in_packet = 0;
@@ -701,7 +801,7 @@ module esno_tb;
   initial begin : run_control
     real files_done_ns;
     real idle_ns;
-    wait (settings_ready && expected_ready);
+    wait (settings_ready && expected_ready && states_ready);
     wait (smp_done && hk_done);
     files_done_ns = $realtime;
     $display("[%0.1f ns] stimulus done, %0d packets received, waiting for the rest", $realtime,

@@ -20,7 +20,7 @@ VECTOR_DIGESTS = {
     "carrier_loop": "03b7d319ceac9ba3",
     "cordic": "c3c46ff276fa779a",
     "derotator": "7af97c9b8b5f0ebe",
-    "estimator": "699443a412f0bc02",
+    "estimator": "78b960c8b8388819",
     "farrow": "ca3f32bc5f4bc376",
     "gardner": "fdfe12f46b1cf06e",
     "moments": "6981500fd23ca56e",
@@ -114,13 +114,27 @@ class Arithmetic(unittest.TestCase):
                 esno, margin = model.estimate(m2, m4, m6, 16, False, 256, entry.weight_a,
                                               entry.weight_b, entry.offset_c)
                 self.assertLess(abs(model.swrap(esno, 16) / 256 - esno_db), 0.1, (design.name, esno_db))
-                self.assertEqual(model.swrap(margin, 16), model.swrap(esno, 16) - 256)
+                self.assertEqual(model.swrap(margin, 16), 2 * ((model.swrap(esno, 16) - 255) >> 1) + 1)
 
     def test_no_estimate(self):
         no = (model.NO_ESTIMATE, model.NO_ESTIMATE)
         self.assertEqual(model.estimate(0, 5, 5, 4, False, 0, 8192, 0, 0), no)
-        self.assertEqual(model.estimate(1 << 30, 1 << 30, 1 << 30, 10, True, 0, 8192, 0, 0), no)
+        self.assertEqual(model.estimate(0, 5, 5, 4, True, 0, 8192, 0, 0), no)
         self.assertEqual(model.estimate(1 << 20, (1 << 48) - 1, 0, 4, False, 0, 8192, 0, 0), no)
+        self.assertEqual(model.estimate(1 << 30, 1 << 30, 1 << 30, 10, False, 0, 8192, 0, 16000), no)
+
+    def test_lock_bit(self):
+        high = (677614241045, 158250824100654, 321824740343217, 16)
+        low = (677614241045, 197813530125818, 321824740343217, 16)
+        esno, margin = model.estimate(*high, False, 0, 8192, 0, 0)
+        self.assertEqual(model.estimate(*high, True, 0, 8192, 0, 0), (esno, margin & 0xFFFE))
+        self.assertTrue(model.locked(margin))
+        self.assertFalse(model.locked(margin & 0xFFFE))
+        self.assertFalse(model.locked(model.NO_ESTIMATE))
+        self.assertEqual(model.estimate(*low, False, 0, 8192, 0, 0), (0xFE00, 0xFE01))
+        for unlocked in (False, True):
+            self.assertEqual(model.estimate(*low, unlocked, 32767, 8192, 0, 0)[1], 0x8002 | (not unlocked))
+            self.assertEqual(model.estimate(*high, unlocked, -32768, 8192, 0, 0)[1], 0x7FFE | (not unlocked))
 
 
 class Vectors(unittest.TestCase):
@@ -219,7 +233,7 @@ class Cases(unittest.TestCase):
         with tempfile.TemporaryDirectory() as scratch:
             gen_cases.main(["--out", scratch])
             for name in names:
-                for suffix in (".smp", ".hk", ".exp"):
+                for suffix in (".smp", ".hk", ".exp", ".state"):
                     path = os.path.join(directory, name + suffix)
                     self.assertTrue(os.path.exists(path), path)
                     self.assertTrue(filecmp.cmp(path, os.path.join(scratch, name + suffix), shallow=False),

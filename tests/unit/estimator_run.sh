@@ -31,10 +31,20 @@ if [ "$fields" != "m2 m4 m6 log2_len unlocked required weight_a weight_b offset_
   exit 1
 fi
 
-# Generate the vectors, and a copy with one expected value wrong
+# Generate the vectors, a copy with one expected value wrong, and one with
+# the lock bit of a valid margin inverted
 echo "estimator_run: $count vectors, seed $seed"
 python3 "$root/model/esno_model.py" vectors estimator --count "$count" --seed "$seed" > "$build/vectors.txt"
 awk 'NR == 100 { $10 = ($10 == "0000") ? "0001" : "0000" } { print }' "$build/vectors.txt" > "$build/wrong.txt"
+awk 'BEGIN { digits = "0123456789abcdef" }
+     !done && NR >= 100 && $11 != "8000" {
+       last = substr($11, 4, 1)
+       value = index(digits, last) - 1
+       flipped = (value % 2 == 0) ? value + 1 : value - 1
+       $11 = substr($11, 1, 3) substr(digits, flipped + 1, 1)
+       done = 1
+     }
+     { print }' "$build/vectors.txt" > "$build/wrong_lock.txt"
 
 # Build and run in Verilator
 echo "estimator_run: building with Verilator"
@@ -50,6 +60,12 @@ if "$build/verilator/Vestimator_tb" +vectors="$build/wrong.txt" > "$build/wrong.
   exit 1
 fi
 grep "failed" "$build/wrong.log"
+echo "estimator_run: running with one lock bit inverted"
+if "$build/verilator/Vestimator_tb" +vectors="$build/wrong_lock.txt" > "$build/wrong_lock.log" 2>&1; then
+  echo "estimator_run: the bench passed a wrong lock bit"
+  exit 1
+fi
+grep "failed" "$build/wrong_lock.log"
 
 # Run in the project simulator when the tools set it up
 if [ -n "${SIMULATOR_COMMAND:-}" ]; then

@@ -96,6 +96,12 @@ module estimator_tb;
   int          errors;
   int          passed;
 
+  // Margin encodings seen: lock bit set and clear, and each clamp
+  int          seen_locked;
+  int          seen_unlocked;
+  int          seen_low_clamp;
+  int          seen_high_clamp;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       rec[lane] = '0;
@@ -164,6 +170,16 @@ module estimator_tb;
           errors++;
         end else begin
           passed++;
+          if (result.margin !== 16'h8000) begin
+            if (result.margin[0])
+              seen_locked++;
+            else
+              seen_unlocked++;
+            if (result.margin[15:1] == 15'h4001)
+              seen_low_clamp++;
+            if (result.margin[15:1] == 15'h3FFF)
+              seen_high_clamp++;
+          end
         end
       end
     end
@@ -198,6 +214,10 @@ module estimator_tb;
     grants = 0;
     errors = 0;
     passed = 0;
+    seen_locked = 0;
+    seen_unlocked = 0;
+    seen_low_clamp = 0;
+    seen_high_clamp = 0;
     granted_last = 1'b0;
     load_percent = 20;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -213,6 +233,12 @@ module estimator_tb;
     repeat (40) @(posedge clk);
     if (expected.size() != 0) begin
       $error("estimator_tb: %0d results missing", expected.size());
+      errors++;
+    end
+    $display("estimator_tb: margins with the lock bit set %0d, clear %0d, clamped low %0d, high %0d",
+             seen_locked, seen_unlocked, seen_low_clamp, seen_high_clamp);
+    if (seen_locked == 0 || seen_unlocked == 0 || seen_low_clamp == 0 || seen_high_clamp == 0) begin
+      $error("estimator_tb: the vectors miss a margin encoding");
       errors++;
     end
     $display("estimator_tb: %0d passed, %0d failed", passed, errors);
