@@ -305,3 +305,6 @@ doc/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
 		openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 
 picture: doc/layout.png
+
+# Functional ECO on the routed database (eco/README.rst)
+include eco/eco.mk

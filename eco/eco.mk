@@ -1,5 +1,5 @@
-# Release 1.1: the functional ECO on the routed database of release 1.0
-# Release 1.0's sources stay as they are. The patches in eco/ apply, in the order of their names,
+# Functional ECO on the routed database of the current release
+# The sources stay as they are. The patches in eco/ apply, in the order of their names,
 # to a copy of rtl/, model/, tb/, tests/, scripts/ and design.json under $(ECO_SRC), and every ECO
 # step reads that copy.
 ECO_BUILD ?= build/eco
@@ -38,8 +38,8 @@ include eco/layout.mk
 # Chain lengths after the edit, which the edit session reports
 $(ECO_BUILD_DIR)/scan_chains.log: $(ECO_BUILD_DIR)/edited.v
 
-# Port timing of the committed 1.1 views against the ECO's flat sign-off
-# The loop is release 1.0's view-timing with the ECO's views, committed copies and sign-off folder.
+# Port timing of the ECO's committed views against its flat sign-off
+# The loop is view-timing with the ECO's views, committed copies and sign-off folder.
 ECO_VIEW_TIMING := $(ECO_BUILD_DIR)/view_timing
 
 .PHONY: eco-view-timing eco-signoff eco-ci-gate eco-equivalence-final eco-scan-check-final
@@ -64,7 +64,7 @@ eco-view-timing: $(ECO_VIEWS)/esno_slow_clocks.tcl $(ECO_VIEWS)/esno_fast_clocks
 	cat $(ECO_VIEW_TIMING)/ports.txt; \
 	test $$failed -eq 0
 
-# Whole sign-off of release 1.1, then its own checks
+# Whole sign-off of the ECO, then its own checks
 # The bench, power and IR checks read the copy's regenerated cases.
 ECO_SIGNOFF_CONFIG := signoff/esno_eco.toml
 
@@ -85,11 +85,11 @@ eco-scan-check-final: $(ECO_BUILD_DIR)/final.v $(ECO_BUILD_DIR)/scan_chains.log
 eco-ci-gate: $(ECO_CASES_STAMP)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/esno_eco-ci
 
-# Steps that CI adds for release 1.1, after release 1.0's layout
+# Steps that CI adds for an ECO, after the base layout
 ECO_CI_STEPS := eco-ci-gate eco-unit eco-gds eco-check-route eco-frozen-check eco-equivalence-final \
 	eco-scan-check-final eco-views
 
-# Layout picture of release 1.1 for the README, from the ECO's final DEF
+# Layout picture of the ECO for the README, from the ECO's final DEF
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< PICTURE=$(abspath doc/layout.png) PICTURE_RESOLUTION=2.5 \

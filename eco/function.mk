@@ -1,4 +1,4 @@
-# Release 1.1 function: test cases, unit tests, accuracy and the testbench on the patched copy
+# ECO function: test cases, unit tests, accuracy and the testbench on the patched copy
 
 .PHONY: eco-cases eco-unit eco-accuracy eco-bench-sim eco-gate
 
@@ -16,12 +16,10 @@ eco-unit: $(ECO_CASES_STAMP)
 	cd $(ECO_SRC) && BUILD=$(ECO_BUILD_DIR)/unit/estimator sh tests/unit/estimator_run.sh
 	cd $(ECO_SRC) && python3 -m unittest tests/model/test_model.py
 
-# Accuracy page of release 1.1 against the patched model
-# A row that misses its target passes only where the pending row accuracy-1.1 names it.
+# Accuracy page of the patched model
+# A row that misses its target passes only where the pending row accuracy names it.
 eco-accuracy: $(ECO_SRC)/.applied
-	python3 $(ECO_SRC)/model/accuracy.py --check --jobs $(THREADS) --out doc/accuracy-1.1.rst --pending signoff/pending
-
-accuracy: eco-accuracy
+	python3 $(ECO_SRC)/model/accuracy.py --check --jobs $(THREADS) --out doc/accuracy-eco.rst --pending signoff/pending
 
 # Testbench, coverage and mutants of the patched copy in the sign-off command
 eco-gate: $(ECO_CASES_STAMP)

@@ -1,5 +1,5 @@
-# Release 1.1 layout: the ECO session on the routed release 1.0 database
-# The session reads release 1.0's final database, applies the netlist edits, places the new cells,
+# ECO layout: the session on the routed database of the current release
+# The session reads the base release's final database, applies the netlist edits, places the new cells,
 # reroutes the touched nets, repairs their antennas and fills the rows. The flow's final stage then
 # writes the DEF, netlist, SPEF and GDS in a work folder of its own.
 include tools/eco_layout.mk
@@ -67,8 +67,8 @@ $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.odb $(ECO_BUILD_DIR)/final.v $
 
 eco-gds: $(ECO_BUILD_DIR)/final.gds
 
-# Hand-off views of release 1.1
-# They follow release 1.0's rules: one session a corner for the timing model, the corner's wire
+# Hand-off views of the ECO
+# They follow the base release's rules: one session a corner for the timing model, the corner's wire
 # capacitance on the final SPEF, and each mode's constraints written back against the final layout.
 ECO_VIEWS := $(ECO_BUILD_DIR)/views
 
@@ -98,15 +98,15 @@ eco-views: $(ECO_VIEW_FILES)
 	test "$$(awk '/^  OBS/ { blocked = 1 } blocked && $$1 == "LAYER" { print $$2 }' $(ECO_VIEWS)/esno.lef | xargs)" = "$(BLOCKED_LAYERS)"
 	! grep -n "TopMetal2" $(ECO_VIEWS)/esno.lef
 
-# Copy the LEF and Liberty views into views/1.1 for a commit
-ECO_COMMITTED_VIEWS ?= views/1.1
+# Copy the LEF and Liberty views into views/eco for a commit
+ECO_COMMITTED_VIEWS ?= views/eco
 
 eco-views-commit: eco-views
 	mkdir -p $(ECO_COMMITTED_VIEWS)
 	cp $(ECO_VIEWS)/esno.lef $(ECO_VIEWS)/esno_slow.lib $(ECO_VIEWS)/esno_fast.lib $(ECO_COMMITTED_VIEWS)/
 
 # Routed ECO design against the CI rules
-# The route check of release 1.0 runs on the ECO database, with negative slack allowed only where
+# The base release's route check runs on the ECO database, with negative slack allowed only where
 # signoff/pending lists it under the ECO's own name.
 eco-check-route: $(ECO_BUILD_DIR)/routed.odb flow/check_route.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_SLOW_LIB=$(word 1,$(SRAM_LIBS)) SRAM_FAST_LIB=$(word 2,$(SRAM_LIBS)) \
@@ -115,7 +115,7 @@ eco-check-route: $(ECO_BUILD_DIR)/routed.odb flow/check_route.tcl
 		$(ROUTE_CHECK_COMMAND) 2>&1 | tee $(ECO_BUILD_DIR)/check_route.log
 
 # Feed points of the ECO's IR-drop run against its DEF
-# The ECO changes no strap, so the list must equal release 1.0's.
+# The ECO changes no strap, so the list must equal the base release's.
 eco-feed-points: $(ECO_BUILD_DIR)/final.def scripts/feed_points.py
 	python3 scripts/feed_points.py --def $< --config signoff/esno_eco.toml --check
 

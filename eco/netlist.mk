@@ -1,7 +1,7 @@
 # Netlist side of the ECO
 
 # Resynthesis of the patched copy
-# The script, constraints, libraries and settings are release 1.0's, and the files keep its order with
+# The script, constraints, libraries and settings are the base release's, and the files keep its order with
 # the package first, so that only the patch separates the two netlists.
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
@@ -10,7 +10,7 @@ $(ECO_BUILD_DIR)/stamps/synth.hash: $(ECO_SRC)/.applied $(SRAM_LIBS) FORCE
 
 $(ECO_BUILD_DIR)/synth.v: $(ECO_BUILD_DIR)/stamps/synth.hash
 	test "$$(ls $(ECO_SRC)/rtl/*.sv | sort | xargs)" = "$$(printf '%s\n' $(ECO_RTL_FILES) | sort | xargs)" \
-		|| { echo "ECO synthesis: the patched copy holds other RTL files than release 1.0"; exit 1; }
+		|| { echo "ECO synthesis: the patched copy holds other RTL files than the base release"; exit 1; }
 	@echo "ECO synthesis: $(words $(ECO_RTL_FILES)) files"
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LIB=$(word 1,$(SRAM_LIBS)) THREADS=$(THREADS) RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(FUNC_SDC) \
 		SYNTH_NETLIST=$@.tmp $(SYNTH_COMMAND) > $(ECO_BUILD_DIR)/synth.log 2>&1 || { tail -20 $(ECO_BUILD_DIR)/synth.log; exit 1; }
@@ -42,7 +42,7 @@ $(ECO_BUILD_DIR)/edits.tcl: $(ECO_BUILD_DIR)/synth.v $(BUILD_DIR)/final.v $(ECO_
 
 # Edited netlist of the routed database
 # The session's scan chain report gives the chain lengths after the edit, in the stitching log's form.
-# Each length must be release 1.0's stitched length plus the flops that the edit added to that chain
+# Each length must be the base release's stitched length plus the flops that the edit added to that chain
 # or took from it.
 $(ECO_BUILD_DIR)/edited.v: $(BUILD_DIR)/final.odb $(ECO_BUILD_DIR)/edits.tcl flow/eco_edit.tcl flow/eco_netlist.tcl
 	LAYOUT_DB=$(BUILD_DIR)/final.odb ECO_EDITS=$(ECO_BUILD_DIR)/edits.tcl ECO_NETLIST=$@.tmp \
@@ -52,7 +52,7 @@ $(ECO_BUILD_DIR)/edited.v: $(BUILD_DIR)/final.odb $(ECO_BUILD_DIR)/edits.tcl flo
 	grep -E '^Scan chain +[0-9]+: +[0-9]+ flops' $(STITCH_LOG) | tail -n 16 | cat - $(ECO_BUILD_DIR)/scan_chains.log \
 		| awk '{ chain = $$3 + 0; change = ($$NF ~ /^\([+-][0-9]+\)$$/) ? substr($$NF, 2) + 0 : 0 } \
 			NR <= 16 { before[chain] = $$4; next } \
-			{ seen++; if (before[chain] + change != $$4) { print "ECO scan chain " chain ": " $$4 " flops, release 1.0 stitched " before[chain] " and the edit changed " change; bad = 1 } } \
+			{ seen++; if (before[chain] + change != $$4) { print "ECO scan chain " chain ": " $$4 " flops, the base release stitched " before[chain] " and the edit changed " change; bad = 1 } } \
 			END { if (seen != 16 || bad) exit 1 }'
 	mv $@.tmp $@
 

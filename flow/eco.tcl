@@ -1,11 +1,11 @@
-# Release 1.1 layout ECO
+# Layout ECO
 set platform $::env(PLATFORM_DIR)
 set started [clock seconds]
 proc step {text} {
     puts [format "ECO %4d s: %s" [expr {[clock seconds] - $::started}] $text]
 }
 
-# Read both corners and the routed release 1.0 layout
+# Read both corners and the routed base layout
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $::env(SRAM_SLOW_LIB)
@@ -224,7 +224,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_placing_again
 foreach object $held { $object setDoNotTouch 0 }
 
 # Collect the new cells again
-# The repair adds buffers and may take out new cells, so every cell that release 1.0 lacks counts.
+# The repair adds buffers and may take out new cells, so every cell that the base layout lacks counts.
 set new_insts {}
 set new_names [dict create]
 foreach inst [$block getInsts] {
@@ -271,7 +271,7 @@ step "detailed routing done"
 
 # Repair antennas on the rerouted nets with a margin
 # The gates of a rerouted net are kept ANTENNA_MARGIN percent under the ratio limit, because the
-# strict deck read release 1.0 at 199.3 of 200, and new wires should add nothing near the limit.
+# strict deck read release 1.0 and 1.1 at 199.3 of 200, and new wires should add nothing near the limit.
 # Every other net is held by dont_touch meanwhile, so that the margin does not reach wires that the
 # ECO left alone.
 set held {}

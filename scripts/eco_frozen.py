@@ -62,7 +62,7 @@ def block(added, removed, registers):
             if entry is None or entry[0] != kind:
                 sys.exit(f"eco_frozen: {name} is not listed as {kind} in the register list")
             lines.append(f'    "{shown(name)}",  # {entry[1]}')
-    lines.append("    # Gates of release 1.0 left driving nothing once the old logic was replaced, swept by the edit")
+    lines.append("    # Gates of the base release left driving nothing once the old logic was replaced, swept by the edit")
     for name, master in swept:
         lines.append(f'    "{shown(name)}",  # {master}')
     lines.append("]")
