@@ -1,4 +1,4 @@
-# Testbench runs of release 1.1 in Poppy
+# Testbench runs of an ECO in Poppy
 
 .PHONY: eco-bench-sim
 

@@ -91,7 +91,7 @@ eco-equivalence-resynth: $(ECO_EQ_DIR)/resynth.yaml $(ECO_EQ_DIR)/in/edited.v $(
 eco-equivalence: eco-equivalence-rtl eco-equivalence-resynth
 
 # Scan shift through every chain of the ECO netlist
-# The chain lengths are those of release 1.0's stitching with the edit's changes, as the edit
+# The chain lengths are those of the base release's stitching with the edit's changes, as the edit
 # session reports them.
 .PHONY: eco-scan-check eco-xcheck
 
@@ -100,7 +100,7 @@ eco-scan-check: $(ECO_CHECK_NETLIST) $(ECO_BUILD_DIR)/scan_chains.log
 		SIMULATOR_COMMAND="$(GATE_SIMULATOR)" tests/scan/run.sh
 
 # Run the patched RTL and the resynthesized netlist from unknown state through both resets
-# As in release 1.0, the netlist is the one before scan stitching. On a stitched netlist the scan outputs
+# As in the base release, the netlist is the one before scan stitching. On a stitched netlist the scan outputs
 # follow the last flop of each chain, which no reset sets, and read unknown in functional mode.
 ECO_XCHECK_NETLIST ?= $(ECO_BUILD_DIR)/synth.v
 
