@@ -23,6 +23,9 @@ POINTS = {
 COMPRESSIONS = {"16apsk": (0.05, 0.10), "32apsk": (0.025, 0.05)}
 COMPRESSED_POINTS = {"16apsk": (9.0, 12.0, 13.0, 14.0, 16.0, 18.0, 20.0, 22.0, 24.0),
                      "32apsk": (12.0, 15.0, 16.0, 18.0, 20.0, 22.0, 24.0, 26.0)}
+# Rows at each end of the pull-in range
+EDGE_POINT = 20.0
+EDGE_RATES = (2.02, 2.08)
 UNLOCKED_OFFSET = 0.02
 UNLOCKED_POINTS = {"qpsk": (4.0, 20.0), "8psk": (11.0, 20.0), "16apsk": (14.0, 20.0), "32apsk": (16.0, 20.0)}
 # rms of signal and noise together, as an AGC ahead of the block holds it
@@ -50,7 +53,7 @@ def design_for(name, beta):
 
 
 def measure(case):
-    name, beta, esno_db, seed, offset = case
+    name, beta, esno_db, seed, offset, rate = case
     design = design_for(name, beta)
     label = "accuracy-%s-%g-%g" % (name, beta, esno_db)
     if offset is not None:
@@ -59,6 +62,8 @@ def measure(case):
     rng = random.Random(label)
     cycle = gen_cases.start(stimulus, [design])
     sps = rng.uniform(*SPS_RANGE)
+    if rate is not None:
+        sps = rate
     amplitude = AMPLITUDES[name] / math.sqrt(1 + 10 ** (-esno_db / 10))
     stimulus.words_at(cycle, 0, stimulus.carrier(0, 1, design, esno=esno_db, amplitude=amplitude,
                                                  log2_len=LOG2_LEN, beta=beta, sps=sps, delay=rng.random(),
@@ -125,7 +130,8 @@ def table(header, rows):
 def document(measurements, exact):
     rows = []
     unlocked_rows = []
-    for (name, beta, esno_db, _seed, offset), sps, values, count, locked in measurements:
+    edge_rows = []
+    for (name, beta, esno_db, _seed, offset, rate), sps, values, count, locked in measurements:
         design = gen_cases.TABLE[name]
         if values:
             mean = sum(values) / len(values)
@@ -136,11 +142,17 @@ def document(measurements, exact):
         label = name.upper() if beta == 0 else "%s, beta %.3f" % (name.upper(), beta)
         row = (label, ratios(design, beta) or "-", "%.3f" % sps, "%.1f" % esno_db) + numbers \
             + ("%d of %d" % (len(values), count), "%d of %d" % (locked, count))
-        (rows if offset is None else unlocked_rows).append(row)
+        if offset is not None:
+            unlocked_rows.append(row)
+        elif rate is not None:
+            edge_rows.append(row)
+        else:
+            rows.append(row)
     header = ("constellation", "ring ratios", "samples/symbol", "true Es/No (dB)", "mean (dB)",
               "deviation (dB)", "valid", "lock bit set")
     accuracy = table(header, rows)
     unlocked = table(header, unlocked_rows)
+    edges = table(header, edge_rows)
     exact_rows = []
     for (name, esno_db), errors in exact:
         mean = sum(errors) / len(errors)
@@ -150,7 +162,8 @@ def document(measurements, exact):
     arithmetic = table(("constellation", "Es/No (dB)", "mean (dB)", "rms (dB)", "largest (dB)"), exact_rows)
     return TEXT % {"length": "{:,}".format(1 << LOG2_LEN), "records": RECORDS,
                    "low": SPS_RANGE[0], "high": SPS_RANGE[1], "cases": EXACT_CASES,
-                   "table": accuracy, "unlocked": unlocked, "offset": UNLOCKED_OFFSET,
+                   "table": accuracy, "unlocked": unlocked, "offset": UNLOCKED_OFFSET, "edges": edges,
+                   "edge_point": EDGE_POINT, "edge_low": EDGE_RATES[0], "edge_high": EDGE_RATES[1],
                    "arithmetic": arithmetic}
 
 
@@ -183,6 +196,16 @@ You can regenerate this page with ``python3 model/accuracy.py``. It takes
 a few minutes.
 
 %(table)s
+
+Ends of the pull-in range
+-------------------------
+
+These rows hold every constellation and compression of the page at
+%(edge_point).0f dB and at %(edge_low).2f and %(edge_high).2f samples per symbol, the ends of the timing
+loop's pull-in range. They count toward the operating range like the rows
+above.
+
+%(edges)s
 
 Unlocked carriers
 -----------------
@@ -246,8 +269,10 @@ def target_misses(measurements):
     """Rows of the operating range that miss the target, and unlocked rows that miss theirs."""
     misses = []
     faults = []
-    for (name, beta, esno_db, _seed, offset), _sps, values, count, locked in measurements:
+    for (name, beta, esno_db, _seed, offset, rate), _sps, values, count, locked in measurements:
         label = "%s beta %.3f at %.1f dB" % (name, beta, esno_db)
+        if rate is not None:
+            label += ", %.2f samples per symbol" % rate
         mean = sum(values) / len(values) if values else None
         if offset is not None:
             label += ", %g turn per symbol off" % offset
@@ -320,7 +345,7 @@ def sweep_cases():
                 seed = 100 + POINTS[name].index(esno_db)
             else:
                 seed = 400 + k
-            cases.append((name, 0.0, esno_db, seed, None))
+            cases.append((name, 0.0, esno_db, seed, None, None))
     return cases
 
 
@@ -384,13 +409,17 @@ def main(argv=None):
     cases = []
     for name, points in POINTS.items():
         for k, esno_db in enumerate(points):
-            cases.append((name, 0.0, esno_db, 100 + k, None))
+            cases.append((name, 0.0, esno_db, 100 + k, None, None))
         for beta in COMPRESSIONS.get(name, ()):
             for k, esno_db in enumerate(COMPRESSED_POINTS[name]):
-                cases.append((name, beta, esno_db, 200 + k, None))
+                cases.append((name, beta, esno_db, 200 + k, None, None))
     for name, points in UNLOCKED_POINTS.items():
         for k, esno_db in enumerate(points):
-            cases.append((name, 0.0, esno_db, 300 + k, UNLOCKED_OFFSET))
+            cases.append((name, 0.0, esno_db, 300 + k, UNLOCKED_OFFSET, None))
+    for name in POINTS:
+        for beta in (0.0,) + COMPRESSIONS.get(name, ()):
+            for k, rate in enumerate(EDGE_RATES):
+                cases.append((name, beta, EDGE_POINT, 500 + k, None, rate))
     measurements = []
     with multiprocessing.Pool(args.jobs) as pool:
         for case, sps, values, count, locked in pool.imap(measure, cases):
