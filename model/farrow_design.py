@@ -320,6 +320,18 @@ def round_constants(exact):
     return best
 
 
+def band_form(signal):
+    band = [(rate, weight / (RATE_RANGE[1] - RATE_RANGE[0]))
+            for rate, weight in simpson(RATE_RANGE[0], RATE_RANGE[1], RATE_INTERVALS)]
+    return ErrorForm(signal, band)
+
+
+def fit(signal, form=None):
+    """Constants u, v, w, z of the symmetric form with y(0) = b, fitted over the band of rates."""
+    base, directions = structured_directions()
+    return (form or band_form(signal)).fit(base, directions)
+
+
 # Fixed-point interpolators
 
 def lagrange_fixed(a, b, c, d, mu):
@@ -391,9 +403,7 @@ def main(argv=None):
     print("farrow_design: spectrum of the raised-cosine pulse (roll-off %.2f, %d symbols each side)"
           % (gen_cases.ROLLOFF, gen_cases.PULSE_SPAN), flush=True)
     signal = Signal()
-    band = [(rate, weight / (RATE_RANGE[1] - RATE_RANGE[0]))
-            for rate, weight in simpson(RATE_RANGE[0], RATE_RANGE[1], RATE_INTERVALS)]
-    fit_form = ErrorForm(signal, band)
+    fit_form = band_form(signal)
     rate_forms = {rate: ErrorForm(signal, [(rate, 1.0)]) for rate in RATES}
     print("farrow_design: error forms over %.2f to %.2f samples per symbol" % RATE_RANGE, flush=True)
 
@@ -406,7 +416,7 @@ def main(argv=None):
     print("    largest difference from its time reverse %.2e, mu^0 column %s"
           % (max(abs(x - y) for x, y in zip(free, mirror)), " ".join("%+.4f" % free[4 * k] for k in range(4))))
     base, directions = structured_directions()
-    exact = fit_form.fit(base, directions)
+    exact = fit(signal, fit_form)
     fitted = structured(*exact)
     print("farrow_design: symmetric fit with y(0) = b, %.2f dB" % decibels(fit_form.error(fitted)))
     print("    u = %.7f  v = %.7f  w = %.7f  z = %.7f" % tuple(exact))
