@@ -89,9 +89,13 @@ ATAN = [round(2 ** 16 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(12)
 LOG = [round(2 ** 18 * math.log2(1 + j / 256)) for j in range(257)]
 EXP = [round(2 ** 20 * 2 ** (j / 256)) for j in range(257)]
 
-K3 = 5461
-K6 = 2731
-
+# Farrow constants, from model/farrow_design.py: least-squares fit over the
+# raised-cosine spectrum at 2.02 to 2.08 samples per symbol, at scale 2**15
+FARROW_U = 7313     # h on d - a
+FARROW_V = 21032    # h on b - c, 2629 * 8
+FARROW_X = 10983    # g on a + d - b - c
+FARROW_Y = 720      # g on a + d, 45 * 16
+FARROW_WIDTHS = {"c3": 13, "c2": 14, "c1": 14, "v3": 14, "v2": 14, "y": 14}
 
 # Timing stage
 
@@ -101,14 +105,21 @@ def nco(eta, step):
     return strobe, mu, wrap(eta - step, 16)
 
 
-def farrow(a, b, c, d, mu):
+def farrow_terms(a, b, c, d, mu):
+    h = FARROW_U * (d - a) + FARROW_V * (b - c)
+    g = FARROW_X * (a + d - b - c) + FARROW_Y * (a + d)
+    c3 = rhu(h, 15)
+    c2 = rhu(2 * g - 3 * h, 16)
+    c1 = rhu(h - 2 * g - 65536 * (b - c), 16)
     c0 = b
-    c1 = rhu(-K3 * a - 8192 * b + 16384 * c - K6 * d, 14)
-    c2 = rhu(8192 * a - 16384 * b + 8192 * c, 14)
-    c3 = rhu(-K6 * a + 8192 * b - 8192 * c + K6 * d, 14)
     v3 = rhu(c3 * mu, 12) + c2
     v2 = rhu(v3 * mu, 12) + c1
-    return sat(rhu(v2 * mu, 12) + c0, 14)
+    y = rhu(v2 * mu, 12) + c0
+    return {"c3": c3, "c2": c2, "c1": c1, "v3": v3, "v2": v2, "y": y}
+
+
+def farrow(a, b, c, d, mu):
+    return sat(farrow_terms(a, b, c, d, mu)["y"], 14)
 
 
 def gardner(prev_on_i, prev_on_q, prev_mid_i, prev_mid_q, y_i, y_q):

@@ -1,8 +1,10 @@
 # Reference model self-tests
 import filecmp
 import hashlib
+import itertools
 import math
 import os
+import random
 import sys
 import tempfile
 import unittest
@@ -12,6 +14,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import esno_model as model  # noqa: E402
+import farrow_design  # noqa: E402
 import gen_cases  # noqa: E402
 
 # Digests of `esno_model.py vectors STAGE --count 300 --seed 1`. A change here
@@ -21,7 +24,7 @@ VECTOR_DIGESTS = {
     "cordic": "c3c46ff276fa779a",
     "derotator": "7af97c9b8b5f0ebe",
     "estimator": "78b960c8b8388819",
-    "farrow": "ca3f32bc5f4bc376",
+    "farrow": "b84c918b653f8743",
     "gardner": "fdfe12f46b1cf06e",
     "moments": "6981500fd23ca56e",
     "nco": "764ebc65f08b4cad",
@@ -35,6 +38,21 @@ def vector_mismatches():
         if hashlib.sha256(text.encode()).hexdigest()[:16] != digest:
             mismatches.append(stage)
     return mismatches
+
+
+def farrow_overflows(widths):
+    """Sums of the interpolator that leave their width, over every full-scale window and every mu.
+
+    For a fixed mu each sum is linear in the window, up to its rounding, so its extremes lie at the sign
+    patterns of -2048 and 2047. v2 and y are quadratic and cubic in mu, so their extremes can lie inside
+    the range of mu, and every mu is taken, 0 and 4095 included."""
+    overflows = []
+    for window in itertools.product((-2048, 2047), repeat=4):
+        for mu in range(4096):
+            for name, value in model.farrow_terms(*window, mu).items():
+                if not -(1 << (widths[name] - 1)) <= value < 1 << (widths[name] - 1):
+                    overflows.append((name, window, mu, value))
+    return overflows
 
 
 def truncate(v, k):
@@ -75,12 +93,34 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual((model.LOG[0], model.LOG[255], model.LOG[256]), (0, 261405, 1 << 18))
         self.assertEqual((model.EXP[0], model.EXP[255], model.EXP[256]), (1 << 20, 2091481, 1 << 21))
 
-    def test_farrow_on_a_ramp(self):
-        for mu in range(0, 4096, 97):
-            for slope in (-700, -3, 1, 250, 682):
-                a, b, c, d = (slope * k for k in (-1, 0, 1, 2))
-                self.assertLessEqual(abs(model.farrow(a, b, c, d, mu) - slope * mu / 4096), 1.0)
+    def test_farrow_against_its_matrix(self):
+        u, v = model.FARROW_U / 2 ** 15, model.FARROW_V / 2 ** 15
+        w = (model.FARROW_X + model.FARROW_Y) / 2 ** 15
+        z = -model.FARROW_X / 2 ** 15
+        exact = farrow_design.matrix_interpolator(farrow_design.structured(u, v, w, z))
+        rng = random.Random(5)
+        for _ in range(3000):
+            window = [rng.randint(-2048, 2047) for _ in range(4)]
+            mu = rng.choice((0, 4095, rng.randrange(4096)))
+            self.assertLessEqual(abs(model.farrow(*window, mu) - exact(*window, mu)), 3.0, (window, mu))
         self.assertEqual(model.farrow(-2048, 2047, -2048, 2047, 0), 2047)
+        self.assertEqual(model.farrow(2047, -2048, 2047, -2048, 0), -2048)
+
+    def test_farrow_widths_at_full_scale(self):
+        self.assertEqual(farrow_overflows(model.FARROW_WIDTHS), [])
+
+    def test_farrow_width_check_fails_on_a_narrow_sum(self):
+        narrow = dict(model.FARROW_WIDTHS, c2=13)
+        self.assertIn("c2", {name for name, _window, _mu, _value in farrow_overflows(narrow)})
+
+    def test_farrow_constants_come_from_the_design(self):
+        fitted = farrow_design.fit(farrow_design.Signal())
+        _key, h, g, _rounded, bounds = farrow_design.round_constants(fitted)
+        self.assertEqual(h["form"], "u (d - a) + v (b - c)")
+        self.assertEqual(g["form"], "x (a + d - b - c) + y (a + d)")
+        constants = [integer * 2 ** (15 - length) for length, integer in h["constants"] + g["constants"]]
+        self.assertEqual(constants, [model.FARROW_U, model.FARROW_V, model.FARROW_X, model.FARROW_Y])
+        self.assertLessEqual(max(bounds), farrow_design.BUDGET)
 
     def test_cordic_against_float(self):
         for k in range(360):
