@@ -22,7 +22,6 @@
     "rtl/moment_stage.sv",
     "rtl/record_queue.sv",
     "rtl/sram_256x64.sv",
-    "rtl/farrow_k3_chain.sv",
     "rtl/farrow_coefficients.sv",
     "rtl/farrow_horner_step.sv",
     "rtl/farrow_interpolator.sv",

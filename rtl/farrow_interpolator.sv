@@ -17,20 +17,20 @@ module farrow_interpolator (
   logic        [11:0] mu_delay [1:6];
   logic signed [12:0] c3_i;
   logic signed [12:0] c3_q;
-  logic signed [12:0] c2_i;
-  logic signed [12:0] c2_q;
-  logic signed [12:0] c1_i;
-  logic signed [12:0] c1_q;
+  logic signed [13:0] c2_i;
+  logic signed [13:0] c2_q;
+  logic signed [13:0] c1_i;
+  logic signed [13:0] c1_q;
   logic signed [11:0] c0_i;
   logic signed [11:0] c0_q;
-  logic signed [12:0] c1_i_delay [3:4];
-  logic signed [12:0] c1_q_delay [3:4];
+  logic signed [13:0] c1_i_delay;
+  logic signed [13:0] c1_q_delay;
   logic signed [11:0] c0_i_delay [3:6];
   logic signed [11:0] c0_q_delay [3:6];
   logic signed [13:0] v3_i;
   logic signed [13:0] v3_q;
-  logic signed [14:0] v2_i;
-  logic signed [14:0] v2_q;
+  logic signed [13:0] v2_i;
+  logic signed [13:0] v2_q;
 
   // delay mu to each Horner step
   always_ff @(posedge clk) begin
@@ -40,7 +40,7 @@ module farrow_interpolator (
     end
   end
 
-  // form the coefficients
+  // form the coefficients, c2 during cycle 2 and c1 a cycle later
   farrow_coefficients coefficients_i (
     .clk (clk),
     .a   (a_i),
@@ -67,10 +67,8 @@ module farrow_interpolator (
 
   // align c1 to cycle 4 and c0 to cycle 6
   always_ff @(posedge clk) begin
-    c1_i_delay[3] <= c1_i;
-    c1_q_delay[3] <= c1_q;
-    c1_i_delay[4] <= c1_i_delay[3];
-    c1_q_delay[4] <= c1_q_delay[3];
+    c1_i_delay <= c1_i;
+    c1_q_delay <= c1_q;
     c0_i_delay[3] <= c0_i;
     c0_q_delay[3] <= c0_q;
     for (int stage = 4; stage <= 6; stage++) begin
@@ -80,7 +78,7 @@ module farrow_interpolator (
   end
 
   // evaluate v3 in cycles 2 and 3
-  farrow_horner_step #(.X_WIDTH(13), .C_WIDTH(13), .V_WIDTH(14)) v3_step_i (
+  farrow_horner_step #(.X_WIDTH(13), .C_WIDTH(14), .V_WIDTH(14)) v3_step_i (
     .clk (clk),
     .x   (c3_i),
     .mu  (mu_delay[2]),
@@ -88,7 +86,7 @@ module farrow_interpolator (
     .v   (v3_i)
   );
 
-  farrow_horner_step #(.X_WIDTH(13), .C_WIDTH(13), .V_WIDTH(14)) v3_step_q (
+  farrow_horner_step #(.X_WIDTH(13), .C_WIDTH(14), .V_WIDTH(14)) v3_step_q (
     .clk (clk),
     .x   (c3_q),
     .mu  (mu_delay[2]),
@@ -97,24 +95,24 @@ module farrow_interpolator (
   );
 
   // evaluate v2 in cycles 4 and 5
-  farrow_horner_step #(.X_WIDTH(14), .C_WIDTH(13), .V_WIDTH(15)) v2_step_i (
+  farrow_horner_step #(.X_WIDTH(14), .C_WIDTH(14), .V_WIDTH(14)) v2_step_i (
     .clk (clk),
     .x   (v3_i),
     .mu  (mu_delay[4]),
-    .c   (c1_i_delay[4]),
+    .c   (c1_i_delay),
     .v   (v2_i)
   );
 
-  farrow_horner_step #(.X_WIDTH(14), .C_WIDTH(13), .V_WIDTH(15)) v2_step_q (
+  farrow_horner_step #(.X_WIDTH(14), .C_WIDTH(14), .V_WIDTH(14)) v2_step_q (
     .clk (clk),
     .x   (v3_q),
     .mu  (mu_delay[4]),
-    .c   (c1_q_delay[4]),
+    .c   (c1_q_delay),
     .v   (v2_q)
   );
 
   // evaluate y in cycles 6 and 7
-  farrow_horner_step #(.X_WIDTH(15), .C_WIDTH(12), .V_WIDTH(14), .SATURATE(1'b1)) y_step_i (
+  farrow_horner_step #(.X_WIDTH(14), .C_WIDTH(12), .V_WIDTH(14), .SATURATE(1'b1)) y_step_i (
     .clk (clk),
     .x   (v2_i),
     .mu  (mu_delay[6]),
@@ -122,7 +120,7 @@ module farrow_interpolator (
     .v   (y_i)
   );
 
-  farrow_horner_step #(.X_WIDTH(15), .C_WIDTH(12), .V_WIDTH(14), .SATURATE(1'b1)) y_step_q (
+  farrow_horner_step #(.X_WIDTH(14), .C_WIDTH(12), .V_WIDTH(14), .SATURATE(1'b1)) y_step_q (
     .clk (clk),
     .x   (v2_q),
     .mu  (mu_delay[6]),

@@ -12,7 +12,7 @@ cd "$root"
 
 # list the sources of each testbench
 for bench in timing_stage_tb timing_farrow_tb; do
-  for source in esno_pkg farrow_k3_chain farrow_coefficients farrow_horner_step farrow_interpolator \
+  for source in esno_pkg farrow_coefficients farrow_horner_step farrow_interpolator \
       gardner_detector timing_stage; do
     echo "$root/rtl/$source.sv"
   done > "$build/$bench.f"
@@ -57,6 +57,11 @@ echo "timing_run: Farrow interpolator, $farrow_cases cases of the model"
 python3 model/esno_model.py vectors farrow --count "$farrow_cases" --seed 1 > "$build/farrow.hex"
 run_bench "$build/farrow.log" timing_farrow_tb \
   +vectors="$build/farrow.hex" +cases="$farrow_cases"
+
+# Farrow arithmetic at full scale, where an overflow of any sum would show
+python3 tests/unit/timing_vectors.py farrow --out "$build/farrow-extremes"
+run_bench "$build/farrow-extremes/run.log" timing_farrow_tb \
+  +vectors="$build/farrow-extremes/farrow.hex" +cases="$(cat "$build/farrow-extremes/cases.txt")"
 
 # whole stage, one carrier and several carriers over two banks
 for scenario in single alternating rotating edges resets; do
