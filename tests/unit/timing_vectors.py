@@ -1,6 +1,7 @@
 # Timing stage vectors
 import argparse
 import cmath
+import itertools
 import math
 import os
 import random
@@ -327,6 +328,29 @@ def check_model(cycles, plan, final):
     return len(expected_symbols), len(states)
 
 
+def farrow_extremes():
+    """Full-scale windows of the interpolator: every sign pattern of I against every one of Q at mu 0 and
+    4095, and each pattern at the mu where one of its sums is largest, since v2 and y peak inside the
+    range of mu."""
+    patterns = list(itertools.product((-2048, 2047), repeat=4))
+    cases = [(pattern_i, pattern_q, mu) for pattern_i in patterns for pattern_q in patterns for mu in (0, 4095)]
+    for index, pattern in enumerate(patterns):
+        terms = [model.farrow_terms(*pattern, mu) for mu in range(4096)]
+        for name in ("v3", "v2", "y"):
+            mu = max(range(4096), key=lambda m: abs(terms[m][name]))
+            cases.append((pattern, patterns[len(patterns) - 1 - index], mu))
+    lines = []
+    for pattern_i, pattern_q, mu in cases:
+        values = {"mu": mu}
+        for name, value_i, value_q in zip("abcd", pattern_i, pattern_q):
+            values[name + "_i"] = value_i
+            values[name + "_q"] = value_q
+        values["y_i"] = model.farrow(*pattern_i, mu)
+        values["y_q"] = model.farrow(*pattern_q, mu)
+        lines.append(model.format_case("farrow", values))
+    return lines
+
+
 def stimulus_word(stimulus):
     return pack([(stimulus["reset"], 1), (stimulus["valid"], 1), (stimulus["first"], 1), (stimulus["tag"], 1),
                  (stimulus["i"], 12), (stimulus["q"], 12), (stimulus["load"], 1),
@@ -345,7 +369,8 @@ def expected_word(outputs):
 
 def main():
     parser = argparse.ArgumentParser(description="timing stage stimulus and expected outputs")
-    parser.add_argument("scenario", choices=("single", "alternating", "rotating", "edges", "resets"))
+    parser.add_argument("scenario", choices=("single", "alternating", "rotating", "edges", "resets", "farrow"),
+                        help="a stage scenario, or farrow for the interpolator's full-scale cases")
     parser.add_argument("--blocks", type=int, default=60)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="folder for stimulus.hex and expected.hex")
@@ -353,6 +378,15 @@ def main():
                         help="replay the samples through the model's lane (not for edges, whose loads are random)")
     args = parser.parse_args()
 
+    if args.scenario == "farrow":
+        lines = farrow_extremes()
+        os.makedirs(args.out, exist_ok=True)
+        with open(os.path.join(args.out, "farrow.hex"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        with open(os.path.join(args.out, "cases.txt"), "w") as handle:
+            handle.write("%d\n" % len(lines))
+        print("timing vectors: farrow, %d full-scale cases" % len(lines))
+        return 0
     if args.check_model and args.scenario == "edges":
         parser.error("--check-model needs the carriers' own states, which edges replaces by random loads")
     cycles, events, plan, final = build(args.scenario, args.blocks, args.seed)
