@@ -4,6 +4,7 @@ import itertools
 import math
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -229,16 +230,17 @@ def chain(value, name="x"):
     return best
 
 
-def chain_adders(value):
-    return chain(value)[0]
-
-
 def coefficient_bounds(exact, rounded):
     """Largest move of c1, c2, c3 by the constants' error, in LSB, at |x| <= 2048."""
     delta = [r - e for r, e in zip(structured(*rounded), structured(*exact))]
     return [FULL_SCALE * sum(abs(delta[4 * k + j]) for k in range(4)) for j in (1, 2, 3)]
 
 
+# Each sum is built as one carry-save tree, so a product costs one adder for
+# each of its signed digits after the first. An addition chain, such as
+# 10983 = 7 * 1569, needs fewer adders only where its middle term is held in
+# a register, which would put a second carry-propagate adder in series.
+#
 # Each pair of constants acts on two sums of the window. A form may apply
 # them to a further sum of those two instead, for one more adder, where that
 # makes the constants cheaper. Each entry gives the two operands as
@@ -264,11 +266,24 @@ def form_constants(operands, first, second):
     return (first * s2 - second * p2) / determinant, (second * p1 - first * s1) / determinant
 
 
-def pair_candidates(forms, first, second):
+H_SUMS = ((-1, 0, 0, 1), (0, 1, -1, 0))
+G_SUMS = ((1, 0, 0, 1), (0, 1, 1, 0))
+
+
+def operand_adders(operands, sums):
+    """Adders that form each operand of a form from the window (a, b, c, d), as its own sum."""
+    adders = {}
+    for first, second in operands:
+        window = tuple(first * x + second * y for x, y in zip(*sums))
+        adders[window] = sum(1 for x in window if x) - 1
+    return adders
+
+
+def pair_candidates(forms, sums, first, second):
     """Rounded constants of each form and length, with their adders and the error they leave."""
     candidates = []
     for name, operands in forms.items():
-        extra = 0 if operands == ((1, 0), (0, 1)) else 1
+        extra = sum(operand_adders(operands, sums).values()) - 2
         constants = form_constants(operands, first, second)
         choices = []
         for value in constants:
@@ -282,7 +297,7 @@ def pair_candidates(forms, first, second):
         for (length1, integer1), (length2, integer2) in itertools.product(*choices):
             x, y = integer1 / 2 ** length1, integer2 / 2 ** length2
             (p1, s1), (p2, s2) = operands
-            adders = extra + chain_adders(integer1) + chain_adders(integer2)
+            adders = extra + digit_adders(integer1) + digit_adders(integer2)
             candidates.append({"form": name, "constants": ((length1, integer1), (length2, integer2)),
                                "values": (x * p1 + y * p2, x * s1 + y * s2), "adders": adders,
                                "length": length1 + length2})
@@ -306,8 +321,8 @@ def pareto(candidates, exact):
 
 def round_constants(exact):
     """Cheapest forms and shortest lengths that keep every coefficient within the budget."""
-    h_list = pareto(pair_candidates(H_FORMS, exact[0], exact[1]), exact[:2])
-    g_list = pareto(pair_candidates(G_FORMS, exact[2], exact[3]), exact[2:])
+    h_list = pareto(pair_candidates(H_FORMS, H_SUMS, exact[0], exact[1]), exact[:2])
+    g_list = pareto(pair_candidates(G_FORMS, G_SUMS, exact[2], exact[3]), exact[2:])
     best = None
     for h, g in itertools.product(h_list, g_list):
         rounded = list(h["values"]) + list(g["values"])
@@ -430,21 +445,36 @@ def main(argv=None):
     # Round the constants
     print("farrow_design: rounding u, v, w, z to a budget of %.3f LSB at |x| <= %d" % (BUDGET, FULL_SCALE),
           flush=True)
-    (adders, _total, _bound), h, g, rounded, bounds = round_constants(exact)
+    (_adders, _total, _bound), h, g, rounded, bounds = round_constants(exact)
+    tree_terms = []
     for pair, names in ((h, "h"), (g, "g")):
         print("    %s = %s" % (names, pair["form"]))
         exact_pair = form_constants(H_FORMS[pair["form"]] if names == "h" else G_FORMS[pair["form"]],
                                     *(exact[:2] if names == "h" else exact[2:]))
-        letters = (pair["form"][0], pair["form"].split("+ ")[1][0])
+        letters = re.findall(r"(\w) \(", pair["form"])
+        terms = 0
         for name, value, (length, integer) in zip(letters, exact_pair, pair["constants"]):
-            print("      %s = %+.7f  ~ %+7d / 2**%d = %+.7f  error %.2e  %s  %d adders"
+            digits = digit_adders(integer) + 1
+            terms += digits
+            print("      %s = %+.7f  ~ %+7d / 2**%d = %+.7f  error %.2e  %s  %d signed digits"
                   % (name, value, integer, length, integer / 2 ** length, abs(integer / 2 ** length - value),
-                     digit_string(integer, length), chain_adders(integer)))
-            for step in chain(integer)[1]:
-                print("        " + step)
+                     digit_string(integer, length), digits))
+            adders, steps = chain(integer)
+            if adders < digits - 1:
+                print("        addition chain of %d adders: %s" % (adders, ", ".join(steps)))
+        tree_terms.append(terms)
     print("    u = %.7f, v = %.7f, w = %.7f, z = %.7f after rounding" % tuple(rounded))
-    print("    constant products and their extra sums take %d adders; c1, c2, c3 move by at most %s LSB"
-          % (adders, ", ".join("%.3f" % b for b in bounds)))
+    print("    c1, c2, c3 move by at most %s LSB" % ", ".join("%.3f" % b for b in bounds))
+
+    # Count the adders of one component
+    operands = operand_adders(H_FORMS[h["form"]], H_SUMS)
+    operands.update(operand_adders(G_FORMS[g["form"]], G_SUMS))
+    window_adders = sum(operands.values())
+    h_adders = tree_terms[0]
+    g_adders = tree_terms[1] - 1
+    print("    adders of one component: %d for the sums of the window (cycle 0), %d for h with its rounding and "
+          "%d for g (cycle 1), 3 each for c2 and c1 (cycle 2), %d in all"
+          % (window_adders, h_adders, g_adders, window_adders + h_adders + g_adders + 6))
     rounded_matrix = structured(*rounded)
 
     # Frequency-domain error at each rate
