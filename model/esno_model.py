@@ -95,7 +95,7 @@ FARROW_U = 7313     # h on d - a
 FARROW_V = 21032    # h on b - c, 2629 * 8
 FARROW_X = 10983    # g on a + d - b - c
 FARROW_Y = 720      # g on a + d, 45 * 16
-FARROW_WIDTHS = {"c3": 13, "c2": 14, "c1": 14, "v3": 14, "v2": 14, "y": 14}
+FARROW_WIDTHS = {"h": 28, "g": 28, "c3": 13, "c2": 14, "c1": 14, "v3": 14, "v2": 14, "y": 14}
 
 # Timing stage
 
@@ -115,7 +115,7 @@ def farrow_terms(a, b, c, d, mu):
     v3 = rhu(c3 * mu, 12) + c2
     v2 = rhu(v3 * mu, 12) + c1
     y = rhu(v2 * mu, 12) + c0
-    return {"c3": c3, "c2": c2, "c1": c1, "v3": v3, "v2": v2, "y": y}
+    return {"h": h, "g": g, "c3": c3, "c2": c2, "c1": c1, "v3": v3, "v2": v2, "y": y}
 
 
 def farrow(a, b, c, d, mu):
