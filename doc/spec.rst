@@ -134,38 +134,79 @@ when ``half`` is 1, and ``half`` toggles.
 Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
 
-The interpolator is the cubic Lagrange interpolator in Farrow form, done
-separately on I and Q. The coefficients use two rounded constants, taken from
-the analysis of constant multipliers in "Custom Reduction of Arithmetic in
-Linear DSP Transforms" (sections "Multiplication by Constants" and "Error
-Analysis")::
+The interpolator is a cubic Farrow interpolator, done separately on I and Q.
+Its coefficients are not Lagrange's. They are fitted by least squares to
+the spectrum that the matched filter leaves, a raised-cosine pulse with
+roll-off 0.25, over 2.02 to 2.08 samples per symbol and mu uniform in
+[0, 1). The fit is constrained to be symmetric in time (taps reversed at
+1 - mu) and to give ``y = b`` at mu = 0. The constrained fit is within
+0.01 dB of an unconstrained one, and the form keeps both properties for
+any rounding of its four constants. ``model/farrow_design.py`` makes the
+fit and the constants::
 
-    K3 = 5461      # round(2**14 / 3), 0.0101010101010101 in binary
-    K6 = 2731      # round(2**14 / 6)
-
+    h  = 7313 (d - a) + 21032 (b - c)          # scale 2**15
+    g  = 10983 (a + d - b - c) + 720 (a + d)
+    c3 = rhu(h, 15)
+    c2 = rhu(2 g - 3 h, 16)
+    c1 = rhu(h - 2 g - 65536 (b - c), 16)
     c0 = b
-    c1 = rhu(-K3*a - 8192*b + 16384*c - K6*d, 14)
-    c2 = rhu( 8192*a - 16384*b + 8192*c, 14)
-    c3 = rhu(-K6*a + 8192*b - 8192*c + K6*d, 14)
 
     v3 = rhu(c3 * mu, 12) + c2
     v2 = rhu(v3 * mu, 12) + c1
     y  = sat(rhu(v2 * mu, 12) + c0, 14)
 
-``c2`` is exact. The products with ``K3`` and ``K6`` are built by shift and
-add. ``K3 = 5461 = 21 * 260 + 1`` takes four adders as an addition chain
-(``5x = x + 4x``, ``21x = 4 * 5x + x``, ``5460x = 256 * 21x + 4 * 21x``,
-``+ x``), against six for its signed-digit form ``0x1555``, and
-``K6 x = (K3 x + x) / 2`` takes one more, with an exact halving.
+============ ======= ======== ======== ======== ======== ===
+sum          h, g    c3       c2       c1       v3, v2   y
+============ ======= ======== ======== ======== ======== ===
+width (bits) 28      13       14       14       14       14
+============ ======= ======== ======== ======== ======== ===
 
-The rounded constants are in error by ``|1/3 - K3 / 2**14| = 2.03e-5`` and
-``|1/6 - K6 / 2**14| = 2.03e-5``. With 12-bit samples (``|x| <= 2048``),
-``c1`` and ``c3`` each take two rounded products, so the constants move a
-coefficient by at most ``2048 * 2 * 2.03e-5 = 0.083`` LSB before its own
-rounding. The budget is an eighth of an LSB, so that the constants stay well
-below the rounding noise of the result (0.29 LSB rms). At 13 bits
-(``2731 / 2**13``, ``1365 / 2**13``) the bound is 0.167 LSB and at 12 bits
-0.33 LSB, so 14 bits is the shortest length that meets it.
+The widths hold every sign pattern of -2048 and 2047 at every mu. ``v2``
+and ``y`` peak inside the range of mu, so the check takes every mu and not
+only 0 and 4095. A full-scale ``y`` stays within 2,757, so its saturation
+never acts on 12-bit samples.
+
+The interpolation error, in dB of the signal, is:
+
+=============== ======== ======== ========
+samples/symbol  2.02     2.05     2.08
+=============== ======== ======== ========
+this design     -40.6    -41.2    -41.8
+cubic Lagrange  -32.0    -32.5    -33.0
+=============== ======== ======== ========
+
+These are figures of the fixed-point model on QPSK through the pulse,
+from ``python3 model/farrow_design.py`` (commit 9f90890). The frequency-domain
+calculation gives the same to within 0.1 dB. Note that the fitted set
+does not reproduce a constant or a ramp exactly. Its gain at DC dips by
+0.1 dB at mu = 1/2, in exchange for a smaller error near the band edge.
+
+The constants are the shortest that keep the coefficients within an
+eighth of an LSB of the exact fit, the rounding analysis of constant
+multipliers in "Custom Reduction of Arithmetic in Linear DSP Transforms"
+(sections "Multiplication by Constants" and "Error Analysis"). With
+12-bit samples (``|x| <= 2048``) the rounded constants move ``c1``, ``c2``
+and ``c3`` by at most 0.083, 0.121 and 0.040 LSB before their own
+rounding. One bit less on any constant exceeds the budget (0.18 to
+2.0 LSB). ``w + z = 45 / 2**11`` is small, because the even part nearly
+cancels at DC, so ``g`` takes the sum ``a + d - b - c`` and costs fewer
+adders than ``w (a + d) + z (b + c)``.
+
+Each product is built from the signed digits of its constant. Each sum
+is one carry-save tree, in which an addition chain would save nothing
+unless its middle term were registered::
+
+    7313 q  = (q << 13) - (q << 10) + (q << 7) + (q << 4) + q
+    21032 r = (r << 14) + (r << 12) + (r << 9) + (r << 5) + (r << 3)
+    10983 e = (e << 14) - (e << 12) - (e << 10) - (e << 8) - (e << 5)
+              + (e << 3) - e
+    720 p   = (p << 10) - (p << 8) - (p << 6) + (p << 4)
+
+Cycle 0 registers the window sums ``q = d - a``, ``r = b - c``,
+``p = a + d`` and ``e = a + d - b - c``. Cycle 1 registers ``h + 2**14``
+and ``g``, and the top bits of the first are ``c3``. Cycle 2 forms
+``c2``, which the ``v3`` step takes, and ``c1``. One component takes
+32 adders (3 of them add rounding constants).
 
 Gardner detector and timing loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,8 +565,8 @@ The timing loop closes in 12 cycles, which also bounds its bank life.
 cycle stage
 ===== ==========================================================
 0     NCO, strobe and ``mu``; window from the bank
-1     Farrow coefficients (shift and add)
-2-3   ``v3``
+1     Farrow sums ``h`` and ``g`` (shift and add)
+2-3   ``c2`` and ``c1``, ``v3``
 4-5   ``v2``
 6-7   ``y``
 8-9   Gardner products
