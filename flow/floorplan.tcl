@@ -36,7 +36,9 @@ foreach inst [$block getInsts] {
 
 # Size the bands from area at one density
 # North to south: lane 0, lane 1, the corridor, lane 2 to LANES-1, the shared band. The corridor has a
-# fixed height, and the others share the rest of the core in proportion to their area.
+# fixed height, and the others share the rest of the core in proportion to their area. The bands place
+# the SRAMs, the corridor and the pins only. Placement keeps no cell in them, and UNIT_BANDS states
+# where it puts each unit.
 set order [list 0 1 corridor]
 for {set lane 2} {$lane < $lanes} {incr lane} { lappend order $lane }
 lappend order shared

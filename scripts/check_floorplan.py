@@ -28,7 +28,7 @@ class Check:
 
 def read_settings(config):
     settings = {}
-    for line in config.read_text().splitlines():
+    for line in config.read_text().replace("\\\n", " ").splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -125,6 +125,7 @@ def main():
     check.result(2 <= lanes <= 5, f"LANES {lanes} within 2 to 5")
 
     sizes = read_sizes(args.lef)
+    netlist = set()
     for label, path in (("floorplan", args.floorplan), ("placed", args.placed)):
         print(f"Reading {path}", flush=True)
         design = read_def(path)
@@ -151,8 +152,10 @@ def main():
             check.result(abs(share - 62.0) < 2.0, f"starting utilization {share:.1f}% within 2 points of 62%")
             corridor = float(settings.get("CORRIDOR_HEIGHT", "0"))
             check_bands(check, design, sizes, core, lanes, halo, corridor, share)
+            netlist = set(design["components"])
             continue
         print(f"INFO  placed utilization {share:.1f}% of a {core_area / 1e6:.2f} mm2 core", flush=True)
+    check_leaks(check, design, sizes, netlist, settings)
     check_macros(check, design, sizes, core, lanes, halo)
     check_pins(check, design, width, height)
     check_chains(check, design, settings)
@@ -166,6 +169,13 @@ def band_of(name):
     if lane:
         return int(lane.group(1))
     return "corridor" if "wb_pipe" in top else "shared"
+
+
+def unit_of(name):
+    lane = re.match(r"g_lane\[\d+\]", name)
+    if lane:
+        return lane.group(0)
+    return name.split("/")[0] if "/" in name else None
 
 
 def check_bands(check, design, sizes, core, lanes, halo, corridor, core_share):
@@ -215,6 +225,63 @@ def check_bands(check, design, sizes, core, lanes, halo, corridor, core_share):
         check.result(share < core_share + 3.0,
                      f"band {band} (y {bottom[band]:.0f} to {top[band]:.0f}) starts at {share:.1f}%, "
                      f"within 3 points above the core's {core_share:.1f}%")
+
+
+def check_leaks(check, design, sizes, netlist, settings):
+    bands = {}
+    for entry in settings.get("UNIT_BANDS", "").split():
+        match = re.fullmatch(r"(.+):(-?[\d.]+):(-?[\d.]+)", entry)
+        if match is None:
+            check.result(False, f"UNIT_BANDS entry {entry} is not UNIT:BOTTOM:TOP")
+            return
+        bands[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    try:
+        limit = float(settings["BAND_LEAK_LIMIT"])
+    except (KeyError, ValueError):
+        check.result(False, f"BAND_LEAK_LIMIT is not a number ({settings.get('BAND_LEAK_LIMIT')})")
+        return
+
+    # Sum each unit's placed cells, and those whose middle lies outside its band
+    # A unit's cells are those of the floorplan, so that buffers added later in its hierarchy count as
+    # buffers, which belong to no unit.
+    dbu = design["dbu"]
+    units = {}
+    for name, component in design["components"].items():
+        unit = unit_of(name)
+        if unit is None or name not in netlist or component["master"].startswith("RM_IHPSG13"):
+            continue
+        cell_width, cell_height = sizes[component["master"]]
+        entry = units.setdefault(unit, {"cells": 0, "area": 0.0, "out": 0, "out_area": 0.0, "far": 0.0})
+        entry["cells"] += 1
+        entry["area"] += cell_width * cell_height
+        if unit not in bands:
+            continue
+        if component["place"] is None:
+            distance = float("inf")
+        else:
+            middle = component["place"][1] / dbu + cell_height / 2
+            distance = max(bands[unit][0] - middle, middle - bands[unit][1], 0.0)
+        if distance > 0:
+            entry["out"] += 1
+            entry["out_area"] += cell_width * cell_height
+            entry["far"] = max(entry["far"], distance)
+
+    # Hold each unit to its band
+    print(f"INFO  {'unit':<14} {'band y um':>13} {'cells':>7} {'outside':>8} {'area %':>7} {'farthest um':>12}", flush=True)
+    for unit in sorted(set(units) | set(bands), key=lambda name: -bands.get(name, (0, 1e9))[1]):
+        if unit not in units:
+            check.result(False, f"UNIT_BANDS names {unit}, which has no cell")
+            continue
+        if unit not in bands:
+            check.result(False, f"{unit} ({units[unit]['cells']} cells) has no band in UNIT_BANDS")
+            continue
+        entry = units[unit]
+        share = 100.0 * entry["out_area"] / entry["area"]
+        low, high = bands[unit]
+        print(f"INFO  {unit:<14} {low:6.0f}-{high:<6.0f} {entry['cells']:>7} {entry['out']:>8} {share:>7.2f} "
+              f"{entry['far']:>12.1f}", flush=True)
+        check.result(share <= limit, f"{unit} keeps to y {low:g} to {high:g} um: {share:.2f}% of its cell area "
+                     f"outside, limit {limit:g}%")
 
 
 def check_macros(check, design, sizes, core, lanes, halo):
