@@ -27,7 +27,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl f
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place cts route gds final views views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean FORCE
+.PHONY: all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean FORCE
 all: place
 
 # SRAM views for the flow
@@ -182,6 +182,13 @@ views: $(VIEW_FILES)
 	test "$$(awk '/^  OBS/ { blocked = 1 } blocked && $$1 == "LAYER" { print $$2 }' $(VIEWS)/esno.lef | xargs)" = "$(BLOCKED_LAYERS)"
 	! grep -n "TopMetal2" $(VIEWS)/esno.lef
 
+# Pins of the built abstract against the released one
+# Release 1.2 keeps release 1.1's outline, pin names, directions, layers and rectangles exactly.
+RELEASED_LEF ?= views/1.1/esno.lef
+
+check-pins: $(VIEWS)/esno.lef scripts/check_pins.py
+	python3 scripts/check_pins.py --reference $(RELEASED_LEF) --built $<
+
 # Copy the LEF and Liberty views into views/ for a commit
 # The sign-off compares the committed copies with the ones that make views builds.
 COMMITTED_VIEWS ?= views
@@ -278,7 +285,8 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
-CI_STEPS = gate unit accuracy formal place early check-floorplan route check-route feed-points equivalence scan-check xcheck views
+CI_STEPS = gate unit accuracy formal place early check-floorplan route check-route feed-points equivalence scan-check xcheck views \
+	check-pins
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
