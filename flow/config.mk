@@ -65,7 +65,11 @@ export SYNC_FIRST_STAGE = [.]meta\$$
 export SKIP_REPORT_METRICS = 1
 
 # Repair margins
-# Keep 0.1 ns of hold margin, because hold into the SRAMs' data and mask pins is tight at the fast corner.
+# Hold is repaired to 0.1 ns at both corners, about twice the largest shortfall yet seen between the
+# repair's target and the sign-off's reading (+0.047 ns on a chan_data input in release 1.1). The
+# sign-off's worst fast-corner hold paths run register to register and along the scan chains (+0.074
+# and +0.080 ns on the first layout of release 1.2), not into the SRAM data and mask pins (+0.134 ns).
+# The margin costs about 1,000 hold buffers, 0.4% of the cell area.
 # Slew is repaired 35% inside its limits: the SRAM data pins allow only 0.595 ns at the slow corner,
 # and on the long scan nets the extracted slews came out up to 37% above the estimates that the
 # repair saw (1.161 ns against the 1.0 ns limit with a 15% margin, sign-off run 15).
