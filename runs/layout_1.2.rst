@@ -1,0 +1,162 @@
+Layout of release 1.2
+=====================
+
+Release 1.2 is placed and routed from its RTL on release 1.1's outline,
+pin names, layers and positions. The runs below used the synthesis of the
+RTL as it stands after release 1.1's patches were rolled in (144,533
+cells), ``THREADS`` = 6, and one build folder each. Runs repeat exactly at
+that thread count: the build of the final flow gave the same placement,
+wire length and slack as the comparison's unconstrained build.
+
+Unit areas at placement
+-----------------------
+
+The floorplan sorts the units into bands from north to south: lane 0,
+lane 1, the corridor of the pass-through bus, and the shared band of the
+estimator, the report unit, the result FIFO and the configuration decoder.
+Placement held no unit to its band. The floorplan check now reads each
+unit's cells from the placed DEF (the cells of the floorplan DEF, so that
+buffers added later count as buffers) and fails where more than
+``BAND_LEAK_LIMIT`` percent of a unit's cell area lies outside the area
+that ``UNIT_BANDS`` states. With the bands of release 1.1 as those areas it
+failed on the unconstrained placement, as it should::
+
+    FAIL  g_lane[0] keeps to y 1920 to 3085 um: 16.41% of its cell area outside, limit 1%
+    FAIL  g_lane[1] keeps to y 756 to 1920 um: 23.18% of its cell area outside, limit 1%
+    FAIL  u_wb_pipe keeps to y 635 to 756 um: 19.48% of its cell area outside, limit 1%
+    FAIL  u_cfg_decode keeps to y 11 to 635 um: 82.21% of its cell area outside, limit 1%
+    FAIL  u_estimator keeps to y 11 to 635 um: 16.82% of its cell area outside, limit 1%
+
+Two ways were laid out and taken through detailed routing. In the first,
+each band was a region closed to every cell outside its group, with each
+unit's cells in its band's group, found by hierarchical name. The placer
+closes a region to all other cells whatever the region's type, so the
+buffers of placement, the clock tree and repair, and the top-level reset
+synchronizers, need rows outside every region. Each region therefore left
+a channel of 17.76 um every 216 um (8% of the rows), wide enough for the
+widest of those cells, a 17.28 um scan flop. Channels of 7.68 um left 19
+cells without a place in legalization. In the second, placement stayed
+free and the unit areas were redrawn to what it does.
+
+=============================================== ================= =================
+figure                                          regions           free placement
+=============================================== ================= =================
+wire length after global placement              6.66 m            5.70 m
+wire length after detailed placement            7.25 m            6.18 m
+setup slack at placement (slow, ideal clocks)   +0.054 ns         +0.302 ns
+setup slack after the tree and its repair       +0.262 ns         +0.670 ns
+hold slack after the tree (fast)                +0.061 ns         +0.100 ns
+setup TNS                                       0                 0
+global route wire                               11.89 m           10.35 m
+global route edges over adjusted capacity       1,824 by 4,984    33 by 33 tracks,
+                                                tracks, 249 short all with free tracks
+                                                of tracks
+detailed route wire, router violations          9.04 m, 0         7.58 m, 0
+global and detailed route time                  171 s and 310 s   25 s and 17 s
+=============================================== ================= =================
+
+Slack after the tree is read at placement parasitics. The regions cost 17%
+of wire and 0.41 ns of setup slack after the tree, and congested global
+routing, so the unit areas were redrawn instead. Placement interleaves the
+lanes: lane 0 takes the west side beside the SRAMs down to y 1,400 um,
+below lane 1's context SRAM, and the east side down to y 2,200 um. Lane 1
+takes the east side from there down past the corridor to y 300 um, and the
+west side between y 900 and 1,500 um. The estimator fills the south and
+climbs the west edge to y 1,400 um, and the configuration decoder sits
+beside the pass-through flops in the corridor, with a few cells at lane 1's
+north edge. ``UNIT_BANDS`` gives each unit's extent in y, 10 to 60 um
+beyond the heights below and above which 1% of its area lies, and the
+bands of the floorplan still place the SRAMs, the corridor and the pins. The check then
+passes, with lane 0 the closest to its limit (0.35% outside, 127 cells down
+to 807 um below its edge).
+
+Hold margin
+-----------
+
+Release 1.1's sign-off read +0.047 ns of hold at the fast corner, on
+``chan_data[52]`` into lane 1's input register, against the repair's
+target of 0.1 ns. The sign-off's timing check (``signoff run
+signoff/esno.toml --only slack`` on the routed layout below) reads the
+release 1.2 layout as follows, worst path of each kind at the fast corner
+in the functional mode:
+
+================================ ============ =========================================================
+kind                             hold slack   worst path
+================================ ============ =========================================================
+register to register             +0.0735 ns   ``g_lane[0].u_lane/u_input.port_data[29]`` to
+                                              ``u_input.next_carrier[5]``
+scan shift (into ``SCD``)        +0.0800 ns   ``u_context.save_carrier_carrier[1]`` to
+                                              ``u_input.delay_sample[75]``, lane 0
+output ports                     +0.121 ns    ``u_estimator/u_log_noise.fraction_s2[0]`` to
+                                              ``scan_out[13]``
+SRAM data and mask pins          +0.134 ns    ``u_context.context_write_data[33]`` to lane 0's
+                                              context SRAM ``A_DIN[33]``
+input ports                      over 0.2 ns
+================================ ============ =========================================================
+
+The SRAM pins, which the margin's old comment named, are no longer the
+tight paths. ``HOLD_SLACK_MARGIN`` stays at 0.1 ns, about twice the
+largest shortfall seen between the repair's target and the sign-off
+(0.053 ns in release 1.1), and costs 978 hold buffers (0.4% of the cell
+area). The shift mode reads the same worst path.
+
+Pin check
+---------
+
+``make check-pins`` compares the built abstract with
+``views/1.1/esno.lef``: the macro's ``SIZE``, the pin names, and each pin's
+direction, use, layers and rectangles exactly. It reads every line of a
+pin and fails on one it does not know. On the layout below all 444 pins
+equal release 1.1's. On a copy of ``views/1.1/esno.lef`` with
+``chan_data[0]`` moved by one track, which is not committed, it failed::
+
+    INFO  chan_data[0]: released only Metal4 1171.1 3096.2 1171.3 3096.92; built only Metal4 1171.58 3096.2 1171.78 3096.92
+    FAIL  every pin keeps its layers and rectangles exactly (1 of 444 differ: chan_data[0])
+    1 failed
+
+Flow to detailed routing
+------------------------
+
+Commit ``d3836e6``, from an empty build folder::
+
+    make synth floorplan place cts route gds views check-route check-floorplan check-pins THREADS=6
+
+============================== ============================================
+figure                         value
+============================== ============================================
+placed utilization             64.9% of a 4.70 mm2 core
+setup, slow                    +0.360 ns (route check), +0.316 ns
+                               (sign-off, ``--only slack``)
+TNS                            0
+hold, fast                     +0.085 ns (route check), +0.0735 ns
+                               (sign-off)
+global route overflow          33 gcell edges by 33 tracks, all with free
+                               tracks
+router violations              0
+detailed route wire            7.58 m, 1,252,031 vias
+antenna diodes                 142
+pins against release 1.1       444 of 444 equal
+============================== ============================================
+
+============================== ==========
+stage                          wall time
+============================== ==========
+synthesis                      11 s
+floorplan                      11 s
+placement and placed timing    29 s
+clock tree and repair          52 s
+routing                        36 s
+final stage and GDS            34 s
+views                          26 s
+route check                    15 s
+floorplan check                8 s
+pin check                      1 s
+============================== ==========
+
+Not checked here
+----------------
+
+Only the sign-off's ``slack`` check was run on this layout, not a whole
+sign-off. The unit areas follow one netlist; the interpolator and timing
+loop change to come will move them somewhat, and the check will tell by how
+much.
