@@ -1,0 +1,274 @@
+# Interpolator and timing loop study
+import argparse
+import cmath
+import importlib
+import math
+import multiprocessing
+import os
+import random
+import statistics
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import accuracy
+import esno_model as model
+import gen_cases
+
+NAMES = ("qpsk", "8psk", "16apsk", "32apsk")
+RATES = (2.02, 2.05, 2.08)
+MODES = ("open", "closed")
+LOG2_LEN = accuracy.LOG2_LEN
+WARMUP_RECORDS = accuracy.WARMUP_RECORDS
+RECORDS = 4
+
+# The loop counts as pulled in from the first symbol after which no strobe is
+# further than this from its symbol, in symbols.
+PULL_IN_BOUND = 0.1
+
+
+# Interpolator under study
+
+def load_interpolator(spec):
+    """Return the function named MODULE:FUNCTION, looked up on the model's folder too."""
+    module_name, _, function_name = spec.partition(":")
+    return getattr(importlib.import_module(module_name), function_name or "farrow")
+
+
+class Recorder:
+    """Stand in for the model's interpolator, and keep the mu of its last call."""
+
+    def __init__(self, interpolator):
+        self.interpolator = interpolator
+        self.mu = None
+
+    def __call__(self, a, b, c, d, mu):
+        self.mu = mu
+        return self.interpolator(a, b, c, d, mu)
+
+
+# Lanes that keep each on-time interpolant with its strobe time
+
+class StudyLane(model.Lane):
+    def __init__(self, index, top):
+        super().__init__(index, top)
+        self.sample_count = {}
+        self.current = 0
+        self.on_time = []
+
+    def process(self, t, state, block, x_i, x_q):
+        self.current = self.sample_count.get(block.carrier, 0)
+        self.sample_count[block.carrier] = self.current + 1
+        super().process(t, state, block, x_i, x_q)
+
+    def symbol(self, t, state, block, y_i, y_q):
+        # b is the sample two before the current one, and the strobe lies mu after it
+        self.on_time.append((self.current - 2 + self.top.recorder.mu / 4096, complex(y_i, y_q)))
+        super().symbol(t, state, block, y_i, y_q)
+
+
+class OpenLane(StudyLane):
+    """The loop open: strobes and mu from the carrier's true timing, every half symbol."""
+
+    def __init__(self, index, top):
+        super().__init__(index, top)
+        self.next_strobe = 0
+
+    def strobe(self, index):
+        sps, delay = self.top.timing
+        position = (index / 2 - delay) * sps
+        base = math.floor(position)
+        mu = round((position - base) * 4096)
+        if mu == 4096:
+            base, mu = base + 1, 0
+        return base, mu
+
+    def process(self, t, state, block, x_i, x_q):
+        n = self.sample_count.get(block.carrier, 0)
+        self.sample_count[block.carrier] = n + 1
+        self.current = n
+        state.last_sample = t
+        window_i = (state.h2i, state.h1i, state.h0i, x_i)
+        window_q = (state.h2q, state.h1q, state.h0q, x_q)
+        state.h2i, state.h2q = state.h1i, state.h1q
+        state.h1i, state.h1q = state.h0i, state.h0q
+        state.h0i, state.h0q = x_i, x_q
+
+        # take every strobe that lies between b and c
+        while True:
+            base, mu = self.strobe(self.next_strobe)
+            if base > n - 2:
+                return
+            index = self.next_strobe
+            self.next_strobe += 1
+            if base < n - 2 or base < 1:
+                continue
+            recorder = self.top.recorder
+            y_i = recorder(*window_i, mu)
+            y_q = recorder(*window_q, mu)
+            if index % 2 == 0:
+                self.symbol(t, state, block, y_i, y_q)
+
+
+class StudyEsno(model.Esno):
+    def __init__(self, lane_class, recorder, timing, lanes):
+        self.lane_class = lane_class
+        self.recorder = recorder
+        self.timing = timing
+        super().__init__(lanes)
+
+    def reset_smp(self):
+        self.lanes = [self.lane_class(k, self) for k in range(self.lane_count)]
+        self.entries = [model.Entry() for _ in range(8)]
+
+
+# One draw
+
+def measure(case):
+    name, sps, mode, seed, records, interpolator_spec = case
+    recorder = Recorder(load_interpolator(interpolator_spec))
+    model_farrow = model.farrow
+    model.farrow = recorder
+    try:
+        return draw(name, sps, mode, seed, records, recorder, case)
+    finally:
+        model.farrow = model_farrow
+
+
+def draw(name, sps, mode, seed, records, recorder, case):
+
+    # draw the carrier as the accuracy table does, without noise
+    design = gen_cases.TABLE[name]
+    label = "timing-%s-%g-%d" % (name, sps, seed)
+    stimulus = gen_cases.Stimulus(label, seed)
+    rng = random.Random(label)
+    delay = rng.random()
+    cycle = gen_cases.start(stimulus, [design])
+    words = stimulus.carrier(0, 1, design, esno=math.inf, amplitude=accuracy.AMPLITUDES[name],
+                             log2_len=LOG2_LEN, sps=sps, delay=delay)
+    stimulus.words_at(cycle, 0, words)
+    signal = stimulus.signals[(0, 1)]
+    symbols = {}
+    draw_symbol = signal._symbol
+
+    def keep_symbol(k):
+        value = draw_symbol(k)
+        symbols[k] = value
+        return value
+
+    signal._symbol = keep_symbol
+    count = (WARMUP_RECORDS + records) << LOG2_LEN
+    stimulus.blocks(cycle + 4, 0, [1] * (int(count * sps / 16) + 8))
+    smp, _hk = stimulus.lines()
+
+    # run the lane
+    lane_class = OpenLane if mode == "open" else StudyLane
+    top = StudyEsno(lane_class, recorder, (sps, delay), stimulus.lanes).run(smp)
+    lane = top.lanes[0]
+
+    # compare each on-time interpolant with its symbol
+    first = WARMUP_RECORDS << LOG2_LEN
+    last = (WARMUP_RECORDS + records) << LOG2_LEN
+    timing_errors = []
+    error_power = 0.0
+    signal_power = 0.0
+    for position, value in lane.on_time[:last]:
+        time = position / sps + delay
+        k = round(time)
+        timing_errors.append(time - k)
+        ideal = symbols[k] * cmath.exp(2j * math.pi * (signal.offset * k + signal.phase))
+        if len(timing_errors) > first:
+            error_power += abs(value - ideal) ** 2
+            signal_power += abs(ideal) ** 2
+    pull_in = 0
+    for k, error in enumerate(timing_errors):
+        if abs(error) > PULL_IN_BOUND:
+            pull_in = k + 1
+    measured = timing_errors[first:]
+    readings = [model.swrap(result.esno, 16) / 256 if result.esno != model.NO_ESTIMATE else None
+                for result in top.results[WARMUP_RECORDS:WARMUP_RECORDS + records]]
+    return {
+        "case": case,
+        "error_db": 10 * math.log10(error_power / signal_power) if error_power else -math.inf,
+        "readings": readings,
+        "timing_mean": statistics.fmean(measured),
+        "timing_rms": math.sqrt(statistics.fmean(e * e for e in measured)),
+        "pull_in": pull_in,
+        "symbols": len(timing_errors),
+    }
+
+
+# Table
+
+def summarize(results, rates):
+    """Merge the draws of one point: figures over every draw, pull-in as median and longest."""
+    rows = []
+    points = {}
+    for result in results:
+        name, sps, mode, _seed, _records, _spec = result["case"]
+        points.setdefault((name, sps, mode), []).append(result)
+    for name in NAMES:
+        for sps in rates:
+            for mode in MODES:
+                draws = points.get((name, sps, mode))
+                if not draws:
+                    continue
+                readings = [value for draw in draws for value in draw["readings"]]
+                valid = [value for value in readings if value is not None]
+                error = 10 * math.log10(statistics.fmean(10 ** (draw["error_db"] / 10) for draw in draws))
+                row = [name.upper(), "%.2f" % sps, mode, "%.1f" % error]
+                if valid:
+                    row += ["%.2f" % statistics.fmean(valid), "%.2f" % min(valid)]
+                else:
+                    row += ["no estimate", ""]
+                row.append("%d of %d" % (len(valid), len(readings)))
+                if mode == "closed":
+                    mean = statistics.fmean(draw["timing_mean"] for draw in draws)
+                    rms = math.sqrt(statistics.fmean(draw["timing_rms"] ** 2 for draw in draws))
+                    pull_ins = sorted(draw["pull_in"] for draw in draws)
+                    row += ["%+.2f" % (1000 * mean), "%.2f" % (1000 * rms),
+                            "{:,}".format(pull_ins[len(pull_ins) // 2]), "{:,}".format(pull_ins[-1])]
+                else:
+                    row += ["", "", "", ""]
+                rows.append(row)
+    header = ("constellation", "samples/symbol", "loop", "error (dB)", "Es/No (dB)", "lowest (dB)",
+              "valid", "timing mean (1e-3)", "timing rms (1e-3)", "pull-in median", "pull-in longest")
+    return accuracy.table(header, rows)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="timing_study.py")
+    parser.add_argument("--interpolator", default="esno_model:farrow",
+                        help="MODULE:FUNCTION taking (a, b, c, d, mu) as the model's farrow does")
+    parser.add_argument("--names", nargs="+", choices=NAMES, default=list(NAMES))
+    parser.add_argument("--rates", nargs="+", type=float, default=list(RATES))
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
+    parser.add_argument("--records", type=int, default=RECORDS)
+    parser.add_argument("--seeds", type=int, default=1, help="draws of each point")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args(argv)
+
+    rates = sorted(set(args.rates))
+    cases = [(name, sps, mode, seed, args.records, args.interpolator)
+             for name in args.names for sps in rates for mode in args.modes
+             for seed in range(1, args.seeds + 1)]
+    print("timing_study: %d draws of %d records after %d of acquisition, interpolator %s"
+          % (len(cases), args.records, WARMUP_RECORDS, args.interpolator), flush=True)
+
+    # draw every case
+    results = []
+    with multiprocessing.Pool(args.jobs) as pool:
+        for result in pool.imap_unordered(measure, cases):
+            results.append(result)
+            name, sps, mode, seed, _records, _spec = result["case"]
+            readings = ", ".join("%.2f" % value if value is not None else "none" for value in result["readings"])
+            print("%-7s %.2f %-6s seed %d: error %.1f dB, Es/No %s, timing mean %+.5f rms %.5f, pulled in at %d"
+                  % (name, sps, mode, seed, result["error_db"], readings, result["timing_mean"],
+                     result["timing_rms"], result["pull_in"]), flush=True)
+
+    print()
+    print(summarize(results, rates))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
