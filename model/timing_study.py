@@ -22,7 +22,9 @@ WARMUP_RECORDS = accuracy.WARMUP_RECORDS
 RECORDS = 4
 
 # The loop counts as pulled in from the first symbol after which no strobe is
-# further than this from its symbol, in symbols.
+# further than this from its symbol, in symbols. The timing error is given
+# from there or from the end of acquisition record, whichever is later, and
+# the interpolant error and the readings over the records after acquisition.
 PULL_IN_BOUND = 0.1
 
 
@@ -157,7 +159,8 @@ def draw(name, sps, mode, seed, records, recorder, case):
 
     signal._symbol = keep_symbol
     count = (WARMUP_RECORDS + records) << LOG2_LEN
-    stimulus.blocks(cycle + 4, 0, [1] * (int(count * sps / 16) + 8))
+    # draw a few more blocks than the symbols need, for a loop that runs slow while it pulls in
+    stimulus.blocks(cycle + 4, 0, [1] * (int(count * sps * 1.05 / 16) + 8))
     smp, _hk = stimulus.lines()
 
     # run the lane
@@ -169,35 +172,40 @@ def draw(name, sps, mode, seed, records, recorder, case):
     first = WARMUP_RECORDS << LOG2_LEN
     last = (WARMUP_RECORDS + records) << LOG2_LEN
     timing_errors = []
-    error_power = 0.0
-    signal_power = 0.0
+    errors = []
+    powers = []
     for position, value in lane.on_time[:last]:
         time = position / sps + delay
         k = round(time)
         timing_errors.append(time - k)
         ideal = symbols[k] * cmath.exp(2j * math.pi * (signal.offset * k + signal.phase))
-        if len(timing_errors) > first:
-            error_power += abs(value - ideal) ** 2
-            signal_power += abs(ideal) ** 2
+        errors.append(abs(value - ideal) ** 2)
+        powers.append(abs(ideal) ** 2)
     pull_in = 0
     for k, error in enumerate(timing_errors):
         if abs(error) > PULL_IN_BOUND:
             pull_in = k + 1
-    measured = timing_errors[first:]
+    settled = max(first, pull_in)
+
     readings = [model.swrap(result.esno, 16) / 256 if result.esno != model.NO_ESTIMATE else None
                 for result in top.results[WARMUP_RECORDS:WARMUP_RECORDS + records]]
     return {
         "case": case,
-        "error_db": 10 * math.log10(error_power / signal_power) if error_power else -math.inf,
+        "error": sum(errors[first:]) / sum(powers[first:]),
+        "settled_error": sum(errors[settled:]) / sum(powers[settled:]) if settled < len(errors) else math.nan,
         "readings": readings,
-        "timing_mean": statistics.fmean(measured),
-        "timing_rms": math.sqrt(statistics.fmean(e * e for e in measured)),
+        "timing_mean": statistics.fmean(timing_errors[settled:]) if settled < len(errors) else math.nan,
+        "timing_rms": math.sqrt(statistics.fmean(e * e for e in timing_errors[settled:]))
+        if settled < len(errors) else math.nan,
         "pull_in": pull_in,
-        "symbols": len(timing_errors),
     }
 
 
 # Table
+
+def decibels(ratio):
+    return "%.1f" % (10 * math.log10(ratio)) if ratio > 0 else "exact"
+
 
 def summarize(results, rates):
     """Merge the draws of one point: figures over every draw, pull-in as median and longest."""
@@ -214,24 +222,30 @@ def summarize(results, rates):
                     continue
                 readings = [value for draw in draws for value in draw["readings"]]
                 valid = [value for value in readings if value is not None]
-                error = 10 * math.log10(statistics.fmean(10 ** (draw["error_db"] / 10) for draw in draws))
-                row = [name.upper(), "%.2f" % sps, mode, "%.1f" % error]
+                row = [name.upper(), "%.2f" % sps, mode, decibels(statistics.fmean(draw["error"] for draw in draws))]
                 if valid:
                     row += ["%.2f" % statistics.fmean(valid), "%.2f" % min(valid)]
                 else:
                     row += ["no estimate", ""]
                 row.append("%d of %d" % (len(valid), len(readings)))
                 if mode == "closed":
-                    mean = statistics.fmean(draw["timing_mean"] for draw in draws)
-                    rms = math.sqrt(statistics.fmean(draw["timing_rms"] ** 2 for draw in draws))
+                    settled = [draw for draw in draws if not math.isnan(draw["timing_mean"])]
                     pull_ins = sorted(draw["pull_in"] for draw in draws)
-                    row += ["%+.2f" % (1000 * mean), "%.2f" % (1000 * rms),
-                            "{:,}".format(pull_ins[len(pull_ins) // 2]), "{:,}".format(pull_ins[-1])]
+                    row.append("{:,}".format(pull_ins[len(pull_ins) // 2]))
+                    row.append("{:,}".format(pull_ins[-1]))
+                    if settled:
+                        row.append(decibels(statistics.fmean(draw["settled_error"] for draw in settled)))
+                        row.append("%+.2f" % (1000 * statistics.fmean(draw["timing_mean"] for draw in settled)))
+                        row.append("%.2f" % (1000 * math.sqrt(statistics.fmean(draw["timing_rms"] ** 2
+                                                                                for draw in settled))))
+                    else:
+                        row += ["not pulled in", "", ""]
                 else:
-                    row += ["", "", "", ""]
+                    row += [""] * 5
                 rows.append(row)
-    header = ("constellation", "samples/symbol", "loop", "error (dB)", "Es/No (dB)", "lowest (dB)",
-              "valid", "timing mean (1e-3)", "timing rms (1e-3)", "pull-in median", "pull-in longest")
+    header = ("constellation", "samples/symbol", "loop", "error (dB)", "Es/No (dB)", "lowest (dB)", "valid",
+              "pull-in median", "pull-in longest", "settled error (dB)", "timing mean (1e-3)",
+              "timing rms (1e-3)")
     return accuracy.table(header, rows)
 
 
@@ -261,9 +275,10 @@ def main(argv=None):
             results.append(result)
             name, sps, mode, seed, _records, _spec = result["case"]
             readings = ", ".join("%.2f" % value if value is not None else "none" for value in result["readings"])
-            print("%-7s %.2f %-6s seed %d: error %.1f dB, Es/No %s, timing mean %+.5f rms %.5f, pulled in at %d"
-                  % (name, sps, mode, seed, result["error_db"], readings, result["timing_mean"],
-                     result["timing_rms"], result["pull_in"]), flush=True)
+            print("%-7s %.2f %-6s seed %d: error %s dB, Es/No %s, pulled in at %d, then error %s dB, "
+                  "timing mean %+.5f rms %.5f" % (name, sps, mode, seed, decibels(result["error"]), readings,
+                                                  result["pull_in"], decibels(result["settled_error"]),
+                                                  result["timing_mean"], result["timing_rms"]), flush=True)
 
     print()
     print(summarize(results, rates))
