@@ -95,9 +95,11 @@ K6 = 2731
 
 # Timing stage
 
+# The strobe lies eta / step of a sample after b. Take mu as eta (2 - step / 2**16)
+# instead of dividing, which leaves at most (1 - step / 2**16)**2 of a sample.
 def nco(eta, step):
     strobe = eta < step
-    mu = usat(rhu(eta, 4), 12)
+    mu = usat(rhu(eta * (0x20000 - step), 20), 12)
     return strobe, mu, wrap(eta - step, 16)
 
 
@@ -541,13 +543,7 @@ class Lane:
         state.last_sample = t
 
         # NCO and strobe
-        eta = state.eta
-        step = state.step
-        strobe = eta < step
-        mu = rhu(eta, 4)
-        if mu > 4095:
-            mu = 4095
-        state.eta = (eta - step) & 0xFFFF
+        strobe, mu, state.eta = nco(state.eta, state.step)
         a_i, a_q = state.h2i, state.h2q
         b_i, b_q = state.h1i, state.h1q
         c_i, c_q = state.h0i, state.h0q

@@ -24,7 +24,7 @@ VECTOR_DIGESTS = {
     "farrow": "ca3f32bc5f4bc376",
     "gardner": "fdfe12f46b1cf06e",
     "moments": "6981500fd23ca56e",
-    "nco": "764ebc65f08b4cad",
+    "nco": "0a2881f7c27a0361",
 }
 
 
@@ -81,6 +81,19 @@ class Arithmetic(unittest.TestCase):
                 a, b, c, d = (slope * k for k in (-1, 0, 1, 2))
                 self.assertLessEqual(abs(model.farrow(a, b, c, d, mu) - slope * mu / 4096), 1.0)
         self.assertEqual(model.farrow(-2048, 2047, -2048, 2047, 0), 2047)
+
+    def test_mu_against_eta_over_step(self):
+        for step in (model.STEP_MIN, 0x0E001, 0x0F615, model.STEP_RESET, 0x0FFFF, model.STEP_MAX):
+            bound = 4096 * (1 - step / 65536) ** 2 + 0.5
+            for eta in list(range(0, 40)) + list(range(1, step, 613)) + list(range(step - 40, step)):
+                strobe, mu, eta_next = model.nco(eta, step)
+                self.assertTrue(strobe)
+                self.assertEqual(eta_next, (eta - step) % 65536)
+                self.assertLessEqual(abs(mu - min(4095, 4096 * eta / step)), bound, (eta, step))
+                if step == model.STEP_MAX:
+                    self.assertEqual(mu, min(4095, model.rhu(eta, 4)))
+            self.assertFalse(model.nco(step, step)[0])
+        self.assertEqual(model.nco(0xFFFF, model.STEP_MIN)[1], 4095)
 
     def test_cordic_against_float(self):
         for k in range(360):
