@@ -97,9 +97,11 @@ K6 = 2731
 
 # The strobe lies eta / step of a sample after b. Take mu as eta (2 - step / 2**16)
 # instead of dividing, which leaves at most (1 - step / 2**16)**2 of a sample.
+# Within the clamp range 0x10000 - step is wrap(-step, 14), so the multiplier
+# takes only the low 14 bits of step.
 def nco(eta, step):
     strobe = eta < step
-    mu = usat(rhu(eta * (0x20000 - step), 20), 12)
+    mu = usat(rhu(eta * (0x10000 + wrap(-step, 14)), 20), 12)
     return strobe, mu, wrap(eta - step, 16)
 
 

@@ -61,7 +61,9 @@ module timing_stage
   logic               strobe_0;
   logic               on_time_0;
   logic               mid_0;
-  logic [16:0]        eta_rounded_0;
+  logic [13:0]        step_deficit_0;
+  logic [29:0]        mu_term_0;
+  logic [32:0]        mu_product_0;
   logic [11:0]        mu_0;
   logic [23:0]        sample_0;
 
@@ -103,8 +105,13 @@ module timing_stage
   assign strobe_0 = in_valid & ({1'b0, current_0.eta} < current_0.step);
   assign on_time_0 = strobe_0 & ~current_0.half;
   assign mid_0 = strobe_0 & current_0.half;
-  assign eta_rounded_0 = {1'b0, current_0.eta} + 17'd8;
-  assign mu_0 = eta_rounded_0[16] ? 12'hFFF : eta_rounded_0[15:4];
+
+  // scale eta by 2 - step / 2**16 and round half up to Q0.12
+  // The low 14 bits of -step give 0x10000 - step over the whole clamp range, 0x0E000 to 0x10000.
+  assign step_deficit_0 = -current_0.step[13:0];
+  assign mu_term_0 = current_0.eta * step_deficit_0;
+  assign mu_product_0 = {1'b0, current_0.eta, 16'd0} + 33'(mu_term_0) + 33'h80000;
+  assign mu_0 = mu_product_0[32] ? 12'hFFF : mu_product_0[31:20];
 
   // interpolate over the window (hist2, hist1, hist0, sample)
   farrow_interpolator interpolator (

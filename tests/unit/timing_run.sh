@@ -95,8 +95,8 @@ cp "$build/alternating-1/stimulus.hex" "$build/alternating-1/cycles.txt" "$wrong
 python3 -c '
 import sys
 lines = open(sys.argv[1]).read().split()
-index = next(n for n, line in enumerate(lines) if int(line, 16) >> 31 & 1)
-lines[index] = "%0*x" % (len(lines[index]), int(lines[index], 16) ^ (1 << 16))
+index = next(n for n, line in enumerate(lines) if int(line, 16) >> 44 & 1)
+lines[index] = "%0*x" % (len(lines[index]), int(lines[index], 16) ^ (1 << 29))
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 ' "$build/alternating-1/expected.hex" "$wrong/expected.hex"
 if "$build/timing_stage_tb/Vtiming_stage_tb" +vectors="$wrong" +cycles="$(cat "$wrong/cycles.txt")" \
@@ -105,6 +105,24 @@ if "$build/timing_stage_tb/Vtiming_stage_tb" +vectors="$wrong" +cycles="$(cat "$
   failures=$((failures + 1))
 else
   echo "timing_run: the stage bench rejects a wrong symbol, as it must"
+fi
+
+wrong="$build/edges-wrong-mu"
+mkdir -p "$wrong"
+cp "$build/edges-1/stimulus.hex" "$build/edges-1/cycles.txt" "$wrong/"
+python3 -c '
+import sys
+lines = open(sys.argv[1]).read().split()
+index = next(n for n, line in enumerate(lines) if int(line, 16) >> 12 & 1)
+lines[index] = "%0*x" % (len(lines[index]), int(lines[index], 16) ^ 1)
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+' "$build/edges-1/expected.hex" "$wrong/expected.hex"
+if "$build/timing_stage_tb/Vtiming_stage_tb" +vectors="$wrong" +cycles="$(cat "$wrong/cycles.txt")" \
+    > "$wrong/run.log" 2>&1; then
+  echo "timing_run: FAIL, the stage bench passed a wrong mu"
+  failures=$((failures + 1))
+else
+  echo "timing_run: the stage bench rejects a wrong mu, as it must"
 fi
 
 if [ "$failures" -ne 0 ]; then

@@ -4,7 +4,7 @@ module timing_stage_tb;
 
   localparam int STATE_BITS = $bits(timing_state_t);
   localparam int STIMULUS_BITS = 4 + 24 + 1 + STATE_BITS + 6;
-  localparam int EXPECTED_BITS = 2 * STATE_BITS + 32;
+  localparam int EXPECTED_BITS = 2 * STATE_BITS + 32 + 13;
   localparam int MAX_CYCLES = 16384;
 
   logic                     clk = 1'b0;
@@ -35,6 +35,7 @@ module timing_stage_tb;
   int                       errors = 0;
   int                       symbols = 0;
   int                       blocks = 0;
+  int                       strobes = 0;
 
   timing_stage dut (
     .clk         (clk),
@@ -79,9 +80,11 @@ module timing_stage_tb;
     logic [13:0]   wanted_sym_q;
     logic          wanted_blk_start;
     logic          wanted_blk_tag;
+    logic          wanted_strobe;
+    logic [11:0]   wanted_mu;
 
     {wanted_bank0, wanted_bank1, wanted_sym_valid, wanted_sym_tag, wanted_sym_i, wanted_sym_q,
-     wanted_blk_start, wanted_blk_tag} = expected[cycle];
+     wanted_blk_start, wanted_blk_tag, wanted_strobe, wanted_mu} = expected[cycle];
     if (bank0_state !== wanted_bank0) begin
       mismatch(cycle, "bank0_state", bank0_state, wanted_bank0);
     end
@@ -95,6 +98,17 @@ module timing_stage_tb;
       if ({sym_tag, sym_i, sym_q} !== {wanted_sym_tag, wanted_sym_i, wanted_sym_q}) begin
         mismatch(cycle, "symbol {tag, i, q}", STATE_BITS'({sym_tag, sym_i, sym_q}),
                  STATE_BITS'({wanted_sym_tag, wanted_sym_i, wanted_sym_q}));
+      end
+    end
+    // Check the NCO inside the stage, because a mu one LSB off often leaves the interpolant unchanged.
+    if (!reset) begin
+      if (dut.strobe_0 !== wanted_strobe) begin
+        mismatch(cycle, "strobe", STATE_BITS'(dut.strobe_0), STATE_BITS'(wanted_strobe));
+      end else if (wanted_strobe) begin
+        strobes++;
+        if (dut.mu_0 !== wanted_mu) begin
+          mismatch(cycle, "mu", STATE_BITS'(dut.mu_0), STATE_BITS'(wanted_mu));
+        end
       end
     end
     if (blk_start !== wanted_blk_start) begin
@@ -139,10 +153,11 @@ module timing_stage_tb;
     if (errors != 0) begin
       $fatal(1, "timing_stage_tb: FAIL, %0d mismatches in %0d cycles", errors, cycles);
     end
-    if (symbols == 0 || blocks == 0) begin
-      $fatal(1, "timing_stage_tb: FAIL, no symbols or blocks were checked");
+    if (symbols == 0 || blocks == 0 || strobes == 0) begin
+      $fatal(1, "timing_stage_tb: FAIL, no symbols, blocks or strobes were checked");
     end
-    $display("timing_stage_tb: PASS, %0d cycles, %0d symbols, %0d blocks", cycles, symbols, blocks);
+    $display("timing_stage_tb: PASS, %0d cycles, %0d symbols, %0d strobes, %0d blocks", cycles, symbols, strobes,
+             blocks);
     $finish;
   end
 

@@ -15,7 +15,9 @@ STATE_FIELDS = (
 )
 STATE_BITS = sum(width for _name, width in STATE_FIELDS)
 STIMULUS_BITS = 4 + 24 + 1 + STATE_BITS + 6
-EXPECTED_BITS = 2 * STATE_BITS + 2 + 28 + 2
+EXPECTED_BITS = 2 * STATE_BITS + 2 + 28 + 2 + 13
+STEP_ENDS = (model.STEP_MIN, model.STEP_MIN + 1, 0x0FFFF, model.STEP_MAX)
+EDGE_WIDTH = 16
 ON_TIME_OFFSET = 8
 CORRECTION_OFFSET = 11
 
@@ -50,13 +52,15 @@ class TimingReference:
         self.interpolants = {}
         self.corrections = {}
         self.block_starts = {}
-        self.events = {"step clamps": 0, "phase saturations": 0, "error saturations": 0, "mu saturations": 0}
+        self.events = {"step clamps": 0, "phase saturations": 0, "error saturations": 0, "mu saturations": 0,
+                       "eta ends at step 0x0E000": 0, "eta ends at step 0x10000": 0}
 
     def cycle(self, now, stimulus):
         if stimulus["reset"]:
             self.__init__()
-            return {"banks": [dict(self.banks[0]), dict(self.banks[1])], "sym": None, "blk": None}
-        outputs = {"banks": [dict(self.banks[0]), dict(self.banks[1])], "sym": None, "blk": None}
+            return {"banks": [dict(self.banks[0]), dict(self.banks[1])], "sym": None, "blk": None, "nco": None}
+        outputs = {"banks": [dict(self.banks[0]), dict(self.banks[1])], "sym": None, "blk": None,
+                   "nco": (0, 0)}
         base = [dict(self.banks[0]), dict(self.banks[1])]
         gains = list(self.gains)
         valid = stimulus["valid"]
@@ -79,8 +83,12 @@ class TimingReference:
             following[tag]["hist1"] = current["hist0"]
             following[tag]["hist0"] = (model.wrap(stimulus["i"], 12) << 12) | model.wrap(stimulus["q"], 12)
             following[tag]["half"] = current["half"] ^ int(strobe)
+            outputs["nco"] = (int(strobe), mu if strobe else 0)
             if strobe and mu == 4095:
                 self.events["mu saturations"] += 1
+            if strobe and current["step"] in (model.STEP_MIN, model.STEP_MAX):
+                if current["eta"] < EDGE_WIDTH or current["eta"] >= current["step"] - EDGE_WIDTH:
+                    self.events["eta ends at step 0x%05X" % current["step"]] += 1
             if strobe:
                 window = (current["hist2"], current["hist1"], current["hist0"],
                           (model.wrap(stimulus["i"], 12) << 12) | model.wrap(stimulus["q"], 12))
@@ -166,6 +174,12 @@ def random_state(rng):
     if rng.random() < 0.1:
         state["eta"] = rng.randint(0xFFF8, 0xFFFF)
         state["step"] = model.STEP_MAX
+
+    # put the NCO at the ends of the step range, with eta near 0 or just below step
+    if rng.random() < 0.4:
+        state["step"] = rng.choice(STEP_ENDS)
+        edge = rng.randrange(EDGE_WIDTH)
+        state["eta"] = min(rng.choice((edge, state["step"] - 1 - edge, rng.randrange(state["step"]))), 0xFFFF)
     return state
 
 
@@ -337,10 +351,12 @@ def stimulus_word(stimulus):
 def expected_word(outputs):
     sym = outputs["sym"]
     blk = outputs["blk"]
+    strobe, mu = outputs["nco"] or (0, 0)
     return pack([(pack_state(outputs["banks"][0]), STATE_BITS), (pack_state(outputs["banks"][1]), STATE_BITS),
                  (int(sym is not None), 1), (sym[0] if sym else 0, 1),
                  (sym[1] if sym else 0, 14), (sym[2] if sym else 0, 14),
-                 (int(blk is not None), 1), (blk if blk is not None else 0, 1)])
+                 (int(blk is not None), 1), (blk if blk is not None else 0, 1),
+                 (strobe, 1), (mu, 12)])
 
 
 def main():
@@ -369,6 +385,9 @@ def main():
     with open(os.path.join(args.out, "cycles.txt"), "w") as handle:
         handle.write("%d\n" % len(cycles))
     symbols = sum(1 for _stimulus, outputs in cycles if outputs["sym"])
+    for step in (model.STEP_MIN, model.STEP_MAX):
+        if args.scenario == "edges" and not events["eta ends at step 0x%05X" % step]:
+            raise SystemExit("timing vectors: FAIL, no strobe at step 0x%05X with eta near 0 or step" % step)
     print("timing vectors: %s seed %d, %d blocks, %d cycles, %d symbols, %s"
           % (args.scenario, args.seed, args.blocks, len(cycles), symbols,
              ", ".join("%d %s" % (count, name) for name, count in events.items())))
