@@ -222,7 +222,7 @@ def summarize(results, rates):
                     continue
                 readings = [value for draw in draws for value in draw["readings"]]
                 valid = [value for value in readings if value is not None]
-                row = [name.upper(), "%.2f" % sps, mode, decibels(statistics.fmean(draw["error"] for draw in draws))]
+                row = [name.upper(), ("%.4f" % sps).rstrip("0"), mode, decibels(statistics.fmean(draw["error"] for draw in draws))]
                 if valid:
                     row += ["%.2f" % statistics.fmean(valid), "%.2f" % min(valid)]
                 else:
