@@ -203,6 +203,10 @@ def draw(name, sps, mode, seed, records, recorder, case):
 
 # Table
 
+def rate(sps):
+    return ("%.4f" % sps).rstrip("0")
+
+
 def decibels(ratio):
     return "%.1f" % (10 * math.log10(ratio)) if ratio > 0 else "exact"
 
@@ -222,7 +226,7 @@ def summarize(results, rates):
                     continue
                 readings = [value for draw in draws for value in draw["readings"]]
                 valid = [value for value in readings if value is not None]
-                row = [name.upper(), ("%.4f" % sps).rstrip("0"), mode, decibels(statistics.fmean(draw["error"] for draw in draws))]
+                row = [name.upper(), rate(sps), mode, decibels(statistics.fmean(draw["error"] for draw in draws))]
                 if valid:
                     row += ["%.2f" % statistics.fmean(valid), "%.2f" % min(valid)]
                 else:
@@ -275,8 +279,8 @@ def main(argv=None):
             results.append(result)
             name, sps, mode, seed, _records, _spec = result["case"]
             readings = ", ".join("%.2f" % value if value is not None else "none" for value in result["readings"])
-            print("%-7s %.2f %-6s seed %d: error %s dB, Es/No %s, pulled in at %d, then error %s dB, "
-                  "timing mean %+.5f rms %.5f" % (name, sps, mode, seed, decibels(result["error"]), readings,
+            print("%-7s %s %-6s seed %d: error %s dB, Es/No %s, pulled in at %d, then error %s dB, "
+                  "timing mean %+.5f rms %.5f" % (name, rate(sps), mode, seed, decibels(result["error"]), readings,
                                                   result["pull_in"], decibels(result["settled_error"]),
                                                   result["timing_mean"], result["timing_rms"]), flush=True)
 
