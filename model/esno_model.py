@@ -5,7 +5,10 @@ import random
 import sys
 
 NO_ESTIMATE = 0x8000
-STEP_RESET = 0x0FAE1
+
+# The reset step is 2.050 samples per symbol, the middle of the pull-in range, because
+# the pull-in time grows with the square of the rate offset.
+STEP_RESET = 0x0F9C1
 STEP_MIN = 0x0E000
 STEP_MAX = 0x10000
 LOCK_METRIC_RESET = 0x4000

@@ -253,10 +253,9 @@ class CarrierSignal:
 # The timing loop's gains scale with the carrier's power, so each carrier's
 # shifts follow its level, tkp = tki = round(2 log2(amplitude / 200)). That keeps
 # the proportional gain near 0.0125 and the integral gain near 1e-4 per symbol at
-# any level, which pulls in 2 % of rate error in about 12,000 symbols. Most bench
-# carriers get only a few hundred symbols, so they run at 2.036 to 2.046 samples
-# per symbol, around the 2.041 of the step's reset value, and start near the
-# timing loop's reset phase.
+# any level. Most bench carriers get only a few hundred symbols, so they run
+# within 0.005 samples per symbol of the step's reset value (2.050), and start
+# near the timing loop's reset phase.
 
 def timing_gains(amplitude):
     shift = min(max(round(2 * math.log2(amplitude / 200)), 0), 7)
@@ -330,7 +329,8 @@ class Stimulus:
                 required=0, beta=0.0, sps=None, offset=None, delay=None, enable=True, gains=None):
         rng = self.rng
         if sps is None:
-            sps = rng.uniform(2.036, 2.046)
+            centre = 2 * 65536 / model.STEP_RESET
+            sps = rng.uniform(centre - 0.005, centre + 0.005)
         if offset is None:
             limit = 0.002 if len(design.rings) == 1 else 0.0003
             offset = rng.uniform(-limit, limit)

@@ -89,7 +89,7 @@ package esno_pkg;
   } result_t;
 
   localparam logic [15:0] NO_ESTIMATE = 16'h8000;
-  localparam logic [16:0] STEP_RESET = 17'h0FAE1;
+  localparam logic [16:0] STEP_RESET = 17'h0F9C1;
   localparam logic [15:0] LOCK_METRIC_RESET = 16'h4000;
 
 endpackage
