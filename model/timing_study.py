@@ -21,17 +21,17 @@ LOG2_LEN = accuracy.LOG2_LEN
 WARMUP_RECORDS = accuracy.WARMUP_RECORDS
 RECORDS = 4
 
-# The loop counts as pulled in from the first symbol after which no strobe is
-# further than this from its symbol, in symbols. The timing error is given
-# from there or from the end of acquisition record, whichever is later, and
-# the interpolant error and the readings over the records after acquisition.
+# The loop counts as pulled in from the first symbol after which no strobe lies
+# further than this from its symbol, in symbols. The settled figures start
+# there or at the end of the acquisition record, whichever is later. The
+# interpolant error and the readings cover every record after acquisition.
 PULL_IN_BOUND = 0.1
 
 
 # Interpolator under study
 
 def load_interpolator(spec):
-    """Return the function named MODULE:FUNCTION, looked up on the model's folder too."""
+    """Return the function named MODULE:FUNCTION from the Python path, which holds the model's folder."""
     module_name, _, function_name = spec.partition(":")
     return getattr(importlib.import_module(module_name), function_name or "farrow")
 
