@@ -5,7 +5,10 @@ import random
 import sys
 
 NO_ESTIMATE = 0x8000
-STEP_RESET = 0x0FAE1
+
+# The reset step is 2.050 samples per symbol, the middle of the pull-in range, because
+# the pull-in time grows with the square of the rate offset.
+STEP_RESET = 0x0F9C1
 STEP_MIN = 0x0E000
 STEP_MAX = 0x10000
 LOCK_METRIC_RESET = 0x4000
@@ -99,9 +102,13 @@ FARROW_WIDTHS = {"h": 28, "g": 28, "c3": 13, "c2": 14, "c1": 14, "v3": 14, "v2":
 
 # Timing stage
 
+# The strobe lies eta / step of a sample after b. Take mu as eta (2 - step / 2**16)
+# instead of dividing, which leaves at most (1 - step / 2**16)**2 of a sample.
+# Within the clamp range 0x10000 - step is wrap(-step, 14), so the multiplier
+# takes only the low 14 bits of step.
 def nco(eta, step):
     strobe = eta < step
-    mu = usat(rhu(eta, 4), 12)
+    mu = usat(rhu(eta * (0x10000 + wrap(-step, 14)), 20), 12)
     return strobe, mu, wrap(eta - step, 16)
 
 
@@ -552,13 +559,7 @@ class Lane:
         state.last_sample = t
 
         # NCO and strobe
-        eta = state.eta
-        step = state.step
-        strobe = eta < step
-        mu = rhu(eta, 4)
-        if mu > 4095:
-            mu = 4095
-        state.eta = (eta - step) & 0xFFFF
+        strobe, mu, state.eta = nco(state.eta, state.step)
         a_i, a_q = state.h2i, state.h2q
         b_i, b_q = state.h1i, state.h1q
         c_i, c_q = state.h0i, state.h0q

@@ -27,7 +27,7 @@ VECTOR_DIGESTS = {
     "farrow": "b84c918b653f8743",
     "gardner": "fdfe12f46b1cf06e",
     "moments": "6981500fd23ca56e",
-    "nco": "764ebc65f08b4cad",
+    "nco": "0a2881f7c27a0361",
 }
 
 
@@ -121,6 +121,19 @@ class Arithmetic(unittest.TestCase):
         constants = [integer * 2 ** (15 - length) for length, integer in h["constants"] + g["constants"]]
         self.assertEqual(constants, [model.FARROW_U, model.FARROW_V, model.FARROW_X, model.FARROW_Y])
         self.assertLessEqual(max(bounds), farrow_design.BUDGET)
+
+    def test_mu_against_eta_over_step(self):
+        for step in (model.STEP_MIN, 0x0E001, 0x0F615, model.STEP_RESET, 0x0FFFF, model.STEP_MAX):
+            bound = 4096 * (1 - step / 65536) ** 2 + 0.5
+            for eta in list(range(0, 40)) + list(range(1, step, 613)) + list(range(step - 40, step)):
+                strobe, mu, eta_next = model.nco(eta, step)
+                self.assertTrue(strobe)
+                self.assertEqual(eta_next, (eta - step) % 65536)
+                self.assertLessEqual(abs(mu - min(4095, 4096 * eta / step)), bound, (eta, step))
+                if step == model.STEP_MAX:
+                    self.assertEqual(mu, min(4095, model.rhu(eta, 4)))
+            self.assertFalse(model.nco(step, step)[0])
+        self.assertEqual(model.nco(0xFFFF, model.STEP_MIN)[1], 4095)
 
     def test_cordic_against_float(self):
         for k in range(360):
