@@ -123,8 +123,19 @@ NCO and strobe
 ::
 
     strobe = eta < step
-    mu     = usat(rhu(eta, 4), 12)            # Q0.12
+    mu     = usat(rhu(eta * (0x10000 + wrap(-step, 14)), 20), 12)    # Q0.12
     eta    = wrap(eta - step, 16)
+
+``step`` is the number of strobes per sample in Q1.16, two strobes to a
+symbol, so the strobe lies ``eta / step`` of a sample after ``b``. Instead
+of dividing, the stage takes ``mu`` as ``eta (2 - step / 2**16)``, the
+first-order expansion of that quotient. The error is at most ``(1 - step /
+2**16)**2`` of a sample, which is 1.5e-3 (6 LSB of ``mu``) at 2.08 samples
+per symbol and 1.6e-2 at the lower clamp ``0x0E000``, and it vanishes at
+``0x10000``. Within the clamp range ``wrap(-step, 14)`` equals ``0x10000 -
+step``, so the product takes 16 by 14 bits. Note that ``eta / 2**16`` alone
+would place the strobe up to 0.038 of a sample early at 2.08 samples per
+symbol, in a sawtooth that the loop is too narrow to follow.
 
 After the sample, ``hist`` becomes ``(x, hist[0], hist[1])`` (newest first).
 When ``strobe`` is set, the stage produces one interpolant from the window
@@ -224,6 +235,12 @@ loop uses the carrier's two timing shifts ``tkp`` and ``tki`` (0 to 7)::
     eta  = usat(eta + shift(e_t, 4 - tkp), 16)
 
 A late strobe gives a positive ``e_t``, so the integrator lowers ``step``.
+Because ``mu`` follows ``eta / step``, a correction of one LSB of ``eta``
+moves the strobe by ``1 / step`` of a sample, which is 7.6e-6 of a symbol at
+every rate, and the strobes that follow keep the same shift. ``step`` leaves
+reset at ``0x0F9C1`` (2.050 samples per symbol), the middle of the pull-in
+range. The time to pull in grows with the square of the rate offset, so a
+reset value in the middle gives the shortest pull-in at both ends.
 The correction saturates ``eta`` instead of wrapping it, because a wrap would
 add or drop a strobe. When a correction lands in the cycle of a sample of the
 same carrier, the sample's own update (``wrap(eta - step, 16)``) is applied
