@@ -91,7 +91,7 @@ name            bits   meaning                                         start
 =============== ====== =============================================== ===========
 ``hist[0..2]``  3x24   last three samples, newest first (I, Q)         0
 ``eta``         16     timing NCO phase, Q0.16                         0
-``step``        17     timing NCO step, interpolants per sample, Q1.16 0x0FAE1
+``step``        17     timing NCO step, interpolants per sample, Q1.16 0x0F9C1
 ``half``        1      0: next interpolant is on time, 1: mid-point    0
 ``prev_on``     2x14   last on-time interpolant (I, Q)                 0
 ``prev_mid``    2x14   last mid-point interpolant (I, Q)               0
@@ -276,17 +276,23 @@ proportional gain           0.0125 of the timing error per symbol
 integral gain               1.0e-4 per symbol
 damping                     0.62
 phase margin                56 degrees, with the correction 5 symbols late
-pull-in                     2.02 to 2.08 samples per symbol (-1 % to +1.9 %
-                            from the 2.041 of the reset ``step``) within
-                            12,000 symbols, 1 % within 6,000
+pull-in                     2.02 to 2.08 samples per symbol (+-1.5 % from the
+                            2.050 of the reset ``step``) in a median of
+                            11,000 symbols and at most 17,000, 1 % in a
+                            median of 5,500 and at most 8,000
+noise-free QPSK reading     37.0 to 37.7 dB at 2.02 to 2.08 samples per
+                            symbol
 =========================== =================================================
 
 One step less on both shifts doubles both gains and cuts the pull-in time
 to about a quarter, but the detector's self-noise then moves the strobe
-more. The moments see that timing jitter as noise, so a QPSK carrier without
-noise reads about 30.6 dB at the gains above, 28.8 dB at twice the gains and
-24 dB at four times. At 1,500 LSB rms ``e_t`` saturates only on rare symbols during
-acquisition.
+more. The moments see that timing jitter as noise. At the gains above the
+strobe's timing error after pull-in is about 6e-3 of a symbol rms for PSK
+and 14e-3 for APSK, which leaves -37 dB and -32.5 dB of the signal as error
+against -39 to -41 dB for the interpolator alone. Near either end of the
+pull-in range a carrier can still be pulling in after one record of 16,384
+symbols, and such a record reads low. At 1,500 LSB rms ``e_t`` saturates
+only on rare symbols during acquisition.
 
 Carrier recovery
 ----------------
@@ -578,10 +584,10 @@ Timing loop budget
 
 The timing loop closes in 12 cycles, which also bounds its bank life.
 
-===== ==========================================================
+===== =========================================================================
 cycle stage
-===== ==========================================================
-0     NCO, strobe and ``mu``; window from the bank
+===== =========================================================================
+0     NCO, strobe and ``mu`` (one 16 by 14 multiplier); window from the bank
 1     Farrow sums ``h`` and ``g`` (shift and add)
 2-3   ``c2`` and ``c1``, ``v3``
 4-5   ``v2``
@@ -589,7 +595,7 @@ cycle stage
 8-9   Gardner products
 10    ``e_t``, registered
 11    ``eta`` and ``step`` update, visible at cycle 12
-===== ==========================================================
+===== =========================================================================
 
 The on-time interpolant enters the carrier stage (its cycle 0) at timing
 cycle 8.
