@@ -153,6 +153,37 @@ floorplan check                8 s
 pin check                      1 s
 ============================== ==========
 
+CI time
+-------
+
+``make ci THREADS=6`` in a clean clone of commit ``d3836e6`` with an empty
+build folder ended ``15 passed, 0 failed`` in 1,122 s (18.7 minutes),
+beside other jobs on the machine. The layout's own steps took 190 s, 17%
+of the run; with the early sign-off checks on the placed DEF and the
+equivalence proofs, which read the layout's netlists, 527 s or 47%.
+
+============================== ========== =====================================
+step                           wall time  holds
+============================== ========== =====================================
+``gate``                       407 s      the sign-off's function checks
+``unit``                       73 s
+``accuracy``                   81 s
+``formal``                     29 s
+``place``                      43 s       synthesis, floorplan, placement
+``early``                      95 s       the sign-off's early checks
+``check-floorplan``            7 s
+``route``                      80 s       clock tree, routing
+``check-route``                11 s
+``feed-points``                29 s       final stage and GDS
+``equivalence``                242 s      both proofs
+``scan-check``, ``xcheck``     5 s
+``views``                      19 s
+``check-pins``                 1 s
+============================== ========== =====================================
+
+The run stays 11 minutes inside the 30 minutes that CI aims at, so nothing
+was changed for time.
+
 Not checked here
 ----------------
 
