@@ -23,6 +23,13 @@ POINTS = {
 COMPRESSIONS = {"16apsk": (0.05, 0.10), "32apsk": (0.025, 0.05)}
 COMPRESSED_POINTS = {"16apsk": (9.0, 12.0, 13.0, 14.0, 16.0, 18.0, 20.0, 22.0, 24.0),
                      "32apsk": (12.0, 15.0, 16.0, 18.0, 20.0, 22.0, 24.0, 26.0)}
+# Timing shifts of the host against the level rule
+# Both gains are doubled for the acquisition records, so that the loop pulls in well inside them at
+# either end of the range, and the proportional gain is halved after them, which halves the variance of
+# the timing jitter that the estimator reads as noise.
+ACQUISITION_STEP = -1
+TRACKING_STEP = 1
+
 # Rows at each end of the pull-in range
 EDGE_POINT = 20.0
 EDGE_RATES = (2.02, 2.08)
@@ -52,6 +59,12 @@ def design_for(name, beta):
                             lock_shift=design.lock_shift, gains=(design.ckp, design.cki))
 
 
+def timing_shifts(amplitude, step_p, step_i):
+    """Timing shifts of the host, the level rule's moved by the given steps."""
+    rule, _ = gen_cases.timing_gains(amplitude)
+    return min(max(rule + step_p, 0), 7), min(max(rule + step_i, 0), 7)
+
+
 def measure(case):
     name, beta, esno_db, seed, offset, rate = case
     design = design_for(name, beta)
@@ -65,12 +78,21 @@ def measure(case):
     if rate is not None:
         sps = rate
     amplitude = AMPLITUDES[name] / math.sqrt(1 + 10 ** (-esno_db / 10))
-    stimulus.words_at(cycle, 0, stimulus.carrier(0, 1, design, esno=esno_db, amplitude=amplitude,
-                                                 log2_len=LOG2_LEN, beta=beta, sps=sps, delay=rng.random(),
-                                                 offset=offset))
-    symbols = (WARMUP_RECORDS + RECORDS) << LOG2_LEN
-    blocks = int(symbols * SPS_RANGE[1] / 16) + 8
-    stimulus.blocks(cycle + 4, 0, [1] * blocks)
+    words = stimulus.carrier(0, 1, design, esno=esno_db, amplitude=amplitude, log2_len=LOG2_LEN, beta=beta,
+                             sps=sps, delay=rng.random(), offset=offset)
+    tkp, tki = timing_shifts(amplitude, ACQUISITION_STEP, ACQUISITION_STEP)
+    words[0] = model.mode_word(1, True, design.index, LOG2_LEN, tkp, tki, design.ckp, design.cki)
+    stimulus.words_at(cycle, 0, words)
+
+    # acquisition records, then the tracking gains after one free block slot
+    # The slot lets the last corrections land, because a gain change with corrections in flight is not defined.
+    blocks = int((WARMUP_RECORDS << LOG2_LEN) * sps / 16) + 8
+    end = stimulus.blocks(cycle + 4, 0, [1] * blocks)
+    tkp, tki = timing_shifts(amplitude, TRACKING_STEP, 0)
+    stimulus.words_at(end + 16, 0, [model.mode_word(1, True, design.index, LOG2_LEN, tkp, tki, design.ckp,
+                                                    design.cki)])
+    blocks = int(((RECORDS + 1) << LOG2_LEN) * SPS_RANGE[1] / 16) + 8
+    stimulus.blocks(end + 48, 0, [1] * blocks)
     smp, _hk = stimulus.lines()
     top = model.Esno(stimulus.lanes).run(smp)
     results = top.results[WARMUP_RECORDS:WARMUP_RECORDS + RECORDS]
