@@ -59,15 +59,26 @@ $(EQ_DIR)/in/layout.v: $(LAST_NETLIST) scripts/drop_port.py
 	$(call remove_scan_out,$<,$@)
 
 # Job files from the template
-$(EQ_DIR)/synth.yaml $(EQ_DIR)/layout.yaml: $(EQ_DIR)/%.yaml: tools/eqcheck_job.yaml
+# The synthesized netlist is proven against the RTL, with the synthesis stages as hints. The layout
+# netlist is proven against the synthesized one, so the two proofs together take it to the RTL: after
+# high-effort synthesis its direct proof against the RTL left 716 points undecided in 540 s, and the
+# proof against the synthesized netlist takes seconds.
+EQ_GOLDEN_synth := in/ref.v
+EQ_GOLDEN_layout := in/synth.v
+EQ_HINTS_synth := hints: ['in/stages']\n
+
+$(EQ_DIR)/synth.yaml $(EQ_DIR)/layout.yaml: $(EQ_DIR)/%.yaml: tools/eqcheck_job.yaml tools/equivalence.mk
 	mkdir -p $(EQ_DIR)
 	sed -e 's#@NAME@#$*#g' -e 's#@CELL_LIB@#$(EQ_CELL_LIB)#' -e 's#@SRAM_LIB@#$(EQ_SRAM_LIB)#' -e 's#@THREADS@#$(THREADS)#' \
+		-e 's#@GOLDEN@#$(EQ_GOLDEN_$*)#' -e 's#@HINTS@#$(EQ_HINTS_$*)#' \
 		-e 's#@BUDGET@#$(if $(filter synth,$*),$(EQ_SYNTH_BUDGET),$(EQ_LAYOUT_BUDGET))#' $< > $@.tmp
 	! grep -n '@[A-Z_]*@' $@.tmp
 	mv $@.tmp $@
 
 # Prove each netlist; only exit 0 passes
 # Any other status, an answer the budget cut short included, fails the target.
+# The layout proof counts only after the synthesized netlist's proof, which runs first.
+equivalence-layout: equivalence-synth $(EQ_DIR)/in/synth.v
 equivalence-synth equivalence-layout: equivalence-%: $(EQ_DIR)/%.yaml $(EQ_DIR)/in/%.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/stages/hints.lec
 	@echo "Equivalence: proving the $* netlist against the RTL"
 	@cd $(EQ_DIR) && start=$$SECONDS && status=0 && { $(EQCHECK) --config $*.yaml > $*.out 2>&1 || status=$$?; } && \
