@@ -126,17 +126,17 @@ class StudyEsno(model.Esno):
 # One draw
 
 def measure(case):
-    name, sps, mode, seed, records, interpolator_spec = case
+    name, sps, mode, seed, records, interpolator_spec, shift_offset = case
     recorder = Recorder(load_interpolator(interpolator_spec))
     model_farrow = model.farrow
     model.farrow = recorder
     try:
-        return draw(name, sps, mode, seed, records, recorder, case)
+        return draw(name, sps, mode, seed, records, shift_offset, recorder, case)
     finally:
         model.farrow = model_farrow
 
 
-def draw(name, sps, mode, seed, records, recorder, case):
+def draw(name, sps, mode, seed, records, shift_offset, recorder, case):
 
     # draw the carrier as the accuracy table does, without noise
     design = gen_cases.TABLE[name]
@@ -147,6 +147,13 @@ def draw(name, sps, mode, seed, records, recorder, case):
     cycle = gen_cases.start(stimulus, [design])
     words = stimulus.carrier(0, 1, design, esno=math.inf, amplitude=accuracy.AMPLITUDES[name],
                              log2_len=LOG2_LEN, sps=sps, delay=delay)
+
+    # move both timing shifts away from the level rule
+    if shift_offset:
+        tkp, tki = gen_cases.timing_gains(accuracy.AMPLITUDES[name])
+        tkp = model.clamp(tkp + shift_offset, 0, 7)
+        tki = model.clamp(tki + shift_offset, 0, 7)
+        words[0] = model.mode_word(1, True, design.index, LOG2_LEN, tkp, tki, design.ckp, design.cki)
     stimulus.words_at(cycle, 0, words)
     signal = stimulus.signals[(0, 1)]
     symbols = {}
@@ -216,7 +223,7 @@ def summarize(results, rates):
     rows = []
     points = {}
     for result in results:
-        name, sps, mode, _seed, _records, _spec = result["case"]
+        name, sps, mode = result["case"][:3]
         points.setdefault((name, sps, mode), []).append(result)
     for name in NAMES:
         for sps in rates:
@@ -261,23 +268,26 @@ def main(argv=None):
     parser.add_argument("--rates", nargs="+", type=float, default=list(RATES))
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--records", type=int, default=RECORDS)
+    parser.add_argument("--shift-offset", type=int, default=0,
+                        help="added to both timing shifts of the level rule; -1 doubles both gains")
     parser.add_argument("--seeds", type=int, default=1, help="draws of each point")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args(argv)
 
     rates = sorted(set(args.rates))
-    cases = [(name, sps, mode, seed, args.records, args.interpolator)
+    cases = [(name, sps, mode, seed, args.records, args.interpolator, args.shift_offset)
              for name in args.names for sps in rates for mode in args.modes
              for seed in range(1, args.seeds + 1)]
-    print("timing_study: %d draws of %d records after %d of acquisition, interpolator %s"
-          % (len(cases), args.records, WARMUP_RECORDS, args.interpolator), flush=True)
+    print("timing_study: %d draws of %d records after %d of acquisition, interpolator %s, timing shifts %+d "
+          "from the level rule" % (len(cases), args.records, WARMUP_RECORDS, args.interpolator, args.shift_offset),
+          flush=True)
 
     # draw every case
     results = []
     with multiprocessing.Pool(args.jobs) as pool:
         for result in pool.imap_unordered(measure, cases):
             results.append(result)
-            name, sps, mode, seed, _records, _spec = result["case"]
+            name, sps, mode, seed = result["case"][:4]
             readings = ", ".join("%.2f" % value if value is not None else "none" for value in result["readings"])
             print("%-7s %s %-6s seed %d: error %s dB, Es/No %s, pulled in at %d, then error %s dB, "
                   "timing mean %+.5f rms %.5f" % (name, rate(sps), mode, seed, decibels(result["error"]), readings,
