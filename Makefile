@@ -281,7 +281,7 @@ accuracy:
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def \
-		--config flow/config.mk --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+		--config flow/config.mk --config flow/unit_areas.mk --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.

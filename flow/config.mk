@@ -35,15 +35,8 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export DIE_AREA = 0 0 1549.28 3096.92
 export CORE_AREA = 10 10 1539.28 3086.92
 export CORRIDOR_HEIGHT = 120
-# Unit areas as placement draws them, bottom and top in um
-# The bands above place the SRAMs, the corridor and the pins. Placement holds no unit to them: lane 0
-# takes the west side down past lane 1's context SRAM, lane 1 the east side down past the corridor,
-# and the estimator the west edge up to lane 1. Holding each unit in its band by regions cost 17% of
-# wire and 0.4 ns of setup slack after the clock tree, and global routing overflowed.
-# At most BAND_LEAK_LIMIT percent of a unit's cell area may lie outside its area.
-export UNIT_BANDS = g_lane[0]:1380:3090 g_lane[1]:290:2260 u_cfg_decode:500:2240 u_estimator:0:1430 \
-                    u_report:0:430 u_result_fifo:260:580 u_wb_pipe:600:800
-export BAND_LEAK_LIMIT = 1
+# Hold the corridor at release 1.1's height, so that the pass-through pins stay where the chip has them
+export CORRIDOR_BOTTOM = 635.04
 export MACRO_PLACE_HALO = 40 40
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/utilization.tcl

@@ -42,25 +42,57 @@ foreach inst [$block getInsts] {
 set order [list 0 1 corridor]
 for {set lane 2} {$lane < $lanes} {incr lane} { lappend order $lane }
 lappend order shared
-set sized_area 0.0
-foreach band $order {
-    if {$band ne "corridor"} { set sized_area [expr {$sized_area + [dict get $band_area $band]}] }
-}
 set row_height 3.78
-set top $core_top
-foreach band $order {
-    if {$band eq "corridor"} {
-        set height $corridor
-    } else {
-        set height [expr {($core_top - $core_bottom - $corridor) * [dict get $band_area $band] / $sized_area}]
+
+# Hold the corridor where CORRIDOR_BOTTOM puts it, if set
+# The pass-through pins take the corridor's height, so a netlist of another size would move them. The
+# bands above the corridor then share the core above it, and those below share the rest.
+set corridor_bottom [expr {[info exists ::env(CORRIDOR_BOTTOM)] ? $::env(CORRIDOR_BOTTOM) : ""}]
+proc size_bands {bands top bottom} {
+    global band_area band_top band_bottom core_bottom row_height
+    set sized_area 0.0
+    foreach band $bands { set sized_area [expr {$sized_area + [dict get $band_area $band]}] }
+    set span [expr {$top - $bottom}]
+    foreach band $bands {
+        set height [expr {$span * [dict get $band_area $band] / $sized_area}]
+        set next [expr {$core_bottom + round(($top - $height - $core_bottom) / $row_height) * $row_height}]
+        if {$band eq [lindex $bands end]} { set next $bottom }
+        dict set band_top $band $top
+        dict set band_bottom $band $next
+        set top $next
     }
-    set bottom [expr {$core_bottom + round(($top - $height - $core_bottom) / $row_height) * $row_height}]
-    if {$band eq "shared"} { set bottom $core_bottom }
-    dict set band_top $band $top
-    dict set band_bottom $band $bottom
+}
+if {$corridor_bottom ne ""} {
+    set corridor_top [expr {$corridor_bottom + $corridor}]
+    set corridor_top [expr {$core_bottom + round(($corridor_top - $core_bottom) / $row_height) * $row_height}]
+    dict set band_top corridor $corridor_top
+    dict set band_bottom corridor $corridor_bottom
+    size_bands [lrange $order 0 [expr {[lsearch $order corridor] - 1}]] $core_top $corridor_top
+    size_bands [lrange $order [expr {[lsearch $order corridor] + 1}] end] $corridor_bottom $core_bottom
+} else {
+    set sized_area 0.0
+    foreach band $order {
+        if {$band ne "corridor"} { set sized_area [expr {$sized_area + [dict get $band_area $band]}] }
+    }
+    set top $core_top
+    foreach band $order {
+        if {$band eq "corridor"} {
+            set height $corridor
+        } else {
+            set height [expr {($core_top - $core_bottom - $corridor) * [dict get $band_area $band] / $sized_area}]
+        }
+        set bottom [expr {$core_bottom + round(($top - $height - $core_bottom) / $row_height) * $row_height}]
+        if {$band eq "shared"} { set bottom $core_bottom }
+        dict set band_top $band $top
+        dict set band_bottom $band $bottom
+        set top $bottom
+    }
+}
+foreach band $order {
+    set top [dict get $band_top $band]
+    set bottom [dict get $band_bottom $band]
     puts [format "Band %-8s y %8.2f to %8.2f (%6.1f um), %9.0f um2" $band $bottom $top [expr {$top - $bottom}] \
         [dict get $band_area $band]]
-    set top $bottom
 }
 
 # Place each lane's SRAMs at the west edge

@@ -104,13 +104,15 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after placement")
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--config", required=True, action="append", help="the flow's config.mk, and more settings files")
     parser.add_argument("--lef", action="append", required=True, help="LEF files with the cell sizes")
     args = parser.parse_args()
     check = Check()
 
-    print(f"Reading {args.config}", flush=True)
-    settings = read_settings(Path(args.config))
+    settings = {}
+    for config in args.config:
+        print(f"Reading {config}", flush=True)
+        settings.update(read_settings(Path(config)))
     lanes = int(settings.get("LANES", "0"))
     halo = float(settings.get("MACRO_PLACE_HALO", "0").split()[0])
     die_setting = [float(value) for value in settings.get("DIE_AREA", "").split()]
