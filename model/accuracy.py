@@ -260,24 +260,33 @@ record. Below the lowest row with the bit set in every record the loop no
 longer holds the carrier's phase, and its folded error cannot be told from
 that of an unlocked carrier.
 
-The timing loop does matter. A record taken while it is still pulling in a
-rate far from its reset value reads low, because the timing error adds
-intersymbol interference that the estimator counts as noise. The 8PSK row at
-12 dB (2.078 samples per symbol) holds one such record, which is also the
-record with its lock bit clear.
+The timing loop does matter. A record taken while it is still pulling in
+reads low, because the timing error adds intersymbol interference that the
+estimator counts as noise. Each case therefore follows the host's timing
+gains of the specification (section "Timing loop gains"): both shifts one
+step below the level rule for the first record, which pulls the loop in
+within it at either end of the range, and after it the proportional shift
+one step above the rule, written in a free block slot.
 
-At high Es/No the interpolator, not the arithmetic, sets the floor. The
-cubic interpolator at about 2.04 samples per symbol and roll-off 0.25 leaves
-an error of about -31.5 dB of the signal power for PSK. The estimator cannot
-tell it from noise, so a QPSK carrier at 18 dB reads about 0.2 dB low, at
-22 dB about 0.5 dB and at 26 dB about 1.2 dB. The timing loop adds little at
-the gains that the case generator uses.
+At high Es/No the timing recovery, not the arithmetic, sets the floor. The
+fitted interpolator alone leaves -40.6, -41.2 and -41.8 dB of the signal as
+error at 2.02, 2.05 and 2.08 samples per symbol, against -32.0 to -33.0 dB
+for the cubic Lagrange interpolator of release 1.1. With the loop closed at
+the level rule's gains, a noise-free QPSK carrier reads 37.0 to 37.7 dB, its
+strobe moving by 6e-3 of a symbol rms, and APSK carriers leave about
+-32.5 dB of error with 14e-3 of a symbol rms. Halving the proportional gain
+after the first record takes the APSK jitter to 7.9e-3 of a symbol rms and
+the APSK readings at 20 dB up by 0.07 to 0.17 dB. The run record "Timing
+recovery of release 1.2" gives the runs that made these figures.
 
-For APSK the same error weighs more, and limits 16APSK to about 30 dB and
-32APSK to about 27.5 dB. The symbol mix of a finite integration also moves
-the fourth and sixth moments of the data, which the estimator reads as
-noise too. The spread of APSK estimates therefore grows quickly above about
-22 dB, and falls with longer integrations.
+For APSK the symbol mix of a finite integration also moves the fourth and
+sixth moments, which the estimator reads as noise. A floating-point
+estimator on the drawn symbols, with no timing error at all, spreads by
+0.35 dB (16APSK) and 0.64 dB (32APSK) from record to record at 20 dB, which
+is 0.12 and 0.23 dB for the mean of 8 records (same run record). A row at
+20 dB can therefore miss by chance on another draw of its symbols and noise. The spread of
+APSK estimates grows quickly above about 22 dB, and falls with longer
+integrations.
 
 A table entry cancels the first-order effect of compression at the
 compression it was set for. A 16APSK entry set for no compression reads
