@@ -433,9 +433,165 @@ report SRAM's clock crossing or the ECO's timing.
 Rows 24 to 32 read *passed* after the whole sign-off of release 1.1 (run 29:
 its bench runs, mutants and scan), the model runs of the run record "Model
 runs for the release 1.1 review" and the estimator unit test. Rows 27 and 29
-read *open*, because one unlocked row and one compressed row of the accuracy
-page at 16APSK 20 dB miss by the interpolator's error, not by the offset or
-the lock state (pending row ``accuracy-1.1``).
+read *open* in release 1.1, because one unlocked row and one compressed row
+of the accuracy page at 16APSK 20 dB missed by the interpolator's error, not
+by the offset or the lock state (pending row ``accuracy-1.1``). In release
+1.2 both rows read within 0.5 dB (19.72 dB compressed, 19.84 dB unlocked on
+the page "Estimator accuracy"), so they read *passed*.
+
+Findings 33 to 45 come from the review of release 1.2, which replaces the
+Lagrange coefficients of the interpolator with fitted ones, takes ``mu`` as
+the first-order quotient ``eta / step`` and moves the reset ``step`` to
+2.050 samples per symbol (specification, sections "Timing recovery" and
+"Timing loop budget"). The review had the requirements and the changed
+sections only, with a bit-level model of its own, and worked full-scale
+windows at every ``mu``, each rounding point, the constants' error, the
+NCO across the clamp range, the loop at 2.02 and 2.08 samples per symbol
+and across carrier switches, the pull-in table and the slow corner. The
+review ran after the model and the RTL of the change had been written, so
+its fixes went into both. Findings 37 to 39 ask for rules that the
+specification gives outside the changed sections, and 45 comes from the
+excerpt that the review was given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 33
+     - Acquisition does not fit in the one record that the target leaves
+       for it. At the level rule's gains PSK pulls in within at most 20,000
+       symbols at 2.02 samples per symbol, and at 0.71 of the nominal gain,
+       where the rule's rounding can leave it, within 24,700.
+     - serious
+     - The host doubles both gains for the first record (both shifts one
+       step below the rule), in which PSK pulls in within 5,800 symbols at
+       either end of the range (specification, "Timing loop gains").
+     - the accuracy page's rows at 2.02 and 2.08 samples per symbol, every
+       one 8 of 8 within 0.5 dB
+     - passed
+   * - 34
+     - The 16APSK row at 20 dB and 2.02 samples per symbol reads 19.49 dB,
+       and the timing jitter grows with the level inside one shift setting
+       (16APSK 0.0158 symbol rms at the top of a setting's range).
+     - serious
+     - After the first record the host halves the proportional gain
+       (``tkp`` one step above the rule), which takes the APSK jitter from
+       14e-3 to 7.9e-3 of a symbol rms and the row to 19.60 dB. A finer
+       gain step would need a wider mode word and was not taken. The
+       estimator's own spread on 16,384 symbols remains (0.12 dB for the
+       mean of 8 16APSK records, 0.23 dB for 32APSK), so another draw of a
+       20 dB row can still miss.
+     - the accuracy page; run record "Timing recovery of release 1.2"
+     - passed
+   * - 35
+     - A noise-only carrier slot at 200 LSB rms lets ``step`` drift to the
+       clamp at ``0x0E000`` within 7 to 11 records, and a carrier that then
+       appears at 2.02 or 2.08 samples per symbol is not pulled in after
+       20 records.
+     - serious
+     - None in release 1.2. The drift and the clamp are those of releases
+       1.0 and 1.1, and resetting the timing state on an enable needs a
+       change of the context control. Until then the host should keep a
+       slot without a carrier disabled, and disable and enable a slot whose
+       carrier reads no lock for several records.
+     - not covered; listed as an open item
+     - open
+   * - 36
+     - The start values after reset have no mechanism in the changed
+       sections, so the first block after a reset would restore the
+       context SRAM's power-up contents (for example ``step`` =
+       ``0x1FFFF``).
+     - serious
+     - None needed. A carrier whose context is not valid loads the reset
+       state into its bank (specification, "Banks and bypass", rule 5),
+       and the valid bits are flops cleared by the reset.
+     - bench run ``rst_smp``; the four-state reset run
+     - planned
+   * - 37
+     - With two banks the save and restore of carriers A, B, C at full
+       rate would need 6 to 8 accesses of a single port in 5 cycles.
+     - serious
+     - None needed. A bank is evicted only when a later block needs it,
+       after its last correction has landed, through the save buffer and
+       the restore staging buffer (specification, "Banks and bypass").
+     - bench run ``blocks`` (A B C, A B A, A A at full rate)
+     - planned
+   * - 38
+     - Two consecutive blocks of one carrier: the corrections of the
+       first land during the second.
+     - serious
+     - None needed. A carrier that fills consecutive blocks keeps its bank
+       (specification, "Banks and bypass", rule 1).
+     - bench run ``blocks``
+     - planned
+   * - 39
+     - The text says that a late strobe gives a positive ``e_t``, which
+       would be positive feedback.
+     - minor
+     - The text now says that a late strobe gives a negative ``e_t``, which
+       lowers ``eta`` and raises ``step``. The equations were right.
+     - specification, "Gardner detector and timing loop"; the timing unit
+       test against the model
+     - passed
+   * - 40
+     - ``c2`` and ``c1`` formed from the registered ``h + 2**14`` need
+       other rounding constants than a plain ``rhu``.
+     - minor
+     - The specification gives the constants (``5 * 2**14`` and
+       ``2**14``) and the RTL uses them.
+     - the timing unit test (20,000 model cases and every full-scale sign
+       pattern at ``mu`` 0, 4095 and at each peak)
+     - passed
+   * - 41
+     - The ``rhu`` of the ``step`` update biases ``e_t`` by half an LSB,
+       which leaves a static timing offset of 0.0033 symbol at 200 LSB rms.
+     - minor
+     - None. The offset is below 5e-4 of a symbol from 1,000 LSB rms and
+       costs no accuracy at the page's levels. Wider fractions of ``e_t``
+       would change the loop's arithmetic and were left for a later change.
+     - not covered
+     - open
+   * - 42
+     - The timing-jitter figures of the changed sections disagreed with
+       each other and with the noise-free QPSK reading.
+     - minor
+     - The figures are taken again from one model run each and the
+       section gives the jitter and the readings only.
+     - specification, "Timing loop gains"; run record "Timing recovery of
+       release 1.2"
+     - passed
+   * - 43
+     - Cycle 0 carries a 16 by 14 multiplier that could move to cycle 1 at
+       no cost in latency, since ``mu`` is first used in cycle 2.
+     - minor
+     - None. The multiplier stays in cycle 0, and the routed block meets
+       setup with positive slack on that path (sign-off of release 1.2).
+     - whole sign-off of release 1.2, slack
+     - planned
+   * - 44
+     - The loop tolerates only about 3 dB of level above the level its
+       shifts were set for, and the changed sections gave no reset values
+       of the shifts.
+     - minor
+     - The specification says to set the shifts again when a carrier's
+       level moves by more than 3 dB. A carrier is disabled after reset and
+       gets its shifts with the mode word that enables it.
+     - specification, "Timing loop gains"
+     - passed
+   * - 45
+     - A stray line inside the per-carrier state table of the changed
+       sections.
+     - minor
+     - None. The line came from the excerpt made for the review, and the
+       specification's own table builds without warnings.
+     - the specification built with warnings as errors
+     - passed
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added to this document.

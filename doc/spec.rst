@@ -216,8 +216,11 @@ unless its middle term were registered::
 Cycle 0 registers the window sums ``q = d - a``, ``r = b - c``,
 ``p = a + d`` and ``e = a + d - b - c``. Cycle 1 registers ``h + 2**14``
 and ``g``, and the top bits of the first are ``c3``. Cycle 2 forms
-``c2``, which the ``v3`` step takes, and ``c1``. One component takes
-32 adders (3 of them add rounding constants).
+``c2``, which the ``v3`` step takes, and ``c1``. Because the registered
+``H = h + 2**14`` already holds part of the rounding, they take the bits
+from 16 up of ``2 g - 3 H + 5 * 2**14`` and ``H - 2 g - 65536 (b - c) +
+2**14``, which equal the ``rhu`` forms above. One component takes 32 adders
+(3 of them add rounding constants).
 
 Gardner detector and timing loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,7 +237,9 @@ loop uses the carrier's two timing shifts ``tkp`` and ``tki`` (0 to 7)::
     step = clamp(step - rhu(e_t, tki + 4), 0x0E000, 0x10000)
     eta  = usat(eta + shift(e_t, 4 - tkp), 16)
 
-A late strobe gives a positive ``e_t``, so the integrator lowers ``step``.
+A late strobe gives a negative ``e_t``, so the proportional path lowers
+``eta`` and the integrator raises ``step``, and both move the next strobes
+earlier.
 Because ``mu`` follows ``eta / step``, a correction of one LSB of ``eta``
 moves the strobe by ``1 / step`` of a sample, which is 7.6e-6 of a symbol at
 every rate, and the strobes that follow keep the same shift. ``step`` leaves
@@ -262,37 +267,61 @@ The detector's gain grows with the carrier's power. Near lock the mean of
 ``e_t`` is about ``2560 (A / 1000)**2`` per symbol of timing error for a
 carrier of ``A`` LSB rms at the input, for every constellation here at
 roll-off 0.25. One LSB of ``eta`` moves the strobe by 7.6e-6 of a symbol, and
-one LSB of ``step`` changes the timing by 1.6e-5 of a symbol per symbol. Set
-both shifts from the carrier's level::
+one LSB of ``step`` changes the timing by 1.6e-5 of a symbol per symbol. The
+level rule sets both shifts from the carrier's level::
 
     tkp = tki = round(2 log2(A / 200)), clamped to 0 .. 7
 
-This holds the loop at one operating point from 200 to 1,600 LSB rms.
+This holds the loop near one operating point from 200 to 1,600 LSB rms. The
+3-bit shifts move the gains in steps of two, so the rule leaves them
+between 0.71 and 1.41 times the values below (0.78 for PSK at 1,000 LSB rms
+and 1.27 for 16APSK at 900). A level more than 3 dB above the one that the
+shifts were set for widens the loop enough to cost accuracy, so set the
+shifts again when a carrier's level moves by that much.
 
 =========================== =================================================
-property                    value
+property (level rule)       value
 =========================== =================================================
 proportional gain           0.0125 of the timing error per symbol
 integral gain               1.0e-4 per symbol
 damping                     0.62
 phase margin                56 degrees, with the correction 5 symbols late
-pull-in                     2.02 to 2.08 samples per symbol (+-1.5 % from the
-                            2.050 of the reset ``step``) in a median of
-                            11,000 symbols and at most 17,000, 1 % in a
-                            median of 5,500 and at most 8,000
-noise-free QPSK reading     37.0 to 37.7 dB at 2.02 to 2.08 samples per
-                            symbol
+pull-in from 2.050          PSK: median 9,400 and at most 20,000 symbols at
+                            2.02, median 8,300 and at most 15,600 at 2.08.
+                            APSK: median 4,600 to 4,800 and at most 12,300.
+                            At 1 % from 2.050: PSK median 4,400 and at most
+                            6,600, APSK median 2,000 to 2,500 and at most
+                            6,200
+noise-free QPSK reading     37.0, 37.4 and 37.7 dB at 2.02, 2.05 and 2.08
+                            samples per symbol
 =========================== =================================================
 
-One step less on both shifts doubles both gains and cuts the pull-in time
-to about a quarter, but the detector's self-noise then moves the strobe
-more. The moments see that timing jitter as noise. At the gains above the
-strobe's timing error after pull-in is about 6e-3 of a symbol rms for PSK
-and 14e-3 for APSK, which leaves -37 dB and -32.5 dB of the signal as error
-against -39 to -41 dB for the interpolator alone. Near either end of the
-pull-in range a carrier can still be pulling in after one record of 16,384
-symbols, and such a record reads low. At 1,500 LSB rms ``e_t`` saturates
-only on rare symbols during acquisition.
+The pull-in figures come from 24 noise-free draws of each constellation and
+rate, the readings from 12 (``model/timing_study.py``). One step less on
+both shifts doubles both gains. PSK then pulls in within 5,800 symbols at
+either end of the range, but the detector's self-noise moves the strobe
+twice as much (12e-3 of a symbol rms against 6e-3), and a noise-free QPSK
+carrier reads 33.7 to 33.9 dB. APSK carriers, whose self-noise is larger,
+reach 31e-3 to 40e-3 of a symbol rms at those gains. The moments read the
+timing jitter as noise.
+
+A carrier therefore needs wider gains to pull in and narrower ones to be
+measured. The host sets them in two steps:
+
+1. When it enables a carrier, both shifts one step below the level rule
+   (twice the gains) for the first record, which is not used.
+2. After that record, ``tkp`` one step above the level rule (half the
+   proportional gain) and ``tki`` at the rule. The carrier mode word that
+   does this keeps the lock state and restarts the integration at the next
+   block ("Lock state"). The host must send it while none of the carrier's
+   corrections is in flight, that is when no sample of the carrier has
+   entered the lane in the last 12 cycles, because a block that starts with
+   corrections of the old shifts still to land is not defined.
+
+With the proportional gain halved, the APSK timing jitter falls from 14e-3
+to 7.9e-3 of a symbol rms, and the APSK readings at 20 dB rise by 0.07 to
+0.17 dB. The accuracy page uses this procedure. At 1,500 LSB rms ``e_t``
+saturates only on rare symbols during acquisition.
 
 Carrier recovery
 ----------------
@@ -512,24 +541,23 @@ The four attempts above aimed at a lock test that would let a record be
 valid at the targets. Release 1.1 leaves the lock rule as it is and takes
 the lock state out of the estimate's validity instead, so the targets are
 met by the moments alone and the lock state is reported beside them. With
-the operation entries, the lock bit reads set in 8 of 8 records of 16,384
-symbols from these points:
+the operation entries and the host's timing gains ("Timing loop gains"),
+the lock bit reads set in 8 of 8 records of 16,384 symbols from these
+points:
 
 ============= =============== =========================================
 constellation lock bit set in below that point
               8 of 8 from
 ============= =============== =========================================
-QPSK          4.0 dB          7 of 8 at 3.5 dB, 1 of 8 at 3.0 dB
-8PSK          10.5 dB         6 of 8 at 10.0 dB; 7 of 8 again at 11.5
-                              and 12.0 dB, 8 of 8 from 12.5 dB
-16APSK        13.0 dB         1 of 8 at 12.5 dB
-32APSK        15.0 dB         7 of 8 at 14.5 dB
+QPSK          3.5 dB          0 of 8 at 3.0 dB
+8PSK          10.5 dB         7 of 8 at 10.0 dB
+16APSK        13.0 dB         6 of 8 at 12.5 dB
+32APSK        15.0 dB         7 of 8 at 14.5 dB, 1 of 8 at 14.0 dB
 ============= =============== =========================================
 
-The figures come from ``model/accuracy.py --lock-sweep`` of release 1.1
-(one carrier every 0.5 dB, run record "Release 1.1 function"). Each point
-is one carrier, so a point near a threshold can lose a record on another
-draw.
+The figures come from ``model/accuracy.py --lock-sweep`` (one carrier every
+0.5 dB). Each point is one carrier, so a point near a threshold can lose a
+record on another draw.
 
 The lock state has these limits:
 
@@ -758,13 +786,14 @@ Accuracy
 ~~~~~~~~
 
 The accuracy table is made by ``model/accuracy.py``, which draws each case
-through the whole model (interpolator, loops and estimator), and is kept as
-the page "Estimator accuracy". At high Es/No the interpolator sets the
-floor, not the arithmetic. The cubic interpolator at about 2.04 samples per
-symbol leaves an error near -31 dB of the signal for PSK, which the
-estimator reads as noise, so QPSK at 22 dB reads about 0.5 dB low. APSK
-weighs that error more, and over a finite integration its symbol mix moves
-the fourth and sixth moments, which the estimator also reads as noise.
+through the whole model (interpolator, loops and estimator) with the host's
+timing gains, and is kept as the page "Estimator accuracy". At high Es/No
+the timing recovery sets the floor, not the arithmetic. The fitted
+interpolator leaves -40.6 to -41.8 dB of the signal as error, and the
+timing jitter of the closed loop adds about as much for PSK and more for
+APSK. Over a finite integration the APSK symbol mix also moves the fourth
+and sixth moments, which the estimator reads as noise, so an APSK record of
+16,384 symbols at 20 dB spreads by 0.25 to 0.5 dB.
 
 Constellation entries
 ~~~~~~~~~~~~~~~~~~~~~
@@ -988,13 +1017,43 @@ with every flop counted as its scan twin and the five SRAMs 0.47 mm2, which
 needs a core of 4.71 mm2. A core width ``w`` with a height of ``2 w + 20``
 um, snapped to whole sites (0.48 um) and rows (3.78 um), gives a core of
 1,529.28 um by 3,076.92 um. The floorplan reports the starting utilization of
-each netlist against this core. The bands from north to south are lane 0,
-lane 1, the corridor, lane 2 to lane ``LANES-1`` and the shared band, with
-heights in proportion to their cell and SRAM area. In each lane band both
-SRAMs sit at the west edge (context SRAM on top, R0, and moment SRAM below,
-MX, with their pins facing each other), with a 40 um halo. The corridor
-carries the pass-through bus from the west edge to the east edge on Metal3
-and Metal5, with ``wb_in`` and ``wb_out`` bits at the same heights.
+each netlist against this core. Release 1.2's netlist takes 2.67 mm2 of
+cells at high synthesis effort, 63.5% of the core. The bands from north to
+south are lane 0, lane 1, the corridor, lane 2 to lane ``LANES-1`` and the
+shared band. The corridor is held at y 635.04 to 756.00 um, where release
+1.1 had it, because the pass-through pins take its height, and the bands
+above and below it share the rest of the core in proportion to their cell
+and SRAM area. In each lane band both SRAMs sit at the west edge (context
+SRAM on top, R0, and moment SRAM below, MX, with their pins facing each
+other), with a 40 um halo. The corridor carries the pass-through bus from
+the west edge to the east edge on Metal3 and Metal5, with ``wb_in`` and
+``wb_out`` bits at the same heights.
+
+The bands place the SRAMs, the corridor and the pins. Placement holds no
+unit to them, because regions that held each unit in its band cost 17% of
+wire, 0.4 ns of setup slack after the clock tree and a congested global
+route (run record "Layout of release 1.2"). Placement puts the units at
+these heights instead, which the floorplan check holds to within 1% of each
+unit's cell area:
+
+================= ================ =============================================
+unit              y (um)           where
+================= ================ =============================================
+lane 0            1,100 to 3,090   the north, and the west side down past lane
+                                   1's context SRAM
+lane 1            320 to 2,460     the east side, from lane 0's moment SRAM down
+                                   past the corridor
+estimator         0 to 1,600       the south, and the west edge up past lane
+                                   1's moment SRAM
+configuration     560 to 2,380     inside lane 1's area, and at the west end of
+decoder                            the corridor
+result FIFO       230 to 700       the south-west, above the report SRAM
+report unit       0 to 460         around the report SRAM
+pass-through      590 to 780       the corridor
+================= ================ =============================================
+
+The heights come from the placement of release 1.2 and change with the
+netlist: the 1.1 netlist placed lane 0 from y 1,380 and lane 1 up to 2,260.
 
 Power grid
 ----------
