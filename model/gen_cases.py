@@ -517,7 +517,8 @@ def run_config(stimulus):
     right before traffic, requirement words one cycle before and one cycle after
     block starts, a carrier that fills consecutive blocks, mode words one cycle
     before and after a block start and in mid-integration, which restart the
-    integration at the next block, and a carrier disabled and enabled again.
+    integration at the next block, one of them with a narrower timing gain, and a
+    carrier disabled and enabled again.
     Then, on both lanes, carrier words crowd the samples of back-to-back blocks:
     runs of words right after a first sample, while the restore reads and save
     writes hold the moment SRAM, and
@@ -571,6 +572,10 @@ def run_config(stimulus):
             carrier = 13 + k % 2
             if k % 12 == 4:
                 word = mode_again(stimulus, 0, carrier, PSK8, 5 + (k // 12) % 2)
+                # narrow carrier 13's proportional gain every other time, as the host does after acquisition
+                if carrier == 13 and (k // 12) % 2:
+                    tkp, tki = timing_gains(stimulus.signals[(0, 13)].amplitude)
+                    word = model.mode_word(13, True, PSK8.index, 6, min(tkp + 1, 7), tki, PSK8.ckp, PSK8.cki)
                 if carrier == 13:
                     stimulus.put(start_cycle - 1, 0, word)
                     stimulus.block(start_cycle, 0, 13)
