@@ -262,7 +262,7 @@ feed-points: $(BUILD_DIR)/final.def scripts/feed_points.py
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory feed-points views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check-route equivalence scan-check xcheck view-timing accuracy formal
+	$(MAKE) --no-print-directory check-route check-floorplan check-pins equivalence scan-check xcheck view-timing accuracy formal
 
 # Unit testbenches of the stages, the queues, the estimator and the report unit
 UNIT_TESTS := carrier config_queue estimator lane_context moment report timing

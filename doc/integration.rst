@@ -10,21 +10,30 @@ SRAMs, five at the built size of two lanes. The behaviour at the ports is
 given in the interface description, and the algorithm, floorplan and clocking
 in the specification.
 
-Release 1.1 is the block to integrate. It is release 1.0 with a functional
-ECO: every record with usable moments gives its estimate, and bit 0 of the
-margin carries the record's lock state (interface description, section
-"Report packets"). Host software written for release 1.0 must test that bit
-to raise a loss-of-lock alarm, because an unlocked carrier no longer reads
-"no estimate". Its outline, pins, supply straps and LEF are those of release
-1.0, and its timing models differ only by the new logic in the estimator.
+Release 1.2 is the block to integrate. It is built from its RTL through the
+whole flow, with a fitted interpolator and a corrected timing NCO, and it
+keeps release 1.1's function at the ports: every record with usable moments
+gives its estimate, and bit 0 of the margin carries the record's lock state
+(interface description, section "Report packets"). Host software written
+for release 1.0 must test that bit to raise a loss-of-lock alarm, because an
+unlocked carrier no longer reads "no estimate". The chip can take release
+1.2 in place of release 1.1: its outline, pin names, directions, layers and
+pin rectangles equal those of release 1.1's LEF (``views/1.1/esno.lef``),
+which ``make check-pins`` compares. Its supply straps, routing obstructions
+and timing models are its own.
+
+Host software should set each carrier's timing shifts in two steps, wide
+for the first record after it enables the carrier and narrower after it
+(specification, section "Timing loop gains"). The accuracy that the
+specification gives at 20 dB assumes this. The second mode word must reach
+the lane while no sample of that carrier has entered it in the last 12
+cycles.
 
 Views
 -----
 
-``make eco-views`` builds the views of release 1.1 into ``build/eco/views/``,
-and ``views/1.1/`` holds its committed LEF and Liberty models. The rest of
-this section describes release 1.0's views, which release 1.1's follow file
-for file. ``make views`` builds every view from a clean checkout into
+``views/1.1/`` keeps release 1.1's committed LEF and Liberty models, against
+which the pin check runs. ``make views`` builds every view from a clean checkout into
 ``build/esno/views/``, running the flow through routing and the GDS first.
 The LEF and the two Liberty models are also committed in ``views/``:
 ``make views-commit`` copies them there after a layout that changes them, and

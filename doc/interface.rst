@@ -95,6 +95,12 @@ field   applied as                                       range
 
 The specification, sections "Timing recovery" and "Carrier recovery", gives
 the loop gains that follow and the settings for each level and constellation.
+Send a mode word that changes a carrier's shifts only when no sample of
+that carrier has entered the lane in the last 12 cycles. A block that
+starts while corrections made with the old shifts are still to land is not
+defined. The timing shifts are set in two steps, wide for the first record
+after the carrier is enabled and narrower after it (specification, section
+"Timing loop gains").
 
 A carrier mode word applies to every block of that carrier whose first
 sample follows the word on the lane, and restarts the carrier's

@@ -918,8 +918,10 @@ this node. The block therefore carries 128 carriers at 300 Msps, with five
 SRAMs. Every script takes ``LANES`` as a parameter, so the floorplan, SRAM
 count and ports follow it. At the first RTL freeze, with the estimator's
 interpolated logarithm and exponent and the lock state added, the two-lane
-block counted 141,785 cells, and the final RTL, with its added clock gates,
-gives 144,173. The run record "First synthesis at full size" gives the
+block counted 141,785 cells, and the RTL of release 1.0, with its added
+clock gates, gave 144,173. Release 1.2's fitted interpolator and ``mu``
+multiplier add about 2,000 cells a lane, and synthesis at high effort takes
+144,219 cells (58,257 and 58,278 in the lanes, 2.67 mm2). The run record "First synthesis at full size" gives the
 counts by unit.
 
 Clocking

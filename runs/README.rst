@@ -381,3 +381,91 @@ give, reads "not measured".
      - 0 (router)
      - not measured
      - ``releases.rst``
+   * - 32
+     - ``8a30ae1``
+     - timing study of release 1.1's model: noise-free carriers at 2.02, 2.05 and 2.08 samples per symbol, loop open and closed, and one run for each candidate cause of the low reading at 2.08; cause: pull-in of 18,000 to 32,000 symbols from the reset ``step``, past the acquisition record
+     - model
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``timing_1.2.rst``
+   * - 33
+     - ``713e82b``
+     - fitted Farrow coefficients in the model and the RTL: -40.6 to -41.8 dB of error against -32.0 to -33.0 dB for Lagrange; timing unit test with 560 full-scale cases, seen to fail on a wrong constant
+     - model, unit test
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``timing_1.2.rst``
+   * - 34
+     - ``47e0eea``
+     - accuracy page with the fitted interpolator, the first-order ``mu`` and the reset ``step`` at 2.050: every 20 dB row 19.49 to 20.10 dB, one row (16APSK at 2.02 samples per symbol, 19.4922 dB) misses
+     - model
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``timing_1.2.rst``
+   * - 35
+     - ``917bf37``
+     - accuracy page with the host's two-step timing gains: every row of the operating range 8 of 8 within 0.5 dB, lowest 19.60 dB; pending row removed
+     - model
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``timing_1.2.rst``
+   * - 36
+     - ``8ffc618``
+     - regions holding each unit in its band against free placement, both to detailed routing on release 1.1's netlist at ``THREADS`` = 6; free placement kept, unit areas redrawn
+     - GDS
+     - +0.316 (sign-off slack check, free)
+     - 0
+     - +0.0735 (sign-off, fast, free)
+     - 33 edges by 33 tracks (free), 1,824 by 4,984 (regions)
+     - 0 (router)
+     - 64.9% placed (free)
+     - ``layout_1.2.rst``
+   * - 37
+     - ``47e0eea``
+     - flow of release 1.2's RTL at the default synthesis effort: floorplan check fails on 64.2% starting utilization, and on the unit areas of run 36
+     - GDS, route and floorplan checks
+     - +0.169 (route check)
+     - 0
+     - +0.004 (route check)
+     - not measured
+     - 0 (router)
+     - 2.704 mm2 of cells at synthesis, 64.2% at the start
+     - ``layout_1.2.rst``
+   * - 38
+     - ``a8808e1``
+     - flow at high synthesis effort: 63.5% at the start; the layout netlist's direct proof against the RTL undecided after 540 s, proven through the synthesized netlist instead (``35b3e70``)
+     - GDS, route check, equivalence
+     - +0.254 (route check)
+     - 0
+     - +0.064 (route check)
+     - not measured
+     - 0 (router)
+     - 2.671 mm2 of cells at synthesis, 63.5% at the start
+     - ``layout_1.2.rst``
+   * - 39
+     - ``abcadbb``
+     - flow with the corridor held at release 1.1's height: pin check 444 of 444 equal to ``views/1.1/esno.lef`` (272 pass-through pins had moved two rows down without it), unit areas redrawn, floorplan check passes; before the corridor was held, a rerun from the floorplan with unchanged inputs gave the same DEF
+     - GDS, route, floorplan and pin checks
+     - +0.229 (route check)
+     - 0
+     - +0.034 (route check)
+     - 53 edges by 71 tracks, all with free tracks
+     - 0 (router)
+     - 63.5% at the start, 67% placed with SRAMs; 7.80 m of wire
+     - ``layout_1.2.rst``

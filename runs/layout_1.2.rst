@@ -191,3 +191,53 @@ Only the sign-off's ``slack`` check was run on this layout, not a whole
 sign-off. The unit areas follow one netlist; the interpolator and timing
 loop change to come will move them somewhat, and the check will tell by how
 much.
+
+The layout of release 1.2's RTL
+-------------------------------
+
+The fitted interpolator and the NCO's multiplier add about 2,000 cells a
+lane. At the default synthesis effort the netlist took 2,704,392 um2 and the
+fixed outline started at 64.2%, which the floorplan check failed against its
+62% within 2 points (run 37). The unit areas of the first comparison failed
+too: lane 0 had 14% of its cell area outside, lane 1 11.5%. Synthesis at
+high effort took 2,670,552 um2 (63.5%) and timed better after routing, with
++0.254 ns of setup slack in the route check against +0.169 ns (run 38).
+
+The larger lanes took two more rows of the core, so the corridor between
+the lane bands and the shared band moved 7.56 um down, and with it the 272
+pass-through pins. The pin check failed on them::
+
+    FAIL  every pin keeps its layers and rectangles exactly (272 of 444 differ: wb_in[0] ...)
+
+``CORRIDOR_BOTTOM`` now holds the corridor at release 1.1's 635.04 um, and
+the bands above and below it share the rest of the core by area, so the
+bands are release 1.1's to the row (run 39)::
+
+    Band 0        y  1920.24 to  3084.48 (1164.2 um),   1175031 um2
+    Band 1        y   756.00 to  1920.24 (1164.2 um),   1173455 um2
+    Band corridor y   635.04 to   756.00 ( 121.0 um),     17273 um2
+    Band shared   y    11.34 to   635.04 ( 623.7 um),    619237 um2
+
+The unit areas were drawn again from that placement, in
+``flow/unit_areas.mk``, which the floorplan check reads and the flow does
+not, so that redrawing them reruns no stage. Lane 0 now starts at y 1,100
+um instead of 1,380, and lane 1 ends at 2,460 instead of 2,260. The areas
+follow the netlist, and a netlist 1.3% larger moved them by up to 300 um,
+so a later netlist must draw them again.
+
+=============================== ================= ================= =================
+figure                          run 36 (1.1 RTL)  run 38 (1.2 RTL)  run 39 (held
+                                                                    corridor)
+=============================== ================= ================= =================
+cells at synthesis              144,533           144,219           144,219
+starting utilization            63.4%             63.5%             63.5%
+setup slack, route check        +0.360 ns         +0.254 ns         +0.229 ns
+hold slack, route check         +0.085 ns         +0.064 ns         +0.034 ns
+global route edges over         33 by 33 tracks   not measured      53 by 71 tracks
+router violations               0                 0                 0
+pins equal to release 1.1       444 of 444        not measured      444 of 444
+=============================== ================= ================= =================
+
+The route check reads hold with both corners in one session, and reads
+lower than the sign-off on port paths. The whole sign-off of run 40 gives
+the figures of the release.

@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is built from its RTL through the whole flow, with release
+1.1's ECO rolled into the sources. Release 1.1 missed two rows of its
+accuracy page at 16APSK 20 dB, and rows added at the ends of the pull-in
+range missed too. The diagnosis separated two causes with the model: the
+cubic Lagrange interpolator left -32 dB of the signal as error, and the
+timing loop took longer than the acquisition record to pull in at 2.08
+samples per symbol, from a reset ``step`` that was not in the middle of the
+range. The NCO also took ``mu`` as ``eta / 2**16`` instead of ``eta /
+step``. The interpolator's coefficients are now fitted to the channel's
+spectrum (-40.6 to -41.8 dB), ``mu`` is the first-order quotient, ``step``
+resets to 2.050 samples per symbol, and the host sets the timing gains in
+two steps, wide for the first record and narrower after it (run record
+"Timing recovery of release 1.2"). Every row of the accuracy page now reads
+8 of 8 within 0.5 dB, and no row is pending. The plan change went through
+its own review (findings 33 to 45 of the design review), which ran after
+the model and the RTL of the change had been written.
+
+The block keeps release 1.1's outline, pin names, layers and pin
+rectangles, which ``make check-pins`` compares with ``views/1.1/esno.lef``.
+The corridor of the pass-through bus is held at release 1.1's height for
+this. Synthesis runs at high effort, which keeps the starting utilization
+at 63.5% in the fixed outline. Placement holds no unit to a band, because
+regions cost 17% of wire and 0.4 ns of setup slack, and the floorplan check
+holds each unit to the area that placement gives it (run record "Layout of
+release 1.2"). The layout netlist is proven equal to the synthesized
+netlist, which is proven equal to the RTL.
+
 Release 1.1
 -----------
 
