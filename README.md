@@ -15,116 +15,73 @@ and lane count").
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of release 1.1 (1,549 um by 3,097 um)
-without its signal wiring, drawn by `make eco-picture` from its final DEF.
+The picture shows the routed block of release 1.2 (1,549 um by 3,097 um)
+without its signal wiring, drawn by `make picture` from its final DEF.
 Standard cells are coloured by unit: lane 0 (green), lane 1 (yellow), the
 estimator (cyan), the report unit (magenta), the result FIFO (red), the
-configuration decoder (purple) and the pass-through flops (blue). Dark green
-cells are the clock tree, the repair and port buffers, the antenna diodes
-and the top-level glue. The five outlined rectangles on the west edge are
-the SRAMs, the grey lines the Metal5 and TopMetal1 supply straps, and the
-arrows mark the edges of the main ports. Samples enter at `chan_data` at the
-top, pass through the lanes, the estimator and the result FIFO, and leave as
-report packets at `rpt_data` at the bottom.
+configuration decoder (purple) and the pass-through flops (blue). The five
+outlined rectangles on the west edge are the SRAMs.
 
-## Targets and results
+## Status of release 1.2
 
-Release 1.1 is the design below. Its figures come from whole sign-off run
-29 (`signoff/esno_eco.toml` with `--record`, commit `2a4e5d1`) unless a row names another
-run.
+Release 1.2 is built from its RTL through the whole flow (release 1.1's ECO
+is rolled into the sources), with a fitted Farrow interpolator, a
+first-order `mu`, the reset `step` at 2.050 samples per symbol and the
+host's two-step timing gains (run record
+[runs/timing_1.2.rst](runs/timing_1.2.rst)). It is not released yet: no
+release run from a clean checkout was made, and the project's view-timing
+check fails (below). Figures come from whole sign-off run 40 (`make signoff
+SIGNOFF_ARGS=--record`, `THREADS` = 8, tree of commit `4774f7f`), which ended
+`SIGNOFF PASS esno: 30 passed` and wrote `runs/signoff.csv`.
 
-| target | required | measured (release 1.1) | run |
+| target | required | measured (release 1.2) | run |
 |---|---|---|---|
-| Es/No at the operating points | 8 of 8 records of 16,384 symbols valid, mean within 0.5 dB, from QPSK 0 dB, 8PSK 5, 16APSK 9 (each compression), 32APSK 12 up to 20 dB; unlocked carriers within 0.5 dB with the lock bit clear | every low end met: QPSK 0 dB reads 0.20, 8PSK 5 dB 4.96, 16APSK 9 dB 8.94 to 8.98, 32APSK 12 dB 11.83 to 11.94, each 8 of 8 with the lock bit clear; two rows at 16APSK 20 dB miss (19.4995 dB with compression 0.05, 19.35 dB unlocked); open, listed as `accuracy-1.1` | [doc/accuracy-1.1.rst](doc/accuracy-1.1.rst), `make accuracy`, run 29 |
-| lock state at the port | lock bit set in every record where the carrier loop holds | set in 8 of 8 records from QPSK 4, 8PSK 10.5, 16APSK 13, 32APSK 15 dB; clear in every record of the unlocked carriers | lock bit sweep ([runs/eco_function.rst](runs/eco_function.rst)), bench run `lock` |
-| sample clock `clk_smp`, setup at slow, 1.08 V, 125 C | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.185 ns worst slack | sign-off |
-| housekeeping clock `clk_hk` | 20 ns, 0.6 ns uncertainty | met (worst setup path is on `clk_smp`) | sign-off |
-| hold at slow and fast corners | 50 ps uncertainty | +0.235 ns slow, +0.047 ns fast | sign-off |
-| scan shift mode | 25 MHz on both clocks | +24.1 ns setup, +0.047 ns hold | sign-off |
-| channelizer input delay | 2.7 ns | met | sign-off |
-| pass-through bus | 3.3 ns in, 3.0 ns out, exactly two flop stages | met, +2.12 ns at `wb_out` (slow); two stages in the bench | sign-off |
-| report stream | 8 ns in and out | met | sign-off |
-| throughput | one sample per cycle per lane through carrier switches | 150.02 Msps on the slowest lane | bench `workload` |
-| outline | 2:1 at 62% starting utilization, die area at most 4,800,000 um2 | 1,549.28 x 3,096.92 um (4,798,000 um2), release 1.0's | sign-off `goals`, `frozen` |
-| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement and clock tree unchanged | no change outside the 41 listed exceptions (14 flops added, 4 removed, 23 gates swept); 327 cells added, 27 removed, none moved or resized, 578 nets rerouted | sign-off `frozen` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | sign-off `routing`, `grid` |
-| static IR drop | 3% per rail | 0.20% VDD, 0.14% VSS, TopMetal2 feeds every 302.4 um per net | sign-off `ir` |
-| DRC and LVS | clean, no waiver | clean (kit deck) | sign-off |
-| antennas | no violation; rerouted nets clear of the limit | none; stricter deck: highest ratio 199.3 and 89 gates above 180, all release 1.0's, no new or changed gate above 141.5 | sign-off `antenna`; stricter deck apart ([runs/eco.rst](runs/eco.rst)) |
-| electrical | slew, capacitance, fanout 8 | no pin over; worst slew 0.989 ns against 1.0 ns | sign-off |
-| clocks | skew, slew | port-register skew 0.103 ns, clock slew 77 ps | sign-off `clocks` |
-| clock gating | throughout | 95.1% of flops behind a gate (release 1.0's 20,112 of 21,139 in the run 16 netlist; the ECO adds 14 gated flops and removes 4) | [runs/clock_gating.rst](runs/clock_gating.rst) |
-| full scan | every flop on a chain, 16 chains | 21,149 flops, 16 chains, none mixing clocks | scan shift check of the final netlist |
-| equivalence | final netlist equal to the RTL | proved equal to the patched RTL and, register by register, to the resynthesized netlist | sign-off `equiv`, `rtl`; equivalence check |
-| size | about 105,000 cells, nine SRAMs at 4 lanes | 144,528 cells, five SRAMs at 2 lanes; see "Open items" | synthesis of the patched copy |
-| power | reported on the workload | 172.0 mW at the typical corner | sign-off `power` |
-| coverage | 90% of lines and branches | 98.6% lines, 98.1% branches | sign-off |
-| mutants | as the sign-off bars | 28 of 30 and 17 of 20 killed, pass | sign-off |
+| Es/No at the operating points | 8 of 8 records valid, mean within 0.5 dB, QPSK 0, 8PSK 5, 16APSK 9, 32APSK 12 up to 20 dB, at 2.02 and 2.08 samples per symbol too | every row met, lowest 19.60 dB at 20 dB (16APSK, 2.02); no pending row | [doc/accuracy.rst](doc/accuracy.rst), `make accuracy` |
+| lock bit | set in 8 of 8 records where the loop holds | from QPSK 3.5, 8PSK 10.5, 16APSK 13.0, 32APSK 15.0 dB | `model/accuracy.py --lock-sweep` |
+| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns | sign-off run 40 |
+| hold, fast corner | 50 ps uncertainty | +0.024 ns (slow +0.177 ns) | sign-off run 40 |
+| outline and pins | release 1.1's outline, pin names, layers and positions | 444 of 444 pins equal to `views/1.1/esno.lef` | `make check-pins` |
+| starting utilization | 62% | 63.5% (floorplan check: within 2 points) | `make check-floorplan` |
+| IR drop | 3% per rail | 0.22% | sign-off run 40 |
+| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations | sign-off run 40 |
+| power | reported | 174.4 mW at the typical corner | sign-off run 40 |
+| coverage, mutants | sign-off bars | 98.6% lines, 98.1% branches; 86.7% and 85.0% of mutants killed | sign-off run 40 |
+| equivalence | netlists equal to the RTL | synthesized netlist proved against the RTL, layout netlist against the synthesized one | sign-off `equiv`, `rtl`; `make equivalence` |
+| size | about 105,000 cells | 144,214 cells at two lanes | sign-off run 40 |
 
 ## Releases
 
-**Release 1.1 is commit `4077481`**, a functional ECO on the routed
-database of release 1.0. Every record with usable moments now gives its
-Es/No and margin, and bit 0 of the margin carries the record's lock state
-(interface description, section "Report packets"). The RTL, model and test
-changes are the patches in `eco/`, which `make` applies to a copy under
-`build/eco/src`. The ECO stage resynthesizes that copy, brings the changed
-registers' cones into release 1.0's routed database (175 cells added, 27
-removed, 327 added after the repair of the new logic), reroutes only the
-touched nets and writes its own GDS and views (`views/1.1/`).
-Release run 30 built both releases from an empty build folder in a clean
-clone of `4077481` with `make signoff SIGNOFF_ARGS=--release` (`THREADS` =
-8) in 79 minutes. It ended `SIGNOFF PASS esno: 30 passed` and `SIGNOFF PASS
-esno_eco: 31 passed` at the release bars, which hold each design's figures
-to its record in `runs/signoff.csv`, and every project check of both
-releases passed after them. The accuracy check passed with the two rows that
-the pending row `accuracy-1.1` lists (see "Open items"), so release 1.1 is
-not signed off against those two rows of the Es/No target. The commits after
-`4077481` change documents and records only.
-
-**Release 1.0 is commit `d1be3ba`** (release run 25). Its sources stay as
-they are, so `make` still rebuilds its database exactly, and its miss of
-the Es/No operating points stays recorded against it (pending row
-`accuracy`). The history of both releases is in
-[runs/releases.rst](runs/releases.rst), the ECO's record in
-[runs/eco.rst](runs/eco.rst) and [runs/eco_function.rst](runs/eco_function.rst).
+Release 1.1 is commit `4077481` (`git checkout 4077481 && make signoff`
+rebuilds both 1.0 and 1.1), release 1.0 is commit `d1be3ba`. Their history
+is in [runs/releases.rst](runs/releases.rst).
 
 ## Open items
 
-* Two rows of the accuracy page of release 1.1 miss at its top end
-  (pending row `accuracy-1.1`, checked by `make accuracy`): 16APSK with
-  compression 0.05 at 20 dB reads 19.4995 dB, and the unlocked 16APSK
-  carrier at 20 dB reads 19.35 dB. The interpolator and the timing loop
-  leave an error of 0.4e-3 to 2.8e-3 of the APSK signal power, which the
-  estimator reads as noise. Release 1.0 missed the first row too. A
-  calibration of the entries' `C` against that error would meet both rows
-  but made 32APSK read "no estimate" at 30 dB, so it was not taken
-  ([runs/eco_function.rst](runs/eco_function.rst)). Release 1.0's own miss of
-  the operating points stays listed against it as `accuracy`.
-* Size: synthesis gives 144,528 cells at two lanes against the estimate of
-  about 105,000, each lane about 57,800 against the plan's 25,000, mainly
-  the per-carrier context flops and the AND-OR cells that read them
-  ([runs/synthesis.rst](runs/synthesis.rst)). The size check passes against
-  its ceiling.
-* Five mutants survive the sign-off's mutant check, the same five in both
-  releases ([runs/function.rst](runs/function.rst)). Two change no output,
-  and three are killed by unit tests (`make unit`).
-* A housekeeping reset alone clears the result FIFO's write side
-  asynchronously to `clk_smp`. `make formal` proves the FIFO under each
-  reset alone, but not metastability or `cfg_decode`'s side of the marker
-  handshake ([runs/decks.rst](runs/decks.rst)).
-* The block carries no fill and breaks 12 of the kit's density rules on its
-  own. The chip must fill inside the outline
-  ([doc/integration.rst](doc/integration.rst), "Fill and density").
-* Not run: glitch power, ATPG, a gate-level simulation with delays, a
-  minimum reset pulse width, the kit's extra DRC rules inside the whole
-  sign-off (run apart on release 1.0's layout only), and a chip-level run on
-  the hand-off views, which are timed only at the block's ports
-  (`make view-timing`, `make eco-view-timing`).
-* A noise-only carrier or a carrier under another constellation's entry
-  can give an estimate with the lock bit clear (specification, section
-  "Fixed-point steps"; run record "Model runs for the release 1.1 review").
-  Host software must test the lock bit.
+* `make view-timing` fails after run 40: the Liberty view of `rpt_ready` reads
+  setup slack 0.178 ns (slow) and 0.165 ns (fast) better than the flat
+  sign-off, against a tolerance of 0.1 ns. Its worst path now ends at a
+  report-unit clock gate, and the layout tool's extraction reads that
+  path's long net about 0.16 ns faster than the sign-off's extraction. A
+  view built from OpenROAD's extraction matched that path but then read
+  `wb_in` hold up to 0.119 ns optimistic, so neither was taken. `make
+  signoff` therefore stops after the route, floorplan, pin, equivalence,
+  scan and four-state checks, and the accuracy and FIFO proofs were run
+  apart.
+* No release run from a clean checkout and no CI run from a clean checkout
+  of the final commit were made.
+* An idle carrier slot lets `step` drift to its clamp, and a carrier that
+  then appears does not pull in for many records (design review, finding
+  35). Keep empty slots disabled.
+* The 20 dB APSK rows pass on the page's draws, but the estimator's own
+  spread (0.12 dB for 16APSK and 0.23 dB for 32APSK over 8 records) lets
+  another draw miss (run record "Timing recovery of release 1.2").
+* The accuracy assumes the host's two-step timing gains (specification,
+  "Timing loop gains"). One testbench run changes a timing gain in mid-stream.
+* Unit areas at placement follow the netlist (`flow/unit_areas.mk`).
+* Still open from earlier releases: no fill, mutant survivors, metastability
+  of the housekeeping reset, glitch power, ATPG, timed gate-level
+  simulation, reset pulse width, the kit's extra DRC rules, the stricter
+  antenna deck on 1.2 (started, not finished), chip-level use of the views.
 
 ## Using the repository
 
