@@ -65,8 +65,8 @@ is in [runs/releases.rst](runs/releases.rst).
   view built from OpenROAD's extraction matched that path but then read
   `wb_in` hold up to 0.119 ns optimistic, so neither was taken. `make
   signoff` therefore stops after the route, floorplan, pin, equivalence,
-  scan and four-state checks, and the accuracy and FIFO proofs were run
-  apart.
+  scan and four-state checks. The accuracy check was run apart and
+  passes; the FIFO proofs did not run after run 40.
 * No release run from a clean checkout and no CI run from a clean checkout
   of the final commit were made.
 * An idle carrier slot lets `step` drift to its clamp, and a carrier that
