@@ -154,15 +154,23 @@ SRAM_LIB_fast := $(word 2,$(SRAM_LIBS))
 CAP_SCALE_slow := 1.12
 CAP_SCALE_fast := 0.88
 
-$(VIEWS)/esno_%.lib $(VIEWS)/esno_%_clocks.tcl: $(BUILD_DIR)/final.gds $(SRAM_LIBS) $(FUNC_SDC) flow/views.tcl
+# The parasitics come from OpenROAD's extractor on the final DEF, which agrees with the sign-off's
+# extraction; the layout flow's own SPEF read a report-unit path about 0.15 ns faster.
+$(VIEWS)/esno.spef: $(BUILD_DIR)/final.def flow/extract.tcl
+	mkdir -p $(VIEWS)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< VIEW_SPEF=$@ \
+		openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; exit 1; }
+	grep "^Extracted" $(VIEWS)/extract.log
+
+$(VIEWS)/esno_%.lib $(VIEWS)/esno_%_clocks.tcl: $(BUILD_DIR)/final.gds $(VIEWS)/esno.spef $(SRAM_LIBS) $(FUNC_SDC) flow/views.tcl
 	mkdir -p $(VIEWS)
 	CELL_LIB=$(CELL_LIB_$*) SRAM_LIB=$(SRAM_LIB_$*) VIEW_CORNER=$* VIEW_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) \
-		LAYOUT_DB=$(BUILD_DIR)/final.odb LAYOUT_SPEF=$(BUILD_DIR)/final.spef VIEW_CAP_SCALE=$(CAP_SCALE_$*) \
+		LAYOUT_DB=$(BUILD_DIR)/final.odb LAYOUT_SPEF=$(VIEWS)/esno.spef VIEW_CAP_SCALE=$(CAP_SCALE_$*) \
 		$(VIEW_COMMAND) > $(VIEWS)/esno_$*.log 2>&1 || { tail -20 $(VIEWS)/esno_$*.log; exit 1; }
 
 $(VIEWS)/esno.lef: $(VIEWS)/esno_slow.lib
 
-$(VIEWS)/esno.v $(VIEWS)/esno.spef: $(VIEWS)/esno.%: $(BUILD_DIR)/final.%
+$(VIEWS)/esno.v: $(BUILD_DIR)/final.v
 	mkdir -p $(VIEWS)
 	cp $< $@
 

@@ -241,3 +241,62 @@ pins equal to release 1.1       444 of 444        not measured      444 of 444
 The route check reads hold with both corners in one session, and reads
 lower than the sign-off on port paths. The whole sign-off of run 40 gives
 the figures of the release.
+
+View timing
+-----------
+
+After run 40, ``make view-timing`` failed on ``rpt_ready``: the Liberty
+view read its setup slack 0.178 ns (slow) and 0.165 ns (fast) better than
+the flat sign-off, against the check's tolerance of 0.1 ns. The flat path
+runs from ``rpt_ready`` to the enable of a report-unit clock gate, and its
+last stage is an ``sg13g2_inv_1`` driving about 85 fF of wire. The views
+were written from the layout flow's own SPEF, scaled to each corner, and
+the sign-off extracts afresh. In the view the port's setup arc was
+3.294 ns where the flat path gives 3.447 ns.
+
+OpenROAD's extractor (``extract_parasitics`` with the platform's rules, at
+nominal) on the final DEF gives a SPEF whose body equals byte for byte the
+one the sign-off extracted in run 40. With the views written from it
+(``flow/extract.tcl``, now a step of ``make views``, which also hands that
+SPEF off as ``esno.spef``), every input group agrees with the flat run
+within 0.015 ns, and ``make view-timing`` passes in both modes at both
+corners (functional mode; run on the layout of run 40, against run 40's
+flat reports):
+
+============= ====== ============ ============ =================
+ports         check  view, slow   flat, slow   view - flat, fast
+============= ====== ============ ============ =================
+chan          setup  2.074 ns     2.071 ns     +0.002 ns
+chan          hold   0.191 ns     0.177 ns     +0.008 ns
+wb_in         setup  1.146 ns     1.144 ns     +0.002 ns
+wb_in         hold   0.251 ns     0.242 ns     +0.006 ns
+wb_out        setup  1.241 ns     1.472 ns     -0.100 ns
+wb_out        hold   0.375 ns     0.596 ns     -0.096 ns
+rpt_ready     setup  5.421 ns     5.422 ns     +0.000 ns
+rpt_ready     hold   1.246 ns     2.660 ns     -0.848 ns
+rpt_out       setup  9.473 ns     9.718 ns     -0.101 ns
+rpt_out       hold   0.187 ns     0.427 ns     -0.099 ns
+scan_in       setup  2.394 ns     2.390 ns     +0.002 ns
+scan_in       hold   0.638 ns     0.642 ns     +0.012 ns
+scan_out      setup  2.530 ns     2.759 ns     -0.100 ns
+scan_out      hold   0.262 ns     0.483 ns     -0.096 ns
+reset         setup  3.919 ns     3.948 ns     +0.001 ns
+============= ====== ============ ============ =================
+
+The outputs and ``rpt_ready`` hold read worse in the view, which errs on
+the safe side: the flat run credits the clock path that a register shares
+with the reference register of the port budgets, and the view cannot.
+
+An earlier trial of OpenROAD's extraction was read
+wrongly: it timed the new clock arrivals against the committed views of
+the old extraction, and so showed ``wb_in`` hold 0.10 ns optimistic, which
+the matched pair does not. A second trial swapped the clock path's early
+and late derates while writing the model, on the guess that the model took
+the wrong edge of the clock: it made every input 0.1 to 0.34 ns more
+optimistic and was dropped.
+
+The extraction step checks that the SPEF holds every routed signal net. A
+scratch copy of ``flow/extract.tcl`` that cut the written SPEF to its first
+1,000 nets failed it::
+
+    Error: extract_bad.tcl, 35 the SPEF holds 1000 nets, fewer than the 163758 routed signal nets
