@@ -68,19 +68,26 @@ $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.odb $(ECO_BUILD_DIR)/final.v $
 eco-gds: $(ECO_BUILD_DIR)/final.gds
 
 # Hand-off views of the ECO
-# They follow the base release's rules: one session a corner for the timing model, the corner's wire
-# capacitance on the final SPEF, and each mode's constraints written back against the final layout.
+# They follow the base release's rules: one run a corner for the timing model, parasitics from
+# OpenROAD's extraction of the final DEF scaled to the corner's wire capacitance, and each mode's
+# constraints written back against the final layout.
 ECO_VIEWS := $(ECO_BUILD_DIR)/views
 
-$(ECO_VIEWS)/esno_%.lib $(ECO_VIEWS)/esno_%_clocks.tcl: $(ECO_BUILD_DIR)/final.gds $(SRAM_LIBS) $(FUNC_SDC) flow/views.tcl
+$(ECO_VIEWS)/esno.spef: $(ECO_BUILD_DIR)/final.def flow/extract.tcl
+	mkdir -p $(ECO_VIEWS)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< VIEW_SPEF=$@ \
+		openroad -exit -no_init -threads $(THREADS) flow/extract.tcl > $(ECO_VIEWS)/extract.log 2>&1 || { tail -20 $(ECO_VIEWS)/extract.log; exit 1; }
+	grep "^Extracted" $(ECO_VIEWS)/extract.log
+
+$(ECO_VIEWS)/esno_%.lib $(ECO_VIEWS)/esno_%_clocks.tcl: $(ECO_BUILD_DIR)/final.gds $(ECO_VIEWS)/esno.spef $(SRAM_LIBS) $(FUNC_SDC) flow/views.tcl
 	mkdir -p $(ECO_VIEWS)
 	CELL_LIB=$(CELL_LIB_$*) SRAM_LIB=$(SRAM_LIB_$*) VIEW_CORNER=$* VIEW_DIR=$(ECO_VIEWS) FUNC_SDC=$(FUNC_SDC) \
-		LAYOUT_DB=$(ECO_BUILD_DIR)/final.odb LAYOUT_SPEF=$(ECO_BUILD_DIR)/final.spef VIEW_CAP_SCALE=$(CAP_SCALE_$*) \
+		LAYOUT_DB=$(ECO_BUILD_DIR)/final.odb LAYOUT_SPEF=$(ECO_VIEWS)/esno.spef VIEW_CAP_SCALE=$(CAP_SCALE_$*) \
 		$(VIEW_COMMAND) > $(ECO_VIEWS)/esno_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/esno_$*.log; exit 1; }
 
 $(ECO_VIEWS)/esno.lef: $(ECO_VIEWS)/esno_slow.lib
 
-$(ECO_VIEWS)/esno.v $(ECO_VIEWS)/esno.spef: $(ECO_VIEWS)/esno.%: $(ECO_BUILD_DIR)/final.%
+$(ECO_VIEWS)/esno.v: $(ECO_BUILD_DIR)/final.v
 	mkdir -p $(ECO_VIEWS)
 	cp $< $@
 
