@@ -451,7 +451,10 @@ and across carrier switches, the pull-in table and the slow corner. The
 review ran after the model and the RTL of the change had been written, so
 its fixes went into both. Findings 37 to 39 ask for rules that the
 specification gives outside the changed sections, and 45 comes from the
-excerpt that the review was given.
+excerpt that the review was given. Rows 36 to 38 read *passed* after the
+bench runs ``rst_smp`` and ``blocks`` and the four-state reset run passed in
+whole sign-off run 41 and ``make signoff`` after it, and row 43 after the
+slack check of the same run. Rows 35 and 41 stay *open*.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +515,7 @@ excerpt that the review was given.
        state into its bank (specification, "Banks and bypass", rule 5),
        and the valid bits are flops cleared by the reset.
      - bench run ``rst_smp``; the four-state reset run
-     - planned
+     - passed
    * - 37
      - With two banks the save and restore of carriers A, B, C at full
        rate would need 6 to 8 accesses of a single port in 5 cycles.
@@ -521,7 +524,7 @@ excerpt that the review was given.
        after its last correction has landed, through the save buffer and
        the restore staging buffer (specification, "Banks and bypass").
      - bench run ``blocks`` (A B C, A B A, A A at full rate)
-     - planned
+     - passed
    * - 38
      - Two consecutive blocks of one carrier: the corrections of the
        first land during the second.
@@ -529,7 +532,7 @@ excerpt that the review was given.
      - None needed. A carrier that fills consecutive blocks keeps its bank
        (specification, "Banks and bypass", rule 1).
      - bench run ``blocks``
-     - planned
+     - passed
    * - 39
      - The text says that a late strobe gives a positive ``e_t``, which
        would be positive feedback.
@@ -571,9 +574,10 @@ excerpt that the review was given.
        no cost in latency, since ``mu`` is first used in cycle 2.
      - minor
      - None. The multiplier stays in cycle 0, and the routed block meets
-       setup with positive slack on that path (sign-off of release 1.2).
+       setup with positive slack on every path (+0.154 ns at the slow
+       corner, whole sign-off runs 40 and 41).
      - whole sign-off of release 1.2, slack
-     - planned
+     - passed
    * - 44
      - The loop tolerates only about 3 dB of level above the level its
        shifts were set for, and the changed sections gave no reset values

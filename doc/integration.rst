@@ -66,7 +66,9 @@ constraints ``esno_func.sdc``,              no        one SDC per mode, written 
 
 Each Liberty model is written in a session of its own corner, so that no
 other corner's clock-to-output leaks into it. It is written in functional mode
-from the routed layout's extracted parasitics, with the wire capacitance
+from the parasitics that OpenROAD's extractor reads from the final DEF with
+the kit's extraction rules (the extraction that the sign-off uses, and the
+view's SPEF), with the wire capacitance
 raised by 12% for the slow corner and lowered by 12% for the fast corner, and
 without the board's driving cell, which would otherwise be counted into every
 arc. Its checks and arcs include the block's own clock tree. Time it with
@@ -143,10 +145,10 @@ drop must be analyzed again.
 ====== ========== ========== ========================== =====================
 rail   limit      block drop left to the chip's grid    run
 ====== ========== ========== ========================== =====================
-VDD    3%         0.20%      2.80%                      whole sign-off run 17
-                                                        on commit ``0c22f93``
-VSS    3%         0.14%      2.86%                      whole sign-off run 17
-                                                        on commit ``0c22f93``
+VDD    3%         0.22%      2.78%                      whole sign-off run 41
+                                                        on commit ``05a43bd``
+VSS    3%         0.14%      2.86%                      whole sign-off run 41
+                                                        on commit ``05a43bd``
 ====== ========== ========== ========================== =====================
 
 The drops of the block and of your grid add. The 3% per rail covers both, so
@@ -154,8 +156,8 @@ your grid down to the block's TopMetal1 straps may drop at most what the
 table leaves.
 
 The supply is 1.2 V nominal, 1.08 V at the slow corner and 1.32 V at the
-fast one. On the testbench's workload the block draws 171.9 mW at the
-typical corner (sign-off power, run 17), about 143 mA from ``VDD``. Power
+fast one. On the testbench's workload the block draws 174.4 mW at the
+typical corner (sign-off power, run 41), about 145 mA from ``VDD``. Power
 at the slow and fast corners was not computed.
 
 Clocks and modes
@@ -209,14 +211,12 @@ global placement. Every chain starts and ends near the south edge.
 ====== ============== ========= ===============================
 chains flops each     clock     ports
 ====== ============== ========= ===============================
-0-14   1,370 or 1,371 clk_smp   ``scan_in[14:0]``, ``scan_out[14:0]``
+0-14   1,374 or 1,375 clk_smp   ``scan_in[14:0]``, ``scan_out[14:0]``
 15     587            clk_hk    ``scan_in[15]``, ``scan_out[15]``
 ====== ============== ========= ===============================
 
-The chains hold 21,139 flops in all (scan check of the run 16 layout), and no chain mixes clocks.
-In release 1.1 chain 5 holds 1,384 flops, because the ECO put its 14 new
-flops there, and chains 2 and 3 hold 3 and 1 fewer, because it removed four,
-so the chains hold 21,149 flops (scan check of the ECO's final netlist). ``scan_en``
+The chains hold 21,201 flops in all, 1,375 on chains 1, 5, 9 and 13 (scan
+check of the layout of whole sign-off run 41), and no chain mixes clocks. ``scan_en``
 selects shift and holds every clock gate open. ``scan_mode`` is the test
 mode, and it bypasses the reset synchronizers, so both reset pins then reach
 the flops directly. Hold ``rst_smp_n`` and ``rst_hk_n`` high during shift,
@@ -241,16 +241,16 @@ subtract it from each output delay.
 ======= ======== ======== ==================================================
 clock   slow     fast     source
 ======= ======== ======== ==================================================
-clk_smp 2.168 ns 0.893 ns views of the run 16 layout, all registers
-clk_hk  1.806 ns 0.733 ns views of the run 16 layout, all registers
-clk_smp 2.276 ns 1.015 ns whole sign-off run 17 (flat), 368 port registers
-clk_hk  1.823 ns 0.763 ns whole sign-off run 17 (flat), 286 port registers
+clk_smp 2.252 ns 0.979 ns views of the layout of whole sign-off run 41, all
+                          registers
+clk_hk  2.403 ns 0.995 ns views of the layout of whole sign-off run 41, all
+                          registers
 ======= ======== ======== ==================================================
 
-The views take the flow's extraction scaled to each corner, while the
-sign-off extracts with its own rules, so the two arrivals differ by up to
-0.1 ns, and the sign-off's figure is the mean over the registers that the
-ports reach only. Each is consistent with its own timing.
+The views and the sign-off use the same extraction, scaled to each corner.
+The flat sign-off takes the arrival at the reference register of each port
+budget rather than the mean over all registers, so its port figures differ
+from the view's by the clock path that the two share (below).
 
 ``make view-timing`` times the committed Liberty views in a parent that
 holds only the block, with each mode's budgets, and compares every port with
@@ -258,31 +258,32 @@ the flat sign-off. It reads the flat timing reports of a whole sign-off run
 in ``build/signoff/esno``, so run ``make signoff`` first. It fails where the view misses a budget, where a port has a
 path in the flat run and none in the view, or where the view's slack is more
 than 0.1 ns better than the flat run's. The figures below are the worst slack
-of each group in functional mode, from ``make view-timing`` on views built
-from the run 16 layout (commit ``a0881ce``), against the reports of whole
-sign-off run 17. Shift mode gives the same hold slack and 33.3 ns
+of each group in functional mode, from ``make view-timing`` on the views of
+the layout of whole sign-off run 41 (commit ``05a43bd``), against that run's
+flat reports. Shift mode gives the same hold slack and 33.3 ns
 (``clk_smp``) or 20 ns (``clk_hk``) more setup slack.
 
 ============================= ======= ============== ========== ========= =========
 ports                         clock   budget         setup,     hold,     hold,
                                                      slow       slow      fast
 ============================= ======= ============== ========== ========= =========
-``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   1.532 ns   0.272 ns  0.068 ns
-``wb_in``                     clk_smp 3.3 ns input   1.152 ns   0.255 ns  0.066 ns
-``wb_out``                    clk_smp 3.0 ns output  1.913 ns   0.357 ns  0.108 ns
-``rpt_ready``                 clk_hk  8.0 ns input   4.071 ns   0.885 ns  0.306 ns
-``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  10.046 ns  0.295 ns  0.082 ns
-``scan_in``                   both    2.0 ns input   2.889 ns   0.376 ns  0.100 ns
-``scan_out``                  both    2.0 ns output  3.059 ns   0.348 ns  0.100 ns
-``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    3.664 ns   none      none
+``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   2.074 ns   0.191 ns  0.032 ns
+``wb_in``                     clk_smp 3.3 ns input   1.146 ns   0.251 ns  0.041 ns
+``wb_out``                    clk_smp 3.0 ns output  1.241 ns   0.375 ns  0.127 ns
+``rpt_ready``                 clk_hk  8.0 ns input   5.421 ns   1.246 ns  0.513 ns
+``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  9.473 ns   0.187 ns  0.047 ns
+``scan_in``                   both    2.0 ns input   2.394 ns   0.638 ns  0.170 ns
+``scan_out``                  both    2.0 ns output  2.530 ns   0.262 ns  0.094 ns
+``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    3.919 ns   none      none
                                       synchronizers
 ============================= ======= ============== ========== ========= =========
 
 All minimum delays are 0 ns. The reset ports have no hold budget. Their bound
 is a maximum delay to the reset synchronizers that ignores clock latency.
-Against the flat run the view is at most 0.081 ns better at any port
-(``chan_data`` setup, slow) and up to 0.222 ns worse, because the flat run credits the clock path that a register
-shares with the reference register, which the view cannot.
+Against the flat run the view is at most 0.014 ns better at any port
+(``chan_data`` hold, slow) and up to 1.413 ns worse (``rpt_ready`` hold,
+slow), because the flat run credits the clock path that a register shares
+with the reference register, which the view cannot.
 
 SRAMs
 -----
@@ -310,24 +311,28 @@ from the chip.
 Fill and density
 ----------------
 
-The block carries no fill. Its layers lie under the kit's density minimums
-on the sign-off layout: Activ 34.7% (35% minimum), Metal1 29.9%, Metal2 to
-Metal5 11% to 15% (35%, and 25% in every 800 um window), TopMetal1 5.8%
-(25%). You must fill inside the outline at chip level, on Activ, GatPoly
-and Metal1 to TopMetal1, in the GDS after the merge, because the LEF
-blocks every one of those layers over the whole outline and a fill step
-that reads the LEF would leave the block empty. The chip's TopMetal2 straps
-and fill close TopMetal2. The stricter antenna deck passes on the block
-alone (highest ratio 199.3 against 200).
+The block carries no fill. Its layers lay under the kit's density minimums
+on release 1.0's sign-off layout, the last on which the density rules ran:
+Activ 34.7% (35% minimum), Metal1 29.9%, Metal2 to Metal5 11% to 15% (35%,
+and 25% in every 800 um window), TopMetal1 5.8% (25%). You must fill inside
+the outline at chip level, on Activ, GatPoly and Metal1 to TopMetal1, in the
+GDS after the merge, because the LEF blocks every one of those layers over
+the whole outline and a fill step that reads the LEF would leave the block
+empty. The chip's TopMetal2 straps and fill close TopMetal2. The stricter
+antenna deck passes on the block alone: no marker on release 1.2's GDS, and
+a highest ratio of 199.3 against 200 on release 1.0's.
 
 Estimates
 ---------
 
-With records of 16,384 symbols, Es/No estimates are valid from QPSK at
-4 dB, 8PSK at 11 dB, 16APSK at 13 dB and 32APSK at 15 dB. Below these
-points the records of a carrier read "no estimate". The requirement of valid
-estimates from 0, 5, 9 and 12 dB is not met (page "Estimator accuracy", and
-specification, section "Lock state").
+With records of 16,384 symbols and the host's two-step timing gains, every
+record gives a valid Es/No estimate with its mean within 0.5 dB from QPSK at
+0 dB, 8PSK at 5 dB, 16APSK at 9 dB and 32APSK at 12 dB up to 20 dB, at every
+compression of the accuracy page and at 2.02 and 2.08 samples per symbol
+(page "Estimator accuracy"). The lock bit in bit 0 of the margin is set in 8
+of 8 records from QPSK at 3.5 dB, 8PSK at 10.5 dB, 16APSK at 13.0 dB and
+32APSK at 15.0 dB (specification, section "Lock state"). Below those points
+a record gives its estimate with the lock bit clear.
 
 What was not run
 ----------------
@@ -348,8 +353,8 @@ What was not run
 * Metastability. The proofs of the result FIFO sample every synchronizer
   exactly.
 * A minimum pulse width on ``rst_smp_n`` and ``rst_hk_n``.
-* The stricter antenna deck is not part of the repository. Its one run on
-  the layout of run 17 is in the run record "Further checks".
-* On release 1.1's layout, the kit's extra and density rules. The stricter
-  antenna deck ran once on its GDS and found release 1.0's figures (run
-  record "Release 1.1 ECO").
+* The stricter antenna deck is not part of the repository. It ran once apart
+  on release 1.2's GDS (the layout of whole sign-off run 41) and reported no
+  marker (run record "Further checks").
+* On release 1.2's layout, the kit's extra and density rules. The density
+  figures under "Fill and density" are release 1.0's.

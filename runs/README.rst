@@ -469,3 +469,25 @@ give, reads "not measured".
      - 0 (router)
      - 63.5% at the start, 67% placed with SRAMs; 7.80 m of wire
      - ``layout_1.2.rst``
+   * - 40
+     - ``4774f7f``
+     - whole sign-off of release 1.2 with ``--record``: ``SIGNOFF PASS esno: 30 passed``; after it ``make view-timing`` failed on ``rpt_ready`` (view 0.178 ns optimistic at slow, from the layout flow's SPEF)
+     - whole sign-off
+     - +0.154
+     - 0
+     - +0.024 (fast), +0.177 (slow)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.685 mm2 of cells; 7.80 m of wire
+     - ``layout_1.2.rst``, ``signoff.rst``
+   * - 41
+     - ``05a43bd``
+     - whole sign-off of release 1.2 with ``--record`` from an empty build folder, views from OpenROAD's extraction: ``SIGNOFF PASS esno: 30 passed``, figures equal to run 40's; every project check after it passed, view timing included; stricter antenna deck on its GDS: no marker
+     - whole sign-off and project checks
+     - +0.154
+     - 0
+     - +0.024 (fast), +0.177 (slow)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.685 mm2 of cells; 7.80 m of wire
+     - ``signoff.rst``, ``decks.rst``

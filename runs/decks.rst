@@ -373,6 +373,16 @@ next are 199.2 in ``g_lane[1].u_lane/u_context_sram.read_data[61]`` and
 antenna repair works to the same limit of 200, which explains the cluster
 just below it. No cumulative via ratio reached 2, against the limit of 20.
 
+Stricter antenna deck on release 1.2
+------------------------------------
+
+The same deck, made again by the same edit of the kit's deck, ran on the
+GDS of whole sign-off run 41 (commit ``05a43bd``, one core) with the same
+command. It took 30 minutes (6.7 GB) and reported no marker in any of its
+31 rule categories (``Ant.a`` to ``Ant.f`` by layer and via). The ratio
+count of release 1.0's second run was not repeated, so the margin below the
+limit of 200 is not known for release 1.2.
+
 Not run
 -------
 

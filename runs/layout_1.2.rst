@@ -187,10 +187,11 @@ was changed for time.
 Not checked here
 ----------------
 
-Only the sign-off's ``slack`` check was run on this layout, not a whole
-sign-off. The unit areas follow one netlist; the interpolator and timing
-loop change to come will move them somewhat, and the check will tell by how
-much.
+Only the sign-off's ``slack`` check was run on this layout (release 1.1's
+RTL at commit ``d3836e6``), not a whole sign-off. The whole sign-offs of
+release 1.2's RTL are runs 40 and 41 (run record "Releases"). The unit areas
+drawn on this layout were drawn again for release 1.2's netlist (next
+section).
 
 The layout of release 1.2's RTL
 -------------------------------

@@ -31,6 +31,16 @@ holds each unit to the area that placement gives it (run record "Layout of
 release 1.2"). The layout netlist is proven equal to the synthesized
 netlist, which is proven equal to the RTL.
 
+Whole sign-off run 40 passed the sign-off command, but the view-timing
+check after it found the Liberty view of ``rpt_ready`` 0.178 ns optimistic,
+because the views took the layout flow's SPEF. They now take OpenROAD's
+extraction of the final DEF, which equals the sign-off's. Run 41 then
+passed the sign-off command (``SIGNOFF PASS esno: 30 passed``, setup
++0.154 ns, hold +0.024 ns at the fast corner, 174.4 mW, IR drop 0.22%) and
+every project check after it, from an empty build folder (run record
+"Whole sign-off runs"). The stricter antenna deck found no marker on its
+GDS. Findings 35 and 41 of the design review stay open.
+
 Release 1.1
 -----------
 

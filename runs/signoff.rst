@@ -365,6 +365,65 @@ The worst setup path is release 1.0's own and lies outside the patch. The
 new registers' clock pins have the slowest clock slew of the block, 77 ps
 against the 150 ps limit, because the ECO hung them on existing leaves.
 
+Release 1.2 (runs 40 and 41)
+----------------------------
+
+Run 40 was ``make signoff SIGNOFF_ARGS=--record`` on ``4774f7f``
+(``THREADS`` = 8) with release 1.2 built from its RTL. The sign-off command
+ended ``SIGNOFF PASS esno: 30 passed`` and wrote ``signoff.csv``, but the
+project's view-timing check after it failed on ``rpt_ready``, whose view
+the layout flow's SPEF made 0.178 ns optimistic (run record "Layout of
+release 1.2", section "View timing"). The views are now written from
+OpenROAD's extraction of the final DEF (``05a43bd``).
+
+Run 41 was the same command on ``05a43bd`` from an empty build folder. The
+flow through the GDS and the views took about 4 minutes,
+the sign-off command 25 minutes (1,506 s) and the project checks 4 more.
+It ended ``SIGNOFF PASS esno: 30 passed``; ``signoff.csv`` came out equal to
+run 40's, and the committed views equal the rebuilt ones (``rebuilt``).
+Every project check after it passed: route check (0 failed), floorplan and
+scan check, pin check (444 of 444 equal), both equivalence proofs
+(EQUIVALENT), scan shift through 16 chains (21,201 flops), the four-state
+run of the RTL and the netlist, view timing in both modes at both corners,
+the accuracy page and the FIFO proofs. Lines of its report:
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 10 s
+    PASS  equiv        6 of 6 items passed, 248 s
+    PASS  slack        36 of 36 items passed, 392 s
+    PASS  drc          3 of 3 items passed, 1228 s
+    PASS  lvs          10 of 10 items passed, 1271 s
+    PASS  ir           2 of 2 items passed, 1463 s
+    PASS  mutants      2 of 2 items passed, 1506 s
+    setup/func/slow_1p08V_125C  0.15375 ns (at least 0), u_estimator/valid[13]$_DFF_PN0_/Q to u_estimator/weighted_high[21]$_DFF_P_/D
+    hold/func/fast_1p32V_m40C   0.024164 ns (at least 0), chan_data[13] to g_lane[0].u_lane/u_input.port_data[13]$_DFF_PN0_/D
+    drop/VDD                    0.21825 % (at most 3), 2.62 mV at clkbuf_0_clk_smp (840.72, 3083.97)
+    drop/VSS                    0.13825 % (at most 3), 1.66 mV at output8865 (1173.42, 646.074)
+    total                       174.4 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    SIGNOFF PASS esno: 30 passed; not applicable: frozen, levels, faults, record
+
+========================= ================ ================
+figure                    release 1.1      release 1.2
+                          (run 29)         (run 41)
+========================= ================ ================
+setup slack, slow         +0.185 ns        +0.154 ns
+hold slack, fast          +0.047 ns        +0.024 ns
+synthesized cells         144,528          144,214
+wire length               7,646,550 um     7,804,780 um
+power, typical            172.0 mW         174.4 mW
+IR drop VDD               0.20%            0.22%
+timed endpoints           98,859           99,067
+========================= ================ ================
+
+The worst setup path now lies in the estimator, from a slot's valid flag to
+the weighted sum. The worst hold path at the fast corner is the input
+``chan_data[13]`` into lane 0's input register, where the minimum input
+delay is 0 from the mean clock arrival; the hold repair margin of 0.1 ns is
+kept (run record "Layout of release 1.2", section "Hold margin"). The
+sign-off's mutant check reported seven survivors, listed in its report;
+they get better tests, not design changes, and stay open.
+
 Not checked
 -----------
 

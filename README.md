@@ -28,26 +28,28 @@ Release 1.2 is built from its RTL through the whole flow (release 1.1's ECO
 is rolled into the sources), with a fitted Farrow interpolator, a
 first-order `mu`, the reset `step` at 2.050 samples per symbol and the
 host's two-step timing gains (run record
-[runs/timing_1.2.rst](runs/timing_1.2.rst)). It is not released yet: no
-release run from a clean checkout was made, and the project's view-timing
-check fails (below). Figures come from whole sign-off run 40 (`make signoff
-SIGNOFF_ARGS=--record`, `THREADS` = 8, tree of commit `4774f7f`), which ended
-`SIGNOFF PASS esno: 30 passed` and wrote `runs/signoff.csv`.
+[runs/timing_1.2.rst](runs/timing_1.2.rst)). Figures come from whole
+sign-off run 41 (`make signoff SIGNOFF_ARGS=--record`, `THREADS` = 8, commit
+`05a43bd`, empty build folder), which ended `SIGNOFF PASS esno: 30 passed`
+and wrote `runs/signoff.csv`; every project check after it passed (route,
+floorplan, pin, equivalence, scan shift, four-state, view timing, accuracy
+and FIFO proofs). Its figures equal those of run 40 on the same layout.
 
 | target | required | measured (release 1.2) | run |
 |---|---|---|---|
 | Es/No at the operating points | 8 of 8 records valid, mean within 0.5 dB, QPSK 0, 8PSK 5, 16APSK 9, 32APSK 12 up to 20 dB, at 2.02 and 2.08 samples per symbol too | every row met, lowest 19.60 dB at 20 dB (16APSK, 2.02); no pending row | [doc/accuracy.rst](doc/accuracy.rst), `make accuracy` |
 | lock bit | set in 8 of 8 records where the loop holds | from QPSK 3.5, 8PSK 10.5, 16APSK 13.0, 32APSK 15.0 dB | `model/accuracy.py --lock-sweep` |
-| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns | sign-off run 40 |
-| hold, fast corner | 50 ps uncertainty | +0.024 ns (slow +0.177 ns) | sign-off run 40 |
+| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns | sign-off run 41 |
+| hold, fast corner | 50 ps uncertainty | +0.024 ns (slow +0.177 ns) | sign-off run 41 |
 | outline and pins | release 1.1's outline, pin names, layers and positions | 444 of 444 pins equal to `views/1.1/esno.lef` | `make check-pins` |
 | starting utilization | 62% | 63.5% (floorplan check: within 2 points) | `make check-floorplan` |
-| IR drop | 3% per rail | 0.22% | sign-off run 40 |
-| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations | sign-off run 40 |
-| power | reported | 174.4 mW at the typical corner | sign-off run 40 |
-| coverage, mutants | sign-off bars | 98.6% lines, 98.1% branches; 86.7% and 85.0% of mutants killed | sign-off run 40 |
+| IR drop | 3% per rail | VDD 0.22%, VSS 0.14% | sign-off run 41 |
+| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations; stricter antenna deck: no marker | sign-off run 41; `runs/decks.rst` |
+| power | reported | 174.4 mW at the typical corner | sign-off run 41 |
+| coverage, mutants | sign-off bars | 98.6% lines, 98.1% branches; 86.7% and 85.0% of mutants killed | sign-off run 41 |
+| hand-off views | every port met, none more than 0.1 ns optimistic against the flat sign-off | `make view-timing` passes both modes at both corners; no input more than 0.014 ns optimistic | run 41 views |
 | equivalence | netlists equal to the RTL | synthesized netlist proved against the RTL, layout netlist against the synthesized one | sign-off `equiv`, `rtl`; `make equivalence` |
-| size | about 105,000 cells | 144,214 cells at two lanes | sign-off run 40 |
+| size | about 105,000 cells | 144,214 cells at two lanes | sign-off run 41 |
 
 ## Releases
 
@@ -57,31 +59,22 @@ is in [runs/releases.rst](runs/releases.rst).
 
 ## Open items
 
-* `make view-timing` fails after run 40: the Liberty view of `rpt_ready` reads
-  setup slack 0.178 ns (slow) and 0.165 ns (fast) better than the flat
-  sign-off, against a tolerance of 0.1 ns. Its worst path now ends at a
-  report-unit clock gate, and the layout tool's extraction reads that
-  path's long net about 0.16 ns faster than the sign-off's extraction. A
-  view built from OpenROAD's extraction matched that path but then read
-  `wb_in` hold up to 0.119 ns optimistic, so neither was taken. `make
-  signoff` therefore stops after the route, floorplan, pin, equivalence,
-  scan and four-state checks. The accuracy check was run apart and
-  passes; the FIFO proofs did not run after run 40.
-* No release run from a clean checkout and no CI run from a clean checkout
-  of the final commit were made.
 * An idle carrier slot lets `step` drift to its clamp, and a carrier that
   then appears does not pull in for many records (design review, finding
   35). Keep empty slots disabled.
+* The rounding of the `step` update leaves a static timing offset of 0.0033
+  symbol at 200 LSB rms (design review, finding 41).
 * The 20 dB APSK rows pass on the page's draws, but the estimator's own
   spread (0.12 dB for 16APSK and 0.23 dB for 32APSK over 8 records) lets
   another draw miss (run record "Timing recovery of release 1.2").
 * The accuracy assumes the host's two-step timing gains (specification,
   "Timing loop gains"). One testbench run changes a timing gain in mid-stream.
-* Unit areas at placement follow the netlist (`flow/unit_areas.mk`).
+* Unit areas at placement follow the netlist (`flow/unit_areas.mk`), so a
+  later netlist must draw them again.
 * Still open from earlier releases: no fill, mutant survivors, metastability
   of the housekeeping reset, glitch power, ATPG, timed gate-level
-  simulation, reset pulse width, the kit's extra DRC rules, the stricter
-  antenna deck on 1.2 (started, not finished), chip-level use of the views.
+  simulation, reset pulse width, the kit's extra and density rules on 1.2,
+  chip-level use of the views (integration notes, "What was not run").
 
 ## Using the repository
 
@@ -90,56 +83,54 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs and counts every step even after one fails, and ends with a line
-`N passed, N failed`. For release 1.0: the sign-off command's function
-checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the unit
-testbenches, the accuracy checks of both releases, the result FIFO proofs,
-the flow through placement, the early sign-off checks on the placed DEF,
-the floorplan and scan check, the flow through detailed routing and the
-GDS, the route check, the feed-point check, the equivalence proofs of the
-synthesized and routed netlists, the scan shift, the four-state reset run
-and the hand-off views. For release 1.1: the sign-off command's `lock`,
-`design` and `bench` checks on the patched copy, its unit tests, the ECO
-stage through GDS, its route check and frozen exceptions, the proofs of its
-final netlist, its scan shift and its views. From a clean checkout of commit `4077481`, run as CI runs it (`.ci/run`,
-empty `HOME`) with `THREADS` = 6 beside the release run, it took 26
-minutes and ended `22 passed, 0 failed` (run 31).
+`N passed, N failed`. Its steps (`CI_STEPS` in the `Makefile`) are the
+sign-off command's function checks (`lock`, `design`, `bench`, `coverage`,
+`mutants`), the unit testbenches, the accuracy check, the result FIFO
+proofs, the flow through placement, the early sign-off checks on the placed
+DEF, the floorplan and scan check, the flow through detailed routing and
+the GDS, the route check, the feed-point check, the equivalence proofs, the
+scan shift, the four-state reset run, the hand-off views and the pin check
+against release 1.1's LEF.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | release 1.0's flow up to that stage; each stage reruns only when the content of its inputs changes |
-| `make eco-src`, `eco-synth`, `eco-edits`, `eco-layout`, `eco-gds` | release 1.1: the patched copy, its synthesis, the edit file, the ECO session on release 1.0's routed database, and the final stage with the GDS |
-| `make signoff` | the whole sign-off of release 1.0 and the project's checks, then those of release 1.1 (`eco-signoff`) |
-| `make views`, `eco-views` | the hand-off views of each release: LEF, Liberty at the slow and fast corners, netlist, SPEF and one SDC per mode |
-| `make equivalence`, `scan-check`, `xcheck` and their `eco-` forms | the project's equivalence, scan shift and four-state checks |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow of release 1.2 from its RTL up to that stage; each stage reruns only when the content of its inputs changes |
+| `make signoff` | the feed points and views, the whole sign-off (`SIGNOFF_ARGS=--record` records it in `runs/signoff.csv`), then the route, floorplan, pin, equivalence, scan, four-state, view-timing, accuracy and FIFO checks |
+| `make views`, `views-commit` | the hand-off views: LEF, Liberty at the slow and fast corners from OpenROAD's extraction of the final DEF, netlist, SPEF and one SDC per mode; `views-commit` copies the LEF and Liberty into `views/` |
+| `make check-pins`, `view-timing` | the built LEF against release 1.1's pins, and the port timing of the Liberty views against the flat design |
+| `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
 | `make formal` | the proofs of the result FIFO's Gray pointers and of each reset alone |
-| `make unit`, `eco-unit` | the unit testbenches |
-| `make accuracy` | regenerates both accuracy pages from the models and checks them against the operating range and `signoff/pending` |
-| `make eco-picture` | `doc/layout.png` from the final DEF of release 1.1 (`make picture` draws release 1.0) |
+| `make unit` | the unit testbenches |
+| `make accuracy` | regenerates the accuracy page from the model and checks it against the operating range and `signoff/pending` |
+| `make picture` | `doc/layout.png` from the final DEF |
+| `make eco-*` | the ECO flow for the next functional change on release 1.2's routed database ([eco/README.rst](eco/README.rst)) |
 
 `build/` holds every result and is made on first use. Runs repeat exactly at
-the default `THREADS` = 8. The sign-off configurations read `build/esno` and
-`build/eco`, so keep the default `BUILD` and `ECO_BUILD` for `make signoff`.
+the default `THREADS` = 8. The sign-off configuration reads `build/esno`, so
+keep the default `BUILD` for `make signoff`. Release 1.1 rebuilds with
+`git checkout 4077481 && make signoff` (release 1.0, then its ECO), release
+1.0 with `git checkout d1be3ba && make signoff`.
 
 You need the installed `signoff` command (version 1.6d), which is the
 project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform,
-OpenROAD for the picture, OpenSTA for view timing, SymbiYosys with Yosys
-(with its slang front end) and Yices for `make formal`, Python 3, GNU
-patch, and the synthesis, layout,
-simulation and equivalence tools listed with their versions in
+OpenROAD for the views' extraction and the picture, OpenSTA for view
+timing, SymbiYosys with Yosys (with its slang front end) and Yices for
+`make formal`, Python 3, GNU patch, and the synthesis, layout, simulation
+and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst).
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL of release 1.0, one module per file |
-| `eco/` | the patches of release 1.1, its register list and its make rules |
+| `rtl/` | the RTL of release 1.2, one module per file |
+| `eco/` | the ECO flow's make rules and what a change must supply |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, the case generator and the accuracy script |
 | `tests/` | case files, unit testbenches and the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`); they source the sign-off command's SDC procedures, so use the written-back SDC of `make views` outside this project |
-| `flow/` | the flow's settings, its hooks and the ECO session |
-| `scripts/` | the floorplan check, the feed-point writer, the netlist copier, the ECO's cone tracer and frozen-exception writer |
+| `flow/` | the flow's settings, its hooks, the unit areas, the views' extraction and the ECO session |
+| `scripts/` | the floorplan, pin and view-timing checks, the feed-point writer, the generators of the ROM tables, the netlist copier for the proofs, the ECO's cone tracer and frozen-exception writer |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of both releases, their locked limits and the pending list |
-| `views/`, `views/1.1/` | the LEF and Liberty views of release 1.0 and release 1.1 |
-| `doc/` | specification, interface, design review, integration notes, accuracy pages |
-| `runs/` | the run table and a record of each run that decided something |
+| `signoff/` | the sign-off configuration, its locked limits and the pending list |
+| `views/`, `views/1.1/` | the LEF and Liberty views of release 1.2 and release 1.1 |
+| `doc/` | specification, interface, design review, integration notes, accuracy page |
+| `runs/` | the run table, the release history and a record of each run that decided something |
