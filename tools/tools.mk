@@ -5,6 +5,9 @@ EQCHECK ?= eqcheck
 POPPY ?= poppy
 THREADS ?= 8
 
+# Simulator of the unit testbenches, with Verilator's options
+export UNIT_VERILATE = $(POPPY) verilate
+
 # Layout tool of the flow
 export OPENROAD_EXE = $(LAYPNR)
 
