@@ -1,6 +1,7 @@
 #!/bin/sh
 # Carrier stage unit tests
 set -eu
+verilate=${UNIT_VERILATE:?"set UNIT_VERILATE to the simulator command that make unit exports"}
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit/carrier}
@@ -10,13 +11,13 @@ count=${COUNT:-5000}
 model=$root/model/esno_model.py
 mkdir -p "$build"
 
-# Build a testbench in Verilator, run it, then run it in the project simulator if set
+# Build a testbench, run it, then run it in a second simulator if one is set
 run_bench() {
   top=$1
   list=$2
   shift 2
-  echo "carrier_run: $top in Verilator"
-  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  echo "carrier_run: $top"
+  $verilate --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$top" -Mdir "$build/$top" -f "$list" > "$build/$top.log" 2>&1 \
     || { tail -n 20 "$build/$top.log"; exit 1; }
   "$build/$top/V$top" "$@"

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Configuration queue unit test
 set -eu
+verilate=${UNIT_VERILATE:?"set UNIT_VERILATE to the simulator command that make unit exports"}
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit/config_queue}
@@ -34,9 +35,9 @@ if [ -n "${MUTANT:-}" ]; then
   queue=$build/config_queue.sv
 fi
 
-# Build in Verilator with the kit's clock gate model
+# Build with the kit's clock gate model
 echo "config_queue_run: building in $build"
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+$verilate --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   --top-module config_queue_tb -Mdir "$build/obj" \
   "$queue" "$root/rtl/clock_gate.sv" "$root/tests/unit/config_queue_tb.sv" \
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$build/build.log" 2>&1 \

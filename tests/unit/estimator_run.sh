@@ -1,6 +1,7 @@
 #!/bin/sh
 # Estimator unit test
 set -eu
+verilate=${UNIT_VERILATE:?"set UNIT_VERILATE to the simulator command that make unit exports"}
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit/estimator}
@@ -46,9 +47,9 @@ awk 'BEGIN { digits = "0123456789abcdef" }
      }
      { print }' "$build/vectors.txt" > "$build/wrong_lock.txt"
 
-# Build and run in Verilator
-echo "estimator_run: building with Verilator"
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+# Build and run
+echo "estimator_run: building"
+$verilate --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module estimator_tb -Mdir "$build/verilator" -f "$build/files.f" > "$build/verilator.log" 2>&1 \
   || { tail -n 20 "$build/verilator.log"; exit 1; }
 "$build/verilator/Vestimator_tb" +vectors="$build/vectors.txt"

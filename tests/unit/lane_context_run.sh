@@ -1,6 +1,7 @@
 #!/bin/sh
 # Build and run the lane context control testbench
 set -e
+verilate=${UNIT_VERILATE:?"set UNIT_VERILATE to the simulator command that make unit exports"}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build}/unit/lane_context
 seeds=${SEEDS:-"1 2 3"}
@@ -11,7 +12,7 @@ cd "$root"
 
 # Compile the lane with its stages and the kit models
 echo "lane_context_run: building in $build"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+$verilate --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --assert --top-module lane_context_tb \
   --Mdir "$build" -o lane_context_tb \
   -y rtl rtl/esno_pkg.sv rtl/lane.sv tests/unit/lane_context_tb.sv \

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Report unit test
 set -eu
+verilate=${UNIT_VERILATE:?"set UNIT_VERILATE to the simulator command that make unit exports"}
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit/report}
@@ -26,9 +27,9 @@ $cells/sg13g2_udp.v
 -v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LIST
 
-# Build and run in Verilator
-echo "report_run: building with Verilator"
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+# Build and run
+echo "report_run: building"
+$verilate --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module report_tb -Mdir "$build/verilator" -f "$build/files.f" > "$build/verilator.log" 2>&1 \
   || { tail -n 20 "$build/verilator.log"; exit 1; }
 "$build/verilator/Vreport_tb" +verilator+seed+"$seed"

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Timing stage unit tests
 set -eu
+verilate=${UNIT_VERILATE:?"set UNIT_VERILATE to the simulator command that make unit exports"}
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/unit/timing}
@@ -22,14 +23,14 @@ done
 # build both testbenches
 echo "timing_run: building the testbenches in $build"
 for bench in timing_stage_tb timing_farrow_tb; do
-  verilator --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -j 2 \
+  $verilate --binary --timing --assert -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -j 2 \
     --Mdir "$build/$bench" --top-module "$bench" -f "$build/$bench.f" \
     > "$build/$bench.build.log" 2>&1 || { echo "timing_run: FAIL, $bench does not build"; tail -20 "$build/$bench.build.log"; exit 1; }
 done
 
 failures=0
 
-# run one bench in Verilator, and in the project simulator if one is set
+# run one bench, and in a second simulator if one is set
 run_bench() {
   log=$1
   bench=$2
