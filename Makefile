@@ -273,7 +273,7 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory check-route check-floorplan check-pins equivalence scan-check xcheck view-timing accuracy formal
 
 # Unit testbenches of the stages, the queues, the estimator and the report unit
-UNIT_TESTS := carrier config_queue estimator lane_context moment report timing
+UNIT_TESTS := carrier config_queue estimator lane_context moment report reset_sync timing
 
 unit:
 	@for test in $(UNIT_TESTS); do \

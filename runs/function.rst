@@ -301,3 +301,59 @@ The case files did not change, and the generator still writes the
 ``requests`` files byte for byte. Not checked: the model's outcome for clock
 ratios other than the stated one, so the runs are exact only at the stated
 periods.
+
+Mutant survivors of release 1.2
+-------------------------------
+
+Whole sign-off runs 40 and 41 of release 1.2 killed 26 of 30 mutants of
+the whole design (86.7%) and 17 of 20 of its control logic (85.0%), both
+above their bars. Seven mutants survived, five of them the survivors of
+release 1.0 with the reasons given above (10, 13, 91, 105 and 108). Two are
+new, because the draw changed with the RTL:
+
+=========================================== ====================================================
+survivor                                    reason
+=========================================== ====================================================
+18, ``farrow_coefficients.sv`` ``c1_sum``,  equivalent. Bit 0 of ``odd - (even << 1) -
+bit 0 stuck at 1 (lane 0)                   (inner_difference_2 << 16)`` is bit 0 of ``odd``,
+                                            since the other terms have zeros there, and the
+                                            last addend (16,384) has a zero there too. Setting
+                                            it makes no carry, and ``c1`` keeps bits 29 to 16
+                                            only.
+30, ``reset_sync.sv`` scan-mode bypass      not equivalent. In scan mode the reset pins must
+stuck at released (``scan_mode ?            reach the flops directly, and no testbench run
+rst_n_in : released``, lane 0)              asserts a reset in scan mode. Killed by the new
+                                            unit test below.
+=========================================== ====================================================
+
+``tests/unit/reset_sync_run.sh`` drives the synchronizer alone. In
+functional mode it checks the immediate assertion, the release after two
+rising edges and an assertion between edges. In scan mode it checks that
+the output follows the reset pin between edges and over an edge, and that
+leaving scan mode after a reset pulse releases two edges later. It is part
+of ``make unit``, which CI runs. With the bypass
+held released in a copy (``MUTANT=bypass``) it failed::
+
+    ERROR 102000 ns: scan mode, reset asserted between edges, rst_n_out 1, expected 0
+    ERROR 106000 ns: scan mode, reset held over an edge, rst_n_out 1, expected 0
+    RESET_SYNC FAIL: 2 errors
+
+Its first version expected the output released at once on leaving scan
+mode and failed on the unchanged RTL, because the scan-mode pulse also
+clears the synchronizer. That expectation was wrong and was corrected.
+
+The sign-off's mutant check runs the top-level testbench only, so its
+report still lists mutant 30 as a survivor. A testbench run that asserts a
+reset in scan mode would kill it there and was not written.
+
+Unit testbenches in the project's simulator
+-------------------------------------------
+
+The unit testbenches were built with Verilator called directly. They are
+now built by the project's simulator through its Verilator-compatible
+front end, which ``tools/tools.mk`` names as ``UNIT_VERILATE``, with the
+same options and run-time arguments. From an empty build folder ``make
+unit`` passed all eight testbenches in 17 s, and the runs that must fail
+(the estimator's wrong vectors and wrong lock bit, the report unit's
+mutations) failed as before. A run script started outside ``make unit``
+stops with exit 2 and a message until ``UNIT_VERILATE`` is set.

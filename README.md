@@ -71,7 +71,12 @@ is in [runs/releases.rst](runs/releases.rst).
   "Timing loop gains"). One testbench run changes a timing gain in mid-stream.
 * Unit areas at placement follow the netlist (`flow/unit_areas.mk`), so a
   later netlist must draw them again.
-* Still open from earlier releases: no fill, mutant survivors, metastability
+* Seven mutants survive the sign-off's draw. Three are equivalent, and four
+  are killed only by unit tests: the two queue mutants and the
+  `carrier_pending` mutant have no effect that whole blocks reach at the
+  ports, and no testbench run asserts a reset in scan mode (run record
+  "Function checks", section "Mutant survivors of release 1.2").
+* Still open from earlier releases: no fill, metastability
   of the housekeeping reset, glitch power, ATPG, timed gate-level
   simulation, reset pulse width, the kit's extra and density rules on 1.2,
   chip-level use of the views (integration notes, "What was not run").
