@@ -491,3 +491,25 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.685 mm2 of cells; 7.80 m of wire
      - ``signoff.rst``, ``decks.rst``
+   * - 42
+     - ``cc699cd``
+     - release run from a clean clone in a scratch folder, ``make signoff SIGNOFF_ARGS=--release``: ``SIGNOFF PASS esno: 30 passed``, ``lock`` not applicable because the sign-off found no locked limits from that folder, ``record`` 16 of 16; every project check passed; CI beside it 15 passed, 0 failed in 1,129 s
+     - whole sign-off and project checks
+     - +0.154
+     - 0
+     - +0.024 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.685 mm2 of cells; 7.80 m of wire
+     - ``signoff.rst``
+   * - 43
+     - ``0b7df74``
+     - release run of release 1.2 from a clean clone where the sign-off finds the locked limits: ``SIGNOFF PASS esno: 31 passed`` with ``lock`` and ``record`` passing, figures equal to run 41's; every project check passed in 40 minutes in all; CI beside it (unit testbenches in the project's simulator, reset synchronizer test added) 15 passed, 0 failed in 1,237 s
+     - whole sign-off and project checks
+     - +0.154
+     - 0
+     - +0.024 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.685 mm2 of cells; 7.80 m of wire
+     - ``signoff.rst``

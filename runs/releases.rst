@@ -41,6 +41,10 @@ every project check after it, from an empty build folder (run record
 "Whole sign-off runs"). The stricter antenna deck found no marker on its
 GDS. Findings 35 and 41 of the design review stay open.
 
+Release 1.2 is commit ``0b7df74``. Its release run from a clean clone
+(run 43) ended ``SIGNOFF PASS esno: 31 passed`` with the locked limits
+compared and the recorded figures matched, and every project check passed.
+
 Release 1.1
 -----------
 

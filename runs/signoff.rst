@@ -424,6 +424,42 @@ kept (run record "Layout of release 1.2", section "Hold margin"). The
 sign-off's mutant check reported seven survivors, listed in its report;
 they get better tests, not design changes, and stay open.
 
+Release runs of release 1.2 (runs 42 and 43)
+--------------------------------------------
+
+Run 42 was ``make signoff SIGNOFF_ARGS=--release`` (``THREADS`` = 8) in a
+clean clone of ``cc699cd`` with an empty build folder. It ended ``SIGNOFF
+PASS esno: 30 passed`` with ``record`` passing (16 of 16 figures equal to
+``signoff.csv``), but its ``lock`` check was not applicable, because the
+sign-off found no locked limits from the scratch folder of the clone. Every
+project check after it passed, in 39 minutes in all.
+
+Run 43 repeated it on ``0b7df74``, which adds the reset synchronizer's unit
+test and builds the unit testbenches in the project's simulator, in a clone
+where the sign-off finds the locked limits. It took 40 minutes with the
+project checks and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 1591 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1768 s
+    PASS  ir           2 of 2 items passed, 1850 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS esno: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal those of runs 40 and 41 (setup +0.154 ns, hold +0.024 ns
+at the fast corner, 174.4 mW, IR drop 0.22%). After it the route check,
+floorplan and scan check and pin check ended ``0 failed``, both equivalence
+proofs read EQUIVALENT, the scan shift passed through 16 chains of 21,201
+flops, the four-state runs passed on the RTL and the netlist, view timing
+passed in both modes at both corners, the accuracy check ended ``0 failed,
+0 open`` and the FIFO proofs passed.
+
+CI ran beside each release run in a clean clone (``.ci/run``, empty
+``HOME``, ``THREADS`` = 6) and ended ``15 passed, 0 failed``: 1,129 s on
+``cc699cd`` and 1,237 s on ``0b7df74``.
+
 Not checked
 -----------
 

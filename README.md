@@ -24,35 +24,39 @@ outlined rectangles on the west edge are the SRAMs.
 
 ## Status of release 1.2
 
-Release 1.2 is built from its RTL through the whole flow (release 1.1's ECO
-is rolled into the sources), with a fitted Farrow interpolator, a
-first-order `mu`, the reset `step` at 2.050 samples per symbol and the
-host's two-step timing gains (run record
-[runs/timing_1.2.rst](runs/timing_1.2.rst)). Figures come from whole
-sign-off run 41 (`make signoff SIGNOFF_ARGS=--record`, `THREADS` = 8, commit
-`05a43bd`, empty build folder), which ended `SIGNOFF PASS esno: 30 passed`
-and wrote `runs/signoff.csv`; every project check after it passed (route,
+Release 1.2 is signed off. It is built from its RTL through the whole flow
+(release 1.1's ECO is rolled into the sources), with a fitted Farrow
+interpolator, a first-order `mu`, the reset `step` at 2.050 samples per
+symbol and the host's two-step timing gains (run record
+[runs/timing_1.2.rst](runs/timing_1.2.rst)). Release run 43 (`make signoff
+SIGNOFF_ARGS=--release`, `THREADS` = 8, a clean clone of commit `0b7df74`
+with an empty build folder) ended `SIGNOFF PASS esno: 31 passed`, with the
+locked limits compared and the figures equal to those recorded in
+`runs/signoff.csv`, and every project check after it passed (route,
 floorplan, pin, equivalence, scan shift, four-state, view timing, accuracy
-and FIFO proofs). Its figures equal those of run 40 on the same layout.
+and FIFO proofs). The figures below come from that run and from whole
+sign-off run 41 (`--record`, commit `05a43bd`), which gave the same
+figures on the same layout. No row is pending.
 
 | target | required | measured (release 1.2) | run |
 |---|---|---|---|
 | Es/No at the operating points | 8 of 8 records valid, mean within 0.5 dB, QPSK 0, 8PSK 5, 16APSK 9, 32APSK 12 up to 20 dB, at 2.02 and 2.08 samples per symbol too | every row met, lowest 19.60 dB at 20 dB (16APSK, 2.02); no pending row | [doc/accuracy.rst](doc/accuracy.rst), `make accuracy` |
 | lock bit | set in 8 of 8 records where the loop holds | from QPSK 3.5, 8PSK 10.5, 16APSK 13.0, 32APSK 15.0 dB | `model/accuracy.py --lock-sweep` |
-| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns | sign-off run 41 |
-| hold, fast corner | 50 ps uncertainty | +0.024 ns (slow +0.177 ns) | sign-off run 41 |
+| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.154 ns | sign-off runs 41 and 43 |
+| hold, fast corner | 50 ps uncertainty | +0.024 ns (slow +0.177 ns) | sign-off runs 41 and 43 |
 | outline and pins | release 1.1's outline, pin names, layers and positions | 444 of 444 pins equal to `views/1.1/esno.lef` | `make check-pins` |
 | starting utilization | 62% | 63.5% (floorplan check: within 2 points) | `make check-floorplan` |
-| IR drop | 3% per rail | VDD 0.22%, VSS 0.14% | sign-off run 41 |
-| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations; stricter antenna deck: no marker | sign-off run 41; `runs/decks.rst` |
-| power | reported | 174.4 mW at the typical corner | sign-off run 41 |
-| coverage, mutants | sign-off bars | 98.6% lines, 98.1% branches; 86.7% and 85.0% of mutants killed | sign-off run 41 |
-| hand-off views | every port met, none more than 0.1 ns optimistic against the flat sign-off | `make view-timing` passes both modes at both corners; no input more than 0.014 ns optimistic | run 41 views |
+| IR drop | 3% per rail | VDD 0.22%, VSS 0.14% | sign-off runs 41 and 43 |
+| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations; stricter antenna deck: no marker | sign-off runs 41 and 43; `runs/decks.rst` |
+| power | reported | 174.4 mW at the typical corner | sign-off runs 41 and 43 |
+| coverage, mutants | sign-off bars | 98.6% lines, 98.1% branches; 86.7% and 85.0% of mutants killed | sign-off runs 41 and 43 |
+| hand-off views | every port met, none more than 0.1 ns optimistic against the flat sign-off | `make view-timing` passes both modes at both corners; no input more than 0.014 ns optimistic | runs 41 and 43 |
 | equivalence | netlists equal to the RTL | synthesized netlist proved against the RTL, layout netlist against the synthesized one | sign-off `equiv`, `rtl`; `make equivalence` |
-| size | about 105,000 cells | 144,214 cells at two lanes | sign-off run 41 |
+| size | about 105,000 cells | 144,214 cells at two lanes | sign-off runs 41 and 43 |
 
 ## Releases
 
+Release 1.2 is commit `0b7df74` (release run 43; `make signoff` builds it).
 Release 1.1 is commit `4077481` (`git checkout 4077481 && make signoff`
 rebuilds both 1.0 and 1.1), release 1.0 is commit `d1be3ba`. Their history
 is in [runs/releases.rst](runs/releases.rst).
@@ -115,6 +119,10 @@ the default `THREADS` = 8. The sign-off configuration reads `build/esno`, so
 keep the default `BUILD` for `make signoff`. Release 1.1 rebuilds with
 `git checkout 4077481 && make signoff` (release 1.0, then its ECO), release
 1.0 with `git checkout d1be3ba && make signoff`.
+
+CI on a clean clone of commit `0b7df74`, run as CI runs it (`.ci/run`,
+empty `HOME`, `THREADS` = 6 beside the release run), ended `15 passed, 0
+failed` in 1,237 s.
 
 You need the installed `signoff` command (version 1.6d), which is the
 project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform,
