@@ -14,6 +14,9 @@ export OPENROAD_EXE = $(LAYPNR)
 # Synthesis, from the project's root
 SYNTH_COMMAND = $(GATESYN) tools/synth.tcl
 
+# Synthesis of one lane with its units kept apart, for the count by unit
+LANE_SYNTH_COMMAND = $(GATESYN) tools/lane_breakdown.tcl
+
 # A layout session that reads a saved database and writes its DEF
 DEF_WRITER = tools/write_def.tcl
 DEF_COMMAND = $(LAYPNR) -exit -no_init $(DEF_WRITER)
