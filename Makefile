@@ -27,7 +27,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl f
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean FORCE
+.PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean FORCE
 all: place
 
 # SRAM views for the flow
@@ -280,6 +280,21 @@ unit:
 		echo "Unit test $$test"; \
 		sh tests/unit/$${test}_run.sh || { echo "Unit test $$test failed"; exit 1; }; \
 	done
+
+# Lane size by unit and flops by purpose
+# Each unit is built alone here, so the total differs a little from the lane in the block's netlist.
+LANE_UNITS := lane_input context_ctrl config_queue constellation_table timing_stage farrow_interpolator \
+	gardner_detector carrier_stage derotator cordic_vectoring ring_detector moment_stage record_queue sram_256x64
+LANE_BREAKDOWN := $(BUILD_DIR)/breakdown/lanes_$(LANES)
+
+$(LANE_BREAKDOWN)/lane.v: $(RTL_FILES) tools/lane_breakdown.tcl $(SRAM_LIBS)
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LIB=$(word 1,$(SRAM_LIBS)) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+		BREAKDOWN_UNITS="$(LANE_UNITS)" SYNTH_NETLIST=$@.tmp $(LANE_SYNTH_COMMAND) > $(dir $@)lane.log 2>&1 || { tail -20 $(dir $@)lane.log; exit 1; }
+	mv $@.tmp $@
+
+lane-breakdown: $(LANE_BREAKDOWN)/lane.v
+	python3 scripts/lane_breakdown.py $(dir $<)lane.log $< | tee $(dir $<)breakdown.txt
 
 # Estimator accuracy against the operating range, from the reference model
 # The committed page must equal the model's, and a miss passes only where signoff/pending lists it.

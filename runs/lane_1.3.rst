@@ -1,0 +1,147 @@
+Lane size of release 1.3
+========================
+
+A lane of release 1.2 takes 58,255 cells and 0.873 mm2 of standard cells
+(its two SRAMs aside) in the block's synthesis at high effort (commit
+``0b7df74``, ``build/esno/synth.log``). The specification, section "Size
+and lane count", plans about 25,000 cells a lane. This record gives where
+the cells go, the plan to recover them with the function and every port
+latency of release 1.2 held, and each change with its figures.
+
+Where the lane's cells go
+-------------------------
+
+``make lane-breakdown`` builds one lane alone at the block's settings, with
+each of its units kept apart, and ``scripts/lane_breakdown.py`` counts them.
+No logic crosses a unit's border there, so the lane reads 59,248 cells and
+0.876 mm2, 1.7% more cells than in the block's netlist. Release 1.2, commit
+``2dc63f1`` (the RTL of ``0b7df74``):
+
+======================= ======= ========= ======= ===========================
+unit                    cells   mm2       flops   what it holds
+======================= ======= ========= ======= ===========================
+``context_ctrl``        7,994   0.1494    1,955   restore slots, load and
+                                                  save registers, SRAM
+                                                  commands
+``moment_stage``        10,459  0.1357    962     three products, two banks
+                                                  of accumulators, record
+``farrow_interpolator`` 9,421   0.1259    890     coefficients, six Horner
+                                                  products, delays
+``constellation_table`` 4,956   0.0834    928     the lane's copy of eight
+                                                  ring entries
+``lane_input``          2,942   0.0638    931     64 carriers' flags and
+                                                  constellations, lookahead
+``timing_stage``        4,142   0.0555    434     two banks, ``mu`` product
+``derotator``           4,694   0.0520    212     sine table, four products
+``cordic_vectoring``    3,209   0.0477    370     twelve iterations
+``carrier_stage``       3,053   0.0432    402     two banks with ring entries
+``ring_detector``       3,462   0.0399    183     level, ring decision, fold
+``gardner_detector``    2,404   0.0296    166     two products
+``config_queue``        1,394   0.0215    224     eight words, carrier search
+``record_queue``        760     0.0204    344     two records
+SRAM wrappers, lane     358     0.0082    136     read data flops, gating
+all units               59,248  0.8763    8,137
+======================= ======= ========= ======= ===========================
+
+Flops are 0.399 mm2 of the lane, 46% of its standard-cell area, at 49 um2
+each (every flop of the kit has a reset, and scan adds 15 um2 more at
+layout). By purpose:
+
+=========================== ======= ==========================================
+purpose                     flops   registers
+=========================== ======= ==========================================
+pipeline and control        2,308   arithmetic stages, tags, valids
+table copies                1,276   lane table 928, two bank copies of the
+                                    ring entry 232, load register 116
+banks                       844     timing 324, carrier 128, moment 308,
+                                    their gains and configuration
+restore buffers             722     two moment slots 308, staged timing 162,
+                                    staged carrier 64, slot descriptors
+delay lines                 579     lookahead 192, gains 60, ``mu`` 65,
+                                    ``c0`` and ``c1`` 124, block starts
+per-carrier flags           512     five flags and a constellation a carrier
+record register and queue   511     moment record 167, two entries 340
+load registers              422     timing 162, carrier 64, moment 154 and
+                                    their settings
+save buffers                401     timing 162, carrier 64, moment 154
+SRAM interface              338     write data and mask, addresses, read data
+configuration queue         224     eight entries
+=========================== ======= ==========================================
+
+The wide reads are two-input multiplexers built as ``a22oi``: 8,942 of them
+in the lane, 2,138 in the context control (the bypass choice of every state
+bit between save buffer, restore buffer and reset), 1,448 in the table copy
+(an 8-to-1 read of 116 bits and the write decode of two ports), 1,131 in the
+moment stage (each bank's load choice and the record's bank choice) and 705
+in the timing stage.
+
+The datapath that every sample or symbol passes through (interpolator,
+Gardner detector, derotator, CORDIC, ring detector and the moment
+products) takes about 33,600 cells and 0.43 mm2 with its pipeline flops.
+Its stage count is fixed by the loop budgets of the specification, since
+the reference model counts the loop latencies in lane cycles, and it runs
+at one sample per cycle. That part alone is above the 30,000-cell bar, so
+the plan below cannot bring the lane to the bar with the function held; it
+takes what the state structure and the copies give.
+
+Recovery plan
+-------------
+
+Each change keeps every port bit-exact and every latency at the ports,
+because it moves no stage of the sample, symbol or record path by a cycle
+and computes each value from the same operands in the same cycle. The
+locked testbench, the unit testbenches and the equivalence of each
+synthesized netlist to its RTL check it. Estimates are from the breakdown
+above.
+
+1. **One constellation table for the block.** The lanes' copies hold the
+   same eight ring entries, written by the same broadcast in the same
+   cycle. One table in the configuration decoder, with a read port for
+   each lane, serves them. The read stays combinational from the lane's
+   ``slot_mode`` flop to its ``carrier_table`` flop, now across the block
+   (about 1.5 mm of wire at most, 1 ns of the 6.67 ns). Estimate: -4,900
+   cells and -0.083 mm2 a lane, +900 cells a lane in the shared unit (its
+   read port). The table keeps its clock gate and its flops stay on the
+   scan chains.
+2. **Load registers folded into the restore buffers.** The bypass choice of
+   the timing and carrier state (save buffer, restored words, reset state)
+   is made as each word is staged, since the save buffer cannot change
+   between a block's start and its timing switch (a capture happens only at
+   a block's own switch, 16 cycles or more apart), and the staged words
+   stay until the switch. The staged registers then are the load state.
+   The moment choice stays at ``moment_compute``, because a save captured
+   between restore and compute must still win. Estimate: -226 flops, about
+   -0.012 mm2. No path from the SRAM gains logic: read data still lands in
+   the wrapper's flop first.
+3. **One moment accumulator.** Only the bank of the symbol's tag
+   accumulates in a cycle, so one set of adders (136 bits of moments and
+   the count) and one completion compare serve both banks, and the sum is
+   written to the tagged bank. Estimate: -900 cells, -0.010 mm2.
+4. **Squares by halves.** ``u * u`` and ``s2 * s2`` are squares: with
+   ``x = H 2**12 + L`` the product is ``H*H 2**24 + 2 H L 2**12 + L*L``,
+   which needs about half the partial products of the present 24-by-12
+   split. Estimate: -600 cells.
+5. **Record register folded into the queue.** The moment stage's record
+   register (167 flops) only delays the record into the queue. The queue
+   takes the record in the same edge and raises its valid a cycle later,
+   so the estimator sees it in the same cycle as before. The slot it
+   writes is free by then (the assertion on a full write slot holds one
+   cycle later, and the estimator samples the slot before the edge that
+   overwrites it). Estimate: -167 flops, -0.010 mm2.
+6. **One update per operation in the timing and carrier stages.** The
+   advance of a sample acts on the bank of its tag and a correction on the
+   bank of its tag, so each operation needs one adder set and the result is
+   written to its bank, chained where both tags name the same bank.
+   Estimate: -600 cells. Its risk is the carrier loop's one-cycle
+   integrator and NCO path, which gains a multiplexer; it is dropped if
+   synthesis slack falls below zero.
+
+Not planned: a moment stage with one bank (the A B A case would go through
+the save buffer and add three SRAM writes in each block, which changes how
+often the configuration queue drops words on malformed streams), fewer
+per-carrier flags (the tracker reads them in the cycle of a block's first
+sample) and shorter pipelines (the loop latencies are part of the function).
+
+Together the plan gives about -8,000 cells and -0.13 mm2, a lane of about
+50,000 cells and 0.74 mm2. The rest of the gap to the bar lies in the
+datapath above.
