@@ -599,3 +599,78 @@ slack check of the same run. Rows 35 and 41 stay *open*.
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added to this document.
+
+Findings 46 to 49 come from the review of the recovery plan of release 1.3
+(run record "Lane size of release 1.3", section "Recovery plan"), which
+changes where the lane's state lives and what is shared, with every port
+bit-exact and every port latency held. The review had the requirements,
+the changed sections and the plan, read release 1.2's RTL and its routed
+timing at the slow corner, and worked carrier switches A B A, A A, A B C
+and A B C A, one-sample blocks at the minimum spacing, a configuration
+word in the cycle of a restore, a table entry word beside a table read,
+two records in adjacent cycles, the SRAM port budget, reset and scan
+shift, and the slow-corner path through each changed read, before any
+RTL of the change was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 46
+     - Change 6 in the carrier stage: a symbol enters the derotator in the
+       cycle in which a correction of the same bank lands (inside every
+       block, and at an A A switch). Chained as the advance and then the
+       correction, the phase update gains a second 16-bit carry chain and a
+       tag multiplexer on a path with +0.594 ns before OCV, and the
+       one-cycle integrator and NCO update no longer closes.
+     - serious
+     - The carrier stage keeps its own update logic in each bank. Change 6
+       is taken in the timing stage only, where the advance and the
+       correction were already chained in each bank.
+     - slack of the whole sign-off of release 1.3; locked testbench
+     - planned
+   * - 47
+     - Change 5: records complete in adjacent cycles (the last symbol of
+       one block and the first of the next). If the queue's write pointer
+       still moved with the raised valid, the second record would overwrite
+       the first in one slot and a stale record would follow it.
+     - serious
+     - The write pointer moves in the edge that writes the record, and a
+       one-bit register raises the valid of the slot just written a cycle
+       later. Assertions check that a record is written only into a slot
+       that is empty or taken in that edge, and that the slot is still
+       empty when its valid rises.
+     - assertions in ``record_queue``; locked testbench; lockstep runs
+       against release 1.2 (run record "Function checks", section
+       "Lockstep against release 1.2")
+     - planned
+   * - 48
+     - Change 1 did not say which register stage writes the shared table.
+       Written from the decoder's first stage, an entry word one cycle
+       ahead of a lane's table read would reach that block in the new
+       design and not in release 1.2.
+     - minor
+     - The shared table is written from the broadcast registers
+       (``tab_we``, ``tab_index``, ``tab_field``, ``tab_value``), as the
+       lanes' copies were, and they stay in the clock gating table.
+     - lockstep runs against release 1.2, whose streams land entry words
+       around block starts
+     - planned
+   * - 49
+     - Each synthesized netlist is proved against its own RTL, which does
+       not compare release 1.3's RTL with release 1.2's. Changes 2 and 5
+       move logic across registers, so a combinational proof between the
+       two RTLs cannot cover them.
+     - minor
+     - A lockstep simulation runs release 1.2's RTL (from its commit) and
+       the present RTL side by side on random streams and compares every
+       output port in every cycle. Change 6 in the timing stage was proved
+       equal to release 1.2's stage register by register.
+     - ``make lockstep``
+     - planned
