@@ -283,7 +283,7 @@ unit:
 
 # Lane size by unit and flops by purpose
 # Each unit is built alone here, so the total differs a little from the lane in the block's netlist.
-LANE_UNITS := lane_input context_ctrl config_queue constellation_table timing_stage farrow_interpolator \
+LANE_UNITS := lane_input context_ctrl config_queue timing_stage farrow_interpolator \
 	gardner_detector carrier_stage derotator cordic_vectoring ring_detector moment_stage record_queue sram_256x64
 LANE_BREAKDOWN := $(BUILD_DIR)/breakdown/lanes_$(LANES)
 

@@ -10,10 +10,8 @@ module cfg_decode #(
   input  logic [LANES-1:0][7:0]      malformed_count,
   input  logic [LANES-1:0][15:0]     dropped_config_count,
   input  logic [15:0]                dropped_results,
-  output logic [LANES-1:0]           tab_we,
-  output logic [LANES-1:0][2:0]      tab_index,
-  output logic [LANES-1:0][3:0]      tab_field,
-  output logic [LANES-1:0][15:0]     tab_value,
+  input  logic [LANES-1:0][2:0]      table_index,
+  output esno_pkg::constellation_t [LANES-1:0] table_entry,
   output logic [7:0][15:0]           weight_a,
   output logic [7:0][15:0]           weight_b,
   output logic [7:0][15:0]           offset_c,
@@ -64,8 +62,13 @@ module cfg_decode #(
     end
   end
 
-  // Broadcast the entries of one cycle together. They apply in lane order,
-  // so the highest lane's value stays, here and in every lane's table.
+  // Register the entries of one cycle together. They apply in lane order,
+  // so the highest lane's value stays, here and in the carrier loops' table.
+  logic [LANES-1:0]       tab_we;
+  logic [LANES-1:0][2:0]  tab_index;
+  logic [LANES-1:0][3:0]  tab_field;
+  logic [LANES-1:0][15:0] tab_value;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tab_we <= '0;
@@ -81,6 +84,19 @@ module cfg_decode #(
       end
     end
   end
+
+  // Hold the ring entries for every lane
+  constellation_table #(.PORTS(LANES)) u_table (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (tab_we),
+    .write_index(tab_index),
+    .write_field(tab_field),
+    .write_value(tab_value),
+    .read_index (table_index),
+    .read_entry (table_entry)
+  );
 
   // Estimator constants, clocked only in a cycle with an entry
   logic constants_clk;

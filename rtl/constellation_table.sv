@@ -1,4 +1,4 @@
-// Lane copy of the constellation table
+// Constellation table of the carrier loops
 module constellation_table #(
   parameter int PORTS = 2
 ) (
@@ -9,8 +9,8 @@ module constellation_table #(
   input  logic [PORTS-1:0][2:0]    write_index,
   input  logic [PORTS-1:0][3:0]    write_field,
   input  logic [PORTS-1:0][15:0]   write_value,
-  input  logic [2:0]               read_index,
-  output esno_pkg::constellation_t read_entry
+  input  logic [PORTS-1:0][2:0]    read_index,
+  output esno_pkg::constellation_t [PORTS-1:0] read_entry
 );
 
   logic [1:0]  rings      [8];
@@ -71,20 +71,23 @@ module constellation_table #(
     end
   end
 
-  // Estimator fields are not kept here
+  // Read one entry for each lane
+  // Estimator fields are not kept here.
   always_comb begin
-    read_entry            = '0;
-    read_entry.rings      = rings[read_index];
-    read_entry.points0    = points0[read_index];
-    read_entry.points1    = points1[read_index];
-    read_entry.points2    = points2[read_index];
-    read_entry.offset0    = offset0[read_index];
-    read_entry.offset1    = offset1[read_index];
-    read_entry.offset2    = offset2[read_index];
-    read_entry.ratio0     = ratio0[read_index];
-    read_entry.ratio1     = ratio1[read_index];
-    read_entry.lock_limit = lock_limit[read_index];
-    read_entry.lock_shift = lock_shift[read_index];
+    for (int port = 0; port < PORTS; port++) begin
+      read_entry[port]            = '0;
+      read_entry[port].rings      = rings[read_index[port]];
+      read_entry[port].points0    = points0[read_index[port]];
+      read_entry[port].points1    = points1[read_index[port]];
+      read_entry[port].points2    = points2[read_index[port]];
+      read_entry[port].offset0    = offset0[read_index[port]];
+      read_entry[port].offset1    = offset1[read_index[port]];
+      read_entry[port].offset2    = offset2[read_index[port]];
+      read_entry[port].ratio0     = ratio0[read_index[port]];
+      read_entry[port].ratio1     = ratio1[read_index[port]];
+      read_entry[port].lock_limit = lock_limit[read_index[port]];
+      read_entry[port].lock_shift = lock_shift[read_index[port]];
+    end
   end
 
 endmodule

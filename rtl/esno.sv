@@ -83,10 +83,8 @@ module esno #(
   // Sync lanes
   logic [LANES-1:0]           glob_valid;
   logic [LANES-1:0][30:0]     glob_word;
-  logic [LANES-1:0]           tab_we;
-  logic [LANES-1:0][2:0]      tab_index;
-  logic [LANES-1:0][3:0]      tab_field;
-  logic [LANES-1:0][15:0]     tab_value;
+  logic [LANES-1:0][2:0]      table_index;
+  constellation_t [LANES-1:0] table_entry;
   logic [LANES-1:0]           rec_valid;
   record_t [LANES-1:0]        rec;
   logic [LANES-1:0]           rec_ready;
@@ -113,10 +111,8 @@ module esno #(
       .chan_data            (chan_data[32*index +: 32]),
       .glob_valid           (glob_valid[index]),
       .glob_word            (glob_word[index]),
-      .tab_we               (tab_we),
-      .tab_index            (tab_index),
-      .tab_field            (tab_field),
-      .tab_value            (tab_value),
+      .table_index          (table_index[index]),
+      .table_entry          (table_entry[index]),
       .rec_valid            (rec_valid[index]),
       .rec                  (rec[index]),
       .rec_ready            (rec_ready[index]),
@@ -143,10 +139,8 @@ module esno #(
     .malformed_count      (malformed_count),
     .dropped_config_count (dropped_config_count),
     .dropped_results      (dropped_results),
-    .tab_we               (tab_we),
-    .tab_index            (tab_index),
-    .tab_field            (tab_field),
-    .tab_value            (tab_value),
+    .table_index          (table_index),
+    .table_entry          (table_entry),
     .weight_a             (weight_a),
     .weight_b             (weight_b),
     .offset_c             (offset_c),

@@ -12,10 +12,8 @@ module lane
   input  logic [31:0] chan_data,
   output logic        glob_valid,
   output logic [30:0] glob_word,
-  input  logic [LANES-1:0]       tab_we,
-  input  logic [LANES-1:0][2:0]  tab_index,
-  input  logic [LANES-1:0][3:0]  tab_field,
-  input  logic [LANES-1:0][15:0] tab_value,
+  output logic [2:0]  table_index,
+  input  constellation_t table_entry,
   output logic        rec_valid,
   output record_t     rec,
   input  logic        rec_ready,
@@ -68,8 +66,6 @@ module lane
   constellation_t carrier_table;
   carrier_state_t carrier_bank0;
   carrier_state_t carrier_bank1;
-  logic [2:0]     table_index;
-  constellation_t table_entry;
   logic           mag_valid;
   logic           mag_tag;
   logic           mag_locked;
@@ -209,18 +205,6 @@ module lane
     .write_data(moment_write_data),
     .write_mask(moment_write_mask),
     .read_data (moment_read_data)
-  );
-
-  constellation_table #(.PORTS(LANES)) u_table (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .write      (tab_we),
-    .write_index(tab_index),
-    .write_field(tab_field),
-    .write_value(tab_value),
-    .read_index (table_index),
-    .read_entry (table_entry)
   );
 
   // Run the datapath clock while samples are in flight

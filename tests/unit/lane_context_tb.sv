@@ -27,6 +27,21 @@ module lane_context_tb;
   record_t     rec;
   logic [7:0]  malformed_count;
   logic [15:0] dropped_config_count;
+  logic [2:0]  table_index;
+  constellation_t table_entry;
+
+  // Hold the ring entries as the configuration decoder does
+  constellation_table #(.PORTS(1)) table_copy (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .write      (tab_we),
+    .write_index(tab_index),
+    .write_field(tab_field),
+    .write_value(tab_value),
+    .read_index (table_index),
+    .read_entry (table_entry)
+  );
 
   lane #(.LANE(LANE), .LANES(1)) dut (
     .clk                 (clk),
@@ -36,10 +51,8 @@ module lane_context_tb;
     .chan_data           (chan_data),
     .glob_valid          (glob_valid),
     .glob_word           (glob_word),
-    .tab_we              (tab_we),
-    .tab_index           (tab_index),
-    .tab_field           (tab_field),
-    .tab_value           (tab_value),
+    .table_index         (table_index),
+    .table_entry         (table_entry),
     .rec_valid           (rec_valid),
     .rec                 (rec),
     .rec_ready           (rec_ready),
