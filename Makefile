@@ -27,7 +27,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl f
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
 
-.PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean FORCE
+.PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep FORCE
 all: place
 
 # SRAM views for the flow
@@ -280,6 +280,12 @@ unit:
 		echo "Unit test $$test"; \
 		sh tests/unit/$${test}_run.sh || { echo "Unit test $$test failed"; exit 1; }; \
 	done
+
+# Present RTL against release 1.2, port by port in every cycle
+LOCKSTEP_SEEDS ?= 1 2 3 4 5
+
+lockstep:
+	SEEDS="$(LOCKSTEP_SEEDS)" sh tests/lockstep/lockstep_run.sh
 
 # Lane size by unit and flops by purpose
 # Each unit is built alone here, so the total differs a little from the lane in the block's netlist.
