@@ -357,3 +357,85 @@ unit`` passed all eight testbenches in 17 s, and the runs that must fail
 (the estimator's wrong vectors and wrong lock bit, the report unit's
 mutations) failed as before. A run script started outside ``make unit``
 stops with exit 2 and a message until ``UNIT_VERILATE`` is set.
+
+Lockstep against release 1.2
+----------------------------
+
+Release 1.3 changes only the structure of the RTL, so every output port must
+stay bit-exact and cycle-exact against release 1.2 (commit ``0b7df74``).
+``make lockstep`` checks this on random streams. It extracts release 1.2's
+RTL from git, prefixes its modules and its package with ``r12_``, and builds
+both tops at two lanes into one simulation with the SRAM and cell models.
+The testbench gives both the same inputs and compares ``wb_out`` and
+``scan_out`` in every ``clk_smp`` cycle and ``rpt_valid``, ``rpt_data`` and
+``scan_out`` in every ``clk_hk`` cycle. The first difference stops the run
+with the cycle, the port, both values and ``LOCKSTEP FAIL``. The prefixed
+release is first elaborated alone, so that an instance left without the
+prefix fails the run instead of picking up a present module. You can set
+``LOCKSTEP_SEEDS``, and ``CYCLES`` and ``RTL_DIR`` for the run script.
+
+Each seed runs 200,000 ``clk_smp`` cycles at 6.666 ns with ``clk_hk`` at
+20 ns, its phase taken from the seed, and ``scan_en`` and ``scan_mode`` low.
+Each lane carries six carriers with the case generator's signals (QPSK to
+32APSK at their operating points). The blocks switch carriers as A B A,
+A A, A B C and A B C A at the minimum spacing of 16 cycles, with one-sample
+and short blocks, long blocks, early first samples, stray and foreign
+samples and samples of disabled carriers. Mode words set constellations 0
+to 3, integration lengths of 16 to 64 symbols and loop shifts, next to and
+inside blocks. Requirement words, constellation entry words just before and
+after block starts, bursts that overflow the configuration queue, report
+requests (single, paired and on both lanes) and words in the ignored cycles
+after a reset are mixed in. Three sample-domain resets and two housekeeping
+resets fall in mid-traffic, ``rpt_ready`` stalls in random stretches, and
+``wb_in`` carries random words.
+
+The stream keeps the one rule whose outcome the interface leaves undefined:
+a mode word changes a carrier's shifts only when no sample of that carrier
+has entered the lane in the last 12 cycles (interface, section "Lane
+words"). It does not keep the rule for entries. Entries change while
+carriers use them, where the interface lets a block take the old or the new
+value at each symbol, so there the run asks more than the interface: the
+present RTL must do exactly what release 1.2 did.
+
+On commit ``101b45e`` (constellation table in the configuration decoder)
+every seed passed, 5 seeds in 47 s::
+
+    LOCKSTEP PASS seed 1: 14424 blocks accepted, 3561 records, 144 packets
+
+==== ======== ======== ======= ======= ========= ======== =======
+seed blocks   blocks   records packets halves    lock bit verdict
+     offered  accepted                 estimated set
+==== ======== ======== ======= ======= ========= ======== =======
+1    15,139   14,424   3,561   144     1,150     532      PASS
+2    15,548   14,833   3,828   147     1,131     433      PASS
+3    15,430   14,612   3,674   157     1,121     354      PASS
+4    14,993   14,277   3,554   148     1,204     446      PASS
+5    15,034   14,304   3,660   184     1,478     575      PASS
+==== ======== ======== ======= ======= ========= ======== =======
+
+The halves columns count the report halves received with an estimate and
+with the lock bit set, over all packets of the run.
+
+To see it fail, the run script changes a copy of the record queue in its
+build folder (``MUTANT=record_field`` XORs bit 8 of every queued record's
+required Es/No, ``MUTANT=record_delay`` takes the record valid one cycle
+late). Both failed on seeds 1 to 3:
+
+============== ==== =========================================================
+mutant         seed first difference
+============== ==== =========================================================
+record_field   1    ``clk_hk`` cycle 675, ``rpt_data`` 0e07203280008000
+                    against 0e07213280008000
+record_field   2    ``clk_hk`` cycle 117, ``rpt_data`` 80008000070b0e53
+                    against 80008000070b0d53
+record_field   3    ``clk_hk`` cycle 416, ``rpt_data`` 80008000111f1a34
+                    against 80008000111f1934
+record_delay   1    ``clk_hk`` cycle 702, ``rpt_valid`` 1 against 0
+record_delay   2    ``clk_hk`` cycle 55, ``rpt_valid`` 1 against 0
+record_delay   3    ``clk_hk`` cycle 3324, ``rpt_valid`` 1 against 0
+============== ==== =========================================================
+
+Not checked: scan mode and the scan chains, which the RTL ties low; a
+change of internal state that never reaches a port; and malformed counts
+past saturation, although the resets keep them low (the last headers read
+74 to 236). Only the stated clock ratio was run.
