@@ -87,9 +87,12 @@ module moment_stage
   logic                   add_start;
   logic                   add_start_tag;
 
-  logic           completed [0:1];
-  moment_state_t  sums      [0:1];
-  moment_config_t used      [0:1];
+  logic           tagged_switching;
+  moment_state_t  tagged_base;
+  moment_config_t tagged_config;
+  logic [16:0]    count_next;
+  moment_state_t  sums;
+  logic           completed;
 
   assign load_config = '{
     carrier:       load_carrier,
@@ -216,35 +219,40 @@ module moment_stage
   assign add_start = start_delay[START_DELAY-1];
   assign add_start_tag = start_tag_delay[START_DELAY-1];
 
-  // Accumulate into each bank
+  // Take the tagged bank, or its load state in the switch cycle
+  assign tagged_switching = add_start && add_start_tag == add_tag;
+  assign tagged_base = (tagged_switching && load) ? load_state : bank_state[add_tag];
+  assign tagged_config = tagged_switching ? load_config : bank_config[add_tag];
+
+  // Accumulate the symbol once
+  assign count_next = tagged_base.count + 17'd1;
+
+  assign sums = '{
+    m2:       tagged_base.m2 + 40'(add_s2),
+    m4:       tagged_base.m4 + 48'(add_s4),
+    m6:       tagged_base.m6 + 48'(add_s6),
+    count:    count_next,
+    unlocked: tagged_base.unlocked || !add_locked
+  };
+
+  assign completed = add_valid && count_next == (17'd1 << tagged_config.log2_len);
+
+  // Write the sum to the tagged bank, hold or load the other
   for (genvar bank = 0; bank < 2; bank++) begin : banks
     logic          switching;
     logic          accumulating;
     moment_state_t base;
-    logic [16:0]   count_next;
     moment_state_t next;
 
     assign switching = add_start && add_start_tag == bank;
     assign accumulating = add_valid && add_tag == bank;
     assign base = (switching && load) ? load_state : bank_state[bank];
-    assign used[bank] = switching ? load_config : bank_config[bank];
-    assign count_next = base.count + 17'd1;
-
-    assign sums[bank] = '{
-      m2:       base.m2 + 40'(add_s2),
-      m4:       base.m4 + 48'(add_s4),
-      m6:       base.m6 + 48'(add_s6),
-      count:    count_next,
-      unlocked: base.unlocked || !add_locked
-    };
-
-    assign completed[bank] = accumulating && count_next == (17'd1 << used[bank].log2_len);
 
     always_comb begin
-      if (completed[bank]) begin
+      if (accumulating && completed) begin
         next = '0;
       end else if (accumulating) begin
-        next = sums[bank];
+        next = sums;
       end else begin
         next = base;
       end
@@ -271,22 +279,22 @@ module moment_stage
     if (!rst_n) begin
       rec_valid <= 1'b0;
     end else begin
-      rec_valid <= completed[0] || completed[1];
+      rec_valid <= completed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (completed[0] || completed[1]) begin
+    if (completed) begin
       rec <= '{
         lane:          3'd0,
-        carrier:       used[add_tag].carrier,
-        constellation: used[add_tag].constellation,
-        log2_len:      used[add_tag].log2_len,
-        unlocked:      sums[add_tag].unlocked,
-        required:      used[add_tag].required,
-        m2:            sums[add_tag].m2,
-        m4:            sums[add_tag].m4,
-        m6:            sums[add_tag].m6
+        carrier:       tagged_config.carrier,
+        constellation: tagged_config.constellation,
+        log2_len:      tagged_config.log2_len,
+        unlocked:      sums.unlocked,
+        required:      tagged_config.required,
+        m2:            sums.m2,
+        m4:            sums.m4,
+        m6:            sums.m6
       };
     end
   end
