@@ -56,8 +56,8 @@ module moment_stage
   logic        fourth_sum_tag;
   logic        fourth_sum_locked;
   logic [23:0] fourth_sum_s2;
-  logic [35:0] fourth_high;
-  logic [35:0] fourth_low;
+  logic [47:0] fourth_halves;
+  logic [23:0] fourth_cross;
   logic [48:0] fourth_total;
 
   logic        sixth_valid;
@@ -133,7 +133,9 @@ module moment_stage
     fourth_s2 <= square_u * square_u;
   end
 
-  // Split s2 * s2 into two partial products
+  // Square s2 by its 12-bit halves. The two half squares fill separate bit
+  // ranges of the result and share one register, which leaves one addition
+  // for the cross term.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fourth_sum_valid <= 1'b0;
@@ -146,12 +148,12 @@ module moment_stage
     fourth_sum_tag <= fourth_tag;
     fourth_sum_locked <= fourth_locked;
     fourth_sum_s2 <= fourth_s2;
-    fourth_high <= fourth_s2 * fourth_s2[23:12];
-    fourth_low <= fourth_s2 * fourth_s2[11:0];
+    fourth_halves <= {24'(fourth_s2[23:12] * fourth_s2[23:12]), 24'(fourth_s2[11:0] * fourth_s2[11:0])};
+    fourth_cross <= 24'(fourth_s2[23:12] * fourth_s2[11:0]);
   end
 
   // Sum and round s4 = rhu(s2 * s2, 16)
-  assign fourth_total = {fourth_high, 12'd0} + 49'(fourth_low) + 49'd32768;
+  assign fourth_total = 49'(fourth_halves) + (49'(fourth_cross) << 13) + 49'd32768;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
