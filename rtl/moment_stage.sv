@@ -276,29 +276,19 @@ module moment_stage
   assign bank0_state = bank_state[0];
   assign bank1_state = bank_state[1];
 
-  // Register the completed record
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rec_valid <= 1'b0;
-    end else begin
-      rec_valid <= completed;
-    end
-  end
+  // Hand the completed record to the queue, which registers it
+  assign rec_valid = completed;
 
-  always_ff @(posedge clk) begin
-    if (completed) begin
-      rec <= '{
-        lane:          3'd0,
-        carrier:       tagged_config.carrier,
-        constellation: tagged_config.constellation,
-        log2_len:      tagged_config.log2_len,
-        unlocked:      sums.unlocked,
-        required:      tagged_config.required,
-        m2:            sums.m2,
-        m4:            sums.m4,
-        m6:            sums.m6
-      };
-    end
-  end
+  assign rec = '{
+    lane:          3'd0,
+    carrier:       tagged_config.carrier,
+    constellation: tagged_config.constellation,
+    log2_len:      tagged_config.log2_len,
+    unlocked:      sums.unlocked,
+    required:      tagged_config.required,
+    m2:            sums.m2,
+    m4:            sums.m4,
+    m6:            sums.m6
+  };
 
 endmodule

@@ -23,6 +23,17 @@ module moment_tb;
 
   moment_stage dut (.*);
 
+  // Register the record as the record queue does, a cycle after completion
+  logic    rec_valid_held;
+  record_t rec_held;
+
+  always_ff @(posedge clk) begin
+    rec_valid_held <= rec_valid;
+    if (rec_valid) begin
+      rec_held <= rec;
+    end
+  end
+
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
@@ -113,10 +124,10 @@ module moment_tb;
 
       if (bank0_state !== expect_bank0) report("bank0_state", 170'(bank0_state), 170'(expect_bank0));
       if (bank1_state !== expect_bank1) report("bank1_state", 170'(bank1_state), 170'(expect_bank1));
-      if (rec_valid !== expect_rec_valid) report("rec_valid", 170'(rec_valid), 170'(expect_rec_valid));
+      if (rec_valid_held !== expect_rec_valid) report("rec_valid", 170'(rec_valid_held), 170'(expect_rec_valid));
       if (expect_rec_valid) begin
         records++;
-        if (rec !== expect_rec) report("rec", 170'(rec), 170'(expect_rec));
+        if (rec_held !== expect_rec) report("rec", 170'(rec_held), 170'(expect_rec));
       end
 
       mom_start = want_start;
