@@ -120,6 +120,10 @@ module context_ctrl
   logic [15:0]            slot_required       [2];
   logic [MOMENT_BITS-1:0] slot_moment         [2];
   logic [TIMING_BITS-1:0] staged_timing;
+  logic [TIMING_BITS-1:0] timing_reset_bits;
+  logic [63:0]            timing_word_0;
+  logic [63:0]            timing_word_1;
+  logic [TIMING_BITS-129:0] timing_word_2;
   carrier_state_t         staged_carrier;
 
   logic                   queue_pop;
@@ -256,6 +260,26 @@ module context_ctrl
     .required_value(queue_required_value)
   );
 
+  // Stage each timing word by the bypass order
+  assign timing_saved_hit = save_timing_valid & (save_timing_carrier == slot_carrier[restore_slot]);
+  assign timing_reset_bits = TIMING_RESET;
+
+  always_comb begin
+    if (timing_saved_hit) begin
+      timing_word_0 = save_timing_state[63:0];
+      timing_word_1 = save_timing_state[127:64];
+      timing_word_2 = save_timing_state[TIMING_BITS-1:128];
+    end else if (slot_context_valid[restore_slot]) begin
+      timing_word_0 = context_read_data;
+      timing_word_1 = context_read_data;
+      timing_word_2 = context_read_data[TIMING_BITS-129:0];
+    end else begin
+      timing_word_0 = timing_reset_bits[63:0];
+      timing_word_1 = timing_reset_bits[127:64];
+      timing_word_2 = timing_reset_bits[TIMING_BITS-1:128];
+    end
+  end
+
   // Restore staging, descriptors and snooped save writes
   assign restore_enable = blk_start | (|phase[6:3]) | snoop_valid[3];
 
@@ -310,7 +334,7 @@ module context_ctrl
 
       // Merge word 3 with the queued words
       if (phase[3]) begin
-        staged_timing[63:0] <= context_read_data;
+        staged_timing[63:0] <= timing_word_0;
         if (slot_mode_hit[restore_slot]) begin
           slot_mode[restore_slot] <= slot_mode_value[restore_slot];
         end else begin
@@ -327,11 +351,11 @@ module context_ctrl
 
       // Take the state words
       if (phase[4]) begin
-        staged_timing[127:64]           <= context_read_data;
+        staged_timing[127:64]           <= timing_word_1;
         slot_moment[restore_slot][63:0] <= moment_read_data;
       end
       if (phase[5]) begin
-        staged_timing[TIMING_BITS-1:128]  <= context_read_data[TIMING_BITS-129:0];
+        staged_timing[TIMING_BITS-1:128]  <= timing_word_2;
         slot_moment[restore_slot][127:64] <= moment_read_data;
       end
       if (phase[6]) begin
@@ -355,9 +379,12 @@ module context_ctrl
     end
   end
 
-  // Pick each stage's load state by the bypass order
+  // Load the timing stage from the staged words, which hold until the
+  // next block stages at its phase 3
+  assign timing_load_state = timing_state_t'(staged_timing);
+
+  // Pick the remaining load states by the bypass order
   assign table_index       = slot_mode[restore_slot].constellation;
-  assign timing_saved_hit  = save_timing_valid & (save_timing_carrier == slot_carrier[restore_slot]);
   assign carrier_saved_hit = save_carrier_valid & (save_carrier_carrier == slot_carrier[restore_slot]);
   assign moment_saved_hit  = save_moment_valid & (save_moment_carrier == slot_carrier[moment_slot]);
 
@@ -372,7 +399,6 @@ module context_ctrl
     if (!rst_n) begin
       timing_tag           <= 1'b0;
       timing_load          <= 1'b0;
-      timing_load_state    <= '0;
       timing_tkp           <= '0;
       timing_tki           <= '0;
       timing_evict         <= 1'b0;
@@ -404,13 +430,6 @@ module context_ctrl
         timing_tki     <= slot_mode[restore_slot].tki;
         timing_evict   <= slot_evict[restore_slot];
         timing_evicted <= slot_evicted[restore_slot];
-        if (timing_saved_hit) begin
-          timing_load_state <= timing_state_t'(save_timing_state);
-        end else if (slot_context_valid[restore_slot]) begin
-          timing_load_state <= timing_state_t'(staged_timing);
-        end else begin
-          timing_load_state <= TIMING_RESET;
-        end
 
         carrier_load         <= ~slot_keep[restore_slot];
         carrier_relock       <= slot_relock[restore_slot];
@@ -661,6 +680,13 @@ module context_ctrl
     blk_start |-> !(|phase[7:1]));
   assert property (@(posedge clk) disable iff (!rst_n)
     moment_compute |-> !((|phase[6:1]) && restore_slot == moment_slot));
+
+  // Timing words are chosen at phases 3 to 5 and read at the switch in phase 8,
+  // so the save buffer and the staged words must not change in between
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (|phase[8:1]) |-> $stable(save_timing_valid) && $stable(save_timing_carrier) && $stable(save_timing_state));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (|phase[8:7]) |-> $stable(staged_timing));
 
   // Stages switch at their fixed cycles with the block's tag
   assert property (@(posedge clk) disable iff (!rst_n)
