@@ -125,6 +125,7 @@ module context_ctrl
   logic [63:0]            timing_word_1;
   logic [TIMING_BITS-129:0] timing_word_2;
   carrier_state_t         staged_carrier;
+  carrier_state_t         carrier_word;
 
   logic                   queue_pop;
   logic                   queue_head_valid;
@@ -280,6 +281,19 @@ module context_ctrl
     end
   end
 
+  // Stage the carrier word by the same order
+  assign carrier_saved_hit = save_carrier_valid & (save_carrier_carrier == slot_carrier[restore_slot]);
+
+  always_comb begin
+    if (carrier_saved_hit) begin
+      carrier_word = save_carrier_state;
+    end else if (slot_context_valid[restore_slot]) begin
+      carrier_word = carrier_state_t'(context_read_data);
+    end else begin
+      carrier_word = CARRIER_RESET;
+    end
+  end
+
   // Restore staging, descriptors and snooped save writes
   assign restore_enable = blk_start | (|phase[6:3]) | snoop_valid[3];
 
@@ -359,7 +373,7 @@ module context_ctrl
         slot_moment[restore_slot][127:64] <= moment_read_data;
       end
       if (phase[6]) begin
-        staged_carrier                                <= carrier_state_t'(context_read_data);
+        staged_carrier                                <= carrier_word;
         slot_moment[restore_slot][MOMENT_BITS-1:128]  <= moment_read_data[MOMENT_BITS-129:0];
       end
 
@@ -379,13 +393,13 @@ module context_ctrl
     end
   end
 
-  // Load the timing stage from the staged words, which hold until the
-  // next block stages at its phase 3
-  assign timing_load_state = timing_state_t'(staged_timing);
+  // Load the timing and carrier stages from the staged words. The next
+  // block stages no earlier than its phase 3, after both switches.
+  assign timing_load_state  = timing_state_t'(staged_timing);
+  assign carrier_load_state = staged_carrier;
 
   // Pick the remaining load states by the bypass order
   assign table_index       = slot_mode[restore_slot].constellation;
-  assign carrier_saved_hit = save_carrier_valid & (save_carrier_carrier == slot_carrier[restore_slot]);
   assign moment_saved_hit  = save_moment_valid & (save_moment_carrier == slot_carrier[moment_slot]);
 
   clock_gate u_load_gate (
@@ -405,7 +419,6 @@ module context_ctrl
       timing_evicted       <= '0;
       carrier_load         <= 1'b0;
       carrier_relock       <= 1'b0;
-      carrier_load_state   <= '0;
       carrier_ckp          <= '0;
       carrier_cki          <= '0;
       carrier_table        <= '0;
@@ -439,13 +452,6 @@ module context_ctrl
         carrier_evict        <= slot_evict[restore_slot];
         carrier_evicted      <= slot_evicted[restore_slot];
         carrier_expected_tag <= slot_tag[restore_slot];
-        if (carrier_saved_hit) begin
-          carrier_load_state <= save_carrier_state;
-        end else if (slot_context_valid[restore_slot]) begin
-          carrier_load_state <= staged_carrier;
-        end else begin
-          carrier_load_state <= CARRIER_RESET;
-        end
       end
 
       // Moment stage, five cycles before its switch. A restart loads zeros
@@ -687,6 +693,17 @@ module context_ctrl
     (|phase[8:1]) |-> $stable(save_timing_valid) && $stable(save_timing_carrier) && $stable(save_timing_state));
   assert property (@(posedge clk) disable iff (!rst_n)
     (|phase[8:7]) |-> $stable(staged_timing));
+
+  // The carrier word is chosen at phase 6 and read at the carrier switch in
+  // lane cycle T+16. A carrier capture in the switch cycle itself lands after it.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    carrier_switch |-> staged_carrier == $past(staged_carrier, 9));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    carrier_switch |-> save_carrier_valid == $past(save_carrier_valid, 10)
+                       && save_carrier_carrier == $past(save_carrier_carrier, 10)
+                       && save_carrier_state == $past(save_carrier_state, 10));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    carrier_capture |-> !(|phase[8:1]) && !(|$past(phase[8:2], 7)));
 
   // Stages switch at their fixed cycles with the block's tag
   assert property (@(posedge clk) disable iff (!rst_n)
