@@ -154,6 +154,8 @@ module context_ctrl
   logic                   timing_saved_hit;
   logic                   carrier_saved_hit;
   logic                   moment_saved_hit;
+  logic [1:0]             moment_pick;
+  logic [1:0]             snoop_blocked;
 
   logic                   save_clk;
   logic                   timing_capture;
@@ -294,8 +296,20 @@ module context_ctrl
     end
   end
 
+  // Find a moment save of the computing slot's carrier
+  assign moment_saved_hit = save_moment_valid & (save_moment_carrier == slot_carrier[moment_slot]);
+
+  // Keep snooped save writes out of a slot from its compute cycle to its
+  // moment switch, because the stage loads the choice made at compute
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      snoop_blocked[s] = (moment_compute && moment_slot == 1'(s))
+                         || ((|moment_delay[5:2]) && moment_slot != 1'(s));
+    end
+  end
+
   // Restore staging, descriptors and snooped save writes
-  assign restore_enable = blk_start | (|phase[6:3]) | snoop_valid[3];
+  assign restore_enable = blk_start | (|phase[6:3]) | snoop_valid[3] | moment_compute;
 
   clock_gate u_restore_gate (
     .clk      (clk),
@@ -381,7 +395,7 @@ module context_ctrl
       // It lands two cycles after the write, so it also follows the read data.
       if (snoop_valid[3]) begin
         for (int s = 0; s < 2; s++) begin
-          if (slot_valid[s] && slot_carrier[s] == save_moment_carrier) begin
+          if (slot_valid[s] && slot_carrier[s] == save_moment_carrier && !snoop_blocked[s]) begin
             case (snoop_word[3])
               2'd0:    slot_moment[s][63:0]             <= save_moment_state[63:0];
               2'd1:    slot_moment[s][127:64]           <= save_moment_state[127:64];
@@ -389,6 +403,11 @@ module context_ctrl
             endcase
           end
         end
+      end
+
+      // Take the moment choice from the save buffer into the slot
+      if (moment_compute && moment_saved_hit) begin
+        slot_moment[moment_slot] <= save_moment_state;
       end
     end
   end
@@ -398,9 +417,12 @@ module context_ctrl
   assign timing_load_state  = timing_state_t'(staged_timing);
   assign carrier_load_state = staged_carrier;
 
-  // Pick the remaining load states by the bypass order
-  assign table_index       = slot_mode[restore_slot].constellation;
-  assign moment_saved_hit  = save_moment_valid & (save_moment_carrier == slot_carrier[moment_slot]);
+  // Load the moment stage from the slot picked at compute, or with zeros
+  assign moment_load_state = moment_state_t'(({MOMENT_BITS{moment_pick[0]}} & slot_moment[0])
+                                           | ({MOMENT_BITS{moment_pick[1]}} & slot_moment[1]));
+
+  // Take the stage settings by the bypass order
+  assign table_index = slot_mode[restore_slot].constellation;
 
   clock_gate u_load_gate (
     .clk      (clk),
@@ -426,7 +448,7 @@ module context_ctrl
       carrier_evicted      <= '0;
       carrier_expected_tag <= 1'b0;
       moment_load          <= 1'b0;
-      moment_load_state    <= '0;
+      moment_pick          <= '0;
       moment_carrier       <= '0;
       moment_log2_len      <= '0;
       moment_constellation <= '0;
@@ -465,14 +487,9 @@ module context_ctrl
         moment_evict         <= slot_evict[moment_slot];
         moment_evicted       <= slot_evicted[moment_slot];
         moment_expected_tag  <= slot_tag[moment_slot];
-        if (slot_restart[moment_slot]) begin
-          moment_load_state <= '0;
-        end else if (moment_saved_hit) begin
-          moment_load_state <= moment_state_t'(save_moment_state);
-        end else if (slot_context_valid[moment_slot]) begin
-          moment_load_state <= moment_state_t'(slot_moment[moment_slot]);
-        end else begin
-          moment_load_state <= '0;
+        moment_pick          <= '0;
+        if (!slot_restart[moment_slot] && (moment_saved_hit || slot_context_valid[moment_slot])) begin
+          moment_pick[moment_slot] <= 1'b1;
         end
       end
     end
@@ -704,6 +721,15 @@ module context_ctrl
                        && save_carrier_state == $past(save_carrier_state, 10));
   assert property (@(posedge clk) disable iff (!rst_n)
     carrier_capture |-> !(|phase[8:1]) && !(|$past(phase[8:2], 7)));
+
+  // The picked slot holds from compute to the moment switch. The save buffer
+  // holds too, so a snoop that would match the slot carries the copied words.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (|moment_delay[6:2]) |-> $stable(save_moment_valid) && $stable(save_moment_carrier) && $stable(save_moment_state));
+  for (genvar s = 0; s < 2; s++) begin : held_slots
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (|moment_delay[6:3]) && moment_pick[s] |-> $stable(slot_moment[s]));
+  end
 
   // Stages switch at their fixed cycles with the block's tag
   assert property (@(posedge clk) disable iff (!rst_n)
