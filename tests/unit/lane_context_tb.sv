@@ -480,6 +480,22 @@ module lane_context_tb;
     end
   endtask
 
+  // A Z B A C: B evicts A, and the second A block restores before its
+  // moment state is saved. Requirement words keep the moment SRAM busy until
+  // the save turns urgent, and C's restore reads hold it off once more, so
+  // the saved words are snooped only from A's moment compute on.
+  task automatic run_save_behind_config();
+    $display("lane_context: moment save of A Z B A held behind configuration words");
+    block_at_spacing(6, 16);
+    block_at_spacing(7, 16);
+    block_at_spacing(8, 16);
+    send_block(6, 12);
+    for (int k = 0; k < 8; k++) begin
+      send(required_word(20 + k, 16'(k * 111)));
+    end
+    block_at_spacing(1, 16);
+  endtask
+
   task automatic run_config_near_starts();
     $display("lane_context: configuration words next to block starts");
     block_at_spacing(2, 16);
@@ -663,6 +679,7 @@ module lane_context_tb;
     run_sequence("restore from a bypassed save (C E D F C)", '{0, 1, 2, 3, 0, 1, 4, 5, 0}, 16);
     run_sequence("short blocks", '{1, 2, 3, 1, 2, 3}, 3);
     run_sequence("single samples", '{4, 5, 6, 4, 4, 5}, 1);
+    run_save_behind_config();
     run_config_near_starts();
     send(mode_word(3, 1'b1, 3, 4, 2, 2, 2, 2));
     run_sequence("restart in a kept bank", '{3, 3}, 16);
