@@ -46,6 +46,7 @@ module timing_stage
 
   timing_state_t      bank [2];
   timing_state_t      bank_next [2];
+  timing_state_t      base [2];
   gains_t             bank_gains [2];
   logic [1:0]         sample_in_bank;
   logic [1:0]         load_in_bank;
@@ -92,6 +93,15 @@ module timing_stage
   logic               eta_carry;
   logic signed [15:0] step_delta;
   logic               step_carry;
+
+  logic [15:0]        eta_advanced;
+  logic               chained;
+  logic [15:0]        corrected_eta;
+  logic [16:0]        corrected_step;
+  logic signed [21:0] eta_sum;
+  logic [15:0]        eta_clamped;
+  logic signed [18:0] step_sum;
+  logic [16:0]        step_clamped;
 
   // select the bank state for this sample
   assign switch_0 = in_valid & in_first;
@@ -202,54 +212,64 @@ module timing_stage
   assign step_delta = step_shifted[16:1];
   assign step_carry = step_shifted[0];
 
-  // update both banks
-  for (genvar index = 0; index < 2; index++) begin : banks
-    timing_state_t      base;
-    logic [15:0]        eta_sampled;
-    logic signed [21:0] eta_sum;
-    logic signed [18:0] step_sum;
+  // advance the phase of the sample's bank
+  assign eta_advanced = current_0.eta - current_0.step[15:0];
 
+  // take the error's bank, after the advance when the sample is in it
+  assign chained = in_valid & (in_tag == error_tag);
+  assign corrected_eta = chained ? eta_advanced : bank[error_tag].eta;
+  assign corrected_step = chained ? current_0.step : bank[error_tag].step;
+
+  // correct and clamp the phase
+  // Saturate instead of wrapping, because a wrap would add or drop a strobe and swap the halves.
+  assign eta_sum = 22'(corrected_eta) + 22'(eta_delta) + 22'(eta_carry);
+
+  always_comb begin
+    if (eta_sum < 22'sd0) begin
+      eta_clamped = 16'h0000;
+    end else if (eta_sum > 22'sd65535) begin
+      eta_clamped = 16'hFFFF;
+    end else begin
+      eta_clamped = eta_sum[15:0];
+    end
+  end
+
+  // correct and clamp the step
+  // Subtract the error, because a late strobe gives a negative error and needs a larger step.
+  assign step_sum = 19'(corrected_step) - 19'(step_delta) - 19'(step_carry);
+
+  always_comb begin
+    if (step_sum < STEP_LOWEST) begin
+      step_clamped = STEP_LOWEST[16:0];
+    end else if (step_sum > STEP_HIGHEST) begin
+      step_clamped = STEP_HIGHEST[16:0];
+    end else begin
+      step_clamped = step_sum[16:0];
+    end
+  end
+
+  // write the results to their banks
+  for (genvar index = 0; index < 2; index++) begin : banks
     assign sample_in_bank[index] = in_valid & (in_tag == index[0]);
-    assign load_in_bank[index] = load_0 & (in_tag == index[0]);
     assign correct_in_bank[index] = error_valid & (error_tag == index[0]);
     assign write_on_in_bank[index] = on_time_delay[8] & (tag_delay[8] == index[0]);
     assign write_mid_in_bank[index] = mid_delay[8] & (tag_delay[8] == index[0]);
+    assign load_in_bank[index] = load_0 & (in_tag == index[0]);
 
-    assign base = load_in_bank[index] ? load_state : bank[index];
-
-    // advance the phase for the sample, then add the correction
-    // Saturate instead of wrapping, because a wrap would add or drop a strobe and swap the halves.
-    assign eta_sampled = sample_in_bank[index] ? base.eta - base.step[15:0] : base.eta;
-    assign eta_sum = 22'(eta_sampled) + 22'(eta_delta) + 22'(eta_carry);
-
-    // correct and clamp the step
-    // Subtract the error, because a late strobe gives a negative error and needs a larger step.
-    assign step_sum = 19'(base.step) - 19'(step_delta) - 19'(step_carry);
+    assign base[index] = load_in_bank[index] ? load_state : bank[index];
 
     always_comb begin
-      bank_next[index] = base;
-      bank_next[index].eta = eta_sampled;
-      if (correct_in_bank[index]) begin
-        if (eta_sum < 22'sd0) begin
-          bank_next[index].eta = 16'h0000;
-        end else if (eta_sum > 22'sd65535) begin
-          bank_next[index].eta = 16'hFFFF;
-        end else begin
-          bank_next[index].eta = eta_sum[15:0];
-        end
-        if (step_sum < STEP_LOWEST) begin
-          bank_next[index].step = STEP_LOWEST[16:0];
-        end else if (step_sum > STEP_HIGHEST) begin
-          bank_next[index].step = STEP_HIGHEST[16:0];
-        end else begin
-          bank_next[index].step = step_sum[16:0];
-        end
-      end
+      bank_next[index] = base[index];
       if (sample_in_bank[index]) begin
-        bank_next[index].half = base.half ^ strobe_0;
-        bank_next[index].hist2 = base.hist1;
-        bank_next[index].hist1 = base.hist0;
+        bank_next[index].eta = eta_advanced;
+        bank_next[index].half = base[index].half ^ strobe_0;
+        bank_next[index].hist2 = base[index].hist1;
+        bank_next[index].hist1 = base[index].hist0;
         bank_next[index].hist0 = sample_0;
+      end
+      if (correct_in_bank[index]) begin
+        bank_next[index].eta = eta_clamped;
+        bank_next[index].step = step_clamped;
       end
       if (write_on_in_bank[index]) begin
         bank_next[index].prev_on_i = y_i;
