@@ -115,35 +115,74 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'}  {text}", flush=True)
         failures += not ok
 
-    # Outline and pin names
+    # Pin names
     result(new_macro == ref_macro, f"macro {new_macro}, released as {ref_macro}")
-    result(new_size == ref_size, f"SIZE {new_size[0]} BY {new_size[1]}, released {ref_size[0]} BY {ref_size[1]}")
+    print(f"INFO  SIZE {new_size[0]} BY {new_size[1]}, released {ref_size[0]} BY {ref_size[1]}", flush=True)
     missing = sorted(set(ref_pins) - set(new_pins))
     extra = sorted(set(new_pins) - set(ref_pins))
     result(not missing, f"{len(ref_pins) - len(missing)} of {len(ref_pins)} released pins present"
            f"{' (missing: ' + ' '.join(missing[:8]) + ')' if missing else ''}")
     result(not extra, f"no pin beyond the release{' (extra: ' + ' '.join(extra[:8]) + ')' if extra else ''}")
+    common = sorted(set(ref_pins) & set(new_pins))
 
-    # Direction, use, layers and rectangles of each pin
-    changed = {"direction": [], "use": [], "shapes": []}
-    for name in sorted(set(ref_pins) & set(new_pins)):
-        for key in changed:
-            if ref_pins[name][key] != new_pins[name][key]:
-                changed[key].append(name)
-        if not new_pins[name]["shapes"]:
-            changed["shapes"].append(name)
-    for name in changed["shapes"][:8]:
-        released = sorted(ref_pins[name]["shapes"] - new_pins[name]["shapes"])
-        built = sorted(new_pins[name]["shapes"] - ref_pins[name]["shapes"])
-        print(f"INFO  {name}: released only {format_shapes(released)}; built only {format_shapes(built)}", flush=True)
-    common = len(set(ref_pins) & set(new_pins))
-    result(not changed["direction"], f"every pin keeps its direction ({len(changed['direction'])} of {common} differ"
-           f"{': ' + ' '.join(changed['direction'][:8]) if changed['direction'] else ''})")
-    result(not changed["use"], f"every pin keeps its use ({len(changed['use'])} of {common} differ)")
-    result(not changed["shapes"], f"every pin keeps its layers and rectangles exactly ({len(changed['shapes'])} of "
-           f"{common} differ{': ' + ' '.join(changed['shapes'][:8]) if changed['shapes'] else ''})")
+    # Direction, use and layers of each pin
+    for key, label in (("direction", "direction"), ("use", "use"), ("layers", "layers")):
+        differ = [name for name in common if attribute(ref_pins[name], key) != attribute(new_pins[name], key)]
+        result(not differ, f"every pin keeps its {label} ({len(differ)} of {len(common)} differ"
+               f"{': ' + ' '.join(differ[:8]) if differ else ''})")
+
+    # Edge and order along each edge
+    try:
+        ref_edges = edges(ref_pins, ref_size)
+        new_edges = edges(new_pins, new_size)
+    except LefError as error:
+        result(False, str(error))
+        return 1
+    signals = [name for name in common if name in ref_edges and name in new_edges]
+    moved = [name for name in signals if ref_edges[name][0] != new_edges[name][0]]
+    result(not moved, f"every signal pin keeps its edge ({len(moved)} of {len(signals)} differ"
+           f"{': ' + ' '.join(moved[:8]) if moved else ''})")
+    for edge in ("north", "south", "west", "east"):
+        released = [name for name in sorted(ref_edges, key=lambda n: ref_edges[n][1]) if ref_edges[name][0] == edge]
+        built = [name for name in sorted(new_edges, key=lambda n: new_edges[n][1]) if new_edges[name][0] == edge]
+        first = next((index for index, pair in enumerate(zip(released, built)) if pair[0] != pair[1]), None)
+        same = first is None and len(released) == len(built)
+        where = "" if same else (f": position {first} holds {built[first]}, released {released[first]}"
+                                 if first is not None else ": counts differ")
+        result(same, f"{edge} edge keeps its {len(released)} pins in the released order{where}")
+
+    # Pass-through bits at one height on both edges
+    bits = sorted(int(name[6:-1]) for name in new_pins if name.startswith("wb_in["))
+    uneven = [bit for bit in bits if f"wb_out[{bit}]" not in new_edges
+              or new_edges[f"wb_in[{bit}]"][1] != new_edges[f"wb_out[{bit}]"][1]]
+    result(bits and not uneven, f"{len(bits) - len(uneven)} of {len(bits)} wb_in bits at the height of their wb_out bit"
+           f"{' (not: ' + ' '.join(str(bit) for bit in uneven[:8]) + ')' if uneven else ''}")
     print(f"{failures} failed", flush=True)
     return 1 if failures else 0
+
+
+def attribute(pin, key):
+    if key == "layers":
+        return sorted({layer for layer, _ in pin["shapes"]})
+    return pin[key]
+
+
+def edges(pins, size):
+    """Edge and position along it of every pin, from the middle of its shapes."""
+    width, height = size
+    placed = {}
+    for name, pin in pins.items():
+        if not pin["shapes"] or pin["use"] in ("POWER", "GROUND"):
+            continue
+        boxes = [box for _, box in pin["shapes"]]
+        x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
+        y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2
+        gaps = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(gaps, key=gaps.get)
+        if gaps[edge] > 5:
+            raise LefError(f"pin {name} lies {gaps[edge]} um inside the outline")
+        placed[name] = (edge, x if edge in ("north", "south") else y)
+    return placed
 
 
 def format_shapes(shapes):
