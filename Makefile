@@ -25,7 +25,7 @@ ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) 
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl flow/scan_swap.tcl \
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/global_place_pre.tcl flow/global_place_post.tcl
 
 .PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep FORCE
 all: place
@@ -191,8 +191,8 @@ views: $(VIEW_FILES)
 	! grep -n "TopMetal2" $(VIEWS)/esno.lef
 
 # Pins of the built abstract against the released one
-# Release 1.2 keeps release 1.1's outline, pin names, directions, layers and rectangles exactly.
-RELEASED_LEF ?= views/1.1/esno.lef
+# Release 1.3 keeps release 1.2's pin names, directions, layers, edges and order along each edge, with each pass-through bit at one height on both edges; the outline and the positions follow the new netlist.
+RELEASED_LEF ?= views/1.2/esno.lef
 
 check-pins: $(VIEWS)/esno.lef scripts/check_pins.py
 	python3 scripts/check_pins.py --reference $(RELEASED_LEF) --built $<

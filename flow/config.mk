@@ -31,14 +31,17 @@ export ADDITIONAL_LIBS = $(BUILD_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 # Floorplan
-# Outline fixed at RTL freeze, a 2:1 die at 62% starting utilization with a 10 um core margin
-export DIE_AREA = 0 0 1549.28 3096.92
-export CORE_AREA = 10 10 1539.28 3086.92
+# Outline of release 1.3, a 2:1 die at 62% starting utilization of its synthesized netlist with a
+# 10 um core margin (scripts/outline.py on the netlist of commit 999dfec: 2,308,790 um2 of cells with
+# every flop as its scan twin and 465,903 um2 of SRAMs)
+export DIE_AREA = 0 0 1510.88 3021.32
+export CORE_AREA = 10 10 1500.88 3011.32
 export CORRIDOR_HEIGHT = 120
-# Hold the corridor at release 1.1's height, so that the pass-through pins stay where the chip has them
-export CORRIDOR_BOTTOM = 635.04
 export MACRO_PLACE_HALO = 40 40
 export REMOVE_ABC_BUFFERS = 1
+# Ports get their buffers after the clock tree (flow/cts.tcl), because the unit areas tile the core and
+# the placer keeps cells of no area out of every area.
+export DONT_BUFFER_PORTS = 1
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/utilization.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
@@ -49,8 +52,14 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.70
-export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Place globally by wire length and routes alone. The unit areas hold each unit in its area, and
+# timing-driven placement puts its repair buffers, which join no area, in the rows left outside them:
+# with those rows it read -1.6 ns at placement and 18% more wire, and with the buffers' netlist
+# changes kept out it still read -2.0 ns, against -0.29 ns without timing weights (run record
+# "Layout of release 1.3"). Repair after the clock tree closes the rest.
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
 export SCAN_CHAINS = 16
 
 # First stage of every two-flop synchronizer, which no chain may end on

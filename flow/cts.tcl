@@ -180,29 +180,12 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners
-repair_timing_helper
-
-# Pad again where repair moved the registers' mean arrival, and repair what that changes
-set padded 0
-dict for {sram port} $::sram_clock_nets {
-    set target [expr {[mean_clock_arrival $port slow] - $sram_lead}]
-    if {[clock_arrival [get_pins $sram/A_CLK] $port] < $target - 0.1} {
-        pad_sram_clock $sram $port $target $pad_cells
-        set padded 1
-    }
-}
-if {$padded} {
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-    repair_timing_helper
-}
-
 # Keep a buffer at every port
-# Repair takes out port buffers that it finds idle, and a switching port must meet a buffer, not logic.
-# A bare port gets a buffer of its own, and every port buffer is kept by dont_touch from here on. The
-# port keeps its net, whose name the netlist gives the port, and the cells move to a new one.
+# A switching port must meet a buffer, not logic, and placement leaves the ports bare. Each bare port
+# gets a buffer of its own, kept by dont_touch from here on, ahead of repair, so that repair times the
+# ports' final paths. Buffered after repair, the pass-through inputs lost 0.05 ns of the hold that
+# repair had left them. The port keeps its net, whose name the netlist gives the port, and the cells
+# move to a new one.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set kept {}
 foreach bterm [$block getBTerms] {
@@ -236,6 +219,42 @@ set_dont_touch [get_cells $kept]
 global_connect
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+# Read the constraints for repair, with more hold at the inputs
+# The port budgets count from the register nearest the mean clock arrival, and the SRAM taps, their
+# padding and the port buffers change the tree after the first reading, so the constraints are read
+# again before each repair. With the reference register of the first reading, repair left the inputs
+# 0.058 ns of hold where it aimed at 0.1 ns. Read again, repair still left 0.079 ns in its own two-corner
+# session and 0.069 ns in a session of the fast corner alone, as the sign-off reads it, since the two
+# sessions pick different reference registers. The inputs' hold is therefore repaired against an input
+# delay 0.05 ns below the constraints' own (run record "Layout of release 1.3").
+proc read_repair_constraints {} {
+    source $::env(FLOW_SDC)
+    set_input_delay {*}$sample_clock -min -0.05 [get_ports {chan_valid[*] chan_data[*] wb_in[*]}]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+
+# Repair setup and hold at both corners
+read_repair_constraints
+repair_timing_helper
+
+# Pad again where repair moved the registers' mean arrival, and repair what that changes
+set padded 0
+dict for {sram port} $::sram_clock_nets {
+    set target [expr {[mean_clock_arrival $port slow] - $sram_lead}]
+    if {[clock_arrival [get_pins $sram/A_CLK] $port] < $target - 0.1} {
+        pad_sram_clock $sram $port $target $pad_cells
+        set padded 1
+    }
+}
+if {$padded} {
+    global_connect
+    detailed_placement
+    read_repair_constraints
+    repair_timing_helper
+}
 
 # Report the tree
 foreach clock [all_clocks] {

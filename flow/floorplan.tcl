@@ -36,58 +36,32 @@ foreach inst [$block getInsts] {
 
 # Size the bands from area at one density
 # North to south: lane 0, lane 1, the corridor, lane 2 to LANES-1, the shared band. The corridor has a
-# fixed height, and the others share the rest of the core in proportion to their area. The bands place
-# the SRAMs, the corridor and the pins only. Placement keeps no cell in them, and UNIT_BANDS states
-# where it puts each unit.
+# fixed height, and the others share the rest of the core in proportion to their area. Each lane's
+# inputs come from the north edge and its records go south to the estimator, so the lanes stack in
+# input order above the corridor and the shared units lie below it.
 set order [list 0 1 corridor]
 for {set lane 2} {$lane < $lanes} {incr lane} { lappend order $lane }
 lappend order shared
 set row_height 3.78
 
-# Hold the corridor where CORRIDOR_BOTTOM puts it, if set
-# The pass-through pins take the corridor's height, so a netlist of another size would move them. The
-# bands above the corridor then share the core above it, and those below share the rest.
-set corridor_bottom [expr {[info exists ::env(CORRIDOR_BOTTOM)] ? $::env(CORRIDOR_BOTTOM) : ""}]
-proc size_bands {bands top bottom} {
-    global band_area band_top band_bottom core_bottom row_height
-    set sized_area 0.0
-    foreach band $bands { set sized_area [expr {$sized_area + [dict get $band_area $band]}] }
-    set span [expr {$top - $bottom}]
-    foreach band $bands {
-        set height [expr {$span * [dict get $band_area $band] / $sized_area}]
-        set next [expr {$core_bottom + round(($top - $height - $core_bottom) / $row_height) * $row_height}]
-        if {$band eq [lindex $bands end]} { set next $bottom }
-        dict set band_top $band $top
-        dict set band_bottom $band $next
-        set top $next
-    }
+set sized_area 0.0
+foreach band $order {
+    if {$band ne "corridor"} { set sized_area [expr {$sized_area + [dict get $band_area $band]}] }
 }
-if {$corridor_bottom ne ""} {
-    set corridor_top [expr {$corridor_bottom + $corridor}]
-    set corridor_top [expr {$core_bottom + round(($corridor_top - $core_bottom) / $row_height) * $row_height}]
-    dict set band_top corridor $corridor_top
-    dict set band_bottom corridor $corridor_bottom
-    size_bands [lrange $order 0 [expr {[lsearch $order corridor] - 1}]] $core_top $corridor_top
-    size_bands [lrange $order [expr {[lsearch $order corridor] + 1}] end] $corridor_bottom $core_bottom
-} else {
-    set sized_area 0.0
-    foreach band $order {
-        if {$band ne "corridor"} { set sized_area [expr {$sized_area + [dict get $band_area $band]}] }
+set top $core_top
+foreach band $order {
+    if {$band eq "corridor"} {
+        set height $corridor
+    } else {
+        set height [expr {($core_top - $core_bottom - $corridor) * [dict get $band_area $band] / $sized_area}]
     }
-    set top $core_top
-    foreach band $order {
-        if {$band eq "corridor"} {
-            set height $corridor
-        } else {
-            set height [expr {($core_top - $core_bottom - $corridor) * [dict get $band_area $band] / $sized_area}]
-        }
-        set bottom [expr {$core_bottom + round(($top - $height - $core_bottom) / $row_height) * $row_height}]
-        if {$band eq "shared"} { set bottom $core_bottom }
-        dict set band_top $band $top
-        dict set band_bottom $band $bottom
-        set top $bottom
-    }
+    set bottom [expr {$core_bottom + round(($top - $height - $core_bottom) / $row_height) * $row_height}]
+    if {$band eq "shared"} { set bottom $core_bottom }
+    dict set band_top $band $top
+    dict set band_bottom $band $bottom
+    set top $bottom
 }
+
 foreach band $order {
     set top [dict get $band_top $band]
     set bottom [dict get $band_bottom $band]
@@ -136,6 +110,87 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Unit areas
+# Each unit gets an area drawn from its cell area before placement: the lanes and the pass-through flops
+# take their bands, and the shared band is split by data flow. The report unit stays around the report
+# SRAM at the south edge with its pins, the result FIFO east of it, the estimator fills the rest of the
+# south and the rows above, and the configuration decoder lies along the corridor, next to the lanes
+# whose table reads and global words it serves. The areas tile the core, since the placer keeps cells
+# of no area out of every area: ports get their buffers after the clock tree (DONT_BUFFER_PORTS). The
+# areas hold only global placement, and its hook removes them, so that buffers of repair and the
+# clock tree can go anywhere.
+set sram_width [expr {double([[[lindex [dict get $srams 0] 0] getMaster] getWidth]) / $dbu}]
+proc unit_of {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^g_lane\[(\d+)\]} $name -> lane]} { return "g_lane\[$lane\]" }
+    if {[regexp {^(u_wb_pipe|u_estimator|u_cfg_decode|u_result_fifo|u_report)/} $name -> unit]} { return $unit }
+    return u_cfg_decode
+}
+set unit_area [dict create]
+set unit_insts [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    set unit [unit_of [$inst getName]]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area}]
+    dict lappend unit_insts $unit $inst
+}
+
+proc snap_row {y} {
+    global core_bottom row_height
+    return [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+}
+proc snap_site {x} { return [expr {round($x / 0.48) * 0.48}] }
+
+# Fill the shared units at one density
+# The report strip is fixed by the report SRAM: the SRAM, its halo, and two halos of rows above it. The
+# other shared units share the rest of the band in proportion to their cell area.
+set shared_top [dict get $band_top shared]
+set report_sram [lindex [dict get $srams shared] 0]
+set report_top [snap_row [expr {$core_bottom + 2 * $halo + double([[$report_sram getMaster] getHeight]) / $dbu + 3 * $halo}]]
+set report_right [snap_site [expr {$core_left + $sram_width + $halo}]]
+set strip_height [expr {$report_top - $core_bottom}]
+set free_area [expr {($core_right - $core_left) * ($shared_top - $core_bottom) - ($report_right - $core_left) * $strip_height}]
+set shared_cells 0.0
+foreach unit {u_estimator u_cfg_decode u_result_fifo} {
+    set shared_cells [expr {$shared_cells + [dict get $unit_area $unit]}]
+}
+set density [expr {$shared_cells / $free_area}]
+set fifo_right [snap_site [expr {$report_right + [dict get $unit_area u_result_fifo] / $density / $strip_height}]]
+set estimator_strip [expr {($core_right - $fifo_right) * $strip_height}]
+set estimator_rows [expr {([dict get $unit_area u_estimator] / $density - $estimator_strip) / ($core_right - $core_left)}]
+set estimator_top [snap_row [expr {$report_top + $estimator_rows}]]
+set areas [dict create]
+dict set areas u_report [list [list $core_left $core_bottom $report_right $report_top]]
+dict set areas u_result_fifo [list [list $report_right $core_bottom $fifo_right $report_top]]
+dict set areas u_estimator [list [list $fifo_right $core_bottom $core_right $report_top] \
+    [list $core_left $report_top $core_right $estimator_top]]
+dict set areas u_cfg_decode [list [list $core_left $estimator_top $core_right $shared_top]]
+dict set areas u_wb_pipe [list [list $core_left [dict get $band_bottom corridor] $core_right [dict get $band_top corridor]]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    dict set areas "g_lane\[$lane\]" [list [list $core_left [dict get $band_bottom $lane] $core_right [dict get $band_top $lane]]]
+}
+
+# Make each area a region with its unit's cells as the group
+dict for {unit boxes} $areas {
+    set name "unit_[regsub -all {\W} $unit _]"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+        puts [format "Area %-14s x %7.2f to %7.2f, y %7.2f to %7.2f" $unit $x0 $x1 $y0 $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [dict get $unit_insts $unit] { $group addInst $inst }
+    puts [format "Area %-14s %6d cells, %9.0f um2 of cells in %9.0f um2" $unit \
+        [llength [dict get $unit_insts $unit]] [dict get $unit_area $unit] $area]
+}
+
 # Pins
 # Each edge gets its pins at chosen places, snapped to the layer's tracks. A place that is taken moves
 # to the next free track, two tracks on.
@@ -167,7 +222,6 @@ place_on_edge north Metal4 rst_smp_n [expr {$middle - 10.0}]
 # Lane inputs over the datapath, east of the SRAMs
 # Lane 0 is the westmost group, so that the lanes further south run down the east side without
 # crossing the others.
-set sram_width [expr {double([[[lindex [dict get $srams 0] 0] getMaster] getWidth]) / $dbu}]
 set east_start [expr {$core_left + $sram_width + $halo}]
 set lane_pins {}
 for {set lane 0} {$lane < $lanes} {incr lane} {

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 # Die fixed at RTL freeze, in um
-OUTLINE = (1549.28, 3096.92)
+OUTLINE = (1510.88, 3021.32)
 
 SIDES = [
     (r"clk_smp|rst_smp_n|chan_valid\[\d+\]|chan_data\[\d+\]", "north"),
@@ -49,7 +49,7 @@ def read_sizes(lefs):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "regions": {}, "groups": {}}
     section = None
     statement = []
     with open(path) as text:
@@ -65,7 +65,7 @@ def read_def(path):
             elif words[0] == "ROW":
                 x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
                 design["rows"].append((x, y, x + count * step))
-            elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "REGIONS", "GROUPS"):
                 section = words[0]
             elif words[0] == "END" and words[1:2] == [section]:
                 section = None
@@ -95,6 +95,13 @@ def store(design, section, words):
             if word in ("PLACED", "FIXED"):
                 place = (int(words[index + 2]), int(words[index + 3]))
         design["pins"][name] = {"layer": layer, "place": place, "net": words[words.index("NET") + 1].replace("\\", "")}
+    elif section == "REGIONS":
+        numbers = [int(w) for w in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", " ".join(words)) for w in w]
+        design["regions"][name] = [tuple(numbers[i:i + 4]) for i in range(0, len(numbers), 4)]
+    elif section == "GROUPS":
+        plus = words.index("+") if "+" in words else len(words) - 1
+        region = words[words.index("REGION") + 1] if "REGION" in words else None
+        design["groups"][name] = {"region": region, "members": [w.replace("\\", "") for w in words[2:plus]]}
     elif section == "NETS":
         connections = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", " ".join(words))
         design["nets"][name] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
@@ -121,13 +128,13 @@ def main():
     check.result(settings.get("MAX_ROUTING_LAYER") == "Metal5",
                  f"signals route up to Metal5 (MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')})")
     check.result(die_setting == [0.0, 0.0, OUTLINE[0], OUTLINE[1]],
-                 f"DIE_AREA is the outline fixed at RTL freeze (setting {settings.get('DIE_AREA')})")
+                 f"DIE_AREA is the outline of the release (setting {settings.get('DIE_AREA')})")
     check.result(abs(halo - 40) < 0.5, f"SRAM halo 40 um (setting {halo:g} um)")
     check.result(settings.get("SCAN_CHAINS") == "16", f"16 scan chains (setting {settings.get('SCAN_CHAINS')})")
     check.result(2 <= lanes <= 5, f"LANES {lanes} within 2 to 5")
 
     sizes = read_sizes(args.lef)
-    netlist = set()
+    floorplan = None
     for label, path in (("floorplan", args.floorplan), ("placed", args.placed)):
         print(f"Reading {path}", flush=True)
         design = read_def(path)
@@ -150,14 +157,14 @@ def main():
         if label == "floorplan":
             check.result(abs(height / width - 2.0) < 0.01, f"outline {width:.1f} x {height:.1f} um is 2:1 within 1%")
             check.result(abs(width - OUTLINE[0]) < 0.01 and abs(height - OUTLINE[1]) < 0.01,
-                         f"die {width:.2f} x {height:.2f} um is the fixed outline")
+                         f"die {width:.2f} x {height:.2f} um is the outline of the release")
             check.result(abs(share - 62.0) < 2.0, f"starting utilization {share:.1f}% within 2 points of 62%")
             corridor = float(settings.get("CORRIDOR_HEIGHT", "0"))
             check_bands(check, design, sizes, core, lanes, halo, corridor, share)
-            netlist = set(design["components"])
+            floorplan = design
             continue
         print(f"INFO  placed utilization {share:.1f}% of a {core_area / 1e6:.2f} mm2 core", flush=True)
-    check_leaks(check, design, sizes, netlist, settings)
+    check_leaks(check, floorplan, design, sizes, settings)
     check_macros(check, design, sizes, core, lanes, halo)
     check_pins(check, design, width, height)
     check_chains(check, design, settings)
@@ -229,60 +236,53 @@ def check_bands(check, design, sizes, core, lanes, halo, corridor, core_share):
                      f"within 3 points above the core's {core_share:.1f}%")
 
 
-def check_leaks(check, design, sizes, netlist, settings):
-    bands = {}
-    for entry in settings.get("UNIT_BANDS", "").split():
-        match = re.fullmatch(r"(.+):(-?[\d.]+):(-?[\d.]+)", entry)
-        if match is None:
-            check.result(False, f"UNIT_BANDS entry {entry} is not UNIT:BOTTOM:TOP")
-            return
-        bands[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+def check_leaks(check, floorplan, design, sizes, settings):
     try:
         limit = float(settings["BAND_LEAK_LIMIT"])
     except (KeyError, ValueError):
         check.result(False, f"BAND_LEAK_LIMIT is not a number ({settings.get('BAND_LEAK_LIMIT')})")
         return
+    if not floorplan["groups"]:
+        check.result(False, "the floorplan DEF draws no unit areas (no GROUPS)")
+        return
 
-    # Sum each unit's placed cells, and those whose middle lies outside its band
-    # A unit's cells are those of the floorplan, so that buffers added later in its hierarchy count as
-    # buffers, which belong to no unit.
+    # Sum each unit's placed cells, and those whose middle lies outside its area
+    # A unit's cells are its group's members in the floorplan, so that buffers added later in its
+    # hierarchy count as buffers, which belong to no unit.
     dbu = design["dbu"]
-    units = {}
-    for name, component in design["components"].items():
-        unit = unit_of(name)
-        if unit is None or name not in netlist or component["master"].startswith("RM_IHPSG13"):
+    print(f"INFO  {'unit':<22} {'cells':>7} {'outside':>8} {'area %':>7} {'farthest um':>12}", flush=True)
+    for name, group in sorted(floorplan["groups"].items()):
+        boxes = [tuple(v / dbu for v in box) for box in floorplan["regions"].get(group["region"], [])]
+        if not boxes:
+            check.result(False, f"unit area {name} has no region")
             continue
-        cell_width, cell_height = sizes[component["master"]]
-        entry = units.setdefault(unit, {"cells": 0, "area": 0.0, "out": 0, "out_area": 0.0, "far": 0.0})
-        entry["cells"] += 1
-        entry["area"] += cell_width * cell_height
-        if unit not in bands:
+        cells = out = removed = 0
+        area = out_area = far = 0.0
+        for member in group["members"]:
+            component = design["components"].get(member)
+            if component is None:
+                removed += 1
+                continue
+            cell_width, cell_height = sizes[component["master"]]
+            cells += 1
+            area += cell_width * cell_height
+            if component["place"] is None:
+                distance = float("inf")
+            else:
+                x = component["place"][0] / dbu + cell_width / 2
+                y = component["place"][1] / dbu + cell_height / 2
+                distance = min(max(box[0] - x, x - box[2], box[1] - y, y - box[3], 0.0) for box in boxes)
+            if distance > 0:
+                out += 1
+                out_area += cell_width * cell_height
+                far = max(far, distance)
+        if cells == 0:
+            check.result(False, f"unit area {name} holds no cell")
             continue
-        if component["place"] is None:
-            distance = float("inf")
-        else:
-            middle = component["place"][1] / dbu + cell_height / 2
-            distance = max(bands[unit][0] - middle, middle - bands[unit][1], 0.0)
-        if distance > 0:
-            entry["out"] += 1
-            entry["out_area"] += cell_width * cell_height
-            entry["far"] = max(entry["far"], distance)
-
-    # Hold each unit to its band
-    print(f"INFO  {'unit':<14} {'band y um':>13} {'cells':>7} {'outside':>8} {'area %':>7} {'farthest um':>12}", flush=True)
-    for unit in sorted(set(units) | set(bands), key=lambda name: -bands.get(name, (0, 1e9))[1]):
-        if unit not in units:
-            check.result(False, f"UNIT_BANDS names {unit}, which has no cell")
-            continue
-        if unit not in bands:
-            check.result(False, f"{unit} ({units[unit]['cells']} cells) has no band in UNIT_BANDS")
-            continue
-        entry = units[unit]
-        share = 100.0 * entry["out_area"] / entry["area"]
-        low, high = bands[unit]
-        print(f"INFO  {unit:<14} {low:6.0f}-{high:<6.0f} {entry['cells']:>7} {entry['out']:>8} {share:>7.2f} "
-              f"{entry['far']:>12.1f}", flush=True)
-        check.result(share <= limit, f"{unit} keeps to y {low:g} to {high:g} um: {share:.2f}% of its cell area "
+        share = 100.0 * out_area / area
+        print(f"INFO  {name:<22} {cells:>7} {out:>8} {share:>7.2f} {far:>12.1f}   ({removed} removed by repair)", flush=True)
+        drawn = ", ".join(f"x {b[0]:.0f} to {b[2]:.0f} y {b[1]:.0f} to {b[3]:.0f}" for b in boxes)
+        check.result(share <= limit, f"{name} keeps to its area ({drawn}): {share:.2f}% of its cell area "
                      f"outside, limit {limit:g}%")
 
 
