@@ -908,21 +908,38 @@ Size and lane count
 
 The lane count is the block's sizing parameter. It was set from the first
 synthesis of the whole RTL at the planned four lanes, which gave 248,029
-cells: about 56,000 in each lane and 22,000 in the shared units. A lane is
-more than twice the planned 25,000 cells, mostly because of its register
-files (two banks in each of three stages, the restore and save buffers, the
-lane's copy of the constellation table) and the wide moment products. Two
-lanes give about 134,000 cells, three about 190,000, so two lanes come
-nearest the planned 105,000 and stay within what one sign-off level takes at
-this node. The block therefore carries 128 carriers at 300 Msps, with five
-SRAMs. Every script takes ``LANES`` as a parameter, so the floorplan, SRAM
-count and ports follow it. At the first RTL freeze, with the estimator's
-interpolated logarithm and exponent and the lock state added, the two-lane
-block counted 141,785 cells, and the RTL of release 1.0, with its added
-clock gates, gave 144,173. Release 1.2's fitted interpolator and ``mu``
-multiplier add about 2,000 cells a lane, and synthesis at high effort takes
-144,219 cells (58,257 and 58,278 in the lanes, 2.67 mm2). The run record "First synthesis at full size" gives the
-counts by unit.
+cells: about 56,000 in each lane and 22,000 in the shared units, against a
+planned 25,000 a lane. Two lanes came nearest the planned 105,000 cells and
+stay within what one sign-off level takes at this node, so the block
+carries 128 carriers at 300 Msps, with five SRAMs. Every script takes
+``LANES`` as a parameter, so the floorplan, SRAM count and ports follow it.
+
+Release 1.3 keeps the function and every port latency of release 1.2 and
+recovers part of the lane. The lanes share one constellation table in the
+configuration decoder, the context control stages its restored words as
+the load state, the moment stage has one accumulator and squares by
+halves, its record register is folded into the record queue, and the
+timing stage updates its banks with one set of adders. A lane then takes
+about 50,500 cells and 0.741 mm2 of standard cells (58,257 cells and 0.873
+mm2 in release 1.2), counted in the block's synthesis with its SRAMs aside.
+The block synthesizes to these sizes at each lane count (run record "Lane
+size of release 1.3"):
+
+====== =========== ================ ======
+lanes  cells       standard cells   SRAMs
+====== =========== ================ ======
+2      134,320     2.030 mm2        5
+3      188,430     2.813 mm2        7
+4      242,982     3.598 mm2        9
+5      296,055     4.373 mm2        11
+====== =========== ================ ======
+
+Most of the lane is the datapath that every sample passes through at one
+sample per cycle, with the stage counts of the loop budgets above (about
+33,000 cells), so the lane stays above the 30,000 cells aimed at. Two
+lanes remain nearest the planned 105,000 cells, and three already pass
+the 150,000 that one sign-off level takes, so the block stays at two
+lanes.
 
 Clocking
 --------
@@ -1011,51 +1028,59 @@ unit.
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze and is given to the floorplan as
-settings: a die of 1,549.28 um by 3,096.92 um with the core 10 um inside it
-on every side. It was derived from the frozen netlist as a 2:1 rectangle,
-twice as tall as wide, at 62% starting utilization. The cells took 2.45 mm2
-with every flop counted as its scan twin and the five SRAMs 0.47 mm2, which
-needs a core of 4.71 mm2. A core width ``w`` with a height of ``2 w + 20``
-um, snapped to whole sites (0.48 um) and rows (3.78 um), gives a core of
-1,529.28 um by 3,076.92 um. The floorplan reports the starting utilization of
-each netlist against this core. Release 1.2's netlist takes 2.67 mm2 of
-cells at high synthesis effort, 63.5% of the core. The bands from north to
-south are lane 0, lane 1, the corridor, lane 2 to lane ``LANES-1`` and the
-shared band. The corridor is held at y 635.04 to 756.00 um, where release
-1.1 had it, because the pass-through pins take its height, and the bands
-above and below it share the rest of the core in proportion to their cell
-and SRAM area. In each lane band both SRAMs sit at the west edge (context
-SRAM on top, R0, and moment SRAM below, MX, with their pins facing each
-other), with a 40 um halo. The corridor carries the pass-through bus from
-the west edge to the east edge on Metal3 and Metal5, with ``wb_in`` and
-``wb_out`` bits at the same heights.
+The outline is derived from the synthesized netlist as a 2:1 rectangle,
+twice as tall as wide, at 62% starting utilization. The cells take 2.31
+mm2 with every flop counted as its scan twin and the five SRAMs 0.47 mm2,
+which needs a core of 4.47 mm2. A core width ``w`` with a height of
+``2 w + 20`` um, snapped to whole sites (0.48 um) and rows (3.78 um),
+gives a core of 1,490.88 um by 3,001.32 um and a die of 1,510.88 um by
+3,021.32 um with the core 10 um inside it on every side
+(``scripts/outline.py``). The floorplan reports the starting utilization
+of the netlist against this core.
 
-The bands place the SRAMs, the corridor and the pins. Placement holds no
-unit to them, because regions that held each unit in its band cost 17% of
-wire, 0.4 ns of setup slack after the clock tree and a congested global
-route (run record "Layout of release 1.2"). Placement puts the units at
-these heights instead, which the floorplan check holds to within 1% of each
-unit's cell area:
+The core is cut into bands from north to south: lane 0, lane 1, the
+corridor, lane 2 to lane ``LANES-1`` and the shared band. Each lane's
+inputs come from the north edge and its records go south to the
+estimator, so the lanes stack in input order above the corridor and the
+shared units lie below it. The corridor is 121 um tall and carries the
+pass-through bus from the west edge to the east edge on Metal3 and Metal5,
+with ``wb_in`` and ``wb_out`` bits at the same heights. The other bands
+share the core in proportion to their cell and SRAM area. In each lane band
+both SRAMs sit at the west edge (context SRAM on top, R0, and moment SRAM
+below, MX, with their pins facing each other and the lane's logic between
+them and east of them), with a 40 um halo. The report SRAM sits near the
+south edge, facing the report pins.
 
-================= ================ =============================================
-unit              y (um)           where
-================= ================ =============================================
-lane 0            1,100 to 3,090   the north, and the west side down past lane
-                                   1's context SRAM
-lane 1            320 to 2,460     the east side, from lane 0's moment SRAM down
-                                   past the corridor
-estimator         0 to 1,600       the south, and the west edge up past lane
-                                   1's moment SRAM
-configuration     560 to 2,380     inside lane 1's area, and at the west end of
-decoder                            the corridor
-result FIFO       230 to 700       the south-west, above the report SRAM
-report unit       0 to 460         around the report SRAM
-pass-through      590 to 780       the corridor
-================= ================ =============================================
+Each unit gets an area drawn from its cell area before placement. The
+lanes and the pass-through flops take their bands. In the shared band the
+report unit keeps the strip around the report SRAM, the result FIFO lies
+east of it, the estimator fills the rest of that strip and the rows above,
+and the configuration decoder lies along the corridor, next to the lanes
+whose table reads and global words it serves. The shared units fill their
+areas at one density. The areas of release 1.3 (um):
 
-The heights come from the placement of release 1.2 and change with the
-netlist: the 1.1 netlist placed lane 0 from y 1,380 and lane 1 up to 2,260.
+================= ========================= ============================
+unit              x                         y
+================= ========================= ============================
+lane 0            10 to 1,500               1,943 to 3,009
+lane 1            10 to 1,500               877 to 1,943
+pass-through      10 to 1,500               756 to 877
+decoder           10 to 1,500               612 to 756
+estimator         1,110 to 1,500 and        11 to 329 and 329 to 612
+                  10 to 1,500
+result FIFO       835 to 1,110              11 to 329
+report unit       10 to 835                 11 to 329
+================= ========================= ============================
+
+Each area is a region holding its unit's cells during global placement,
+which the placement hook then removes, so that the buffers of repair and
+the clock tree can go anywhere. The floorplan check reads the areas from
+the floorplan DEF and fails where more than 1% of a unit's cell area lies
+outside its area after placement. Held this way, the design placed with
+8% more wire than when placed free and 0.76 ns better setup slack at
+placement, because free placement without timing weights spreads the
+estimator and the decoder over the lanes (run record "Layout of release
+1.3").
 
 Power grid
 ----------

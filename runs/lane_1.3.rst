@@ -145,3 +145,96 @@ sample) and shorter pipelines (the loop latencies are part of the function).
 Together the plan gives about -8,000 cells and -0.13 mm2, a lane of about
 50,000 cells and 0.74 mm2. The rest of the gap to the bar lies in the
 datapath above.
+
+The plan was reviewed before its RTL was committed (design review,
+findings 46 to 49). Change 6 is taken in the timing stage only (finding
+46), the record queue's write pointer moves with the record (finding 47)
+and the shared table is written from the decoder's broadcast registers
+(finding 48).
+
+Changes
+-------
+
+Each change was committed on its own and measured with ``make
+lane-breakdown`` (the lane built alone), the locked testbench (16 of 16
+items in every case), ``make unit`` and the lane's synthesis estimate.
+Units whose RTL a change does not touch move by up to 2% from one
+synthesis to the next, because synthesis makes timing-driven choices at
+the units' borders, so the changed unit's own figures are the reliable
+measure of each step.
+
+========================================= ============ ================== ===========================
+change                                    changed unit lane, built alone   slack estimate (FLOW-040)
+                                          (cells)      (cells, mm2, flops)
+========================================= ============ ================== ===========================
+release 1.2                               (none)       59,248, 0.8763,    met, 0.11 ns to spare
+                                                       8,137
+1: one table in the decoder               table 4,956  block 144,219 to   met, 0.009 ns (block)
+                                          out of lane  139,976 cells,
+                                                       -928 flops
+3: one moment accumulator                 moment       58,164, 0.8668,    met, 0.01 ns
+                                          10,459 to    8,137
+                                          9,676
+4: s2 * s2 as a square by halves          moment to    56,492, 0.8554,    met, 0.002 ns
+                                          8,729        8,136
+5: record register folded into the queue  moment to    56,746, 0.8501,    met, 0.02 ns
+                                          8,376        7,969
+2: timing load register folded            context      57,704, 0.8598,    met, 0.01 ns
+                                          7,994 to     7,975
+                                          7,296
+2: carrier load register folded           context to   57,169, 0.8540,    met, 0.01 ns
+                                          7,044        7,911
+2: moment load register replaced by a     context to   57,408, 0.8504,    met, 0.03 ns
+pick of the restore slot                  7,097        7,759
+6: timing stage, one advance and one      timing       57,456, 0.8655,    met, 0.03 ns
+clamped correction                        4,142 to     8,137
+                                          3,824
+all changes together (commit ``999dfec``) (all)        50,352, 0.7376,    met, 0.03 ns (block)
+                                                       6,663
+========================================= ============ ================== ===========================
+
+Changes 3 to 5 and 2 were measured on their own branches from release
+1.2's RTL, so their lane figures do not add. The moment square ``u * u``
+was tried by halves too and built 62 cells more than the plain product,
+so it was left as it was. Change 6 in the carrier stage saved 350 to 400
+cells of the stage, but its frequency integrator read -0.46 ns by ideal
+clocks against +0.13 ns before, on the one-cycle loop of finding 46, and
+it was dropped. The timing stage's change was proved equal to release
+1.2's stage register by register before it was taken.
+
+In the block's synthesis at two lanes (commit ``999dfec``) a lane takes
+50,559 cells and 0.741 mm2 of standard cells, against 58,257 cells and
+0.873 mm2 in release 1.2: 13% fewer cells and 15% less area. The block
+takes 134,320 cells (144,219) and 19,181 flops (21,201). The lane stays
+above its bar of 30,000 cells and 0.47 mm2. The three attempts (the
+copies and buffers of state, the shared arithmetic of the stages, and the
+moment path's products and record register) leave about 33,000 cells and
+0.40 mm2 in the datapath that runs at one sample per cycle with the loop
+latencies of the reference model, which no change of structure removes.
+
+Lane count
+----------
+
+The whole block synthesized at each lane count (commit ``999dfec``,
+``make synth LANES=N``), cells and standard-cell area without SRAMs:
+
+====== ============= ============= ============= ============= ============= =========
+lanes  each lane     decoder with  estimator     report, FIFO, block         SRAMs
+                     table                       pass-through
+====== ============= ============= ============= ============= ============= =========
+2      50,541,       7,600,        21,788,       3,850,        134,320,      5
+       0.741 mm2     0.132 mm2     0.317 mm2     0.098 mm2     2.030 mm2
+3      50,520,       10,725,       21,987,       4,158,        188,430,      7
+       0.742 mm2     0.165 mm2     0.319 mm2     0.103 mm2     2.813 mm2
+4      50,431,       14,751,       22,041,       4,467,        242,982,      9
+       0.741 mm2     0.205 mm2     0.321 mm2     0.108 mm2     3.598 mm2
+5      50,562,       16,071,       22,375,       4,800,        296,055,      11
+       0.742 mm2     0.224 mm2     0.323 mm2     0.114 mm2     4.373 mm2
+====== ============= ============= ============= ============= ============= =========
+
+The report unit's figures include its SRAM's wrapper, not the macro. Each
+lane adds about 54,000 cells with its share of the decoder's read ports.
+Two lanes stay nearest the planned 105,000 cells, and three already pass
+the 150,000 cells that one sign-off level takes at this node, so the
+sizing rule of the specification, section "Size and lane count", keeps
+the block at two lanes.
