@@ -24,7 +24,7 @@ ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) 
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD_DIR) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl flow/scan_swap.tcl \
-	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
+	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl views/1.2/esno.lef
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/global_place_pre.tcl flow/global_place_post.tcl
 
 .PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep FORCE

@@ -38,6 +38,8 @@ export DIE_AREA = 0 0 1510.88 3021.32
 export CORE_AREA = 10 10 1500.88 3011.32
 export CORRIDOR_HEIGHT = 120
 export MACRO_PLACE_HALO = 40 40
+# Pin order along the edges, kept from the released abstract
+export RELEASED_ABSTRACT = $(PROJECT_ROOT)/views/1.2/esno.lef
 export REMOVE_ABC_BUFFERS = 1
 # Ports get their buffers after the clock tree (flow/cts.tcl), because the unit areas tile the core and
 # the placer keeps cells of no area out of every area.

@@ -212,6 +212,7 @@ proc place_on_edge {edge layer name coordinate} {
         east { set location [list $die_width $at] }
     }
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    return $at
 }
 
 # Sample clock and reset at the middle of the north edge
@@ -248,29 +249,55 @@ for {set bit 0} {$bit < 136} {incr bit} {
     set y [expr {$y + 0.84}]
 }
 
-# Housekeeping clock and reset at the middle of the south edge
-place_on_edge south Metal4 clk_hk $middle
-place_on_edge south Metal4 rst_hk_n [expr {$middle + 10.0}]
-place_on_edge south Metal4 scan_en [expr {$middle + 20.0}]
-place_on_edge south Metal4 scan_mode [expr {$middle + 30.0}]
-
-# Scan ports below their chains
-# Chains 0 to 14 take vertical strips of the core from west to east, and chain 15 the report unit.
+# South edge: the housekeeping clock and reset at the middle, the scan ports below their chains and
+# the report stream below the report unit. Chains 0 to 14 take vertical strips of the core from west
+# to east, and chain 15 the report unit.
+set south [dict create]
+dict set south clk_hk $middle
+dict set south rst_hk_n [expr {$middle + 10.0}]
+dict set south scan_en [expr {$middle + 20.0}]
+dict set south scan_mode [expr {$middle + 30.0}]
 set strip [expr {($core_right - $core_left) / 15.0}]
 for {set chain 0} {$chain < 15} {incr chain} {
     set x [expr {$core_left + ($chain + 0.5) * $strip}]
-    place_on_edge south Metal4 "scan_in\[$chain\]" [expr {$x - 2.0}]
-    place_on_edge south Metal4 "scan_out\[$chain\]" [expr {$x + 2.0}]
+    dict set south "scan_in\[$chain\]" [expr {$x - 2.0}]
+    dict set south "scan_out\[$chain\]" [expr {$x + 2.0}]
 }
 set report_middle [expr {$core_left + $sram_width / 2.0}]
-place_on_edge south Metal4 "scan_in\[15\]" [expr {$report_middle - 40.0}]
-place_on_edge south Metal4 "scan_out\[15\]" [expr {$report_middle + 40.0}]
-
-# Report stream below the report unit
+dict set south "scan_in\[15\]" [expr {$report_middle - 40.0}]
+dict set south "scan_out\[15\]" [expr {$report_middle + 40.0}]
 set report_pins [list rpt_ready rpt_valid]
 for {set bit 0} {$bit < 64} {incr bit} { lappend report_pins "rpt_data\[$bit\]" }
 set x [expr {$report_middle - [llength $report_pins] * 2.0}]
 foreach name $report_pins {
-    place_on_edge south Metal4 $name $x
+    dict set south $name $x
     set x [expr {$x + 4.0}]
+}
+
+# Keep the released order along the south edge
+# The wanted places interleave the scan ports with the report stream within a track or two, so a
+# new core width can swap neighbours. The places, sorted, go to the pins in the order of the released
+# abstract (RELEASED_ABSTRACT), each at least two tracks east of the one before.
+proc released_order {lef edge} {
+    set file [open $lef]
+    set found {}
+    set pin ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [regexp {RECT\s+(\S+)\s+(\S+)} $line -> x y]} {
+            if {$edge eq "south" && $y == 0} { lappend found [list $x $pin] }
+            set pin ""
+        }
+    }
+    close $file
+    return [lmap entry [lsort -real -index 0 $found] { lindex $entry 1 }]
+}
+set order [released_order $::env(RELEASED_ABSTRACT) south]
+if {[lsort $order] ne [lsort [dict keys $south]]} {
+    error "south edge pins differ from those of $::env(RELEASED_ABSTRACT)"
+}
+set last -1.0
+foreach name $order x [lsort -real [dict values $south]] {
+    set last [place_on_edge south Metal4 $name [expr {max($x, $last + 0.96)}]]
 }

@@ -110,25 +110,24 @@ sources.VDD = [
 sources.VSS = [
     ["TopMetal1", 23.68, 226.8], ["TopMetal1", 99.28, 226.8], ["TopMetal1", 174.88, 226.8], ["TopMetal1", 250.48, 226.8], ["TopMetal1", 326.08, 226.8], ["TopMetal1", 401.68, 226.8], ["TopMetal1", 477.28, 226.8], ["TopMetal1", 552.88, 226.8], ["TopMetal1", 628.48, 226.8], ["TopMetal1", 704.08, 226.8],
     ["TopMetal1", 779.68, 226.8], ["TopMetal1", 855.28, 226.8], ["TopMetal1", 930.88, 226.8], ["TopMetal1", 1006.48, 226.8], ["TopMetal1", 1082.08, 226.8], ["TopMetal1", 1157.68, 226.8], ["TopMetal1", 1233.28, 226.8], ["TopMetal1", 1308.88, 226.8], ["TopMetal1", 1384.48, 226.8], ["TopMetal1", 1460.08, 226.8],
-    ["TopMetal1", 1535.68, 226.8], ["TopMetal1", 23.68, 529.2], ["TopMetal1", 99.28, 529.2], ["TopMetal1", 174.88, 529.2], ["TopMetal1", 250.48, 529.2], ["TopMetal1", 326.08, 529.2], ["TopMetal1", 401.68, 529.2], ["TopMetal1", 477.28, 529.2], ["TopMetal1", 552.88, 529.2], ["TopMetal1", 628.48, 529.2],
-    ["TopMetal1", 704.08, 529.2], ["TopMetal1", 779.68, 529.2], ["TopMetal1", 855.28, 529.2], ["TopMetal1", 930.88, 529.2], ["TopMetal1", 1006.48, 529.2], ["TopMetal1", 1082.08, 529.2], ["TopMetal1", 1157.68, 529.2], ["TopMetal1", 1233.28, 529.2], ["TopMetal1", 1308.88, 529.2], ["TopMetal1", 1384.48, 529.2],
-    ["TopMetal1", 1460.08, 529.2], ["TopMetal1", 1535.68, 529.2], ["TopMetal1", 23.68, 831.6], ["TopMetal1", 99.28, 831.6], ["TopMetal1", 174.88, 831.6], ["TopMetal1", 250.48, 831.6], ["TopMetal1", 326.08, 831.6], ["TopMetal1", 401.68, 831.6], ["TopMetal1", 477.28, 831.6], ["TopMetal1", 552.88, 831.6],
-    ["TopMetal1", 628.48, 831.6], ["TopMetal1", 704.08, 831.6], ["TopMetal1", 779.68, 831.6], ["TopMetal1", 855.28, 831.6], ["TopMetal1", 930.88, 831.6], ["TopMetal1", 1006.48, 831.6], ["TopMetal1", 1082.08, 831.6], ["TopMetal1", 1157.68, 831.6], ["TopMetal1", 1233.28, 831.6], ["TopMetal1", 1308.88, 831.6],
-    ["TopMetal1", 1384.48, 831.6], ["TopMetal1", 1460.08, 831.6], ["TopMetal1", 1535.68, 831.6], ["TopMetal1", 23.68, 1134.0], ["TopMetal1", 99.28, 1134.0], ["TopMetal1", 174.88, 1134.0], ["TopMetal1", 250.48, 1134.0], ["TopMetal1", 326.08, 1134.0], ["TopMetal1", 401.68, 1134.0], ["TopMetal1", 477.28, 1134.0],
-    ["TopMetal1", 552.88, 1134.0], ["TopMetal1", 628.48, 1134.0], ["TopMetal1", 704.08, 1134.0], ["TopMetal1", 779.68, 1134.0], ["TopMetal1", 855.28, 1134.0], ["TopMetal1", 930.88, 1134.0], ["TopMetal1", 1006.48, 1134.0], ["TopMetal1", 1082.08, 1134.0], ["TopMetal1", 1157.68, 1134.0], ["TopMetal1", 1233.28, 1134.0],
-    ["TopMetal1", 1308.88, 1134.0], ["TopMetal1", 1384.48, 1134.0], ["TopMetal1", 1460.08, 1134.0], ["TopMetal1", 1535.68, 1134.0], ["TopMetal1", 23.68, 1436.4], ["TopMetal1", 99.28, 1436.4], ["TopMetal1", 174.88, 1436.4], ["TopMetal1", 250.48, 1436.4], ["TopMetal1", 326.08, 1436.4], ["TopMetal1", 401.68, 1436.4],
-    ["TopMetal1", 477.28, 1436.4], ["TopMetal1", 552.88, 1436.4], ["TopMetal1", 628.48, 1436.4], ["TopMetal1", 704.08, 1436.4], ["TopMetal1", 779.68, 1436.4], ["TopMetal1", 855.28, 1436.4], ["TopMetal1", 930.88, 1436.4], ["TopMetal1", 1006.48, 1436.4], ["TopMetal1", 1082.08, 1436.4], ["TopMetal1", 1157.68, 1436.4],
-    ["TopMetal1", 1233.28, 1436.4], ["TopMetal1", 1308.88, 1436.4], ["TopMetal1", 1384.48, 1436.4], ["TopMetal1", 1460.08, 1436.4], ["TopMetal1", 1535.68, 1436.4], ["TopMetal1", 23.68, 1738.8], ["TopMetal1", 99.28, 1738.8], ["TopMetal1", 174.88, 1738.8], ["TopMetal1", 250.48, 1738.8], ["TopMetal1", 326.08, 1738.8],
-    ["TopMetal1", 401.68, 1738.8], ["TopMetal1", 477.28, 1738.8], ["TopMetal1", 552.88, 1738.8], ["TopMetal1", 628.48, 1738.8], ["TopMetal1", 704.08, 1738.8], ["TopMetal1", 779.68, 1738.8], ["TopMetal1", 855.28, 1738.8], ["TopMetal1", 930.88, 1738.8], ["TopMetal1", 1006.48, 1738.8], ["TopMetal1", 1082.08, 1738.8],
-    ["TopMetal1", 1157.68, 1738.8], ["TopMetal1", 1233.28, 1738.8], ["TopMetal1", 1308.88, 1738.8], ["TopMetal1", 1384.48, 1738.8], ["TopMetal1", 1460.08, 1738.8], ["TopMetal1", 1535.68, 1738.8], ["TopMetal1", 23.68, 2041.2], ["TopMetal1", 99.28, 2041.2], ["TopMetal1", 174.88, 2041.2], ["TopMetal1", 250.48, 2041.2],
-    ["TopMetal1", 326.08, 2041.2], ["TopMetal1", 401.68, 2041.2], ["TopMetal1", 477.28, 2041.2], ["TopMetal1", 552.88, 2041.2], ["TopMetal1", 628.48, 2041.2], ["TopMetal1", 704.08, 2041.2], ["TopMetal1", 779.68, 2041.2], ["TopMetal1", 855.28, 2041.2], ["TopMetal1", 930.88, 2041.2], ["TopMetal1", 1006.48, 2041.2],
-    ["TopMetal1", 1082.08, 2041.2], ["TopMetal1", 1157.68, 2041.2], ["TopMetal1", 1233.28, 2041.2], ["TopMetal1", 1308.88, 2041.2], ["TopMetal1", 1384.48, 2041.2], ["TopMetal1", 1460.08, 2041.2], ["TopMetal1", 1535.68, 2041.2], ["TopMetal1", 23.68, 2343.6], ["TopMetal1", 99.28, 2343.6], ["TopMetal1", 174.88, 2343.6],
-    ["TopMetal1", 250.48, 2343.6], ["TopMetal1", 326.08, 2343.6], ["TopMetal1", 401.68, 2343.6], ["TopMetal1", 477.28, 2343.6], ["TopMetal1", 552.88, 2343.6], ["TopMetal1", 628.48, 2343.6], ["TopMetal1", 704.08, 2343.6], ["TopMetal1", 779.68, 2343.6], ["TopMetal1", 855.28, 2343.6], ["TopMetal1", 930.88, 2343.6],
-    ["TopMetal1", 1006.48, 2343.6], ["TopMetal1", 1082.08, 2343.6], ["TopMetal1", 1157.68, 2343.6], ["TopMetal1", 1233.28, 2343.6], ["TopMetal1", 1308.88, 2343.6], ["TopMetal1", 1384.48, 2343.6], ["TopMetal1", 1460.08, 2343.6], ["TopMetal1", 1535.68, 2343.6], ["TopMetal1", 23.68, 2646.0], ["TopMetal1", 99.28, 2646.0],
-    ["TopMetal1", 174.88, 2646.0], ["TopMetal1", 250.48, 2646.0], ["TopMetal1", 326.08, 2646.0], ["TopMetal1", 401.68, 2646.0], ["TopMetal1", 477.28, 2646.0], ["TopMetal1", 552.88, 2646.0], ["TopMetal1", 628.48, 2646.0], ["TopMetal1", 704.08, 2646.0], ["TopMetal1", 779.68, 2646.0], ["TopMetal1", 855.28, 2646.0],
-    ["TopMetal1", 930.88, 2646.0], ["TopMetal1", 1006.48, 2646.0], ["TopMetal1", 1082.08, 2646.0], ["TopMetal1", 1157.68, 2646.0], ["TopMetal1", 1233.28, 2646.0], ["TopMetal1", 1308.88, 2646.0], ["TopMetal1", 1384.48, 2646.0], ["TopMetal1", 1460.08, 2646.0], ["TopMetal1", 1535.68, 2646.0], ["TopMetal1", 23.68, 2948.4],
-    ["TopMetal1", 99.28, 2948.4], ["TopMetal1", 174.88, 2948.4], ["TopMetal1", 250.48, 2948.4], ["TopMetal1", 326.08, 2948.4], ["TopMetal1", 401.68, 2948.4], ["TopMetal1", 477.28, 2948.4], ["TopMetal1", 552.88, 2948.4], ["TopMetal1", 628.48, 2948.4], ["TopMetal1", 704.08, 2948.4], ["TopMetal1", 779.68, 2948.4],
-    ["TopMetal1", 855.28, 2948.4], ["TopMetal1", 930.88, 2948.4], ["TopMetal1", 1006.48, 2948.4], ["TopMetal1", 1082.08, 2948.4], ["TopMetal1", 1157.68, 2948.4], ["TopMetal1", 1233.28, 2948.4], ["TopMetal1", 1308.88, 2948.4], ["TopMetal1", 1384.48, 2948.4], ["TopMetal1", 1460.08, 2948.4], ["TopMetal1", 1535.68, 2948.4],
+    ["TopMetal1", 23.68, 529.2], ["TopMetal1", 99.28, 529.2], ["TopMetal1", 174.88, 529.2], ["TopMetal1", 250.48, 529.2], ["TopMetal1", 326.08, 529.2], ["TopMetal1", 401.68, 529.2], ["TopMetal1", 477.28, 529.2], ["TopMetal1", 552.88, 529.2], ["TopMetal1", 628.48, 529.2], ["TopMetal1", 704.08, 529.2],
+    ["TopMetal1", 779.68, 529.2], ["TopMetal1", 855.28, 529.2], ["TopMetal1", 930.88, 529.2], ["TopMetal1", 1006.48, 529.2], ["TopMetal1", 1082.08, 529.2], ["TopMetal1", 1157.68, 529.2], ["TopMetal1", 1233.28, 529.2], ["TopMetal1", 1308.88, 529.2], ["TopMetal1", 1384.48, 529.2], ["TopMetal1", 1460.08, 529.2],
+    ["TopMetal1", 23.68, 831.6], ["TopMetal1", 99.28, 831.6], ["TopMetal1", 174.88, 831.6], ["TopMetal1", 250.48, 831.6], ["TopMetal1", 326.08, 831.6], ["TopMetal1", 401.68, 831.6], ["TopMetal1", 477.28, 831.6], ["TopMetal1", 552.88, 831.6], ["TopMetal1", 628.48, 831.6], ["TopMetal1", 704.08, 831.6],
+    ["TopMetal1", 779.68, 831.6], ["TopMetal1", 855.28, 831.6], ["TopMetal1", 930.88, 831.6], ["TopMetal1", 1006.48, 831.6], ["TopMetal1", 1082.08, 831.6], ["TopMetal1", 1157.68, 831.6], ["TopMetal1", 1233.28, 831.6], ["TopMetal1", 1308.88, 831.6], ["TopMetal1", 1384.48, 831.6], ["TopMetal1", 1460.08, 831.6],
+    ["TopMetal1", 23.68, 1134.0], ["TopMetal1", 99.28, 1134.0], ["TopMetal1", 174.88, 1134.0], ["TopMetal1", 250.48, 1134.0], ["TopMetal1", 326.08, 1134.0], ["TopMetal1", 401.68, 1134.0], ["TopMetal1", 477.28, 1134.0], ["TopMetal1", 552.88, 1134.0], ["TopMetal1", 628.48, 1134.0], ["TopMetal1", 704.08, 1134.0],
+    ["TopMetal1", 779.68, 1134.0], ["TopMetal1", 855.28, 1134.0], ["TopMetal1", 930.88, 1134.0], ["TopMetal1", 1006.48, 1134.0], ["TopMetal1", 1082.08, 1134.0], ["TopMetal1", 1157.68, 1134.0], ["TopMetal1", 1233.28, 1134.0], ["TopMetal1", 1308.88, 1134.0], ["TopMetal1", 1384.48, 1134.0], ["TopMetal1", 1460.08, 1134.0],
+    ["TopMetal1", 23.68, 1436.4], ["TopMetal1", 99.28, 1436.4], ["TopMetal1", 174.88, 1436.4], ["TopMetal1", 250.48, 1436.4], ["TopMetal1", 326.08, 1436.4], ["TopMetal1", 401.68, 1436.4], ["TopMetal1", 477.28, 1436.4], ["TopMetal1", 552.88, 1436.4], ["TopMetal1", 628.48, 1436.4], ["TopMetal1", 704.08, 1436.4],
+    ["TopMetal1", 779.68, 1436.4], ["TopMetal1", 855.28, 1436.4], ["TopMetal1", 930.88, 1436.4], ["TopMetal1", 1006.48, 1436.4], ["TopMetal1", 1082.08, 1436.4], ["TopMetal1", 1157.68, 1436.4], ["TopMetal1", 1233.28, 1436.4], ["TopMetal1", 1308.88, 1436.4], ["TopMetal1", 1384.48, 1436.4], ["TopMetal1", 1460.08, 1436.4],
+    ["TopMetal1", 23.68, 1738.8], ["TopMetal1", 99.28, 1738.8], ["TopMetal1", 174.88, 1738.8], ["TopMetal1", 250.48, 1738.8], ["TopMetal1", 326.08, 1738.8], ["TopMetal1", 401.68, 1738.8], ["TopMetal1", 477.28, 1738.8], ["TopMetal1", 552.88, 1738.8], ["TopMetal1", 628.48, 1738.8], ["TopMetal1", 704.08, 1738.8],
+    ["TopMetal1", 779.68, 1738.8], ["TopMetal1", 855.28, 1738.8], ["TopMetal1", 930.88, 1738.8], ["TopMetal1", 1006.48, 1738.8], ["TopMetal1", 1082.08, 1738.8], ["TopMetal1", 1157.68, 1738.8], ["TopMetal1", 1233.28, 1738.8], ["TopMetal1", 1308.88, 1738.8], ["TopMetal1", 1384.48, 1738.8], ["TopMetal1", 1460.08, 1738.8],
+    ["TopMetal1", 23.68, 2041.2], ["TopMetal1", 99.28, 2041.2], ["TopMetal1", 174.88, 2041.2], ["TopMetal1", 250.48, 2041.2], ["TopMetal1", 326.08, 2041.2], ["TopMetal1", 401.68, 2041.2], ["TopMetal1", 477.28, 2041.2], ["TopMetal1", 552.88, 2041.2], ["TopMetal1", 628.48, 2041.2], ["TopMetal1", 704.08, 2041.2],
+    ["TopMetal1", 779.68, 2041.2], ["TopMetal1", 855.28, 2041.2], ["TopMetal1", 930.88, 2041.2], ["TopMetal1", 1006.48, 2041.2], ["TopMetal1", 1082.08, 2041.2], ["TopMetal1", 1157.68, 2041.2], ["TopMetal1", 1233.28, 2041.2], ["TopMetal1", 1308.88, 2041.2], ["TopMetal1", 1384.48, 2041.2], ["TopMetal1", 1460.08, 2041.2],
+    ["TopMetal1", 23.68, 2343.6], ["TopMetal1", 99.28, 2343.6], ["TopMetal1", 174.88, 2343.6], ["TopMetal1", 250.48, 2343.6], ["TopMetal1", 326.08, 2343.6], ["TopMetal1", 401.68, 2343.6], ["TopMetal1", 477.28, 2343.6], ["TopMetal1", 552.88, 2343.6], ["TopMetal1", 628.48, 2343.6], ["TopMetal1", 704.08, 2343.6],
+    ["TopMetal1", 779.68, 2343.6], ["TopMetal1", 855.28, 2343.6], ["TopMetal1", 930.88, 2343.6], ["TopMetal1", 1006.48, 2343.6], ["TopMetal1", 1082.08, 2343.6], ["TopMetal1", 1157.68, 2343.6], ["TopMetal1", 1233.28, 2343.6], ["TopMetal1", 1308.88, 2343.6], ["TopMetal1", 1384.48, 2343.6], ["TopMetal1", 1460.08, 2343.6],
+    ["TopMetal1", 23.68, 2646.0], ["TopMetal1", 99.28, 2646.0], ["TopMetal1", 174.88, 2646.0], ["TopMetal1", 250.48, 2646.0], ["TopMetal1", 326.08, 2646.0], ["TopMetal1", 401.68, 2646.0], ["TopMetal1", 477.28, 2646.0], ["TopMetal1", 552.88, 2646.0], ["TopMetal1", 628.48, 2646.0], ["TopMetal1", 704.08, 2646.0],
+    ["TopMetal1", 779.68, 2646.0], ["TopMetal1", 855.28, 2646.0], ["TopMetal1", 930.88, 2646.0], ["TopMetal1", 1006.48, 2646.0], ["TopMetal1", 1082.08, 2646.0], ["TopMetal1", 1157.68, 2646.0], ["TopMetal1", 1233.28, 2646.0], ["TopMetal1", 1308.88, 2646.0], ["TopMetal1", 1384.48, 2646.0], ["TopMetal1", 1460.08, 2646.0],
+    ["TopMetal1", 23.68, 2948.4], ["TopMetal1", 99.28, 2948.4], ["TopMetal1", 174.88, 2948.4], ["TopMetal1", 250.48, 2948.4], ["TopMetal1", 326.08, 2948.4], ["TopMetal1", 401.68, 2948.4], ["TopMetal1", 477.28, 2948.4], ["TopMetal1", 552.88, 2948.4], ["TopMetal1", 628.48, 2948.4], ["TopMetal1", 704.08, 2948.4],
+    ["TopMetal1", 779.68, 2948.4], ["TopMetal1", 855.28, 2948.4], ["TopMetal1", 930.88, 2948.4], ["TopMetal1", 1006.48, 2948.4], ["TopMetal1", 1082.08, 2948.4], ["TopMetal1", 1157.68, 2948.4], ["TopMetal1", 1233.28, 2948.4], ["TopMetal1", 1308.88, 2948.4], ["TopMetal1", 1384.48, 2948.4], ["TopMetal1", 1460.08, 2948.4],
 ]
 # End of the feed points
 
