@@ -85,6 +85,20 @@ module cfg_decode #(
     end
   end
 
+  // Register each lane's table index beside the table
+  // A lane reads its entry in the cycle of its load (restore phase 7), and its index comes from the
+  // restored mode at phase 3, so the index of the cycle before is the same one. The register keeps the
+  // lane's restore logic and the wire across the block off the table's read path.
+  logic [LANES-1:0][2:0] read_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= '0;
+    end else begin
+      read_index <= table_index;
+    end
+  end
+
   // Hold the ring entries for every lane
   constellation_table #(.PORTS(LANES)) u_table (
     .clk        (clk),
@@ -94,7 +108,7 @@ module cfg_decode #(
     .write_index(tab_index),
     .write_field(tab_field),
     .write_value(tab_value),
-    .read_index (table_index),
+    .read_index (read_index),
     .read_entry (table_entry)
   );
 

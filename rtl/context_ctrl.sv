@@ -694,6 +694,10 @@ module context_ctrl
     end
   end
 
+  // The table index holds over the cycle before the load, where the decoder registers it
+  assert property (@(posedge clk) disable iff (!rst_n)
+    phase[7] |-> table_index == $past(table_index));
+
   // Bank choice: a block that takes a new carrier never reuses the live bank
   assert property (@(posedge clk) disable iff (!rst_n)
     blk_start && !chosen_keep |-> chosen_tag != live_tag);
