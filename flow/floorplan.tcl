@@ -123,7 +123,9 @@ set sram_width [expr {double([[[lindex [dict get $srams 0] 0] getMaster] getWidt
 proc unit_of {name} {
     set name [string map {\\ ""} $name]
     if {[regexp {^g_lane\[(\d+)\]} $name -> lane]} { return "g_lane\[$lane\]" }
-    if {[regexp {^(u_wb_pipe|u_estimator|u_cfg_decode|u_result_fifo|u_report)/} $name -> unit]} { return $unit }
+    if {[string match u_wb_pipe/west* $name]} { return u_wb_pipe/west }
+    if {[string match u_wb_pipe/* $name]} { return u_wb_pipe/east }
+    if {[regexp {^(u_estimator|u_cfg_decode|u_result_fifo|u_report)/} $name -> unit]} { return $unit }
     return u_cfg_decode
 }
 set unit_area [dict create]
@@ -167,7 +169,15 @@ dict set areas u_result_fifo [list [list $report_right $core_bottom $fifo_right 
 dict set areas u_estimator [list [list $fifo_right $core_bottom $core_right $report_top] \
     [list $core_left $report_top $core_right $estimator_top]]
 dict set areas u_cfg_decode [list [list $core_left $estimator_top $core_right $shared_top]]
-dict set areas u_wb_pipe [list [list $core_left [dict get $band_bottom corridor] $core_right [dict get $band_top corridor]]]
+# Put each pass-through stage at a third of the corridor's width, so that no net of the bus runs much
+# more than a third of the width. Spread along the whole corridor, a stage's flop stood up to 1.5 mm
+# from the port buffer that drives it, and its pin read a slew of 1.006 ns at the slow corner.
+set third [expr {($core_right - $core_left) / 3.0}]
+set stage_half 60.0
+foreach {unit middle} [list u_wb_pipe/west [expr {$core_left + $third}] u_wb_pipe/east [expr {$core_right - $third}]] {
+    dict set areas $unit [list [list [snap_site [expr {$middle - $stage_half}]] [dict get $band_bottom corridor] \
+        [snap_site [expr {$middle + $stage_half}]] [dict get $band_top corridor]]]
+}
 for {set lane 0} {$lane < $lanes} {incr lane} {
     dict set areas "g_lane\[$lane\]" [list [list $core_left [dict get $band_bottom $lane] $core_right [dict get $band_top $lane]]]
 }
