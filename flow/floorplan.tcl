@@ -173,7 +173,7 @@ dict set areas u_cfg_decode [list [list $core_left $estimator_top $core_right $s
 # more than a third of the width. Spread along the whole corridor, a stage's flop stood up to 1.5 mm
 # from the port buffer that drives it, and its pin read a slew of 1.006 ns at the slow corner.
 set third [expr {($core_right - $core_left) / 3.0}]
-set stage_half 60.0
+set stage_half 90.0
 foreach {unit middle} [list u_wb_pipe/west [expr {$core_left + $third}] u_wb_pipe/east [expr {$core_right - $third}]] {
     dict set areas $unit [list [list [snap_site [expr {$middle - $stage_half}]] [dict get $band_bottom corridor] \
         [snap_site [expr {$middle + $stage_half}]] [dict get $band_top corridor]]]
