@@ -696,7 +696,7 @@ module context_ctrl
 
   // The table index holds over the cycle before the load, where the decoder registers it
   assert property (@(posedge clk) disable iff (!rst_n)
-    phase[7] |-> table_index == $past(table_index));
+    phase[7] |-> table_index === $past(table_index));
 
   // Bank choice: a block that takes a new carrier never reuses the live bank
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -717,12 +717,14 @@ module context_ctrl
 
   // The carrier word is chosen at phase 6 and read at the carrier switch in
   // lane cycle T+16. A carrier capture in the switch cycle itself lands after it.
+  // Compare by case equality, because the four-state reset run stages unknown
+  // SRAM words, where == would read as a failure.
   assert property (@(posedge clk) disable iff (!rst_n)
-    carrier_switch |-> staged_carrier == $past(staged_carrier, 9));
+    carrier_switch |-> staged_carrier === $past(staged_carrier, 9));
   assert property (@(posedge clk) disable iff (!rst_n)
-    carrier_switch |-> save_carrier_valid == $past(save_carrier_valid, 10)
-                       && save_carrier_carrier == $past(save_carrier_carrier, 10)
-                       && save_carrier_state == $past(save_carrier_state, 10));
+    carrier_switch |-> save_carrier_valid === $past(save_carrier_valid, 10)
+                       && save_carrier_carrier === $past(save_carrier_carrier, 10)
+                       && save_carrier_state === $past(save_carrier_state, 10));
   assert property (@(posedge clk) disable iff (!rst_n)
     carrier_capture |-> !(|phase[8:1]) && !(|$past(phase[8:2], 7)));
 
