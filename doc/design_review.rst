@@ -610,7 +610,9 @@ and A B C A, one-sample blocks at the minimum spacing, a configuration
 word in the cycle of a restore, a table entry word beside a table read,
 two records in adjacent cycles, the SRAM port budget, reset and scan
 shift, and the slow-corner path through each changed read, before any
-RTL of the change was committed.
+RTL of the change was committed. Rows 46 to 49 read *passed* after whole
+sign-off run 53 (slack, locked testbench) and ``make lockstep`` on five
+seeds.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +636,7 @@ RTL of the change was committed.
        is taken in the timing stage only, where the advance and the
        correction were already chained in each bank.
      - slack of the whole sign-off of release 1.3; locked testbench
-     - planned
+     - passed
    * - 47
      - Change 5: records complete in adjacent cycles (the last symbol of
        one block and the first of the next). If the queue's write pointer
@@ -649,7 +651,7 @@ RTL of the change was committed.
      - assertions in ``record_queue``; locked testbench; lockstep runs
        against release 1.2 (run record "Function checks", section
        "Lockstep against release 1.2")
-     - planned
+     - passed
    * - 48
      - Change 1 did not say which register stage writes the shared table.
        Written from the decoder's first stage, an entry word one cycle
@@ -661,7 +663,7 @@ RTL of the change was committed.
        lanes' copies were, and they stay in the clock gating table.
      - lockstep runs against release 1.2, whose streams land entry words
        around block starts
-     - planned
+     - passed
    * - 49
      - Each synthesized netlist is proved against its own RTL, which does
        not compare release 1.3's RTL with release 1.2's. Changes 2 and 5
@@ -673,4 +675,4 @@ RTL of the change was committed.
        output port in every cycle. Change 6 in the timing stage was proved
        equal to release 1.2's stage register by register.
      - ``make lockstep``
-     - planned
+     - passed

@@ -10,17 +10,18 @@ SRAMs, five at the built size of two lanes. The behaviour at the ports is
 given in the interface description, and the algorithm, floorplan and clocking
 in the specification.
 
-Release 1.2 is the block to integrate. It is built from its RTL through the
-whole flow, with a fitted interpolator and a corrected timing NCO, and it
-keeps release 1.1's function at the ports: every record with usable moments
-gives its estimate, and bit 0 of the margin carries the record's lock state
-(interface description, section "Report packets"). Host software written
-for release 1.0 must test that bit to raise a loss-of-lock alarm, because an
-unlocked carrier no longer reads "no estimate". The chip can take release
-1.2 in place of release 1.1: its outline, pin names, directions, layers and
-pin rectangles equal those of release 1.1's LEF (``views/1.1/esno.lef``),
-which ``make check-pins`` compares. Its supply straps, routing obstructions
-and timing models are its own.
+Release 1.3 is the block to integrate. It keeps release 1.2's function and
+every latency at the ports, which a lockstep simulation against release
+1.2's RTL checks cycle by cycle, and takes a smaller netlist (134,320 cells
+against 144,219) on a smaller outline. Its pin names, directions, layers,
+edges and the order of the pins along each edge equal those of release
+1.2's LEF (``views/1.2/esno.lef``), which ``make check-pins`` compares, and
+each ``wb_out`` bit still sits at the height of its ``wb_in`` bit. The
+outline and the pin positions are new, so the chip's floorplan must place
+release 1.3 afresh. Every record with usable moments gives its estimate,
+and bit 0 of the margin carries the record's lock state (interface
+description, section "Report packets"). Host software must test that bit
+to raise a loss-of-lock alarm.
 
 Host software should set each carrier's timing shifts in two steps, wide
 for the first record after it enables the carrier and narrower after it
@@ -32,8 +33,8 @@ cycles.
 Views
 -----
 
-``views/1.1/`` keeps release 1.1's committed LEF and Liberty models, against
-which the pin check runs. ``make views`` builds every view from a clean checkout into
+``views/1.2/`` keeps release 1.2's committed LEF and Liberty models, against
+which the pin check runs, and ``views/1.1/`` those of release 1.1. ``make views`` builds every view from a clean checkout into
 ``build/esno/views/``, running the flow through routing and the GDS first.
 The LEF and the two Liberty models are also committed in ``views/``:
 ``make views-commit`` copies them there after a layout that changes them, and
@@ -82,34 +83,35 @@ The hand-off SDC names the reference register of each port budget (see
 Outline and pins
 ----------------
 
-The outline is a rectangle twice as tall as it is wide, 1,549.28 um by
-3,096.92 um, with the core 10 um inside each edge. It was sized at RTL freeze
-for 62% starting utilization. The LEF blocks Metal1 to Metal5 and TopMetal1
-over the whole outline and leaves TopMetal2 free for your routing and power.
-Every signal pin is a 0.20 um by 0.72 um shape at the edge. The coordinates
-below are pin centres from the lower left corner of the die, read from the
-LEF, which matches the final DEF pin for pin.
+The outline is a rectangle twice as tall as it is wide, 1,510.88 um by
+3,021.32 um, with the core 10 um inside each edge. It was sized from release
+1.3's netlist for 62% starting utilization. The LEF blocks Metal1 to Metal5
+and TopMetal1 over the whole outline and leaves TopMetal2 free for your
+routing and power. Every signal pin is a 0.20 um by 0.72 um shape at the
+edge. The coordinates below are pin centres from the lower left corner of
+the die, read from the LEF, which matches the final DEF pin for pin.
 
 ===== ======== ========================= ==========================================
 edge  layer    pins                      position along the edge
 ===== ======== ========================= ==========================================
-north Metal4   ``rst_smp_n``             x = 764.64 um
-north Metal4   ``clk_smp``               x = 774.72 um
-north Metal4   ``chan_valid[1:0]``       x = 834.72 um and 1,181.76 um
-north Metal4   ``chan_data[63:0]``       x = 845.28 to 1,518.24 um
-west  Metal3,  ``wb_in[135:0]``          y = 649.74 to 763.14 um, 0.84 um apart,
+north Metal4   ``rst_smp_n``             x = 745.44 um
+north Metal4   ``clk_smp``               x = 755.52 um
+north Metal4   ``chan_valid[1:0]``       x = 834.72 um and 1,162.56 um
+north Metal4   ``chan_data[63:0]``       x = 844.32 to 1,480.32 um
+west  Metal3,  ``wb_in[135:0]``          y = 759.36 to 872.76 um, 0.84 um apart,
       Metal5                             even bits on Metal3, odd bits on Metal5
 east  Metal3,  ``wb_out[135:0]``         same heights and layers as ``wb_in``
       Metal5
 south Metal4   ``rpt_ready``,            x = 270.24 um, 274.56 um
                ``rpt_valid``
 south Metal4   ``rpt_data[63:0]``        x = 278.40 to 530.40 um
-south Metal4   ``clk_hk``                x = 774.72 um
-south Metal4   ``rst_hk_n``,             x = 784.80, 794.88, 804.48 um
+south Metal4   ``clk_hk``                x = 755.52 um
+south Metal4   ``rst_hk_n``,             x = 765.60, 775.68, 785.28 um
                ``scan_en``,
                ``scan_mode``
-south Metal4   ``scan_in[15:0]``,        x = 59.04 to 1,489.92 um, spread along
-               ``scan_out[15:0]``        the edge in pairs
+south Metal4   ``scan_in[15:0]``,        x = 57.60 to 1,452.96 um, spread along
+               ``scan_out[15:0]``        the edge in pairs, among the report
+                                         pins in release 1.2's order
 ===== ======== ========================= ==========================================
 
 The pass-through bus crosses the block in a band without macros between the
@@ -145,10 +147,10 @@ drop must be analyzed again.
 ====== ========== ========== ========================== =====================
 rail   limit      block drop left to the chip's grid    run
 ====== ========== ========== ========================== =====================
-VDD    3%         0.22%      2.78%                      whole sign-off run 41
-                                                        on commit ``05a43bd``
-VSS    3%         0.14%      2.86%                      whole sign-off run 41
-                                                        on commit ``05a43bd``
+VDD    3%         0.19%      2.81%                      whole sign-off run 53
+                                                        on commit ``c1893d9``
+VSS    3%         0.11%      2.89%                      whole sign-off run 53
+                                                        on commit ``c1893d9``
 ====== ========== ========== ========================== =====================
 
 The drops of the block and of your grid add. The 3% per rail covers both, so
@@ -156,8 +158,8 @@ your grid down to the block's TopMetal1 straps may drop at most what the
 table leaves.
 
 The supply is 1.2 V nominal, 1.08 V at the slow corner and 1.32 V at the
-fast one. On the testbench's workload the block draws 174.4 mW at the
-typical corner (sign-off power, run 41), about 145 mA from ``VDD``. Power
+fast one. On the testbench's workload the block draws 169.5 mW at the
+typical corner (sign-off power, run 53), about 141 mA from ``VDD``. Power
 at the slow and fast corners was not computed.
 
 Clocks and modes
@@ -211,12 +213,12 @@ global placement. Every chain starts and ends near the south edge.
 ====== ============== ========= ===============================
 chains flops each     clock     ports
 ====== ============== ========= ===============================
-0-14   1,374 or 1,375 clk_smp   ``scan_in[14:0]``, ``scan_out[14:0]``
+0-14   1,240          clk_smp   ``scan_in[14:0]``, ``scan_out[14:0]``
 15     587            clk_hk    ``scan_in[15]``, ``scan_out[15]``
 ====== ============== ========= ===============================
 
-The chains hold 21,201 flops in all, 1,375 on chains 1, 5, 9 and 13 (scan
-check of the layout of whole sign-off run 41), and no chain mixes clocks. ``scan_en``
+The chains hold 19,187 flops in all (scan check of the layout of whole
+sign-off run 53), and no chain mixes clocks. ``scan_en``
 selects shift and holds every clock gate open. ``scan_mode`` is the test
 mode, and it bypasses the reset synchronizers, so both reset pins then reach
 the flops directly. Hold ``rst_smp_n`` and ``rst_hk_n`` high during shift,
@@ -241,9 +243,9 @@ subtract it from each output delay.
 ======= ======== ======== ==================================================
 clock   slow     fast     source
 ======= ======== ======== ==================================================
-clk_smp 2.252 ns 0.979 ns views of the layout of whole sign-off run 41, all
+clk_smp 2.210 ns 0.999 ns views of the layout of whole sign-off run 53, all
                           registers
-clk_hk  2.403 ns 0.995 ns views of the layout of whole sign-off run 41, all
+clk_hk  2.213 ns 0.906 ns views of the layout of whole sign-off run 53, all
                           registers
 ======= ======== ======== ==================================================
 
@@ -259,7 +261,7 @@ in ``build/signoff/esno``, so run ``make signoff`` first. It fails where the vie
 path in the flat run and none in the view, or where the view's slack is more
 than 0.1 ns better than the flat run's. The figures below are the worst slack
 of each group in functional mode, from ``make view-timing`` on the views of
-the layout of whole sign-off run 41 (commit ``05a43bd``), against that run's
+the layout of release run 54 (commit ``8abfa17``), against that run's
 flat reports. Shift mode gives the same hold slack and 33.3 ns
 (``clk_smp``) or 20 ns (``clk_hk``) more setup slack.
 
@@ -267,22 +269,22 @@ flat reports. Shift mode gives the same hold slack and 33.3 ns
 ports                         clock   budget         setup,     hold,     hold,
                                                      slow       slow      fast
 ============================= ======= ============== ========== ========= =========
-``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   2.074 ns   0.191 ns  0.032 ns
-``wb_in``                     clk_smp 3.3 ns input   1.146 ns   0.251 ns  0.041 ns
-``wb_out``                    clk_smp 3.0 ns output  1.241 ns   0.375 ns  0.127 ns
-``rpt_ready``                 clk_hk  8.0 ns input   5.421 ns   1.246 ns  0.513 ns
-``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  9.473 ns   0.187 ns  0.047 ns
-``scan_in``                   both    2.0 ns input   2.394 ns   0.638 ns  0.170 ns
-``scan_out``                  both    2.0 ns output  2.530 ns   0.262 ns  0.094 ns
-``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    3.919 ns   none      none
+``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   1.928 ns   0.355 ns  0.089 ns
+``wb_in``                     clk_smp 3.3 ns input   1.356 ns   0.484 ns  0.111 ns
+``wb_out``                    clk_smp 3.0 ns output  2.111 ns   0.387 ns  0.141 ns
+``rpt_ready``                 clk_hk  8.0 ns input   5.740 ns   0.919 ns  0.350 ns
+``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  9.184 ns   0.322 ns  0.061 ns
+``scan_in``                   both    2.0 ns input   2.790 ns   0.229 ns  0.087 ns
+``scan_out``                  both    2.0 ns output  2.893 ns   0.357 ns  0.078 ns
+``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    4.161 ns   none      none
                                       synchronizers
 ============================= ======= ============== ========== ========= =========
 
 All minimum delays are 0 ns. The reset ports have no hold budget. Their bound
 is a maximum delay to the reset synchronizers that ignores clock latency.
-Against the flat run the view is at most 0.014 ns better at any port
-(``chan_data`` hold, slow) and up to 1.413 ns worse (``rpt_ready`` hold,
-slow), because the flat run credits the clock path that a register shares
+Against the flat run the view is at most 0.004 ns better at any port
+(``chan_data`` and ``wb_in``, slow) and up to 0.718 ns worse (``scan_out``
+setup in shift mode, slow), because the flat run credits the clock path that a register shares
 with the reference register, which the view cannot.
 
 SRAMs
@@ -319,8 +321,9 @@ the outline at chip level, on Activ, GatPoly and Metal1 to TopMetal1, in the
 GDS after the merge, because the LEF blocks every one of those layers over
 the whole outline and a fill step that reads the LEF would leave the block
 empty. The chip's TopMetal2 straps and fill close TopMetal2. The stricter
-antenna deck passes on the block alone: no marker on release 1.2's GDS, and
-a highest ratio of 199.3 against 200 on release 1.0's.
+antenna deck passed on the block alone on release 1.2's GDS (no marker) and
+read a highest ratio of 199.3 against 200 on release 1.0's. It was not run
+on release 1.3's GDS.
 
 Estimates
 ---------
@@ -355,6 +358,6 @@ What was not run
 * A minimum pulse width on ``rst_smp_n`` and ``rst_hk_n``.
 * The stricter antenna deck is not part of the repository. It ran once apart
   on release 1.2's GDS (the layout of whole sign-off run 41) and reported no
-  marker (run record "Further checks").
-* On release 1.2's layout, the kit's extra and density rules. The density
-  figures under "Fill and density" are release 1.0's.
+  marker (run record "Further checks"). It was not run on release 1.3's GDS.
+* On the layouts of releases 1.2 and 1.3, the kit's extra and density rules.
+  The density figures under "Fill and density" are release 1.0's.

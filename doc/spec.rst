@@ -1052,7 +1052,9 @@ them and east of them), with a 40 um halo. The report SRAM sits near the
 south edge, facing the report pins.
 
 Each unit gets an area drawn from its cell area before placement. The
-lanes and the pass-through flops take their bands. In the shared band the
+lanes take their bands, and each pass-through stage takes 180 um of the
+corridor at a third and at two thirds of its width, so that no net of the
+bus runs much over a third of the width. In the shared band the
 report unit keeps the strip around the report SRAM, the result FIFO lies
 east of it, the estimator fills the rest of that strip and the rows above,
 and the configuration decoder lies along the corridor, next to the lanes
@@ -1064,7 +1066,9 @@ unit              x                         y
 ================= ========================= ============================
 lane 0            10 to 1,500               1,943 to 3,009
 lane 1            10 to 1,500               877 to 1,943
-pass-through      10 to 1,500               756 to 877
+pass-through      417 to 597 (first stage)  756 to 877
+                  and 914 to 1,094
+                  (second stage)
 decoder           10 to 1,500               612 to 756
 estimator         1,110 to 1,500 and        11 to 329 and 329 to 612
                   10 to 1,500

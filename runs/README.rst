@@ -513,3 +513,124 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.685 mm2 of cells; 7.80 m of wire
      - ``signoff.rst``
+   * - 44
+     - ``2dc63f1``
+     - one lane of release 1.2 built alone with its units kept apart (``make lane-breakdown``): 59,248 cells, 0.876 mm2, 8,137 flops
+     - synthesis
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0.876 mm2 a lane
+     - ``lane_1.3.rst``
+   * - 45
+     - ``999dfec``
+     - the recovered RTL (shared table, folded load and record registers, one accumulator, squares by halves, shared timing-stage update) at ``LANES`` = 2 to 5: 134,320 to 296,055 cells, a lane about 50,500 cells and 0.741 mm2
+     - synthesis
+     - met by estimate (0.03 ns)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 2.030 mm2 of standard cells at two lanes
+     - ``lane_1.3.rst``
+   * - 46
+     - ``6b6b32c`` RTL, trial floorplan
+     - unit areas held as regions with free edge rows, timing-driven global placement, old outline
+     - placement
+     - -1.618 (ideal clocks)
+     - -503.8
+     - not measured
+     - not measured
+     - not measured
+     - 64.5% placed; 7.29 m of wire
+     - ``layout_1.3.rst``
+   * - 47
+     - ``6b6b32c`` RTL, trial floorplan
+     - the same floorplan placed free, timing-driven
+     - placement
+     - -0.012 (ideal clocks)
+     - -0.012
+     - not measured
+     - not measured
+     - not measured
+     - 64.0% placed; 6.17 m of wire
+     - ``layout_1.3.rst``
+   * - 48
+     - ``999dfec`` RTL, trial floorplan
+     - new outline, areas tiling the core, timing-driven without netlist changes
+     - placement
+     - -1.991 (ideal clocks)
+     - -80.9
+     - not measured
+     - not measured
+     - not measured
+     - 6.55 m of wire
+     - ``layout_1.3.rst``
+   * - 49
+     - ``999dfec`` RTL, trial floorplan
+     - new outline, areas tiling the core, placement by wire length and routes
+     - placement
+     - -0.285 (ideal clocks)
+     - -4.66
+     - not measured
+     - not measured
+     - not measured
+     - 64.3% placed; 6.31 m of wire
+     - ``layout_1.3.rst``
+   * - 50
+     - ``999dfec`` RTL, trial floorplan
+     - the same placed free, by wire length and routes
+     - placement
+     - -1.043 (ideal clocks)
+     - -40.5
+     - not measured
+     - not measured
+     - not measured
+     - 64.0% placed; 5.85 m of wire
+     - ``layout_1.3.rst``
+   * - 51
+     - ``e50791e``
+     - layout of release 1.3 through the GDS: ports buffered ahead of repair, constraints read again before each repair, inputs repaired 0.05 ns deeper, released pin order on every edge
+     - route check
+     - +0.129
+     - 0
+     - +0.074 (both corners in one session)
+     - not measured
+     - 0 (router)
+     - 64.3% placed
+     - ``layout_1.3.rst``
+   * - 52
+     - ``e50791e``
+     - first whole sign-off of release 1.3 (``--record``): ``SIGNOFF FAIL``, setup -0.090 ns on the shared table's read and 3 pins over the slew limit (the same net and a pass-through stage flop)
+     - whole sign-off
+     - -0.090
+     - -0.090
+     - +0.069 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.465 mm2 of cells; 7.30 m of wire
+     - ``signoff.rst``, ``layout_1.3.rst``
+   * - 53
+     - ``c1893d9``
+     - whole sign-off of release 1.3 with the table index registered and the pass-through stages in their own areas (``--record``): ``SIGNOFF PASS esno: 30 passed``, 169.5 mW, IR drop 0.19% and 0.11%; ``make signoff`` then stopped at the four-state run (assertions compared unknown words with ``==``, fixed in ``fb6c2d8``)
+     - whole sign-off
+     - +0.212
+     - 0
+     - +0.081 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.471 mm2 of cells; 7.59 m of wire
+     - ``signoff.rst``
+   * - 54
+     - ``8abfa17``
+     - release run of release 1.3 from a clean clone (``make signoff SIGNOFF_ARGS=--release``): ``SIGNOFF PASS esno: 31 passed`` with ``lock`` and ``record`` passing, every project check passed (view timing: no input more than 0.004 ns optimistic) in 37 minutes; CI beside it 15 passed, 0 failed in about 19 minutes
+     - whole sign-off and project checks
+     - +0.212
+     - 0
+     - +0.081 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.471 mm2 of cells; 7.59 m of wire
+     - ``signoff.rst``

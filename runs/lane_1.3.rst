@@ -202,6 +202,15 @@ clocks against +0.13 ns before, on the one-cycle loop of finding 46, and
 it was dropped. The timing stage's change was proved equal to release
 1.2's stage register by register before it was taken.
 
+The first whole sign-off of the layout found the shared table's read
+0.090 ns short at the slow corner, from lane 1's restore multiplexer across
+the decoder's select tree and back (run record "Whole sign-off runs", section "Release 1.3 (runs 52 and
+53)"). The decoder now registers each lane's table index beside the table
+(commit ``436ab36``): the index comes from the restored mode at phase 3 and
+the lane loads its entry at phase 7, so the index of the cycle before is
+the same one, which an assertion in the context control checks. It adds
+six flops to the decoder.
+
 In the block's synthesis at two lanes (commit ``999dfec``) a lane takes
 50,559 cells and 0.741 mm2 of standard cells, against 58,257 cells and
 0.873 mm2 in release 1.2: 13% fewer cells and 15% less area. The block

@@ -109,3 +109,47 @@ the remaining 0.01 ns between the two sessions and 0.02 ns of repair's own
 shortfall are covered by repairing the inputs against an input delay 0.05
 ns below the constraints' own, in the repair session only
 (``flow/cts.tcl``).
+
+On the layout of release 1.3 (commit ``c1893d9``) the tree's database reads
++0.154 ns on ``chan_data`` and +0.160 ns on ``wb_in`` in both sessions, and
+the routed layout with the sign-off's extraction at the fast corner reads
++0.088 ns and +0.110 ns. The registers' mean clock arrival falls from 1.115
+ns to 0.999 ns once the tree's wires are extracted, and the input
+registers at the north edge gain less of that than the reference register,
+so about 0.066 ns of the inputs' hold is given up between the repair and
+the sign-off. The 0.05 ns of extra depth keeps the inputs above the
+repair's 0.1 ns target less that loss, and the margin at the sign-off is
+the +0.088 ns above.
+
+Sign-off fixes
+--------------
+
+The first whole sign-off of this layout (run 52, commit ``e50791e``)
+failed on two checks::
+
+    fail setup/func/slow_1p08V_125C: -0.090482 ns (at least 0), g_lane[1].u_lane/u_context.restore_slot$_DFFE_PN1P_/Q to g_lane[1].u_lane/u_context.carrier_table[159]$_DFFE_PN0P_/D
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst g_lane[1].u_lane/_063831_/B1 1.045 ns (at most 1), u_wb_pipe/west[92]$_DFF_PN0_/D 1.006 ns (at most 1)
+
+The setup path is the shared table's read: 0.38 ns from the restore
+multiplexer to the lane's index, 3.45 ns through a chain of repair buffers
+that fans the index out to the table's 8-to-1 multiplexers, and 1.2 ns back
+across the block to the lane over a net of 303 fF, which is also the first
+slew miss. The decoder now registers each lane's index beside the table
+(run record "Lane size of release 1.3"). The second miss is a pass-through
+stage flop that placement had put 1.5 mm from its port buffer, since the
+corridor's area let each stage lie anywhere along it. Each stage now has an
+area of its own at a third and at two thirds of the corridor's width. At
+120 um wide, legalization pushed 6.6% of the west stage's area out of its
+area, so the areas are 180 um wide.
+
+================================ ================ ================
+figure                           run 52           run 53
+                                 (``e50791e``)    (``c1893d9``)
+================================ ================ ================
+setup, route check               +0.129 ns        +0.311 ns
+hold, route check                +0.074 ns        +0.090 ns
+setup, sign-off (slow)           -0.090 ns        +0.212 ns
+hold, sign-off (fast)            +0.069 ns        +0.081 ns
+slew over the limit              3 pins           none
+wire length                      7.30 m           7.59 m
+================================ ================ ================

@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's function and every latency at the ports
+and recovers part of the lane's size. Its testbench and case files are
+release 1.2's, locked. The lane of release 1.2 was counted by unit and by
+the purpose of its flops, and a plan of six changes went through its own
+review (findings 46 to 49 of the design review) before the RTL was
+committed. The lanes now share one constellation table in the
+configuration decoder, the context control stages its restored words as
+the load state, the moment stage has one accumulator and squares by halves
+and its record register is folded into the record queue, and the timing
+stage updates its banks with one set of adders. A lane takes about 50,500
+cells and 0.741 mm2 of standard cells (58,257 and 0.873 mm2 before), and
+the block 134,320 cells (144,219). The lane stays above its bar of 30,000
+cells and 0.47 mm2, because the datapath that runs at one sample per cycle
+takes about 33,000 cells by itself (run record "Lane size of release 1.3").
+A lockstep simulation of release 1.2's RTL beside the new one compares
+every port in every cycle (``make lockstep``).
+
+The outline is derived from the new netlist at 62% (1,510.88 um by
+3,021.32 um). The floorplan draws each unit's area before placement from
+its cell area and data flow and holds it there during global placement,
+which then runs by wire length: held, the layout took 8% more wire than a
+free placement and 0.76 ns more setup slack at placement. The pins keep
+release 1.2's names, layers, edges and order along each edge. Ports are
+buffered ahead of repair, and repair reads the constraints again before it
+runs, with the inputs repaired 0.05 ns deeper, so that the repair's reading
+of input hold agrees with the sign-off's (run record "Layout of release
+1.3").
+
+Whole sign-off run 53 passed (``SIGNOFF PASS esno: 30 passed``, setup
++0.212 ns, hold +0.081 ns at the fast corner, 169.5 mW, IR drop 0.19%), and
+release run 54 from a clean clone of commit ``8abfa17`` passed the sign-off
+command with the locked limits and every project check. Release 1.3 is
+commit ``8abfa17``.
+
 Release 1.2
 -----------
 

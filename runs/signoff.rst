@@ -477,3 +477,54 @@ Not checked
   left out.
 * The SRAMs' antenna values come from their LEF. The stricter antenna deck
   found no marker on the block (``decks.rst``).
+
+Release 1.3 (runs 52 and 53)
+----------------------------
+
+Run 52 (commit ``e50791e``, ``--record``) was the first whole sign-off of
+release 1.3's layout. It ended ``SIGNOFF FAIL esno (not signed off): 28
+passed; failed: slack, electrical``::
+
+    fail setup/func/slow_1p08V_125C: -0.090482 ns (at least 0), g_lane[1].u_lane/u_context.restore_slot$_DFFE_PN1P_/Q to g_lane[1].u_lane/u_context.carrier_table[159]$_DFFE_PN0P_/D
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst g_lane[1].u_lane/_063831_/B1 1.045 ns (at most 1), u_wb_pipe/west[92]$_DFF_PN0_/D 1.006 ns (at most 1)
+
+The shared table's read now starts from an index register beside the table,
+and each pass-through stage has an area of its own (run record "Layout of
+release 1.3", section "Sign-off fixes"). Run 53 (commit ``c1893d9``,
+``--record``) ended ``SIGNOFF PASS esno: 30 passed; not applicable:
+frozen, levels, faults, record``, and its figures stand in
+``runs/signoff.csv``:
+
+=========================== ================ ================
+figure                      release 1.2      release 1.3
+                            (run 41)         (run 53)
+=========================== ================ ================
+synthesized cells           144,219          133,763
+cell area                   2.685 mm2        2.471 mm2
+die area                    4.80 mm2         4.56 mm2
+wire length                 7.80 m           7.59 m
+setup slack (slow)          +0.154 ns        +0.212 ns
+hold slack (fast)           +0.024 ns        +0.081 ns
+power (typical, workload)   174.4 mW         169.5 mW
+IR drop VDD, VSS            0.22%, 0.14%     0.19%, 0.11%
+lines, branches covered     98.6%, 98.1%     98.8%, 98.3%
+mutants killed              26 of 30,        26 of 30,
+                            17 of 20         17 of 20
+=========================== ================ ================
+
+The seven survivors are the same as in release 1.2 (run record "Function
+checks", section "Mutant survivors of release 1.2"). After the sign-off,
+``make signoff`` stopped at the four-state reset run, where the context
+control's new stability assertions compared unknown SRAM words with ``==``
+and fired 34 times on the RTL. They now compare by case equality (commit
+``fb6c2d8``), and the reset run passes on the RTL. The release run below
+gives the project checks on the final commit.
+
+Release run 54 (``make signoff SIGNOFF_ARGS=--release``, ``THREADS`` = 8,
+a clean clone of commit ``8abfa17`` placed where the sign-off finds the
+locked limits) ended ``SIGNOFF PASS esno: 31 passed; not applicable:
+frozen, levels, faults``, with ``lock`` and ``record`` (16 of 16 figures
+within 2% of run 53's) passing, and every project check after it passed,
+in 37 minutes in all. CI on the same commit beside it ended ``15 passed, 0
+failed``.
+
