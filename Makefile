@@ -25,7 +25,8 @@ ORFS := env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) 
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl flow/scan_swap.tcl \
 	flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl views/1.2/esno.lef
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/global_place_pre.tcl flow/global_place_post.tcl
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/global_place_pre.tcl flow/global_place_post.tcl \
+	flow/spares.tcl flow/spare_plan.txt
 
 .PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep FORCE
 all: place
@@ -308,9 +309,9 @@ accuracy:
 	python3 model/accuracy.py --check --jobs $(THREADS)
 
 # Floorplan and scan targets
-check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def
+check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def scripts/check_floorplan.py flow/spare_plan.txt
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def \
-		--config flow/config.mk --config flow/unit_areas.mk --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+		--config flow/config.mk --config flow/unit_areas.mk --spares flow/spare_plan.txt --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.

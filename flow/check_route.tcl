@@ -31,9 +31,18 @@ read_sdc $functional
 set_propagated_clock [all_clocks]
 
 # Unconstrained endpoints
-with_output_to_variable messages { check_setup -unconstrained_endpoints -no_clock }
-result [expr {![regexp {unconstrained|unclocked} $messages]}] "[file tail $functional]: every endpoint constrained and clocked"
-if {[regexp {unconstrained|unclocked} $messages]} { puts $messages }
+# Only spare flops, whose clock pins sit on a tie until a change clocks them, may be unclocked.
+with_output_to_variable messages { check_setup -verbose -unconstrained_endpoints -no_clock }
+set spare_pins 0
+set others {}
+foreach line [split $messages \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {unclocked register/latch pins} $line]} { continue }
+    if {[regexp {^spare_\S+/CLK$} $line]} { incr spare_pins } else { lappend others $line }
+}
+result [expr {[llength $others] == 0}] \
+    "[file tail $functional]: every endpoint constrained and clocked but the $spare_pins spare flops' clock pins"
+if {[llength $others]} { puts [join [lrange $others 0 20] \n] }
 
 # Placement and SRAMs
 with_output_to_variable messages { set placement [catch { check_placement -verbose }] }

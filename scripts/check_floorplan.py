@@ -35,16 +35,23 @@ def read_settings(config):
     return settings
 
 
-def read_sizes(lefs):
+def read_sizes(lefs, inputs=None):
     sizes = {}
     for lef in lefs:
         macro = None
+        pin = None
         for line in Path(lef).read_text().splitlines():
             words = line.split()
             if words[:1] == ["MACRO"]:
                 macro = words[1]
             elif macro and words[:1] == ["SIZE"]:
                 sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro and pin and words[:2] == ["DIRECTION", "INPUT"] and inputs is not None:
+                inputs.setdefault(macro, set()).add(pin)
+            elif macro and pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND") and inputs is not None:
+                inputs.get(macro, set()).discard(pin)
     return sizes
 
 
@@ -113,6 +120,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--config", required=True, action="append", help="the flow's config.mk, and more settings files")
     parser.add_argument("--lef", action="append", required=True, help="LEF files with the cell sizes")
+    parser.add_argument("--spares", required=True, help="the spare cell plan")
     args = parser.parse_args()
     check = Check()
 
@@ -133,7 +141,8 @@ def main():
     check.result(settings.get("SCAN_CHAINS") == "16", f"16 scan chains (setting {settings.get('SCAN_CHAINS')})")
     check.result(2 <= lanes <= 5, f"LANES {lanes} within 2 to 5")
 
-    sizes = read_sizes(args.lef)
+    inputs = {}
+    sizes = read_sizes(args.lef, inputs)
     floorplan = None
     for label, path in (("floorplan", args.floorplan), ("placed", args.placed)):
         print(f"Reading {path}", flush=True)
@@ -144,8 +153,8 @@ def main():
         core = [min(r[0] for r in design["rows"]) / dbu, min(r[1] for r in design["rows"]) / dbu,
                 max(r[2] for r in design["rows"]) / dbu, max(r[1] for r in design["rows"]) / dbu + 3.78]
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        area = 0.0
-        for component in design["components"].values():
+        area = spare_area = 0.0
+        for name, component in design["components"].items():
             if component["master"] not in sizes:
                 check.result(False, f"{label}: no LEF size for {component['master']}")
                 return 1
@@ -153,6 +162,8 @@ def main():
             if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
                 continue
             area += cell_width * cell_height
+            if name.startswith("spare_"):
+                spare_area += cell_width * cell_height
         share = 100.0 * area / core_area
         if label == "floorplan":
             check.result(abs(height / width - 2.0) < 0.01, f"outline {width:.1f} x {height:.1f} um is 2:1 within 1%")
@@ -163,8 +174,10 @@ def main():
             check_bands(check, design, sizes, core, lanes, halo, corridor, share)
             floorplan = design
             continue
-        print(f"INFO  placed utilization {share:.1f}% of a {core_area / 1e6:.2f} mm2 core", flush=True)
+        print(f"INFO  placed utilization {share:.1f}% of a {core_area / 1e6:.2f} mm2 core, "
+              f"{100.0 * (area - spare_area) / core_area:.1f}% without the spare cells", flush=True)
     check_leaks(check, floorplan, design, sizes, settings)
+    check_spares(check, floorplan, design, sizes, inputs, read_plan(Path(args.spares)))
     check_macros(check, design, sizes, core, lanes, halo)
     check_pins(check, design, width, height)
     check_chains(check, design, settings)
@@ -284,6 +297,157 @@ def check_leaks(check, floorplan, design, sizes, settings):
         drawn = ", ".join(f"x {b[0]:.0f} to {b[2]:.0f} y {b[1]:.0f} to {b[3]:.0f}" for b in boxes)
         check.result(share <= limit, f"{name} keeps to its area ({drawn}): {share:.2f}% of its cell area "
                      f"outside, limit {limit:g}%")
+
+
+def read_plan(path):
+    plan = {"cells": [], "units": {}, "needs": {}, "hots": []}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "cell":
+            plan["cells"].append((words[1], words[2], int(words[3])))
+        elif words[0] == "tie":
+            plan["tie"] = (words[1], words[2], int(words[3]))
+        elif words[0] in ("distance", "pitch"):
+            plan[words[0]] = float(words[1])
+        elif words[0] == "unit":
+            plan["units"][words[1]] = words[2]
+        elif words[0] == "need":
+            plan["needs"][words[1]] = {words[i]: int(words[i + 1]) for i in range(2, len(words), 2)}
+        elif words[0] == "hot":
+            plan["hots"].append((words[1], int(words[2]), words[3]))
+        else:
+            raise ValueError(f"spare plan: unknown line '{line}'")
+    return plan
+
+
+def check_spares(check, floorplan, design, sizes, inputs, plan):
+    dbu = design["dbu"]
+    components = design["components"]
+    classes = {master: cls for master, cls, _ in plan["cells"]}
+    tie_master, tie_pin, tie_fanout = plan["tie"]
+    connections = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst.startswith("spare_"):
+                connections.setdefault(inst, []).append((pin, net))
+    tie_nets = {}
+    for net, pins in design["nets"].items():
+        drivers = [inst for inst, pin in pins if pin == tie_pin and components.get(inst, {}).get("master") == tie_master]
+        if len(drivers) == 1:
+            tie_nets[net] = len(pins) - 1
+
+    def centre(component):
+        width, height = sizes[component["master"]]
+        return (component["place"][0] / dbu + width / 2, component["place"][1] / dbu + height / 2)
+
+    claimed = set()
+    print(f"INFO  {'spares':<12} {'clusters':>8} {'cells':>6} by class", flush=True)
+    for unit, region in plan["units"].items():
+        boxes = [tuple(v / dbu for v in box) for box in floorplan["regions"].get(region, [])]
+        members = floorplan["groups"].get(region, {}).get("members", [])
+        if not boxes or not members:
+            check.result(False, f"spares of {unit}: no area or no cells for region {region} in the floorplan")
+            continue
+        prefix = f"spare_{unit}_c"
+        spares = {name: c for name, c in components.items() if name.startswith(prefix)}
+        claimed.update(spares)
+        clusters = {name[len(prefix):].split("_")[0] for name in spares}
+
+        # Count by class against the need
+        have = {}
+        for name, component in spares.items():
+            cls = classes.get(component["master"], "tie" if component["master"] == tie_master else "other")
+            have[cls] = have.get(cls, 0) + 1
+        need = plan["needs"].get(unit, {})
+        short = [f"{cls} {have.get(cls, 0)} of {count}" for cls, count in need.items() if have.get(cls, 0) < count]
+        wanted = {master: count for master, _, count in plan["cells"]}
+        members = {}
+        for name, component in spares.items():
+            if component["master"] in wanted:
+                cluster = members.setdefault(name[len(prefix):].split("_")[0], {})
+                cluster[component["master"]] = cluster.get(component["master"], 0) + 1
+        incomplete = sorted(cluster for cluster, cells in members.items() if cells != wanted)
+        check.result(bool(clusters) and not incomplete and not short and "other" not in have,
+                     f"spares of {unit}: {len(clusters)} clusters (at least one), {len(incomplete)} incomplete, "
+                     f"needs by class {'met' if not short else 'short: ' + ', '.join(short)}")
+
+        # Keep every spare in its unit's area and wired as a spare
+        outside = []
+        miswired = []
+        for name, component in spares.items():
+            if component["place"] is None:
+                outside.append(name)
+                continue
+            x, y = centre(component)
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
+                outside.append(name)
+            pins = dict(connections.get(name, []))
+            if component["master"] == tie_master:
+                if tie_nets.get(pins.get(tie_pin), tie_fanout + 1) > tie_fanout:
+                    miswired.append(name)
+                continue
+            wanted = inputs.get(component["master"], set())
+            tied = {pin for pin, net in pins.items() if net in tie_nets}
+            loaded = [pin for pin, net in pins.items() if pin not in wanted and len(design["nets"][net]) > 1]
+            if tied != wanted or loaded:
+                miswired.append(name)
+        check.result(not outside, f"spares of {unit}: {len(spares) - len(outside)} of {len(spares)} inside its area"
+                     + (f", first outside {sorted(outside)[0]}" if outside else ""))
+        check.result(not miswired, f"spares of {unit}: inputs tied through {tie_master}, at most {tie_fanout} a tie, "
+                     f"outputs open ({len(miswired)} otherwise" + (f", first {sorted(miswired)[0]}" if miswired else "") + ")")
+
+        summary = " ".join(f"{cls} {count}" for cls, count in sorted(have.items()))
+        print(f"INFO  {unit:<12} {len(clusters):>8} {len(spares):>6} {summary}", flush=True)
+    stray = [name for name in components if name.startswith("spare_") and name not in claimed]
+    check.result(not stray, f"{len(stray)} spare cells outside the plan's units")
+    check_spare_reach(check, floorplan, design, sizes, plan, centre)
+
+
+def check_spare_reach(check, floorplan, design, sizes, plan, centre):
+    """Largest distance from a standard cell to the nearest spare of each master, by unit."""
+    components = design["components"]
+    limit = plan["distance"]
+    unit_of_member = {}
+    for unit, region in plan["units"].items():
+        for member in floorplan["groups"].get(region, {}).get("members", []):
+            unit_of_member[member] = unit
+    cells = {}
+    for name, component in components.items():
+        if name.startswith("spare_") or component["place"] is None or sizes[component["master"]][1] > 4:
+            continue
+        if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        cells.setdefault(unit_of_member.get(name, "no unit"), []).append(centre(component))
+
+    # Bucket the spares of each master
+    # With buckets as wide as the limit, a spare outside the 3 by 3 buckets around a cell lies at least
+    # the limit away, so a nearer one found inside them is the nearest.
+    reach = {unit: (0.0, "none") for unit in cells}
+    for master, _, _ in plan["cells"]:
+        points = [centre(c) for n, c in components.items()
+                  if n.startswith("spare_") and c["master"] == master and c["place"] is not None]
+        if not points:
+            check.result(False, f"no spare {master} placed")
+            return
+        buckets = {}
+        for x, y in points:
+            buckets.setdefault((int(x // limit), int(y // limit)), []).append((x, y))
+        near = {}
+        for unit, unit_cells in cells.items():
+            for x, y in unit_cells:
+                key = (int(x // limit), int(y // limit))
+                if key not in near:
+                    near[key] = [p for i in (-1, 0, 1) for j in (-1, 0, 1) for p in buckets.get((key[0] + i, key[1] + j), [])]
+                distance = min((abs(x - px) + abs(y - py) for px, py in near[key]), default=float("inf"))
+                if distance > limit:
+                    distance = min(abs(x - px) + abs(y - py) for px, py in points)
+                if distance > reach[unit][0]:
+                    reach[unit] = (distance, master)
+    for unit, (distance, master) in sorted(reach.items()):
+        check.result(distance <= limit, f"every cell of {unit} ({len(cells[unit])}) within {distance:.1f} um of a spare "
+                     f"of each master (worst {master}), limit {limit:g} um")
 
 
 def check_macros(check, design, sizes, core, lanes, halo):
@@ -429,10 +593,12 @@ def check_chains(check, design, settings):
         if flops:
             check.result(not first_stage.search(flops[-1]), f"chain {chain} ends on {flops[-1]}, no synchronizer first stage")
         stitched.update(flops)
-    scan_flops = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdfrbpq")]
+    scan_flops = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdfrbpq") and not n.startswith("spare_")]
+    spare_flops = [n for n, c in components.items() if c["master"].startswith("sg13g2_sdfrbpq") and n.startswith("spare_")]
     plain_flops = [n for n, c in components.items() if re.match(r"sg13g2_(dfrbp|dfrbpq)_", c["master"])]
-    check.result(len(stitched) == len(scan_flops) and not plain_flops,
-                 f"{len(stitched)} of {len(scan_flops)} scan flops stitched, {len(plain_flops)} plain flops left")
+    check.result(len(stitched) == len(scan_flops) and not plain_flops and not stitched & set(spare_flops),
+                 f"{len(stitched)} of {len(scan_flops)} scan flops stitched, {len(plain_flops)} plain flops left, "
+                 f"{len(stitched & set(spare_flops))} of {len(spare_flops)} spare flops on a chain")
 
 
 if __name__ == "__main__":
