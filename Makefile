@@ -192,11 +192,12 @@ views: $(VIEW_FILES)
 	! grep -n "TopMetal2" $(VIEWS)/esno.lef
 
 # Pins of the built abstract against the released one
-# Release 1.3 keeps release 1.2's pin names, directions, layers, edges and order along each edge, with each pass-through bit at one height on both edges; the outline and the positions follow the new netlist.
-RELEASED_LEF ?= views/1.2/esno.lef
+# Release 1.4 lies on release 1.3's outline, so every pin keeps its released name, direction, layers, edge, order and
+# shapes, with each pass-through bit at one height on both edges.
+RELEASED_LEF ?= views/1.3/esno.lef
 
 check-pins: $(VIEWS)/esno.lef scripts/check_pins.py
-	python3 scripts/check_pins.py --reference $(RELEASED_LEF) --built $<
+	python3 scripts/check_pins.py --reference $(RELEASED_LEF) --built $< --positions
 
 # Copy the LEF and Liberty views into views/ for a commit
 # The sign-off compares the committed copies with the ones that make views builds.

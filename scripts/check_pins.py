@@ -96,6 +96,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compares the pins of a built abstract with a released one.")
     parser.add_argument("--reference", required=True, help="the released LEF")
     parser.add_argument("--built", required=True, help="the LEF that make views wrote")
+    parser.add_argument("--positions", action="store_true",
+                        help="also hold the outline and every pin's shapes to the release, for a layout on its outline")
     args = parser.parse_args()
 
     abstracts = []
@@ -150,6 +152,17 @@ def main():
         where = "" if same else (f": position {first} holds {built[first]}, released {released[first]}"
                                  if first is not None else ": counts differ")
         result(same, f"{edge} edge keeps its {len(released)} pins in the released order{where}")
+
+    # Outline and pin shapes of a layout on the released outline
+    if args.positions:
+        result(new_size == ref_size, f"outline {new_size[0]} by {new_size[1]}, released {ref_size[0]} by {ref_size[1]}")
+        for label, names in (("signal", [n for n in common if ref_pins[n]["use"] not in ("POWER", "GROUND")]),
+                             ("supply", [n for n in common if ref_pins[n]["use"] in ("POWER", "GROUND")])):
+            shifted = [name for name in names if ref_pins[name]["shapes"] != new_pins[name]["shapes"]]
+            first = (f": {shifted[0]} at {format_shapes(sorted(new_pins[shifted[0]]['shapes']))}, released at "
+                     f"{format_shapes(sorted(ref_pins[shifted[0]]['shapes']))}") if shifted else ""
+            result(names and not shifted, f"every {label} pin keeps its released shapes "
+                   f"({len(shifted)} of {len(names)} differ{first})")
 
     # Pass-through bits at one height on both edges
     bits = sorted(int(name[6:-1]) for name in new_pins if name.startswith("wb_in["))
