@@ -233,7 +233,7 @@ proc build_cluster {block db name site mix tie_master tie_pin tie_fanout row_ori
         set index [expr {$first / $tie_fanout}]
         set inst [odb::dbInst_create $block $tie "${name}_tie_$index"]
         lappend cells $inst
-        set net [odb::dbNet_create $block "${name}_tie_$index"]
+        set net [odb::dbNet_create $block "${name}_low_$index"]
         [$inst findITerm $tie_pin] connect $net
         foreach term [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] { $term connect $net }
     }
