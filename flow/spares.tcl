@@ -169,8 +169,28 @@ proc lattice {rectangles pitch} {
 }
 
 # Place clusters at the registers that a change touches
-# The registers are the cells whose names start with the plan's prefix. They are split into equal
-# groups by x, and each group's centroid takes one cluster.
+# The registers are the cells whose names start with the plan's prefix. They are halved along their
+# longer extent, again and again, into as many groups of near equal count as there are clusters, and
+# each group's centroid takes one cluster.
+proc split_groups {points count} {
+    if {$count <= 1} {
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+        }
+        return [list [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]
+    }
+    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set first [expr {$count / 2}]
+    set cut [expr {[llength $points] * $first / $count}]
+    return [concat [split_groups [lrange $points 0 [expr {$cut - 1}]] $first] \
+        [split_groups [lrange $points $cut end] [expr {$count - $first}]]]
+}
 proc hot_sites {block prefix count} {
     set points {}
     foreach inst [$block getInsts] {
@@ -179,19 +199,7 @@ proc hot_sites {block prefix count} {
         lappend points [$inst getLocation]
     }
     if {[llength $points] < $count} { error "Spare cells: [llength $points] cells start with $prefix, fewer than $count clusters" }
-    set points [lsort -integer -index 0 $points]
-    set sites {}
-    for {set k 0} {$k < $count} {incr k} {
-        set group [lrange $points [expr {$k * [llength $points] / $count}] [expr {($k + 1) * [llength $points] / $count - 1}]]
-        set sum_x 0
-        set sum_y 0
-        foreach point $group {
-            incr sum_x [lindex $point 0]
-            incr sum_y [lindex $point 1]
-        }
-        lappend sites [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    }
-    return $sites
+    return [split_groups $points $count]
 }
 
 # Build one cluster
