@@ -115,7 +115,7 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.hash
 cts: $(BUILD_DIR)/cts.odb
 
 # Global and detailed routing with antenna repair and fill cells
-ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/global_route_post.tcl
+ROUTE_INPUTS := flow/config.mk flow/fastroute.tcl flow/global_route_post.tcl flow/decap.tcl flow/route_eco.tcl
 
 $(STAMPS)/route.hash: $(BUILD_DIR)/cts.odb FORCE
 	$(call stamp,$(BUILD_DIR)/cts.odb $(ROUTE_INPUTS),$(THREADS))

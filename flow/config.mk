@@ -97,6 +97,17 @@ export MAX_ROUTING_LAYER = Metal5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Timing repair on the routed wires, scaled to the sign-off's corners (flow/route_eco.tcl)
+# The setup margin covers the 0.08 ns that the sign-off still read below this extraction on the
+# decoder's table read into lane 0. The hold margin only catches what the setup repair takes.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
+export ROUTE_ECO_SETUP_MARGIN = 0.15
+export ROUTE_ECO_HOLD_MARGIN = 0.05
+
 # Finishing
-# Decap cells break the Metal1 spacing rule M1.b next to some cells, so the rows get plain fill only.
+# Decap fills the rows ahead of detailed routing (flow/decap.tcl), so that the router sees its Metal1 and
+# keeps clear of it. Release 1.3 kept decap out for a fault of rule M1.b that the kit's deck does not
+# show on this layout with decap placed either way (run record "Decap of release 1.4"). Plain fill
+# closes the gaps that no decap fits.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,95 @@
+# Timing repair on the routed design
+# Repair before routing works on estimates, and the sign-off's extraction counts the slow corner's wire
+# capacitance 12% above nominal (0.88 at the fast corner). On long nets that left the sign-off up to
+# 0.4 ns below the flow's own reading: the decoder's table read into lane 0 read +0.44 ns in the route
+# check and +0.026 ns on the same extraction scaled to the corners (run record "Layout of release
+# 1.4"). This hook extracts the routed wires, scales them as the sign-off does, sizes and buffers what
+# falls short of the margin, and routes only the nets that changed.
+set platform $::env(PLATFORM_DIR)
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+
+# Read the routed wires at each corner's scaling
+proc read_scaled_wires {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set source [open $spef]
+        set target [open $spef.$corner w]
+        set scaled 0
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+                puts $target "*C_UNIT $scale PF"
+                set scaled 1
+                break
+            }
+            puts $target $line
+        }
+        if {!$scaled} { error "$spef states no capacitance unit of 1 PF" }
+        fcopy $source $target
+        close $source
+        close $target
+        read_spef -corner $corner $spef.$corner
+    }
+}
+proc slack_summary {label} {
+    foreach side {max min} {
+        with_output_to_variable text { report_worst_slack -$side -digits 3 }
+        if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack($side)]} { error "Route ECO: unread slack '$text'" }
+    }
+    puts "Route ECO: $label, worst setup $slack(max) ns, worst hold $slack(min) ns"
+}
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+read_scaled_wires $spef
+slack_summary "routed"
+
+# Take out the decap and fill, and note every cell
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# Repair setup and hold inside an incremental routing session
+# The margins cover what remains between this extraction and the sign-off's.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -sequence size,buffer -skip_last_gasp \
+    -skip_placing_again
+repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -skip_placing_again
+detailed_placement
+check_placement
+
+# Drop the wires of every net on a new or changed cell
+set changed 0
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} { continue }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set rerouted [$net getName] $net }
+    }
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "Route ECO: $changed cells new or resized, [dict size $rerouted] nets to route again"
+
+# Route the changed nets and repair their antennas
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+
+# Place the decap and fill again
+source [file join [file dirname [info script]] decap.tcl]
+read_scaled_wires $spef
+slack_summary "repaired"
