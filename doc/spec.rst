@@ -920,8 +920,10 @@ configuration decoder, the context control stages its restored words as
 the load state, the moment stage has one accumulator and squares by
 halves, its record register is folded into the record queue, and the
 timing stage updates its banks with one set of adders. A lane then takes
-about 50,500 cells and 0.741 mm2 of standard cells (58,257 cells and 0.873
-mm2 in release 1.2), counted in the block's synthesis with its SRAMs aside.
+50,376 cells and 0.740 mm2 of standard cells (lane 1; lane 0 takes 50,291
+cells and 0.739 mm2), counted in the block's synthesis of release 1.3's
+RTL with its SRAMs aside, against 58,257 cells and 0.873 mm2 in release
+1.2.
 The block synthesizes to these sizes at each lane count (run record "Lane
 size of release 1.3"):
 
@@ -1085,6 +1087,83 @@ outside its area after placement. Held this way, the design placed with
 placement, because free placement without timing weights spreads the
 estimator and the decoder over the lanes (run record "Layout of release
 1.3").
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a fault found after tape-out can
+be fixed by a change of the metal masks alone. The spares stand in
+clusters of 25 cells. Every input of a cluster is tied low through its own
+tie cells, with at most 8 inputs on a tie (the cells' fanout limit), and
+every output is left open:
+
+================================ ============================================== =====
+class                            cells                                          count
+================================ ============================================== =====
+flop                             ``sg13g2_sdfrbpq_1``                           1
+AND-OR and OR-AND gates          ``a21oi_1`` (2), ``o21ai_1``, ``a22oi_1``      4
+NAND, NOR, AND and OR gates      ``nand2_1`` (2), ``nor2_1`` (2), ``and2_1``,   6
+                                 ``or2_1``
+inverters                        ``inv_2``                                      2
+XOR and XNOR gates               ``xor2_1``, ``xnor2_1``                        2
+multiplexer                      ``mux2_1``                                     1
+buffers                          ``buf_4``, ``buf_2`` (2)                       3
+tie cells                        ``tielo``                                      6
+================================ ============================================== =====
+
+The mix and the count come from two changes. Release 1.1's change added
+to the estimator 14 flops, 58 AND-OR gates, 71 NAND, NOR, AND and OR
+gates, 13 inverters and 19 XOR gates, and its repair 54 buffers and 20
+inverters (run record "Release 1.1 ECO"). The gates that its repair built
+anew in place of the change's own are left out, since a metal-only change
+keeps the gates that it connects. The change of design review finding 35
+(a carrier slot whose enable goes from 0 to 1 starts its next block from
+the reset state) was estimated from release 1.3's RTL: in each lane, one
+two-input gate for each of the lane input's 64 context valid flags, which
+clears the flag while its carrier is disabled, and four two-input gates in
+the context control's bank choice and save-buffer hit compares, with no
+new flop. Each unit holds its share of both changes twice over:
+
+================== ===================================================== ========
+unit               cells that it must hold, by class                     clusters
+================== ===================================================== ========
+estimator          28 flops, 116 AND-OR, 142 NAND to OR, 66 inverters,  37
+                   38 XOR, 108 buffers
+each lane          136 NAND to OR                                        73
+decoder            none                                                  9
+result FIFO        none                                                  4
+report unit        none                                                  10
+each pass-through  none                                                  1
+stage
+================== ===================================================== ========
+
+Every unit's clusters are spread over its area, less the SRAMs and their
+halos, on a lattice whose pitch is at most 180 um, so that their number
+follows the unit's area and so its cells. More clusters stand where the
+changes would land: 22 at the centroids of each lane input's context valid
+flags, which hold that unit's share twice over, 2 at each context control's
+owner registers, and 8 at the estimator's margin registers, where release
+1.1's change landed. The estimator's lattice is drawn finer, until its
+clusters hold its needs. No standard cell lies more than 250 um from the
+nearest spare of each master, counted in x and y together. The floorplan
+check counts the spares by class and unit against these needs, and checks
+that each lies inside its unit's area, that its inputs are tied and its
+outputs open, and this distance.
+
+The clusters are created after global placement, once the scan chains are
+stitched, and are legalized with the other cells. The combinational spares
+are held by ``dont_touch``, so that repair neither sizes nor removes them.
+The spare flops are left free, because the tree builder stops on a flop
+held by ``dont_touch``. Their clock, data, scan and reset pins are tied
+low, which holds them in reset, off the scan chains and out of the clock
+tree. A change that takes a spare flop connects its clock pin to the
+nearest leaf net of the tree with fewer than 8 loads, under the same clock
+gate as the registers that it joins, and its reset pin to that unit's
+reset. The added wire and load move the arrival of that leaf's other
+registers, so the change's timing run covers them. A flop that joins a
+scan chain takes the scan enable and its neighbour's output, as release
+1.1's flops did. Timing reports the spare flops' clock pins as unclocked;
+the route check allows no other unclocked pin.
 
 Power grid
 ----------
