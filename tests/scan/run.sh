@@ -41,9 +41,11 @@ width=$(sed -nE 's/^ *input +\[([0-9]+):0\] +chan_valid *;.*/\1/p;T;q' "$netlist
 [ -n "$width" ] || fail "$netlist declares no chan_valid bus"
 [ $((width + 1)) -eq "$lanes" ] || fail "$netlist has $((width + 1)) lanes, not LANES=$lanes"
 
-scan_flops=$(grep -cE '^ *sg13g2_sdfrbpq_[0-9]+ ' "$netlist" || true)
+# Spare flops stay off the chains until a change takes one
+scan_flops=$(grep -E '^ *sg13g2_sdfrbpq_[0-9]+ ' "$netlist" | grep -cvE '^ *sg13g2_sdfrbpq_[0-9]+ +spare_' || true)
+spare_flops=$(grep -cE '^ *sg13g2_sdfrbpq_[0-9]+ +spare_' "$netlist" || true)
 [ "$scan_flops" -gt 0 ] || fail "$netlist holds no scan flop"
-echo "scan_check: $netlist holds $scan_flops scan flops"
+echo "scan_check: $netlist holds $scan_flops scan flops and $spare_flops spare flops"
 
 # Swap the scan inputs of two flops, for a netlist that must fail
 if [ "${SWAP_SCAN:-0}" = 1 ]; then
