@@ -217,9 +217,25 @@ FLAT_CORNER_slow := slow_1p08V_125C
 FLAT_CORNER_fast := fast_1p32V_m40C
 VIEW_TIMING := $(BUILD_DIR)/view_timing
 
-view-timing: $(VIEWS)/esno_slow_clocks.tcl $(VIEWS)/esno_fast_clocks.tcl scripts/view_timing.tcl
+FLAT_PORTS_COMMAND ?= openroad -exit -no_init scripts/flat_ports.tcl
+FLAT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+
+view-timing: $(VIEWS)/esno_slow_clocks.tcl $(VIEWS)/esno_fast_clocks.tcl scripts/view_timing.tcl scripts/flat_ports.tcl
 	rm -rf $(VIEW_TIMING)
 	mkdir -p $(VIEW_TIMING)
+	@echo "Flat port timing on the sign-off's extraction, four runs at once"; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			if [ $$corner = slow ]; then cell_lib=$(CELL_LIB_slow); sram_lib=$(word 1,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_slow); \
+			else cell_lib=$(CELL_LIB_fast); sram_lib=$(word 2,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_fast); fi; \
+			CELL_LIB=$$cell_lib SRAM_LIB=$$sram_lib LEFS="$(FLAT_LEFS)" LAYOUT_DEF=$(BUILD_DIR)/final.def \
+				FLAT_SPEF=$(SIGNOFF_OUT)/esno/parasitics/$$flat_corner.spef MODE_SDC=constraints/esno_$$mode.sdc \
+				FLAT_PORTS=$(VIEW_TIMING)/flat_$${mode}_$$corner.tsv \
+				$(FLAT_PORTS_COMMAND) > $(VIEW_TIMING)/flat_$${mode}_$$corner.log 2>&1 & \
+		done; \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(VIEW_TIMING)/flat_*.log; exit 1; fi
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in slow fast; do \
@@ -228,9 +244,9 @@ view-timing: $(VIEWS)/esno_slow_clocks.tcl $(VIEWS)/esno_fast_clocks.tcl scripts
 			VIEW_MODE=$$mode VIEW_CORNER=$$corner FLAT_CORNER=$$flat_corner VIEW_LIB=$(COMMITTED_VIEWS)/esno_$$corner.lib \
 				CELL_LIB=$$cell_lib CLOCK_ARRIVAL=$(VIEWS)/esno_$${corner}_clocks.tcl MODE_SDC=constraints/esno_$$mode.sdc \
 				SIGNOFF_TIMING=$(SIGNOFF_OUT)/esno/timing VIEW_TOLERANCE_NS=$(VIEW_TOLERANCE_NS) \
-				VIEW_WORK=$(VIEW_TIMING)/$${mode}_$$corner \
+				VIEW_WORK=$(VIEW_TIMING)/$${mode}_$$corner FLAT_PORTS=$(VIEW_TIMING)/flat_$${mode}_$$corner.tsv \
 				$(VIEW_TIMING_COMMAND) > $(VIEW_TIMING)/$${mode}_$$corner.log 2>&1 || failed=1; \
-			grep -E "^View timing|^FAIL|^Error" $(VIEW_TIMING)/$${mode}_$$corner.log | head -20 || true; \
+			grep -E "^View timing|^INFO|^FAIL|^Error" $(VIEW_TIMING)/$${mode}_$$corner.log | head -20 || true; \
 		done; \
 	done; \
 	cat $(VIEW_TIMING)/*_*/ports.txt 2>/dev/null | awk 'NR == 1 || $$1 != "mode"' > $(VIEW_TIMING)/ports.txt; \

@@ -198,6 +198,23 @@ if {$lines == 0} {
     error "no slack lines in $flat_report"
 }
 
+# Collect the project's own flat port slack on the same extraction
+# The sign-off lists each endpoint's worst path alone, so a port all of whose paths lose to other
+# startpoints at their endpoints has no figure there. Such a group takes its figure from this run.
+set fallback {}
+set source [open $::env(FLAT_PORTS)]
+while {[gets $source line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+        error "unparsed line in $::env(FLAT_PORTS): $line"
+    }
+    lassign $fields port side slack
+    set group [group_of $port]
+    if {$group eq ""} continue
+    dict set fallback $group [expr {$side eq "max" ? "setup" : "hold"}] $port $slack
+}
+close $source
+
 # Compare each port group
 proc worst {ports} {
     set worst ""
@@ -220,13 +237,17 @@ foreach {group patterns modes checks} $groups {
             incr failures
             continue
         }
-        if {![dict exists $flat $group $check]} {
-            puts "FAIL: $group has no $check figure in the flat sign-off"
+        if {[dict exists $flat $group $check]} {
+            set flat_ports [dict get $flat $group $check]
+        } elseif {[dict exists $fallback $group $check]} {
+            puts "INFO: $group $check from the project's flat timing, since no endpoint's worst path in the flat sign-off starts there"
+            set flat_ports [dict get $fallback $group $check]
+        } else {
+            puts "FAIL: $group has no $check figure in the flat sign-off or the project's flat timing"
             incr failures
             continue
         }
         set view_ports [dict get $view $group $check]
-        set flat_ports [dict get $flat $group $check]
         lassign [worst $view_ports] view_port view_slack
         lassign [worst $flat_ports] flat_port flat_slack
         set line [format "%-6s %-6s %-10s %-6s %9.3f %9.3f %9.3f  %s" $mode $corner $group $check \
