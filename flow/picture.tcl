@@ -21,22 +21,25 @@ proc draw_picture {} {
         1 yellow       "lane 1 (g_lane[1])"
         2 cyan         "estimator (u_estimator)"
         3 magenta      "report unit (u_report)"
-        4 red          "result FIFO (u_result_fifo)"
+        5 dark_green   "result FIFO (u_result_fifo)"
         6 dark_magenta "configuration decoder (u_cfg_decode)"
         7 blue         "pass-through flops (u_wb_pipe)"
-        5 dark_green   "other cells"
+        4 red          "spare cell clusters (spare_*)"
     }
 
     # Highlight the standard cells by unit
     puts "picture: colouring the standard cells by unit"
     set counts [lrepeat 8 0]
+    set others 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} {
             continue
         }
         set name [$inst getName]
-        if {[regexp {^g_lane\\\[(\d+)\\\]} $name -> lane]} {
+        if {[string match spare_* $name]} {
+            set group 4
+        } elseif {[regexp {^g_lane\\\[(\d+)\\\]} $name -> lane]} {
             if {$lane > 1} {
                 error "picture: lane $lane has no colour of its own"
             }
@@ -46,13 +49,14 @@ proc draw_picture {} {
         } elseif {[string match u_report/* $name]} {
             set group 3
         } elseif {[string match u_result_fifo/* $name]} {
-            set group 4
+            set group 5
         } elseif {[string match u_cfg_decode/* $name]} {
             set group 6
         } elseif {[string match u_wb_pipe/* $name]} {
             set group 7
         } else {
-            set group 5
+            incr others
+            continue
         }
         gui::highlight_inst $name $group
         lset counts $group [expr {[lindex $counts $group] + 1}]
@@ -64,6 +68,7 @@ proc draw_picture {} {
             error "picture: no cell found for $label"
         }
     }
+    puts [format "picture: %-40s %7d cells" "other cells, not drawn" $others]
 
     # Name each SRAM in its outline
     foreach inst [$block getInsts] {
@@ -117,8 +122,9 @@ proc draw_picture {} {
         set y [expr {$y - $line}]
     }
     foreach note {
-        "(clock tree, repair and port buffers,"
-        "antenna diodes, top-level reset and glue)"
+        "The clock tree, repair and port buffers,"
+        "antenna diodes, top-level reset and glue,"
+        "and the fill and decap cells are not drawn."
     } {
         gui::add_label $text_x [expr {$y + 0.3 * $line}] $note "left center" white 11
         set y [expr {$y - 0.7 * $line}]
@@ -129,8 +135,6 @@ proc draw_picture {} {
     set y [expr {$y - $line}]
     gui::add_label $key_x $y "\u2500" "left center" gray 16
     gui::add_label $text_x $y "Metal5 and TopMetal1 straps" "left center" white 13
-    set y [expr {$y - $line}]
-    gui::add_label $text_x $y "Fill cells are not drawn." "left center" white 11
     set y [expr {$y - 2 * $line}]
     gui::add_label $key_x $y [format "Die %.0f x %.0f um" $die_width $die_height] "left center" white 13
 
