@@ -26,3 +26,16 @@ the base netlist that has the function a cone needs, and ``make eco-gds``
 runs the session (``flow/eco.tcl``) and the flow's final stage. The whole
 sign-off of the change is ``make eco-signoff``, and ``ECO_CI_STEPS`` lists
 the steps to add to ``CI_STEPS``.
+
+Spare cells
+-----------
+
+From release 1.4 the layout carries spare cells for changes of the metal
+masks alone (specification, section "Spare cells"). Each spare is named
+``spare_UNIT_cNNN_CELL_K``, with ``UNIT`` one of ``lane0``, ``lane1``,
+``estimator``, ``cfg_decode``, ``result_fifo``, ``report``, ``wb_west``
+and ``wb_east``, and its inputs sit on the tie nets
+``spare_UNIT_cNNN_low_K``. The session above places new cells, takes the
+fill out and fills the rows again, so it changes every layer. A metal-only
+change instead connects spares in place of new cells and keeps every cell,
+the decap and the fill where they are.

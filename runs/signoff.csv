@@ -1,18 +1,18 @@
 name,figure,value
 esno,bench_lane_msps,150.02
-esno,cell_area_um2,2.47078e+06
+esno,cell_area_um2,2.53134e+06
 esno,core_area_um2,4.46753e+06
 esno,die_area_um2,4.56485e+06
 esno,excepted_endpoints,952
 esno,exceptions,15
-esno,hold_slack_ns,0.081398
+esno,hold_slack_ns,0.078952
 esno,max_delays_ns,46.666
 esno,period_ns,6.666
-esno,power_mw,169.534
-esno,setup_slack_ns,0.212031
+esno,power_mw,170.132
+esno,setup_slack_ns,0.059846
 esno,synth_cells,133758
 esno,timed_endpoints,89327
-esno,wire_length_um,7.5928e+06
+esno,wire_length_um,7.61849e+06
 esno_eco,bench_lane_msps,150.02
 esno_eco,cell_area_um2,2.6763e+06
 esno_eco,core_area_um2,4.69822e+06

@@ -528,3 +528,60 @@ within 2% of run 53's) passing, and every project check after it passed,
 in 37 minutes in all. CI on the same commit beside it ended ``15 passed, 0
 failed``.
 
+
+Release 1.4 (runs 55 to 58)
+---------------------------
+
+Run 55 (``--only slack,clocks,electrical,parasitics`` on the first layout
+with spares) failed its parasitics check at every corner::
+
+    fail slow_1p08V_125C: 1248 of 154342 loaded nets have no or partial parasitics (unrouted or open?): spare_cfg_decode_c000_tie_0, spare_cfg_decode_c000_tie_1, ...
+
+Each spare tie net had the name of its tie cell, and the parasitics' name
+map joined the two. The nets are now named ``*_low_N`` (commit
+``0f4946d``), and the check passed on the next layout. The same run read
++0.006 ns of setup on the decoder's table read into lane 0, where the route
+check read +0.441 ns. Run 56 (``--only drc,lvs``) passed both on the first
+layout with decap placed ahead of detailed routing. Run 57, the first whole
+run of that layout, ended ``SIGNOFF FAIL esno (not signed off): 29 passed;
+failed: rebuilt, record``: the committed views were still release 1.3's,
+and the record check compared against run 53 (setup +0.006 ns against
+0.212 ns, cell area 2.541 against 2.471 mm2). Every other check passed,
+setup at +0.006 ns again. The timing repair on the routed wires followed
+(run record "Layout of release 1.4").
+
+A first start of run 58 was killed by the kernel for want of memory while
+the kit's extra rules ran beside it, and wrote nothing. Run 58 (commit
+``460f923``, ``--record``) ended ``SIGNOFF PASS esno: 30 passed; not
+applicable: frozen, levels, faults, record``, and its figures stand in
+``runs/signoff.csv``:
+
+=========================== ================ ================
+figure                      release 1.3      release 1.4
+                            (run 53)         (run 58)
+=========================== ================ ================
+synthesized cells           133,763          133,763
+cell area                   2.471 mm2        2.531 mm2
+die area                    4.56 mm2         4.56 mm2
+wire length                 7.59 m           7.62 m
+setup slack (slow)          +0.212 ns        +0.060 ns
+hold slack (fast)           +0.081 ns        +0.079 ns
+power (typical, workload)   169.5 mW         170.1 mW
+IR drop VDD, VSS            0.19%, 0.11%     0.30%, 0.14%
+lines, branches covered     98.8%, 98.3%     98.8%, 98.3%
+mutants killed              26 of 30,        26 of 30,
+                            17 of 20         17 of 20
+=========================== ================ ================
+
+The worst paths are named in the run record "Layout of release 1.4". The
+seven mutant survivors are release 1.2's. After the sign-off, ``make
+signoff`` stopped at the scan shift, which counted the 208 spare flops
+among the flops that the chains must hold (the chains shift 19,187 flops
+of 19,395). The check now counts the spares apart (commit ``b3f3d9e``).
+The view-timing check then failed in all four runs with ``rpt_ready has
+no hold figure in the flat sign-off``: the sign-off lists each endpoint's
+worst path, and no endpoint's worst hold path starts at ``rpt_ready`` on
+this layout. The check now takes such a port's figure from the project's
+own flat timing on the sign-off's extraction (commit ``0b9938e``). Both
+checks and the remaining ones, four-state, accuracy and FIFO proofs, then
+passed on run 58's build.
