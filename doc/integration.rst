@@ -10,18 +10,21 @@ SRAMs, five at the built size of two lanes. The behaviour at the ports is
 given in the interface description, and the algorithm, floorplan and clocking
 in the specification.
 
-Release 1.3 is the block to integrate. It keeps release 1.2's function and
-every latency at the ports, which a lockstep simulation against release
-1.2's RTL checks cycle by cycle, and takes a smaller netlist (134,320 cells
-against 144,219) on a smaller outline. Its pin names, directions, layers,
-edges and the order of the pins along each edge equal those of release
-1.2's LEF (``views/1.2/esno.lef``), which ``make check-pins`` compares, and
-each ``wb_out`` bit still sits at the height of its ``wb_in`` bit. The
-outline and the pin positions are new, so the chip's floorplan must place
-release 1.3 afresh. Every record with usable moments gives its estimate,
-and bit 0 of the margin carries the record's lock state (interface
-description, section "Report packets"). Host software must test that bit
-to raise a loss-of-lock alarm.
+Release 1.4 is the block to integrate. It is release 1.3's netlist laid
+out again on release 1.3's outline with spare cells for metal-only changes
+and decap in the row gaps, so its function, ports, latencies, outline and
+pins are release 1.3's. ``make check-pins`` holds every pin's shapes and the
+outline to release 1.3's LEF (``views/1.3/esno.lef``), so a chip floorplan
+made for release 1.3 takes release 1.4 as it is. Each ``wb_out`` bit sits at
+the height of its ``wb_in`` bit. Every record with usable moments gives its
+estimate, and bit 0 of the margin carries the record's lock state
+(interface description, section "Report packets"). Host software must test
+that bit to raise a loss-of-lock alarm.
+
+The block's spare cells (specification, section "Spare cells") are named
+``spare_*`` and stay in the netlist with their inputs tied low and their
+outputs open. Keep them: the chip's own flow must not remove them as
+unused logic. Timing reports their 208 flops' clock pins as unclocked.
 
 Host software should set each carrier's timing shifts in two steps, wide
 for the first record after it enables the carrier and narrower after it
@@ -147,10 +150,10 @@ drop must be analyzed again.
 ====== ========== ========== ========================== =====================
 rail   limit      block drop left to the chip's grid    run
 ====== ========== ========== ========================== =====================
-VDD    3%         0.19%      2.81%                      whole sign-off run 53
-                                                        on commit ``c1893d9``
-VSS    3%         0.11%      2.89%                      whole sign-off run 53
-                                                        on commit ``c1893d9``
+VDD    3%         0.30%      2.70%                      whole sign-off run 58
+                                                        on commit ``460f923``
+VSS    3%         0.14%      2.86%                      whole sign-off run 58
+                                                        on commit ``460f923``
 ====== ========== ========== ========================== =====================
 
 The drops of the block and of your grid add. The 3% per rail covers both, so
@@ -218,7 +221,8 @@ chains flops each     clock     ports
 ====== ============== ========= ===============================
 
 The chains hold 19,187 flops in all (scan check of the layout of whole
-sign-off run 53), and no chain mixes clocks. ``scan_en``
+sign-off run 58), and no chain mixes clocks. The 208 spare flops stay off
+the chains until a change takes one. ``scan_en``
 selects shift and holds every clock gate open. ``scan_mode`` is the test
 mode, and it bypasses the reset synchronizers, so both reset pins then reach
 the flops directly. Hold ``rst_smp_n`` and ``rst_hk_n`` high during shift,
@@ -243,9 +247,9 @@ subtract it from each output delay.
 ======= ======== ======== ==================================================
 clock   slow     fast     source
 ======= ======== ======== ==================================================
-clk_smp 2.210 ns 0.999 ns views of the layout of whole sign-off run 53, all
+clk_smp 2.269 ns 1.005 ns views of the layout of whole sign-off run 58, all
                           registers
-clk_hk  2.213 ns 0.906 ns views of the layout of whole sign-off run 53, all
+clk_hk  2.039 ns 0.850 ns views of the layout of whole sign-off run 58, all
                           registers
 ======= ======== ======== ==================================================
 
@@ -257,33 +261,37 @@ from the view's by the clock path that the two share (below).
 ``make view-timing`` times the committed Liberty views in a parent that
 holds only the block, with each mode's budgets, and compares every port with
 the flat sign-off. It reads the flat timing reports of a whole sign-off run
-in ``build/signoff/esno``, so run ``make signoff`` first. It fails where the view misses a budget, where a port has a
-path in the flat run and none in the view, or where the view's slack is more
-than 0.1 ns better than the flat run's. The figures below are the worst slack
-of each group in functional mode, from ``make view-timing`` on the views of
-the layout of release run 54 (commit ``8abfa17``), against that run's
-flat reports. Shift mode gives the same hold slack and 33.3 ns
+in ``build/signoff/esno``, so run ``make signoff`` first. The sign-off lists
+each endpoint's worst path alone, so a port none of whose paths is the worst
+at its endpoint has no figure there, and such a port takes its figure from
+the project's own flat timing on the sign-off's extraction (on release 1.4,
+``rpt_ready``'s hold). It fails where the view misses a budget, where a port
+has a path in the flat run and none in the view, or where the view's slack
+is more than 0.1 ns better than the flat run's. The figures below are the
+worst slack of each group in functional mode, from ``make view-timing`` on
+the views of the layout of whole sign-off run 58, against that run's flat
+reports. Shift mode gives the same hold slack and 33.3 ns
 (``clk_smp``) or 20 ns (``clk_hk``) more setup slack.
 
 ============================= ======= ============== ========== ========= =========
 ports                         clock   budget         setup,     hold,     hold,
                                                      slow       slow      fast
 ============================= ======= ============== ========== ========= =========
-``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   1.928 ns   0.355 ns  0.089 ns
-``wb_in``                     clk_smp 3.3 ns input   1.356 ns   0.484 ns  0.111 ns
-``wb_out``                    clk_smp 3.0 ns output  2.111 ns   0.387 ns  0.141 ns
-``rpt_ready``                 clk_hk  8.0 ns input   5.740 ns   0.919 ns  0.350 ns
-``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  9.184 ns   0.322 ns  0.061 ns
-``scan_in``                   both    2.0 ns input   2.790 ns   0.229 ns  0.087 ns
-``scan_out``                  both    2.0 ns output  2.893 ns   0.357 ns  0.078 ns
-``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    4.161 ns   none      none
+``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   2.012 ns   0.419 ns  0.123 ns
+``wb_in``                     clk_smp 3.3 ns input   1.473 ns   0.384 ns  0.094 ns
+``wb_out``                    clk_smp 3.0 ns output  2.248 ns   0.339 ns  0.094 ns
+``rpt_ready``                 clk_hk  8.0 ns input   4.615 ns   1.164 ns  0.432 ns
+``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  9.568 ns   0.285 ns  0.072 ns
+``scan_in``                   both    2.0 ns input   2.629 ns   0.378 ns  0.132 ns
+``scan_out``                  both    2.0 ns output  2.964 ns   0.308 ns  0.086 ns
+``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    3.845 ns   none      none
                                       synchronizers
 ============================= ======= ============== ========== ========= =========
 
 All minimum delays are 0 ns. The reset ports have no hold budget. Their bound
 is a maximum delay to the reset synchronizers that ignores clock latency.
 Against the flat run the view is at most 0.004 ns better at any port
-(``chan_data`` and ``wb_in``, slow) and up to 0.718 ns worse (``scan_out``
+(``rpt_ready`` setup, fast) and up to 0.674 ns worse (``scan_out``
 setup in shift mode, slow), because the flat run credits the clock path that a register shares
 with the reference register, which the view cannot.
 
@@ -313,17 +321,17 @@ from the chip.
 Fill and density
 ----------------
 
-The block carries no fill. Its layers lay under the kit's density minimums
-on release 1.0's sign-off layout, the last on which the density rules ran:
-Activ 34.7% (35% minimum), Metal1 29.9%, Metal2 to Metal5 11% to 15% (35%,
-and 25% in every 800 um window), TopMetal1 5.8% (25%). You must fill inside
-the outline at chip level, on Activ, GatPoly and Metal1 to TopMetal1, in the
-GDS after the merge, because the LEF blocks every one of those layers over
-the whole outline and a fill step that reads the LEF would leave the block
-empty. The chip's TopMetal2 straps and fill close TopMetal2. The stricter
-antenna deck passed on the block alone on release 1.2's GDS (no marker) and
-read a highest ratio of 199.3 against 200 on release 1.0's. It was not run
-on release 1.3's GDS.
+The block carries no metal fill. On release 1.4's layout the kit's density
+rules pass on Activ (37.75%), GatPoly and Metal1 (37.59%), which the decap
+cells in the row gaps raise above their minimums, and fail on Metal2 to
+Metal5 (11.5% to 15.2%, against 35% and 25% in every 800 um window),
+TopMetal1 (5.8% against 25%) and TopMetal2 (run record "Further checks",
+section "Release 1.4"). You must fill inside the outline at chip level, on
+Metal2 to TopMetal1, in the GDS after the merge, because the LEF blocks
+every one of those layers over the whole outline and a fill step that reads
+the LEF would leave the block empty. The chip's TopMetal2 straps and fill
+close TopMetal2. The stricter antenna deck read no marker on release 1.4's
+GDS, with a highest ratio of 199.7 against 200.
 
 Estimates
 ---------
@@ -341,8 +349,9 @@ What was not run
 ----------------
 
 * The kit's extra DRC rules in the sign-off (``decks.extra_rules = false``).
-  They were run once apart on the same layout, and the run record "Further
-  checks" gives the result. The SRAMs are black boxes to DRC and LVS.
+  They passed apart on release 1.0's layout. On release 1.4's only three of
+  their rules ran to the end, with no marker (run record "Further checks").
+  The SRAMs are black boxes to DRC and LVS.
 * Glitch power. Power comes from a simulation without cell delays.
 * A chip-level flow on the LEF. The abstract was compared with the final DEF
   pin by pin and its obstructions were checked, but no parent was placed or
@@ -357,7 +366,4 @@ What was not run
   exactly.
 * A minimum pulse width on ``rst_smp_n`` and ``rst_hk_n``.
 * The stricter antenna deck is not part of the repository. It ran once apart
-  on release 1.2's GDS (the layout of whole sign-off run 41) and reported no
-  marker (run record "Further checks"). It was not run on release 1.3's GDS.
-* On the layouts of releases 1.2 and 1.3, the kit's extra and density rules.
-  The density figures under "Fill and density" are release 1.0's.
+  on release 1.4's GDS (no marker, run record "Further checks").

@@ -959,18 +959,19 @@ corner, which gives the hold time that their data and mask pins need. Where
 the nearest tap is too early, delay cells between the tap and the SRAM's
 clock buffer make up the difference.
 
-On the final layout the route check (``make check-route``, release run 25)
-reads these leads and the SRAM pins' margins:
+On the layout of release 1.4 the route check (``make check-route``, the
+build of whole sign-off run 58) reads these leads and the SRAM pins'
+margins:
 
 ======================= ======= ========= ========== ========== ==========
 SRAM                    lead    read data pins setup pins hold  pins hold
                         (slow)  (slow)    (slow)     (slow)     (fast)
 ======================= ======= ========= ========== ========== ==========
-lane 0 context          0.928   1.472     4.149      0.149      0.104
-lane 0 moment           1.043   1.650     3.482      0.366      0.158
-lane 1 context          0.922   1.475     3.883      0.247      0.105
-lane 1 moment           0.979   1.526     3.717      0.257      0.108
-report (``clk_hk``)     1.161   13.560    14.682     0.572      0.255
+lane 0 context          0.814   0.786     4.316      0.337      0.161
+lane 0 moment           1.000   1.241     4.129      0.355      0.115
+lane 1 context          0.916   1.173     3.767      0.307      0.123
+lane 1 moment           0.966   1.512     3.931      0.320      0.132
+report (``clk_hk``)     1.104   13.739    15.315     0.363      0.159
 ======================= ======= ========= ========== ========== ==========
 
 All figures are in ns. The lead is taken on the mean clock arrival of the
@@ -1174,3 +1175,8 @@ each SRAM's Metal4 supply pins. Signals use Metal1 to Metal5. The static drop
 limit of 3% per rail is checked with feed points where the chip's TopMetal2
 straps cross the block's TopMetal1 straps, assumed to run east to west with
 one strap of each net every 302.4 um.
+
+Every row gap that takes one holds a decap cell (``sg13g2_decap_8`` or
+``sg13g2_decap_4``), placed ahead of detailed routing so that the router
+keeps clear of its Metal1. On release 1.4 they add 2.83 nF between the rails
+at the typical corner (run record "Decap of release 1.4").

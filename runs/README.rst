@@ -634,3 +634,58 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.471 mm2 of cells; 7.59 m of wire
      - ``signoff.rst``
+   * - 55
+     - ``0e3f541``
+     - first layout of release 1.4 with spares, ``--only slack,clocks,electrical,parasitics``: parasitics failed on the 1,248 spare tie nets, named like their tie cells (renamed in ``0f4946d``)
+     - sign-off groups
+     - +0.006
+     - 0
+     - +0.072 (fast)
+     - not measured
+     - 0 (router)
+     - 2.54 mm2 of cells
+     - ``signoff.rst``, ``spares_1.4.rst``
+   * - 56
+     - ``0f4946d`` with the decap hook of ``ca794fe``
+     - decap ahead of detailed routing, ``--only drc,lvs``: both pass
+     - sign-off groups
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0 (router), clean (kit deck)
+     - not measured
+     - ``decap_1.4.rst``
+   * - 57
+     - same tree as 56
+     - whole sign-off of the layout with spares and decap: ``SIGNOFF FAIL esno: 29 passed; failed: rebuilt, record`` (views still release 1.3's, figures against run 53), setup +0.006 ns on the decoder's table read into lane 0, so the timing repair on the routed wires followed
+     - whole sign-off
+     - +0.006
+     - 0
+     - +0.072 (fast)
+     - 77 tracks on 65 edges
+     - 0 (router), clean (kit deck)
+     - 2.541 mm2 of cells; 7.62 m of wire
+     - ``signoff.rst``, ``layout_1.4.rst``
+   * - 58
+     - ``460f923``
+     - whole sign-off of release 1.4 (``--record``): ``SIGNOFF PASS esno: 30 passed``, 170.1 mW, IR drop 0.30% and 0.14%; ``make signoff`` then stopped at the scan shift, which counted the spare flops (fixed in ``b3f3d9e``), and view timing lacked ``rpt_ready``'s hold figure (fixed in ``0b9938e``); every project check then passed on its build. A first start was killed for memory and wrote nothing
+     - whole sign-off
+     - +0.060
+     - 0
+     - +0.079 (fast)
+     - 77 tracks on 65 edges
+     - 0 (router), clean (kit deck)
+     - 2.531 mm2 of cells, 156,875 cells placed (151,675 without the 5,200 spares), 65.7% placed utilization (64.3% without spares); 7.62 m of wire
+     - ``signoff.rst``, ``layout_1.4.rst``
+   * - 59
+     - ``90aec8d``
+     - release run of release 1.4 from a clean clone (``make signoff SIGNOFF_ARGS=--release``): ``SIGNOFF PASS esno: 31 passed`` with ``lock``, ``rebuilt`` and ``record`` (16 of 16 figures equal to run 58's) passing, every project check passed, in 53 minutes
+     - whole sign-off and project checks
+     - +0.060
+     - 0
+     - +0.079 (fast)
+     - 77 tracks on 65 edges
+     - 0 (router), clean (kit deck)
+     - 2.531 mm2 of cells; 7.62 m of wire
+     - ``signoff.rst``

@@ -387,3 +387,82 @@ Not run
 -------
 
 * The SRAMs stay black boxes to DRC and LVS.
+
+Release 1.4
+-----------
+
+The three layout checks ran apart on the GDS of whole sign-off run 58's
+build (commit ``460f923``), whose layout the release run rebuilt. Each used
+a scratch copy of the sign-off configuration with one setting changed, run
+with ``--only drc``, and the stricter antenna deck ran in KLayout on one
+thread. The machine's memory (47 GB) bounded what could run beside a whole
+sign-off.
+
+======================== ==================================== ============ ============================
+check                    command                              time         result
+======================== ==================================== ============ ============================
+extra rules              ``signoff run ... --only drc -j 3``, not ended   no result: LU.a, LU.c and
+                         ``extra_rules = true``                            LU.c1 ended clean, the other
+                                                                           parts did not end
+density rules            ``signoff run ... --only drc -j 1``, 21 min of    fail, 90 markers in 10 rules
+                         ``density = true``                   the density
+                                                              deck
+stricter antenna deck    ``klayout -b -r strict.drc``,        43 min       no marker, highest ratio
+                         one thread                                        199.7 of 200
+======================== ==================================== ============ ============================
+
+Density
+~~~~~~~
+
+The block has no metal fill, so Metal2 to TopMetal2 stay under their
+minimums. Activ and Metal1 now pass: the decap cells in the row gaps raise
+both above their minimums.
+
+=========== ============ ============ ========== ===================================
+layer       release 1.4  release 1.0  limit      rules
+=========== ============ ============ ========== ===================================
+Activ       37.75%       34.74%       35 to 55%  pass (AFil.g failed in 1.0)
+GatPoly     20.26%       19.50%       15% min.   pass
+Metal1      37.59%       29.92%       35 to 60%  pass (M1.j failed in 1.0)
+Metal2      12.06%       11.42%       35 to 60%  M2.j, and M2Fil.h in all 21 windows
+Metal3      15.16%       15.48%       35 to 60%  M3.j, M3Fil.h in all 21 windows
+Metal4      13.73%       11.91%       35 to 60%  M4.j, M4Fil.h in all 21 windows
+Metal5      11.53%       11.26%       35 to 60%  M5.j, M5Fil.h in all 21 windows
+TopMetal1   5.78%        5.78%        25 to 70%  TM1.c
+TopMetal2   0%           0%           25 to 70%  TM2.c
+=========== ============ ============ ========== ===================================
+
+The 800 um windows read 9.4% to 17.1% on Metal2, 12.3% to 20.2% on Metal3,
+9.5% to 20.3% on Metal4 and 7.5% to 17.5% on Metal5, against 25%.
+
+Stricter antenna deck
+~~~~~~~~~~~~~~~~~~~~~
+
+The deck is the kit's antenna deck with a diode counted only on the layer
+where it joins the net, as described for release 1.0 above. A copy of it
+with a count of the ratios added (the rules unchanged) read no marker in
+any of its 31 categories. Counted by gate shape, so that an input with an
+n and a p gate counts twice:
+
+================= ============= ============ ===========================
+ratio             release 1.4   input pins   release 1.0 (gate shapes)
+================= ============= ============ ===========================
+200 or more       0             0            0
+180 or more       130           55           89
+150 or more       360           152          285
+================= ============= ============ ===========================
+
+The highest ratio is 199.7, at input ``B1`` of ``u_estimator/_29134_``
+(``a22oi_1``, net ``net28048``, mostly Metal4), against 199.3 in releases
+1.0 and 1.1. Two of the pins at 180 or more are SRAM data inputs (lane 0's
+moment SRAM and the report SRAM), found by position since the SRAM's
+layout is inside the GDS. No via ratio reached 2 of 20. The ratios stand
+close to the limit, as in every release before, and none passes it.
+
+The extra rules have no result on release 1.4. The sign-off splits the
+kit's extra deck into six parts at ``-j 3``, and a whole run needs about 22
+GB. Two starts beside the whole sign-offs of release 1.4 were killed by the
+kernel for memory or stopped to free it; of their parts, LU.a, LU.c and
+LU.c1 ended with no marker. A third start was still running when release
+1.4 was closed. Earlier starts of the density and antenna runs were killed
+or stopped the same way and are not counted.

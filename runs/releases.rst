@@ -1,6 +1,31 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 lays release 1.3's netlist out again on the same outline, pins,
+unit areas, flow and margins, so that a fault found after tape-out can be
+fixed in metal alone. Its RTL, testbench and cases are release 1.3's, and
+the locked testbench passes bit for bit. Spare cells stand in 208 clusters
+of 25 cells, each unit's spares holding twice its share of release 1.1's
+change and of the change that design review finding 35 asks for, which was
+sized on a scratch copy of the RTL and is left for the next release (run
+record "Spare cells of release 1.4"). The rows take the kit's decap ahead
+of detailed routing, 2.83 nF in all; the Metal1 fault that kept decap out
+of release 1.3 was not found on this layout (run record "Decap of release
+1.4"). A hook after detailed routing repairs timing on the routed wires
+with their capacitance scaled to the sign-off's corners, since the
+sign-off read the decoder's table read into lane 0 0.44 ns below the
+flow's own reading (run record "Layout of release 1.4"). The pins and the
+outline equal release 1.3's shape by shape.
+
+Whole sign-off run 58 passed (``SIGNOFF PASS esno: 30 passed``, setup
++0.060 ns, hold +0.079 ns at the fast corner, 170.1 mW, IR drop 0.30%).
+Release run 59 from a clean clone of commit ``90aec8d`` passed the sign-off
+command with the locked limits and the recorded figures, and every project
+check. Release 1.4 is commit ``90aec8d``.
+
 Release 1.3
 -----------
 
@@ -13,8 +38,8 @@ committed. The lanes now share one constellation table in the
 configuration decoder, the context control stages its restored words as
 the load state, the moment stage has one accumulator and squares by halves
 and its record register is folded into the record queue, and the timing
-stage updates its banks with one set of adders. A lane takes about 50,500
-cells and 0.741 mm2 of standard cells (58,257 and 0.873 mm2 before), and
+stage updates its banks with one set of adders. A lane takes 50,376
+cells and 0.740 mm2 of standard cells (58,257 and 0.873 mm2 before), and
 the block 134,320 cells (144,219). The lane stays above its bar of 30,000
 cells and 0.47 mm2, because the datapath that runs at one sample per cycle
 takes about 33,000 cells by itself (run record "Lane size of release 1.3").

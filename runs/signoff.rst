@@ -585,3 +585,10 @@ this layout. The check now takes such a port's figure from the project's
 own flat timing on the sign-off's extraction (commit ``0b9938e``). Both
 checks and the remaining ones, four-state, accuracy and FIFO proofs, then
 passed on run 58's build.
+
+Release run 59 (``make signoff SIGNOFF_ARGS=--release``, ``THREADS`` = 8,
+a clean clone of commit ``90aec8d`` placed where the sign-off finds the
+locked limits) ended ``SIGNOFF PASS esno: 31 passed; not applicable:
+frozen, levels, faults``, with ``lock``, ``rebuilt`` and ``record`` (16 of
+16 figures equal to run 58's) passing, and every project check after it
+passed, in 53 minutes in all.

@@ -10,77 +10,94 @@ and the carrier's lock state for every carrier in report packets on a
 50 MHz housekeeping stream. A 136-bit wideband bus passes through from west
 to east in exactly two flop stages. The block is built with two lanes
 (128 carriers at 300 Msps, five 256x64 SRAMs), the smallest lane count in
-range, because a lane takes about 50,500 cells and three lanes would pass
+range, because a lane takes about 50,300 cells and three lanes would pass
 what one sign-off level takes (specification, section "Size and lane
 count").
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of release 1.3 (1,511 um by 3,021 um)
+The picture shows the routed block of release 1.4 (1,511 um by 3,021 um)
 without its signal wiring, drawn by `make picture` from its final DEF.
 Standard cells are coloured by unit: lane 0 (green), lane 1 (yellow), the
-estimator (cyan), the report unit (magenta), the result FIFO (red), the
-configuration decoder with the shared constellation table (purple) and the
-pass-through flops (blue). The five outlined rectangles on the west edge are
-the SRAMs.
+estimator (cyan), the report unit (magenta), the result FIFO (dark green),
+the configuration decoder with the shared constellation table (purple) and
+the pass-through flops (blue). The red dots are the 208 clusters of spare
+cells, denser at each lane input's valid flags on the east side. The five
+outlined rectangles on the west edge are the SRAMs.
 
-## Status of release 1.3
+## Status of release 1.4
 
-Release 1.3 recovers part of the lane's size with release 1.2's function
-and every port latency held. The lanes share one constellation table, the
-context control stages its restored words as the load state, the moment
-stage has one accumulator and squares by halves, its record register is
-folded into the record queue, and the timing stage updates its banks with
-one set of adders (run record [runs/lane_1.3.rst](runs/lane_1.3.rst)). The
-block is laid out on a new outline derived from the smaller netlist, with
-each unit held in an area drawn before placement (run record
-[runs/layout_1.3.rst](runs/layout_1.3.rst)). Whole sign-off run 53
-(`make signoff SIGNOFF_ARGS=--record`, `THREADS` = 8, commit `c1893d9`)
-ended `SIGNOFF PASS esno: 30 passed`, with the locked testbench passing bit
-for bit. The figures below come from that run. Release run 54 (`make signoff SIGNOFF_ARGS=--release`, a clean clone of
-commit `8abfa17` with an empty build folder) ended `SIGNOFF PASS esno: 31
-passed` with the locked limits and the recorded figures matched, and every
-project check after it passed (route, floorplan, pin, equivalence, scan
-shift, four-state, view timing, accuracy and FIFO proofs). The lane stays
-above its size bar, which is listed as open.
+Release 1.4 is release 1.3's netlist laid out again on release 1.3's
+outline, pins, unit areas, flow and margins, with spare cells for
+metal-only changes, decap in the row gaps, and a timing repair on the
+routed wires. The spares stand in 208 clusters of 25 cells, sized from
+release 1.1's change and from the change that design review finding 35
+asks for, which is not made here (specification, section "Spare cells";
+run record [runs/spares_1.4.rst](runs/spares_1.4.rst)). The kit's decap
+cells fill the row gaps ahead of detailed routing, 2.83 nF at the typical
+corner; the Metal1 fault that kept them out of release 1.3 does not occur
+on this layout (run record [runs/decap_1.4.rst](runs/decap_1.4.rst)). After
+detailed routing, the flow reads its own extraction scaled to the
+sign-off's corners and repairs what falls short, because the sign-off read
+the decoder's table read into lane 0 0.44 ns below the flow (run record
+[runs/layout_1.4.rst](runs/layout_1.4.rst)). Whole sign-off run 58 (`make
+signoff SIGNOFF_ARGS=--record`, `THREADS` = 8, commit `460f923`) ended
+`SIGNOFF PASS esno: 30 passed`, with the locked testbench passing bit for
+bit, and the figures below come from it. Release run 59 (`make signoff
+SIGNOFF_ARGS=--release`, a clean clone of commit `90aec8d` with an empty
+build folder) ended `SIGNOFF PASS esno: 31 passed` with the locked limits
+and the recorded figures matched, and every project check after it passed
+(route, floorplan and spares, pin, equivalence, scan shift, four-state,
+view timing, accuracy and FIFO proofs). The lane stays above its size bar,
+which is listed as open.
 
-| target | required | measured (release 1.3) | run |
+| target | required | measured (release 1.4) | run |
 |---|---|---|---|
-| lane size | at most 30,000 cells and 0.47 mm2 of standard cells | about 50,300 cells and 0.740 mm2 (58,257 and 0.873 in release 1.2): **open**, `lane_size` in `signoff/pending` | synthesis of commit `c1893d9`; `runs/lane_1.3.rst` |
-| function of release 1.2 | locked testbench bit for bit | 16 of 16 items; lockstep against release 1.2's RTL on 5 seeds | run 53; `make lockstep` |
+| lane size | at most 30,000 cells and 0.47 mm2 of standard cells | 50,376 cells and 0.740 mm2 (lane 1; lane 0 50,291 and 0.739): **open**, `lane_size` in `signoff/pending` | block synthesis of release 1.3's RTL, commit `8abfa17`; `runs/lane_1.3.rst` |
+| function | locked testbench bit for bit | 16 of 16 items | run 58 |
+| spare cells | each unit holds its share of release 1.1's change and the finding-35 change twice over, every cell near a spare of each kind | 208 clusters, 5,200 cells, every need met; no cell more than 219.5 um from a spare of each master (limit 250) | `make check-floorplan`; `runs/spares_1.4.rst` |
+| decap | wherever the kit's rules hold | 69,456 `decap_8` and 20,302 `decap_4`, 88.3% of the free row area, 2.83 nF; DRC clean | run 58; `runs/decap_1.4.rst` |
 | Es/No at the operating points | 8 of 8 records valid, mean within 0.5 dB up to 20 dB, at 2.02 and 2.08 samples per symbol too | every row met, lowest 19.60 dB; no pending row | [doc/accuracy.rst](doc/accuracy.rst), `make accuracy` |
-| throughput | `bench_lane_msps` at least 150 | 150.02 | run 53 |
-| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.212 ns | run 53 |
-| hold, fast corner | 50 ps uncertainty | +0.081 ns; inputs +0.088 ns (`chan_data`), +0.110 ns (`wb_in`) | run 53; `flow/port_hold.tcl` |
-| outline | 2:1 at 62% starting utilization, within 4.8 mm2 | 1,510.88 by 3,021.32 um (4.56 mm2), 62.3% starting, 64.3% placed | run 53; `make check-floorplan` |
-| pins | release 1.2's names, directions, layers, edges and order | 444 of 444, every edge in release 1.2's order | `make check-pins` |
-| unit areas | at most 1% of each unit's cell area outside its area | worst 0.59% (result FIFO) | `make check-floorplan` |
-| IR drop | 3% per rail | VDD 0.19%, VSS 0.11% | run 53 |
-| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations | run 53 |
-| power | reported, against 174.4 mW in release 1.2 | 169.5 mW at the typical corner on the workload | run 53 |
-| coverage, mutants | sign-off bars | 98.8% lines, 98.3% branches; 86.7% and 85.0% of mutants killed | run 53 |
-| hand-off views | every port met, none more than 0.1 ns optimistic against the flat sign-off | `make view-timing` passes both modes at both corners; no input more than 0.004 ns optimistic | run 54 |
-| equivalence | netlists equal to the RTL | synthesized netlist proved against the RTL, layout netlist against the synthesized one | run 53 `equiv`, `rtl`; `make equivalence` |
-| size | about 105,000 cells | 133,763 cells at two lanes (144,214 in release 1.2), 2.47 mm2 of cells, 7.59 m of wire | run 53 |
+| throughput | `bench_lane_msps` at least 150 | 150.02 | run 58 |
+| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.060 ns (+0.212 in release 1.3) | run 58 |
+| hold, fast corner | 50 ps uncertainty | +0.079 ns (+0.081) | run 58 |
+| outline | release 1.3's, 62% starting utilization | 1,510.88 by 3,021.32 um (4.56 mm2), 62.3% starting, 65.7% placed (64.3% without spares) | run 58; `make check-floorplan` |
+| pins | release 1.3's, every pin at its released place | 444 of 444, every shape equal to release 1.3's LEF | `make check-pins` |
+| unit areas | at most 1% of each unit's cell area outside its area | worst 0.75% (result FIFO) | `make check-floorplan` |
+| IR drop | 3% per rail | VDD 0.30%, VSS 0.14% | run 58 |
+| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations | run 58 |
+| power | reported, against 169.5 mW in release 1.3 | 170.1 mW at the typical corner on the workload | run 58 |
+| coverage, mutants | sign-off bars | 98.8% lines, 98.3% branches; 86.7% and 85.0% of mutants killed | run 58 |
+| hand-off views | every port met, none more than 0.1 ns optimistic against the flat sign-off | `make view-timing` passes both modes at both corners; no port more than 0.004 ns optimistic | run 59 |
+| equivalence | netlists equal to the RTL | synthesized netlist proved against the RTL, layout netlist against the synthesized one, spares in it | run 58 `equiv`, `rtl`; `make equivalence` |
+| size | about 105,000 cells | 133,763 synthesized cells at two lanes, 156,875 placed with 5,200 spares, 2.53 mm2 of cells, 7.62 m of wire | run 58 |
 
 ## Releases
 
-Release 1.3 is commit `8abfa17` (release run 54), release 1.2 is commit `0b7df74`
-(`git checkout 0b7df74 && make signoff` rebuilds it), release 1.1 is
-`4077481` and release 1.0 `d1be3ba`. Their history is in
-[runs/releases.rst](runs/releases.rst).
+Release 1.4 is commit `90aec8d` (release run 59), release 1.3 is commit
+`8abfa17` (`git checkout 8abfa17 && make signoff` rebuilds it), release 1.2
+is `0b7df74`, release 1.1 `4077481` and release 1.0 `d1be3ba`. Their
+history is in [runs/releases.rst](runs/releases.rst).
 
 ## Open items
 
-* The lane takes about 50,500 cells and 0.741 mm2 of standard cells against
-  its bar of 30,000 cells and 0.47 mm2 (`lane_size` in `signoff/pending`).
+* The lane takes 50,376 cells and 0.740 mm2 of standard cells against its
+  bar of 30,000 cells and 0.47 mm2 (`lane_size` in `signoff/pending`).
   Three attempts (copies and buffers of state, shared arithmetic in the
   stages, the moment path's products and record register) leave the
   datapath that runs at one sample per cycle, about 33,000 cells, above
   it (run record "Lane size of release 1.3").
 * An idle carrier slot lets `step` drift to its clamp, and a carrier that
   then appears does not pull in for many records (design review, finding
-  35). Keep empty slots disabled.
+  35). Keep empty slots disabled. Release 1.4 carries the spares for the
+  metal-only change that fixes it, which is not made yet.
+* Setup slack is +0.060 ns, against +0.212 ns in release 1.3, on the
+  decoder's table read into lane 0, about 1.3 mm long. The repair on the
+  routed wires aims at 0.15 ns on the flow's extraction, which still reads
+  0.08 ns above the sign-off on that path.
+* Lane 0's context SRAM is clocked 0.81 ns ahead of its registers, short of
+  the 1.0 ns that the tree aims at; its pins keep 0.16 ns of hold at the
+  fast corner (run record "Layout of release 1.4").
 * The rounding of the `step` update leaves a static timing offset of 0.0033
   symbol at 200 LSB rms (design review, finding 41).
 * The 20 dB APSK rows pass on the page's draws, but the estimator's own
@@ -93,11 +110,19 @@ Release 1.3 is commit `8abfa17` (release run 54), release 1.2 is commit `0b7df74
   record "Function checks", section "Mutant survivors of release 1.2").
 * The lockstep against release 1.2 runs outside CI, because it takes
   release 1.2's RTL from the repository's history.
-* The ECO flow (`make eco-*`) was not run on release 1.3's layout.
-* Still open from earlier releases: no fill, metastability of the
+* The ECO flow (`make eco-*`) was not run on release 1.4, and it places
+  new cells. A metal-only change on the spares needs a session that keeps
+  every cell, decap and fill in place. The floorplan check does not read
+  the spares' `dont_touch`, which the DEF does not hold.
+* The kit's extra rules have no result on release 1.4: two runs apart were
+  killed for memory beside the whole sign-offs, and only LU.a, LU.c and
+  LU.c1 ended, clean. The density rules fail on Metal2 to TopMetal2 for
+  want of metal fill (Activ and Metal1 now pass with the decap), and the
+  stricter antenna deck reads no marker, highest ratio 199.7 of 200 (run
+  record "Further checks", section "Release 1.4").
+* Still open from earlier releases: no metal fill, metastability of the
   housekeeping reset, glitch power, ATPG, timed gate-level simulation,
-  reset pulse width, the kit's extra and density rules, the stricter
-  antenna deck on 1.3, chip-level use of the views (integration notes,
+  reset pulse width, chip-level use of the views (integration notes,
   "What was not run").
 
 ## Using the repository
@@ -114,14 +139,14 @@ proofs, the flow through placement, the early sign-off checks on the placed
 DEF, the floorplan and scan check, the flow through detailed routing and
 the GDS, the route check, the feed-point check, the equivalence proofs, the
 scan shift, the four-state reset run, the hand-off views and the pin check
-against release 1.2's LEF.
+against release 1.3's LEF.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow of release 1.3 from its RTL up to that stage; each stage reruns only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow of release 1.4 from its RTL up to that stage; each stage reruns only when the content of its inputs changes |
 | `make signoff` | the feed points and views, the whole sign-off (`SIGNOFF_ARGS=--record` records it in `runs/signoff.csv`), then the route, floorplan, pin, equivalence, scan, four-state, view-timing, accuracy and FIFO checks |
 | `make views`, `views-commit` | the hand-off views: LEF, Liberty at the slow and fast corners from OpenROAD's extraction of the final DEF, netlist, SPEF and one SDC per mode; `views-commit` copies the LEF and Liberty into `views/` |
-| `make check-pins`, `view-timing` | the built LEF against release 1.2's pin names, layers, edges and order, and the port timing of the Liberty views against the flat design |
+| `make check-pins`, `view-timing` | the built LEF against release 1.3's outline and pins, shape by shape, and the port timing of the Liberty views against the flat design |
 | `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
 | `make formal` | the proofs of the result FIFO's Gray pointers and of each reset alone |
 | `make unit` | the unit testbenches |
@@ -137,9 +162,9 @@ keep the default `BUILD` for `make signoff`. Release 1.1 rebuilds with
 `git checkout 4077481 && make signoff` (release 1.0, then its ECO), release
 1.0 with `git checkout d1be3ba && make signoff`.
 
-CI on a clean clone of commit `8abfa17`, run as CI runs it (`.ci/run`,
-empty `HOME`, `THREADS` = 6 beside the release run), ended `15 passed, 0
-failed` in about 19 minutes.
+CI on a clean clone of commit `90aec8d`, run as CI runs it (`.ci/run`,
+empty `HOME`, `THREADS` = 8 beside a run of the kit's extra rules), ended
+`15 passed, 0 failed` in 18 minutes.
 
 You need the installed `signoff` command (version 1.6d), which is the
 project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform,
@@ -151,16 +176,16 @@ and equivalence tools listed with their versions in
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL of release 1.3, one module per file |
+| `rtl/` | the RTL of releases 1.3 and 1.4, one module per file |
 | `eco/` | the ECO flow's make rules and what a change must supply |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, the case generator and the accuracy script |
 | `tests/` | case files, unit testbenches and the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`); they source the sign-off command's SDC procedures, so use the written-back SDC of `make views` outside this project |
-| `flow/` | the flow's settings, its hooks, the unit areas, the views' extraction and the ECO session |
-| `scripts/` | the floorplan, pin and view-timing checks, the feed-point writer, the generators of the ROM tables, the netlist copier for the proofs, the ECO's cone tracer and frozen-exception writer |
+| `flow/` | the flow's settings, its hooks, the unit areas, the spare plan, the views' extraction and the ECO session |
+| `scripts/` | the floorplan, pin and view-timing checks with their flat port timing, the feed-point writer, the generators of the ROM tables, the netlist copier for the proofs, the ECO's cone tracer and frozen-exception writer |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
-| `views/`, `views/1.2/`, `views/1.1/` | the LEF and Liberty views of releases 1.3, 1.2 and 1.1 |
+| `views/`, `views/1.3/`, `views/1.2/`, `views/1.1/` | the LEF and Liberty views of releases 1.4, 1.3, 1.2 and 1.1 |
 | `doc/` | specification, interface, design review, integration notes, accuracy page |
 | `runs/` | the run table, the release history and a record of each run that decided something |
