@@ -14,12 +14,14 @@ eco-cases: $(ECO_CASES_STAMP)
 # Unit tests that the patches change, run in the copy
 eco-unit: $(ECO_CASES_STAMP)
 	cd $(ECO_SRC) && BUILD=$(ECO_BUILD_DIR)/unit/estimator sh tests/unit/estimator_run.sh
+	cd $(ECO_SRC) && BUILD_DIR=$(ECO_BUILD_DIR) sh tests/unit/lane_context_run.sh
 	cd $(ECO_SRC) && python3 -m unittest tests/model/test_model.py
 
 # Accuracy page of the patched model
-# A row that misses its target passes only where the pending row accuracy names it.
+# The change touches only a carrier enabled from disabled, so the patched model must give the committed
+# page. A row that misses its target passes only where the pending row accuracy names it.
 eco-accuracy: $(ECO_SRC)/.applied
-	python3 $(ECO_SRC)/model/accuracy.py --check --jobs $(THREADS) --out doc/accuracy-eco.rst --pending signoff/pending
+	python3 $(ECO_SRC)/model/accuracy.py --check --jobs $(THREADS) --out $(ECO_SRC)/doc/accuracy.rst --pending signoff/pending
 
 # Testbench, coverage and mutants of the patched copy in the sign-off command
 eco-gate: $(ECO_CASES_STAMP)
