@@ -1,14 +1,11 @@
-# ECO netlist session, equivalence, scan shift and four-state checks
+# ECO equivalence, scan shift and four-state checks
 # Included by eco/netlist.mk, after the ECO's folders and files are set. Every check reads
-# ECO_CHECK_NETLIST, the edited netlist by default; give it the layout's final netlist to check that.
-
-# Layout session that applies the edit file to the routed database and writes the netlist
-ECO_NETLIST_COMMAND = $(LAYPNR) -exit -no_init flow/eco_netlist.tcl
+# ECO_CHECK_NETLIST, the ECO layout's final netlist.
 
 # Work folder of the ECO's proofs
 # The paths are resolved, because eqcheck refuses a path through a symbolic link and build/ is one.
 ECO_EQ_DIR := $(shell realpath -m $(ECO_BUILD_DIR))/eqcheck
-ECO_CHECK_NETLIST ?= $(ECO_BUILD_DIR)/edited.v
+ECO_CHECK_NETLIST ?= $(ECO_BUILD_DIR)/final.v
 ECO_EQ_SYNTH_BUDGET ?= 240
 ECO_EQ_LAYOUT_BUDGET ?= 540
 
@@ -51,10 +48,9 @@ $(ECO_EQ_DIR)/in/edited.v: $(ECO_CHECK_NETLIST) scripts/drop_port.py FORCE
 # edit keeps every register name of the resynthesized netlist.
 define eco_job
 	mkdir -p $(ECO_EQ_DIR)
-	sed -e '2s#in/ref\.v#in/$(2).v#' -e 's#in/@NAME@.v#in/$(3).v#' -e 's#@NAME@#$(1)#g' -e 's#@CELL_LIB@#$(EQ_CELL_LIB)#' \
+	sed -e 's#in/@NAME@.v#in/$(3).v#' -e 's#@NAME@#$(1)#g' -e 's#@GOLDEN@#in/$(2).v#' -e 's#@CELL_LIB@#$(EQ_CELL_LIB)#' \
 		-e 's#@SRAM_LIB@#$(EQ_SRAM_LIB)#' -e 's#@THREADS@#$(THREADS)#' -e 's#@BUDGET@#$(4)#' \
-		$(if $(5),,-e '/^hints:/d' -e 's/^mode: replace$$/mode: strict\nregisters: paired/') \
-		tools/eqcheck_job.yaml > $@.tmp
+		-e "s#@HINTS@#$(if $(5),hints: ['in/stages']\\n,)#" tools/eqcheck_job.yaml > $@.tmp
 	! grep -n '@[A-Z_]*@' $@.tmp
 	grep -q "in/$(2).v" $@.tmp
 	grep -q "in/$(3).v" $@.tmp
