@@ -289,6 +289,7 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory feed-points views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-route check-floorplan check-pins equivalence scan-check xcheck view-timing accuracy formal
+	$(MAKE) --no-print-directory eco-signoff
 
 # Unit testbenches of the stages, the queues, the estimator and the report unit
 UNIT_TESTS := carrier config_queue estimator lane_context moment report reset_sync timing
@@ -333,7 +334,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def scripts/chec
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
 CI_STEPS = gate unit accuracy formal place early check-floorplan route check-route feed-points equivalence scan-check xcheck views \
-	check-pins
+	check-pins $(ECO_CI_STEPS)
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

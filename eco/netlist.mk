@@ -22,42 +22,4 @@ $(ECO_BUILD_DIR)/synth.v: $(ECO_BUILD_DIR)/stamps/synth.hash
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD_DIR)/synth.v
 
-# Edit file from the cones of the changed and new registers
-ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
-ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-# A cone net is matched against the database by its function over random vectors (function), by its
-# structure alone (structure) or not at all (none). The matches are listed in matches.txt.
-ECO_MATCH ?= function
-
-$(ECO_BUILD_DIR)/stamps/edits.hash: $(ECO_BUILD_DIR)/synth.v FORCE
-	$(call stamp,eco/registers.txt scripts/eco_cones.py,--match $(ECO_MATCH))
-
-$(ECO_BUILD_DIR)/edits.tcl: $(ECO_BUILD_DIR)/synth.v $(BUILD_DIR)/final.v $(ECO_BUILD_DIR)/stamps/edits.hash
-	python3 scripts/eco_cones.py --eco-netlist $(ECO_BUILD_DIR)/synth.v --base-netlist $(BUILD_DIR)/final.v \
-		--registers eco/registers.txt $(addprefix --lef ,$(ECO_LEFS)) --liberty $(ECO_LIBERTY) \
-		--match $(ECO_MATCH) --matches $(ECO_BUILD_DIR)/matches.txt --output $@.tmp \
-		| tee $(ECO_BUILD_DIR)/edits.log
-	mv $@.tmp $@
-
-# Edited netlist of the routed database
-# The session's scan chain report gives the chain lengths after the edit, in the stitching log's form.
-# Each length must be the base release's stitched length plus the flops that the edit added to that chain
-# or took from it.
-$(ECO_BUILD_DIR)/edited.v: $(BUILD_DIR)/final.odb $(ECO_BUILD_DIR)/edits.tcl flow/eco_edit.tcl flow/eco_netlist.tcl
-	LAYOUT_DB=$(BUILD_DIR)/final.odb ECO_EDITS=$(ECO_BUILD_DIR)/edits.tcl ECO_NETLIST=$@.tmp \
-		$(ECO_NETLIST_COMMAND) > $(ECO_BUILD_DIR)/edited.log 2>&1 || { tail -20 $(ECO_BUILD_DIR)/edited.log; exit 1; }
-	grep -E '^ECO edit' $(ECO_BUILD_DIR)/edited.log
-	grep -E '^Scan chain +[0-9]+: +[0-9]+ flops' $(ECO_BUILD_DIR)/edited.log > $(ECO_BUILD_DIR)/scan_chains.log
-	grep -E '^Scan chain +[0-9]+: +[0-9]+ flops' $(STITCH_LOG) | tail -n 16 | cat - $(ECO_BUILD_DIR)/scan_chains.log \
-		| awk '{ chain = $$3 + 0; change = ($$NF ~ /^\([+-][0-9]+\)$$/) ? substr($$NF, 2) + 0 : 0 } \
-			NR <= 16 { before[chain] = $$4; next } \
-			{ seen++; if (before[chain] + change != $$4) { print "ECO scan chain " chain ": " $$4 " flops, the base release stitched " before[chain] " and the edit changed " change; bad = 1 } } \
-			END { if (seen != 16 || bad) exit 1 }'
-	mv $@.tmp $@
-
-.PHONY: eco-edits eco-netlist
-eco-edits: $(ECO_BUILD_DIR)/edits.tcl
-eco-netlist: $(ECO_BUILD_DIR)/edited.v
-
 include tools/eco_netlist.mk

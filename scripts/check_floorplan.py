@@ -121,6 +121,8 @@ def main():
     parser.add_argument("--config", required=True, action="append", help="the flow's config.mk, and more settings files")
     parser.add_argument("--lef", action="append", required=True, help="LEF files with the cell sizes")
     parser.add_argument("--spares", required=True, help="the spare cell plan")
+    parser.add_argument("--used-spares", action="store_true",
+                        help="a metal-only change has connected spares: count them apart, and hold the free ones to one share")
     args = parser.parse_args()
     check = Check()
 
@@ -177,7 +179,7 @@ def main():
         print(f"INFO  placed utilization {share:.1f}% of a {core_area / 1e6:.2f} mm2 core, "
               f"{100.0 * (area - spare_area) / core_area:.1f}% without the spare cells", flush=True)
     check_leaks(check, floorplan, design, sizes, settings)
-    check_spares(check, floorplan, design, sizes, inputs, read_plan(Path(args.spares)))
+    check_spares(check, floorplan, design, sizes, inputs, read_plan(Path(args.spares)), args.used_spares)
     check_macros(check, design, sizes, core, lanes, halo)
     check_pins(check, design, width, height)
     check_chains(check, design, settings)
@@ -322,7 +324,7 @@ def read_plan(path):
     return plan
 
 
-def check_spares(check, floorplan, design, sizes, inputs, plan):
+def check_spares(check, floorplan, design, sizes, inputs, plan, used_allowed=False):
     dbu = design["dbu"]
     components = design["components"]
     classes = {master: cls for master, cls, _ in plan["cells"]}
@@ -343,6 +345,7 @@ def check_spares(check, floorplan, design, sizes, inputs, plan):
         return (component["place"][0] / dbu + width / 2, component["place"][1] / dbu + height / 2)
 
     claimed = set()
+    taken = set()
     print(f"INFO  {'spares':<12} {'clusters':>8} {'cells':>6} by class", flush=True)
     for unit, region in plan["units"].items():
         boxes = [tuple(v / dbu for v in box) for box in floorplan["regions"].get(region, [])]
@@ -353,6 +356,24 @@ def check_spares(check, floorplan, design, sizes, inputs, plan):
         prefix = f"spare_{unit}_c"
         spares = {name: c for name, c in components.items() if name.startswith(prefix)}
         claimed.update(spares)
+
+        # Set apart the spares that a change has connected
+        used = {}
+        if used_allowed:
+            for name, component in spares.items():
+                pins = dict(connections.get(name, []))
+                outputs = [pin for pin, net in pins.items()
+                           if pin not in inputs.get(component["master"], set()) and len(design["nets"][net]) > 1]
+                if component["master"] != tie_master and outputs:
+                    used[name] = component
+            counts = {}
+            for component in used.values():
+                counts[component["master"]] = counts.get(component["master"], 0) + 1
+            print(f"INFO  {unit:<12} used {len(used)}: "
+                  + (" ".join(f"{master.replace('sg13g2_', '')} {count}" for master, count in sorted(counts.items())) or "none"),
+                  flush=True)
+            taken.update(used)
+            spares = {name: c for name, c in spares.items() if name not in used}
         clusters = {name[len(prefix):].split("_")[0] for name in spares}
 
         # Count by class against the need
@@ -361,6 +382,8 @@ def check_spares(check, floorplan, design, sizes, inputs, plan):
             cls = classes.get(component["master"], "tie" if component["master"] == tie_master else "other")
             have[cls] = have.get(cls, 0) + 1
         need = plan["needs"].get(unit, {})
+        if used_allowed:
+            need = {cls: (count + 1) // 2 for cls, count in need.items()}
         short = [f"{cls} {have.get(cls, 0)} of {count}" for cls, count in need.items() if have.get(cls, 0) < count]
         wanted = {master: count for master, _, count in plan["cells"]}
         members = {}
@@ -368,10 +391,10 @@ def check_spares(check, floorplan, design, sizes, inputs, plan):
             if component["master"] in wanted:
                 cluster = members.setdefault(name[len(prefix):].split("_")[0], {})
                 cluster[component["master"]] = cluster.get(component["master"], 0) + 1
-        incomplete = sorted(cluster for cluster, cells in members.items() if cells != wanted)
+        incomplete = [] if used_allowed else sorted(cluster for cluster, cells in members.items() if cells != wanted)
         check.result(bool(clusters) and not incomplete and not short and "other" not in have,
                      f"spares of {unit}: {len(clusters)} clusters (at least one), {len(incomplete)} incomplete, "
-                     f"needs by class {'met' if not short else 'short: ' + ', '.join(short)}")
+                     + ("free ones against one share, " if used_allowed else "") + f"needs by class {'met' if not short else 'short: ' + ', '.join(short)}")
 
         # Keep every spare in its unit's area and wired as a spare
         outside = []
@@ -402,10 +425,10 @@ def check_spares(check, floorplan, design, sizes, inputs, plan):
         print(f"INFO  {unit:<12} {len(clusters):>8} {len(spares):>6} {summary}", flush=True)
     stray = [name for name in components if name.startswith("spare_") and name not in claimed]
     check.result(not stray, f"{len(stray)} spare cells outside the plan's units")
-    check_spare_reach(check, floorplan, design, sizes, plan, centre)
+    check_spare_reach(check, floorplan, design, sizes, plan, centre, taken)
 
 
-def check_spare_reach(check, floorplan, design, sizes, plan, centre):
+def check_spare_reach(check, floorplan, design, sizes, plan, centre, taken=()):
     """Largest distance from a standard cell to the nearest spare of each master, by unit."""
     components = design["components"]
     limit = plan["distance"]
@@ -427,7 +450,7 @@ def check_spare_reach(check, floorplan, design, sizes, plan, centre):
     reach = {unit: (0.0, "none") for unit in cells}
     for master, _, _ in plan["cells"]:
         points = [centre(c) for n, c in components.items()
-                  if n.startswith("spare_") and c["master"] == master and c["place"] is not None]
+                  if n.startswith("spare_") and n not in taken and c["master"] == master and c["place"] is not None]
         if not points:
             check.result(False, f"no spare {master} placed")
             return
