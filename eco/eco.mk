@@ -75,7 +75,7 @@ eco-signoff: $(ECO_CASES_STAMP) $(ECO_BUILD_DIR)/synth.v $(ECO_BUILD_DIR)/final.
 	$(MAKE) --no-print-directory eco-feed-points eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno_eco $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-check-route eco-equivalence-final eco-scan-check-final eco-xcheck \
-		eco-view-timing eco-check-pins eco-unit eco-accuracy
+		eco-view-timing eco-check-pins eco-check-floorplan eco-unit eco-accuracy
 
 # Proofs and scan shift of the ECO's final netlist
 eco-equivalence-final: $(ECO_BUILD_DIR)/final.v

@@ -132,6 +132,14 @@ eco-views-commit: eco-views
 	mkdir -p $(ECO_COMMITTED_VIEWS)
 	cp $(ECO_VIEWS)/esno.lef $(ECO_VIEWS)/esno_slow.lib $(ECO_VIEWS)/esno_fast.lib $(ECO_COMMITTED_VIEWS)/
 
+# Spares that the change used and those left, by unit, on the ECO layout
+# The free spares of each unit must still hold one share of the plan's needs.
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(BUILD_DIR)/floorplan.def $(ECO_BUILD_DIR)/final.def scripts/check_floorplan.py flow/spare_plan.txt
+	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(ECO_BUILD_DIR)/final.def \
+		--config flow/config.mk --config flow/unit_areas.mk --spares flow/spare_plan.txt --used-spares \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+
 # Pins of the ECO's abstract against release 1.4's, shape by shape
 ECO_RELEASED_LEF ?= views/1.4/esno.lef
 

@@ -110,7 +110,8 @@ def store(design, section, words):
         region = words[words.index("REGION") + 1] if "REGION" in words else None
         design["groups"][name] = {"region": region, "members": [w.replace("\\", "") for w in words[2:plus]]}
     elif section == "NETS":
-        connections = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", " ".join(words))
+        head = words[:words.index("+")] if "+" in words else words
+        connections = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", " ".join(head))
         design["nets"][name] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
 
 
@@ -182,7 +183,11 @@ def main():
     check_spares(check, floorplan, design, sizes, inputs, read_plan(Path(args.spares)), args.used_spares)
     check_macros(check, design, sizes, core, lanes, halo)
     check_pins(check, design, width, height)
-    check_chains(check, design, settings)
+    if args.used_spares:
+        print("SKIP  scan chains: the routed layout's DEF has hold buffers on the shift paths; make eco-scan-check-final "
+              "shifts every chain of the final netlist", flush=True)
+    else:
+        check_chains(check, design, settings)
     print(f"{check.failures} failed", flush=True)
     return 1 if check.failures else 0
 
@@ -425,10 +430,10 @@ def check_spares(check, floorplan, design, sizes, inputs, plan, used_allowed=Fal
         print(f"INFO  {unit:<12} {len(clusters):>8} {len(spares):>6} {summary}", flush=True)
     stray = [name for name in components if name.startswith("spare_") and name not in claimed]
     check.result(not stray, f"{len(stray)} spare cells outside the plan's units")
-    check_spare_reach(check, floorplan, design, sizes, plan, centre, taken)
+    check_spare_reach(check, floorplan, design, sizes, plan, centre, taken, skip_no_unit=used_allowed)
 
 
-def check_spare_reach(check, floorplan, design, sizes, plan, centre, taken=()):
+def check_spare_reach(check, floorplan, design, sizes, plan, centre, taken=(), skip_no_unit=False):
     """Largest distance from a standard cell to the nearest spare of each master, by unit."""
     components = design["components"]
     limit = plan["distance"]
@@ -442,7 +447,12 @@ def check_spare_reach(check, floorplan, design, sizes, plan, centre, taken=()):
             continue
         if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
+        if skip_no_unit and name not in unit_of_member:
+            continue
         cells.setdefault(unit_of_member.get(name, "no unit"), []).append(centre(component))
+    if skip_no_unit:
+        print("SKIP  cells of no unit: on the routed layout they are the buffers of routing-stage repair, which the "
+              "placed layout's check does not see", flush=True)
 
     # Bucket the spares of each master
     # With buckets as wide as the limit, a spare outside the 3 by 3 buckets around a cell lies at least
