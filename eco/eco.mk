@@ -94,5 +94,5 @@ ECO_CI_STEPS := eco-ci-gate eco-unit eco-gds eco-check-route eco-frozen-check ec
 # Layout picture of the ECO for the README, from the ECO's final DEF
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< PICTURE=$(abspath doc/layout.png) PICTURE_RESOLUTION=2.5 \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< PICTURE=$(abspath doc/layout.png) PICTURE_RESOLUTION=2.5 PICTURE_USED_SPARES=1 \
 		openroad -exit -no_init flow/picture.tcl > $(ECO_BUILD_DIR)/picture.log 2>&1 || { tail -20 $(ECO_BUILD_DIR)/picture.log; exit 1; }

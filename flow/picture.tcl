@@ -27,6 +27,10 @@ proc draw_picture {} {
         4 red          "spare cell clusters (spare_*)"
     }
 
+    if {[info exists ::env(PICTURE_USED_SPARES)]} {
+        set units [string map {"spare cell clusters (spare_*)" "spare cells connected by a change"} $units]
+    }
+
     # Highlight the standard cells by unit
     puts "picture: colouring the standard cells by unit"
     set counts [lrepeat 8 0]
@@ -38,6 +42,15 @@ proc draw_picture {} {
         }
         set name [$inst getName]
         if {[string match spare_* $name]} {
+            # Draw only the spares that drive a net other than a tie net, where a change has used them
+            if {[info exists ::env(PICTURE_USED_SPARES)]} {
+                set driving 0
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match *_low_* [$net getName]]} { set driving 1 }
+                }
+                if {!$driving} { continue }
+            }
             set group 4
         } elseif {[regexp {^g_lane\\\[(\d+)\\\]} $name -> lane]} {
             if {$lane > 1} {
