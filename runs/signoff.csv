@@ -14,16 +14,16 @@ esno,synth_cells,133758
 esno,timed_endpoints,89327
 esno,wire_length_um,7.61849e+06
 esno_eco,bench_lane_msps,150.02
-esno_eco,cell_area_um2,2.6763e+06
-esno_eco,core_area_um2,4.69822e+06
-esno_eco,die_area_um2,4.798e+06
+esno_eco,cell_area_um2,2.53134e+06
+esno_eco,core_area_um2,4.46753e+06
+esno_eco,die_area_um2,4.56485e+06
 esno_eco,excepted_endpoints,952
 esno_eco,exceptions,15
-esno_eco,hold_slack_ns,0.046647
+esno_eco,hold_slack_ns,0.078614
 esno_eco,max_delays_ns,46.666
 esno_eco,period_ns,6.666
-esno_eco,power_mw,171.967
-esno_eco,setup_slack_ns,0.185136
-esno_eco,synth_cells,144528
-esno_eco,timed_endpoints,98859
-esno_eco,wire_length_um,7.64655e+06
+esno_eco,power_mw,170.146
+esno_eco,setup_slack_ns,0.06087
+esno_eco,synth_cells,133852
+esno_eco,timed_endpoints,89327
+esno_eco,wire_length_um,7.64227e+06
