@@ -454,7 +454,10 @@ specification gives outside the changed sections, and 45 comes from the
 excerpt that the review was given. Rows 36 to 38 read *passed* after the
 bench runs ``rst_smp`` and ``blocks`` and the four-state reset run passed in
 whole sign-off run 41 and ``make signoff`` after it, and row 43 after the
-slack check of the same run. Rows 35 and 41 stay *open*.
+slack check of the same run. Row 35 reads *passed in release 1.5* after
+the bench of the ECO configuration passed in whole sign-off runs 60 and
+61 (run records "Function of release 1.5" and "Release 1.5: finding 35 as
+a metal-only ECO"). Row 41 stays *open*.
 
 .. list-table::
    :header-rows: 1
@@ -498,13 +501,19 @@ slack check of the same run. Rows 35 and 41 stay *open*.
        appears at 2.02 or 2.08 samples per symbol is not pulled in after
        20 records.
      - serious
-     - None in release 1.2. The drift and the clamp are those of releases
-       1.0 and 1.1, and resetting the timing state on an enable needs a
-       change of the context control. Until then the host should keep a
-       slot without a carrier disabled, and disable and enable a slot whose
-       carrier reads no lock for several records.
-     - not covered; listed as an open item
-     - open
+     - Release 1.5: a carrier enabled from disabled loses its context
+       valid flag at the next flags update, and its next block takes
+       neither a bank nor a save-buffer entry that still holds its old
+       state, so it starts from the reset state; a mode word that leaves
+       the enable set keeps the state (specification, "Context valid
+       flags"). The host disables and enables a slot whose carrier reads no
+       lock for several records. Made as a metal-only ECO on release 1.4.
+     - bench run ``step`` (its second part: noise-only slot at the clamp,
+       carrier at 2.02 and 2.08 samples per symbol, disable and enable,
+       records equal to a fresh slot's) and the context control's unit
+       testbench, in the patched copy; whole sign-off runs 60 and 61 of
+       ``esno_eco`` (bench 16 of 16)
+     - passed in release 1.5
    * - 36
      - The start values after reset have no mechanism in the changed
        sections, so the first block after a reset would restore the

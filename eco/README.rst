@@ -2,40 +2,38 @@ ECO flow
 ========
 
 The make rules in this folder carry a functional change into the routed
-database of the current release (``build/esno/final.odb``) without a new
-layout run. Release 1.1 was made this way on release 1.0, and its files are
-in commit ``4077481``.
+database of the current release (``build/esno/final.odb``) as a change of the
+metal masks alone, built from the release's spare cells. Release 1.5 is
+design review finding 35 made this way on release 1.4. Release 1.1 was made
+on release 1.0 by a flow that placed new cells; its files are in commit
+``4077481``.
 
-A change supplies:
+A change supplies its RTL, specification, model and test changes as unified
+patches ``eco/NN-name.patch``, which ``make eco-src`` applies in name order
+to a copy of ``rtl/``, ``model/``, ``tb/``, ``tests/``, ``scripts/``,
+``doc/`` and ``design.json`` under ``build/eco/src``. ``eco/design.json`` is
+the sign-off command's design file with its paths in that copy, and
+``signoff/esno_eco.toml`` the change's sign-off configuration with its
+``[frozen]`` table.
 
-* its RTL, model and test changes as unified patches ``eco/NN-name.patch``,
-  which ``make eco-src`` applies in name order to a copy of ``rtl/``,
-  ``model/``, ``tb/``, ``tests/``, ``scripts/`` and ``design.json`` under
-  ``build/eco/src``,
-* ``eco/registers.txt``, the registers whose next-state function changes,
-  is added or is removed, one a line with its reason,
-* ``eco/design.json``, the sign-off command's design file with its paths in
-  the patched copy,
-* ``signoff/esno_eco.toml``, its sign-off configuration with a ``[frozen]``
-  section that starts from the base release's final DEF. ``make eco-frozen``
-  writes its exceptions from the cells that the session added and removed.
+======================== ================================================
+target                   what it does
+======================== ================================================
+``eco-synth``            synthesizes the patched copy
+``eco-layout``           finds the edits in the base netlist, connects the
+                         spares, cuts the wires of the nets that lost pins,
+                         routes the new pins and merges the routing
+``eco-gds``              runs the flow's final stage on the ECO database
+``eco-frozen-check``     the sign-off's frozen check alone
+``eco-check-floorplan``  the spares used and those left by unit
+``eco-signoff``          the whole sign-off of the change and its checks
+======================== ================================================
 
-``make eco-synth`` resynthesizes the copy, ``make eco-edits`` traces the
-changed registers' cones and writes the netlist edits, reusing every net of
-the base netlist that has the function a cone needs, and ``make eco-gds``
-runs the session (``flow/eco.tcl``) and the flow's final stage. The whole
-sign-off of the change is ``make eco-signoff``, and ``ECO_CI_STEPS`` lists
-the steps to add to ``CI_STEPS``.
-
-Spare cells
------------
-
-From release 1.4 the layout carries spare cells for changes of the metal
-masks alone (specification, section "Spare cells"). Each spare is named
-``spare_UNIT_cNNN_CELL_K``, with ``UNIT`` one of ``lane0``, ``lane1``,
-``estimator``, ``cfg_decode``, ``result_fifo``, ``report``, ``wb_west``
-and ``wb_east``, and its inputs sit on the tie nets
-``spare_UNIT_cNNN_low_K``. The session above places new cells, takes the
-fill out and fills the rows again, so it changes every layer. A metal-only
-change instead connects spares in place of new cells and keeps every cell,
-the decap and the fill where they are.
+The edits are specific to the change: ``scripts/eco_spare_edits.py`` finds
+each new gate's inputs and sinks in the base netlist by function. Spares
+are named ``spare_UNIT_cNNN_CELL_K`` and their inputs sit on the tie nets
+``spare_UNIT_cNNN_low_K`` (specification, section "Spare cells"). The
+routing keeps every net that reaches Metal5, and every clock, fixed, and
+blocks Via4 and Metal5 around the new pins, so the change leaves Via4 and
+everything above it as it was (run record "Release 1.5: finding 35 as a
+metal-only ECO").

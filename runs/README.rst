@@ -689,3 +689,25 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.531 mm2 of cells; 7.62 m of wire
      - ``signoff.rst``
+   * - 60
+     - ``c3b3311``
+     - whole sign-off of release 1.5 (``signoff/esno_eco.toml``, the metal-only ECO of finding 35 on release 1.4): ``SIGNOFF FAIL esno_eco``, 30 passed, ``equiv`` left 3 multiplier registers of lane 1 undecided; frozen 10 of 10 with 0 cells added, removed, resized or moved and 584 nets rerouted
+     - whole sign-off
+     - +0.061
+     - 0
+     - +0.079 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.531 mm2 of cells; 7.64 m of wire
+     - ``eco_1.5.rst``
+   * - 61
+     - ``c3b3311``
+     - run 60 again at patience 4, with ``--record``: the same 30 passed and the same 3 registers undecided; figures in ``signoff.csv``; the ECO layout rebuilt afterwards gave the same final DEF (equal SHA-256)
+     - whole sign-off
+     - +0.061
+     - 0
+     - +0.079 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.531 mm2 of cells; 7.64 m of wire
+     - ``eco_1.5.rst``

@@ -209,3 +209,18 @@ of flops gated against the requirement of gating throughout. The outline was
 fixed at the first freeze and is given to the floorplan as settings. The
 final netlist starts at 63.1% utilization in it (specification, section
 "Floorplan").
+
+Release 1.5
+-----------
+
+Release 1.5 is design review finding 35 made as a metal-only ECO on release
+1.4's routed database: a carrier slot enabled from disabled starts from the
+reset state. Release 1.4's sources stay as they are, and the change's RTL,
+specification, model, bench and unit test are patches in ``eco/``. The
+layout connects 182 spare cells, adds, removes, resizes and moves no cell,
+and changes Metal1 to Metal4 and Via1 to Via3 only (run record "Release 1.5:
+finding 35 as a metal-only ECO"). Whole sign-off runs 60 and 61 passed 30
+of 31 checks; the ``equiv`` check left three untouched multiplier registers
+undecided, which stands as a tool row in ``signoff/pending``, and the
+release run from a clean checkout was not made, so release 1.5 is not
+signed off.

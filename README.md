@@ -16,65 +16,58 @@ count").
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of release 1.4 (1,511 um by 3,021 um)
-without its signal wiring, drawn by `make picture` from its final DEF.
+The picture shows the routed block of release 1.5 (1,511 um by 3,021 um)
+without its signal wiring, drawn by `make eco-picture` from its final DEF.
 Standard cells are coloured by unit: lane 0 (green), lane 1 (yellow), the
 estimator (cyan), the report unit (magenta), the result FIFO (dark green),
 the configuration decoder with the shared constellation table (purple) and
-the pass-through flops (blue). The red dots are the 208 clusters of spare
-cells, denser at each lane input's valid flags on the east side. The five
-outlined rectangles on the west edge are the SRAMs.
+the pass-through flops (blue). The red dots are the 182 spare cells that
+release 1.5 connects, at each lane input's valid flags and in each context
+control; the free spares are not drawn. The five outlined rectangles on the
+west edge are the SRAMs.
 
-## Status of release 1.4
+## Status of release 1.5
 
-Release 1.4 is release 1.3's netlist laid out again on release 1.3's
-outline, pins, unit areas, flow and margins, with spare cells for
-metal-only changes, decap in the row gaps, and a timing repair on the
-routed wires. The spares stand in 208 clusters of 25 cells, sized from
-release 1.1's change and from the change that design review finding 35
-asks for, which is not made here (specification, section "Spare cells";
-run record [runs/spares_1.4.rst](runs/spares_1.4.rst)). The kit's decap
-cells fill the row gaps ahead of detailed routing, 2.83 nF at the typical
-corner; the Metal1 fault that kept them out of release 1.3 does not occur
-on this layout (run record [runs/decap_1.4.rst](runs/decap_1.4.rst)). After
-detailed routing, the flow reads its own extraction scaled to the
-sign-off's corners and repairs what falls short, because the sign-off read
-the decoder's table read into lane 0 0.44 ns below the flow (run record
-[runs/layout_1.4.rst](runs/layout_1.4.rst)). Whole sign-off run 58 (`make
-signoff SIGNOFF_ARGS=--record`, `THREADS` = 8, commit `460f923`) ended
-`SIGNOFF PASS esno: 30 passed`, with the locked testbench passing bit for
-bit, and the figures below come from it. Release run 59 (`make signoff
-SIGNOFF_ARGS=--release`, a clean clone of commit `90aec8d` with an empty
-build folder) ended `SIGNOFF PASS esno: 31 passed` with the locked limits
-and the recorded figures matched, and every project check after it passed
-(route, floorplan and spares, pin, equivalence, scan shift, four-state,
-view timing, accuracy and FIFO proofs). The lane stays above its size bar,
-which is listed as open.
+Release 1.5 makes design review finding 35 as a metal-only change of
+release 1.4: a carrier slot enabled from disabled starts its next block
+from the reset state, while a mode word that leaves it enabled keeps the
+state (specification in the patched copy, section "Context valid flags").
+Release 1.4's RTL, scripts and database stay as they are; the change's RTL,
+specification, model and bench are patches in `eco/`, and the layout is
+release 1.4's routed database with 182 spare cells connected and only
+Metal1 to Metal4 and Via1 to Via3 changed (run records
+[runs/eco_1.5.rst](runs/eco_1.5.rst) and
+[runs/function_1.5.rst](runs/function_1.5.rst)). Whole sign-off run 61 of
+`signoff/esno_eco.toml` (`--record`, commit `b0cb97e` with the ECO layout of
+`c3b3311`) passed 30 of 31 checks. Its `equiv` check left three multiplier
+registers that the change does not touch undecided, while the project's
+proof of the same netlists reads EQUIVALENT; that row stands in
+`signoff/pending` as a tool row, so release 1.5 is **not signed off**. The
+release run from a clean checkout was not made.
 
-| target | required | measured (release 1.4) | run |
+| target | required | measured (release 1.5) | run |
 |---|---|---|---|
-| lane size | at most 30,000 cells and 0.47 mm2 of standard cells | 50,376 cells and 0.740 mm2 (lane 1; lane 0 50,291 and 0.739): **open**, `lane_size` in `signoff/pending` | block synthesis of release 1.3's RTL, commit `8abfa17`; `runs/lane_1.3.rst` |
-| function | locked testbench bit for bit | 16 of 16 items | run 58 |
-| spare cells | each unit holds its share of release 1.1's change and the finding-35 change twice over, every cell near a spare of each kind | 208 clusters, 5,200 cells, every need met; no cell more than 219.5 um from a spare of each master (limit 250) | `make check-floorplan`; `runs/spares_1.4.rst` |
-| decap | wherever the kit's rules hold | 69,456 `decap_8` and 20,302 `decap_4`, 88.3% of the free row area, 2.83 nF; DRC clean | run 58; `runs/decap_1.4.rst` |
-| Es/No at the operating points | 8 of 8 records valid, mean within 0.5 dB up to 20 dB, at 2.02 and 2.08 samples per symbol too | every row met, lowest 19.60 dB; no pending row | [doc/accuracy.rst](doc/accuracy.rst), `make accuracy` |
-| throughput | `bench_lane_msps` at least 150 | 150.02 | run 58 |
-| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.060 ns (+0.212 in release 1.3) | run 58 |
-| hold, fast corner | 50 ps uncertainty | +0.079 ns (+0.081) | run 58 |
-| outline | release 1.3's, 62% starting utilization | 1,510.88 by 3,021.32 um (4.56 mm2), 62.3% starting, 65.7% placed (64.3% without spares) | run 58; `make check-floorplan` |
-| pins | release 1.3's, every pin at its released place | 444 of 444, every shape equal to release 1.3's LEF | `make check-pins` |
-| unit areas | at most 1% of each unit's cell area outside its area | worst 0.75% (result FIFO) | `make check-floorplan` |
-| IR drop | 3% per rail | VDD 0.30%, VSS 0.14% | run 58 |
-| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations | run 58 |
-| power | reported, against 169.5 mW in release 1.3 | 170.1 mW at the typical corner on the workload | run 58 |
-| coverage, mutants | sign-off bars | 98.8% lines, 98.3% branches; 86.7% and 85.0% of mutants killed | run 58 |
-| hand-off views | every port met, none more than 0.1 ns optimistic against the flat sign-off | `make view-timing` passes both modes at both corners; no port more than 0.004 ns optimistic | run 59 |
-| equivalence | netlists equal to the RTL | synthesized netlist proved against the RTL, layout netlist against the synthesized one, spares in it | run 58 `equiv`, `rtl`; `make equivalence` |
-| size | about 105,000 cells | 133,763 synthesized cells at two lanes, 156,875 placed with 5,200 spares, 2.53 mm2 of cells, 7.62 m of wire | run 58 |
+| finding 35 | a restarted slot pulls in like a fresh one | `step` run's second part passes: records equal to a fresh slot's, locked from record 12 (2.02) and 8 (2.08) of 256 symbols; release 1.4's RTL fails it | run 61 bench; `runs/function_1.5.rst` |
+| function | patched bench, 12 runs | 16 of 16 items | run 61 |
+| metal only | no cell added, removed, resized or moved | 0, 0, 0, 0; 584 nets rerouted; Via4 to TopMetal2 unchanged (`frozen` 10 of 10) | run 61; `make eco-frozen-check` |
+| masks | fewest the change needs | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | `runs/eco_1.5.rst` |
+| spares | nearest of each function, one share left | 182 used (lane 0 89, lane 1 93); every unit keeps one share | `make eco-check-floorplan` |
+| equivalence | ECO netlist equal to the patched RTL | project proof EQUIVALENT; sign-off `rtl` 7 of 7; sign-off `equiv` 3 registers undecided (**open**, tool row) | run 61; `make eco-equivalence` |
+| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.061 ns (release 1.4: +0.060) | run 61 |
+| hold, fast corner | 50 ps uncertainty | +0.079 ns (+0.079) | run 61 |
+| pins | release 1.4's abstract | every shape equal | `make eco-check-pins` |
+| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations | run 61 |
+| power, IR drop | reported, 3% | 170.1 mW; IR passes | run 61 |
+| lane size | at most 30,000 cells and 0.47 mm2 | 50,376 cells and 0.740 mm2: **open** (`lane_size`) | `runs/lane_1.3.rst` |
+
+Release 1.4 (commit `90aec8d`, SIGNOFF PASS in release run 59) stays
+buildable: `git checkout 90aec8d && make signoff`.
 
 ## Releases
 
-Release 1.4 is commit `90aec8d` (release run 59), release 1.3 is commit
+Release 1.5 is made on main from commit `c3b3311` on (the ECO of release
+1.4, not yet signed off). Release 1.4 is commit `90aec8d` (release run 59),
+release 1.3 is commit
 `8abfa17` (`git checkout 8abfa17 && make signoff` rebuilds it), release 1.2
 is `0b7df74`, release 1.1 `4077481` and release 1.0 `d1be3ba`. Their
 history is in [runs/releases.rst](runs/releases.rst).
@@ -87,10 +80,17 @@ history is in [runs/releases.rst](runs/releases.rst).
   stages, the moment path's products and record register) leave the
   datapath that runs at one sample per cycle, about 33,000 cells, above
   it (run record "Lane size of release 1.3").
-* An idle carrier slot lets `step` drift to its clamp, and a carrier that
-  then appears does not pull in for many records (design review, finding
-  35). Keep empty slots disabled. Release 1.4 carries the spares for the
-  metal-only change that fixes it, which is not made yet.
+* Release 1.5 is not signed off: the sign-off's `equiv` check leaves three
+  multiplier registers of lane 1 undecided (`esno_eco:equiv:registers` in
+  `signoff/pending`, a tool row; the project's proof passes), the release
+  run from a clean checkout was not made, and the kit's extra rules and the
+  stricter antenna deck were not run on release 1.5's GDS. The ECO
+  session's own timing on the sign-off's extraction, and the worst paths
+  of run 61, were not read out. The review's wording points on the new
+  specification section and the interface description are not yet applied
+  (run record "Release 1.5: finding 35 as a metal-only ECO").
+* Release 1.4 and earlier: an idle carrier slot lets `step` drift to its
+  clamp (design review, finding 35); keep empty slots disabled there.
 * Setup slack is +0.060 ns, against +0.212 ns in release 1.3, on the
   decoder's table read into lane 0, about 1.3 mm long. The repair on the
   routed wires aims at 0.15 ns on the flow's extraction, which still reads
@@ -110,10 +110,6 @@ history is in [runs/releases.rst](runs/releases.rst).
   record "Function checks", section "Mutant survivors of release 1.2").
 * The lockstep against release 1.2 runs outside CI, because it takes
   release 1.2's RTL from the repository's history.
-* The ECO flow (`make eco-*`) was not run on release 1.4, and it places
-  new cells. A metal-only change on the spares needs a session that keeps
-  every cell, decap and fill in place. The floorplan check does not read
-  the spares' `dont_touch`, which the DEF does not hold.
 * The kit's extra rules have no result on release 1.4: two runs apart were
   killed for memory beside the whole sign-offs, and only LU.a, LU.c and
   LU.c1 ended, clean. The density rules fail on Metal2 to TopMetal2 for
