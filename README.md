@@ -135,12 +135,17 @@ proofs, the flow through placement, the early sign-off checks on the placed
 DEF, the floorplan and scan check, the flow through detailed routing and
 the GDS, the route check, the feed-point check, the equivalence proofs, the
 scan shift, the four-state reset run, the hand-off views and the pin check
-against release 1.3's LEF.
+against release 1.3's LEF. For release 1.5 it adds the ECO configuration's
+`lock`, `design` and `bench` (with finding 35's case), the patched unit
+tests, the ECO layout and its GDS, its route check, the sign-off's frozen
+check, its views and the pin check against release 1.4's LEF. The ECO's
+equivalence proofs, scan shift and four-state run stay outside CI, in
+`make signoff`.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow of release 1.4 from its RTL up to that stage; each stage reruns only when the content of its inputs changes |
-| `make signoff` | the feed points and views, the whole sign-off (`SIGNOFF_ARGS=--record` records it in `runs/signoff.csv`), then the route, floorplan, pin, equivalence, scan, four-state, view-timing, accuracy and FIFO checks |
+| `make signoff` | the feed points and views, the whole sign-off (`SIGNOFF_ARGS=--record` records it in `runs/signoff.csv`), then the route, floorplan, pin, equivalence, scan, four-state, view-timing, accuracy and FIFO checks; then the same for the ECO of release 1.5 (`make eco-signoff`) |
 | `make views`, `views-commit` | the hand-off views: LEF, Liberty at the slow and fast corners from OpenROAD's extraction of the final DEF, netlist, SPEF and one SDC per mode; `views-commit` copies the LEF and Liberty into `views/` |
 | `make check-pins`, `view-timing` | the built LEF against release 1.3's outline and pins, shape by shape, and the port timing of the Liberty views against the flat design |
 | `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
@@ -150,7 +155,7 @@ against release 1.3's LEF.
 | `make lane-breakdown` | one lane synthesized alone, counted by unit and by the purpose of its flops |
 | `make accuracy` | regenerates the accuracy page from the model and checks it against the operating range and `signoff/pending` |
 | `make picture` | `doc/layout.png` from the final DEF |
-| `make eco-*` | the ECO flow for the next functional change on the routed database ([eco/README.rst](eco/README.rst)) |
+| `make eco-*` | the metal-only ECO of release 1.5 on release 1.4's routed database ([eco/README.rst](eco/README.rst)) |
 
 `build/` holds every result and is made on first use. Runs repeat exactly at
 the default `THREADS` = 8. The sign-off configuration reads `build/esno`, so
