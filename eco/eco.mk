@@ -47,9 +47,22 @@ ECO_VIEW_TIMING := $(ECO_BUILD_DIR)/view_timing
 
 .PHONY: eco-view-timing eco-signoff eco-ci-gate eco-equivalence-final eco-scan-check-final
 
-eco-view-timing: $(ECO_VIEWS)/esno_slow_clocks.tcl $(ECO_VIEWS)/esno_fast_clocks.tcl scripts/view_timing.tcl
+eco-view-timing: $(ECO_VIEWS)/esno_slow_clocks.tcl $(ECO_VIEWS)/esno_fast_clocks.tcl scripts/view_timing.tcl scripts/flat_ports.tcl
 	rm -rf $(ECO_VIEW_TIMING)
 	mkdir -p $(ECO_VIEW_TIMING)
+	@echo "ECO flat port timing on the sign-off's extraction, four runs at once"; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			if [ $$corner = slow ]; then cell_lib=$(CELL_LIB_slow); sram_lib=$(word 1,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_slow); \
+			else cell_lib=$(CELL_LIB_fast); sram_lib=$(word 2,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_fast); fi; \
+			CELL_LIB=$$cell_lib SRAM_LIB=$$sram_lib LEFS="$(FLAT_LEFS)" LAYOUT_DEF=$(ECO_BUILD_DIR)/final.def \
+				FLAT_SPEF=$(SIGNOFF_OUT)/esno_eco/parasitics/$$flat_corner.spef MODE_SDC=constraints/esno_$$mode.sdc \
+				FLAT_PORTS=$(ECO_VIEW_TIMING)/flat_$${mode}_$$corner.tsv \
+				$(FLAT_PORTS_COMMAND) > $(ECO_VIEW_TIMING)/flat_$${mode}_$$corner.log 2>&1 & \
+		done; \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(ECO_VIEW_TIMING)/flat_*.log; exit 1; fi
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in slow fast; do \
@@ -58,9 +71,9 @@ eco-view-timing: $(ECO_VIEWS)/esno_slow_clocks.tcl $(ECO_VIEWS)/esno_fast_clocks
 			VIEW_MODE=$$mode VIEW_CORNER=$$corner FLAT_CORNER=$$flat_corner VIEW_LIB=$(ECO_COMMITTED_VIEWS)/esno_$$corner.lib \
 				CELL_LIB=$$cell_lib CLOCK_ARRIVAL=$(ECO_VIEWS)/esno_$${corner}_clocks.tcl MODE_SDC=constraints/esno_$$mode.sdc \
 				SIGNOFF_TIMING=$(SIGNOFF_OUT)/esno_eco/timing VIEW_TOLERANCE_NS=$(VIEW_TOLERANCE_NS) \
-				VIEW_WORK=$(ECO_VIEW_TIMING)/$${mode}_$$corner \
+				VIEW_WORK=$(ECO_VIEW_TIMING)/$${mode}_$$corner FLAT_PORTS=$(ECO_VIEW_TIMING)/flat_$${mode}_$$corner.tsv \
 				$(VIEW_TIMING_COMMAND) > $(ECO_VIEW_TIMING)/$${mode}_$$corner.log 2>&1 || failed=1; \
-			grep -E "^View timing|^FAIL|^Error" $(ECO_VIEW_TIMING)/$${mode}_$$corner.log | head -20 || true; \
+			grep -E "^View timing|^INFO|^FAIL|^Error" $(ECO_VIEW_TIMING)/$${mode}_$$corner.log | head -20 || true; \
 		done; \
 	done; \
 	cat $(ECO_VIEW_TIMING)/*_*/ports.txt 2>/dev/null | awk 'NR == 1 || $$1 != "mode"' > $(ECO_VIEW_TIMING)/ports.txt; \
