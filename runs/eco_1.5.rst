@@ -175,6 +175,13 @@ The project's own proof of the same two netlists (``make
 eco-equivalence-synth eco-equivalence-resynth``) reads ``Verdict:
 EQUIVALENT`` for the synthesis against the patched RTL and for the final
 netlist against the synthesis, in 9 s, and the sign-off's ``rtl`` check
-passes 7 of 7. The row stands in ``signoff/pending`` as a tool row. The
-release run from a clean checkout and the kit's extra rules deck on the ECO
+passes 7 of 7. The row stands in ``signoff/pending`` as a tool row.
+
+The project's checks after run 61 passed on the ECO layout: route check
+(``make eco-check-route``), scan shift of all 16 chains and 19,187 flops
+(``make eco-scan-check-final``), the four-state reset run, view timing in
+both modes at both corners (no port more than 0.004 ns optimistic), the pin
+check against release 1.4's LEF, the floorplan check with the spares, the
+patched unit tests and the accuracy page. The ECO layout built again for
+them gave the same final DEF, SHA-256 ``f5ca3316...``. The release run from a clean checkout and the kit's extra rules deck on the ECO
 GDS were not run in this session.
