@@ -9,7 +9,7 @@ ECO_CHECK_NETLIST ?= $(ECO_BUILD_DIR)/final.v
 ECO_EQ_SYNTH_BUDGET ?= 240
 ECO_EQ_LAYOUT_BUDGET ?= 540
 
-.PHONY: eco-equivalence eco-equivalence-synth eco-equivalence-rtl eco-equivalence-resynth
+.PHONY: eco-equivalence eco-equivalence-synth eco-equivalence-rtl eco-equivalence-patched eco-equivalence-resynth
 
 # Synthesize the patched copy again with the stages that guide the search
 $(ECO_EQ_DIR)/in/stages/hints.lec: $(ECO_BUILD_DIR)/synth.v tools/eqcheck_stages.tcl
@@ -37,15 +37,19 @@ $(ECO_EQ_DIR)/in/ref.v: $(ECO_BUILD_DIR)/synth.v tools/eco_netlist.mk
 $(ECO_EQ_DIR)/in/synth.v: $(ECO_BUILD_DIR)/synth.v scripts/drop_port.py
 	$(call remove_scan_out,$<,$@)
 
+$(ECO_EQ_DIR)/in/patched.v: $(ECO_BUILD_DIR)/synth_patched.v scripts/drop_port.py
+	$(call remove_scan_out,$<,$@)
+
 $(ECO_EQ_DIR)/in/edited.v: $(ECO_CHECK_NETLIST) scripts/drop_port.py FORCE
 	$(call remove_scan_out,$<,$@.new)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Job files
-# rtl: the resynthesized netlist against the patched RTL, guided by the stages.
+# synth: the resynthesized netlist against the patched RTL, guided by the stages.
 # edited: the edited netlist against the patched RTL, guided by the same stages.
-# resynth: the edited netlist against the resynthesized netlist, register by register, because the
-# edit keeps every register name of the resynthesized netlist.
+# patched: the patched synthesis (the sign-off's files.synth) against the patched RTL, guided by the stages.
+# resynth: the edited netlist against the patched synthesis, register by register, because the edit
+# keeps every register name of the base release.
 define eco_job
 	mkdir -p $(ECO_EQ_DIR)
 	sed -e 's#in/@NAME@.v#in/$(3).v#' -e 's#@NAME@#$(1)#g' -e 's#@GOLDEN@#in/$(2).v#' -e 's#@CELL_LIB@#$(EQ_CELL_LIB)#' \
@@ -63,8 +67,11 @@ $(ECO_EQ_DIR)/synth.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
 $(ECO_EQ_DIR)/edited.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
 	$(call eco_job,edited,ref,edited,$(ECO_EQ_LAYOUT_BUDGET),hints)
 
+$(ECO_EQ_DIR)/patched.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
+	$(call eco_job,patched,ref,patched,$(ECO_EQ_SYNTH_BUDGET),hints)
+
 $(ECO_EQ_DIR)/resynth.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
-	$(call eco_job,resynth,synth,edited,$(ECO_EQ_LAYOUT_BUDGET),)
+	$(call eco_job,resynth,patched,edited,$(ECO_EQ_LAYOUT_BUDGET),)
 
 # Prove; only exit 0 with the verdict EQUIVALENT passes
 define eco_prove
@@ -81,10 +88,13 @@ eco-equivalence-synth: $(ECO_EQ_DIR)/synth.yaml $(ECO_EQ_DIR)/in/synth.v $(ECO_E
 eco-equivalence-rtl: $(ECO_EQ_DIR)/edited.yaml $(ECO_EQ_DIR)/in/edited.v $(ECO_EQ_DIR)/in/ref.v $(ECO_EQ_DIR)/in/stages/hints.lec
 	$(call eco_prove,edited,$(ECO_CHECK_NETLIST) against the patched RTL)
 
-eco-equivalence-resynth: $(ECO_EQ_DIR)/resynth.yaml $(ECO_EQ_DIR)/in/edited.v $(ECO_EQ_DIR)/in/synth.v $(ECO_EQ_DIR)/in/ref.v
-	$(call eco_prove,resynth,$(ECO_CHECK_NETLIST) against the resynthesized netlist)
+eco-equivalence-patched: $(ECO_EQ_DIR)/patched.yaml $(ECO_EQ_DIR)/in/patched.v $(ECO_EQ_DIR)/in/ref.v $(ECO_EQ_DIR)/in/stages/hints.lec
+	$(call eco_prove,patched,the patched synthesis against the patched RTL)
 
-eco-equivalence: eco-equivalence-rtl eco-equivalence-resynth
+eco-equivalence-resynth: $(ECO_EQ_DIR)/resynth.yaml $(ECO_EQ_DIR)/in/edited.v $(ECO_EQ_DIR)/in/patched.v $(ECO_EQ_DIR)/in/ref.v
+	$(call eco_prove,resynth,$(ECO_CHECK_NETLIST) against the patched synthesis)
+
+eco-equivalence: eco-equivalence-rtl eco-equivalence-patched eco-equivalence-resynth
 
 # Scan shift through every chain of the ECO netlist
 # The chain lengths are those of the base release's stitching with the edit's changes, as the edit
@@ -98,7 +108,7 @@ eco-scan-check: $(ECO_CHECK_NETLIST) $(ECO_BUILD_DIR)/scan_chains.log
 # Run the patched RTL and the resynthesized netlist from unknown state through both resets
 # As in the base release, the netlist is the one before scan stitching. On a stitched netlist the scan outputs
 # follow the last flop of each chain, which no reset sets, and read unknown in functional mode.
-ECO_XCHECK_NETLIST ?= $(ECO_BUILD_DIR)/synth.v
+ECO_XCHECK_NETLIST ?= $(ECO_BUILD_DIR)/synth_patched.v
 
 eco-xcheck: $(ECO_XCHECK_NETLIST) $(ECO_SRC)/.applied
 	RTL_FILES="$(patsubst $(ROOT)/%,%,$(ECO_RTL_FILES))" BUILD=$(ECO_BUILD_DIR)/xcheck LANES=$(LANES) \
