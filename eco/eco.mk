@@ -84,7 +84,7 @@ eco-view-timing: $(ECO_VIEWS)/esno_slow_clocks.tcl $(ECO_VIEWS)/esno_fast_clocks
 # The bench, power and IR checks read the copy's regenerated cases.
 ECO_SIGNOFF_CONFIG := signoff/esno_eco.toml
 
-eco-signoff: $(ECO_CASES_STAMP) $(ECO_BUILD_DIR)/synth.v $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.gds
+eco-signoff: $(ECO_CASES_STAMP) $(ECO_BUILD_DIR)/synth_patched.v $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory eco-feed-points eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno_eco $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-check-route eco-equivalence-final eco-scan-check-final eco-xcheck \

@@ -19,7 +19,29 @@ $(ECO_BUILD_DIR)/synth.v: $(ECO_BUILD_DIR)/stamps/synth.hash
 	mv $@.tmp $@
 	@grep -E "Chip area for top module|FLOW-04" $(ECO_BUILD_DIR)/synth.log || true
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-synth-patched
 eco-synth: $(ECO_BUILD_DIR)/synth.v
+
+# Synthesis of the change as a patch on the base release's synthesis
+# The base release's synthesis with the fan-in cone of every point that the change can alter (each
+# register or macro input and output whose cone reads a register named below) copied from the
+# resynthesis above; every other gate is
+# the base release's. This is the sign-off's files.synth: its proof against the final netlist then meets
+# the base release's structure wherever the change did not reach, as the base release's own proof did.
+# make eco-equivalence proves it equal to the patched RTL.
+ECO_PATCH_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Registers that the change's new terms read: the enables that gate the valid flags' update, the
+# flags themselves, a block's restored flag that gates the bank matches, and the slots' flags that
+# gate the save-buffer hits
+ECO_PATCH_SOURCES := 'u_input\.enabled\[' 'u_input\.context_valid\[' 'u_input\.blk_context_valid$$' 'u_context\.slot_context_valid\['
+
+$(ECO_BUILD_DIR)/synth_patched.v: $(BUILD_DIR)/synth.v $(ECO_BUILD_DIR)/synth.v scripts/eco_synth_patch.py scripts/eco_cones.py
+	python3 scripts/eco_synth_patch.py --base-netlist $(BUILD_DIR)/synth.v --eco-netlist $(ECO_BUILD_DIR)/synth.v \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef --liberty $(ECO_PATCH_LIBERTY) \
+		$(addprefix --source ,$(ECO_PATCH_SOURCES)) --output $@.tmp --report $(ECO_BUILD_DIR)/synth_patch.txt
+	head -n 9 $(ECO_BUILD_DIR)/synth_patch.txt
+	mv $@.tmp $@
+
+eco-synth-patched: $(ECO_BUILD_DIR)/synth_patched.v
 
 include tools/eco_netlist.mk

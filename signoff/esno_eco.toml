@@ -7,8 +7,13 @@ patience = 2
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# files.synth is the synthesis of the patched RTL as a patch on release 1.4's synthesis: the fan-in
+# cones of every point that the change can alter come from the patched RTL's own synthesis, and every
+# other gate is release 1.4's (make eco-synth-patched). Against the patched RTL's plain resynthesis the
+# equiv proof left 3 registers of an untouched multiplier undecided, since the resynthesis had rebuilt
+# it (whole runs 60 and 61). make eco-equivalence proves this netlist equal to the patched RTL.
 [files]
-synth = "build/eco/synth.v"
+synth = "build/eco/synth_patched.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
