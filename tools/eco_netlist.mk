@@ -47,9 +47,14 @@ $(ECO_EQ_DIR)/in/edited.v: $(ECO_CHECK_NETLIST) scripts/drop_port.py FORCE
 # Job files
 # synth: the resynthesized netlist against the patched RTL, guided by the stages.
 # edited: the edited netlist against the patched RTL, guided by the same stages.
-# patched: the patched synthesis (the sign-off's files.synth) against the patched RTL, guided by the stages.
+# patched: the patched synthesis (the sign-off's files.synth) against the resynthesized netlist, register
+# by register. Against the patched RTL directly, the stages of the resynthesis do not fit the base
+# release's gates, and the search ran out of its budget (900 s) with and without them.
 # resynth: the edited netlist against the patched synthesis, register by register, because the edit
 # keeps every register name of the base release.
+# The chain synth, patched, resynth proves the edited netlist equal to the patched RTL. The job edited
+# (make eco-equivalence-rtl) tries that in one step and is not part of the chain: on the ECO's final
+# netlist it ran out of its budget (540 s) with the stages of the resynthesis.
 define eco_job
 	mkdir -p $(ECO_EQ_DIR)
 	sed -e 's#in/@NAME@.v#in/$(3).v#' -e 's#@NAME@#$(1)#g' -e 's#@GOLDEN@#in/$(2).v#' -e 's#@CELL_LIB@#$(EQ_CELL_LIB)#' \
@@ -68,7 +73,7 @@ $(ECO_EQ_DIR)/edited.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
 	$(call eco_job,edited,ref,edited,$(ECO_EQ_LAYOUT_BUDGET),hints)
 
 $(ECO_EQ_DIR)/patched.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
-	$(call eco_job,patched,ref,patched,$(ECO_EQ_SYNTH_BUDGET),hints)
+	$(call eco_job,patched,synth,patched,$(ECO_EQ_LAYOUT_BUDGET),)
 
 $(ECO_EQ_DIR)/resynth.yaml: tools/eqcheck_job.yaml tools/eco_netlist.mk
 	$(call eco_job,resynth,patched,edited,$(ECO_EQ_LAYOUT_BUDGET),)
@@ -88,13 +93,13 @@ eco-equivalence-synth: $(ECO_EQ_DIR)/synth.yaml $(ECO_EQ_DIR)/in/synth.v $(ECO_E
 eco-equivalence-rtl: $(ECO_EQ_DIR)/edited.yaml $(ECO_EQ_DIR)/in/edited.v $(ECO_EQ_DIR)/in/ref.v $(ECO_EQ_DIR)/in/stages/hints.lec
 	$(call eco_prove,edited,$(ECO_CHECK_NETLIST) against the patched RTL)
 
-eco-equivalence-patched: $(ECO_EQ_DIR)/patched.yaml $(ECO_EQ_DIR)/in/patched.v $(ECO_EQ_DIR)/in/ref.v $(ECO_EQ_DIR)/in/stages/hints.lec
-	$(call eco_prove,patched,the patched synthesis against the patched RTL)
+eco-equivalence-patched: $(ECO_EQ_DIR)/patched.yaml $(ECO_EQ_DIR)/in/patched.v $(ECO_EQ_DIR)/in/synth.v $(ECO_EQ_DIR)/in/ref.v
+	$(call eco_prove,patched,the patched synthesis against the resynthesized netlist)
 
 eco-equivalence-resynth: $(ECO_EQ_DIR)/resynth.yaml $(ECO_EQ_DIR)/in/edited.v $(ECO_EQ_DIR)/in/patched.v $(ECO_EQ_DIR)/in/ref.v
 	$(call eco_prove,resynth,$(ECO_CHECK_NETLIST) against the patched synthesis)
 
-eco-equivalence: eco-equivalence-rtl eco-equivalence-patched eco-equivalence-resynth
+eco-equivalence: eco-equivalence-synth eco-equivalence-patched eco-equivalence-resynth
 
 # Scan shift through every chain of the ECO netlist
 # The chain lengths are those of the base release's stitching with the edit's changes, as the edit
