@@ -20,6 +20,9 @@ the sign-off command's design file with its paths in that copy, and
 target                   what it does
 ======================== ================================================
 ``eco-synth``            synthesizes the patched copy
+``eco-synth-patched``    the base release's synthesis with the cones that
+                         the change can alter copied from that synthesis:
+                         the sign-off's ``files.synth``
 ``eco-layout``           finds the edits in the base netlist, connects the
                          spares, cuts the wires of the nets that lost pins,
                          routes the new pins and merges the routing

@@ -24,6 +24,6 @@ esno_eco,max_delays_ns,46.666
 esno_eco,period_ns,6.666
 esno_eco,power_mw,170.146
 esno_eco,setup_slack_ns,0.06087
-esno_eco,synth_cells,133852
+esno_eco,synth_cells,135036
 esno_eco,timed_endpoints,89327
 esno_eco,wire_length_um,7.64227e+06
