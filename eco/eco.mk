@@ -109,3 +109,55 @@ ECO_CI_STEPS := eco-ci-gate eco-unit eco-gds eco-check-route eco-frozen-check ec
 eco-picture: $(ECO_BUILD_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) LAYOUT_DEF=$< PICTURE=$(abspath doc/layout.png) PICTURE_RESOLUTION=2.5 PICTURE_USED_SPARES=1 \
 		openroad -exit -no_init flow/picture.tcl > $(ECO_BUILD_DIR)/picture.log 2>&1 || { tail -20 $(ECO_BUILD_DIR)/picture.log; exit 1; }
+
+# Worst setup and hold paths of the block and through the used spares, on the ECO sign-off's extraction
+.PHONY: eco-paths
+ECO_PATHS := $(ECO_BUILD_DIR)/paths
+
+eco-paths: $(ECO_BUILD_DIR)/final.def scripts/eco_paths.tcl
+	rm -rf $(ECO_PATHS)
+	mkdir -p $(ECO_PATHS)
+	@for corner in slow fast; do \
+		if [ $$corner = slow ]; then cell_lib=$(CELL_LIB_slow); sram_lib=$(word 1,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_slow); side=max; \
+		else cell_lib=$(CELL_LIB_fast); sram_lib=$(word 2,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_fast); side=min; fi; \
+		CELL_LIB=$$cell_lib SRAM_LIB=$$sram_lib LEFS="$(FLAT_LEFS)" LAYOUT_DEF=$(ECO_BUILD_DIR)/final.def \
+			FLAT_SPEF=$(SIGNOFF_OUT)/esno_eco/parasitics/$$flat_corner.spef MODE_SDC=constraints/esno_func.sdc PATH_SIDE=$$side \
+			ECO_SPARES_USED=$(ECO_BUILD_DIR)/spares_used.txt PATHS_OUT=$(ECO_PATHS)/func_$$corner.tsv \
+			openroad -exit -no_init scripts/eco_paths.tcl > $(ECO_PATHS)/func_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in slow fast; do grep -h "^ECO paths\|^Error" $(ECO_PATHS)/func_$$corner.log; cat $(ECO_PATHS)/func_$$corner.tsv 2>/dev/null; done; \
+	test $$status -eq 0 && test -s $(ECO_PATHS)/func_slow.tsv && test -s $(ECO_PATHS)/func_fast.tsv
+
+# Endpoint slacks of the ECO against the base release, each on its own sign-off's extraction
+# Every endpoint whose slack falls by more than 1 ps is traced, and those whose worst path crosses no
+# net that the change rewired or rerouted are listed. BASE_SIGNOFF_OUT names the base sign-off's folder.
+.PHONY: eco-compare-timing
+ECO_COMPARE := $(ECO_BUILD_DIR)/compare_timing
+BASE_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
+
+eco-compare-timing: $(ECO_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scripts/endpoint_slacks.tcl
+	rm -rf $(ECO_COMPARE)
+	mkdir -p $(ECO_COMPARE)
+	@for corner in slow fast; do \
+		if [ $$corner = slow ]; then cell_lib=$(CELL_LIB_slow); sram_lib=$(word 1,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_slow); side=max; \
+		else cell_lib=$(CELL_LIB_fast); sram_lib=$(word 2,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_fast); side=min; fi; \
+		CELL_LIB=$$cell_lib SRAM_LIB=$$sram_lib LEFS="$(FLAT_LEFS)" LAYOUT_DEF=$(BUILD_DIR)/final.def PATH_SIDE=$$side \
+			FLAT_SPEF=$(BASE_SIGNOFF_OUT)/esno/parasitics/$$flat_corner.spef MODE_SDC=constraints/esno_func.sdc \
+			SLACKS_OUT=$(ECO_COMPARE)/base_$$corner.tsv \
+			openroad -exit -no_init scripts/endpoint_slacks.tcl > $(ECO_COMPARE)/base_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -5 $(ECO_COMPARE)/base_*.log; exit 1; fi
+	@for corner in slow fast; do \
+		if [ $$corner = slow ]; then cell_lib=$(CELL_LIB_slow); sram_lib=$(word 1,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_slow); side=max; \
+		else cell_lib=$(CELL_LIB_fast); sram_lib=$(word 2,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_fast); side=min; fi; \
+		CELL_LIB=$$cell_lib SRAM_LIB=$$sram_lib LEFS="$(FLAT_LEFS)" LAYOUT_DEF=$(ECO_BUILD_DIR)/final.def PATH_SIDE=$$side \
+			FLAT_SPEF=$(SIGNOFF_OUT)/esno_eco/parasitics/$$flat_corner.spef MODE_SDC=constraints/esno_func.sdc \
+			SLACKS_OUT=$(ECO_COMPARE)/eco_$$corner.tsv BASE_SLACKS=$(ECO_COMPARE)/base_$$corner.tsv \
+			TOUCHED_NETS=$(ECO_BUILD_DIR)/nets_rerouted.txt COMPARE_TOLERANCE_NS=0.001 COMPARE_OUT=$(ECO_COMPARE)/worse_$$corner.tsv \
+			openroad -exit -no_init scripts/endpoint_slacks.tcl > $(ECO_COMPARE)/eco_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^Endpoint\|^Error" $(ECO_COMPARE)/*.log; \
+	test $$status -eq 0
