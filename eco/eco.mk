@@ -130,13 +130,15 @@ eco-paths: $(ECO_BUILD_DIR)/final.def scripts/eco_paths.tcl
 	test $$status -eq 0 && test -s $(ECO_PATHS)/func_slow.tsv && test -s $(ECO_PATHS)/func_fast.tsv
 
 # Endpoint slacks of the ECO against the base release, each on its own sign-off's extraction
-# Every endpoint whose slack falls by more than 1 ps is traced, and those whose worst path crosses no
-# net that the change rewired or rerouted are listed. BASE_SIGNOFF_OUT names the base sign-off's folder.
+# Every endpoint whose slack falls by more than 1 ps is traced, and those whose worst path (with its
+# clock paths) crosses no net that the change touched are listed and fail the target. A net is touched
+# when the change rewired or rerouted it, or when its extracted capacitance changed (coupling to the
+# new wires). BASE_SIGNOFF_OUT names the base sign-off's folder.
 .PHONY: eco-compare-timing
 ECO_COMPARE := $(ECO_BUILD_DIR)/compare_timing
 BASE_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
 
-eco-compare-timing: $(ECO_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scripts/endpoint_slacks.tcl
+eco-compare-timing: $(ECO_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scripts/endpoint_slacks.tcl scripts/spef_changed_nets.py
 	rm -rf $(ECO_COMPARE)
 	mkdir -p $(ECO_COMPARE)
 	@for corner in slow fast; do \
@@ -150,12 +152,18 @@ eco-compare-timing: $(ECO_BUILD_DIR)/final.def $(BUILD_DIR)/final.def scripts/en
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -5 $(ECO_COMPARE)/base_*.log; exit 1; fi
 	@for corner in slow fast; do \
+		if [ $$corner = slow ]; then flat_corner=$(FLAT_CORNER_slow); else flat_corner=$(FLAT_CORNER_fast); fi; \
+		python3 scripts/spef_changed_nets.py --base $(BASE_SIGNOFF_OUT)/esno/parasitics/$$flat_corner.spef \
+			--changed $(SIGNOFF_OUT)/esno_eco/parasitics/$$flat_corner.spef --out $(ECO_COMPARE)/changed_$$corner.txt || exit 1; \
+		cat $(ECO_BUILD_DIR)/nets_rerouted.txt $(ECO_COMPARE)/changed_$$corner.txt > $(ECO_COMPARE)/touched_$$corner.txt; \
+	done
+	@for corner in slow fast; do \
 		if [ $$corner = slow ]; then cell_lib=$(CELL_LIB_slow); sram_lib=$(word 1,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_slow); side=max; \
 		else cell_lib=$(CELL_LIB_fast); sram_lib=$(word 2,$(SRAM_LIBS)); flat_corner=$(FLAT_CORNER_fast); side=min; fi; \
 		CELL_LIB=$$cell_lib SRAM_LIB=$$sram_lib LEFS="$(FLAT_LEFS)" LAYOUT_DEF=$(ECO_BUILD_DIR)/final.def PATH_SIDE=$$side \
 			FLAT_SPEF=$(SIGNOFF_OUT)/esno_eco/parasitics/$$flat_corner.spef MODE_SDC=constraints/esno_func.sdc \
 			SLACKS_OUT=$(ECO_COMPARE)/eco_$$corner.tsv BASE_SLACKS=$(ECO_COMPARE)/base_$$corner.tsv \
-			TOUCHED_NETS=$(ECO_BUILD_DIR)/nets_rerouted.txt COMPARE_TOLERANCE_NS=0.001 COMPARE_OUT=$(ECO_COMPARE)/worse_$$corner.tsv \
+			TOUCHED_NETS=$(ECO_COMPARE)/touched_$$corner.txt COMPARE_TOLERANCE_NS=0.001 COMPARE_OUT=$(ECO_COMPARE)/worse_$$corner.tsv \
 			openroad -exit -no_init scripts/endpoint_slacks.tcl > $(ECO_COMPARE)/eco_$$corner.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \

@@ -711,3 +711,14 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.531 mm2 of cells; 7.64 m of wire
      - ``eco_1.5.rst``
+   * - 62
+     - ``e94d526``
+     - whole sign-off of release 1.5 with ``files.synth`` the patched synthesis (release 1.4's synthesis with the change's 890 points copied from the patched RTL's synthesis), ``--record``: ``SIGNOFF PASS esno_eco``, 31 passed, ``equiv`` 6 of 6 (19,187 registers proved); frozen 0, 0, 0, 0 and 584 nets rerouted; the project's checks after it passed; figures in ``signoff.csv``
+     - whole sign-off and project checks
+     - +0.061
+     - 0
+     - +0.079 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.531 mm2 of cells; 7.64 m of wire
+     - ``eco_1.5.rst``

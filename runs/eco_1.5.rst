@@ -6,8 +6,9 @@ routed database (commit ``90aec8d``) with its spare cells alone. Every cell,
 decap and fill cell keeps its place and size. The change's RTL,
 specification, model, bench and unit test are patches in ``eco/``, which
 make applies to a copy (run record "Function of release 1.5"). The figures
-below come from the build of commit ``c3b3311`` and the whole sign-off runs
-60 and 61 of ``signoff/esno_eco.toml``.
+below come from the build of commit ``c3b3311`` (the ECO layout, unchanged
+since) and the whole sign-off runs 60, 61 and 62 of
+``signoff/esno_eco.toml``; run 62 (commit ``e94d526``) is the recorded one.
 
 The change
 ----------
@@ -143,8 +144,8 @@ Timing
 ------
 
 The session's own timing on the sign-off's extraction of release 1.4 was not
-written. The sign-off reads the ECO layout as follows, against release 1.4's
-run 58:
+written: the edit needed no timing fix, and the ECO layout was timed by the
+sign-off directly. Run 62 reads, against release 1.4's run 58:
 
 ============================ ============ ============
 figure                       release 1.4  release 1.5
@@ -155,33 +156,179 @@ power (mW)                   170.1        170.1
 wire (m)                     7.62         7.64
 ============================ ============ ============
 
-The worst setup and hold paths of run 61 and the worst path through the new
-gates were not read out of its reports in this session, and are open.
+``make eco-paths`` times the ECO's final DEF in OpenROAD on run 62's own
+extraction with the functional SDC, and reads the block's worst slack as
+the sign-off does (+0.0609 and +0.0786 ns):
+
+=============== ========= ================================================ ================================================
+path            slack     start                                            end
+=============== ========= ================================================ ================================================
+worst setup,    +0.0609   ``u_cfg_decode/read_index[0]`` (Q)               ``g_lane[0].u_lane/u_context.carrier_table[68]``
+slow corner                                                                (D)
+worst hold,     +0.0786   ``u_wb_pipe/wb_out[109]`` (Q)                    ``u_wb_pipe/wb_out[97]`` (SCD)
+fast corner
+worst setup     +0.358    ``g_lane[1].u_lane/u_context.restore_slot`` (Q)  ``g_lane[1].u_lane/u_context.timing_load_state[74]``
+through a                                                                  (D), through ``spare_lane1_c023_and2_1_0``
+spare, slow
+worst hold      +0.284    ``g_lane[1].u_lane/u_input.context_valid[10]``   the same flop's D, through
+through a                 (Q)                                              ``spare_lane1_c055_and2_1_0``
+spare, fast
+=============== ========= ================================================ ================================================
+
+The worst setup and hold paths are release 1.4's own paths. 182 spare
+outputs were timed.
+
+Paths that the change did not touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-compare-timing`` times every endpoint of release 1.4 (its final
+DEF on the extraction of its sign-off in the release run below) and of
+release 1.5 (run 62's extraction) in OpenROAD with the functional SDC, and
+traces each endpoint that lost more than 1 ps: its worst path counts as
+touched if the path, or its launch or capture clock path back through the
+fan-in, crosses a touched net or a cell with a pin on one. It fails if any
+other endpoint lost more than 1 ps. It failed, as it should, on a base file
+with 100 endpoints raised by 10 ps (100 listed, 10 more through touched
+nets).
+
+The 584 rerouted nets are not the only ones that the change reaches: the
+new wires couple to the nets beside them, and the sign-off's extraction of
+release 1.5 reads another capacitance on 5,192 of 153,464 nets
+(``scripts/spef_changed_nets.py``), 129 clock nets among them (the most,
+``clknet_leaf_73_clk_smp``, +12 fF on 60 fF). A path in lane 1's input
+unit that crosses none of the rerouted nets lost 0.10 ns of setup (to
+``relock[9]``, 1.13 ns left), every stage a little slower for the added
+coupling. With the touched nets taken as the rerouted ones alone, 6,264
+endpoints lost more than 1 ps at the slow corner (507 more than 10 ps, up
+to 0.141 ns; the least slack among them 0.569 ns) and 871 at the fast
+corner (up to 7.3 ps; least hold slack 0.098 ns). With every net whose
+extraction changed counted as touched:
+
+============= ========= ================ ================ ========== ==================
+side          compared  worse, touched   worse, other     most lost  least slack of the
+                                                                     other kind
+============= ========= ================ ================ ========== ==================
+setup, slow   50,102    3,894            4,093            7.3 ps     0.656 ns
+hold, fast    50,082    869              236              3.9 ps     0.102 ns
+============= ========= ================ ================ ========== ==================
+
+The target, no endpoint worse than release 1.4 off the change's paths, is
+not met by this reading: 4,093 and 236 endpoints lost up to 7.3 and 3.9 ps
+(medians 1.2 and 1.9 ps) on paths that the trace finds untouched. The trace
+does not pass through the clock gates (the fan-in stops at a gate), so the
+clock paths above a gate, where 129 clock nets changed, are not followed;
+that probably accounts for much of the remainder, and was not shown. None
+of these endpoints comes near the block's worst slacks (+0.061 and
++0.079 ns). The item stays open (``eco_untouched_paths`` in
+``signoff/pending``).
 
 Sign-off
 --------
 
 Runs 60 (patience 2) and 61 (patience 4, ``--record``) of
-``signoff/esno_eco.toml`` passed 30 checks each, the bench among them with
-finding 35's case, and failed ``equiv``::
+``signoff/esno_eco.toml`` took as ``files.synth`` the plain synthesis of the
+patched RTL. Both passed 30 checks, the bench among them with finding 35's
+case, and failed ``equiv``::
 
     ERROR equiv        5 of 6 items passed
             error registers: 3 of 19187 registers' next states are undecided:
             g_lane[1].u_lane.u_timing.detector.product_i_low[11], ...[12], ...[13]
 
-These registers belong to a multiplier that the change does not touch, and
-the synthesis of the patched RTL builds it apart from release 1.4's netlist.
-The project's own proof of the same two netlists (``make
-eco-equivalence-synth eco-equivalence-resynth``) reads ``Verdict:
-EQUIVALENT`` for the synthesis against the patched RTL and for the final
-netlist against the synthesis, in 9 s, and the sign-off's ``rtl`` check
-passes 7 of 7. The row stands in ``signoff/pending`` as a tool row.
+These registers belong to a multiplier that the change does not touch; the
+resynthesis had built it apart from release 1.4's netlist, which the ECO
+netlist keeps.
 
-The project's checks after run 61 passed on the ECO layout: route check
-(``make eco-check-route``), scan shift of all 16 chains and 19,187 flops
-(``make eco-scan-check-final``), the four-state reset run, view timing in
-both modes at both corners (no port more than 0.004 ns optimistic), the pin
-check against release 1.4's LEF, the floorplan check with the spares, the
-patched unit tests and the accuracy page. The ECO layout built again for
-them gave the same final DEF, SHA-256 ``f5ca3316...``. The release run from a clean checkout and the kit's extra rules deck on the ECO
-GDS were not run in this session.
+Synthesis as a patch
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-synth-patched`` (``scripts/eco_synth_patch.py``) makes the
+change's synthesis as a patch on release 1.4's: it copies from the patched
+RTL's synthesis the fan-in cone of every register, clock gate and macro
+input, and every output, whose cone reads one of the registers that the
+change's new terms read (the 128 carrier enables, the 128 valid flags, the
+2 restored block flags and the 4 slot flags), down to registers, macros and
+ports, moves the point onto the copy and sweeps the gates of release 1.4's
+netlist that then drive nothing. Every other gate is release 1.4's. Each new
+term gates an old one and gives it back when its source reads 1, so a point
+whose cone reads no source computes what it did before. Random simulation
+of both syntheses (65,536 vectors) checks the list: a point that differs but
+reads no source fails the script, which it did when the slot flags were
+left out of the sources (452 points).
+
+================================== =========
+figure                             value
+================================== =========
+points copied                      890
+of these, differing in simulation  622
+gates copied                       4,021
+gates of release 1.4 swept         2,743
+cells                              135,041
+================================== =========
+
+A first version took only the points that differed in random simulation
+(621 at 8,192 vectors, 622 at 65,536). The project's proof of that netlist
+against the patched RTL ended NOT-EQUIVALENT at lane 1's context SRAM
+address after 626 cycles, and the proof of the ECO netlist against it at the
+same pin after 2,992: a point whose change shows only in rare states had
+been missed. The source rule replaced the simulation's choice.
+
+The project's proofs of the chain, run after run 62 by ``make eco-signoff``:
+
+================================================== ============ =======
+proof                                              verdict      time
+================================================== ============ =======
+resynthesis against the patched RTL (stages as     EQUIVALENT   40 s
+hints)
+patched synthesis against the resynthesis          EQUIVALENT   10 s
+ECO netlist against the patched synthesis          EQUIVALENT   8 s
+================================================== ============ =======
+
+The patched synthesis against the patched RTL in one step ended undecided
+(exit 2) after 240 s and after 900 s with the resynthesis's stages as hints,
+and EQUIVALENT in about 870 s without them, each beside other runs. The ECO
+netlist against the patched RTL with those hints ended undecided after
+540 s beside other runs; that one-step proof (``make eco-equivalence-rtl``)
+is not part of the chain.
+
+Run 62
+~~~~~~
+
+Whole sign-off run 62 (commit ``e94d526``, ``--record``) takes the patched
+synthesis as ``files.synth`` and ends ``SIGNOFF PASS esno_eco: 31 passed``::
+
+    PASS  equiv        6 of 6 items passed, 314 s
+            19187 of 19187 registers' next states proved equal to the synthesised netlist
+    PASS  rtl          7 of 7 items passed, 2277 s
+            note: not a full proof: 1929 of 59172 compare points rest on 20000 random cycles
+    PASS  frozen       10 of 10 items passed, 658 s
+            figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=584
+    SIGNOFF PASS esno_eco: 31 passed; not applicable: levels, faults, record
+
+Its figures are those of runs 60 and 61 (setup +0.06087 ns, hold
++0.07861 ns, 170.15 mW, IR drop 0.30%, 7.642 m of wire, 2.531 mm2 of
+cells), with the synthesis's 135,036 cells in place of 133,852. The
+project's checks after it passed on the ECO layout: route check, the three
+proofs above, scan shift of all 16 chains and 19,187 flops, the four-state
+reset run (patched RTL and patched synthesis), view timing in both modes at
+both corners, the pin check against release 1.4's LEF, the floorplan check
+with the spares, the patched unit tests and the accuracy page.
+
+Decks on release 1.5's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run alone, with no sign-off beside them, on the ECO GDS of the same build
+(final DEF SHA-256 ``f5ca3316...``):
+
+======================== ===================================== ========== =======================
+check                    command                               time       result
+======================== ===================================== ========== =======================
+the kit's extra rules    ``signoff run ... --only drc`` with   53.5 min,  pass: 862 rules, no
+                         ``extra_rules = true`` in a scratch   9.0 GB     marker; GDS wires and
+                         copy of the configuration                        cells equal the DEF
+stricter antenna deck    ``klayout -b -r strict.drc``, the     38.6 min,  no marker
+                         copy that 'signoff help closing'      7.5 GB
+                         gives
+======================== ===================================== ========== =======================
+
+The highest antenna ratio was not read out of the stricter deck this time.
+

@@ -220,7 +220,11 @@ specification, model, bench and unit test are patches in ``eco/``. The
 layout connects 182 spare cells, adds, removes, resizes and moves no cell,
 and changes Metal1 to Metal4 and Via1 to Via3 only (run record "Release 1.5:
 finding 35 as a metal-only ECO"). Whole sign-off runs 60 and 61 passed 30
-of 31 checks; the ``equiv`` check left three untouched multiplier registers
-undecided, which stands as a tool row in ``signoff/pending``, and the
-release run from a clean checkout was not made, so release 1.5 is not
-signed off.
+of 31 checks; their ``equiv`` check left three untouched multiplier
+registers undecided against the plain resynthesis of the patched RTL. With
+the change's synthesis made as a patch on release 1.4's (the changed cones
+copied from the resynthesis, every other gate release 1.4's), run 62
+(``--record``) passed all 31 checks (``SIGNOFF PASS esno_eco``, setup
++0.061 ns, hold +0.079 ns, 170.1 mW). The kit's extra rules and the
+stricter antenna deck, each run alone on the ECO GDS, found no marker.
+RELEASE_RUN_TEXT

@@ -4,9 +4,10 @@
 # slow; min: hold and removal at fast). The endpoints are the registers' data and asynchronous pins,
 # the macros' timed inputs and the output ports.
 # With BASE_SLACKS (the file that a run on the base layout wrote), each endpoint whose slack is worse
-# than the base's by more than COMPARE_TOLERANCE_NS is traced: its worst path either crosses a net
-# of TOUCHED_NETS (a net that the change rewired or rerouted) or a cell with a pin on one, or not, and
-# the second kind is listed.
+# than the base's by more than COMPARE_TOLERANCE_NS is traced: its worst path, with its launch and
+# capture clock paths, either crosses a net of TOUCHED_NETS (a net that the change rewired or rerouted,
+# or whose extracted capacitance changed) or a cell with a pin on one, or not; the second kind is
+# listed, and fails the run.
 read_liberty $::env(CELL_LIB)
 read_liberty $::env(SRAM_LIB)
 foreach lef $::env(LEFS) { read_lef $lef }
@@ -74,10 +75,25 @@ dict for {name slack} $slacks {
     if {$target eq ""} { set target [get_ports $name] }
     set path [lindex [find_timing_paths -to $target -path_delay $side] 0]
     if {$path eq "" || $path eq "NULL"} { error "no path to $name" }
+    # The data path's pins, and the launch and capture clock paths back to the clock source
+    set pins {}
     foreach point [get_property $path points] {
         if {$point eq "NULL"} continue
         set pin [get_property $point pin]
-        if {$pin eq "NULL"} continue
+        if {$pin ne "NULL"} { lappend pins $pin }
+    }
+    set clock_pins {}
+    set start [get_property $path startpoint]
+    if {$start ne "NULL" && [get_cells -quiet -of_objects $start] ne ""} { lappend clock_pins $start }
+    set capture [get_cells -quiet -of_objects $target]
+    if {$capture ne ""} {
+        foreach clock_pin {CLK A_CLK B_CLK} {
+            set found [get_pins -quiet "[get_full_name $capture]/$clock_pin"]
+            if {$found ne ""} { lappend clock_pins $found }
+        }
+    }
+    if {[llength $clock_pins] > 0} { set pins [concat $pins [get_fanin -to $clock_pins -flat]] }
+    foreach pin $pins {
         # A path is touched where it crosses a touched net or a cell with a pin on one, whose delay
         # follows that net's load
         set nets [get_nets -quiet -of_objects $pin]
