@@ -455,8 +455,8 @@ excerpt that the review was given. Rows 36 to 38 read *passed* after the
 bench runs ``rst_smp`` and ``blocks`` and the four-state reset run passed in
 whole sign-off run 41 and ``make signoff`` after it, and row 43 after the
 slack check of the same run. Row 35 reads *passed in release 1.5* after
-the bench of the ECO configuration passed in whole sign-off runs 60 and
-61 (run records "Function of release 1.5" and "Release 1.5: finding 35 as
+the bench of the ECO configuration passed in whole sign-off runs 60, 61
+and 62 and in release run 63, which signed release 1.5 off (run records "Function of release 1.5" and "Release 1.5: finding 35 as
 a metal-only ECO"). Row 41 stays *open*.
 
 .. list-table::

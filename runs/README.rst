@@ -722,3 +722,14 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.531 mm2 of cells; 7.64 m of wire
      - ``eco_1.5.rst``
+   * - 63
+     - ``d107fa8``
+     - release run: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone; release 1.4 and the ECO rebuilt (the ECO's final DEF SHA-256 ``f5ca3316...`` as before); ``SIGNOFF PASS esno`` (31 passed) and ``SIGNOFF PASS esno_eco`` (32 passed, record compared); every project check after each passed (route, floorplan, pins, equivalence, scan, four-state, view timing, accuracy, FIFO proofs; for the ECO its proof chain, scan, four-state, view timing, pins, spares, unit tests, accuracy), about 100 minutes
+     - release sign-off of both configurations
+     - +0.061
+     - 0
+     - +0.079 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.531 mm2 of cells; 7.64 m of wire
+     - ``eco_1.5.rst``

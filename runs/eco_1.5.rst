@@ -332,3 +332,18 @@ stricter antenna deck    ``klayout -b -r strict.drc``, the     38.6 min,  no mar
 
 The highest antenna ratio was not read out of the stricter deck this time.
 
+Release run
+~~~~~~~~~~~
+
+Release run 63 cloned commit ``d107fa8`` into an empty folder with an empty
+build folder and ran ``make signoff SIGNOFF_ARGS=--release`` after building
+the layouts. It rebuilt release 1.4 and the ECO (the ECO's final DEF again
+SHA-256 ``f5ca3316...``, the patched synthesis equal to the one of run 62)
+and ended::
+
+    SIGNOFF PASS esno: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS esno_eco: 32 passed; not applicable: levels, faults
+
+The ECO's ``record`` check compared the figures of run 62 (16 of 16). Every
+project check after each sign-off passed, the ECO's three proofs in 40, 13
+and 9 s among them. ``signoff lock`` passes on the commit.

@@ -227,4 +227,12 @@ copied from the resynthesis, every other gate release 1.4's), run 62
 (``--record``) passed all 31 checks (``SIGNOFF PASS esno_eco``, setup
 +0.061 ns, hold +0.079 ns, 170.1 mW). The kit's extra rules and the
 stricter antenna deck, each run alone on the ECO GDS, found no marker.
-RELEASE_RUN_TEXT
+Release run 63, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+commit ``d107fa8``, rebuilt release 1.4 and the ECO with the same final
+DEFs and ended ``SIGNOFF PASS esno`` (31 passed) and ``SIGNOFF PASS
+esno_eco`` (32 passed), with every project check passing after each.
+Release 1.5 is commit ``d107fa8``. Open against it: endpoints off the
+traced paths of the change lose up to 7.3 ps of setup and 3.9 ps of hold
+against release 1.4 through the new wires' coupling
+(``eco_untouched_paths``), and the review's wording points on the
+specification and interface text.

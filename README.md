@@ -37,27 +37,32 @@ specification, model and bench are patches in `eco/`, and the layout is
 release 1.4's routed database with 182 spare cells connected and only
 Metal1 to Metal4 and Via1 to Via3 changed (run records
 [runs/eco_1.5.rst](runs/eco_1.5.rst) and
-[runs/function_1.5.rst](runs/function_1.5.rst)). Whole sign-off run 61 of
-`signoff/esno_eco.toml` (`--record`, commit `b0cb97e` with the ECO layout of
-`c3b3311`) passed 30 of 31 checks. Its `equiv` check left three multiplier
-registers that the change does not touch undecided, while the project's
-proof of the same netlists reads EQUIVALENT; that row stands in
-`signoff/pending` as a tool row, so release 1.5 is **not signed off**. The
-release run from a clean checkout was not made.
+[runs/function_1.5.rst](runs/function_1.5.rst)). Whole sign-off run 62 of
+`signoff/esno_eco.toml` (`--record`, commit `e94d526`, the ECO layout of
+`c3b3311`) ends **SIGNOFF PASS esno_eco**, 31 passed. Its `files.synth` is
+the change's synthesis as a patch on release 1.4's (`make
+eco-synth-patched`); against the plain resynthesis, runs 60 and 61 had left
+three multiplier registers undecided in `equiv`.
+Release run 63, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+commit `d107fa8`, rebuilt release 1.4 and the ECO (the same final DEFs)
+and ended **SIGNOFF PASS esno** (31 passed) and **SIGNOFF PASS esno_eco**
+(32 passed, the record compared), every project check after each passing;
+`signoff lock` passes. Release 1.5 is signed off at commit `d107fa8`.
 
 | target | required | measured (release 1.5) | run |
 |---|---|---|---|
-| finding 35 | a restarted slot pulls in like a fresh one | `step` run's second part passes: records equal to a fresh slot's, locked from record 12 (2.02) and 8 (2.08) of 256 symbols; release 1.4's RTL fails it | run 61 bench; `runs/function_1.5.rst` |
-| function | patched bench, 12 runs | 16 of 16 items | run 61 |
-| metal only | no cell added, removed, resized or moved | 0, 0, 0, 0; 584 nets rerouted; Via4 to TopMetal2 unchanged (`frozen` 10 of 10) | run 61; `make eco-frozen-check` |
+| finding 35 | a restarted slot pulls in like a fresh one | `step` run's second part passes: records equal to a fresh slot's, locked from record 12 (2.02) and 8 (2.08) of 256 symbols; release 1.4's RTL fails it | run 62 bench; `runs/function_1.5.rst` |
+| function | patched bench, 12 runs | 16 of 16 items | run 62 |
+| metal only | no cell added, removed, resized or moved | 0, 0, 0, 0; 584 nets rerouted; Via4 to TopMetal2 unchanged (`frozen` 10 of 10) | run 62; `make eco-frozen-check` |
 | masks | fewest the change needs | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | `runs/eco_1.5.rst` |
 | spares | nearest of each function, one share left | 182 used (lane 0 89, lane 1 93); every unit keeps one share | `make eco-check-floorplan` |
-| equivalence | ECO netlist equal to the patched RTL | project proof EQUIVALENT; sign-off `rtl` 7 of 7; sign-off `equiv` 3 registers undecided (**open**, tool row) | run 61; `make eco-equivalence` |
-| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.061 ns (release 1.4: +0.060) | run 61 |
-| hold, fast corner | 50 ps uncertainty | +0.079 ns (+0.079) | run 61 |
+| equivalence | ECO netlist equal to the patched RTL | sign-off `equiv` 6 of 6 (19,187 registers) and `rtl` 7 of 7; project proof chain EQUIVALENT | run 62; `make eco-equivalence` |
+| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.061 ns (release 1.4: +0.060), `u_cfg_decode/read_index[0]` to lane 0's `carrier_table[68]`; through a spare +0.358 ns | run 62; `make eco-paths` |
+| hold, fast corner | 50 ps uncertainty | +0.079 ns (+0.079), `wb_out[109]` to `wb_out[97]` (scan data pin); through a spare +0.284 ns | run 62; `make eco-paths` |
+| untouched paths | no worse than release 1.4 | 4,093 setup and 236 hold endpoints off the traced paths lose up to 7.3 and 3.9 ps (coupling to the new wires): **open** (`eco_untouched_paths`) | `make eco-compare-timing` on runs 62 and 63 |
 | pins | release 1.4's abstract | every shape equal | `make eco-check-pins` |
-| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations | run 61 |
-| power, IR drop | reported, 3% | 170.1 mW; IR passes | run 61 |
+| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations; extra rules 862 rules and stricter antenna deck without a marker, each run alone | run 62; `runs/eco_1.5.rst` |
+| power, IR drop | reported, 3% | 170.1 mW; 0.30% | run 62 |
 | lane size | at most 30,000 cells and 0.47 mm2 | 50,376 cells and 0.740 mm2: **open** (`lane_size`) | `runs/lane_1.3.rst` |
 
 Release 1.4 (commit `90aec8d`, SIGNOFF PASS in release run 59) stays
@@ -65,9 +70,8 @@ buildable: `git checkout 90aec8d && make signoff`.
 
 ## Releases
 
-Release 1.5 is made on main from commit `c3b3311` on (the ECO of release
-1.4, not yet signed off). Release 1.4 is commit `90aec8d` (release run 59),
-release 1.3 is commit
+Release 1.5 is commit `d107fa8` (the ECO of release 1.4, release run 63).
+Release 1.4 is commit `90aec8d` (release run 59), release 1.3 is commit
 `8abfa17` (`git checkout 8abfa17 && make signoff` rebuilds it), release 1.2
 is `0b7df74`, release 1.1 `4077481` and release 1.0 `d1be3ba`. Their
 history is in [runs/releases.rst](runs/releases.rst).
@@ -80,15 +84,18 @@ history is in [runs/releases.rst](runs/releases.rst).
   stages, the moment path's products and record register) leave the
   datapath that runs at one sample per cycle, about 33,000 cells, above
   it (run record "Lane size of release 1.3").
-* Release 1.5 is not signed off: the sign-off's `equiv` check leaves three
-  multiplier registers of lane 1 undecided (`esno_eco:equiv:registers` in
-  `signoff/pending`, a tool row; the project's proof passes), the release
-  run from a clean checkout was not made, and the kit's extra rules and the
-  stricter antenna deck were not run on release 1.5's GDS. The ECO
-  session's own timing on the sign-off's extraction, and the worst paths
-  of run 61, were not read out. The review's wording points on the new
-  specification section and the interface description are not yet applied
-  (run record "Release 1.5: finding 35 as a metal-only ECO").
+* Release 1.5: the ECO session's own timing on release 1.4's sign-off
+  extraction was not written (the edit needed no timing fix; the sign-off
+  timed the layout). The review's wording points on the new specification
+  section and the interface description are not yet applied (run record
+  "Release 1.5: finding 35 as a metal-only ECO").
+* Release 1.5 against release 1.4 on paths that the change did not touch:
+  the new wires couple to 5,192 nets, 129 clock nets among them, and with
+  all of those counted as touched, 4,093 setup and 236 hold endpoints still
+  lose up to 7.3 and 3.9 ps (least slack 0.656 and 0.102 ns) on paths that
+  the trace finds untouched (`eco_untouched_paths` in `signoff/pending`;
+  `make eco-compare-timing`, run record section "Paths that the change did
+  not touch").
 * Release 1.4 and earlier: an idle carrier slot lets `step` drift to its
   clamp (design review, finding 35); keep empty slots disabled there.
 * Setup slack is +0.060 ns, against +0.212 ns in release 1.3, on the
@@ -163,9 +170,8 @@ keep the default `BUILD` for `make signoff`. Release 1.1 rebuilds with
 `git checkout 4077481 && make signoff` (release 1.0, then its ECO), release
 1.0 with `git checkout d1be3ba && make signoff`.
 
-CI on a clean clone of commit `90aec8d`, run as CI runs it (`.ci/run`,
-empty `HOME`, `THREADS` = 8 beside a run of the kit's extra rules), ended
-`15 passed, 0 failed` in 18 minutes.
+CI of the previous landed stop (commit `9e44eb2`, the same CI steps) passed
+in 1,561 s, 26 minutes.
 
 You need the installed `signoff` command (version 1.6d), which is the
 project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform,
