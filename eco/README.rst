@@ -30,6 +30,13 @@ target                   what it does
 ``eco-frozen-check``     the sign-off's frozen check alone
 ``eco-check-floorplan``  the spares used and those left by unit
 ``eco-signoff``          the whole sign-off of the change and its checks
+``eco-paths``            the worst setup and hold paths of the block and
+                         through the used spares, on the sign-off's
+                         extraction
+``eco-compare-timing``   every endpoint against the base release, each on
+                         its own sign-off's extraction; fails on an
+                         endpoint that lost more than 1 ps off the
+                         change's traced paths
 ======================== ================================================
 
 The edits are specific to the change: ``scripts/eco_spare_edits.py`` finds
