@@ -428,6 +428,8 @@ class Lane:
         self.top = top
         self.configs = [CarrierConfig() for _ in range(CARRIERS_PER_LANE)]
         self.states = [None] * CARRIERS_PER_LANE
+        self.enabled = 0
+        self.context_valid = 0
         self.open_block = None
         self.last_start = None
         self.malformed = 0
@@ -449,13 +451,16 @@ class Lane:
         op = (data >> 27) & 15
         if op <= 1:
             self.queued += 1
+            self.update_flags()
         if op == 0:
-            config = self.configs[(data >> 21) & 63]
+            carrier = (data >> 21) & 63
+            config = self.configs[carrier]
             enabled = bool((data >> 20) & 1)
             constellation = (data >> 17) & 7
             if constellation != config.constellation or (enabled and not config.enabled):
                 config.relock = True
             config.enabled = enabled
+            self.enabled = (self.enabled & ~(1 << carrier)) | (int(enabled) << carrier)
             config.constellation = constellation
             config.log2_len = clamp((data >> 12) & 31, 4, 16)
             config.tkp = (data >> 9) & 7
@@ -494,6 +499,10 @@ class Lane:
         self.accepted += 1
         self.process(cycle, self.states[carrier], self.open_block, swrap(data >> 12, 12), swrap(data, 12))
 
+    def update_flags(self):
+        # Clear the context of every disabled carrier, with the enables from before the word
+        self.context_valid &= self.enabled
+
     def count_malformed(self):
         if self.malformed < 255:
             self.malformed += 1
@@ -507,8 +516,14 @@ class Lane:
                                "overflow the configuration queue" % (self.index, self.queued, self.last_start))
         self.queued = 0
         config = self.configs[carrier]
+        self.update_flags()
+        context_valid = (self.context_valid >> carrier) & 1
+        self.context_valid |= 1 << carrier
+
+        # A carrier without a valid context starts from the reset state. Corrections
+        # of its last block still in flight land in that block's bank and are lost.
         state = self.states[carrier]
-        if state is None:
+        if not context_valid:
             state = CarrierState()
             self.states[carrier] = state
         previous = state.block

@@ -242,6 +242,9 @@ module lane_input (
         constellation[k] <= '0;
       end
     end else begin
+      // A disabled carrier loses its context at the next flags update, so
+      // that an enable starts its next block from the reset state
+      context_valid <= context_valid & enabled;
       if (accept_first) begin
         context_valid[carrier] <= 1'b1;
         restart[carrier]       <= 1'b0;

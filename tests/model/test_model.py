@@ -250,6 +250,83 @@ class Lane(unittest.TestCase):
         self.assertEqual(state.eta, model.wrap(model.usat(eta + 1000, 16) - state.step, 16))
 
 
+
+class ContextFlags(unittest.TestCase):
+    TIMING_AND_CARRIER = ("h0i", "h0q", "h1i", "h1q", "h2i", "h2q", "eta", "step", "half", "on_i", "on_q",
+                          "mid_i", "mid_q", "phase", "freq", "level", "lock_metric")
+
+    def block(self, start, carrier, seed, count=16, offset=0):
+        rng = random.Random(seed)
+        return {start + offset + k: model.sample_word(k == 0, carrier, rng.randint(-900, 900), rng.randint(-900, 900))
+                for k in range(count)}
+
+    def run_lane(self, words):
+        return model.Esno().run(lane_stream(words, max(words) + 40)).lanes[0]
+
+    def state(self, lane, carrier):
+        return {name: getattr(lane.states[carrier], name) for name in self.TIMING_AND_CARRIER}
+
+    def history(self, extra):
+        """Carrier 3 with two blocks, then the words of extra and a block at 100."""
+        words = {0: model.mode_word(3, True, 0, 4, 0, 2, 6, 7), 1: model.mode_word(4, True, 0, 4, 0, 2, 6, 7)}
+        words.update(self.block(10, 3, 1))
+        words.update(self.block(30, 3, 2))
+        words.update(extra)
+        words.update(self.block(100, 3, 3))
+        return self.run_lane(words)
+
+    def fresh(self):
+        words = {0: model.mode_word(3, True, 0, 4, 0, 2, 6, 7)}
+        words.update(self.block(100, 3, 3))
+        return self.run_lane(words)
+
+    def test_enable_from_disabled_starts_from_reset(self):
+        lane = self.history({60: model.mode_word(3, False, 0, 4, 0, 2, 6, 7),
+                             61: model.mode_word(3, True, 0, 4, 0, 2, 6, 7)})
+        self.assertEqual(self.state(lane, 3), self.state(self.fresh(), 3))
+
+    def test_mode_word_that_keeps_the_enable_keeps_the_state(self):
+        kept = self.history({60: model.mode_word(3, True, 0, 4, 0, 2, 6, 7)})
+        plain = self.history({})
+        self.assertEqual(self.state(kept, 3), self.state(plain, 3))
+        self.assertNotEqual(self.state(kept, 3), self.state(self.fresh(), 3))
+
+    def test_flag_clears_at_the_first_update_after_the_disable(self):
+        words = {0: model.mode_word(3, True, 0, 4, 0, 2, 6, 7), 1: model.mode_word(4, True, 0, 4, 0, 2, 6, 7)}
+        words.update(self.block(10, 3, 1))
+        words[40] = model.mode_word(3, False, 0, 4, 0, 2, 6, 7)
+        self.assertEqual(self.run_lane(words).context_valid, 1 << 3)
+        words.update(self.block(50, 4, 2))
+        self.assertEqual(self.run_lane(words).context_valid, 1 << 4)
+
+    def test_enable_while_the_block_is_in_flight(self):
+        # the block at 10 takes its last two samples after the words, and its
+        # corrections land up to cycle 38, inside the next block
+        words = self.block(10, 3, 1, count=14)
+        words.update({26: model.sample_word(False, 3, 700, -300), 27: model.sample_word(False, 3, -500, 800)})
+        words.update({0: model.mode_word(3, True, 0, 4, 0, 2, 6, 7),
+                      24: model.mode_word(3, False, 0, 4, 0, 2, 6, 7),
+                      25: model.mode_word(3, True, 0, 4, 3, 3, 6, 7)})
+        words.update(self.block(28, 3, 3))
+        lane = self.run_lane(words)
+        self.assertEqual(lane.accepted, 32)
+        fresh = self.block(28, 3, 3)
+        fresh[0] = model.mode_word(3, True, 0, 4, 3, 3, 6, 7)
+        self.assertEqual(self.state(lane, 3), self.state(self.run_lane(fresh), 3))
+
+    def test_gain_change_in_flight_stays_undefined(self):
+        words = self.block(10, 3, 1)
+        words.update({0: model.mode_word(3, True, 0, 4, 0, 2, 6, 7), 26: model.mode_word(3, True, 0, 4, 3, 3, 6, 7)})
+        words.update(self.block(28, 3, 3))
+        with self.assertRaises(model.ModelError):
+            self.run_lane(words)
+
+    def test_reset_clears_every_flag(self):
+        words = {0: model.mode_word(3, True, 0, 4, 0, 2, 6, 7)}
+        words.update(self.block(10, 3, 1))
+        lines = lane_stream(words, 40) + [(0, 0, [0] * 4)] * 4
+        self.assertEqual(model.Esno().run(lines).lanes[0].context_valid, 0)
+
 class Reports(unittest.TestCase):
     def run_requests(self, request_cycles, results=()):
         top = model.Esno()
