@@ -117,7 +117,9 @@ field name             meaning
 ===== ================ ======================================================
 0     ``RINGS``        number of rings, 1 to 3 (bits 1:0)
 1-3   ``POINTS[r]``    points on ring ``r``, 0 to 31 (bits 4:0). 0 leaves the
-                       ring out of the phase error
+                       ring out of the lock metric, and out of the phase
+                       error when its ``OFFSET`` is 0 too (otherwise
+                       ``e_c = -OFFSET``)
 4-6   ``OFFSET[r]``    phase of ring ``r``'s first point times its points, Q0.16
 7-8   ``RATIO0/1``     ring threshold over the level reference, unsigned Q2.14
 9     ``LOCK_LIMIT``   lock threshold of ``lock_metric``, unsigned
@@ -151,9 +153,9 @@ before it. A result whose record completed at least 128 lane cycles before
 the request word entered the lane is in the packet. For a result closer than
 that, the order is free: it is either in this packet or in the next.
 
-Requests merge while one is pending: requests within 16 lane cycles of the
-first give one packet, and so do requests that reach the report unit before
-its packet starts. A request that arrives while a packet is being sent gives
+Requests merge while one is pending: requests up to 15 lane cycles after
+the first, or before its marker has left the sample domain, give one packet,
+and so do requests that reach the report unit before its packet starts. A request that arrives while a packet is being sent gives
 exactly one more packet after it. A request that falls between these cases
 (after the first request's marker has left the sample domain but before its
 packet starts) gives one packet or two.
@@ -216,7 +218,11 @@ unlocked, and its margin used all 16 bits (saturating at ``0x8001`` and
 ``0x7FFF``). The packet, the header and the ports are otherwise the same.
 
 A result written while a packet is being sent appears in the packet if its
-word has not been read yet, and otherwise in the next packet.
+word has not been read yet, and otherwise in the next packet. The report
+unit takes up to four elements (the header and words) ahead of the port,
+across packets: an element is taken no earlier than the transfer of the
+element four places before it, and a packet is being sent from the cycle in
+which its header is taken.
 
 Resets
 ------

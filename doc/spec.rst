@@ -64,8 +64,9 @@ The block tracker applies these rules in stream order.
    at least 16 lane cycles have passed since the last accepted block start
    on the lane (or none was accepted since reset) and the carrier is
    enabled. Otherwise the sample is dropped, and every following sample of
-   that would-be block is dropped as a stray sample. A first sample that
-   arrives too early closes the open block.
+   that would-be block is dropped as a stray sample. Every first sample
+   closes the open block, also one that opens none (too early, or of a
+   disabled carrier).
 2. A sample without the first-sample bit extends the open block if its
    carrier field equals the block's carrier and the block holds fewer than
    16 samples. Otherwise it is a stray sample and is dropped.
