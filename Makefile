@@ -28,7 +28,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl f
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/global_place_pre.tcl flow/global_place_post.tcl \
 	flow/spares.tcl flow/spare_plan.txt
 
-.PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep FORCE
+.PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing cases gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep FORCE
 all: place
 
 # SRAM views for the flow
@@ -192,9 +192,9 @@ views: $(VIEW_FILES)
 	! grep -n "TopMetal2" $(VIEWS)/esno.lef
 
 # Pins of the built abstract against the released one
-# Release 1.4 lies on release 1.3's outline, so every pin keeps its released name, direction, layers, edge, order and
-# shapes, with each pass-through bit at one height on both edges.
-RELEASED_LEF ?= views/1.3/esno.lef
+# Release 1.6 lies on the outline of releases 1.3 to 1.5, so every pin keeps its released name, direction, layers,
+# edge, order and shapes, with each pass-through bit at one height on both edges.
+RELEASED_LEF ?= views/1.5/esno.lef
 
 check-pins: $(VIEWS)/esno.lef scripts/check_pins.py
 	python3 scripts/check_pins.py --reference $(RELEASED_LEF) --built $< --positions
@@ -274,7 +274,23 @@ timing: $(BUILD_DIR)/placed_timing.rpt
 SIGNOFF_CONFIG := signoff/esno.toml
 SIGNOFF_OUT := $(abspath build/signoff)
 
-gate:
+# Test cases of the bench
+# The bench reads the cases that the model generates into build/cases. tests/cases keeps the copies that
+# release 1.4's model gave, which the sign-off's lock holds. The step run holds finding 35's restart, and the
+# config and lock runs re-enable slots, which finding 35 restarts from the reset state, so exactly these files
+# differ from the copies and every other file must equal its copy.
+CASES_DIR := build/cases
+CASES_CHANGED := config.exp lock.exp step.exp step.hk step.smp step.state
+
+cases:
+	rm -rf $(CASES_DIR)
+	mkdir -p $(CASES_DIR)
+	python3 model/gen_cases.py --seed 1 --lanes 2 --out $(CASES_DIR)
+	@changed=$$(for file in tests/cases/*.*; do cmp -s $$file $(CASES_DIR)/$${file##*/} || echo $${file##*/}; done | xargs); \
+	echo "cases: files that differ from tests/cases: $${changed:-none}"; \
+	test "$$changed" = "$(CASES_CHANGED)" || { echo "cases: FAIL, the list is $(CASES_CHANGED)"; exit 1; }
+
+gate: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/esno-gate
 
 early: $(BUILD_DIR)/placed.def
@@ -286,10 +302,9 @@ feed-points: $(BUILD_DIR)/final.def scripts/feed_points.py
 	python3 scripts/feed_points.py --def $< --config $(SIGNOFF_CONFIG) --check
 
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
-	$(MAKE) --no-print-directory feed-points views
+	$(MAKE) --no-print-directory cases feed-points views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory check-route check-floorplan check-pins equivalence scan-check xcheck view-timing accuracy formal
-	$(MAKE) --no-print-directory eco-signoff
 
 # Unit testbenches of the stages, the queues, the estimator and the report unit
 UNIT_TESTS := carrier config_queue estimator lane_context moment report reset_sync timing
@@ -334,7 +349,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def scripts/chec
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
 CI_STEPS = gate unit accuracy formal place early check-floorplan route check-route feed-points equivalence scan-check xcheck views \
-	check-pins $(ECO_CI_STEPS)
+	check-pins
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -361,6 +376,3 @@ doc/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
 		openroad -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 
 picture: doc/layout.png
-
-# Functional ECO on the routed database (eco/README.rst)
-include eco/eco.mk

@@ -66,8 +66,11 @@
       "tb/esno_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "CASES_DIR": "\"build/cases\""
+    },
     "data": [
-      "tests/cases"
+      "build/cases"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
