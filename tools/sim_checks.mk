@@ -20,7 +20,7 @@ xcheck: $(BUILD_DIR)/synth.v
 	RTL_FILES="$(RTL_FILES)" BUILD=$(BUILD_DIR)/xcheck LANES=$(LANES) SIMULATOR_COMMAND="$(RTL_SIMULATOR)" tests/xcheck/run.sh
 	NETLIST=$< BUILD=$(BUILD_DIR)/xcheck LANES=$(LANES) SIMULATOR_COMMAND="$(GATE_SIMULATOR)" tests/xcheck/run.sh
 
-# Run every testbench run of design.json on the RTL
+# Run every testbench run of design.json on the RTL, with the cases of make cases
 # The SRAM takes the kit's functional model, as in the sign-off's bench check, so that
 # its timing checks stay quiet at zero delay.
 KIT_REF ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
@@ -28,7 +28,7 @@ BENCH_SIM_DIR = $(BUILD_DIR)/bench-sim
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(e.split()) for e in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-bench-sim:
+bench-sim: cases
 	mkdir -p $(BENCH_SIM_DIR)
 	printf '%s\n' $(RTL_FILES) tb/esno_tb.sv $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 		"-v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
@@ -38,7 +38,7 @@ bench-sim:
 	for entry in $(BENCH_RUNS); do \
 		run=$${entry//+/}; run=$${run//=/-}; log=$(BENCH_SIM_DIR)/$${run//,/_}.log; \
 		echo "bench-sim: $${entry//,/ }"; \
-		if $(RTL_SIMULATOR) -DFUNCTIONAL -f $(BENCH_SIM_DIR)/bench.f --top esno_tb --seed 1 --threads $(THREADS) \
+		if $(RTL_SIMULATOR) -DFUNCTIONAL -DCASES_DIR='"$(CASES_DIR)"' -f $(BENCH_SIM_DIR)/bench.f --top esno_tb --seed 1 --threads $(THREADS) \
 			$${entry//,/ } +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
 			&& [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 			grep -h "packets received, " $$log | tail -n 1; \
