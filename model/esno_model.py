@@ -528,11 +528,14 @@ class Lane:
             self.states[carrier] = state
         previous = state.block
         block = Block(carrier, cycle, config, self.top.entries[config.constellation])
+
+        # Refuse new shifts while corrections are in flight. A new constellation is
+        # defined there, since each symbol keeps its own block's entry.
         if previous is not None and state.last_sample is not None and \
                 cycle - state.last_sample <= LOOP_LATENCY:
-            same = (previous.tkp, previous.tki, previous.ckp, previous.cki, previous.constellation)
-            if same != (block.tkp, block.tki, block.ckp, block.cki, block.constellation):
-                self.top.ambiguity(cycle, "lane %d carrier %d: gains or constellation change "
+            same = (previous.tkp, previous.tki, previous.ckp, previous.cki)
+            if same != (block.tkp, block.tki, block.ckp, block.cki):
+                self.top.ambiguity(cycle, "lane %d carrier %d: gains change "
                                    "while corrections are in flight" % (self.index, carrier))
         if config.restart:
             state.m2 = state.m4 = state.m6 = 0
@@ -598,7 +601,7 @@ class Lane:
         self.symbol(t, state, block, y_i, y_q)
 
     def symbol(self, t, state, block, y_i, y_q):
-        # land earlier carrier corrections
+        # land earlier carrier corrections with this block's lock shift
         pending = state.carrier_pending
         while pending and pending[0][0] < t:
             _land, phase_delta, freq_delta, e_c = pending.pop(0)

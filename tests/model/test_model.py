@@ -321,6 +321,50 @@ class ContextFlags(unittest.TestCase):
         with self.assertRaises(model.ModelError):
             self.run_lane(words)
 
+    def test_constellation_change_in_flight(self):
+        # entry 2 folds both rings with a short lock average, entry 0 one ring with a long one
+        first = model.Entry(rings=2, points0=3, points1=12, offset1=2731, ratio0=16384, lock_limit=12000)
+        second = model.Entry(rings=1, points0=4, offset0=8192, lock_limit=15000, lock_shift=5)
+        words = {}
+        for k, (field, value) in enumerate(first.words() + second.words()):
+            words[k] = model.entry_word(2 if k < 14 else 0, field, value)
+        words[30] = model.mode_word(3, True, 2, 4, 4, 4, 5, 6)
+
+        # block at 40, the new mode word right after it and the next block at once
+        words.update(self.block(40, 3, 1))
+        words[56] = model.mode_word(3, True, 0, 4, 4, 4, 5, 6)
+        words.update(self.block(57, 3, 2))
+        start = 57
+
+        top = model.Esno()
+        folds = []
+        updates = []
+        fold = model.folded_error
+        update = model.lock_update
+
+        def record_fold(theta, points, offset):
+            folds.append((top.cycle, points, offset))
+            return fold(theta, points, offset)
+
+        def record_update(metric, e_c, field):
+            updates.append((top.cycle, field))
+            return update(metric, e_c, field)
+
+        with mock.patch.object(model, "folded_error", record_fold), \
+                mock.patch.object(model, "lock_update", record_update):
+            top.run(lane_stream(words, max(words) + 40))
+
+        # every symbol takes its own block's entry
+        self.assertEqual(top.lanes[0].accepted, 32)
+        self.assertTrue({(p, o) for c, p, o in folds if c < start} <= {(3, 0), (12, 2731)})
+        self.assertEqual({(p, o) for c, p, o in folds if c >= start}, {(4, 8192)})
+
+        # corrections of the first block that land after the switch take the new lock shift
+        late = [field for cycle, field in updates if start < cycle <= start + model.LOOP_LATENCY - 1]
+        self.assertTrue(late)
+        self.assertEqual(set(field for cycle, field in updates if cycle > start), {5})
+        self.assertEqual(set(field for cycle, field in updates if cycle <= start), {0})
+
     def test_reset_clears_every_flag(self):
         words = {0: model.mode_word(3, True, 0, 4, 0, 2, 6, 7)}
         words.update(self.block(10, 3, 1))
