@@ -26,29 +26,42 @@ module carrier_stage
   output logic                 mom_tag
 );
 
+  localparam int DETECT_DELAY = 8;
   localparam int MAG_DELAY = 10;
   localparam int ERROR_DELAY = 11;
 
-  // Constellation fields that the carrier loop reads
+  // Constellation fields of the lock state
+  typedef struct packed {
+    logic [15:0] lock_limit;
+    logic [2:0]  lock_shift;
+  } lock_table_t;
+
+  // Constellation fields of the ring decision
   typedef struct packed {
     logic [1:0]  rings;
+    logic [15:0] ratio0;
+    logic [15:0] ratio1;
+  } detect_table_t;
+
+  // Constellation fields of the fold
+  typedef struct packed {
     logic [4:0]  points0;
     logic [4:0]  points1;
     logic [4:0]  points2;
     logic [15:0] offset0;
     logic [15:0] offset1;
     logic [15:0] offset2;
-    logic [15:0] ratio0;
-    logic [15:0] ratio1;
-    logic [15:0] lock_limit;
-    logic [2:0]  lock_shift;
-  } ring_table_t;
+  } fold_table_t;
 
   carrier_state_t bank_state [0:1];
   logic [2:0]     bank_ckp   [0:1];
   logic [2:0]     bank_cki   [0:1];
-  ring_table_t    bank_table [0:1];
-  ring_table_t    load_rings;
+  lock_table_t    bank_lock  [0:1];
+  lock_table_t    load_lock;
+  detect_table_t  load_detect;
+  fold_table_t    load_fold;
+  detect_table_t  block_detect;
+  fold_table_t    block_fold;
 
   logic           symbol_opens;
   carrier_state_t symbol_state;
@@ -66,8 +79,8 @@ module carrier_stage
   logic                cordic_tag;
   logic                detect_valid;
   logic                detect_tag;
-  ring_table_t         detect_table;
-  ring_table_t         fold_table;
+  detect_table_t       detect_table;
+  fold_table_t         fold_table;
   logic [15:0]         theta;
 
   logic                level_write;
@@ -88,24 +101,30 @@ module carrier_stage
   logic [MAG_DELAY-1:0] start_delay;
   logic [MAG_DELAY-1:0] start_tag_delay;
 
-  assign load_rings = '{
-    rings:      load_table.rings,
-    points0:    load_table.points0,
-    points1:    load_table.points1,
-    points2:    load_table.points2,
-    offset0:    load_table.offset0,
-    offset1:    load_table.offset1,
-    offset2:    load_table.offset2,
-    ratio0:     load_table.ratio0,
-    ratio1:     load_table.ratio1,
+  assign load_lock = '{
     lock_limit: load_table.lock_limit,
     lock_shift: load_table.lock_shift
+  };
+
+  assign load_detect = '{
+    rings:  load_table.rings,
+    ratio0: load_table.ratio0,
+    ratio1: load_table.ratio1
+  };
+
+  assign load_fold = '{
+    points0: load_table.points0,
+    points1: load_table.points1,
+    points2: load_table.points2,
+    offset0: load_table.offset0,
+    offset1: load_table.offset1,
+    offset2: load_table.offset2
   };
 
   // Read the symbol's bank, bypassing a load or a relock in the switch cycle
   assign symbol_opens = blk_start && blk_tag == sym_tag;
   assign symbol_state = (symbol_opens && load) ? load_state : bank_state[sym_tag];
-  assign symbol_limit = symbol_opens ? load_rings.lock_limit : bank_table[sym_tag].lock_limit;
+  assign symbol_limit = symbol_opens ? load_lock.lock_limit : bank_lock[sym_tag].lock_limit;
   assign symbol_metric = (symbol_opens && load_relock) ? LOCK_METRIC_RESET : symbol_state.lock_metric;
   assign symbol_locked = symbol_metric < symbol_limit;
 
@@ -139,8 +158,30 @@ module carrier_stage
     .theta      (theta)
   );
 
-  assign detect_table = bank_table[detect_tag];
-  assign fold_table = bank_table[cordic_tag];
+  // Stage the latest block's ring and fold fields to the cycles where its first
+  // symbol reaches the ring decision and the fold. They can't stay in the bank,
+  // because a carrier that fills consecutive blocks keeps its bank and switches
+  // it while the previous block's last symbols are still in flight. Blocks start
+  // at least 16 cycles apart, so one copy a stage is enough.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_detect <= '0;
+      block_fold <= '0;
+      detect_table <= '0;
+      fold_table <= '0;
+    end else begin
+      if (blk_start) begin
+        block_detect <= load_detect;
+        block_fold <= load_fold;
+      end
+      if (start_delay[DETECT_DELAY-2]) begin
+        detect_table <= block_detect;
+      end
+      if (start_delay[MAG_DELAY-2]) begin
+        fold_table <= block_fold;
+      end
+    end
+  end
 
   ring_detector detect (
     .clk              (clk),
@@ -215,7 +256,7 @@ module carrier_stage
     // with the shift of the bank's entry (5 to 10). A correction never lands in
     // a bank that is loading, so the bank feeds it directly and the load select
     // stays off this path.
-    assign lock_shift = 4'd5 + ((bank_table[bank].lock_shift > 3'd5) ? 4'd5 : 4'(bank_table[bank].lock_shift));
+    assign lock_shift = 4'd5 + ((bank_lock[bank].lock_shift > 3'd5) ? 4'd5 : 4'(bank_lock[bank].lock_shift));
     assign error_biased = error_magnitude + (17'd1 << (lock_shift - 4'd1));
     assign low_mask = 10'((11'd1 << lock_shift) - 11'd1);
     assign error_high = 16'(error_biased >> lock_shift);
@@ -246,13 +287,13 @@ module carrier_stage
         bank_state[bank] <= '{phase: 16'd0, freq: 16'd0, level: 16'd0, lock_metric: LOCK_METRIC_RESET};
         bank_ckp[bank] <= 3'd0;
         bank_cki[bank] <= 3'd0;
-        bank_table[bank] <= '0;
+        bank_lock[bank] <= '0;
       end else begin
         bank_state[bank] <= next;
         if (switching) begin
           bank_ckp[bank] <= load_ckp;
           bank_cki[bank] <= load_cki;
-          bank_table[bank] <= load_rings;
+          bank_lock[bank] <= load_lock;
         end
       end
     end
@@ -301,6 +342,10 @@ module carrier_stage
 
   loop_latency_tag: assert property (@(posedge clk) disable iff (!rst_n)
     error_valid |-> error_tag == $past(sym_tag, ERROR_DELAY));
+
+  // Check that the staged fields are read before the next block replaces them
+  staged_tables: assert property (@(posedge clk) disable iff (!rst_n)
+    blk_start |-> !(|start_delay[MAG_DELAY-2:0]));
 
   // Check that a loaded bank has settled
   settled_load: assert property (@(posedge clk) disable iff (!rst_n)

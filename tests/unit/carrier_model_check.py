@@ -64,7 +64,7 @@ def check_carrier_loop(case):
     bank.state = {"phase": case["phase"], "freq": case["freq"], "level": case["level"],
                   "lock_metric": case["lock_metric"]}
     locked = int(case["lock_metric"] < table.lock_limit)
-    stage.schedule(0, ("level", 0, case["mag8"], case["theta"], 0))
+    stage.schedule(0, ("level", 0, case["mag8"], case["theta"], 0, table))
     level_next = None
     error = None
     for _ in range(carrier.CORRECTION_CYCLE - carrier.LEVEL_CYCLE + 1):

@@ -10,6 +10,7 @@ SIN = [round(8191 * math.sin(2 * math.pi * k / 1024)) for k in range(1024)]
 COS = [round(8191 * math.cos(2 * math.pi * k / 1024)) for k in range(1024)]
 
 LOCK_METRIC_RESET = 0x4000
+SPACING = 16
 MAG_CYCLE = 10
 LEVEL_CYCLE = 8
 FOLD_CYCLE = 10
@@ -82,6 +83,11 @@ class Table:
     def offset(self, ring):
         return [self.offset0, self.offset1, self.offset2][ring]
 
+    def staged(self):
+        """Return the fields that the ring decision and the fold take."""
+        return (self.rings, self.ratio0, self.ratio1, self.points0, self.points1, self.points2,
+                self.offset0, self.offset1, self.offset2)
+
 
 def packed_state(state):
     return (state["phase"] << 48) | (state["freq"] << 32) | (state["level"] << 16) | state["lock_metric"]
@@ -105,9 +111,11 @@ class CarrierStage:
         self.epochs = [0, 0]
         self.relocked = [-1, -1]
         self.last_symbol = [None, None]
+        self.last_born = [None, None]
         self.coverage = {"uncounted": 0, "relock_meet": 0, "after_relock": 0,
                          "relock_opening": 0, "lock_flip": 0, "shift_5": 0, "shift_10": 0,
                          "shift_clamped": 0}
+        self.coverage.update({f"in_flight_{gap}": 0 for gap in range(1, FOLD_CYCLE)})
 
     def schedule(self, cycle, event):
         self.events.setdefault(cycle, []).append(event)
@@ -137,12 +145,15 @@ class CarrierStage:
         relock = start and inputs["load_relock"]
         if start and inputs["load"]:
             next_states[tag] = dict(inputs["load_state"])
+        if start:
+            self.count_in_flight(tag, inputs["load_table"])
 
         if inputs["sym_valid"]:
             sym_tag = inputs["sym_tag"]
             opens = start and tag == sym_tag
             state = inputs["load_state"] if (opens and inputs["load"]) else banks[sym_tag].state
-            limit = inputs["load_table"].lock_limit if opens else banks[sym_tag].table.lock_limit
+            table = inputs["load_table"] if opens else banks[sym_tag].table
+            limit = table.lock_limit
             metric = LOCK_METRIC_RESET if (opens and relock) else state["lock_metric"]
             locked = int(metric < limit)
             self.count_flip(sym_tag, opens and (inputs["load"] or relock), limit, locked)
@@ -152,26 +163,27 @@ class CarrierStage:
             mag8, mag, theta = cordic(z_i, z_q)
             next_states[sym_tag]["phase"] = wrap(next_states[sym_tag]["phase"] + state["freq"], 16)
             self.schedule(t + MAG_CYCLE, ("mag", sym_tag, locked, mag))
-            self.schedule(t + LEVEL_CYCLE, ("level", sym_tag, mag8, theta, t))
+            self.schedule(t + LEVEL_CYCLE, ("level", sym_tag, mag8, theta, t, table))
+            self.last_born[sym_tag] = t
 
+        # Decide and fold each symbol with its own block's entry
         for event in pending:
             if event[0] == "level":
-                _, sym_tag, mag8, theta, born = event
+                _, sym_tag, mag8, theta, born, table = event
                 bank = banks[sym_tag]
                 level = bank.state["level"]
                 m = rhu(mag8, 2)
-                thr0 = rhu(level * bank.table.ratio0, 14)
-                thr1 = rhu(level * bank.table.ratio1, 14)
+                thr0 = rhu(level * table.ratio0, 14)
+                thr1 = rhu(level * table.ratio1, 14)
                 ring = 0
-                if bank.table.rings >= 2 and m >= thr0:
+                if table.rings >= 2 and m >= thr0:
                     ring = 1
-                if bank.table.rings >= 3 and m >= thr1:
+                if table.rings >= 3 and m >= thr1:
                     ring = 2
                 next_states[sym_tag]["level"] = level + rhu(m - level, 6)
-                self.schedule(t + FOLD_CYCLE - LEVEL_CYCLE, ("fold", sym_tag, ring, theta, born))
+                self.schedule(t + FOLD_CYCLE - LEVEL_CYCLE, ("fold", sym_tag, ring, theta, born, table))
             elif event[0] == "fold":
-                _, sym_tag, ring, theta, born = event
-                table = banks[sym_tag].table
+                _, sym_tag, ring, theta, born, table = event
                 points = table.points(ring)
                 error = swrap(theta * points - table.offset(ring), 16)
                 bank = banks[sym_tag]
@@ -216,6 +228,13 @@ class CarrierStage:
             bank.state = state
         self.cycle += 1
         return outputs
+
+    def count_in_flight(self, tag, table):
+        """Count a new entry for a bank whose last symbol has not reached the fold."""
+        born = self.last_born[tag]
+        gap = self.cycle - born if born is not None else None
+        if gap is not None and 0 < gap < FOLD_CYCLE and table.staged() != self.banks[tag].table.staged():
+            self.coverage[f"in_flight_{gap}"] += 1
 
     def count_shift(self, field):
         if field == 0:
@@ -321,49 +340,27 @@ def build(blocks, seed):
     correction_cycles = set()
     previous = None
 
-    for block in range(blocks):
-        # Pick the carrier: mostly two alternating, sometimes repeated or a third
-        choice = rng.random()
-        if choice < 0.55 and previous is not None:
-            carrier = 1 - previous if previous in (0, 1) else 0
-        elif choice < 0.75 and previous is not None:
-            carrier = previous
-        else:
-            carrier = rng.randrange(5)
-        previous = carrier
-
+    def pick_bank(carrier):
         if resident[live] == carrier:
-            tag, load = live, 0
             coverage["keep"] += 1
-        elif resident[1 - live] == carrier:
-            tag, load = 1 - live, 0
+            return live, 0
+        if resident[1 - live] == carrier:
             coverage["keep_other"] += 1
-        else:
-            tag, load = 1 - live, 1
-            coverage["load"] += 1
-        config = carriers[carrier]
-        if rng.random() < 0.1:
-            config["table"] = random_table(rng, config["near_limit"])
-            config["ckp"] = rng.randrange(8)
-            config["cki"] = rng.randrange(8)
+            return 1 - live, 0
+        coverage["load"] += 1
+        return 1 - live, 1
 
+    def pick_relock(tag, load):
         # Relock now and then, and often where a correction lands in the switch cycle
         landing = (len(cycles), tag) in correction_cycles
         relock = int(rng.random() < (0.6 if landing and not load else 0.12))
         if relock:
             coverage["relock_load" if load else "relock_keep"] += 1
+        return relock
 
-        spacing = rng.choice([16, 16, 16, 17, 20, 30])
-        symbol_slots = set()
-        if rng.random() < 0.12:
-            coverage["empty"] += 1
-        else:
-            first = rng.choice([0, 0, 1, 2, 3])
-            slot = first
-            while slot < 16:
-                symbol_slots.add(slot)
-                slot += rng.choice([2, 2, 2, 1, 3])
-
+    def run_block(carrier, tag, load, relock, spacing, symbol_slots):
+        nonlocal live
+        config = carriers[carrier]
         for offset in range(spacing):
             inputs = blank_inputs()
             if offset == 0:
@@ -396,6 +393,50 @@ def build(blocks, seed):
                 correction_cycles.add((cycle + CORRECTION_CYCLE, tag))
             outputs = stage.step(inputs)
             cycles.append((inputs, outputs))
+
+    for block in range(blocks):
+        # Pick the carrier: mostly two alternating, sometimes repeated or a third
+        choice = rng.random()
+        if choice < 0.55 and previous is not None:
+            carrier = 1 - previous if previous in (0, 1) else 0
+        elif choice < 0.75 and previous is not None:
+            carrier = previous
+        else:
+            carrier = rng.randrange(5)
+        previous = carrier
+
+        tag, load = pick_bank(carrier)
+        config = carriers[carrier]
+        if rng.random() < 0.1:
+            config["table"] = random_table(rng, config["near_limit"])
+            config["ckp"] = rng.randrange(8)
+            config["cki"] = rng.randrange(8)
+        relock = pick_relock(tag, load)
+
+        spacing = rng.choice([16, 16, 16, 17, 20, 30])
+        symbol_slots = set()
+        if rng.random() < 0.12:
+            coverage["empty"] += 1
+        else:
+            first = rng.choice([0, 0, 1, 2, 3])
+            slot = first
+            while slot < 16:
+                symbol_slots.add(slot)
+                slot += rng.choice([2, 2, 2, 1, 3])
+        run_block(carrier, tag, load, relock, spacing, symbol_slots)
+
+    # Give a carrier that keeps its bank a new entry, with the last symbol of
+    # its previous block 1 to 12 cycles before the switch
+    for gap in range(1, 13):
+        carrier = gap % 5
+        config = carriers[carrier]
+        tag, load = pick_bank(carrier)
+        run_block(carrier, tag, load, pick_relock(tag, load), SPACING,
+                  set(range(SPACING - gap, -1, -2)))
+        config["table"] = random_table(rng, config["near_limit"])
+        tag, load = pick_bank(carrier)
+        run_block(carrier, tag, load, pick_relock(tag, load), SPACING,
+                  set(range(rng.choice([0, 1]), SPACING, 2)))
 
     # Drain the pipeline
     for _ in range(16):
@@ -443,7 +484,8 @@ def main():
         print(f"  {name:16s} {count}")
     for name in ("load", "keep", "keep_other", "empty", "opening_symbol", "meet", "relock_keep",
                  "relock_load", "relock_meet", "after_relock", "relock_opening", "uncounted",
-                 "lock_flip", "shift_5", "shift_10", "shift_clamped"):
+                 "lock_flip", "shift_5", "shift_10", "shift_clamped") + \
+            tuple(f"in_flight_{gap}" for gap in range(1, FOLD_CYCLE)):
         if coverage[name] == 0:
             raise SystemExit(f"carrier vectors: no case of {name}, pick another seed")
 
