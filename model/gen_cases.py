@@ -525,8 +525,11 @@ def run_config(stimulus):
     right before the next first sample, so that several words wait in the
     queue at once and a block start finds its own carrier's words there. Each
     crowded group follows five blocks without a gap, so that the first idle
-    input slot falls inside a block. Last, a short part holds 7 words in the
-    queue, the most that whole blocks can."""
+    input slot falls inside a block. Then a short part holds 7 words in the
+    queue, the most that whole blocks can. Last, carriers that fill consecutive
+    blocks change constellation (16APSK to QPSK and back) with a mode word from
+    three cycles before the next block to inside it, so that a block starts
+    while the last symbols of the previous block are in the carrier stage."""
     cycle = start(stimulus)
 
     # burst on every lane, then traffic at once
@@ -659,7 +662,42 @@ def run_config(stimulus):
             stimulus.words_at(at + 1, lane, [requirement(targets) for _ in range(9)])
             at = stimulus.block(at, lane, carrier) + 3
         end = max(end, at)
-    quiet_request(stimulus, end, lane=1)
+    cycle = quiet_request(stimulus, end, lane=1)
+
+    # both lanes: constellation changes between consecutive blocks of a carrier.
+    # A negative position puts the mode word that many cycles before the next
+    # block, a positive one that far inside it, where it applies to the block after.
+    tkp, tki = timing_gains(800.0)
+    positions = (-1, -3, -2, 1, 2, 4, 8, 12, 15)
+    changing = (1,) + tuple(range(30, 38))
+
+    def change(lane, carrier, design, at, position):
+        """Place a block, the mode word and the old constellation's last block,
+        and return the first block start of the new constellation."""
+        word = model.mode_word(carrier, True, design.index, 4, tkp, tki, 5, 6)
+        at = stimulus.block(at, lane, carrier)
+        if position < 0:
+            stimulus.put(at, lane, word)
+            return at - position
+        stimulus.put(at + position, lane, word)
+        return stimulus.block(at, lane, carrier)
+
+    stimulus.changed = [(lane, carrier) for lane in range(stimulus.lanes) for carrier in changing]
+    stimulus.change_start = cycle
+    end = cycle
+    for lane in range(stimulus.lanes):
+        words = []
+        for carrier in changing:
+            words += stimulus.carrier(lane, carrier, APSK16, amplitude=800.0, log2_len=4, gains=(5, 6))
+        at = stimulus.words_at(cycle, lane, words)
+        for n, carrier in enumerate(changing):
+            at = stimulus.blocks(at, lane, [carrier] * 3)
+            at = change(lane, carrier, QPSK, at, positions[n])
+            at = stimulus.blocks(at, lane, [carrier] * 3)
+            at = change(lane, carrier, APSK16, at, positions[(n + 4 + lane) % len(positions)])
+            at = stimulus.blocks(at, lane, [carrier] * 3)
+        end = max(end, at)
+    quiet_request(stimulus, end)
 
 
 def run_requests(stimulus):
@@ -1200,6 +1238,11 @@ def check(name, top, expected, stimulus):
             failures.append("a lane has no locked result")
         if name == "config" and {lane for lane, carrier in last_locked if carrier >= 20} != set(range(top.lane_count)):
             failures.append("no crowded carrier has a locked result")
+        if name == "config":
+            for lane, carrier in stimulus.changed:
+                if sum(1 for result in top.results if result.record.lane == lane
+                       and result.record.carrier == carrier and result.cycle > stimulus.change_start) < 3:
+                    failures.append("lane %d carrier %d gave fewer than three records" % (lane, carrier))
         if name == "blocks":
             for lane in range(top.lane_count):
                 tight = [model.locked(result.margin) for result in top.results
