@@ -10,7 +10,7 @@ SRAM_CELL = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Purpose of each register, by unit and name (first match wins)
 PURPOSES = [
     ("bank", r"^(timing_stage|carrier_stage|moment_stage)\.(bank\d?_state|bank_state|bank_gains|bank_ckp|bank_cki|bank_config)"),
-    ("table copy", r"^constellation_table\.|^carrier_stage\.bank_table|^context_ctrl\.carrier_table"),
+    ("table copy", r"^constellation_table\.|^carrier_stage\.(bank_lock|block_detect|block_fold|detect_table|fold_table)|^context_ctrl\.carrier_table"),
     ("per-carrier flags", r"^lane_input\.(enabled|context_valid|required_valid|restart|relock|constellation)\b"),
     ("restore buffer", r"^context_ctrl\.(slot_|staged_)"),
     ("load register", r"^context_ctrl\.(timing_load_state|carrier_load_state|moment_load_state|timing_tkp|timing_tki|carrier_ckp|carrier_cki|moment_(carrier|log2_len|constellation|required))"),
