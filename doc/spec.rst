@@ -438,6 +438,10 @@ advance meet in one cycle, both are added (``phase + freq + rhu(e_c,
 ckp + 2)``, with ``freq`` before the correction). ``lock_metric`` follows the
 same rule.
 
+Each symbol is decided and folded with the entry of its own block, also
+where the carrier's next block starts under another constellation before
+the symbol's error is formed.
+
 A carrier is *locked* while ``lock_metric < LOCK_LIMIT`` of its
 constellation. Each symbol takes the lock state as seen by its derotation.
 
@@ -685,7 +689,7 @@ from the SRAM or from a bank. Where the word also starts the lock again
 ("Lock state"), the block starts from ``lock_metric`` 16,384. The metric is
 set in the carrier stage's switch cycle, and a correction that lands in the
 same cycle does not update it, while later corrections from the carrier's
-previous block do.
+previous block do, with the LOCK_SHIFT of the new block's entry.
 
 Estimator
 ---------
