@@ -276,11 +276,12 @@ SIGNOFF_OUT := $(abspath build/signoff)
 
 # Test cases of the bench
 # The bench reads the cases that the model generates into build/cases. tests/cases keeps the copies that
-# release 1.4's model gave, which the sign-off's lock holds. The step run holds finding 35's restart, and the
-# config and lock runs re-enable slots, which finding 35 restarts from the reset state, so exactly these files
-# differ from the copies and every other file must equal its copy.
+# release 1.4's model gave, which the sign-off's lock holds. The step run holds finding 35's restart, the config
+# run ends with constellation changes between consecutive blocks of a carrier, and the config and lock runs
+# re-enable slots, which finding 35 restarts from the reset state. Exactly these files differ from the copies,
+# and every other file must equal its copy.
 CASES_DIR := build/cases
-CASES_CHANGED := config.exp lock.exp step.exp step.hk step.smp step.state
+CASES_CHANGED := config.exp config.hk config.smp lock.exp step.exp step.hk step.smp step.state
 
 cases:
 	rm -rf $(CASES_DIR)
