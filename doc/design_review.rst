@@ -501,19 +501,19 @@ a metal-only ECO"). Row 41 stays *open*.
        appears at 2.02 or 2.08 samples per symbol is not pulled in after
        20 records.
      - serious
-     - Release 1.5: a carrier enabled from disabled loses its context
-       valid flag at the next flags update, and its next block takes
-       neither a bank nor a save-buffer entry that still holds its old
-       state, so it starts from the reset state; a mode word that leaves
-       the enable set keeps the state (specification, "Context valid
-       flags"). The host disables and enables a slot whose carrier reads no
-       lock for several records. Made as a metal-only ECO on release 1.4.
+     - A carrier enabled from disabled loses its context valid flag at the
+       next flags update, and its next block takes neither a bank nor a
+       save-buffer entry that still holds its old state, so it starts from
+       the reset state. A mode word that leaves the enable set keeps the
+       state (specification, "Context valid flags"). The host disables and
+       enables a slot whose carrier reads no lock for several records.
+       Release 1.5 made it as a metal-only ECO on release 1.4, and the RTL
+       holds it from release 1.6.
      - bench run ``step`` (its second part: noise-only slot at the clamp,
        carrier at 2.02 and 2.08 samples per symbol, disable and enable,
        records equal to a fresh slot's) and the context control's unit
-       testbench, in the patched copy; whole sign-off runs 60 and 61 of
-       ``esno_eco`` (bench 16 of 16)
-     - passed in release 1.5
+       testbench
+     - passed
    * - 36
      - The start values after reset have no mechanism in the changed
        sections, so the first block after a reset would restore the
@@ -685,3 +685,21 @@ seeds.
        equal to release 1.2's stage register by register.
      - ``make lockstep``
      - passed
+   * - 50
+     - A carrier fills consecutive blocks and a mode word between them
+       changes its constellation. The carrier stage kept the entry's ring
+       and fold fields per bank and loaded them in the switch cycle, so the
+       previous block's last symbols were ring-decided (carrier cycle 8)
+       and folded (cycle 10) with the new entry, and later records differed
+       from the model (10.492 dB against 10.340 dB).
+     - serious
+     - The ring and fold fields travel with each symbol: a register takes
+       them at each block start and hands them to a ring-decision copy and
+       a fold copy as the block's symbols reach those stages. The banks
+       keep ``LOCK_LIMIT`` and ``LOCK_SHIFT`` and the gain shifts, which the
+       12-cycle rule protects. The model computes the case (specification,
+       "Carrier recovery" and "Moments").
+     - the carrier stage's unit testbench (entry changes 1 to 12 cycles
+       before the switch) and the end of bench run ``config`` (mode words
+       from 3 cycles before to 15 cycles inside the next block)
+     - planned
