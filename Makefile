@@ -28,7 +28,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl f
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/global_place_pre.tcl flow/global_place_post.tcl \
 	flow/spares.tcl flow/spare_plan.txt
 
-.PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep FORCE
+.PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep reset-domains FORCE
 all: place
 
 # SRAM views for the flow
@@ -299,6 +299,17 @@ unit:
 		echo "Unit test $$test"; \
 		sh tests/unit/$${test}_run.sh || { echo "Unit test $$test failed"; exit 1; }; \
 	done
+
+# Reset domains of every register in the RTL
+# A register may take data from one that a reset clears at once only if that reset clears it too,
+# or through the listed first stages of the reset and Gray pointer synchronizers.
+RESET_DOMAINS := --domain clk_smp=rst_smp_n --domain clk_hk=rst_hk_n --constant scan_mode=0 --constant scan_en=0 \
+	--synchronizer 'u_*_reset.u_sync.meta' --synchronizer 'g_lane[*].u_lane_reset.u_sync.meta' \
+	--synchronizer 'u_*_reset_in_*.meta' --synchronizer 'u_result_fifo.g_sync[*].u_*.meta'
+
+reset-domains:
+	python3 tests/resets/reset_domains.py --design design.json --cells tests/resets/cells.sv \
+		--work $(BUILD_DIR)/resets $(RESET_DOMAINS)
 
 # Present RTL against release 1.2, port by port in every cycle
 LOCKSTEP_SEEDS ?= 1 2 3 4 5
