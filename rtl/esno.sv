@@ -24,13 +24,11 @@ module esno #(
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  // Reset synchronizers, each reset into both domains
+  // Reset synchronizers, one for each domain's own reset
   logic smp_rst_n;
   logic hk_rst_n;
   logic smp_rst_hk_n;
-  logic fifo_write_rst_n;
-  logic fifo_read_rst_n;
-  logic either_rst_n;
+  logic hk_rst_smp_n;
 
   reset_sync u_smp_reset (
     .clk       (clk_smp),
@@ -46,30 +44,22 @@ module esno #(
     .rst_n_out (hk_rst_n)
   );
 
-  reset_sync u_smp_reset_in_hk (
-    .clk       (clk_hk),
-    .rst_n_in  (rst_smp_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (smp_rst_hk_n)
+  // Each reset as a level on the other domain's clock, for synchronous clears there, so that no
+  // reset clears a register of the other domain at a moment unrelated to its clock. Each samples
+  // the reset port itself, ahead of the own domain's synchronizer and reset tree, so that it sees
+  // the reset no later than the other domain's synchronizers see a FIFO pointer that it clears.
+  sync_2ff u_smp_reset_in_hk (
+    .clk   (clk_hk),
+    .rst_n (hk_rst_n),
+    .d     (rst_smp_n),
+    .q     (smp_rst_hk_n)
   );
 
-  // Hold the result FIFO in reset while either domain is. The two reset
-  // inputs are combined ahead of the synchronizers, so that each side of the
-  // FIFO has one reset released on its own clock.
-  assign either_rst_n = rst_smp_n && rst_hk_n;
-
-  reset_sync u_fifo_write_reset (
-    .clk       (clk_smp),
-    .rst_n_in  (either_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (fifo_write_rst_n)
-  );
-
-  reset_sync u_fifo_read_reset (
-    .clk       (clk_hk),
-    .rst_n_in  (either_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (fifo_read_rst_n)
+  sync_2ff u_hk_reset_in_smp (
+    .clk   (clk_smp),
+    .rst_n (smp_rst_n),
+    .d     (rst_hk_n),
+    .q     (hk_rst_smp_n)
   );
 
   // Pass-through bus
@@ -174,8 +164,8 @@ module esno #(
 
   result_fifo u_result_fifo (
     .write_clk       (clk_smp),
-    .write_rst_n     (fifo_write_rst_n),
-    .count_rst_n     (smp_rst_n),
+    .write_rst_n     (smp_rst_n),
+    .write_flush_n   (hk_rst_smp_n),
     .scan_en         (scan_en),
     .result_valid    (result_valid),
     .result          (result),
@@ -184,7 +174,8 @@ module esno #(
     .marker_ready    (marker_ready),
     .dropped_results (dropped_results),
     .read_clk        (clk_hk),
-    .read_rst_n      (fifo_read_rst_n),
+    .read_rst_n      (hk_rst_n),
+    .read_flush_n    (smp_rst_hk_n),
     .read_valid      (fifo_valid),
     .read_entry      (fifo_entry),
     .read_pop        (fifo_pop)

@@ -2,7 +2,7 @@
 module result_fifo (
   input  logic              write_clk,
   input  logic              write_rst_n,
-  input  logic              count_rst_n,
+  input  logic              write_flush_n,
   input  logic              scan_en,
   input  logic              result_valid,
   input  esno_pkg::result_t result,
@@ -12,6 +12,7 @@ module result_fifo (
   output logic [15:0]       dropped_results,
   input  logic              read_clk,
   input  logic              read_rst_n,
+  input  logic              read_flush_n,
   output logic              read_valid,
   output esno_pkg::result_t read_entry,
   input  logic              read_pop
@@ -32,6 +33,7 @@ module result_fifo (
   logic [4:0] write_gray;
   logic [4:0] read_gray_synced;
   logic       write_open;
+  logic       writable;
   logic       full;
   logic       write_result;
   logic       write_marker;
@@ -39,8 +41,9 @@ module result_fifo (
   entry_t     write_entry;
 
   assign full = (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
-  assign write_result = result_valid && write_open && !full;
-  assign write_marker = !result_valid && marker_valid && write_open && !full;
+  assign writable = write_open && write_flush_n && !full;
+  assign write_result = result_valid && writable;
+  assign write_marker = !result_valid && marker_valid && writable;
   assign write = write_result || write_marker;
   assign marker_ready = write_marker;
 
@@ -53,8 +56,13 @@ module result_fifo (
     end
   end
 
+  // Flush the write side on the clock while the read side's reset is seen
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      write_open <= 1'b0;
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (!write_flush_n) begin
       write_open <= 1'b0;
       write_binary <= '0;
       write_gray <= '0;
@@ -67,9 +75,9 @@ module result_fifo (
     end
   end
 
-  // Count results lost at a full or resetting FIFO; only the sample-domain reset clears it
-  always_ff @(posedge write_clk or negedge count_rst_n) begin
-    if (!count_rst_n) begin
+  // Count results lost at a full or resetting FIFO
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       dropped_results <= '0;
     end else if (result_valid && !write_result && dropped_results != 16'hFFFF) begin
       dropped_results <= dropped_results + 1'b1;
@@ -122,7 +130,7 @@ module result_fifo (
   // Read side
   entry_t head;
 
-  assign read_valid = (read_gray != write_gray_synced);
+  assign read_valid = read_flush_n && (read_gray != write_gray_synced);
   assign head = storage[read_binary[3:0]];
 
   always_comb begin
@@ -139,8 +147,12 @@ module result_fifo (
     end
   end
 
+  // Flush the read side on the clock while the write side's reset is seen
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (!read_flush_n) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_pop && read_valid) begin

@@ -23,16 +23,12 @@ module report_tb;
   logic smp_rst_n;
   logic hk_rst_n;
   logic smp_rst_hk_n;
-  logic fifo_write_rst_n;
-  logic fifo_read_rst_n;
+  logic hk_rst_smp_n;
 
   reset_sync u_smp_reset (.clk(clk_smp), .rst_n_in(rst_smp_n), .scan_mode(1'b0), .rst_n_out(smp_rst_n));
   reset_sync u_hk_reset (.clk(clk_hk), .rst_n_in(rst_hk_n), .scan_mode(1'b0), .rst_n_out(hk_rst_n));
-  reset_sync u_smp_in_hk (.clk(clk_hk), .rst_n_in(rst_smp_n), .scan_mode(1'b0), .rst_n_out(smp_rst_hk_n));
-  reset_sync u_fifo_write (.clk(clk_smp), .rst_n_in(rst_smp_n && rst_hk_n), .scan_mode(1'b0),
-                           .rst_n_out(fifo_write_rst_n));
-  reset_sync u_fifo_read (.clk(clk_hk), .rst_n_in(rst_smp_n && rst_hk_n), .scan_mode(1'b0),
-                          .rst_n_out(fifo_read_rst_n));
+  sync_2ff u_smp_in_hk (.clk(clk_hk), .rst_n(hk_rst_n), .d(rst_smp_n), .q(smp_rst_hk_n));
+  sync_2ff u_hk_in_smp (.clk(clk_smp), .rst_n(smp_rst_n), .d(rst_hk_n), .q(hk_rst_smp_n));
 
   // Devices under test
   logic        result_valid;
@@ -50,8 +46,8 @@ module report_tb;
 
   result_fifo u_fifo (
     .write_clk       (clk_smp),
-    .write_rst_n     (fifo_write_rst_n),
-    .count_rst_n     (smp_rst_n),
+    .write_rst_n     (smp_rst_n),
+    .write_flush_n   (hk_rst_smp_n),
     .scan_en         (1'b0),
     .result_valid    (result_valid),
     .result          (result),
@@ -60,7 +56,8 @@ module report_tb;
     .marker_ready    (marker_ready),
     .dropped_results (dropped_results),
     .read_clk        (clk_hk),
-    .read_rst_n      (fifo_read_rst_n),
+    .read_rst_n      (hk_rst_n),
+    .read_flush_n    (smp_rst_hk_n),
     .read_valid      (fifo_valid),
     .read_entry      (fifo_entry),
     .read_pop        (fifo_pop)
