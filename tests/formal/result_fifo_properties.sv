@@ -1,5 +1,8 @@
 // Result FIFO pointer properties
 module result_fifo_properties (
+  input logic       write_counting,
+  input logic       read_counting,
+  input logic       checked,
   input logic       write_clk,
   input logic       write_rst_n,
   input logic [4:0] write_binary,
@@ -76,33 +79,34 @@ module result_fifo_properties (
     // Check that each pointer is the Gray code of its count
     write_is_gray: assert (write_gray == to_gray(write_binary));
     read_is_gray: assert (read_gray == to_gray(read_binary));
+  end
 
-    // Check that each count steps by one at most per edge of its clock
-    write_steps_by_one: assert (write_binary == write_binary_before || write_binary == write_binary_before + 5'd1);
-    read_steps_by_one: assert (read_binary == read_binary_before || read_binary == read_binary_before + 5'd1);
+  // Check the steps of each side while it counts
+  always_comb begin
+    if (write_counting) begin
+      write_steps_by_one: assert (write_binary == write_binary_before || write_binary == write_binary_before + 5'd1);
+      write_gray_one_bit: assert ($countones(write_gray ^ write_gray_before) <= 1);
+    end
+    if (read_counting) begin
+      read_steps_by_one: assert (read_binary == read_binary_before || read_binary == read_binary_before + 5'd1);
+      read_gray_one_bit: assert ($countones(read_gray ^ read_gray_before) <= 1);
+    end
+  end
 
-    // Check that each Gray pointer changes one bit at most per edge of its clock
-    write_gray_one_bit: assert ($countones(write_gray ^ write_gray_before) <= 1);
-    read_gray_one_bit: assert ($countones(read_gray ^ read_gray_before) <= 1);
+  // Check the rest while both sides count from the same flush
+  always_comb begin
+    if (checked) begin
+      // Check that the reader never passes the writer and the writer never laps the reader
+      reader_behind_writer: assert (stored <= 5'd16);
 
-    // Check that the reader never passes the writer and the writer never laps the reader
-    reader_behind_writer: assert (stored <= 5'd16);
+      // Check that each side sees the other's pointer late, never early
+      writer_view_late: assert (writer_view_of_reader <= written_ahead_of_writer_view && written_ahead_of_writer_view <= 5'd16);
+      reader_view_late: assert (reader_view_of_writer <= reader_first_of_writer && reader_first_of_writer <= stored);
+      writer_first_late: assert (writer_first_of_reader <= writer_view_of_reader);
 
-    // Check that each side sees the other's pointer late, never early
-    writer_view_late: assert (writer_view_of_reader <= written_ahead_of_writer_view && written_ahead_of_writer_view <= 5'd16);
-    reader_view_late: assert (reader_view_of_writer <= reader_first_of_writer && reader_first_of_writer <= stored);
-    writer_first_late: assert (writer_first_of_reader <= writer_view_of_reader);
-
-    // Check that a write never lands on an entry that the reader has not popped
-    write_to_free_entry: assert (!write || stored < 5'd16);
+      // Check that a write never lands on an entry that the reader has not popped
+      write_to_free_entry: assert (!write || stored < 5'd16);
+    end
   end
 
 endmodule
-
-bind result_fifo result_fifo_properties u_properties (
-  .read_gray_first  ({g_sync[4].u_read_to_write.meta, g_sync[3].u_read_to_write.meta, g_sync[2].u_read_to_write.meta,
-                      g_sync[1].u_read_to_write.meta, g_sync[0].u_read_to_write.meta}),
-  .write_gray_first ({g_sync[4].u_write_to_read.meta, g_sync[3].u_write_to_read.meta, g_sync[2].u_write_to_read.meta,
-                      g_sync[1].u_write_to_read.meta, g_sync[0].u_write_to_read.meta}),
-  .*
-);

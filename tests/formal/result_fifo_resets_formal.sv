@@ -13,9 +13,9 @@ module result_fifo_resets_formal (
 
   // Synchronize the resets as the top does
   logic smp_rst_n;
-  logic either_rst_n;
-  logic write_rst_n;
-  logic read_rst_n;
+  logic hk_rst_n;
+  logic hk_rst_smp_n;
+  logic smp_rst_hk_n;
 
   reset_sync u_smp_reset (
     .clk       (write_clk),
@@ -24,20 +24,25 @@ module result_fifo_resets_formal (
     .rst_n_out (smp_rst_n)
   );
 
-  assign either_rst_n = rst_smp_n && rst_hk_n;
-
-  reset_sync u_write_reset (
-    .clk       (write_clk),
-    .rst_n_in  (either_rst_n),
+  reset_sync u_hk_reset (
+    .clk       (read_clk),
+    .rst_n_in  (rst_hk_n),
     .scan_mode (1'b0),
-    .rst_n_out (write_rst_n)
+    .rst_n_out (hk_rst_n)
   );
 
-  reset_sync u_read_reset (
-    .clk       (read_clk),
-    .rst_n_in  (either_rst_n),
-    .scan_mode (1'b0),
-    .rst_n_out (read_rst_n)
+  sync_2ff u_hk_reset_in_smp (
+    .clk   (write_clk),
+    .rst_n (smp_rst_n),
+    .d     (rst_hk_n),
+    .q     (hk_rst_smp_n)
+  );
+
+  sync_2ff u_smp_reset_in_hk (
+    .clk   (read_clk),
+    .rst_n (hk_rst_n),
+    .d     (rst_smp_n),
+    .q     (smp_rst_hk_n)
   );
 
   logic              marker_ready;
@@ -47,8 +52,8 @@ module result_fifo_resets_formal (
 
   result_fifo u_result_fifo (
     .write_clk       (write_clk),
-    .write_rst_n     (write_rst_n),
-    .count_rst_n     (smp_rst_n),
+    .write_rst_n     (smp_rst_n),
+    .write_flush_n   (hk_rst_smp_n),
     .scan_en         (1'b0),
     .result_valid    (result_valid),
     .result          (result),
@@ -57,7 +62,8 @@ module result_fifo_resets_formal (
     .marker_ready    (marker_ready),
     .dropped_results (dropped_results),
     .read_clk        (read_clk),
-    .read_rst_n      (read_rst_n),
+    .read_rst_n      (hk_rst_n),
+    .read_flush_n    (smp_rst_hk_n),
     .read_valid      (read_valid),
     .read_entry      (read_entry),
     .read_pop        (read_pop)
@@ -81,21 +87,131 @@ module result_fifo_resets_formal (
     end
   end
 
-  // Check the synchronizers and each side's start, as in the pointer harness
-  always_comb begin
-    count_release_in_order: assert (!u_smp_reset.u_sync.q || u_smp_reset.u_sync.meta);
-    write_release_in_order: assert (!u_write_reset.u_sync.q || u_write_reset.u_sync.meta);
-    read_release_in_order: assert (!u_read_reset.u_sync.q || u_read_reset.u_sync.meta);
-    reader_idle_in_write_reset: assert (write_rst_n || (u_result_fifo.read_binary == '0 && u_result_fifo.write_gray_synced == '0
-                                                          && u_result_fifo.u_properties.write_gray_first == '0));
-    writer_sees_start_in_read_reset: assert (read_rst_n || (u_result_fifo.read_gray_synced == '0
-                                                           && u_result_fifo.u_properties.read_gray_first == '0));
+  // Hold each reset for three edges of the other domain's clock, the shortest pulse that the
+  // other domain is sure to see before it runs on
+  logic [1:0] sample_falls = '0;
+  logic [1:0] sample_falls_seen = '0;
+  logic [1:0] sample_low_edges = '0;
+  logic [1:0] housekeeping_falls = '0;
+  logic [1:0] housekeeping_falls_seen = '0;
+  logic [1:0] housekeeping_low_edges = '0;
+
+  always_ff @(negedge rst_smp_n) begin
+    sample_falls <= sample_falls + 2'd1;
   end
 
-  // Step the epoch at every flush and tag each entry with it
-  logic [1:0] epoch;
+  always_ff @(negedge rst_hk_n) begin
+    housekeeping_falls <= housekeeping_falls + 2'd1;
+  end
 
-  always_ff @(negedge either_rst_n) begin
+  always_ff @(posedge read_clk) begin
+    if (!rst_smp_n) begin
+      sample_falls_seen <= sample_falls;
+      if (sample_falls_seen != sample_falls) begin
+        sample_low_edges <= 2'd1;
+      end else if (sample_low_edges != 2'd3) begin
+        sample_low_edges <= sample_low_edges + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_hk_n) begin
+      housekeeping_falls_seen <= housekeeping_falls;
+      if (housekeeping_falls_seen != housekeeping_falls) begin
+        housekeeping_low_edges <= 2'd1;
+      end else if (housekeeping_low_edges != 2'd3) begin
+        housekeeping_low_edges <= housekeeping_low_edges + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    assume (!rst_smp_n || (sample_falls_seen == sample_falls && sample_low_edges == 2'd3));
+    assume (!rst_hk_n || (housekeeping_falls_seen == housekeeping_falls && housekeeping_low_edges == 2'd3));
+  end
+
+  // Note when each side is open and when both resets are high
+  logic writer_open;
+  logic reader_open;
+  logic released;
+  logic aligned;
+
+  assign writer_open = smp_rst_n && hk_rst_smp_n;
+  assign reader_open = hk_rst_n && smp_rst_hk_n;
+  assign released = rst_smp_n && rst_hk_n;
+  assign aligned = released && writer_open && reader_open;
+
+  // Check that a side held by the other domain's reset stays at its start, and the other side's
+  // view of it too. Each reset lasts long enough for the other side to flush before it is released.
+  always_comb begin
+    if (released && !writer_open) begin
+      writer_held_at_start: assert (u_result_fifo.write_binary == '0 && !u_result_fifo.write_open
+                                    && u_properties.write_gray_first == '0 && u_result_fifo.write_gray_synced == '0
+                                    && u_result_fifo.read_binary == '0);
+    end
+    if (released && !u_hk_reset_in_smp.meta) begin
+      writer_at_start_before_release_seen: assert (!hk_rst_smp_n && u_result_fifo.write_binary == '0
+                                                   && !u_result_fifo.write_open
+                                                   && u_properties.read_gray_first == '0
+                                                   && u_result_fifo.read_gray_synced == '0);
+    end
+    if (released && !u_smp_reset_in_hk.meta) begin
+      reader_at_start_before_release_seen: assert (!smp_rst_hk_n && u_result_fifo.read_binary == '0
+                                                   && u_properties.write_gray_first == '0
+                                                   && u_result_fifo.write_gray_synced == '0);
+    end
+    if (smp_rst_n && !hk_rst_smp_n && u_hk_reset_in_smp.meta) begin
+      writer_steps_from_start: assert (u_result_fifo.write_binary == '0 && !u_result_fifo.write_open
+                                       && u_properties.write_binary_before == '0 && u_properties.write_gray_before == '0);
+    end
+    if (hk_rst_n && !smp_rst_hk_n && u_smp_reset_in_hk.meta) begin
+      reader_steps_from_start: assert (u_result_fifo.read_binary == '0 && u_properties.read_binary_before == '0
+                                       && u_properties.read_gray_before == '0);
+    end
+    if (released && !reader_open) begin
+      reader_held_at_start: assert (u_result_fifo.read_binary == '0 && u_properties.read_gray_first == '0
+                                    && u_result_fifo.read_gray_synced == '0 && u_properties.stored <= 5'd16);
+    end
+  end
+
+  // Check each side's steps while it is open, and the pointers across the sides while both resets are high
+  result_fifo_properties u_properties (
+    .write_counting    (writer_open),
+    .read_counting     (reader_open),
+    .checked           (released),
+    .write_clk         (write_clk),
+    .write_rst_n       (smp_rst_n),
+    .write_binary      (u_result_fifo.write_binary),
+    .write_gray        (u_result_fifo.write_gray),
+    .read_gray_synced  (u_result_fifo.read_gray_synced),
+    .write             (u_result_fifo.write),
+    .read_clk          (read_clk),
+    .read_rst_n        (hk_rst_n),
+    .read_binary       (u_result_fifo.read_binary),
+    .read_gray         (u_result_fifo.read_gray),
+    .write_gray_synced (u_result_fifo.write_gray_synced),
+    .read_gray_first   ({u_result_fifo.g_sync[4].u_read_to_write.meta, u_result_fifo.g_sync[3].u_read_to_write.meta,
+                         u_result_fifo.g_sync[2].u_read_to_write.meta, u_result_fifo.g_sync[1].u_read_to_write.meta,
+                         u_result_fifo.g_sync[0].u_read_to_write.meta}),
+    .write_gray_first  ({u_result_fifo.g_sync[4].u_write_to_read.meta, u_result_fifo.g_sync[3].u_write_to_read.meta,
+                         u_result_fifo.g_sync[2].u_write_to_read.meta, u_result_fifo.g_sync[1].u_write_to_read.meta,
+                         u_result_fifo.g_sync[0].u_write_to_read.meta})
+  );
+
+  // Check the synchronizers and that each side is quiet while it is held
+  always_comb begin
+    sample_release_in_order: assert (!u_smp_reset.u_sync.q || u_smp_reset.u_sync.meta);
+    housekeeping_release_in_order: assert (!u_hk_reset.u_sync.q || u_hk_reset.u_sync.meta);
+    no_write_while_held: assert (writer_open || !u_result_fifo.write);
+    marker_ready_low_while_held: assert (writer_open || !marker_ready);
+    reader_quiet_while_held: assert (reader_open || !read_valid);
+  end
+
+  // Step the epoch at every clear of the write side and tag each entry with it
+  logic [1:0] epoch = '0;
+
+  always_ff @(negedge writer_open) begin
     epoch <= epoch + 2'd1;
   end
 
@@ -104,26 +220,25 @@ module result_fifo_resets_formal (
     assume (marker.malformed[1:0] == epoch);
   end
 
-  // Check that every stored entry was written since the last flush
+  // Check that every stored entry was written since the last clear of the write side
   for (genvar index = 0; index < 16; index++) begin : g_entry_epoch
     logic [3:0] behind_reader;
 
     assign behind_reader = 4'(index) - u_result_fifo.read_binary[3:0];
 
     always_comb begin
-      stored_entry_current: assert ({1'b0, behind_reader} >= u_result_fifo.u_properties.stored
+      stored_entry_current: assert (!released || {1'b0, behind_reader} >= u_properties.stored
                                     || u_result_fifo.g_entry[index].held.payload[1:0] == epoch);
     end
   end
 
-  // Check that the reader presents only entries written since the last flush
+  // Check that the reader presents only entries of the current epoch while both resets are high
   logic [1:0] read_epoch;
 
   assign read_epoch = read_entry.marker ? read_entry.malformed[1:0] : read_entry.margin[1:0];
 
   always_comb begin
-    reader_quiet_in_read_reset: assert (read_rst_n || !read_valid);
-    read_entry_current: assert (!read_valid || read_epoch == epoch);
+    read_entry_current: assert (!read_valid || !released || read_epoch == epoch);
   end
 
   // Step a count by one, saturating
@@ -134,7 +249,7 @@ module result_fifo_resets_formal (
   // Keep the offer and the count as they were before the last write-clock edge
   logic        offered;
   logic        offered_written;
-  logic        offered_in_write_reset;
+  logic        offered_in_flush;
   logic        offered_while_open;
   logic [15:0] dropped_before;
 
@@ -142,100 +257,110 @@ module result_fifo_resets_formal (
     if (!smp_rst_n) begin
       offered <= 1'b0;
       offered_written <= 1'b0;
-      offered_in_write_reset <= 1'b0;
+      offered_in_flush <= 1'b0;
       offered_while_open <= 1'b0;
       dropped_before <= '0;
     end else begin
       offered <= result_valid;
       offered_written <= result_valid && u_result_fifo.write;
-      offered_in_write_reset <= result_valid && !write_rst_n;
-      offered_while_open <= result_valid && write_rst_n && !u_result_fifo.full;
+      offered_in_flush <= result_valid && !hk_rst_smp_n;
+      offered_while_open <= result_valid && hk_rst_smp_n && !u_result_fifo.full;
       dropped_before <= dropped_results;
     end
   end
 
-  // Check the write side in reset and the dropped-results count
+  // Check the dropped-results count
   always_comb begin
-    no_write_in_write_reset: assert (write_rst_n || !u_result_fifo.write);
-    marker_ready_low_in_write_reset: assert (write_rst_n || !marker_ready);
     result_written_or_counted: assert (!smp_rst_n || !offered || (offered_written ? dropped_results == dropped_before
                                                                                    : dropped_results == counted(dropped_before)));
-    dropped_counted_in_write_reset: assert (!smp_rst_n || !offered_in_write_reset || dropped_results == counted(dropped_before));
+    dropped_counted_in_flush: assert (!smp_rst_n || !offered_in_flush || dropped_results == counted(dropped_before));
     dropped_kept_without_sample_reset: assert (!smp_rst_n || dropped_results == dropped_before
                                                || dropped_results == counted(dropped_before));
     dropped_cleared_in_sample_reset: assert (smp_rst_n || dropped_results == '0);
   end
 
-  // Count the assertions of each reset and note them at each flush. The
-  // counts start one ahead of their notes because both resets are asserted
-  // from the first step, which is no falling edge. A flop on a reset edge
-  // samples its input one step before the edge, so flushed_entries holds the
-  // pointers from before the flush cleared them.
-  logic [1:0] sample_resets = 2'd1;
-  logic [1:0] housekeeping_resets = 2'd1;
-  logic [1:0] sample_resets_at_flush = '0;
-  logic [1:0] housekeeping_resets_at_flush = '0;
-  logic       flushed_entries = 1'b0;
-  logic       sample_in_flush;
-  logic       housekeeping_in_flush;
+  // Count write-clock edges since each reset rose
+  logic [2:0] edges_since_sample_release;
+  logic [2:0] edges_since_housekeeping_release;
 
-  always_ff @(negedge rst_smp_n) begin
-    sample_resets <= sample_resets + 2'd1;
-  end
-
-  always_ff @(negedge rst_hk_n) begin
-    housekeeping_resets <= housekeeping_resets + 2'd1;
-  end
-
-  always_ff @(negedge either_rst_n) begin
-    sample_resets_at_flush <= sample_resets;
-    housekeeping_resets_at_flush <= housekeeping_resets;
-    flushed_entries <= u_result_fifo.write_binary != u_result_fifo.read_binary;
-  end
-
-  assign sample_in_flush = sample_resets != sample_resets_at_flush;
-  assign housekeeping_in_flush = housekeeping_resets != housekeeping_resets_at_flush;
-
-  // Count write-clock edges since both resets are high
-  logic [2:0] edges_since_release;
-
-  always_ff @(posedge write_clk or negedge either_rst_n) begin
-    if (!either_rst_n) begin
-      edges_since_release <= '0;
-    end else if (edges_since_release != 3'd7) begin
-      edges_since_release <= edges_since_release + 3'd1;
+  always_ff @(posedge write_clk or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      edges_since_sample_release <= '0;
+    end else if (edges_since_sample_release != 3'd7) begin
+      edges_since_sample_release <= edges_since_sample_release + 3'd1;
     end
   end
 
-  // Check that the fourth edge after release is the first that can write
-  always_comb begin
-    write_side_opens_in_order: assert ((edges_since_release >= 3'd1 || !u_write_reset.u_sync.meta)
-                                       && (edges_since_release >= 3'd2 || !write_rst_n)
-                                       && (edges_since_release >= 3'd3 || !u_result_fifo.write_open));
-    no_write_before_fourth_edge: assert (edges_since_release >= 3'd3 || !u_result_fifo.write);
+  always_ff @(posedge write_clk or negedge rst_hk_n) begin
+    if (!rst_hk_n) begin
+      edges_since_housekeeping_release <= '0;
+    end else if (edges_since_housekeeping_release != 3'd7) begin
+      edges_since_housekeeping_release <= edges_since_housekeeping_release + 3'd1;
+    end
   end
 
-  // Reach each reset alone over a non-empty FIFO, and a read after the housekeeping reset
-  logic read_after_housekeeping_flush = 1'b0;
+  // Check that each side takes the other domain's reset in order while it is held
+  always_comb begin
+    if (!rst_hk_n && housekeeping_falls_seen == housekeeping_falls) begin
+      write_side_closes_in_order: assert ((housekeeping_low_edges < 2'd1 || !u_hk_reset_in_smp.meta)
+                                          && (housekeeping_low_edges < 2'd2 || !hk_rst_smp_n)
+                                          && (housekeeping_low_edges < 2'd3 || (!u_result_fifo.write_open
+                                                                                && u_result_fifo.write_binary == '0))
+                                          && (housekeeping_low_edges < 2'd1 || u_properties.read_gray_first == '0)
+                                          && (housekeeping_low_edges < 2'd2 || u_result_fifo.read_gray_synced == '0));
+    end
+    if (!rst_smp_n && sample_falls_seen == sample_falls) begin
+      read_side_closes_in_order: assert ((sample_low_edges < 2'd1 || !u_smp_reset_in_hk.meta)
+                                         && (sample_low_edges < 2'd2 || !smp_rst_hk_n)
+                                         && (sample_low_edges < 2'd3 || u_result_fifo.read_binary == '0)
+                                         && (sample_low_edges < 2'd1 || u_properties.write_gray_first == '0)
+                                         && (sample_low_edges < 2'd2 || u_result_fifo.write_gray_synced == '0));
+    end
+  end
+
+  // Check that the fourth edge after the housekeeping reset rises is the first that can write,
+  // and the sixth after the sample reset rises
+  always_comb begin
+    if (rst_hk_n) begin
+      write_side_opens_in_order: assert ((edges_since_housekeeping_release >= 3'd1 || !u_hk_reset_in_smp.meta)
+                                         && (edges_since_housekeeping_release >= 3'd2 || !hk_rst_smp_n)
+                                         && (edges_since_housekeeping_release >= 3'd3 || !u_result_fifo.write_open));
+      no_write_before_fourth_edge: assert (edges_since_housekeeping_release >= 3'd3 || !u_result_fifo.write);
+    end
+    write_side_opens_after_sample_reset: assert ((edges_since_sample_release >= 3'd1 || !u_smp_reset.u_sync.meta)
+                                                 && (edges_since_sample_release >= 3'd2 || !smp_rst_n)
+                                                 && (edges_since_sample_release >= 3'd3 || !u_hk_reset_in_smp.meta)
+                                                 && (edges_since_sample_release >= 3'd4 || !hk_rst_smp_n)
+                                                 && (edges_since_sample_release >= 3'd5 || !u_result_fifo.write_open));
+  end
+
+  // Reach each reset alone over a non-empty FIFO, reads on either side of it, and the fourth edge
+  logic housekeeping_alone = 1'b0;
+  logic read_after_housekeeping_reset = 1'b0;
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_hk_n) begin
+      housekeeping_alone <= rst_smp_n;
+    end
+  end
 
   always_ff @(posedge read_clk) begin
-    if (either_rst_n && housekeeping_in_flush && !sample_in_flush && flushed_entries && read_valid && read_pop) begin
-      read_after_housekeeping_flush <= 1'b1;
+    if (rst_hk_n && housekeeping_alone && aligned && read_valid && read_pop) begin
+      read_after_housekeeping_reset <= 1'b1;
     end
   end
 
   always_comb begin
-    sample_reset_alone_flushes: cover (!rst_smp_n && rst_hk_n && sample_in_flush && !housekeeping_in_flush && flushed_entries);
-    housekeeping_reset_alone_flushes: cover (rst_smp_n && !rst_hk_n && housekeeping_in_flush && !sample_in_flush
-                                             && flushed_entries);
-    counted_in_housekeeping_reset: cover (rst_smp_n && !rst_hk_n && housekeeping_in_flush && !sample_in_flush
-                                          && dropped_results != dropped_before);
-    entry_read_after_housekeeping_reset: cover (read_after_housekeeping_flush);
-    written_at_fourth_edge: cover (edges_since_release == 3'd3 && result_valid && u_result_fifo.write && housekeeping_in_flush
-                                   && !sample_in_flush);
-    written_before_reader_leaves_reset: cover (either_rst_n && !read_rst_n && u_result_fifo.write_binary != '0);
-    counted_after_write_reset_release: cover (rst_hk_n && housekeeping_in_flush && !sample_in_flush && offered_while_open
-                                              && dropped_results != dropped_before);
+    sample_reset_alone_flushes: cover (!rst_smp_n && rst_hk_n && !smp_rst_hk_n && u_result_fifo.read_binary != '0);
+    housekeeping_reset_alone_flushes: cover (rst_smp_n && !rst_hk_n && !hk_rst_smp_n && u_result_fifo.write_binary != '0);
+    read_before_sample_reset_seen: cover (!rst_smp_n && rst_hk_n && read_valid && read_pop);
+    counted_in_housekeeping_reset: cover (rst_smp_n && !rst_hk_n && dropped_results != dropped_before);
+    entry_read_after_housekeeping_reset: cover (read_after_housekeeping_reset);
+    written_at_fourth_edge: cover (edges_since_housekeeping_release == 3'd3 && result_valid && u_result_fifo.write
+                                   && housekeeping_alone);
+    written_before_reader_opens: cover (writer_open && !reader_open && u_result_fifo.write_binary != '0);
+    counted_after_flush_release: cover (rst_hk_n && housekeeping_alone && offered_while_open
+                                        && dropped_results != dropped_before);
   end
 
 endmodule
