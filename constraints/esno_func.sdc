@@ -68,11 +68,13 @@ set_output_delay {*}$housekeeping_clock -max 2.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$housekeeping_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
-# Both resets assert at once and are released through the five synchronizers that the ports drive.
-# Bound each port to one sample period at those synchronizers' reset pins and drop hold, because
-# the port has no clock. The release from each synchronizer onwards is timed as recovery and removal.
+# Each reset asserts at once in its own domain and is released through the reset synchronizer that
+# its port drives. Each port also drives the first stage of a level synchronizer in the other clock
+# domain, which flushes that domain's side of the result FIFO on its own clock. Bound each port to
+# one sample period at those reset and data pins and drop hold, because the port has no clock. The
+# release from each reset synchronizer onwards is timed as recovery and removal.
 set reset_ports [get_ports {rst_smp_n rst_hk_n}]
-set reset_synchronizers [get_pins {u_*reset*.u_sync.*/RESET_B}]
+set reset_synchronizers [get_pins {u_*reset*.u_sync.*/RESET_B u_*_reset_in_*.meta*/D}]
 set_max_delay 6.666 -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
 set_false_path -hold -from $reset_ports -to $reset_synchronizers
 

@@ -67,6 +67,7 @@ set unit_rules {
     {^g_lane\[(\d+)\]\.u_lane/}                         {lane \1}
     {^g_lane\[(\d+)\]\.u_lane_reset\.u_sync\.}          {lane \1 reset synchronizer}
     {^(u_\w*reset\w*)\.u_sync\.}                        {\1 synchronizer}
+    {^(u_\w*_reset_in_\w*)\.}                           {\1 synchronizer}
     {^u_result_fifo/g_sync\[\d+\]\.u_write_to_read\.}   {result FIFO write-pointer synchronizers}
     {^u_result_fifo/g_sync\[\d+\]\.u_read_to_write\.}   {result FIFO read-pointer synchronizers}
     {^u_result_fifo/g_entry\[\d+\]\.}                   {result FIFO entries}

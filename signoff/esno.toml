@@ -143,8 +143,9 @@ stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan, so the RTL ties the scan outputs low"
 
 # Clock domain crossings
-# clk_smp and clk_hk are asynchronous. Results cross in the result FIFO, and each reset is
-# asserted at once and released through a two-flop synchronizer in every domain that it resets.
+# clk_smp and clk_hk are asynchronous. Results cross in the result FIFO. Each reset is asserted at
+# once and released through a two-flop synchronizer in its own domain, and reaches the other domain
+# only as a level through a two-flop synchronizer, which clears there on that domain's clock.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_result_fifo.read_gray", "u_result_fifo.write_gray"]
@@ -158,9 +159,9 @@ reason = "result FIFO entries, read on clk_hk only below the write pointer that 
 [[crossing]]
 scheme = "reset"
 from = ["rst_hk_n"]
-reason = "the housekeeping reset, asserted at once and released through the synchronizers of the housekeeping side and of the result FIFO's two sides"
+reason = "the housekeeping reset, asserted at once in the housekeeping domain and released through its synchronizer. The sample domain takes it only through u_hk_reset_in_smp, whose output flushes the FIFO's write side on clk_smp, so no sample-domain register is cleared at once by it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_smp_n"]
-reason = "the sample reset, asserted at once and released through its synchronizer and the per-lane synchronizers"
+reason = "the sample reset, asserted at once in the sample domain and released through its synchronizer and the per-lane synchronizers. The housekeeping domain takes it only through u_smp_reset_in_hk, whose output flushes the FIFO's read side and clears the report flags on clk_hk, so no housekeeping register is cleared at once by it"
