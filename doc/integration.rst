@@ -186,10 +186,11 @@ Resets
 
 ``rst_smp_n`` and ``rst_hk_n`` are active low. Assertion is asynchronous, and
 release is synchronized to each reset's own clock inside the block, so you can
-drive them from any source. Each reset is also synchronized into the other
-domain. A reset of one domain is allowed while the other domain runs. Its
-outcome at the ports is summarized below and given fully in the interface
-description, section "Resets".
+drive them from any source. Each reset reaches the other domain only through a
+synchronizer of that domain's clock, and a reset of one domain is allowed while
+the other domain runs, if it is held low for the shortest time that the
+interface description gives. The outcome at the ports is summarized below and
+given fully in the interface description, section "Resets".
 
 =============== ============================================================
 reset alone     seen at the ports
@@ -202,9 +203,10 @@ reset alone     seen at the ports
 ``rst_hk_n``    ``rpt_valid`` drops at once, in the middle of a packet if one
                 is being sent, so the receiver can see a partial packet.
                 ``rpt_valid`` stays low at the first three ``clk_hk`` edges
-                after the release. The lanes keep running, and results made
-                while it is asserted, or at the first three ``clk_smp``
-                edges after its release, are dropped and counted.
+                after the release. The lanes keep running. Results made from
+                the third ``clk_smp`` edge after it falls until the third
+                edge after its release are dropped and counted, and results
+                written just before are lost uncounted.
 =============== ============================================================
 
 Scan

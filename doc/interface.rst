@@ -222,25 +222,34 @@ Resets
 ------
 
 Both resets are asynchronous when asserted and synchronous to their own
-clock when released. Each is synchronized into the other domain too.
+clock when released. Each reaches the other domain only as a level through two
+flops of that domain's clock, and that domain acts on it on its own clock, so a
+reset of one domain never clears a register of the running domain at a moment
+unrelated to that domain's clock. Each side of the result FIFO is cleared at
+once by its own domain's reset and flushed on its own clock while it sees the
+other domain's reset. Hold each reset low for at least three cycles of the
+other domain's clock (60 ns for ``rst_smp_n``, 20 ns for ``rst_hk_n``).
 
 A sample-domain reset alone clears the lanes, the carrier enables and
 configurations, the constellation tables, the estimator, the counts and the
 pass-through stages, and flushes the result FIFO. While it is asserted, and
-for four cycles after it, the lane inputs are ignored. The report unit finishes a packet in progress, and
-from the moment the reset reaches the housekeeping domain every carrier reads
-"no estimate" until it has a new result: words not yet read in the current
-packet read "no estimate". A request that was in the FIFO is lost.
+for four cycles after it, the lane inputs are ignored. The report unit
+finishes a packet in progress, and from the moment the reset reaches the
+housekeeping domain, at the second ``clk_hk`` edge at which ``rst_smp_n`` is
+low, every carrier reads "no estimate" until it has a new result: words not
+yet read in the current packet read "no estimate". Until that moment the
+report unit can still take results and requests that were in the FIFO. A
+request still in the FIFO then is lost.
 
 A housekeeping reset alone drops ``rpt_valid`` at once, clears the report
-unit, its flags and its sequence number, and flushes the result FIFO.
-Results produced while it is asserted, and at the first three ``clk_smp``
-edges after ``rst_hk_n`` rises, are dropped and counted in the sample
-domain, because the FIFO's write side leaves reset through its own
-synchronizer. The fourth edge is the first that can write a result. The
-lanes keep running.
-
-The FIFO is held in reset while either domain is.
+unit, its flags and its sequence number, and flushes the result FIFO. The
+sample domain sees the reset at the second ``clk_smp`` edge at which
+``rst_hk_n`` is low. A result written at the first two such edges is lost
+with the FIFO's contents and not counted. Results from the third edge on,
+while the reset is asserted and at the first three ``clk_smp`` edges after
+``rst_hk_n`` rises, are dropped and counted in the sample domain. The fourth
+edge after the release is the first that can write a result. The lanes keep
+running.
 
 The logic behind each port leaves reset a fixed number of cycles after its
 reset input rises, and the port takes no transfer before that. Count the

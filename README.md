@@ -158,6 +158,7 @@ equivalence proofs, scan shift and four-state run stay outside CI, in
 | `make equivalence`, `scan-check`, `xcheck` | the project's equivalence, scan shift and four-state checks |
 | `make formal` | the proofs of the result FIFO's Gray pointers and of each reset alone |
 | `make unit` | the unit testbenches |
+| `make reset-domains` | every register of the RTL, read flat, against its clock and the resets that clear it at once; fails where a register takes data from one that a reset clears at once without clearing it too, other than through a listed synchronizer |
 | `make lockstep` | release 1.2's RTL, taken from its commit, beside the present RTL on random streams, every port compared in every cycle |
 | `make lane-breakdown` | one lane synthesized alone, counted by unit and by the purpose of its flops |
 | `make accuracy` | regenerates the accuracy page from the model and checks it against the operating range and `signoff/pending` |
