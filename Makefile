@@ -28,7 +28,7 @@ FLOOR_INPUTS := flow/config.mk tools/tools.mk $(FUNC_SDC) flow/utilization.tcl f
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/global_place_pre.tcl flow/global_place_post.tcl \
 	flow/spares.tcl flow/spare_plan.txt
 
-.PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing cases gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep FORCE
+.PHONY: lane-breakdown all synth floorplan place cts route gds final views check-pins views-commit view-timing timing cases gate unit accuracy early signoff feed-points check-floorplan check-route ci clean lockstep reset-domains FORCE
 all: place
 
 # SRAM views for the flow
@@ -305,7 +305,7 @@ feed-points: $(BUILD_DIR)/final.def scripts/feed_points.py
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory cases feed-points views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/esno $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory check-route check-floorplan check-pins equivalence scan-check xcheck view-timing accuracy formal
+	$(MAKE) --no-print-directory check-route check-floorplan check-pins equivalence scan-check xcheck view-timing accuracy formal reset-domains
 
 # Unit testbenches of the stages, the queues, the estimator and the report unit
 UNIT_TESTS := carrier config_queue estimator lane_context moment report reset_sync timing
@@ -315,6 +315,17 @@ unit:
 		echo "Unit test $$test"; \
 		sh tests/unit/$${test}_run.sh || { echo "Unit test $$test failed"; exit 1; }; \
 	done
+
+# Reset domains of every register in the RTL
+# A register may take data from one that a reset clears at once only if that reset clears it too,
+# or through the listed first stages of the reset and Gray pointer synchronizers.
+RESET_DOMAINS := --domain clk_smp=rst_smp_n --domain clk_hk=rst_hk_n --constant scan_mode=0 --constant scan_en=0 \
+	--synchronizer 'u_*_reset.u_sync.meta' --synchronizer 'g_lane[*].u_lane_reset.u_sync.meta' \
+	--synchronizer 'u_*_reset_in_*.meta' --synchronizer 'u_result_fifo.g_sync[*].u_*.meta'
+
+reset-domains:
+	python3 tests/resets/reset_domains.py --design design.json --cells tests/resets/cells.sv \
+		--work $(BUILD_DIR)/resets $(RESET_DOMAINS)
 
 # Present RTL against release 1.2, port by port in every cycle
 LOCKSTEP_SEEDS ?= 1 2 3 4 5
@@ -349,7 +360,7 @@ check-floorplan: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/placed.def scripts/chec
 
 # Continuous integration
 # Every step runs, so that one failure does not hide another, and the last line counts them.
-CI_STEPS = gate unit accuracy formal place early check-floorplan route check-route feed-points equivalence scan-check xcheck views \
+CI_STEPS = gate unit accuracy formal reset-domains place early check-floorplan route check-route feed-points equivalence scan-check xcheck views \
 	check-pins
 ci:
 	@passed=0; failed=0; \
