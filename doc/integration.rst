@@ -197,7 +197,9 @@ reset alone     seen at the ports
 =============== ============================================================
 ``rst_smp_n``   ``chan_valid`` words are ignored while it is asserted and at
                 the first four ``clk_smp`` edges after its release. ``wb_out``
-                reads the cleared pipeline stages until new words pass. The
+                reads 0 until new words pass: ``wb_in`` is first taken at
+                the third ``clk_smp`` edge after the release and reaches
+                ``wb_out`` at the fourth. The
                 report unit finishes a packet in progress, and carriers then
                 read "no estimate" until they have new results.
 ``rst_hk_n``    ``rpt_valid`` drops at once, in the middle of a packet if one

@@ -267,6 +267,8 @@ port                     clock      first edge that takes a transfer
 ======================== ========== ==========================================
 ``chan_valid``           clk_smp    the fifth; words at the first four are
                                     ignored
+``wb_in``                clk_smp    the third; ``wb_out`` reads 0 until
+                                    the fourth
 ``rpt_valid``            clk_hk     the fourth at the earliest;
                                     ``rpt_valid`` is low at the first three
 ======================== ========== ==========================================
