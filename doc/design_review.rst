@@ -94,9 +94,10 @@ RTL.
        clears while the write pointer stays, so stale results are reported as
        new, and the drop count, kept on ``clk_hk``, reads 0.
      - serious
-     - Each reset is synchronized into the other domain, and the FIFO is held
-       in reset while either domain is. Drops are counted in the sample
-       domain and carried by the marker.
+     - Each reset reaches the other domain as a level through a two-flop
+       synchronizer, and each side of the FIFO is flushed on its own clock
+       while it sees the other domain's reset (finding 51). Drops are counted
+       in the sample domain and carried by the marker.
      - ``rst_hk`` and ``rst_smp`` (each reset alone in mid-traffic with the
        FIFO partly full, and an access in the first cycle after release)
      - passed
@@ -702,4 +703,23 @@ seeds.
      - the carrier stage's unit testbench (entry changes 1 to 12 cycles
        before the switch) and the end of bench run ``config`` (mode words
        from 3 cycles before to 15 cycles inside the next block)
+     - planned
+   * - 51
+     - ``rst_smp_n`` alone while a packet is being sent. Both resets were
+       combined ahead of the FIFO's synchronizers, so the read pointer and
+       the write pointer's synchronizer cleared at a moment unrelated to
+       ``clk_hk``, under the running report unit, whose registers could then
+       take a word twice, miss one or end the packet early. ``rst_hk_n``
+       alone did the same to the write side under the dropped-results count
+       and the decoder's request marker.
+     - serious
+     - Each side of the FIFO is cleared at once only by its own domain's
+       reset, and flushed on its own clock while a two-flop synchronizer
+       shows the other domain's reset (interface, "Resets"). Each reset must
+       be held for three cycles of the other clock. The read side's
+       synchronizer of the write pointer can see the cleared pointer one
+       edge before the reset level, which no check covers.
+     - ``make reset-domains`` (no register of a running domain takes data
+       from a register that the other domain's reset clears at once) and
+       the FIFO reset proof of ``make formal``
      - planned
