@@ -1,6 +1,8 @@
 # Bench case generator
+import collections
 import copy
 import math
+import operator
 import os
 import random
 import sys
@@ -169,6 +171,12 @@ FAST = {
 # added to the symbols before the pulse, so that it is Gaussian and white at the
 # symbol instants, with the symbols' own band limit in between, and Es/No is
 # exact there. The carrier offset is in turns per symbol.
+#
+# Noise "matched" is the noise that the channelizer's matched filter leaves:
+# complex white Gaussian noise through the root raised cosine, so its spectrum is
+# the raised cosine itself and wider in the roll-off band than the symbols' own.
+# It is added after the carrier offset, at the filter's own frequency. The bench
+# runs keep the noise ahead of the pulse, so that their cases stay as they are.
 
 ROLLOFF = 0.25
 PULSE_SPAN = 6
@@ -186,16 +194,55 @@ def _raised_cosine(t):
 
 PULSE = [[_raised_cosine(phase / PULSE_PHASES + PULSE_SPAN - 1 - tap) for tap in range(2 * PULSE_SPAN)]
          for phase in range(PULSE_PHASES + 1)]
+NOISE_SPAN = 8
+NOISE_KINDS = ("symbols", "matched")
+
+
+def _root_raised_cosine(t):
+    if abs(t) < 1e-12:
+        return 1 - ROLLOFF + 4 * ROLLOFF / math.pi
+    if abs(abs(4 * ROLLOFF * t) - 1) < 1e-9:
+        angle = math.pi / (4 * ROLLOFF)
+        return ROLLOFF / math.sqrt(2) * ((1 + 2 / math.pi) * math.sin(angle) + (1 - 2 / math.pi) * math.cos(angle))
+    numerator = math.sin(math.pi * t * (1 - ROLLOFF)) + 4 * ROLLOFF * t * math.cos(math.pi * t * (1 + ROLLOFF))
+    return numerator / (math.pi * t * (1 - (4 * ROLLOFF * t) ** 2))
+
+
+class MatchedNoise:
+    """Noise at the matched filter's output, one value a sample at sps samples per symbol."""
+
+    def __init__(self, seed, sigma, sps):
+        self.rng = random.Random(seed)
+        self.sigma = sigma
+        reach = int(NOISE_SPAN * sps)
+        taps = [_root_raised_cosine(k / sps) for k in range(-reach, reach + 1)]
+
+        # scale the truncated pulse to unit energy, so that the variance is exact at every sample
+        energy = math.sqrt(sum(tap * tap for tap in taps))
+        self.taps = [tap / energy for tap in taps]
+        self.window = collections.deque((self._white() for _ in taps), maxlen=len(taps))
+
+    def _white(self):
+        return complex(self.rng.gauss(0, self.sigma), self.rng.gauss(0, self.sigma))
+
+    def next(self):
+        self.window.append(self._white())
+        return sum(map(operator.mul, self.taps, self.window))
 
 
 class CarrierSignal:
     def __init__(self, design, seed, esno_db=20.0, amplitude=500.0, sps=2.05, offset=0.0,
-                 phase=0.0, beta=0.0, delay=0.0):
+                 phase=0.0, beta=0.0, delay=0.0, noise="symbols"):
         self.design = design
         self.rng = random.Random(seed)
         self.points = [complex(i, q) * amplitude for i, q in design.symbols(beta)]
         self.signal_power = sum(abs(p) ** 2 for p in self.points) / len(self.points)
         self.noise_sigma = math.sqrt(self.signal_power / 10 ** (esno_db / 10) / 2)
+        if noise not in NOISE_KINDS:
+            raise ValueError("unknown noise %s" % noise)
+        self.matched = None
+        if noise == "matched":
+            self.matched = MatchedNoise("%d:matched" % seed, self.noise_sigma, sps)
         self.esno_db = esno_db
         self.amplitude = amplitude
         self.sps = sps
@@ -214,6 +261,9 @@ class CarrierSignal:
     def _symbol(self, k):
         while k - self.first_symbol >= len(self.symbols):
             point = self.rng.choice(self.points)
+            if self.matched is not None:
+                self.symbols.append(point)
+                continue
             noise = complex(self.rng.gauss(0, self.noise_sigma), self.rng.gauss(0, self.noise_sigma))
             self.symbols.append(point + noise)
         return self.symbols[k - self.first_symbol]
@@ -234,6 +284,8 @@ class CarrierSignal:
                 value += taps[tap] * self._symbol(first + tap)
             angle = 2 * math.pi * (self.offset * t + self.phase)
             value *= complex(math.cos(angle), math.sin(angle))
+            if self.matched is not None:
+                value += self.matched.next()
             i = max(-2048, min(2047, round(value.real)))
             q = max(-2048, min(2047, round(value.imag)))
             result.append((i, q))
@@ -326,7 +378,8 @@ class Stimulus:
     # Carriers
 
     def carrier(self, lane, carrier, design, esno=20.0, amplitude=900.0, log2_len=10,
-                required=0, beta=0.0, sps=None, offset=None, delay=None, enable=True, gains=None):
+                required=0, beta=0.0, sps=None, offset=None, delay=None, enable=True, gains=None,
+                noise="symbols"):
         rng = self.rng
         if sps is None:
             centre = 2 * 65536 / model.STEP_RESET
@@ -340,7 +393,7 @@ class Stimulus:
         if delay is None:
             delay = (2.0 / sps + rng.uniform(-0.1, 0.1)) % 1.0
         signal = CarrierSignal(design, rng.randrange(1 << 30), esno_db=esno, amplitude=amplitude,
-                               sps=sps, offset=offset, phase=phase, beta=beta, delay=delay)
+                               sps=sps, offset=offset, phase=phase, beta=beta, delay=delay, noise=noise)
         self.signals[(lane, carrier)] = signal
         tkp, tki = timing_gains(amplitude)
         ckp, cki = gains or (design.ckp, design.cki)
