@@ -1,5 +1,7 @@
 # Estimator accuracy table
 import argparse
+import collections
+import functools
 import math
 import multiprocessing
 import os
@@ -29,6 +31,8 @@ COMPRESSED_POINTS = {"16apsk": (9.0, 12.0, 13.0, 14.0, 16.0, 18.0, 20.0, 22.0, 2
 # the timing jitter that the estimator reads as noise.
 ACQUISITION_STEP = -1
 TRACKING_STEP = 1
+HOST_STEPS = (ACQUISITION_STEP, ACQUISITION_STEP, TRACKING_STEP, 0)
+NOISE = "matched"
 
 # Rows at each end of the pull-in range
 EDGE_POINT = 20.0
@@ -39,6 +43,11 @@ UNLOCKED_POINTS = {"qpsk": (4.0, 20.0), "8psk": (11.0, 20.0), "16apsk": (14.0, 2
 AMPLITUDES = {"qpsk": 1000.0, "8psk": 1000.0, "16apsk": 900.0, "32apsk": 800.0}
 EXACT_POINTS = (10.0, 20.0, 25.0, 30.0)
 EXACT_CASES = 400
+
+# Points drawn many times, each draw with its own rate, symbols, noise, offset and start
+DRAW_POINTS = (("qpsk", 0.0), ("8psk", 5.0), ("16apsk", 9.0), ("32apsk", 12.0))
+DRAWS = 12
+DRAW_SEED = 600
 
 # Operating range of each constellation, every record valid and the mean within 0.5 dB
 TARGET_LOW = {"qpsk": 0.0, "8psk": 5.0, "16apsk": 9.0, "32apsk": 12.0}
@@ -65,12 +74,19 @@ def timing_shifts(amplitude, step_p, step_i):
     return min(max(rule + step_p, 0), 7), min(max(rule + step_i, 0), 7)
 
 
-def measure(case):
-    name, beta, esno_db, seed, offset, rate = case
+# One carrier of the page, or one of many draws of a point when draw is set
+Case = collections.namedtuple("Case", "name beta esno seed offset rate draw", defaults=(None, None, None))
+
+
+def measure(case, noise=NOISE, steps=HOST_STEPS):
+    case = Case(*case)
+    name, beta, esno_db, seed, offset, rate, draw = case
     design = design_for(name, beta)
     label = "accuracy-%s-%g-%g" % (name, beta, esno_db)
     if offset is not None:
         label += "-offset"
+    if draw is not None:
+        label += "-draw%d" % draw
     stimulus = gen_cases.Stimulus(label, seed)
     rng = random.Random(label)
     cycle = gen_cases.start(stimulus, [design])
@@ -79,8 +95,8 @@ def measure(case):
         sps = rate
     amplitude = AMPLITUDES[name] / math.sqrt(1 + 10 ** (-esno_db / 10))
     words = stimulus.carrier(0, 1, design, esno=esno_db, amplitude=amplitude, log2_len=LOG2_LEN, beta=beta,
-                             sps=sps, delay=rng.random(), offset=offset)
-    tkp, tki = timing_shifts(amplitude, ACQUISITION_STEP, ACQUISITION_STEP)
+                             sps=sps, delay=rng.random(), offset=offset, noise=noise)
+    tkp, tki = timing_shifts(amplitude, steps[0], steps[1])
     words[0] = model.mode_word(1, True, design.index, LOG2_LEN, tkp, tki, design.ckp, design.cki)
     stimulus.words_at(cycle, 0, words)
 
@@ -88,7 +104,7 @@ def measure(case):
     # The slot lets the last corrections land, because a gain change with corrections in flight is not defined.
     blocks = int((WARMUP_RECORDS << LOG2_LEN) * sps / 16) + 8
     end = stimulus.blocks(cycle + 4, 0, [1] * blocks)
-    tkp, tki = timing_shifts(amplitude, TRACKING_STEP, 0)
+    tkp, tki = timing_shifts(amplitude, steps[2], steps[3])
     stimulus.words_at(end + 16, 0, [model.mode_word(1, True, design.index, LOG2_LEN, tkp, tki, design.ckp,
                                                     design.cki)])
     blocks = int(((RECORDS + 1) << LOG2_LEN) * SPS_RANGE[1] / 16) + 8
@@ -98,7 +114,7 @@ def measure(case):
     results = top.results[WARMUP_RECORDS:WARMUP_RECORDS + RECORDS]
     values = [model.swrap(result.esno, 16) / 256 for result in results if result.esno != model.NO_ESTIMATE]
     locked = sum(1 for result in results if model.locked(result.margin))
-    return case, sps, values, len(results), locked
+    return case, sps, values, RECORDS, locked
 
 
 def exact_errors(name, esno_db, rng):
@@ -149,11 +165,31 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def draw_rows(measurements):
+    points = {}
+    for measurement in measurements:
+        case = measurement[0]
+        if case.draw is not None:
+            points.setdefault((case.name, case.esno), []).append(measurement)
+    rows = []
+    for (name, esno_db), draws in points.items():
+        figures = draw_statistics(draws)
+        rows.append((name.upper(), "%.1f" % esno_db, "%d" % figures["draws"], "%.2f" % figures["lowest"],
+                     "%.2f" % figures["highest"], "%.2f" % figures["deviation"],
+                     "%d of %d" % (figures["within"], figures["draws"]),
+                     "%d of %d" % (figures["locked"], figures["draws"])))
+    header = ("constellation", "true Es/No (dB)", "draws", "lowest mean (dB)", "highest mean (dB)",
+              "deviation (dB)", "within %.1f dB" % TARGET_ERROR, "lock bit set in 8 of 8")
+    return table(header, rows)
+
+
 def document(measurements, exact):
     rows = []
     unlocked_rows = []
     edge_rows = []
-    for (name, beta, esno_db, _seed, offset, rate), sps, values, count, locked in measurements:
+    for (name, beta, esno_db, _seed, offset, rate, draw), sps, values, count, locked in measurements:
+        if draw is not None:
+            continue
         design = gen_cases.TABLE[name]
         if values:
             mean = sum(values) / len(values)
@@ -186,6 +222,7 @@ def document(measurements, exact):
                    "low": SPS_RANGE[0], "high": SPS_RANGE[1], "cases": EXACT_CASES,
                    "table": accuracy, "unlocked": unlocked, "offset": UNLOCKED_OFFSET, "edges": edges,
                    "edge_point": EDGE_POINT, "edge_low": EDGE_RATES[0], "edge_high": EDGE_RATES[1],
+                   "draws": draw_rows(measurements), "draw_count": DRAWS,
                    "arithmetic": arithmetic}
 
 
@@ -198,9 +235,12 @@ Each row is one carrier drawn through the whole reference model: the
 raised-cosine signal at a rate between %(low).2f and %(high).2f samples per symbol
 (listed), with a carrier offset and a random start phase and timing, the
 timing and carrier loops from their reset state, the moments and the
-estimator with the constellation table of the case generator. Signal and
-noise together have a fixed level at the input (1,000 LSB rms for PSK, 900
-for 16APSK and 800 for 32APSK), as an AGC ahead of the block would hold them.
+estimator with the constellation table of the case generator. The noise is
+the one that the channelizer's matched filter leaves, complex white Gaussian
+noise through the root raised cosine of roll-off 0.25, scaled to the true
+Es/No at the symbol instants. Signal and noise together have a fixed level
+at the input (1,000 LSB rms for PSK, 900 for 16APSK and 800 for 32APSK), as
+an AGC ahead of the block would hold them.
 The carrier fills consecutive blocks of one lane, and its timing shifts
 follow its signal level. The first integration of %(length)s symbols is left
 for acquisition, the next %(records)d are estimated, and the mean and standard
@@ -228,6 +268,16 @@ loop's pull-in range. They count toward the operating range like the rows
 above.
 
 %(edges)s
+
+Many draws
+----------
+
+Each row below gives %(draw_count)d draws of one point, each with its own rate,
+symbols, noise, carrier offset and start, and the spread of the mean of the
+%(records)d records from draw to draw. Every draw counts toward the operating
+range like a row above.
+
+%(draws)s
 
 Unlocked carriers
 -----------------
@@ -300,10 +350,12 @@ def target_misses(measurements):
     """Rows of the operating range that miss the target, and unlocked rows that miss theirs."""
     misses = []
     faults = []
-    for (name, beta, esno_db, _seed, offset, rate), _sps, values, count, locked in measurements:
+    for (name, beta, esno_db, _seed, offset, rate, draw), _sps, values, count, locked in measurements:
         label = "%s beta %.3f at %.1f dB" % (name, beta, esno_db)
         if rate is not None:
             label += ", %.2f samples per symbol" % rate
+        if draw is not None:
+            label += ", draw %d" % draw
         mean = sum(values) / len(values) if values else None
         if offset is not None:
             label += ", %g turn per symbol off" % offset
@@ -399,6 +451,56 @@ def sweep_report(measurements):
     return lines
 
 
+def parse_point(text):
+    """NAME:ESNO or NAME:ESNO:BETA, as in qpsk:0 or 32apsk:20:0.025."""
+    fields = text.split(":")
+    if fields[0] not in POINTS or len(fields) not in (2, 3):
+        raise argparse.ArgumentTypeError("point %s is not NAME:ESNO[:BETA]" % text)
+    return fields[0], float(fields[1]), float(fields[2]) if len(fields) == 3 else 0.0
+
+
+def draw_statistics(results):
+    """Means of the draws of one point, and how many keep every record valid, within the target and locked."""
+    means = []
+    within = every_valid = every_locked = 0
+    for case, _sps, values, count, locked in results:
+        mean = sum(values) / len(values) if values else float("nan")
+        means.append(mean)
+        every_valid += len(values) == count
+        within += len(values) == count and abs(mean - case.esno) <= TARGET_ERROR
+        every_locked += locked == count
+    average = sum(means) / len(means)
+    deviation = math.sqrt(sum((m - average) ** 2 for m in means) / len(means))
+    return {"draws": len(results), "lowest": min(means), "highest": max(means), "mean": average,
+            "deviation": deviation, "within": within, "valid": every_valid, "locked": every_locked}
+
+
+def run_draws(args):
+    """Draw each point many times, at a rate drawn from the range, and report the spread of the means."""
+    steps = tuple(int(v) for v in args.steps.split(","))
+    cases = [Case(name, beta, esno_db, DRAW_SEED, None, None, draw)
+             for name, esno_db, beta in args.point for draw in range(args.first_draw, args.first_draw + args.draws)]
+    print("draws: %d of each point, noise %s, host steps %s against the level rule" % (args.draws, args.noise,
+                                                                                       args.steps), flush=True)
+    results = {}
+    work = functools.partial(measure, noise=args.noise, steps=steps)
+    with multiprocessing.Pool(args.jobs) as pool:
+        for case, sps, values, count, locked in pool.imap(work, cases):
+            results.setdefault((case.name, case.esno, case.beta), []).append((case, sps, values, count, locked))
+            mean = sum(values) / len(values) if values else float("nan")
+            print("%-7s beta %.3f %5.1f dB draw %3d at %.4f samples/symbol: mean %+.2f dB, records %s, "
+                  "%d valid, lock bit set in %d" % (case.name, case.beta, case.esno, case.draw, sps, mean - case.esno,
+                                                     " ".join("%.2f" % v for v in values), len(values), locked),
+                  flush=True)
+    for (name, esno_db, beta), draws in results.items():
+        figures = draw_statistics(draws)
+        print("%-7s beta %.3f %5.1f dB over %d draws: mean %.2f to %.2f dB, average %.2f dB, deviation %.2f dB, "
+              "within %.1f dB in %d, every record valid in %d, lock bit set in every record in %d"
+              % (name, beta, esno_db, figures["draws"], figures["lowest"], figures["highest"], figures["mean"],
+                 figures["deviation"], TARGET_ERROR, figures["within"], figures["valid"], figures["locked"]))
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="accuracy.py")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -410,7 +512,19 @@ def main(argv=None):
                                                           "..", "signoff", "pending"))
     parser.add_argument("--lock-sweep", action="store_true",
                         help="give the lowest Es/No with the lock bit set in every record, and write no page")
+    parser.add_argument("--draws", type=int, default=0,
+                        help="draw each --point this many times and report the spread, and write no page")
+    parser.add_argument("--first-draw", type=int, default=0, help="number of the first draw")
+    parser.add_argument("--point", type=parse_point, nargs="+", default=[], help="NAME:ESNO[:BETA] for --draws")
+    parser.add_argument("--noise", choices=gen_cases.NOISE_KINDS, default=NOISE,
+                        help="noise as the matched filter leaves it, or added to the symbols ahead of the pulse")
+    parser.add_argument("--steps", default=",".join("%d" % step for step in HOST_STEPS),
+                        help="host timing shifts against the level rule: tkp,tki of the first record, then tkp,tki")
     args = parser.parse_args(argv)
+
+    # Many draws of a few points
+    if args.draws:
+        return run_draws(args)
 
     # Lock bit sweep
     if args.lock_sweep:
@@ -451,13 +565,17 @@ def main(argv=None):
         for beta in (0.0,) + COMPRESSIONS.get(name, ()):
             for k, rate in enumerate(EDGE_RATES):
                 cases.append((name, beta, EDGE_POINT, 500 + k, None, rate))
+    for name, esno_db in DRAW_POINTS:
+        for draw in range(DRAWS):
+            cases.append(Case(name, 0.0, esno_db, DRAW_SEED, None, None, draw))
     measurements = []
     with multiprocessing.Pool(args.jobs) as pool:
         for case, sps, values, count, locked in pool.imap(measure, cases):
             measurements.append((case, sps, values, count, locked))
             mean = sum(values) / len(values) if values else float("nan")
-            print("%-7s beta %.3f %5.1f dB at %.3f samples/symbol: %d of %d valid, mean %.2f dB, lock bit set in %d"
-                  % (case[0], case[1], case[2], sps, len(values), count, mean, locked), flush=True)
+            label = "" if case.draw is None else " draw %d" % case.draw
+            print("%-7s beta %.3f %5.1f dB%s at %.3f samples/symbol: %d of %d valid, mean %.2f dB, lock bit set in %d"
+                  % (case.name, case.beta, case.esno, label, sps, len(values), count, mean, locked), flush=True)
     page = document(measurements, exact)
     if args.check:
         return check(measurements, page, args.out, args.pending)
