@@ -341,10 +341,11 @@ timing jitter as noise.
 A carrier therefore needs wider gains to pull in and narrower ones to be
 measured. The host sets them in two steps:
 
-1. When it enables a carrier, both shifts one step below the level rule
-   (twice the gains) for the first record, which is not used.
-2. After that record, ``tkp`` one step above the level rule (half the
-   proportional gain) and ``tki`` at the rule. The carrier mode word that
+1. When it enables a carrier, ``tkp`` one step below the level rule (twice
+   the proportional gain) and ``tki`` at the rule, for the first record,
+   which is not used.
+2. After that record, both shifts one step above the level rule (half the
+   gains). The carrier mode word that
    does this keeps the lock state and restarts the integration at the next
    block ("Lock state"). The host must send it while none of the carrier's
    corrections is in flight, that is when no sample of the carrier has
@@ -353,8 +354,17 @@ measured. The host sets them in two steps:
 
 With the proportional gain halved, the APSK timing jitter falls from 14e-3
 to 7.9e-3 of a symbol rms, and the APSK readings at 20 dB rise by 0.07 to
-0.17 dB. The accuracy page uses this procedure. At 1,500 LSB rms ``e_t``
-saturates only on rare symbols during acquisition.
+0.17 dB. The integral gain is kept at or below the rule's because of the
+noise that the matched filter leaves, whose roll-off band the detector
+reads. At low Es/No it moves ``step`` in a random walk, and once the rate
+lies far enough from the carrier's, the detector no longer pulls it back.
+With twice the rule's integral gain in the first record and the rule's after
+it, QPSK at 0 dB read 0.33 dB low on average and 0.51 to 0.99 dB low in 7 of
+60 draws. In the worst of them ``step`` had walked to 2.15 samples per
+symbol on a carrier at 2.03. With the gains above, every draw read within
+0.2 dB (run record "Accuracy behind the matched filter"). The accuracy page
+uses this procedure. At 1,500 LSB rms ``e_t`` saturates only on rare symbols
+during acquisition.
 
 Carrier recovery
 ----------------
@@ -575,22 +585,25 @@ valid at the targets. Release 1.1 leaves the lock rule as it is and takes
 the lock state out of the estimate's validity instead, so the targets are
 met by the moments alone and the lock state is reported beside them. With
 the operation entries and the host's timing gains ("Timing loop gains"),
-the lock bit reads set in 8 of 8 records of 16,384 symbols from these
-points:
+the lock bit reads set in 8 of 8 records of 16,384 symbols in each of 60
+draws from these points:
 
-============= =============== =========================================
-constellation lock bit set in below that point
-              8 of 8 from
-============= =============== =========================================
-QPSK          3.5 dB          0 of 8 at 3.0 dB
-8PSK          10.5 dB         7 of 8 at 10.0 dB
-16APSK        13.0 dB         6 of 8 at 12.5 dB
-32APSK        15.0 dB         7 of 8 at 14.5 dB, 1 of 8 at 14.0 dB
-============= =============== =========================================
+============= ============= ==============================================
+constellation 8 of 8 in     below that point, draws with 8 of 8
+              every draw
+============= ============= ==============================================
+QPSK          5.0 dB        59 of 60 at 4.5 dB, 43 of 60 at 4.0 dB
+8PSK          11.5 dB       59 of 60 at 11.0 dB, 51 of 60 at 10.5 dB
+16APSK        14.0 dB       14 of 19 at 13.0 dB
+32APSK        16.5 dB       59 of 60 at 16.0 dB
+============= ============= ==============================================
 
-The figures come from ``model/accuracy.py --lock-sweep`` (one carrier every
-0.5 dB). Each point is one carrier, so a point near a threshold can lose a
-record on another draw.
+Each draw has its own rate between 2.02 and 2.08 samples per symbol, its
+own symbols, carrier offset and start, and the noise that the channelizer's
+matched filter leaves. The figures come from ``model/accuracy.py --draws 60
+--point`` at each point (run record "Accuracy behind the matched filter").
+A draw below these points loses one to four of its eight lock bits, and
+every record still gives its estimate.
 
 The lock state has these limits:
 

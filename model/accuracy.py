@@ -26,12 +26,11 @@ COMPRESSIONS = {"16apsk": (0.05, 0.10), "32apsk": (0.025, 0.05)}
 COMPRESSED_POINTS = {"16apsk": (9.0, 12.0, 13.0, 14.0, 16.0, 18.0, 20.0, 22.0, 24.0),
                      "32apsk": (12.0, 15.0, 16.0, 18.0, 20.0, 22.0, 24.0, 26.0)}
 # Timing shifts of the host against the level rule
-# Both gains are doubled for the acquisition records, so that the loop pulls in well inside them at
-# either end of the range, and the proportional gain is halved after them, which halves the variance of
-# the timing jitter that the estimator reads as noise.
-ACQUISITION_STEP = -1
-TRACKING_STEP = 1
-HOST_STEPS = (ACQUISITION_STEP, ACQUISITION_STEP, TRACKING_STEP, 0)
+# The proportional gain is doubled for the acquisition record, so that the loop pulls in well inside it at
+# either end of the range, and halved after it, which halves the variance of the timing jitter that the
+# estimator reads as noise. The integral gain stays at the rule's for acquisition and is halved after it.
+# A wider integral gain lets step walk to a false rate at low Es/No behind the matched filter.
+HOST_STEPS = (-1, 0, 1, 1)
 NOISE = "matched"
 
 # Rows at each end of the pull-in range
@@ -254,8 +253,8 @@ constellation, which reduces the ring ratios listed. The rows with
 compression use a table entry set for that compression. PSK constellations
 have one ring, so compression only scales them and is not listed.
 
-You can regenerate this page with ``python3 model/accuracy.py``. It takes
-a few minutes.
+You can regenerate this page with ``python3 model/accuracy.py --jobs 3``.
+It takes about eight minutes.
 
 %(table)s
 
@@ -282,9 +281,12 @@ range like a row above.
 Unlocked carriers
 -----------------
 
-These carriers are offset by %(offset)g turn per symbol, far beyond the pull-in
-range of the carrier loop, so that it never locks. Every record must read its
-estimate with the lock bit clear.
+These carriers are offset by %(offset)g turn per symbol, beyond the range that the
+carrier loop pulls in from within a record. Every record must read its
+estimate with the lock bit clear. Over many records the loop's frequency
+word can still walk onto the offset, and the carrier is then locked in
+truth. The QPSK carrier at 4 dB did so in its last record, which stays
+listed as open.
 
 %(unlocked)s
 
@@ -313,10 +315,11 @@ that of an unlocked carrier.
 The timing loop does matter. A record taken while it is still pulling in
 reads low, because the timing error adds intersymbol interference that the
 estimator counts as noise. Each case therefore follows the host's timing
-gains of the specification (section "Timing loop gains"): both shifts one
-step below the level rule for the first record, which pulls the loop in
-within it at either end of the range, and after it the proportional shift
-one step above the rule, written in a free block slot.
+gains of the specification (section "Timing loop gains"): the proportional
+shift one step below the level rule and the integral shift at it for the
+first record, which pulls the loop in within it at either end of the range,
+and after it both shifts one step above the rule, written in a free block
+slot.
 
 At high Es/No the timing recovery, not the arithmetic, sets the floor. The
 fitted interpolator alone leaves -40.6, -41.2 and -41.8 dB of the signal as
