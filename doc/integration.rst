@@ -28,10 +28,9 @@ unused logic. Timing reports their 208 flops' clock pins as unclocked.
 
 Host software should set each carrier's timing shifts in two steps, wide
 for the first record after it enables the carrier and narrower after it
-(specification, section "Timing loop gains"). The accuracy that the
-specification gives at 20 dB assumes this. The second mode word must reach
-the lane while no sample of that carrier has entered it in the last 12
-cycles.
+(specification, section "Timing loop gains"). The figures under
+"Estimates" assume this. The second mode word must reach the lane while no
+sample of that carrier has entered it in the last 12 cycles.
 
 Views
 -----
@@ -336,14 +335,29 @@ GDS, with a highest ratio of 199.7 against 200.
 Estimates
 ---------
 
-With records of 16,384 symbols and the host's two-step timing gains, every
-record gives a valid Es/No estimate with its mean within 0.5 dB from QPSK at
-0 dB, 8PSK at 5 dB, 16APSK at 9 dB and 32APSK at 12 dB up to 20 dB, at every
-compression of the accuracy page and at 2.02 and 2.08 samples per symbol
-(page "Estimator accuracy"). The lock bit in bit 0 of the margin is set in 8
-of 8 records from QPSK at 3.5 dB, 8PSK at 10.5 dB, 16APSK at 13.0 dB and
-32APSK at 15.0 dB (specification, section "Lock state"). Below those points
-a record gives its estimate with the lock bit clear.
+The figures below hold for records of 16,384 symbols, the host's two-step
+timing gains and the noise that the channelizer's matched filter leaves
+(page "Estimator accuracy", run record "Accuracy behind the matched
+filter").
+
+Every record gives a valid Es/No estimate with its mean within 0.5 dB from
+QPSK at 0 dB, 8PSK at 5 dB, 16APSK at 9 dB and 32APSK at 12 dB up to 20 dB,
+at every compression of the accuracy page and at 2.02 and 2.08 samples per
+symbol. At those low ends this held in each of 60 draws, with no mean more
+than 0.21 dB from the true Es/No. 32APSK at 20 dB holds it in most draws
+only.
+
+At 20 dB the symbol mix of a record spreads the APSK estimate. Over 220
+draws each, the mean of eight records had a standard deviation of 0.12 dB
+for 16APSK and 0.19 dB for 32APSK. It stayed within 0.5 dB in every draw for
+16APSK (19.54 to 20.20 dB) and in 217 of 220 for 32APSK (19.47 to
+20.42 dB). If you need 0.5 dB for 32APSK at 20 dB in every case, average
+more records.
+
+The lock bit in bit 0 of the margin is set in 8 of 8 records in each of 60
+draws from QPSK at 5.0 dB, 8PSK at 11.5 dB, 16APSK at 14.0 dB and 32APSK at
+16.5 dB (specification, section "Lock state"). Below those points a record
+gives its estimate with the lock bit clear, or set in only some records.
 
 What was not run
 ----------------

@@ -63,6 +63,7 @@ and ended **SIGNOFF PASS esno** (31 passed) and **SIGNOFF PASS esno_eco**
 | pins | release 1.4's abstract | every shape equal | `make eco-check-pins` |
 | DRC, LVS, antennas | clean | clean (kit deck), 0 router violations; extra rules 862 rules and stricter antenna deck without a marker, each run alone | run 62; `runs/eco_1.5.rst` |
 | power, IR drop | reported, 3% | 170.1 mW; 0.30% | run 62 |
+| accuracy | mean of 8 records within 0.5 dB from QPSK 0 dB, 8PSK 5 dB, 16APSK 9 dB and 32APSK 12 dB up to 20 dB, noise as the matched filter leaves it | every row of the page; 60 of 60 draws at each low end, worst 0.21 dB; 32APSK at 20 dB 217 of 220 draws; the unlocked QPSK row at 4 dB reads locked in its last record, the loop having pulled in onto the offset: **open** (`accuracy`) | `make accuracy` (471 s at 3 jobs); `runs/accuracy_1.6.rst` |
 | lane size | at most 30,000 cells and 0.47 mm2 | 50,376 cells and 0.740 mm2: **open** (`lane_size`) | `runs/lane_1.3.rst` |
 
 Release 1.4 (commit `90aec8d`, SIGNOFF PASS in release run 59) stays
@@ -107,9 +108,10 @@ history is in [runs/releases.rst](runs/releases.rst).
   fast corner (run record "Layout of release 1.4").
 * The rounding of the `step` update leaves a static timing offset of 0.0033
   symbol at 200 LSB rms (design review, finding 41).
-* The 20 dB APSK rows pass on the page's draws, but the estimator's own
-  spread (0.12 dB for 16APSK and 0.23 dB for 32APSK over 8 records) lets
-  another draw miss (run record "Timing recovery of release 1.2").
+* At 20 dB the estimator's own spread leaves the mean of 8 records within
+  0.5 dB in 220 of 220 draws for 16APSK (deviation 0.12 dB) and in 217 of
+  220 for 32APSK (deviation 0.19 dB, lowest 19.47 dB) (integration notes,
+  "Estimates").
 * The accuracy assumes the host's two-step timing gains (specification,
   "Timing loop gains").
 * Seven mutants survive the sign-off's draw, the same seven as in release
