@@ -733,3 +733,25 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.531 mm2 of cells; 7.64 m of wire
      - ``eco_1.5.rst``
+   * - 64
+     - ``2d4fdc0``
+     - accuracy check with the noise that the matched filter leaves and 12 draws at each constellation's low end, host gains of release 1.5: failed, QPSK at 0 dB read -0.99 and -0.63 dB in draws 7 and 11; over 60 draws 0.33 dB low on average and 7 outside 0.5 dB, the timing loop's ``step`` walking to a false rate
+     - model
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``accuracy_1.6.rst``
+   * - 65
+     - ``b6b4e70``
+     - host gains with ``tki`` at the level rule for the acquisition record and both shifts one step above it after: QPSK at 0 dB within 0.18 dB in 60 of 60 draws, every row and draw of the operating range passes, lock points from 60 draws a point, one unlocked-carrier record that the loop pulled in stands open; ``make accuracy`` passes with it open in 471 s at 3 jobs
+     - model
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - ``accuracy_1.6.rst``
