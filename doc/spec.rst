@@ -1180,8 +1180,8 @@ new flop. Each unit holds its share of both changes twice over:
 ================== ===================================================== ========
 unit               cells that it must hold, by class                     clusters
 ================== ===================================================== ========
-estimator          28 flops, 116 AND-OR, 142 NAND to OR, 66 inverters,  37
-                   38 XOR, 108 buffers
+estimator          28 flops, 116 AND-OR, 142 NAND to OR,                 37
+                   66 inverters, 38 XOR, 108 buffers
 each lane          136 NAND to OR                                        73
 decoder            none                                                  9
 result FIFO        none                                                  4

@@ -81,9 +81,11 @@ proc legal_site {x y boxes row_boxes dbu cluster_width} {
         }
     }
     lassign $best x0 y0 x1 y1
-    set margin [expr {15 * $dbu}]
+    # Keep 40 um to the box's edges, because legalization can move a cluster's cells by 15 um and the
+    # unit areas are freed before it. With 15 um, a spare flop ended one row inside the next unit's area.
+    set margin [expr {40 * $dbu}]
     set x [expr {round(min(max($x, $x0 + $margin), $x1 - $cluster_width - $margin))}]
-    set y [expr {round(min(max($y, $y0 + $margin), $y1 - 35 * $dbu))}]
+    set y [expr {round(min(max($y, $y0 + $margin), $y1 - 60 * $dbu))}]
     if {[in_rows $x $y $row_boxes $cluster_width]} { return [list $x $y] }
     set step [expr {10 * $dbu}]
     for {set ring 1} {$ring <= 60} {incr ring} {

@@ -733,6 +733,28 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.531 mm2 of cells; 7.64 m of wire
      - ``eco_1.5.rst``
+   * - 64
+     - ``0dadb89``
+     - flow to GDS of the RTL with finding 35 and whole sign-off without views: FAIL on ``rebuilt`` (no views built), ``record`` (figures moved), ``clocks`` (two clock pins of lane 1's reset synchronizer at 226 ps of slew at the typical corner, limit 150) and ``gatesim`` (the cases were regenerated with finding 50's case during the run, which that RTL fails); the flow took 4 minutes 20 seconds
+     - whole sign-off
+     - +0.255
+     - 0
+     - +0.079 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.542 mm2 of cells; 7.45 m of wire
+     - ``release_1.6.rst``
+   * - 65
+     - ``f4a8bfa``
+     - flow to GDS and whole sign-off with ``--record`` of the RTL with findings 35, 50 and 51: ``SIGNOFF PASS esno``, 30 passed; the project's route, floorplan, pin, equivalence, scan, four-state, view-timing, FIFO-proof and unit checks passed
+     - whole sign-off and project checks
+     - +0.298
+     - 0
+     - +0.085 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.528 mm2 of cells; 7.53 m of wire
+     - ``release_1.6.rst``
    * - 66
      - ``2d4fdc0``
      - accuracy check with the noise that the matched filter leaves and 12 draws at each constellation's low end, host gains of release 1.5: failed, QPSK at 0 dB read -0.99 and -0.63 dB in draws 7 and 11; over 60 draws 0.33 dB low on average and 7 outside 0.5 dB, the timing loop's ``step`` walking to a false rate
