@@ -85,6 +85,11 @@ export CAP_MARGIN = 10
 # The cells' fanout limit of 8 binds the tree too. The SRAM clock pins leave the tree before it is
 # built and are hung back SRAM_CLOCK_LEAD ns (slow corner) ahead of the registers' mean arrival.
 export CTS_CLUSTER_SIZE = 8
+
+# Keep the smallest buffer out of the tree. The builder took sg13g2_buf_1 for 28 branches, and one of
+# them, loaded with 113 fF of routed wire, delayed lane 1's input registers by 0.7 ns at the slow corner
+# and cost the path into the timing stage's interpolator 0.22 ns of setup.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
