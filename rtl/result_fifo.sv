@@ -109,6 +109,8 @@ module result_fifo (
   // Pointer crossings
   logic [4:0] read_binary;
   logic [4:0] read_gray;
+  logic [4:0] write_gray_crossed;
+  logic [4:0] write_gray_delayed;
   logic [4:0] write_gray_synced;
 
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_sync
@@ -123,8 +125,23 @@ module result_fifo (
       .clk   (read_clk),
       .rst_n (read_rst_n),
       .d     (write_gray[bit_index]),
-      .q     (write_gray_synced[bit_index])
+      .q     (write_gray_crossed[bit_index])
     );
+  end
+
+  // Delay the write pointer by two more clk_hk edges
+  // A sample reset clears write_gray at once, and its level synchronizer in this domain may see the
+  // reset up to two edges after the pointer synchronizer sees the cleared pointer (an edge between the
+  // two arrivals, then a late capture). Two more stages keep the cleared pointer out of read_valid
+  // until read_flush_n has fallen.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_gray_delayed <= '0;
+      write_gray_synced <= '0;
+    end else begin
+      write_gray_delayed <= write_gray_crossed;
+      write_gray_synced <= write_gray_delayed;
+    end
   end
 
   // Read side
