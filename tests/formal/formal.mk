@@ -1,7 +1,7 @@
 # Formal check of the result FIFO pointers and resets
 
 FORMAL := $(BUILD_DIR)/formal
-FORMAL_RUNS := result_fifo:prove result_fifo:cover result_fifo_resets:prove result_fifo_resets:cover
+FORMAL_RUNS := result_fifo:prove result_fifo:cover result_fifo_resets:prove result_fifo_resets:cover result_fifo_resets:race
 FORMAL_TOOLS := sby yosys yosys-smtbmc yices-smt2
 
 .PHONY: formal

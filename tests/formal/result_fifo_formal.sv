@@ -73,6 +73,7 @@ module result_fifo_formal (
     .write_counting    (1'b1),
     .read_counting     (1'b1),
     .checked           (1'b1),
+    .view_checked      (1'b1),
     .write_clk         (write_clk),
     .write_rst_n       (write_rst_n),
     .write_binary      (u_result_fifo.write_binary),
@@ -84,6 +85,8 @@ module result_fifo_formal (
     .read_binary       (u_result_fifo.read_binary),
     .read_gray         (u_result_fifo.read_gray),
     .write_gray_synced (u_result_fifo.write_gray_synced),
+    .write_gray_delayed(u_result_fifo.write_gray_delayed),
+    .write_gray_crossed(u_result_fifo.write_gray_crossed),
     .read_gray_first   ({u_result_fifo.g_sync[4].u_read_to_write.meta, u_result_fifo.g_sync[3].u_read_to_write.meta,
                          u_result_fifo.g_sync[2].u_read_to_write.meta, u_result_fifo.g_sync[1].u_read_to_write.meta,
                          u_result_fifo.g_sync[0].u_read_to_write.meta}),
@@ -115,6 +118,8 @@ module result_fifo_formal (
     write_release_in_order: assert (!u_write_reset.u_sync.q || u_write_reset.u_sync.meta);
     read_release_in_order: assert (!u_read_reset.u_sync.q || u_read_reset.u_sync.meta);
     reader_idle_in_write_reset: assert (write_rst_n || (u_result_fifo.read_binary == '0 && u_result_fifo.write_gray_synced == '0
+                                                          && u_result_fifo.write_gray_delayed == '0
+                                                          && u_result_fifo.write_gray_crossed == '0
                                                           && u_properties.write_gray_first == '0));
     writer_sees_start_in_read_reset: assert (read_rst_n || (u_result_fifo.read_gray_synced == '0
                                                            && u_properties.read_gray_first == '0));

@@ -3,6 +3,7 @@ module result_fifo_properties (
   input logic       write_counting,
   input logic       read_counting,
   input logic       checked,
+  input logic       view_checked,
   input logic       write_clk,
   input logic       write_rst_n,
   input logic [4:0] write_binary,
@@ -14,6 +15,8 @@ module result_fifo_properties (
   input logic [4:0] read_binary,
   input logic [4:0] read_gray,
   input logic [4:0] write_gray_synced,
+  input logic [4:0] write_gray_delayed,
+  input logic [4:0] write_gray_crossed,
   input logic [4:0] read_gray_first,
   input logic [4:0] write_gray_first
 );
@@ -68,17 +71,23 @@ module result_fifo_properties (
   assign written_ahead_of_writer_view = write_binary - to_binary(read_gray_synced);
   assign reader_view_of_writer = to_binary(write_gray_synced) - read_binary;
 
-  // Distances of the first synchronizer stages
+  // Distances of the earlier synchronizer stages
   logic [4:0] writer_first_of_reader;
   logic [4:0] reader_first_of_writer;
+  logic [4:0] reader_crossed_of_writer;
+  logic [4:0] reader_delayed_of_writer;
 
   assign writer_first_of_reader = read_binary - to_binary(read_gray_first);
   assign reader_first_of_writer = to_binary(write_gray_first) - read_binary;
+  assign reader_crossed_of_writer = to_binary(write_gray_crossed) - read_binary;
+  assign reader_delayed_of_writer = to_binary(write_gray_delayed) - read_binary;
 
   always_comb begin
     // Check that each pointer is the Gray code of its count
     write_is_gray: assert (write_gray == to_gray(write_binary));
     read_is_gray: assert (read_gray == to_gray(read_binary));
+    pointers_before_are_gray: assert (write_gray_before == to_gray(write_binary_before)
+                                      && read_gray_before == to_gray(read_binary_before));
   end
 
   // Check the steps of each side while it counts
@@ -101,7 +110,10 @@ module result_fifo_properties (
 
       // Check that each side sees the other's pointer late, never early
       writer_view_late: assert (writer_view_of_reader <= written_ahead_of_writer_view && written_ahead_of_writer_view <= 5'd16);
-      reader_view_late: assert (reader_view_of_writer <= reader_first_of_writer && reader_first_of_writer <= stored);
+      reader_view_late: assert ((!view_checked || reader_view_of_writer <= reader_delayed_of_writer)
+                                && reader_delayed_of_writer <= reader_crossed_of_writer
+                                && reader_crossed_of_writer <= reader_first_of_writer
+                                && reader_first_of_writer <= stored);
       writer_first_late: assert (writer_first_of_reader <= writer_view_of_reader);
 
       // Check that a write never lands on an entry that the reader has not popped

@@ -1,5 +1,8 @@
 // Result FIFO reset harness
-module result_fifo_resets_formal (
+module result_fifo_resets_formal #(
+  parameter int VIEW_STAGES = 4,
+  parameter int LATEST_LEVEL = 0
+) (
   input logic              write_clk,
   input logic              read_clk,
   input logic              rst_smp_n,
@@ -38,10 +41,74 @@ module result_fifo_resets_formal (
     .q     (hk_rst_smp_n)
   );
 
+  // Let the level synchronizer take the sample reset up to LATEST_LEVEL clk_hk edges late
+  // Its path is bounded only to one sample period and nothing orders it against the write pointer's, so
+  // an edge can fall between the two arrivals and the first flop can then resolve late. The proof keeps
+  // the level in time, and the bounded race task lets it be two edges late.
+  logic [1:0] level_lateness;
+  logic       sample_reset_at_level;
+
+  always_ff @(posedge read_clk) begin
+    level_lateness <= level_lateness;
+  end
+
+  always_comb begin
+    assume (level_lateness <= 2'(LATEST_LEVEL));
+  end
+
+  // Hold each reset for three edges of the other domain's clock, the shortest pulse that the
+  // other domain is sure to see before it runs on, and the sample reset one more for each edge
+  // that its level is late
+  logic [1:0] sample_falls = '0;
+  logic [1:0] sample_falls_seen = '0;
+  logic [2:0] sample_edges = '0;
+  logic       sample_reset_before = '0;
+  logic [1:0] housekeeping_falls = '0;
+  logic [1:0] housekeeping_falls_seen = '0;
+  logic [1:0] housekeeping_low_edges = '0;
+
+  always_ff @(negedge rst_smp_n) begin
+    sample_falls <= sample_falls + 2'd1;
+  end
+
+  always_ff @(negedge rst_hk_n) begin
+    housekeeping_falls <= housekeeping_falls + 2'd1;
+  end
+
+  // Count clk_hk edges since rst_smp_n fell, also after it rises
+  always_ff @(posedge read_clk) begin
+    sample_falls_seen <= sample_falls;
+    sample_reset_before <= rst_smp_n;
+    if (sample_falls_seen != sample_falls) begin
+      sample_edges <= 3'd1;
+    end else if (sample_edges != 3'd7) begin
+      sample_edges <= sample_edges + 3'd1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_hk_n) begin
+      housekeeping_falls_seen <= housekeeping_falls;
+      if (housekeeping_falls_seen != housekeeping_falls) begin
+        housekeeping_low_edges <= 2'd1;
+      end else if (housekeeping_low_edges != 2'd3) begin
+        housekeeping_low_edges <= housekeeping_low_edges + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    assume (!rst_smp_n || (sample_falls_seen == sample_falls && sample_edges >= 3'd3 + 3'(level_lateness)));
+    assume (!rst_hk_n || (housekeeping_falls_seen == housekeeping_falls && housekeeping_low_edges == 2'd3));
+  end
+
+  assign sample_reset_at_level = rst_smp_n || (level_lateness != 2'd0 && sample_falls_seen != sample_falls)
+                                 || (level_lateness == 2'd2 && sample_falls_seen == sample_falls && sample_edges == 3'd1);
+
   sync_2ff u_smp_reset_in_hk (
     .clk   (read_clk),
     .rst_n (hk_rst_n),
-    .d     (rst_smp_n),
+    .d     (sample_reset_at_level),
     .q     (smp_rst_hk_n)
   );
 
@@ -87,48 +154,17 @@ module result_fifo_resets_formal (
     end
   end
 
-  // Hold each reset for three edges of the other domain's clock, the shortest pulse that the
-  // other domain is sure to see before it runs on
-  logic [1:0] sample_falls = '0;
-  logic [1:0] sample_falls_seen = '0;
-  logic [1:0] sample_low_edges = '0;
-  logic [1:0] housekeeping_falls = '0;
-  logic [1:0] housekeeping_falls_seen = '0;
-  logic [1:0] housekeeping_low_edges = '0;
-
-  always_ff @(negedge rst_smp_n) begin
-    sample_falls <= sample_falls + 2'd1;
-  end
-
-  always_ff @(negedge rst_hk_n) begin
-    housekeeping_falls <= housekeeping_falls + 2'd1;
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (!rst_smp_n) begin
-      sample_falls_seen <= sample_falls;
-      if (sample_falls_seen != sample_falls) begin
-        sample_low_edges <= 2'd1;
-      end else if (sample_low_edges != 2'd3) begin
-        sample_low_edges <= sample_low_edges + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge write_clk) begin
-    if (!rst_hk_n) begin
-      housekeeping_falls_seen <= housekeeping_falls;
-      if (housekeeping_falls_seen != housekeeping_falls) begin
-        housekeeping_low_edges <= 2'd1;
-      end else if (housekeeping_low_edges != 2'd3) begin
-        housekeeping_low_edges <= housekeeping_low_edges + 2'd1;
-      end
-    end
-  end
-
+  // Check the counts since each fall and the level's lateness
   always_comb begin
-    assume (!rst_smp_n || (sample_falls_seen == sample_falls && sample_low_edges == 2'd3));
-    assume (!rst_hk_n || (housekeeping_falls_seen == housekeeping_falls && housekeeping_low_edges == 2'd3));
+    sample_fall_counted_once: assert (sample_falls_seen == sample_falls || (sample_falls_seen == sample_falls - 2'd1
+                                                                            && sample_edges >= 3'd3 + 3'(level_lateness)));
+    sample_edges_start: assert (sample_edges != 3'd0 || !hk_rst_n);
+    sample_reset_before_low: assert (sample_falls_seen != sample_falls || !sample_reset_before
+                                     || (rst_smp_n && sample_edges >= 3'd3 + 3'(level_lateness)));
+    level_high_after_sample_reset_high: assert (!sample_reset_before || !smp_rst_hk_n || u_smp_reset_in_hk.meta);
+    if (!rst_smp_n && sample_falls_seen == sample_falls && sample_edges < 3'd1 + 3'(level_lateness) && smp_rst_hk_n) begin
+      level_late_after_fall: assert (u_smp_reset_in_hk.meta);
+    end
   end
 
   // Note when each side is open and when both resets are high
@@ -142,13 +178,20 @@ module result_fifo_resets_formal (
   assign released = rst_smp_n && rst_hk_n;
   assign aligned = released && writer_open && reader_open;
 
+  // Note when the read side's view of the write pointer has cleared for the last sample reset
+  // A reset held for only three clk_hk edges rises one edge before that.
+  logic read_side_caught_up;
+
+  assign read_side_caught_up = sample_falls_seen == sample_falls && sample_edges >= 3'd4;
+
   // Check that a side held by the other domain's reset stays at its start, and the other side's
   // view of it too. Each reset lasts long enough for the other side to flush before it is released.
   always_comb begin
     if (released && !writer_open) begin
       writer_held_at_start: assert (u_result_fifo.write_binary == '0 && !u_result_fifo.write_open
-                                    && u_properties.write_gray_first == '0 && u_result_fifo.write_gray_synced == '0
-                                    && u_result_fifo.read_binary == '0);
+                                    && u_properties.write_gray_first == '0 && u_result_fifo.write_gray_crossed == '0
+                                    && u_result_fifo.write_gray_delayed == '0 && u_result_fifo.read_binary == '0
+                                    && (!read_side_caught_up || u_result_fifo.write_gray_synced == '0));
     end
     if (released && !u_hk_reset_in_smp.meta) begin
       writer_at_start_before_release_seen: assert (!hk_rst_smp_n && u_result_fifo.write_binary == '0
@@ -158,8 +201,8 @@ module result_fifo_resets_formal (
     end
     if (released && !u_smp_reset_in_hk.meta) begin
       reader_at_start_before_release_seen: assert (!smp_rst_hk_n && u_result_fifo.read_binary == '0
-                                                   && u_properties.write_gray_first == '0
-                                                   && u_result_fifo.write_gray_synced == '0);
+                                                   && u_result_fifo.write_gray_delayed == '0
+                                                   && (!read_side_caught_up || u_result_fifo.write_gray_synced == '0));
     end
     if (smp_rst_n && !hk_rst_smp_n && u_hk_reset_in_smp.meta) begin
       writer_steps_from_start: assert (u_result_fifo.write_binary == '0 && !u_result_fifo.write_open
@@ -168,6 +211,12 @@ module result_fifo_resets_formal (
     if (hk_rst_n && !smp_rst_hk_n && u_smp_reset_in_hk.meta) begin
       reader_steps_from_start: assert (u_result_fifo.read_binary == '0 && u_properties.read_binary_before == '0
                                        && u_properties.read_gray_before == '0);
+    end
+    if (released && !read_side_caught_up) begin
+      reader_flushed_while_view_clears: assert (!smp_rst_hk_n && u_result_fifo.read_binary == '0
+                                                && u_properties.write_gray_first == '0
+                                                && u_result_fifo.write_gray_crossed == '0
+                                                && u_result_fifo.write_gray_delayed == '0);
     end
     if (released && !reader_open) begin
       reader_held_at_start: assert (u_result_fifo.read_binary == '0 && u_properties.read_gray_first == '0
@@ -180,6 +229,7 @@ module result_fifo_resets_formal (
     .write_counting    (writer_open),
     .read_counting     (reader_open),
     .checked           (released),
+    .view_checked      (read_side_caught_up),
     .write_clk         (write_clk),
     .write_rst_n       (smp_rst_n),
     .write_binary      (u_result_fifo.write_binary),
@@ -191,6 +241,8 @@ module result_fifo_resets_formal (
     .read_binary       (u_result_fifo.read_binary),
     .read_gray         (u_result_fifo.read_gray),
     .write_gray_synced (u_result_fifo.write_gray_synced),
+    .write_gray_delayed(u_result_fifo.write_gray_delayed),
+    .write_gray_crossed(u_result_fifo.write_gray_crossed),
     .read_gray_first   ({u_result_fifo.g_sync[4].u_read_to_write.meta, u_result_fifo.g_sync[3].u_read_to_write.meta,
                          u_result_fifo.g_sync[2].u_read_to_write.meta, u_result_fifo.g_sync[1].u_read_to_write.meta,
                          u_result_fifo.g_sync[0].u_read_to_write.meta}),
@@ -309,12 +361,14 @@ module result_fifo_resets_formal (
                                           && (housekeeping_low_edges < 2'd1 || u_properties.read_gray_first == '0)
                                           && (housekeeping_low_edges < 2'd2 || u_result_fifo.read_gray_synced == '0));
     end
-    if (!rst_smp_n && sample_falls_seen == sample_falls) begin
-      read_side_closes_in_order: assert ((sample_low_edges < 2'd1 || !u_smp_reset_in_hk.meta)
-                                         && (sample_low_edges < 2'd2 || !smp_rst_hk_n)
-                                         && (sample_low_edges < 2'd3 || u_result_fifo.read_binary == '0)
-                                         && (sample_low_edges < 2'd1 || u_properties.write_gray_first == '0)
-                                         && (sample_low_edges < 2'd2 || u_result_fifo.write_gray_synced == '0));
+    if (!sample_reset_before) begin
+      read_side_closes_in_order: assert ((sample_edges < 3'd1 + 3'(level_lateness) || !u_smp_reset_in_hk.meta)
+                                         && (sample_edges < 3'd2 + 3'(level_lateness) || !smp_rst_hk_n)
+                                         && (sample_edges < 3'd3 + 3'(level_lateness) || u_result_fifo.read_binary == '0)
+                                         && (sample_edges < 3'd1 || u_properties.write_gray_first == '0)
+                                         && (sample_edges < 3'd2 || u_result_fifo.write_gray_crossed == '0)
+                                         && (sample_edges < 3'd3 || u_result_fifo.write_gray_delayed == '0)
+                                         && (sample_edges < 3'd4 || u_result_fifo.write_gray_synced == '0));
     end
   end
 
@@ -332,6 +386,16 @@ module result_fifo_resets_formal (
                                                  && (edges_since_sample_release >= 3'd3 || !u_hk_reset_in_smp.meta)
                                                  && (edges_since_sample_release >= 3'd4 || !hk_rst_smp_n)
                                                  && (edges_since_sample_release >= 3'd5 || !u_result_fifo.write_open));
+  end
+
+  // Check that the cleared write pointer never offers an entry
+  // While rst_smp_n is low, read_valid must be low from the clk_hk edge at which the pointer cleared by
+  // the reset reaches read_valid, VIEW_STAGES edges after the fall, because the read pointer then
+  // points at an entry that is no longer in the FIFO.
+  always_comb begin
+    if (!rst_smp_n && sample_falls_seen == sample_falls && sample_edges >= 3'(VIEW_STAGES)) begin
+      no_read_from_cleared_pointer: assert (!read_valid);
+    end
   end
 
   // Reach each reset alone over a non-empty FIFO, reads on either side of it, and the fourth edge
