@@ -206,9 +206,9 @@ reset alone     seen at the ports
                 is being sent, so the receiver can see a partial packet.
                 ``rpt_valid`` stays low at the first three ``clk_hk`` edges
                 after the release. The lanes keep running. Results made from
-                the third ``clk_smp`` edge after it falls until the third
-                edge after its release are dropped and counted, and results
-                written just before are lost uncounted.
+                the third or fourth ``clk_smp`` edge after it falls until the
+                third edge after its release are dropped and counted, and
+                results written just before are lost uncounted.
 =============== ============================================================
 
 Scan

@@ -236,26 +236,36 @@ once by its own domain's reset and flushed on its own clock while it sees the
 other domain's reset. Hold each reset low for at least three cycles of the
 other domain's clock (60 ns for ``rst_smp_n``, 20 ns for ``rst_hk_n``).
 
+The other domain sees a reset at its second clock edge at which the reset is
+low. Where the reset falls close to an edge of that clock, the first flop of
+the level can take it one edge later, and the domain sees it at its third edge.
+
 A sample-domain reset alone clears the lanes, the carrier enables and
 configurations, the constellation tables, the estimator, the counts and the
 pass-through stages, and flushes the result FIFO. While it is asserted, and
 for four cycles after it, the lane inputs are ignored. The report unit
-finishes a packet in progress, and from the moment the reset reaches the
-housekeeping domain, at the second ``clk_hk`` edge at which ``rst_smp_n`` is
-low, every carrier reads "no estimate" until it has a new result: words not
-yet read in the current packet read "no estimate". Until that moment the
-report unit can still take results and requests that were in the FIFO. A
-request still in the FIFO then is lost.
+finishes a packet in progress. The reset reaches the housekeeping domain at
+the second or third ``clk_hk`` edge at which ``rst_smp_n`` is low. A word of
+the current packet taken in the cycle after that edge still reads its value,
+and words taken from the next edge on read "no estimate" until their carriers
+have new results. Until the reset reaches the housekeeping domain, the report
+unit can still take the results and requests that were in the FIFO when
+``rst_smp_n`` fell, and it takes no other entry. The write pointer reaches
+the read side through four ``clk_hk`` stages, so the cleared pointer arrives
+no earlier than the reset. A request still in the FIFO when the reset reaches
+the housekeeping domain is lost.
 
 A housekeeping reset alone drops ``rpt_valid`` at once, clears the report
 unit, its flags and its sequence number, and flushes the result FIFO. The
-sample domain sees the reset at the second ``clk_smp`` edge at which
-``rst_hk_n`` is low. A result written at the first two such edges is lost
-with the FIFO's contents and not counted. Results from the third edge on,
-while the reset is asserted and at the first three ``clk_smp`` edges after
-``rst_hk_n`` rises, are dropped and counted in the sample domain. The fourth
-edge after the release is the first that can write a result. The lanes keep
-running.
+sample domain sees the reset at the second or third ``clk_smp`` edge at which
+``rst_hk_n`` is low. A result or request marker written at the first two or
+three such edges is lost with the FIFO's contents, and the result is not
+counted. Results from then on, while the reset is asserted and at the first
+three ``clk_smp`` edges after ``rst_hk_n`` rises, are dropped and counted in
+the sample domain. A request made while the FIFO is flushed waits in the
+configuration decoder and is written after the release, so it gives a packet
+after the reset. The fourth edge after the release is the first that can
+write a result. The lanes keep running.
 
 The logic behind each port leaves reset a fixed number of cycles after its
 reset input rises, and the port takes no transfer before that. Count the
