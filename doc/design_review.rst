@@ -716,10 +716,13 @@ seeds.
      - Each side of the FIFO is cleared at once only by its own domain's
        reset, and flushed on its own clock while a two-flop synchronizer
        shows the other domain's reset (interface, "Resets"). Each reset must
-       be held for three cycles of the other clock. The read side's
-       synchronizer of the write pointer can see the cleared pointer one
-       edge before the reset level, which no check covers.
+       be held for three cycles of the other clock. The read side takes the
+       write pointer through two more ``clk_hk`` stages behind its
+       synchronizer, so a pointer cleared by ``rst_smp_n`` reaches
+       ``read_valid`` no earlier than the reset level, which can be taken
+       up to two edges after the pointer.
      - ``make reset-domains`` (no register of a running domain takes data
        from a register that the other domain's reset clears at once) and
-       the FIFO reset proof of ``make formal``
+       the FIFO reset proof of ``make formal``, whose race task lets the
+       level be two edges late and fails without the two stages
      - planned
