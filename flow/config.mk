@@ -90,6 +90,11 @@ export CTS_CLUSTER_SIZE = 8
 # them, loaded with 113 fF of routed wire, delayed lane 1's input registers by 0.7 ns at the slow corner
 # and cost the path into the timing stage's interpolator 0.22 ns of setup.
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Keep each leaf's sinks within 60 um. On a clock-gated branch of the report unit the builder put two
+# registers 220 um from the other two of their leaf, and their clock pins saw 221 ps of slew at the
+# typical corner, where the sign-off allows 150.
+export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
