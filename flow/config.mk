@@ -113,6 +113,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
 export ROUTE_ECO_SETUP_MARGIN = 0.15
 export ROUTE_ECO_HOLD_MARGIN = 0.05
+export ROUTE_ECO_SLEW_MARGIN = 10
 
 # Finishing
 # Decap fills the rows ahead of detailed routing (flow/decap.tcl), so that the router sees its Metal1 and

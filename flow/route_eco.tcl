@@ -52,9 +52,12 @@ remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
-# Repair setup and hold inside an incremental routing session
-# The margins cover what remains between this extraction and the sign-off's.
+# Repair slew, setup and hold inside an incremental routing session
+# The margins cover what remains between this extraction and the sign-off's. Slew comes first, because
+# nets that run past the SRAMs on the west edge, where no buffer can stand, left up to 87 pins over the
+# 1.0 ns limit at the sign-off after the repair at global route had read them within it.
 global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -sequence size,buffer -skip_last_gasp \
     -skip_placing_again
 repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -skip_placing_again
@@ -93,3 +96,5 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 source [file join [file dirname [info script]] decap.tcl]
 read_scaled_wires $spef
 slack_summary "repaired"
+with_output_to_variable text { report_check_types -max_slew -violators }
+puts "Route ECO: [regexp -all {VIOLATED} $text] pins over their slew limit"
