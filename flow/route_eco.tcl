@@ -61,6 +61,30 @@ repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -sequence size,buffer -skip_last_gasp \
     -skip_placing_again
 repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -skip_placing_again
+
+# Size up the drivers that stay near the slew limit
+# A net that crosses an SRAM and its halo can take no buffer, and repair_design left one such driver
+# (an sg13g2_inv_2 with 0.31 pF of wire past lane 1's moment SRAM) at 1.01 ns. Every inverter or buffer
+# that drives a pin over 0.9 ns takes the size 8 of its function.
+set_max_transition 0.9 [current_design]
+with_output_to_variable text { report_check_types -max_slew -violators }
+set_max_transition 1.0 [current_design]
+set sized 0
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object eq ""} { continue }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin_object] -filter "direction==output"]
+    if {$driver eq ""} { continue }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(sg13g2_(inv|buf))_(1|2|4)$} $master -> function]} { continue }
+    if {[catch {replace_cell $cell ${function}_8} message]} {
+        puts "Route ECO: [get_full_name $cell] keeps $master: $message"
+        continue
+    }
+    incr sized
+}
+puts "Route ECO: $sized drivers sized up for slew"
 detailed_placement
 check_placement
 
