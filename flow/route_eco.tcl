@@ -47,78 +47,96 @@ source $::env(FASTROUTE_TCL)
 read_scaled_wires $spef
 slack_summary "routed"
 
-# Take out the decap and fill, and note every cell
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-
-# Repair slew, setup and hold inside an incremental routing session
-# The margins cover what remains between this extraction and the sign-off's. Slew comes first, because
-# nets that run past the SRAMs on the west edge, where no buffer can stand, left up to 87 pins over the
-# 1.0 ns limit at the sign-off after the repair at global route had read them within it.
-global_route -start_incremental
-repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin 10
-repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -sequence size,buffer -skip_last_gasp \
-    -skip_placing_again
-repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -skip_placing_again
-
-# Size up the drivers that stay near the slew limit
+# Size up the drivers near the slew limit
 # A net that crosses an SRAM and its halo can take no buffer, and repair_design left one such driver
 # (an sg13g2_inv_2 with 0.31 pF of wire past lane 1's moment SRAM) at 1.01 ns. Every inverter or buffer
 # that drives a pin over 0.9 ns takes the size 8 of its function.
-set_max_transition 0.9 [current_design]
-with_output_to_variable text { report_check_types -max_slew -violators }
-set_max_transition 1.0 [current_design]
-set sized 0
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    set pin_object [get_pins -quiet $pin]
-    if {$pin_object eq ""} { continue }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin_object] -filter "direction==output"]
-    if {$driver eq ""} { continue }
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(sg13g2_(inv|buf))_(1|2|4)$} $master -> function]} { continue }
-    if {[catch {replace_cell $cell ${function}_8} message]} {
-        puts "Route ECO: [get_full_name $cell] keeps $master: $message"
-        continue
+proc size_slew_drivers {} {
+    set_max_transition 0.9 [current_design]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set_max_transition 1.0 [current_design]
+    set sized 0
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set pin_object [get_pins -quiet $pin]
+        if {$pin_object eq ""} { continue }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin_object] -filter "direction==output"]
+        if {$driver eq ""} { continue }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(sg13g2_(inv|buf))_(1|2|4)$} $master -> function]} { continue }
+        if {[catch {replace_cell $cell ${function}_8} message]} {
+            puts "Route ECO: [get_full_name $cell] keeps $master: $message"
+            continue
+        }
+        incr sized
     }
-    incr sized
+    puts "Route ECO: $sized drivers sized up for slew"
+    return $sized
 }
-puts "Route ECO: $sized drivers sized up for slew"
-detailed_placement
-check_placement
 
-# Drop the wires of every net on a new or changed cell
-set changed 0
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} { continue }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set rerouted [$net getName] $net }
+# Repair, then route again every net on a new or changed cell
+# The decap and fill come out for the repair and go back after the routing.
+proc repair_round {label repairs} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+    global_route -start_incremental
+    uplevel #0 $repairs
+    detailed_placement
+    check_placement
+
+    # Drop the wires of every net on a new or changed cell
+    set changed 0
+    set rerouted [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} { continue }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set rerouted [$net getName] $net }
+        }
     }
-}
-dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-puts "Route ECO: $changed cells new or resized, [dict size $rerouted] nets to route again"
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    puts "Route ECO: $label, $changed cells new or resized, [dict size $rerouted] nets to route again"
 
-# Route the changed nets and repair their antennas
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+    # Route the changed nets and repair their antennas
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
     detailed_route {*}$route_args
-    incr rounds
+    set rounds 0
+    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr rounds
+    }
+
+    # Place the decap and fill again
+    source [file join $::route_eco_dir decap.tcl]
+    read_scaled_wires $::route_eco_spef
+    slack_summary "$label, repaired"
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    puts "Route ECO: $label, [regexp -all {VIOLATED} $text] pins over their slew limit"
 }
 
-# Place the decap and fill again
-source [file join [file dirname [info script]] decap.tcl]
-read_scaled_wires $spef
-slack_summary "repaired"
-with_output_to_variable text { report_check_types -max_slew -violators }
-puts "Route ECO: [regexp -all {VIOLATED} $text] pins over their slew limit"
+# Repair slew, setup and hold
+# The margins cover what remains between this extraction and the sign-off's. Slew comes first, because
+# nets that run past the SRAMs on the west edge, where no buffer can stand, left up to 87 pins over the
+# 1.0 ns limit at the sign-off after the repair at global route had read them within it.
+set ::route_eco_spef $spef
+set ::route_eco_dir [file dirname [info script]]
+repair_round "first round" {
+    repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin 10
+    repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -sequence size,buffer -skip_last_gasp \
+        -skip_placing_again
+    repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -skip_placing_again
+    size_slew_drivers
+}
+
+# Size up what the routed wires of the first round leave near the limit
+# The buffers of the first round are timed on estimated wires until they are routed.
+repair_round "second round" { size_slew_drivers }
