@@ -9,8 +9,31 @@ set platform $::env(PLATFORM_DIR)
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
+# Cut resistances of the technology LEF
+# The platform's RC setting for the estimates writes a tenth of the LEF's via resistance (2 ohm for
+# 20) into the database, and the extractor takes its via resistance from there. Extracted that way, a
+# 490 um net from lane 0 to the estimator read 1,328 ohm where the sign-off read 2,826, and 0.86 ns of
+# slew where the sign-off read 1.34 ns.
+proc lef_cut_resistances {lef} {
+    set resistances [dict create]
+    set layer ""
+    set cut 0
+    set source [open $lef]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} { set cut 0 }
+        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} { dict set resistances $layer $ohms }
+    }
+    close $source
+    if {[dict size $resistances] == 0} { error "Route ECO: no cut resistance in $lef" }
+    return $resistances
+}
+set ::route_eco_cuts [lef_cut_resistances $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+
 # Read the routed wires at each corner's scaling
 proc read_scaled_wires {spef} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $::route_eco_cuts { [$tech findLayer $layer] setResistance $ohms }
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     foreach {corner scale} {slow 1.12 fast 0.88} {
