@@ -703,7 +703,7 @@ seeds.
      - the carrier stage's unit testbench (entry changes 1 to 12 cycles
        before the switch) and the end of bench run ``config`` (mode words
        from 3 cycles before to 15 cycles inside the next block)
-     - planned
+     - passed
    * - 51
      - ``rst_smp_n`` alone while a packet is being sent. Both resets were
        combined ahead of the FIFO's synchronizers, so the read pointer and
@@ -725,4 +725,4 @@ seeds.
        from a register that the other domain's reset clears at once) and
        the FIFO reset proof of ``make formal``, whose race task lets the
        level be two edges late and fails without the two stages
-     - planned
+     - passed

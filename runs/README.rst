@@ -777,3 +777,69 @@ give, reads "not measured".
      - not measured
      - not measured
      - ``accuracy_1.6.rst``
+   * - 68
+     - ``143314e``
+     - flow to GDS with two more stages behind the FIFO's write-pointer synchronizer: the floorplan check failed (a spare flop of the estimator 15 um inside the result FIFO's area after legalization); the whole sign-off begun on it was stopped
+     - GDS
+     - +0.269 (route check)
+     - 0
+     - +0.104 (route check)
+     - 231 tracks on 147 edges
+     - 0 (router)
+     - not measured
+     - ``release_1.6.rst``
+   * - 69
+     - ``2de3628``
+     - spare clusters 40 um inside their unit areas: floorplan check passed; the repair on the routed wires ended at -0.221 ns on the scaled extraction, on a path launched through a ``sg13g2_buf_1`` branch of the clock tree
+     - GDS
+     - -0.221 (scaled extraction)
+     - not measured
+     - +0.051 (scaled extraction)
+     - 154 tracks on 104 edges
+     - 0 (router)
+     - not measured
+     - ``release_1.6.rst``
+   * - 70
+     - ``1242f80``
+     - clock tree from ``sg13g2_buf_2`` up: repair on the routed wires +0.242 ns before and after; whole sign-off with ``--record`` stopped after ``lvs``: ``clocks`` failed on two report registers at 221 ps of slew at the typical corner (limit 150) and ``electrical`` on 87 pins over 1.0 ns of data slew at the slow corner, every other check run until then passed
+     - whole sign-off, stopped
+     - +0.242 (scaled extraction)
+     - 0
+     - +0.102 (route check)
+     - 211 tracks on 109 edges
+     - 0 (router); ``lvs`` clean, ``drc`` not reached
+     - not measured
+     - ``release_1.6.rst``
+   * - 71
+     - ``2bfc442``
+     - clock tree leaves within 60 um: worst register clock slew 104 ps at the typical corner on the flow's extraction; whole sign-off with ``--record`` stopped after ``electrical`` failed on 79 pins over 1.0 ns of data slew at the slow corner (nets past the west-edge SRAMs); every check run until then passed
+     - whole sign-off, stopped
+     - +0.151 (scaled extraction)
+     - 0
+     - +0.085 (scaled extraction)
+     - not measured
+     - 0 (router)
+     - not measured
+     - ``release_1.6.rst``
+   * - 72
+     - ``bcdce8f``
+     - ``repair_design`` first in the repair on the routed wires: one pin still at 1.01 ns of slew on the scaled extraction once the new buffers were routed, a net past lane 1's moment SRAM
+     - GDS
+     - +0.151 (scaled extraction)
+     - 0
+     - +0.085 (scaled extraction)
+     - not measured
+     - 0 (router)
+     - not measured
+     - ``release_1.6.rst``
+   * - 73
+     - ``bef21ac``
+     - the repair on the routed wires in two rounds: no pin over its slew limit on the flow's extraction; whole sign-off with ``--record`` stopped after ``electrical`` failed on 38 pins over 1.0 ns at the slow corner (worst 1.34 ns), the flow having extracted with a tenth of the LEF's via resistance; every check run until then passed
+     - whole sign-off, stopped
+     - +0.151 (scaled extraction)
+     - 0
+     - +0.085 (scaled extraction)
+     - not measured
+     - 0 (router)
+     - not measured
+     - ``release_1.6.rst``

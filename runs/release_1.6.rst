@@ -85,15 +85,42 @@ proof fails when the read side's valid is not held off during its flush.
 
 The change moves three documented points (interface, "Resets"): each reset
 must be held for three cycles of the other clock, results written at the
-first two ``clk_smp`` edges of a housekeeping reset are lost uncounted, and
-the housekeeping domain sees a sample reset at its second ``clk_hk`` edge.
-Two weaknesses stay open. When ``rst_smp_n`` falls, the read side's
-synchronizer of the write pointer can take the cleared pointer one edge
-before the level synchronizer takes the reset, so for one ``clk_hk`` cycle
-the read side can see a pointer that is neither the old nor the new one,
-and nothing checks the order of those two paths in the layout. While the
-write side's reset asserts, the clock-gate enable of a FIFO entry can
-glitch, which the check does not see, because the entries have no reset.
+first two or three ``clk_smp`` edges of a housekeeping reset are lost
+uncounted, and the housekeeping domain sees a sample reset at its second or
+third ``clk_hk`` edge.
+
+When ``rst_smp_n`` falls, the write pointer clears at once, while the path
+from the port to ``u_smp_reset_in_hk`` is bounded only to one sample period
+and is not ordered against the pointer's. The level can therefore be taken
+up to two ``clk_hk`` edges after the cleared pointer (an edge between the
+two arrivals, then a late resolution of its first flop). With the pointer
+synchronizer alone in between, ``read_valid`` could rise against the cleared
+pointer, and the report unit took an entry that was no longer in the FIFO.
+The read side now takes the write pointer through two more ``clk_hk``
+stages, so the cleared pointer reaches ``read_valid`` at the fourth edge
+after the fall, no earlier than the level holds it low. The race task of the
+FIFO reset proof lets the level be up to two edges late and asserts that
+``read_valid`` is low from the edge at which the cleared pointer reaches it:
+
+=============================== ============================================
+RTL                             race task (bounded, 40 steps)
+=============================== ============================================
+without the two stages          FAIL, ``no_read_from_cleared_pointer`` at
+                                step 23: level one edge late, entry 1
+                                offered after entry 0, the only one written,
+                                was taken
+with the two stages             PASS
+=============================== ============================================
+
+One weakness stays open. The clock-gate enable of each FIFO entry decodes
+``write`` and ``write_binary``, which ``rst_smp_n`` clears at once. The gate
+latches its enable while ``clk_smp`` is low, so a change of the enable while
+the clock is high does not reach the entry clock, but a reset that falls
+within the latch's setup window before a rising edge can leave a decoding
+glitch in the latch and clock one entry with the current write data. The
+entries have no reset, so the reset-domain check does not see them, and the
+read side can still take entries that were in the FIFO at the fall until the
+reset reaches it. No check covers this case.
 
 Test cases against the locked copies
 ------------------------------------
@@ -111,7 +138,73 @@ cases`` fails unless exactly these files differ from the copies:
 Layout
 ------
 
-@@LAYOUT@@
+The flow is release 1.4's (``make gds THREADS=8``), from synthesis to the
+GDS in about five minutes on 8 threads. The runs below found five faults of
+the flow on the new netlist, each fixed before the next run.
+
+=== ========= =================================================================
+run commit    what it showed
+=== ========= =================================================================
+64  0dadb89   RTL with finding 35 alone: route check +0.391 ns, whole sign-off
+              +0.255 ns, but two clock pins of lane 1's reset synchronizer at
+              226 ps of slew at the typical corner (limit 150)
+65  f4a8bfa   findings 35, 50 and 51: SIGNOFF PASS, +0.298 ns, +0.085 ns
+68  143314e   the write pointer's two extra stages: a spare flop of the
+              estimator lay 15 um inside the result FIFO's area after
+              legalization, so the floorplan check failed
+69  2de3628   spare clusters 40 um inside their areas: the repair on the
+              routed wires ended at -0.221 ns on the scaled extraction
+70  1242f80   clock tree from ``sg13g2_buf_2`` up: +0.242 ns, but the whole
+              sign-off read 221 ps of clock slew at the typical corner on two
+              report registers and 87 pins over 1.0 ns of data slew at the
+              slow corner, and was stopped
+71  2bfc442   leaves within 60 um: worst register clock slew 104 ps on the
+              flow's extraction, but 79 pins over 1.0 ns of data slew at the
+              sign-off, which was stopped
+72  bcdce8f   slew repaired first on the routed wires: one pin left at
+              1.01 ns on the flow's extraction (flow only)
+73  bef21ac   a second round sizes up drivers over 0.9 ns: no pin over on
+              the flow's extraction, 38 over at the sign-off, which was
+              stopped
+74  @@C74@@   the repair extracts with the LEF's via resistances
+=== ========= =================================================================
+
+Spares are placed after global placement, on a lattice and at the registers
+that a change would touch, and the unit areas are freed before
+legalization. A cluster 15 um from its area's edge let legalization move a
+flop across it, so clusters now keep 40 um to the edges (60 um above).
+
+Run 69's worst path ran from lane 1's ``u_input.delay_first[8]`` into
+``u_timing.interpolator.mu_delay[1][10]``. The launch clock passed a
+``sg13g2_buf_1`` branch buffer (``clkbuf_3_0__f_clk_smp``) with 113 fF of
+routed load, which took 0.70 ns at the slow corner, so the launch came 0.85
+ns after the capture behind the datapath's clock gate. The tree builder had
+put 28 such buffers in the tree, and ``CTS_BUF_LIST`` now starts at
+``sg13g2_buf_2``.
+
+Run 70's sign-off failed ``clocks``: the leaf
+``clknet_leaf_2_u_report__0071_`` of a gated branch of the report unit
+drove two registers beside its buffer and two (``buffer[71]``,
+``buffer[73]``) 220 um away, with 0.25 pF of wire. ``CTS_CLUSTER_DIAMETER``
+of 60 um keeps each leaf's sinks together.
+
+Runs 70, 71 and 73 failed ``electrical`` on data slew, the worst at 1.78 ns.
+The nets ran along the west edge past lane 1's moment SRAM, where no buffer
+can stand, for example from an ``sg13g2_inv_1`` of lane 1 at (37, 1043) to
+a buffer at (14, 760) with 0.28 pF of wire. The repair at global route, on
+estimated wires, had left 17 drivers over its target. Three changes to the
+repair on the routed wires followed:
+
+* ``repair_design`` at a 10% slew margin runs before the timing repair;
+* a second round, after the first round's buffers are routed, sizes up to
+  size 8 every inverter or buffer that drives a pin over 0.9 ns;
+* the extraction takes the technology LEF's via resistances. The platform's
+  RC setting for the estimates writes a tenth of them into the database (2
+  ohm for 20), and the extractor reads them there. A 490 um net from lane 0
+  to the estimator read 1,328 ohm and 0.86 ns of slew in run 73's repair,
+  and 2,826 ohm and 1.34 ns at its sign-off, with the same 0.44 pF.
+
+@@TABLE@@
 
 Sign-off
 --------
@@ -121,4 +214,18 @@ Sign-off
 What failed or was not run
 --------------------------
 
-@@OPEN@@
+* Run 64's whole sign-off failed ``clocks`` on two clock pins of lane 1's
+  reset synchronizer, and its ``gatesim`` failed because ``make cases``
+  added finding 50's case to ``build/cases`` while the run read it, on RTL
+  without the fix. Its other figures stand.
+* Runs 68, 70, 71 and 73 were stopped once a check had failed, so their
+  later checks did not run.
+* ``make lockstep`` fails from finding 35 on (seed 1 at ``clk_hk`` cycle
+  693, where release 1.2 still reads a re-enabled slot's old state) and
+  passes on release 1.4's RTL. It runs outside CI.
+* The race task of the FIFO reset proof is bounded to 40 steps; the full
+  reset proof keeps the level synchronizer on time.
+* The glitch of a FIFO entry's clock-gate enable when the write side's
+  reset falls stays open (section "Finding 51").
+* The kit's extra rules, the density rules and the stricter antenna deck
+  were not run on release 1.6.

@@ -21,8 +21,8 @@ without its signal wiring, drawn by `make picture` from its final DEF.
 Standard cells are coloured by unit: lane 0 (green), lane 1 (yellow), the
 estimator (cyan), the report unit (magenta), the result FIFO (dark green),
 the configuration decoder with the shared constellation table (purple) and
-the pass-through flops (blue). The five outlined rectangles on the west
-edge are the SRAMs.
+the pass-through flops (blue). The red dots are the 208 clusters of spare
+cells. The five outlined rectangles on the west edge are the SRAMs.
 
 ## Status of release 1.6
 
@@ -93,6 +93,10 @@ rebuilds with `git checkout COMMIT && make signoff`. Their history is in
   side's reset asserts, which `make reset-domains` does not see, because
   the entries have no reset (run record "Release 1.6", section "Finding
   51").
+* Lane 0's context SRAM is clocked 0.959 ns and its moment SRAM 0.988 ns
+  ahead of their registers, short of the 1.0 ns that the tree aims at, and
+  their pins keep 0.129 and 0.117 ns of hold at the fast corner (route
+  check of run 74).
 * The rounding of the `step` update leaves a static timing offset of 0.0033
   symbol at 200 LSB rms (design review, finding 41).
 * At 20 dB the estimator's own spread leaves the mean of 8 records within
