@@ -73,7 +73,7 @@ slack_summary "routed"
 # Size up the drivers near the slew limit
 # A net that crosses an SRAM and its halo can take no buffer, and repair_design left one such driver
 # (an sg13g2_inv_2 with 0.31 pF of wire past lane 1's moment SRAM) at 1.01 ns. Every inverter or buffer
-# that drives a pin over 0.9 ns takes the size 8 of its function.
+# that drives a pin over 0.9 ns takes the size 8 of its function, or 16 where it has 8 already.
 proc size_slew_drivers {} {
     set_max_transition 0.9 [current_design]
     with_output_to_variable text { report_check_types -max_slew -violators }
@@ -86,8 +86,9 @@ proc size_slew_drivers {} {
         if {$driver eq ""} { continue }
         set cell [get_cells -of_objects $driver]
         set master [get_property $cell ref_name]
-        if {![regexp {^(sg13g2_(inv|buf))_(1|2|4)$} $master -> function]} { continue }
-        if {[catch {replace_cell $cell ${function}_8} message]} {
+        if {![regexp {^(sg13g2_(inv|buf))_(1|2|4|8)$} $master -> function kind size]} { continue }
+        set stronger [expr {$size == 8 ? 16 : 8}]
+        if {[catch {replace_cell $cell ${function}_$stronger} message]} {
             puts "Route ECO: [get_full_name $cell] keeps $master: $message"
             continue
         }
@@ -160,6 +161,19 @@ repair_round "first round" {
     size_slew_drivers
 }
 
-# Size up what the routed wires of the first round leave near the limit
-# The buffers of the first round are timed on estimated wires until they are routed.
-repair_round "second round" { size_slew_drivers }
+# Repair what the routed wires of each round leave near the slew limit
+# The buffers of a round are timed on estimated wires until they are routed. Run 74's first round left
+# 40 pins over the limit and its second, with sizing alone, one.
+proc pins_over {limit} {
+    set_max_transition $limit [current_design]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set_max_transition 1.0 [current_design]
+    return [regexp -all {VIOLATED} $text]
+}
+for {set round 2} {$round <= 4 && [pins_over 0.95] > 0} {incr round} {
+    repair_round "round $round" {
+        repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin 10
+        size_slew_drivers
+    }
+}
+puts "Route ECO: [pins_over 1.0] pins over the 1.0 ns slew limit after the last round"
