@@ -139,8 +139,8 @@ Layout
 ------
 
 The flow is release 1.4's (``make gds THREADS=8``), from synthesis to the
-GDS in about five minutes on 8 threads. The runs below found five faults of
-the flow on the new netlist, each fixed before the next run.
+GDS in about five minutes on 8 threads. The runs below led to four changes of
+the flow on the new netlist, each made before the next run.
 
 === ========= =================================================================
 run commit    what it showed
@@ -166,7 +166,12 @@ run commit    what it showed
 73  bef21ac   a second round sizes up drivers over 0.9 ns: no pin over on
               the flow's extraction, 38 over at the sign-off, which was
               stopped
-74  @@C74@@   the repair extracts with the LEF's via resistances
+74  df552c4   the repair extracts with the LEF's via resistances: the first
+              round left 40 pins over 1.0 ns and a second of sizing alone
+              one at 1.02 ns (flow only)
+75  4599b16   repair_design and sizing in rounds until no pin is over
+              0.95 ns: four rounds, +0.157 ns and +0.084 ns on the scaled
+              extraction
 === ========= =================================================================
 
 Spares are placed after global placement, on a lattice and at the registers
@@ -196,15 +201,43 @@ estimated wires, had left 17 drivers over its target. Three changes to the
 repair on the routed wires followed:
 
 * ``repair_design`` at a 10% slew margin runs before the timing repair;
-* a second round, after the first round's buffers are routed, sizes up to
-  size 8 every inverter or buffer that drives a pin over 0.9 ns;
+* after the first round's buffers are routed, further rounds run
+  ``repair_design`` again and size up every inverter or buffer that drives
+  a pin over 0.9 ns (to size 8, or 16 from 8), until no pin is over 0.95 ns
+  or three more rounds have run;
 * the extraction takes the technology LEF's via resistances. The platform's
   RC setting for the estimates writes a tenth of them into the database (2
   ohm for 20), and the extractor reads them there. A 490 um net from lane 0
   to the estimator read 1,328 ohm and 0.86 ns of slew in run 73's repair,
   and 2,826 ohm and 1.34 ns at its sign-off, with the same 0.44 pF.
 
-@@TABLE@@
+The repair of run 75 took four rounds:
+
+===== ==================== ================= ============== ==============
+round cells new or resized nets routed again setup, scaled  pins over 1 ns
+===== ==================== ================= ============== ==============
+first 458                  884               +0.117 ns      40
+2     78                   117               +0.069 ns      11
+3     29                   46                +0.157 ns      0
+4     4                    6                 +0.157 ns      0
+===== ==================== ================= ============== ==============
+
+=========================================== ==================== ====================
+figure                                      release 1.4 (run 58) release 1.6 (run 75)
+=========================================== ==================== ====================
+cells after synthesis                       133,758              133,324
+placed utilization after repair             65.7%                67.7%
+repair on the routed wires, before          +0.026 ns            +0.019 ns
+repair on the routed wires, after           +0.136 ns            +0.157 ns
+route check, worst setup (flow extraction)  +0.441 ns            +0.314 ns
+route check, worst hold                     not in its record    +0.091 ns
+router violations                           0                    0
+=========================================== ==================== ====================
+
+The route check gives each SRAM's clock lead on the mean of its registers
+(slow corner): lane 0's context SRAM 0.959 ns and moment SRAM 0.988 ns,
+lane 1's 1.116 and 0.962 ns, and the report SRAM 1.029 ns, with at least
+0.110 ns of hold at the fast corner into every SRAM pin.
 
 Sign-off
 --------

@@ -95,8 +95,8 @@ rebuilds with `git checkout COMMIT && make signoff`. Their history is in
   51").
 * Lane 0's context SRAM is clocked 0.959 ns and its moment SRAM 0.988 ns
   ahead of their registers, short of the 1.0 ns that the tree aims at, and
-  their pins keep 0.129 and 0.117 ns of hold at the fast corner (route
-  check of run 74).
+  their pins keep 0.123 and 0.110 ns of hold at the fast corner (route
+  check of run 75).
 * The rounding of the `step` update leaves a static timing offset of 0.0033
   symbol at 200 LSB rms (design review, finding 41).
 * At 20 dB the estimator's own spread leaves the mean of 8 records within
