@@ -1,6 +1,11 @@
 ECO flow
 ========
 
+These rules run at commit ``d107fa8`` (release 1.5), on release 1.4's RTL
+and database: ``git checkout d107fa8 && make eco-signoff``. From release
+1.6 the RTL holds finding 35, the patches here no longer apply to it, and
+the ``Makefile`` no longer includes these rules.
+
 The make rules in this folder carry a functional change into the routed
 database of the current release (``build/esno/final.odb``) as a change of the
 metal masks alone, built from the release's spare cells. Release 1.5 is

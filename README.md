@@ -156,11 +156,10 @@ keep the default `BUILD` for `make signoff`. Release 1.1 rebuilds with
 `git checkout 4077481 && make signoff` (release 1.0, then its ECO), release
 1.0 with `git checkout d1be3ba && make signoff`.
 
-CI of the previous landed stop (commit `9e44eb2`, the same CI steps) passed
-in 1,561 s, 26 minutes. `.ci/run` on a clean clone of commit `0391357`
-with a fresh `HOME` ended `22 passed, 0 failed` in about 33 minutes of
-wall time, over the 30 that CI should take; the ECO's frozen check (about
-10 minutes) is the longest ECO step.
+CI of the previous landed stop passed in 1,580 s. `.ci/run` on a clean
+clone of commit `61830fb` (the code of release 1.6) with an empty `HOME`
+ended `16 passed, 0 failed` in 1,198 s, 20 minutes, beside whole sign-off
+run 75.
 
 You need the installed `signoff` command (version 1.6d), which is the
 project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform,
