@@ -843,3 +843,25 @@ give, reads "not measured".
      - 0 (router)
      - not measured
      - ``release_1.6.rst``
+   * - 74
+     - ``df552c4``
+     - the repair on the routed wires extracts with the technology LEF's via resistances: its first round left 40 pins over 1.0 ns of slew and a second round of sizing alone one at 1.02 ns
+     - GDS
+     - +0.157 (scaled extraction)
+     - 0
+     - +0.084 (scaled extraction)
+     - not measured
+     - 0 (router)
+     - not measured
+     - ``release_1.6.rst``
+   * - 75
+     - ``61830fb``
+     - ``repair_design`` and sizing in rounds on the routed wires (four rounds, no pin over 0.95 ns); whole sign-off with ``--record``: ``SIGNOFF PASS esno``, 30 passed; the project's checks after it passed; ``.ci/run`` on a clean clone 16 passed, 0 failed in 1,198 s
+     - whole sign-off, project checks and CI
+     - +0.249
+     - 0
+     - +0.101 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.550 mm2 of cells; 8.15 m of wire
+     - ``release_1.6.rst``

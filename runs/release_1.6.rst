@@ -242,7 +242,42 @@ lane 1's 1.116 and 0.962 ns, and the report SRAM 1.029 ns, with at least
 Sign-off
 --------
 
-@@SIGNOFF@@
+Whole sign-off run 75 (``signoff run signoff/esno.toml --record``, commit
+``61830fb``) ended ``SIGNOFF PASS esno: 30 passed``, its figures written to
+``runs/signoff.csv``. Lines of its report:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   setup/func/slow_1p08V_125C 0.24929 ns, u_estimator/valid[13]$_DFF_PN0_/Q to u_estimator/weighted_high[22]$_DFF_P_/D
+   hold/func/fast_1p32V_m40C 0.10117 ns, g_lane[1].u_lane/u_records.valid[1]$_DFF_PN0_/Q to g_lane[1].u_lane/u_records.entry[164]$_DFF_PN0_/SCD
+   drop/VDD 0.18958 % (at most 3), drop/VSS 0.13183 %
+   mutants 26 of 30 caught, control 18 of 20
+
+=================================== ======================= =======================
+figure                              release 1.5 (run 62)    release 1.6 (run 75)
+=================================== ======================= =======================
+setup slack, slow corner            +0.061 ns               +0.249 ns
+hold slack, fast corner             +0.079 ns               +0.101 ns
+power, workload run                 170.1 mW                170.9 mW
+IR drop, VDD                        0.30%                   0.19%
+cells after synthesis               135,036                 133,324
+cell area                           2.531 mm2               2.550 mm2
+wire length                         7.64 m                  8.15 m
+=================================== ======================= =======================
+
+After it, the route, floorplan and pin checks of the flow, the unit
+testbenches, ``make reset-domains``, ``make formal``, the scan shift, the
+four-state run, the equivalence proofs, the accuracy check and view timing
+passed on the same layout, and ``.ci/run`` on a clean clone of ``61830fb``
+ended ``16 passed, 0 failed`` in 1,198 s.
 
 What failed or was not run
 --------------------------

@@ -41,28 +41,28 @@ Release 1.6 is a new layout of RTL that holds three corrections (run record
   register of the running domain at an unrelated moment (interface,
   "Resets").
 
-Whole sign-off run @@RUN@@ (`--record`, commit `@@COMMIT@@`) ends **@@VERDICT@@**.
+Whole sign-off run 75 (`--record`, commit `61830fb`) ends **SIGNOFF PASS esno**, 30 passed, its figures recorded in `runs/signoff.csv`.
 The outline, pins, unit areas, spare plan, flow and margins are release
 1.4's.
 
 | target | required | measured (release 1.6) | run |
 |---|---|---|---|
-| function | bench, 12 runs | 12 of 12 on the cases of `make cases` (16 of 16 items) | run @@RUN@@ |
-| finding 35 | a restarted slot pulls in like a fresh one | `step` run's second part passes | run @@RUN@@ |
-| finding 50 | each symbol with its own block's entry | carrier stage unit test and the end of the `config` run pass; both failed on release 1.5's carrier stage | `make unit`; run @@RUN@@ |
-| finding 51 | no register of a running domain cleared at an unrelated moment | `make reset-domains`: 0 of @@CELLS@@ storage cells offend (48 on release 1.5's RTL); FIFO proofs pass | `make reset-domains`, `make formal` |
-| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | @@SETUP@@ | run @@RUN@@ |
-| hold, fast corner | 50 ps uncertainty | @@HOLD@@ | run @@RUN@@ |
-| equivalence | final netlist equal to the RTL | sign-off `equiv` and `rtl` pass; project proofs EQUIVALENT | run @@RUN@@; `make equivalence` |
-| DRC, LVS, antennas | clean | clean (kit deck), 0 router violations | run @@RUN@@ |
-| power, IR drop | reported, 3% | @@POWER@@ | run @@RUN@@ |
-| size | about 105,000 cells | @@SYNTH@@ cells after synthesis, @@AREA@@ mm2 of cells | run @@RUN@@ |
+| function | bench, 12 runs | 12 of 12 on the cases of `make cases` (16 of 16 items) | run 75 |
+| finding 35 | a restarted slot pulls in like a fresh one | `step` run's second part passes | run 75 |
+| finding 50 | each symbol with its own block's entry | carrier stage unit test and the end of the `config` run pass; both failed on release 1.5's carrier stage | `make unit`; run 75 |
+| finding 51 | no register of a running domain cleared at an unrelated moment | `make reset-domains`: 0 of 1,601 storage cells offend (48 on release 1.5's RTL); FIFO proofs pass, and their race task (bounded, 40 steps) fails without the two stages behind the write pointer's synchronizer | `make reset-domains`, `make formal` |
+| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.249 ns, `u_estimator/valid[13]` to `u_estimator/weighted_high[22]` | run 75 |
+| hold, fast corner | 50 ps uncertainty | +0.101 ns, lane 1's `u_records.valid[1]` to `u_records.entry[164]` (scan data pin) | run 75 |
+| equivalence | final netlist equal to the RTL | sign-off `equiv` (19,195 registers proved) and `rtl` (17,255 proved, the rest over 64 random runs of 20,000 cycles) pass; project proofs EQUIVALENT | run 75; `make equivalence` |
+| DRC, LVS, antennas | clean | clean (kit deck, 590 rules), 0 router violations | run 75 |
+| power, IR drop | reported, 3% | 170.9 mW on the workload run; 0.19% (VDD) and 0.13% (VSS) | run 75 |
+| size | about 105,000 cells | 133,324 cells after synthesis, 2.550 mm2 of cells | run 75 |
 | accuracy | mean of 8 records within 0.5 dB from QPSK 0 dB, 8PSK 5 dB, 16APSK 9 dB and 32APSK 12 dB up to 20 dB, noise as the matched filter leaves it | every row of the page; 60 of 60 draws at each low end, worst 0.21 dB; 32APSK at 20 dB 217 of 220 draws; the unlocked QPSK row at 4 dB reads locked in its last record, the loop having pulled in onto the offset: **open** (`accuracy`) | `make accuracy` (471 s at 3 jobs); `runs/accuracy_1.6.rst` |
 | lane size | at most 30,000 cells and 0.47 mm2 | 50,376 cells and 0.740 mm2 in release 1.3's synthesis; 50,230 and 50,029 cells in release 1.6's: **open** (`lane_size`) | `runs/lane_1.3.rst`; `build/esno/synth_cells.txt` |
 
 ## Releases
 
-Release 1.6 is commit `@@RELEASE@@`. Release 1.5 is commit `d107fa8`, the
+Release 1.6 is the code of commit `61830fb`, signed off by whole sign-off run 75; no release run (`--release` from a clean clone) was made for it. Release 1.5 is commit `d107fa8`, the
 metal-only ECO of release 1.4 (release run 63). Its flow (`eco/`,
 `scripts/eco_*`, `tools/eco_*.mk` and `signoff/esno_eco.toml`) stays in the
 tree but runs only at that commit: `git checkout d107fa8 && make
