@@ -171,7 +171,7 @@ and equivalence tools listed with their versions in
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL of releases 1.3 and 1.4, one module per file |
+| `rtl/` | the RTL, one module per file |
 | `eco/` | release 1.5's ECO flow and its patches, which run at commit `d107fa8` |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, the case generator and the accuracy script |
