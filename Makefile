@@ -275,21 +275,19 @@ SIGNOFF_CONFIG := signoff/esno.toml
 SIGNOFF_OUT := $(abspath build/signoff)
 
 # Test cases of the bench
-# The bench reads the cases that the model generates into build/cases. tests/cases keeps the copies that
-# release 1.4's model gave, which the sign-off's lock holds. The step run holds finding 35's restart, the config
-# run ends with constellation changes between consecutive blocks of a carrier, and the config and lock runs
-# re-enable slots, which finding 35 restarts from the reset state. Exactly these files differ from the copies,
-# and every other file must equal its copy.
+# The bench reads the case files in tests/cases, which the sign-off's lock holds. make cases generates them
+# again from the model into build/cases and fails where any file that it generates differs from its copy in
+# tests/cases or has no copy there.
 CASES_DIR := build/cases
-CASES_CHANGED := config.exp config.hk config.smp lock.exp step.exp step.hk step.smp step.state
 
 cases:
 	rm -rf $(CASES_DIR)
 	mkdir -p $(CASES_DIR)
 	python3 model/gen_cases.py --seed 1 --lanes 2 --out $(CASES_DIR)
-	@changed=$$(for file in tests/cases/*.*; do cmp -s $$file $(CASES_DIR)/$${file##*/} || echo $${file##*/}; done | xargs); \
-	echo "cases: files that differ from tests/cases: $${changed:-none}"; \
-	test "$$changed" = "$(CASES_CHANGED)" || { echo "cases: FAIL, the list is $(CASES_CHANGED)"; exit 1; }
+	@test -n "$$(ls $(CASES_DIR))" || { echo "cases: FAIL, the model generated no file"; exit 1; }
+	@changed=$$(for file in $(CASES_DIR)/*; do cmp -s $$file tests/cases/$${file##*/} || echo $${file##*/}; done | xargs); \
+	test -z "$$changed" || { echo "cases: FAIL, generated files that differ from tests/cases: $$changed"; exit 1; }; \
+	echo "cases: $$(ls $(CASES_DIR) | wc -l) generated files equal tests/cases"
 
 gate: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/esno-gate

@@ -66,11 +66,8 @@
       "tb/esno_tb.sv"
     ],
     "inc": [],
-    "defines": {
-      "CASES_DIR": "\"build/cases\""
-    },
     "data": [
-      "build/cases"
+      "tests/cases"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -74,12 +74,6 @@ rebuilds with `git checkout COMMIT && make signoff`. Their history is in
 
 ## Open items
 
-* The sign-off's lock holds the case files of release 1.4's model in
-  `tests/cases`. Finding 35 changes the expectations of the `config` and
-  `lock` runs, the `step` run gains finding 35's restart and the `config`
-  run finding 50's case, so the bench reads the cases that `make cases`
-  generates into `build/cases`. `make cases` fails unless exactly those
-  eight files differ from the locked copies.
 * The lane takes about 50,000 cells against its bar of 30,000 cells and
   0.47 mm2 (`lane_size` in `signoff/pending`). Three attempts (copies and
   buffers of state, shared arithmetic in the stages, the moment path's
@@ -126,7 +120,7 @@ The test command, which CI runs from a clean checkout, is:
 It runs and counts every step even after one fails, and ends with a line
 `N passed, N failed`. Its steps (`CI_STEPS` in the `Makefile`) are the
 sign-off command's function checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`) on the generated cases, the unit testbenches, the accuracy
+`mutants`) on the case files in `tests/cases`, the unit testbenches, the accuracy
 check, the result FIFO proofs, the reset-domain check, the flow through
 placement, the early sign-off checks on the placed DEF, the floorplan and
 scan check, the flow through detailed routing and the GDS, the route check,
@@ -137,7 +131,7 @@ four-state reset run, the hand-off views and the pin check against release
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow from the RTL up to that stage; each stage reruns only when the content of its inputs changes |
-| `make cases` | the bench's cases from the model into `build/cases`, compared with the locked copies in `tests/cases` |
+| `make cases` | the bench's cases from the model into `build/cases`; fails where any generated file differs from its copy in `tests/cases` |
 | `make signoff` | the feed points and views, the whole sign-off (`SIGNOFF_ARGS=--record` records it in `runs/signoff.csv`), then the route, floorplan, pin, equivalence, scan, four-state, view-timing, accuracy, FIFO and reset-domain checks |
 | `make views`, `views-commit` | the hand-off views: LEF, Liberty at the slow and fast corners from OpenROAD's extraction of the final DEF, netlist, SPEF and one SDC per mode; `views-commit` copies the LEF and Liberty into `views/` |
 | `make check-pins`, `view-timing` | the built LEF against release 1.5's outline and pins, shape by shape, and the port timing of the Liberty views against the flat design |
