@@ -28,17 +28,23 @@ module result_fifo (
     logic [40:0] payload;
   } entry_t;
 
-  // Write results at once and markers when there is room
-  logic [4:0] write_binary;
-  logic [4:0] write_gray;
-  logic [4:0] read_gray_synced;
-  logic       write_open;
-  logic       writable;
-  logic       full;
-  logic       write_result;
-  logic       write_marker;
-  logic       write;
-  entry_t     write_entry;
+  // Take results at once and markers when there is room
+  // write_binary and write_gray count the entries taken. An entry is written one clock after it is
+  // taken, from the held copy and through a one-hot select register, and write_gray_published, the
+  // pointer that the read side sees, takes the entry in at the same edge.
+  logic [4:0]  write_binary;
+  logic [4:0]  write_gray;
+  logic [4:0]  write_gray_published;
+  logic [4:0]  read_gray_synced;
+  logic        write_open;
+  logic        writable;
+  logic        full;
+  logic        write_result;
+  logic        write_marker;
+  logic        write;
+  entry_t      write_entry;
+  entry_t      write_held;
+  logic [15:0] write_select;
 
   assign full = (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});
   assign writable = write_open && write_flush_n && !full;
@@ -62,17 +68,38 @@ module result_fifo (
       write_open <= 1'b0;
       write_binary <= '0;
       write_gray <= '0;
+      write_gray_published <= '0;
+      write_select <= '0;
     end else if (!write_flush_n) begin
       write_open <= 1'b0;
       write_binary <= '0;
       write_gray <= '0;
+      write_gray_published <= '0;
+      write_select <= '0;
     end else begin
       write_open <= 1'b1;
+      write_gray_published <= write_gray;
+      write_select <= '0;
       if (write) begin
         write_binary <= write_binary + 1'b1;
         write_gray <= (write_binary + 1'b1) ^ ((write_binary + 1'b1) >> 1);
+        write_select[write_binary[3:0]] <= 1'b1;
       end
     end
+  end
+
+  // Hold the entry taken until it is written
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk       (write_clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    write_held <= write_entry;
   end
 
   // Count results lost at a full or resetting FIFO
@@ -85,6 +112,8 @@ module result_fifo (
   end
 
   // Store each entry behind its own clock gate
+  // Each gate takes its enable straight from a select flop, which a reset can only lower. However the
+  // clears of a reset spread, it then clocks no entry but the one taken in the cycle before.
   entry_t storage [DEPTH];
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -92,7 +121,7 @@ module result_fifo (
 
     clock_gate u_clock_gate (
       .clk       (write_clk),
-      .enable    (write && write_binary[3:0] == 4'(index)),
+      .enable    (write_select[index]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -100,7 +129,7 @@ module result_fifo (
     entry_t held;
 
     always_ff @(posedge entry_clk) begin
-      held <= write_entry;
+      held <= write_held;
     end
 
     assign storage[index] = held;
@@ -124,16 +153,16 @@ module result_fifo (
     sync_2ff u_write_to_read (
       .clk   (read_clk),
       .rst_n (read_rst_n),
-      .d     (write_gray[bit_index]),
+      .d     (write_gray_published[bit_index]),
       .q     (write_gray_crossed[bit_index])
     );
   end
 
   // Delay the write pointer by two more clk_hk edges
-  // A sample reset clears write_gray at once, and its level synchronizer in this domain may see the
-  // reset up to two edges after the pointer synchronizer sees the cleared pointer (an edge between the
-  // two arrivals, then a late capture). Two more stages keep the cleared pointer out of read_valid
-  // until read_flush_n has fallen.
+  // A sample reset clears the published pointer at once, and its level synchronizer in this domain may
+  // see the reset up to two edges after the pointer synchronizer sees the cleared pointer (an edge
+  // between the two arrivals, then a late capture). Two more stages keep the cleared pointer out of
+  // read_valid until read_flush_n has fallen.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       write_gray_delayed <= '0;

@@ -148,7 +148,7 @@ reason = "the scan flops are swapped in and stitched after the floorplan, so the
 # only as a level through a two-flop synchronizer, which clears there on that domain's clock.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_result_fifo.read_gray", "u_result_fifo.write_gray"]
+from = ["u_result_fifo.read_gray", "u_result_fifo.write_gray_published"]
 reason = "Gray-coded pointers of the result FIFO, each bit through two flops of the reading clock"
 
 [[crossing]]

@@ -78,8 +78,11 @@ module result_fifo_formal (
     .write_rst_n       (write_rst_n),
     .write_binary      (u_result_fifo.write_binary),
     .write_gray        (u_result_fifo.write_gray),
+    .write_gray_published(u_result_fifo.write_gray_published),
+    .write_select      (u_result_fifo.write_select),
     .read_gray_synced  (u_result_fifo.read_gray_synced),
     .write             (u_result_fifo.write),
+    .write_open        (u_result_fifo.write_open),
     .read_clk          (read_clk),
     .read_rst_n        (read_rst_n),
     .read_binary       (u_result_fifo.read_binary),
@@ -125,7 +128,8 @@ module result_fifo_formal (
                                                            && u_properties.read_gray_first == '0));
     write_flush_in_order: assert (!write_flush_n || u_read_reset_in_write.meta);
     read_flush_in_order: assert (!read_flush_n || u_write_reset_in_read.meta);
-    writer_at_start_in_flush: assert (write_flush_n || (u_result_fifo.write_binary == '0 && !u_result_fifo.write_open));
+    writer_at_start_in_flush: assert (write_flush_n || (u_result_fifo.write_binary == '0 && !u_result_fifo.write_open
+                                                    && u_result_fifo.write_gray_published == '0 && u_result_fifo.write_select == '0));
     reader_at_start_in_flush: assert (read_flush_n || u_result_fifo.read_binary == '0);
   end
 

@@ -8,8 +8,11 @@ module result_fifo_properties (
   input logic       write_rst_n,
   input logic [4:0] write_binary,
   input logic [4:0] write_gray,
+  input logic [4:0] write_gray_published,
+  input logic [15:0] write_select,
   input logic [4:0] read_gray_synced,
   input logic       write,
+  input logic       write_open,
   input logic       read_clk,
   input logic       read_rst_n,
   input logic [4:0] read_binary,
@@ -37,6 +40,8 @@ module result_fifo_properties (
   // Keep each pointer as it was before the last edge of its own clock
   logic [4:0] write_binary_before;
   logic [4:0] write_gray_before;
+  logic [4:0] write_gray_published_before;
+  logic       write_counting_before;
   logic [4:0] read_binary_before;
   logic [4:0] read_gray_before;
 
@@ -44,9 +49,13 @@ module result_fifo_properties (
     if (!write_rst_n) begin
       write_binary_before <= '0;
       write_gray_before <= '0;
+      write_gray_published_before <= '0;
+      write_counting_before <= 1'b0;
     end else begin
       write_binary_before <= write_binary;
       write_gray_before <= write_gray;
+      write_gray_published_before <= write_gray_published;
+      write_counting_before <= write_counting;
     end
   end
 
@@ -70,6 +79,15 @@ module result_fifo_properties (
   assign writer_view_of_reader = read_binary - to_binary(read_gray_synced);
   assign written_ahead_of_writer_view = write_binary - to_binary(read_gray_synced);
   assign reader_view_of_writer = to_binary(write_gray_synced) - read_binary;
+
+  // Entries taken and not yet published, and the entries that the published pointer covers
+  logic [4:0] unpublished;
+  logic [4:0] published;
+  logic [4:0] published_binary;
+
+  assign published_binary = to_binary(write_gray_published);
+  assign unpublished = write_binary - published_binary;
+  assign published = published_binary - read_binary;
 
   // Distances of the earlier synchronizer stages
   logic [4:0] writer_first_of_reader;
@@ -113,11 +131,28 @@ module result_fifo_properties (
       reader_view_late: assert ((!view_checked || reader_view_of_writer <= reader_delayed_of_writer)
                                 && reader_delayed_of_writer <= reader_crossed_of_writer
                                 && reader_crossed_of_writer <= reader_first_of_writer
-                                && reader_first_of_writer <= stored);
+                                && reader_first_of_writer <= published && published <= stored);
       writer_first_late: assert (writer_first_of_reader <= writer_view_of_reader);
 
       // Check that a write never lands on an entry that the reader has not popped
       write_to_free_entry: assert (!write || stored < 5'd16);
+    end
+  end
+
+  // Check that the published pointer follows the taken count by at most one entry, and that only the
+  // entry taken in the cycle before is selected, which the published pointer does not yet cover
+  always_comb begin
+    writer_closed_at_start: assert (write_open || (write_binary == '0 && write_gray == '0
+                                                   && write_gray_published == '0 && write_select == '0));
+    published_follows_taken: assert (!write_open || write_gray_published == write_gray_before);
+    if (write_counting) begin
+      published_gray_one_bit: assert (!write_counting_before
+                                      || $countones(write_gray_published ^ write_gray_published_before) <= 1);
+      published_lags_by_one: assert (unpublished <= 5'd1);
+      select_one_hot: assert ($countones(write_select) <= 1);
+      select_taken_entry: assert ((write_select == '0 && unpublished == 5'd0)
+                                  || (unpublished == 5'd1
+                                      && write_select == 16'(1) << published_binary[3:0]));
     end
   end
 

@@ -189,6 +189,7 @@ module result_fifo_resets_formal #(
   always_comb begin
     if (released && !writer_open) begin
       writer_held_at_start: assert (u_result_fifo.write_binary == '0 && !u_result_fifo.write_open
+                                    && u_result_fifo.write_gray_published == '0 && u_result_fifo.write_select == '0
                                     && u_properties.write_gray_first == '0 && u_result_fifo.write_gray_crossed == '0
                                     && u_result_fifo.write_gray_delayed == '0 && u_result_fifo.read_binary == '0
                                     && (!read_side_caught_up || u_result_fifo.write_gray_synced == '0));
@@ -196,6 +197,8 @@ module result_fifo_resets_formal #(
     if (released && !u_hk_reset_in_smp.meta) begin
       writer_at_start_before_release_seen: assert (!hk_rst_smp_n && u_result_fifo.write_binary == '0
                                                    && !u_result_fifo.write_open
+                                                   && u_result_fifo.write_gray_published == '0
+                                                   && u_result_fifo.write_select == '0
                                                    && u_properties.read_gray_first == '0
                                                    && u_result_fifo.read_gray_synced == '0);
     end
@@ -206,6 +209,7 @@ module result_fifo_resets_formal #(
     end
     if (smp_rst_n && !hk_rst_smp_n && u_hk_reset_in_smp.meta) begin
       writer_steps_from_start: assert (u_result_fifo.write_binary == '0 && !u_result_fifo.write_open
+                                       && u_result_fifo.write_gray_published == '0 && u_result_fifo.write_select == '0
                                        && u_properties.write_binary_before == '0 && u_properties.write_gray_before == '0);
     end
     if (hk_rst_n && !smp_rst_hk_n && u_smp_reset_in_hk.meta) begin
@@ -234,8 +238,11 @@ module result_fifo_resets_formal #(
     .write_rst_n       (smp_rst_n),
     .write_binary      (u_result_fifo.write_binary),
     .write_gray        (u_result_fifo.write_gray),
+    .write_gray_published(u_result_fifo.write_gray_published),
+    .write_select      (u_result_fifo.write_select),
     .read_gray_synced  (u_result_fifo.read_gray_synced),
     .write             (u_result_fifo.write),
+    .write_open        (u_result_fifo.write_open),
     .read_clk          (read_clk),
     .read_rst_n        (hk_rst_n),
     .read_binary       (u_result_fifo.read_binary),
@@ -272,16 +279,22 @@ module result_fifo_resets_formal #(
     assume (marker.malformed[1:0] == epoch);
   end
 
-  // Check that every stored entry was written since the last clear of the write side
+  // Check that every published entry was written since the last clear of the write side
   for (genvar index = 0; index < 16; index++) begin : g_entry_epoch
     logic [3:0] behind_reader;
 
     assign behind_reader = 4'(index) - u_result_fifo.read_binary[3:0];
 
     always_comb begin
-      stored_entry_current: assert (!released || {1'b0, behind_reader} >= u_properties.stored
+      stored_entry_current: assert (!released || {1'b0, behind_reader} >= u_properties.published
                                     || u_result_fifo.g_entry[index].held.payload[1:0] == epoch);
     end
+  end
+
+  // Check that the entry taken and not yet written is of the current epoch while the writer is open
+  always_comb begin
+    taken_entry_current: assert (!released || !writer_open || u_result_fifo.write_select == '0
+                                 || u_result_fifo.write_held.payload[1:0] == epoch);
   end
 
   // Check that the reader presents only entries of the current epoch while both resets are high

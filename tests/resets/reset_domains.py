@@ -137,6 +137,26 @@ class Netlist:
         return bits
 
 
+# Selects of the multiplexers in front of a flop that keep its own output, which act as load enables
+def hold_selects(net, data_bits, outputs):
+    selects = []
+    for index, bit in enumerate(data_bits):
+        own = outputs[index]
+        for _ in range(16):
+            source = net.driver.get(bit) if isinstance(bit, int) else None
+            if not source or net.cells[source[0]]["type"] != "$mux":
+                break
+            connections = net.cells[source[0]]["connections"]
+            held, loaded = connections["A"][source[2]], connections["B"][source[2]]
+            if loaded == own:
+                held, loaded = loaded, held
+            if held != own:
+                break
+            selects.append(connections["S"][0])
+            bit = loaded
+    return selects
+
+
 def main():
     arguments = parse_arguments()
     started = time.time()
@@ -168,19 +188,22 @@ def main():
                 data_bits.extend(pins["AD"])
             elements[name] = {"label": label, "clock": pins["CLK"][0],
                               "reset": [bit for pin in ASYNC_PINS for bit in pins.get(pin, [])],
-                              "data": data_bits, "outputs": output}
+                              "data": data_bits, "outputs": output, "kind": kind,
+                              "loads": list(pins.get("EN", [])) + hold_selects(net, pins["D"], output)}
         elif kind == "$memwr_v2":
             elements[name] = {"label": "memory " + cell["parameters"]["MEMID"].lstrip("\\"), "clock": pins["CLK"][0],
-                              "reset": [], "data": pins["ADDR"] + pins["DATA"] + pins["EN"], "outputs": []}
+                              "reset": [], "data": pins["ADDR"] + pins["DATA"] + pins["EN"], "outputs": [],
+                              "kind": kind, "loads": pins["ADDR"] + pins["EN"]}
         elif kind == "$memrd_v2" and int(cell["parameters"]["CLK_ENABLE"], 2):
             elements[name] = {"label": "memory read " + cell["parameters"]["MEMID"].lstrip("\\"),
                               "clock": pins["CLK"][0], "reset": [], "data": pins["ADDR"] + pins["EN"],
-                              "outputs": pins["DATA"]}
+                              "outputs": pins["DATA"], "kind": kind, "loads": pins["ADDR"] + pins["EN"]}
         elif kind.startswith("RM_"):
             data_bits = [bit for pin, direction in cell["port_directions"].items()
                          if direction == "input" and pin != "A_CLK" for bit in pins[pin]]
+            load_bits = [bit for pin in ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_BM") for bit in pins.get(pin, [])]
             elements[name] = {"label": name, "clock": pins["A_CLK"][0], "reset": [], "data": data_bits,
-                              "outputs": pins["A_DOUT"]}
+                              "outputs": pins["A_DOUT"], "kind": kind, "loads": load_bits}
         elif not kind.startswith("$") and kind != arguments.gate_cell:
             fail(f"cell {name} of type {kind} is not handled")
     if not elements:
@@ -216,6 +239,7 @@ def main():
             fail(f"{element['label']} is clocked by {clock or 'logic'}, which is none of {', '.join(domains)}")
         element["domain"] = clock
         element["data"] = element["data"] + enables
+        element["loads"] = element["loads"] + enables
 
     # Find the reset ports that clear each element at once, through reset synchronizers
     reset_memo = {}
@@ -364,7 +388,111 @@ def main():
                   f"{source} (cleared at once by {clears})")
     print(f"reset-domains: {len(elements)} storage cells checked in {time.time() - started:.1f} s, "
           f"{len(offenders)} of them offending, {sum(len(sources) for sources in pairs.values())} folded pairs")
-    if pairs or unmatched:
+
+    # Find the storage cells that the other clock domain reads through logic
+    source_memo = {}
+
+    def sources(bit):
+        stack = [(bit, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if not isinstance(current, int) or current in source_memo:
+                continue
+            if current in owner:
+                source_memo[current] = frozenset([owner[current]])
+                continue
+            if current not in net.driver:
+                source_memo[current] = frozenset()
+                continue
+            inputs = net.fanin(*net.driver[current])
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((source, False) for source in inputs
+                             if isinstance(source, int) and source not in source_memo)
+                continue
+            found = frozenset()
+            for source in inputs:
+                if isinstance(source, int):
+                    found |= source_memo.get(source, frozenset())
+            source_memo[current] = found
+        return source_memo[bit] if isinstance(bit, int) else frozenset()
+
+    read_across = set()
+    for element in elements.values():
+        for bit in element["data"]:
+            read_across.update(name for name in sources(bit) if elements[name]["domain"] != element["domain"])
+
+    # Tell whether a reset can only lower a load enable bit, or leaves it alone
+    def reset_value(name, index):
+        element = elements[name]
+        cell = net.cells[name]
+        if element["kind"] in ("$aldff", "$aldffe"):
+            value = cell["connections"]["AD"][index]
+            return int(value) if value in ("0", "1") else None
+        if element["kind"] not in ("$adff", "$adffe"):
+            return None
+        value = cell["parameters"].get("ARST_VALUE", "")
+        width = len(element["outputs"])
+        if len(value) != width or value[width - 1 - index] not in "01":
+            return None
+        return int(value[width - 1 - index])
+
+    monotone_memo = {}
+
+    def raised_by_reset(bit, depth=0):
+        if not isinstance(bit, int) or not cone(bit):
+            return []
+        if bit in monotone_memo:
+            return monotone_memo[bit]
+        if depth > 64:
+            return [bit]
+        monotone_memo[bit] = []
+        if bit in net.inputs:
+            found = []
+        elif bit in owner:
+            name = owner[bit]
+            index = elements[name]["outputs"].index(bit)
+            found = [] if elements[name]["clears"] and reset_value(name, index) == 0 else [bit]
+        elif bit in net.driver and net.cells[net.driver[bit][0]]["type"] in ("$pos", "$buf", "$and", "$logic_and",
+                                                                              "$reduce_and", "$mux", "$bwmux"):
+            source = net.driver[bit]
+            kind = net.cells[source[0]]["type"]
+            inputs = net.fanin(*source)
+            if kind in ("$mux", "$bwmux") and len(inputs) > 1:
+                found = [bit]
+            else:
+                found = [item for input_bit in inputs for item in raised_by_reset(input_bit, depth + 1)]
+        else:
+            found = [bit]
+        monotone_memo[bit] = found
+        return found
+
+    # Check that storage without a reset that the other domain reads loads only through enables that
+    # a reset can only lower, because the clears of a reset spread and could otherwise load another entry
+    crossing_storage = [name for name in read_across if not elements[name]["clears"]]
+    print(f"reset-domains: {len(read_across)} storage cells are read by the other clock domain, "
+          f"{len(crossing_storage)} of them without a reset")
+    if not crossing_storage:
+        fail("no storage cell without a reset is read by the other clock domain, so the load enable rule checked nothing")
+    enable_pairs = {}
+    for name in crossing_storage:
+        element = elements[name]
+        for bit in element["loads"]:
+            raised = raised_by_reset(bit)
+            if not raised:
+                continue
+            named = sorted({net.names[item] for item in raised if item in net.names}) or ["unnamed logic"]
+            clears = ", ".join(sorted({item[1] if item[0] == "port" else ", ".join(sorted(item[1]))
+                                       for item in cone(bit)}))
+            key = (folded(element["label"]), element["domain"])
+            enable_pairs.setdefault(key, set()).add((folded(net.names.get(bit, "an unnamed enable")), ", ".join(named), clears))
+    for (label, clock), raised in sorted(enable_pairs.items()):
+        for enable, named, clears in sorted(raised):
+            print(f"reset-domains: OFFENDING {label} ({clock}, no reset, read by the other domain) loads through "
+                  f"{enable}, which a reset can raise at {named} (registers behind it cleared at once by {clears})")
+    print(f"reset-domains: {len(crossing_storage)} storage cells without a reset checked for their load enables, "
+          f"{len(enable_pairs)} of them offending when folded")
+    if pairs or unmatched or enable_pairs:
         print("reset-domains: FAIL")
         sys.exit(1)
     print("reset-domains: PASS")
