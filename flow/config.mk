@@ -37,6 +37,10 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export DIE_AREA = 0 0 1510.88 3021.32
 export CORE_AREA = 10 10 1500.88 3011.32
 export CORRIDOR_HEIGHT = 120
+# Band edges of release 1.3, from north to south the bottoms of lane 0, lane 1 and the corridor. Sized
+# from cell area, the bands move with every netlist change, and the corridor with them carries the
+# pass-through pins, which the released abstract fixes.
+export BAND_BOTTOMS = 0 1942.92 1 876.96 corridor 756.00
 export MACRO_PLACE_HALO = 40 40
 # Pin order along the edges, kept from the released abstract
 export RELEASED_ABSTRACT = $(PROJECT_ROOT)/views/1.2/esno.lef

@@ -62,6 +62,31 @@ foreach band $order {
     set top $bottom
 }
 
+# Hold the bands at the released edges
+if {[info exists ::env(BAND_BOTTOMS)] && $::env(BAND_BOTTOMS) ne ""} {
+    foreach {band bottom} $::env(BAND_BOTTOMS) {
+        if {![dict exists $band_bottom $band] || $band eq "shared"} {
+            error "BAND_BOTTOMS names $band, which is no band above the shared one"
+        }
+        set rows [expr {($bottom - $core_bottom) / $row_height}]
+        if {abs($rows - round($rows)) > 1e-6} {
+            error "BAND_BOTTOMS puts $band at y $bottom, off the rows"
+        }
+        dict set band_bottom $band $bottom
+    }
+    set top $core_top
+    foreach band $order {
+        if {[dict get $band_bottom $band] >= $top} {
+            error "BAND_BOTTOMS leaves band $band no height"
+        }
+        dict set band_top $band $top
+        set top [dict get $band_bottom $band]
+    }
+    if {abs([dict get $band_top corridor] - [dict get $band_bottom corridor] - $corridor) > $row_height} {
+        error "BAND_BOTTOMS gives the corridor another height than CORRIDOR_HEIGHT"
+    }
+}
+
 foreach band $order {
     set top [dict get $band_top $band]
     set bottom [dict get $band_bottom $band]
