@@ -194,7 +194,7 @@ views: $(VIEW_FILES)
 # Pins of the built abstract against the released one
 # Release 1.6 lies on the outline of releases 1.3 to 1.5, so every pin keeps its released name, direction, layers,
 # edge, order and shapes, with each pass-through bit at one height on both edges.
-RELEASED_LEF ?= views/1.5/esno.lef
+RELEASED_LEF ?= views/1.6/esno.lef
 
 check-pins: $(VIEWS)/esno.lef scripts/check_pins.py
 	python3 scripts/check_pins.py --reference $(RELEASED_LEF) --built $< --positions
