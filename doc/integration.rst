@@ -10,12 +10,13 @@ SRAMs, five at the built size of two lanes. The behaviour at the ports is
 given in the interface description, and the algorithm, floorplan and clocking
 in the specification.
 
-Release 1.4 is the block to integrate. It is release 1.3's netlist laid
-out again on release 1.3's outline with spare cells for metal-only changes
-and decap in the row gaps, so its function, ports, latencies, outline and
-pins are release 1.3's. ``make check-pins`` holds every pin's shapes and the
-outline to release 1.3's LEF (``views/1.3/esno.lef``), so a chip floorplan
-made for release 1.3 takes release 1.4 as it is. Each ``wb_out`` bit sits at
+Release 1.7 is the block to integrate. It keeps release 1.3's outline and
+pins, and ``make check-pins`` holds every pin's shapes and the outline to
+release 1.6's LEF (``views/1.6/esno.lef``), whose pins are release 1.3's, so a
+chip floorplan made for release 1.3 takes release 1.7 as it is. Its function
+differs from release 1.4's in three corrections of the design review
+(findings 35, 50 and 51) and in the result FIFO, which writes each entry
+through select flops that a reset can only clear. Each ``wb_out`` bit sits at
 the height of its ``wb_in`` bit. Every record with usable moments gives its
 estimate, and bit 0 of the margin carries the record's lock state
 (interface description, section "Report packets"). Host software must test
@@ -35,8 +36,9 @@ sample of that carrier has entered it in the last 12 cycles.
 Views
 -----
 
-``views/1.2/`` keeps release 1.2's committed LEF and Liberty models, against
-which the pin check runs, and ``views/1.1/`` those of release 1.1. ``make views`` builds every view from a clean checkout into
+``views/1.1/`` to ``views/1.6/`` keep the committed LEF and Liberty models
+of those releases, and the pin check runs against ``views/1.6/``. ``make
+views`` builds every view from a clean checkout into
 ``build/esno/views/``, running the flow through routing and the GDS first.
 The LEF and the two Liberty models are also committed in ``views/``:
 ``make views-commit`` copies them there after a layout that changes them, and
@@ -149,10 +151,10 @@ drop must be analyzed again.
 ====== ========== ========== ========================== =====================
 rail   limit      block drop left to the chip's grid    run
 ====== ========== ========== ========================== =====================
-VDD    3%         0.30%      2.70%                      whole sign-off run 58
-                                                        on commit ``460f923``
-VSS    3%         0.14%      2.86%                      whole sign-off run 58
-                                                        on commit ``460f923``
+VDD    3%         0.25%      2.75%                      whole sign-off run 77
+                                                        on commit ``c07aa8b``
+VSS    3%         0.13%      2.87%                      whole sign-off run 77
+                                                        on commit ``c07aa8b``
 ====== ========== ========== ========================== =====================
 
 The drops of the block and of your grid add. The 3% per rail covers both, so
@@ -160,8 +162,8 @@ your grid down to the block's TopMetal1 straps may drop at most what the
 table leaves.
 
 The supply is 1.2 V nominal, 1.08 V at the slow corner and 1.32 V at the
-fast one. On the testbench's workload the block draws 169.5 mW at the
-typical corner (sign-off power, run 53), about 141 mA from ``VDD``. Power
+fast one. On the testbench's workload the block draws 173.1 mW at the
+typical corner (sign-off power, run 77), about 144 mA from ``VDD``. Power
 at the slow and fast corners was not computed.
 
 Clocks and modes
@@ -219,12 +221,12 @@ global placement. Every chain starts and ends near the south edge.
 ====== ============== ========= ===============================
 chains flops each     clock     ports
 ====== ============== ========= ===============================
-0-14   1,240          clk_smp   ``scan_in[14:0]``, ``scan_out[14:0]``
-15     587            clk_hk    ``scan_in[15]``, ``scan_out[15]``
+0-14   1,244 or 1,245 clk_smp   ``scan_in[14:0]``, ``scan_out[14:0]``
+15     595            clk_hk    ``scan_in[15]``, ``scan_out[15]``
 ====== ============== ========= ===============================
 
-The chains hold 19,187 flops in all (scan check of the layout of whole
-sign-off run 58), and no chain mixes clocks. The 208 spare flops stay off
+The chains hold 19,258 flops in all (scan check of the layout of whole
+sign-off run 77), and no chain mixes clocks. The 208 spare flops stay off
 the chains until a change takes one. ``scan_en``
 selects shift and holds every clock gate open. ``scan_mode`` is the test
 mode, and it bypasses the reset synchronizers, so both reset pins then reach
@@ -250,9 +252,9 @@ subtract it from each output delay.
 ======= ======== ======== ==================================================
 clock   slow     fast     source
 ======= ======== ======== ==================================================
-clk_smp 2.269 ns 1.005 ns views of the layout of whole sign-off run 58, all
+clk_smp 2.094 ns 0.935 ns views of the layout of whole sign-off run 77, all
                           registers
-clk_hk  2.039 ns 0.850 ns views of the layout of whole sign-off run 58, all
+clk_hk  1.964 ns 0.819 ns views of the layout of whole sign-off run 77, all
                           registers
 ======= ======== ======== ==================================================
 
@@ -267,12 +269,11 @@ the flat sign-off. It reads the flat timing reports of a whole sign-off run
 in ``build/signoff/esno``, so run ``make signoff`` first. The sign-off lists
 each endpoint's worst path alone, so a port none of whose paths is the worst
 at its endpoint has no figure there, and such a port takes its figure from
-the project's own flat timing on the sign-off's extraction (on release 1.4,
-``rpt_ready``'s hold). It fails where the view misses a budget, where a port
+the project's own flat timing on the sign-off's extraction. It fails where the view misses a budget, where a port
 has a path in the flat run and none in the view, or where the view's slack
 is more than 0.1 ns better than the flat run's. The figures below are the
 worst slack of each group in functional mode, from ``make view-timing`` on
-the views of the layout of whole sign-off run 58, against that run's flat
+the views of the layout of whole sign-off run 77, against that run's flat
 reports. Shift mode gives the same hold slack and 33.3 ns
 (``clk_smp``) or 20 ns (``clk_hk``) more setup slack.
 
@@ -280,22 +281,22 @@ reports. Shift mode gives the same hold slack and 33.3 ns
 ports                         clock   budget         setup,     hold,     hold,
                                                      slow       slow      fast
 ============================= ======= ============== ========== ========= =========
-``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   2.012 ns   0.419 ns  0.123 ns
-``wb_in``                     clk_smp 3.3 ns input   1.473 ns   0.384 ns  0.094 ns
-``wb_out``                    clk_smp 3.0 ns output  2.248 ns   0.339 ns  0.094 ns
-``rpt_ready``                 clk_hk  8.0 ns input   4.615 ns   1.164 ns  0.432 ns
-``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  9.568 ns   0.285 ns  0.072 ns
-``scan_in``                   both    2.0 ns input   2.629 ns   0.378 ns  0.132 ns
-``scan_out``                  both    2.0 ns output  2.964 ns   0.308 ns  0.086 ns
-``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    3.845 ns   none      none
+``chan_valid``, ``chan_data`` clk_smp 2.7 ns input   1.843 ns   0.431 ns  0.131 ns
+``wb_in``                     clk_smp 3.3 ns input   1.835 ns   0.304 ns  0.098 ns
+``wb_out``                    clk_smp 3.0 ns output  2.208 ns   0.448 ns  0.119 ns
+``rpt_ready``                 clk_hk  8.0 ns input   5.242 ns   1.100 ns  0.372 ns
+``rpt_valid``, ``rpt_data``   clk_hk  8.0 ns output  9.730 ns   0.297 ns  0.074 ns
+``scan_in``                   both    2.0 ns input   2.877 ns   0.330 ns  0.107 ns
+``scan_out``                  both    2.0 ns output  2.942 ns   0.417 ns  0.108 ns
+``rst_smp_n``, ``rst_hk_n``   both    6.666 ns to    3.306 ns   none      none
                                       synchronizers
 ============================= ======= ============== ========== ========= =========
 
 All minimum delays are 0 ns. The reset ports have no hold budget. Their bound
 is a maximum delay to the reset synchronizers that ignores clock latency.
-Against the flat run the view is at most 0.004 ns better at any port
-(``rpt_ready`` setup, fast) and up to 0.674 ns worse (``scan_out``
-setup in shift mode, slow), because the flat run credits the clock path that a register shares
+Against the flat run the view is at most 0.006 ns better at any port
+(``rpt_ready`` setup, slow) and up to 1.453 ns worse (``rpt_ready`` hold,
+slow), because the flat run credits the clock path that a register shares
 with the reference register, which the view cannot.
 
 SRAMs
@@ -334,7 +335,8 @@ Metal2 to TopMetal1, in the GDS after the merge, because the LEF blocks
 every one of those layers over the whole outline and a fill step that reads
 the LEF would leave the block empty. The chip's TopMetal2 straps and fill
 close TopMetal2. The stricter antenna deck read no marker on release 1.4's
-GDS, with a highest ratio of 199.7 against 200.
+GDS, with a highest ratio of 199.7 against 200. Neither deck was run on
+release 1.7's layout.
 
 Estimates
 ---------
@@ -369,6 +371,7 @@ What was not run
 * The kit's extra DRC rules in the sign-off (``decks.extra_rules = false``).
   They passed apart on release 1.0's layout. On release 1.4's only three of
   their rules ran to the end, with no marker (run record "Further checks").
+  They were not run on release 1.7's layout.
   The SRAMs are black boxes to DRC and LVS.
 * Glitch power. Power comes from a simulation without cell delays.
 * A chip-level flow on the LEF. The abstract was compared with the final DEF
@@ -383,5 +386,6 @@ What was not run
 * Metastability. The proofs of the result FIFO sample every synchronizer
   exactly.
 * A minimum pulse width on ``rst_smp_n`` and ``rst_hk_n``.
-* The stricter antenna deck is not part of the repository. It ran once apart
-  on release 1.4's GDS (no marker, run record "Further checks").
+* The stricter antenna deck is not part of the repository. It ran apart on
+  release 1.4's GDS (no marker, run record "Further checks"), not on
+  release 1.7's.

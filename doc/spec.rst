@@ -1011,19 +1011,19 @@ corner, which gives the hold time that their data and mask pins need. Where
 the nearest tap is too early, delay cells between the tap and the SRAM's
 clock buffer make up the difference.
 
-On the layout of release 1.4 the route check (``make check-route``, the
-build of whole sign-off run 58) reads these leads and the SRAM pins'
+On the layout of release 1.7 the route check (``make check-route``, the
+build of whole sign-off run 77) reads these leads and the SRAM pins'
 margins:
 
 ======================= ======= ========= ========== ========== ==========
 SRAM                    lead    read data pins setup pins hold  pins hold
                         (slow)  (slow)    (slow)     (slow)     (fast)
 ======================= ======= ========= ========== ========== ==========
-lane 0 context          0.814   0.786     4.316      0.337      0.161
-lane 0 moment           1.000   1.241     4.129      0.355      0.115
-lane 1 context          0.916   1.173     3.767      0.307      0.123
-lane 1 moment           0.966   1.512     3.931      0.320      0.132
-report (``clk_hk``)     1.104   13.739    15.315     0.363      0.159
+lane 0 context          0.822   0.704     4.112      0.066      0.068
+lane 0 moment           0.924   0.939     4.171      0.079      0.079
+lane 1 context          0.956   1.322     4.290      0.216      0.086
+lane 1 moment           0.972   1.200     4.426      0.218      0.093
+report (``clk_hk``)     1.133   13.443    15.020     0.315      0.133
 ======================= ======= ========= ========== ========== ==========
 
 All figures are in ns. The lead is taken on the mean clock arrival of the
@@ -1034,8 +1034,11 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates are instances of ``clock_gate``, which wraps the kit's
-``sg13g2_slgcp_1``. A gate's enable is a signal that the logic already has.
-Most gates hold registers that load only while that enable is high, so the
+``sg13g2_slgcp_1``. A gate's enable is a signal that the logic already has,
+except in the result FIFO. There each entry's gate takes its enable from a
+select flop of its own, set in the cycle in which the entry is taken. The
+other clock domain reads the entries, and a reset can only lower such an
+enable, so no spread of a reset's clears loads another entry. Most gates hold registers that load only while that enable is high, so the
 gate does not change what they hold. The lane input, lane datapath and
 estimator datapath gates stop whole pipelines, and stay open until the last
 valid sample or record has left them. The SRAM wrapper clocks its read data
@@ -1100,7 +1103,10 @@ estimator, so the lanes stack in input order above the corridor and the
 shared units lie below it. The corridor is 121 um tall and carries the
 pass-through bus from the west edge to the east edge on Metal3 and Metal5,
 with ``wb_in`` and ``wb_out`` bits at the same heights. The other bands
-share the core in proportion to their cell and SRAM area. In each lane band
+share the core in proportion to their cell and SRAM area. Because the
+corridor carries released pins, ``BAND_BOTTOMS`` holds the band edges that
+release 1.3 drew this way (lane 0 from 1,942.92 um, lane 1 from 876.96 um,
+the corridor from 756.00 um), so that a later netlist moves no pin. In each lane band
 both SRAMs sit at the west edge (context SRAM on top, R0, and moment SRAM
 below, MX, with their pins facing each other and the lane's logic between
 them and east of them), with a 40 um halo. The report SRAM sits near the
@@ -1114,7 +1120,7 @@ report unit keeps the strip around the report SRAM, the result FIFO lies
 east of it, the estimator fills the rest of that strip and the rows above,
 and the configuration decoder lies along the corridor, next to the lanes
 whose table reads and global words it serves. The shared units fill their
-areas at one density. The areas of release 1.3 (um):
+areas at one density. The areas of release 1.7 (um):
 
 ================= ========================= ============================
 unit              x                         y
@@ -1125,9 +1131,9 @@ pass-through      417 to 597 (first stage)  756 to 877
                   and 914 to 1,094
                   (second stage)
 decoder           10 to 1,500               612 to 756
-estimator         1,110 to 1,500 and        11 to 329 and 329 to 612
+estimator         1,130 to 1,500 and        11 to 329 and 329 to 612
                   10 to 1,500
-result FIFO       835 to 1,110              11 to 329
+result FIFO       835 to 1,130              11 to 329
 report unit       10 to 835                 11 to 329
 ================= ========================= ============================
 

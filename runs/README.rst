@@ -865,3 +865,25 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.550 mm2 of cells; 8.15 m of wire
      - ``release_1.6.rst``
+   * - 76
+     - ``3f67f4f``
+     - result FIFO entries written through select flops, through the flow: pin check failed, 272 pass-through pins two rows north of the release, the bands having grown with the netlist
+     - GDS
+     - +0.481 (route check)
+     - 0
+     - +0.072 (route check)
+     - not measured
+     - 0 (router)
+     - not measured
+     - ``release_1.7.rst``
+   * - 77
+     - ``c07aa8b``
+     - bands held at release 1.3's edges (pin check 0 of 442 differ); whole sign-off with ``--record``: ``SIGNOFF PASS esno``, 30 passed; the project's checks after it passed
+     - whole sign-off and project checks
+     - +0.434
+     - 0
+     - +0.101 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.556 mm2 of cells; 7.45 m of wire
+     - ``release_1.7.rst``

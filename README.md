@@ -16,7 +16,7 @@ count").
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of release 1.6 (1,511 um by 3,021 um)
+The picture shows the routed block of release 1.7 (1,511 um by 3,021 um)
 without its signal wiring, drawn by `make picture` from its final DEF.
 Standard cells are coloured by unit: lane 0 (green), lane 1 (yellow), the
 estimator (cyan), the report unit (magenta), the result FIFO (dark green),
@@ -24,45 +24,50 @@ the configuration decoder with the shared constellation table (purple) and
 the pass-through flops (blue). The red dots are the 208 clusters of spare
 cells. The five outlined rectangles on the west edge are the SRAMs.
 
-## Status of release 1.6
+## Status of release 1.7
 
-Release 1.6 is a new layout of RTL that holds three corrections (run record
-[runs/release_1.6.rst](runs/release_1.6.rst)):
+Release 1.7 is a new layout of RTL that holds four corrections (run records
+[runs/release_1.6.rst](runs/release_1.6.rst) and
+[runs/release_1.7.rst](runs/release_1.7.rst)):
 
-* design review finding 35, which release 1.5 made as a metal-only ECO: a
-  carrier slot enabled from disabled starts its next block from the reset
-  state (specification, "Context valid flags");
+* design review finding 35: a carrier slot enabled from disabled starts its
+  next block from the reset state (specification, "Context valid flags");
 * finding 50: each symbol is ring-decided and folded with its own block's
   constellation entry, also when the carrier's next block starts under
   another constellation (specification, "Carrier recovery");
 * finding 51: each side of the result FIFO is cleared at once only by its
   own domain's reset, and flushed on its own clock while a synchronizer
-  shows the other domain's reset, so a reset of one domain clears no
-  register of the running domain at an unrelated moment (interface,
-  "Resets").
+  shows the other domain's reset (interface, "Resets");
+* the result FIFO writes each entry one clock after taking it, through a
+  clock gate whose enable is a select flop that a reset can only clear, so a
+  sample reset falling close to a `clk_smp` edge overwrites no entry that
+  the report unit can still take (specification, "Clock gating").
 
-Whole sign-off run 75 (`--record`, commit `61830fb`) ends **SIGNOFF PASS esno**, 30 passed, its figures recorded in `runs/signoff.csv`.
-The outline, pins, unit areas, spare plan, flow and margins are release
-1.4's.
+Whole sign-off run 77 (`--record`, commit `c07aa8b`) ends **SIGNOFF PASS esno**, 30 passed, its figures recorded in `runs/signoff.csv`.
+The outline, pins, spare plan, flow and margins are release 1.4's, and the
+bands are held at release 1.3's edges.
 
-| target | required | measured (release 1.6) | run |
+| target | required | measured (release 1.7) | run |
 |---|---|---|---|
-| function | bench, 12 runs | 12 of 12 on the cases of `make cases` (16 of 16 items) | run 75 |
-| finding 35 | a restarted slot pulls in like a fresh one | `step` run's second part passes | run 75 |
-| finding 50 | each symbol with its own block's entry | carrier stage unit test and the end of the `config` run pass; both failed on release 1.5's carrier stage | `make unit`; run 75 |
-| finding 51 | no register of a running domain cleared at an unrelated moment | `make reset-domains`: 0 of 1,601 storage cells offend (48 on release 1.5's RTL); FIFO proofs pass, and their race task (bounded, 40 steps) fails without the two stages behind the write pointer's synchronizer | `make reset-domains`, `make formal` |
-| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.249 ns, `u_estimator/valid[13]` to `u_estimator/weighted_high[22]` | run 75 |
-| hold, fast corner | 50 ps uncertainty | +0.101 ns, lane 1's `u_records.valid[1]` to `u_records.entry[164]` (scan data pin) | run 75 |
-| equivalence | final netlist equal to the RTL | sign-off `equiv` (19,195 registers proved) and `rtl` (17,255 proved, the rest over 64 random runs of 20,000 cycles) pass; project proofs EQUIVALENT | run 75; `make equivalence` |
-| DRC, LVS, antennas | clean | clean (kit deck, 590 rules), 0 router violations | run 75 |
-| power, IR drop | reported, 3% | 170.9 mW on the workload run; 0.19% (VDD) and 0.13% (VSS) | run 75 |
-| size | about 105,000 cells | 133,324 cells after synthesis, 2.550 mm2 of cells | run 75 |
-| accuracy | mean of 8 records within 0.5 dB from QPSK 0 dB, 8PSK 5 dB, 16APSK 9 dB and 32APSK 12 dB up to 20 dB, noise as the matched filter leaves it | every row of the page; 60 of 60 draws at each low end, worst 0.21 dB; 32APSK at 20 dB 217 of 220 draws; the unlocked QPSK row at 4 dB reads locked in its last record, the loop having pulled in onto the offset: **open** (`accuracy`) | `make accuracy` (471 s at 3 jobs); `runs/accuracy_1.6.rst` |
-| lane size | at most 30,000 cells and 0.47 mm2 | 50,376 cells and 0.740 mm2 in release 1.3's synthesis; 50,230 and 50,029 cells in release 1.6's: **open** (`lane_size`) | `runs/lane_1.3.rst`; `build/esno/synth_cells.txt` |
+| function | bench, 12 runs | 12 of 12 on the locked case files in `tests/cases` (16 of 16 items) | run 77 |
+| finding 35 | a restarted slot pulls in like a fresh one | `step` run's second part passes | run 77 |
+| finding 50 | each symbol with its own block's entry | carrier stage unit test and the end of the `config` run pass; both failed on release 1.5's carrier stage | `make unit`; run 77 |
+| finding 51 and the FIFO entries | no register of a running domain cleared at an unrelated moment, and no entry that the other domain reads loaded through an enable that a reset can raise | `make reset-domains`: 0 of 1,605 storage cells offend, and 32 entry fields checked for their load enables (release 1.6's RTL fails on both fields of all 16 entries); FIFO proofs pass | `make reset-domains`, `make formal` |
+| setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.434 ns, lane 0's `u_input.delay_valid[8]` to `u_timing.interpolator.mu_delay[1][9]` | run 77 |
+| hold, fast corner | 50 ps uncertainty | +0.101 ns, `wb_in[0]` to `u_wb_pipe/west[0]` | run 77 |
+| equivalence | final netlist equal to the RTL | sign-off `equiv` (19,258 registers proved) and `rtl` (17,332 proved, the rest over 64 random runs of 20,000 cycles) pass; project proofs EQUIVALENT | run 77; `make equivalence` |
+| DRC, LVS, antennas | clean | clean (kit deck, 590 rules), 0 router violations | run 77 |
+| power, IR drop | reported, 3% | 173.1 mW on the workload run; 0.25% (VDD) and 0.13% (VSS) | run 77 |
+| size | about 105,000 cells | 133,727 cells after synthesis, 2.556 mm2 of cells | run 77 |
+| accuracy | mean of 8 records within 0.5 dB from QPSK 0 dB, 8PSK 5 dB, 16APSK 9 dB and 32APSK 12 dB up to 20 dB, noise as the matched filter leaves it | every row of the page; 60 of 60 draws at each low end, worst 0.21 dB; 32APSK at 20 dB 217 of 220 draws; the unlocked QPSK row at 4 dB reads locked in its last record, the loop having pulled in onto the offset: **open** (`accuracy`) | `make accuracy`; `runs/accuracy_1.6.rst` |
+| lane size | at most 30,000 cells and 0.47 mm2 | 50,376 cells and 0.740 mm2 in release 1.3's synthesis; 50,210 and 50,198 cells in release 1.7's: **open** (`lane_size`) | `runs/lane_1.3.rst`; `build/esno/synth_cells.txt` |
 
 ## Releases
 
-Release 1.6 is the code of commit `61830fb`, signed off by whole sign-off run 75; no release run (`--release` from a clean clone) was made for it. Release 1.5 is commit `d107fa8`, the
+Release 1.7 is the code of commit `c07aa8b`, signed off by whole sign-off
+run 77. Release 1.6 is the code of commit `61830fb` (whole sign-off run
+75). Neither has a release run (`--release` from a clean clone) in its
+record. Release 1.5 is commit `d107fa8`, the
 metal-only ECO of release 1.4 (release run 63). Its flow (`eco/`,
 `scripts/eco_*`, `tools/eco_*.mk` and `signoff/esno_eco.toml`) stays in the
 tree but runs only at that commit: `git checkout d107fa8 && make
@@ -83,14 +88,16 @@ rebuilds with `git checkout COMMIT && make signoff`. Their history is in
 * `make lockstep` fails from finding 35 on: release 1.2 keeps a re-enabled
   slot's state, so its random streams read differently (seed 1 at `clk_hk`
   cycle 693). It passes on release 1.4's RTL and runs outside CI.
-* Finding 51: a FIFO entry's clock-gate enable can glitch while the write
-  side's reset asserts, which `make reset-domains` does not see, because
-  the entries have no reset (run record "Release 1.6", section "Finding
-  51").
-* Lane 0's context SRAM is clocked 0.959 ns and its moment SRAM 0.988 ns
-  ahead of their registers, short of the 1.0 ns that the tree aims at, and
-  their pins keep 0.123 and 0.110 ns of hold at the fast corner (route
-  check of run 75).
+* Lane 0's context SRAM is clocked 0.822 ns and its moment SRAM 0.924 ns
+  ahead of their registers, and lane 1's 0.956 and 0.972 ns, short of the
+  1.0 ns that the tree aims at. Their pins keep at least 0.066 ns of hold at
+  the slow corner and 0.068 ns at the fast corner (route check of run 77).
+* `make reset-domains` follows load enables only into storage that the
+  other clock domain reads. The result FIFO's held copy of the entry taken
+  loads through an enable that a reset can raise, and only the entry
+  written from it in the next cycle, which a reset leaves unpublished,
+  reads it. That rests on the FIFO proofs and on reasoning, and the proofs
+  clear every flop of a reset at one moment (run record "Release 1.7").
 * The rounding of the `step` update leaves a static timing offset of 0.0033
   symbol at 200 LSB rms (design review, finding 41).
 * At 20 dB the estimator's own spread leaves the mean of 8 records within
@@ -103,7 +110,7 @@ rebuilds with `git checkout COMMIT && make signoff`. Their history is in
   are killed only by unit tests (run record "Function checks", section
   "Mutant survivors of release 1.2").
 * The kit's extra rules and the stricter antenna deck were not run on
-  release 1.6; on release 1.5 both read no marker. The density rules fail on
+  release 1.6 or 1.7; on release 1.5 both read no marker. The density rules fail on
   Metal2 to TopMetal2 for want of metal fill (run record "Further
   checks").
 * Still open from earlier releases: no metal fill, metastability of the
@@ -126,7 +133,7 @@ placement, the early sign-off checks on the placed DEF, the floorplan and
 scan check, the flow through detailed routing and the GDS, the route check,
 the feed-point check, the equivalence proofs, the scan shift, the
 four-state reset run, the hand-off views and the pin check against release
-1.5's LEF.
+1.6's LEF.
 
 | target | what it does |
 |---|---|
