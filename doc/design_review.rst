@@ -726,3 +726,22 @@ seeds.
        the FIFO reset proof of ``make formal``, whose race task lets the
        level be two edges late and fails without the two stages
      - passed
+   * - 52
+     - ``rst_smp_n`` falls within the setup window of the FIFO entries'
+       clock gates while a result or marker is written, with unread entries
+       in the FIFO. Each gate decoded ``write`` and ``write_binary``, which
+       the reset clears at once, flop by flop, so a gate could latch a
+       passing index, or a write that ``full`` had held off, and load the
+       current data into an entry that the report unit can still take.
+     - serious
+     - Each entry's gate takes its enable from a select flop, set in the
+       cycle in which the entry is taken, cleared by the sample reset and
+       flushed on the clock by the housekeeping reset. The
+       entry is written one clock later from a held copy, at the edge at
+       which the pointer that crosses to ``clk_hk`` takes it in
+       (specification, "Clock gating").
+     - ``make reset-domains`` (storage without a reset that the other domain
+       reads loads only through enables that a reset can only lower) and
+       the FIFO proofs of ``make formal`` (select one-hot on the entry taken
+       and not yet published)
+     - passed
