@@ -14,9 +14,9 @@ Release 1.7 is the block to integrate. It keeps release 1.3's outline and
 pins, and ``make check-pins`` holds every pin's shapes and the outline to
 release 1.6's LEF (``views/1.6/esno.lef``), whose pins are release 1.3's, so a
 chip floorplan made for release 1.3 takes release 1.7 as it is. Its function
-differs from release 1.4's in three corrections of the design review
-(findings 35, 50 and 51) and in the result FIFO, which writes each entry
-through select flops that a reset can only clear. Each ``wb_out`` bit sits at
+differs from release 1.4's in four corrections of the design review
+(findings 35, 50, 51 and 52), the last of which writes each result FIFO
+entry through a select flop that a reset can only clear. Each ``wb_out`` bit sits at
 the height of its ``wb_in`` bit. Every record with usable moments gives its
 estimate, and bit 0 of the margin carries the record's lock state
 (interface description, section "Report packets"). Host software must test

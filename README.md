@@ -38,7 +38,7 @@ Release 1.7 is a new layout of RTL that holds four corrections (run records
 * finding 51: each side of the result FIFO is cleared at once only by its
   own domain's reset, and flushed on its own clock while a synchronizer
   shows the other domain's reset (interface, "Resets");
-* the result FIFO writes each entry one clock after taking it, through a
+* finding 52: the result FIFO writes each entry one clock after taking it, through a
   clock gate whose enable is a select flop that a reset can only clear, so a
   sample reset falling close to a `clk_smp` edge overwrites no entry that
   the report unit can still take (specification, "Clock gating").
