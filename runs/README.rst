@@ -887,3 +887,14 @@ give, reads "not measured".
      - 0 (router), clean (kit deck)
      - 2.556 mm2 of cells; 7.45 m of wire
      - ``release_1.7.rst``
+   * - 78
+     - ``c23ebfd``
+     - release run of release 1.7 from a clean clone (``make signoff SIGNOFF_ARGS=--release``): ``SIGNOFF PASS esno: 30 passed`` with ``rebuilt`` and ``record`` (16 of 16 figures equal to run 77's) passing, ``lock`` not applicable from the clone's folder; every project check passed, in 50 minutes; ``.ci/run`` on another clean clone beside it 16 passed, 0 failed in 1,155 s
+     - whole sign-off, project checks and CI
+     - +0.434
+     - 0
+     - +0.101 (fast)
+     - not measured
+     - 0 (router), clean (kit deck)
+     - 2.556 mm2 of cells; 7.45 m of wire
+     - ``release_1.7.rst``

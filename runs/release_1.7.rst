@@ -153,6 +153,16 @@ reset-domains`` on the same layout, and all passed. The accuracy check
 keeps its one open row (``accuracy`` in ``signoff/pending``). View timing
 read the views at most 0.006 ns better than the flat run at any port.
 
+Release run 78 (``make signoff SIGNOFF_ARGS=--release`` with ``THREADS``
+= 8, from an empty build folder in a clean clone of ``c23ebfd``, whose code
+is that of ``c07aa8b``) rebuilt the block and ended ``SIGNOFF PASS esno: 30
+passed``, with ``rebuilt`` passing and ``record`` passing 16 of 16 figures
+equal to run 77's. Its ``lock`` was not applicable, because the sign-off
+finds no locked limits from the clone's folder; run 77's ``lock`` passed.
+Every project check after it passed, and the whole run took 50 minutes.
+Beside it, ``.ci/run`` on another clean clone of ``c23ebfd`` with an empty
+``HOME`` ended ``16 passed, 0 failed`` in 1,155 s.
+
 What failed or was not run
 --------------------------
 

@@ -65,9 +65,9 @@ bands are held at release 1.3's edges.
 ## Releases
 
 Release 1.7 is the code of commit `c07aa8b`, signed off by whole sign-off
-run 77. Release 1.6 is the code of commit `61830fb` (whole sign-off run
-75). Neither has a release run (`--release` from a clean clone) in its
-record. Release 1.5 is commit `d107fa8`, the
+run 77 and by release run 78 (`--release` from a clean clone of `c23ebfd`,
+the same code), whose 16 recorded figures equal run 77's. Release 1.6 is
+the code of commit `61830fb` (whole sign-off run 75, no release run). Release 1.5 is commit `d107fa8`, the
 metal-only ECO of release 1.4 (release run 63). Its flow (`eco/`,
 `scripts/eco_*`, `tools/eco_*.mk` and `signoff/esno_eco.toml`) stays in the
 tree but runs only at that commit: `git checkout d107fa8 && make
@@ -157,10 +157,9 @@ keep the default `BUILD` for `make signoff`. Release 1.1 rebuilds with
 `git checkout 4077481 && make signoff` (release 1.0, then its ECO), release
 1.0 with `git checkout d1be3ba && make signoff`.
 
-CI of the previous landed stop passed in 1,580 s. `.ci/run` on a clean
-clone of commit `61830fb` (the code of release 1.6) with an empty `HOME`
-ended `16 passed, 0 failed` in 1,198 s, 20 minutes, beside whole sign-off
-run 75.
+CI of the previous landed stop passed in 1,053 s. `.ci/run` on a clean
+clone of commit `c23ebfd` (the code of release 1.7) with an empty `HOME`
+ended `16 passed, 0 failed` in 1,155 s, beside release run 78.
 
 You need the installed `signoff` command (version 1.6d), which is the
 project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform,
