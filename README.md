@@ -52,7 +52,7 @@ bands are held at release 1.3's edges.
 | function | bench, 12 runs | 12 of 12 on the locked case files in `tests/cases` (16 of 16 items) | run 77 |
 | finding 35 | a restarted slot pulls in like a fresh one | `step` run's second part passes | run 77 |
 | finding 50 | each symbol with its own block's entry | carrier stage unit test and the end of the `config` run pass; both failed on release 1.5's carrier stage | `make unit`; run 77 |
-| finding 51 and the FIFO entries | no register of a running domain cleared at an unrelated moment, and no entry that the other domain reads loaded through an enable that a reset can raise | `make reset-domains`: 0 of 1,605 storage cells offend, and 32 entry fields checked for their load enables (release 1.6's RTL fails on both fields of all 16 entries); FIFO proofs pass | `make reset-domains`, `make formal` |
+| findings 51 and 52 | no register of a running domain cleared at an unrelated moment, and no entry that the other domain reads loaded through an enable that a reset can raise | `make reset-domains`: 0 of 1,605 storage cells offend, and 32 entry fields checked for their load enables (release 1.6's RTL fails on both fields of all 16 entries); FIFO proofs pass | `make reset-domains`, `make formal` |
 | setup, `clk_smp` at slow | 6.666 ns, 200 ps uncertainty, 5% OCV | +0.434 ns, lane 0's `u_input.delay_valid[8]` to `u_timing.interpolator.mu_delay[1][9]` | run 77 |
 | hold, fast corner | 50 ps uncertainty | +0.101 ns, `wb_in[0]` to `u_wb_pipe/west[0]` | run 77 |
 | equivalence | final netlist equal to the RTL | sign-off `equiv` (19,258 registers proved) and `rtl` (17,332 proved, the rest over 64 random runs of 20,000 cycles) pass; project proofs EQUIVALENT | run 77; `make equivalence` |
